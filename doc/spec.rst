@@ -1,0 +1,354 @@
+Kolkwitzia-PSE specification
+============================
+
+Kolkwitzia-PSE (``kpse``) decides the coding tree of every 128x128 luma CTU of
+an 8K60 VVC stream. It is one hard macro in ASAP7, clocked at 1.0 GHz, with
+about 50,000 cells and five SRAMs. A CTU is analysed into 8x8 statistics,
+searched depth first over the five VVC split types, and each surviving CU is
+priced by the prediction engine's residuals and rate. The best tree over the
+priced CUs leaves on a 64-bit AXI4-Stream. The block takes one CTU per 8,000
+cycles, since 8K60 needs 122,400 CTUs a second.
+
+The ports, registers and their protocols are given in the interface document
+(Kolkwitzia-PSE interface). This document gives the rules that decide what
+the block computes. They are exact to the bit: the reference model in
+``model/`` follows them, and so must the RTL and the testbench. Only the
+moment at which an abandonment takes effect depends on timing (section
+Abandonment).
+
+Statistics
+----------
+
+For each 8x8 block of a CTU, with samples ``p[r][c]`` (row ``r``, column
+``c``, both 0 to 7), the analysis unit forms:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits of the word
+     - Value
+   * - SUM
+     - ``[15:0]``
+     - sum of ``p[r][c]``
+   * - SQ
+     - ``[41:16]``
+     - sum of ``p[r][c]^2``
+   * - GH
+     - ``[57:42]``
+     - sum over ``r`` and ``c`` < 7 of ``|p[r][c+1] - p[r][c]|``
+   * - GV
+     - ``[73:58]``
+     - sum over ``r`` < 7 and ``c`` of ``|p[r+1][c] - p[r][c]|``
+
+Bits ``[127:74]`` are 0. The word of block column ``bx`` and block row ``by``
+is written at address ``16 * by + bx`` of the CTU's statistics bank.
+Gradients stay inside the block, so the gradient of a CU is the sum of its
+blocks'. Blocks outside the valid area are analysed like the others and are
+never read.
+
+Candidates
+----------
+
+A candidate is a CU given by its position ``(x, y)`` and size ``(w, h)`` in
+units of 8 samples, with ``w`` and ``h`` powers of two from 1 to 16. It also
+carries its depth (0 for the CTU), its multi-type depth (the number of binary
+and ternary splits among its ancestors) and whether it is the middle child of
+a ternary split, and in which direction.
+
+The five split types and their children, in child order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Code
+     - Children
+   * - QT
+     - 1
+     - four ``w/2 x h/2``: top left, top right, bottom left, bottom right
+   * - BT_H
+     - 2
+     - two ``w x h/2``: top, bottom
+   * - BT_V
+     - 3
+     - two ``w/2 x h``: left, right
+   * - TT_H
+     - 4
+     - ``w x h/4``, ``w x h/2``, ``w x h/4``: top, middle, bottom
+   * - TT_V
+     - 5
+     - ``w/4 x h``, ``w/2 x h``, ``w/4 x h``: left, middle, right
+
+Code 0 means no split. A QT child has multi-type depth 0; a BT or TT child
+has its parent's plus one. In samples (``W = 8w``, ``H = 8h``), a split is
+legal when:
+
+- QT: ``W = H >= 16`` and multi-type depth 0.
+- BT_H: ``H >= 16``, multi-type depth below 3, not ``W = 128`` with
+  ``H <= 64``, and the CU is not the middle child of a TT_H.
+- BT_V: ``W >= 16``, multi-type depth below 3, not ``H = 128`` with
+  ``W <= 64``, and the CU is not the middle child of a TT_V.
+- TT_H: ``H >= 32``, ``W <= 64``, ``H <= 64``, multi-type depth below 3.
+- TT_V: ``W >= 32``, ``W <= 64``, ``H <= 64``, multi-type depth below 3.
+
+These are VVC's rules with 8x8 as the smallest CU, a maximum multi-type depth
+of 3 and the 64x64 pipeline limits. The CTU itself may therefore take QT,
+BT_H or BT_V.
+
+Picture edge
+~~~~~~~~~~~~
+
+The valid area of a CTU is ``vw x vh`` blocks from ``src_tuser``. A candidate
+that extends past it (``x + w > vw`` or ``y + h > vh``) is forced: it is not
+priced and takes the implicit split, which is QT if QT is legal for it, else
+BT_H if it crosses the bottom edge, else BT_V. Children of a forced split
+that lie wholly outside (``x >= vw`` or ``y >= vh``) are not candidates. A
+forced candidate's statistics are not read.
+
+Search
+------
+
+The CTU is the first candidate. The scheduler pops candidates depth first.
+Popping a candidate:
+
+1. adds the carry to its allowances and clears the carry (section Budgets);
+2. gives it the next record (pop index 0 for the CTU, then 1, 2 and so on);
+3. if it is not forced, sends its prediction request and charges its
+   allowance ``w * h`` blocks and one record (a forced candidate is charged
+   only the record);
+4. expands it: a forced candidate pushes its forced split's children; a
+   candidate with at least one legal split has its statistics read and
+   evaluated, and pushes the children of every funded split; any other
+   candidate is a leaf.
+
+What an expansion leaves of the allowances goes to the carry. The funded
+splits of a candidate are explored in code order (QT first), and the children
+of each in child order, each child's subtree wholly before its next sibling.
+A CTU pops at most 256 candidates; should a pathological picture edge reach
+that, the candidates still queued are discarded.
+
+Evaluation
+~~~~~~~~~~
+
+One pass over the candidate's ``w * h`` statistics words, in raster order,
+fills 15 node sets: the candidate itself and the children of all five split
+types (4 + 2 + 2 + 3 + 3). Each set holds the sums of SUM, SQ, GH and GV over
+its blocks. For a set of ``2^n`` samples:
+
+- ``mean = SUM >> n``
+- ``var = (SQ >> n) - mean * mean``, which is never negative
+
+Let ``V`` be the candidate's own ``var`` and ``GHP``, ``GVP`` its GH and GV
+sums. A legal split survives when all of these hold:
+
+- flatness: ``V >= FLAT_THRESHOLD``;
+- direction, for BT_H and TT_H: not ``16 * GVP < T * GHP``; for BT_V and
+  TT_V: not ``16 * GHP < T * GVP``, where ``T`` is ``DIR_THRESHOLD[4:0]``;
+- gain: ``G >= GAIN_THRESHOLD``, where ``G = V - sum(var_c >> r_c)`` over the
+  split's children ``c``, ``r_c`` is 1 for a half and 2 for a quarter of the
+  candidate, and ``G`` is signed.
+
+The surviving splits are then ranked by ``G``, highest first, with ties going
+to the lower code. The result does not depend on the number of evaluators.
+
+Budgets
+~~~~~~~
+
+Allowances count samples in blocks of 64 and records in ones. The CTU starts
+with ``EVAL_BUDGET`` blocks and 256 records. The carry starts at 0 for each
+CTU.
+
+For a child ``c`` of ``a_c = w * h`` blocks whose shorter side is ``2^L``
+blocks, the need to search it down to 8x8 is ``a_c * (1 + L)`` blocks and
+``(a_c >> 2L) * (4^(L+1) - 1) / 3`` records. A split's minimum is the sum of
+its children's areas and one record a child; its need is the sum of its
+children's needs.
+
+After its own charge a candidate has ``S`` blocks and ``R`` records. Going
+through the surviving splits in rank order, a split whose minimum fits in
+both ``S`` and ``R`` is funded with ``min(need, S)`` blocks and
+``min(need, R)`` records, which are taken from ``S`` and ``R``; any other is
+skipped. What is left after the last goes to the carry. The best split is
+therefore funded to search down to 8x8 before the next gets anything beyond
+its minimum.
+
+A funded split's grant is shared among its children: each child gets its own
+area and one record, and the rest ``E`` (blocks, and records alike) is shared
+by area, ``E >> 2`` to a quarter child and ``E >> 1`` to a half child, with
+what rounding leaves to the first child. A forced split shares the
+candidate's whole ``S`` and ``R`` equally among its ``p`` present children
+(``p`` is 1, 2 or 4), ``S >> log2(p)`` each, with what rounding leaves to the
+first child.
+
+Since every pushed child can pay for its own request, no candidate is dropped
+at a pop for a budget.
+
+Abandonment
+~~~~~~~~~~~
+
+When the subtree of a child of a funded split is complete (section Best
+tree), the running sum of the best costs of that child and its earlier
+siblings is compared with the parent's own cost. If it reaches the parent's
+cost and the child is not the last, the split is abandoned. The scheduler
+then removes from the queue every remaining child of the split and every
+candidate pushed after them, and if the candidate in expansion descends from
+the parent through that split, its children are not pushed. The allowances
+removed go to the carry. A forced parent, having no cost, never abandons.
+
+The block learns of the completion some cycles after the cost that shows it,
+so candidates of the split may be popped and priced before the abandonment
+takes effect. They are recorded as usual. An abandoned split cannot be the
+parent's best, because its sum already reaches the parent's own cost.
+
+Pricing
+-------
+
+Each 8x8 block of residuals ``r`` is transformed by the 8x8 Hadamard
+transform along rows and columns (entries +1 and -1, not normalized), and its
+SATD is ``(sum of |coefficient| + 2) >> 2``. A CU's SATD is the sum over its
+blocks. Its cost is ``SATD + ((LAMBDA * rate + 128) >> 8)``, saturated at
+``2^24 - 1``, with LAMBDA from the CTU's snapshot and the rate from the CU's
+last residual beat.
+
+Best tree
+---------
+
+A candidate's subtree is complete when every candidate popped under it has
+been priced, or when the search of the CTU ends. Its best cost is the least
+of:
+
+- its own cost, if it was priced (split 0);
+- for each split whose children were all popped, and which was not
+  abandoned, the sum of the children's best costs, saturated at
+  ``2^24 - 1`` (that split's code).
+
+Ties go to the lower code. A forced candidate whose split is incomplete
+(only after the 256-candidate limit) has cost ``2^24 - 1`` and split 0. The
+chosen tree is the CTU's best split, applied recursively to the children of
+each chosen split.
+
+Tree
+----
+
+The tree is sent in pre-order: a node, then the subtrees of its chosen
+split's children in child order. A CTU in error sends its error node alone
+(interface document, Tree stream).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``kpse``
+     - Top: ports, reset synchronizers, units and memory wrappers
+   * - ``kpse_pkg``
+     - ``EVALUATORS``, sizes, split codes and the structures passed between
+       units
+   * - ``kpse_regs``
+     - Register port, register file, image crossing to ``clk``
+   * - ``kpse_analysis``
+     - Source stream to one statistics word per 8x8 block, CTU descriptors
+   * - ``kpse_sched``
+     - Work queue, budgets, pop order, prediction requests, events
+   * - ``kpse_accum``
+     - 15 node sets of four accumulators, filled in one pass
+   * - ``kpse_prune``
+     - Feature checks, ranking and the split-skip mask, using
+       ``EVALUATORS`` copies of ``kpse_eval``
+   * - ``kpse_eval``
+     - Variance of one node set a cycle
+   * - ``kpse_satd``
+     - Residual link, 8x8 Hadamard SATD, 16 residuals a cycle
+   * - ``kpse_cost``
+     - SATD plus rate cost, saturated to 24 bits
+   * - ``kpse_decide``
+     - Best costs, abandonment, record writes
+   * - ``kpse_drain``
+     - Record bank to the tree stream
+   * - ``kpse_stats_mem``, ``kpse_queue_mem``, ``kpse_record_mem``
+     - SRAM wrappers
+   * - ``kpse_clock_gate``, ``kpse_sync``, ``kpse_reset_sync``
+     - Clock gate, two-flop synchronizer, reset synchronizer
+
+Every CTU has a number, counted from 0 after ``rst_n``; its bit 0, the
+parity, selects its statistics bank, its record bank and its snapshot. A CTU
+of one parity is not started while the tree of the previous CTU of that
+parity is still draining.
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+The signals between units are named in ``kpse``. All are on ``clk`` except
+the register port. Where a pair is named valid and ready, a transfer takes
+place in a cycle in which both are high. Memory read data is the SRAM
+output, the cycle after the read enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - From, to
+     - Meaning
+   * - ``image``, ``image_valid``
+     - regs, analysis
+     - The register image in the main domain. ``image_valid`` is 0 after
+       ``rst`` until the first complete transfer.
+   * - ``ctu_count``, ``error_seen``
+     - drain and analysis, regs
+     - Values for CTU_COUNT and STATUS.ERROR.
+   * - ``stats_wr_*``
+     - analysis, stats memory
+     - One word a block, written to bank ``number[0]``.
+   * - ``ctu``, ``ctu_valid``, ``ctu_ready``
+     - analysis, scheduler
+     - Descriptors of analysed CTUs in order, with the snapshot taken at the
+       first beat. An error CTU has a descriptor too.
+   * - ``stats_release``, ``stats_release_bank``
+     - scheduler, analysis
+     - One-cycle pulse once the scheduler reads a bank no more; the analysis
+       may then fill it.
+   * - ``stats_rd_*``
+     - scheduler, stats memory
+     - Statistics reads.
+   * - ``queue_*``
+     - scheduler, queue memory
+     - The work queue, one read and one write port. A read and a write of one
+       entry in one cycle read the old entry.
+   * - ``lambda_wr``, ``lambda_parity``, ``lambda_value``
+     - scheduler, cost
+     - LAMBDA of a CTU's snapshot, written when the scheduler starts it.
+   * - ``res_last_taken``
+     - SATD, scheduler
+     - One-cycle pulse for each accepted last residual beat, which ends an
+       outstanding request.
+   * - ``event_data``, ``event_valid``, ``event_ready``
+     - scheduler, decision
+     - One ``event_t`` for each popped candidate in pop order, and one with
+       ``end_ctu`` after the last of a CTU (with the CTU's number, error
+       flag and valid size). An error CTU has its end event alone.
+   * - ``abandon``, ``abandon_valid``
+     - decision, scheduler
+     - An abandoned split, named by the parent's depth, pop index and the
+       split's code, and the CTU parity. Always accepted.
+   * - ``satd_*``
+     - SATD, cost
+     - A CU's SATD and rate, in request order.
+   * - ``cost_*``
+     - cost, decision
+     - A CU's cost, in request order.
+   * - ``record_wr_*``, ``record_rd_*``
+     - decision and drain, record memory
+     - Records at address pop index in bank parity. Their format belongs to
+       the decision unit and the drain.
+   * - ``done_*``
+     - decision, drain
+     - A CTU whose records are all written: parity, pop count, error flag,
+       valid size, number.
+   * - ``tree_done``, ``tree_done_parity``
+     - drain, scheduler
+     - One-cycle pulse when a CTU's last tree beat is accepted, freeing its
+       parity.
