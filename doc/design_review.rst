@@ -1,0 +1,197 @@
+Design review
+=============
+
+The plan of Kolkwitzia-PSE was reviewed before design work by reviewers who
+had only the requirements and the plan, and again when a later change moved
+the architecture. Each row gives a case that fails under the plan as first
+written, the fix now in the specification, and the test or run that must
+show it. Rows R1 to R12 come from the first review, S1 to S3 from a second
+reading of the plan, and N1 to N6 were found while the specification and the
+model were written. The status column says what has been run.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Abandon flags kept per depth: a QT is abandoned after all its children
+       were popped, and the flag later drops the children of an unrelated
+       node at the same depth, in this CTU or the next.
+     - serious
+     - No per-depth flag. An abandonment names the parent by its pop index
+       and the split by its code, and is applied only while the current path
+       runs through exactly that parent and split (specification,
+       Abandonment). This replaces the per-record drop vector of the first
+       plan (N1).
+     - Testbench run abandon; unit test of the scheduler with stale
+       abandonments.
+   * - R2
+     - LAMBDA changes while CTU n is priced and CTU n+1 has started: the
+       parent and its children are priced with different lambdas.
+     - serious
+     - Snapshot of LAMBDA, thresholds and budget at each CTU's first beat,
+       indexed by CTU parity; every request and event carries the parity.
+     - Testbench run lambda.
+   * - R3
+     - A reset of one domain alone leaves the toggle crossing without an edge,
+       so the main domain keeps stale or reset values.
+     - serious
+     - The register side sends its whole image over and over with a
+       two-phase handshake that recovers from either reset; the main domain
+       takes no CTU until it holds an image.
+     - Testbench runs reset_main and reset_reg; unit test of the register
+       port.
+   * - R4
+     - First-come budgets: with QT kept everywhere the records run out in the
+       first quadrants and the last becomes a forced leaf; with every split
+       kept the top-left 64x64 takes everything.
+     - serious
+     - Sample and record allowances shared down the tree and settled when
+       the children are pushed, with unspent allowance passed on (S1 refines
+       the sharing).
+     - Testbench run budget; model tests of the budget rules.
+   * - R5
+     - Dropped candidates popped one a cycle lengthen the prune loop beyond
+       5 cycles.
+     - serious
+     - Abandonment cuts the queue back to the split's first entry in one
+       cycle, with the removed allowances taken from running sums; nothing is
+       dropped at a pop (S3).
+     - Assertion in ``kpse_sched`` during every testbench run; run abandon.
+   * - R6
+     - The statistics banks' read pins lie from 0.05 to 36.6 um up the pin
+       edge, and the area under the banks cannot hold the accumulator array.
+     - serious
+     - The banks face each other across a 20 um channel that holds their read
+       and write registers; the accumulator array runs east under the banks
+       and the centre.
+     - First placement: macro placement, congestion map and the placed
+       timing of the statistics-to-accumulator paths.
+   * - R7
+     - The bottom CTU row of an 8K frame is 96 rows high, so either the CTU
+       is an error or the tree holds CUs across the picture edge.
+     - moderate
+     - CTUs are always 2,048 beats with the valid size on ``src_tuser``; a
+       CU across the edge is forced to the implicit split and never priced.
+     - Testbench run partial; model tests of forced splits.
+   * - R8
+     - A clock gate enabled by ``res_valid & res_ready`` hides the
+       synchronous reset from its registers while ``res_ready`` is low.
+     - moderate
+     - The synchronized reset is ORed into every clock gate's enable.
+     - Reset runs of the testbench; the four-state reset simulation.
+   * - R9
+     - A run of 8x8 CUs at 64 cycles of latency holds each request slot for
+       about 70 cycles, so 16 slots keep the residual link 91% busy.
+     - moderate
+     - 20 outstanding requests.
+     - Testbench run workload with an 8x8-heavy CTU, ``FIGURE ctu_cycles``.
+   * - R10
+     - 5 and 6 evaluators both take 3 cycles a node, so a sixth adds cells
+       that save nothing.
+     - moderate
+     - ``EVALUATORS`` is chosen from 2 to 5.
+     - First synthesis, cell count per setting.
+   * - R11
+     - ``EVAL_BUDGET`` below 16,384 samples cannot price the root.
+     - moderate
+     - Writes below 0x0100 are ignored.
+     - Testbench run regs.
+   * - R12
+     - The planned 53% counted only the area outside the keep-out, so
+       sign-off would read 51.7%.
+     - moderate
+     - 53% is cells, taps and macros over the whole core.
+     - The floorplan check on the first placement.
+   * - S1
+     - With equal shares among five surviving splits, a detailed CTU with
+       112,000 samples leaves each 64x64 quadrant about 4,780 samples after
+       the root, so no quadrant is split below 64x64, although a full quadtree
+       needs only 81,920.
+     - serious
+     - Splits are funded in the order of their variance gain: each funded
+       split gets what its children need to be searched down to 8x8, or all
+       that is left, before the next split gets more than its minimum
+       (specification, Budgets). With QT ranked first at the CTU, each 64x64
+       quadrant now starts with 16,384 samples, a full quadtree's need, and
+       the 256 records become the bound (N2).
+     - Model test of the worked case; testbench run budget (every quadrant
+       searched below 64x64).
+   * - S2
+     - Abandonment is seen only when the next sibling's cost arrives, after
+       that sibling was popped; for a binary split nothing is left to drop,
+       and the popped sibling's queued descendants are still searched with
+       up to 15,712 samples that cannot win.
+     - serious
+     - The cut removes the split's remaining children and everything pushed
+       after them, which are the descendants of its popped children, and
+       stops the candidate in expansion if it lies below; the allowances go
+       on to the next candidate.
+     - Testbench run abandon (BT_H whose upper half reaches the parent's
+       cost); model test.
+   * - S3
+     - Nested abandoned splits leave two marked groups on the stack, skipped
+       one a cycle, so the next first statistics word arrives 6 or more
+       cycles after the mask.
+     - serious
+     - Groups are not skipped at the top of the stack: the cut is made when
+       the abandonment arrives, in one cycle at any nesting, and the next
+       candidate stays in flip-flops.
+     - Assertion in ``kpse_sched``; testbench run abandon (nested QT).
+   * - N1
+     - Records allocated at push for every child, with a drop vector, cannot
+       tell the drain which records were never popped once abandonment
+       removes queued children, and make the record budget depend on when
+       the abandonment arrives.
+     - serious
+     - A record is allocated when a candidate is popped, at its pop index;
+       the record holds the node's depth and the split through which it was
+       pushed, so the drain rebuilds the popped tree from the records in
+       order.
+     - Testbench trees in every run; unit test of the decision unit and
+       drain.
+   * - N2
+     - A full quadtree down to 8x8 has 341 nodes, and a record bank holds
+       256, so no CTU is searched as a full quadtree even when the sample
+       budget would allow it.
+     - moderate
+     - None in this design: the record banks are 256 words by plan. The
+       funding order searches the best split deepest first, and unspent
+       records pass on.
+     - Model test of the record budget.
+   * - N3
+     - VVC allows no ternary split above 64 and no BT_H of a 128x64 CU, so
+       the CTU can take only QT, BT_H and BT_V; cases that assume five
+       splits at the CTU do not arise.
+     - moderate
+     - The legality rules of the specification state the limits.
+     - Model tests of legality.
+   * - N4
+     - Forced splits along the picture edge share the record allowance
+       equally; in a pathological edge case a deep forced child could get no
+       record of its own.
+     - moderate
+     - A CTU pops at most 256 candidates and then ends its search.
+     - Model test of the limit; testbench run partial.
+   * - N5
+     - The kit's behavioural model of its single-port SRAMs ORs a write into
+       the old word, so a bench on it passes designs that rely on a cleared
+       word and fails correct ones.
+     - moderate
+     - The project's own models of the three macros, which replace the word.
+     - Every testbench run.
+   * - N6
+     - The kit's model of ``fakeregfile_128x64`` has the ports of a
+       single-port SRAM, not those of its LEF and Liberty.
+     - moderate
+     - The project's own model, with a read of the old word when one address
+       is read and written in one cycle.
+     - Macro pin check of the sign-off; every testbench run.
