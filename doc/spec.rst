@@ -352,3 +352,188 @@ output, the cycle after the read enable.
      - drain, scheduler
      - One-cycle pulse when a CTU's last tree beat is accepted, freeing its
        parity.
+
+Throughput
+----------
+
+An 8K frame of 7,680 x 4,320 samples holds 60 x 34 CTUs, so 60 frames a
+second need 122,400 CTUs a second, or one CTU per 8,170 cycles at 1.0 GHz.
+The block is specified at 8,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Cycles a CTU, at most
+     - Derivation
+   * - Source stream
+     - 2,048
+     - 16 beats a row, 128 rows
+   * - Residual link
+     - 7,000
+     - 112,000 samples at 16 a beat
+   * - Scheduler, 4 evaluators
+     - 5,590
+     - 1,750 statistics words plus 15 cycles for each of at most 256 pops
+   * - Scheduler, 2 evaluators
+     - 6,614
+     - as above with 19 cycles a pop
+   * - Drain
+     - about 600
+     - one record read and at most one beat per pop
+
+The residual link binds, so the prediction engine must keep ``res_valid``
+high for all but 1,000 cycles of a CTU when the budget is spent. It may hold
+20 requests outstanding. A run of 8x8 CUs at a latency of 64 cycles holds a
+slot for about 70 cycles (latency, four beats and the request register), so
+20 slots carry 80 beats in 70 cycles and keep the link full, where 16 would
+keep it 91% busy.
+
+The prune loop runs from the registered skip mask of one node to the
+registered first statistics word of the next: the next node is registered in
+the first cycle (from the mask, or from the top of the queue held in
+flip-flops), its first address is at the SRAM in the third and the word is
+registered in the fourth. The limit is 5 cycles, which leaves one in hand,
+and an assertion in ``kpse_sched`` holds the scheduler to it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, ``func``
+     - Period, ``shift``
+     - Domain
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - Everything but the register file, and all five SRAMs
+   * - ``reg_clk``
+     - 5.0 ns, asynchronous to ``clk``
+     - 10 ns
+     - Register port and register file
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 30 ps of
+setup and 10 ps of hold uncertainty and 5% on-chip variation; the SRAMs have
+only a typical timing view and take a 10% derate, so their figures are
+estimates. Port delays count from the mean clock arrival at the registers, and
+the port registers are placed and clocked within 30 ps of it.
+
+Each reset pin passes a two-flop synchronizer in its own domain, and every
+register resets synchronously, because ASAP7's scan flip-flops have no reset.
+The only signals that cross between the domains are the register image and
+the status words, held while the other side copies them, and the request and
+acknowledge toggles, each through a two-flop synchronizer. Every crossing
+path is bounded by a maximum delay of one destination period.
+
+Clock gates are the kit's integrated clock gate cells behind
+``kpse_clock_gate``. Their test enable is ``scan_en``, and the synchronized
+reset is ORed into every functional enable, so gated registers see the reset
+as well.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_stats_mem/u_bank0``, ``u_bank1``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - Statistics, one word per 8x8 block, one bank a CTU parity
+   * - ``u_queue_mem/u_regfile``
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - Work queue, one read and one write port, both on ``clk``
+   * - ``u_record_mem/u_bank0``, ``u_bank1``
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - Records, one bank a CTU parity
+
+Each single-port bank serves either its writer or its reader in a cycle; the
+parity rules keep the two apart. The queue's register file returns the old
+entry when one entry is read and written in one cycle. The project simulates
+the three macros with its own models, because the kit's models either OR a
+write into the old word or carry the wrong ports.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells at 50,000 cells
+     - about 7,500 um2
+   * - Macros
+     - 3,792 um2
+   * - Core at 53% utilization (cells, taps and macros over the whole core)
+     - about 21,300 um2
+   * - Core outline at 1.6:1
+     - about 185 x 115 um
+   * - Keep-out at the north-east corner
+     - a square of a fifth of the short side, about 23 x 23 um
+
+The data flows from west to east. The analysis unit, the register port and
+the synchronizers take the west band. The two statistics banks stand against
+the north edge facing each other across a channel of about 20 um (bank 0
+mirrored with its pins east, bank 1 unrotated with its pins west), and the
+channel holds both banks' read and write registers beside the read pins,
+which lie in the lower 37 um of each bank. The accumulator array runs east
+under the banks and the centre. The evaluators, the prune unit and the
+scheduler take the centre, with the queue macro beside the scheduler. The
+SATD pipeline lies along the south edge under the residual pins, and the
+cost, decision and drain units lie in the east, with the record banks between
+them and the tree pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - West
+     - ``clk``, ``rst_n``, 91 source, 43 register port
+   * - South
+     - 34 request in the west half, 195 residual in the east half
+   * - East, below the keep-out
+     - 67 tree
+   * - North, west of the keep-out
+     - 19 scan
+
+The keep-out holds the chip's process and thermal monitor. It carries a hard
+placement blockage and routing blockages on M1 to M7, and the power grid's M1
+to M7 shapes stop at its edge.
+
+The registers of ``kpse_accum`` and ``kpse_satd`` are placed by a script
+before global placement, in bit-ordered slices: one column per field with the
+bits in order upwards, grouped by node set, with copies of the statistics
+word register between the groups. The script finds the registers by name, so
+it reruns on a new netlist, and after detailed placement no scripted register
+may lie more than one row or two sites from its slot.
+
+Power grid
+----------
+
+Signals use M1 to M7, and M8 and M9 carry power. The grid has M1 and M2
+rails, sparse M5, M6 and M7 straps that also tie the SRAMs' M4 supply
+stripes, and an M8 and M9 mesh whose M9 straps are the block's supply pins.
+The static drop must stay within 3% of the supply on each rail (21 mV at the
+typical corner's 0.7 V), with 2 mW for each SRAM at full access on top of the
+cells' power. Flip-flops and clock buffers are LVT, other logic RVT or LVT,
+and SLVT cells are at most 35% of the cells.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop. There are nine chains: eight on ``clk``
+of about 1,250 flip-flops each and one on ``reg_clk``. No chain mixes clocks,
+and no chain ends on a synchronizer's first stage. The chains are stitched by
+placement, after a first global placement. In ``shift`` both clocks run at
+10 ns and ``scan_en`` is 1, so a chain of 1,250 flip-flops loads in 12.5 us.
