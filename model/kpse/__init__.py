@@ -1,8 +1,10 @@
 """Kolkwitzia-PSE reference model"""
 
+from .budget import Grant, child_need, fund, share_forced, share_grant, split_minimum, split_need
 from .candidates import (BT_H, BT_V, NONE, QT, SPLITS, SPLIT_NAMES, TT_H, TT_V, Candidate,
                          children, ctu_root, forced_split, is_forced, is_legal, legal_splits,
                          present_children)
+from .evaluate import Evaluation, NodeSet, evaluate, node_sets
 from .registers import RESET, Registers
 from .stats import (BlockStats, block_stats, ctu_statistics, image_beats, image_from_beats,
                     statistics_words, tuser_of, valid_size)
