@@ -5,6 +5,9 @@ from .candidates import (BT_H, BT_V, NONE, QT, SPLITS, SPLIT_NAMES, TT_H, TT_V, 
                          children, ctu_root, forced_split, is_forced, is_legal, legal_splits,
                          present_children)
 from .evaluate import Evaluation, NodeSet, evaluate, node_sets
+from .pricing import MAX_COST
 from .registers import RESET, Registers
+from .search import AT_ONCE, MAX_POPS, NEVER, ModelError, Pop, SearchResult, search
 from .stats import (BlockStats, block_stats, ctu_statistics, image_beats, image_from_beats,
                     statistics_words, tuser_of, valid_size)
+from .tree import TreeNode, best_tree, chosen_tree

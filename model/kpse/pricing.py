@@ -1,0 +1,3 @@
+"""SATD and cost"""
+
+MAX_COST = (1 << 24) - 1
