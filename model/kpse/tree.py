@@ -1,9 +1,13 @@
-"""Best tree"""
+"""Best tree and stream words"""
 
 from dataclasses import dataclass
 
-from .candidates import NONE, Candidate
+from .budget import log2
+from .candidates import NONE, Candidate, ctu_root
 from .pricing import MAX_COST
+
+END_OF_REQUESTS = 0xFFFFFFFF
+END_OF_TREE = 0xFFFFFFFFFFFFFFFF
 
 
 def saturated_sum(costs) -> int:
@@ -79,3 +83,55 @@ def chosen_tree(pops, best: dict[int, tuple[int, int]]) -> list[TreeNode]:
 
     visit(pops[0])
     return nodes
+
+
+# Stream words
+
+def request_word(c: Candidate, ctu: int = 0) -> int:
+    return (c.x | c.y << 4 | log2(c.w) << 8 | log2(c.h) << 11
+            | (ctu & 0xFFFF) << 14)
+
+
+def tree_word(c: Candidate, split: int, cost: int, ctu: int = 0,
+              error: bool = False) -> int:
+    if not 0 <= c.depth <= 7:
+        raise ValueError(f"depth {c.depth} does not fit the DEPTH field")
+    if not 0 <= cost <= MAX_COST:
+        raise ValueError(f"cost {cost} does not fit the COST field")
+    return (c.x | c.y << 4 | log2(c.w) << 8 | log2(c.h) << 11
+            | c.depth << 14 | split << 17 | cost << 20
+            | (ctu & 0xFFFF) << 44 | int(error) << 60)
+
+
+def error_word(ctu: int = 0) -> int:
+    return tree_word(ctu_root(), NONE, MAX_COST, ctu, error=True)
+
+
+def tree_words(nodes: list[TreeNode], ctu: int = 0) -> list[int]:
+    return [tree_word(node.candidate, node.split, node.cost, ctu) for node in nodes]
+
+
+def decode_tree_word(word: int) -> dict[str, int]:
+    return {
+        "x": word & 0xF,
+        "y": (word >> 4) & 0xF,
+        "log_w": (word >> 8) & 0x7,
+        "log_h": (word >> 11) & 0x7,
+        "depth": (word >> 14) & 0x7,
+        "split": (word >> 17) & 0x7,
+        "cost": (word >> 20) & MAX_COST,
+        "ctu": (word >> 44) & 0xFFFF,
+        "error": (word >> 60) & 0x1,
+        "reserved": (word >> 61) & 0x7,
+    }
+
+
+def decode_request_word(word: int) -> dict[str, int]:
+    return {
+        "x": word & 0xF,
+        "y": (word >> 4) & 0xF,
+        "log_w": (word >> 8) & 0x7,
+        "log_h": (word >> 11) & 0x7,
+        "ctu": (word >> 14) & 0xFFFF,
+        "reserved": (word >> 30) & 0x3,
+    }
