@@ -1,4 +1,7 @@
 import pathlib
 import sys
 
-sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
+# Put the model and the shared checks on the path under any import mode
+HERE = pathlib.Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE.parents[1] / "model"))
+sys.path.insert(0, str(HERE))
