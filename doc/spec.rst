@@ -104,7 +104,9 @@ that extends past it (``x + w > vw`` or ``y + h > vh``) is forced: it is not
 priced and takes the implicit split, which is QT if QT is legal for it, else
 BT_H if it crosses the bottom edge, else BT_V. Children of a forced split
 that lie wholly outside (``x >= vw`` or ``y >= vh``) are not candidates. A
-forced candidate's statistics are not read.
+forced candidate's statistics are not read. Since valid sizes are whole
+blocks and the CTU is square, every forced candidate is a square reached by
+QT splits, so the forced split is always QT in practice.
 
 Search
 ------
@@ -191,9 +193,10 @@ When the subtree of a child of a funded split is complete (section Best
 tree), the running sum of the best costs of that child and its earlier
 siblings is compared with the parent's own cost. If it reaches the parent's
 cost and the child is not the last, the split is abandoned. The scheduler
-then removes from the queue every remaining child of the split and every
-candidate pushed after them, and if the candidate in expansion descends from
-the parent through that split, its children are not pushed. The allowances
+then removes from the queue every candidate that descends from the parent
+through that split: the split's remaining children and every candidate pushed
+after the split's children. If the candidate in expansion descends from the
+parent through that split, its children are not pushed. The allowances
 removed go to the carry. A forced parent, having no cost, never abandons.
 
 The block learns of the completion some cycles after the cost that shows it,
