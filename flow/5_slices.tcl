@@ -1,0 +1,257 @@
+# Kolkwitzia-PSE register slices
+
+source [file join [file dirname [info script]] common.tcl]
+open_stage 4_scan
+set block [ord::get_db_block]
+
+# Accumulators: node set, field and bit. Only node set 0 carries the
+# gradient fields. The statistics word copies: copy and bit, split into the
+# word's fields (specification, section Statistics).
+set accum_pattern {^u_sched[./]u_accum[./]u_set\[(\d+)\][./](?:u_gradient[./])?(sum|sq|gh|gv)_q\[(\d+)\]}
+set accum_fields {sum sq gh gv}
+set word_pattern {^u_sched[./]u_accum[./]word_copy_q\[(\d+)\]\[(\d+)\]}
+set word_fields {sum 0 15 sq 16 41 gh 42 57 gv 58 73}
+
+# SATD pipeline: any register under u_satd whose name ends in a bit index.
+# Its other indexes, generate blocks included, name the lane. Columns go in
+# pipeline order by the register's own name; registers of fewer bits than
+# the least are left to the placer.
+set satd_pattern {^u_satd[./](.*\])}
+set satd_order {beat_q row_partial_q row_coef_q col_partial_q col_coef_q abs_q sum4_q sum16_q
+  block_acc_q block_satd_q cu_satd_q result_satd_q beat_rate_q result_rate_q}
+set satd_least_bits 8
+
+set site [[lindex [$block getRows] 0] getSite]
+set site_step [$site getWidth]
+set row_step [$site getHeight]
+
+# Collect the matching registers as columns: a label that sorts the column
+# and a list of {offset instance}, where offset counts rows from the column's
+# foot in bit order.
+proc add_bit {columns_name label offset inst} {
+  upvar $columns_name columns
+  dict lappend columns $label [list $offset $inst]
+}
+
+set accum_columns [dict create]
+set satd_columns [dict create]
+set word_copies {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [plain_name [$inst getName]]
+  if {[regexp $accum_pattern $name -> set field bit]} {
+    set label [format "%02d %d" $set [lsearch $accum_fields $field]]
+    add_bit accum_columns $label $bit $inst
+  } elseif {[regexp $word_pattern $name -> copy bit]} {
+    foreach {field low high} $word_fields {
+      if {$bit >= $low && $bit <= $high} {
+        add_bit word_columns_$copy [lsearch $accum_fields $field] [expr {$bit - $low}] $inst
+      }
+    }
+    if {$copy ni $word_copies} {
+      lappend word_copies $copy
+    }
+  } elseif {[regexp $satd_pattern $name -> path]} {
+    set indexes [regexp -all -inline {\d+} [join [regexp -all -inline {\[\d+\]} $path] ""]]
+    set bit [lindex $indexes end]
+    set lane [lmap index [lrange $indexes 0 end-1] {format %03d $index}]
+    regsub -all {\[\d+\]} $path {} field
+    set rank [lsearch $satd_order [lindex [split $field ./] end]]
+    if {$rank < 0} {
+      set rank [llength $satd_order]
+    }
+    add_bit satd_columns [format "%02d %s %s" $rank $field $lane] $bit $inst
+  }
+}
+
+if {[dict size $accum_columns] == 0} {
+  error "slices: no accumulator register matches $accum_pattern"
+}
+if {[dict size $satd_columns] == 0} {
+  error "slices: no SATD register matches $satd_pattern"
+}
+
+# Put the word copies between the node sets, each ahead of the sets it is
+# nearest to in order.
+set accum_order {}
+set sets [lsort -unique [lmap label [dict keys $accum_columns] {lindex $label 0}]]
+set word_copies [lsort -integer $word_copies]
+set copy_index 0
+foreach set $sets {
+  set set_index [lsearch $sets $set]
+  if {$copy_index < [llength $word_copies] &&
+      $set_index >= $copy_index * [llength $sets] / [llength $word_copies]} {
+    set copy [lindex $word_copies $copy_index]
+    foreach field [lsort -integer [dict keys [set word_columns_$copy]]] {
+      lappend accum_order [list "word $copy $field" [dict get [set word_columns_$copy] $field]]
+    }
+    incr copy_index
+  }
+  foreach label [lsort [dict keys $accum_columns]] {
+    if {[lindex $label 0] eq $set} {
+      lappend accum_order [list "set $label" [dict get $accum_columns $label]]
+    }
+  }
+}
+
+set satd_order_list {}
+foreach label [lsort [dict keys $satd_columns]] {
+  set bits [dict get $satd_columns $label]
+  if {[llength $bits] >= $satd_least_bits} {
+    lappend satd_order_list [list $label $bits]
+  }
+}
+
+# Occupied sites of each row: taps, end caps and the slots handed out so far.
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+proc row_at {x y} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] > $x} {
+      return $row
+    }
+  }
+  return NULL
+}
+
+proc free_x {y x width} {
+  global taken site_step
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach span [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
+      lassign $span low high
+      if {$x < $high && $x + $width > $low} {
+        set x [expr {$high + (($high - $x) % $site_step == 0 ? 0 : $site_step - ($high - $x) % $site_step)}]
+        set moved 1
+      }
+    }
+  }
+  return $x
+}
+
+# Cut a column taller than the given rows into equal pieces, side by side.
+proc split_columns {columns rows} {
+  set result {}
+  foreach column $columns {
+    lassign $column label bits
+    set tallest 0
+    foreach bit $bits {
+      set tallest [expr {max($tallest, [lindex $bit 0] + 1)}]
+    }
+    set pieces [expr {int(ceil(double($tallest) / $rows))}]
+    set piece_rows [expr {int(ceil(double($tallest) / $pieces))}]
+    for {set piece 0} {$piece < $pieces} {incr piece} {
+      set piece_bits {}
+      foreach bit $bits {
+        lassign $bit offset inst
+        if {$offset / $piece_rows == $piece} {
+          lappend piece_bits [list [expr {$offset - $piece * $piece_rows}] $inst]
+        }
+      }
+      lappend result [list "$label $piece" $piece_bits]
+    }
+  }
+  return $result
+}
+
+# Place the columns of one block left to right over its region, bits upwards
+# from the foot of a tier. Tiers are added until the columns are far enough
+# apart for a flop and a site between them, and tall columns are cut to fit.
+proc place_columns {name columns left bottom width height slots_name} {
+  global site_step row_step taken
+  upvar $slots_name slots
+  set widest 0
+  foreach column $columns {
+    foreach bit [lindex $column 1] {
+      set widest [expr {max($widest, [[[lindex $bit 1] getMaster] getWidth])}]
+    }
+  }
+  set rows [expr {$height / $row_step}]
+  for {set tiers 1} {$tiers <= $rows} {incr tiers} {
+    set tier_rows [expr {$rows / $tiers}]
+    set pieces [split_columns $columns $tier_rows]
+    set per_tier [expr {int(ceil(double([llength $pieces]) / $tiers))}]
+    if {$width / $per_tier >= $widest + $site_step} {
+      break
+    }
+  }
+  if {$tiers > $rows} {
+    error "slices: the registers of $name do not fit its region"
+  }
+  set tallest 0
+  foreach column $pieces {
+    foreach bit [lindex $column 1] {
+      set tallest [expr {max($tallest, [lindex $bit 0] + 1)}]
+    }
+  }
+  set columns $pieces
+  set pitch [expr {($width / $per_tier) / $site_step * $site_step}]
+  set bit_rows [expr {max(1, $tier_rows / $tallest)}]
+  puts [format "slices: %s, %d columns in %d tiers, %.3f um apart, a bit every %d rows" \
+    $name [llength $columns] $tiers [dbu_to_um $pitch] $bit_rows]
+
+  set index 0
+  foreach column $columns {
+    set tier [expr {$index / $per_tier}]
+    set x [expr {$left + ($index % $per_tier) * $pitch}]
+    foreach bit [lsort -integer -index 0 [lindex $column 1]] {
+      lassign $bit offset inst
+      set y [expr {$bottom + ($tier * $tier_rows + $offset * $bit_rows) * $row_step}]
+      set inst_width [[$inst getMaster] getWidth]
+      set slot_x [free_x $y $x $inst_width]
+      set row [row_at $slot_x $y]
+      if {$row eq "NULL" || [[$row getBBox] xMax] < $slot_x + $inst_width} {
+        error "slices: no row for [$inst getName] at [dbu_to_um $slot_x] [dbu_to_um $y]"
+      }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $slot_x $y
+      $inst setPlacementStatus FIRM
+      dict lappend taken $y [list $slot_x [expr {$slot_x + $inst_width}]]
+      lappend slots [list [$inst getName] $slot_x $y [$row getOrient]]
+    }
+    incr index
+  }
+}
+
+set core [$block getCoreArea]
+set slots {}
+
+# accumulator array, below the statistics banks' halo
+set stats_bottom [$core yMax]
+foreach inst [macros_of $stats_master] {
+  set stats_bottom [expr {min($stats_bottom, [[$inst getBBox] yMin])}]
+}
+lassign $accum_region accum_x accum_width
+set accum_left [expr {[$core xMin] + [um $accum_x] / $site_step * $site_step}]
+set accum_bottom [expr {[$core yMin] + $row_step}]
+set accum_top [expr {$stats_bottom - [um $macro_halo] - $row_step}]
+set accum_height [expr {($accum_top - $accum_bottom) / $row_step * $row_step}]
+place_columns accumulators $accum_order $accum_left $accum_bottom [um $accum_width] $accum_height slots
+
+# SATD pipeline along the south edge
+lassign $satd_region satd_x satd_width satd_height
+set satd_left [expr {[$core xMin] + [um $satd_x] / $site_step * $site_step}]
+set satd_bottom [expr {[$core yMin] + $row_step}]
+set satd_rows [expr {[um $satd_height] / $row_step * $row_step}]
+place_columns SATD $satd_order_list $satd_left $satd_bottom [um $satd_width] $satd_rows slots
+
+# record the slots for the check after detailed placement
+set file [open $run_dir/slots.tsv w]
+puts $file "# instance\tx\ty\torientation (database units)"
+foreach slot $slots {
+  puts $file [join $slot "\t"]
+}
+close $file
+puts "slices: [llength $slots] registers fixed in their slots, listed in $run_dir/slots.tsv"
+
+save_stage 5_slices

@@ -1,0 +1,22 @@
+# Kolkwitzia-PSE design repair
+
+source [file join [file dirname [info script]] common.tcl]
+open_stage 6_global
+set block [ord::get_db_block]
+
+read_sdc $sdc_layout
+set_layer_parasitics
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
+set_dont_use $repair_dont_use
+run_hook repair
+
+# fix slew, capacitance and fanout, the scan enable's tree included
+estimate_parasitics -placement
+repair_design
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_design_area
+
+save_stage 7_repair

@@ -1,0 +1,19 @@
+# Kolkwitzia-PSE detailed placement
+
+source [file join [file dirname [info script]] common.tcl]
+open_stage 7_repair
+
+read_sdc $sdc_layout
+set_layer_parasitics
+run_hook detail_place
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_design_area
+
+save_stage 8_detail

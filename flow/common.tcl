@@ -1,0 +1,122 @@
+# Kolkwitzia-PSE layout common steps
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# Make passes the run folder and may override the netlist and constraints.
+set run_dir build/pnr/main
+if {[info exists ::env(PNR_RUN)]} {
+  set run_dir $::env(PNR_RUN)
+}
+if {[info exists ::env(PNR_NETLIST)]} {
+  set netlist $::env(PNR_NETLIST)
+}
+if {[info exists ::env(PNR_SDC_LAYOUT)]} {
+  set sdc_layout $::env(PNR_SDC_LAYOUT)
+}
+if {[info exists ::env(PNR_SDC_FUNC)]} {
+  set sdc_func $::env(PNR_SDC_FUNC)
+}
+file mkdir $run_dir/reports
+
+set_thread_count $thread_count
+
+proc tech_lefs {} {
+  set lef $::platform_dir/lef
+  return [list $lef/asap7_tech_1x_201209.lef \
+    $lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $lef/$::stats_master.lef \
+    $lef/$::queue_master.lef \
+    $lef/$::record_master.lef]
+}
+
+proc read_slow_libraries {} {
+  set lib $::platform_dir/lib/NLDM
+  foreach vt {RVT LVT SLVT} {
+    read_liberty $lib/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    read_liberty $lib/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $lib/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  }
+  foreach master [list $::stats_master $::queue_master $::record_master] {
+    read_liberty $lib/$master.lib
+  }
+}
+
+proc stage_file {name extension} {
+  return $::run_dir/$name.$extension
+}
+
+proc open_stage {name} {
+  read_slow_libraries
+  read_db [stage_file $name odb]
+}
+
+proc save_stage {name} {
+  write_db [stage_file $name odb]
+  write_def [stage_file $name def]
+  puts "stage $name saved in $::run_dir"
+}
+
+# Source the router's own settings for a step when make names a hook folder.
+proc run_hook {name} {
+  if {![info exists ::env(PNR_HOOKS)]} {
+    return
+  }
+  set hook $::env(PNR_HOOKS)/$name.tcl
+  if {[file exists $hook]} {
+    puts "hook $hook"
+    uplevel #0 [list source $hook]
+  }
+}
+
+proc set_layer_parasitics {} {
+  source $::platform_dir/setRC.tcl
+}
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu_to_um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Round a length down to a whole number of steps.
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# Instance names keep the netlist's escapes (u_satd\/data_q\[3\]); match
+# registers on the name without them.
+proc plain_name {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_inst_names $found]
+}
+
+proc compare_inst_names {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
+# Square at the north-east corner of the core, on whole rows and sites.
+proc keepout_box {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set short [dbu_to_um [expr {min([$core dx], [$core dy])}]]
+  set side [um [snap_down [expr {$short * $::keepout_fraction}] $::row_height]]
+  return [list [expr {[$core xMax] - $side}] [expr {[$core yMax] - $side}] [$core xMax] [$core yMax]]
+}

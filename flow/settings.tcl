@@ -1,0 +1,93 @@
+# Kolkwitzia-PSE layout settings
+#
+# Plain "set name value" lines only: scripts/check_floorplan.py reads this
+# file too.
+
+# platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set thread_count 4
+
+# inputs
+set netlist build/synth/kpse.v
+set sdc_layout constraints/kpse_flow.sdc
+set sdc_func constraints/kpse_func.sdc
+set top kpse
+
+# floorplan
+set core_utilization 53
+set core_aspect 1.6
+set core_margin 2.16
+set keepout_fraction 0.2
+set macro_halo 2.16
+
+# statistics banks, against the north edge, facing across the channel
+set stats_master fakeram_256x128
+set stats_west_um 30.24
+set stats_channel_um 20.304
+set stats_orientations {MY R0}
+
+# queue macro, between the statistics and record banks, pins west towards
+# the scheduler
+set queue_master fakeregfile_128x64
+set queue_y_fraction 0.40
+set queue_orientation R0
+
+# record banks, side by side above the SATD band, pins west towards
+# decision and drain
+set record_master fakeram7_256x32
+set record_east_um 19.44
+set record_gap_um 10.8
+set record_south_um 34.56
+set record_orientations {R0 R0}
+
+# pins
+set pin_file flow/kpse.pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_end_margin 2.0
+
+# power grid
+set grid_pin_layer M9
+set grid_m5 {0.12 10.8 1.08}
+set grid_m6 {0.288 10.8 2.16}
+set grid_m7 {0.544 21.6 4.32}
+set grid_m8 {1.6 21.6 6.48}
+set grid_m9 {1.6 21.6 8.64}
+set grid_macro_m5 {0.12 2.16 0.54}
+set grid_cut_pitch_m6_m7 0.08
+set grid_cut_pitch_m8_m9 0.114
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_limit_um 30
+
+# scan
+set scan_flop_pattern {^DFFHQNx([0-9]+)_ASAP7_75t_(R|L|SL)$}
+set scan_tie_master TIELOx1_ASAP7_75t_R
+set scan_enable_port scan_en
+set scan_chains 9
+
+# slices: x and width from the core's west edge, the accumulators below the
+# statistics banks, the SATD registers from the south edge up
+set accum_region {6.48 86.4}
+set satd_region {95.04 77.76 29.7}
+set slice_row_tolerance 1
+set slice_site_tolerance 2
+
+# placement
+set place_density 0.60
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
+
+# routing
+set signal_layer_bottom M2
+set signal_layer_top M7
+set clock_layer_bottom M4
+set supply_layer_top M9
+
+# timing report
+set ocv_derate 0.05
+set macro_derate 0.10
