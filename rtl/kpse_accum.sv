@@ -1,0 +1,167 @@
+// Node set accumulators
+
+module kpse_accum
+  import kpse_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     scan_en,
+  input  logic                     word_valid,
+  input  logic                     word_first,
+  input  logic                     word_last,
+  input  logic [73:0]              word_data,
+  input  logic [3:0]               word_bx,
+  input  logic [3:0]               word_by,
+  input  logic [2:0]               node_log2w,
+  input  logic [2:0]               node_log2h,
+  output logic [NODE_SETS*106-1:0] sets,
+  output logic                     sets_valid
+);
+
+  // The word register is kept in copies, each feeding a run of adjacent
+  // sets, so that no word bit drives all fifteen adders.
+  localparam int WORD_COPIES = 3;
+  localparam int SETS_PER_COPY = (NODE_SETS + WORD_COPIES - 1) / WORD_COPIES;
+
+  logic [4:0]  node_width;
+  logic [4:0]  node_height;
+  logic [4:0]  column;
+  logic [4:0]  row;
+  logic        right;
+  logic        bottom;
+  logic        column_before_quarter;
+  logic        column_before_three_quarters;
+  logic        row_before_quarter;
+  logic        row_before_three_quarters;
+  logic [NODE_SETS-1:0] select;
+
+  logic                 word_clk;
+  logic [73:0]          word_copy_q [WORD_COPIES];
+  logic [NODE_SETS-1:0] select_q;
+  logic [NODE_SETS-1:0] restart_q;
+  logic                 word_valid_q;
+  logic                 word_last_q;
+  logic                 sets_valid_q;
+
+  logic [NODE_SETS-1:0] set_enable;
+  logic [NODE_SETS-1:0] set_clk;
+
+  // choose one child of each split type
+  assign node_width = 5'd1 << node_log2w;
+  assign node_height = 5'd1 << node_log2h;
+  assign column = {1'b0, word_bx};
+  assign row = {1'b0, word_by};
+  assign right = column >= (node_width >> 1);
+  assign bottom = row >= (node_height >> 1);
+  assign column_before_quarter = column < (node_width >> 2);
+  assign column_before_three_quarters = column < ((node_width >> 1) + (node_width >> 2));
+  assign row_before_quarter = row < (node_height >> 2);
+  assign row_before_three_quarters = row < ((node_height >> 1) + (node_height >> 2));
+
+  assign select[0] = 1'b1;
+  assign select[1] = !bottom && !right;
+  assign select[2] = !bottom && right;
+  assign select[3] = bottom && !right;
+  assign select[4] = bottom && right;
+  assign select[5] = !bottom;
+  assign select[6] = bottom;
+  assign select[7] = !right;
+  assign select[8] = right;
+  assign select[9] = row_before_quarter;
+  assign select[10] = !row_before_quarter && row_before_three_quarters;
+  assign select[11] = !row_before_three_quarters;
+  assign select[12] = column_before_quarter;
+  assign select[13] = !column_before_quarter && column_before_three_quarters;
+  assign select[14] = !column_before_three_quarters;
+
+  // register the word and its selections
+  kpse_clock_gate u_word_gate (
+    .clk    (clk),
+    .enable (word_valid | rst),
+    .scan_en(scan_en),
+    .gclk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (rst) begin
+      for (int c = 0; c < WORD_COPIES; c++) begin
+        word_copy_q[c] <= '0;
+      end
+      select_q <= '0;
+      restart_q <= '0;
+    end else begin
+      for (int c = 0; c < WORD_COPIES; c++) begin
+        word_copy_q[c] <= word_data;
+      end
+      select_q <= select;
+      restart_q <= {NODE_SETS{word_first}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_valid_q <= 1'b0;
+      word_last_q <= 1'b0;
+      sets_valid_q <= 1'b0;
+    end else begin
+      word_valid_q <= word_valid;
+      word_last_q <= word_last;
+      sets_valid_q <= word_valid_q && word_last_q;
+    end
+  end
+
+  // accumulate; a set's clock runs only when the word adds to it or restarts it
+  for (genvar j = 0; j < NODE_SETS; j++) begin : u_set
+    localparam int COPY = j / SETS_PER_COPY;
+
+    logic [23:0] sum_q;
+    logic [33:0] sq_q;
+
+    assign set_enable[j] = rst || (word_valid_q && (select_q[j] || restart_q[j]));
+
+    kpse_clock_gate u_gate (
+      .clk    (clk),
+      .enable (set_enable[j]),
+      .scan_en(scan_en),
+      .gclk   (set_clk[j])
+    );
+
+    always_ff @(posedge set_clk[j]) begin
+      if (rst) begin
+        sum_q <= '0;
+        sq_q <= '0;
+      end else begin
+        sum_q <= (restart_q[j] ? 24'd0 : sum_q) + (select_q[j] ? {8'd0, word_copy_q[COPY][15:0]} : 24'd0);
+        sq_q <= (restart_q[j] ? 34'd0 : sq_q) + (select_q[j] ? {8'd0, word_copy_q[COPY][41:16]} : 34'd0);
+      end
+    end
+
+    assign sets[106*j +: 24] = sum_q;
+    assign sets[106*j+24 +: 34] = sq_q;
+
+    // Only the node's own set carries gradients, because only the direction
+    // check reads them. The children's gradient fields read 0.
+    if (j == 0) begin : u_gradient
+      logic [23:0] gh_q;
+      logic [23:0] gv_q;
+
+      always_ff @(posedge set_clk[j]) begin
+        if (rst) begin
+          gh_q <= '0;
+          gv_q <= '0;
+        end else begin
+          gh_q <= (restart_q[j] ? 24'd0 : gh_q) + {8'd0, word_copy_q[COPY][57:42]};
+          gv_q <= (restart_q[j] ? 24'd0 : gv_q) + {8'd0, word_copy_q[COPY][73:58]};
+        end
+      end
+
+      assign sets[106*j+58 +: 24] = gh_q;
+      assign sets[106*j+82 +: 24] = gv_q;
+    end else begin : u_no_gradient
+      assign sets[106*j+58 +: 48] = '0;
+    end
+  end
+
+  assign sets_valid = sets_valid_q;
+
+endmodule

@@ -1,0 +1,464 @@
+// Split checks, ranking and funding
+
+module kpse_prune
+  import kpse_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // The children's gradient fields are not read.
+  input  logic [NODE_SETS*106-1:0] sets,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                     sets_valid,
+  // The node size must be stable from the node's first word, as kpse_accum
+  // needs it, because the evaluators' shift is registered from it.
+  input  logic [2:0]               node_log2w,
+  input  logic [2:0]               node_log2h,
+  input  logic [1:0]               node_mtt,
+  input  logic [1:0]               node_middle,
+  input  logic [15:0]              flat_threshold,
+  input  logic [15:0]              gain_threshold,
+  input  logic [4:0]               dir_threshold,
+  input  logic [15:0]              avail_blocks,
+  input  logic [8:0]               avail_records,
+  output logic                     mask_valid,
+  output logic [4:0]               funded,
+  output logic [5*16-1:0]          grant_blocks,
+  output logic [5*9-1:0]           grant_records,
+  output logic [15:0]              leftover_blocks,
+  output logic [8:0]               leftover_records
+);
+
+  // Cycles from sets_valid to mask_valid: the sets are issued over
+  // EVAL_CYCLES, each variance is registered 2 cycles after its issue, the
+  // children's sums take 1 cycle and the funding 5, one rank a cycle.
+  localparam int PRUNE_LATENCY = EVAL_CYCLES + 7;
+  localparam int FUND_FIRST = EVAL_CYCLES + 2;
+  localparam int FUND_LAST = EVAL_CYCLES + 6;
+  localparam int SPLITS = 5;
+
+  localparam int SPLIT_QT_INDEX = 0;
+  localparam int SPLIT_BT_H_INDEX = 1;
+  localparam int SPLIT_BT_V_INDEX = 2;
+  localparam int SPLIT_TT_H_INDEX = 3;
+  localparam int SPLIT_TT_V_INDEX = 4;
+
+  // samples of each set, as a drop from the node's log2
+  localparam logic [1:0] SHIFT_DROP [NODE_SETS] = '{
+    2'd0, 2'd2, 2'd2, 2'd2, 2'd2, 2'd1, 2'd1, 2'd1, 2'd1, 2'd2, 2'd1, 2'd2, 2'd2, 2'd1, 2'd2
+  };
+
+  localparam logic [8:0] MIN_RECORDS [SPLITS] = '{9'd4, 9'd2, 9'd2, 9'd3, 9'd3};
+
+  // child needs, indexed by {log2 width, log2 height} in blocks
+  typedef logic [63:0][10:0] blocks_table_t;
+  typedef logic [63:0][8:0] records_table_t;
+
+  function automatic blocks_table_t make_blocks_table();
+    blocks_table_t table_value;
+    table_value = '0;
+    for (int w = 0; w <= 4; w++) begin
+      for (int h = 0; h <= 4; h++) begin
+        int shorter;
+        shorter = (w < h) ? w : h;
+        table_value[8*w+h] = 11'((1 << (w + h)) * (shorter + 1));
+      end
+    end
+    return table_value;
+  endfunction
+
+  function automatic records_table_t make_records_table();
+    records_table_t table_value;
+    table_value = '0;
+    for (int w = 0; w <= 4; w++) begin
+      for (int h = 0; h <= 4; h++) begin
+        int shorter;
+        int longer;
+        shorter = (w < h) ? w : h;
+        longer = (w < h) ? h : w;
+        table_value[8*w+h] = 9'((1 << (longer - shorter)) * ((1 << (2 * shorter + 2)) - 1) / 3);
+      end
+    end
+    return table_value;
+  endfunction
+
+  localparam blocks_table_t CHILD_BLOCKS = make_blocks_table();
+  localparam records_table_t CHILD_RECORDS = make_records_table();
+
+  // sequencing
+  logic       active_q;
+  logic [4:0] phase_q;
+  logic       mask_valid_q;
+  logic       issue;
+  logic [4:0] group;
+  logic       fund_step;
+
+  // evaluators
+  logic [23:0] set_sum [NODE_SETS];
+  logic [33:0] set_sq [NODE_SETS];
+  logic [23:0] node_gh;
+  logic [23:0] node_gv;
+  logic [3:0]  node_shift_q;
+  logic [3:0]  set_shift [NODE_SETS];
+
+  logic        eval_in_valid [EVALUATORS];
+  logic [23:0] eval_sum [EVALUATORS];
+  logic [33:0] eval_sq [EVALUATORS];
+  logic [3:0]  eval_shift [EVALUATORS];
+  logic        eval_out_valid [EVALUATORS];
+  logic [19:0] eval_var [EVALUATORS];
+
+  logic [19:0] var_q [NODE_SETS];
+
+  // node constants
+  logic [15:0] flat_q;
+  logic [15:0] gain_q;
+  logic [4:0]  dir_q;
+
+  logic [2:0]  width_less_1;
+  logic [2:0]  width_less_2;
+  logic [2:0]  height_less_1;
+  logic [2:0]  height_less_2;
+  logic [SPLITS-1:0] legal;
+  logic [10:0] need_blocks [SPLITS];
+  logic [8:0]  need_records [SPLITS];
+
+  logic [SPLITS-1:0] legal_q;
+  logic [10:0] need_blocks_q [SPLITS];
+  logic [8:0]  need_records_q [SPLITS];
+  logic [15:0] area_mask_q;
+
+  // features
+  logic [28:0] weighted_gh_q;
+  logic [28:0] weighted_gv_q;
+  logic        dir_h_ok_q;
+  logic        dir_v_ok_q;
+  logic        flat_ok_q;
+  logic [20:0] gain_limit_q;
+  logic [19:0] child_var_q [SPLITS];
+
+  // ranking and funding
+  logic [SPLITS-1:0] dir_ok;
+  logic [SPLITS-1:0] gain_ok;
+  logic [SPLITS-1:0] survive;
+  logic [SPLITS-1:0] pending;
+  logic [SPLITS-1:0] ahead [SPLITS];
+  logic [SPLITS-1:0] best;
+  logic              fit_blocks;
+  logic [SPLITS-1:0] take;
+  logic [16:0] blocks_difference [SPLITS];
+  logic [9:0]  records_difference [SPLITS];
+  logic [15:0] blocks_after [SPLITS];
+  logic [8:0]  records_after [SPLITS];
+  logic [10:0] blocks_grant [SPLITS];
+  logic [8:0]  records_grant [SPLITS];
+  logic [15:0] blocks_next;
+  logic [8:0]  records_next;
+
+  logic [15:0] blocks_q;
+  logic [8:0]  records_q;
+  logic [SPLITS-1:0] remaining_q;
+  logic [SPLITS-1:0] funded_q;
+  logic [10:0] grant_blocks_q [SPLITS];
+  logic [8:0]  grant_records_q [SPLITS];
+
+  // count the phases of one node
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active_q <= 1'b0;
+      phase_q <= '0;
+      mask_valid_q <= 1'b0;
+    end else begin
+      mask_valid_q <= active_q && !sets_valid && phase_q == 5'(PRUNE_LATENCY - 1);
+      if (sets_valid) begin
+        active_q <= 1'b1;
+        phase_q <= 5'd1;
+      end else if (active_q) begin
+        if (phase_q == 5'(PRUNE_LATENCY - 1)) begin
+          active_q <= 1'b0;
+          phase_q <= '0;
+        end else begin
+          phase_q <= phase_q + 5'd1;
+        end
+      end
+    end
+  end
+
+  assign issue = sets_valid || (active_q && phase_q < 5'(EVAL_CYCLES));
+  assign group = sets_valid ? 5'd0 : phase_q;
+  assign fund_step = active_q && !sets_valid && phase_q >= 5'(FUND_FIRST) && phase_q <= 5'(FUND_LAST);
+
+  // unpack the sets
+  always_comb begin
+    for (int j = 0; j < NODE_SETS; j++) begin
+      set_sum[j] = sets[106*j +: 24];
+      set_sq[j] = sets[106*j+24 +: 34];
+    end
+  end
+
+  assign node_gh = sets[58 +: 24];
+  assign node_gv = sets[82 +: 24];
+
+  // Register the node's shift ahead of sets_valid, which the first issue
+  // cycle needs, to keep the size adder out of the evaluators' input path.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      node_shift_q <= '0;
+    end else begin
+      node_shift_q <= 4'd6 + {1'b0, node_log2w} + {1'b0, node_log2h};
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < NODE_SETS; j++) begin
+      set_shift[j] = node_shift_q - {2'd0, SHIFT_DROP[j]};
+    end
+  end
+
+  // issue set k * EVALUATORS + e to evaluator e in cycle k
+  always_comb begin
+    for (int e = 0; e < EVALUATORS; e++) begin
+      eval_in_valid[e] = 1'b0;
+      eval_sum[e] = '0;
+      eval_sq[e] = '0;
+      eval_shift[e] = '0;
+      for (int k = 0; k < EVAL_CYCLES; k++) begin
+        if (k * EVALUATORS + e < NODE_SETS && issue && group == 5'(k)) begin
+          eval_in_valid[e] = 1'b1;
+          eval_sum[e] = set_sum[k*EVALUATORS+e];
+          eval_sq[e] = set_sq[k*EVALUATORS+e];
+          eval_shift[e] = set_shift[k*EVALUATORS+e];
+        end
+      end
+    end
+  end
+
+  for (genvar e = 0; e < EVALUATORS; e++) begin : u_eval
+    kpse_eval u_unit (
+      .clk      (clk),
+      .rst      (rst),
+      .in_valid (eval_in_valid[e]),
+      .in_sum   (eval_sum[e]),
+      .in_sq    (eval_sq[e]),
+      .in_shift (eval_shift[e]),
+      .out_valid(eval_out_valid[e]),
+      .out_var  (eval_var[e])
+    );
+  end
+
+  // register each variance in the cycle after its issue cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int j = 0; j < NODE_SETS; j++) begin
+        var_q[j] <= '0;
+      end
+    end else begin
+      for (int j = 0; j < NODE_SETS; j++) begin
+        if (active_q && !sets_valid && eval_out_valid[j % EVALUATORS] && phase_q == 5'(j / EVALUATORS + 1)) begin
+          var_q[j] <= eval_var[j % EVALUATORS];
+        end
+      end
+    end
+  end
+
+  // hold the thresholds of the node
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flat_q <= '0;
+      gain_q <= '0;
+      dir_q <= '0;
+    end else if (sets_valid) begin
+      flat_q <= flat_threshold;
+      gain_q <= gain_threshold;
+      dir_q <= dir_threshold;
+    end
+  end
+
+  // check legality and look up the needs
+  assign width_less_1 = node_log2w - 3'd1;
+  assign width_less_2 = node_log2w - 3'd2;
+  assign height_less_1 = node_log2h - 3'd1;
+  assign height_less_2 = node_log2h - 3'd2;
+
+  always_comb begin
+    legal[SPLIT_QT_INDEX] = node_log2w == node_log2h && node_log2w >= 3'd1 && node_mtt == 2'd0;
+    legal[SPLIT_BT_H_INDEX] = node_log2h >= 3'd1 && node_mtt != 2'd3 && !(node_log2w == 3'd4 && node_log2h <= 3'd3) && node_middle != 2'd1;
+    legal[SPLIT_BT_V_INDEX] = node_log2w >= 3'd1 && node_mtt != 2'd3 && !(node_log2h == 3'd4 && node_log2w <= 3'd3) && node_middle != 2'd2;
+    legal[SPLIT_TT_H_INDEX] = node_log2h >= 3'd2 && node_log2w <= 3'd3 && node_log2h <= 3'd3 && node_mtt != 2'd3;
+    legal[SPLIT_TT_V_INDEX] = node_log2w >= 3'd2 && node_log2w <= 3'd3 && node_log2h <= 3'd3 && node_mtt != 2'd3;
+
+    need_blocks[SPLIT_QT_INDEX] = {CHILD_BLOCKS[{width_less_1, height_less_1}][8:0], 2'd0};
+    need_blocks[SPLIT_BT_H_INDEX] = {CHILD_BLOCKS[{node_log2w, height_less_1}][9:0], 1'b0};
+    need_blocks[SPLIT_BT_V_INDEX] = {CHILD_BLOCKS[{width_less_1, node_log2h}][9:0], 1'b0};
+    need_blocks[SPLIT_TT_H_INDEX] = {CHILD_BLOCKS[{node_log2w, height_less_2}][9:0], 1'b0} + CHILD_BLOCKS[{node_log2w, height_less_1}];
+    need_blocks[SPLIT_TT_V_INDEX] = {CHILD_BLOCKS[{width_less_2, node_log2h}][9:0], 1'b0} + CHILD_BLOCKS[{width_less_1, node_log2h}];
+
+    need_records[SPLIT_QT_INDEX] = {CHILD_RECORDS[{width_less_1, height_less_1}][6:0], 2'd0};
+    need_records[SPLIT_BT_H_INDEX] = {CHILD_RECORDS[{node_log2w, height_less_1}][7:0], 1'b0};
+    need_records[SPLIT_BT_V_INDEX] = {CHILD_RECORDS[{width_less_1, node_log2h}][7:0], 1'b0};
+    need_records[SPLIT_TT_H_INDEX] = {CHILD_RECORDS[{node_log2w, height_less_2}][7:0], 1'b0} + CHILD_RECORDS[{node_log2w, height_less_1}];
+    need_records[SPLIT_TT_V_INDEX] = {CHILD_RECORDS[{width_less_2, node_log2h}][7:0], 1'b0} + CHILD_RECORDS[{width_less_1, node_log2h}];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      legal_q <= '0;
+      area_mask_q <= '0;
+      for (int s = 0; s < SPLITS; s++) begin
+        need_blocks_q[s] <= '0;
+        need_records_q[s] <= '0;
+      end
+    end else begin
+      legal_q <= legal;
+      area_mask_q <= ~((16'd1 << ({1'b0, node_log2w} + {1'b0, node_log2h})) - 16'd1);
+      for (int s = 0; s < SPLITS; s++) begin
+        need_blocks_q[s] <= need_blocks[s];
+        need_records_q[s] <= need_records[s];
+      end
+    end
+  end
+
+  // compare the gradients, then the node's variance with its thresholds
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      weighted_gh_q <= '0;
+      weighted_gv_q <= '0;
+      dir_h_ok_q <= 1'b0;
+      dir_v_ok_q <= 1'b0;
+      flat_ok_q <= 1'b0;
+      gain_limit_q <= '0;
+    end else begin
+      weighted_gh_q <= 29'(dir_q) * 29'(node_gh);
+      weighted_gv_q <= 29'(dir_q) * 29'(node_gv);
+      dir_h_ok_q <= {1'b0, node_gv, 4'd0} >= weighted_gh_q;
+      dir_v_ok_q <= {1'b0, node_gh, 4'd0} >= weighted_gv_q;
+      flat_ok_q <= var_q[0] >= {4'd0, flat_q};
+      gain_limit_q <= {1'b0, var_q[0]} - {5'd0, gain_q};
+    end
+  end
+
+  // sum the children's variances, each scaled by its share of the node
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 0; s < SPLITS; s++) begin
+        child_var_q[s] <= '0;
+      end
+    end else begin
+      child_var_q[SPLIT_QT_INDEX] <= {2'd0, var_q[1][19:2]} + {2'd0, var_q[2][19:2]} + {2'd0, var_q[3][19:2]} + {2'd0, var_q[4][19:2]};
+      child_var_q[SPLIT_BT_H_INDEX] <= {1'b0, var_q[5][19:1]} + {1'b0, var_q[6][19:1]};
+      child_var_q[SPLIT_BT_V_INDEX] <= {1'b0, var_q[7][19:1]} + {1'b0, var_q[8][19:1]};
+      child_var_q[SPLIT_TT_H_INDEX] <= {2'd0, var_q[9][19:2]} + {1'b0, var_q[10][19:1]} + {2'd0, var_q[11][19:2]};
+      child_var_q[SPLIT_TT_V_INDEX] <= {2'd0, var_q[12][19:2]} + {1'b0, var_q[13][19:1]} + {2'd0, var_q[14][19:2]};
+    end
+  end
+
+  // Rank by the children's sum, lowest first, which is the gain highest
+  // first because every split shares the node's variance. The gain check
+  // G >= threshold is the sum against the node's variance less the threshold.
+  always_comb begin
+    dir_ok[SPLIT_QT_INDEX] = 1'b1;
+    dir_ok[SPLIT_BT_H_INDEX] = dir_h_ok_q;
+    dir_ok[SPLIT_BT_V_INDEX] = dir_v_ok_q;
+    dir_ok[SPLIT_TT_H_INDEX] = dir_h_ok_q;
+    dir_ok[SPLIT_TT_V_INDEX] = dir_v_ok_q;
+
+    for (int s = 0; s < SPLITS; s++) begin
+      gain_ok[s] = !gain_limit_q[20] && {1'b0, child_var_q[s]} <= gain_limit_q;
+    end
+
+    survive = legal_q & dir_ok & gain_ok & {SPLITS{flat_ok_q}};
+    pending = remaining_q & survive;
+
+    // compare each pair once; a tie ranks the lower code first
+    for (int t = 0; t < SPLITS; t++) begin
+      ahead[t] = '0;
+    end
+    for (int t = 0; t < SPLITS; t++) begin
+      for (int s = t + 1; s < SPLITS; s++) begin
+        ahead[t][s] = child_var_q[t] <= child_var_q[s];
+        ahead[s][t] = !ahead[t][s];
+      end
+    end
+
+    for (int s = 0; s < SPLITS; s++) begin
+      best[s] = pending[s];
+      for (int t = 0; t < SPLITS; t++) begin
+        if (pending[t] && ahead[t][s]) begin
+          best[s] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // fund the best pending split if its minimum fits
+  always_comb begin
+    fit_blocks = |(blocks_q & area_mask_q);
+
+    for (int s = 0; s < SPLITS; s++) begin
+      take[s] = best[s] && fit_blocks && records_q >= MIN_RECORDS[s];
+
+      blocks_difference[s] = {1'b0, blocks_q} - {6'd0, need_blocks_q[s]};
+      records_difference[s] = {1'b0, records_q} - {1'b0, need_records_q[s]};
+      blocks_after[s] = blocks_difference[s][16] ? 16'd0 : blocks_difference[s][15:0];
+      records_after[s] = records_difference[s][9] ? 9'd0 : records_difference[s][8:0];
+      blocks_grant[s] = blocks_difference[s][16] ? blocks_q[10:0] : need_blocks_q[s];
+      records_grant[s] = records_difference[s][9] ? records_q : need_records_q[s];
+    end
+
+    blocks_next = (take == '0) ? blocks_q : 16'd0;
+    records_next = (take == '0) ? records_q : 9'd0;
+    for (int s = 0; s < SPLITS; s++) begin
+      if (take[s]) begin
+        blocks_next = blocks_next | blocks_after[s];
+        records_next = records_next | records_after[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      blocks_q <= '0;
+      records_q <= '0;
+      remaining_q <= '0;
+      funded_q <= '0;
+      for (int s = 0; s < SPLITS; s++) begin
+        grant_blocks_q[s] <= '0;
+        grant_records_q[s] <= '0;
+      end
+    end else if (sets_valid) begin
+      blocks_q <= avail_blocks;
+      records_q <= avail_records;
+      remaining_q <= '1;
+      funded_q <= '0;
+      for (int s = 0; s < SPLITS; s++) begin
+        grant_blocks_q[s] <= '0;
+        grant_records_q[s] <= '0;
+      end
+    end else if (fund_step) begin
+      blocks_q <= blocks_next;
+      records_q <= records_next;
+      remaining_q <= remaining_q & ~best;
+      funded_q <= funded_q | take;
+      for (int s = 0; s < SPLITS; s++) begin
+        if (take[s]) begin
+          grant_blocks_q[s] <= blocks_grant[s];
+          grant_records_q[s] <= records_grant[s];
+        end
+      end
+    end
+  end
+
+  // outputs
+  assign mask_valid = mask_valid_q;
+  assign funded = funded_q;
+  assign leftover_blocks = blocks_q;
+  assign leftover_records = records_q;
+
+  always_comb begin
+    for (int s = 0; s < SPLITS; s++) begin
+      grant_blocks[16*s +: 16] = {5'd0, grant_blocks_q[s]};
+      grant_records[9*s +: 9] = grant_records_q[s];
+    end
+  end
+
+endmodule
