@@ -77,7 +77,7 @@ result() {
 }
 
 # Lint each unit
-for unit in kpse_satd kpse_cost; do
+for unit in kpse_satd kpse_cost kpse_decide kpse_drain; do
   if [ ! -f "$root/rtl/$unit.sv" ]; then
     result "lint $unit (no source)" 1
     continue
@@ -100,7 +100,7 @@ run_bench() {
   shift
   echo "build: $bench"
   rm -rf "$bench"
-  if ! verilator --binary --timing -Wno-fatal -j "$jobs" --timescale 1ns/1ps \
+  if ! verilator --binary --timing --assert -Wno-fatal -j "$jobs" --timescale 1ns/1ps \
       --top-module "$bench" -Mdir "$bench" -o sim "$@" > "$bench.build.log" 2>&1; then
     tail -20 "$bench.build.log"
     result "$bench (build)" 1
@@ -117,6 +117,9 @@ run_bench() {
 
 run_bench tb_kpse_satd "$root/rtl/kpse_pkg.sv" $gate_files "$root/rtl/kpse_satd.sv" \
   "$root/rtl/kpse_cost.sv" "$root/tests/unit/tb_kpse_satd.sv"
+
+run_bench tb_kpse_decide_drain "$root/rtl/kpse_pkg.sv" $record_files "$root/rtl/kpse_decide.sv" \
+  "$root/rtl/kpse_drain.sv" "$root/tests/unit/tb_kpse_decide_drain.sv"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

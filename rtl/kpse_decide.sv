@@ -1,0 +1,360 @@
+// Decision unit
+
+module kpse_decide
+  import kpse_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  input  event_t      event_data,
+  input  logic        event_valid,
+  output logic        event_ready,
+
+  input  logic        cost_valid,
+  output logic        cost_ready,
+  input  logic [23:0] cost_value,
+
+  output abandon_t    abandon,
+  output logic        abandon_valid,
+
+  output logic        record_wr_en,
+  output logic        record_wr_bank,
+  output logic [7:0]  record_wr_addr,
+  output logic [31:0] record_wr_data,
+
+  output logic        done_valid,
+  input  logic        done_ready,
+  output logic        done_parity,
+  output logic [8:0]  done_count,
+  output logic        done_error,
+  output logic [3:0]  done_valid_w,
+  output logic [3:0]  done_valid_h,
+  output logic [15:0] done_number
+);
+
+  // Records
+  //
+  //   Bits     Field   Value
+  //   [23:0]   COST    best cost of the node's subtree
+  //   [28:24]  CODE    6 * (GROUP - 1) + SPLIT, or SPLIT for the CTU
+  //   [31:29]  DEPTH   depth in the popped tree, 0 for the CTU
+  //
+  // GROUP is the split code through which the node was pushed (1 to 5) and
+  // SPLIT its best split (0 to 5). A record is written at address pop index
+  // of bank parity when its node closes.
+
+  localparam int EVENT_DEPTH = 32;
+  localparam int ENDING_DEPTH = 4;
+  localparam logic [23:0] COST_MAX = 24'hFFFFFF;
+
+  // event fields kept for every event
+  typedef struct packed {
+    logic       end_ctu;
+    logic       parity;
+    logic       priced;
+    logic       last;
+    logic [2:0] depth;
+    logic [2:0] group;
+  } step_t;
+
+  // event fields kept for end events
+  typedef struct packed {
+    logic        error;
+    logic [3:0]  valid_w;
+    logic [3:0]  valid_h;
+    logic [15:0] number;
+  } ending_t;
+
+  function automatic logic [4:0] group_base(input logic [2:0] group);
+    case (group)
+      SPLIT_BT_H: return 5'd6;
+      SPLIT_BT_V: return 5'd12;
+      SPLIT_TT_H: return 5'd18;
+      SPLIT_TT_V: return 5'd24;
+      default: return 5'd0;
+    endcase
+  endfunction
+
+  logic event_take;
+  logic head_pop;
+  logic head_load;
+  logic do_close;
+  logic do_open;
+  logic do_finish;
+
+  assign event_take = event_valid & event_ready;
+
+  // Event queue
+
+  step_t      event_q [EVENT_DEPTH];
+  logic [4:0] event_wr_ptr_q;
+  logic [4:0] event_rd_ptr_q;
+  logic [5:0] event_count_q;
+  logic [5:0] event_count_next;
+  ending_t    ending_q [ENDING_DEPTH];
+  logic [1:0] ending_wr_ptr_q;
+  logic [1:0] ending_rd_ptr_q;
+  logic [2:0] ending_count_q;
+  logic [2:0] ending_count_next;
+  step_t      head_q;
+  logic       head_valid_q;
+  ending_t    ending_head;
+
+  assign head_load = (!head_valid_q | head_pop) & (event_count_q != 6'd0);
+  assign event_count_next = event_count_q + {5'd0, event_take} - {5'd0, head_load};
+  assign ending_count_next = ending_count_q + {2'd0, event_take & event_data.end_ctu} - {2'd0, do_finish};
+  assign ending_head = ending_q[ending_rd_ptr_q];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_wr_ptr_q <= 5'd0;
+      event_rd_ptr_q <= 5'd0;
+      event_count_q <= 6'd0;
+      ending_wr_ptr_q <= 2'd0;
+      ending_rd_ptr_q <= 2'd0;
+      ending_count_q <= 3'd0;
+      head_valid_q <= 1'b0;
+      event_ready <= 1'b0;
+    end else begin
+      if (event_take) begin
+        event_wr_ptr_q <= event_wr_ptr_q + 5'd1;
+      end
+      if (event_take & event_data.end_ctu) begin
+        ending_wr_ptr_q <= ending_wr_ptr_q + 2'd1;
+      end
+      if (head_load) begin
+        event_rd_ptr_q <= event_rd_ptr_q + 5'd1;
+      end
+      if (do_finish) begin
+        ending_rd_ptr_q <= ending_rd_ptr_q + 2'd1;
+      end
+      event_count_q <= event_count_next;
+      ending_count_q <= ending_count_next;
+      if (head_load) begin
+        head_valid_q <= 1'b1;
+      end else if (head_pop) begin
+        head_valid_q <= 1'b0;
+      end
+      event_ready <= (event_count_next < 6'(EVENT_DEPTH)) & (ending_count_next < 3'(ENDING_DEPTH));
+    end
+  end
+
+  // queue entries and head, qualified by the pointers and head_valid_q
+  always_ff @(posedge clk) begin
+    if (event_take) begin
+      event_q[event_wr_ptr_q] <= {event_data.end_ctu, event_data.parity, event_data.priced, event_data.last, event_data.depth, event_data.group};
+    end
+    if (event_take & event_data.end_ctu) begin
+      ending_q[ending_wr_ptr_q] <= {event_data.error, event_data.valid_w, event_data.valid_h, event_data.number};
+    end
+    if (head_load) begin
+      head_q <= event_q[event_rd_ptr_q];
+    end
+  end
+
+  // Actions on the head event
+
+  logic [2:0] open_count_q;
+  logic       pass_q;
+  logic [2:0] close_limit;
+  logic       need_close;
+  logic       free;
+
+  // An event at depth d first closes every open node at depth d or deeper,
+  // one a cycle, each followed by a pass to its parent.
+  assign close_limit = head_q.end_ctu ? 3'd0 : head_q.depth;
+  assign need_close = open_count_q > close_limit;
+  assign free = head_valid_q & !pass_q;
+
+  assign do_close = free & need_close;
+  assign do_open = free & !need_close & !head_q.end_ctu & (!head_q.priced | cost_valid);
+  assign do_finish = free & !need_close & head_q.end_ctu & (!done_valid | done_ready);
+  assign cost_ready = free & !need_close & !head_q.end_ctu & head_q.priced;
+  assign head_pop = do_open | do_finish;
+
+  // Stack of open nodes by depth
+
+  logic [7:0]  level_index_q [MAX_DEPTH];
+  logic        level_priced_q [MAX_DEPTH];
+  logic [23:0] level_own_q [MAX_DEPTH];
+  logic [23:0] level_best_q [MAX_DEPTH];
+  logic        level_best_valid_q [MAX_DEPTH];
+  logic [2:0]  level_split_q [MAX_DEPTH];
+  logic [2:0]  level_group_q [MAX_DEPTH];
+  logic [23:0] level_sum_q [MAX_DEPTH];
+  logic        level_abandoned_q [MAX_DEPTH];
+  logic [2:0]  level_origin_q [MAX_DEPTH];
+  logic        level_last_q [MAX_DEPTH];
+
+  // Close
+
+  logic [2:0]  top;
+  logic [2:0]  top_parent;
+  logic [23:0] final_cost;
+  logic [2:0]  final_split;
+  logic [4:0]  final_code;
+
+  // A node with neither its own cost nor a complete group has cost
+  // COST_MAX and split 0.
+  assign top = open_count_q - 3'd1;
+  assign top_parent = (top == 3'd0) ? 3'd0 : top - 3'd1;
+  assign final_cost = level_best_valid_q[top] ? level_best_q[top] : COST_MAX;
+  assign final_split = level_best_valid_q[top] ? level_split_q[top] : SPLIT_NONE;
+  assign final_code = (top == 3'd0) ? {2'd0, final_split} : group_base(level_origin_q[top]) + {2'd0, final_split};
+
+  // Pass to the parent
+
+  logic [2:0]  pass_level_q;
+  logic [23:0] pass_cost_q;
+  logic        pass_last_q;
+  logic [23:0] pass_sum_q;
+  logic [23:0] pass_own_q;
+  logic [23:0] pass_best_q;
+  logic [24:0] sum_total;
+  logic [23:0] sum_new;
+  logic [25:0] own_gap;
+  logic [25:0] best_gap;
+  logic        group_open;
+  logic        fold;
+  logic        abandon_now;
+
+  // The comparisons use the unsaturated sum. Saturation cannot change them,
+  // because the own and best costs are never above COST_MAX.
+  assign sum_total = {1'b0, pass_sum_q} + {1'b0, pass_cost_q};
+  assign sum_new = sum_total[24] ? COST_MAX : sum_total[23:0];
+  assign own_gap = {2'd0, pass_sum_q} + {2'd0, pass_cost_q} - {2'd0, pass_own_q};
+  assign best_gap = {2'd0, pass_sum_q} + {2'd0, pass_cost_q} - {2'd0, pass_best_q};
+  assign group_open = !level_abandoned_q[pass_level_q];
+  assign fold = pass_last_q & group_open & (!level_best_valid_q[pass_level_q] | best_gap[25]);
+  assign abandon_now = !pass_last_q & group_open & level_priced_q[pass_level_q] & !own_gap[25];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_q <= 1'b0;
+    end else if (do_close) begin
+      pass_q <= top != 3'd0;
+    end else begin
+      pass_q <= 1'b0;
+    end
+  end
+
+  // closing child and parent costs, qualified by pass_q
+  always_ff @(posedge clk) begin
+    if (do_close) begin
+      pass_level_q <= top_parent;
+      pass_cost_q <= final_cost;
+      pass_last_q <= level_last_q[top];
+      pass_sum_q <= level_sum_q[top_parent];
+      pass_own_q <= level_own_q[top_parent];
+      pass_best_q <= level_best_q[top_parent];
+    end
+  end
+
+  // Stack updates
+
+  logic [8:0] pop_count_q;
+  logic       ctu_parity_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_count_q <= 3'd0;
+      pop_count_q <= 9'd0;
+      ctu_parity_q <= 1'b0;
+    end else begin
+      if (do_close) begin
+        open_count_q <= top;
+      end else if (do_open) begin
+        open_count_q <= head_q.depth + 3'd1;
+      end
+      if (do_open) begin
+        pop_count_q <= pop_count_q + 9'd1;
+        ctu_parity_q <= head_q.parity;
+      end else if (do_finish) begin
+        pop_count_q <= 9'd0;
+      end
+    end
+  end
+
+  // stack levels, qualified by open_count_q
+  always_ff @(posedge clk) begin
+    for (int level = 0; level < MAX_DEPTH; level++) begin
+      if (do_open && head_q.depth == 3'(level)) begin
+        level_index_q[level] <= pop_count_q[7:0];
+        level_priced_q[level] <= head_q.priced;
+        level_own_q[level] <= cost_value;
+        level_best_q[level] <= cost_value;
+        level_best_valid_q[level] <= head_q.priced;
+        level_split_q[level] <= SPLIT_NONE;
+        level_group_q[level] <= SPLIT_NONE;
+        level_origin_q[level] <= head_q.group;
+        level_last_q[level] <= head_q.last;
+      end
+      // start a new group at the parent
+      if (do_open && head_q.depth == 3'(level + 1) && level_group_q[level] != head_q.group) begin
+        level_group_q[level] <= head_q.group;
+        level_sum_q[level] <= 24'd0;
+        level_abandoned_q[level] <= 1'b0;
+      end
+      if (pass_q && pass_level_q == 3'(level)) begin
+        level_sum_q[level] <= sum_new;
+        if (fold) begin
+          level_best_q[level] <= sum_new;
+          level_best_valid_q[level] <= 1'b1;
+          level_split_q[level] <= level_group_q[level];
+        end
+        if (abandon_now) begin
+          level_abandoned_q[level] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Records and abandonment
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_wr_en <= 1'b0;
+      abandon_valid <= 1'b0;
+    end else begin
+      record_wr_en <= do_close;
+      abandon_valid <= pass_q & abandon_now;
+    end
+  end
+
+  // record and message fields, qualified by record_wr_en and abandon_valid
+  always_ff @(posedge clk) begin
+    if (do_close) begin
+      record_wr_bank <= ctu_parity_q;
+      record_wr_addr <= level_index_q[top];
+      record_wr_data <= {top, final_code, final_cost};
+    end
+    if (pass_q) begin
+      abandon <= {ctu_parity_q, pass_level_q, level_index_q[pass_level_q], level_group_q[pass_level_q]};
+    end
+  end
+
+  // Hand-over to the drain
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_valid <= 1'b0;
+    end else if (do_finish) begin
+      done_valid <= 1'b1;
+    end else if (done_ready) begin
+      done_valid <= 1'b0;
+    end
+  end
+
+  // CTU fields, qualified by done_valid
+  always_ff @(posedge clk) begin
+    if (do_finish) begin
+      done_parity <= head_q.parity;
+      done_count <= ending_head.error ? 9'd0 : pop_count_q;
+      done_error <= ending_head.error;
+      done_valid_w <= ending_head.valid_w;
+      done_valid_h <= ending_head.valid_h;
+      done_number <= ending_head.number;
+    end
+  end
+
+endmodule
