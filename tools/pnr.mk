@@ -50,7 +50,14 @@ $(PNR_RUN)/reports/place_summary.txt: $(PNR_RUN)/report_place.sum
 	$(LAYPNR) -exit flow/report_place.tcl > $(PNR_RUN)/report_place.log 2>&1 || { tail -30 $(PNR_RUN)/report_place.log; exit 1; }
 	@cat $@
 
-.PHONY: pnr-always floorplan grid taps scan-swap slices global-place repair place pnr-report
+$(eval $(call pnr_sum,report_ir,flow/report_ir.tcl $(PNR_COMMON) $(PNR_RUN)/8_detail.odb $(PNR_SDC_FUNC)))
+
+$(PNR_RUN)/reports/place_ir.txt: $(PNR_RUN)/report_ir.sum
+	@echo "pnr: drop estimate in $(PNR_RUN)/reports"
+	$(LAYPNR) -exit flow/report_ir.tcl > $(PNR_RUN)/report_ir.log 2>&1 || { tail -30 $(PNR_RUN)/report_ir.log; exit 1; }
+	@cat $@
+
+.PHONY: pnr-always floorplan grid taps scan-swap slices global-place repair place pnr-report pnr-ir
 .PHONY: pnr-picture check-floorplan check-slices test-pnr-checks
 pnr-always:
 
@@ -63,6 +70,7 @@ global-place: $(PNR_RUN)/6_global.odb
 repair: $(PNR_RUN)/7_repair.odb
 place: $(PNR_RUN)/8_detail.odb
 pnr-report: $(PNR_RUN)/reports/place_summary.txt
+pnr-ir: $(PNR_RUN)/reports/place_ir.txt
 
 # picture of the placed design, with its colours packed into a palette
 pnr-picture: $(PNR_RUN)/layout.png
