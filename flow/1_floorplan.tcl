@@ -135,11 +135,12 @@ place_fixed_macro [lindex $queue 0] $queue_x $queue_y $queue_orientation
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
 
 # Trim the rows that run into the keep-out, so that neither taps nor end
-# caps land there.
+# caps land there. The row just below it goes too, because its top rail lies
+# on the keep-out's edge, where the blockages leave it no via.
 lassign [keepout_box] box_left box_bottom box_right box_top
 foreach row [$block getRows] {
   set row_box [$row getBBox]
-  if {[$row_box yMax] <= $box_bottom || [$row_box xMax] <= $box_left} {
+  if {[$row_box yMax] < $box_bottom || [$row_box xMax] <= $box_left} {
     continue
   }
   set name [$row getName]

@@ -10,6 +10,8 @@ run_hook detail_place
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 estimate_parasitics -placement
 report_worst_slack -max

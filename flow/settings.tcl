@@ -52,8 +52,8 @@ set pin_end_margin 2.0
 # power grid
 set grid_pin_layer M9
 set grid_m5 {0.12 10.8 1.08}
-set grid_m6 {0.288 10.8 2.16}
-set grid_m7 {0.544 21.6 4.32}
+set grid_m6 {0.288 5.4 2.16}
+set grid_m7 {0.544 10.8 4.32}
 set grid_m8 {1.6 21.6 6.48}
 set grid_m9 {1.6 21.6 8.64}
 set grid_macro_m5 {0.12 2.16 0.54}
@@ -87,6 +87,9 @@ set signal_layer_bottom M2
 set signal_layer_top M7
 set clock_layer_bottom M4
 set supply_layer_top M9
+
+# drop estimate
+set ir_activity 0.2
 
 # timing report
 set ocv_derate 0.05
