@@ -31,7 +31,7 @@ module kpse_cost (
   assign satd_take = satd_valid & satd_ready;
   assign cost_take = cost_valid & cost_ready;
 
-  // Request parities
+  // Queue request parities
 
   logic       parity_q [PARITY_DEPTH];
   logic [4:0] parity_wr_ptr_q;
@@ -58,7 +58,7 @@ module kpse_cost (
     end
   end
 
-  // LAMBDA of each parity
+  // Hold LAMBDA by parity
 
   logic [15:0] lambda_q [2];
 
@@ -71,7 +71,7 @@ module kpse_cost (
     end
   end
 
-  // Operands
+  // Register the operands
 
   logic        op_valid_q;
   logic [23:0] op_satd_q;
@@ -95,7 +95,7 @@ module kpse_cost (
     end
   end
 
-  // Partial products, 8 x 8 bits each
+  // Multiply 8 x 8 bits at a time
 
   logic        prod_valid_q;
   logic [23:0] prod_satd_q;
@@ -123,7 +123,7 @@ module kpse_cost (
     end
   end
 
-  // Product halves
+  // Join the partial products
 
   logic        part_valid_q;
   logic [23:0] part_satd_q;
@@ -151,7 +151,7 @@ module kpse_cost (
     end
   end
 
-  // Cost
+  // Add and saturate
 
   logic [25:0] cost_sum;
   logic [23:0] cost_result;
@@ -159,7 +159,7 @@ module kpse_cost (
   assign cost_sum = 26'(part_satd_q) + 26'(part_outer_q) + 26'(part_middle_q);
   assign cost_result = (cost_sum[25:24] != 2'd0) ? COST_MAX : cost_sum[23:0];
 
-  // Cost queue
+  // Queue the costs
 
   logic [23:0] cost_q [COST_DEPTH];
   logic [1:0]  cost_wr_ptr_q;

@@ -84,7 +84,7 @@ module kpse_decide
 
   assign event_take = event_valid & event_ready;
 
-  // Event queue
+  // Queue the events
 
   step_t      event_q [EVENT_DEPTH];
   logic [4:0] event_wr_ptr_q;
@@ -152,7 +152,7 @@ module kpse_decide
     end
   end
 
-  // Actions on the head event
+  // Act on the head event
 
   logic [2:0] open_count_q;
   logic       pass_q;
@@ -186,7 +186,7 @@ module kpse_decide
   logic [2:0]  level_origin_q [MAX_DEPTH];
   logic        level_last_q [MAX_DEPTH];
 
-  // Close
+  // Close the deepest node
 
   logic [2:0]  top;
   logic [2:0]  top_parent;
@@ -202,14 +202,14 @@ module kpse_decide
   assign final_split = level_best_valid_q[top] ? level_split_q[top] : SPLIT_NONE;
   assign final_code = (top == 3'd0) ? {2'd0, final_split} : group_base(level_origin_q[top]) + {2'd0, final_split};
 
-  // Pass to the parent
+  // Pass the best cost to the parent
 
   logic [2:0]  pass_level_q;
   logic [23:0] pass_cost_q;
   logic        pass_last_q;
   logic [23:0] pass_sum_q;
-  logic [23:0] pass_own_q;
-  logic [23:0] pass_best_q;
+  logic [25:0] pass_own_margin_q;
+  logic [25:0] pass_best_margin_q;
   logic [24:0] sum_total;
   logic [23:0] sum_new;
   logic [25:0] own_gap;
@@ -219,11 +219,13 @@ module kpse_decide
   logic        abandon_now;
 
   // The comparisons use the unsaturated sum. Saturation cannot change them,
-  // because the own and best costs are never above COST_MAX.
+  // because the own and best costs are never above COST_MAX. The margins
+  // from the running sum to the own and best costs are taken at the close,
+  // so that each comparison here is one subtraction.
   assign sum_total = {1'b0, pass_sum_q} + {1'b0, pass_cost_q};
   assign sum_new = sum_total[24] ? COST_MAX : sum_total[23:0];
-  assign own_gap = {2'd0, pass_sum_q} + {2'd0, pass_cost_q} - {2'd0, pass_own_q};
-  assign best_gap = {2'd0, pass_sum_q} + {2'd0, pass_cost_q} - {2'd0, pass_best_q};
+  assign own_gap = {2'd0, pass_cost_q} - pass_own_margin_q;
+  assign best_gap = {2'd0, pass_cost_q} - pass_best_margin_q;
   assign group_open = !level_abandoned_q[pass_level_q];
   assign fold = pass_last_q & group_open & (!level_best_valid_q[pass_level_q] | best_gap[25]);
   assign abandon_now = !pass_last_q & group_open & level_priced_q[pass_level_q] & !own_gap[25];
@@ -245,12 +247,12 @@ module kpse_decide
       pass_cost_q <= final_cost;
       pass_last_q <= level_last_q[top];
       pass_sum_q <= level_sum_q[top_parent];
-      pass_own_q <= level_own_q[top_parent];
-      pass_best_q <= level_best_q[top_parent];
+      pass_own_margin_q <= {2'd0, level_own_q[top_parent]} - {2'd0, level_sum_q[top_parent]};
+      pass_best_margin_q <= {2'd0, level_best_q[top_parent]} - {2'd0, level_sum_q[top_parent]};
     end
   end
 
-  // Stack updates
+  // Update the stack
 
   logic [8:0] pop_count_q;
   logic       ctu_parity_q;
@@ -309,7 +311,7 @@ module kpse_decide
     end
   end
 
-  // Records and abandonment
+  // Write records and abandonments
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -333,7 +335,7 @@ module kpse_decide
     end
   end
 
-  // Hand-over to the drain
+  // Hand the CTU to the drain
 
   always_ff @(posedge clk) begin
     if (rst) begin

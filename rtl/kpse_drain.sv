@@ -74,7 +74,7 @@ module kpse_drain
   assign take_done = done_valid & done_ready;
   assign last_taken = tree_tvalid & tree_tready & tree_tlast;
 
-  // Record reads
+  // Read the records
 
   logic [8:0] read_next_q;
   logic       fetch_valid_q;
@@ -138,7 +138,7 @@ module kpse_drain
   logic [2:0] level_log_h_q [MAX_DEPTH];
   logic       level_right_in_q [MAX_DEPTH];
 
-  // Record decode, ordinal and choice
+  // Decode the record, its ordinal and choice
 
   logic [23:0] record_cost;
   logic [4:0]  record_code;
@@ -220,7 +220,7 @@ module kpse_drain
     end
   end
 
-  // Placement
+  // Place the node
 
   logic [3:0] parent_x;
   logic [3:0] parent_y;
@@ -324,7 +324,7 @@ module kpse_drain
     end
   end
 
-  // Beat queue
+  // Queue the beats
 
   // A chosen node waits in held_q until the next chosen node or the end of
   // the records shows whether it is the CTU's last.
@@ -377,7 +377,7 @@ module kpse_drain
     end
   end
 
-  // Tree stream
+  // Drive the tree stream
 
   beat_t beat_head;
   logic  load_error;
@@ -403,7 +403,7 @@ module kpse_drain
     end
   end
 
-  // CTU sequence
+  // Step through the CTU
 
   always_ff @(posedge clk) begin
     if (rst) begin

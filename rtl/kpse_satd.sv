@@ -34,7 +34,7 @@ module kpse_satd (
   assign beat_fire = res_valid & res_ready;
   assign result_pop = satd_valid & satd_ready;
 
-  // Input registers
+  // Register the link
 
   logic               beat_clk;
   logic signed [10:0] beat_q [2][8];
@@ -80,7 +80,7 @@ module kpse_satd (
 
   assign res_last_taken = beat_last_q;
 
-  // Link flow control
+  // Pace the link
 
   // CUs whose last beat is taken and whose result is not yet read
   logic [3:0] pending_q;
@@ -100,7 +100,7 @@ module kpse_satd (
     end
   end
 
-  // Row transform, butterflies 1 and 2
+  // Transform rows, butterflies 1 and 2
 
   logic               row_clk;
   logic signed [11:0] row_level1 [2][8];
@@ -149,7 +149,7 @@ module kpse_satd (
     end
   end
 
-  // Row transform, butterfly 3, into the transpose buffer
+  // Finish the rows into the transpose buffer
 
   logic signed [13:0] row_coef [2][8];
   logic signed [13:0] coef_cell [8][8];
@@ -200,7 +200,7 @@ module kpse_satd (
     end
   end
 
-  // Block read control
+  // Read each block by columns
 
   logic       block_written;
   logic       read_active_q;
@@ -232,7 +232,7 @@ module kpse_satd (
     end
   end
 
-  // Column transform, butterfly 1
+  // Transform columns, butterfly 1
 
   logic               col_clk;
   logic signed [13:0] col_input [2][8];
@@ -275,7 +275,7 @@ module kpse_satd (
     end
   end
 
-  // Column transform, butterflies 2 and 3
+  // Transform columns, butterflies 2 and 3
 
   logic               coef_clk;
   logic signed [15:0] col_level2 [2][8];
@@ -318,7 +318,7 @@ module kpse_satd (
     end
   end
 
-  // Absolute values
+  // Take magnitudes
 
   logic        abs_clk;
   logic [16:0] abs_q [16];
@@ -350,7 +350,7 @@ module kpse_satd (
     end
   end
 
-  // Adder tree
+  // Sum the magnitudes
 
   logic        sum4_clk;
   logic        sum16_clk;
@@ -395,7 +395,7 @@ module kpse_satd (
     end
   end
 
-  // Block SATD
+  // Round each block
 
   logic [22:0] block_acc_q;
   logic [22:0] block_total;
@@ -431,7 +431,7 @@ module kpse_satd (
     end
   end
 
-  // CU SATD
+  // Sum the blocks of a CU
 
   logic [23:0] cu_satd_q;
   logic        cu_first_q;
@@ -456,7 +456,7 @@ module kpse_satd (
     end
   end
 
-  // Result queue
+  // Queue the results
 
   logic [23:0] result_satd_q [RESULT_DEPTH];
   logic [15:0] result_rate_q [RESULT_DEPTH];

@@ -6,8 +6,7 @@ lint_off -rule UNUSEDPARAM -file "*/kpse_pkg.sv"
 // The cell model keeps its latch as plain combinational code.
 lint_off -rule LATCH -file "*/ICGx2_ASAP7_75t_L.v"
 
-// Only the sign of a three-operand difference is used, which keeps the
-// comparison to one carry chain.
+// Only the sign of each margin difference is used.
 lint_off -rule UNUSEDSIGNAL -file "*/kpse_decide.sv" -match "*_gap*"
 
 // The drain places a skipped child only at the right edge of a forced
