@@ -5,10 +5,7 @@ module kpse_prune
 (
   input  logic                     clk,
   input  logic                     rst,
-  /* verilator lint_off UNUSEDSIGNAL */
-  // The children's gradient fields are not read.
   input  logic [NODE_SETS*106-1:0] sets,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                     sets_valid,
   // The node size must be stable from the node's first word, as kpse_accum
   // needs it, because the evaluators' shift is registered from it.
@@ -29,9 +26,9 @@ module kpse_prune
   output logic [8:0]               leftover_records
 );
 
-  // Cycles from sets_valid to mask_valid: the sets are issued over
-  // EVAL_CYCLES, each variance is registered 2 cycles after its issue, the
-  // children's sums take 1 cycle and the funding 5, one rank a cycle.
+  // mask_valid follows sets_valid by the EVAL_CYCLES issue cycles, 2 more
+  // until the last variance is registered, 1 for the children's sums and 5
+  // for the funding, one rank a cycle.
   localparam int PRUNE_LATENCY = EVAL_CYCLES + 7;
   localparam int FUND_FIRST = EVAL_CYCLES + 2;
   localparam int FUND_LAST = EVAL_CYCLES + 6;

@@ -5,3 +5,6 @@ lint_off -rule UNUSEDPARAM -file "*/kpse_pkg.sv"
 
 // Cell models are behavioural views of the kit, not project RTL.
 lint_off -file "*/sim/*.v"
+
+// The prune unit reads the gradient fields of the node's own set alone.
+lint_off -rule UNUSEDSIGNAL -file "*/kpse_prune.sv" -match "*'sets'*"
