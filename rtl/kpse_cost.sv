@@ -73,68 +73,68 @@ module kpse_cost (
 
   // Register the operands
 
-  logic        op_valid_q;
-  logic [23:0] op_satd_q;
-  logic [15:0] op_rate_q;
-  logic [15:0] op_lambda_q;
+  logic        operand_valid_q;
+  logic [23:0] operand_satd_q;
+  logic [15:0] operand_rate_q;
+  logic [15:0] operand_lambda_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      op_valid_q <= 1'b0;
+      operand_valid_q <= 1'b0;
     end else begin
-      op_valid_q <= satd_take;
+      operand_valid_q <= satd_take;
     end
   end
 
-  // operands, qualified by op_valid_q
+  // operands, qualified by operand_valid_q
   always_ff @(posedge clk) begin
     if (satd_take) begin
-      op_satd_q <= satd_value;
-      op_rate_q <= satd_rate;
-      op_lambda_q <= lambda_q[parity_q[parity_rd_ptr_q]];
+      operand_satd_q <= satd_value;
+      operand_rate_q <= satd_rate;
+      operand_lambda_q <= lambda_q[parity_q[parity_rd_ptr_q]];
     end
   end
 
   // Multiply 8 x 8 bits at a time
 
-  logic        prod_valid_q;
-  logic [23:0] prod_satd_q;
-  logic [15:0] prod_low_low_q;
-  logic [15:0] prod_low_high_q;
-  logic [15:0] prod_high_low_q;
-  logic [15:0] prod_high_high_q;
+  logic        product_valid_q;
+  logic [23:0] product_satd_q;
+  logic [15:0] product_low_low_q;
+  logic [15:0] product_low_high_q;
+  logic [15:0] product_high_low_q;
+  logic [15:0] product_high_high_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      prod_valid_q <= 1'b0;
+      product_valid_q <= 1'b0;
     end else begin
-      prod_valid_q <= op_valid_q;
+      product_valid_q <= operand_valid_q;
     end
   end
 
-  // products, qualified by prod_valid_q
+  // products, qualified by product_valid_q
   always_ff @(posedge clk) begin
-    if (op_valid_q) begin
-      prod_satd_q <= op_satd_q;
-      prod_low_low_q <= {8'd0, op_lambda_q[7:0]} * {8'd0, op_rate_q[7:0]};
-      prod_low_high_q <= {8'd0, op_lambda_q[7:0]} * {8'd0, op_rate_q[15:8]};
-      prod_high_low_q <= {8'd0, op_lambda_q[15:8]} * {8'd0, op_rate_q[7:0]};
-      prod_high_high_q <= {8'd0, op_lambda_q[15:8]} * {8'd0, op_rate_q[15:8]};
+    if (operand_valid_q) begin
+      product_satd_q <= operand_satd_q;
+      product_low_low_q <= {8'd0, operand_lambda_q[7:0]} * {8'd0, operand_rate_q[7:0]};
+      product_low_high_q <= {8'd0, operand_lambda_q[7:0]} * {8'd0, operand_rate_q[15:8]};
+      product_high_low_q <= {8'd0, operand_lambda_q[15:8]} * {8'd0, operand_rate_q[7:0]};
+      product_high_high_q <= {8'd0, operand_lambda_q[15:8]} * {8'd0, operand_rate_q[15:8]};
     end
   end
 
   // Join the partial products
 
-  logic        part_valid_q;
-  logic [23:0] part_satd_q;
-  logic [23:0] part_outer_q;
-  logic [16:0] part_middle_q;
+  logic        partial_valid_q;
+  logic [23:0] partial_satd_q;
+  logic [23:0] partial_outer_q;
+  logic [16:0] partial_middle_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      part_valid_q <= 1'b0;
+      partial_valid_q <= 1'b0;
     end else begin
-      part_valid_q <= prod_valid_q;
+      partial_valid_q <= product_valid_q;
     end
   end
 
@@ -142,12 +142,12 @@ module kpse_cost (
   // take the rounding constant. The middle ones are added apart. Bits below
   // 8 of the outer sum are dropped here, because the middle products shifted
   // by 8 add nothing to them.
-  // halves, qualified by part_valid_q
+  // halves, qualified by partial_valid_q
   always_ff @(posedge clk) begin
-    if (prod_valid_q) begin
-      part_satd_q <= prod_satd_q;
-      part_outer_q <= 24'(({prod_high_high_q, prod_low_low_q} + 32'd128) >> 8);
-      part_middle_q <= {1'b0, prod_low_high_q} + {1'b0, prod_high_low_q};
+    if (product_valid_q) begin
+      partial_satd_q <= product_satd_q;
+      partial_outer_q <= 24'(({product_high_high_q, product_low_low_q} + 32'd128) >> 8);
+      partial_middle_q <= {1'b0, product_low_high_q} + {1'b0, product_high_low_q};
     end
   end
 
@@ -156,7 +156,7 @@ module kpse_cost (
   logic [25:0] cost_sum;
   logic [23:0] cost_result;
 
-  assign cost_sum = 26'(part_satd_q) + 26'(part_outer_q) + 26'(part_middle_q);
+  assign cost_sum = 26'(partial_satd_q) + 26'(partial_outer_q) + 26'(partial_middle_q);
   assign cost_result = (cost_sum[25:24] != 2'd0) ? COST_MAX : cost_sum[23:0];
 
   // Queue the costs
@@ -179,13 +179,13 @@ module kpse_cost (
       held_q <= 3'd0;
       satd_ready <= 1'b0;
     end else begin
-      if (part_valid_q) begin
+      if (partial_valid_q) begin
         cost_wr_ptr_q <= cost_wr_ptr_q + 2'd1;
       end
       if (cost_take) begin
         cost_rd_ptr_q <= cost_rd_ptr_q + 2'd1;
       end
-      cost_count_q <= cost_count_q + {2'd0, part_valid_q} - {2'd0, cost_take};
+      cost_count_q <= cost_count_q + {2'd0, partial_valid_q} - {2'd0, cost_take};
       held_q <= held_next;
       satd_ready <= held_next < 3'(COST_DEPTH);
     end
@@ -193,7 +193,7 @@ module kpse_cost (
 
   // queue entries, qualified by the pointers
   always_ff @(posedge clk) begin
-    if (part_valid_q) begin
+    if (partial_valid_q) begin
       cost_q[cost_wr_ptr_q] <= cost_result;
     end
   end
