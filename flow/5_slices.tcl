@@ -15,11 +15,13 @@ set word_fields {sum 0 15 sq 16 41 gh 42 57 gv 58 73}
 # SATD pipeline: any register under u_satd whose name ends in a bit index.
 # Its other indexes, generate blocks included, name the lane. Columns go in
 # pipeline order by the register's own name; registers of fewer bits than
-# the least are left to the placer.
+# the least are left to the placer. So is the transpose buffer, whose cells
+# are read by rows and by columns: in columns it cost 80 ps at placement.
 set satd_pattern {^u_satd[./](.*\])}
 set satd_order {beat_q row_partial_q row_coef_q col_partial_q col_coef_q abs_q sum4_q sum16_q
   block_acc_q block_satd_q cu_satd_q result_satd_q beat_rate_q result_rate_q}
 set satd_least_bits 8
+set satd_skip {row_coef_q}
 
 set site [[lindex [$block getRows] 0] getSite]
 set site_step [$site getWidth]
@@ -58,6 +60,9 @@ foreach inst [$block getInsts] {
     set bit [lindex $indexes end]
     set lane [lmap index [lrange $indexes 0 end-1] {format %03d $index}]
     regsub -all {\[\d+\]} $path {} field
+    if {[lindex [split $field ./] end] in $satd_skip} {
+      continue
+    }
     set rank [lsearch $satd_order [lindex [split $field ./] end]]
     if {$rank < 0} {
       set rank [llength $satd_order]

@@ -262,9 +262,12 @@ def read_routes(design, net, statement, start, shapes):
         if token == "(" and layer:
             route, index = points(statement, index)
             half = width // 2
+            # special wires end at their points, so only their width is added
             for a, b in zip(route, route[1:]):
-                shapes.append((net, layer, min(a[0], b[0]) - half, min(a[1], b[1]) - half,
-                               max(a[0], b[0]) + half, max(a[1], b[1]) + half))
+                across_x = half if a[0] == b[0] else 0
+                across_y = half if a[1] == b[1] else 0
+                shapes.append((net, layer, min(a[0], b[0]) - across_x, min(a[1], b[1]) - across_y,
+                               max(a[0], b[0]) + across_x, max(a[1], b[1]) + across_y))
             while index < len(statement) and statement[index] in design.vias:
                 x, y = route[-1]
                 for via_layer, x1, y1, x2, y2 in design.vias[statement[index]]:
