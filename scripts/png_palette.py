@@ -63,7 +63,7 @@ def read_pixels(path):
     return width, height, rows
 
 
-def write_palette(path, width, height, rows):
+def write_palette(path, width, height, rows, comment):
     colours = {}
     for row in rows:
         for pixel in row:
@@ -85,16 +85,18 @@ def write_palette(path, width, height, rows):
         handle.write(b"\x89PNG\r\n\x1a\n")
         handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 3, 0, 0, 0)))
         handle.write(chunk(b"PLTE", b"".join(bytes(colour) for colour in sorted(palette, key=palette.get))))
+        handle.write(chunk(b"tEXt", b"Comment\0" + comment.encode("latin-1")))
         handle.write(chunk(b"IDAT", zlib.compress(bytes(raw), 9)))
         handle.write(chunk(b"IEND", b""))
     return len(palette)
 
 
 def main():
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: png_palette.py IN.png OUT.png")
+    if len(sys.argv) not in (3, 4):
+        raise SystemExit("usage: png_palette.py IN.png OUT.png [COMMENT]")
+    comment = sys.argv[3] if len(sys.argv) == 4 else "made by scripts/png_palette.py"
     width, height, rows = read_pixels(sys.argv[1])
-    count = write_palette(sys.argv[2], width, height, rows)
+    count = write_palette(sys.argv[2], width, height, rows, comment)
     print(f"{sys.argv[2]}: {width} x {height}, {count} colours")
 
 

@@ -1,0 +1,243 @@
+Kolkwitzia-PSE floorplan and placement
+======================================
+
+The layout of ``kpse`` is built in eight stages, from the synthesized netlist
+to a legal placement. Each stage is a Tcl script in ``flow/`` that reads the
+database of the stage before it and saves its own, with a DEF beside it. The
+settings of every stage stand in ``flow/settings.tcl``. The make targets, and
+the router that runs them, are described under ``tools/``.
+
+.. image:: layout.png
+
+Running the flow
+----------------
+
+``make place`` runs every stage that is out of date, ``make pnr-report``
+times the placed design and routes a copy of it for congestion, and
+``make pnr-ir`` estimates the static drop. A stage reruns only when the
+content of one of its inputs has changed: its script, the settings, the
+previous stage's database, the netlist or the constraints. Outputs go to
+``build/pnr/main``. You can place another netlist in another folder:
+
+.. code-block:: sh
+
+   make place pnr-report PNR_RUN=build/pnr/trial PNR_NETLIST=build/pnr/trial/kpse.v
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Work
+   * - 1
+     - ``1_floorplan.tcl``
+     - Core sized from the netlist, macros, keep-out, pins
+   * - 2
+     - ``2_grid.tcl``
+     - Power grid from the M1 and M2 rails to the M9 supply pins
+   * - 3
+     - ``3_taps.tcl``
+     - Well taps and end caps
+   * - 4
+     - ``4_scan.tcl``
+     - Plain flip-flops swapped for scan flip-flops
+   * - 5
+     - ``5_slices.tcl``
+     - Accumulator and SATD registers fixed in bit-ordered slices
+   * - 6
+     - ``6_global.tcl``
+     - Timing-driven global placement
+   * - 7
+     - ``7_repair.tcl``
+     - Slew, capacitance and fanout repair
+   * - 8
+     - ``8_detail.tcl``
+     - Detailed placement, placement and grid checks
+
+Core and macros
+---------------
+
+The core is sized so that cells, taps and macros fill 53% of it, the share
+that sign-off reports as utilization. The floorplan stage adds the cell and
+macro areas of the netlist, estimates the taps, and makes the core 1.6 times
+as wide as it is tall. The height is a whole number of rows. The width is a
+multiple of 0.432 um, which is eight sites and nine M5 tracks. The bottom
+margin takes up to seven extra rows so that the top edge of the core lies on
+a multiple of 2.16 um, because the statistics banks stand against that edge
+and their pins must fall on M4 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Position
+   * - Statistics bank 0
+     - mirrored, pins east
+     - against the north edge, 30.24 um from the west edge
+   * - Statistics bank 1
+     - unrotated, pins west
+     - against the north edge, across a channel of about 20.4 um
+   * - Queue
+     - unrotated, pins west
+     - halfway between bank 1 and the record banks, 40% up the core
+   * - Record banks 0 and 1
+     - unrotated, pins west
+     - side by side, 34.56 um above the south edge, bank 1 19.44 um from the
+       east edge
+
+Rows are removed under each macro and 2.16 um around it, and any piece of a
+row shorter than 14 um goes too, since it would get no tap. The keep-out is a
+square of a fifth of the core's short side, rounded down to whole rows, at
+the north-east corner. It has a hard placement blockage and routing
+blockages on M1 to M7, which the grid respects. The rows that run into it
+are cut at its edge, and the row just below it is cut too, because that
+row's top rail lies on the keep-out's edge where no via can reach it.
+
+Pins
+----
+
+``flow/kpse.pins`` gives the order of the pins. An ``edge`` line opens a
+group, with the edge and the share of its free length (outside the keep-out)
+that the group spreads over. The ports below it follow in order, west and
+east edges from south to north, south and north edges from west to east,
+and a bus range such as ``res_data[0:191]`` in the order written. Pins on
+the west and east edges are on M4, those on the south and north edges on M5,
+each centred on a track. The floorplan stage stops if a port of the netlist
+is missing from the file or a port of the file is missing from the netlist.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails along the rows
+   * - M5
+     - 0.12
+     - 10.8
+     - straps; over each SRAM every 2.16 um, tied to its M4 stripes
+   * - M6
+     - 0.288
+     - 5.4
+     - straps
+   * - M7
+     - 0.544
+     - 10.8
+     - straps
+   * - M8
+     - 1.6
+     - 21.6
+     - mesh
+   * - M9
+     - 1.6
+     - 21.6
+     - mesh, the block's VDD and VSS pins
+
+The pitch is that of one VDD and one VSS strap. Vias between M6 and M7 stand
+0.08 um apart, and those between M8 and M9 0.114 um apart, because the
+grid's default spacing breaks the kit's cut rules. A drop estimate after
+placement, at the typical corner with an activity of 0.2, reads about 2% on
+each rail against the specification's 3%. It is rough, and sign-off's drop
+check on the routed block decides.
+
+Scan and slices
+---------------
+
+After the taps, every ``DFFHQNx*`` flip-flop becomes the ``SDFHx*`` of the
+same size and threshold, under the same name. Its SE pin is on ``scan_en``
+and its SI pin on a tie-low cell of its own until the chains are stitched.
+Other sequential cells (clock gates and the SRAMs) are listed in the log.
+
+The slice stage finds the registers by regular expressions on their names,
+written at the top of ``5_slices.tcl``, and stops if none match. The
+accumulators are ordered by node set, each set's fields in the order SUM,
+SQ, GH and GV, with each copy of the statistics word split into the same
+fields ahead of the node sets that it feeds. The SATD registers follow the
+pipeline, one column for each lane of a register, with registers of fewer
+than 8 bits and the transpose buffer left to the placer. Bits rise in order
+from the foot of a column. When the columns do not fit the width of their
+region, the region is split into tiers and tall columns are cut. The slots
+are written to ``slots.tsv`` in the run folder, and the registers stay fixed
+until detailed placement is done.
+
+Checks
+------
+
+``make check-floorplan`` runs ``scripts/check_floorplan.py`` on the placed
+DEF, with the DEF of stage 3 for the utilization. It prints one line for
+each item, PASS or FAIL, and exits with 1 if any item fails. An item that is
+known to fail can be named with ``--expect-fail``, as the scan chains are
+until they are stitched (``PNR_CHECK_FLAGS="--expect-fail scan_chains"``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Holds when
+   * - ``utilization``
+     - cells, taps and macros fill 53% +/- 1 of the core at the floorplan
+   * - ``aspect_ratio``
+     - the core is 1.6 +/- 0.05 times as wide as tall
+   * - ``keepout_*``
+     - the keep-out has its size, its blockages, no cell and no M1 to M7
+       shape
+   * - ``pins_listed``, ``pin_sides``, ``pin_order``
+     - every signal pin is in the pin file, on its edge, in file order, and
+       none lies beside the keep-out
+   * - ``macro_orientation``, ``macro_statistics_banks``, ``macro_grid``
+     - the orientations of the settings, the banks flush with the north edge
+       and facing across the channel, every macro on the site grid with its
+       pins on track
+   * - ``scan_chains``
+     - nine chains run from ``scan_in`` to ``scan_out``
+   * - ``routing_layer_setting``, ``routing_layers_signals``, ``supply_pins``
+     - signals on M1 to M7 and the supply pins on M9
+
+``make check-slices`` runs ``scripts/check_slices.py``, which fails if a
+slice register lies more than one row or two sites from its slot.
+``make test-pnr-checks`` shows both checks passing on the placed design and
+failing on copies of it that are wrong on purpose: a bank turned, a cell in
+the keep-out, a pin on the wrong edge, a wrong aspect ratio in the settings,
+and one slice register moved by three sites.
+
+Results
+-------
+
+Placement of the netlist of 49,650 cells from the RTL as it stood gave
+these figures. The runs and their records are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Placed
+   * - Utilization at the floorplan
+     - 53% +/- 1
+     - 52.73%
+   * - Core
+     - 1.6:1
+     - 188.35 x 117.72 um
+   * - Worst setup slack, slow corner, ideal clocks
+     - 0
+     - -349 ps
+   * - Total negative slack
+     - 0
+     - -64.7 ns
+   * - Global routing overflow
+     - 0
+     - 0
+   * - Drop estimate, VDD and VSS
+     - 3%
+     - 1.83% and 2.43%
+
+The worst paths at placement are logic in the SATD column adders, which
+synthesis already estimated at -245 ps.
