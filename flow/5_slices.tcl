@@ -18,7 +18,7 @@ set word_fields {sum 0 15 sq 16 41 gh 42 57 gv 58 73}
 # the least are left to the placer. So is the transpose buffer, whose cells
 # are read by rows and by columns: in columns it cost 80 ps at placement.
 set satd_pattern {^u_satd[./](.*\])}
-set satd_order {beat_q row_partial_q row_coef_q col_partial_q col_coef_q abs_q sum4_q sum16_q
+set satd_order {beat_q row_partial_q col_partial_q col_coef_q abs_q sum4_q sum16_q
   block_acc_q block_satd_q cu_satd_q result_satd_q beat_rate_q result_rate_q}
 set satd_least_bits 8
 set satd_skip {row_coef_q}
@@ -36,8 +36,8 @@ proc add_bit {columns_name label offset inst} {
 }
 
 set accum_columns [dict create]
+set word_columns [dict create]
 set satd_columns [dict create]
-set word_copies {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
     continue
@@ -49,11 +49,8 @@ foreach inst [$block getInsts] {
   } elseif {[regexp $word_pattern $name -> copy bit]} {
     foreach {field low high} $word_fields {
       if {$bit >= $low && $bit <= $high} {
-        add_bit word_columns_$copy [lsearch $accum_fields $field] [expr {$bit - $low}] $inst
+        add_bit word_columns [list $copy [lsearch $accum_fields $field]] [expr {$bit - $low}] $inst
       }
-    }
-    if {$copy ni $word_copies} {
-      lappend word_copies $copy
     }
   } elseif {[regexp $satd_pattern $name -> path]} {
     set indexes [regexp -all -inline {\d+} [join [regexp -all -inline {\[\d+\]} $path] ""]]
@@ -82,15 +79,17 @@ if {[dict size $satd_columns] == 0} {
 # nearest to in order.
 set accum_order {}
 set sets [lsort -unique [lmap label [dict keys $accum_columns] {lindex $label 0}]]
-set word_copies [lsort -integer $word_copies]
+set word_copies [lsort -integer -unique [lmap label [dict keys $word_columns] {lindex $label 0}]]
 set copy_index 0
 foreach set $sets {
   set set_index [lsearch $sets $set]
   if {$copy_index < [llength $word_copies] &&
       $set_index >= $copy_index * [llength $sets] / [llength $word_copies]} {
     set copy [lindex $word_copies $copy_index]
-    foreach field [lsort -integer [dict keys [set word_columns_$copy]]] {
-      lappend accum_order [list "word $copy $field" [dict get [set word_columns_$copy] $field]]
+    foreach label [lsort [dict keys $word_columns]] {
+      if {[lindex $label 0] == $copy} {
+        lappend accum_order [list "word $label" [dict get $word_columns $label]]
+      }
     }
     incr copy_index
   }
@@ -128,15 +127,19 @@ proc row_at {x y} {
   return NULL
 }
 
+# Move a slot right by whole sites until it clears what the row holds.
 proc free_x {y x width} {
   global taken site_step
+  if {![dict exists $taken $y]} {
+    return $x
+  }
   set moved 1
   while {$moved} {
     set moved 0
-    foreach span [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
+    foreach span [dict get $taken $y] {
       lassign $span low high
       if {$x < $high && $x + $width > $low} {
-        set x [expr {$high + (($high - $x) % $site_step == 0 ? 0 : $site_step - ($high - $x) % $site_step)}]
+        set x [expr {$x + ($high - $x + $site_step - 1) / $site_step * $site_step}]
         set moved 1
       }
     }
