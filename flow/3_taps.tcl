@@ -8,5 +8,7 @@ open_stage 2_grid
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 save_stage 3_taps
