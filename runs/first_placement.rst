@@ -80,4 +80,6 @@ tie cell on SI until the chains are stitched, because repair split shared
 ties of 16 loads into one a load anyway; the ties count among the 66,543
 cells. The netlist came from RTL that was still being written, so these
 figures will move with it. The drop estimate is the rough one of
-``keepout_rail.rst``. Nothing was routed, so no DRC count exists.
+``keepout_rail.rst``. Nothing was routed, so no DRC count exists. An early
+sign-off run on the placed DEF of ``main_2`` passed its lock, tap, SDC,
+constraint and exception checks (5 of 5 groups).
