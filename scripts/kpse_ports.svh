@@ -1,0 +1,31 @@
+// Kolkwitzia-PSE ports, idle
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         src_tvalid = 1'b0;
+  logic         src_tready;
+  logic [79:0]  src_tdata = '0;
+  logic [7:0]   src_tuser = '0;
+  logic         src_tlast = 1'b0;
+  logic         req_valid;
+  logic         req_ready = 1'b0;
+  logic [31:0]  req_data;
+  logic         res_valid = 1'b0;
+  logic         res_ready;
+  logic         res_last = 1'b0;
+  logic [191:0] res_data = '0;
+  logic         tree_tvalid;
+  logic         tree_tready = 1'b0;
+  logic [63:0]  tree_tdata;
+  logic         tree_tlast;
+  logic         reg_clk = 1'b0;
+  logic         reg_rst_n = 1'b0;
+  logic         reg_req = 1'b0;
+  logic         reg_ack;
+  logic         reg_write = 1'b0;
+  logic [5:0]   reg_addr = '0;
+  logic [15:0]  reg_wdata = '0;
+  logic [15:0]  reg_rdata;
+  logic         scan_en = 1'b0;
+  logic [8:0]   scan_in = '0;
+  logic [8:0]   scan_out;
