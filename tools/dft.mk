@@ -1,0 +1,80 @@
+# Scan shift and reset simulation with Poppy, and the scan and Vt checks
+
+# The stitching stage leaves the chain order and its netlist in the run
+# folder. The final netlist and DEF take their place once they exist.
+DFT_OUT ?= $(BUILD)/dft
+DFT_RUN ?= $(BUILD)/pnr/main
+DFT_CHAINS ?= $(DFT_RUN)/scan_chains.tsv
+DFT_NETLIST ?= $(firstword $(wildcard $(DFT_RUN)/14_final.v) $(DFT_RUN)/6_stitch.v)
+DFT_DEF ?= $(firstword $(wildcard $(DFT_RUN)/14_final.def) $(wildcard $(DFT_RUN)/8_detail.def) $(DFT_RUN)/6_stitch.def)
+DFT_CUT_CHAIN ?= 3
+XCHECK_NETLIST ?= $(BUILD)/synth/kpse.v
+POPPY ?= poppy
+dft_comma := ,
+
+DFT_MODELS = sim/ICGx2_ASAP7_75t_L.v sim/fakeram_256x128.v sim/fakeregfile_128x64.v sim/fakeram7_256x32.v
+DFT_CELLS = $(DFT_OUT)/cells/asap7_cells.v
+DFT_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+POPPY_SIM = $(POPPY) sim --threads $(THREADS) --build-threads $(THREADS) -I scripts
+POPPY_GATES = $(POPPY_SIM) -nospecify $(DFT_CELLS) $(DFT_MODELS)
+DFT_LENGTHS = $$(awk -F'\t' 'NR > 1 { count[$$1]++ } END { for (chain in count) printf "+length%d=%d ", chain, count[chain] }' $(DFT_CHAINS))
+DFT_SHOW = grep -E '^(PASS|FAIL|ERROR|scan shift|reset xcheck)' $(1) || tail -20 $(1)
+
+# The kit's cell models exist for RVT only; the other flavours are copies
+# made at run time.
+$(DFT_CELLS): scripts/asap7_cells.py sim/ICGx2_ASAP7_75t_L.v
+	python3 scripts/asap7_cells.py $@ --own sim/ICGx2_ASAP7_75t_L.v
+
+.PHONY: dft-inputs scan-shift scan-shift-cut reset-xcheck reset-xcheck-netlist reset-xcheck-unreset
+.PHONY: check-scan check-vt test-dft dft
+dft-inputs:
+	@test -f $(DFT_CHAINS) || { echo "dft: no chain order in $(DFT_CHAINS); stitch the chains first"; exit 1; }
+	@test -f $(DFT_NETLIST) || { echo "dft: no stitched netlist $(DFT_NETLIST)"; exit 1; }
+
+scan-shift: dft-inputs $(DFT_CELLS)
+	@mkdir -p $(DFT_OUT)/scan
+	@echo "dft: shifting every chain of $(DFT_NETLIST), log in $(DFT_OUT)/scan/shift.log"
+	$(POPPY_GATES) $(DFT_NETLIST) scripts/scan_shift.sv --top scan_shift_tb $(DFT_LENGTHS) \
+	  > $(DFT_OUT)/scan/shift.log 2>&1; status=$$?; $(call DFT_SHOW,$(DFT_OUT)/scan/shift.log); exit $$status
+
+# A run that must fail: its log must show the one expected failure and the
+# others passing.
+define dft_must_fail
+	$(1) > $(2) 2>&1; status=$$?; $(call DFT_SHOW,$(2)); \
+	  if [ $$status -ne 0 ] && grep -q '$(3)' $(2) && grep -q '$(4)' $(2); then \
+	    echo "dft: $(5) fails as it must"; else echo "dft: $(5) went unseen"; exit 1; fi
+endef
+
+# Cut one chain in a copy of the netlist: the shift test must fail on it.
+scan-shift-cut: dft-inputs $(DFT_CELLS)
+	@mkdir -p $(DFT_OUT)/scan
+	python3 scripts/cut_chain.py $(DFT_NETLIST) $(DFT_CHAINS) $(DFT_OUT)/scan/cut.v --chain $(DFT_CUT_CHAIN)
+	$(call dft_must_fail,$(POPPY_GATES) $(DFT_OUT)/scan/cut.v scripts/scan_shift.sv --top scan_shift_tb $(DFT_LENGTHS),$(DFT_OUT)/scan/cut.log,FAIL chain $(DFT_CUT_CHAIN):,8 passed$(dft_comma) 1 failed,the cut in chain $(DFT_CUT_CHAIN))
+
+reset-xcheck:
+	@mkdir -p $(DFT_OUT)/xcheck
+	@echo "dft: reset from all X on the RTL, log in $(DFT_OUT)/xcheck/rtl.log"
+	$(POPPY_SIM) $(DFT_MODELS) $(DFT_RTL) scripts/reset_xcheck.sv --top reset_xcheck_tb \
+	  > $(DFT_OUT)/xcheck/rtl.log 2>&1; status=$$?; $(call DFT_SHOW,$(DFT_OUT)/xcheck/rtl.log); exit $$status
+
+reset-xcheck-netlist: $(DFT_CELLS)
+	@mkdir -p $(DFT_OUT)/xcheck
+	@echo "dft: reset from all X on $(XCHECK_NETLIST), log in $(DFT_OUT)/xcheck/netlist.log"
+	$(POPPY_GATES) $(XCHECK_NETLIST) scripts/reset_xcheck.sv --top reset_xcheck_tb \
+	  > $(DFT_OUT)/xcheck/netlist.log 2>&1; status=$$?; $(call DFT_SHOW,$(DFT_OUT)/xcheck/netlist.log); exit $$status
+
+# A stand-in top whose reg_ack has no reset: the check must fail on it.
+reset-xcheck-unreset:
+	@mkdir -p $(DFT_OUT)/xcheck
+	$(call dft_must_fail,$(POPPY_SIM) tests/dft/kpse_unreset.sv scripts/reset_xcheck.sv --top reset_xcheck_tb,$(DFT_OUT)/xcheck/unreset.log,FAIL reg_ack,5 passed$(dft_comma) 1 failed,the unreset reg_ack)
+
+check-scan:
+	python3 scripts/check_scan.py $(DFT_DEF) --chains $(DFT_CHAINS)
+
+check-vt:
+	python3 scripts/check_vt.py $(DFT_DEF)
+
+test-dft:
+	DFT_DEF=$(DFT_DEF) DFT_CHAINS=$(DFT_CHAINS) python3 -m pytest -q tests/dft
+
+dft: scan-shift scan-shift-cut reset-xcheck reset-xcheck-netlist reset-xcheck-unreset check-scan check-vt test-dft
