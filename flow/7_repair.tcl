@@ -1,7 +1,7 @@
 # Kolkwitzia-PSE design repair
 
 source [file join [file dirname [info script]] common.tcl]
-open_stage 6_global
+open_stage 6_stitch
 set block [ord::get_db_block]
 
 read_sdc $sdc_layout

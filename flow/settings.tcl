@@ -80,7 +80,10 @@ set slice_site_tolerance 2
 
 # placement
 set place_density 0.60
-set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
+# Keep flip-flops, clock gates and latches on LVT: without this, repair picks
+# RVT twins of most flip-flops, against the specification's Vt rule.
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL
+  DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R ICG*_ASAP7_75t_R DLL*_ASAP7_75t_R DHL*_ASAP7_75t_R}
 
 # routing
 set signal_layer_bottom M2
