@@ -40,7 +40,8 @@ $(eval $(call pnr_stage,3_taps,flow/3_taps.tcl $(PNR_COMMON) $(PNR_RUN)/2_grid.o
 $(eval $(call pnr_stage,4_scan,flow/4_scan.tcl $(PNR_COMMON) $(PNR_RUN)/3_taps.odb))
 $(eval $(call pnr_stage,5_slices,flow/5_slices.tcl $(PNR_COMMON) $(PNR_RUN)/4_scan.odb))
 $(eval $(call pnr_stage,6_global,flow/6_global.tcl $(PNR_COMMON) $(PNR_RUN)/5_slices.odb $(PNR_SDC_LAYOUT) $(call pnr_hook,global_place)))
-$(eval $(call pnr_stage,7_repair,flow/7_repair.tcl $(PNR_COMMON) $(PNR_RUN)/6_global.odb $(PNR_SDC_LAYOUT) $(call pnr_hook,repair)))
+$(eval $(call pnr_stage,6_stitch,flow/scan_stitch.tcl $(PNR_COMMON) $(PNR_RUN)/6_global.odb))
+$(eval $(call pnr_stage,7_repair,flow/7_repair.tcl $(PNR_COMMON) $(PNR_RUN)/6_stitch.odb $(PNR_SDC_LAYOUT) $(call pnr_hook,repair)))
 $(eval $(call pnr_stage,8_detail,flow/8_detail.tcl $(PNR_COMMON) $(PNR_RUN)/7_repair.odb $(PNR_SDC_LAYOUT) $(call pnr_hook,detail_place)))
 $(eval $(call pnr_sum,report_place,flow/report_place.tcl $(PNR_COMMON) $(PNR_RUN)/8_detail.odb $(PNR_SDC_FUNC) $(call pnr_hook,report)))
 
@@ -57,7 +58,7 @@ $(PNR_RUN)/reports/place_ir.txt: $(PNR_RUN)/report_ir.sum
 	$(LAYPNR) -exit flow/report_ir.tcl > $(PNR_RUN)/report_ir.log 2>&1 || { tail -30 $(PNR_RUN)/report_ir.log; exit 1; }
 	@cat $@
 
-.PHONY: pnr-always floorplan grid taps scan-swap slices global-place repair place pnr-report pnr-ir
+.PHONY: pnr-always floorplan grid taps scan-swap slices global-place scan-stitch repair place pnr-report pnr-ir
 .PHONY: pnr-picture check-floorplan check-slices test-pnr-checks
 pnr-always:
 
@@ -67,6 +68,7 @@ taps: $(PNR_RUN)/3_taps.odb
 scan-swap: $(PNR_RUN)/4_scan.odb
 slices: $(PNR_RUN)/5_slices.odb
 global-place: $(PNR_RUN)/6_global.odb
+scan-stitch: $(PNR_RUN)/6_stitch.odb
 repair: $(PNR_RUN)/7_repair.odb
 place: $(PNR_RUN)/8_detail.odb
 pnr-report: $(PNR_RUN)/reports/place_summary.txt
