@@ -28,7 +28,7 @@ $(call pnr_sum,$(1),$(2))
 
 $(PNR_RUN)/$(1).odb: $(PNR_RUN)/$(1).sum
 	@echo "pnr: $(1) in $(PNR_RUN), log in $(PNR_RUN)/$(1).log"
-	$(LAYPNR) -exit flow/$(1).tcl > $(PNR_RUN)/$(1).log 2>&1 || { tail -30 $(PNR_RUN)/$(1).log; exit 1; }
+	$(LAYPNR) -exit $(firstword $(2)) > $(PNR_RUN)/$(1).log 2>&1 || { tail -30 $(PNR_RUN)/$(1).log; exit 1; }
 	@grep -E '^(netlist|core|macro|keep-out|pins|scan|slices|worst slack|tns|Design area)' $(PNR_RUN)/$(1).log || true
 endef
 
@@ -51,6 +51,24 @@ $(PNR_RUN)/reports/place_summary.txt: $(PNR_RUN)/report_place.sum
 	$(LAYPNR) -exit flow/report_place.tcl > $(PNR_RUN)/report_place.log 2>&1 || { tail -30 $(PNR_RUN)/report_place.log; exit 1; }
 	@cat $@
 
+# Placement checks. The report is removed first and written only when every
+# item passes, so that a failed check reruns.
+$(eval $(call pnr_sum,check_place,flow/check_place.tcl $(PNR_COMMON) $(PNR_RUN)/8_detail.odb $(PNR_SDC_FUNC)))
+
+$(PNR_RUN)/reports/check_place.txt: $(PNR_RUN)/check_place.sum
+	@echo "pnr: placement checks, log in $(PNR_RUN)/check_place.log"
+	@rm -f $@
+	@$(LAYPNR) -exit flow/check_place.tcl > $(PNR_RUN)/check_place.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|placement check)' $(PNR_RUN)/check_place.log || tail -20 $(PNR_RUN)/check_place.log; \
+	  test $$status -eq 0 -a -f $@
+
+# The same checks on a DEF named by PNR_CHECK_DEF, such as a copy made wrong
+# on purpose; reports go to PNR_RUN.
+check-place-def:
+	@test -f "$(PNR_CHECK_DEF)" || { echo "pnr: PNR_CHECK_DEF names no DEF ($(PNR_CHECK_DEF))"; exit 1; }
+	@mkdir -p $(PNR_RUN)/reports
+	PNR_CHECK_DEF=$(PNR_CHECK_DEF) $(LAYPNR) -exit flow/check_place.tcl
+
 $(eval $(call pnr_sum,report_ir,flow/report_ir.tcl $(PNR_COMMON) $(PNR_RUN)/8_detail.odb $(PNR_SDC_FUNC)))
 
 $(PNR_RUN)/reports/place_ir.txt: $(PNR_RUN)/report_ir.sum
@@ -59,7 +77,7 @@ $(PNR_RUN)/reports/place_ir.txt: $(PNR_RUN)/report_ir.sum
 	@cat $@
 
 .PHONY: pnr-always floorplan grid taps scan-swap slices global-place scan-stitch repair place pnr-report pnr-ir
-.PHONY: pnr-picture check-floorplan check-slices test-pnr-checks
+.PHONY: pnr-picture check-floorplan check-slices check-place check-place-def test-pnr-checks
 pnr-always:
 
 floorplan: $(PNR_RUN)/1_floorplan.odb
@@ -70,7 +88,8 @@ slices: $(PNR_RUN)/5_slices.odb
 global-place: $(PNR_RUN)/6_global.odb
 scan-stitch: $(PNR_RUN)/6_stitch.odb
 repair: $(PNR_RUN)/7_repair.odb
-place: $(PNR_RUN)/8_detail.odb
+place: $(PNR_RUN)/8_detail.odb $(PNR_RUN)/reports/check_place.txt
+check-place: $(PNR_RUN)/reports/check_place.txt
 pnr-report: $(PNR_RUN)/reports/place_summary.txt
 pnr-ir: $(PNR_RUN)/reports/place_ir.txt
 
