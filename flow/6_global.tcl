@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 open_stage 5_slices
 
-read_sdc $sdc_layout
+read_constraints $sdc_layout
 set_layer_parasitics
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
 set_dont_use $repair_dont_use

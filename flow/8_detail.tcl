@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 open_stage 7_repair
 
-read_sdc $sdc_layout
+read_constraints $sdc_layout
 set_layer_parasitics
 run_hook detail_place
 

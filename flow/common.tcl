@@ -72,6 +72,32 @@ proc run_hook {name} {
   }
 }
 
+# Read an SDC and return the warnings of names that match nothing, and of
+# commands left with an empty list. OpenSTA only warns on these, so a typo
+# in a port name would silently drop its constraint.
+proc read_sdc_unmatched {path} {
+  set log [file join $::run_dir reports sdc_[file rootname [file tail $path]].log]
+  log_begin $log
+  read_sdc $path
+  log_end
+  set unmatched {}
+  set file [open $log]
+  while {[gets $file line] >= 0} {
+    if {[regexp {STA-(0349|0351|0354|0361|0363|0366|0471|0472|0473)} $line]} {
+      lappend unmatched [string trim $line]
+    }
+  }
+  close $file
+  return $unmatched
+}
+
+proc read_constraints {path} {
+  set unmatched [read_sdc_unmatched $path]
+  if {[llength $unmatched] > 0} {
+    error "constraints: $path names objects that match nothing ([llength $unmatched] warnings), first: [lindex $unmatched 0]"
+  }
+}
+
 proc set_layer_parasitics {} {
   source $::platform_dir/setRC.tcl
 }

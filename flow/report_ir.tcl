@@ -15,7 +15,7 @@ foreach master [list $stats_master $queue_master $record_master] {
   read_liberty $lib/$master.lib
 }
 read_db [stage_file 8_detail odb]
-read_sdc $sdc_func
+read_constraints $sdc_func
 
 # The platform gives M8 and M9 no resistance; these are the extraction
 # rules' values.

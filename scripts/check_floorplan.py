@@ -9,6 +9,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import defread  # noqa: E402
+from check_scan import SCAN_FLOP, Netlist  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 LOW_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
@@ -222,50 +223,23 @@ def check_macros(report, design, macros, settings):
                 f"off grid: {' '.join(off_grid)}")
 
 
-def scan_chains(design):
-    pins = {}
-    for net, connections in design.nets.items():
-        for connection in connections:
-            pins[connection] = net
-    loads = {net: connections for net, connections in design.nets.items()}
-    chains = []
-    for name in sorted(design.pins):
-        match = re.match(r"^scan_in\[(\d+)\]$", name)
-        if not match:
-            continue
-        target = f"scan_out[{match.group(1)}]"
-        net = design.pins[name].net
-        flops = 0
-        seen = set()
-        while net and net not in seen:
-            seen.add(net)
-            if ("PIN", target) in loads.get(net, []):
-                chains.append((name, flops))
-                break
-            step = None
-            for component, pin in loads.get(net, []):
-                master = design.components[component].master if component in design.components else ""
-                if pin == "SI":
-                    step = pins.get((component, "QN")) or pins.get((component, "Q"))
-                    flops += 1
-                elif re.match(r"^(BUF|INV|HB)", master) and pin == "A":
-                    step = pins.get((component, "Y"))
-                elif re.match(r"^DLL|^DHL", master) and pin == "D":
-                    step = pins.get((component, "Q"))
-                if step:
-                    break
-            net = step
-    return chains
-
-
 def check_scan(report, design, settings):
     want = int(settings["scan_chains"])
-    chains = scan_chains(design)
-    if not chains:
-        report.item("scan_chains", False, f"not stitched (0 of {want} chains)")
+    netlist = Netlist(design)
+    traced = [netlist.trace(chain) for chain in range(want)]
+    whole = [(chain, len(flops)) for chain, (flops, _, ending) in enumerate(traced) if ending == "ends at its scan output"]
+    broken = [f"chain {chain} {ending}" for chain, (_, _, ending) in enumerate(traced) if ending != "ends at its scan output"]
+    scan_flops = sum(1 for component in design.components.values() if SCAN_FLOP.match(component.master))
+    on_chains = len({flop for flops, _, _ in traced for flop in flops})
+    if not whole:
+        report.item("scan_chains", False, f"not stitched (0 of {want} chains; {broken[0]})")
         return
-    lengths = " ".join(f"{name}:{count}" for name, count in chains)
-    report.item("scan_chains", len(chains) == want, f"{len(chains)} of {want} chains ({lengths})")
+    lengths = " ".join(f"{chain}:{count}" for chain, count in whole)
+    passed = not broken and scan_flops > 0 and on_chains == scan_flops
+    detail = f"{len(whole)} of {want} chains, {on_chains} of {scan_flops} scan flops ({lengths})"
+    if broken:
+        detail += f"; {broken[0]}"
+    report.item("scan_chains", passed, detail)
 
 
 def check_layers(report, design, settings):

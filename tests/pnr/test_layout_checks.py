@@ -37,11 +37,31 @@ def move_component(text, name, dx=0, orient=None, to=None):
     return text[:match.start()] + replacement + text[match.end():]
 
 
-def test_floorplan_passes_with_scan_unstitched(placed):
-    result = run("check_floorplan.py", RUN / "8_detail.def", "--floorplan", RUN / "3_taps.def",
-                 "--expect-fail", "scan_chains")
+def test_floorplan_passes_on_stitched_layout(placed):
+    result = run("check_floorplan.py", RUN / "8_detail.def", "--floorplan", RUN / "3_taps.def")
     assert result.returncode == 0
-    assert "FAIL scan_chains: not stitched" in result.stdout
+    assert re.search(r"^PASS scan_chains: 9 of 9 chains, (\d+) of \1 scan flops", result.stdout, re.M)
+
+
+def test_floorplan_fails_unstitched():
+    path = RUN / "5_slices.def"
+    assert path.exists(), f"{path} is missing: run 'make place' first"
+    result = run("check_floorplan.py", path, "--floorplan", RUN / "3_taps.def")
+    assert result.returncode == 1
+    assert "FAIL scan_chains: not stitched (0 of 9 chains" in result.stdout
+    assert "floorplan check failed: scan_chains" in result.stdout
+
+
+def test_floorplan_fails_on_cut_chain(placed, tmp_path):
+    rows = (RUN / "scan_chains.tsv").read_text().splitlines()[1:]
+    flop = next(line.split("\t")[2] for line in rows if line.startswith("3\t100\t"))
+    pins = [match for match in re.finditer(r"\( (\S+) SI \)", placed) if match.group(1).replace("\\", "") == flop]
+    assert len(pins) == 1, f"no single scan input of {flop} in the DEF"
+    path = tmp_path / "cut.def"
+    path.write_text(placed[:pins[0].start()] + placed[pins[0].end():])
+    result = run("check_floorplan.py", path, "--floorplan", RUN / "3_taps.def")
+    assert result.returncode == 1
+    assert re.search(r"^FAIL scan_chains: 8 of 9 chains, .*; chain 3 stops after ", result.stdout, re.M)
 
 
 def test_floorplan_fails_on_wrong_def(placed, tmp_path):
@@ -53,7 +73,7 @@ def test_floorplan_fails_on_wrong_def(placed, tmp_path):
     wrong = re.sub(r"(- clk \+ NET clk .*?\+ FIXED \( )\d+", r"\g<1>200000", wrong, count=1, flags=re.S)
     path = tmp_path / "wrong.def"
     path.write_text(wrong)
-    result = run("check_floorplan.py", path, "--floorplan", RUN / "3_taps.def", "--expect-fail", "scan_chains")
+    result = run("check_floorplan.py", path, "--floorplan", RUN / "3_taps.def")
     assert result.returncode == 1
     assert "FAIL macro_orientation fakeram_256x128" in result.stdout
     assert "FAIL keepout_cells" in result.stdout
@@ -66,7 +86,7 @@ def test_floorplan_fails_on_wrong_setting(placed, tmp_path):
     path = tmp_path / "settings.tcl"
     path.write_text(settings)
     result = run("check_floorplan.py", RUN / "8_detail.def", "--floorplan", RUN / "3_taps.def",
-                 "--settings", path, "--expect-fail", "scan_chains")
+                 "--settings", path)
     assert result.returncode == 1
     assert "FAIL aspect_ratio" in result.stdout
 
