@@ -14,6 +14,11 @@ run_hook repair
 estimate_parasitics -placement
 repair_design
 
+# Repair setup on the estimated wires. The slice registers are fixed and
+# cannot be sized, so their long nets are buffered instead.
+estimate_parasitics -placement
+repair_timing -setup
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
