@@ -1,8 +1,9 @@
 Kolkwitzia-PSE floorplan and placement
 ======================================
 
-The layout of ``kpse`` is built in eight stages, from the synthesized netlist
-to a legal placement. Each stage is a Tcl script in ``flow/`` that reads the
+The layout of ``kpse`` is built in nine stages, from the synthesized netlist
+to a legal placement with its scan chains stitched, and a check stage closes
+the placement. Each stage is a Tcl script in ``flow/`` that reads the
 database of the stage before it and saves its own, with a DEF beside it. The
 settings of every stage stand in ``flow/settings.tcl``. The make targets, and
 the router that runs them, are described under ``tools/``.
@@ -12,12 +13,15 @@ the router that runs them, are described under ``tools/``.
 Running the flow
 ----------------
 
-``make place`` runs every stage that is out of date, ``make pnr-report``
-times the placed design and routes a copy of it for congestion, and
-``make pnr-ir`` estimates the static drop. A stage reruns only when the
-content of one of its inputs has changed: its script, the settings, the
-previous stage's database, the netlist or the constraints. Outputs go to
-``build/pnr/main``. You can place another netlist in another folder:
+``make place`` runs every stage that is out of date and then the placement
+checks, and stops if one of them fails. ``make pnr-report`` times the placed
+design, writes the failing endpoints by unit (``reports/place_units.txt``)
+and the worst paths with their cells (``reports/place_worst_paths.txt``),
+and routes a copy of it for congestion. ``make pnr-ir`` estimates the static
+drop. A stage reruns only when the content of one of its inputs has changed:
+its script, the settings, the previous stage's database, the netlist or the
+constraints. Outputs go to ``build/pnr/main``. You can place another netlist
+in another folder:
 
 .. code-block:: sh
 
@@ -47,12 +51,18 @@ previous stage's database, the netlist or the constraints. Outputs go to
    * - 6
      - ``6_global.tcl``
      - Timing-driven global placement
+   * - 6 (stitch)
+     - ``scan_stitch.tcl``
+     - Scan chains stitched by location, scan enable buffered
    * - 7
      - ``7_repair.tcl``
-     - Slew, capacitance and fanout repair
+     - Slew, capacitance and fanout repair, then setup repair
    * - 8
      - ``8_detail.tcl``
      - Detailed placement, placement and grid checks
+   * - check
+     - ``check_place.tcl``
+     - Constraints, legality, macros, supplies and threshold voltages
 
 Core and macros
 ---------------
@@ -144,9 +154,9 @@ Power grid
 The pitch is that of one VDD and one VSS strap. Vias between M6 and M7 stand
 0.08 um apart, and those between M8 and M9 0.114 um apart, because the
 grid's default spacing breaks the kit's cut rules. A drop estimate after
-placement, at the typical corner with an activity of 0.2, reads about 2% on
-each rail against the specification's 3%. It is rough, and sign-off's drop
-check on the routed block decides.
+placement, at the typical corner with an activity of 0.2, reads 2.20% on
+VDD and 2.95% on VSS against the specification's 3%. It is rough, and
+sign-off's drop check on the routed block decides.
 
 Scan and slices
 ---------------
@@ -155,6 +165,17 @@ After the taps, every ``DFFHQNx*`` flip-flop becomes the ``SDFHx*`` of the
 same size and threshold, under the same name. Its SE pin is on ``scan_en``
 and its SI pin on a tie-low cell of its own until the chains are stitched.
 Other sequential cells (clock gates and the SRAMs) are listed in the log.
+
+The chains are stitched after global placement, from the placed positions.
+Eight chains on ``clk`` take vertical strips of equal flop count from west
+to east, and the ninth takes the ``reg_clk`` flops. Each strip is walked
+down its west half and up its east half, so that both ends lie near the scan
+pins on the north edge. The two stages of each synchronizer stay together
+and away from the chain ends. The tie cells go, and the chain order is
+written to ``scan_chains.tsv`` in the run folder. Global placement has
+usually built a buffer tree for ``scan_en`` already. Where the port, or a
+lone buffer behind it, still drives more than 16 loads, the stage adds
+buffers at the centres of the load clusters.
 
 The slice stage finds the registers by regular expressions on their names,
 written at the top of ``5_slices.tcl``, and stops if none match. The
@@ -174,8 +195,9 @@ Checks
 ``make check-floorplan`` runs ``scripts/check_floorplan.py`` on the placed
 DEF, with the DEF of stage 3 for the utilization. It prints one line for
 each item, PASS or FAIL, and exits with 1 if any item fails. An item that is
-known to fail can be named with ``--expect-fail``, as the scan chains are
-until they are stitched (``PNR_CHECK_FLAGS="--expect-fail scan_chains"``).
+known to fail can be named with ``--expect-fail`` (for example
+``PNR_CHECK_FLAGS="--expect-fail scan_chains"`` on a layout that is not yet
+stitched).
 
 .. list-table::
    :header-rows: 1
@@ -197,22 +219,67 @@ until they are stitched (``PNR_CHECK_FLAGS="--expect-fail scan_chains"``).
        and facing across the channel, every macro on the site grid with its
        pins on track
    * - ``scan_chains``
-     - nine chains run from ``scan_in`` to ``scan_out``
+     - nine chains run from ``scan_in`` to ``scan_out`` through the scan
+       inputs, and every scan flip-flop lies on one
    * - ``routing_layer_setting``, ``routing_layers_signals``, ``supply_pins``
      - signals on M1 to M7 and the supply pins on M9
 
+The chain tracer follows the scan input of each flip-flop, as the scan
+check does, and not the first buffer on its output, which is usually
+functional logic.
+
 ``make check-slices`` runs ``scripts/check_slices.py``, which fails if a
 slice register lies more than one row or two sites from its slot.
-``make test-pnr-checks`` shows both checks passing on the placed design and
+
+``make check-place`` runs ``flow/check_place.tcl`` on the placed database
+under the functional constraints. It prints one item per line like the
+floorplan check, writes ``reports/check_place.txt`` only when every item
+passes, and is part of ``make place``. ``make check-place-def
+PNR_CHECK_DEF=FILE`` runs it on a DEF instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Holds when
+   * - ``sdc_objects``
+     - every port, pin, cell, net and clock that the SDC names exists
+   * - ``unconstrained_endpoints``
+     - the timer finds no unconstrained endpoint
+   * - ``timing_setup``
+     - no register is unclocked, no port lacks a delay, and there is no
+       combinational loop or clash of clocks
+   * - ``placement``
+     - ``check_placement`` is clean
+   * - ``macros``
+     - every macro is fixed inside the core, on the manufacturing grid, and
+       overlaps no other macro, the keep-out or a standard cell
+   * - ``supply_pins``
+     - every supply pin is on a net of its kind
+   * - ``power_grid``
+     - ``check_power_grid`` connects VDD and VSS to every supply pin
+   * - ``sequential_vt``
+     - every flip-flop, latch and clock gate is LVT
+
+Note that every stage that reads an SDC stops on a name that matches
+nothing, or on a constraint whose list came out empty, because the timer
+itself only warns and would drop the constraint.
+
+``make test-pnr-checks`` shows these checks passing on the placed design and
 failing on copies of it that are wrong on purpose: a bank turned, a cell in
 the keep-out, a pin on the wrong edge, a wrong aspect ratio in the settings,
-and one slice register moved by three sites.
+one slice register moved by three sites, the layout before stitching, a cut
+chain, an SDC with a wrong port name, an output left without its delay, one
+statistics bank moved onto the other, the VDD rail of one row removed, and
+one flip-flop turned RVT.
 
 Results
 -------
 
 Placement of the netlist of 49,650 cells from the RTL as it stood gave
-these figures. The runs and their records are in ``runs/``.
+these figures, with the chains stitched, every flip-flop on LVT and setup
+repaired before detailed placement. The runs and their records are in
+``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -228,16 +295,21 @@ these figures. The runs and their records are in ``runs/``.
      - 188.35 x 117.72 um
    * - Worst setup slack, slow corner, ideal clocks
      - 0
-     - -349 ps
+     - -249 ps
    * - Total negative slack
      - 0
-     - -64.7 ns
+     - -27.8 ns
+   * - Failing endpoints
+     - 0
+     - 452
    * - Global routing overflow
      - 0
      - 0
    * - Drop estimate, VDD and VSS
      - 3%
-     - 1.83% and 2.43%
+     - 2.20% and 2.95%
 
-The worst paths at placement are logic in the SATD column adders, which
-synthesis already estimated at -245 ps.
+The worst paths at placement are the SATD column butterflies, two adder
+levels of some twenty cells in one cycle, which synthesis already estimated
+at -245 ps. Every unit but ``u_decide`` has paths more than 50 ps short,
+and the run record *Stitched placement on LVT flip-flops* lists them.
