@@ -172,6 +172,9 @@ module kpse_decide
   assign cost_ready = free & !need_close & !head_q.end_ctu & head_q.priced;
   assign head_pop = do_open | do_finish;
 
+  // Events open each node directly under an open parent
+  open_under_parent : assert property (@(posedge clk) disable iff (rst) do_open |-> head_q.depth == open_count_q);
+
   // Stack of open nodes by depth
 
   logic [7:0]  level_index_q [MAX_DEPTH];
@@ -190,17 +193,56 @@ module kpse_decide
 
   logic [2:0]  top;
   logic [2:0]  top_parent;
+  logic [7:0]  top_index;
+  logic        top_best_valid;
+  logic [23:0] top_best;
+  logic [2:0]  top_split;
+  logic [2:0]  top_origin;
+  logic        top_last;
+  logic [23:0] parent_own;
+  logic [23:0] parent_best;
+  logic [23:0] parent_sum;
   logic [23:0] final_cost;
   logic [2:0]  final_split;
   logic [4:0]  final_code;
 
-  // A node with neither its own cost nor a complete group has cost
-  // COST_MAX and split 0.
   assign top = open_count_q - 3'd1;
   assign top_parent = (top == 3'd0) ? 3'd0 : top - 3'd1;
-  assign final_cost = level_best_valid_q[top] ? level_best_q[top] : COST_MAX;
-  assign final_split = level_best_valid_q[top] ? level_split_q[top] : SPLIT_NONE;
-  assign final_code = (top == 3'd0) ? {2'd0, final_split} : group_base(level_origin_q[top]) + {2'd0, final_split};
+
+  // select the closing node and its parent, as AND-OR multiplexers that
+  // never index past the stack
+  always_comb begin
+    top_index = 8'd0;
+    top_best_valid = 1'b0;
+    top_best = 24'd0;
+    top_split = SPLIT_NONE;
+    top_origin = SPLIT_NONE;
+    top_last = 1'b0;
+    parent_own = 24'd0;
+    parent_best = 24'd0;
+    parent_sum = 24'd0;
+    for (int level = 0; level < MAX_DEPTH; level++) begin
+      if (top == 3'(level)) begin
+        top_index = level_index_q[level];
+        top_best_valid = level_best_valid_q[level];
+        top_best = level_best_q[level];
+        top_split = level_split_q[level];
+        top_origin = level_origin_q[level];
+        top_last = level_last_q[level];
+      end
+      if (top_parent == 3'(level)) begin
+        parent_own = level_own_q[level];
+        parent_best = level_best_q[level];
+        parent_sum = level_sum_q[level];
+      end
+    end
+  end
+
+  // A node with neither its own cost nor a complete group has cost
+  // COST_MAX and split 0.
+  assign final_cost = top_best_valid ? top_best : COST_MAX;
+  assign final_split = top_best_valid ? top_split : SPLIT_NONE;
+  assign final_code = (top == 3'd0) ? {2'd0, final_split} : group_base(top_origin) + {2'd0, final_split};
 
   // Pass the best cost to the parent
 
@@ -214,9 +256,32 @@ module kpse_decide
   logic [23:0] sum_new;
   logic [25:0] own_gap;
   logic [25:0] best_gap;
+  logic        pass_abandoned;
+  logic        pass_best_valid;
+  logic        pass_priced;
+  logic [2:0]  pass_group;
+  logic [7:0]  pass_index;
   logic        group_open;
   logic        fold;
   logic        abandon_now;
+
+  // select the parent's flags
+  always_comb begin
+    pass_abandoned = 1'b0;
+    pass_best_valid = 1'b0;
+    pass_priced = 1'b0;
+    pass_group = SPLIT_NONE;
+    pass_index = 8'd0;
+    for (int level = 0; level < MAX_DEPTH; level++) begin
+      if (pass_level_q == 3'(level)) begin
+        pass_abandoned = level_abandoned_q[level];
+        pass_best_valid = level_best_valid_q[level];
+        pass_priced = level_priced_q[level];
+        pass_group = level_group_q[level];
+        pass_index = level_index_q[level];
+      end
+    end
+  end
 
   // The comparisons use the unsaturated sum. Saturation cannot change them,
   // because the own and best costs are never above COST_MAX. The margins
@@ -226,9 +291,9 @@ module kpse_decide
   assign sum_new = sum_total[24] ? COST_MAX : sum_total[23:0];
   assign own_gap = {2'd0, pass_cost_q} - pass_own_margin_q;
   assign best_gap = {2'd0, pass_cost_q} - pass_best_margin_q;
-  assign group_open = !level_abandoned_q[pass_level_q];
-  assign fold = pass_last_q & group_open & (!level_best_valid_q[pass_level_q] | best_gap[25]);
-  assign abandon_now = !pass_last_q & group_open & level_priced_q[pass_level_q] & !own_gap[25];
+  assign group_open = !pass_abandoned;
+  assign fold = pass_last_q & group_open & (!pass_best_valid | best_gap[25]);
+  assign abandon_now = !pass_last_q & group_open & pass_priced & !own_gap[25];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -245,10 +310,10 @@ module kpse_decide
     if (do_close) begin
       pass_level_q <= top_parent;
       pass_cost_q <= final_cost;
-      pass_last_q <= level_last_q[top];
-      pass_sum_q <= level_sum_q[top_parent];
-      pass_own_margin_q <= {2'd0, level_own_q[top_parent]} - {2'd0, level_sum_q[top_parent]};
-      pass_best_margin_q <= {2'd0, level_best_q[top_parent]} - {2'd0, level_sum_q[top_parent]};
+      pass_last_q <= top_last;
+      pass_sum_q <= parent_sum;
+      pass_own_margin_q <= {2'd0, parent_own} - {2'd0, parent_sum};
+      pass_best_margin_q <= {2'd0, parent_best} - {2'd0, parent_sum};
     end
   end
 
@@ -327,11 +392,11 @@ module kpse_decide
   always_ff @(posedge clk) begin
     if (do_close) begin
       record_wr_bank <= ctu_parity_q;
-      record_wr_addr <= level_index_q[top];
+      record_wr_addr <= top_index;
       record_wr_data <= {top, final_code, final_cost};
     end
     if (pass_q) begin
-      abandon <= {ctu_parity_q, pass_level_q, level_index_q[pass_level_q], level_group_q[pass_level_q]};
+      abandon <= {ctu_parity_q, pass_level_q, pass_index, pass_group};
     end
   end
 

@@ -178,20 +178,45 @@ module kpse_drain
   assign record_split = 3'(record_code - group_base);
   assign parent = (record_depth == 3'd0) ? 3'd0 : record_depth - 3'd1;
 
-  // A forced QT parent whose right half lies outside the valid area has
-  // children 0 and 2 only. For every other parent the ordinals run on.
-  assign same_group = level_group_q[parent] == record_group;
+  logic [2:0] parent_group;
+  logic [1:0] parent_ordinal;
+  logic       parent_right_in;
+  logic       parent_chosen;
+  logic [2:0] parent_split;
+
+  // select the parent's entry, as an AND-OR multiplexer that never indexes
+  // past the stack
   always_comb begin
-    if (!same_group) begin
-      ordinal = 2'd0;
-    end else if (record_group == SPLIT_QT && level_ordinal_q[parent] == 2'd0 && !level_right_in_q[parent]) begin
-      ordinal = 2'd2;
-    end else begin
-      ordinal = level_ordinal_q[parent] + 2'd1;
+    parent_group = SPLIT_NONE;
+    parent_ordinal = 2'd0;
+    parent_right_in = 1'b0;
+    parent_chosen = 1'b0;
+    parent_split = SPLIT_NONE;
+    for (int level = 0; level < MAX_DEPTH; level++) begin
+      if (parent == 3'(level)) begin
+        parent_group = level_group_q[level];
+        parent_ordinal = level_ordinal_q[level];
+        parent_right_in = level_right_in_q[level];
+        parent_chosen = level_chosen_q[level];
+        parent_split = level_split_q[level];
+      end
     end
   end
 
-  assign chosen = (record_depth == 3'd0) | (level_chosen_q[parent] & (level_split_q[parent] == record_group));
+  // A forced QT parent whose right half lies outside the valid area has
+  // children 0 and 2 only. For every other parent the ordinals run on.
+  assign same_group = parent_group == record_group;
+  always_comb begin
+    if (!same_group) begin
+      ordinal = 2'd0;
+    end else if (record_group == SPLIT_QT && parent_ordinal == 2'd0 && !parent_right_in) begin
+      ordinal = 2'd2;
+    end else begin
+      ordinal = parent_ordinal + 2'd1;
+    end
+  end
+
+  assign chosen = (record_depth == 3'd0) | (parent_chosen & (parent_split == record_group));
 
   logic [2:0]  place_depth_q;
   logic [2:0]  place_group_q;
@@ -236,10 +261,22 @@ module kpse_drain
   logic [2:0] place_parent;
 
   assign place_parent = (place_depth_q == 3'd0) ? 3'd0 : place_depth_q - 3'd1;
-  assign parent_x = level_x_q[place_parent];
-  assign parent_y = level_y_q[place_parent];
-  assign parent_log_w = level_log_w_q[place_parent];
-  assign parent_log_h = level_log_h_q[place_parent];
+
+  // select the parent's place
+  always_comb begin
+    parent_x = 4'd0;
+    parent_y = 4'd0;
+    parent_log_w = 3'd0;
+    parent_log_h = 3'd0;
+    for (int level = 0; level < MAX_DEPTH; level++) begin
+      if (place_parent == 3'(level)) begin
+        parent_x = level_x_q[level];
+        parent_y = level_y_q[level];
+        parent_log_w = level_log_w_q[level];
+        parent_log_h = level_log_h_q[level];
+      end
+    end
+  end
 
   // derive the node's place from its parent's, its group and its ordinal
   always_comb begin
