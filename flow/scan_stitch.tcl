@@ -432,9 +432,9 @@ while {[llength $front] > 0} {
       incr loads
       set inst [$iterm getInst]
       set master_name [[$inst getMaster] getName]
-      if {[regexp {^(BUF|HB|INV)} $master_name]} {
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master_name]} {
         incr tree_cells
-        lappend next [list [[$inst findITerm Y] getNet] [expr {$parity ^ [string match INV* $master_name]}]]
+        lappend next [list [[$inst findITerm Y] getNet] [expr {$parity ^ [regexp {^(CK)?INV} $master_name]}]]
       } elseif {[$iterm getMTerm] eq [[$inst getMaster] findMTerm SE]} {
         incr enable_sinks
         incr inverted_sinks $parity
