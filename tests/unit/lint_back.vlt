@@ -3,8 +3,10 @@
 // The package holds constants for every unit.
 lint_off -rule UNUSEDPARAM -file "*/kpse_pkg.sv"
 
-// The cell model keeps its latch as plain combinational code.
+// The cell model and the stand-in gate keep their latch as plain
+// combinational code.
 lint_off -rule LATCH -file "*/ICGx2_ASAP7_75t_L.v"
+lint_off -rule LATCH -file "*/stand_in/kpse_clock_gate.sv"
 
 // Only the sign of each margin difference is used.
 lint_off -rule UNUSEDSIGNAL -file "*/kpse_decide.sv" -match "*_gap*"

@@ -16,7 +16,9 @@ cd "$build" || exit 1
 # Use the project's cell and memory models where they exist, else stand-ins
 gate_files="$root/rtl/kpse_clock_gate.sv $root/sim/ICGx2_ASAP7_75t_L.v"
 if [ ! -f "$root/rtl/kpse_clock_gate.sv" ] || [ ! -f "$root/sim/ICGx2_ASAP7_75t_L.v" ]; then
-  cat > stand_in_clock_gate.sv <<'EOF'
+  mkdir -p stand_in
+  cat > stand_in/kpse_clock_gate.sv <<'EOF'
+// Stand-in clock gate, written by tests/unit/run_back.sh
 module kpse_clock_gate (
   input  logic clk,
   input  logic enable,
@@ -32,13 +34,15 @@ module kpse_clock_gate (
   assign gclk = clk & enable_latched;
 endmodule
 EOF
-  gate_files="$build/stand_in_clock_gate.sv"
+  gate_files="$build/stand_in/kpse_clock_gate.sv"
 fi
 echo "clock gate model: $gate_files"
 
 record_files="$root/rtl/kpse_record_mem.sv $root/sim/fakeram7_256x32.v"
 if [ ! -f "$root/rtl/kpse_record_mem.sv" ] || [ ! -f "$root/sim/fakeram7_256x32.v" ]; then
-  cat > stand_in_record_mem.sv <<'EOF'
+  mkdir -p stand_in
+  cat > stand_in/kpse_record_mem.sv <<'EOF'
+// Stand-in record banks, written by tests/unit/run_back.sh
 module kpse_record_mem (
   input  logic        clk,
   input  logic        wr_en,
@@ -61,7 +65,7 @@ module kpse_record_mem (
   end
 endmodule
 EOF
-  record_files="$build/stand_in_record_mem.sv"
+  record_files="$build/stand_in/kpse_record_mem.sv"
 fi
 echo "record memory model: $record_files"
 
