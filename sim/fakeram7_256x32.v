@@ -1,0 +1,26 @@
+// fakeram7_256x32 model
+
+module fakeram7_256x32 (
+  output reg [31:0] rd_out,
+  input      [7:0]  addr_in,
+  input             we_in,
+  input      [31:0] wd_in,
+  input             clk,
+  input             ce_in
+);
+
+  reg [31:0] memory [0:255];
+
+  // Replace the word on a write. A read gives the word after the edge, and
+  // rd_out holds it through idle and write cycles until the next read.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end else begin
+        rd_out <= memory[addr_in];
+      end
+    end
+  end
+
+endmodule
