@@ -390,10 +390,12 @@ module kpse_analysis
       end_parity_q <= 1'b0;
     end else begin
       stats_wr_en <= e4_valid_q & (e4_tag_q.row == 3'd7);
-      stats_wr_bank <= e4_tag_q.parity;
-      stats_wr_addr <= {e4_tag_q.block_row, e4_tag_q.column};
       end_written_q <= e4_valid_q & e4_tag_q.last;
-      end_parity_q <= e4_tag_q.parity;
+      if (e4_valid_q) begin
+        stats_wr_bank <= e4_tag_q.parity;
+        stats_wr_addr <= {e4_tag_q.block_row, e4_tag_q.column};
+        end_parity_q <= e4_tag_q.parity;
+      end
     end
   end
 

@@ -193,6 +193,7 @@ module tb_kpse_analysis;
   } beat_t;
 
   beat_t beat_queue [$];
+  int    bank_owner [2][$];
   int    next_number = 0;
   image_t planned_image;
   bit    previous_long = 1'b1;
@@ -322,6 +323,7 @@ module tb_kpse_analysis;
           end else begin
             bank_busy[bank] = 1'b1;
           end
+          bank_owner[bank].push_back(current.number);
           in_ctu = 1'b1;
         end
         if (current.final_one) begin
@@ -346,17 +348,22 @@ module tb_kpse_analysis;
     end
   end
 
-  // src_tready is low under rst and without an image
+  // src_tready is low under rst and without an image, once the first
+  // reset has reached the registers
   int rst_cycles = 0;
   int invalid_cycles = 0;
+  bit reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    rst_cycles = rst ? rst_cycles + 1 : 0;
+    rst_cycles = (rst === 1'b1) ? rst_cycles + 1 : 0;
     invalid_cycles = image_valid ? 0 : invalid_cycles + 1;
+    if (rst_cycles >= 2) begin
+      reset_seen = 1'b1;
+    end
     if (rst_cycles >= 2 && src_tready !== 1'b0) begin
       fail("src_tready high under rst");
     end
-    if (invalid_cycles >= 3 && !in_ctu && src_tready !== 1'b0) begin
+    if (reset_seen && invalid_cycles >= 3 && !in_ctu && src_tready !== 1'b0) begin
       fail("src_tready high without an image");
     end
     if (rst_cycles >= 2 && (ctu_valid !== 1'b0 || stats_wr_en !== 1'b0 || error_seen !== 1'b0)) begin
@@ -365,7 +372,6 @@ module tb_kpse_analysis;
   end
 
   // Writes: each word once, to the bank of its CTU, with the expected value
-  int bank_owner [2][$];
 
   always @(posedge clk) begin
     if (!rst && stats_wr_en) begin
@@ -506,13 +512,6 @@ module tb_kpse_analysis;
           end
         end
       endcase
-    end
-  end
-
-  // Track which CTU holds each bank, from the first beats
-  always @(posedge clk) begin
-    if (!rst && src_tvalid && src_tready && current.first) begin
-      bank_owner[current.number % 2].push_back(current.number);
     end
   end
 
