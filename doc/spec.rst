@@ -231,6 +231,34 @@ Ties go to the lower code. A forced candidate whose split is incomplete
 chosen tree is the CTU's best split, applied recursively to the children of
 each chosen split.
 
+Records
+-------
+
+A record is written for every popped candidate when its subtree closes, at
+address pop index in the bank of the CTU's parity. The decision unit writes
+it and the drain reads it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[23:0]``
+     - Best cost of the node's subtree
+   * - ``[28:24]``
+     - ``6 * (GROUP - 1) + SPLIT`` for a pushed node, SPLIT for the CTU, where
+       GROUP is the split code through which the node was pushed and SPLIT
+       its best split
+   * - ``[31:29]``
+     - Depth
+
+The records of a CTU, read in pop-index order, are the popped tree in
+pre-order. The drain rebuilds each node's position from its parent (the last
+record one level up), its group and its place among that group's children,
+skipping the children of a forced parent that lie outside the valid area. A
+node is in the chosen tree when its parent is and the parent's best split is
+the node's group.
+
 Tree
 ----
 
