@@ -154,8 +154,8 @@ Power grid
 The pitch is that of one VDD and one VSS strap. Vias between M6 and M7 stand
 0.08 um apart, and those between M8 and M9 0.114 um apart, because the
 grid's default spacing breaks the kit's cut rules. A drop estimate after
-placement, at the typical corner with an activity of 0.2, reads 2.20% on
-VDD and 2.95% on VSS against the specification's 3%. It is rough, and
+placement, at the typical corner with an activity of 0.2, reads 2.26% on
+VDD and 2.13% on VSS against the specification's 3%. It is rough, and
 sign-off's drop check on the routed block decides.
 
 Scan and slices
@@ -276,7 +276,7 @@ one flip-flop turned RVT.
 Results
 -------
 
-Placement of the netlist of 49,650 cells from the RTL as it stood gave
+Placement of the netlist of 49,767 cells from the RTL as it stood gave
 these figures, with the chains stitched, every flip-flop on LVT and setup
 repaired before detailed placement. The runs and their records are in
 ``runs/``.
@@ -289,27 +289,28 @@ repaired before detailed placement. The runs and their records are in
      - Placed
    * - Utilization at the floorplan
      - 53% +/- 1
-     - 52.73%
+     - 52.89%
    * - Core
      - 1.6:1
-     - 188.35 x 117.72 um
+     - 187.92 x 117.45 um
    * - Worst setup slack, slow corner, ideal clocks
      - 0
-     - -249 ps
+     - -275 ps
    * - Total negative slack
      - 0
-     - -27.8 ns
+     - -62.0 ns
    * - Failing endpoints
      - 0
-     - 452
+     - 934
    * - Global routing overflow
      - 0
      - 0
    * - Drop estimate, VDD and VSS
      - 3%
-     - 2.20% and 2.95%
+     - 2.26% and 2.13%
 
-The worst paths at placement are the SATD column butterflies, two adder
-levels of some twenty cells in one cycle, which synthesis already estimated
-at -245 ps. Every unit but ``u_decide`` has paths more than 50 ps short,
-and the run record *Stitched placement on LVT flip-flops* lists them.
+The worst paths at placement are the cost unit's 8 by 8 products and the
+SATD unit's sums of four and column butterflies, some twenty cells each in
+one cycle, and synthesis already estimated the clock at -313 ps. Every unit
+has paths more than 50 ps short, and the run record *Stitched placement on
+LVT flip-flops* lists them.

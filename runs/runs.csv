@@ -6,4 +6,5 @@ main_1,2026-12-20,fd279d4,detailed placement,4,69922,9900.7,-428.0,-93722.2,4.0,
 main_2,2026-12-20,8d2d199,detailed placement,4,66543,9653.2,-349.3,-64718.1,4.0,0,,"transpose buffer left to the placer; drop estimate 1.83% VDD and 2.43% VSS; worst paths in the SATD column adders (first_placement.rst)"
 stitch_rvt,2026-12-20,efab1dd,detailed placement,4,53447,9081.0,-361.8,-76788.0,3.9,0,,"chains stitched; don't-use list without the RVT sequential cells, as before 0bd9f27: global placement left 8,241 of 13,176 flip-flops and clock gates RVT (Stitched placement on LVT flip-flops)"
 main_3,2026-12-20,efab1dd,detailed placement,4,53286,9056.9,-447.1,-45082.3,2.5,0,,"chains stitched, 13,105 tie cells gone; every flip-flop and clock gate LVT; 585 failing endpoints (Stitched placement on LVT flip-flops)"
-main_4,2026-12-20,11c69d4,detailed placement,4,54624,9156.5,-249.3,-27756.0,2.5,0,,"setup repair after slew repair; 452 failing endpoints, 196 of them in u_satd; drop estimate 2.20% VDD and 2.95% VSS; early sign-off 5 of 5 groups passed (Stitched placement on LVT flip-flops)"
+main_4,2026-12-20,11c69d4,detailed placement,4,54624,9156.5,-249.3,-27756.0,2.5,0,,"setup repair after slew repair; 452 failing endpoints, 196 of them in u_satd; drop estimate 2.20% VDD and 2.95% VSS (Stitched placement on LVT flip-flops)"
+main_5,2026-12-20,8537082,detailed placement,4,54556,9098.9,-274.7,-62002.6,-2.3,0,,"netlist of 49,767 cells after the decision and drain change, -313 ps at synthesis; 934 failing endpoints; scan_en tree of 3,087 cells; utilization 52.89%; drop estimate 2.26% VDD and 2.13% VSS; early sign-off 5 of 5 groups passed (Stitched placement on LVT flip-flops)"

@@ -32,13 +32,12 @@ LVT (item ``sequential_vt``), so the fault can no longer pass unseen.
 Setup repair
 ------------
 
-Held on LVT, the design had fewer failing endpoints and less total
-negative slack, but its worst path grew, from a slice register that drives
-a long net and cannot be sized for it (261 ps from clock to output). Setup repair
+Held on LVT, the design had fewer failing endpoints and less total negative
+slack, but its worst path grew, from a slice register that drives a long
+net and cannot be sized for it (261 ps from clock to output). Setup repair
 after the slew and capacitance repair buffers such nets and sizes the logic
-around them. The figures are at the slow corner with ideal clocks, under
-the functional constraints with 5% variation on every arc and 10% on the
-SRAMs.
+around them. The figures are at the slow corner with ideal clocks, under the
+functional constraints with 5% variation on every arc and 10% on the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -67,9 +66,25 @@ SRAMs.
      - -27.8
      - 452
      - 9,156.5
+   * - ``main_5``, as ``main_4`` on the new netlist
+     - 0
+     - -274.7
+     - -62.0
+     - 934
+     - 9,098.9
 
-In ``main_4`` the placed design has 54,624 cells, 0 global routing overflow,
-a worst hold slack of +2.5 ps and a drop estimate of 2.20% on VDD and 2.95%
+These four runs placed the netlist of 49,650 cells. ``main_5`` placed the
+netlist of 49,767 cells that synthesis made after the decision and drain
+units changed, and that netlist was already worse at synthesis (-313 ps and
+-80.0 ns against -245 ps and -67.6 ns). On it, global placement put a
+clock inverter into the ``scan_en`` tree, where the stitching stage took it
+for a load of the enable and stopped; the stage now walks clock inverters
+like the others. Global placement also built that tree of 3,087 cells in 15
+levels, against 597 cells in 11 levels on the first netlist, because the
+layout constraints time ``scan_en`` at the functional clock.
+
+In ``main_5`` the placed design has 54,556 cells, 0 global routing overflow,
+a worst hold slack of -2.3 ps and a drop estimate of 2.26% on VDD and 2.13%
 on VSS. The floorplan, slice, scan, threshold voltage and placement checks
 pass, and an early sign-off run on its DEF passed its lock, tap, SDC,
 constraint and exception checks (5 of 5 groups).
@@ -84,44 +99,51 @@ Timing by unit
      - Failing endpoints
      - Worst slack (ps)
      - TNS (ns)
+     - ``main_4`` failing, worst (ps)
    * - ``u_satd``
-     - 196
-     - -249.3
-     - -16.4
+     - 376
+     - -261.2
+     - -30.3
+     - 196, -249.3
    * - ``u_sched.u_prune``
-     - 126
-     - -143.0
-     - -4.5
-   * - ``u_analysis``
-     - 53
-     - -153.6
-     - -2.7
-   * - ``u_cost``
-     - 21
-     - -189.3
-     - -1.9
-   * - ``u_sched`` (the rest)
-     - 25
-     - -136.7
-     - -1.4
+     - 228
+     - -173.0
+     - -13.9
+     - 126, -143.0
    * - ``u_sched.u_accum``
-     - 18
-     - -91.6
-     - -0.4
-   * - ``u_drain``
-     - 7
-     - -52.6
-     - -0.3
+     - 150
+     - -119.7
+     - -5.3
+     - 18, -91.6
+   * - ``u_analysis``
+     - 56
+     - -165.3
+     - -3.7
+     - 53, -153.6
+   * - ``u_sched`` (the rest)
+     - 59
+     - -194.4
+     - -3.7
+     - 25, -136.7
+   * - ``u_cost``
+     - 24
+     - -274.7
+     - -3.3
+     - 21, -189.3
    * - ``u_decide``
-     - 6
-     - -22.5
-     - -0.1
+     - 32
+     - -113.6
+     - -1.4
+     - 6, -22.5
+   * - ``u_drain``
+     - 9
+     - -60.7
+     - -0.5
+     - 7, -52.6
 
-Repair goes by the worst endpoint, so ``u_cost``, ``u_analysis`` and
-``u_sched.u_accum`` came out worse at their worst than in ``main_3`` while
-the totals fell. The ten worst paths all lie in the SATD unit. Cells count
-every cell between the two registers, and buffers and inverters among them
-are mostly repair's:
+The ten worst paths of ``main_5`` lie in the SATD and cost units. Cells
+count every cell between the two registers, and the buffers and inverters
+among them are mostly repair's:
 
 .. list-table::
    :header-rows: 1
@@ -131,65 +153,56 @@ are mostly repair's:
      - End
      - Cells
      - Buffers and inverters
-   * - -249.3
-     - ``u_satd.col_partial_q[1][7][0]``
-     - ``u_satd.col_coef_q[1][4][15]``
-     - 22
+   * - -274.7
+     - ``u_cost.operand_lambda_q[2]``
+     - ``u_cost.product_low_high_q[14]``
+     - 17
+     - 1
+   * - -261.2
+     - ``u_satd.abs_q[12][1]``
+     - ``u_satd.sum4_q[3][17]``
+     - 23
      - 5
-   * - -245.7
-     - ``u_satd.col_partial_q[1][7][0]``
-     - ``u_satd.col_coef_q[1][5][15]``
+   * - -260.9
+     - ``u_satd.col_partial_q[1][1][0]``
+     - ``u_satd.col_coef_q[1][3][15]``
+     - 20
+     - 3
+   * - -260.7
+     - ``u_satd.col_partial_q[1][1][0]``
+     - ``u_satd.col_coef_q[1][1][14]``
+     - 21
+     - 5
+   * - -260.5
+     - ``u_satd.col_partial_q[1][1][0]``
+     - ``u_satd.col_coef_q[1][1][16]``
      - 21
      - 4
-   * - -234.5
-     - ``u_satd.col_partial_q[1][7][0]``
-     - ``u_satd.col_coef_q[1][7][15]``
-     - 22
-     - 5
-   * - -220.8
-     - ``u_satd.col_partial_q[1][3][0]``
-     - ``u_satd.col_coef_q[1][3][15]``
-     - 22
-     - 5
-   * - -211.7
-     - ``u_satd.col_partial_q[0][4][0]``
-     - ``u_satd.col_coef_q[0][4][15]``
-     - 20
-     - 2
-   * - -210.5
-     - ``u_satd.abs_q[8][1]``
-     - ``u_satd.sum4_q[2][17]``
-     - 21
-     - 2
-   * - -209.2
-     - ``u_satd.col_partial_q[1][2][0]``
+   * - -258.7
+     - ``u_cost.operand_lambda_q[3]``
+     - ``u_cost.product_low_high_q[15]``
+     - 17
+     - 3
+   * - -258.6
+     - ``u_satd.col_partial_q[1][1][0]``
      - ``u_satd.col_coef_q[1][1][15]``
      - 21
-     - 3
-   * - -205.5
-     - ``u_satd.abs_q[1][2]``
-     - ``u_satd.sum4_q[0][17]``
-     - 22
      - 4
-   * - -205.5
-     - ``u_satd.col_partial_q[0][0][0]``
-     - ``u_satd.col_coef_q[0][2][15]``
-     - 21
-     - 4
-   * - -203.8
-     - ``u_satd.col_partial_q[1][7][0]``
-     - ``u_satd.col_coef_q[1][5][16]``
+   * - -256.5
+     - ``u_satd.col_partial_q[0][7][0]``
+     - ``u_satd.col_coef_q[0][5][15]``
      - 20
      - 3
-
-The worst path is a carry chain of twelve full adders and four majority
-cells through the second and third column butterflies, which one cycle
-holds together::
-
-   u_satd.col_partial_q[1][7][0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)     57.0
-   _069370_/CON (FAx1_ASAP7_75t_R) ... _069382_/CON (FAx1_ASAP7_75t_R)   841.4
-   u_satd.col_coef_q[1][4][15]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)       1190.2
-                                                                 -249.3   slack (VIOLATED)
+   * - -251.0
+     - ``u_cost.operand_lambda_q[2]``
+     - ``u_cost.product_low_low_q[15]``
+     - 18
+     - 4
+   * - -250.9
+     - ``u_satd.col_partial_q[0][1][0]``
+     - ``u_satd.col_coef_q[0][3][15]``
+     - 20
+     - 3
 
 The worst path of each of the other units:
 
@@ -200,47 +213,47 @@ The worst path of each of the other units:
      - Start
      - End
      - Cells
-   * - -189.3
-     - ``u_cost.operand_lambda_q[9]``
-     - ``u_cost.product_high_low_q[15]``
+   * - -194.4
+     - ``u_sched.cut_removed_blocks_q[1]``
+     - ``u_sched.carry_blocks_q[15]``
      - 19
-   * - -153.6
-     - ``u_analysis.b1_sample_q[7][3]``
-     - ``u_analysis.e1_square_q[7][17]``
-     - 16
-   * - -143.0
-     - ``u_sched.u_prune.var_q[3][5]``
-     - ``u_sched.u_prune.child_var_q[0][18]``
-     - 18
-   * - -136.7
-     - ``u_sched.queued_blocks_q[0]``
-     - ``u_sched.queued_blocks_q[15]``
-     - 23
-   * - -91.6
-     - ``u_sched.u_accum.word_copy_q[0][16]``
-     - ``u_sched.u_accum.u_set[4].sq_q[33]``
-     - 20
-   * - -52.6
+   * - -173.0
+     - ``u_sched.u_prune.var_q[10][2]``
+     - ``u_sched.u_prune.child_var_q[3][19]``
+     - 25
+   * - -165.3
+     - ``u_analysis.e3_sq_q[1][0]``
+     - ``u_analysis.e4_sq_q[21]``
+     - 21
+   * - -119.7
+     - ``u_sched.u_accum.word_copy_q[0][1]``
+     - ``u_sched.u_accum.u_set[4].sum_q[23]``
+     - 28
+   * - -113.6
+     - ``u_decide.open_count_q[0]``
+     - ``u_decide.pass_best_margin_q[20]``
+     - 17
+   * - -60.7
      - ``u_drain.place_depth_q[2]``
-     - ``u_drain.level_right_in_q[2]``
-     - 19
-   * - -22.5
-     - ``u_decide.open_count_q[1]``
-     - ``u_decide.pass_best_margin_q[22]``
+     - ``u_drain.level_right_in_q[0]``
      - 18
 
-Each of these is arithmetic that one register stage holds whole: two
-butterfly levels, a sum of four absolute values, an 8 by 8 product, a
-square, a sum of four variances and a three-term update of the queued block
-count. Placement now loses little against synthesis (-245 ps), so these
-paths need another register stage in the RTL, not a placement change.
+Each of these is arithmetic that one register stage holds whole: an 8 by 8
+product, a sum of four absolute values, two butterfly levels, a three-term
+update of the carried block count, a sum of four variances, an accumulation
+behind its restart and select multiplexers, and a difference of two values
+read from the stack level that the same cycle selects. Synthesis maps the adders as ripple chains of
+full adders, so that even the single 22-bit addition into ``e4_sq_q`` takes
+21 cells. Placement now costs little against synthesis, so these paths need
+another register stage in the RTL, or faster adders from synthesis, and not
+a placement change.
 
 What was not checked
 --------------------
 
 The ``supply_pins`` item was not shown failing on a copy, because a DEF
 connects every supply pin of its wildcard nets when it is read. Hold means
-little before the clock tree. The VSS drop estimate of 2.95% lies close to
-the 3% limit, and it is rough (see *Keep-out rail and strap pitch*), so
-sign-off's drop check on the routed block decides. Nothing was routed, so no
-DRC count exists.
+little before the clock tree. The drop estimate is rough (see *Keep-out rail
+and strap pitch*), and it read 2.95% on VSS in ``main_4``, close to the 3%
+limit, so sign-off's drop check on the routed block decides. Nothing was
+routed, so no DRC count exists.
