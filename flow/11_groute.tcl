@@ -1,0 +1,98 @@
+# Kolkwitzia-PSE global route
+
+source [file join [file dirname [info script]] route_common.tcl]
+open_corner_stage 10_timing
+set block [ord::get_db_block]
+
+read_tree_constraints -placement
+set_dont_use $repair_dont_use
+run_hook global_route
+
+# Keep M5 clear for a short way outside the pin edge of the register file.
+# Its M4 pins stand three tracks apart, and vias dropped onto them broke
+# spacing to each other and to the macro's own M4 rails (329 violations
+# left by the router); with the strip blocked, the wires leave on M4 and
+# climb further out, where the vias can stagger.
+set tech [ord::get_db_tech]
+foreach master $pin_access_masters {
+  foreach inst [macros_of $master] {
+    set box [$inst getBBox]
+    set pins_x {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        lappend pins_x [lindex [$iterm getAvgXY] 1]
+      }
+    }
+    set mean_x [expr {[tcl::mathop::+ {*}$pins_x] / double([llength $pins_x])}]
+    set depth [um $pin_access_strip]
+    if {abs($mean_x - [$box xMin]) < abs($mean_x - [$box xMax])} {
+      set strip [list [expr {[$box xMin] - $depth}] [$box yMin] [expr {[$box xMin] + [um 0.1]}] [$box yMax]]
+    } else {
+      set strip [list [expr {[$box xMax] - [um 0.1]}] [$box yMin] [expr {[$box xMax] + $depth}] [$box yMax]]
+    }
+    odb::dbObstruction_create $block [$tech findLayer $pin_access_layer] {*}$strip
+    puts [format "route: %s blocked beside the pins of %s" $pin_access_layer [$inst getName]]
+  }
+}
+
+# route on M2 to M7, with each layer's capacity cut as the congestion
+# map asks
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set first_routes $run_dir/reports/groute_first.rpt
+log_begin $first_routes
+global_route -allow_congestion -verbose
+log_end
+puts "route: first global route, overflow [route_overflow $first_routes]"
+
+estimate_parasitics -global_routing
+report_stage_timing
+
+# repair slew and load on the routed wires, legalize and reroute the
+# nets that moved
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental
+
+# Repair timing on the routed wires and reroute what changed; returns the
+# overflow that is left.
+proc repair_on_routes {log} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::setup_margin
+  repair_timing -hold -hold_margin $::hold_margin
+  detailed_placement
+  log_begin $log
+  global_route -end_incremental -verbose
+  log_end
+  return [route_overflow $log]
+}
+
+set congestion $run_dir/reports/groute_congestion.rpt
+set overflow [repair_on_routes $congestion]
+
+# The incremental routes of the repaired nets are laid around the others
+# and can leave a little overflow. Route every net again then, which costs
+# the repaired nets their routes, and repair once more.
+if {$overflow != 0} {
+  puts "route: overflow $overflow after repair, routing every net again"
+  log_begin $run_dir/reports/groute_again.rpt
+  global_route -allow_congestion -verbose
+  log_end
+  set overflow [repair_on_routes $congestion]
+}
+check_placement
+
+# The technology LEF has no antenna rules, so the check has nothing to
+# count; it stays in so that a kit with rules is checked.
+set antennas [check_antennas -report_file $run_dir/reports/groute_antenna.rpt]
+puts "antenna: $antennas violations on global routes"
+
+estimate_parasitics -global_routing
+report_stage_timing
+puts "route: overflow $overflow after repair"
+puts "timing: [count_instances *] instances"
+
+save_stage 11_groute

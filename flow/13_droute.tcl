@@ -1,0 +1,55 @@
+# Kolkwitzia-PSE detailed route
+
+source [file join [file dirname [info script]] route_common.tcl]
+open_corner_stage 12_fill
+set block [ord::get_db_block]
+
+# Route only a layout that global routing closed, and stop one that misses
+# setup by more than the limit unless make asks for a trial route.
+set groute_log $run_dir/reports/groute_congestion.rpt
+set overflow [route_overflow $groute_log]
+if {$overflow != 0} {
+  error "route: global routing left overflow $overflow ($groute_log); detailed routing not started"
+}
+
+read_tree_constraints -global_routing
+run_hook detail_route
+set setup_slack [sta::worst_slack -max -scene slow]
+puts [format "route: starting at %.1f ps of setup slack at the slow corner" $setup_slack]
+if {$setup_slack < $route_start_slack} {
+  if {![info exists ::env(PNR_ROUTE_TRIAL)] || $::env(PNR_ROUTE_TRIAL) ne "1"} {
+    error "route: setup slack $setup_slack ps is below $route_start_slack ps; set PNR_ROUTE_TRIAL=1 to route it anyway"
+  }
+  puts "route: trial route of a layout that misses setup"
+}
+
+# route M2 to M7; M8 and M9 carry the supplies alone
+set violations $run_dir/reports/droute_violations.rpt
+detailed_route -output_drc $violations -bottom_routing_layer $signal_layer_bottom \
+  -top_routing_layer $signal_layer_top -droute_end_iter $route_end_iteration -verbose 1
+
+# The technology LEF has no antenna rules, so the check has nothing to
+# count; it stays in so that a kit with rules is checked.
+set antennas [check_antennas -report_file $run_dir/reports/droute_antenna.rpt]
+puts "antenna: $antennas violations on detailed routes"
+
+# count the violations left afresh
+set check_log $run_dir/reports/droute_check.log
+log_begin $check_log
+detailed_route -check_only -output_drc $run_dir/reports/droute_check.rpt -verbose 0
+log_end
+set markers -1
+set file [open $check_log]
+while {[gets $file line] >= 0} {
+  regexp {Number of violations = (\d+)} $line -> markers
+}
+close $file
+set faults [check_wiring]
+puts "route: $markers violations left, $faults wiring faults"
+set summary [open $run_dir/reports/droute_summary.txt w]
+puts $summary "drc $markers"
+puts $summary "wiring_faults $faults"
+puts $summary "antenna $antennas"
+close $summary
+
+save_stage 13_droute

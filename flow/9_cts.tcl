@@ -1,0 +1,143 @@
+# Kolkwitzia-PSE clock trees
+
+source [file join [file dirname [info script]] route_common.tcl]
+open_corner_stage 8_detail
+set block [ord::get_db_block]
+
+read_sdc $sdc_func
+set_route_parasitics
+set_dont_use $repair_dont_use
+run_hook cts
+
+# Take the SRAM clock pins off the clock before the tree is built. Left on,
+# the tree builder gives them a macro tree of their own, balanced apart
+# from the registers.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [[$iterm getMTerm] getName] in $sram_clock_pins} {
+      dict lappend sram_clocks [$inst getName] [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "tree: [dict size $sram_clocks] SRAMs taken off the clock"
+
+# build both trees in LVT, with the skew bounded
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+
+# Find the clock port behind a leaf net, if every driver from it back to
+# the port is a buffer or an inverter of the tree; a gated leaf gives none.
+proc ungated_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      return ""
+    }
+    if {![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "" || $input eq "NULL"} {
+      return ""
+    }
+    set net $input
+  }
+  return ""
+}
+
+# Collect the register clock pins on ungated leaves, with their clock port.
+set roots {}
+set leaf_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $roots $name]} {
+    dict set roots $name [ungated_root $net]
+  }
+  if {[dict get $roots $name] ne ""} {
+    lappend leaf_pins [list $clock_pin $net [dict get $roots $name]]
+  }
+}
+
+# Hang each SRAM on the register tree: a buffer of its own beside its clock
+# pins, fed from the parent of the nearest register's leaf buffer, so that
+# it sits at the same depth as that leaf. The SRAM pin's 25 fF would slow
+# the leaf itself.
+set index 0
+dict for {inst_name pins} $sram_clocks {
+  lassign [[lindex $pins 0 0] getAvgXY] found x y
+  set port [lindex $pins 0 1]
+  set best {}
+  set best_distance 1e18
+  foreach leaf $leaf_pins {
+    lassign $leaf clock_pin net root
+    if {$root ne $port} {
+      continue
+    }
+    lassign [$clock_pin getAvgXY] found register_x register_y
+    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  if {$best eq ""} {
+    error "tree: no ungated register leaf for $inst_name"
+  }
+  set leaf_driver [[$best getFirstOutput] getInst]
+  foreach iterm [$leaf_driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      set parent [$iterm getNet]
+    }
+  }
+  set load_pins {}
+  foreach pin $pins {
+    lassign $pin iterm old_net
+    $iterm connect $parent
+    lappend load_pins [get_pins "$inst_name/[[$iterm getMTerm] getName]"]
+  }
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins $load_pins \
+    -location [list [dbu_to_um $x] [dbu_to_um $y]] \
+    -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
+  puts [format "tree: %s on %s beside leaf %s, %.1f um away" $inst_name [$parent getName] [$best getName] \
+    [dbu_to_um $best_distance]]
+  incr index
+}
+
+# legalize the tree's cells
+detailed_placement
+check_placement
+
+read_tree_constraints -placement
+run_hook cts
+report_clock_skew
+report_clock_latency
+report_stage_timing
+puts "tree: [count_instances BUF*_ASAP7_75t_L] LVT buffers"
+
+save_stage 9_cts

@@ -1,0 +1,90 @@
+# Kolkwitzia-PSE clock tree and routing common steps
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] route_settings.tcl]
+set_thread_count $route_threads
+
+# Slow and fast Liberty, each in a corner of its own. The SRAMs have only
+# the one view, which serves both.
+proc read_corner_libraries {names} {
+  define_corners {*}$names
+  set lib $::platform_dir/lib/NLDM
+  foreach corner $names {
+    set tag [dict get $::corner_libraries $corner]
+    foreach vt {RVT LVT SLVT} {
+      read_liberty -corner $corner $lib/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+      read_liberty -corner $corner $lib/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+      read_liberty -corner $corner $lib/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+      read_liberty -corner $corner $lib/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+      read_liberty -corner $corner $lib/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    }
+    foreach master [list $::stats_master $::queue_master $::record_master] {
+      read_liberty -corner $corner $lib/$master.lib
+    }
+  }
+}
+
+proc open_corner_stage {name {names {}}} {
+  if {$names eq ""} {
+    set names $::corners
+  }
+  read_corner_libraries $names
+  read_db [stage_file $name odb]
+}
+
+# Wire estimates: the platform's layer values, with clock wires priced on
+# M5 in place of the platform's 51 ohm/um, which is three times M5's.
+proc set_route_parasitics {} {
+  set_layer_parasitics
+  set_wire_rc -clock -layer $::clock_estimate_layer
+  set_routing_layers -signal $::signal_layer_bottom-$::signal_layer_top \
+    -clock $::clock_layer_bottom-$::signal_layer_top
+}
+
+# The functional constraints behind the tree. Port budgets count from the
+# mean register arrival, which the constraints measure as they are read, so
+# the wires are estimated first.
+proc read_tree_constraints {estimate} {
+  set_route_parasitics
+  estimate_parasitics $estimate
+  set ::clock_tree_built 1
+  read_sdc $::sdc_func
+  set_propagated_clock [all_clocks]
+  estimate_parasitics $estimate
+}
+
+proc report_stage_timing {} {
+  foreach corner $::corners {
+    puts "slack $corner setup [format %.1f [sta::worst_slack -max -scene $corner]]\
+      hold [format %.1f [sta::worst_slack -min -scene $corner]]\
+      tns [format %.1f [sta::total_negative_slack -max -scene $corner]]"
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_design_area
+}
+
+proc count_instances {pattern} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Overflow from the last congestion table of a global route's log; -1 if
+# the log has none.
+proc route_overflow {log} {
+  set overflow -1
+  set file [open $log]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
+      set overflow $total
+    }
+  }
+  close $file
+  return $overflow
+}

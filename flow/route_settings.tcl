@@ -1,0 +1,47 @@
+# Kolkwitzia-PSE clock tree and routing settings
+#
+# Plain "set name value" lines only, read after settings.tcl.
+
+# session
+set route_threads 8
+set corners {slow fast}
+set corner_libraries {slow SS fast FF}
+
+# clock tree
+set clock_estimate_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 20
+set sram_clock_pins {clk rclk wclk}
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set port_register_window 30
+
+# timing repair
+set setup_margin 0
+set hold_margin 5
+
+# global route
+# Capacity cuts per layer, from the congestion map of the first routes. Use
+# is low everywhere (under 30% on every layer) but for one spot at the
+# residual pins on the south edge, which is short of horizontal tracks. M2
+# keeps a share for pin access, the vertical layers with room to spare give
+# some, and M4 and M6 keep all theirs: any cut there overflowed that spot.
+set route_adjustments {M2 0.15 M3 0.10 M4 0 M5 0.10 M6 0 M7 0.10}
+set pin_access_masters {fakeregfile_128x64}
+set pin_access_layer M5
+set pin_access_strip 0.4
+
+# detailed route, started only within this setup slack (ps) at the slow corner
+set route_start_slack -20
+set route_end_iteration 64
+
+# filler in both thresholds, since a gap takes the implant of its
+# neighbours; the decaps first so that they take the wide gaps
+set filler_masters {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# final stage and views
+set extraction_rules rcx_patterns.rules
+set physical_only_masters {TAPCELL* FILLER* DECAP*}
