@@ -1,0 +1,80 @@
+# Clock trees, routing and hand-off views with laypnr; the GDS with KLayout
+
+ROUTE_COMMON = flow/route_common.tcl flow/route_settings.tcl $(PNR_COMMON)
+PNR_FINAL ?= $(BUILD)/pnr
+PNR_VIEWS ?= $(PNR_FINAL)/views
+PNR_SDC_VIEWS ?= constraints/kpse_views.sdc
+CLOCK_STAGE ?= 10_timing
+KLAYOUT ?= klayout
+export PNR_FINAL PNR_VIEWS PNR_SDC_VIEWS
+
+define route_stage
+$(call pnr_sum,$(1),$(2))
+
+$(PNR_RUN)/$(1).odb: $(PNR_RUN)/$(1).sum
+	@echo "pnr: $(1) in $(PNR_RUN), log in $(PNR_RUN)/$(1).log"
+	$(LAYPNR) -exit flow/$(1).tcl > $(PNR_RUN)/$(1).log 2>&1 || { rm -f $$@; tail -30 $(PNR_RUN)/$(1).log; exit 1; }
+	@grep -E '^(tree|slack|timing|route|antenna|fill|final|Design area)' $(PNR_RUN)/$(1).log || true
+endef
+
+$(eval $(call route_stage,9_cts,flow/9_cts.tcl $(ROUTE_COMMON) $(PNR_RUN)/8_detail.odb $(PNR_SDC_FUNC) $(call pnr_hook,cts)))
+$(eval $(call route_stage,10_timing,flow/10_timing.tcl $(ROUTE_COMMON) $(PNR_RUN)/9_cts.odb $(PNR_SDC_FUNC) $(call pnr_hook,timing)))
+$(eval $(call route_stage,11_groute,flow/11_groute.tcl $(ROUTE_COMMON) $(PNR_RUN)/10_timing.odb $(PNR_SDC_FUNC) $(call pnr_hook,global_route)))
+$(eval $(call route_stage,12_fill,flow/12_fill.tcl $(ROUTE_COMMON) $(PNR_RUN)/11_groute.odb))
+$(eval $(call route_stage,13_droute,flow/13_droute.tcl $(ROUTE_COMMON) $(PNR_RUN)/12_fill.odb $(PNR_SDC_FUNC) $(call pnr_hook,detail_route)))
+$(eval $(call route_stage,14_final,flow/14_final.tcl $(ROUTE_COMMON) $(PNR_RUN)/13_droute.odb $(PNR_SDC_FUNC) $(call pnr_hook,final)))
+
+# The clock report reads estimated wires up to global routing and the final
+# stage's extracted ones after it.
+$(eval $(call pnr_sum,clock_$(CLOCK_STAGE),scripts/clock_report.tcl $(ROUTE_COMMON) $(PNR_RUN)/$(CLOCK_STAGE).odb $(PNR_SDC_FUNC)))
+
+$(PNR_RUN)/reports/clock_$(CLOCK_STAGE).txt: $(PNR_RUN)/clock_$(CLOCK_STAGE).sum
+	@echo "pnr: clock report of $(CLOCK_STAGE), log in $(PNR_RUN)/clock_$(CLOCK_STAGE).log"
+	CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_WIRES=$(if $(filter 14_final,$(CLOCK_STAGE)),$(PNR_RUN)/14_final.spef,$(if $(filter 11_groute 12_fill,$(CLOCK_STAGE)),global_routing,placement)) \
+	  $(LAYPNR) -exit scripts/clock_report.tcl > $(PNR_RUN)/clock_$(CLOCK_STAGE).log 2>&1 \
+	  || { grep -E '^(clock|clk|reg_clk) ' $(PNR_RUN)/clock_$(CLOCK_STAGE).log; tail -5 $(PNR_RUN)/clock_$(CLOCK_STAGE).log; exit 1; }
+	@grep -E '^(clock|clk|reg_clk) ' $(PNR_RUN)/clock_$(CLOCK_STAGE).log
+
+# hand-off: the final database's DEF where sign-off reads it
+$(PNR_FINAL)/final.def: $(PNR_RUN)/14_final.odb
+	cp $(PNR_RUN)/14_final.def $@
+	cp $(PNR_RUN)/14_final.odb $(PNR_FINAL)/final.odb
+
+$(PNR_FINAL)/final.gds: $(PNR_FINAL)/final.def scripts/merge_gds.py flow/settings.tcl
+	@echo "gds: merging $< with the cell layouts, log in $(PNR_FINAL)/final_gds.log"
+	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd source=$< -rd out=$@ -rd settings=flow/settings.tcl \
+	  > $(PNR_FINAL)/final_gds.log 2>&1 || { tail -20 $(PNR_FINAL)/final_gds.log; exit 1; }
+	@grep -E '^gds' $(PNR_FINAL)/final_gds.log
+
+# views: the block's abstract, netlist and SDC from the final stage, and a
+# timing model and SPEF for each corner, each corner in a session of its own
+$(PNR_VIEWS)/kpse.lef: $(PNR_FINAL)/final.def flow/views.tcl scripts/abstract_keepout.py $(ROUTE_COMMON) $(PNR_SDC_FUNC)
+	@mkdir -p $(PNR_VIEWS)
+	VIEW_KIND=abstract $(LAYPNR) -exit flow/views.tcl > $(PNR_VIEWS)/abstract.log 2>&1 || { rm -f $@; tail -20 $(PNR_VIEWS)/abstract.log; exit 1; }
+	@grep -E '^view' $(PNR_VIEWS)/abstract.log
+	python3 scripts/abstract_keepout.py $@ $(PNR_VIEWS)/keepout.txt || { rm -f $@; exit 1; }
+
+$(PNR_VIEWS)/kpse_%.lib: $(PNR_FINAL)/final.def flow/views.tcl $(ROUTE_COMMON) $(PNR_SDC_VIEWS)
+	@mkdir -p $(PNR_VIEWS)
+	VIEW_KIND=timing VIEW_CORNER=$* $(LAYPNR) -exit flow/views.tcl > $(PNR_VIEWS)/timing_$*.log 2>&1 || { tail -20 $(PNR_VIEWS)/timing_$*.log; exit 1; }
+	@grep -E '^view' $(PNR_VIEWS)/timing_$*.log
+
+.PHONY: cts cts-repair global-route fill detail-route final-stage clock-report route gds lef lib views check-keepout
+cts: $(PNR_RUN)/9_cts.odb
+cts-repair: $(PNR_RUN)/10_timing.odb
+global-route: $(PNR_RUN)/11_groute.odb
+fill: $(PNR_RUN)/12_fill.odb
+detail-route: $(PNR_RUN)/13_droute.odb
+final-stage: $(PNR_RUN)/14_final.odb
+clock-report: $(PNR_RUN)/reports/clock_$(CLOCK_STAGE).txt
+route: $(PNR_FINAL)/final.def
+gds: $(PNR_FINAL)/final.gds
+lef: $(PNR_VIEWS)/kpse.lef
+lib: $(PNR_VIEWS)/kpse_slow.lib $(PNR_VIEWS)/kpse_fast.lib
+views: lef lib
+
+# keep-out of the routed layout: blockages, cells, wires and pins
+check-keepout: $(PNR_FINAL)/final.def
+	$(LAYPNR) -exit scripts/check_keepout.tcl > $(PNR_FINAL)/check_keepout.log 2>&1 \
+	  || { grep -E '^keep-out' $(PNR_FINAL)/check_keepout.log; tail -3 $(PNR_FINAL)/check_keepout.log; exit 1; }
+	@grep -E '^keep-out' $(PNR_FINAL)/check_keepout.log
