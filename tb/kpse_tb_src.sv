@@ -1,0 +1,207 @@
+// Kolkwitzia-PSE testbench: source CTUs (images) and prediction-engine jobs.
+
+`timescale 1ns/1ps
+
+package kpse_tb_src_pkg;
+
+  import kpse_tb_pkg::*;
+
+  // image kinds
+  localparam int IMG_NOISE   = 0;  // uniform samples
+  localparam int IMG_MULTI   = 1;  // offsets at 64, 32, 16 and 8 samples plus noise
+  localparam int IMG_BLOCKS  = 2;  // one level an 8x8 block plus a little noise (8x8-heavy)
+  localparam int IMG_EXACT   = 3;  // block means 256/512/768, zero-sum isotropic detail
+  localparam int IMG_STRIPES = 4;  // block means 256/512/768, zero-sum horizontal stripes
+  localparam int IMG_FLAT    = 5;  // constant
+  localparam int IMG_RAMP    = 6;  // gradients and a diagonal edge
+  localparam int IMG_MIXED   = 7;  // quadrants of different kinds
+  localparam int IMG_HBANDS  = 8;  // offsets by rows at 64, 32, 16 and 8 rows plus noise
+  localparam int IMG_VBANDS  = 9;  // the same by columns
+  localparam int IMG_CHECKER = 10; // checkerboards at 64, 32, 16 and 8 samples: QT ranks first (8x8-heavy)
+  localparam int IMG_TTBANDS = 11; // a quadrant checker, TT_H bands in each 64x64, BT_H halves in
+                                   // the top band and column halves in its lower half
+
+  function automatic int clip10(int v);
+    return (v < 0) ? 0 : (v > 1023) ? 1023 : v;
+  endfunction
+
+  class src_ctu;
+    logic [79:0] beat[2048];
+    logic [7:0]  tuser;
+    int          tlast_at;    // beat with src_tlast: 2047, earlier (error) or -1 (missing)
+    int          kind;
+    string       name;
+
+    function new(int kind, logic [7:0] tuser = 8'hFF, int tlast_at = 2047);
+      this.kind = kind;
+      this.tuser = tuser;
+      this.tlast_at = tlast_at;
+      this.name = "";
+      gen(kind);
+    endfunction
+
+    function int last_beat();
+      return (tlast_at >= 0 && tlast_at < 2047) ? tlast_at : 2047;
+    endfunction
+
+    function bit is_error();
+      return tlast_at != 2047;
+    endfunction
+
+    function void put(int row, int col, int v);
+      beat[row * 16 + col / 8][10 * (col % 8) +: 10] = 10'(v);
+    endfunction
+
+    function void gen_exact_block(int by, int bx, bit stripes, int amp);
+      int m = 256 * (1 + $urandom_range(0, 2));
+      int p[64];
+      if (stripes) begin
+        /*verilator unroll_disable*/ for (int r = 0; r < 4; r++) begin
+          int d = $urandom_range(0, 2 * amp) - amp;
+          /*verilator unroll_disable*/ for (int c = 0; c < 8; c++) begin
+            p[8 * r + c] = m + d;
+            p[8 * (7 - r) + c] = m - d;
+          end
+        end
+      end else begin
+        /*verilator unroll_disable*/ for (int k = 0; k < 32; k++) begin
+          int d = $urandom_range(0, 2 * amp) - amp;
+          p[k] = m + d;
+          p[63 - k] = m - d;
+        end
+      end
+      /*verilator unroll_disable*/ for (int r = 0; r < 8; r++) begin
+        /*verilator unroll_disable*/ for (int c = 0; c < 8; c++) put(8 * by + r, 8 * bx + c, p[8 * r + c]);
+      end
+    endfunction
+
+    function void gen_region(int kind, int by0, int bx0, int nb);
+      case (kind)
+        IMG_NOISE: begin
+          int lo = $urandom_range(0, 400);
+          int hi = lo + $urandom_range(100, 623);
+          /*verilator unroll_disable*/ for (int r = 8 * by0; r < 8 * (by0 + nb); r++) begin
+            /*verilator unroll_disable*/ for (int c = 8 * bx0; c < 8 * (bx0 + nb); c++) put(r, c, $urandom_range(lo, hi));
+          end
+        end
+        IMG_MULTI: begin
+          int o64[4], o32[16], o16[64], o8[256];
+          int a = $urandom_range(60, 200);
+          foreach (o64[i]) o64[i] = $urandom_range(0, 2 * a) - a;
+          foreach (o32[i]) o32[i] = $urandom_range(0, a) - a / 2;
+          foreach (o16[i]) o16[i] = $urandom_range(0, a) - a / 2;
+          foreach (o8[i])  o8[i]  = $urandom_range(0, a / 2) - a / 4;
+          /*verilator unroll_disable*/ for (int r = 8 * by0; r < 8 * (by0 + nb); r++) begin
+            /*verilator unroll_disable*/ for (int c = 8 * bx0; c < 8 * (bx0 + nb); c++) begin
+              int v = 512 + o64[2 * (r / 64) + c / 64] + o32[4 * (r / 32) + c / 32] +
+                      o16[8 * (r / 16) + c / 16] + o8[16 * (r / 8) + c / 8] + $urandom_range(0, 40) - 20;
+              put(r, c, clip10(v));
+            end
+          end
+        end
+        IMG_BLOCKS: begin
+          /*verilator unroll_disable*/ for (int by = by0; by < by0 + nb; by++) begin
+            /*verilator unroll_disable*/ for (int bx = bx0; bx < bx0 + nb; bx++) begin
+              int l = $urandom_range(40, 980);
+              /*verilator unroll_disable*/ for (int r = 0; r < 8; r++) begin
+                /*verilator unroll_disable*/ for (int c = 0; c < 8; c++) put(8 * by + r, 8 * bx + c, clip10(l + $urandom_range(0, 30) - 15));
+              end
+            end
+          end
+        end
+        IMG_EXACT, IMG_STRIPES: begin
+          int amp = $urandom_range(20, 255);
+          /*verilator unroll_disable*/ for (int by = by0; by < by0 + nb; by++) begin
+            /*verilator unroll_disable*/ for (int bx = bx0; bx < bx0 + nb; bx++) gen_exact_block(by, bx, kind == IMG_STRIPES, amp);
+          end
+        end
+        IMG_HBANDS, IMG_VBANDS: begin
+          int o64[2], o32[4], o16[8], o8[16];
+          int a = $urandom_range(80, 200);
+          foreach (o64[i]) o64[i] = $urandom_range(0, 2 * a) - a;
+          foreach (o32[i]) o32[i] = $urandom_range(0, a) - a / 2;
+          foreach (o16[i]) o16[i] = $urandom_range(0, a) - a / 2;
+          foreach (o8[i])  o8[i]  = $urandom_range(0, a / 2) - a / 4;
+          /*verilator unroll_disable*/ for (int r = 8 * by0; r < 8 * (by0 + nb); r++) begin
+            /*verilator unroll_disable*/ for (int c = 8 * bx0; c < 8 * (bx0 + nb); c++) begin
+              int u = (kind == IMG_HBANDS) ? r : c;
+              int v = 512 + o64[u / 64] + o32[u / 32] + o16[u / 16] + o8[u / 8] + $urandom_range(0, 30) - 15;
+              put(r, c, clip10(v));
+            end
+          end
+        end
+        IMG_CHECKER: begin
+          int a[4];
+          a[0] = $urandom_range(100, 160); a[1] = $urandom_range(60, 100);
+          a[2] = $urandom_range(40, 70);   a[3] = $urandom_range(30, 50);
+          /*verilator unroll_disable*/ for (int r = 8 * by0; r < 8 * (by0 + nb); r++) begin
+            /*verilator unroll_disable*/ for (int c = 8 * bx0; c < 8 * (bx0 + nb); c++) begin
+              int v = 512 + $urandom_range(0, 16) - 8;
+              /*verilator unroll_disable*/ for (int l = 0; l < 4; l++)
+                v += ((((r >> (6 - l)) + (c >> (6 - l))) % 2) == 1) ? a[l] : -a[l];
+              put(r, c, clip10(v));
+            end
+          end
+        end
+        IMG_TTBANDS: begin
+          int c0 = $urandom_range(90, 120), a = $urandom_range(110, 140);
+          int b = $urandom_range(55, 70), d = $urandom_range(55, 70);
+          /*verilator unroll_disable*/ for (int r = 8 * by0; r < 8 * (by0 + nb); r++) begin
+            /*verilator unroll_disable*/ for (int c = 8 * bx0; c < 8 * (bx0 + nb); c++) begin
+              int rr = r % 64;
+              int v = 512 + $urandom_range(0, 8) - 4;
+              v += ((((r / 64) + (c / 64)) % 2) == 1) ? c0 : -c0;
+              v += (rr < 16 || rr >= 48) ? a : -a;
+              if (rr < 8) v += b;
+              else if (rr < 16) v += -b + (((c % 64) < 32) ? d : -d);
+              put(r, c, clip10(v));
+            end
+          end
+        end
+        IMG_FLAT: begin
+          int v = $urandom_range(0, 1023);
+          /*verilator unroll_disable*/ for (int r = 8 * by0; r < 8 * (by0 + nb); r++) begin
+            /*verilator unroll_disable*/ for (int c = 8 * bx0; c < 8 * (bx0 + nb); c++) put(r, c, v);
+          end
+        end
+        IMG_RAMP: begin
+          int gx = $urandom_range(0, 6), gy = $urandom_range(0, 6);
+          int e = $urandom_range(0, 255);
+          /*verilator unroll_disable*/ for (int r = 8 * by0; r < 8 * (by0 + nb); r++) begin
+            /*verilator unroll_disable*/ for (int c = 8 * bx0; c < 8 * (bx0 + nb); c++) begin
+              int v = 100 + gx * (c % 128) + gy * (r % 128) + (((r + c) > e) ? 200 : 0) + $urandom_range(0, 8);
+              put(r, c, clip10(v));
+            end
+          end
+        end
+        default: ;
+      endcase
+    endfunction
+
+    function void gen(int kind);
+      foreach (beat[i]) beat[i] = {$urandom, $urandom, $urandom};
+      if (kind == IMG_MIXED) begin
+        int kinds[4] = '{IMG_MULTI, IMG_NOISE, IMG_RAMP, IMG_BLOCKS};
+        kinds.shuffle();
+        /*verilator unroll_disable*/ for (int qd = 0; qd < 4; qd++) gen_region(kinds[qd], 8 * (qd / 2), 8 * (qd % 2), 8);
+      end else gen_region(kind, 0, 0, 16);
+    endfunction
+  endclass
+
+  // one outstanding request of the prediction engine
+  class pe_job;
+    logic [31:0] req;
+    ctu_model    m;
+    int          rec;
+    int          nbeats;
+    int          beat;
+    longint      t_ready;
+    int          amp;
+    int          rate;
+    longint      satd;
+    int          blk[64];
+    // beat on the link
+    int          res[16];
+  endclass
+
+endpackage
