@@ -36,7 +36,7 @@ proc first_lines {lines count} {
   return [join $shown "; "]
 }
 
-# constraints that name nothing
+# check the names in the constraints
 set unmatched [read_sdc_unmatched $sdc_func]
 item sdc_objects [expr {[llength $unmatched] == 0}] \
   [expr {[llength $unmatched] == 0 ? "every object that $sdc_func names exists" :
@@ -48,7 +48,8 @@ set setup_log $run_dir/reports/check_place_setup.log
 log_begin $setup_log
 check_setup -verbose
 log_end
-set unconstrained {}
+set unconstrained 0
+set unconstrained_names {}
 set setup_warnings {}
 set file [open $setup_log]
 set current ""
@@ -57,22 +58,23 @@ while {[gets $file line] >= 0} {
     set current $what
     if {[string match "unconstrained endpoint*" $what]} {
       set current unconstrained
+      incr unconstrained $count
     } else {
       lappend setup_warnings "$count $what"
     }
   } elseif {$current eq "unconstrained" && [regexp {^\s+(\S+)} $line -> name]} {
-    lappend unconstrained $name
+    lappend unconstrained_names $name
   }
 }
 close $file
-item unconstrained_endpoints [expr {[llength $unconstrained] == 0}] \
-  [expr {[llength $unconstrained] == 0 ? "none under $sdc_func" :
-    "[llength $unconstrained] under $sdc_func: [first_lines $unconstrained 5]"}]
+item unconstrained_endpoints [expr {$unconstrained == 0}] \
+  [expr {$unconstrained == 0 ? "none under $sdc_func" :
+    "$unconstrained under $sdc_func: [first_lines $unconstrained_names 5]"}]
 item timing_setup [expr {[llength $setup_warnings] == 0}] \
   [expr {[llength $setup_warnings] == 0 ? "no unclocked register, port without delay, loop or clock clash" :
     [first_lines $setup_warnings 4]}]
 
-# legal placement
+# check legality
 set placement_log $run_dir/reports/check_place_placement.log
 log_begin $placement_log
 set illegal [catch {check_placement -verbose} message]
@@ -88,8 +90,8 @@ close $file
 item placement [expr {!$illegal}] \
   [expr {!$illegal ? "check_placement clean" : [llength $placement_faults] > 0 ? [first_lines $placement_faults 3] : $message}]
 
-# Macros: placed and fixed inside the core, on the manufacturing grid, clear
-# of each other, of the keep-out and of every standard cell.
+# Check that every macro is fixed inside the core, on the manufacturing grid,
+# and clear of the other macros, the keep-out and the standard cells.
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set core [$block getCoreArea]
 lassign [keepout_box] keepout_left keepout_bottom keepout_right keepout_top
@@ -138,7 +140,7 @@ foreach first $macros {
 }
 set covered 0
 foreach inst $cells {
-  if {[$inst getPlacementStatus] eq "NONE"} {
+  if {![$inst isPlaced]} {
     continue
   }
   set box [inst_box $inst]
@@ -159,7 +161,7 @@ item macros [expr {[llength $macros] > 0 && [llength $macro_faults] == 0}] \
     "[llength $macros] macros fixed in the core, on grid, clear of each other, the keep-out and the cells" :
     [first_lines $macro_faults 3]}]
 
-# every supply pin on a net of its kind
+# check the supply nets of every pin
 set open_supplies {}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -177,7 +179,7 @@ item supply_pins [expr {[llength $open_supplies] == 0}] \
   [expr {[llength $open_supplies] == 0 ? "every supply pin on a net of its kind" :
     "[llength $open_supplies] supply pins open: [first_lines $open_supplies 3]"}]
 
-# Both supply grids reach every cell and macro pin.
+# check that both grids reach every supply pin
 set grid_faults {}
 foreach net {VDD VSS} {
   set grid_log $run_dir/reports/check_place_$net.log
@@ -204,7 +206,7 @@ foreach net {VDD VSS} {
 item power_grid [expr {[llength $grid_faults] == 0}] \
   [expr {[llength $grid_faults] == 0 ? "VDD and VSS connected to every supply pin" : [join $grid_faults "; "]}]
 
-# flip-flops, latches and clock gates on LVT
+# check the flavour of flip-flops, latches and clock gates
 set sequential 0
 set off_flavour {}
 foreach inst $cells {

@@ -89,7 +89,7 @@ proc describe_path {path_end} {
     [get_full_name $start] [get_full_name $end]]
 }
 
-# the ten worst paths, and the worst of each unit
+# write the ten worst paths and the worst of each unit
 set worst [open $run_dir/reports/place_worst_paths.txt w]
 set heading [format "%8s %5s %6s  %s" slack_ps cells bufinv "start -> end"]
 puts $worst "ten worst paths\n$heading"

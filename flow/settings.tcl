@@ -85,7 +85,7 @@ set place_density 0.60
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL
   DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R ICG*_ASAP7_75t_R DLL*_ASAP7_75t_R DHL*_ASAP7_75t_R}
 
-# placement checks: every flip-flop, latch and clock gate on LVT
+# placement checks, the flavour of every flip-flop, latch and clock gate
 set sequential_flavour_pattern {_ASAP7_75t_L$}
 
 # routing
