@@ -99,7 +99,7 @@ module kpse_tb;
   int pe_lat_min = 64, pe_lat_max = 64;
   int pe_gap_pct = 0;        // res_valid gaps
   int req_stall_pct = 0;     // req_ready low
-  int pe_max_jobs = 20;      // req_ready low while this many requests are outstanding
+  int pe_max_jobs = 1000;    // req_ready low while this many requests are outstanding (no limit: a 21st must fail)
   int tree_stall_pct = 0;    // tree_tready low
   int src_gap_pct = 0;       // src_tvalid gaps
   int abandon_variant = 0;
@@ -258,7 +258,13 @@ module kpse_tb;
     src_present = 1'b0;
   endfunction
 
+  bit src_blocked = 1'b0;
+
   function automatic void src_next();
+    if (src_blocked) begin
+      d_src_tvalid = 1'b0;
+      return;
+    end
     if (!src_present) begin
       if (src_cur == null && src_q.size() > 0) begin
         if (!snap_write_busy && $realtime >= snap_busy_until) begin
@@ -614,10 +620,19 @@ module kpse_tb;
     src_model = null;
     src_present = 1'b0;
     src_first_pending = 1'b0;
-    repeat (cycles) @(negedge clk);
+    src_blocked = 1'b1;
+    src_tvalid = 1'b0;
+    repeat (cycles - 1) @(negedge clk);
+    // the source offers its first beat in the first cycle after the reset:
+    // the rising edge before the release prepares it, the falling edge of
+    // the release drives it
+    src_blocked = 1'b0;
+    @(negedge clk);
     rst_n = 1'b1;
     main_in_reset = 1'b0;
     main_release_time = $realtime;
+    #0.01;
+    if (src_tvalid !== 1'b1) fail("reset_main: no source beat offered in the first cycle after the reset");
   endtask
 
   // -------------------------------------------------------------------------
@@ -709,18 +724,22 @@ module kpse_tb;
   endfunction
 
   function automatic void check_read(int addr, logic [15:0] v, real t_req, real t_ack);
+    // STATUS and CTU_COUNT are copies from the main domain: they may lag by a
+    // round, and read 0 for a round after either reset
+    bit fresh = ($realtime - reg_release_time < 600.0) || ($realtime - main_release_time < 600.0);
     if (addr == A_STATUS) begin
       bit synced_min = (!main_in_reset && $realtime - main_release_time > 600.0 && !reg_in_reset &&
                         $realtime - reg_release_time > 600.0);
       if (v[15:2] != 0) fail($sformatf("STATUS %04h: bits 15:2 not 0", v));
       if (synced_min && !v[0]) fail($sformatf("STATUS %04h: SYNCED 0 long after the resets", v));
-      if (error_seen && error_seen_time < t_req - 400.0 && !v[1])
+      if (!fresh && error_seen && error_seen_time < t_req - 400.0 && !v[1])
         fail($sformatf("STATUS %04h: ERROR 0 after a misplaced src_tlast", v));
-      if (!error_seen && v[1]) fail($sformatf("STATUS %04h: ERROR 1 with no misplaced src_tlast since rst_n", v));
+      if (!fresh && !error_seen && v[1])
+        fail($sformatf("STATUS %04h: ERROR 1 with no misplaced src_tlast since rst_n", v));
     end else if (addr == A_COUNT) begin
-      int lo = trees_at(t_req - 400.0) & 16'hFFFF;
-      int hi = trees_at(t_ack) & 16'hFFFF;
-      if (!(v >= lo && v <= hi))
+      int lo = trees_at(t_req - 400.0) & 32'hFFFF;
+      int hi = trees_at(t_ack) & 32'hFFFF;
+      if (!(int'(v) >= lo && int'(v) <= hi) && !(fresh && v == 0))
         fail($sformatf("CTU_COUNT %0d, expected %0d to %0d (trees completed since rst_n)", v, lo, hi));
     end else if (addr >= 8) begin
       if (v != 0) fail($sformatf("read of unused address 0x%02h returned %04h", addr, v));
@@ -905,7 +924,7 @@ module kpse_tb;
     wait_trees(2);
     // CTU 2 and 3: costs with jitter, requests taken at once, 64 cycles
     req_stall_pct = 0;
-    pe_max_jobs = 20;
+    pe_max_jobs = 1000;
     pe_lat_min = 64;
     pe_lat_max = 64;
     abandon_variant = 1;

@@ -1,0 +1,203 @@
+Verification
+============
+
+The top-level bench ``kpse_tb`` checks ``kpse`` through its ports alone. It
+holds a reference model of the specification in SystemVerilog, bit for bit:
+the statistics of each 8x8 block, the candidates with their legal and forced
+splits, the evaluation of the 15 node sets, the ranking, the budgets (funding
+in rank order, shares to the children, the carry, removed allowances, the
+256-pop limit), the depth-first pop order, the pricing from the residuals
+and rate that the bench itself sends, the best tree and the tree stream.
+
+Files, in compile order after ``rtl/kpse_pkg.sv``, ``rtl/*.sv`` and
+``sim/*.v``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``tb/kpse_tb_pkg.sv``
+     - Package ``kpse_tb_pkg``: SATD and cost, candidates, the CTU model
+       (class ``ctu_model``) with its pop order and the abandonment follower
+   * - ``tb/kpse_tb_src.sv``
+     - Package ``kpse_tb_src_pkg``: source CTUs and their images, jobs of the
+       prediction engine
+   * - ``tb/kpse_tb.sv``
+     - Module ``kpse_tb``: clocks, resets, the source, prediction-engine and
+       host models, the checks and the runs
+
+What every run checks
+---------------------
+
+1. Requests. Each accepted request must be the candidate that the model pops
+   next (forced candidates are popped without a request). The only departure
+   allowed is an abandonment, which depends on timing, so the model follows
+   the block: when a request is not the next priced candidate, the bench
+   looks on the path of the candidate on top of the model's queue, innermost
+   first, for a split ``s`` of a priced parent ``P`` whose children before
+   the last are complete (every candidate popped under them was requested
+   and its last residual beat was accepted before the request was first
+   seen, and nothing is queued below them) with a running sum of best costs
+   that reaches ``P``'s cost. It applies that split's removal (its queued
+   children, everything pushed after them and the children of the candidate
+   in expansion below it; their allowances go to the carry) and compares
+   again, applying further removals until the request matches or none is
+   left; then it fails with the expected and observed CU and the model's
+   queue. The same rule explains a CTU whose requests end early. The budget
+   rules are checked with the order: a candidate funded differently is popped
+   in a different place or with different children.
+2. Trees. Each tree must equal the model's best tree over the candidates
+   popped in the model, priced with the costs that the bench computed from
+   the residuals and rates that it sent and the CTU's snapshot of LAMBDA,
+   node by node and field by field, CTU number included, with
+   ``tree_tlast`` on the last node only, in CTU order. An error CTU must
+   give its error node. Every CTU sent must give one tree.
+3. Protocol. ``req_valid`` and ``tree_tvalid`` stay high with their data
+   unchanged until taken; reserved bits are 0; ``src_tready``,
+   ``res_ready``, ``req_valid`` and ``tree_tvalid`` are 0 from the fourth
+   cycle of ``rst_n`` on, ``reg_ack`` from the fourth ``reg_clk`` cycle of
+   ``reg_rst_n`` on; ``reg_rdata`` is 0 while ``reg_ack`` is low;
+   ``reg_ack`` rises two to five ``reg_clk`` edges after ``reg_req`` and
+   falls within four after it; at most 20 requests are outstanding. Nothing
+   is judged before a reset has held for four cycles.
+
+The bench drives every input at the falling edge of its clock and samples at
+the rising edge, so it does not depend on the order of events inside the
+design. A CTU takes the register values written before it; no CTU starts
+within 160 ns after a write of a snapshot register is acknowledged, nor
+within 300 ns after ``reg_rst_n`` ends, and no such write starts while a
+first beat is offered, so the snapshot is never ambiguous.
+
+The prediction engine answers in request order after a latency (64 cycles
+unless the run says otherwise), with random 11-bit residuals whose amplitude
+is drawn per CU, or zeros, and the CU's rate on the last beat (random bits in
+bits 191:176 of the other beats). A run may make it take a request only while
+it has few outstanding, which makes abandonments take effect at once.
+
+Runs
+----
+
+``tests/run_bench.sh`` builds the bench with Verilator 5 in
+``build/tb/obj`` and runs every run with ``+period_ns=1.0`` appended; it
+prints each run's name, last line and time, and exits non-zero if one fails.
+``tests/run_bench.sh +test=abandon +seed=2`` runs one. ``+trace`` prints
+every request, tree beat and last residual beat; ``+verbose`` prints every
+tree and the model's candidates. Runs end with ``BENCH PASS`` or
+``BENCH FAIL`` (Verilator's own closing lines start with ``- ``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 34 10
+
+   * - Run
+     - Drives
+     - Checks, besides 1 to 3
+     - Findings
+   * - ``+test=workload +seed=1``
+     - Eight CTUs back to back (bands, multi-scale offsets, two
+       checkerboard CTUs of about 150 8x8 CUs each, exact-mean detail, a
+       mixed CTU), reset registers, 64-cycle latency, every ready high.
+     - ``FIGURE ctu_cycles N``: mean cycles between the third and the eighth
+       tree; fails above 8,000.
+     - R4, R9, S1
+   * - ``+test=abandon +seed=2``
+     - Costs that grow with a CU's longer side, so that a QT reaches its
+       parent's cost with two children and a binary or ternary split with
+       one: an isotropic CTU where only QT passes (DIR 31), and a CTU built
+       so that TT_H leads each 64x64, BT_H its top band and BT_V that band's
+       lower half. The engine takes a request only with none or one
+       outstanding, then freely with costs jittered.
+     - At least one QT removal that took queued children, one BT_H removal
+       that took descendants of the popped lower half, and one request
+       explained by two or more removals (nested).
+     - R1, R5, S2, S3
+   * - ``+test=lambda +seed=3``
+     - Five CTUs back to back; LAMBDA, the thresholds and EVAL_BUDGET
+       written in the middle of CTUs 1, 2 and 3, while two CTUs are in
+       flight; CTU 4 with GAIN_THRESHOLD 0x8800 and LAMBDA 0xFFFF.
+     - Each CTU against the values in force at its first beat; the gain
+       threshold compared as an unsigned value; costs saturated.
+     - R2
+   * - ``+test=reset_main +seed=4``
+     - Non-reset register values, then ``rst_n`` for 12 cycles while CTU 1
+       has requests outstanding and CTU 2 is arriving; the engine is reset
+       with it; a source beat offered in the first cycle after the reset.
+     - Outputs low during the reset; two CTUs after it numbered from 0 with
+       the registers written before it; registers, STATUS and CTU_COUNT
+       read back.
+     - R3, R8
+   * - ``+test=reset_reg +seed=5``
+     - Non-reset values, then ``reg_rst_n`` for 6 cycles while CTU 1
+       arrives and CTU 0 is searched; a read raised in the first
+       ``reg_clk`` cycle after it.
+     - ``reg_ack`` low during it; reset values read back; CTUs 0 and 1 keep
+       their snapshot, CTUs 2 and 3 take the reset values.
+     - R3
+   * - ``+test=budget +seed=6``
+     - FLAT 0, GAIN 0, DIR 0 on exact-mean images (block means multiples
+       of 256, zero-sum detail), on which every legal split has a gain of
+       at least 0 and survives; rates ``min(65535, (w*h)^2)``, which never
+       abandon.
+     - Every 64x64 quadrant has a request below 64x64; the allowances by
+       check 1.
+     - R4, S1, N2
+   * - ``+test=partial +seed=7``
+     - Valid sizes 128x96, 80x128, 40x96, 8x8 and 120x56, then a whole
+       CTU; padding is random.
+     - Forced splits, no request for a CU across the edge, trees.
+     - R7, N4
+   * - ``+test=regs +seed=8``
+     - Every register read after reset; four patterns written to every
+       read-write register and read back; EVAL_BUDGET 0x00FF, 0x0100,
+       0x0000, 0x0101, 0x0080; writes to STATUS, CTU_COUNT and all unused
+       addresses; a CTU at the least budget and one above the reset value;
+       reads during traffic; CONTROL.HOLD.
+     - Read values (DIR_THRESHOLD reads back all 16 bits, CONTROL bit 0
+       only); no CTU taken while HOLD is 1, one taken after; STATUS and
+       CTU_COUNT within the lag of one round.
+     - R11
+   * - ``+test=stalls +seed=9``
+     - Random gaps on ``src_tvalid`` and ``res_valid``, ``req_ready`` and
+       ``tree_tready`` low at random, latency 1 to 300 cycles.
+     - Checks 1 to 3 under back-pressure.
+     -
+   * - ``+test=tlast +seed=10``
+     - ``src_tlast`` early (beat 700), missing on beat 2,047, and on the
+       first beat, between good CTUs.
+     - One error node per such CTU, the next CTU correct, STATUS.ERROR 0
+       before and 1 after, CTU_COUNT.
+     -
+   * - ``+test=model +seed=11``
+     - The cases of ``tests/cases`` (``ctu_textured``, ``ctu_partial``,
+       ``ctu_flat``; ``+cases=a,b`` replaces the list) as CTUs 0, 1 and 2,
+       with zero residuals and the rate ``min(65535, (w*h)^2)``.
+     - Requests and trees against the Python model's vectors (CTU field
+       masked) as well as against the bench's model; fails when a case's
+       files are missing.
+     -
+
+The findings are those of ``doc/design_review.rst``. The runs take about
+6 s together on a behavioural stand-in; the figure on the RTL is recorded
+with the first complete run.
+
+What is not checked
+-------------------
+
+- Internal timing: the abandonment follower accepts any timing that the
+  returned costs allow, so a block that never abandons passes every run but
+  ``abandon``, which requires removals; a late abandonment is not told from
+  an early one.
+- The exact time at which a register write comes into force (within 100 ns
+  of ``reg_ack``), the transfer round itself, and STATUS and CTU_COUNT beyond
+  their bounds (a round of lag); the bench keeps CTU starts away from writes
+  and resets.
+- The 256-pop limit and a forced candidate with an incomplete split: the
+  record allowances keep every CTU below 256 pops, so no input reaches them;
+  the model implements both.
+- ``res_ready`` staying high in steady state, and ``src_tready`` apart from
+  resets and HOLD: only their effect on throughput is measured.
+- Scan (``scan_en`` is 0 throughout; the scan benches are in ``tests/dft``)
+  and the prune-loop assertion inside ``kpse_sched``, which the bench only
+  exercises.
+- CTU numbers wrapping at 65,536.
