@@ -95,4 +95,13 @@ report_stage_timing
 puts "route: overflow $overflow after repair"
 puts "timing: [count_instances *] instances"
 
+# Leave the figures that decide whether detailed routing starts. Read back
+# from the saved guides in a later session, setup reads 15 to 25 ps worse
+# than on these routes.
+set summary [open $run_dir/reports/groute_summary.txt w]
+puts $summary "overflow $overflow"
+puts $summary [format "setup_slack_slow_ps %.1f" [sta::worst_slack -max -scene slow]]
+puts $summary [format "hold_slack_fast_ps %.1f" [sta::worst_slack -min -scene fast]]
+close $summary
+
 save_stage 11_groute

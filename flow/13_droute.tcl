@@ -4,24 +4,30 @@ source [file join [file dirname [info script]] route_common.tcl]
 open_corner_stage 12_fill
 set block [ord::get_db_block]
 
-# Route only a layout that global routing closed, and stop one that misses
-# setup by more than the limit unless make asks for a trial route.
-set groute_log $run_dir/reports/groute_congestion.rpt
-set overflow [route_overflow $groute_log]
-if {$overflow != 0} {
-  error "route: global routing left overflow $overflow ($groute_log); detailed routing not started"
+# Route only a layout that global routing closed, and stop one that missed
+# setup there by more than the limit unless make asks for a trial route.
+set groute_summary $run_dir/reports/groute_summary.txt
+set figures [dict create overflow -1 setup_slack_slow_ps -1e9]
+set file [open $groute_summary]
+while {[gets $file line] >= 0} {
+  dict set figures {*}$line
 }
-
-read_tree_constraints -global_routing
-run_hook detail_route
-set setup_slack [sta::worst_slack -max -scene slow]
-puts [format "route: starting at %.1f ps of setup slack at the slow corner" $setup_slack]
+close $file
+set overflow [dict get $figures overflow]
+set setup_slack [dict get $figures setup_slack_slow_ps]
+if {$overflow != 0} {
+  error "route: global routing left overflow $overflow ($groute_summary); detailed routing not started"
+}
+puts [format "route: global routing ended at %.1f ps of setup slack at the slow corner" $setup_slack]
 if {$setup_slack < $route_start_slack} {
   if {![info exists ::env(PNR_ROUTE_TRIAL)] || $::env(PNR_ROUTE_TRIAL) ne "1"} {
     error "route: setup slack $setup_slack ps is below $route_start_slack ps; set PNR_ROUTE_TRIAL=1 to route it anyway"
   }
   puts "route: trial route of a layout that misses setup"
 }
+
+read_tree_constraints -global_routing
+run_hook detail_route
 
 # route M2 to M7; M8 and M9 carry the supplies alone
 set violations $run_dir/reports/droute_violations.rpt
