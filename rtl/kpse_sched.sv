@@ -299,6 +299,7 @@ module kpse_sched
   // The pop register keeps whole entries; synthesis drops the bits that no
   // later stage reads.
   entry_t      node_q;
+  entry_t      forced_node_q;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]  node_kind_q;
   logic [7:0]  node_index_q;
@@ -709,6 +710,7 @@ module kpse_sched
       node_index_q <= '0;
       p1_valid_q <= 1'b0;
       exp_node_q <= '0;
+      forced_node_q <= '0;
       expanding_q <= 1'b0;
     end else begin
       p1_valid_q <= pop_go;
@@ -722,8 +724,12 @@ module kpse_sched
         node_kind_q <= pop_kind;
         node_index_q <= pop_index_q[7:0];
       end
-      if (pop_go && pop_kind != KIND_LEAF) begin
+      // a cancelled node may still be reading, so a forced pop keeps apart
+      if (pop_go && pop_kind == KIND_EXPAND) begin
         exp_node_q <= pop_entry;
+      end
+      if (pop_go && pop_kind == KIND_FORCED) begin
+        forced_node_q <= pop_entry;
       end
 
       // an expansion holds the pops until its children are in place
@@ -1200,8 +1206,8 @@ module kpse_sched
   // The job that starts a push writes its top entry at once, so that the
   // next pop need not wait for the generator.
   always_comb begin
-    forced_first = quadrant_entry(exp_node_q.x, exp_node_q.y, exp_node_q.log2w, exp_node_q.log2h,
-                                  exp_node_q.depth, 2'd0, valid_w, valid_h);
+    forced_first = quadrant_entry(forced_node_q.x, forced_node_q.y, forced_node_q.log2w, forced_node_q.log2h,
+                                  forced_node_q.depth, 2'd0, valid_w, valid_h);
     forced_first.index = 2'd0;
     forced_first.last = forced_count_q == 3'd1;
     forced_first.present_log2 = forced_log2_q;
@@ -1304,7 +1310,7 @@ module kpse_sched
     end else if (job_forced) begin
       // the first quadrant goes to the queue top this cycle
       gen_forced_q <= 1'b1;
-      gen_parent_q <= exp_node_q;
+      gen_parent_q <= forced_node_q;
       gen_active_q <= forced_count_q != 3'd1;
       gen_code_q <= SPLIT_QT;
       gen_index_q <= 2'd1;
