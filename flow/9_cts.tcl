@@ -84,49 +84,48 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Hang each SRAM on the register tree: a buffer of its own beside its clock
-# pins, fed from the parent of the nearest register's leaf buffer, so that
-# it sits at the same depth as that leaf. The SRAM pin's 25 fF would slow
-# the leaf itself.
+# Hang each SRAM clock pin on the register tree: a buffer of its own beside
+# the pin, fed from the parent of the nearest register's leaf buffer, so
+# that it sits at the same depth as that leaf. A pin's 25 fF would slow the
+# leaf itself, and the register file's two pins on one buffer came 31 ps
+# after the register mean at the slow corner.
 set index 0
 dict for {inst_name pins} $sram_clocks {
-  lassign [[lindex $pins 0 0] getAvgXY] found x y
-  set port [lindex $pins 0 1]
-  set best {}
-  set best_distance 1e18
-  foreach leaf $leaf_pins {
-    lassign $leaf clock_pin net root
-    if {$root ne $port} {
-      continue
-    }
-    lassign [$clock_pin getAvgXY] found register_x register_y
-    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $net
-    }
-  }
-  if {$best eq ""} {
-    error "tree: no ungated register leaf for $inst_name"
-  }
-  set leaf_driver [[$best getFirstOutput] getInst]
-  foreach iterm [$leaf_driver getITerms] {
-    if {[$iterm isInputSignal]} {
-      set parent [$iterm getNet]
-    }
-  }
-  set load_pins {}
   foreach pin $pins {
-    lassign $pin iterm old_net
+    lassign $pin iterm port
+    lassign [$iterm getAvgXY] found x y
+    set best {}
+    set best_distance 1e18
+    foreach leaf $leaf_pins {
+      lassign $leaf clock_pin net root
+      if {$root ne $port} {
+        continue
+      }
+      lassign [$clock_pin getAvgXY] found register_x register_y
+      set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $net
+      }
+    }
+    if {$best eq ""} {
+      error "tree: no ungated register leaf for $inst_name"
+    }
+    set leaf_driver [[$best getFirstOutput] getInst]
+    foreach input [$leaf_driver getITerms] {
+      if {[$input isInputSignal]} {
+        set parent [$input getNet]
+      }
+    }
+    set pin_name [[$iterm getMTerm] getName]
     $iterm connect $parent
-    lappend load_pins [get_pins "$inst_name/[[$iterm getMTerm] getName]"]
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $inst_name/$pin_name] \
+      -location [list [dbu_to_um $x] [dbu_to_um $y]] \
+      -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
+    puts [format "tree: %s/%s on %s beside leaf %s, %.1f um away" $inst_name $pin_name [$parent getName] \
+      [$best getName] [dbu_to_um $best_distance]]
+    incr index
   }
-  insert_buffer -buffer_cell $sram_clock_buffer -load_pins $load_pins \
-    -location [list [dbu_to_um $x] [dbu_to_um $y]] \
-    -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
-  puts [format "tree: %s on %s beside leaf %s, %.1f um away" $inst_name [$parent getName] [$best getName] \
-    [dbu_to_um $best_distance]]
-  incr index
 }
 
 # legalize the tree's cells
