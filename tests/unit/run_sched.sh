@@ -2,9 +2,9 @@
 # Scheduler unit test
 #
 # Lints kpse_sched, builds its testbench and runs it with random stalls for
-# several seeds, once without stalls for the cycle figures, and once with a
-# corrupted expectation that the checker must reject. SEEDS overrides the
-# seed list.
+# several seeds, once with a reset in mid-traffic, once without stalls for
+# the cycle figures, and once with a corrupted expectation that the checker
+# must reject. SEEDS overrides the seed list.
 
 set -euo pipefail
 
@@ -89,6 +89,7 @@ run() {
 for seed in $seeds; do
   run "seed_$seed" +seed="$seed" +random_ctus=24
 done
+run reset +seed=3 +reset_at=9000
 run no_stalls +seed=1 +no_stalls
 grep -E "^expanded|^leaf" "$out/no_stalls.log" || true
 

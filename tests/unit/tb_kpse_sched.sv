@@ -19,7 +19,6 @@ module tb_kpse_sched;
   localparam int MESSAGE_WRONG_SPLIT = 4;
   localparam int MESSAGE_WRONG_PARITY = 5;
   localparam int MESSAGE_TOO_DEEP = 6;
-  localparam int MESSAGE_KINDS = 7;
 
   localparam int EVENT_TIMEOUT = 20000;
 
@@ -37,6 +36,7 @@ module tb_kpse_sched;
     int    lambda;
     int    abandon_every;
     bit    bursts;
+    bit    timed;
   } ctu_spec_t;
 
   typedef struct {
@@ -679,6 +679,19 @@ module tb_kpse_sched;
     return 1'b1;
   endfunction
 
+  // mostly the deepest split on the path, rarely the CTU's own
+  function automatic int message_kind(int h);
+    case (h % 16)
+      0: return MESSAGE_TOP;
+      8, 9: return MESSAGE_MIDDLE;
+      10: return MESSAGE_WRONG_INDEX;
+      11: return MESSAGE_WRONG_SPLIT;
+      12: return MESSAGE_WRONG_PARITY;
+      13, 14, 15: return MESSAGE_TOO_DEEP;
+      default: return MESSAGE_DEEPEST;
+    endcase
+  endfunction
+
   function automatic abandon_t make_message(int kind);
     abandon_t message;
     int level;
@@ -690,6 +703,11 @@ module tb_kpse_sched;
       MESSAGE_TOO_DEEP: level = model_path_depth;
       default: ;
     endcase
+
+    // Only a late message cuts the CTU's own split, so that the search goes on.
+    if (kind != MESSAGE_TOO_DEEP && level == 0 && (kind != MESSAGE_TOP || model_pops < 64)) begin
+      level = model_path_depth;
+    end
     message.depth = 3'(level);
     message.index = 8'(model_path_index[level]);
     message.group = 3'(model_path_split[level]);
@@ -723,6 +741,7 @@ module tb_kpse_sched;
     s.lambda = 16'h0800 + specs.size();
     s.abandon_every = abandon_every;
     s.bursts = 1'b0;
+    s.timed = 1'b0;
     return s;
   endfunction
 
@@ -746,6 +765,12 @@ module tb_kpse_sched;
     s.bursts = 1'b1;
     specs.push_back(s);
     specs.push_back(spec("smooth", PICTURE_SMOOTH, 16, 16, 4, 1, 8, 1750, 0));
+    s = spec("full with abandonment at any time", PICTURE_TEXTURE, 16, 16, 16, 4, 8, 1750, 12);
+    s.timed = 1'b1;
+    specs.push_back(s);
+    s = spec("every split with abandonment at any time", PICTURE_TEXTURE, 16, 16, 0, 0, 0, 3000, 6);
+    s.timed = 1'b1;
+    specs.push_back(s);
     s = spec("256-pop limit", PICTURE_TEXTURE, 16, 16, 16, 4, 8, 1750, 0);
     s.seed = hash(9, 0, 3);
     specs.push_back(s);
@@ -756,6 +781,7 @@ module tb_kpse_sched;
                (h >> 9) % 3 == 0 ? 1 + (h >> 11) % 16 : 16, (h >> 15) % 40, (h >> 17) % 12,
                (h >> 19) % 24, 256 + (h >> 7) % 4000, (h >> 21) % 2 == 0 ? 0 : 2 + (h >> 22) % 8);
       s.bursts = (h >> 25) % 2;
+      s.timed = (h >> 26) % 2;
       s.error = (h >> 27) % 9 == 0;
       specs.push_back(s);
     end
@@ -776,46 +802,65 @@ module tb_kpse_sched;
   localparam int BANK_FILLED = 1;
   localparam int BANK_SEARCHING = 2;
 
-  initial begin
-    ctu = '0;
-    ctu_valid = 1'b0;
+  int  generation = 0;
+
+  function automatic void clear_banks();
     bank_state[0] = BANK_FREE;
     bank_state[1] = BANK_FREE;
     tree_done_number[0] = -2;
     tree_done_number[1] = -1;
-    wait (!rst);
-    for (int number = 0; number < specs.size(); number++) begin
-      int bank;
-      bank = number % 2;
-      while (bank_state[bank] != BANK_FREE) begin
+    accepted = 0;
+    accepted_specs.delete();
+    trees_done = 0;
+  endfunction
+
+  initial begin
+    ctu = '0;
+    ctu_valid = 1'b0;
+    forever begin
+      int started;
+      wait (!rst);
+      clear_banks();
+      started = generation;
+      for (int number = 0; number < specs.size() && started == generation; number++) begin
+        int bank;
+        bank = number % 2;
+        while (bank_state[bank] != BANK_FREE && started == generation) begin
+          @(negedge clk);
+        end
+        if (started != generation) begin
+          break;
+        end
+        make_stats(bank, specs[number].picture, specs[number].seed);
+        bank_state[bank] = BANK_FILLED;
+        bank_number[bank] = number;
+        repeat (hash(seed, number, 5) % 4) @(negedge clk);
         @(negedge clk);
+        ctu.number = 16'(number);
+        ctu.error = specs[number].error;
+        ctu.valid_w = 4'(specs[number].valid_w - 1);
+        ctu.valid_h = 4'(specs[number].valid_h - 1);
+        ctu.lambda = 16'(specs[number].lambda);
+        ctu.flat_threshold = 16'(specs[number].flat);
+        ctu.gain_threshold = 16'(specs[number].gain);
+        ctu.dir_threshold = 5'(specs[number].dir);
+        ctu.eval_budget = 16'(specs[number].budget);
+        ctu_valid = 1'b1;
+        do begin
+          @(posedge clk);
+        end while (!(ctu_ready && !rst) && started == generation);
+        if (started == generation) begin
+          check(tree_done_number[bank] == number - 2,
+                $sformatf("CTU %0d taken before the tree of CTU %0d was done", number, number - 2));
+          bank_state[bank] = BANK_SEARCHING;
+          accepted_specs.push_back(specs[number]);
+          accepted++;
+        end
+        @(negedge clk);
+        ctu_valid = 1'b0;
+        ctu = '0;
       end
-      make_stats(bank, specs[number].picture, specs[number].seed);
-      bank_state[bank] = BANK_FILLED;
-      bank_number[bank] = number;
-      repeat (hash(seed, number, 5) % 4) @(negedge clk);
-      @(negedge clk);
-      ctu.number = 16'(number);
-      ctu.error = specs[number].error;
-      ctu.valid_w = 4'(specs[number].valid_w - 1);
-      ctu.valid_h = 4'(specs[number].valid_h - 1);
-      ctu.lambda = 16'(specs[number].lambda);
-      ctu.flat_threshold = 16'(specs[number].flat);
-      ctu.gain_threshold = 16'(specs[number].gain);
-      ctu.dir_threshold = 5'(specs[number].dir);
-      ctu.eval_budget = 16'(specs[number].budget);
-      ctu_valid = 1'b1;
-      do begin
-        @(posedge clk);
-      end while (!ctu_ready);
-      check(tree_done_number[bank] == number - 2,
-            $sformatf("CTU %0d taken before the tree of CTU %0d was done", number, number - 2));
-      bank_state[bank] = BANK_SEARCHING;
-      accepted_specs.push_back(specs[number]);
-      accepted++;
-      @(negedge clk);
-      ctu_valid = 1'b0;
-      ctu = '0;
+      wait (started != generation);
     end
   end
 
@@ -915,6 +960,9 @@ module tb_kpse_sched;
   bit event_checked = 1'b0;
   abandon_t pending_messages [$];
   abandon_t applied_queue [$];
+  abandon_t queued_messages [$];
+  int timed_checked = 0;
+  int timed_applied = 0;
   int tree_queue_cycle [$];
   int tree_queue_number [$];
   int searching_number = -1;
@@ -985,12 +1033,13 @@ module tb_kpse_sched;
 
           // abandonment after this pop, with the event held so that it
           // takes effect before the next pop
-          if (model_spec.abandon_every != 0 && hash(model_spec.seed, ctu_pops, 31) % model_spec.abandon_every == 0) begin
+          if (!model_spec.timed && model_spec.abandon_every != 0 &&
+              hash(model_spec.seed, ctu_pops, 31) % model_spec.abandon_every == 0) begin
             int kind;
-            kind = hash(model_spec.seed, ctu_pops, 37) % MESSAGE_KINDS;
+            kind = message_kind(hash(model_spec.seed, ctu_pops, 37));
             pending_messages.push_back(make_message(kind));
             if (model_spec.bursts && hash(model_spec.seed, ctu_pops, 41) % 2 == 0) begin
-              kind = hash(model_spec.seed, ctu_pops, 43) % MESSAGE_KINDS;
+              kind = message_kind(hash(model_spec.seed, ctu_pops, 43));
               pending_messages.push_back(make_message(kind));
             end
             hold = 16;
@@ -1022,6 +1071,34 @@ module tb_kpse_sched;
         end
       end
 
+      // An abandonment at any time takes effect when the scheduler matches
+      // it, which the model follows; the model must reach the same decision.
+      if (model_active && model_spec.timed && model_spec.abandon_every != 0 && pending_messages.size() == 0 && hold == 0 &&
+          hash(model_spec.seed, cycle, 53) % (8 * model_spec.abandon_every) == 0) begin
+        pending_messages.push_back(make_message(message_kind(hash(model_spec.seed, cycle, 59))));
+      end
+      if (u_dut.cut_state_q == 2'd2 && !u_dut.ctu_end && !u_dut.ctu_start) begin
+        if (queued_messages.size() == 0) begin
+          check(1'b0, "the scheduler matched a message that it never took");
+        end else begin
+          abandon_t message;
+          message = queued_messages.pop_front();
+          if (model_spec.timed) begin
+            bit applied;
+            applied = model_abandon(message);
+            check(applied == u_dut.cut_match, $sformatf("the scheduler %0s a message that the rules %0s",
+                  u_dut.cut_match ? "applied" : "ignored", applied ? "apply" : "ignore"));
+            timed_checked++;
+          end
+        end
+      end
+      if (u_dut.ctu_end || u_dut.ctu_start) begin
+        queued_messages.delete();
+      end
+      if (u_dut.abandon_push) begin
+        queued_messages.push_back(u_dut.abandon_q);
+      end
+
       // send held messages one a cycle, then let the event go
       if (pending_messages.size() > 0) begin
         abandon = pending_messages[0];
@@ -1032,12 +1109,15 @@ module tb_kpse_sched;
         hold--;
         if (hold == 0) begin
           abandon_t sent [$];
+          check(queued_messages.size() == 0, "a message held before a pop was not matched before it");
           sent = applied_queue;
           applied_queue.delete();
           foreach (sent[i]) begin
             messages_applied += model_abandon(sent[i]);
           end
         end
+      end else begin
+        applied_queue.delete();
       end
       event_ready = hold == 0 && (!stalls || hash(seed, cycle, 29) % 5 != 0);
       if (event_valid && event_ready) begin
@@ -1084,6 +1164,49 @@ module tb_kpse_sched;
   always @(posedge clk) begin
     if (abandon_valid) begin
       applied_queue.push_back(pending_messages.pop_front());
+    end
+  end
+
+  //--------------------------------------------------------------------
+  // Reset in mid-traffic: every output falls, and the search starts again
+  // from CTU 0 with both banks free
+
+  int reset_at = 0;
+
+  function automatic void forget_traffic();
+    model_active = 1'b0;
+    expected_requests.delete();
+    expected_reads.delete();
+    completions.delete();
+    outstanding = 0;
+    pending_messages.delete();
+    applied_queue.delete();
+    queued_messages.delete();
+    hold = 0;
+    tree_queue_cycle.delete();
+    tree_queue_number.delete();
+    searching_number = -1;
+    event_checked = 1'b0;
+    request_waiting = 1'b0;
+    event_waiting = 1'b0;
+    messages_sent = 0;
+  endfunction
+
+  initial begin
+    if ($value$plusargs("reset_at=%d", reset_at) && reset_at > 0) begin
+      wait (cycle >= reset_at);
+      @(negedge clk);
+      $display("  reset at cycle %0d, during CTU %0d", cycle, searching_number);
+      rst = 1'b1;
+      generation++;
+      @(posedge clk);
+      repeat (5) begin
+        @(negedge clk);
+        check(!req_valid && !event_valid && !ctu_ready && !stats_release && !stats_rd_en && !queue_rd_en &&
+              !queue_wr_en && !lambda_wr, "an output is active during reset");
+      end
+      forget_traffic();
+      rst = 1'b0;
     end
   end
 
@@ -1146,7 +1269,8 @@ module tb_kpse_sched;
                  leaf_gap.size());
       end
     end
-    $display("requests %0d, most outstanding %0d, events %0d", request_count, max_outstanding, pops_total + ends_seen);
+    $display("requests %0d, most outstanding %0d, events %0d, abandonments matched at any time %0d", request_count,
+             max_outstanding, pops_total + ends_seen, timed_checked);
     $display("checks: %0d passed, %0d failed", checks - errors, errors);
     if (errors == 0) begin
       $display("PASS");
