@@ -27,6 +27,10 @@ in another folder:
 
    make place pnr-report PNR_RUN=build/pnr/trial PNR_NETLIST=build/pnr/trial/kpse.v
 
+Note that the default netlist, ``build/synth/kpse.v``, is synthesized again
+whenever the RTL changes. To hold a run to one netlist, copy it elsewhere
+and name the copy in ``PNR_NETLIST``.
+
 .. list-table::
    :header-rows: 1
 
@@ -154,8 +158,10 @@ Power grid
 The pitch is that of one VDD and one VSS strap. Vias between M6 and M7 stand
 0.08 um apart, and those between M8 and M9 0.114 um apart, because the
 grid's default spacing breaks the kit's cut rules. A drop estimate after
-placement, at the typical corner with an activity of 0.2, reads 2.26% on
-VDD and 2.13% on VSS against the specification's 3%. It is rough, and
+placement, at the typical corner with an activity of 0.2, has read from
+1.8% to 4.0% on a rail against the specification's 3%. The worst drop lies
+next to a clock gate, which drives its registers alone before the clock
+tree, so the figure follows where the gates land. The estimate is rough, and
 sign-off's drop check on the routed block decides.
 
 Scan and slices
@@ -276,7 +282,7 @@ one flip-flop turned RVT.
 Results
 -------
 
-Placement of the netlist of 49,767 cells from the RTL as it stood gave
+Placement of the netlist of 50,742 cells from the RTL as it stood gave
 these figures, with the chains stitched, every flip-flop on LVT and setup
 repaired before detailed placement. The runs and their records are in
 ``runs/``.
@@ -292,25 +298,25 @@ repaired before detailed placement. The runs and their records are in
      - 52.89%
    * - Core
      - 1.6:1
-     - 187.92 x 117.45 um
+     - 189.65 x 118.53 um
    * - Worst setup slack, slow corner, ideal clocks
      - 0
-     - -275 ps
+     - -262 ps
    * - Total negative slack
      - 0
-     - -62.0 ns
+     - -49.3 ns
    * - Failing endpoints
      - 0
-     - 934
+     - 800
    * - Global routing overflow
      - 0
      - 0
    * - Drop estimate, VDD and VSS
      - 3%
-     - 2.26% and 2.13%
+     - 2.73% and 3.95%
 
-The worst paths at placement are the cost unit's 8 by 8 products and the
-SATD unit's sums of four and column butterflies, some twenty cells each in
-one cycle, and synthesis already estimated the clock at -313 ps. Every unit
-has paths more than 50 ps short, and the run record *Stitched placement on
-LVT flip-flops* lists them.
+The worst paths at placement are the cost unit's 8 by 8 products, and the
+SATD, prune, scheduler and analysis units miss in every run on arithmetic
+that one cycle holds whole. The run record *Stitched placement on LVT
+flip-flops* lists these paths, and the clock gate where the drop estimate
+reads above 3%.

@@ -8,3 +8,6 @@ stitch_rvt,2026-12-20,efab1dd,detailed placement,4,53447,9081.0,-361.8,-76788.0,
 main_3,2026-12-20,efab1dd,detailed placement,4,53286,9056.9,-447.1,-45082.3,2.5,0,,"chains stitched, 13,105 tie cells gone; every flip-flop and clock gate LVT; 585 failing endpoints (Stitched placement on LVT flip-flops)"
 main_4,2026-12-20,11c69d4,detailed placement,4,54624,9156.5,-249.3,-27756.0,2.5,0,,"setup repair after slew repair; 452 failing endpoints, 196 of them in u_satd; drop estimate 2.20% VDD and 2.95% VSS (Stitched placement on LVT flip-flops)"
 main_5,2026-12-20,8537082,detailed placement,4,54556,9098.9,-274.7,-62002.6,-2.3,0,,"netlist of 49,767 cells after the decision and drain change, -313 ps at synthesis; 934 failing endpoints; scan_en tree of 3,087 cells; utilization 52.89%; drop estimate 2.26% VDD and 2.13% VSS; early sign-off 5 of 5 groups passed (Stitched placement on LVT flip-flops)"
+main_6,2026-12-20,e879571,detailed placement,4,53328,9031.1,-289.7,-28225.5,-9.6,0,,"netlist of 49,465 cells after the analysis change, -321 ps at synthesis; 370 failing endpoints; utilization 52.76%; drop estimate 3.83% VDD, next to a clock gate west of statistics bank 1, and 1.82% VSS (Stitched placement on LVT flip-flops)"
+main_7,2026-12-20,299a900,detailed placement,4,54887,9125.1,-142.7,-10621.9,-4.6,0,,"netlist of 49,587 cells after the scheduler change; 290 failing endpoints, 134 in u_satd; utilization 52.91% (Stitched placement on LVT flip-flops)"
+main_8,2026-12-20,299a900,detailed placement,4,55950,9366.9,-261.5,-49309.3,-8.6,0,,"netlist of 50,742 cells (13,445 flip-flops) after the SATD and scheduler change, copied out of synthesis before the run; 800 failing endpoints, worst in u_cost; utilization 52.89%; drop estimate 2.73% VDD and 3.95% VSS, at the SATD column clock gate; early sign-off 5 of 5 groups passed (Stitched placement on LVT flip-flops)"
