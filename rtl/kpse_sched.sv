@@ -48,7 +48,9 @@ module kpse_sched
 );
 
   localparam int SLOTS = 4;
-  localparam int LEVELS = MAX_DEPTH + 1;
+  // Candidates reach depth 5 at most, since splits stop at 8x8 and at
+  // multi-type depth 3, so a parent on the path lies at depth 0 to 4.
+  localparam int LEVELS = 5;
   localparam int ABANDON_SLOTS = 8;
   localparam int LOOP_LIMIT = 5;
 
@@ -317,20 +319,26 @@ module kpse_sched
   logic        p2_valid_q;
   logic [1:0]  p2_kind_q;
   logic        p2_first_q;
-  logic        p2_ternary_q;
   logic [2:0]  p2_depth_q;
   logic [1:0]  p2_shift_q;
   logic [15:0] p2_e_blocks_q;
   logic [8:0]  p2_e_records_q;
-  logic [15:0] p2_add_blocks_q;
-  logic        p2_add_record_q;
-  logic [15:0] p2_adjust_blocks_q;
+  logic [15:0] p2_own_extra_blocks_q;
+  logic [15:0] p2_net_extra_blocks_q;
+  logic [8:0]  p2_own_extra_records_q;
+  logic [8:0]  p2_net_extra_records_q;
   logic [15:0] p2_grant_blocks_q;
   logic [8:0]  p2_grant_records_q;
   logic [15:0] part_blocks;
   logic [8:0]  part_records;
+  logic [1:0]  remainder_blocks;
+  logic [1:0]  remainder_records;
   logic [1:0]  extra_blocks;
   logic [1:0]  extra_records;
+  logic [15:0] own_extra_blocks;
+  logic [15:0] net_extra_blocks;
+  logic [8:0]  own_extra_records;
+  logic [8:0]  net_extra_records;
 
   logic        p3_valid_q;
   logic [1:0]  p3_kind_q;
@@ -409,6 +417,8 @@ module kpse_sched
   logic        funding_pending_q;
   logic        forced_ready_q;
   logic [3:0]  forced_present_q;
+  logic [3:0]  forced_priced_q;
+  logic [3:0]  forced_expands_q;
   logic [1:0]  forced_log2_q;
   logic [2:0]  forced_count_q;
   logic        job_bypass;
@@ -439,6 +449,13 @@ module kpse_sched
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0] gen_grant_blocks_q;
   logic [8:0]  gen_grant_records_q;
+  logic [4:0]  gen_first_expands_q;
+  logic [4:0]  gen_second_expands_q;
+  logic [3:0]  gen_quadrant_priced_q;
+  logic [3:0]  gen_quadrant_expands_q;
+  logic [4:0]  child_first_expands;
+  logic [4:0]  child_second_expands;
+  entry_t      forced_quadrant [4];
   entry_t      gen_entry;
   entry_t      forced_first;
   entry_t      pending_first;
@@ -487,6 +504,11 @@ module kpse_sched
   logic        abandon_push;
   logic        abandon_pop;
   abandon_t    cut_message;
+  logic [7:0]  cut_index;
+  logic [2:0]  cut_split;
+  logic [6:0]  cut_base;
+  logic [15:0] cut_below_blocks;
+  logic [8:0]  cut_below_records;
   logic [1:0]  cut_state_q;
   logic        cut_match;
   logic        cut_match_q;
@@ -496,8 +518,8 @@ module kpse_sched
   logic [8:0]  cut_below_records_q;
   logic [15:0] cut_removed_blocks_q;
   logic [8:0]  cut_removed_records_q;
-  logic [15:0] cut_extra_blocks_q;
-  logic [8:0]  cut_extra_records_q;
+  logic [15:0] cut_carry_blocks_q;
+  logic [8:0]  cut_carry_records_q;
   logic        cut_apply;
 
   // outputs
@@ -656,6 +678,10 @@ module kpse_sched
         bypass_entry.grant_records = grant_records[9*c +: 9];
       end
     end
+    for (int c = 0; c < 5; c++) begin
+      child_first_expands[c] = bypass_first[c].expands;
+      child_second_expands[c] = bypass_next[c].expands;
+    end
     bypass_entry.base = bypass_base;
     second_entry.grant_blocks = bypass_entry.grant_blocks;
     second_entry.grant_records = bypass_entry.grant_records;
@@ -771,6 +797,32 @@ module kpse_sched
     end
     share_blocks_diff = {1'b0, node_q.grant_blocks} - {1'b0, minimum_blocks};
     share_records_diff = {1'b0, node_q.grant_records} - {1'b0, minimum_records};
+
+    // The first child also takes what the shifts leave of E, a function of
+    // the low two bits of E alone, which come early from those of the grant.
+    remainder_blocks = node_q.grant_blocks[1:0] - minimum_blocks[1:0];
+    remainder_records = node_q.grant_records[1:0] - minimum_records[1:0];
+    extra_blocks = '0;
+    extra_records = '0;
+    if (node_q.index == 2'd0) begin
+      if (!node_q.equal_share && (node_q.group == SPLIT_TT_H || node_q.group == SPLIT_TT_V)) begin
+        extra_blocks = remainder_blocks - {1'b0, remainder_blocks[1]};
+        extra_records = remainder_records - {1'b0, remainder_records[1]};
+      end else if (share_shift == 2'd2) begin
+        extra_blocks = remainder_blocks;
+        extra_records = remainder_records;
+      end else if (share_shift == 2'd1) begin
+        extra_blocks = {1'b0, remainder_blocks[0]};
+        extra_records = {1'b0, remainder_records[0]};
+      end
+    end
+
+    // own share: E >> shift, the extra and the child's area and record
+    // after the charge: the same less the area if priced and one record
+    own_extra_blocks = (node_q.equal_share ? 16'd0 : area_blocks) + {14'd0, extra_blocks};
+    net_extra_blocks = own_extra_blocks - (node_q.priced ? area_blocks : 16'd0);
+    own_extra_records = {8'd0, !node_q.equal_share} + {7'd0, extra_records};
+    net_extra_records = own_extra_records - 9'd1;
   end
 
   always_ff @(posedge clk) begin
@@ -778,14 +830,14 @@ module kpse_sched
       p2_valid_q <= 1'b0;
       p2_kind_q <= KIND_LEAF;
       p2_first_q <= 1'b0;
-      p2_ternary_q <= 1'b0;
       p2_depth_q <= '0;
       p2_shift_q <= '0;
       p2_e_blocks_q <= '0;
       p2_e_records_q <= '0;
-      p2_add_blocks_q <= '0;
-      p2_add_record_q <= 1'b0;
-      p2_adjust_blocks_q <= '0;
+      p2_own_extra_blocks_q <= '0;
+      p2_net_extra_blocks_q <= '0;
+      p2_own_extra_records_q <= '0;
+      p2_net_extra_records_q <= '0;
       p2_grant_blocks_q <= '0;
       p2_grant_records_q <= '0;
     end else begin
@@ -793,40 +845,22 @@ module kpse_sched
       if (p1_valid_q) begin
         p2_kind_q <= node_kind_q;
         p2_first_q <= node_q.index == 2'd0;
-        p2_ternary_q <= !node_q.equal_share && (node_q.group == SPLIT_TT_H || node_q.group == SPLIT_TT_V);
         p2_depth_q <= node_q.depth;
         p2_shift_q <= share_shift;
         p2_e_blocks_q <= share_blocks_diff[15:0];
         p2_e_records_q <= share_records_diff[8:0];
-        p2_add_blocks_q <= node_q.equal_share ? 16'd0 : area_blocks;
-        p2_add_record_q <= !node_q.equal_share;
-        p2_adjust_blocks_q <= (node_q.equal_share ? 16'd0 : area_blocks) - (node_q.priced ? area_blocks : 16'd0);
+        p2_own_extra_blocks_q <= own_extra_blocks;
+        p2_net_extra_blocks_q <= net_extra_blocks;
+        p2_own_extra_records_q <= own_extra_records;
+        p2_net_extra_records_q <= net_extra_records;
         p2_grant_blocks_q <= node_q.grant_blocks;
         p2_grant_records_q <= node_q.grant_records;
       end
     end
   end
 
-  // Shares are E >> shift, and the first child also takes what the shifts
-  // leave of E, which is a function of the low two bits of E.
-  always_comb begin
-    part_blocks = p2_e_blocks_q >> p2_shift_q;
-    part_records = p2_e_records_q >> p2_shift_q;
-    extra_blocks = '0;
-    extra_records = '0;
-    if (p2_first_q) begin
-      if (p2_ternary_q) begin
-        extra_blocks = p2_e_blocks_q[1:0] - {1'b0, p2_e_blocks_q[1]};
-        extra_records = p2_e_records_q[1:0] - {1'b0, p2_e_records_q[1]};
-      end else if (p2_shift_q == 2'd2) begin
-        extra_blocks = p2_e_blocks_q[1:0];
-        extra_records = p2_e_records_q[1:0];
-      end else if (p2_shift_q == 2'd1) begin
-        extra_blocks = {1'b0, p2_e_blocks_q[0]};
-        extra_records = {1'b0, p2_e_records_q[0]};
-      end
-    end
-  end
+  assign part_blocks = p2_e_blocks_q >> p2_shift_q;
+  assign part_records = p2_e_records_q >> p2_shift_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -846,10 +880,10 @@ module kpse_sched
         p3_kind_q <= p2_kind_q;
         p3_first_q <= p2_first_q;
         p3_depth_q <= p2_depth_q;
-        p3_own_blocks_q <= part_blocks + {14'd0, extra_blocks} + p2_add_blocks_q;
-        p3_own_records_q <= part_records + {7'd0, extra_records} + {8'd0, p2_add_record_q};
-        p3_net_blocks_q <= part_blocks + {14'd0, extra_blocks} + p2_adjust_blocks_q;
-        p3_net_records_q <= part_records + {7'd0, extra_records} + {8'd0, p2_add_record_q} - 9'd1;
+        p3_own_blocks_q <= part_blocks + p2_own_extra_blocks_q;
+        p3_own_records_q <= part_records + p2_own_extra_records_q;
+        p3_net_blocks_q <= part_blocks + p2_net_extra_blocks_q;
+        p3_net_records_q <= part_records + p2_net_extra_records_q;
         p3_grant_blocks_q <= p2_grant_blocks_q;
         p3_grant_records_q <= p2_grant_records_q;
       end
@@ -877,8 +911,8 @@ module kpse_sched
     end else if (cut_apply && cut_match_q) begin
       queued_blocks_q <= cut_below_blocks_q;
       queued_records_q <= cut_below_records_q;
-      carry_blocks_q <= carry_blocks_q + cut_removed_blocks_q + cut_extra_blocks_q;
-      carry_records_q <= carry_records_q + cut_removed_records_q + cut_extra_records_q;
+      carry_blocks_q <= cut_carry_blocks_q + cut_removed_blocks_q;
+      carry_records_q <= cut_carry_records_q + cut_removed_records_q;
     end else if (job_forced) begin
       queued_blocks_q <= queued_blocks_q + avail_blocks_q;
       queued_records_q <= queued_records_q + avail_records_q;
@@ -1116,6 +1150,13 @@ module kpse_sched
     sp_jumped = sp_q + jump;
   end
 
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      forced_quadrant[q] = quadrant_entry(node_q.x, node_q.y, node_q.log2w, node_q.log2h, node_q.depth, 2'(q),
+                                          valid_w, valid_h);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       funded_q <= '0;
@@ -1127,6 +1168,8 @@ module kpse_sched
       leftover_records_q <= '0;
       funding_pending_q <= 1'b0;
       forced_present_q <= '0;
+      forced_priced_q <= '0;
+      forced_expands_q <= '0;
       forced_log2_q <= '0;
       forced_count_q <= '0;
     end else begin
@@ -1151,6 +1194,10 @@ module kpse_sched
 
       // quadrants of a forced node that lie in the valid area
       if (p1_valid_q && node_kind_q == KIND_FORCED) begin
+        for (int q = 0; q < 4; q++) begin
+          forced_priced_q[q] <= forced_quadrant[q].priced;
+          forced_expands_q[q] <= forced_quadrant[q].expands;
+        end
         forced_present_q <= present_quadrants(node_q.x, node_q.y, node_q.log2w, node_q.log2h, valid_w, valid_h);
         case (present_quadrants(node_q.x, node_q.y, node_q.log2w, node_q.log2h, valid_w, valid_h))
           4'b1111: begin
@@ -1198,6 +1245,15 @@ module kpse_sched
         end
       end
     end
+    // flags of the children come from tables set when the job starts
+    if (gen_forced_q) begin
+      gen_entry.priced = gen_quadrant_priced_q[gen_quadrant_q];
+      gen_entry.expands = gen_quadrant_expands_q[gen_quadrant_q];
+    end else begin
+      gen_entry.priced = 1'b1;
+      gen_entry.expands = (gen_index_q == 2'd1) ? |(gen_second_expands_q & code_bit(gen_code_q)) :
+                                                   |(gen_first_expands_q & code_bit(gen_code_q));
+    end
     gen_entry.index = gen_index_q;
     gen_entry.last = {1'b0, gen_index_q} == gen_group_count - 3'd1;
     gen_entry.base = gen_pos_q + 7'd1 + {5'd0, gen_index_q} - {4'd0, gen_group_count};
@@ -1208,6 +1264,8 @@ module kpse_sched
   always_comb begin
     forced_first = quadrant_entry(forced_node_q.x, forced_node_q.y, forced_node_q.log2w, forced_node_q.log2h,
                                   forced_node_q.depth, 2'd0, valid_w, valid_h);
+    forced_first.priced = forced_priced_q[0];
+    forced_first.expands = forced_expands_q[0];
     forced_first.index = 2'd0;
     forced_first.last = forced_count_q == 3'd1;
     forced_first.present_log2 = forced_log2_q;
@@ -1276,12 +1334,18 @@ module kpse_sched
       gen_parent_q <= '0;
       gen_grant_blocks_q <= '0;
       gen_grant_records_q <= '0;
+      gen_first_expands_q <= '0;
+      gen_second_expands_q <= '0;
+      gen_quadrant_priced_q <= '0;
+      gen_quadrant_expands_q <= '0;
     end else if (gen_cancel) begin
       gen_active_q <= 1'b0;
     end else if (job_bypass) begin
       // the second child goes to the queue top this cycle
       gen_forced_q <= 1'b0;
       gen_parent_q <= exp_node_q;
+      gen_first_expands_q <= child_first_expands;
+      gen_second_expands_q <= child_second_expands;
       gen_pos_q <= 7'(bypass_sp - 8'd2);
       gen_low_q <= 7'(sp_q);
       if (bypass_count > 3'd2) begin
@@ -1301,6 +1365,8 @@ module kpse_sched
       // the first child goes to the queue top this cycle
       gen_forced_q <= 1'b0;
       gen_parent_q <= exp_node_q;
+      gen_first_expands_q <= child_first_expands;
+      gen_second_expands_q <= child_second_expands;
       gen_active_q <= funded_q != 5'd0;
       gen_code_q <= first_code(funded_q);
       gen_index_q <= 2'd1;
@@ -1311,6 +1377,8 @@ module kpse_sched
       // the first quadrant goes to the queue top this cycle
       gen_forced_q <= 1'b1;
       gen_parent_q <= forced_node_q;
+      gen_quadrant_priced_q <= forced_priced_q;
+      gen_quadrant_expands_q <= forced_expands_q;
       gen_active_q <= forced_count_q != 3'd1;
       gen_code_q <= SPLIT_QT;
       gen_index_q <= 2'd1;
@@ -1455,8 +1523,26 @@ module kpse_sched
   assign abandon_pop = cut_state_q == CUT_EVAL;
   assign cut_message = abandon_fifo_q[abandon_head_q];
   assign cut_apply = cut_state_q == CUT_APPLY;
-  assign cut_match = cut_message.parity == ctu_parity && cut_message.depth < path_depth_q && path_index_q[cut_message.depth] == cut_message.index &&
-                     path_split_q[cut_message.depth] == cut_message.group;
+  // level of the path that the message names
+  always_comb begin
+    cut_index = path_index_q[0];
+    cut_split = path_split_q[0];
+    cut_base = path_base_q[0];
+    cut_below_blocks = path_below_blocks_q[0];
+    cut_below_records = path_below_records_q[0];
+    for (int d = 1; d < LEVELS; d++) begin
+      if (cut_message.depth == 3'(d)) begin
+        cut_index = path_index_q[d];
+        cut_split = path_split_q[d];
+        cut_base = path_base_q[d];
+        cut_below_blocks = path_below_blocks_q[d];
+        cut_below_records = path_below_records_q[d];
+      end
+    end
+  end
+
+  assign cut_match = cut_message.parity == ctu_parity && cut_message.depth < path_depth_q &&
+                     cut_index == cut_message.index && cut_split == cut_message.group;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1476,8 +1562,8 @@ module kpse_sched
       cut_below_records_q <= '0;
       cut_removed_blocks_q <= '0;
       cut_removed_records_q <= '0;
-      cut_extra_blocks_q <= '0;
-      cut_extra_records_q <= '0;
+      cut_carry_blocks_q <= '0;
+      cut_carry_records_q <= '0;
     end else begin
       abandon_valid_q <= abandon_valid;
       abandon_q <= abandon;
@@ -1521,13 +1607,13 @@ module kpse_sched
         if (cut_state_q == CUT_EVAL) begin
           cut_match_q <= cut_match;
           cut_level_q <= cut_message.depth;
-          cut_base_q <= path_base_q[cut_message.depth];
-          cut_below_blocks_q <= path_below_blocks_q[cut_message.depth];
-          cut_below_records_q <= path_below_records_q[cut_message.depth];
-          cut_removed_blocks_q <= queued_blocks_q - path_below_blocks_q[cut_message.depth];
-          cut_removed_records_q <= queued_records_q - path_below_records_q[cut_message.depth];
-          cut_extra_blocks_q <= expanding_q ? avail_blocks_q : 16'd0;
-          cut_extra_records_q <= expanding_q ? avail_records_q : 9'd0;
+          cut_base_q <= cut_base;
+          cut_below_blocks_q <= cut_below_blocks;
+          cut_below_records_q <= cut_below_records;
+          cut_removed_blocks_q <= queued_blocks_q - cut_below_blocks;
+          cut_removed_records_q <= queued_records_q - cut_below_records;
+          cut_carry_blocks_q <= carry_blocks_q + (expanding_q ? avail_blocks_q : 16'd0);
+          cut_carry_records_q <= carry_records_q + (expanding_q ? avail_records_q : 9'd0);
         end
       end
     end
@@ -1661,6 +1747,9 @@ module kpse_sched
 
   grant_covers_minimum: assert property (@(posedge clk) disable iff (rst)
     p1_valid_q |-> !share_blocks_diff[16] && !share_records_diff[9]);
+
+  depth_within_path: assert property (@(posedge clk) disable iff (rst)
+    p1_valid_q |-> node_q.depth <= 3'(LEVELS));
 
   forced_split_is_quad: assert property (@(posedge clk) disable iff (rst)
     p1_valid_q && node_kind_q == KIND_FORCED |->
