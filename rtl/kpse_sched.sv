@@ -63,8 +63,8 @@ module kpse_sched
   localparam logic [1:0] CUT_EVAL = 2'd2;
   localparam logic [1:0] CUT_APPLY = 2'd3;
 
-  // One queue entry. The grant is the whole allowance of the entry's split
-  // group; each child's own share is worked out again when it pops.
+  // One queue entry. It holds the whole grant of its split group, and the
+  // child's own share is worked out again when it pops.
   typedef struct packed {
     logic        expands;
     logic        priced;
@@ -470,7 +470,6 @@ module kpse_sched
   logic [2:0]  gen_next_code;
   logic [1:0]  gen_next_index;
   logic [4:0]  gen_next_remaining;
-  logic [2:0]  gen_next_count;
 
   // queue
   logic [7:0]  sp_q;
@@ -750,7 +749,8 @@ module kpse_sched
         node_kind_q <= pop_kind;
         node_index_q <= pop_index_q[7:0];
       end
-      // a cancelled node may still be reading, so a forced pop keeps apart
+      // Keep a forced node apart, because a cancelled node may still be
+      // reading with the expansion register.
       if (pop_go && pop_kind == KIND_EXPAND) begin
         exp_node_q <= pop_entry;
       end
@@ -817,8 +817,8 @@ module kpse_sched
       end
     end
 
-    // own share: E >> shift, the extra and the child's area and record
-    // after the charge: the same less the area if priced and one record
+    // terms added to E >> shift for the own share and for what is left
+    // after the charge
     own_extra_blocks = (node_q.equal_share ? 16'd0 : area_blocks) + {14'd0, extra_blocks};
     net_extra_blocks = own_extra_blocks - (node_q.priced ? area_blocks : 16'd0);
     own_extra_records = {8'd0, !node_q.equal_share} + {7'd0, extra_records};
@@ -1220,9 +1220,9 @@ module kpse_sched
   //--------------------------------------------------------------------
   // Generator: children in stack order, one a cycle, top first
 
-  // An abandonment does not stop the generator: the entries it has still to
-  // write below the cut are live, and those above it land past the stack
-  // pointer, where nothing reads them.
+  // An abandonment does not stop the generator. The entries that it has
+  // still to write below the cut are live, and those above land past the
+  // stack pointer, where nothing reads them.
   assign gen_cancel = ctu_end;
   assign gen_group_count = gen_forced_q ? gen_count_q : child_count(gen_code_q);
 
@@ -1305,7 +1305,6 @@ module kpse_sched
     gen_next_code = gen_code_q;
     gen_next_index = gen_index_q + 2'd1;
     gen_next_remaining = gen_remaining_q;
-    gen_next_count = gen_count_q;
     gen_more = 1'b1;
     if ({1'b0, gen_index_q} + 3'd1 >= gen_group_count) begin
       if (gen_forced_q || gen_remaining_q == 5'd0) begin
@@ -1395,7 +1394,6 @@ module kpse_sched
       gen_code_q <= gen_next_code;
       gen_index_q <= gen_next_index;
       gen_remaining_q <= gen_next_remaining;
-      gen_count_q <= gen_next_count;
       gen_quadrant_q <= next_quadrant(gen_present_q, gen_quadrant_q);
       gen_pos_q <= gen_pos_q - 7'd1;
     end
@@ -1702,11 +1700,11 @@ module kpse_sched
   // A leaf pop takes the pop stage for its own cycle and a stall is set by
   // the ports, so neither counts against the loop. A mask that meets a
   // stall pushes its first child through the queue a cycle later, and that
-  // cycle is the stall's too. A forced node restarts
-  // the count when its children go out, because their shares wait for its
-  // allowance. An abandonment ends the measurement: it can move the queue
-  // top to an entry that only the memory holds, and a cancelled node keeps
-  // the accumulators until its mask.
+  // cycle is the stall's too. A forced node restarts the count when its
+  // children go out, because their shares wait for its allowance. An
+  // abandonment ends the measurement, because it can move the queue top to
+  // an entry that only the memory holds and a cancelled node keeps the
+  // accumulators until its mask.
   assign loop_start = mask_live || job_forced;
   assign loop_excused = (pop_go && pop_kind == KIND_LEAF) || pop_stalled || job_pending;
   assign loop_check = loop_active_q && word_valid_q && word_first_q;
