@@ -390,7 +390,7 @@ module tb_kpse_sched;
     records = (area >> (2 * shorter)) * ((longint'(1) << (2 * shorter + 2)) - 1) / 3;
   endfunction
 
-  // evaluate and fund; grants per code, leftover in the last arguments
+  // evaluate and fund, with grants per code and the leftover last
   function automatic void evaluate(node_t n, longint s, longint r, ref longint grant_blocks [6],
                                    ref longint grant_records [6], ref bit funded [6],
                                    output longint left_blocks, output longint left_records);
@@ -791,7 +791,6 @@ module tb_kpse_sched;
   // Analysis stand-in: fills a bank once it is released, then offers the CTU
 
   int  bank_state [2];
-  int  bank_number [2];
   int  accepted = 0;
   int  tree_done_number [2];
   int  trees_done = 0;
@@ -833,7 +832,6 @@ module tb_kpse_sched;
         end
         make_stats(bank, specs[number].picture, specs[number].seed);
         bank_state[bank] = BANK_FILLED;
-        bank_number[bank] = number;
         repeat (hash(seed, number, 5) % 4) @(negedge clk);
         @(negedge clk);
         ctu.number = 16'(number);
@@ -956,18 +954,15 @@ module tb_kpse_sched;
   int event_words [$];
   int hold = 0;
   int messages_sent = 0;
-  int messages_applied = 0;
   bit event_checked = 1'b0;
   abandon_t pending_messages [$];
   abandon_t applied_queue [$];
   abandon_t queued_messages [$];
   int timed_checked = 0;
-  int timed_applied = 0;
   int tree_queue_cycle [$];
   int tree_queue_number [$];
   int searching_number = -1;
   int ctu_pops;
-  int searched_cycles [$];
   int search_start;
   int last_event_cycle = 0;
 
@@ -1058,7 +1053,6 @@ module tb_kpse_sched;
             $display("  CTU %0d (%s): %0d pops, %0d funded splits, %0d of %0d abandonments applied, %0d cycles",
                      searching_number, model_spec.name, model_pops, model_funded_splits, model_cuts,
                      messages_sent, cycle - search_start);
-            searched_cycles.push_back(cycle - search_start);
           end else begin
             $display("  CTU %0d (%s): error CTU, end event alone", searching_number,
                      accepted_specs[searching_number].name);
@@ -1072,7 +1066,7 @@ module tb_kpse_sched;
       end
 
       // An abandonment at any time takes effect when the scheduler matches
-      // it, which the model follows; the model must reach the same decision.
+      // it. The model follows and must reach the same decision.
       if (model_active && model_spec.timed && model_spec.abandon_every != 0 && pending_messages.size() == 0 && hold == 0 &&
           hash(model_spec.seed, cycle, 53) % (8 * model_spec.abandon_every) == 0) begin
         pending_messages.push_back(make_message(message_kind(hash(model_spec.seed, cycle, 59))));
@@ -1113,7 +1107,7 @@ module tb_kpse_sched;
           sent = applied_queue;
           applied_queue.delete();
           foreach (sent[i]) begin
-            messages_applied += model_abandon(sent[i]);
+            void'(model_abandon(sent[i]));
           end
         end
       end else begin
