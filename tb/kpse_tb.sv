@@ -103,6 +103,7 @@ module kpse_tb;
   int tree_stall_pct = 0;    // tree_tready low
   int src_gap_pct = 0;       // src_tvalid gaps
   int abandon_variant = 0;
+  bit mild_costs = 1'b0;
   bit verbose = 1'b0;
   bit trace = 1'b0;
 
@@ -192,7 +193,7 @@ module kpse_tb;
   real      error_seen_time = 0.0;
   int       tree_pos = 0;
   logic [63:0] tree_got[$];
-  int       n_removals = 0, n_nested = 0, n_qt_rm = 0, n_bth_lower = 0, n_bth_rm = 0, n_inexp = 0;
+  int       n_removals = 0, n_nested = 0, n_nested_qt = 0, n_qt_rm = 0, n_bth_lower = 0, n_bth_rm = 0, n_inexp = 0;
   int       n_requests = 0;
   bit       check_quadrants = 1'b0;
   int       quad_mask[int];   // by CTU number: quadrants with a request below 64x64
@@ -212,6 +213,7 @@ module kpse_tb;
   function automatic void collect_stats(ctu_model m);
     n_removals += m.n_removals;
     n_nested += m.n_nested;
+    n_nested_qt += m.n_nested_qt;
     n_qt_rm += m.n_qt_removed_children;
     n_bth_lower += m.n_bth_below_lower;
     n_bth_rm += m.n_bth_removals;
@@ -318,16 +320,23 @@ module kpse_tb;
         // often as it loses; now and then an extreme
         int bases[4] = '{6, 20, 60, 150};
         int base = bases[(int'(j.req[29:14]) * 7 + seed) % 4];
-        case ($urandom_range(0, 39))
-          0: j.amp = 0;
-          1: j.amp = 1024;
-          default: j.amp = base / 2 + $urandom_range(0, base);
-        endcase
-        case ($urandom_range(0, 49))
-          0: j.rate = 65535;
-          1: j.rate = 0;
-          default: j.rate = 10 + area * $urandom_range(2, 6);
-        endcase
+        if (mild_costs) begin
+          // the workload: costs close to additive, so that few splits are
+          // abandoned and the budget is spent
+          j.amp = base - base / 5 + $urandom_range(0, 2 * base / 5);
+          j.rate = 10 + area * $urandom_range(3, 5);
+        end else begin
+          case ($urandom_range(0, 39))
+            0: j.amp = 0;
+            1: j.amp = 1024;
+            default: j.amp = base / 2 + $urandom_range(0, base);
+          endcase
+          case ($urandom_range(0, 49))
+            0: j.rate = 65535;
+            1: j.rate = 0;
+            default: j.rate = 10 + area * $urandom_range(2, 6);
+          endcase
+        end
       end
     endcase
   endfunction
@@ -874,19 +883,20 @@ module kpse_tb;
   endtask
 
   function automatic void summary();
-    note($sformatf("summary: %0d CTUs, %0d trees, %0d requests, at most %0d outstanding, %0d removals (%0d QT with queued children, %0d BT_H, %0d BT_H below the lower half, %0d nested, %0d in expansion)",
+    note($sformatf("summary: %0d CTUs, %0d trees, %0d requests, at most %0d outstanding, %0d removals (%0d QT with queued children, %0d BT_H, %0d BT_H below the lower half, %0d nested (%0d QT in QT), %0d in expansion)",
              ctus_started, trees_total, n_requests, pe_max_outstanding, n_removals, n_qt_rm, n_bth_rm,
-             n_bth_lower, n_nested, n_inexp));
+             n_bth_lower, n_nested, n_nested_qt, n_inexp));
   endfunction
 
   // -------------------------------------------------------------------------
   // Runs
   // -------------------------------------------------------------------------
   task automatic run_workload();
-    int kinds[8] = '{IMG_VBANDS, IMG_MULTI, IMG_CHECKER, IMG_HBANDS, IMG_VBANDS, IMG_EXACT, IMG_CHECKER, IMG_MIXED};
+    int kinds[8] = '{IMG_VBANDS, IMG_HBANDS, IMG_CHECKER, IMG_VBANDS, IMG_HBANDS, IMG_VBANDS, IMG_CHECKER, IMG_HBANDS};
     longint n;
     bit [31:0] k;
     watchdog_cycles = 110000;
+    mild_costs = 1'b1;
     // +kinds=ABCDEFGH (one hex digit an image kind) replaces the list
     if ($value$plusargs("kinds=%h", k))
       for (int i = 7; i >= 0; i--) begin kinds[i] = int'(k[3:0]); k = k >> 4; end
@@ -938,15 +948,15 @@ module kpse_tb;
     drain_all();
     if (n_qt_rm == 0) fail("no QT was abandoned with children still queued");
     if (n_bth_lower == 0) fail("no BT_H was abandoned with the lower half's descendants queued");
-    if (n_nested == 0) fail("no nested abandonment was seen");
+    if (n_nested_qt == 0) fail("no QT abandoned inside an abandoned QT within two requests was seen");
   endtask
 
   task automatic run_lambda();
     watchdog_cycles = 70000;
     send(IMG_MULTI);
     send(IMG_MIXED);
-    send(IMG_NOISE);
-    send(IMG_MULTI);
+    send(IMG_HBANDS);
+    send(IMG_VBANDS);
     send(IMG_BLOCKS);
     // while CTU 0 is searched and CTU 1 arrives: values for CTU 2
     while (ctus_started < 2) @(posedge clk);

@@ -241,7 +241,11 @@ package kpse_tb_pkg;
     // follower statistics
     int     n_removals;
     int     n_removed_entries;
-    int     n_nested;            // removals of two or more splits at one request
+    int     n_nested;            // abandoned splits nested in another abandoned split, both
+                                 // applied within two requests
+    int     n_nested_qt;         // of which a QT in a QT
+    int     n_followed;          // requests followed
+    int     rm_p[$], rm_s[$], rm_at[$];
     int     n_qt_removed_children; // QT removals that took a queued child
     int     n_bth_below_lower;   // BT_H removals that took descendants of the popped lower half
     int     n_bth_removals;
@@ -272,6 +276,8 @@ package kpse_tb_pkg;
       n_removals = 0;
       n_removed_entries = 0;
       n_nested = 0;
+      n_nested_qt = 0;
+      n_followed = 0;
       n_qt_removed_children = 0;
       n_bth_below_lower = 0;
       n_bth_removals = 0;
@@ -694,6 +700,16 @@ package kpse_tb_pkg;
         end
       end
       recs[P].abandoned_mask |= (1 << s);
+      foreach (rm_p[k]) begin
+        if ((rec_descends(P, rm_p[k], rm_s[k]) || rec_descends(rm_p[k], P, s)) &&
+            n_followed - rm_at[k] <= 2) begin
+          n_nested++;
+          if (s == SP_QT && rm_s[k] == SP_QT) n_nested_qt++;
+        end
+      end
+      rm_p.push_back(P);
+      rm_s.push_back(s);
+      rm_at.push_back(n_followed);
       n_removals++;
       n_removed_entries += n;
       if (s == SP_QT && queued_child) n_qt_removed_children++;
@@ -771,7 +787,7 @@ package kpse_tb_pkg;
         st = save();
         i = next_priced();
         if (i >= 0 && req_word(i)[13:0] == req[13:0]) begin
-          if (nrem >= 2) n_nested++;
+          n_followed++;
           priced_blocks += longint'(1) << (recs[i].c.lw + recs[i].c.lh);
           if (recs[i].c.lw == 0 && recs[i].c.lh == 0) n8x8++;
           return i;
@@ -807,7 +823,6 @@ package kpse_tb_pkg;
         st = save();
         i = next_priced();
         if (i < 0) begin
-          if (nrem >= 2) n_nested++;
           finalized = 1'b1;
           return 1'b1;
         end

@@ -118,14 +118,18 @@ package kpse_tb_src_pkg;
         IMG_HBANDS, IMG_VBANDS: begin
           int o64[2], o32[4], o16[8], o8[16];
           int a = $urandom_range(80, 200);
-          foreach (o64[i]) o64[i] = $urandom_range(0, 2 * a) - a;
-          foreach (o32[i]) o32[i] = $urandom_range(0, a) - a / 2;
-          foreach (o16[i]) o16[i] = $urandom_range(0, a) - a / 2;
-          foreach (o8[i])  o8[i]  = $urandom_range(0, a / 2) - a / 4;
+          // alternating signs, so that every scale carries a clear gain
+          foreach (o64[i]) o64[i] = ((i % 2) ? 1 : -1) * $urandom_range(a / 2, a);
+          foreach (o32[i]) o32[i] = ((i % 2) ? 1 : -1) * $urandom_range(a / 4, a / 2);
+          foreach (o16[i]) o16[i] = ((i % 2) ? 1 : -1) * $urandom_range(a / 4, a / 2);
+          foreach (o8[i])  o8[i]  = ((i % 2) ? 1 : -1) * $urandom_range(a / 8, a / 4);
           /*verilator unroll_disable*/ for (int r = 8 * by0; r < 8 * (by0 + nb); r++) begin
             /*verilator unroll_disable*/ for (int c = 8 * bx0; c < 8 * (bx0 + nb); c++) begin
               int u = (kind == IMG_HBANDS) ? r : c;
-              int v = 512 + o64[u / 64] + o32[u / 32] + o16[u / 16] + o8[u / 8] + $urandom_range(0, 30) - 15;
+              int w = (kind == IMG_HBANDS) ? c : r;
+              // a weaker step across the bands at 64, so that QT leads at the CTU
+              int v = 512 + o64[u / 64] + o32[u / 32] + o16[u / 16] + o8[u / 8] + ((w < 64) ? -a / 3 : a / 3) +
+                      $urandom_range(0, 30) - 15;
               put(r, c, clip10(v));
             end
           end
