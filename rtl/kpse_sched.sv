@@ -306,7 +306,7 @@ module kpse_sched
   logic [1:0]  node_kind_q;
   logic [7:0]  node_index_q;
   logic        p1_valid_q;
-  entry_t      exp_node_q;
+  entry_t      expanding_node_q;
   logic        expanding_q;
   logic [3:0]  area_log2;
   logic [15:0] area_blocks;
@@ -432,44 +432,44 @@ module kpse_sched
   logic [7:0]  jump;
   logic [7:0]  sp_jumped;
 
-  // generator
-  logic        gen_active_q;
-  logic        gen_forced_q;
-  logic [2:0]  gen_code_q;
-  logic [1:0]  gen_index_q;
-  logic [4:0]  gen_remaining_q;
-  logic [1:0]  gen_quadrant_q;
-  logic [3:0]  gen_present_q;
-  logic [2:0]  gen_count_q;
-  logic [1:0]  gen_log2_q;
-  logic [6:0]  gen_pos_q;
-  logic [6:0]  gen_low_q;
+  // pushes
+  logic        push_active_q;
+  logic        push_forced_q;
+  logic [2:0]  push_code_q;
+  logic [1:0]  push_index_q;
+  logic [4:0]  push_remaining_q;
+  logic [1:0]  push_quadrant_q;
+  logic [3:0]  push_present_q;
+  logic [2:0]  push_count_q;
+  logic [1:0]  push_log2_q;
+  logic [6:0]  push_pos_q;
+  logic [6:0]  push_low_q;
   /* verilator lint_off UNUSEDSIGNAL */
-  entry_t      gen_parent_q;
+  entry_t      push_parent_q;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [15:0] gen_grant_blocks_q;
-  logic [8:0]  gen_grant_records_q;
-  logic [4:0]  gen_first_expands_q;
-  logic [4:0]  gen_second_expands_q;
-  logic [3:0]  gen_quadrant_priced_q;
-  logic [3:0]  gen_quadrant_expands_q;
+  logic [15:0] push_grant_blocks_q;
+  logic [8:0]  push_grant_records_q;
+  logic [4:0]  push_first_expands_q;
+  logic [4:0]  push_second_expands_q;
+  logic [3:0]  push_quadrant_priced_q;
+  logic [3:0]  push_quadrant_expands_q;
   logic [4:0]  child_first_expands;
   logic [4:0]  child_second_expands;
   entry_t      forced_quadrant [4];
-  entry_t      gen_entry;
+  entry_t      push_entry;
   entry_t      forced_first;
   entry_t      pending_first;
   entry_t      lead_entry;
   logic [6:0]  lead_pos;
   logic        lead_write;
-  logic [2:0]  gen_group_count;
-  logic        gen_cancel;
-  logic        gen_emit;
-  logic        gen_more;
-  logic        gen_cache_write;
-  logic [2:0]  gen_next_code;
-  logic [1:0]  gen_next_index;
-  logic [4:0]  gen_next_remaining;
+  logic [2:0]  push_group_count;
+  logic        push_cancel;
+  logic        push_emit;
+  logic        push_more;
+  logic        push_cache_write;
+  logic [2:0]  push_next_code;
+  logic [1:0]  push_next_index;
+  logic [4:0]  push_next_remaining;
 
   // queue
   logic [7:0]  sp_q;
@@ -578,7 +578,7 @@ module kpse_sched
 
   // search and end of a CTU
   assign drained = !p1_valid_q && !p2_valid_q && !p3_valid_q;
-  assign natural_end = searching_q && !root_pending_q && sp_q == 8'd0 && !expanding_q && !gen_active_q &&
+  assign natural_end = searching_q && !root_pending_q && sp_q == 8'd0 && !expanding_q && !push_active_q &&
                        !funding_pending_q && !forced_ready_q && drained;
   assign limit_end = searching_q && pop_index_q == 9'(RECORDS) && drained;
   assign ctu_end = natural_end || limit_end;
@@ -660,10 +660,12 @@ module kpse_sched
 
   always_comb begin
     for (int c = 0; c < 5; c++) begin
-      bypass_first[c] = child_entry(exp_node_q.x, exp_node_q.y, exp_node_q.log2w, exp_node_q.log2h,
-                                    exp_node_q.depth, exp_node_q.mtt, 3'(c + 1), 2'd0);
-      bypass_next[c] = child_entry(exp_node_q.x, exp_node_q.y, exp_node_q.log2w, exp_node_q.log2h,
-                                   exp_node_q.depth, exp_node_q.mtt, 3'(c + 1), 2'd1);
+      bypass_first[c] = child_entry(expanding_node_q.x, expanding_node_q.y, expanding_node_q.log2w,
+                                    expanding_node_q.log2h, expanding_node_q.depth, expanding_node_q.mtt,
+                                    3'(c + 1), 2'd0);
+      bypass_next[c] = child_entry(expanding_node_q.x, expanding_node_q.y, expanding_node_q.log2w,
+                                   expanding_node_q.log2h, expanding_node_q.depth, expanding_node_q.mtt,
+                                   3'(c + 1), 2'd1);
     end
     bypass_entry = bypass_first[0];
     second_entry = bypass_next[0];
@@ -695,7 +697,7 @@ module kpse_sched
   assign stats_free = !stats_busy_q || mask_valid;
   assign pop_open = searching_q && pop_index_q != 9'(RECORDS) && cut_quiet;
 
-  assign bypass_ready = mask_live && funded != 5'd0 && !gen_active_q;
+  assign bypass_ready = mask_live && funded != 5'd0 && !push_active_q;
   assign job_empty = mask_live && funded == 5'd0 && !cut_busy;
 
   assign root_go = root_pending_q && pop_open && event_free && (!root_entry.priced || request_free) &&
@@ -734,7 +736,7 @@ module kpse_sched
       node_kind_q <= KIND_LEAF;
       node_index_q <= '0;
       p1_valid_q <= 1'b0;
-      exp_node_q <= '0;
+      expanding_node_q <= '0;
       forced_node_q <= '0;
       expanding_q <= 1'b0;
     end else begin
@@ -752,7 +754,7 @@ module kpse_sched
       // Keep a forced node apart, because a cancelled node may still be
       // reading with the expansion register.
       if (pop_go && pop_kind == KIND_EXPAND) begin
-        exp_node_q <= pop_entry;
+        expanding_node_q <= pop_entry;
       end
       if (pop_go && pop_kind == KIND_FORCED) begin
         forced_node_q <= pop_entry;
@@ -999,8 +1001,8 @@ module kpse_sched
 
   assign read_start = p1_valid_q && node_kind_q == KIND_EXPAND;
   assign read_issue = read_start || read_active_q;
-  assign read_row_end = {1'b0, read_bx_q} == (5'd1 << exp_node_q.log2w) - 5'd1;
-  assign read_node_end = read_row_end && {1'b0, read_by_q} == (5'd1 << exp_node_q.log2h) - 5'd1;
+  assign read_row_end = {1'b0, read_bx_q} == (5'd1 << expanding_node_q.log2w) - 5'd1;
+  assign read_node_end = read_row_end && {1'b0, read_by_q} == (5'd1 << expanding_node_q.log2h) - 5'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1048,7 +1050,7 @@ module kpse_sched
       stats_rd_en_q <= read_issue;
       if (read_issue) begin
         stats_rd_bank_q <= ctu_parity;
-        stats_rd_addr_q <= {exp_node_q.y + read_by_q, exp_node_q.x + read_bx_q};
+        stats_rd_addr_q <= {expanding_node_q.y + read_by_q, expanding_node_q.x + read_bx_q};
       end
 
       // word position travels beside the read
@@ -1100,8 +1102,8 @@ module kpse_sched
     .word_data (word_data_q),
     .word_bx   (word_bx_q),
     .word_by   (word_by_q),
-    .node_log2w(exp_node_q.log2w),
-    .node_log2h(exp_node_q.log2h),
+    .node_log2w(expanding_node_q.log2w),
+    .node_log2h(expanding_node_q.log2h),
     .sets      (sets),
     .sets_valid(sets_valid)
   );
@@ -1111,10 +1113,10 @@ module kpse_sched
     .rst             (rst),
     .sets            (sets),
     .sets_valid      (sets_valid),
-    .node_log2w      (exp_node_q.log2w),
-    .node_log2h      (exp_node_q.log2h),
-    .node_mtt        (exp_node_q.mtt),
-    .node_middle     (exp_node_q.middle),
+    .node_log2w      (expanding_node_q.log2w),
+    .node_log2h      (expanding_node_q.log2h),
+    .node_mtt        (expanding_node_q.mtt),
+    .node_middle     (expanding_node_q.middle),
     .flat_threshold  (ctu_q.flat_threshold),
     .gain_threshold  (ctu_q.gain_threshold),
     .dir_threshold   (ctu_q.dir_threshold),
@@ -1132,8 +1134,8 @@ module kpse_sched
   // Funding and push jobs
 
   assign job_bypass = bypass_go;
-  assign job_pending = funding_pending_q && !gen_active_q && !cut_busy;
-  assign job_forced = forced_ready_q && !gen_active_q && !cut_busy;
+  assign job_pending = funding_pending_q && !push_active_q && !cut_busy;
+  assign job_forced = forced_ready_q && !push_active_q && !cut_busy;
   assign job_start = job_bypass || job_empty || job_pending || job_forced;
   assign pending_total = total_children(funded_q);
 
@@ -1218,49 +1220,49 @@ module kpse_sched
   end
 
   //--------------------------------------------------------------------
-  // Generator: children in stack order, one a cycle, top first
+  // Pushes: children in stack order, one a cycle, top first
 
-  // An abandonment does not stop the generator. The entries that it has
+  // An abandonment does not stop a push. The entries that it has
   // still to write below the cut are live, and those above land past the
   // stack pointer, where nothing reads them.
-  assign gen_cancel = ctu_end;
-  assign gen_group_count = gen_forced_q ? gen_count_q : child_count(gen_code_q);
+  assign push_cancel = ctu_end;
+  assign push_group_count = push_forced_q ? push_count_q : child_count(push_code_q);
 
   always_comb begin
-    if (gen_forced_q) begin
-      gen_entry = quadrant_entry(gen_parent_q.x, gen_parent_q.y, gen_parent_q.log2w, gen_parent_q.log2h,
-                                 gen_parent_q.depth, gen_quadrant_q, valid_w, valid_h);
-      gen_entry.present_log2 = gen_log2_q;
-      gen_entry.grant_blocks = gen_grant_blocks_q;
-      gen_entry.grant_records = gen_grant_records_q;
+    if (push_forced_q) begin
+      push_entry = quadrant_entry(push_parent_q.x, push_parent_q.y, push_parent_q.log2w, push_parent_q.log2h,
+                                  push_parent_q.depth, push_quadrant_q, valid_w, valid_h);
+      push_entry.present_log2 = push_log2_q;
+      push_entry.grant_blocks = push_grant_blocks_q;
+      push_entry.grant_records = push_grant_records_q;
     end else begin
-      gen_entry = child_entry(gen_parent_q.x, gen_parent_q.y, gen_parent_q.log2w, gen_parent_q.log2h,
-                              gen_parent_q.depth, gen_parent_q.mtt, gen_code_q, gen_index_q);
-      gen_entry.grant_blocks = grant_blocks_q[0];
-      gen_entry.grant_records = grant_records_q[0];
+      push_entry = child_entry(push_parent_q.x, push_parent_q.y, push_parent_q.log2w, push_parent_q.log2h,
+                               push_parent_q.depth, push_parent_q.mtt, push_code_q, push_index_q);
+      push_entry.grant_blocks = grant_blocks_q[0];
+      push_entry.grant_records = grant_records_q[0];
       for (int c = 1; c < 5; c++) begin
-        if (gen_code_q == 3'(c + 1)) begin
-          gen_entry.grant_blocks = grant_blocks_q[c];
-          gen_entry.grant_records = grant_records_q[c];
+        if (push_code_q == 3'(c + 1)) begin
+          push_entry.grant_blocks = grant_blocks_q[c];
+          push_entry.grant_records = grant_records_q[c];
         end
       end
     end
     // flags of the children come from tables set when the job starts
-    if (gen_forced_q) begin
-      gen_entry.priced = gen_quadrant_priced_q[gen_quadrant_q];
-      gen_entry.expands = gen_quadrant_expands_q[gen_quadrant_q];
+    if (push_forced_q) begin
+      push_entry.priced = push_quadrant_priced_q[push_quadrant_q];
+      push_entry.expands = push_quadrant_expands_q[push_quadrant_q];
     end else begin
-      gen_entry.priced = 1'b1;
-      gen_entry.expands = (gen_index_q == 2'd1) ? |(gen_second_expands_q & code_bit(gen_code_q)) :
-                                                   |(gen_first_expands_q & code_bit(gen_code_q));
+      push_entry.priced = 1'b1;
+      push_entry.expands = (push_index_q == 2'd1) ? |(push_second_expands_q & code_bit(push_code_q)) :
+                                                    |(push_first_expands_q & code_bit(push_code_q));
     end
-    gen_entry.index = gen_index_q;
-    gen_entry.last = {1'b0, gen_index_q} == gen_group_count - 3'd1;
-    gen_entry.base = gen_pos_q + 7'd1 + {5'd0, gen_index_q} - {4'd0, gen_group_count};
+    push_entry.index = push_index_q;
+    push_entry.last = {1'b0, push_index_q} == push_group_count - 3'd1;
+    push_entry.base = push_pos_q + 7'd1 + {5'd0, push_index_q} - {4'd0, push_group_count};
   end
 
   // The job that starts a push writes its top entry at once, so that the
-  // next pop need not wait for the generator.
+  // next pop need not wait for the rest of the push.
   always_comb begin
     forced_first = quadrant_entry(forced_node_q.x, forced_node_q.y, forced_node_q.log2w, forced_node_q.log2h,
                                   forced_node_q.depth, 2'd0, valid_w, valid_h);
@@ -1272,8 +1274,9 @@ module kpse_sched
     forced_first.grant_blocks = avail_blocks_q;
     forced_first.grant_records = avail_records_q;
     forced_first.base = sp_q[6:0];
-    pending_first = child_entry(exp_node_q.x, exp_node_q.y, exp_node_q.log2w, exp_node_q.log2h,
-                                exp_node_q.depth, exp_node_q.mtt, first_code(funded_q), 2'd0);
+    pending_first = child_entry(expanding_node_q.x, expanding_node_q.y, expanding_node_q.log2w,
+                                expanding_node_q.log2h, expanding_node_q.depth, expanding_node_q.mtt,
+                                first_code(funded_q), 2'd0);
     pending_first.grant_blocks = grant_blocks_q[0];
     pending_first.grant_records = grant_records_q[0];
     for (int c = 1; c < 5; c++) begin
@@ -1296,106 +1299,106 @@ module kpse_sched
   end
 
   assign lead_write = job_bypass || (job_pending && funded_q != 5'd0) || job_forced;
-  assign gen_emit = gen_active_q && !gen_cancel;
-  assign gen_cache_write = gen_emit && {1'b0, gen_pos_q} < sp_q && {1'b0, gen_pos_q} + 8'd4 >= sp_q &&
-                           !(cut_apply && cut_match_q && gen_pos_q >= cut_base_q);
+  assign push_emit = push_active_q && !push_cancel;
+  assign push_cache_write = push_emit && {1'b0, push_pos_q} < sp_q && {1'b0, push_pos_q} + 8'd4 >= sp_q &&
+                            !(cut_apply && cut_match_q && push_pos_q >= cut_base_q);
 
   // next child: the next in the group, or the first of the next funded split
   always_comb begin
-    gen_next_code = gen_code_q;
-    gen_next_index = gen_index_q + 2'd1;
-    gen_next_remaining = gen_remaining_q;
-    gen_more = 1'b1;
-    if ({1'b0, gen_index_q} + 3'd1 >= gen_group_count) begin
-      if (gen_forced_q || gen_remaining_q == 5'd0) begin
-        gen_more = 1'b0;
+    push_next_code = push_code_q;
+    push_next_index = push_index_q + 2'd1;
+    push_next_remaining = push_remaining_q;
+    push_more = 1'b1;
+    if ({1'b0, push_index_q} + 3'd1 >= push_group_count) begin
+      if (push_forced_q || push_remaining_q == 5'd0) begin
+        push_more = 1'b0;
       end else begin
-        gen_next_code = first_code(gen_remaining_q);
-        gen_next_index = 2'd0;
-        gen_next_remaining = gen_remaining_q & ~code_bit(first_code(gen_remaining_q));
+        push_next_code = first_code(push_remaining_q);
+        push_next_index = 2'd0;
+        push_next_remaining = push_remaining_q & ~code_bit(first_code(push_remaining_q));
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      gen_active_q <= 1'b0;
-      gen_forced_q <= 1'b0;
-      gen_code_q <= '0;
-      gen_index_q <= '0;
-      gen_remaining_q <= '0;
-      gen_quadrant_q <= '0;
-      gen_present_q <= '0;
-      gen_count_q <= '0;
-      gen_log2_q <= '0;
-      gen_pos_q <= '0;
-      gen_low_q <= '0;
-      gen_parent_q <= '0;
-      gen_grant_blocks_q <= '0;
-      gen_grant_records_q <= '0;
-      gen_first_expands_q <= '0;
-      gen_second_expands_q <= '0;
-      gen_quadrant_priced_q <= '0;
-      gen_quadrant_expands_q <= '0;
-    end else if (gen_cancel) begin
-      gen_active_q <= 1'b0;
+      push_active_q <= 1'b0;
+      push_forced_q <= 1'b0;
+      push_code_q <= '0;
+      push_index_q <= '0;
+      push_remaining_q <= '0;
+      push_quadrant_q <= '0;
+      push_present_q <= '0;
+      push_count_q <= '0;
+      push_log2_q <= '0;
+      push_pos_q <= '0;
+      push_low_q <= '0;
+      push_parent_q <= '0;
+      push_grant_blocks_q <= '0;
+      push_grant_records_q <= '0;
+      push_first_expands_q <= '0;
+      push_second_expands_q <= '0;
+      push_quadrant_priced_q <= '0;
+      push_quadrant_expands_q <= '0;
+    end else if (push_cancel) begin
+      push_active_q <= 1'b0;
     end else if (job_bypass) begin
       // the second child goes to the queue top this cycle
-      gen_forced_q <= 1'b0;
-      gen_parent_q <= exp_node_q;
-      gen_first_expands_q <= child_first_expands;
-      gen_second_expands_q <= child_second_expands;
-      gen_pos_q <= 7'(bypass_sp - 8'd2);
-      gen_low_q <= 7'(sp_q);
+      push_forced_q <= 1'b0;
+      push_parent_q <= expanding_node_q;
+      push_first_expands_q <= child_first_expands;
+      push_second_expands_q <= child_second_expands;
+      push_pos_q <= 7'(bypass_sp - 8'd2);
+      push_low_q <= 7'(sp_q);
       if (bypass_count > 3'd2) begin
-        gen_active_q <= 1'b1;
-        gen_code_q <= bypass_code;
-        gen_index_q <= 2'd2;
-        gen_remaining_q <= bypass_rest;
+        push_active_q <= 1'b1;
+        push_code_q <= bypass_code;
+        push_index_q <= 2'd2;
+        push_remaining_q <= bypass_rest;
       end else if (bypass_rest != 5'd0) begin
-        gen_active_q <= 1'b1;
-        gen_code_q <= first_code(bypass_rest);
-        gen_index_q <= 2'd0;
-        gen_remaining_q <= bypass_rest & ~code_bit(first_code(bypass_rest));
+        push_active_q <= 1'b1;
+        push_code_q <= first_code(bypass_rest);
+        push_index_q <= 2'd0;
+        push_remaining_q <= bypass_rest & ~code_bit(first_code(bypass_rest));
       end else begin
-        gen_active_q <= 1'b0;
+        push_active_q <= 1'b0;
       end
     end else if (job_pending) begin
       // the first child goes to the queue top this cycle
-      gen_forced_q <= 1'b0;
-      gen_parent_q <= exp_node_q;
-      gen_first_expands_q <= child_first_expands;
-      gen_second_expands_q <= child_second_expands;
-      gen_active_q <= funded_q != 5'd0;
-      gen_code_q <= first_code(funded_q);
-      gen_index_q <= 2'd1;
-      gen_remaining_q <= funded_q & ~code_bit(first_code(funded_q));
-      gen_pos_q <= 7'(sp_q + {4'd0, pending_total} - 8'd2);
-      gen_low_q <= 7'(sp_q);
+      push_forced_q <= 1'b0;
+      push_parent_q <= expanding_node_q;
+      push_first_expands_q <= child_first_expands;
+      push_second_expands_q <= child_second_expands;
+      push_active_q <= funded_q != 5'd0;
+      push_code_q <= first_code(funded_q);
+      push_index_q <= 2'd1;
+      push_remaining_q <= funded_q & ~code_bit(first_code(funded_q));
+      push_pos_q <= 7'(sp_q + {4'd0, pending_total} - 8'd2);
+      push_low_q <= 7'(sp_q);
     end else if (job_forced) begin
       // the first quadrant goes to the queue top this cycle
-      gen_forced_q <= 1'b1;
-      gen_parent_q <= forced_node_q;
-      gen_quadrant_priced_q <= forced_priced_q;
-      gen_quadrant_expands_q <= forced_expands_q;
-      gen_active_q <= forced_count_q != 3'd1;
-      gen_code_q <= SPLIT_QT;
-      gen_index_q <= 2'd1;
-      gen_quadrant_q <= next_quadrant(forced_present_q, 2'd0);
-      gen_present_q <= forced_present_q;
-      gen_count_q <= forced_count_q;
-      gen_log2_q <= forced_log2_q;
-      gen_grant_blocks_q <= avail_blocks_q;
-      gen_grant_records_q <= avail_records_q;
-      gen_pos_q <= 7'(sp_q + {5'd0, forced_count_q} - 8'd2);
-      gen_low_q <= 7'(sp_q);
-    end else if (gen_active_q) begin
-      gen_active_q <= gen_more;
-      gen_code_q <= gen_next_code;
-      gen_index_q <= gen_next_index;
-      gen_remaining_q <= gen_next_remaining;
-      gen_quadrant_q <= next_quadrant(gen_present_q, gen_quadrant_q);
-      gen_pos_q <= gen_pos_q - 7'd1;
+      push_forced_q <= 1'b1;
+      push_parent_q <= forced_node_q;
+      push_quadrant_priced_q <= forced_priced_q;
+      push_quadrant_expands_q <= forced_expands_q;
+      push_active_q <= forced_count_q != 3'd1;
+      push_code_q <= SPLIT_QT;
+      push_index_q <= 2'd1;
+      push_quadrant_q <= next_quadrant(forced_present_q, 2'd0);
+      push_present_q <= forced_present_q;
+      push_count_q <= forced_count_q;
+      push_log2_q <= forced_log2_q;
+      push_grant_blocks_q <= avail_blocks_q;
+      push_grant_records_q <= avail_records_q;
+      push_pos_q <= 7'(sp_q + {5'd0, forced_count_q} - 8'd2);
+      push_low_q <= 7'(sp_q);
+    end else if (push_active_q) begin
+      push_active_q <= push_more;
+      push_code_q <= push_next_code;
+      push_index_q <= push_next_index;
+      push_remaining_q <= push_next_remaining;
+      push_quadrant_q <= next_quadrant(push_present_q, push_quadrant_q);
+      push_pos_q <= push_pos_q - 7'd1;
     end
   end
 
@@ -1415,7 +1418,7 @@ module kpse_sched
     refill_pos = '0;
     for (int k = SLOTS; k >= 1; k--) begin
       window_pos[k-1] = 7'(sp_q - 8'(k));
-      window_unwritten[k-1] = gen_active_q && window_pos[k-1] >= gen_low_q && window_pos[k-1] <= gen_pos_q;
+      window_unwritten[k-1] = push_active_q && window_pos[k-1] >= push_low_q && window_pos[k-1] <= push_pos_q;
       window_reading[k-1] = (refill1_valid_q && refill1_pos_q == window_pos[k-1]) ||
                             (refill2_valid_q && refill2_pos_q == window_pos[k-1]);
       if (sp_q >= 8'(k) && !slot_valid_q[window_pos[k-1][1:0]] && !window_unwritten[k-1] && !window_reading[k-1]) begin
@@ -1426,7 +1429,7 @@ module kpse_sched
   end
 
   // a returning read lands only if its position is still in the window
-  assign refill_unwritten = gen_active_q && refill2_pos_q >= gen_low_q && refill2_pos_q <= gen_pos_q;
+  assign refill_unwritten = push_active_q && refill2_pos_q >= push_low_q && refill2_pos_q <= push_pos_q;
   assign refill_write = refill2_valid_q && {1'b0, refill2_pos_q} < sp_q && {1'b0, refill2_pos_q} + 8'd4 >= sp_q &&
                         !slot_valid_q[refill2_pos_q[1:0]] && !refill_unwritten && !(cut_apply && cut_match_q) &&
                         !ctu_end && (!job_start || {1'b0, refill2_pos_q} + 8'd4 >= sp_jumped);
@@ -1464,9 +1467,9 @@ module kpse_sched
           slot_valid_q[s] <= 1'b1;
           slot_entry_q[s] <= entry_t'(queue_rd_data);
         end
-        if (gen_cache_write && gen_pos_q[1:0] == 2'(s)) begin
+        if (push_cache_write && push_pos_q[1:0] == 2'(s)) begin
           slot_valid_q[s] <= 1'b1;
-          slot_entry_q[s] <= gen_entry;
+          slot_entry_q[s] <= push_entry;
         end
         if (lead_write && lead_pos[1:0] == 2'(s)) begin
           slot_valid_q[s] <= 1'b1;
@@ -1495,13 +1498,13 @@ module kpse_sched
       refill2_pos_q <= refill1_pos_q;
       queue_rd_en_q <= refill_pick && searching_q && !ctu_end;
       queue_rd_addr_q <= refill_pos;
-      queue_wr_en_q <= gen_emit || lead_write;
+      queue_wr_en_q <= push_emit || lead_write;
       if (lead_write) begin
         queue_wr_addr_q <= lead_pos;
         queue_wr_data_q <= lead_entry;
       end else begin
-        queue_wr_addr_q <= gen_pos_q;
-        queue_wr_data_q <= gen_entry;
+        queue_wr_addr_q <= push_pos_q;
+        queue_wr_data_q <= push_entry;
       end
     end
   end
@@ -1734,8 +1737,11 @@ module kpse_sched
   queue_within_depth: assert property (@(posedge clk) disable iff (rst)
     sp_q <= 8'(QUEUE_DEPTH));
 
-  generator_idle_at_mask: assert property (@(posedge clk) disable iff (rst)
-    mask_live |-> !gen_active_q);
+  // A push writes at most 13 entries after it starts, while the next mask
+  // comes at least 6 cycles plus the words and the accumulator and prune
+  // latencies after the next pop; the funding registers are reused then.
+  push_done_at_mask: assert property (@(posedge clk) disable iff (rst)
+    mask_live |-> !push_active_q);
 
   allowance_ready_at_sets: assert property (@(posedge clk) disable iff (rst)
     sets_valid && !cancelled_q |-> drained);
