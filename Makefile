@@ -2,8 +2,34 @@
 
 BUILD ?= build
 THREADS ?= 4
+SIGNOFF_CONFIG ?= signoff/kpse.toml
 
-.PHONY: all
-all:
+.PHONY: all ci test-model test-units bench-signoff bench-mutants early-place
+all: place
 
 include $(sort $(wildcard tools/*.mk))
+
+# reference model and its vectors
+test-model:
+	python3 -m pytest -q tests/model
+
+# unit testbenches
+test-units:
+	tests/unit/run.sh
+	tests/unit/run_eval.sh
+	tests/unit/run_back.sh
+	tests/unit/run_sched.sh
+
+# testbench under the sign-off rules, with the mutants once it passes
+bench-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+bench-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+# constraints and taps of the placed design
+early-place: $(PNR_RUN)/8_detail.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_RUN)/8_detail.def --out $(BUILD)/signoff/early
+
+# continuous integration, as the README names it
+ci: test-model bench-signoff place check-place check-floorplan check-slices check-vt check-scan test-pnr-checks eqcheck-place early-place
