@@ -2,7 +2,8 @@
 
 SYNTH_OUT ?= $(BUILD)/synth
 SYNTH_SDC ?= constraints/kpse_func.sdc
-SYNTH_PACKAGE ?= rtl/kpse_pkg.sv
+SYNTH_SEED ?= 0
+SYNTH_BY_UNIT ?= 0
 
 # Slow-corner Liberty. Sequential cells come from LVT alone, so every
 # flip-flop and clock gate is LVT, and that file goes first to set the units
@@ -16,11 +17,15 @@ SYNTH_CELL_LIBS = $(call asap7_libs,$(SYNTH_VTS))
 SYNTH_MACRO_LIBS = $(addprefix $(ASAP7_LIB_DIR)/,fakeram_256x128.lib fakeregfile_128x64.lib fakeram7_256x32.lib)
 SYNTH_LIBS = $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
 
-# Units that are not in rtl/ yet come from SYNTH_STANDINS, a folder of
-# modules with the same ports, and so does any helper module in it.
+# The RTL files of design.json, taken from SYNTH_RTL_DIR. Units that are not
+# there yet come from SYNTH_STANDINS, a folder of modules with the same
+# ports, and so does any helper module in it.
+SYNTH_RTL_DIR ?= rtl
+SYNTH_PACKAGE ?= $(SYNTH_RTL_DIR)/kpse_pkg.sv
 SYNTH_STANDINS ?=
 SYNTH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SYNTH_SOURCES = $(foreach file,$(SYNTH_RTL),$(if $(filter rtl/kpse_pkg.sv,$(file)),$(SYNTH_PACKAGE),$(if $(wildcard $(file)),$(file),$(SYNTH_STANDINS)/$(notdir $(file))))) \
+synth_file = $(patsubst rtl/%,$(SYNTH_RTL_DIR)/%,$(1))
+SYNTH_SOURCES = $(foreach file,$(SYNTH_RTL),$(if $(filter rtl/kpse_pkg.sv,$(file)),$(SYNTH_PACKAGE),$(if $(wildcard $(call synth_file,$(file))),$(call synth_file,$(file)),$(SYNTH_STANDINS)/$(notdir $(file))))) \
   $(if $(SYNTH_STANDINS),$(filter-out $(addprefix $(SYNTH_STANDINS)/,$(notdir $(SYNTH_RTL))),$(wildcard $(SYNTH_STANDINS)/*.sv)))
 
 .PHONY: synth
@@ -33,10 +38,38 @@ $(SYNTH_OUT)/kpse.v: tools/synth.tcl $(SYNTH_SDC) $(SYNTH_SOURCES) design.json
 	mkdir -p $(SYNTH_OUT)/src
 	cp $(SYNTH_SOURCES) $(SYNTH_OUT)/src/
 	@echo "synth: $(words $(SYNTH_SOURCES)) sources, $(words $(SYNTH_LIBS)) libraries, $(THREADS) threads, log in $(SYNTH_OUT)/kpse.log"
-	SYNTH_OUT=$(SYNTH_OUT) SYNTH_SDC=$(SYNTH_SDC) SYNTH_LIBS="$(SYNTH_LIBS)" THREADS=$(THREADS) \
+	SYNTH_OUT=$(SYNTH_OUT) SYNTH_SDC=$(SYNTH_SDC) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_SEED=$(SYNTH_SEED) SYNTH_BY_UNIT=$(SYNTH_BY_UNIT) THREADS=$(THREADS) \
 	  SYNTH_SOURCES="$(addprefix $(SYNTH_OUT)/src/,$(notdir $(SYNTH_SOURCES)))" \
 	  gatesyn --run-record $(SYNTH_OUT)/kpse.run.json tools/synth.tcl > $(SYNTH_OUT)/kpse.report 2> $(SYNTH_OUT)/kpse.log \
 	  || { tail -20 $(SYNTH_OUT)/kpse.log; exit 1; }
 	grep -E '^(Warning|ERROR)' $(SYNTH_OUT)/kpse.log || true
 	grep -E '^synth:' $(SYNTH_OUT)/kpse.report
+	@if [ "$(SYNTH_BY_UNIT)" = 1 ]; then awk '/^=== / { module = $$2 } / cells$$/ && module != "design" \
+	  { printf "synth: %-20s %7d cells %10.1f um2\n", module, $$1, $$2 }' $(SYNTH_OUT)/kpse.report; fi
 	cat $(SYNTH_OUT)/kpse.counts
+
+# Evaluator sweep: the RTL of one commit, synthesized once for each count
+# with a modified copy of the package
+SWEEP_COMMIT ?= HEAD
+SWEEP_OUT ?= $(BUILD)/sweep
+SWEEP_EVALUATORS ?= 2 3 4 5
+
+.PHONY: synth-evaluators
+synth-evaluators:
+	rm -rf $(SWEEP_OUT)
+	mkdir -p $(SWEEP_OUT)/tree
+	git archive $(SWEEP_COMMIT) rtl | tar -x -C $(SWEEP_OUT)/tree
+	@echo "sweep: RTL of $$(git rev-parse --short $(SWEEP_COMMIT)), evaluators $(SWEEP_EVALUATORS), seed $(SYNTH_SEED)"
+	for count in $(SWEEP_EVALUATORS); do \
+	  mkdir -p $(SWEEP_OUT)/evaluators_$$count; \
+	  sed -E "s/(localparam int EVALUATORS = )[0-9]+;/\1$$count;/" $(SWEEP_OUT)/tree/rtl/kpse_pkg.sv \
+	    > $(SWEEP_OUT)/evaluators_$$count/kpse_pkg.sv; \
+	  grep -q "EVALUATORS = $$count;" $(SWEEP_OUT)/evaluators_$$count/kpse_pkg.sv || exit 1; \
+	  $(MAKE) --no-print-directory synth SYNTH_RTL_DIR=$(SWEEP_OUT)/tree/rtl SYNTH_OUT=$(SWEEP_OUT)/evaluators_$$count \
+	    SYNTH_PACKAGE=$(SWEEP_OUT)/evaluators_$$count/kpse_pkg.sv SYNTH_SEED=$(SYNTH_SEED) || exit 1; \
+	done
+	@echo "sweep: evaluators, cells, logic cells, registers, area (um2), wns (ps)"
+	@for count in $(SWEEP_EVALUATORS); do \
+	  awk -v count=$$count '{ value[$$1] = $$2 } END { print "sweep:", count, value["cells"], value["logic_cells"], \
+	    value["registers"], value["area_um2"], value["wns_ps"] }' $(SWEEP_OUT)/evaluators_$$count/kpse.counts; \
+	done

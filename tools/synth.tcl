@@ -34,6 +34,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Keep the units apart when SYNTH_BY_UNIT is 1, for a report of cells and
+# area by module. The netlist is still written flat, but logic no longer
+# merges across the units' ports, so the main netlist is built without it.
+if {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT)} {
+  set_keep_hierarchy kpse_*
+}
+
 # constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
@@ -49,8 +56,8 @@ if {[llength $clock_gates]} {
 }
 
 # build
-synthesize -stages $out_dir/stages
-write_netlist $out_dir/kpse.v
+synthesize -seed $::env(SYNTH_SEED) -stages $out_dir/stages
+write_netlist -flat -paths $out_dir/kpse.v
 
 # reports
 report_results
@@ -61,14 +68,16 @@ report_checks -path_count 5
 # count buffers, ties, registers, macros and Vt flavours
 set counts [dict create cells 0 buffers 0 ties 0 registers 0 clock_gates 0 macros 0 LVT 0 RVT 0 SLVT 0]
 set area 0.0
+set macro_area 0.0
 foreach cell [get_cells *] {
   set ref [get_property $cell ref_name]
   dict incr counts cells
-  set area [expr {$area + [get_property $cell area]}]
   if {[get_property $cell is_macro]} {
     dict incr counts macros
+    set macro_area [expr {$macro_area + [get_property $cell area]}]
     continue
   }
+  set area [expr {$area + [get_property $cell area]}]
   if {[get_property $cell is_buffer]} { dict incr counts buffers }
   if {[string match TIE* $ref]} { dict incr counts ties }
   if {[string match DFF* $ref]} { dict incr counts registers }
@@ -87,7 +96,8 @@ dict for {name value} $counts {
   if {$name ne "cells"} { puts $summary "$name $value" }
 }
 puts $summary "area_um2 [format %.1f $area]"
+puts $summary "macro_area_um2 [format %.1f $macro_area]"
 puts $summary "wns_ps [format %.1f [worst_slack -max]]"
 puts $summary "tns_ps [format %.1f [total_negative_slack -max]]"
 close $summary
-puts "synth: cells [dict get $counts cells], logic cells $logic, area [format %.1f $area] um2"
+puts "synth: cells [dict get $counts cells], logic cells $logic, cell area [format %.1f $area] um2 without the macros"
