@@ -11,3 +11,15 @@ main_5,2026-12-20,8537082,detailed placement,4,54556,9098.9,-274.7,-62002.6,-2.3
 main_6,2026-12-20,e879571,detailed placement,4,53328,9031.1,-289.7,-28225.5,-9.6,0,,"netlist of 49,465 cells after the analysis change, -321 ps at synthesis; 370 failing endpoints; utilization 52.76%; drop estimate 3.83% VDD, next to a clock gate west of statistics bank 1, and 1.82% VSS (Stitched placement on LVT flip-flops)"
 main_7,2026-12-20,299a900,detailed placement,4,54887,9125.1,-142.7,-10621.9,-4.6,0,,"netlist of 49,587 cells after the scheduler change; 290 failing endpoints, 134 in u_satd; utilization 52.91% (Stitched placement on LVT flip-flops)"
 main_8,2026-12-20,299a900,detailed placement,4,55950,9366.9,-261.5,-49309.3,-8.6,0,,"netlist of 50,742 cells (13,445 flip-flops) after the SATD and scheduler change, copied out of synthesis before the run; 800 failing endpoints, worst in u_cost; utilization 52.89%; drop estimate 2.73% VDD and 3.95% VSS, at the SATD column clock gate; early sign-off 5 of 5 groups passed (Stitched placement on LVT flip-flops)"
+synth_e2_s0,2026-12-20,4493a8a,synthesis,2,49220,7677.6,-278.0,-53841.9,,,,"seed 0; 49,156 logic cells, 12,854 registers; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
+synth_e3_s0,2026-12-20,4493a8a,synthesis,3,49631,7730.0,-302.2,-53957.7,,,,"seed 0; 49,557 logic cells, 12,885 registers; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
+synth_e4_s0,2026-12-20,4493a8a,synthesis,4,50217,7804.6,-319.7,-57060.7,,,,"seed 0; 50,153 logic cells, 12,916 registers; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
+synth_e5_s0,2026-12-20,4493a8a,synthesis,5,49880,7793.4,-278.4,-66401.3,,,,"seed 0; 49,812 logic cells, 12,947 registers; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
+synth_e2_s1,2026-12-20,4493a8a,synthesis,2,48898,7659.8,-291.9,-38042.9,,,,"seed 1; 48,813 logic cells, 12,854 registers; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
+synth_e3_s1,2026-12-20,4493a8a,synthesis,3,49270,7712.7,-259.7,-71361.4,,,,"seed 1; 49,177 logic cells, 12,885 registers; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
+synth_e4_s1,2026-12-20,4493a8a,synthesis,4,48861,7764.3,-253.0,-50065.9,,,,"seed 1; 48,806 logic cells, 12,916 registers; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
+synth_e5_s1,2026-12-20,4493a8a,synthesis,5,49824,7787.0,-275.2,-59011.3,,,,"seed 1; 49,756 logic cells, 12,947 registers; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
+synth_e2_s2,2026-12-20,4493a8a,synthesis,2,49214,7678.9,-317.2,-66201.2,,,,"seed 2; 49,124 logic cells, 12,854 registers; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
+synth_e3_s2,2026-12-20,4493a8a,synthesis,3,49639,7737.4,-296.8,-69894.8,,,,"seed 2; 49,567 logic cells, 12,885 registers; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
+synth_e4_s2,2026-12-20,4493a8a,synthesis,4,49952,7789.4,-286.1,-56017.4,,,,"seed 2; 49,891 logic cells, 12,916 registers; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
+synth_e5_s2,2026-12-20,4493a8a,synthesis,5,49895,7798.1,-284.6,-50330.5,,,,"seed 2; 49,829 logic cells, 12,947 registers; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
