@@ -3,7 +3,7 @@
 SYNTH_OUT ?= $(BUILD)/synth
 EQCHECK_NETLIST ?= $(SYNTH_OUT)/kpse.v
 EQCHECK_STAGES ?= $(SYNTH_OUT)/stages
-EQCHECK_SOURCES ?= $(addprefix $(SYNTH_OUT)/src/,$(notdir $(SYNTH_SOURCES)))
+EQCHECK_SOURCES ?= $(SYNTH_OUT)/src
 EQCHECK_WALL ?= 3600
 
 # An x that the reference has (a read past the end of an array, say) may take
@@ -25,7 +25,7 @@ eqcheck: $(EQCHECK_NETLIST)
 	mkdir -p $(EQCHECK_REAL)/in
 	@echo "eqcheck: writing the reference without scan_out"
 	gatesyn ref --top kpse --threads $(THREADS) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
-	  --findings $(EQCHECK_REAL)/in/ref.findings -o $(EQCHECK_REAL)/in/ref.v $(EQCHECK_SOURCES) 2> $(EQCHECK_REAL)/ref.log \
+	  --findings $(EQCHECK_REAL)/in/ref.findings -o $(EQCHECK_REAL)/in/ref.v -F $(EQCHECK_SOURCES)/sources.f 2> $(EQCHECK_REAL)/ref.log \
 	  || { cat $(EQCHECK_REAL)/ref.log; exit 1; }
 	grep -E '^(x|z|undriven|latch|full_case|parallel_case|warning|stop) ' $(EQCHECK_REAL)/in/ref.findings || true
 	if grep -qE '$(EQCHECK_X_FINDINGS)' $(EQCHECK_REAL)/in/ref.findings; then echo dont_care; else echo free; fi \
@@ -57,11 +57,17 @@ eqcheck: $(EQCHECK_NETLIST)
 	cd $(EQCHECK_REAL) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  grep -E 'Verdict|difference' eqcheck.out; echo "eqcheck: exit $$status"; exit $$status
 
-# The newest netlist of the layout, proved against the RTL copy of the
-# synthesis that it was placed from
+# The newest netlist of the layout, proved against the RTL and stages of the
+# synthesized netlist that the floorplan read, found by its checksum
 PNR_RUN ?= $(BUILD)/pnr/main
 EQCHECK_PLACED ?= $(firstword $(wildcard $(PNR_RUN)/14_final.v) $(PNR_RUN)/6_stitch.v)
 
 .PHONY: eqcheck-place
 eqcheck-place:
-	$(MAKE) eqcheck EQCHECK_NETLIST=$(EQCHECK_PLACED) EQCHECK_DIR=$(BUILD)/eqcheck_place
+	@netlist=$$(head -1 $(PNR_RUN)/1_floorplan.sum | cut -d' ' -f1); \
+	  sum=$$(grep " $$netlist$$" $(PNR_RUN)/1_floorplan.sum | cut -c1-16); \
+	  kept=$(SYNTH_OUT)/kept/$$sum; \
+	  echo "eqcheck: $(EQCHECK_PLACED) was placed from $$netlist ($$sum)"; \
+	  test -n "$$sum" -a -f $$kept/src/sources.f || { echo "eqcheck: no synthesis of that netlist is kept in $(SYNTH_OUT)/kept"; exit 1; }; \
+	  $(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(EQCHECK_PLACED) EQCHECK_DIR=$(BUILD)/eqcheck_place \
+	    EQCHECK_SOURCES=$$kept/src EQCHECK_STAGES=$$kept/stages

@@ -32,11 +32,14 @@ SYNTH_SOURCES = $(foreach file,$(SYNTH_RTL),$(if $(filter rtl/kpse_pkg.sv,$(file
 synth: $(SYNTH_OUT)/kpse.v
 
 # The sources are copied first, so that the reference of the equivalence
-# check reads exactly the text that was synthesized.
+# check reads exactly the text that was synthesized. A copy of them and of
+# the stages is kept under the netlist's checksum, so that a layout placed
+# from an older netlist can still be proved against its own RTL.
 $(SYNTH_OUT)/kpse.v: tools/synth.tcl $(SYNTH_SDC) $(SYNTH_SOURCES) design.json
 	rm -rf $(SYNTH_OUT)/src
 	mkdir -p $(SYNTH_OUT)/src
 	cp $(SYNTH_SOURCES) $(SYNTH_OUT)/src/
+	printf '%s\n' $(notdir $(SYNTH_SOURCES)) > $(SYNTH_OUT)/src/sources.f
 	@echo "synth: $(words $(SYNTH_SOURCES)) sources, $(words $(SYNTH_LIBS)) libraries, $(THREADS) threads, log in $(SYNTH_OUT)/kpse.log"
 	SYNTH_OUT=$(SYNTH_OUT) SYNTH_SDC=$(SYNTH_SDC) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_SEED=$(SYNTH_SEED) SYNTH_BY_UNIT=$(SYNTH_BY_UNIT) THREADS=$(THREADS) \
 	  SYNTH_SOURCES="$(addprefix $(SYNTH_OUT)/src/,$(notdir $(SYNTH_SOURCES)))" \
@@ -44,6 +47,8 @@ $(SYNTH_OUT)/kpse.v: tools/synth.tcl $(SYNTH_SDC) $(SYNTH_SOURCES) design.json
 	  || { tail -20 $(SYNTH_OUT)/kpse.log; exit 1; }
 	grep -E '^(Warning|ERROR)' $(SYNTH_OUT)/kpse.log || true
 	grep -E '^synth:' $(SYNTH_OUT)/kpse.report
+	sum=$$(sha256sum $(SYNTH_OUT)/kpse.v | cut -c1-16); rm -rf $(SYNTH_OUT)/kept/$$sum; mkdir -p $(SYNTH_OUT)/kept/$$sum; \
+	  cp -r $(SYNTH_OUT)/src $(SYNTH_OUT)/stages $(SYNTH_OUT)/kept/$$sum/
 	@if [ "$(SYNTH_BY_UNIT)" = 1 ]; then awk '/^=== / { module = $$2 } / cells$$/ && module != "design" \
 	  { printf "synth: %-20s %7d cells %10.1f um2\n", module, $$1, $$2 }' $(SYNTH_OUT)/kpse.report; fi
 	cat $(SYNTH_OUT)/kpse.counts
