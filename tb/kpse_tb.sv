@@ -104,6 +104,7 @@ module kpse_tb;
   int src_gap_pct = 0;       // src_tvalid gaps
   int abandon_variant = 0;
   bit mild_costs = 1'b0;
+  int pe_extreme_pct = 0;    // CUs with the largest residuals and rate 65535
   bit verbose = 1'b0;
   bit trace = 1'b0;
 
@@ -294,6 +295,8 @@ module kpse_tb;
   logic   d_res_last = 1'b0;
   logic [191:0] d_res_data = '0;
   int     pe_max_outstanding = 0;
+  longint res_stall_cycles = 0;   // res_valid high, res_ready low
+  longint res_beats = 0;
 
   function automatic void pe_policy_of(pe_job j);
     int lw = int'(j.req[10:8]);
@@ -339,6 +342,13 @@ module kpse_tb;
         end
       end
     endcase
+    j.extreme = 1'b0;
+    // the CTU and its halves always, so that a CU's SATD saturates
+    if ($urandom_range(0, 99) < pe_extreme_pct || (pe_extreme_pct > 0 && area >= 128)) begin
+      j.extreme = 1'b1;
+      j.amp = 1024;
+      j.rate = 65535;
+    end
   endfunction
 
   function automatic void pe_push(logic [31:0] req, ctu_model m, int rec);
@@ -381,7 +391,12 @@ module kpse_tb;
       logic [191:0] d;
       /*verilator unroll_disable*/ for (int i = 0; i < 16; i++) begin
         int v;
-        if (j.amp == 0) v = 0;
+        int row = 2 * (j.beat % 4) + i / 8;
+        int col = i % 8;
+        // a bent pattern (the parity of row & col): every Hadamard
+        // coefficient is as large as it can be
+        if (j.extreme) v = ($countones(row & col) % 2 == 1) ? -1024 : 1023;
+        else if (j.amp == 0) v = 0;
         else begin
           v = $urandom_range(0, 2 * j.amp) - j.amp;
           if (v > 1023) v = 1023;
@@ -578,6 +593,8 @@ module kpse_tb;
       req_pending_data = req_data;
       tree_pending = tree_tvalid && !tree_tready;
       tree_pending_data = {tree_tlast, tree_tdata};
+      if (res_valid && !res_ready) res_stall_cycles++;
+      if (res_fire) res_beats++;
       if (res_fire) pe_accept();
       if (src_fire) src_accept();
       if (trace && req_fire) note($sformatf("cycle %0d request %s (first seen %0d)", cycle, req_str(req_data), req_first));
@@ -847,6 +864,9 @@ module kpse_tb;
       if (tree_tvalid === 1'b1) fail($sformatf("tree beat %s after the last tree", tree_str(tree_tdata)));
     end
     if (pe_q.size() != 0) fail($sformatf("%0d requests still outstanding after the last tree", pe_q.size()));
+    // the block never waits for a valid before it raises a ready
+    if (res_ready !== 1'b1) fail("res_ready low while the block is idle");
+    if (exp_reg[A_CONTROL][0] == 1'b0 && src_tready !== 1'b1) fail("src_tready low while the block is idle");
   endtask
 
   task automatic wait_cycles(int n);
@@ -883,6 +903,7 @@ module kpse_tb;
   endtask
 
   function automatic void summary();
+    note($sformatf("residual beats held by res_ready: %0d cycles", res_stall_cycles));
     note($sformatf("summary: %0d CTUs, %0d trees, %0d requests, at most %0d outstanding, %0d removals (%0d QT with queued children, %0d BT_H, %0d BT_H below the lower half, %0d nested (%0d QT in QT), %0d in expansion)",
              ctus_started, trees_total, n_requests, pe_max_outstanding, n_removals, n_qt_rm, n_bth_rm,
              n_bth_lower, n_nested, n_nested_qt, n_inexp));
@@ -903,6 +924,9 @@ module kpse_tb;
     foreach (kinds[i]) send(kinds[i]);
     drain_all();
     // steady state: from the third tree to the last
+    // an engine that keeps res_valid high sees res_ready high
+    if (res_stall_cycles * 100 > res_beats)
+      fail($sformatf("res_ready low in %0d cycles of %0d residual beats with res_valid high", res_stall_cycles, res_beats));
     n = (tree_done_cycle[7] - tree_done_cycle[2]) / 5;
     note($sformatf("FIGURE ctu_cycles %0d", n));
     if (n > 8000) fail($sformatf("mean cycles between CTU trees %0d > 8000", n));
@@ -952,12 +976,13 @@ module kpse_tb;
   endtask
 
   task automatic run_lambda();
-    watchdog_cycles = 70000;
+    watchdog_cycles = 80000;
     send(IMG_MULTI);
     send(IMG_MIXED);
     send(IMG_HBANDS);
     send(IMG_VBANDS);
     send(IMG_BLOCKS);
+    send(IMG_MULTI);
     // while CTU 0 is searched and CTU 1 arrives: values for CTU 2
     while (ctus_started < 2) @(posedge clk);
     wait_cycles(300);
@@ -982,6 +1007,12 @@ module kpse_tb;
     reg_wr(A_GAIN, 16'h8800);
     reg_wr(A_FLAT, 16'h0000);
     reg_wr(A_DIR, 16'h0000);
+    // CTU 5: the largest residuals and rates on part of the CUs, so that
+    // SATD, costs and sums saturate
+    while (ctus_started < 5) @(posedge clk);
+    wait_cycles(300);
+    pe_extreme_pct = 40;
+    reg_wr(A_GAIN, 16'h0000);
     drain_all();
     reg_check_all();
   endtask

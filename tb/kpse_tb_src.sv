@@ -201,6 +201,7 @@ package kpse_tb_src_pkg;
     int          beat;
     longint      t_ready;
     int          amp;
+    bit          extreme;     // residuals of 1023 and -1024 in a bent pattern: the largest SATD
     int          rate;
     longint      satd;
     int          blk[64];
