@@ -57,7 +57,8 @@ What every run checks
    unchanged until taken; reserved bits are 0; ``src_tready``,
    ``res_ready``, ``req_valid`` and ``tree_tvalid`` are 0 from the fourth
    cycle of ``rst_n`` on, ``reg_ack`` from the fourth ``reg_clk`` cycle of
-   ``reg_rst_n`` on; ``reg_rdata`` is 0 while ``reg_ack`` is low;
+   ``reg_rst_n`` on; ``src_tready`` (unless HOLD is set) and ``res_ready``
+   are 1 once the block is idle; ``reg_rdata`` is 0 while ``reg_ack`` is low;
    ``reg_ack`` rises two to five ``reg_clk`` edges after ``reg_req`` and
    falls within four after it; at most 20 requests are outstanding. Nothing
    is judged before a reset has held for four cycles.
@@ -99,7 +100,8 @@ tree and the model's candidates. Runs end with ``BENCH PASS`` or
        checkerboard CTUs of about 150 8x8 CUs each, exact-mean detail, a
        mixed CTU), reset registers, 64-cycle latency, every ready high.
      - ``FIGURE ctu_cycles N``: mean cycles between the third and the eighth
-       tree; fails above 8,000.
+       tree; fails above 8,000. ``res_ready`` may hold a residual beat in at
+       most 1% of the beats.
      - R4, R9, S1
    * - ``+test=abandon +seed=2``
      - Costs that grow with a CU's longer side, so that a QT reaches its
@@ -113,11 +115,15 @@ tree and the model's candidates. Runs end with ``BENCH PASS`` or
        explained by two or more removals (nested).
      - R1, R5, S2, S3
    * - ``+test=lambda +seed=3``
-     - Five CTUs back to back; LAMBDA, the thresholds and EVAL_BUDGET
+     - Six CTUs back to back; LAMBDA, the thresholds and EVAL_BUDGET
        written in the middle of CTUs 1, 2 and 3, while two CTUs are in
-       flight; CTU 4 with GAIN_THRESHOLD 0x8800 and LAMBDA 0xFFFF.
+       flight; CTU 4 with GAIN_THRESHOLD 0x8800 and LAMBDA 0xFFFF; CTU 5
+       with LAMBDA 0xFFFF and the largest residuals (1023 and -1024 in a
+       bent pattern, every Hadamard coefficient at its largest) and rate
+       65535 on the CTU, its halves and 40% of the other CUs.
      - Each CTU against the values in force at its first beat; the gain
-       threshold compared as an unsigned value; costs saturated.
+       threshold compared as an unsigned value; SATD, costs and sums
+       saturated at 2^24 - 1.
      - R2
    * - ``+test=reset_main +seed=4``
      - Non-reset register values, then ``rst_n`` for 12 cycles while CTU 1
@@ -177,9 +183,13 @@ tree and the model's candidates. Runs end with ``BENCH PASS`` or
        files are missing.
      -
 
-The findings are those of ``doc/design_review.rst``. The runs take about
-6 s together on a behavioural stand-in; the figure on the RTL is recorded
-with the first complete run.
+The findings are those of ``doc/design_review.rst``. On the RTL the eleven
+runs take about 4 s together in Verilator (the sign-off's bench stage
+measured 4.1 s), the workload gives ``ctu_cycles`` of about 5,900, and the
+runs reach 99.7% of the RTL's lines and 99.3% of its branches by the
+sign-off's count. Every run passes with other seeds (checked with seeds 100
+to 111): the images, costs and the abandonment run's requirements do not
+depend on a lucky draw.
 
 What is not checked
 -------------------
