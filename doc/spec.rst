@@ -403,15 +403,21 @@ The block is specified at 8,000.
    * - Residual link
      - 7,000
      - 112,000 samples at 16 a beat
-   * - Scheduler, 4 evaluators
+   * - Scheduler, 5 evaluators (as built)
      - 5,590
      - 1,750 statistics words plus 15 cycles for each of at most 256 pops
+       (an expanded node takes its words plus 15 cycles, a leaf 1)
    * - Scheduler, 2 evaluators
-     - 6,614
-     - as above with 19 cycles a pop
+     - 6,870
+     - as above with 20 cycles a pop
    * - Drain
      - about 600
      - one record read and at most one beat per pop
+
+``EVALUATORS`` is 5. Synthesis of the RTL with 2, 3, 4 and 5 evaluators gave
+49,111, 49,513, 49,677 and 49,866 cells (means over three seeds), and 5 comes
+nearest 50,000 (run record Evaluator count from synthesis). A sixth would
+take 3 cycles a node like the fifth and add cells that save nothing.
 
 The residual link binds, so the prediction engine must keep ``res_valid``
 high for all but 1,000 cycles of a CTU when the budget is spent. It may hold

@@ -3,7 +3,7 @@
 package kpse_pkg;
 
   // evaluator count
-  localparam int EVALUATORS = 4;
+  localparam int EVALUATORS = 5;
   localparam int NODE_SETS = 15;
   localparam int EVAL_CYCLES = (NODE_SETS + EVALUATORS - 1) / EVALUATORS;
 
