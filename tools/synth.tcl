@@ -48,7 +48,8 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # constant, so that scan keeps its test enable on each gated branch.
 set clock_gates {}
 foreach cell [get_cells -hierarchical *] {
-  if {[string match ICG* [get_property $cell ref_name]]} { lappend clock_gates $cell }
+  set lib_cell [get_property $cell liberty_cell]
+  if {$lib_cell ne "" && [string match ICG* [get_name $lib_cell]]} { lappend clock_gates $cell }
 }
 puts "synth: [llength $clock_gates] clock gates kept"
 if {[llength $clock_gates]} {
