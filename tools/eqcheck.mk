@@ -14,13 +14,14 @@ EQCHECK_X_FINDINGS = ^(x|undriven|full_case|parallel_case)[[:space:]]
 # eqcheck refuses paths through links and inputs in its own folder, so it runs
 # in the real build folder with every input one level below.
 EQCHECK_DIR ?= $(BUILD)/eqcheck
-EQCHECK_REAL = $(realpath $(dir $(EQCHECK_DIR)))/$(notdir $(EQCHECK_DIR))
+EQCHECK_REAL = $(shell mkdir -p $(EQCHECK_DIR) && cd $(EQCHECK_DIR) && pwd -P)
 # The layout may size cells into any threshold voltage.
 comma := ,
 EQCHECK_LIBS = $(subst ' ','$(comma) ',$(patsubst %,'%',$(call asap7_libs,LVT RVT SLVT) $(SYNTH_MACRO_LIBS)))
 
 .PHONY: eqcheck
 eqcheck: $(EQCHECK_NETLIST)
+	test -n "$(EQCHECK_REAL)" -a "$(EQCHECK_REAL)" != /
 	rm -rf $(EQCHECK_REAL)
 	mkdir -p $(EQCHECK_REAL)/in
 	@echo "eqcheck: writing the reference without scan_out"
