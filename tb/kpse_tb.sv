@@ -979,17 +979,19 @@ module kpse_tb;
     watchdog_cycles = 80000;
     send(IMG_MULTI);
     send(IMG_MIXED);
-    send(IMG_HBANDS);
+    send(IMG_SYMM);
     send(IMG_VBANDS);
     send(IMG_BLOCKS);
     send(IMG_MULTI);
     // while CTU 0 is searched and CTU 1 arrives: values for CTU 2
     while (ctus_started < 2) @(posedge clk);
     wait_cycles(300);
+    // (CTU 2 has GH = GV in every node: with DIR 16 every direction check
+    // is decided by equality)
     reg_wr(A_LAMBDA, 16'h0300);
     reg_wr(A_FLAT, 16'h0008);
-    reg_wr(A_GAIN, 16'h0010);
-    reg_wr(A_DIR, 16'h000C);
+    reg_wr(A_GAIN, 16'h0001);
+    reg_wr(A_DIR, 16'h0010);
     reg_wr(A_BUDGET, 16'h0400);
     // while CTU 1 and 2 are in flight: values for CTU 3
     while (ctus_started < 3) @(posedge clk);
@@ -1165,7 +1167,7 @@ module kpse_tb;
   endtask
 
   task automatic run_stalls();
-    watchdog_cycles = 80000;
+    watchdog_cycles = 120000;
     pe_lat_min = 1;
     pe_lat_max = 300;
     pe_gap_pct = 30;
@@ -1177,6 +1179,15 @@ module kpse_tb;
     send(IMG_MIXED, 8'hDE);
     send(IMG_NOISE);
     send(IMG_BLOCKS);
+    // then the tree stream held for a long time while three more CTUs
+    // arrive, so that the back end fills up
+    wait_trees(2);
+    tree_stall_pct = 100;
+    send(IMG_VBANDS);
+    send(IMG_CHECKER);
+    send(IMG_SYMM, 8'h7F);
+    wait_cycles(20000);
+    tree_stall_pct = 60;
     drain_all();
   endtask
 

@@ -18,6 +18,8 @@ package kpse_tb_src_pkg;
   localparam int IMG_HBANDS  = 8;  // offsets by rows at 64, 32, 16 and 8 rows plus noise
   localparam int IMG_VBANDS  = 9;  // the same by columns
   localparam int IMG_CHECKER = 10; // checkerboards at 64, 32, 16 and 8 samples: QT ranks first (8x8-heavy)
+  localparam int IMG_SYMM    = 12; // block means 256/512/768 with detail symmetric about the
+                                   // diagonal: GH = GV in every block and node
   localparam int IMG_TTBANDS = 11; // a quadrant checker, TT_H bands in each 64x64, BT_H halves in
                                    // the top band and column halves in its lower half
 
@@ -159,6 +161,31 @@ package kpse_tb_src_pkg;
               if (rr < 8) v += b;
               else if (rr < 16) v += -b + (((c % 64) < 32) ? d : -d);
               put(r, c, clip10(v));
+            end
+          end
+        end
+        IMG_SYMM: begin
+          int amp = $urandom_range(20, 255);
+          /*verilator unroll_disable*/ for (int by = by0; by < by0 + nb; by++) begin
+            /*verilator unroll_disable*/ for (int bx = bx0; bx < bx0 + nb; bx++) begin
+              int m = 256 * (1 + $urandom_range(0, 2));
+              int p[8][8];
+              // orbits of (r, c) under the transpose and the point reflection:
+              // +d on (r, c) and (c, r), -d on their reflections
+              /*verilator unroll_disable*/ for (int r = 0; r < 8; r++) begin
+                /*verilator unroll_disable*/ for (int c = r; c < 8; c++) begin
+                  if (r + c < 7) begin
+                    int d = $urandom_range(0, 2 * amp) - amp;
+                    p[r][c] = m + d; p[c][r] = m + d;
+                    p[7 - r][7 - c] = m - d; p[7 - c][7 - r] = m - d;
+                  end else if (r + c == 7) begin
+                    p[r][c] = m; p[c][r] = m;
+                  end
+                end
+              end
+              /*verilator unroll_disable*/ for (int r = 0; r < 8; r++) begin
+                /*verilator unroll_disable*/ for (int c = 0; c < 8; c++) put(8 * by + r, 8 * bx + c, p[r][c]);
+              end
             end
           end
         end
