@@ -14,3 +14,8 @@ lint_off -rule UNUSEDSIGNAL -file "*/kpse_decide.sv" -match "*_gap*"
 // The drain places a skipped child only at the right edge of a forced
 // parent, so it reads the valid width alone.
 lint_off -rule UNUSEDSIGNAL -file "*/kpse_drain.sv" -match "*done_valid_h*"
+
+// The pair sum fits 21 bits, and each block drops the two bits that its
+// rounding takes off.
+lint_off -rule UNUSEDSIGNAL -file "*/kpse_satd.sv" -match "*'pair_words'*"
+lint_off -rule UNUSEDSIGNAL -file "*/kpse_satd.sv" -match "*'resolve_low'*"
