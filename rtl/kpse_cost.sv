@@ -25,6 +25,23 @@ module kpse_cost (
   localparam int COST_DEPTH = 4;
   localparam logic [23:0] COST_MAX = 24'hFFFFFF;
 
+  // carry-save addition of three words, as {carry, sum}
+  function automatic logic [65:0] compress3(input logic [32:0] a, input logic [32:0] b, input logic [32:0] c);
+    logic [32:0] sum;
+    logic [32:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  // carry-save addition of four words, as {carry, sum}
+  function automatic logic [65:0] compress4(input logic [32:0] a, input logic [32:0] b, input logic [32:0] c,
+                                            input logic [32:0] d);
+    logic [65:0] first;
+    first = compress3(a, b, c);
+    return compress3(first[32:0], first[65:33], d);
+  endfunction
+
   logic satd_take;
   logic cost_take;
 
@@ -95,69 +112,132 @@ module kpse_cost (
     end
   end
 
-  // Multiply 8 x 8 bits at a time
+  // Multiply in carry-save form
+
+  // The cost is bits 32 to 8 of LAMBDA * rate + 128 + 256 * SATD, since the
+  // SATD term adds nothing below bit 8. The products of LAMBDA with each byte
+  // of the rate are compressed to sum and carry words, the words of the whole
+  // are compressed in the next cycle, and no carry ripples before then.
+  logic [32:0] partial_rows [2][8];
+  logic [65:0] row_words [2][2];
+  logic [65:0] byte_words [2];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      for (int j = 0; j < 8; j++) begin
+        partial_rows[b][j] = 33'(operand_lambda_q & {16{operand_rate_q[8 * b + j]}}) << j;
+      end
+      for (int h = 0; h < 2; h++) begin
+        row_words[b][h] = compress4(partial_rows[b][4 * h], partial_rows[b][4 * h + 1], partial_rows[b][4 * h + 2],
+                                    partial_rows[b][4 * h + 3]);
+      end
+      byte_words[b] = compress4(row_words[b][0][32:0], row_words[b][0][65:33], row_words[b][1][32:0],
+                                row_words[b][1][65:33]);
+    end
+  end
+
+  logic        byte_valid_q;
+  logic [23:0] byte_satd_q;
+  logic [23:0] byte_words_q [2][2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      byte_valid_q <= 1'b0;
+    end else begin
+      byte_valid_q <= operand_valid_q;
+    end
+  end
+
+  // products by rate byte as sum and carry words, qualified by byte_valid_q
+  always_ff @(posedge clk) begin
+    if (operand_valid_q) begin
+      byte_satd_q <= operand_satd_q;
+      for (int b = 0; b < 2; b++) begin
+        byte_words_q[b][0] <= byte_words[b][23:0];
+        byte_words_q[b][1] <= byte_words[b][56:33];
+      end
+    end
+  end
+
+  // Compress the whole
+
+  logic [65:0] low_words;
+  logic [65:0] product_words;
+
+  assign low_words = compress3(33'(byte_words_q[0][0]), 33'(byte_words_q[0][1]), {1'b0, byte_words_q[1][0], 8'd0});
+  assign product_words = compress4(low_words[32:0], low_words[65:33], {1'b0, byte_words_q[1][1], 8'd0},
+                                   {1'b0, byte_satd_q, 8'd128});
 
   logic        product_valid_q;
-  logic [23:0] product_satd_q;
-  logic [15:0] product_low_low_q;
-  logic [15:0] product_low_high_q;
-  logic [15:0] product_high_low_q;
-  logic [15:0] product_high_high_q;
+  logic [32:0] product_sum_q;
+  logic [32:0] product_carry_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       product_valid_q <= 1'b0;
     end else begin
-      product_valid_q <= operand_valid_q;
+      product_valid_q <= byte_valid_q;
     end
   end
 
-  // products, qualified by product_valid_q
+  // sum and carry words, qualified by product_valid_q
   always_ff @(posedge clk) begin
-    if (operand_valid_q) begin
-      product_satd_q <= operand_satd_q;
-      product_low_low_q <= {8'd0, operand_lambda_q[7:0]} * {8'd0, operand_rate_q[7:0]};
-      product_low_high_q <= {8'd0, operand_lambda_q[7:0]} * {8'd0, operand_rate_q[15:8]};
-      product_high_low_q <= {8'd0, operand_lambda_q[15:8]} * {8'd0, operand_rate_q[7:0]};
-      product_high_high_q <= {8'd0, operand_lambda_q[15:8]} * {8'd0, operand_rate_q[15:8]};
+    if (byte_valid_q) begin
+      product_sum_q <= product_words[32:0];
+      product_carry_q <= product_words[65:33];
     end
   end
 
-  // Join the partial products
+  // Resolve in four pieces
 
-  logic        partial_valid_q;
-  logic [23:0] partial_satd_q;
-  logic [23:0] partial_outer_q;
-  logic [16:0] partial_middle_q;
+  // The piece of bits 8 to 0 gives its carry out. Each piece above is added
+  // for a carry in of 0 and of 1, and the next cycle selects them in turn.
+  logic        piece_valid_q;
+  logic [9:0]  base_piece;
+  logic [8:0]  upper_piece [3][2];
+  logic [1:0]  base_q;
+  logic [8:0]  piece_q [3][2];
+
+  assign base_piece = {1'b0, product_sum_q[8:0]} + {1'b0, product_carry_q[8:0]};
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      for (int c = 0; c < 2; c++) begin
+        upper_piece[k][c] = {1'b0, product_sum_q[8 * k + 9 +: 8]} + {1'b0, product_carry_q[8 * k + 9 +: 8]} + 9'(c);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      partial_valid_q <= 1'b0;
+      piece_valid_q <= 1'b0;
     end else begin
-      partial_valid_q <= product_valid_q;
+      piece_valid_q <= product_valid_q;
     end
   end
 
-  // The outer products do not overlap, so they join by concatenation and
-  // take the rounding constant. The middle ones are added apart. Bits below
-  // 8 of the outer sum are dropped here, because the middle products shifted
-  // by 8 add nothing to them.
-  // halves, qualified by partial_valid_q
+  // bit 8 and the carry, and the pieces above for either carry, qualified by
+  // piece_valid_q
   always_ff @(posedge clk) begin
     if (product_valid_q) begin
-      partial_satd_q <= product_satd_q;
-      partial_outer_q <= 24'(({product_high_high_q, product_low_low_q} + 32'd128) >> 8);
-      partial_middle_q <= {1'b0, product_low_high_q} + {1'b0, product_high_low_q};
+      base_q <= base_piece[9:8];
+      piece_q <= upper_piece;
     end
   end
 
-  // Add and saturate
+  // Select the pieces and saturate
 
-  logic [25:0] cost_sum;
+  logic [8:0]  chosen_piece [3];
   logic [23:0] cost_result;
 
-  assign cost_sum = 26'(partial_satd_q) + 26'(partial_outer_q) + 26'(partial_middle_q);
-  assign cost_result = (cost_sum[25:24] != 2'd0) ? COST_MAX : cost_sum[23:0];
+  always_comb begin
+    chosen_piece[0] = piece_q[0][base_q[1]];
+    chosen_piece[1] = piece_q[1][chosen_piece[0][8]];
+    chosen_piece[2] = piece_q[2][chosen_piece[1][8]];
+  end
+
+  assign cost_result = chosen_piece[2][7] ? COST_MAX
+                                          : {chosen_piece[2][6:0], chosen_piece[1][7:0], chosen_piece[0][7:0], base_q[0]};
 
   // Queue the costs
 
@@ -179,13 +259,13 @@ module kpse_cost (
       held_q <= 3'd0;
       satd_ready <= 1'b0;
     end else begin
-      if (partial_valid_q) begin
+      if (piece_valid_q) begin
         cost_wr_ptr_q <= cost_wr_ptr_q + 2'd1;
       end
       if (cost_take) begin
         cost_rd_ptr_q <= cost_rd_ptr_q + 2'd1;
       end
-      cost_count_q <= cost_count_q + {2'd0, partial_valid_q} - {2'd0, cost_take};
+      cost_count_q <= cost_count_q + {2'd0, piece_valid_q} - {2'd0, cost_take};
       held_q <= held_next;
       satd_ready <= held_next < 3'(COST_DEPTH);
     end
@@ -193,7 +273,7 @@ module kpse_cost (
 
   // queue entries, qualified by the pointers
   always_ff @(posedge clk) begin
-    if (partial_valid_q) begin
+    if (piece_valid_q) begin
       cost_q[cost_wr_ptr_q] <= cost_result;
     end
   end

@@ -19,3 +19,6 @@ lint_off -rule UNUSEDSIGNAL -file "*/kpse_drain.sv" -match "*done_valid_h*"
 // rounding takes off.
 lint_off -rule UNUSEDSIGNAL -file "*/kpse_satd.sv" -match "*'pair_words'*"
 lint_off -rule UNUSEDSIGNAL -file "*/kpse_satd.sv" -match "*'resolve_low'*"
+
+// The cost drops the bits below bit 8 once their carry is known.
+lint_off -rule UNUSEDSIGNAL -file "*/kpse_cost.sv" -match "*'base_piece'*"
