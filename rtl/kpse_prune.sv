@@ -27,11 +27,12 @@ module kpse_prune
 );
 
   // mask_valid follows sets_valid by the EVAL_CYCLES issue cycles, 2 more
-  // until the last variance is registered, 1 for the children's sums and 5
-  // for the funding, one rank a cycle.
-  localparam int PRUNE_LATENCY = EVAL_CYCLES + 7;
-  localparam int FUND_FIRST = EVAL_CYCLES + 2;
-  localparam int FUND_LAST = EVAL_CYCLES + 6;
+  // until the last variance is registered, 2 for the children's sums, 1 for
+  // the checks and the ranking and 5 for the funding, one rank a cycle.
+  localparam int VARIANCE_DELAY = 2;
+  localparam int PRUNE_LATENCY = EVAL_CYCLES + 10;
+  localparam int FUND_FIRST = EVAL_CYCLES + 5;
+  localparam int FUND_LAST = EVAL_CYCLES + 9;
   localparam int SPLITS = 5;
 
   localparam int SPLIT_QT_INDEX = 0;
@@ -77,6 +78,23 @@ module kpse_prune
       end
     end
     return table_value;
+  endfunction
+
+  // carry-save addition of three words, as {carry, sum}
+  function automatic logic [57:0] compress3(input logic [28:0] a, input logic [28:0] b, input logic [28:0] c);
+    logic [28:0] sum;
+    logic [28:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  // carry-save addition of four words, as {carry, sum}
+  function automatic logic [57:0] compress4(input logic [28:0] a, input logic [28:0] b, input logic [28:0] c,
+                                            input logic [28:0] d);
+    logic [57:0] first;
+    first = compress3(a, b, c);
+    return compress3(first[28:0], first[57:29], d);
   endfunction
 
   localparam blocks_table_t CHILD_BLOCKS = make_blocks_table();
@@ -126,24 +144,41 @@ module kpse_prune
   logic [15:0] area_mask_q;
 
   // features
+  logic [28:0] gh_rows [5];
+  logic [28:0] gv_rows [5];
+  logic [57:0] gh_words;
+  logic [57:0] gv_words;
+  logic [57:0] weighted_gh_words;
+  logic [57:0] weighted_gv_words;
+  logic [28:0] weighted_gh_words_q [2];
+  logic [28:0] weighted_gv_words_q [2];
   logic [28:0] weighted_gh_q;
   logic [28:0] weighted_gv_q;
   logic        dir_h_ok_q;
   logic        dir_v_ok_q;
   logic        flat_ok_q;
+  logic [11:0] gain_low;
+  logic [11:0] gain_low_q;
   logic [20:0] gain_limit_q;
+  logic [57:0] child_words [SPLITS];
+  logic [19:0] child_words_q [SPLITS][2];
   logic [19:0] child_var_q [SPLITS];
 
   // ranking and funding
   logic [SPLITS-1:0] dir_ok;
   logic [SPLITS-1:0] gain_ok;
   logic [SPLITS-1:0] survive;
-  logic [SPLITS-1:0] pending;
   logic [SPLITS-1:0] ahead [SPLITS];
+  logic [SPLITS-1:0] survive_q;
+  logic [SPLITS-1:0] ahead_q [SPLITS];
+  logic [SPLITS-1:0] pending;
   logic [SPLITS-1:0] best;
   logic              fit_blocks;
   logic [SPLITS-1:0] take;
-  logic [16:0] blocks_difference [SPLITS];
+  logic [4:0]  blocks_high;
+  logic [4:0]  blocks_high_less;
+  logic        blocks_high_zero;
+  logic [11:0] blocks_difference [SPLITS];
   logic [9:0]  records_difference [SPLITS];
   logic [15:0] blocks_after [SPLITS];
   logic [8:0]  records_after [SPLITS];
@@ -251,7 +286,8 @@ module kpse_prune
       end
     end else begin
       for (int j = 0; j < NODE_SETS; j++) begin
-        if (active_q && !sets_valid && eval_out_valid[j % EVALUATORS] && phase_q == 5'(j / EVALUATORS + 1)) begin
+        if (active_q && !sets_valid && eval_out_valid[j % EVALUATORS]
+            && phase_q == 5'(j / EVALUATORS + VARIANCE_DELAY)) begin
           var_q[j] <= eval_var[j % EVALUATORS];
         end
       end
@@ -315,43 +351,81 @@ module kpse_prune
     end
   end
 
-  // compare the gradients, then the node's variance with its thresholds
+  // Weight the gradients in carry-save form, then add and compare. Each
+  // step is registered, since the checks are needed only after the
+  // children's sums.
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      gh_rows[k] = dir_q[k] ? 29'(node_gh) << k : 29'd0;
+      gv_rows[k] = dir_q[k] ? 29'(node_gv) << k : 29'd0;
+    end
+    gh_words = compress3(gh_rows[0], gh_rows[1], gh_rows[2]);
+    gv_words = compress3(gv_rows[0], gv_rows[1], gv_rows[2]);
+    weighted_gh_words = compress4(gh_words[28:0], gh_words[57:29], gh_rows[3], gh_rows[4]);
+    weighted_gv_words = compress4(gv_words[28:0], gv_words[57:29], gv_rows[3], gv_rows[4]);
+  end
+
+  // Subtract the gain threshold in two halves, the low half's borrow
+  // registered between them.
+  assign gain_low = {1'b0, var_q[0][10:0]} - {1'b0, gain_q[10:0]};
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      weighted_gh_words_q <= '{default: '0};
+      weighted_gv_words_q <= '{default: '0};
       weighted_gh_q <= '0;
       weighted_gv_q <= '0;
       dir_h_ok_q <= 1'b0;
       dir_v_ok_q <= 1'b0;
       flat_ok_q <= 1'b0;
+      gain_low_q <= '0;
       gain_limit_q <= '0;
     end else begin
-      weighted_gh_q <= 29'(dir_q) * 29'(node_gh);
-      weighted_gv_q <= 29'(dir_q) * 29'(node_gv);
+      weighted_gh_words_q[0] <= weighted_gh_words[28:0];
+      weighted_gh_words_q[1] <= weighted_gh_words[57:29];
+      weighted_gv_words_q[0] <= weighted_gv_words[28:0];
+      weighted_gv_words_q[1] <= weighted_gv_words[57:29];
+      weighted_gh_q <= weighted_gh_words_q[0] + weighted_gh_words_q[1];
+      weighted_gv_q <= weighted_gv_words_q[0] + weighted_gv_words_q[1];
       dir_h_ok_q <= {1'b0, node_gv, 4'd0} >= weighted_gh_q;
       dir_v_ok_q <= {1'b0, node_gh, 4'd0} >= weighted_gv_q;
       flat_ok_q <= var_q[0] >= {4'd0, flat_q};
-      gain_limit_q <= {1'b0, var_q[0]} - {5'd0, gain_q};
+      gain_low_q <= gain_low;
+      gain_limit_q <= {{1'b0, var_q[0][19:11]} - {5'd0, gain_q[15:11]} - {9'd0, gain_low_q[11]}, gain_low_q[10:0]};
     end
   end
 
-  // sum the children's variances, each scaled by its share of the node
+  // Sum the children's variances, each scaled by its share of the node, in
+  // carry-save form, then add the two words
+  always_comb begin
+    child_words[SPLIT_QT_INDEX] = compress4(29'(var_q[1][19:2]), 29'(var_q[2][19:2]), 29'(var_q[3][19:2]),
+                                           29'(var_q[4][19:2]));
+    child_words[SPLIT_BT_H_INDEX] = {29'(var_q[6][19:1]), 29'(var_q[5][19:1])};
+    child_words[SPLIT_BT_V_INDEX] = {29'(var_q[8][19:1]), 29'(var_q[7][19:1])};
+    child_words[SPLIT_TT_H_INDEX] = compress3(29'(var_q[9][19:2]), 29'(var_q[10][19:1]), 29'(var_q[11][19:2]));
+    child_words[SPLIT_TT_V_INDEX] = compress3(29'(var_q[12][19:2]), 29'(var_q[13][19:1]), 29'(var_q[14][19:2]));
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int s = 0; s < SPLITS; s++) begin
+        child_words_q[s] <= '{default: '0};
         child_var_q[s] <= '0;
       end
     end else begin
-      child_var_q[SPLIT_QT_INDEX] <= {2'd0, var_q[1][19:2]} + {2'd0, var_q[2][19:2]} + {2'd0, var_q[3][19:2]} + {2'd0, var_q[4][19:2]};
-      child_var_q[SPLIT_BT_H_INDEX] <= {1'b0, var_q[5][19:1]} + {1'b0, var_q[6][19:1]};
-      child_var_q[SPLIT_BT_V_INDEX] <= {1'b0, var_q[7][19:1]} + {1'b0, var_q[8][19:1]};
-      child_var_q[SPLIT_TT_H_INDEX] <= {2'd0, var_q[9][19:2]} + {1'b0, var_q[10][19:1]} + {2'd0, var_q[11][19:2]};
-      child_var_q[SPLIT_TT_V_INDEX] <= {2'd0, var_q[12][19:2]} + {1'b0, var_q[13][19:1]} + {2'd0, var_q[14][19:2]};
+      for (int s = 0; s < SPLITS; s++) begin
+        child_words_q[s][0] <= child_words[s][19:0];
+        child_words_q[s][1] <= child_words[s][48:29];
+        child_var_q[s] <= child_words_q[s][0] + child_words_q[s][1];
+      end
     end
   end
 
   // Rank by the children's sum, lowest first, which is the gain highest
   // first because every split shares the node's variance. The gain check
   // G >= threshold is the sum against the node's variance less the threshold.
+  // The checks and the pairwise ranks are registered before the funding,
+  // which reads them for each rank.
   always_comb begin
     dir_ok[SPLIT_QT_INDEX] = 1'b1;
     dir_ok[SPLIT_BT_H_INDEX] = dir_h_ok_q;
@@ -364,7 +438,6 @@ module kpse_prune
     end
 
     survive = legal_q & dir_ok & gain_ok & {SPLITS{flat_ok_q}};
-    pending = remaining_q & survive;
 
     // compare each pair once; a tie ranks the lower code first
     for (int t = 0; t < SPLITS; t++) begin
@@ -376,29 +449,53 @@ module kpse_prune
         ahead[s][t] = !ahead[t][s];
       end
     end
+  end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      survive_q <= '0;
+      ahead_q <= '{default: '0};
+    end else begin
+      survive_q <= survive;
+      ahead_q <= ahead;
+    end
+  end
+
+  always_comb begin
+    pending = remaining_q & survive_q;
     for (int s = 0; s < SPLITS; s++) begin
       best[s] = pending[s];
       for (int t = 0; t < SPLITS; t++) begin
-        if (pending[t] && ahead[t][s]) begin
+        if (pending[t] && ahead_q[t][s]) begin
           best[s] = 1'b0;
         end
       end
     end
   end
 
-  // fund the best pending split if its minimum fits
+  // Fund the best pending split if its minimum fits. A need is below 2^11,
+  // so only the low 11 bits of the allowance are subtracted and its high
+  // bits take the borrow by selecting their decrement.
+  assign blocks_high = blocks_q[15:11];
+  assign blocks_high_less = blocks_high - 5'd1;
+  assign blocks_high_zero = blocks_high == 5'd0;
+
   always_comb begin
     fit_blocks = |(blocks_q & area_mask_q);
 
     for (int s = 0; s < SPLITS; s++) begin
       take[s] = best[s] && fit_blocks && records_q >= MIN_RECORDS[s];
 
-      blocks_difference[s] = {1'b0, blocks_q} - {6'd0, need_blocks_q[s]};
+      blocks_difference[s] = {1'b0, blocks_q[10:0]} - {1'b0, need_blocks_q[s]};
       records_difference[s] = {1'b0, records_q} - {1'b0, need_records_q[s]};
-      blocks_after[s] = blocks_difference[s][16] ? 16'd0 : blocks_difference[s][15:0];
+      if (blocks_difference[s][11] && blocks_high_zero) begin
+        blocks_after[s] = 16'd0;
+        blocks_grant[s] = blocks_q[10:0];
+      end else begin
+        blocks_after[s] = {blocks_difference[s][11] ? blocks_high_less : blocks_high, blocks_difference[s][10:0]};
+        blocks_grant[s] = need_blocks_q[s];
+      end
       records_after[s] = records_difference[s][9] ? 9'd0 : records_difference[s][8:0];
-      blocks_grant[s] = blocks_difference[s][16] ? blocks_q[10:0] : need_blocks_q[s];
       records_grant[s] = records_difference[s][9] ? records_q : need_records_q[s];
     end
 
