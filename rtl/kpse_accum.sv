@@ -42,6 +42,11 @@ module kpse_accum
   logic                 word_valid_q;
   logic                 word_last_q;
   logic                 sets_valid_q;
+  logic [NODE_SETS-1:0] select_late_q;
+  logic [NODE_SETS-1:0] restart_late_q;
+  logic [6:0]           word_late_q [WORD_COPIES][3];
+  logic                 word_valid_late_q;
+  logic                 word_last_late_q;
 
   logic [NODE_SETS-1:0] set_enable;
   logic [NODE_SETS-1:0] set_clk;
@@ -98,26 +103,56 @@ module kpse_accum
     end
   end
 
+  // The fields of 16-bit words, SUM, GH and GV, add their low nine bits in
+  // the word's cycle and their high bits one cycle later, with the carry of
+  // the low bits, so no carry ripples through more than nine full adders.
+  // The word's high bits and selections are kept for that cycle, and the
+  // sets are valid after it.
   always_ff @(posedge clk) begin
     if (rst) begin
       word_valid_q <= 1'b0;
       word_last_q <= 1'b0;
+      word_valid_late_q <= 1'b0;
+      word_last_late_q <= 1'b0;
+      select_late_q <= '0;
+      restart_late_q <= '0;
+      for (int c = 0; c < WORD_COPIES; c++) begin
+        word_late_q[c] <= '{default: 7'd0};
+      end
       sets_valid_q <= 1'b0;
     end else begin
       word_valid_q <= word_valid;
       word_last_q <= word_last;
-      sets_valid_q <= word_valid_q && word_last_q;
+      word_valid_late_q <= word_valid_q;
+      word_last_late_q <= word_last_q;
+      if (word_valid_q) begin
+        select_late_q <= select_q;
+        restart_late_q <= restart_q;
+        for (int c = 0; c < WORD_COPIES; c++) begin
+          word_late_q[c][0] <= word_copy_q[c][15:9];
+          word_late_q[c][1] <= word_copy_q[c][57:51];
+          word_late_q[c][2] <= word_copy_q[c][73:67];
+        end
+      end
+      sets_valid_q <= word_valid_late_q && word_last_late_q;
     end
   end
 
-  // accumulate; a set's clock runs only when the word adds to it or restarts it
+  // Accumulate. A set's clock runs only when the word adds to it or
+  // restarts it, and in the cycle after, for the high bits. A skewed field
+  // holds its high bits over bits 24 to 10, the carry of its low bits in bit
+  // 9 and its low bits below.
   for (genvar j = 0; j < NODE_SETS; j++) begin : u_set
     localparam int COPY = j / SETS_PER_COPY;
 
-    logic [23:0] sum_q;
+    logic        word_add;
+    logic        late_add;
+    logic [24:0] sum_q;
     logic [33:0] sq_q;
 
-    assign set_enable[j] = rst || (word_valid_q && (select_q[j] || restart_q[j]));
+    assign word_add = word_valid_q && (select_q[j] || restart_q[j]);
+    assign late_add = word_valid_late_q && (select_late_q[j] || restart_late_q[j]);
+    assign set_enable[j] = rst || word_add || late_add;
 
     kpse_clock_gate u_gate (
       .clk    (clk),
@@ -131,32 +166,45 @@ module kpse_accum
         sum_q <= '0;
         sq_q <= '0;
       end else begin
-        sum_q <= (restart_q[j] ? 24'd0 : sum_q) + (select_q[j] ? {8'd0, word_copy_q[COPY][15:0]} : 24'd0);
-        sq_q <= (restart_q[j] ? 34'd0 : sq_q) + (select_q[j] ? {8'd0, word_copy_q[COPY][41:16]} : 34'd0);
+        if (word_add) begin
+          sum_q[9:0] <= (restart_q[j] ? 10'd0 : {1'b0, sum_q[8:0]})
+                        + (select_q[j] ? {1'b0, word_copy_q[COPY][8:0]} : 10'd0);
+          sq_q <= (restart_q[j] ? 34'd0 : sq_q) + (select_q[j] ? {8'd0, word_copy_q[COPY][41:16]} : 34'd0);
+        end
+        if (late_add) begin
+          sum_q[24:10] <= (restart_late_q[j] ? 15'd0 : sum_q[24:10])
+                          + (select_late_q[j] ? {8'd0, word_late_q[COPY][0]} : 15'd0) + {14'd0, sum_q[9]};
+        end
       end
     end
 
-    assign sets[106*j +: 24] = sum_q;
+    assign sets[106*j +: 24] = {sum_q[24:10], sum_q[8:0]};
     assign sets[106*j+24 +: 34] = sq_q;
 
     // Only the node's own set carries gradients, because only the direction
     // check reads them. The children's gradient fields read 0.
     if (j == 0) begin : u_gradient
-      logic [23:0] gh_q;
-      logic [23:0] gv_q;
+      logic [24:0] gh_q;
+      logic [24:0] gv_q;
 
       always_ff @(posedge set_clk[j]) begin
         if (rst) begin
           gh_q <= '0;
           gv_q <= '0;
         end else begin
-          gh_q <= (restart_q[j] ? 24'd0 : gh_q) + {8'd0, word_copy_q[COPY][57:42]};
-          gv_q <= (restart_q[j] ? 24'd0 : gv_q) + {8'd0, word_copy_q[COPY][73:58]};
+          if (word_add) begin
+            gh_q[9:0] <= (restart_q[j] ? 10'd0 : {1'b0, gh_q[8:0]}) + {1'b0, word_copy_q[COPY][50:42]};
+            gv_q[9:0] <= (restart_q[j] ? 10'd0 : {1'b0, gv_q[8:0]}) + {1'b0, word_copy_q[COPY][66:58]};
+          end
+          if (late_add) begin
+            gh_q[24:10] <= (restart_late_q[j] ? 15'd0 : gh_q[24:10]) + {8'd0, word_late_q[COPY][1]} + {14'd0, gh_q[9]};
+            gv_q[24:10] <= (restart_late_q[j] ? 15'd0 : gv_q[24:10]) + {8'd0, word_late_q[COPY][2]} + {14'd0, gv_q[9]};
+          end
         end
       end
 
-      assign sets[106*j+58 +: 24] = gh_q;
-      assign sets[106*j+82 +: 24] = gv_q;
+      assign sets[106*j+58 +: 24] = {gh_q[24:10], gh_q[8:0]};
+      assign sets[106*j+82 +: 24] = {gv_q[24:10], gv_q[8:0]};
     end else begin : u_no_gradient
       assign sets[106*j+58 +: 48] = '0;
     end

@@ -4,7 +4,7 @@ module tb_kpse_accum_prune;
   import kpse_pkg::*;
 
   localparam int SPLITS = 5;
-  localparam int ACCUM_LATENCY = 2;
+  localparam int ACCUM_LATENCY = 3;
   localparam int RANDOM_NODES_DEFAULT = 3000;
 
   localparam int MODE_NOISE = 0;
