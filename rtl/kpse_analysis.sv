@@ -34,6 +34,23 @@ module kpse_analysis
   localparam int COLUMNS = 16;
   localparam logic [10:0] LAST_BEAT = 11'd2047;
 
+  // carry-save addition of three words, as {carry, sum}
+  function automatic logic [45:0] compress3(input logic [22:0] a, input logic [22:0] b, input logic [22:0] c);
+    logic [22:0] sum;
+    logic [22:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  // carry-save addition of four words, as {carry, sum}
+  function automatic logic [45:0] compress4(input logic [22:0] a, input logic [22:0] b, input logic [22:0] c,
+                                            input logic [22:0] d);
+    logic [45:0] first;
+    first = compress3(a, b, c);
+    return compress3(first[22:0], first[45:23], d);
+  endfunction
+
   // statistics of a block, in the order of the word
   typedef struct packed {
     logic [15:0] gv;
@@ -94,37 +111,81 @@ module kpse_analysis
   logic        e1_valid_q;
   tag_t        e1_tag_q;
   logic [10:0] e1_sum_q [4];
-  logic [19:0] e1_square_q [SAMPLES];
+  logic [22:0] e1_square_q [SAMPLES][2];
   logic [9:0]  e1_hdiff_q [SAMPLES-1];
   logic [9:0]  e1_vdiff_q [SAMPLES];
-  logic [19:0] square [SAMPLES];
+  logic [22:0] square_rows [SAMPLES][10];
+  logic [22:0] square_words [SAMPLES][6];
+  logic [45:0] square_first [SAMPLES][2];
+  logic [45:0] square_second [SAMPLES];
+  logic [45:0] square_pair [SAMPLES];
   logic [9:0]  hdiff [SAMPLES-1];
   logic [9:0]  vdiff [SAMPLES];
 
-  // sums of pairs
+  // sums of fours, as sum and carry words
   logic        e2_valid_q;
   tag_t        e2_tag_q;
-  logic [11:0] e2_sum_q [2];
-  logic [20:0] e2_sq_q [4];
-  logic [10:0] e2_gh_q [4];
-  logic [10:0] e2_gv_q [4];
+  logic [12:0] e2_sum_q [2];
+  logic [22:0] e2_sq_q [4];
+  logic [11:0] e2_gh_q [4];
+  logic [11:0] e2_gv_q [4];
+  logic [45:0] sq_quarters [4];
+  logic [45:0] sq_halves [2];
+  logic [45:0] sum_words;
+  logic [45:0] gh_words [2];
+  logic [45:0] gv_words [2];
 
-  // sums of fours
+  // row totals, as sum and carry words
   logic        e3_valid_q;
   tag_t        e3_tag_q;
-  logic [12:0] e3_sum_q;
-  logic [21:0] e3_sq_q [2];
-  logic [11:0] e3_gh_q [2];
-  logic [11:0] e3_gv_q [2];
+  logic [12:0] e3_sum_q [2];
+  logic [22:0] e3_sq_q [2];
+  logic [12:0] e3_gh_q [2];
+  logic [12:0] e3_gv_q [2];
+  logic [45:0] sq_words;
+  logic [45:0] gh_pair;
+  logic [45:0] gv_pair;
 
-  // row totals and the column base
+  // Add each row to its block column, eight or nine bits a cycle: digit 0
+  // in e4, digit 1 in e5 and the top of SQ in e6, each with the carry of the
+  // digit below. The column's partial sums are read a cycle ahead of e4.
   logic         e4_valid_q;
   tag_t         e4_tag_q;
-  logic [12:0]  e4_sum_q;
-  logic [22:0]  e4_sq_q;
-  logic [12:0]  e4_gh_q;
-  logic [12:0]  e4_gv_q;
   block_stats_t e4_base_q;
+  logic [12:0]  e4_sum_q [2];
+  logic [22:0]  e4_sq_q [2];
+  logic [12:0]  e4_gh_q [2];
+  logic [12:0]  e4_gv_q [2];
+  logic [9:0]   sum_digit0;
+  logic [9:0]   gh_digit0;
+  logic [9:0]   gv_digit0;
+  logic [10:0]  sq_digit0;
+
+  logic         e5_valid_q;
+  tag_t         e5_tag_q;
+  block_stats_t e5_base_q;
+  logic [4:0]   e5_sum_q [2];
+  logic [13:0]  e5_sq_q [2];
+  logic [4:0]   e5_gh_q [2];
+  logic [4:0]   e5_gv_q [2];
+  logic [9:0]   e5_sum_low_q;
+  logic [9:0]   e5_gh_low_q;
+  logic [9:0]   e5_gv_low_q;
+  logic [10:0]  e5_sq_low_q;
+  logic [7:0]   sum_digit1;
+  logic [7:0]   gh_digit1;
+  logic [7:0]   gv_digit1;
+  logic [10:0]  sq_digit1;
+
+  logic         e6_valid_q;
+  tag_t         e6_tag_q;
+  logic [7:0]   e6_sq_base_q;
+  logic [4:0]   e6_sq_q [2];
+  logic [15:0]  e6_sum_q;
+  logic [15:0]  e6_gh_q;
+  logic [15:0]  e6_gv_q;
+  logic [19:0]  e6_sq_low_q;
+  logic [7:0]   sq_digit2;
 
   // column partial sums
   block_stats_t partial_q [COLUMNS];
@@ -272,9 +333,29 @@ module kpse_analysis
   end
 
   // Square the samples and take the differences inside the block
+
+  // Row i of a square is p[i] * (4^i + (p >> (i + 1)) * 4^(i + 1)), the
+  // products of bit i with the bits above it counted twice. Rows i and i + 5
+  // occupy disjoint bits for i from 1 to 4, so ten rows make six words, and
+  // each square leaves as a sum and a carry word.
   always_comb begin
+    for (int k = 0; k < SAMPLES; k++) begin
+      for (int i = 0; i < 10; i++) begin
+        square_rows[k][i] = b1_sample_q[k][i] ? (23'(1) << (2 * i)) | (23'(b1_sample_q[k] >> (i + 1)) << (2 * i + 2))
+                                              : 23'd0;
+      end
+      square_words[k][0] = square_rows[k][0];
+      square_words[k][1] = square_rows[k][5];
+      for (int i = 1; i < 5; i++) begin
+        square_words[k][i + 1] = square_rows[k][i] | square_rows[k][i + 5];
+      end
+      square_first[k][0] = compress3(square_words[k][0], square_words[k][1], square_words[k][2]);
+      square_first[k][1] = compress3(square_words[k][3], square_words[k][4], square_words[k][5]);
+      square_second[k] = compress3(square_first[k][0][22:0], square_first[k][0][45:23], square_first[k][1][22:0]);
+      square_pair[k] = compress3(square_second[k][22:0], square_second[k][45:23], square_first[k][1][45:23]);
+    end
+
     for (int i = 0; i < SAMPLES; i++) begin
-      square[i] = b1_sample_q[i] * b1_sample_q[i];
       if (b1_tag_q.row == 3'd0) begin
         vdiff[i] = '0;
       end else if (b1_sample_q[i] >= b1_above_q[i]) begin
@@ -292,19 +373,45 @@ module kpse_analysis
     end
   end
 
-  // Sum the row in three adder levels, one a cycle. The samples start a
-  // level early, beside the squares.
+  // Sum the rows in carry-save form
+
+  // The words of a row total are each below the total, so no word
+  // overflows its field.
+  always_comb begin
+    for (int h = 0; h < 4; h++) begin
+      sq_quarters[h] = compress4(e1_square_q[2 * h][0], e1_square_q[2 * h][1], e1_square_q[2 * h + 1][0],
+                                 e1_square_q[2 * h + 1][1]);
+    end
+    for (int h = 0; h < 2; h++) begin
+      sq_halves[h] = compress4(sq_quarters[2 * h][22:0], sq_quarters[2 * h][45:23], sq_quarters[2 * h + 1][22:0],
+                               sq_quarters[2 * h + 1][45:23]);
+    end
+    sum_words = compress4(23'(e1_sum_q[0]), 23'(e1_sum_q[1]), 23'(e1_sum_q[2]), 23'(e1_sum_q[3]));
+    gh_words[0] = compress4(23'(e1_hdiff_q[0]), 23'(e1_hdiff_q[1]), 23'(e1_hdiff_q[2]), 23'(e1_hdiff_q[3]));
+    gh_words[1] = compress3(23'(e1_hdiff_q[4]), 23'(e1_hdiff_q[5]), 23'(e1_hdiff_q[6]));
+    gv_words[0] = compress4(23'(e1_vdiff_q[0]), 23'(e1_vdiff_q[1]), 23'(e1_vdiff_q[2]), 23'(e1_vdiff_q[3]));
+    gv_words[1] = compress4(23'(e1_vdiff_q[4]), 23'(e1_vdiff_q[5]), 23'(e1_vdiff_q[6]), 23'(e1_vdiff_q[7]));
+
+    sq_words = compress4(e2_sq_q[0], e2_sq_q[1], e2_sq_q[2], e2_sq_q[3]);
+    gh_pair = compress4(23'(e2_gh_q[0]), 23'(e2_gh_q[1]), 23'(e2_gh_q[2]), 23'(e2_gh_q[3]));
+    gv_pair = compress4(23'(e2_gv_q[0]), 23'(e2_gv_q[1]), 23'(e2_gv_q[2]), 23'(e2_gv_q[3]));
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       e1_valid_q <= 1'b0;
       e2_valid_q <= 1'b0;
       e3_valid_q <= 1'b0;
       e4_valid_q <= 1'b0;
+      e5_valid_q <= 1'b0;
+      e6_valid_q <= 1'b0;
     end else begin
       e1_valid_q <= b1_valid_q;
       e2_valid_q <= e1_valid_q;
       e3_valid_q <= e2_valid_q;
       e4_valid_q <= e3_valid_q;
+      e5_valid_q <= e4_valid_q;
+      e6_valid_q <= e5_valid_q;
     end
   end
 
@@ -314,54 +421,96 @@ module kpse_analysis
     for (int i = 0; i < 4; i++) begin
       e1_sum_q[i] <= {1'b0, b1_sample_q[2*i]} + {1'b0, b1_sample_q[2*i + 1]};
     end
-    e1_square_q <= square;
+    for (int k = 0; k < SAMPLES; k++) begin
+      e1_square_q[k][0] <= square_pair[k][22:0];
+      e1_square_q[k][1] <= square_pair[k][45:23];
+    end
     e1_hdiff_q <= hdiff;
     e1_vdiff_q <= vdiff;
 
     e2_tag_q <= e1_tag_q;
-    for (int i = 0; i < 4; i++) begin
-      e2_sq_q[i] <= {1'b0, e1_square_q[2*i]} + {1'b0, e1_square_q[2*i + 1]};
-      e2_gv_q[i] <= {1'b0, e1_vdiff_q[2*i]} + {1'b0, e1_vdiff_q[2*i + 1]};
-    end
-    for (int i = 0; i < 3; i++) begin
-      e2_gh_q[i] <= {1'b0, e1_hdiff_q[2*i]} + {1'b0, e1_hdiff_q[2*i + 1]};
-    end
-    e2_gh_q[3] <= {1'b0, e1_hdiff_q[6]};
-    for (int i = 0; i < 2; i++) begin
-      e2_sum_q[i] <= {1'b0, e1_sum_q[2*i]} + {1'b0, e1_sum_q[2*i + 1]};
+    e2_sum_q[0] <= sum_words[12:0];
+    e2_sum_q[1] <= sum_words[35:23];
+    for (int h = 0; h < 2; h++) begin
+      e2_sq_q[2 * h] <= sq_halves[h][22:0];
+      e2_sq_q[2 * h + 1] <= sq_halves[h][45:23];
+      e2_gh_q[2 * h] <= gh_words[h][11:0];
+      e2_gh_q[2 * h + 1] <= gh_words[h][34:23];
+      e2_gv_q[2 * h] <= gv_words[h][11:0];
+      e2_gv_q[2 * h + 1] <= gv_words[h][34:23];
     end
 
     e3_tag_q <= e2_tag_q;
-    e3_sum_q <= {1'b0, e2_sum_q[0]} + {1'b0, e2_sum_q[1]};
-    for (int i = 0; i < 2; i++) begin
-      e3_sq_q[i] <= {1'b0, e2_sq_q[2*i]} + {1'b0, e2_sq_q[2*i + 1]};
-      e3_gh_q[i] <= {1'b0, e2_gh_q[2*i]} + {1'b0, e2_gh_q[2*i + 1]};
-      e3_gv_q[i] <= {1'b0, e2_gv_q[2*i]} + {1'b0, e2_gv_q[2*i + 1]};
-    end
+    e3_sum_q <= e2_sum_q;
+    e3_sq_q[0] <= sq_words[22:0];
+    e3_sq_q[1] <= sq_words[45:23];
+    e3_gh_q[0] <= gh_pair[12:0];
+    e3_gh_q[1] <= gh_pair[35:23];
+    e3_gv_q[0] <= gv_pair[12:0];
+    e3_gv_q[1] <= gv_pair[35:23];
+  end
 
+  // Add the rows to their block columns
+
+  assign sum_digit0 = {2'd0, e4_base_q.sum[7:0]} + {2'd0, e4_sum_q[0][7:0]} + {2'd0, e4_sum_q[1][7:0]};
+  assign gh_digit0 = {2'd0, e4_base_q.gh[7:0]} + {2'd0, e4_gh_q[0][7:0]} + {2'd0, e4_gh_q[1][7:0]};
+  assign gv_digit0 = {2'd0, e4_base_q.gv[7:0]} + {2'd0, e4_gv_q[0][7:0]} + {2'd0, e4_gv_q[1][7:0]};
+  assign sq_digit0 = {2'd0, e4_base_q.sq[8:0]} + {2'd0, e4_sq_q[0][8:0]} + {2'd0, e4_sq_q[1][8:0]};
+
+  assign sum_digit1 = e5_base_q.sum[15:8] + {3'd0, e5_sum_q[0]} + {3'd0, e5_sum_q[1]} + {6'd0, e5_sum_low_q[9:8]};
+  assign gh_digit1 = e5_base_q.gh[15:8] + {3'd0, e5_gh_q[0]} + {3'd0, e5_gh_q[1]} + {6'd0, e5_gh_low_q[9:8]};
+  assign gv_digit1 = e5_base_q.gv[15:8] + {3'd0, e5_gv_q[0]} + {3'd0, e5_gv_q[1]} + {6'd0, e5_gv_low_q[9:8]};
+  assign sq_digit1 = {2'd0, e5_base_q.sq[17:9]} + {2'd0, e5_sq_q[0][8:0]} + {2'd0, e5_sq_q[1][8:0]}
+                     + {9'd0, e5_sq_low_q[10:9]};
+
+  assign sq_digit2 = e6_sq_base_q + {3'd0, e6_sq_q[0]} + {3'd0, e6_sq_q[1]} + {6'd0, e6_sq_low_q[19:18]};
+
+  assign total.sum = e6_sum_q;
+  assign total.gh = e6_gh_q;
+  assign total.gv = e6_gv_q;
+  assign total.sq = {sq_digit2, e6_sq_low_q[17:0]};
+
+  // digits and carries, qualified by the valid bits
+  always_ff @(posedge clk) begin
+    // Read the column's partial sums a cycle ahead of e4. The last write
+    // to this column was 16 beats earlier, so it has landed.
     e4_tag_q <= e3_tag_q;
-    e4_sum_q <= e3_sum_q;
-    e4_sq_q <= {1'b0, e3_sq_q[0]} + {1'b0, e3_sq_q[1]};
-    e4_gh_q <= {1'b0, e3_gh_q[0]} + {1'b0, e3_gh_q[1]};
-    e4_gv_q <= {1'b0, e3_gv_q[0]} + {1'b0, e3_gv_q[1]};
-
-    // Read the column's partial sums a cycle ahead of the add. The last
-    // write to this column was 16 beats earlier, so it has landed.
     if (e3_tag_q.row == 3'd0) begin
       e4_base_q <= '0;
     end else begin
       e4_base_q <= partial_q[e3_tag_q.column];
     end
+    e4_sum_q <= e3_sum_q;
+    e4_sq_q <= e3_sq_q;
+    e4_gh_q <= e3_gh_q;
+    e4_gv_q <= e3_gv_q;
+
+    e5_tag_q <= e4_tag_q;
+    e5_base_q <= e4_base_q;
+    for (int w = 0; w < 2; w++) begin
+      e5_sum_q[w] <= e4_sum_q[w][12:8];
+      e5_gh_q[w] <= e4_gh_q[w][12:8];
+      e5_gv_q[w] <= e4_gv_q[w][12:8];
+      e5_sq_q[w] <= e4_sq_q[w][22:9];
+    end
+    e5_sum_low_q <= sum_digit0;
+    e5_gh_low_q <= gh_digit0;
+    e5_gv_low_q <= gv_digit0;
+    e5_sq_low_q <= sq_digit0;
+
+    e6_tag_q <= e5_tag_q;
+    e6_sq_base_q <= e5_base_q.sq[25:18];
+    for (int w = 0; w < 2; w++) begin
+      e6_sq_q[w] <= e5_sq_q[w][13:9];
+    end
+    e6_sum_q <= {sum_digit1, e5_sum_low_q[7:0]};
+    e6_gh_q <= {gh_digit1, e5_gh_low_q[7:0]};
+    e6_gv_q <= {gv_digit1, e5_gv_low_q[7:0]};
+    e6_sq_low_q <= {sq_digit1, e5_sq_low_q[8:0]};
   end
 
-  // Add the row to its block column
-  assign total.sum = e4_base_q.sum + {3'd0, e4_sum_q};
-  assign total.sq = e4_base_q.sq + {3'd0, e4_sq_q};
-  assign total.gh = e4_base_q.gh + {3'd0, e4_gh_q};
-  assign total.gv = e4_base_q.gv + {3'd0, e4_gv_q};
-
   for (genvar column = 0; column < COLUMNS; column++) begin : gen_partial
-    assign partial_write[column] = e4_valid_q & (e4_tag_q.column == column) & (e4_tag_q.row != 3'd7);
+    assign partial_write[column] = e6_valid_q & (e6_tag_q.column == column);
 
     kpse_clock_gate u_gate (
       .clk    (clk),
@@ -389,12 +538,12 @@ module kpse_analysis
       end_written_q <= 1'b0;
       end_parity_q <= 1'b0;
     end else begin
-      stats_wr_en <= e4_valid_q & (e4_tag_q.row == 3'd7);
-      end_written_q <= e4_valid_q & e4_tag_q.last;
-      if (e4_valid_q) begin
-        stats_wr_bank <= e4_tag_q.parity;
-        stats_wr_addr <= {e4_tag_q.block_row, e4_tag_q.column};
-        end_parity_q <= e4_tag_q.parity;
+      stats_wr_en <= e6_valid_q & (e6_tag_q.row == 3'd7);
+      end_written_q <= e6_valid_q & e6_tag_q.last;
+      if (e6_valid_q) begin
+        stats_wr_bank <= e6_tag_q.parity;
+        stats_wr_addr <= {e6_tag_q.block_row, e6_tag_q.column};
+        end_parity_q <= e6_tag_q.parity;
       end
     end
   end
