@@ -191,8 +191,14 @@ module kpse_decide
 
   // Close the deepest node
 
+  // The closing node and its parent are selected by one-hot registers that
+  // follow open_count_q, so that no decoder lies before the subtractions.
   logic [2:0]  top;
   logic [2:0]  top_parent;
+  logic [2:0]  open_count_next;
+  logic [2:0]  top_next;
+  logic [MAX_DEPTH-1:0] top_select_q;
+  logic [MAX_DEPTH-1:0] parent_select_q;
   logic [7:0]  top_index;
   logic        top_best_valid;
   logic [23:0] top_best;
@@ -222,7 +228,7 @@ module kpse_decide
     parent_best = 24'd0;
     parent_sum = 24'd0;
     for (int level = 0; level < MAX_DEPTH; level++) begin
-      if (top == 3'(level)) begin
+      if (top_select_q[level]) begin
         top_index = level_index_q[level];
         top_best_valid = level_best_valid_q[level];
         top_best = level_best_q[level];
@@ -230,7 +236,7 @@ module kpse_decide
         top_origin = level_origin_q[level];
         top_last = level_last_q[level];
       end
-      if (top_parent == 3'(level)) begin
+      if (parent_select_q[level]) begin
         parent_own = level_own_q[level];
         parent_best = level_best_q[level];
         parent_sum = level_sum_q[level];
@@ -322,16 +328,30 @@ module kpse_decide
   logic [8:0] pop_count_q;
   logic       ctu_parity_q;
 
+  always_comb begin
+    if (do_close) begin
+      open_count_next = top;
+    end else if (do_open) begin
+      open_count_next = head_q.depth + 3'd1;
+    end else begin
+      open_count_next = open_count_q;
+    end
+  end
+
+  assign top_next = open_count_next - 3'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       open_count_q <= 3'd0;
+      top_select_q <= '0;
+      parent_select_q <= '0;
       pop_count_q <= 9'd0;
       ctu_parity_q <= 1'b0;
     end else begin
-      if (do_close) begin
-        open_count_q <= top;
-      end else if (do_open) begin
-        open_count_q <= head_q.depth + 3'd1;
+      open_count_q <= open_count_next;
+      for (int level = 0; level < MAX_DEPTH; level++) begin
+        top_select_q[level] <= top_next == 3'(level);
+        parent_select_q[level] <= (top_next == 3'd0) ? level == 0 : top_next - 3'd1 == 3'(level);
       end
       if (do_open) begin
         pop_count_q <= pop_count_q + 9'd1;
