@@ -219,6 +219,7 @@ module kpse_drain
   assign chosen = (record_depth == 3'd0) | (parent_chosen & (parent_split == record_group));
 
   logic [2:0]  place_depth_q;
+  logic [MAX_DEPTH-1:0] place_parent_select_q;
   logic [2:0]  place_group_q;
   logic [1:0]  place_ordinal_q;
   logic        place_chosen_q;
@@ -237,6 +238,9 @@ module kpse_drain
   always_ff @(posedge clk) begin
     if (record_valid_q) begin
       place_depth_q <= record_depth;
+      for (int level = 0; level < MAX_DEPTH; level++) begin
+        place_parent_select_q[level] <= parent == 3'(level);
+      end
       place_group_q <= record_group;
       place_ordinal_q <= ordinal;
       place_chosen_q <= chosen;
@@ -258,18 +262,14 @@ module kpse_drain
   logic       node_right_in;
   node_t      node;
 
-  logic [2:0] place_parent;
-
-  assign place_parent = (place_depth_q == 3'd0) ? 3'd0 : place_depth_q - 3'd1;
-
-  // select the parent's place
+  // select the parent's place, by a one-hot register taken with the record
   always_comb begin
     parent_x = 4'd0;
     parent_y = 4'd0;
     parent_log_w = 3'd0;
     parent_log_h = 3'd0;
     for (int level = 0; level < MAX_DEPTH; level++) begin
-      if (place_parent == 3'(level)) begin
+      if (place_parent_select_q[level]) begin
         parent_x = level_x_q[level];
         parent_y = level_y_q[level];
         parent_log_w = level_log_w_q[level];
@@ -469,7 +469,6 @@ module kpse_drain
             state_q <= STATE_IDLE;
             tree_done <= 1'b1;
             tree_done_parity <= ctu_parity_q;
-            ctu_count <= ctu_count + 16'd1;
           end
         end
         default: begin
@@ -477,10 +476,14 @@ module kpse_drain
             state_q <= STATE_IDLE;
             tree_done <= 1'b1;
             tree_done_parity <= ctu_parity_q;
-            ctu_count <= ctu_count + 16'd1;
           end
         end
       endcase
+      // Count a tree as its done pulse leaves, a cycle after its last beat,
+      // so that tree_tready does not reach the counter's carry chain.
+      if (tree_done) begin
+        ctu_count <= ctu_count + 16'd1;
+      end
     end
   end
 
