@@ -23,3 +23,15 @@ synth_e2_s2,2026-12-20,4493a8a,synthesis,2,49214,7678.9,-317.2,-66201.2,,,,"seed
 synth_e3_s2,2026-12-20,4493a8a,synthesis,3,49639,7737.4,-296.8,-69894.8,,,,"seed 2; 49,567 logic cells, 12,885 registers; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
 synth_e4_s2,2026-12-20,4493a8a,synthesis,4,49952,7789.4,-286.1,-56017.4,,,,"seed 2; 49,891 logic cells, 12,916 registers; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
 synth_e5_s2,2026-12-20,4493a8a,synthesis,5,49895,7798.1,-284.6,-50330.5,,,,"seed 2; 49,829 logic cells, 12,947 registers; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
+synth_t_e2_s0,2026-12-20,4e6acf9,synthesis,2,53174,8487.2,-208.1,-20262.1,,,,"seed 0; 53,121 logic cells, 15,029 registers; after the timing changes; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
+synth_t_e3_s0,2026-12-20,4e6acf9,synthesis,3,53543,8558.7,-216.8,-9069.7,,,,"seed 0; 53,500 logic cells, 15,101 registers; after the timing changes; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
+synth_t_e4_s0,2026-12-20,4e6acf9,synthesis,4,54039,8631.0,-208.4,-10119.4,,,,"seed 0; 53,942 logic cells, 15,173 registers; after the timing changes; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
+synth_t_e5_s0,2026-12-20,4e6acf9,synthesis,5,54498,8687.9,-208.6,-7265.7,,,,"seed 0; 54,442 logic cells, 15,245 registers; after the timing changes; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
+synth_t_e2_s1,2026-12-20,4e6acf9,synthesis,2,52781,8468.9,-208.0,-11750.4,,,,"seed 1; 52,750 logic cells, 15,029 registers; after the timing changes; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
+synth_t_e3_s1,2026-12-20,4e6acf9,synthesis,3,53252,8536.1,-213.7,-13109.0,,,,"seed 1; 53,203 logic cells, 15,101 registers; after the timing changes; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
+synth_t_e4_s1,2026-12-20,4e6acf9,synthesis,4,53874,8628.1,-264.8,-59719.6,,,,"seed 1; 53,811 logic cells, 15,173 registers; after the timing changes; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
+synth_t_e5_s1,2026-12-20,4e6acf9,synthesis,5,54554,8685.0,-214.1,-10488.2,,,,"seed 1; 54,495 logic cells, 15,245 registers; after the timing changes; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
+synth_t_e2_s2,2026-12-20,4e6acf9,synthesis,2,52815,8471.1,-208.0,-9400.2,,,,"seed 2; 52,773 logic cells, 15,029 registers; after the timing changes; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
+synth_t_e3_s2,2026-12-20,4e6acf9,synthesis,3,53359,8545.1,-209.6,-14850.4,,,,"seed 2; 53,298 logic cells, 15,101 registers; after the timing changes; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
+synth_t_e4_s2,2026-12-20,4e6acf9,synthesis,4,54385,8657.7,-214.0,-8282.9,,,,"seed 2; 54,339 logic cells, 15,173 registers; after the timing changes; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
+synth_t_e5_s2,2026-12-20,4e6acf9,synthesis,5,54369,8680.5,-165.4,-14702.4,,,,"seed 2; 54,320 logic cells, 15,245 registers; after the timing changes; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"

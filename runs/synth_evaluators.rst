@@ -84,11 +84,62 @@ larger than the spread between the counts (755 cells on the means), so the
 cell count alone separates the counts only weakly. The area moves little with
 the seed and rises with the count at every step.
 
+After the timing changes
+------------------------
+
+The changes that followed for timing (carry-save sums in the analysis, cost
+and SATD units, accumulator fields split over two cycles, the prune unit and
+the decision unit pipelined further) added about 2,300 registers. The same
+sweep on commit 4e6acf9 gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Evaluators
+     - Cells, seeds 0, 1, 2
+     - Cells, mean
+     - Registers
+     - Area, mean (um2)
+     - Worst slack, seed 0 (ps)
+   * - 2
+     - 53,174, 52,781, 52,815
+     - 52,923
+     - 15,029
+     - 8,476
+     - -208.1
+   * - 3
+     - 53,543, 53,252, 53,359
+     - 53,385
+     - 15,101
+     - 8,547
+     - -216.8
+   * - 4
+     - 54,039, 53,874, 54,385
+     - 54,099
+     - 15,173
+     - 8,639
+     - -208.4
+   * - 5
+     - 54,498, 54,554, 54,369
+     - 54,474
+     - 15,245
+     - 8,685
+     - -208.6
+
+Every count now lies 2,900 to 4,500 cells above 50,000, and 2 evaluators come
+nearest. The count still moves the size by only 1,550 cells (2.9%) from 2 to
+5, so no setting brings the block back to 50,000, while 2 evaluators take 5
+more cycles for each expanded node than 5 (6,870 against 5,590 cycles a CTU by
+the specification's Throughput table, 130 below the residual link). The
+recommendation therefore stays at ``EVALUATORS = 5``. If the count is to
+follow the nearest-50,000 rule as written, it becomes 2, and the bench's
+``bench_ctu_cycles`` must then be checked against 8,000 with the prune unit's
+new stages included.
+
 Not checked
 -----------
 
 The runs were not placed, so the counts hold no repair buffers, clock tree or
-scan cells, and the slack is no layout figure. The RTL of 4493a8a was the
-newest committed RTL. Units whose edits were still in progress in the
-working tree at the time (``kpse_eval``, ``kpse_prune``, ``kpse_cost``,
-``kpse_decide``, ``kpse_satd``) were taken as committed.
+scan cells, and the slack is no layout figure. Each sweep took the RTL as
+committed. At 4e6acf9 a further edit of ``kpse_prune`` was still in the
+working tree and is not in the second table.
