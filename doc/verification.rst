@@ -123,7 +123,9 @@ tree and the model's candidates. Runs end with ``BENCH PASS`` or
        65535 on the CTU, its halves and 40% of the other CUs.
      - Each CTU against the values in force at its first beat; the gain
        threshold compared as an unsigned value; SATD, costs and sums
-       saturated at 2^24 - 1.
+       saturated at 2^24 - 1. Costs are led by the rate and near additive,
+       so that a CU of CTU n priced with CTU n+1's LAMBDA (requests of
+       CTU n+1 go out while CTU n's last CUs are priced) changes the tree.
      - R2
    * - ``+test=reset_main +seed=4``
      - Non-reset register values, then ``rst_n`` for 12 cycles while CTU 1
@@ -165,7 +167,9 @@ tree and the model's candidates. Runs end with ``BENCH PASS`` or
      - R11
    * - ``+test=stalls +seed=9``
      - Random gaps on ``src_tvalid`` and ``res_valid``, ``req_ready`` and
-       ``tree_tready`` low at random, latency 1 to 300 cycles.
+       ``tree_tready`` low at random, latency 1 to 300 cycles; then
+       ``tree_tready`` held low for 20,000 cycles while three more CTUs
+       arrive (one of them 128x64).
      - Checks 1 to 3 under back-pressure.
      -
    * - ``+test=tlast +seed=10``

@@ -104,6 +104,7 @@ module kpse_tb;
   int src_gap_pct = 0;       // src_tvalid gaps
   int abandon_variant = 0;
   bit mild_costs = 1'b0;
+  bit rate_costs = 1'b0;
   int pe_extreme_pct = 0;    // CUs with the largest residuals and rate 65535
   bit verbose = 1'b0;
   bit trace = 1'b0;
@@ -196,6 +197,7 @@ module kpse_tb;
   logic [63:0] tree_got[$];
   int       n_removals = 0, n_nested = 0, n_nested_qt = 0, n_qt_rm = 0, n_bth_lower = 0, n_bth_rm = 0, n_inexp = 0;
   int       n_requests = 0;
+  int       n_overlap = 0;        // requests sent while CUs of a CTU with another LAMBDA wait for pricing
   bit       check_quadrants = 1'b0;
   int       quad_mask[int];   // by CTU number: quadrants with a request below 64x64
 
@@ -323,7 +325,12 @@ module kpse_tb;
         // often as it loses; now and then an extreme
         int bases[4] = '{6, 20, 60, 150};
         int base = bases[(int'(j.req[29:14]) * 7 + seed) % 4];
-        if (mild_costs) begin
+        if (rate_costs) begin
+          // the lambda run: the rate term leads and costs are near additive,
+          // so a CU priced with another CTU's LAMBDA changes the tree
+          j.amp = $urandom_range(0, 2);
+          j.rate = 5 + area * $urandom_range(40, 60);
+        end else if (mild_costs) begin
           // the workload: costs close to additive, so that few splits are
           // abandoned and the budget is spent
           j.amp = base - base / 5 + $urandom_range(0, 2 * base / 5);
@@ -467,6 +474,9 @@ module kpse_tb;
       if (!quad_mask.exists(num)) quad_mask[num] = 0;
       quad_mask[num] |= (1 << qd);
     end
+    // a request of one CTU while CUs of another with another LAMBDA are
+    // still to be priced: the snapshot must follow each CU
+    if (pe_q.size() > 0 && pe_q[0].m != m && pe_q[0].m.lambda != m.lambda) n_overlap++;
     pe_push(d, m, idx);
   endfunction
 
@@ -903,7 +913,8 @@ module kpse_tb;
   endtask
 
   function automatic void summary();
-    note($sformatf("residual beats held by res_ready: %0d cycles", res_stall_cycles));
+    note($sformatf("residual beats held by res_ready: %0d cycles; %0d requests while CUs of a CTU with another LAMBDA were outstanding",
+                   res_stall_cycles, n_overlap));
     note($sformatf("summary: %0d CTUs, %0d trees, %0d requests, at most %0d outstanding, %0d removals (%0d QT with queued children, %0d BT_H, %0d BT_H below the lower half, %0d nested (%0d QT in QT), %0d in expansion)",
              ctus_started, trees_total, n_requests, pe_max_outstanding, n_removals, n_qt_rm, n_bth_rm,
              n_bth_lower, n_nested, n_nested_qt, n_inexp));
@@ -977,6 +988,7 @@ module kpse_tb;
 
   task automatic run_lambda();
     watchdog_cycles = 80000;
+    rate_costs = 1'b1;
     send(IMG_MULTI);
     send(IMG_MIXED);
     send(IMG_SYMM);
