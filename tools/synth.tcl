@@ -44,6 +44,12 @@ if {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT)} {
 # constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# The port budgets count from the mean clock arrival at the registers, but
+# before the tree the SDC names the bare clocks, and synthesis would move the
+# ports by its own estimate of the tree (185 ps). Zero latency times the
+# ports from the register edge, as sign-off does.
+set_clock_latency 0 [get_clocks {clk reg_clk}]
+
 # Keep the clock gates that the RTL instantiates, also any whose enable is
 # constant, so that scan keeps its test enable on each gated branch.
 set clock_gates {}
