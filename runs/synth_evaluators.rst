@@ -140,6 +140,10 @@ Not checked
 -----------
 
 The runs were not placed, so the counts hold no repair buffers, clock tree or
-scan cells, and the slack is no layout figure. Each sweep took the RTL as
+scan cells, and the slack is no layout figure. Both sweeps timed the ports
+with the synthesis tool's own estimate of the clock tree. Synthesis now times
+them from the register edge, which added 389 cells (0.7%) at 5 evaluators on
+the RTL of 4e6acf9 with the prune edit below, and should move every count
+alike. Each sweep took the RTL as
 committed. At 4e6acf9 a further edit of ``kpse_prune`` was still in the
 working tree and is not in the second table.
