@@ -157,7 +157,11 @@ The block counts beats. A CTU ends at the beat with ``src_tlast`` or at beat
 2,047, whichever comes first. If ``src_tlast`` is high on an earlier beat, or
 low on beat 2,047, the CTU is in error: it is not searched, and the block
 sends a single error node for it (see Tree stream). The next beat starts a
-new CTU in either case, so a misplaced ``src_tlast`` costs one CTU.
+new CTU in either case, so a misplaced ``src_tlast`` costs one CTU. Note that
+the beat after a misplaced ``src_tlast`` is accepted before the block has
+seen the error, so it may be taken while ``CONTROL.HOLD`` is 1 or the next
+bank is still busy; it is held in the port registers until the CTU can
+start.
 
 ``src_tready`` is low while ``rst_n`` is asserted, while the main domain has
 not yet received the register image after a reset, while ``CONTROL.HOLD`` is 1

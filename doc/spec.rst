@@ -461,9 +461,14 @@ the port registers are placed and clocked within 30 ps of it.
 Each reset pin passes a two-flop synchronizer in its own domain, and every
 register resets synchronously, because ASAP7's scan flip-flops have no reset.
 The only signals that cross between the domains are the register image and
-the status words, held while the other side copies them, and the request and
-acknowledge toggles, each through a two-flop synchronizer. Every crossing
-path is bounded by a maximum delay of one destination period.
+the status words, held while the other side copies them, the request and
+acknowledge toggles, each through a two-flop synchronizer, and the register
+port's reset. The main domain's acknowledge toggle is reset by ``reg_rst_n``
+through a reset synchronizer of its own on ``clk``, not by ``rst_n``: if a
+reset of the main domain alone cleared it, it could fake an acknowledge, and
+the register side would load a new image while the main side copies the old
+one. So ``reg_rst_n`` must be asserted at power-on. Every crossing path is
+bounded by a maximum delay of one destination period.
 
 Clock gates are the kit's integrated clock gate cells behind
 ``kpse_clock_gate``. Their test enable is ``scan_en``, and the synchronized
@@ -570,7 +575,9 @@ Scan
 ----
 
 Every flip-flop is a scan flip-flop. There are nine chains: eight on ``clk``
-of about 1,250 flip-flops each and one on ``reg_clk``. No chain mixes clocks,
+of equal length and one on ``reg_clk``. With the pipelining that timing
+closure added, the design holds about 15,200 flip-flops, so a ``clk`` chain
+holds about 1,880 of them, against 1,250 in the first plan. No chain mixes clocks,
 and no chain ends on a synchronizer's first stage. The chains are stitched by
 placement, after a first global placement. In ``shift`` both clocks run at
-10 ns and ``scan_en`` is 1, so a chain of 1,250 flip-flops loads in 12.5 us.
+10 ns and ``scan_en`` is 1, so a chain of 1,880 flip-flops loads in 18.8 us.
