@@ -1093,7 +1093,8 @@ module kpse_tb;
     reg_wr(A_DIR, 16'h0000);
     send(IMG_EXACT);
     send(IMG_STRIPES);
-    send(IMG_EXACT);
+    send(IMG_SYMM);
+    send(IMG_TTBANDS);
     drain_all();
   endtask
 

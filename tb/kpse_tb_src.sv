@@ -165,10 +165,12 @@ package kpse_tb_src_pkg;
           end
         end
         IMG_SYMM: begin
-          int amp = $urandom_range(20, 255);
           /*verilator unroll_disable*/ for (int by = by0; by < by0 + nb; by++) begin
             /*verilator unroll_disable*/ for (int bx = bx0; bx < bx0 + nb; bx++) begin
               int m = 256 * (1 + $urandom_range(0, 2));
+              // up to the full range around 512, so that neighbours differ by
+              // more than 511 and every bit of the gradient sums is used
+              int amp = (m == 512) ? 511 : 255;
               int p[8][8];
               // orbits of (r, c) under the transpose and the point reflection:
               // +d on (r, c) and (c, r), -d on their reflections
