@@ -32,4 +32,4 @@ early-place: $(PNR_RUN)/8_detail.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_RUN)/8_detail.def --out $(BUILD)/signoff/early
 
 # continuous integration, as the README names it
-ci: test-model bench-signoff place check-place check-floorplan check-slices check-vt check-scan test-pnr-checks eqcheck-place early-place
+ci: test-model bench-mutants place check-place check-floorplan check-slices check-vt check-scan test-pnr-checks eqcheck-place early-place
