@@ -85,8 +85,9 @@ if {$overflow != 0} {
 }
 check_placement
 
-# The technology LEF has no antenna rules, so the check has nothing to
-# count; it stays in so that a kit with rules is checked.
+# The kit's LEFs hold no antenna rules and no diode cell, so the check has
+# nothing to count and nothing is repaired; it stays in so that a kit with
+# rules is checked.
 set antennas [check_antennas -report_file $run_dir/reports/groute_antenna.rpt]
 puts "antenna: $antennas violations on global routes"
 

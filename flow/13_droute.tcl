@@ -34,8 +34,9 @@ set violations $run_dir/reports/droute_violations.rpt
 detailed_route -output_drc $violations -bottom_routing_layer $signal_layer_bottom \
   -top_routing_layer $signal_layer_top -droute_end_iter $route_end_iteration -verbose 1
 
-# The technology LEF has no antenna rules, so the check has nothing to
-# count; it stays in so that a kit with rules is checked.
+# The kit's LEFs hold no antenna rules and no diode cell, so the check has
+# nothing to count and nothing is repaired; it stays in so that a kit with
+# rules is checked.
 set antennas [check_antennas -report_file $run_dir/reports/droute_antenna.rpt]
 puts "antenna: $antennas violations on detailed routes"
 
