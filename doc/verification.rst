@@ -109,10 +109,14 @@ tree and the model's candidates. Runs end with ``BENCH PASS`` or
        one: an isotropic CTU where only QT passes (DIR 31), and a CTU built
        so that TT_H leads each 64x64, BT_H its top band and BT_V that band's
        lower half. The engine takes a request only with none or one
-       outstanding, then freely with costs jittered.
+       outstanding, then freely with costs jittered; CTU 4 on multi-scale
+       detail with two or more funded splits at many nodes.
      - At least one QT removal that took queued children, one BT_H removal
-       that took descendants of the popped lower half, and one request
-       explained by two or more removals (nested).
+       that took descendants of the popped lower half, one QT abandoned
+       inside an abandoned QT within two requests (nested), and one removal
+       that left another funded split of the same parent queued (CTU 4,
+       whose engine prices the first child of a parent's first split as
+       the parent).
      - R1, R5, S2, S3
    * - ``+test=lambda +seed=3``
      - Six CTUs back to back; LAMBDA, the thresholds and EVAL_BUDGET
@@ -167,9 +171,10 @@ tree and the model's candidates. Runs end with ``BENCH PASS`` or
      - R11
    * - ``+test=stalls +seed=9``
      - Random gaps on ``src_tvalid`` and ``res_valid``, ``req_ready`` and
-       ``tree_tready`` low at random, latency 1 to 300 cycles; then
-       ``tree_tready`` held low for 20,000 cycles while three more CTUs
-       arrive (one of them 128x64).
+       ``tree_tready`` low at random, latency 1 to 300 cycles, seven CTUs
+       (one 120x112, one 128x64) each with a random LAMBDA and rates over
+       the whole 16-bit range; ``tree_tready`` held low for 20,000 cycles
+       while three CTUs arrive.
      - Checks 1 to 3 under back-pressure.
      -
    * - ``+test=tlast +seed=10``

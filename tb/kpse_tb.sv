@@ -105,6 +105,7 @@ module kpse_tb;
   int abandon_variant = 0;
   bit mild_costs = 1'b0;
   bit rate_costs = 1'b0;
+  bit scaled_rates = 1'b0;
   int pe_extreme_pct = 0;    // CUs with the largest residuals and rate 65535
   bit verbose = 1'b0;
   bit trace = 1'b0;
@@ -195,7 +196,7 @@ module kpse_tb;
   real      error_seen_time = 0.0;
   int       tree_pos = 0;
   logic [63:0] tree_got[$];
-  int       n_removals = 0, n_nested = 0, n_nested_qt = 0, n_qt_rm = 0, n_bth_lower = 0, n_bth_rm = 0, n_inexp = 0;
+  int       n_removals = 0, n_nested = 0, n_nested_qt = 0, n_other_kept = 0, n_qt_rm = 0, n_bth_lower = 0, n_bth_rm = 0, n_inexp = 0;
   int       n_requests = 0;
   int       n_overlap = 0;        // requests sent while CUs of a CTU with another LAMBDA wait for pricing
   bit       check_quadrants = 1'b0;
@@ -221,6 +222,7 @@ module kpse_tb;
     n_bth_lower += m.n_bth_below_lower;
     n_bth_rm += m.n_bth_removals;
     n_inexp += m.n_inexp;
+    n_other_kept += m.n_other_kept;
   endfunction
 
   // -------------------------------------------------------------------------
@@ -317,6 +319,24 @@ module kpse_tb;
         case (abandon_variant)
           0: j.rate = 64 * side;
           1: j.rate = 64 * side + $urandom_range(0, 8 * side) - 4 * side;
+          3: begin
+            // additive costs, except that the first child of the first split
+            // of a parent with two or more funded splits (and its subtree)
+            // costs as much as the parent: that split is abandoned after its
+            // first child while the parent's other splits stay queued
+            rec_c rc = j.m.recs[j.rec];
+            longint w = 1;
+            if (rc.c.parent >= 0) begin
+              rec_c pr = j.m.recs[rc.c.parent];
+              int first = 0;
+              for (int k = 5; k >= 1; k--) if (pr.split_mask[k]) first = k;
+              w = pr.weight;
+              if ($countones(pr.split_mask) >= 2 && rc.c.psplit == first && rc.c.cidx == 0 && !pr.c.forced)
+                w = pr.weight * ((longint'(1) << (pr.c.lw + pr.c.lh)) / area);
+            end
+            rc.weight = w;
+            j.rate = (2 * area * w > 65535) ? 65535 : int'(2 * area * w);
+          end
           default: j.rate = 10 + area * $urandom_range(20, 40);
         endcase
       end
@@ -325,7 +345,13 @@ module kpse_tb;
         // often as it loses; now and then an extreme
         int bases[4] = '{6, 20, 60, 150};
         int base = bases[(int'(j.req[29:14]) * 7 + seed) % 4];
-        if (rate_costs) begin
+        if (scaled_rates) begin
+          // rates over the whole 16-bit range (a scale a CTU), near additive
+          int scale = ((int'(j.req[29:14]) * 97 + seed * 31) % 240) + 16;
+          int r = area * scale + $urandom_range(0, 2 * scale) - scale;
+          j.amp = $urandom_range(0, 8);
+          j.rate = (r > 65535) ? 65535 : r;
+        end else if (rate_costs) begin
           // the lambda run: the rate term leads and costs are near additive,
           // so a CU priced with another CTU's LAMBDA changes the tree
           j.amp = $urandom_range(0, 2);
@@ -915,9 +941,9 @@ module kpse_tb;
   function automatic void summary();
     note($sformatf("residual beats held by res_ready: %0d cycles; %0d requests while CUs of a CTU with another LAMBDA were outstanding",
                    res_stall_cycles, n_overlap));
-    note($sformatf("summary: %0d CTUs, %0d trees, %0d requests, at most %0d outstanding, %0d removals (%0d QT with queued children, %0d BT_H, %0d BT_H below the lower half, %0d nested (%0d QT in QT), %0d in expansion)",
+    note($sformatf("summary: %0d CTUs, %0d trees, %0d requests, at most %0d outstanding, %0d removals (%0d QT with queued children, %0d BT_H, %0d BT_H below the lower half, %0d nested (%0d QT in QT), %0d in expansion, %0d leaving another split of the parent queued)",
              ctus_started, trees_total, n_requests, pe_max_outstanding, n_removals, n_qt_rm, n_bth_rm,
-             n_bth_lower, n_nested, n_nested_qt, n_inexp));
+             n_bth_lower, n_nested, n_nested_qt, n_inexp, n_other_kept));
   endfunction
 
   // -------------------------------------------------------------------------
@@ -944,7 +970,7 @@ module kpse_tb;
   endtask
 
   task automatic run_abandon();
-    watchdog_cycles = 90000;
+    watchdog_cycles = 110000;
     pe_policy = POL_ABANDON;
     reg_wr(A_FLAT, 16'h0000);
     reg_wr(A_GAIN, 16'h0000);
@@ -980,7 +1006,16 @@ module kpse_tb;
     reg_wr(A_GAIN, RST_GAIN);
     reg_wr(A_DIR, RST_DIR);
     send(IMG_MULTI);
+    wait_trees(4);
+    // CTU 4: a parent's first split abandoned while its other funded
+    // splits are queued; only the abandoned split may be removed
+    abandon_variant = 3;
+    pe_max_jobs = 2;
+    pe_lat_min = 8;
+    pe_lat_max = 8;
+    send(IMG_MULTI);
     drain_all();
+    if (n_other_kept == 0) fail("no split was abandoned while another split of its parent was queued");
     if (n_qt_rm == 0) fail("no QT was abandoned with children still queued");
     if (n_bth_lower == 0) fail("no BT_H was abandoned with the lower half's descendants queued");
     if (n_nested_qt == 0) fail("no QT abandoned inside an abandoned QT within two requests was seen");
@@ -1180,6 +1215,8 @@ module kpse_tb;
   endtask
 
   task automatic run_stalls();
+    int kinds[7] = '{IMG_MULTI, IMG_MIXED, IMG_HBANDS, IMG_BLOCKS, IMG_VBANDS, IMG_CHECKER, IMG_SYMM};
+    logic [7:0] tusers[7] = '{8'hFF, 8'hDE, 8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'h7F};
     watchdog_cycles = 120000;
     pe_lat_min = 1;
     pe_lat_max = 300;
@@ -1187,20 +1224,30 @@ module kpse_tb;
     req_stall_pct = 45;
     tree_stall_pct = 60;
     src_gap_pct = 30;
+    scaled_rates = 1'b1;
     reg_wr(A_BUDGET, 16'h0400);
-    send(IMG_MULTI);
-    send(IMG_MIXED, 8'hDE);
-    send(IMG_NOISE);
-    send(IMG_BLOCKS);
-    // then the tree stream held for a long time while three more CTUs
-    // arrive, so that the back end fills up
-    wait_trees(2);
-    tree_stall_pct = 100;
-    send(IMG_VBANDS);
-    send(IMG_CHECKER);
-    send(IMG_SYMM, 8'h7F);
-    wait_cycles(20000);
-    tree_stall_pct = 60;
+    reg_wr(A_LAMBDA, 16'($urandom));
+    foreach (kinds[i]) begin
+      if (i > 0) begin
+        // a random LAMBDA for each CTU, written while the one before arrives
+        while (ctus_started < i) @(posedge clk);
+        wait_cycles(100);
+        reg_wr(A_LAMBDA, 16'($urandom));
+      end
+      if (i == 4) begin
+        // the tree stream held for 20,000 cycles while three more CTUs
+        // arrive, so that the back end fills up
+        wait_trees(2);
+        tree_stall_pct = 100;
+        fork
+          begin
+            wait_cycles(20000);
+            tree_stall_pct = 60;
+          end
+        join_none
+      end
+      send(kinds[i], tusers[i]);
+    end
     drain_all();
   endtask
 

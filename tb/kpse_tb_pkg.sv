@@ -131,6 +131,8 @@ package kpse_tb_pkg;
     // best tree
     longint best_cost;
     int     best_split;
+    // cost weight that the bench's engine gives the CU (abandonment run)
+    longint weight;
     function new();
       /*verilator unroll_disable*/ for (int s = 0; s < 6; s++) begin
         /*verilator unroll_disable*/ for (int k = 0; k < 4; k++) begin
@@ -147,6 +149,7 @@ package kpse_tb_pkg;
       cost = 0;
       cost_cycle = 0;
       forced_split = 0;
+      weight = 1;
     endfunction
   endclass
 
@@ -250,6 +253,7 @@ package kpse_tb_pkg;
     int     n_bth_below_lower;   // BT_H removals that took descendants of the popped lower half
     int     n_bth_removals;
     int     n_inexp;             // removals that took children of the candidate in expansion
+    int     n_other_kept;        // removals that left another funded split of the parent queued
     string  log_lines[$];
 
     // tree
@@ -282,6 +286,7 @@ package kpse_tb_pkg;
       n_bth_below_lower = 0;
       n_bth_removals = 0;
       n_inexp = 0;
+      n_other_kept = 0;
       priced_blocks = 0;
       n8x8 = 0;
     endfunction
@@ -700,6 +705,13 @@ package kpse_tb_pkg;
         end
       end
       recs[P].abandoned_mask |= (1 << s);
+      begin
+        bit kept = 1'b0;
+        foreach (q[i])
+          for (int s2 = 1; s2 <= 5; s2++)
+            if (s2 != s && recs[P].split_mask[s2] && descends(q[i], P, s2)) kept = 1'b1;
+        if (kept) n_other_kept++;
+      end
       foreach (rm_p[k]) begin
         if ((rec_descends(P, rm_p[k], rm_s[k]) || rec_descends(rm_p[k], P, s)) &&
             n_followed - rm_at[k] <= 2) begin
