@@ -199,12 +199,19 @@ check that was run passed::
    PASS  clocks       16 of 16 items passed, 2094 s
    figures: ... setup_slack_ns=0.072025 hold_slack_ns=0.010591
 
+The GDS merged from its DEF passed both decks, with the SRAMs as black boxes
+taken by their LEF pins::
+
+   PASS  lvs          7 of 7 items passed, 128 s
+   PASS  drc          3 of 3 items passed, 631 s
+           note: the deck ran on 52 of the die's 260 windows; --seed draws others
+
 Not checked
 -----------
 
 On ``route_main_3`` sign-off's constraint checks (sdc, constrained,
-exceptions) were not run again, nor the drop on the routed grid, power, DRC
-and LVS of the GDS. The fast SIMPLE RVT library skips the A-to-Y arcs of four
+exceptions) were not run again, nor the drop on the routed grid and power.
+DRC covered 52 of the 260 windows of the die. The fast SIMPLE RVT library skips the A-to-Y arcs of four
 XOR and XNOR cells (STA-1122). The timing views leave out the exceptions with
 ``-to`` (LPN-0006), so they may be tighter than the block, and neither view
 was read back at a parent level. Both SPEF files come from the one set of
