@@ -970,7 +970,7 @@ module kpse_tb;
   endtask
 
   task automatic run_abandon();
-    watchdog_cycles = 110000;
+    watchdog_cycles = 150000;
     pe_policy = POL_ABANDON;
     reg_wr(A_FLAT, 16'h0000);
     reg_wr(A_GAIN, 16'h0000);
@@ -1014,6 +1014,26 @@ module kpse_tb;
     pe_lat_min = 8;
     pe_lat_max = 8;
     send(IMG_MULTI);
+    wait_trees(5);
+    // CTU 5: the same costs with a latency of 300 cycles and no limit but
+    // the block's: abandonments arrive after the search has left the split
+    // and must remove nothing of the parent's other splits
+    pe_max_jobs = 1000;
+    pe_lat_min = 300;
+    pe_lat_max = 300;
+    send(IMG_MULTI);
+    wait_trees(6);
+    // CTU 6: a small sample budget, so that the allowances that a removal
+    // passes on decide what the next candidates fund
+    abandon_variant = 0;
+    pe_max_jobs = 1;
+    pe_lat_min = 8;
+    pe_lat_max = 8;
+    reg_wr(A_FLAT, 16'h0000);
+    reg_wr(A_GAIN, 16'h0000);
+    reg_wr(A_DIR, 16'h001F);
+    reg_wr(A_BUDGET, 16'h0380);
+    send(IMG_EXACT);
     drain_all();
     if (n_other_kept == 0) fail("no split was abandoned while another split of its parent was queued");
     if (n_qt_rm == 0) fail("no QT was abandoned with children still queued");
