@@ -19,3 +19,6 @@ report_tns
 report_design_area
 
 save_stage 8_detail
+
+# write the placed netlist for the equivalence check
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $run_dir/8_detail.v
