@@ -110,7 +110,10 @@ tree and the model's candidates. Runs end with ``BENCH PASS`` or
        so that TT_H leads each 64x64, BT_H its top band and BT_V that band's
        lower half. The engine takes a request only with none or one
        outstanding, then freely with costs jittered; CTU 4 on multi-scale
-       detail with two or more funded splits at many nodes.
+       detail with two or more funded splits at many nodes; CTU 5 the same
+       with a latency of 300 cycles, so that abandonments arrive after the
+       search has left the split; CTU 6 at EVAL_BUDGET 0x0380, where the
+       allowances that a removal passes on decide what is funded next.
      - At least one QT removal that took queued children, one BT_H removal
        that took descendants of the popped lower half, one QT abandoned
        inside an abandoned QT within two requests (nested), and one removal
