@@ -33,3 +33,19 @@ early-place: $(PNR_RUN)/8_detail.odb
 
 # continuous integration, as the README names it
 ci: test-model bench-mutants place check-place check-floorplan check-slices check-vt check-scan test-pnr-checks eqcheck-place early-place
+
+# full sign-off of the routed design, then the project's own checks
+SIGNOFF_OWN = scan-shift reset-xcheck check-vt check-keepout check-floorplan check-slices
+.PHONY: signoff signoff-own
+signoff: $(PNR_FINAL)/final.gds
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/kpse
+	$(MAKE) --no-print-directory signoff-own
+
+signoff-own:
+	@failed=""; \
+	for target in $(SIGNOFF_OWN) "clock-report CLOCK_STAGE=14_final"; do \
+	  echo "own check: $$target"; \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
