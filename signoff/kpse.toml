@@ -31,3 +31,34 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; scan_en is 0 in functional mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req_toggle_q", "u_regs.ack_toggle_q"]
+reason = "request and acknowledge toggles of the register image handshake, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.send_image_q", "u_regs.status_held_q", "u_regs.ctu_count_held_q"]
+reason = "held words of the image handshake, unchanged while the other side may copy them and copied only when the synchronized toggle shows a new round"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.stage_q"]
+modes = ["func"]
+reason = "main reset pin, asynchronous, into its two-flop reset synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_rst_sync.stage_q"]
+modes = ["func"]
+reason = "register port reset pin, asynchronous, into its two-flop reset synchronizer on reg_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reg_rst_sync.stage_q[1]"]
+to = ["u_regs.u_handshake_rst_sync.stage_q"]
+modes = ["func"]
+reason = "the register port's reset also clears the acknowledge toggle on clk, through a reset synchronizer of its own, so that a reset of the main domain alone cannot fake an acknowledge"
