@@ -886,8 +886,8 @@ module kpse_tb;
     end
   end
 
-  task automatic send(int kind, logic [7:0] tuser = 8'hFF, int tlast_at = 2047);
-    src_ctu s = new(kind, tuser, tlast_at);
+  task automatic send(int kind, logic [7:0] tuser = 8'hFF, int tlast_at = 2047, int param = 16);
+    src_ctu s = new(kind, tuser, tlast_at, param);
     src_q.push_back(s);
   endtask
 
@@ -1044,10 +1044,12 @@ module kpse_tb;
   task automatic run_lambda();
     watchdog_cycles = 80000;
     rate_costs = 1'b1;
+    // (CTUs 1 and 3 have 16 GV = T GH in every node, for the T that they
+    // take: every direction check of BT_H and TT_H is decided by equality)
     send(IMG_MULTI);
-    send(IMG_MIXED);
+    send(IMG_RATIO, 8'hFF, 2047, 8);
     send(IMG_SYMM);
-    send(IMG_VBANDS);
+    send(IMG_RATIO, 8'hFF, 2047, 20);
     send(IMG_BLOCKS);
     send(IMG_MULTI);
     // while CTU 0 is searched and CTU 1 arrives: values for CTU 2
@@ -1203,13 +1205,15 @@ module kpse_tb;
     reg_wr(A_DIR, 16'h0003);
     reg_wr(A_BUDGET, 16'h0100);
     send(IMG_MULTI);
-    while (ctus_started < 1) @(posedge clk);
+    send(IMG_NOISE);
+    send(IMG_RAMP, 8'h37);
+    while (ctus_started < 3) @(posedge clk);
     wait_cycles(200);
     reg_wr(A_BUDGET, 16'h0A00);
     reg_wr(A_LAMBDA, 16'h00C0);
     send(IMG_MIXED);
     // reads of STATUS and CTU_COUNT while trees complete
-    while (trees_done < 2) begin
+    while (trees_done < 4) begin
       reg_check(A_COUNT);
       reg_check(A_STATUS);
     end

@@ -20,6 +20,8 @@ package kpse_tb_src_pkg;
   localparam int IMG_CHECKER = 10; // checkerboards at 64, 32, 16 and 8 samples: QT ranks first (8x8-heavy)
   localparam int IMG_SYMM    = 12; // block means 256/512/768 with detail symmetric about the
                                    // diagonal: GH = GV in every block and node
+  localparam int IMG_RATIO   = 13; // ramps 16k per column and Tk per row in every block: 16 GV = T GH
+                                   // in every node (T the parameter), on random block levels
   localparam int IMG_TTBANDS = 11; // a quadrant checker, TT_H bands in each 64x64, BT_H halves in
                                    // the top band and column halves in its lower half
 
@@ -32,10 +34,12 @@ package kpse_tb_src_pkg;
     logic [7:0]  tuser;
     int          tlast_at;    // beat with src_tlast: 2047, earlier (error) or -1 (missing)
     int          kind;
+    int          param;
     string       name;
 
-    function new(int kind, logic [7:0] tuser = 8'hFF, int tlast_at = 2047);
+    function new(int kind, logic [7:0] tuser = 8'hFF, int tlast_at = 2047, int param = 16);
       this.kind = kind;
+      this.param = param;
       this.tuser = tuser;
       this.tlast_at = tlast_at;
       this.name = "";
@@ -187,6 +191,18 @@ package kpse_tb_src_pkg;
               end
               /*verilator unroll_disable*/ for (int r = 0; r < 8; r++) begin
                 /*verilator unroll_disable*/ for (int c = 0; c < 8; c++) put(8 * by + r, 8 * bx + c, p[r][c]);
+              end
+            end
+          end
+        end
+        IMG_RATIO: begin
+          int k = $urandom_range(1, 2);
+          /*verilator unroll_disable*/ for (int by = by0; by < by0 + nb; by++) begin
+            /*verilator unroll_disable*/ for (int bx = bx0; bx < bx0 + nb; bx++) begin
+              int m = $urandom_range(0, 1023 - k * (16 * 7 + param * 7));
+              /*verilator unroll_disable*/ for (int r = 0; r < 8; r++) begin
+                /*verilator unroll_disable*/ for (int c = 0; c < 8; c++)
+                  put(8 * by + r, 8 * bx + c, m + k * (16 * c + param * r));
               end
             end
           end
