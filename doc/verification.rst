@@ -124,7 +124,10 @@ tree and the model's candidates. Runs end with ``BENCH PASS`` or
    * - ``+test=lambda +seed=3``
      - Six CTUs back to back; LAMBDA, the thresholds and EVAL_BUDGET
        written in the middle of CTUs 1, 2 and 3, while two CTUs are in
-       flight; CTU 4 with GAIN_THRESHOLD 0x8800 and LAMBDA 0xFFFF; CTU 5
+       flight; CTUs 1, 2 and 3 are built so that every direction check is
+       decided by equality at the DIR_THRESHOLD they take (ramps with
+       16 GV = T GH at T 8 and 20, detail symmetric about the diagonal at
+       T 16); CTU 4 with GAIN_THRESHOLD 0x8800 and LAMBDA 0xFFFF; CTU 5
        with LAMBDA 0xFFFF and the largest residuals (1023 and -1024 in a
        bent pattern, every Hadamard coefficient at its largest) and rate
        65535 on the CTU, its halves and 40% of the other CUs.
@@ -166,7 +169,8 @@ tree and the model's candidates. Runs end with ``BENCH PASS`` or
      - Every register read after reset; four patterns written to every
        read-write register and read back; EVAL_BUDGET 0x00FF, 0x0100,
        0x0000, 0x0101, 0x0080; writes to STATUS, CTU_COUNT and all unused
-       addresses; a CTU at the least budget and one above the reset value;
+       addresses; three CTUs at the least budget (two whole, one 64x32), and
+       two above the reset value;
        reads during traffic; CONTROL.HOLD.
      - Read values (DIR_THRESHOLD reads back all 16 bits, CONTROL bit 0
        only); no CTU taken while HOLD is 1, one taken after; STATUS and
