@@ -41,6 +41,12 @@ with the timing aimed at sign-off.
      - +3.6
      - 66,015
      - 0
+   * - ``route_main_4``
+     - 55,178 cells, 15,427 registers, synthesized afresh
+     - +42.6
+     - +4.7
+     - 70,458
+     - 0
 
 Repair behind the tree
 ----------------------
@@ -206,12 +212,25 @@ taken by their LEF pins::
    PASS  drc          3 of 3 items passed, 631 s
            note: the deck ran on 52 of the die's 260 windows; --seed draws others
 
+The netlist synthesized afresh (``route_main_4``, -215.5 ps at synthesis and
+-89.6 ps after placement) went through every stage from the floorplan at the
+same settings and passed the same checks and both decks::
+
+   PASS  drc          3 of 3 items passed
+   PASS  clocks       16 of 16 items passed, 1125 s
+   figures: die_area_um2=25545 core_area_um2=24041 cell_area_um2=11309 wire_length_um=4.5471e+05
+            period_ns=1 setup_slack_ns=0.1041 hold_slack_ns=0.009278
+
+Its ``clk`` tree reaches the registers at 257.3 ps (slow) and 151.3 ps (fast)
+on average, spread over 27.1 and 17.8 ps, and its port registers lie within
+8.6 ps of the mean. This layout is the hand-off in ``build/pnr``.
+
 Not checked
 -----------
 
-On ``route_main_3`` sign-off's constraint checks (sdc, constrained,
-exceptions) were not run again, nor the drop on the routed grid and power.
-DRC covered 52 of the 260 windows of the die. The fast SIMPLE RVT library skips the A-to-Y arcs of four
+On ``route_main_3`` and ``route_main_4`` sign-off's constraint checks (sdc,
+constrained, exceptions) were not run again, nor the drop on the routed grid
+and power. DRC covered about a fifth of the die's windows. The fast SIMPLE RVT library skips the A-to-Y arcs of four
 XOR and XNOR cells (STA-1122). The timing views leave out the exceptions with
 ``-to`` (LPN-0006), so they may be tighter than the block, and neither view
 was read back at a parent level. Both SPEF files come from the one set of

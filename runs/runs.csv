@@ -26,7 +26,7 @@ synth_e5_s2,2026-12-20,4493a8a,synthesis,5,49895,7798.1,-284.6,-50330.5,,,,"seed
 route_trial,2026-12-20,8d94814,detailed route,4,74529,10484.3,0.0,0.0,6.7,0,0,"netlist in progress of 50,014 cells, chains not stitched; setup +12.1 ps at the slow corner on extracted wires; an M5 strip beside the register file pins took the router from 329 violations to 0 (First routed layouts)"
 route_main_1,2026-12-20,c2e75f1,detailed route,4,66429,10295.6,0.0,0.0,4.8,0,0,"netlist of main_6, 49,465 cells; setup +10.5 ps; register file clock 31 ps after the register mean (First routed layouts)"
 route_main_2,2026-12-20,101d509,detailed route,4,65925,10231.7,0.0,0.0,5.2,0,0,"a clock buffer for each SRAM pin; setup +22.3 ps; clk 290.9 ps at the slow corner, spread 19.9 ps; sign-off timing passed but for 92 unbuffered ports, with 88.5 ps setup and 9.1 ps hold (First routed layouts)"
-route_main_3,2026-12-20,48896f8,detailed route,4,66015,10252.1,0.0,0.0,3.6,0,0,"444 port buffers; setup +27.3 ps; port registers within 9.9 ps of the mean clock arrival; keep-out clean; sign-off placement, grid, routing, macros, electrical, slack, clocks, drc and lvs passed with 72.0 ps setup and 10.6 ps hold; the hand-off in build/pnr (First routed layouts)"
+route_main_3,2026-12-20,48896f8,detailed route,4,66015,10252.1,0.0,0.0,3.6,0,0,"444 port buffers; setup +27.3 ps; port registers within 9.9 ps of the mean clock arrival; keep-out clean; sign-off placement, grid, routing, macros, electrical, slack, clocks, drc and lvs passed with 72.0 ps setup and 10.6 ps hold; (First routed layouts)"
 synth_t_e2_s0,2026-12-20,4e6acf9,synthesis,2,53174,8487.2,-208.1,-20262.1,,,,"seed 0; 53,121 logic cells, 15,029 registers; after the timing changes; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
 synth_t_e3_s0,2026-12-20,4e6acf9,synthesis,3,53543,8558.7,-216.8,-9069.7,,,,"seed 0; 53,500 logic cells, 15,101 registers; after the timing changes; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
 synth_t_e4_s0,2026-12-20,4e6acf9,synthesis,4,54039,8631.0,-208.4,-10119.4,,,,"seed 0; 53,942 logic cells, 15,173 registers; after the timing changes; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
@@ -39,3 +39,4 @@ synth_t_e2_s2,2026-12-20,4e6acf9,synthesis,2,52815,8471.1,-208.0,-9400.2,,,,"see
 synth_t_e3_s2,2026-12-20,4e6acf9,synthesis,3,53359,8545.1,-209.6,-14850.4,,,,"seed 2; 53,298 logic cells, 15,101 registers; after the timing changes; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
 synth_t_e4_s2,2026-12-20,4e6acf9,synthesis,4,54385,8657.7,-214.0,-8282.9,,,,"seed 2; 54,339 logic cells, 15,173 registers; after the timing changes; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
 synth_t_e5_s2,2026-12-20,4e6acf9,synthesis,5,54369,8680.5,-165.4,-14702.4,,,,"seed 2; 54,320 logic cells, 15,245 registers; after the timing changes; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
+route_main_4,2026-12-20,1b8bb7f,detailed route,4,70458,11309.3,0.0,0.0,4.7,0,0,"netlist of 55,178 cells and 15,427 registers, -215.5 ps at synthesis and -89.6 ps after placement; setup +42.6 ps; clk 257.3 ps at the slow corner, spread 27.1 ps; port registers within 8.6 ps of the mean; sign-off placement, grid, routing, macros, electrical, slack, clocks, drc and lvs passed with 104.1 ps setup and 9.3 ps hold; the hand-off in build/pnr (First routed layouts)"

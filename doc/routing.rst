@@ -1,0 +1,178 @@
+Kolkwitzia-PSE clock tree and routing
+=====================================
+
+The placed design of ``kpse`` is finished in six more stages: the clock
+trees, timing repair behind them, global routing with its repair, filler,
+detailed routing and the final database. Each stage is a Tcl script in
+``flow/`` (``9_cts.tcl`` to ``14_final.tcl``) that reads the database of the
+stage before and saves its own, with a DEF beside it. Their settings stand in
+``flow/route_settings.tcl``, after those of the placement stages. Every stage
+loads the slow (SS) and the fast (FF) Liberty as two corners and times the
+design under the functional constraints, so setup is repaired at the slow
+corner and hold at both. The make targets, and the router that runs them, are
+described under ``tools/``.
+
+Running the flow
+----------------
+
+``make route`` runs every stage that is out of date, from the floorplan on,
+and copies the final DEF and database to ``build/pnr``, where sign-off reads
+them. ``make gds`` merges the GDS and ``make views`` writes the views for a
+parent level. ``make clock-report CLOCK_STAGE=14_final`` measures the clock
+trees of the final layout, and ``make check-keepout`` checks its keep-out.
+You can route another netlist in another folder:
+
+.. code-block:: sh
+
+   make route gds views PNR_RUN=build/pnr/trial PNR_NETLIST=build/pnr/trial/kpse.v
+
+Detailed routing starts only when global routing has left no overflow and
+setup at the slow corner is within 20 ps of met. Otherwise the stage stops
+with the reason. ``PNR_ROUTE_TRIAL=1`` routes such a layout anyway, for a look
+at its wires.
+
+Clock trees
+-----------
+
+Both clocks get a tree of LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12f``
+under a ``BUFx16f`` root) with a skew limit of 20 ps. Clock wires are
+estimated on M5, whose resistance is a third of the platform's default clock
+wire. Before the tree, every data port gets a buffer between it and its
+logic, as sign-off asks.
+
+The six SRAM clock pins are taken off ``clk`` before the tree is built and
+hung on it afterwards. For each pin the stage finds the nearest register on
+an ungated leaf of ``clk`` and adds a buffer beside the SRAM pin, fed from the
+parent of that register's leaf buffer. The SRAM is then clocked at the depth
+of its neighbouring registers rather than on a macro tree of its own.
+
+Behind the tree the functional constraints are read again, so that the port
+budgets count from the mean clock arrival of the built tree, and setup and
+hold are repaired with a hold margin of 5 ps. Most hold buffers go on the
+scan chains, whose scan input checks the functional mode keeps.
+
+Routing
+-------
+
+Signals are routed on M2 to M7, with M1 for the cell pins. M8 and M9 carry
+the supplies alone. The global router's capacity is cut by these shares,
+chosen from the congestion map of the first routes. The only crowded spot is
+at the residual pins on the south edge, short of horizontal tracks, so M4 and
+M6 keep their whole capacity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - Cut
+     - 0.15
+     - 0.10
+     - 0
+     - 0.10
+     - 0
+     - 0.10
+
+The register file's M4 pins stand three tracks apart, next to the macro's own
+M4 supply rails. M5 is blocked for 0.4 um outside its pin edge, so that the
+wires leave the pins on M4 and their vias stagger further out. After repair
+on the global routes, a layout with overflow is routed again in full and
+repaired once more. Decaps and fillers go into the rows before detailed
+routing, because the decaps carry M1 shapes of their own. The kit's LEFs hold
+no antenna rules and no diode cell, so the antenna checks count nothing and
+nothing is repaired.
+
+Outputs
+-------
+
+The final stage writes the database and DEF before it extracts the wires,
+because extraction drops the router's patches from the database it reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``build/pnr/final.def``, ``final.odb``
+     - Routed layout, as sign-off reads it
+   * - ``build/pnr/final.gds``
+     - GDS merged by ``scripts/merge_gds.py`` in KLayout
+   * - ``build/pnr/views/kpse.lef``
+     - Abstract, with M1 to M7 and the implants open over the keep-out
+   * - ``build/pnr/views/kpse.v``
+     - Netlist without taps, decaps and fillers
+   * - ``build/pnr/views/kpse.sdc``
+     - Functional constraints as timed behind the tree
+   * - ``build/pnr/views/kpse_slow.lib``, ``kpse_fast.lib``
+     - Timing models, each written in a session of its own corner
+   * - ``build/pnr/views/kpse_slow.spef``, ``kpse_fast.spef``
+     - Parasitics, from the kit's one set of extraction rules
+   * - ``PNR_RUN/reports/final_summary.txt``
+     - Cells, area, slacks at each corner, overflow and router violations
+
+The GDS merge reads the DEF with the platform's technology file, naming each
+LEF by its full path, since the technology file's own LEF paths count from
+the DEF's folder. The kit ships no layout for its SRAMs, so their cells stay
+empty, and sign-off takes them for black boxes by their LEF pins. The timing
+models come from the timing-view constraints (``constraints/kpse_views.sdc``),
+which have no driving cell, because a view counts the driving cell into every
+arc from the ports.
+
+Checks
+------
+
+``scripts/clock_report.tcl`` times a stage at both corners and prints one
+line per clock and corner: the registers' clock arrivals (midway between
+early and late), their spread, the SRAM clock pins' arrivals against the
+register mean, and the register on a port path that lies farthest from it.
+It fails on a port register more than 30 ps from the mean at any corner, and
+on a clock that reaches its registers straight from the port.
+
+``scripts/check_keepout.tcl`` fails unless the hard placement blockage and
+the M1 to M7 routing blockages still cover the keep-out, and no cell, signal
+wire or via, supply shape or pin on M1 to M7 lies inside it.
+
+Results
+-------
+
+The netlist of 55,178 cells (15,427 registers) was routed from the
+floorplan, with these figures on extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow (SS)
+     - Fast (FF)
+   * - Worst setup slack
+     - +42.6 ps
+     - +249.9 ps
+   * - Worst hold slack
+     - +26.2 ps
+     - +4.7 ps
+   * - ``clk`` insertion, mean of the registers
+     - 257.3 ps
+     - 151.3 ps
+   * - ``clk`` spread of the registers
+     - 27.1 ps
+     - 17.8 ps
+   * - SRAM clock pins after the register mean
+     - 15.5 to 21.4 ps
+     - 8.3 to 12.7 ps
+   * - Port registers from the mean, at most
+     - 8.6 ps
+     - 3.8 ps
+   * - ``reg_clk`` insertion and spread
+     - 154.8 ps, 1.6 ps
+     - 89.2 ps, 3.0 ps
+
+Global routing ended without overflow, and the router left no violation.
+Sign-off's placement, grid, routing, macro, electrical, slack, clock, DRC and
+LVS checks passed on this layout, reading 104 ps of setup slack and 9 ps of
+hold slack. The run record *First routed layouts* gives the earlier runs, the choices
+above with their figures, and what sign-off passed on them.
