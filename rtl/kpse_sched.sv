@@ -97,6 +97,35 @@ module kpse_sched
     return legal;
   endfunction
 
+  // Allowances are added with a parallel prefix carry, since the default
+  // adder of synthesis takes too many levels at 16 bits. Record counts use
+  // the low 9 bits.
+  function automatic logic [15:0] prefix_sum(input logic [15:0] a, input logic [15:0] b, input logic carry_in);
+    logic [15:0] generate_bits;
+    logic [15:0] propagate_bits;
+    logic [15:0] half_sum;
+    half_sum = a ^ b;
+    generate_bits = a & b;
+    propagate_bits = half_sum;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int level = 0; level < 4; level++) begin
+      for (int i = 15; i >= (1 << level); i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - (1 << level)]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - (1 << level)];
+      end
+    end
+    return half_sum ^ {generate_bits[14:0], carry_in};
+  endfunction
+
+  // a + b - c, first reduced to two terms
+  function automatic logic [15:0] prefix_sum_less(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c);
+    logic [15:0] partial_sum;
+    logic [14:0] partial_carry;
+    partial_sum = a ^ b ^ ~c;
+    partial_carry = (a[14:0] & b[14:0]) | (a[14:0] & ~c[14:0]) | (b[14:0] & ~c[14:0]);
+    return prefix_sum(partial_sum, {partial_carry, 1'b0}, 1'b1);
+  endfunction
+
   function automatic logic [2:0] first_code(input logic [4:0] mask);
     logic [2:0] code;
     code = SPLIT_NONE;
@@ -313,7 +342,7 @@ module kpse_sched
   logic [1:0]  share_shift;
   logic [15:0] minimum_blocks;
   logic [8:0]  minimum_records;
-  logic [16:0] share_blocks_diff;
+  logic        share_blocks_short;
   logic [9:0]  share_records_diff;
 
   logic        p2_valid_q;
@@ -321,9 +350,9 @@ module kpse_sched
   logic        p2_first_q;
   logic [2:0]  p2_depth_q;
   logic [1:0]  p2_shift_q;
-  logic [15:0] p2_e_blocks_q;
+  logic [15:0] p2_part_blocks_q;
   logic [8:0]  p2_e_records_q;
-  logic [15:0] p2_own_extra_blocks_q;
+  logic [1:0]  p2_extra_blocks_q;
   logic [15:0] p2_net_extra_blocks_q;
   logic [8:0]  p2_own_extra_records_q;
   logic [8:0]  p2_net_extra_records_q;
@@ -335,7 +364,6 @@ module kpse_sched
   logic [1:0]  remainder_records;
   logic [1:0]  extra_blocks;
   logic [1:0]  extra_records;
-  logic [15:0] own_extra_blocks;
   logic [15:0] net_extra_blocks;
   logic [8:0]  own_extra_records;
   logic [8:0]  net_extra_records;
@@ -359,6 +387,11 @@ module kpse_sched
   logic [8:0]  carry_records_q;
   logic [15:0] avail_blocks_q;
   logic [8:0]  avail_records_q;
+  logic [15:0] carry_net_blocks;
+  logic [15:0] queued_job_blocks;
+  logic [15:0] queued_job_held_blocks;
+  logic [8:0]  queued_job_records;
+  logic [8:0]  queued_job_held_records;
 
   // path
   logic [7:0]  path_index_q [LEVELS];
@@ -367,6 +400,7 @@ module kpse_sched
   logic [15:0] path_below_blocks_q [LEVELS];
   logic [8:0]  path_below_records_q [LEVELS];
   logic [2:0]  path_depth_q;
+  logic [15:0] path_below_blocks;
 
   // statistics reads
   logic        read_start;
@@ -503,6 +537,7 @@ module kpse_sched
   logic        abandon_push;
   logic        abandon_pop;
   abandon_t    cut_message;
+  abandon_t    cut_message_q;
   logic [7:0]  cut_index;
   logic [2:0]  cut_split;
   logic [6:0]  cut_base;
@@ -797,7 +832,7 @@ module kpse_sched
       endcase
       minimum_blocks = area_blocks << share_shift;
     end
-    share_blocks_diff = {1'b0, node_q.grant_blocks} - {1'b0, minimum_blocks};
+    share_blocks_short = node_q.grant_blocks < minimum_blocks;
     share_records_diff = {1'b0, node_q.grant_records} - {1'b0, minimum_records};
 
     // The first child also takes what the shifts leave of E, a function of
@@ -819,10 +854,11 @@ module kpse_sched
       end
     end
 
-    // terms added to E >> shift for the own share and for what is left
-    // after the charge
-    own_extra_blocks = (node_q.equal_share ? 16'd0 : area_blocks) + {14'd0, extra_blocks};
-    net_extra_blocks = own_extra_blocks - (node_q.priced ? area_blocks : 16'd0);
+    // The minimum in blocks is the area shifted left, so E >> shift is the
+    // grant shifted right less that area, and the own share, which adds the
+    // area back, is the shifted grant plus the extra.
+    part_blocks = node_q.grant_blocks >> share_shift;
+    net_extra_blocks = prefix_sum({14'd0, extra_blocks}, ~(node_q.priced ? area_blocks : 16'd0), 1'b1);
     own_extra_records = {8'd0, !node_q.equal_share} + {7'd0, extra_records};
     net_extra_records = own_extra_records - 9'd1;
   end
@@ -834,9 +870,9 @@ module kpse_sched
       p2_first_q <= 1'b0;
       p2_depth_q <= '0;
       p2_shift_q <= '0;
-      p2_e_blocks_q <= '0;
+      p2_part_blocks_q <= '0;
       p2_e_records_q <= '0;
-      p2_own_extra_blocks_q <= '0;
+      p2_extra_blocks_q <= '0;
       p2_net_extra_blocks_q <= '0;
       p2_own_extra_records_q <= '0;
       p2_net_extra_records_q <= '0;
@@ -849,9 +885,9 @@ module kpse_sched
         p2_first_q <= node_q.index == 2'd0;
         p2_depth_q <= node_q.depth;
         p2_shift_q <= share_shift;
-        p2_e_blocks_q <= share_blocks_diff[15:0];
+        p2_part_blocks_q <= part_blocks;
         p2_e_records_q <= share_records_diff[8:0];
-        p2_own_extra_blocks_q <= own_extra_blocks;
+        p2_extra_blocks_q <= extra_blocks;
         p2_net_extra_blocks_q <= net_extra_blocks;
         p2_own_extra_records_q <= own_extra_records;
         p2_net_extra_records_q <= net_extra_records;
@@ -861,7 +897,6 @@ module kpse_sched
     end
   end
 
-  assign part_blocks = p2_e_blocks_q >> p2_shift_q;
   assign part_records = p2_e_records_q >> p2_shift_q;
 
   always_ff @(posedge clk) begin
@@ -882,9 +917,9 @@ module kpse_sched
         p3_kind_q <= p2_kind_q;
         p3_first_q <= p2_first_q;
         p3_depth_q <= p2_depth_q;
-        p3_own_blocks_q <= part_blocks + p2_own_extra_blocks_q;
+        p3_own_blocks_q <= prefix_sum(p2_part_blocks_q, {14'd0, p2_extra_blocks_q}, 1'b0);
         p3_own_records_q <= part_records + p2_own_extra_records_q;
-        p3_net_blocks_q <= part_blocks + p2_net_extra_blocks_q;
+        p3_net_blocks_q <= prefix_sum(p2_part_blocks_q, p2_net_extra_blocks_q, 1'b0);
         p3_net_records_q <= part_records + p2_net_extra_records_q;
         p3_grant_blocks_q <= p2_grant_blocks_q;
         p3_grant_records_q <= p2_grant_records_q;
@@ -904,6 +939,14 @@ module kpse_sched
     end
   end
 
+  // Both leftovers are summed ahead of the late choice between them.
+  assign queued_job_blocks = prefix_sum_less(queued_blocks_q, avail_blocks_q, leftover_blocks);
+  assign queued_job_held_blocks = prefix_sum_less(queued_blocks_q, avail_blocks_q, leftover_blocks_q);
+  assign queued_job_records = 9'(prefix_sum_less(16'(queued_records_q), 16'(avail_records_q), 16'(leftover_records)));
+  assign queued_job_held_records = 9'(prefix_sum_less(16'(queued_records_q), 16'(avail_records_q),
+                                                      16'(leftover_records_q)));
+  assign carry_net_blocks = prefix_sum(carry_blocks_q, p3_net_blocks_q, 1'b0);
+
   always_ff @(posedge clk) begin
     if (rst || ctu_start) begin
       queued_blocks_q <= '0;
@@ -913,21 +956,21 @@ module kpse_sched
     end else if (cut_apply && cut_match_q) begin
       queued_blocks_q <= cut_below_blocks_q;
       queued_records_q <= cut_below_records_q;
-      carry_blocks_q <= cut_carry_blocks_q + cut_removed_blocks_q;
+      carry_blocks_q <= prefix_sum(cut_carry_blocks_q, cut_removed_blocks_q, 1'b0);
       carry_records_q <= cut_carry_records_q + cut_removed_records_q;
     end else if (job_forced) begin
-      queued_blocks_q <= queued_blocks_q + avail_blocks_q;
+      queued_blocks_q <= prefix_sum(queued_blocks_q, avail_blocks_q, 1'b0);
       queued_records_q <= queued_records_q + avail_records_q;
     end else if (job_start) begin
-      queued_blocks_q <= queued_blocks_q + avail_blocks_q - job_leftover_blocks;
-      queued_records_q <= queued_records_q + avail_records_q - job_leftover_records;
+      queued_blocks_q <= (job_bypass || job_empty) ? queued_job_blocks : queued_job_held_blocks;
+      queued_records_q <= (job_bypass || job_empty) ? queued_job_records : queued_job_held_records;
       carry_blocks_q <= job_leftover_blocks;
       carry_records_q <= job_leftover_records;
     end else if (p3_valid_q) begin
-      queued_blocks_q <= queued_blocks_q - p3_own_blocks_q;
+      queued_blocks_q <= prefix_sum(queued_blocks_q, ~p3_own_blocks_q, 1'b1);
       queued_records_q <= queued_records_q - p3_own_records_q;
       if (p3_kind_q == KIND_LEAF) begin
-        carry_blocks_q <= carry_blocks_q + p3_net_blocks_q;
+        carry_blocks_q <= carry_net_blocks;
         carry_records_q <= carry_records_q + p3_net_records_q;
       end else begin
         carry_blocks_q <= '0;
@@ -944,7 +987,7 @@ module kpse_sched
       forced_ready_q <= 1'b0;
     end else begin
       if (p3_valid_q && p3_kind_q != KIND_LEAF) begin
-        avail_blocks_q <= carry_blocks_q + p3_net_blocks_q;
+        avail_blocks_q <= carry_net_blocks;
         avail_records_q <= carry_records_q + p3_net_records_q;
       end
       if (p3_valid_q && p3_kind_q == KIND_FORCED) begin
@@ -957,6 +1000,8 @@ module kpse_sched
 
   //--------------------------------------------------------------------
   // Path of the most recent pop
+
+  assign path_below_blocks = prefix_sum(queued_blocks_q, ~p3_grant_blocks_q, 1'b1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -989,7 +1034,7 @@ module kpse_sched
 
         // everything below the group is what was queued less the whole group
         if (p3_valid_q && p3_first_q && p3_depth_q == 3'(d + 1)) begin
-          path_below_blocks_q[d] <= queued_blocks_q - p3_grant_blocks_q;
+          path_below_blocks_q[d] <= path_below_blocks;
           path_below_records_q[d] <= queued_records_q - p3_grant_records_q;
         end
       end
@@ -1532,7 +1577,7 @@ module kpse_sched
     cut_below_blocks = path_below_blocks_q[0];
     cut_below_records = path_below_records_q[0];
     for (int d = 1; d < LEVELS; d++) begin
-      if (cut_message.depth == 3'(d)) begin
+      if (cut_message_q.depth == 3'(d)) begin
         cut_index = path_index_q[d];
         cut_split = path_split_q[d];
         cut_base = path_base_q[d];
@@ -1542,8 +1587,8 @@ module kpse_sched
     end
   end
 
-  assign cut_match = cut_message.parity == ctu_parity && cut_message.depth < path_depth_q &&
-                     cut_index == cut_message.index && cut_split == cut_message.group;
+  assign cut_match = cut_message_q.parity == ctu_parity && cut_message_q.depth < path_depth_q &&
+                     cut_index == cut_message_q.index && cut_split == cut_message_q.group;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1556,6 +1601,7 @@ module kpse_sched
         abandon_fifo_q[i] <= '0;
       end
       cut_state_q <= CUT_IDLE;
+      cut_message_q <= '0;
       cut_match_q <= 1'b0;
       cut_level_q <= '0;
       cut_base_q <= '0;
@@ -1568,6 +1614,9 @@ module kpse_sched
     end else begin
       abandon_valid_q <= abandon_valid;
       abandon_q <= abandon;
+      // The head stays put from the wait to the evaluation, since only the
+      // evaluation pops it, so its copy is taken every cycle.
+      cut_message_q <= cut_message;
 
       if (ctu_end || ctu_start) begin
         abandon_head_q <= '0;
@@ -1607,13 +1656,13 @@ module kpse_sched
 
         if (cut_state_q == CUT_EVAL) begin
           cut_match_q <= cut_match;
-          cut_level_q <= cut_message.depth;
+          cut_level_q <= cut_message_q.depth;
           cut_base_q <= cut_base;
           cut_below_blocks_q <= cut_below_blocks;
           cut_below_records_q <= cut_below_records;
-          cut_removed_blocks_q <= queued_blocks_q - cut_below_blocks;
+          cut_removed_blocks_q <= prefix_sum(queued_blocks_q, ~cut_below_blocks, 1'b1);
           cut_removed_records_q <= queued_records_q - cut_below_records;
-          cut_carry_blocks_q <= carry_blocks_q + (expanding_q ? avail_blocks_q : 16'd0);
+          cut_carry_blocks_q <= prefix_sum(carry_blocks_q, expanding_q ? avail_blocks_q : 16'd0, 1'b0);
           cut_carry_records_q <= carry_records_q + (expanding_q ? avail_records_q : 9'd0);
         end
       end
@@ -1750,7 +1799,7 @@ module kpse_sched
     !(job_start && p3_valid_q) && !(cut_apply && cut_match_q && (job_start || p3_valid_q)));
 
   grant_covers_minimum: assert property (@(posedge clk) disable iff (rst)
-    p1_valid_q |-> !share_blocks_diff[16] && !share_records_diff[9]);
+    p1_valid_q |-> !share_blocks_short && !share_records_diff[9]);
 
   depth_within_path: assert property (@(posedge clk) disable iff (rst)
     p1_valid_q |-> node_q.depth <= 3'(LEVELS));
