@@ -137,6 +137,12 @@ on a clock that reaches its registers straight from the port.
 the M1 to M7 routing blockages still cover the keep-out, and no cell, signal
 wire or via, supply shape or pin on M1 to M7 lies inside it.
 
+``make test-route-checks`` shows both checks passing on the layout and
+failing on copies of it that are wrong on purpose, made by
+``scripts/route_check_copies.tcl``: one with a cell, an M4 signal wire and an
+M2 supply shape in the keep-out and its M3 blockage removed, and one with six
+buffers ahead of the clock pin of a port register.
+
 Results
 -------
 
