@@ -78,3 +78,36 @@ check-keepout: $(PNR_FINAL)/final.def
 	$(LAYPNR) -exit scripts/check_keepout.tcl > $(PNR_FINAL)/check_keepout.log 2>&1 \
 	  || { grep -E '^keep-out' $(PNR_FINAL)/check_keepout.log; tail -3 $(PNR_FINAL)/check_keepout.log; exit 1; }
 	@grep -E '^keep-out' $(PNR_FINAL)/check_keepout.log
+
+# The routing checks pass on the layout and fail on copies made wrong on
+# purpose: one with a cell, a wire and a supply shape in the keep-out and its
+# M3 blockage gone, one with a port register clocked six buffers late.
+ROUTE_CHECKS ?= $(BUILD)/pnr/route_checks
+.PHONY: test-route-checks
+test-route-checks: $(PNR_FINAL)/final.def $(PNR_RUN)/10_timing.odb
+	@mkdir -p $(ROUTE_CHECKS)
+	COPY_KIND=keepout ROUTE_CHECKS=$(ROUTE_CHECKS) $(LAYPNR) -exit scripts/route_check_copies.tcl > $(ROUTE_CHECKS)/keepout.log 2>&1 \
+	  || { tail -20 $(ROUTE_CHECKS)/keepout.log; exit 1; }
+	COPY_KIND=clock ROUTE_CHECKS=$(ROUTE_CHECKS) $(LAYPNR) -exit scripts/route_check_copies.tcl > $(ROUTE_CHECKS)/clock.log 2>&1 \
+	  || { tail -20 $(ROUTE_CHECKS)/clock.log; exit 1; }
+	@passed=0; failed=0; \
+	note() { if [ "$$2" -eq 0 ]; then echo "PASS $$1"; passed=$$((passed + 1)); else echo "FAIL $$1"; failed=$$((failed + 1)); fi; }; \
+	log=$(ROUTE_CHECKS)/keepout_clean.log; \
+	$(LAYPNR) -exit scripts/check_keepout.tcl > $$log 2>&1; code=$$?; \
+	[ $$code -eq 0 ] && grep -q '^keep-out: passed' $$log; note keepout_clean $$?; \
+	log=$(ROUTE_CHECKS)/keepout_wrong.log; \
+	PNR_FINAL=$(ROUTE_CHECKS)/keepout $(LAYPNR) -exit scripts/check_keepout.tcl > $$log 2>&1; code=$$?; \
+	[ $$code -eq 1 ] && grep -q '^keep-out: FAIL 1 cells inside' $$log; note keepout_cell $$?; \
+	[ $$code -eq 1 ] && grep -qE '^keep-out: FAIL [0-9]+ wire or via shapes of signal nets inside, such as on keepout_probe' $$log; \
+	note keepout_wire $$?; \
+	[ $$code -eq 1 ] && grep -q '^keep-out: FAIL 1 supply shapes' $$log; note keepout_supply $$?; \
+	[ $$code -eq 1 ] && grep -q '^keep-out: FAIL no routing blockage on M3' $$log; note keepout_blockage $$?; \
+	log=$(ROUTE_CHECKS)/clock_clean.log; \
+	CLOCK_STAGE=10_timing $(LAYPNR) -exit scripts/clock_report.tcl > $$log 2>&1; code=$$?; \
+	[ $$code -eq 0 ] && grep -q '^clock report: passed' $$log; note clock_report_clean $$?; \
+	log=$(ROUTE_CHECKS)/clock_wrong.log; \
+	PNR_RUN=$(ROUTE_CHECKS)/clock CLOCK_STAGE=10_timing $(LAYPNR) -exit scripts/clock_report.tcl > $$log 2>&1; code=$$?; \
+	[ $$code -eq 1 ] && grep -qE '^clock report: FAIL clk at (slow|fast): port register .* lies \+' $$log; \
+	note clock_report_late_register $$?; \
+	echo "route checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
