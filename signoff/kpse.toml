@@ -1,5 +1,6 @@
 include = "signoff/kpse.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/synth/kpse.v"
