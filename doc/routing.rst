@@ -141,7 +141,8 @@ wire or via, supply shape or pin on M1 to M7 lies inside it.
 failing on copies of it that are wrong on purpose, made by
 ``scripts/route_check_copies.tcl``: one with a cell, an M4 signal wire and an
 M2 supply shape in the keep-out and its M3 blockage removed, and one with six
-buffers ahead of the clock pin of a port register.
+buffers ahead of the clock pin of a port register. The clock report must also
+fail on the placement before the tree.
 
 Results
 -------

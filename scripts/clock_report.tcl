@@ -100,16 +100,15 @@ foreach clock_name {clk reg_clk} {
   }
 
   # A clock without a tree reaches its registers straight from the port.
-  set buffers 0
+  set untreed 0
   foreach pin $pins {
     set net [[sta::sta_to_db_pin $pin] getNet]
-    if {[llength [$net getBTerms]] == 0} {
-      incr buffers
+    if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+      incr untreed
     }
-    break
   }
-  if {$buffers == 0} {
-    lappend failures "$clock_name has no tree"
+  if {$untreed > 0 || [llength $pins] == 0} {
+    lappend failures "$clock_name has no tree: $untreed of [llength $pins] registers hang on the port"
   }
 
   foreach corner $corners {
