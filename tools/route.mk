@@ -81,10 +81,11 @@ check-keepout: $(PNR_FINAL)/final.def
 
 # The routing checks pass on the layout and fail on copies made wrong on
 # purpose: one with a cell, a wire and a supply shape in the keep-out and its
-# M3 blockage gone, one with a port register clocked six buffers late.
+# M3 blockage gone, one with a port register clocked six buffers late, and
+# the placement before the tree.
 ROUTE_CHECKS ?= $(BUILD)/pnr/route_checks
 .PHONY: test-route-checks
-test-route-checks: $(PNR_FINAL)/final.def $(PNR_RUN)/10_timing.odb
+test-route-checks: $(PNR_FINAL)/final.def $(PNR_RUN)/10_timing.odb $(PNR_RUN)/8_detail.odb
 	@mkdir -p $(ROUTE_CHECKS)
 	COPY_KIND=keepout ROUTE_CHECKS=$(ROUTE_CHECKS) $(LAYPNR) -exit scripts/route_check_copies.tcl > $(ROUTE_CHECKS)/keepout.log 2>&1 \
 	  || { tail -20 $(ROUTE_CHECKS)/keepout.log; exit 1; }
@@ -109,5 +110,8 @@ test-route-checks: $(PNR_FINAL)/final.def $(PNR_RUN)/10_timing.odb
 	PNR_RUN=$(ROUTE_CHECKS)/clock CLOCK_STAGE=10_timing $(LAYPNR) -exit scripts/clock_report.tcl > $$log 2>&1; code=$$?; \
 	[ $$code -eq 1 ] && grep -qE '^clock report: FAIL clk at (slow|fast): port register .* lies \+' $$log; \
 	note clock_report_late_register $$?; \
+	log=$(ROUTE_CHECKS)/clock_untreed.log; \
+	CLOCK_STAGE=8_detail $(LAYPNR) -exit scripts/clock_report.tcl > $$log 2>&1; code=$$?; \
+	[ $$code -eq 1 ] && grep -qE '^clock report: FAIL clk has no tree: [0-9]+ of' $$log; note clock_report_no_tree $$?; \
 	echo "route checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
