@@ -35,8 +35,10 @@ if {$kind eq "abstract"} {
   close $file
   write_verilog -remove_cells $physical_only_masters $views_dir/kpse.v
 
+  # Time the routed wires, so that the constraints pick their reference
+  # registers as sign-off does.
   set_route_parasitics
-  estimate_parasitics -placement
+  extract_parasitics -for_timing -ext_model_file $platform_dir/$extraction_rules
   set ::clock_tree_built 1
   read_sdc $sdc_func
   set_propagated_clock [all_clocks]
