@@ -200,12 +200,13 @@ tree and the model's candidates. Runs end with ``BENCH PASS`` or
      -
 
 The findings are those of ``doc/design_review.rst``. On the RTL the eleven
-runs take about 4 s together in Verilator (the sign-off's bench stage
-measured 4.1 s), the workload gives ``ctu_cycles`` of about 5,900, and the
-runs reach 99.7% of the RTL's lines and 99.3% of its branches by the
-sign-off's count. Every run passes with other seeds (checked with seeds 100
-to 111): the images, costs and the abandonment run's requirements do not
-depend on a lucky draw.
+runs take about 6 s together in Verilator (the sign-off's bench stage
+measured 6.2 s), the workload gives ``ctu_cycles`` of about 5,900, and the
+runs reach 99.8% of the RTL's lines and 99.7% of its branches and catch 29
+of 30 mutants and 17 of 20 control mutants of the sign-off's draw (other
+draws: 24 to 27 of 30). Every run passes with other seeds (checked with
+seeds 100 to 111): the images, costs and the abandonment run's
+requirements do not depend on a lucky draw.
 
 What is not checked
 -------------------
