@@ -101,6 +101,7 @@ puts "timing: [count_instances *] instances"
 # than on these routes.
 set summary [open $run_dir/reports/groute_summary.txt w]
 puts $summary "overflow $overflow"
+puts $summary "free_tracks [route_overflow_has_tracks $congestion]"
 puts $summary [format "setup_slack_slow_ps %.1f" [sta::worst_slack -max -scene slow]]
 puts $summary [format "hold_slack_fast_ps %.1f" [sta::worst_slack -min -scene fast]]
 close $summary

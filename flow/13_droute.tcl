@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 # Route only a layout that global routing closed, and stop one that missed
 # setup there by more than the limit unless make asks for a trial route.
 set groute_summary $run_dir/reports/groute_summary.txt
-set figures [dict create overflow -1 setup_slack_slow_ps -1e9]
+set figures [dict create overflow -1 free_tracks 0 setup_slack_slow_ps -1e9]
 set file [open $groute_summary]
 while {[gets $file line] >= 0} {
   dict set figures {*}$line
@@ -15,8 +15,14 @@ while {[gets $file line] >= 0} {
 close $file
 set overflow [dict get $figures overflow]
 set setup_slack [dict get $figures setup_slack_slow_ps]
+# A few edges over the cut capacity, each with real tracks still free, are
+# left to the router, whose own check and the sign-off's routing check
+# judge the result; any other overflow stops here.
 if {$overflow != 0} {
-  error "route: global routing left overflow $overflow ($groute_summary); detailed routing not started"
+  if {$overflow < 0 || $overflow > $route_overflow_allowed || [dict get $figures free_tracks] != 1} {
+    error "route: global routing left overflow $overflow ($groute_summary); detailed routing not started"
+  }
+  puts "route: $overflow gcell edges over the cut capacity, all with free tracks, left to the router"
 }
 puts [format "route: global routing ended at %.1f ps of setup slack at the slow corner" $setup_slack]
 if {$setup_slack < $route_start_slack} {

@@ -88,3 +88,17 @@ proc route_overflow {log} {
   close $file
   return $overflow
 }
+
+# Whether the last overflow of a global route's log lies only over the cut
+# capacity, with real tracks still free on every edge (1), or not (0).
+proc route_overflow_has_tracks {log} {
+  set free 0
+  set file [open $log]
+  while {[gets $file line] >= 0} {
+    if {[regexp {exceed the adjusted capacity} $line]} {
+      set free [regexp {all have free tracks} $line]
+    }
+  }
+  close $file
+  return $free
+}

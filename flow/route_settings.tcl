@@ -27,6 +27,8 @@ set hold_margin 5
 # keeps a share for pin access, the vertical layers with room to spare give
 # some, and M4 and M6 keep all theirs: any cut there overflowed that spot.
 set route_adjustments {M2 0.10 M3 0.10 M4 0 M5 0.10 M6 0 M7 0.10}
+# edges over the cut capacity, with free tracks, that detailed routing may take
+set route_overflow_allowed 10
 set pin_access_masters {fakeregfile_128x64}
 set pin_access_layer M5
 set pin_access_strip 0.4
