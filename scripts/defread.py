@@ -246,6 +246,7 @@ def read_routes(design, net, statement, start, shapes):
     layer = None
     width = 0
     special = shapes is design.special_shapes
+    last_point = (0, 0)
     while index < len(statement):
         token = statement[index]
         if token in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(statement):
@@ -255,12 +256,20 @@ def read_routes(design, net, statement, start, shapes):
                 width = int(statement[index])
                 index += 1
             continue
+        # a patch of a routed wire, four offsets from the point before it
+        if token == "RECT" and layer and index + 6 < len(statement) and statement[index + 6] == ")":
+            x, y = last_point
+            dx1, dy1, dx2, dy2 = (int(value) for value in statement[index + 2:index + 6])
+            shapes.append((net, layer, x + min(dx1, dx2), y + min(dy1, dy2), x + max(dx1, dx2), y + max(dy1, dy2)))
+            index += 7
+            continue
         if token == "RECT" and layer:
             (a, b), index = points(statement, index + 1)
             shapes.append((net, layer, min(a[0], b[0]), min(a[1], b[1]), max(a[0], b[0]), max(a[1], b[1])))
             continue
         if token == "(" and layer:
             route, index = points(statement, index)
+            last_point = route[-1]
             half = width // 2
             # special wires end at their points, so only their width is added
             for a, b in zip(route, route[1:]):
