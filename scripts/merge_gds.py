@@ -1,7 +1,4 @@
-# Kolkwitzia-PSE GDS merge
-#
-# Run in KLayout: klayout -zz -r scripts/merge_gds.py -rd source=DEF -rd out=GDS
-#   -rd settings=flow/settings.tcl
+# GDS merge
 
 import os
 import re

@@ -1,12 +1,4 @@
-// Kolkwitzia-PSE self-checking top-level testbench.
-//
-// Runs (plusarg +test=NAME, with +seed=N and +period_ns=P):
-//   workload abandon lambda reset_main reset_reg budget partial regs stalls
-//   tlast model
-// Every run ends with BENCH PASS or BENCH FAIL as its last line.
-//
-// The bench drives inputs at the falling edge of their clock and samples at
-// the rising edge. The design is a black box: ports only.
+// Kolkwitzia-PSE testbench
 
 `timescale 1ns/1ps
 

@@ -1,8 +1,4 @@
-// Kolkwitzia-PSE testbench package: the reference model of the specification
-// (statistics, candidates, evaluation, budgets, pop order, pricing, best
-// tree), with the abandonment follower that the bench uses to check requests.
-//
-// Units: positions and sizes in blocks of 8x8 samples, as on the ports.
+// Testbench reference model
 
 `timescale 1ns/1ps
 

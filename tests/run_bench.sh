@@ -1,13 +1,6 @@
 #!/usr/bin/env bash
-# Build the kpse testbench with Verilator 5 and run every run of the bench.
-# Prints each run's name, its last line and its time; exits non-zero if any
-# run fails.
-#
-#   tests/run_bench.sh                 build and run all runs
-#   tests/run_bench.sh +test=abandon   build and run one plusargs string
-#
-# Environment: BUILD (default build), DUT_FILES (design files instead of
-# rtl/*.sv and sim/*.v, for bench development), NOBUILD=1 (reuse the binary).
+# Top-level testbench runs
+
 set -u
 cd "$(dirname "$0")/.."
 

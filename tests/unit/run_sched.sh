@@ -1,10 +1,5 @@
 #!/usr/bin/env bash
 # Scheduler unit test
-#
-# Lints kpse_sched, builds its testbench and runs it with random stalls for
-# several seeds, once with a reset in mid-traffic, once without stalls for
-# the cycle figures, and once with a corrupted expectation that the checker
-# must reject. SEEDS overrides the seed list.
 
 set -euo pipefail
 
