@@ -313,14 +313,15 @@ module kpse_satd (
 
   // Transform columns
 
-  // Butterfly 1 pairs the two columns read, which is the rows' third, and
-  // butterflies 2 to 4 run down each column with spans 4, 2 and 1.
+  // The column pair is registered as read, in the digits' form. Butterfly 1
+  // pairs its two columns, which is the rows' third, and butterflies 2 to 4
+  // run down each column with spans 4, 2 and 1.
   logic               column_clk;
   logic signed [12:0] column_input [2][8];
-  column_digits_t     col_partial_q [4][2][8];
-  column_digits_t     column_level [4][2][8];
+  column_digits_t     col_partial_q [5][2][8];
+  column_digits_t     column_level [5][2][8];
   logic [8:0]         column_high [2][8];
-  pair_flags_t        col_flags_q [4];
+  pair_flags_t        col_flags_q [5];
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
@@ -335,44 +336,50 @@ module kpse_satd (
 
     for (int m = 0; m < 2; m++) begin
       for (int lane = 0; lane < 8; lane++) begin
-        // butterfly 1 on the low digits
-        {column_level[0][m][lane].carry, column_level[0][m][lane].low} =
-          low_digit(column_input[0][lane][7:0], column_input[1][lane][7:0], m == 1);
+        // the column pair as read
         column_level[0][m][lane].high = 8'(signed'(column_input[m][lane][12:8]));
+        column_level[0][m][lane].carry = 1'b0;
+        column_level[0][m][lane].low = column_input[m][lane][7:0];
+
+        // butterfly 1 on the low digits
+        {column_level[1][m][lane].carry, column_level[1][m][lane].low} =
+          low_digit(col_partial_q[0][0][lane].low, col_partial_q[0][1][lane].low, m == 1);
+        column_level[1][m][lane].high = col_partial_q[0][m][lane].high;
 
         // butterfly 1 on the high digits, 2 on the low digits
-        column_level[1][m][lane].high = 8'(high_digit(9'(col_partial_q[0][0][lane].high),
-                                                      9'(col_partial_q[0][1][lane].high), m == 1,
-                                                      col_partial_q[0][m][lane].carry));
-        {column_level[1][m][lane].carry, column_level[1][m][lane].low} =
-          low_digit(col_partial_q[0][m][lane & 3].low, col_partial_q[0][m][lane | 4].low, lane >= 4);
-
-        // butterfly 2 on the high digits, 3 on the low digits
-        column_level[2][m][lane].high = 8'(high_digit(9'(col_partial_q[1][m][lane & 3].high),
-                                                      9'(col_partial_q[1][m][lane | 4].high), lane >= 4,
+        column_level[2][m][lane].high = 8'(high_digit(9'(col_partial_q[1][0][lane].high),
+                                                      9'(col_partial_q[1][1][lane].high), m == 1,
                                                       col_partial_q[1][m][lane].carry));
         {column_level[2][m][lane].carry, column_level[2][m][lane].low} =
-          low_digit(col_partial_q[1][m][lane & 5].low, col_partial_q[1][m][lane | 2].low, (lane & 2) != 0);
+          low_digit(col_partial_q[1][m][lane & 3].low, col_partial_q[1][m][lane | 4].low, lane >= 4);
 
-        // butterfly 3 on the high digits, 4 on the low digits
-        column_level[3][m][lane].high = 8'(high_digit(9'(col_partial_q[2][m][lane & 5].high),
-                                                      9'(col_partial_q[2][m][lane | 2].high), (lane & 2) != 0,
+        // butterfly 2 on the high digits, 3 on the low digits
+        column_level[3][m][lane].high = 8'(high_digit(9'(col_partial_q[2][m][lane & 3].high),
+                                                      9'(col_partial_q[2][m][lane | 4].high), lane >= 4,
                                                       col_partial_q[2][m][lane].carry));
         {column_level[3][m][lane].carry, column_level[3][m][lane].low} =
-          low_digit(col_partial_q[2][m][lane & 6].low, col_partial_q[2][m][lane | 1].low, (lane & 1) != 0);
+          low_digit(col_partial_q[2][m][lane & 5].low, col_partial_q[2][m][lane | 2].low, (lane & 2) != 0);
+
+        // butterfly 3 on the high digits, 4 on the low digits
+        column_level[4][m][lane].high = 8'(high_digit(9'(col_partial_q[3][m][lane & 5].high),
+                                                      9'(col_partial_q[3][m][lane | 2].high), (lane & 2) != 0,
+                                                      col_partial_q[3][m][lane].carry));
+        {column_level[4][m][lane].carry, column_level[4][m][lane].low} =
+          low_digit(col_partial_q[3][m][lane & 6].low, col_partial_q[3][m][lane | 1].low, (lane & 1) != 0);
 
         // butterfly 4 on the high digits
-        column_high[m][lane] = high_digit(9'(col_partial_q[3][m][lane & 6].high), 9'(col_partial_q[3][m][lane | 1].high),
-                                          (lane & 1) != 0, col_partial_q[3][m][lane].carry);
+        column_high[m][lane] = high_digit(9'(col_partial_q[4][m][lane & 6].high), 9'(col_partial_q[4][m][lane | 1].high),
+                                          (lane & 1) != 0, col_partial_q[4][m][lane].carry);
       end
     end
   end
 
-  // One gate serves the four column stages, so each may take idle words
+  // One gate serves the five column stages, so each may take idle words
   // after a read.
   kpse_clock_gate u_column_gate (
     .clk    (clk),
-    .enable (read_active_q | col_flags_q[0].valid | col_flags_q[1].valid | col_flags_q[2].valid | rst),
+    .enable (read_active_q | col_flags_q[0].valid | col_flags_q[1].valid | col_flags_q[2].valid | col_flags_q[3].valid
+             | rst),
     .scan_en(scan_en),
     .gclk   (column_clk)
   );
@@ -393,6 +400,7 @@ module kpse_satd (
       col_flags_q[1] <= col_flags_q[0];
       col_flags_q[2] <= col_flags_q[1];
       col_flags_q[3] <= col_flags_q[2];
+      col_flags_q[4] <= col_flags_q[3];
     end
   end
 
@@ -404,7 +412,7 @@ module kpse_satd (
 
   kpse_clock_gate u_coef_gate (
     .clk    (clk),
-    .enable (col_flags_q[3].valid | rst),
+    .enable (col_flags_q[4].valid | rst),
     .scan_en(scan_en),
     .gclk   (coef_clk)
   );
@@ -413,7 +421,7 @@ module kpse_satd (
   always_ff @(posedge coef_clk) begin
     for (int m = 0; m < 2; m++) begin
       for (int lane = 0; lane < 8; lane++) begin
-        col_coef_q[m][lane] <= {column_high[m][lane], col_partial_q[3][m][lane].low};
+        col_coef_q[m][lane] <= {column_high[m][lane], col_partial_q[4][m][lane].low};
       end
     end
   end
@@ -422,7 +430,7 @@ module kpse_satd (
     if (rst) begin
       coef_flags_q <= '0;
     end else begin
-      coef_flags_q <= col_flags_q[3];
+      coef_flags_q <= col_flags_q[4];
     end
   end
 
