@@ -92,8 +92,8 @@ module kpse_cost (
 
   logic        operand_valid_q;
   logic [23:0] operand_satd_q;
-  logic [15:0] operand_rate_q;
-  logic [15:0] operand_lambda_q;
+  logic [15:0] operand_rate_q [2];
+  logic [15:0] operand_lambda_q [2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -103,12 +103,16 @@ module kpse_cost (
     end
   end
 
-  // operands, qualified by operand_valid_q
+  // Operands, qualified by operand_valid_q. LAMBDA is kept once for each
+  // byte of the rate, and the rate once for each byte of LAMBDA, so that no
+  // operand bit drives more than eight partial product bits.
   always_ff @(posedge clk) begin
     if (satd_take) begin
       operand_satd_q <= satd_value;
-      operand_rate_q <= satd_rate;
-      operand_lambda_q <= lambda_q[parity_q[parity_rd_ptr_q]];
+      for (int copy = 0; copy < 2; copy++) begin
+        operand_rate_q[copy] <= satd_rate;
+        operand_lambda_q[copy] <= lambda_q[parity_q[parity_rd_ptr_q]];
+      end
     end
   end
 
@@ -125,7 +129,8 @@ module kpse_cost (
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       for (int j = 0; j < 8; j++) begin
-        partial_rows[b][j] = 33'(operand_lambda_q & {16{operand_rate_q[8 * b + j]}}) << j;
+        partial_rows[b][j] = 33'({operand_lambda_q[b][15:8] & {8{operand_rate_q[1][8 * b + j]}},
+                                  operand_lambda_q[b][7:0] & {8{operand_rate_q[0][8 * b + j]}}}) << j;
       end
       for (int h = 0; h < 2; h++) begin
         row_words[b][h] = compress4(partial_rows[b][4 * h], partial_rows[b][4 * h + 1], partial_rows[b][4 * h + 2],
