@@ -27,12 +27,13 @@ module kpse_prune
 );
 
   // mask_valid follows sets_valid by the EVAL_CYCLES issue cycles, 2 more
-  // until the last variance is registered, 2 for the children's sums, 1 for
-  // the checks and the ranking and 5 for the funding, one rank a cycle.
+  // until the last variance is registered, 3 for the children's sums, 1 for
+  // the checks and the ranking, 5 for the funding, one rank a cycle, and 1
+  // to restore the allowance's scale.
   localparam int VARIANCE_DELAY = 2;
-  localparam int PRUNE_LATENCY = EVAL_CYCLES + 10;
-  localparam int FUND_FIRST = EVAL_CYCLES + 5;
-  localparam int FUND_LAST = EVAL_CYCLES + 9;
+  localparam int PRUNE_LATENCY = EVAL_CYCLES + 12;
+  localparam int FUND_FIRST = EVAL_CYCLES + 6;
+  localparam int FUND_LAST = EVAL_CYCLES + 10;
   localparam int SPLITS = 5;
 
   localparam int SPLIT_QT_INDEX = 0;
@@ -113,6 +114,8 @@ module kpse_prune
   logic [33:0] set_sq [NODE_SETS];
   logic [23:0] node_gh;
   logic [23:0] node_gv;
+  logic [23:0] node_gh_q;
+  logic [23:0] node_gv_q;
   logic [3:0]  node_shift_q;
   logic [3:0]  set_shift [NODE_SETS];
 
@@ -140,8 +143,10 @@ module kpse_prune
 
   logic [SPLITS-1:0] legal_q;
   logic [10:0] need_blocks_q [SPLITS];
+  logic [2:0]  scale_q;
+  logic [4:0]  need_scaled_q [SPLITS];
+  logic [15:0] fit_mask_q;
   logic [8:0]  need_records_q [SPLITS];
-  logic [15:0] area_mask_q;
 
   // features
   logic [28:0] gh_rows [5];
@@ -154,6 +159,10 @@ module kpse_prune
   logic [28:0] weighted_gv_words_q [2];
   logic [28:0] weighted_gh_q;
   logic [28:0] weighted_gv_q;
+  logic [28:0] dir_h_level;
+  logic [28:0] dir_v_level;
+  logic [2:0]  dir_h_parts_q;
+  logic [2:0]  dir_v_parts_q;
   logic        dir_h_ok_q;
   logic        dir_v_ok_q;
   logic        flat_ok_q;
@@ -162,6 +171,9 @@ module kpse_prune
   logic [20:0] gain_limit_q;
   logic [57:0] child_words [SPLITS];
   logic [19:0] child_words_q [SPLITS][2];
+  logic [10:0] child_low [SPLITS];
+  logic [10:0] child_low_q [SPLITS];
+  logic [9:0]  child_high_q [SPLITS][2];
   logic [19:0] child_var_q [SPLITS];
 
   // ranking and funding
@@ -175,10 +187,14 @@ module kpse_prune
   logic [SPLITS-1:0] best;
   logic              fit_blocks;
   logic [SPLITS-1:0] take;
-  logic [4:0]  blocks_high;
-  logic [4:0]  blocks_high_less;
+  logic [10:0] blocks_high;
+  logic [10:0] blocks_high_less;
   logic        blocks_high_zero;
-  logic [11:0] blocks_difference [SPLITS];
+  logic [15:0] blocks_whole;
+  logic [5:0]  blocks_low_q;
+  logic [15:0] leftover_blocks_q;
+  logic [5:0]  blocks_difference [SPLITS];
+  logic [SPLITS-1:0] exhausted;
   logic [9:0]  records_difference [SPLITS];
   logic [15:0] blocks_after [SPLITS];
   logic [8:0]  records_after [SPLITS];
@@ -333,31 +349,44 @@ module kpse_prune
     need_records[SPLIT_TT_V_INDEX] = {CHILD_RECORDS[{width_less_2, node_log2h}][7:0], 1'b0} + CHILD_RECORDS[{width_less_1, node_log2h}];
   end
 
+  // Every need of a node of 2^a blocks, a >= 2, is a multiple of 2^(a - 2),
+  // and at most 16 times it, so the funding runs on the allowance divided
+  // by that scale, and needs of five bits. The bits divided off never
+  // change until the allowance is spent.
   always_ff @(posedge clk) begin
     if (rst) begin
       legal_q <= '0;
-      area_mask_q <= '0;
+      scale_q <= '0;
+      fit_mask_q <= '0;
       for (int s = 0; s < SPLITS; s++) begin
         need_blocks_q[s] <= '0;
         need_records_q[s] <= '0;
+        need_scaled_q[s] <= '0;
       end
     end else begin
       legal_q <= legal;
-      area_mask_q <= ~((16'd1 << ({1'b0, node_log2w} + {1'b0, node_log2h})) - 16'd1);
+      if ({1'b0, node_log2w} + {1'b0, node_log2h} >= 4'd2) begin
+        scale_q <= 3'({1'b0, node_log2w} + {1'b0, node_log2h} - 4'd2);
+        fit_mask_q <= ~16'd3;
+      end else begin
+        scale_q <= 3'd0;
+        fit_mask_q <= ~((16'd1 << ({1'b0, node_log2w} + {1'b0, node_log2h})) - 16'd1);
+      end
       for (int s = 0; s < SPLITS; s++) begin
         need_blocks_q[s] <= need_blocks[s];
         need_records_q[s] <= need_records[s];
+        need_scaled_q[s] <= 5'(need_blocks_q[s] >> scale_q);
       end
     end
   end
 
-  // Weight the gradients in carry-save form, then add and compare. Each
-  // step is registered, since the checks are needed only after the
-  // children's sums.
+  // Copy the gradients beside the unit, weight them in carry-save form,
+  // then add and compare. Each step is registered, since the checks are
+  // needed only after the children's sums.
   always_comb begin
     for (int k = 0; k < 5; k++) begin
-      gh_rows[k] = dir_q[k] ? 29'(node_gh) << k : 29'd0;
-      gv_rows[k] = dir_q[k] ? 29'(node_gv) << k : 29'd0;
+      gh_rows[k] = dir_q[k] ? 29'(node_gh_q) << k : 29'd0;
+      gv_rows[k] = dir_q[k] ? 29'(node_gv_q) << k : 29'd0;
     end
     gh_words = compress3(gh_rows[0], gh_rows[1], gh_rows[2]);
     gv_words = compress3(gv_rows[0], gv_rows[1], gv_rows[2]);
@@ -365,30 +394,45 @@ module kpse_prune
     weighted_gv_words = compress4(gv_words[28:0], gv_words[57:29], gv_rows[3], gv_rows[4]);
   end
 
+  // Compare the weighted gradients in two halves, above and below bit 14,
+  // and join the halves in the next cycle.
+  assign dir_h_level = {1'b0, node_gv_q, 4'd0};
+  assign dir_v_level = {1'b0, node_gh_q, 4'd0};
+
   // Subtract the gain threshold in two halves, the low half's borrow
   // registered between them.
   assign gain_low = {1'b0, var_q[0][10:0]} - {1'b0, gain_q[10:0]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      node_gh_q <= '0;
+      node_gv_q <= '0;
       weighted_gh_words_q <= '{default: '0};
       weighted_gv_words_q <= '{default: '0};
       weighted_gh_q <= '0;
       weighted_gv_q <= '0;
+      dir_h_parts_q <= '0;
+      dir_v_parts_q <= '0;
       dir_h_ok_q <= 1'b0;
       dir_v_ok_q <= 1'b0;
       flat_ok_q <= 1'b0;
       gain_low_q <= '0;
       gain_limit_q <= '0;
     end else begin
+      node_gh_q <= node_gh;
+      node_gv_q <= node_gv;
       weighted_gh_words_q[0] <= weighted_gh_words[28:0];
       weighted_gh_words_q[1] <= weighted_gh_words[57:29];
       weighted_gv_words_q[0] <= weighted_gv_words[28:0];
       weighted_gv_words_q[1] <= weighted_gv_words[57:29];
       weighted_gh_q <= weighted_gh_words_q[0] + weighted_gh_words_q[1];
       weighted_gv_q <= weighted_gv_words_q[0] + weighted_gv_words_q[1];
-      dir_h_ok_q <= {1'b0, node_gv, 4'd0} >= weighted_gh_q;
-      dir_v_ok_q <= {1'b0, node_gh, 4'd0} >= weighted_gv_q;
+      dir_h_parts_q <= {dir_h_level[28:14] > weighted_gh_q[28:14], dir_h_level[28:14] == weighted_gh_q[28:14],
+                        dir_h_level[13:0] >= weighted_gh_q[13:0]};
+      dir_v_parts_q <= {dir_v_level[28:14] > weighted_gv_q[28:14], dir_v_level[28:14] == weighted_gv_q[28:14],
+                        dir_v_level[13:0] >= weighted_gv_q[13:0]};
+      dir_h_ok_q <= dir_h_parts_q[2] | (dir_h_parts_q[1] & dir_h_parts_q[0]);
+      dir_v_ok_q <= dir_v_parts_q[2] | (dir_v_parts_q[1] & dir_v_parts_q[0]);
       flat_ok_q <= var_q[0] >= {4'd0, flat_q};
       gain_low_q <= gain_low;
       gain_limit_q <= {{1'b0, var_q[0][19:11]} - {5'd0, gain_q[15:11]} - {9'd0, gain_low_q[11]}, gain_low_q[10:0]};
@@ -396,7 +440,7 @@ module kpse_prune
   end
 
   // Sum the children's variances, each scaled by its share of the node, in
-  // carry-save form, then add the two words
+  // carry-save form, then add the two words ten bits a cycle
   always_comb begin
     child_words[SPLIT_QT_INDEX] = compress4(29'(var_q[1][19:2]), 29'(var_q[2][19:2]), 29'(var_q[3][19:2]),
                                            29'(var_q[4][19:2]));
@@ -406,17 +450,28 @@ module kpse_prune
     child_words[SPLIT_TT_V_INDEX] = compress3(29'(var_q[12][19:2]), 29'(var_q[13][19:1]), 29'(var_q[14][19:2]));
   end
 
+  always_comb begin
+    for (int s = 0; s < SPLITS; s++) begin
+      child_low[s] = {1'b0, child_words_q[s][0][9:0]} + {1'b0, child_words_q[s][1][9:0]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int s = 0; s < SPLITS; s++) begin
         child_words_q[s] <= '{default: '0};
+        child_low_q[s] <= '0;
+        child_high_q[s] <= '{default: '0};
         child_var_q[s] <= '0;
       end
     end else begin
       for (int s = 0; s < SPLITS; s++) begin
         child_words_q[s][0] <= child_words[s][19:0];
         child_words_q[s][1] <= child_words[s][48:29];
-        child_var_q[s] <= child_words_q[s][0] + child_words_q[s][1];
+        child_low_q[s] <= child_low[s];
+        child_high_q[s][0] <= child_words_q[s][0][19:10];
+        child_high_q[s][1] <= child_words_q[s][1][19:10];
+        child_var_q[s] <= {child_high_q[s][0] + child_high_q[s][1] + {9'd0, child_low_q[s][10]}, child_low_q[s][9:0]};
       end
     end
   end
@@ -473,26 +528,28 @@ module kpse_prune
     end
   end
 
-  // Fund the best pending split if its minimum fits. A need is below 2^11,
-  // so only the low 11 bits of the allowance are subtracted and its high
+  // Fund the best pending split if its minimum fits. blocks_q holds the
+  // scaled allowance: its low five bits take the scaled need, and its high
   // bits take the borrow by selecting their decrement.
-  assign blocks_high = blocks_q[15:11];
-  assign blocks_high_less = blocks_high - 5'd1;
-  assign blocks_high_zero = blocks_high == 5'd0;
+  assign blocks_high = blocks_q[15:5];
+  assign blocks_high_less = blocks_high - 11'd1;
+  assign blocks_high_zero = blocks_high == 11'd0;
+  assign blocks_whole = (blocks_q << scale_q) | 16'(blocks_low_q);
 
   always_comb begin
-    fit_blocks = |(blocks_q & area_mask_q);
+    fit_blocks = |(blocks_q & fit_mask_q);
 
     for (int s = 0; s < SPLITS; s++) begin
       take[s] = best[s] && fit_blocks && records_q >= MIN_RECORDS[s];
 
-      blocks_difference[s] = {1'b0, blocks_q[10:0]} - {1'b0, need_blocks_q[s]};
+      blocks_difference[s] = {1'b0, blocks_q[4:0]} - {1'b0, need_scaled_q[s]};
       records_difference[s] = {1'b0, records_q} - {1'b0, need_records_q[s]};
-      if (blocks_difference[s][11] && blocks_high_zero) begin
+      exhausted[s] = blocks_difference[s][5] && blocks_high_zero;
+      if (exhausted[s]) begin
         blocks_after[s] = 16'd0;
-        blocks_grant[s] = blocks_q[10:0];
+        blocks_grant[s] = blocks_whole[10:0];
       end else begin
-        blocks_after[s] = {blocks_difference[s][11] ? blocks_high_less : blocks_high, blocks_difference[s][10:0]};
+        blocks_after[s] = {blocks_difference[s][5] ? blocks_high_less : blocks_high, blocks_difference[s][4:0]};
         blocks_grant[s] = need_blocks_q[s];
       end
       records_after[s] = records_difference[s][9] ? 9'd0 : records_difference[s][8:0];
@@ -512,6 +569,7 @@ module kpse_prune
   always_ff @(posedge clk) begin
     if (rst) begin
       blocks_q <= '0;
+      blocks_low_q <= '0;
       records_q <= '0;
       remaining_q <= '0;
       funded_q <= '0;
@@ -520,7 +578,8 @@ module kpse_prune
         grant_records_q[s] <= '0;
       end
     end else if (sets_valid) begin
-      blocks_q <= avail_blocks;
+      blocks_q <= avail_blocks >> scale_q;
+      blocks_low_q <= 6'(avail_blocks & ((16'd1 << scale_q) - 16'd1));
       records_q <= avail_records;
       remaining_q <= '1;
       funded_q <= '0;
@@ -530,6 +589,9 @@ module kpse_prune
       end
     end else if (fund_step) begin
       blocks_q <= blocks_next;
+      if ((take & exhausted) != '0) begin
+        blocks_low_q <= '0;
+      end
       records_q <= records_next;
       remaining_q <= remaining_q & ~best;
       funded_q <= funded_q | take;
@@ -542,10 +604,19 @@ module kpse_prune
     end
   end
 
+  // restore the allowance's scale once the funding is done, and hold it
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      leftover_blocks_q <= '0;
+    end else if (active_q && !sets_valid && phase_q == 5'(PRUNE_LATENCY - 1)) begin
+      leftover_blocks_q <= blocks_whole;
+    end
+  end
+
   // outputs
   assign mask_valid = mask_valid_q;
   assign funded = funded_q;
-  assign leftover_blocks = blocks_q;
+  assign leftover_blocks = leftover_blocks_q;
   assign leftover_records = records_q;
 
   always_comb begin
