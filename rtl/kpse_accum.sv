@@ -44,12 +44,9 @@ module kpse_accum
   logic                 sets_valid_q;
   logic [NODE_SETS-1:0] select_late_q;
   logic [NODE_SETS-1:0] restart_late_q;
-  logic [6:0]           word_late_q [WORD_COPIES][3];
   logic                 word_valid_late_q;
   logic                 word_last_late_q;
 
-  logic [NODE_SETS-1:0] set_enable;
-  logic [NODE_SETS-1:0] set_clk;
 
   // choose one child of each split type
   assign node_width = 5'd1 << node_log2w;
@@ -106,8 +103,8 @@ module kpse_accum
   // The fields of 16-bit words, SUM, GH and GV, add their low nine bits in
   // the word's cycle and their high bits one cycle later, with the carry of
   // the low bits, so no carry ripples through more than nine full adders.
-  // The word's high bits and selections are kept for that cycle, and the
-  // sets are valid after it.
+  // The selections are kept for that cycle, each set keeps the word's high
+  // bits, and the sets are valid after it.
   always_ff @(posedge clk) begin
     if (rst) begin
       word_valid_q <= 1'b0;
@@ -116,9 +113,6 @@ module kpse_accum
       word_last_late_q <= 1'b0;
       select_late_q <= '0;
       restart_late_q <= '0;
-      for (int c = 0; c < WORD_COPIES; c++) begin
-        word_late_q[c] <= '{default: 7'd0};
-      end
       sets_valid_q <= 1'b0;
     end else begin
       word_valid_q <= word_valid;
@@ -128,83 +122,105 @@ module kpse_accum
       if (word_valid_q) begin
         select_late_q <= select_q;
         restart_late_q <= restart_q;
-        for (int c = 0; c < WORD_COPIES; c++) begin
-          word_late_q[c][0] <= word_copy_q[c][15:9];
-          word_late_q[c][1] <= word_copy_q[c][57:51];
-          word_late_q[c][2] <= word_copy_q[c][73:67];
-        end
       end
       sets_valid_q <= word_valid_late_q && word_last_late_q;
     end
   end
 
-  // Accumulate. A set's clock runs only when the word adds to it or
-  // restarts it, and in the cycle after, for the high bits. A skewed field
-  // holds its high bits over bits 24 to 10, the carry of its low bits in bit
-  // 9 and its low bits below.
+  // Accumulate. A set has two clocks: one runs only when the word adds to
+  // the set or restarts it, for SQ and the low bits, and the other in the
+  // cycle after, for the high bits, so no adder needs a hold multiplexer. A
+  // skewed field keeps its low bits with their carry in bit 9 and its high
+  // bits apart.
   for (genvar j = 0; j < NODE_SETS; j++) begin : u_set
     localparam int COPY = j / SETS_PER_COPY;
 
     logic        word_add;
     logic        late_add;
-    logic [24:0] sum_q;
+    logic        set_clk;
+    logic        late_clk;
+    logic [9:0]  sum_q;
+    logic [14:0] sum_high_q;
+    logic [6:0]  sum_late_q;
     logic [33:0] sq_q;
 
     assign word_add = word_valid_q && (select_q[j] || restart_q[j]);
     assign late_add = word_valid_late_q && (select_late_q[j] || restart_late_q[j]);
-    assign set_enable[j] = rst || word_add || late_add;
 
     kpse_clock_gate u_gate (
       .clk    (clk),
-      .enable (set_enable[j]),
+      .enable (rst || word_add),
       .scan_en(scan_en),
-      .gclk   (set_clk[j])
+      .gclk   (set_clk)
     );
 
-    always_ff @(posedge set_clk[j]) begin
+    kpse_clock_gate u_late_gate (
+      .clk    (clk),
+      .enable (rst || late_add),
+      .scan_en(scan_en),
+      .gclk   (late_clk)
+    );
+
+    always_ff @(posedge set_clk) begin
       if (rst) begin
         sum_q <= '0;
+        sum_late_q <= '0;
         sq_q <= '0;
       end else begin
-        if (word_add) begin
-          sum_q[9:0] <= (restart_q[j] ? 10'd0 : {1'b0, sum_q[8:0]})
-                        + (select_q[j] ? {1'b0, word_copy_q[COPY][8:0]} : 10'd0);
-          sq_q <= (restart_q[j] ? 34'd0 : sq_q) + (select_q[j] ? {8'd0, word_copy_q[COPY][41:16]} : 34'd0);
-        end
-        if (late_add) begin
-          sum_q[24:10] <= (restart_late_q[j] ? 15'd0 : sum_q[24:10])
-                          + (select_late_q[j] ? {8'd0, word_late_q[COPY][0]} : 15'd0) + {14'd0, sum_q[9]};
-        end
+        sum_q <= (restart_q[j] ? 10'd0 : {1'b0, sum_q[8:0]}) + (select_q[j] ? {1'b0, word_copy_q[COPY][8:0]} : 10'd0);
+        sum_late_q <= word_copy_q[COPY][15:9];
+        sq_q <= (restart_q[j] ? 34'd0 : sq_q) + (select_q[j] ? {8'd0, word_copy_q[COPY][41:16]} : 34'd0);
       end
     end
 
-    assign sets[106*j +: 24] = {sum_q[24:10], sum_q[8:0]};
+    always_ff @(posedge late_clk) begin
+      if (rst) begin
+        sum_high_q <= '0;
+      end else begin
+        sum_high_q <= (restart_late_q[j] ? 15'd0 : sum_high_q) + (select_late_q[j] ? {8'd0, sum_late_q} : 15'd0)
+                      + {14'd0, sum_q[9]};
+      end
+    end
+
+    assign sets[106*j +: 24] = {sum_high_q, sum_q[8:0]};
     assign sets[106*j+24 +: 34] = sq_q;
 
     // Only the node's own set carries gradients, because only the direction
     // check reads them. The children's gradient fields read 0.
     if (j == 0) begin : u_gradient
-      logic [24:0] gh_q;
-      logic [24:0] gv_q;
+      logic [9:0]  gh_q;
+      logic [9:0]  gv_q;
+      logic [14:0] gh_high_q;
+      logic [14:0] gv_high_q;
+      logic [6:0]  gh_late_q;
+      logic [6:0]  gv_late_q;
 
-      always_ff @(posedge set_clk[j]) begin
+      always_ff @(posedge set_clk) begin
         if (rst) begin
           gh_q <= '0;
           gv_q <= '0;
+          gh_late_q <= '0;
+          gv_late_q <= '0;
         end else begin
-          if (word_add) begin
-            gh_q[9:0] <= (restart_q[j] ? 10'd0 : {1'b0, gh_q[8:0]}) + {1'b0, word_copy_q[COPY][50:42]};
-            gv_q[9:0] <= (restart_q[j] ? 10'd0 : {1'b0, gv_q[8:0]}) + {1'b0, word_copy_q[COPY][66:58]};
-          end
-          if (late_add) begin
-            gh_q[24:10] <= (restart_late_q[j] ? 15'd0 : gh_q[24:10]) + {8'd0, word_late_q[COPY][1]} + {14'd0, gh_q[9]};
-            gv_q[24:10] <= (restart_late_q[j] ? 15'd0 : gv_q[24:10]) + {8'd0, word_late_q[COPY][2]} + {14'd0, gv_q[9]};
-          end
+          gh_q <= (restart_q[j] ? 10'd0 : {1'b0, gh_q[8:0]}) + {1'b0, word_copy_q[COPY][50:42]};
+          gv_q <= (restart_q[j] ? 10'd0 : {1'b0, gv_q[8:0]}) + {1'b0, word_copy_q[COPY][66:58]};
+          gh_late_q <= word_copy_q[COPY][57:51];
+          gv_late_q <= word_copy_q[COPY][73:67];
         end
       end
 
-      assign sets[106*j+58 +: 24] = {gh_q[24:10], gh_q[8:0]};
-      assign sets[106*j+82 +: 24] = {gv_q[24:10], gv_q[8:0]};
+      always_ff @(posedge late_clk) begin
+        if (rst) begin
+          gh_high_q <= '0;
+          gv_high_q <= '0;
+        end else begin
+          gh_high_q <= (restart_late_q[j] ? 15'd0 : gh_high_q) + {8'd0, gh_late_q} + {14'd0, gh_q[9]};
+          gv_high_q <= (restart_late_q[j] ? 15'd0 : gv_high_q) + {8'd0, gv_late_q} + {14'd0, gv_q[9]};
+        end
+      end
+
+      assign sets[106*j+58 +: 24] = {gh_high_q, gh_q[8:0]};
+      assign sets[106*j+82 +: 24] = {gv_high_q, gv_q[8:0]};
     end else begin : u_no_gradient
       assign sets[106*j+58 +: 48] = '0;
     end
