@@ -35,20 +35,20 @@ module kpse_analysis
   localparam logic [10:0] LAST_BEAT = 11'd2047;
 
   // carry-save addition of three words, as {carry, sum}
-  function automatic logic [45:0] compress3(input logic [22:0] a, input logic [22:0] b, input logic [22:0] c);
-    logic [22:0] sum;
-    logic [22:0] carry;
+  function automatic logic [51:0] compress3(input logic [25:0] a, input logic [25:0] b, input logic [25:0] c);
+    logic [25:0] sum;
+    logic [25:0] carry;
     sum = a ^ b ^ c;
     carry = ((a & b) | (a & c) | (b & c)) << 1;
     return {carry, sum};
   endfunction
 
   // carry-save addition of four words, as {carry, sum}
-  function automatic logic [45:0] compress4(input logic [22:0] a, input logic [22:0] b, input logic [22:0] c,
-                                            input logic [22:0] d);
-    logic [45:0] first;
+  function automatic logic [51:0] compress4(input logic [25:0] a, input logic [25:0] b, input logic [25:0] c,
+                                            input logic [25:0] d);
+    logic [51:0] first;
     first = compress3(a, b, c);
-    return compress3(first[22:0], first[45:23], d);
+    return compress3(first[25:0], first[51:26], d);
   endfunction
 
   // statistics of a block, in the order of the word
@@ -112,79 +112,88 @@ module kpse_analysis
   tag_t        e1_tag_q;
   logic [10:0] e1_sum_q [4];
   logic [22:0] e1_square_q [SAMPLES][2];
-  logic [9:0]  e1_hdiff_q [SAMPLES-1];
-  logic [9:0]  e1_vdiff_q [SAMPLES];
+  logic [10:0] e1_hdiff_q [SAMPLES-1];
+  logic [10:0] e1_vdiff_q [SAMPLES];
   logic [22:0] square_rows [SAMPLES][10];
   logic [22:0] square_words [SAMPLES][6];
-  logic [45:0] square_first [SAMPLES][2];
-  logic [45:0] square_second [SAMPLES];
-  logic [45:0] square_pair [SAMPLES];
-  logic [9:0]  hdiff [SAMPLES-1];
-  logic [9:0]  vdiff [SAMPLES];
+  logic [51:0] square_first [SAMPLES][2];
+  logic [51:0] square_second [SAMPLES];
+  logic [51:0] square_pair [SAMPLES];
+  logic [10:0] hdiff [SAMPLES-1];
+  logic [10:0] vdiff [SAMPLES];
 
-  // sums of fours, as sum and carry words
-  logic        e2_valid_q;
-  tag_t        e2_tag_q;
-  logic [12:0] e2_sum_q [2];
-  logic [22:0] e2_sq_q [4];
-  logic [11:0] e2_gh_q [4];
-  logic [11:0] e2_gv_q [4];
-  logic [45:0] sq_quarters [4];
-  logic [45:0] sq_halves [2];
-  logic [45:0] sum_words;
-  logic [45:0] gh_words [2];
-  logic [45:0] gv_words [2];
+  // sums of fours, as sum and carry words, and the column's partial sums
+  logic         e2_valid_q;
+  tag_t         e2_tag_q;
+  logic [12:0]  e2_sum_q [2];
+  logic [22:0]  e2_sq_q [4];
+  logic [11:0]  e2_gh_q [4];
+  logic [11:0]  e2_gv_q [4];
+  logic [2:0]   e2_gh_count_q;
+  logic [3:0]   e2_gv_count_q;
+  logic [9:0]   gh_magnitude [SAMPLES-1];
+  logic [9:0]   gv_magnitude [SAMPLES];
+  logic [2:0]   gh_count;
+  logic [3:0]   gv_count;
+  block_stats_t e2_base_q;
+  logic [51:0]  sq_quarters [4];
+  logic [51:0]  sq_halves [2];
+  logic [51:0]  sum_words;
+  logic [51:0]  gh_words [2];
+  logic [51:0]  gv_words [2];
 
-  // row totals, as sum and carry words
-  logic        e3_valid_q;
-  tag_t        e3_tag_q;
-  logic [12:0] e3_sum_q [2];
-  logic [22:0] e3_sq_q [2];
-  logic [12:0] e3_gh_q [2];
-  logic [12:0] e3_gv_q [2];
-  logic [45:0] sq_words;
-  logic [45:0] gh_pair;
-  logic [45:0] gv_pair;
+  // the block column's new partial sums, as sum and carry words
+  logic         e3_valid_q;
+  tag_t         e3_tag_q;
+  logic [15:0]  e3_sum_q [2];
+  logic [25:0]  e3_sq_q [2];
+  logic [15:0]  e3_gh_q [2];
+  logic [15:0]  e3_gv_q [2];
+  logic [51:0]  sq_row;
+  logic [51:0]  sq_column;
+  logic [51:0]  sum_column;
+  logic [51:0]  gh_row;
+  logic [51:0]  gh_column;
+  logic [51:0]  gv_row;
+  logic [51:0]  gv_column;
 
-  // Add each row to its block column, eight or nine bits a cycle: digit 0
-  // in e4, digit 1 in e5 and the top of SQ in e6, each with the carry of the
-  // digit below. The column's partial sums are read a cycle ahead of e4.
+  // Resolve the partial sums eight or nine bits a cycle: digit 0 in e4,
+  // digit 1 in e5 and the top of SQ in e6, each with the carry of the digit
+  // below.
   logic         e4_valid_q;
   tag_t         e4_tag_q;
-  block_stats_t e4_base_q;
-  logic [12:0]  e4_sum_q [2];
-  logic [22:0]  e4_sq_q [2];
-  logic [12:0]  e4_gh_q [2];
-  logic [12:0]  e4_gv_q [2];
-  logic [9:0]   sum_digit0;
-  logic [9:0]   gh_digit0;
-  logic [9:0]   gv_digit0;
-  logic [10:0]  sq_digit0;
+  logic [7:0]   e4_sum_q [2];
+  logic [16:0]  e4_sq_q [2];
+  logic [7:0]   e4_gh_q [2];
+  logic [7:0]   e4_gv_q [2];
+  logic [8:0]   e4_sum_low_q;
+  logic [8:0]   e4_gh_low_q;
+  logic [8:0]   e4_gv_low_q;
+  logic [9:0]   e4_sq_low_q;
+  logic [8:0]   sum_digit0;
+  logic [8:0]   gh_digit0;
+  logic [8:0]   gv_digit0;
+  logic [9:0]   sq_digit0;
 
   logic         e5_valid_q;
   tag_t         e5_tag_q;
-  block_stats_t e5_base_q;
-  logic [4:0]   e5_sum_q [2];
-  logic [13:0]  e5_sq_q [2];
-  logic [4:0]   e5_gh_q [2];
-  logic [4:0]   e5_gv_q [2];
-  logic [9:0]   e5_sum_low_q;
-  logic [9:0]   e5_gh_low_q;
-  logic [9:0]   e5_gv_low_q;
-  logic [10:0]  e5_sq_low_q;
+  logic [7:0]   e5_sq_q [2];
+  logic [15:0]  e5_sum_q;
+  logic [15:0]  e5_gh_q;
+  logic [15:0]  e5_gv_q;
+  logic [18:0]  e5_sq_low_q;
   logic [7:0]   sum_digit1;
   logic [7:0]   gh_digit1;
   logic [7:0]   gv_digit1;
-  logic [10:0]  sq_digit1;
+  logic [9:0]   sq_digit1;
 
   logic         e6_valid_q;
   tag_t         e6_tag_q;
-  logic [7:0]   e6_sq_base_q;
-  logic [4:0]   e6_sq_q [2];
   logic [15:0]  e6_sum_q;
   logic [15:0]  e6_gh_q;
   logic [15:0]  e6_gv_q;
-  logic [19:0]  e6_sq_low_q;
+  logic [7:0]   e6_sq_q [2];
+  logic [18:0]  e6_sq_low_q;
   logic [7:0]   sq_digit2;
 
   // column partial sums
@@ -349,52 +358,64 @@ module kpse_analysis
       for (int i = 1; i < 5; i++) begin
         square_words[k][i + 1] = square_rows[k][i] | square_rows[k][i + 5];
       end
-      square_first[k][0] = compress3(square_words[k][0], square_words[k][1], square_words[k][2]);
-      square_first[k][1] = compress3(square_words[k][3], square_words[k][4], square_words[k][5]);
-      square_second[k] = compress3(square_first[k][0][22:0], square_first[k][0][45:23], square_first[k][1][22:0]);
-      square_pair[k] = compress3(square_second[k][22:0], square_second[k][45:23], square_first[k][1][45:23]);
+      square_first[k][0] = compress3(26'(square_words[k][0]), 26'(square_words[k][1]), 26'(square_words[k][2]));
+      square_first[k][1] = compress3(26'(square_words[k][3]), 26'(square_words[k][4]), 26'(square_words[k][5]));
+      square_second[k] = compress3(square_first[k][0][25:0], square_first[k][0][51:26], square_first[k][1][25:0]);
+      square_pair[k] = compress3(square_second[k][25:0], square_second[k][51:26], square_first[k][1][51:26]);
     end
 
+    // The differences are registered signed. A magnitude is then the
+    // difference XOR its sign, plus the sign, and the signs are counted apart
+    // and join the sum as one more word.
     for (int i = 0; i < SAMPLES; i++) begin
       if (b1_tag_q.row == 3'd0) begin
         vdiff[i] = '0;
-      end else if (b1_sample_q[i] >= b1_above_q[i]) begin
-        vdiff[i] = b1_sample_q[i] - b1_above_q[i];
       end else begin
-        vdiff[i] = b1_above_q[i] - b1_sample_q[i];
+        vdiff[i] = {1'b0, b1_sample_q[i]} - {1'b0, b1_above_q[i]};
       end
     end
     for (int i = 0; i < SAMPLES - 1; i++) begin
-      if (b1_sample_q[i + 1] >= b1_sample_q[i]) begin
-        hdiff[i] = b1_sample_q[i + 1] - b1_sample_q[i];
-      end else begin
-        hdiff[i] = b1_sample_q[i] - b1_sample_q[i + 1];
-      end
+      hdiff[i] = {1'b0, b1_sample_q[i + 1]} - {1'b0, b1_sample_q[i]};
     end
   end
 
   // Sum the rows in carry-save form
 
-  // The words of a row total are each below the total, so no word
-  // overflows its field.
+  // The words of a sum are each below the sum, so no word overflows its
+  // field. The column's partial sums join the row's words in e3, so each
+  // digit later adds two words and a carry.
   always_comb begin
     for (int h = 0; h < 4; h++) begin
-      sq_quarters[h] = compress4(e1_square_q[2 * h][0], e1_square_q[2 * h][1], e1_square_q[2 * h + 1][0],
-                                 e1_square_q[2 * h + 1][1]);
+      sq_quarters[h] = compress4(26'(e1_square_q[2 * h][0]), 26'(e1_square_q[2 * h][1]), 26'(e1_square_q[2 * h + 1][0]),
+                                 26'(e1_square_q[2 * h + 1][1]));
     end
     for (int h = 0; h < 2; h++) begin
-      sq_halves[h] = compress4(sq_quarters[2 * h][22:0], sq_quarters[2 * h][45:23], sq_quarters[2 * h + 1][22:0],
-                               sq_quarters[2 * h + 1][45:23]);
+      sq_halves[h] = compress4(sq_quarters[2 * h][25:0], sq_quarters[2 * h][51:26], sq_quarters[2 * h + 1][25:0],
+                               sq_quarters[2 * h + 1][51:26]);
     end
-    sum_words = compress4(23'(e1_sum_q[0]), 23'(e1_sum_q[1]), 23'(e1_sum_q[2]), 23'(e1_sum_q[3]));
-    gh_words[0] = compress4(23'(e1_hdiff_q[0]), 23'(e1_hdiff_q[1]), 23'(e1_hdiff_q[2]), 23'(e1_hdiff_q[3]));
-    gh_words[1] = compress3(23'(e1_hdiff_q[4]), 23'(e1_hdiff_q[5]), 23'(e1_hdiff_q[6]));
-    gv_words[0] = compress4(23'(e1_vdiff_q[0]), 23'(e1_vdiff_q[1]), 23'(e1_vdiff_q[2]), 23'(e1_vdiff_q[3]));
-    gv_words[1] = compress4(23'(e1_vdiff_q[4]), 23'(e1_vdiff_q[5]), 23'(e1_vdiff_q[6]), 23'(e1_vdiff_q[7]));
+    sum_words = compress4(26'(e1_sum_q[0]), 26'(e1_sum_q[1]), 26'(e1_sum_q[2]), 26'(e1_sum_q[3]));
+    gh_count = 3'd0;
+    gv_count = 4'd0;
+    for (int i = 0; i < SAMPLES - 1; i++) begin
+      gh_magnitude[i] = e1_hdiff_q[i][9:0] ^ {10{e1_hdiff_q[i][10]}};
+      gh_count = gh_count + 3'(e1_hdiff_q[i][10]);
+    end
+    for (int i = 0; i < SAMPLES; i++) begin
+      gv_magnitude[i] = e1_vdiff_q[i][9:0] ^ {10{e1_vdiff_q[i][10]}};
+      gv_count = gv_count + 4'(e1_vdiff_q[i][10]);
+    end
+    gh_words[0] = compress4(26'(gh_magnitude[0]), 26'(gh_magnitude[1]), 26'(gh_magnitude[2]), 26'(gh_magnitude[3]));
+    gh_words[1] = compress3(26'(gh_magnitude[4]), 26'(gh_magnitude[5]), 26'(gh_magnitude[6]));
+    gv_words[0] = compress4(26'(gv_magnitude[0]), 26'(gv_magnitude[1]), 26'(gv_magnitude[2]), 26'(gv_magnitude[3]));
+    gv_words[1] = compress4(26'(gv_magnitude[4]), 26'(gv_magnitude[5]), 26'(gv_magnitude[6]), 26'(gv_magnitude[7]));
 
-    sq_words = compress4(e2_sq_q[0], e2_sq_q[1], e2_sq_q[2], e2_sq_q[3]);
-    gh_pair = compress4(23'(e2_gh_q[0]), 23'(e2_gh_q[1]), 23'(e2_gh_q[2]), 23'(e2_gh_q[3]));
-    gv_pair = compress4(23'(e2_gv_q[0]), 23'(e2_gv_q[1]), 23'(e2_gv_q[2]), 23'(e2_gv_q[3]));
+    sq_row = compress4(26'(e2_sq_q[0]), 26'(e2_sq_q[1]), 26'(e2_sq_q[2]), 26'(e2_sq_q[3]));
+    sq_column = compress3(sq_row[25:0], sq_row[51:26], e2_base_q.sq);
+    sum_column = compress3(26'(e2_sum_q[0]), 26'(e2_sum_q[1]), 26'(e2_base_q.sum));
+    gh_row = compress4(26'(e2_gh_q[0]), 26'(e2_gh_q[1]), 26'(e2_gh_q[2]), 26'(e2_gh_q[3]));
+    gh_column = compress4(gh_row[25:0], gh_row[51:26], 26'(e2_base_q.gh), 26'(e2_gh_count_q));
+    gv_row = compress4(26'(e2_gv_q[0]), 26'(e2_gv_q[1]), 26'(e2_gv_q[2]), 26'(e2_gv_q[3]));
+    gv_column = compress4(gv_row[25:0], gv_row[51:26], 26'(e2_base_q.gv), 26'(e2_gv_count_q));
   end
 
   always_ff @(posedge clk) begin
@@ -423,47 +444,56 @@ module kpse_analysis
     end
     for (int k = 0; k < SAMPLES; k++) begin
       e1_square_q[k][0] <= square_pair[k][22:0];
-      e1_square_q[k][1] <= square_pair[k][45:23];
+      e1_square_q[k][1] <= square_pair[k][48:26];
     end
     e1_hdiff_q <= hdiff;
     e1_vdiff_q <= vdiff;
 
+    // Read the column's partial sums while the row is in e1. The last write
+    // to this column was 16 beats earlier, so it has landed.
     e2_tag_q <= e1_tag_q;
+    if (e1_tag_q.row == 3'd0) begin
+      e2_base_q <= '0;
+    end else begin
+      e2_base_q <= partial_q[e1_tag_q.column];
+    end
     e2_sum_q[0] <= sum_words[12:0];
-    e2_sum_q[1] <= sum_words[35:23];
+    e2_sum_q[1] <= sum_words[38:26];
     for (int h = 0; h < 2; h++) begin
       e2_sq_q[2 * h] <= sq_halves[h][22:0];
-      e2_sq_q[2 * h + 1] <= sq_halves[h][45:23];
+      e2_sq_q[2 * h + 1] <= sq_halves[h][48:26];
       e2_gh_q[2 * h] <= gh_words[h][11:0];
-      e2_gh_q[2 * h + 1] <= gh_words[h][34:23];
+      e2_gh_q[2 * h + 1] <= gh_words[h][37:26];
       e2_gv_q[2 * h] <= gv_words[h][11:0];
-      e2_gv_q[2 * h + 1] <= gv_words[h][34:23];
+      e2_gv_q[2 * h + 1] <= gv_words[h][37:26];
     end
+    e2_gh_count_q <= gh_count;
+    e2_gv_count_q <= gv_count;
 
     e3_tag_q <= e2_tag_q;
-    e3_sum_q <= e2_sum_q;
-    e3_sq_q[0] <= sq_words[22:0];
-    e3_sq_q[1] <= sq_words[45:23];
-    e3_gh_q[0] <= gh_pair[12:0];
-    e3_gh_q[1] <= gh_pair[35:23];
-    e3_gv_q[0] <= gv_pair[12:0];
-    e3_gv_q[1] <= gv_pair[35:23];
+    e3_sq_q[0] <= sq_column[25:0];
+    e3_sq_q[1] <= sq_column[51:26];
+    e3_sum_q[0] <= sum_column[15:0];
+    e3_sum_q[1] <= sum_column[41:26];
+    e3_gh_q[0] <= gh_column[15:0];
+    e3_gh_q[1] <= gh_column[41:26];
+    e3_gv_q[0] <= gv_column[15:0];
+    e3_gv_q[1] <= gv_column[41:26];
   end
 
-  // Add the rows to their block columns
+  // Resolve the partial sums
 
-  assign sum_digit0 = {2'd0, e4_base_q.sum[7:0]} + {2'd0, e4_sum_q[0][7:0]} + {2'd0, e4_sum_q[1][7:0]};
-  assign gh_digit0 = {2'd0, e4_base_q.gh[7:0]} + {2'd0, e4_gh_q[0][7:0]} + {2'd0, e4_gh_q[1][7:0]};
-  assign gv_digit0 = {2'd0, e4_base_q.gv[7:0]} + {2'd0, e4_gv_q[0][7:0]} + {2'd0, e4_gv_q[1][7:0]};
-  assign sq_digit0 = {2'd0, e4_base_q.sq[8:0]} + {2'd0, e4_sq_q[0][8:0]} + {2'd0, e4_sq_q[1][8:0]};
+  assign sum_digit0 = {1'b0, e3_sum_q[0][7:0]} + {1'b0, e3_sum_q[1][7:0]};
+  assign gh_digit0 = {1'b0, e3_gh_q[0][7:0]} + {1'b0, e3_gh_q[1][7:0]};
+  assign gv_digit0 = {1'b0, e3_gv_q[0][7:0]} + {1'b0, e3_gv_q[1][7:0]};
+  assign sq_digit0 = {1'b0, e3_sq_q[0][8:0]} + {1'b0, e3_sq_q[1][8:0]};
 
-  assign sum_digit1 = e5_base_q.sum[15:8] + {3'd0, e5_sum_q[0]} + {3'd0, e5_sum_q[1]} + {6'd0, e5_sum_low_q[9:8]};
-  assign gh_digit1 = e5_base_q.gh[15:8] + {3'd0, e5_gh_q[0]} + {3'd0, e5_gh_q[1]} + {6'd0, e5_gh_low_q[9:8]};
-  assign gv_digit1 = e5_base_q.gv[15:8] + {3'd0, e5_gv_q[0]} + {3'd0, e5_gv_q[1]} + {6'd0, e5_gv_low_q[9:8]};
-  assign sq_digit1 = {2'd0, e5_base_q.sq[17:9]} + {2'd0, e5_sq_q[0][8:0]} + {2'd0, e5_sq_q[1][8:0]}
-                     + {9'd0, e5_sq_low_q[10:9]};
+  assign sum_digit1 = e4_sum_q[0] + e4_sum_q[1] + {7'd0, e4_sum_low_q[8]};
+  assign gh_digit1 = e4_gh_q[0] + e4_gh_q[1] + {7'd0, e4_gh_low_q[8]};
+  assign gv_digit1 = e4_gv_q[0] + e4_gv_q[1] + {7'd0, e4_gv_low_q[8]};
+  assign sq_digit1 = {1'b0, e4_sq_q[0][8:0]} + {1'b0, e4_sq_q[1][8:0]} + {9'd0, e4_sq_low_q[9]};
 
-  assign sq_digit2 = e6_sq_base_q + {3'd0, e6_sq_q[0]} + {3'd0, e6_sq_q[1]} + {6'd0, e6_sq_low_q[19:18]};
+  assign sq_digit2 = e6_sq_q[0] + e6_sq_q[1] + {7'd0, e6_sq_low_q[18]};
 
   assign total.sum = e6_sum_q;
   assign total.gh = e6_gh_q;
@@ -472,41 +502,33 @@ module kpse_analysis
 
   // digits and carries, qualified by the valid bits
   always_ff @(posedge clk) begin
-    // Read the column's partial sums a cycle ahead of e4. The last write
-    // to this column was 16 beats earlier, so it has landed.
     e4_tag_q <= e3_tag_q;
-    if (e3_tag_q.row == 3'd0) begin
-      e4_base_q <= '0;
-    end else begin
-      e4_base_q <= partial_q[e3_tag_q.column];
+    for (int w = 0; w < 2; w++) begin
+      e4_sum_q[w] <= e3_sum_q[w][15:8];
+      e4_gh_q[w] <= e3_gh_q[w][15:8];
+      e4_gv_q[w] <= e3_gv_q[w][15:8];
+      e4_sq_q[w] <= e3_sq_q[w][25:9];
     end
-    e4_sum_q <= e3_sum_q;
-    e4_sq_q <= e3_sq_q;
-    e4_gh_q <= e3_gh_q;
-    e4_gv_q <= e3_gv_q;
+    e4_sum_low_q <= sum_digit0;
+    e4_gh_low_q <= gh_digit0;
+    e4_gv_low_q <= gv_digit0;
+    e4_sq_low_q <= sq_digit0;
 
     e5_tag_q <= e4_tag_q;
-    e5_base_q <= e4_base_q;
     for (int w = 0; w < 2; w++) begin
-      e5_sum_q[w] <= e4_sum_q[w][12:8];
-      e5_gh_q[w] <= e4_gh_q[w][12:8];
-      e5_gv_q[w] <= e4_gv_q[w][12:8];
-      e5_sq_q[w] <= e4_sq_q[w][22:9];
+      e5_sq_q[w] <= e4_sq_q[w][16:9];
     end
-    e5_sum_low_q <= sum_digit0;
-    e5_gh_low_q <= gh_digit0;
-    e5_gv_low_q <= gv_digit0;
-    e5_sq_low_q <= sq_digit0;
+    e5_sum_q <= {sum_digit1, e4_sum_low_q[7:0]};
+    e5_gh_q <= {gh_digit1, e4_gh_low_q[7:0]};
+    e5_gv_q <= {gv_digit1, e4_gv_low_q[7:0]};
+    e5_sq_low_q <= {sq_digit1, e4_sq_low_q[8:0]};
 
     e6_tag_q <= e5_tag_q;
-    e6_sq_base_q <= e5_base_q.sq[25:18];
-    for (int w = 0; w < 2; w++) begin
-      e6_sq_q[w] <= e5_sq_q[w][13:9];
-    end
-    e6_sum_q <= {sum_digit1, e5_sum_low_q[7:0]};
-    e6_gh_q <= {gh_digit1, e5_gh_low_q[7:0]};
-    e6_gv_q <= {gv_digit1, e5_gv_low_q[7:0]};
-    e6_sq_low_q <= {sq_digit1, e5_sq_low_q[8:0]};
+    e6_sum_q <= e5_sum_q;
+    e6_gh_q <= e5_gh_q;
+    e6_gv_q <= e5_gv_q;
+    e6_sq_q <= e5_sq_q;
+    e6_sq_low_q <= e5_sq_low_q;
   end
 
   for (genvar column = 0; column < COLUMNS; column++) begin : gen_partial

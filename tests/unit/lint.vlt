@@ -9,8 +9,9 @@ lint_off -file "*/sim/*.v"
 // The prune unit reads the gradient fields of the node's own set alone.
 lint_off -rule UNUSEDSIGNAL -file "*/kpse_prune.sv" -match "*'sets'*"
 
-// A row's carry-save words stay below the row total, so the analysis reads
-// only the bits of the total's width.
+// A carry-save word stays below the sum it stands for, so the analysis
+// reads only the bits of the sum's width.
 lint_off -rule UNUSEDSIGNAL -file "*/kpse_analysis.sv" -match "*'sum_words'*"
-lint_off -rule UNUSEDSIGNAL -file "*/kpse_analysis.sv" -match "*'gh_pair'*"
-lint_off -rule UNUSEDSIGNAL -file "*/kpse_analysis.sv" -match "*'gv_pair'*"
+lint_off -rule UNUSEDSIGNAL -file "*/kpse_analysis.sv" -match "*'sum_column'*"
+lint_off -rule UNUSEDSIGNAL -file "*/kpse_analysis.sv" -match "*'gh_column'*"
+lint_off -rule UNUSEDSIGNAL -file "*/kpse_analysis.sv" -match "*'gv_column'*"
