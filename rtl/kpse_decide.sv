@@ -193,12 +193,13 @@ module kpse_decide
 
   // The closing node and its parent are selected by one-hot registers that
   // follow open_count_q, so that no decoder lies before the subtractions.
+  // The parent's select is kept in two copies to halve its load.
   logic [2:0]  top;
   logic [2:0]  top_parent;
   logic [2:0]  open_count_next;
   logic [2:0]  top_next;
   logic [MAX_DEPTH-1:0] top_select_q;
-  logic [MAX_DEPTH-1:0] parent_select_q;
+  logic [MAX_DEPTH-1:0] parent_select_q [2];
   logic [7:0]  top_index;
   logic        top_best_valid;
   logic [23:0] top_best;
@@ -236,10 +237,12 @@ module kpse_decide
         top_origin = level_origin_q[level];
         top_last = level_last_q[level];
       end
-      if (parent_select_q[level]) begin
+      if (parent_select_q[0][level]) begin
         parent_own = level_own_q[level];
-        parent_best = level_best_q[level];
         parent_sum = level_sum_q[level];
+      end
+      if (parent_select_q[1][level]) begin
+        parent_best = level_best_q[level];
       end
     end
   end
@@ -260,7 +263,8 @@ module kpse_decide
   logic [25:0] pass_best_margin_q;
   logic [24:0] sum_total;
   logic [23:0] sum_new;
-  logic [25:0] own_gap;
+  logic [13:0] own_gap_low;
+  logic [12:0] own_gap_high;
   logic [25:0] best_gap;
   logic        pass_abandoned;
   logic        pass_best_valid;
@@ -269,7 +273,10 @@ module kpse_decide
   logic [7:0]  pass_index;
   logic        group_open;
   logic        fold;
+  logic        abandon_check;
   logic        abandon_now;
+  logic        abandon_check_q;
+  logic        abandon_borrow_q;
 
   // select the parent's flags
   always_comb begin
@@ -292,14 +299,32 @@ module kpse_decide
   // The comparisons use the unsaturated sum. Saturation cannot change them,
   // because the own and best costs are never above COST_MAX. The margins
   // from the running sum to the own and best costs are taken at the close,
-  // so that each comparison here is one subtraction.
+  // so that each comparison here is one subtraction. The abandonment's
+  // subtraction takes its low 13 bits in the pass and its high bits in the
+  // cycle after, from the same registers, which no close can change before
+  // then.
   assign sum_total = {1'b0, pass_sum_q} + {1'b0, pass_cost_q};
   assign sum_new = sum_total[24] ? COST_MAX : sum_total[23:0];
-  assign own_gap = {2'd0, pass_cost_q} - pass_own_margin_q;
   assign best_gap = {2'd0, pass_cost_q} - pass_best_margin_q;
   assign group_open = !pass_abandoned;
   assign fold = pass_last_q & group_open & (!pass_best_valid | best_gap[25]);
-  assign abandon_now = !pass_last_q & group_open & pass_priced & !own_gap[25];
+  assign abandon_check = !pass_last_q & group_open & pass_priced;
+  assign own_gap_low = {1'b0, pass_cost_q[12:0]} - {1'b0, pass_own_margin_q[12:0]};
+  assign own_gap_high = {2'd0, pass_cost_q[23:13]} - pass_own_margin_q[25:13] - {12'd0, abandon_borrow_q};
+  assign abandon_now = abandon_check_q & !own_gap_high[12];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      abandon_check_q <= 1'b0;
+    end else begin
+      abandon_check_q <= pass_q & abandon_check;
+    end
+  end
+
+  // borrow of the low bits, qualified by abandon_check_q
+  always_ff @(posedge clk) begin
+    abandon_borrow_q <= own_gap_low[13];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -344,14 +369,16 @@ module kpse_decide
     if (rst) begin
       open_count_q <= 3'd0;
       top_select_q <= '0;
-      parent_select_q <= '0;
+      parent_select_q <= '{default: '0};
       pop_count_q <= 9'd0;
       ctu_parity_q <= 1'b0;
     end else begin
       open_count_q <= open_count_next;
       for (int level = 0; level < MAX_DEPTH; level++) begin
         top_select_q[level] <= top_next == 3'(level);
-        parent_select_q[level] <= (top_next == 3'd0) ? level == 0 : top_next - 3'd1 == 3'(level);
+        for (int copy = 0; copy < 2; copy++) begin
+          parent_select_q[copy][level] <= (top_next == 3'd0) ? level == 0 : top_next - 3'd1 == 3'(level);
+        end
       end
       if (do_open) begin
         pop_count_q <= pop_count_q + 9'd1;
@@ -365,6 +392,12 @@ module kpse_decide
   // stack levels, qualified by open_count_q
   always_ff @(posedge clk) begin
     for (int level = 0; level < MAX_DEPTH; level++) begin
+      // An abandonment is marked at its level in the cycle after the pass,
+      // still before the next pass can read it. A new group that opens at
+      // the level in that cycle clears the mark, since it belongs to the old.
+      if (abandon_now && pass_level_q == 3'(level)) begin
+        level_abandoned_q[level] <= 1'b1;
+      end
       if (do_open && head_q.depth == 3'(level)) begin
         level_index_q[level] <= pop_count_q[7:0];
         level_priced_q[level] <= head_q.priced;
@@ -389,9 +422,6 @@ module kpse_decide
           level_best_valid_q[level] <= 1'b1;
           level_split_q[level] <= level_group_q[level];
         end
-        if (abandon_now) begin
-          level_abandoned_q[level] <= 1'b1;
-        end
       end
     end
   end
@@ -404,7 +434,7 @@ module kpse_decide
       abandon_valid <= 1'b0;
     end else begin
       record_wr_en <= do_close;
-      abandon_valid <= pass_q & abandon_now;
+      abandon_valid <= abandon_now;
     end
   end
 
