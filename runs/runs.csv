@@ -40,3 +40,4 @@ synth_t_e3_s2,2026-12-20,4e6acf9,synthesis,3,53359,8545.1,-209.6,-14850.4,,,,"se
 synth_t_e4_s2,2026-12-20,4e6acf9,synthesis,4,54385,8657.7,-214.0,-8282.9,,,,"seed 2; 54,339 logic cells, 15,173 registers; after the timing changes; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
 synth_t_e5_s2,2026-12-20,4e6acf9,synthesis,5,54369,8680.5,-165.4,-14702.4,,,,"seed 2; 54,320 logic cells, 15,245 registers; after the timing changes; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
 route_main_4,2026-12-20,1b8bb7f,detailed route,4,70458,11309.3,0.0,0.0,4.7,0,0,"netlist of 55,178 cells and 15,427 registers, -215.5 ps at synthesis and -89.6 ps after placement; setup +42.6 ps; clk 257.3 ps at the slow corner, spread 27.1 ps; port registers within 8.6 ps of the mean; sign-off placement, grid, routing, macros, electrical, slack, clocks, drc and lvs passed with 104.1 ps setup and 9.3 ps hold; the hand-off in build/pnr (First routed layouts)"
+final_1,2026-12-20,6b33efd,final (routed),5,70552,11286.8,63.2,0.0,4.3,5,0,"whole flow from a clean checkout: synthesis 54,851 cells; placement WNS -94.1 ps; setup +63.2 ps slow, hold +4.3 ps fast on extracted wires; 5 M2 edges over the cut capacity left to the router, 0 router violations (final_1.rst)"
