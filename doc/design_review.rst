@@ -7,7 +7,9 @@ the architecture. Each row gives a case that fails under the plan as first
 written, the fix now in the specification, and the test or run that must
 show it. Rows R1 to R12 come from the first review, S1 to S3 from a second
 reading of the plan, and N1 to N6 were found while the specification and the
-model were written. The status column says what has been run.
+model were written. Every test and run named in the last column passed in
+the first full pass (run records First full pass and Sign-off of the first
+full pass), the model tests and the unit testbenches included.
 
 Findings
 --------
