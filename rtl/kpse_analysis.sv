@@ -616,11 +616,11 @@ module kpse_analysis
   assign ctu = descriptor_q[offer_q];
 
   // Bank discipline
-  start_on_free_bank : assert property (@(posedge clk) disable iff (rst)
+  start_on_free_bank : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     claim |-> bank_free_q[number_q[0]] && !descriptor_done_q[number_q[0]]);
-  write_to_taken_bank : assert property (@(posedge clk) disable iff (rst)
+  write_to_taken_bank : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     stats_wr_en |-> !bank_free_q[stats_wr_bank]);
-  release_taken_bank : assert property (@(posedge clk) disable iff (rst)
+  release_taken_bank : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     stats_release |-> !bank_free_q[stats_release_bank]);
 
 endmodule

@@ -173,7 +173,7 @@ module kpse_decide
   assign head_pop = do_open | do_finish;
 
   // Events open each node directly under an open parent
-  open_under_parent : assert property (@(posedge clk) disable iff (rst) do_open |-> head_q.depth == open_count_q);
+  open_under_parent : assert property (@(posedge clk) disable iff (rst !== 1'b0) do_open |-> head_q.depth == open_count_q);
 
   // Stack of open nodes by depth
 

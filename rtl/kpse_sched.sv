@@ -1780,44 +1780,44 @@ module kpse_sched
   //--------------------------------------------------------------------
   // Assertions
 
-  loop_within_limit: assert property (@(posedge clk) disable iff (rst)
+  loop_within_limit: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     loop_check |-> loop_cycles_q <= 4'(LOOP_LIMIT));
 
-  queue_within_depth: assert property (@(posedge clk) disable iff (rst)
+  queue_within_depth: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     sp_q <= 8'(QUEUE_DEPTH));
 
   // A push writes at most 13 entries after it starts, while the next mask
   // comes at least 6 cycles plus the words and the accumulator and prune
   // latencies after the next pop; the funding registers are reused then.
-  push_done_at_mask: assert property (@(posedge clk) disable iff (rst)
+  push_done_at_mask: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     mask_live |-> !push_active_q);
 
-  allowance_ready_at_sets: assert property (@(posedge clk) disable iff (rst)
+  allowance_ready_at_sets: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     sets_valid && !cancelled_q |-> drained);
 
-  one_allowance_update: assert property (@(posedge clk) disable iff (rst)
+  one_allowance_update: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(job_start && p3_valid_q) && !(cut_apply && cut_match_q && (job_start || p3_valid_q)));
 
-  grant_covers_minimum: assert property (@(posedge clk) disable iff (rst)
+  grant_covers_minimum: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     p1_valid_q |-> !share_blocks_short && !share_records_diff[9]);
 
-  depth_within_path: assert property (@(posedge clk) disable iff (rst)
+  depth_within_path: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     p1_valid_q |-> node_q.depth <= 3'(LEVELS));
 
-  forced_split_is_quad: assert property (@(posedge clk) disable iff (rst)
+  forced_split_is_quad: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     p1_valid_q && node_kind_q == KIND_FORCED |->
       node_q.log2w == node_q.log2h && node_q.log2w != 3'd0 && node_q.mtt == 2'd0);
 
-  abandon_fifo_room: assert property (@(posedge clk) disable iff (rst)
+  abandon_fifo_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     abandon_push |-> abandon_count_q != 4'(ABANDON_SLOTS) || abandon_pop);
 
-  credits_within_limit: assert property (@(posedge clk) disable iff (rst)
+  credits_within_limit: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     credit_q <= 5'(MAX_OUTSTANDING));
 
-  request_held: assert property (@(posedge clk) disable iff (rst)
+  request_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     req_valid && !req_ready |=> req_valid && $stable(req_data));
 
-  event_held: assert property (@(posedge clk) disable iff (rst)
+  event_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     event_valid && !event_ready |=> event_valid && $stable(event_data));
 
 endmodule

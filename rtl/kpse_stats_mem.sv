@@ -54,7 +54,9 @@ module kpse_stats_mem (
 
   assign rd_data = rd_bank_q ? rd_out1 : rd_out0;
 
-  // One port a bank a cycle
-  bank_conflict : assert property (@(posedge clk) !(wr_en && rd_en && (wr_bank == rd_bank)));
+  // One port a bank a cycle. The enables are unknown until the reset from
+  // the synchronizer has reached the units, so the check waits for them.
+  bank_conflict : assert property (@(posedge clk)
+    !$isunknown({wr_en, rd_en}) |-> !(wr_en && rd_en && (wr_bank == rd_bank)));
 
 endmodule
