@@ -162,7 +162,10 @@ tree and the model's candidates. Runs end with ``BENCH PASS`` or
      - R4, S1, N2
    * - ``+test=partial +seed=7``
      - Valid sizes 128x96, 80x128, 40x96, 8x8 and 120x56, then a whole
-       CTU; padding is random.
+       CTU; padding is random. Then an 8x8 CTU whose one cost is held for
+       4,000 cycles, followed by an 8x128 CTU whose 15 forced and 16
+       priced candidates are popped meanwhile, so that the decision unit's
+       32-entry event queue fills and the search waits for it.
      - Forced splits, no request for a CU across the edge, trees.
      - R7, N4
    * - ``+test=regs +seed=8``

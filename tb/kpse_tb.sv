@@ -1156,6 +1156,15 @@ module kpse_tb;
     send(IMG_MULTI, 8'h6E);   // 120 x 56
     send(IMG_RAMP, 8'hFF);
     drain_all();
+
+    // fill the decision unit's event queue
+    // The 8x8 CTU's one cost is held for 4,000 cycles, so its events wait
+    // while the 8x128 CTU pops 15 forced and 16 priced candidates behind them.
+    pe_lat_min = 4000;
+    pe_lat_max = 4000;
+    send(IMG_NOISE, 8'h00);
+    send(IMG_MULTI, 8'hF0);
+    drain_all();
   endtask
 
   task automatic run_regs();
