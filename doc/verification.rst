@@ -116,10 +116,12 @@ tree and the model's candidates. Runs end with ``BENCH PASS`` or
        allowances that a removal passes on decide what is funded next.
      - At least one QT removal that took queued children, one BT_H removal
        that took descendants of the popped lower half, one QT abandoned
-       inside an abandoned QT within two requests (nested), and one removal
+       inside an abandoned QT within two requests (nested), one removal
        that left another funded split of the same parent queued (CTU 4,
        whose engine prices the first child of a parent's first split as
-       the parent).
+       the parent), and one BT_H or TT_H removal of the CTU or a node at
+       depth 1 that took queued entries, so that the split code of an
+       abandonment at the two upper levels is checked.
      - R1, R5, S2, S3
    * - ``+test=lambda +seed=3``
      - Six CTUs back to back; LAMBDA, the thresholds and EVAL_BUDGET

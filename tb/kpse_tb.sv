@@ -189,6 +189,7 @@ module kpse_tb;
   int       tree_pos = 0;
   logic [63:0] tree_got[$];
   int       n_removals = 0, n_nested = 0, n_nested_qt = 0, n_other_kept = 0, n_qt_rm = 0, n_bth_lower = 0, n_bth_rm = 0, n_inexp = 0;
+  int       n_upper_h = 0;
   int       n_requests = 0;
   int       n_overlap = 0;        // requests sent while CUs of a CTU with another LAMBDA wait for pricing
   bit       check_quadrants = 1'b0;
@@ -214,6 +215,7 @@ module kpse_tb;
     n_bth_lower += m.n_bth_below_lower;
     n_bth_rm += m.n_bth_removals;
     n_inexp += m.n_inexp;
+    n_upper_h += m.n_upper_h;
     n_other_kept += m.n_other_kept;
   endfunction
 
@@ -933,9 +935,9 @@ module kpse_tb;
   function automatic void summary();
     note($sformatf("residual beats held by res_ready: %0d cycles; %0d requests while CUs of a CTU with another LAMBDA were outstanding",
                    res_stall_cycles, n_overlap));
-    note($sformatf("summary: %0d CTUs, %0d trees, %0d requests, at most %0d outstanding, %0d removals (%0d QT with queued children, %0d BT_H, %0d BT_H below the lower half, %0d nested (%0d QT in QT), %0d in expansion, %0d leaving another split of the parent queued)",
+    note($sformatf("summary: %0d CTUs, %0d trees, %0d requests, at most %0d outstanding, %0d removals (%0d QT with queued children, %0d BT_H, %0d BT_H below the lower half, %0d nested (%0d QT in QT), %0d in expansion, %0d leaving another split of the parent queued, %0d BT_H or TT_H at depth 0 or 1)",
              ctus_started, trees_total, n_requests, pe_max_outstanding, n_removals, n_qt_rm, n_bth_rm,
-             n_bth_lower, n_nested, n_nested_qt, n_inexp, n_other_kept));
+             n_bth_lower, n_nested, n_nested_qt, n_inexp, n_other_kept, n_upper_h));
   endfunction
 
   // -------------------------------------------------------------------------
@@ -1031,6 +1033,7 @@ module kpse_tb;
     if (n_qt_rm == 0) fail("no QT was abandoned with children still queued");
     if (n_bth_lower == 0) fail("no BT_H was abandoned with the lower half's descendants queued");
     if (n_nested_qt == 0) fail("no QT abandoned inside an abandoned QT within two requests was seen");
+    if (n_upper_h == 0) fail("no BT_H or TT_H of a node at depth 0 or 1 was abandoned with entries queued");
   endtask
 
   task automatic run_lambda();
