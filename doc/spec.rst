@@ -404,12 +404,9 @@ The block is specified at 8,000.
      - 7,000
      - 112,000 samples at 16 a beat
    * - Scheduler, 5 evaluators (as built)
-     - 5,590
-     - 1,750 statistics words plus 15 cycles for each of at most 256 pops
-       (an expanded node takes its words plus 15 cycles, a leaf 1)
-   * - Scheduler, 2 evaluators
-     - 6,870
-     - as above with 20 cycles a pop
+     - 7,126
+     - 1,750 statistics words plus 21 cycles for each of at most 256 pops
+       (an expanded node takes its words plus 21 cycles, a leaf 1)
    * - Drain
      - about 600
      - one record read and at most one beat per pop
@@ -419,8 +416,14 @@ The block is specified at 8,000.
 nearest 50,000 (run record Evaluator count from synthesis). A sixth would
 take 3 cycles a node like the fifth and add cells that save nothing.
 
-The residual link binds, so the prediction engine must keep ``res_valid``
-high for all but 1,000 cycles of a CTU when the budget is spent. It may hold
+The pipelining that timing closure added to the accumulators and the prune
+unit raised an expanded node's cost from its words plus 15 cycles to its
+words plus 21. The scheduler's worst case, in which all 256 pops are
+expanded nodes, then passes the residual link's 7,000 cycles, but stays
+under 8,000; a real CTU pops many 8x8 leaves at one cycle each, and the
+workload run measures 5,878 cycles a CTU. The residual link binds in
+practice, so the prediction engine must keep ``res_valid`` high for all but
+1,000 cycles of a CTU when the budget is spent. It may hold
 20 requests outstanding. A run of 8x8 CUs at a latency of 64 cycles holds a
 slot for about 70 cycles (latency, four beats and the request register), so
 20 slots carry 80 beats in 70 cycles and keep the link full, where 16 would
@@ -576,8 +579,8 @@ Scan
 
 Every flip-flop is a scan flip-flop. There are nine chains: eight on ``clk``
 of equal length and one on ``reg_clk``. With the pipelining that timing
-closure added, the design holds about 15,200 flip-flops, so a ``clk`` chain
-holds about 1,880 of them, against 1,250 in the first plan. No chain mixes clocks,
+closure added, the design holds about 15,900 flip-flops, so a ``clk`` chain
+holds about 1,960 of them, against 1,250 in the first plan. No chain mixes clocks,
 and no chain ends on a synchronizer's first stage. The chains are stitched by
 placement, after a first global placement. In ``shift`` both clocks run at
-10 ns and ``scan_en`` is 1, so a chain of 1,880 flip-flops loads in 18.8 us.
+10 ns and ``scan_en`` is 1, so a chain of 1,960 flip-flops loads in 19.6 us.
