@@ -206,9 +206,9 @@ tree and the model's candidates. Runs end with ``BENCH PASS`` or
 
 The findings are those of ``doc/design_review.rst``. On the RTL the eleven
 runs take about 6 s together in Verilator (the sign-off's bench stage
-measured 6.2 s), the workload gives ``ctu_cycles`` of about 5,900, and the
+measured 6.0 s), the workload gives ``ctu_cycles`` of about 5,900, and the
 runs reach 99.8% of the RTL's lines and 99.7% of its branches and catch 29
-of 30 mutants and 17 of 20 control mutants of the sign-off's draw (other
+of 30 mutants and 18 of 20 control mutants of the sign-off's draw (other
 draws: 24 to 27 of 30). Every run passes with other seeds (checked with
 seeds 100 to 111): the images, costs and the abandonment run's
 requirements do not depend on a lucky draw.
@@ -233,3 +233,11 @@ What is not checked
   and the prune-loop assertion inside ``kpse_sched``, which the bench only
   exercises.
 - CTU numbers wrapping at 65,536.
+- Three kinds of internal change that no port shows. The SATD unit's
+  column read select only steers column data that no flag qualifies until
+  the first block after a reset is read, so its reset value is not visible.
+  The drain keeps a chosen flag for nodes at depth 5, but no node is deeper
+  than 5 (two QT levels and three multi-type splits, or three QT levels and
+  two), so that flag is never read. A refill of the lowest slot of the
+  scheduler's queue window one cycle later changes no request or tree beat
+  in any run, and the workload's ``ctu_cycles`` stays the same.
