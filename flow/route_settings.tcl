@@ -47,3 +47,6 @@ set filler_masters {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
 # final stage and views
 set extraction_rules rcx_patterns.rules
 set physical_only_masters {TAPCELL* FILLER* DECAP*}
+
+# ECO on the routed database: share of each slew limit kept in hand
+set eco_slew_margin 10
