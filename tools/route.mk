@@ -23,6 +23,7 @@ $(eval $(call route_stage,11_groute,flow/11_groute.tcl $(ROUTE_COMMON) $(PNR_RUN
 $(eval $(call route_stage,12_fill,flow/12_fill.tcl $(ROUTE_COMMON) $(PNR_RUN)/11_groute.odb))
 $(eval $(call route_stage,13_droute,flow/13_droute.tcl $(ROUTE_COMMON) $(PNR_RUN)/12_fill.odb $(PNR_SDC_FUNC) $(call pnr_hook,detail_route)))
 $(eval $(call route_stage,14_final,flow/14_final.tcl $(ROUTE_COMMON) $(PNR_RUN)/13_droute.odb $(PNR_SDC_FUNC) $(call pnr_hook,final)))
+$(eval $(call route_stage,15_eco,flow/15_eco.tcl $(ROUTE_COMMON) $(PNR_RUN)/14_final.odb $(PNR_SDC_FUNC) $(PNR_SDC_LAYOUT)))
 
 # The clock report reads estimated wires up to global routing and the final
 # stage's extracted ones after it.
@@ -36,9 +37,9 @@ $(PNR_RUN)/reports/clock_$(CLOCK_STAGE).txt: $(PNR_RUN)/clock_$(CLOCK_STAGE).sum
 	@grep -E '^(clock|clk|reg_clk) ' $(PNR_RUN)/clock_$(CLOCK_STAGE).log
 
 # hand-off: the final database's DEF where sign-off reads it
-$(PNR_FINAL)/final.def: $(PNR_RUN)/14_final.odb
-	cp $(PNR_RUN)/14_final.def $@
-	cp $(PNR_RUN)/14_final.odb $(PNR_FINAL)/final.odb
+$(PNR_FINAL)/final.def: $(PNR_RUN)/15_eco.odb
+	cp $(PNR_RUN)/15_eco.def $@
+	cp $(PNR_RUN)/15_eco.odb $(PNR_FINAL)/final.odb
 
 $(PNR_FINAL)/final.gds: $(PNR_FINAL)/final.def scripts/merge_gds.py flow/settings.tcl
 	@echo "gds: merging $< with the cell layouts, log in $(PNR_FINAL)/final_gds.log"
