@@ -41,3 +41,5 @@ synth_t_e4_s2,2026-12-20,4e6acf9,synthesis,4,54385,8657.7,-214.0,-8282.9,,,,"see
 synth_t_e5_s2,2026-12-20,4e6acf9,synthesis,5,54369,8680.5,-165.4,-14702.4,,,,"seed 2; 54,320 logic cells, 15,245 registers; after the timing changes; area without the SRAMs; slack by ideal clocks before repair (synth_evaluators.rst)"
 route_main_4,2026-12-20,1b8bb7f,detailed route,4,70458,11309.3,0.0,0.0,4.7,0,0,"netlist of 55,178 cells and 15,427 registers, -215.5 ps at synthesis and -89.6 ps after placement; setup +42.6 ps; clk 257.3 ps at the slow corner, spread 27.1 ps; port registers within 8.6 ps of the mean; sign-off placement, grid, routing, macros, electrical, slack, clocks, drc and lvs passed with 104.1 ps setup and 9.3 ps hold; the hand-off in build/pnr (First routed layouts)"
 final_1,2026-12-20,6b33efd,final (routed),5,70552,11286.8,63.2,0.0,4.3,5,0,"whole flow from a clean checkout: synthesis 54,851 cells; placement WNS -94.1 ps; setup +63.2 ps slow, hold +4.3 ps fast on extracted wires; 5 M2 edges over the cut capacity left to the router, 0 router violations (final_1.rst)"
+final_2,2026-12-20,0cda886,final (routed),5,72279,11592.3,29.8,0.0,3.3,8,0,"RTL after the timing changes; placement WNS -20.1 ps, TNS -94 ps; sign-off 27 of 28 checks, electrical failed on 7 scan_en tree pins at 405 ps against 320 ps (final_2.rst)"
+final_3,2026-12-20,4cdabcd,ECO (routed),5,72283,11592.9,65.5,0.0,9.1,8,0,"final_2 with the slew ECO from a clean checkout; SIGNOFF PASS, 28 checks; setup +65.5 ps SS, hold +9.1 ps FF by sign-off; IR 2.87% (signoff_2.rst)"
