@@ -102,3 +102,8 @@ check (0% SLVT, every flip-flop, clock gate and clock buffer LVT), the
 keep-out, the floorplan targets (52.81% starting utilization, 1.600:1), the
 slice placement and the clock report (port registers within 8.6 ps of the
 mean at SS, 4.7 ps at FF).
+
+``make views`` then built the hand-off views of this layout in one session
+a corner: the LEF abstract with the keep-out open, SS and FF Liberty from
+the constraints without driving cells, the netlist, the SDC and a SPEF for
+each corner. They were not read back at a parent level.
