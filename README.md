@@ -68,7 +68,7 @@ pytest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of continuous integration: model tests, the testbench and mutants under the sign-off rules, synthesis, placement with its checks, equivalence of the placed netlist and the early sign-off on the placed design |
+| `make ci` | The test command of continuous integration: model tests, the testbench, mutants and coverage under the sign-off rules, synthesis, placement with its checks, equivalence of the placed netlist and the early sign-off on the placed design |
 | `make signoff` | The whole flow to GDS, `signoff run signoff/kpse.toml`, then the project's own checks (`make signoff-own`) |
 | `make test-model`, `make test-units` | Tests of the reference model, unit testbenches |
 | `tests/run_bench.sh` | The top-level testbench, every run |
