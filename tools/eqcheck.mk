@@ -72,3 +72,8 @@ eqcheck-place:
 	  test -n "$$sum" -a -f $$kept/src/sources.f || { echo "eqcheck: no synthesis of that netlist is kept in $(SYNTH_OUT)/kept"; exit 1; }; \
 	  $(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(EQCHECK_PLACED) EQCHECK_DIR=$(BUILD)/eqcheck_place \
 	    EQCHECK_SOURCES=$$kept/src EQCHECK_STAGES=$$kept/stages
+
+# tool-neutral names for the root Makefile
+.PHONY: equivalence equivalence-place
+equivalence: eqcheck
+equivalence-place: eqcheck-place
