@@ -32,7 +32,7 @@ early-place: $(PNR_RUN)/8_detail.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_RUN)/8_detail.def --out $(BUILD)/signoff/early
 
 # continuous integration, as the README names it
-ci: test-model bench-mutants place check-place check-floorplan check-slices check-vt check-scan test-pnr-checks eqcheck-place early-place
+ci: test-model bench-mutants place check-place check-floorplan check-slices check-vt check-scan test-pnr-checks equivalence-place early-place
 
 # full sign-off of the routed design, then the project's own checks
 SIGNOFF_OWN = scan-shift reset-xcheck check-vt check-keepout check-floorplan check-slices
