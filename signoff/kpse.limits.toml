@@ -84,3 +84,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_ctu_cycles"
 max = 8000
+
+# Outline at RTL freeze: 53% starting utilization of the frozen netlist's
+# cells, taps and SRAMs gives a core of about 24,150 um2 at 1.6:1 and a die
+# of about 25,600 um2; the bound leaves 2% for synthesis noise.
+[[goal]]
+figure = "die_area_um2"
+max = 26100
