@@ -1,0 +1,575 @@
+Kolkwitzia-PSE integration notes
+================================
+
+``kpse`` is delivered as one hard macro in ASAP7, 200.88 x 127.44 um, with
+two clocks (``clk`` at 1.0 GHz and ``reg_clk`` at 200 MHz), one supply pair
+on M9 and 451 signal pins on its four edges. It takes CTUs from the source,
+sends prediction requests, takes the residuals back and sends the chosen
+coding tree, and a host programs it through a slow register port. The
+protocols are given in *Kolkwitzia-PSE interface* and the rules of the
+search in *Kolkwitzia-PSE specification*. This guide gives what you need to
+place, supply, clock, time and test the macro in the chip.
+
+The figures come from run ``final_3`` (commit 4cdabcd), the layout that the
+sign-off passed (run record *Sign-off of the second full pass*). Each figure
+table names its run. Figures marked "light workload" were taken from the
+testbench's workload run as it stood in ``final_3``, which searched fewer
+samples than the budget allows, and they are to be measured again.
+
+Hand-off views
+--------------
+
+``make gds views`` builds the layout and the views of the routed block from
+the committed files. The views of run ``final_3`` were built from commit
+4cdabcd, on the layout that the sign-off passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``build/pnr/final.gds``
+     - Layout, merged with the kit's cell layouts (``make gds``)
+   * - ``build/pnr/views/kpse.lef``
+     - Abstract with the outline, the pins and the obstructions, open over
+       the keep-out
+   * - ``build/pnr/views/kpse_slow.lib``
+     - Timing model at SS (0.63 V, 100 C)
+   * - ``build/pnr/views/kpse_fast.lib``
+     - Timing model at FF (0.77 V, 0 C)
+   * - ``build/pnr/views/kpse.v``
+     - Netlist with the scan chains stitched, without taps, decaps and
+       fillers
+   * - ``build/pnr/views/kpse_slow.spef``, ``kpse_fast.spef``
+     - Parasitics of the routed wires, for timing the block flat
+   * - ``build/pnr/views/kpse.sdc``
+     - Functional constraints as timed behind the clock tree, each port delay
+       referred to a register at the mean clock arrival
+
+Each timing model was written in a session that loaded its corner alone,
+because with both corners loaded the fast model took the slow clock-to-output
+delays and would hide hold problems at the parent. The models come from the
+timing-view constraints, which have no driving cells, since a model counts a
+driving cell into each arc from the ports. You add the drivers at the
+parent. The models cover the functional mode only, with ``scan_en`` held at
+0, and they leave out the path exceptions that name an end point (the bounds
+on the clock crossings) and may be slightly tighter than the block.
+
+The netlist and the parasitics let you time the block flat. In that case read
+the block's SDC with them, because it holds the crossing and reset bounds and
+the 10% derate of the SRAMs.
+
+No parent level has read these views back yet. A read-back check,
+``make views-check``, is being added with its run record *Parent-level
+read-back of the views*. It is kept outside continuous integration, because
+it needs the routed layout.
+
+Outline and keep-out
+--------------------
+
+The core is 1.6 times as wide as it is tall. The keep-out for the chip's
+process and thermal monitor is a square at the north-east corner of the core,
+a fifth of the core's short side, with a hard placement blockage and routing
+blockages on M1 to M7. The block's power grid stops its M1 to M7 shapes at
+its edge.
+
+The LEF obstructs M1 to M9 and the implant layers over the whole block except
+over the keep-out. There M1 to M7 and the implants are left open out to the
+north and east edges of the die. You place the monitor there and route to
+it on M1 to M7 from the north or the east. M8 and M9 stay obstructed over the
+keep-out too, because the block's supply mesh passes over it.
+
+Figures of run ``final_3``, in um, with the origin at the south-west corner
+of the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die (LEF size)
+     - 200.88 x 127.44, 25,600 um2
+   * - Core
+     - 196.56 x 122.85, 1.600:1, from (2.16, 2.43)
+   * - Keep-out, blockages
+     - 24.57 square, (174.15, 100.71) to (198.72, 125.28)
+   * - Keep-out, open in the LEF
+     - (174.15, 100.71) to (200.88, 127.44)
+   * - Cells, placed
+     - 72,283 (54,888 from synthesis, then the clock trees, buffers and
+       taps), 15,871 flip-flops
+   * - Keep-out contents
+     - no cell, no pin and no M1 to M7 shape
+
+Pins
+----
+
+The order of the signal pins is fixed by ``flow/kpse.pins``. Each group is
+spread evenly over its share of the edge's free length, the part outside the
+keep-out. West and east edges count from south to north, south and north
+edges from west to east, and buses run from bit 0 upwards. Pins on the west
+and east edges are on M4, those on the south and north edges on M5, each on
+a track. No pin lies beside the keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Share
+     - Interface
+     - Pins
+   * - West
+     - 0.00 to 0.34
+     - Register port, ``reg_clk`` and ``reg_rst_n``
+     - 43
+   * - West
+     - 0.36 to 0.40
+     - ``clk``, ``rst_n``
+     - 2
+   * - West
+     - 0.42 to 1.00
+     - Source stream
+     - 91
+   * - South
+     - 0.00 to 0.46
+     - Prediction requests
+     - 34
+   * - South
+     - 0.50 to 1.00
+     - Residual link
+     - 195
+   * - East, below the keep-out
+     - 0.00 to 1.00
+     - Tree stream
+     - 67
+   * - North, west of the keep-out
+     - 0.56 to 0.96
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 19
+   * - Top
+     - whole block
+     - ``VDD``, ``VSS`` on M9
+     - 2
+
+Place the source and the register host to the west, the prediction engine to
+the south and the consumer of the tree to the east, and the wires to them
+stay short (section Port budgets).
+
+Supplies
+--------
+
+The block has one supply, ``VDD``, and ground, ``VSS``, with no power
+switches. Its grid runs from M1 and M2 rails through M5, M6 and M7 straps to
+an M8 and M9 mesh, and the M9 straps of the mesh are the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Shapes
+     - Position (um)
+   * - ``VDD``
+     - 9 vertical M9 straps, 1.6 um wide, 21.6 um apart
+     - x from 10.0 to 184.4, y from 2.421 to 125.289
+   * - ``VSS``
+     - 9 vertical M9 straps, 1.6 um wide, 21.6 um apart
+     - x from 20.8 to 195.2, y from 2.421 to 125.289
+
+Connect the chip's grid to all nine straps of each net, at several points
+along each strap, from the layer above through V9 vias. The LEF obstructs M9
+over the whole block, and your grid cannot cross the block on M9. The block's
+drop was computed with each strap held at the ideal supply over its whole
+length. The drop of your grid up to the straps adds to the figures below.
+The limit of 3% is shared between the levels, and the sum must stay within
+it.
+
+Static drop and power, sign-off at TT (0.7 V), functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Power at 1.0 GHz
+     - 60.1 mW, of which the SRAMs 26.8 mW, the clock 7.9 mW and leakage
+       0.7 mW
+     - ``final_3``, light workload
+   * - Static drop, ``VSS``
+     - 2.87% (20.1 mV), at the south edge under the residual pins
+     - ``final_3``, light workload
+   * - Static drop, ``VDD``
+     - 1.83% (12.8 mV), at a clock buffer by the south edge
+     - ``final_3``, light workload
+   * - Left for the chip's grid, ``VSS`` and ``VDD``
+     - 0.13% (0.9 mV) and 1.17% (8.2 mV)
+     - ``final_3``, light workload
+
+The workload run spends the full sample budget of 112,000 samples a CTU, and
+power and drop are measured over a steady-state window of it. Run ``final_3``
+measured them on a lighter workload (5,878 cycles a CTU) and averaged over
+the whole run of 50.2 us. They do not yet reflect a stream that spends the
+full budget. On ``VSS`` the block already takes nearly all of the 3%, so
+plan a strong connection to the straps near the south edge.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, functional
+     - Period, shift
+     - Domain
+     - Pin capacitance, SS and FF view
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - Everything but the register port, and all five SRAMs
+     - 3.46 fF, 3.92 fF
+   * - ``reg_clk``
+     - 5.0 ns, asynchronous to ``clk``
+     - 10 ns
+     - Register port and register file
+     - 4.37 fF, 4.83 fF
+
+Each clock has a tree of LVT buffers inside the block. The port budgets
+count from the mean clock arrival at the block's registers, and the
+port registers lie within 30 ps of it. Balance the chip's clock so that the
+neighbours' registers see the edge when the block's registers do. That means
+treating each clock pin as a sink with the insertion delay below. The timing
+models carry this delay in their arcs.
+
+Insertion from the pin to the registers, run ``final_3``. The clock report
+gives the earliest, mean and latest register; it was taken on the final
+stage before the slew ECO, which rebuilt only six nets of the ``scan_en``
+tree. The sign-off's mean is from the ECO's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Spread (ps)
+     - Mean at sign-off (ps)
+   * - ``clk``
+     - SS
+     - 270.9
+     - 285.0
+     - 302.5
+     - 31.6
+     - 287.5
+   * - ``clk``
+     - TT
+     -
+     -
+     -
+     -
+     - 212.3
+   * - ``clk``
+     - FF
+     - 158.7
+     - 168.1
+     - 179.4
+     - 20.7
+     - 170.3
+   * - ``reg_clk``
+     - SS
+     - 185.3
+     - 188.2
+     - 189.7
+     - 4.4
+     - 190.1
+   * - ``reg_clk``
+     - TT
+     -
+     -
+     -
+     -
+     - 138.0
+   * - ``reg_clk``
+     - FF
+     - 104.9
+     - 107.0
+     - 108.6
+     - 3.7
+     - 108.6
+
+In the same run the sign-off read a ``clk`` skew of 30.0 ps at SS, port
+registers at most 8.2 ps from the mean, and a clock slew of at most 34.9 ps
+at TT. The SRAM clock pins follow the register mean by 9.7 to 17.3 ps at SS
+and 5.4 to 9.2 ps at FF.
+
+The two clocks have no phase relation. Declare them asynchronous at the
+parent. Inside the block the only signals that cross are the register image
+and the status words, held while the other side copies them, and the request
+and acknowledge toggles, each through a two-flop synchronizer. Each crossing
+path is bounded to one period of the capturing clock (1 ns into ``clk``,
+5 ns into ``reg_clk``) and has no hold check. A register write is in force
+in the main domain at most 100 ns after ``reg_ack`` rises.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are asynchronous at the pins. Each passes a
+two-flop synchronizer in its domain, and the registers reset synchronously.
+A reset therefore acts only while its clock runs. While a domain's
+synchronized reset is asserted its ports accept nothing. ``src_tready``,
+``res_ready``, ``req_valid`` and ``tree_tvalid`` are low under ``rst_n``, and
+``reg_ack`` is low under ``reg_rst_n``. The testbench checks them low from
+the fourth cycle of a reset on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Drops the CTUs in flight with their requests, costs and records, and
+       restarts the CTU count at 0. The registers keep their values, and no
+       CTU is taken until the main domain holds a complete register image.
+   * - ``reg_rst_n`` alone
+     - Restores the registers to their reset values and holds ``reg_ack``
+       low. CTUs already started keep their snapshots.
+   * - Both
+     - Both of the above. The first CTU waits for the first image.
+
+Bring the block up in this order:
+
+1. Start both clocks.
+2. Assert ``rst_n`` and ``reg_rst_n`` together. ``reg_rst_n`` must be
+   asserted at power-on, because it alone resets the main domain's
+   acknowledge toggle, through a separate synchronizer on ``clk``.
+3. Reset the prediction engine with ``rst_n``, now and at each later
+   ``rst_n``, because residuals of requests sent before the reset would
+   otherwise be taken for new ones.
+4. Hold each reset for at least four cycles of its clock, then release
+   them in either order.
+5. Write LAMBDA, the thresholds and EVAL_BUDGET, and wait until STATUS.SYNCED
+   reads 1.
+6. Send the first beat of the first CTU at least 100 ns after the last write's
+   ``reg_ack`` rose. The CTU then takes the new values. ``src_tready``
+   stays low until the main domain holds a register image.
+
+Later, you can assert ``rst_n`` alone to abandon the CTUs in flight, with the
+prediction engine, or ``reg_rst_n`` alone to restore the register values.
+The interface document gives the details (*Kolkwitzia-PSE interface*,
+section Resets).
+
+Port budgets
+------------
+
+Each input is registered at the edge, and each output, the readies included, is
+a register output. The budget of a port is the part of the period that belongs
+to the neighbour, counted from the mean clock arrival at the block's registers.
+On an input, the neighbour's clock-to-output and the wire to the pin must fit
+in it. On an output, the block delivers the value by the period less the
+budget, and the wire and the neighbour's setup must fit in the budget. Minimum
+delays are 0 on both sides. The sign-off drove each input with a
+``BUFx2_ASAP7_75t_R`` and loaded each port with 4 fF. A weaker driver or a
+heavier load takes from the budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Budget, functional
+   * - Source stream
+     - ``src_*``
+     - ``clk``
+     - 550 ps
+   * - Prediction requests and residual link
+     - ``req_*``, ``res_*``
+     - ``clk``
+     - 400 ps
+   * - Tree stream
+     - ``tree_*``
+     - ``clk``
+     - 450 ps
+   * - Register port
+     - ``reg_*``
+     - ``reg_clk``
+     - 2.5 ns
+   * - Scan chains 0 to 7
+     - ``scan_in[0:7]``, ``scan_out[0:7]``
+     - ``clk``
+     - 550 ps
+   * - Scan chain 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``reg_clk``
+     - 550 ps
+   * - Resets
+     - ``rst_n``, ``reg_rst_n``
+     - ``clk``, ``reg_clk``
+     - 550 ps and 2.5 ns, bounded to 1 ns and 5 ns into the synchronizer
+
+In the shift mode each port has 30% of the 10 ns period, 3 ns.
+
+Timing figures of the block, functional mode unless stated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Run
+   * - Setup slack, sign-off
+     - +65.5 ps
+     - +178.3 ps
+     - +234.7 ps
+     - ``final_3``
+   * - Hold slack, sign-off
+     - +28.9 ps
+     - +16.2 ps
+     - +9.1 ps
+     - ``final_3``
+   * - Setup and hold slack, timing-model sessions (no driving cells)
+     - +43.9 ps, +21.9 ps
+     -
+     - +264.2 ps, +1.2 ps
+     - ``final_3``
+   * - Setup slack, shift mode, sign-off
+     - +6.52 ns
+     -
+     -
+     - ``final_3``, ``scan_en`` held at 1
+
+Hold at FF has little margin left in the block. Time hold at FF at the
+parent with your drivers and clock arrival.
+
+Prediction engine
+-----------------
+
+The prediction engine decides the throughput. The block sends one request
+for each CU that it prices, in search order, and holds at most 20
+outstanding, counting a request from its acceptance to the acceptance of its
+last residual beat. The engine must answer in request order with
+``W * H / 16`` beats a CU, ``res_last`` and the rate on the last beat. It
+may stall at any time.
+
+A CTU that spends the reset budget (EVAL_BUDGET 0x06D6) prices 112,000 samples,
+which is 7,000 residual beats. To sustain one CTU per 8,000 cycles, the engine
+must keep ``res_valid`` high in all but 1,000 cycles of each CTU, and must
+accept requests as they come. At a latency of 64 cycles, a run of 8x8 CUs holds
+a slot for about 70 cycles. The 20 slots then carry 80 beats in that time and
+keep the link full. A longer latency leaves gaps in such runs.
+
+Take the tree beats as they come too. A CTU is not started while the tree of
+the last CTU of the same parity still drains, and a stalled tree stream soon
+stalls the source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Cycles a CTU
+     - Source
+   * - Target
+     - 8,000 at most
+     - specification
+   * - Source stream
+     - 2,048
+     - specification
+   * - Residual link, full budget
+     - 7,000
+     - specification
+   * - Scheduler, worst case
+     - 7,126
+     - specification
+   * - Workload run (``bench_ctu_cycles``)
+     - 5,878
+     - ``final_3``, light workload
+
+The workload run spends the full budget, which brings it to about 7,000
+cycles a CTU. The scheduler's worst case, with all 256 pops expanded, lies
+above the link's 7,000 but under the target (*Kolkwitzia-PSE specification*,
+section Throughput).
+
+Test
+----
+
+All flip-flops are scan flip-flops, on nine chains. Chains 0 to 7 hold the
+``clk`` flip-flops, and chain 8 those of ``reg_clk``. No chain
+mixes clocks, and no chain ends on the first stage of a synchronizer. The
+chain order is written to ``scan_chains.tsv`` in the run folder. Only the
+layout netlist holds the chains. Use the netlist of the views for test,
+not the synthesized one.
+
+Chains of run ``final_3``, as the project's scan-shift check shifted them
+through the final netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+     - From ``scan_in`` to ``scan_out``
+   * - 0, 1, 3, 6, 7
+     - ``clk``
+     - 1,957 each
+     - inverting
+   * - 2, 4, 5
+     - ``clk``
+     - 1,956 each
+     - non-inverting
+   * - 8
+     - ``reg_clk``
+     - 218
+     - non-inverting
+
+In the shift mode both clocks run at 100 MHz (10 ns) and ``scan_en`` is 1, so
+loading the longest chain takes 19.57 us. ``scan_en`` is left free in the
+shift mode and timed there under its port budget of 3 ns, 30% of the shift
+period, and the layout flow repairs its buffer tree against the same budget.
+In the functional mode ``scan_en`` must be held at 0. The shift-mode figures
+of run ``final_3`` were taken with ``scan_en`` held at 1 and are to be
+renewed.
+
+The clock gates are the kit's integrated clock gates. Their test enable is
+``scan_en``. While ``scan_en`` is 1 the gates pass their clocks and the
+whole design shifts. With ``scan_en`` at 0 a gate follows its functional
+enable, into which the synchronized reset of its domain is ORed. The scan
+check ran with both resets released.
+
+Estimates and open items
+------------------------
+
+These figures rest on estimates:
+
+- The SRAMs (``fakeram_256x128``, ``fakeregfile_128x64`` and
+  ``fakeram7_256x32``) are the kit's abstract memories. They have only a
+  typical timing view, which is derated by 10% either way at SS and FF in
+  place of the 5% of the cells. Their power comes from that view and from
+  the specification's allowance of 2 mW each at full access. Their timing,
+  the power and the drop are therefore estimates.
+- The kit ships no layout for these memories. Their cells in the GDS are
+  empty, and real memories will need views of their own and a new sign-off.
+- ASAP7 has no LVS deck. The sign-off traced the metal and vias of the GDS
+  to the cells' pins and took the SRAMs as black boxes by their LEF pins.
+- The project simulates the SRAMs with its own models in ``sim/``, because
+  the kit's models either OR a write into the old word or carry the wrong
+  ports. Use these models in any simulation of the chip that holds the
+  block.
+- The activity for power comes from a simulation without cell delays, so
+  glitch power is left out.
+- The parasitics come from the kit's one set of extraction rules, the same
+  at all corners.
+
+These were not run on the views of run ``final_3``:
+
+- A read-back of the views at a parent level, including a connection of a
+  chip grid to the M9 straps through the LEF's obstructions.
+- A typical-corner timing model, and any timing model of the shift mode.
+- Test pattern generation and fault coverage. The sign-off had no fault
+  list for this run.
+- Antenna checks, since the kit's LEFs have no antenna rules.
+- A dynamic drop analysis. Only the static drop was computed.
