@@ -45,6 +45,7 @@ module kpse_decide
 
   localparam int EVENT_DEPTH = 32;
   localparam int ENDING_DEPTH = 4;
+  localparam int LEVELS = DEEPEST + 1;
   localparam logic [23:0] COST_MAX = 24'hFFFFFF;
 
   // event fields kept for every event
@@ -177,17 +178,17 @@ module kpse_decide
 
   // Stack of open nodes by depth
 
-  logic [7:0]  level_index_q [MAX_DEPTH];
-  logic        level_priced_q [MAX_DEPTH];
-  logic [23:0] level_own_q [MAX_DEPTH];
-  logic [23:0] level_best_q [MAX_DEPTH];
-  logic        level_best_valid_q [MAX_DEPTH];
-  logic [2:0]  level_split_q [MAX_DEPTH];
-  logic [2:0]  level_group_q [MAX_DEPTH];
-  logic [23:0] level_sum_q [MAX_DEPTH];
-  logic        level_abandoned_q [MAX_DEPTH];
-  logic [2:0]  level_origin_q [MAX_DEPTH];
-  logic        level_last_q [MAX_DEPTH];
+  logic [7:0]  level_index_q [LEVELS];
+  logic        level_priced_q [LEVELS];
+  logic [23:0] level_own_q [LEVELS];
+  logic [23:0] level_best_q [LEVELS];
+  logic        level_best_valid_q [LEVELS];
+  logic [2:0]  level_split_q [LEVELS];
+  logic [2:0]  level_group_q [LEVELS];
+  logic [23:0] level_sum_q [LEVELS];
+  logic        level_abandoned_q [LEVELS];
+  logic [2:0]  level_origin_q [LEVELS];
+  logic        level_last_q [LEVELS];
 
   // Close the deepest node
 
@@ -198,8 +199,8 @@ module kpse_decide
   logic [2:0]  top_parent;
   logic [2:0]  open_count_next;
   logic [2:0]  top_next;
-  logic [MAX_DEPTH-1:0] top_select_q;
-  logic [MAX_DEPTH-1:0] parent_select_q [2];
+  logic [LEVELS-1:0] top_select_q;
+  logic [LEVELS-1:0] parent_select_q [2];
   logic [7:0]  top_index;
   logic        top_best_valid;
   logic [23:0] top_best;
@@ -228,7 +229,7 @@ module kpse_decide
     parent_own = 24'd0;
     parent_best = 24'd0;
     parent_sum = 24'd0;
-    for (int level = 0; level < MAX_DEPTH; level++) begin
+    for (int level = 0; level < LEVELS; level++) begin
       if (top_select_q[level]) begin
         top_index = level_index_q[level];
         top_best_valid = level_best_valid_q[level];
@@ -285,7 +286,7 @@ module kpse_decide
     pass_priced = 1'b0;
     pass_group = SPLIT_NONE;
     pass_index = 8'd0;
-    for (int level = 0; level < MAX_DEPTH; level++) begin
+    for (int level = 0; level < LEVELS; level++) begin
       if (pass_level_q == 3'(level)) begin
         pass_abandoned = level_abandoned_q[level];
         pass_best_valid = level_best_valid_q[level];
@@ -374,7 +375,7 @@ module kpse_decide
       ctu_parity_q <= 1'b0;
     end else begin
       open_count_q <= open_count_next;
-      for (int level = 0; level < MAX_DEPTH; level++) begin
+      for (int level = 0; level < LEVELS; level++) begin
         top_select_q[level] <= top_next == 3'(level);
         for (int copy = 0; copy < 2; copy++) begin
           parent_select_q[copy][level] <= (top_next == 3'd0) ? level == 0 : top_next - 3'd1 == 3'(level);
@@ -391,7 +392,7 @@ module kpse_decide
 
   // stack levels, qualified by open_count_q
   always_ff @(posedge clk) begin
-    for (int level = 0; level < MAX_DEPTH; level++) begin
+    for (int level = 0; level < LEVELS; level++) begin
       // An abandonment is marked at its level in the cycle after the pass,
       // still before the next pass can read it. A new group that opens at
       // the level in that cycle clears the mark, since it belongs to the old.

@@ -32,6 +32,9 @@ module kpse_drain
 
   localparam int BEAT_DEPTH = 4;
 
+  // Only a parent needs a stack level, and no node below depth 5 exists.
+  localparam int PARENT_LEVELS = DEEPEST;
+
   typedef enum logic [1:0] {
     STATE_IDLE,
     STATE_READ,
@@ -128,15 +131,15 @@ module kpse_drain
 
   // Stack by depth
 
-  logic [2:0] level_split_q [MAX_DEPTH];
-  logic       level_chosen_q [MAX_DEPTH];
-  logic [2:0] level_group_q [MAX_DEPTH];
-  logic [1:0] level_ordinal_q [MAX_DEPTH];
-  logic [3:0] level_x_q [MAX_DEPTH];
-  logic [3:0] level_y_q [MAX_DEPTH];
-  logic [2:0] level_log_w_q [MAX_DEPTH];
-  logic [2:0] level_log_h_q [MAX_DEPTH];
-  logic       level_right_in_q [MAX_DEPTH];
+  logic [2:0] level_split_q [PARENT_LEVELS];
+  logic       level_chosen_q [PARENT_LEVELS];
+  logic [2:0] level_group_q [PARENT_LEVELS];
+  logic [1:0] level_ordinal_q [PARENT_LEVELS];
+  logic [3:0] level_x_q [PARENT_LEVELS];
+  logic [3:0] level_y_q [PARENT_LEVELS];
+  logic [2:0] level_log_w_q [PARENT_LEVELS];
+  logic [2:0] level_log_h_q [PARENT_LEVELS];
+  logic       level_right_in_q [PARENT_LEVELS];
 
   // Decode the record, its ordinal and choice
 
@@ -192,7 +195,7 @@ module kpse_drain
     parent_right_in = 1'b0;
     parent_chosen = 1'b0;
     parent_split = SPLIT_NONE;
-    for (int level = 0; level < MAX_DEPTH; level++) begin
+    for (int level = 0; level < PARENT_LEVELS; level++) begin
       if (parent == 3'(level)) begin
         parent_group = level_group_q[level];
         parent_ordinal = level_ordinal_q[level];
@@ -219,7 +222,7 @@ module kpse_drain
   assign chosen = (record_depth == 3'd0) | (parent_chosen & (parent_split == record_group));
 
   logic [2:0]  place_depth_q;
-  logic [MAX_DEPTH-1:0] place_parent_select_q;
+  logic [PARENT_LEVELS-1:0] place_parent_select_q;
   logic [2:0]  place_group_q;
   logic [1:0]  place_ordinal_q;
   logic        place_chosen_q;
@@ -238,7 +241,7 @@ module kpse_drain
   always_ff @(posedge clk) begin
     if (record_valid_q) begin
       place_depth_q <= record_depth;
-      for (int level = 0; level < MAX_DEPTH; level++) begin
+      for (int level = 0; level < PARENT_LEVELS; level++) begin
         place_parent_select_q[level] <= parent == 3'(level);
       end
       place_group_q <= record_group;
@@ -268,7 +271,7 @@ module kpse_drain
     parent_y = 4'd0;
     parent_log_w = 3'd0;
     parent_log_h = 3'd0;
-    for (int level = 0; level < MAX_DEPTH; level++) begin
+    for (int level = 0; level < PARENT_LEVELS; level++) begin
       if (place_parent_select_q[level]) begin
         parent_x = level_x_q[level];
         parent_y = level_y_q[level];
@@ -341,7 +344,7 @@ module kpse_drain
 
   // stack levels, qualified by the record order
   always_ff @(posedge clk) begin
-    for (int level = 0; level < MAX_DEPTH; level++) begin
+    for (int level = 0; level < PARENT_LEVELS; level++) begin
       if (record_valid_q && record_depth == 3'(level)) begin
         level_split_q[level] <= record_split;
         level_chosen_q[level] <= chosen;

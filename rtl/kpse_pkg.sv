@@ -11,7 +11,9 @@ package kpse_pkg;
   localparam int MAX_OUTSTANDING = 20;
   localparam int RECORDS = 256;
   localparam int QUEUE_DEPTH = 128;
-  localparam int MAX_DEPTH = 7;
+  // The deepest node is at depth 5: two QT levels and three multi-type
+  // splits, or three QT levels and two.
+  localparam int DEEPEST = 5;
 
   // split codes
   localparam logic [2:0] SPLIT_NONE = 3'd0;
