@@ -418,6 +418,59 @@ residual beat is accepted as soon as its ready is high, and a register access
 whose ``reg_req`` is high in the first ``reg_clk`` cycle after ``reg_rst_n``
 is synchronized high is served normally.
 
+Port timing
+-----------
+
+Each budget is the delay outside the block, on the input and on the output
+side, counted from the mean arrival of the port's clock at the block's
+registers. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and every port sees
+a 4 fF load. The minimum delay outside is 0 in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional mode
+     - Shift mode (10 ns)
+   * - ``src_*``
+     - ``clk``
+     - 550 ps
+     - 3 ns
+   * - ``req_*``, ``res_*``
+     - ``clk``
+     - 400 ps
+     - 3 ns
+   * - ``tree_*``
+     - ``clk``
+     - 450 ps
+     - 3 ns
+   * - ``reg_*``
+     - ``reg_clk``
+     - 2.5 ns
+     - 3 ns
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
+     - 550 ps
+     - 3 ns
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``reg_clk``
+     - 550 ps
+     - 3 ns
+   * - ``scan_en``
+     - ``clk``
+     - held at 0, not timed
+     - 3 ns
+   * - ``rst_n``, ``reg_rst_n``
+     - asynchronous
+     - 550 ps and 2.5 ns, path bounded to 1 ns and 5 ns
+     - 3 ns, path bounded to 10 ns
+
+The reset pins feed only the first stage of their synchronizers, so they have
+no hold requirement. The two clocks are asynchronous, and every path between
+them is bounded to one period of the capturing clock in place of a setup
+check.
+
 Scan
 ----
 
@@ -425,3 +478,10 @@ In shift mode ``scan_en`` is 1 and both clocks run at 10 ns. Chains 0 to 7
 hold the flip-flops of the main domain, chain 8 those of the register domain.
 ``scan_en`` must be 0 in functional mode. The clock gates pass the clock
 while ``scan_en`` is 1.
+
+``scan_en`` drives the scan enable of every flip-flop and the test enable of
+every clock gate. It is timed in shift mode against ``clk``, setup and hold,
+with 3 ns (30% of the shift period) outside the block, so it must settle
+within that budget of the shift clock edge at which it changes. The layout's
+repairs time it against the functional clock with the 550 ps budget of the
+other scan inputs, which its buffer tree meets as well.

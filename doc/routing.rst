@@ -8,8 +8,13 @@ detailed routing and the final database. Each stage is a Tcl script in
 stage before and saves its own, with a DEF beside it. Their settings stand in
 ``flow/route_settings.tcl``, after those of the placement stages. Every stage
 loads the slow (SS) and the fast (FF) Liberty as two corners and times the
-design under the functional constraints, so setup is repaired at the slow
-corner and hold at both. The make targets, and the router that runs them, are
+design under the layout constraints, so setup is repaired at the slow corner
+and hold at both. The layout constraints are the functional ones with
+``scan_en`` left free under the 550 ps budget of the other scan inputs, so
+that every repair sizes and times its buffer tree; the functional mode holds
+it at 0, where the timer would see a constant and leave its slew alone. The
+final stage reports under the functional constraints, as sign-off reads
+them. The make targets, and the router that runs them, are
 described under ``tools/``.
 
 Running the flow
@@ -46,7 +51,7 @@ an ungated leaf of ``clk`` and adds a buffer beside the SRAM pin, fed from the
 parent of that register's leaf buffer. The SRAM is then clocked at the depth
 of its neighbouring registers rather than on a macro tree of its own.
 
-Behind the tree the functional constraints are read again, so that the port
+Behind the tree the layout constraints are read again, so that the port
 budgets count from the mean clock arrival of the built tree, and setup and
 hold are repaired with a hold margin of 5 ps. Most hold buffers go on the
 scan chains, whose scan input checks the functional mode keeps.

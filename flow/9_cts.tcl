@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] route_common.tcl]
 open_corner_stage 8_detail
 set block [ord::get_db_block]
 
-read_sdc $sdc_func
+read_sdc $sdc_layout
 set_route_parasitics
 set_dont_use $repair_dont_use
 run_hook cts

@@ -41,14 +41,15 @@ proc set_route_parasitics {} {
     -clock $::clock_layer_bottom-$::signal_layer_top
 }
 
-# The functional constraints behind the tree. Port budgets count from the
-# mean register arrival, which the constraints measure as they are read, so
-# the wires are estimated first.
+# The layout constraints behind the tree, with scan_en free, so that the
+# repairs size its tree and time it. Port budgets count from the mean
+# register arrival, which the constraints measure as they are read, so the
+# wires are estimated first.
 proc read_tree_constraints {estimate} {
   set_route_parasitics
   estimate_parasitics $estimate
   set ::clock_tree_built 1
-  read_sdc $::sdc_func
+  read_sdc $::sdc_layout
   set_propagated_clock [all_clocks]
   estimate_parasitics $estimate
 }
