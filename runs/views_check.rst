@@ -149,9 +149,10 @@ causes as far as they were found:
   third column (flat timing with the parent's slews and loads) applies that
   slew at the clock port, but then the flat tree sees it at its root, so
   neither column is a like-for-like match yet.
-* The early side is later in the model than in the flat layout by 26 to
-  53 ps (early outputs) and the hold needs are larger by 26 to 38 ps, at
-  both corners. The late side agrees within about 30 ps. A model whose
+* The early side is later in the model than in the flat layout by 18 to
+  53 ps (early outputs), and the hold needs of the ``clk`` inputs are
+  larger by 26 to 39 ps, at both corners. The ``reg_`` inputs go the other
+  way, with hold needs 6 to 11 ps smaller in the model. The late side agrees within about 30 ps. A model whose
   early outputs come later than the layout's is optimistic for hold at the
   parent. This is the largest difference left and its cause was not found
   within this run.
