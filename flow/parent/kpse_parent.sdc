@@ -28,8 +28,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The block's timing model was written with these derates applied, so its
-# arcs must not take them a second time.
-set block_cells [get_lib_cells */kpse]
-set_timing_derate -early 1.0 -cell_delay $block_cells
-set_timing_derate -late 1.0 -cell_delay $block_cells
+# The block's model carries no derate on its clock-to-output arcs, so the
+# parent's derates apply to them as to any cell. Its setup and hold arcs
+# take no derate at the parent.

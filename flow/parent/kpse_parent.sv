@@ -82,6 +82,16 @@ module kpse_parent (
     reg_scan_in_q <= scan_in[8];
   end
 
+  // clock pins of the block
+  // Drive each clock pin of the block from a strong buffer of its own, so
+  // that the pin sees a sharp edge, as the block's clock ports do when the
+  // block is timed alone. The parent registers stay on the port's net.
+  logic         block_clk;
+  logic         block_reg_clk;
+
+  BUFx24_ASAP7_75t_L u_block_clk (.A(clk), .Y(block_clk));
+  BUFx24_ASAP7_75t_L u_block_reg_clk (.A(reg_clk), .Y(block_reg_clk));
+
   // outputs of the block
   logic         src_tready_d;
   logic         req_valid_d;
@@ -95,7 +105,7 @@ module kpse_parent (
   logic [8:0]   scan_out_d;
 
   kpse u_kpse (
-    .clk         (clk),
+    .clk         (block_clk),
     .rst_n       (rst_n_q),
     .src_tvalid  (src_tvalid_q),
     .src_tready  (src_tready_d),
@@ -113,7 +123,7 @@ module kpse_parent (
     .tree_tready (tree_tready_q),
     .tree_tdata  (tree_tdata_d),
     .tree_tlast  (tree_tlast_d),
-    .reg_clk     (reg_clk),
+    .reg_clk     (block_reg_clk),
     .reg_rst_n   (reg_rst_n_q),
     .reg_req     (reg_req_q),
     .reg_ack     (reg_ack_d),

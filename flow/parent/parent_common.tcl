@@ -85,8 +85,11 @@ proc port_group {name} {
 # gives the setup and hold it needs against the clock edge at the block's
 # clock pin, from the required times at the pin; an output gives its late
 # and early clock-to-output delay, the arrival at the pin. Both count from
-# the clock's arrival at the block's clock pin, which the parent's clock
-# wire may delay. "-" stands for a port that no path of the mode reaches.
+# the clock's arrival at the block's clock pin. That arrival has an early
+# and a late value wherever the parent's own clock path is derated, so each
+# figure takes the one its check uses: the early edge captures for setup and
+# launches early outputs, the late edge captures for hold and launches late
+# outputs. "-" stands for a port that no path of the mode reaches.
 proc write_port_figures {path prefix ports} {
   set file [open $path w]
   puts $file "# port group direction clock setup_or_late hold_or_early"
@@ -113,14 +116,14 @@ proc write_port_figures {path prefix ports} {
       foreach edge {rise fall} {
         set slack [get_property $pin slack_max_$edge]
         if {$slack ne "" && $slack < 1e29} {
-          set need [expr {$period + $late_edge - $::setup_uncertainty - ([get_property $pin arrival_max_$edge] + $slack)}]
+          set need [expr {$period + $early_edge - $::setup_uncertainty - ([get_property $pin arrival_max_$edge] + $slack)}]
           if {$late eq "-" || $need > $late} {
             set late $need
           }
         }
         set slack [get_property $pin slack_min_$edge]
         if {$slack ne "" && $slack < 1e29} {
-          set need [expr {[get_property $pin arrival_min_$edge] - $slack - $early_edge - $::hold_uncertainty}]
+          set need [expr {[get_property $pin arrival_min_$edge] - $slack - $late_edge - $::hold_uncertainty}]
           if {$early eq "-" || $need > $early} {
             set early $need
           }

@@ -7,22 +7,14 @@ read_parent_libraries $corner
 read_db $parent_dir/parent.odb
 read_sdc $parent_sdc
 
-# Parent wires as placed. The clock nets are taken as ideal wires, which a
-# parent tree would balance, so every clock pin sees the edge at 0 with no
-# slew, as the block's clock ports do in the flat timing.
+# parent wires as placed
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -resistance 0 -capacitance 0
 estimate_parasitics -placement
-
-# With ideal clocks the model's own tree delays are not counted. These
-# figures are kept for comparison only.
-write_port_figures $parent_dir/ports_parent_ideal_$corner.txt u_kpse/ [data_ports]
-
 set_propagated_clock [all_clocks]
 write_port_figures $parent_dir/ports_parent_$corner.txt u_kpse/ [data_ports]
 
 # Boundary seen by the block: the slew that each parent register, or clock
-# wire, brings to an input pin, and the load on each output pin without the pin itself.
+# buffer, brings to an input pin, and the load on each output pin without the pin itself.
 set file [open $parent_dir/boundary_$corner.txt w]
 foreach name [concat {clk reg_clk} [data_ports]] {
   set pin [get_pins u_kpse/$name]

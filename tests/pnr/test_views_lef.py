@@ -1,4 +1,4 @@
-"""Abstract check on the views and on copies made wrong on purpose"""
+"""Abstract check and port comparison of the views, on the views and on copies made wrong on purpose"""
 
 import os
 import re
@@ -55,3 +55,34 @@ def test_obstruction_in_keepout(text, tmp_path):
     result = run_check(bad)
     assert result.returncode == 1
     assert re.search(r"lef: FAIL obstruction on M3 .* reaches into the keep-out", result.stdout)
+
+
+# Port figures of a views check, with one early output of the slow model
+# made 20 ps later, as an arc of the model changed by that much would be.
+CHECK = Path(os.environ.get("VIEWS_CHECK", ROOT / "build/views_check"))
+KNOWN = ROOT / "flow/parent/known_differences.tsv"
+
+
+def compare(folder):
+    print(f"comparing the figures in {folder}")
+    result = subprocess.run([sys.executable, "scripts/compare_port_figures.py", str(folder),
+                             "--known", str(KNOWN)], cwd=ROOT, capture_output=True, text=True)
+    print(result.stdout[-2000:])
+    return result
+
+
+def test_changed_arc(tmp_path):
+    files = sorted(CHECK.glob("ports_*_*.txt"))
+    assert files, f"no port figures in {CHECK}"
+    for path in files:
+        (tmp_path / path.name).write_text(path.read_text())
+    parent = tmp_path / "ports_parent_slow.txt"
+    lines = parent.read_text().splitlines()
+    index = next(i for i, line in enumerate(lines) if line.startswith("{tree_tdata[49]}"))
+    words = lines[index].split()
+    words[5] = f"{float(words[5]) + 20:.2f}"
+    lines[index] = " ".join(words)
+    parent.write_text("\n".join(lines) + "\n")
+    result = compare(tmp_path)
+    assert result.returncode == 1
+    assert re.search(r"ports: FAIL slow tree_tdata\[49\] early: .* difference \+(19|20|21)\.\d", result.stdout)
