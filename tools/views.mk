@@ -31,12 +31,13 @@ views-check:
 	  VIEW_CORNER=$$corner PARENT_DIR=$(VIEWS_CHECK) $(LAYPNR) -exit flow/parent/flat_timing.tcl \
 	    > $(VIEWS_CHECK)/flat_$$corner.log 2>&1 || { tail -3 $(VIEWS_CHECK)/flat_$$corner.log; failed="$$failed flat_$$corner"; }; \
 	done; \
-	python3 scripts/compare_port_figures.py $(VIEWS_CHECK) --corners $(VIEWS_CORNERS) > $(VIEWS_CHECK)/ports.txt \
+	python3 scripts/compare_port_figures.py $(VIEWS_CHECK) --corners $(VIEWS_CORNERS) \
+	  --known flow/parent/known_differences.tsv > $(VIEWS_CHECK)/ports.txt \
 	  || failed="$$failed ports"; \
 	grep -v 'FAIL' $(VIEWS_CHECK)/ports.txt; grep 'FAIL' $(VIEWS_CHECK)/ports.txt | head -10; \
 	if [ -n "$$failed" ]; then echo "views check failed:$$failed"; exit 1; fi; \
 	echo "views check passed"
 
-# the abstract check on copies made wrong on purpose
+# the abstract check and the port comparison on copies made wrong on purpose
 test-views-check:
-	PNR_VIEWS=$(PNR_VIEWS) python3 -m pytest -q tests/pnr/test_views_lef.py
+	PNR_VIEWS=$(PNR_VIEWS) VIEWS_CHECK=$(VIEWS_CHECK) python3 -m pytest -q tests/pnr/test_views_lef.py
