@@ -36,12 +36,16 @@ obstruction over the whole block).
 Port timing
 -----------
 
-Each corner was timed in a session of its own. Through the model, the
-parent's clocks are propagated with ideal clock wires, so the model's own
-tree delays count. The flat figures come from the routed database with its
-extraction at that corner and the views' constraints, with every input
-delay set to 0 at the clock port. Figures count from the clock edge at the
-block's clock pin. Each is the worst of the group (ps).
+Each corner was timed in a session of its own. The parent drives each clock
+pin of the block from a ``BUFx24`` of its own, with the parent registers on
+the port's net, so the block's ``clk`` pin sees a slew of 23 ps at SS and
+17 ps at FF (``reg_clk`` 14 ps and 10 ps). The flat figures come from the
+routed database with its extraction at that corner and the views'
+constraints, with every input delay set to 0 at the clock port and with the
+slews and loads that the parent gives at the boundary, the clock ports
+included. Figures count from the clock edge at the block's clock pin, the
+early edge for setup and early outputs and the late edge for hold and late
+outputs. Each is the worst of the group (ps).
 
 .. list-table::
    :header-rows: 1
@@ -54,122 +58,140 @@ block's clock pin. Each is the worst of the group (ps).
      - FF flat
    * - ``src_``
      - setup / hold
-     - 25.2 / 206.2
-     - 1.6 / 168.5
-     - -14.2 / 149.2
-     - -30.2 / 123.2
-   * - ``src_tready``
-     - late / early out
-     - 482.4 / 406.7
-     - 474.9 / 354.3
-     - 270.1 / 229.8
-     - 267.7 / 201.1
+     - 32.0 / 165.8
+     - 6.7 / 164.9
+     - -17.1 / 121.8
+     - -28.5 / 121.5
+   * - ``src_``
+     - late out / early out
+     - 480.9 / 364.9
+     - 490.3 / 365.3
+     - 270.6 / 206.9
+     - 275.0 / 207.1
    * - ``req_``
      - setup / hold
-     - 223.1 / 194.7
-     - 173.6 / 157.5
-     - 113.5 / 132.9
-     - 84.0 / 106.8
+     - 229.7 / 154.4
+     - 178.1 / 153.9
+     - 110.4 / 105.6
+     - 87.0 / 106.2
    * - ``req_``
-     - late / early out
-     - 670.0 / 385.6
-     - 684.1 / 334.8
-     - 356.5 / 214.1
-     - 362.0 / 187.5
+     - late out / early out
+     - 677.6 / 344.8
+     - 692.5 / 344.8
+     - 361.3 / 191.9
+     - 370.0 / 191.7
    * - ``res_``
      - setup / hold
-     - 213.2 / 214.5
-     - 169.3 / 177.7
-     - 84.4 / 148.6
-     - 62.1 / 122.2
-   * - ``res_ready``
-     - late / early out
-     - 608.4 / 423.5
-     - 610.6 / 370.5
-     - 319.5 / 232.3
-     - 321.4 / 204.1
+     - 220.1 / 174.3
+     - 174.6 / 174.0
+     - 81.6 / 121.2
+     - 63.8 / 120.7
+   * - ``res_``
+     - late out / early out
+     - 613.2 / 380.9
+     - 623.5 / 381.3
+     - 322.5 / 209.3
+     - 328.1 / 209.6
    * - ``tree_``
      - setup / hold
-     - 198.4 / 211.4
-     - 188.9 / 173.3
-     - 95.6 / 144.7
-     - 69.8 / 117.9
+     - 205.1 / 171.2
+     - 192.3 / 171.3
+     - 92.6 / 117.3
+     - 71.6 / 117.7
    * - ``tree_``
-     - late / early out
-     - 546.1 / 373.0
-     - 547.1 / 323.6
-     - 295.6 / 211.6
-     - 296.4 / 184.6
+     - late out / early out
+     - 547.8 / 332.7
+     - 559.8 / 333.3
+     - 297.4 / 189.6
+     - 303.4 / 190.0
    * - ``reg_``
      - setup / hold
-     - 274.6 / 104.3
-     - 262.5 / 114.8
-     - 117.9 / 78.2
-     - 110.1 / 84.0
+     - 278.6 / 91.5
+     - 278.8 / 110.9
+     - 119.6 / 68.6
+     - 118.2 / 81.9
    * - ``reg_``
-     - late / early out
-     - 604.1 / 308.1
-     - 632.9 / 276.3
-     - 314.2 / 167.2
-     - 327.6 / 149.2
-   * - ``scan_in``
+     - late out / early out
+     - 624.6 / 284.9
+     - 644.2 / 285.3
+     - 323.4 / 153.4
+     - 333.3 / 153.6
+   * - ``scan_``
      - setup / hold
-     - 143.7 / 220.8
-     - 147.2 / 182.1
-     - 61.1 / 154.3
-     - 61.5 / 127.1
-   * - ``scan_out``
-     - late / early out
-     - 533.9 / 339.5
-     - 531.1 / 292.1
-     - 297.3 / 183.5
-     - 300.0 / 160.3
+     - 148.1 / 180.5
+     - 153.8 / 178.7
+     - 63.1 / 126.9
+     - 66.0 / 126.6
+   * - ``scan_``
+     - late out / early out
+     - 534.7 / 314.8
+     - 541.0 / 317.5
+     - 299.1 / 169.0
+     - 304.7 / 171.2
    * - ``rst_n``
      - setup
-     - -183.6
-     - 9.7
-     - -112.4
-     - -7.4
+     - -176.9
+     - 18.5
+     - -115.3
+     - -3.4
 
 Differences above 5 ps
 ----------------------
 
-Every group differs by more than 5 ps, so the check fails. These are the
-causes as far as they were found:
+The check fails: 561 port figures differ by more than 5 ps with no
+accepted cause. These are the differences and what was found of each:
 
-* Ideal against propagated clocks. With ideal parent clocks the model's
-  tree delays are not counted, and every figure moves by about the clock
-  insertion delay (SS ``tree_tdata[0]`` out 136 ps against 425 ps flat, and
-  a hold need of -125 ps against +154 ps). The check therefore propagates
-  the parent's clocks.
-* The clock slew at the block's clock pin. The parent's clock net has no
-  tree, so ``clk`` reaches the block with a slew of 218 ps at SS (53 ps on
-  ``reg_clk``) where the flat timing has 0. The model indexes its clock
-  arcs by that slew, which moves every figure by tens of ps. The check's
-  third column (flat timing with the parent's slews and loads) applies that
-  slew at the clock port, but then the flat tree sees it at its root, so
-  neither column is a like-for-like match yet.
-* The early side is later in the model than in the flat layout by 18 to
-  53 ps (early outputs), and the hold needs of the ``clk`` inputs are
-  larger by 26 to 39 ps, at both corners. The ``reg_`` inputs go the other
-  way, with hold needs 6 to 11 ps smaller in the model. The late side agrees within about 30 ps. A model whose
-  early outputs come later than the layout's is optimistic for hold at the
-  parent. This is the largest difference left and its cause was not found
-  within this run.
-* ``rst_n`` setup. The constraints bound ``rst_n`` by a maximum delay that
-  ignores clock latency. The model gives the port a setup arc that takes
-  the tree's delay as credit (-184 ps at SS against +10 ps flat), and the
-  writer warned that it leaves out exceptions (``write_timing_model leaves
-  out path exceptions with -through or -to``).
-* Driving cell and boundary load. The parent's ``DFFHQx4`` brings 35 to
-  45 ps of slew to the inputs and each output sees about 6 fF where the
-  views' constraints give 4 fF and no slew. This moves the flat figures by
-  up to 40 ps between the second and third columns of the check's output.
+* Derates. The model's clock-to-output arcs carry no derate. Writing the
+  model again with every derate at 1.0 left those arcs unchanged, while its
+  setup arcs moved by 28 ps (``res_data[96]``). The parent now applies its
+  own derates (0.95 and 1.05) to the block as to any cell. Before, it set
+  them to 1.0 on the block, so the derates were applied nowhere, which put
+  the early outputs 15 to 20 ps late and the late outputs up to 49 ps early
+  at SS.
+* Late outputs, up to 19.5 ps early at SS and 9.9 ps at FF. The flat
+  timing applies the sign-off aim that the database carries (a late-data
+  share of 1.04). The model's clock-to-output arcs leave the share out.
+  With the share set to 1 in the flat session, the late outputs agree
+  within 2 ps except ``req_data[25]`` (+16 ps) and ``scan_out[0]``
+  (+10 ps). These figures are accepted up to 20 ps at SS and 10 ps at FF.
+* ``rst_n`` and ``reg_rst_n`` setup (-195 ps and -105 ps at SS). The
+  constraints bound each reset by a maximum delay that ignores clock
+  latency, and the model writer leaves out exceptions with ``-to`` or
+  ``-through`` and turns the path into a setup arc. The asynchronous reset
+  has no setup relation at the parent, and the block bounds it internally,
+  so these are accepted.
+* Setup of the ``clk`` inputs. The model asks for 3 to 67 ps more than the
+  flat layout at SS and up to 36 ps more at FF (``res_data[96]`` 126 ps
+  against 60 ps at SS). Part of it comes from the derates and the share,
+  which the writer applies to setup arcs (118 ps with them at zero slew,
+  90 ps without derates, 78 ps without the share either), but the flat
+  layout gives 38 ps with neither, so about 40 ps are left. The worst
+  endpoint of ``res_data[96]`` is a register behind a clock gate, and the
+  remainder is close to the gate's delay on the capture clock, but this was
+  not proven. These figures are pessimistic and fail the check.
+* Hold of the ``reg_clk`` inputs, 18 to 22 ps smaller in the model at SS
+  and 12 to 15 ps at FF. The cause was not found. The model is optimistic
+  here, so these fail the check.
+
+The ``clk`` input hold needs and the early outputs agree within 3 ps at
+both corners.
+
+What the check accepts
+----------------------
+
+``flow/parent/known_differences.tsv`` lists the accepted differences, each
+with a port pattern, corner, figure, bound and cause. A difference is
+accepted only up to its bound. Any other difference over 5 ps, or one past
+its bound, fails the check. ``make test-views-check`` moves the early
+output of ``tree_tdata[49]`` in the slow model's figures by 20 ps and sees
+the comparison fail.
 
 Not checked
 -----------
 
-The parent was not routed, so pin access to the abstract's pins and routing
+The parent's registers hang on their clock port with no tree, which only
+moves the slews they bring to the block's inputs, and those are applied to
+the flat timing too. The parent was not routed, so pin access to the abstract's pins and routing
 over the block were not tried. The SPEF views, ``kpse.v`` and ``kpse.sdc``
 were not read. Scan-shift timing, with ``scan_en`` at 1, was not timed, and
 ``scan_en`` itself has no figure in functional mode. The abstract's M8 and
