@@ -483,5 +483,4 @@ while ``scan_en`` is 1.
 every clock gate. It is timed in shift mode against ``clk``, setup and hold,
 with 3 ns (30% of the shift period) outside the block, so it must settle
 within that budget of the shift clock edge at which it changes. The layout's
-repairs time it against the functional clock with the 550 ps budget of the
-other scan inputs, which its buffer tree meets as well.
+repairs time it with the same budget and period.

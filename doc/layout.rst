@@ -155,7 +155,12 @@ Power grid
      - 21.6
      - mesh, the block's VDD and VSS pins
 
-The pitch is that of one VDD and one VSS strap. Vias between M6 and M7 stand
+The pitch is that of one VDD and one VSS strap. The lowest M6 pair starts
+0.54 um above the core's south edge (VDD 0.54 um and VSS 3.24 um up), so the
+rows along the south edge, under the SATD unit and the residual registers,
+reach an M6 strap within 3.3 um of thin M5 on either net. With the pair 2.16 um up, the first VSS strap stood 4.86 um above the
+bottom rail, and those rows gave the worst static drop of the block (2.87%
+on VSS at the south edge, run final_3). Vias between M6 and M7 stand
 0.08 um apart, and those between M8 and M9 0.114 um apart, because the
 grid's default spacing breaks the kit's cut rules. A drop estimate after
 placement, at the typical corner with an activity of 0.2, has read from

@@ -9,12 +9,23 @@ stage before and saves its own, with a DEF beside it. Their settings stand in
 ``flow/route_settings.tcl``, after those of the placement stages. Every stage
 loads the slow (SS) and the fast (FF) Liberty as two corners and times the
 design under the layout constraints, so setup is repaired at the slow corner
-and hold at both. The layout constraints are the functional ones with
-``scan_en`` left free under the 550 ps budget of the other scan inputs, so
-that every repair sizes and times its buffer tree; the functional mode holds
-it at 0, where the timer would see a constant and leave its slew alone. The
-final stage reports under the functional constraints, as sign-off reads
-them. The make targets, and the router that runs them, are
+and hold at both. The final stage reports under the functional constraints,
+as sign-off reads them.
+
+The layout constraints are the functional ones with ``scan_en`` left free,
+so that every repair sizes its buffer tree and times it. The functional mode
+holds it at 0, where the timer would see a constant and leave its slew alone.
+Its paths carry a multicycle of ten functional periods with the shift mode's
+3 ns budget, and hold at the launch edge, so the repairs see the shift mode's
+timing of ``scan_en`` at the functional clock. The multicycle stands because
+``scan_en`` switches only in the shift mode: the functional mode holds it at
+0, which the functional constraints state by case analysis and the
+integration notes require, and in the shift mode both clocks run at 10 ns.
+Every transition of ``scan_en`` therefore launches at a shift clock edge, and
+the next edge that can capture it comes 10 ns later. At the functional clock,
+with ``scan_en`` timed as a plain 550 ps input, the tree of about 4,000
+buffers missed setup at 15,072 endpoints by up to 133 ps after the clock
+tree was built (run final_4, first attempt). The make targets, and the router that runs them, are
 described under ``tools/``.
 
 Running the flow
