@@ -37,8 +37,9 @@ ci: test-model bench-mutants place check-place check-floorplan check-slices chec
 # full sign-off of the routed design, then the project's own checks
 SIGNOFF_OWN = scan-shift reset-xcheck check-vt check-keepout check-floorplan check-slices
 .PHONY: signoff signoff-own
+SIGNOFF_FLAGS ?=
 signoff: $(PNR_FINAL)/final.gds
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/kpse
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kpse
 	$(MAKE) --no-print-directory signoff-own
 
 signoff-own:
