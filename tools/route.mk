@@ -55,7 +55,7 @@ $(PNR_VIEWS)/kpse.lef: $(PNR_FINAL)/final.def flow/views.tcl scripts/abstract_ke
 	@grep -E '^view' $(PNR_VIEWS)/abstract.log
 	python3 scripts/abstract_keepout.py $@ $(PNR_VIEWS)/keepout.txt || { rm -f $@; exit 1; }
 
-$(PNR_VIEWS)/kpse_%.lib: $(PNR_FINAL)/final.def flow/views.tcl $(ROUTE_COMMON) $(PNR_SDC_VIEWS)
+$(PNR_VIEWS)/kpse_%.lib: $(PNR_FINAL)/final.def flow/views.tcl $(ROUTE_COMMON) $(PNR_SDC_VIEWS) $(call pnr_hook,plain_timing)
 	@mkdir -p $(PNR_VIEWS)
 	VIEW_KIND=timing VIEW_CORNER=$* $(LAYPNR) -exit flow/views.tcl > $(PNR_VIEWS)/timing_$*.log 2>&1 || { tail -20 $(PNR_VIEWS)/timing_$*.log; exit 1; }
 	@grep -E '^view' $(PNR_VIEWS)/timing_$*.log

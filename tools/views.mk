@@ -1,5 +1,8 @@
 # Parent-level reading of the hand-off views: gatesyn for the parent
 # registers, laypnr for its floorplan and for timing. Not part of ci.
+# The models and the flat figures must both be timed without the sign-off
+# projection that final.odb carries (set_signoff_aim), so the check looks
+# for the plain_timing hook in the log of each.
 
 VIEWS_CHECK ?= $(BUILD)/views_check
 VIEWS_CHECK_LEF ?= $(PNR_VIEWS)/kpse.lef
@@ -26,10 +29,15 @@ views-check:
 	if grep -E '^\[(ERROR|WARNING) ODB' $(VIEWS_CHECK)/layout.log; then failed="$$failed lef_read"; fi; \
 	for corner in $(VIEWS_CORNERS); do \
 	  echo "views: $$corner timing through the model and of the flat layout"; \
+	  grep -q '^hook .*/plain_timing.tcl' $(PNR_VIEWS)/timing_$$corner.log 2>/dev/null \
+	    || { echo "views: the $$corner model was not written with the plain_timing hook, see $(PNR_VIEWS)/timing_$$corner.log"; \
+	         failed="$$failed model_$$corner"; }; \
 	  VIEW_CORNER=$$corner PARENT_DIR=$(VIEWS_CHECK) PARENT_LEF=$(VIEWS_CHECK_LEF) $(LAYPNR) -exit flow/parent/parent_timing.tcl \
 	    > $(VIEWS_CHECK)/timing_$$corner.log 2>&1 || { tail -3 $(VIEWS_CHECK)/timing_$$corner.log; failed="$$failed timing_$$corner"; }; \
 	  VIEW_CORNER=$$corner PARENT_DIR=$(VIEWS_CHECK) $(LAYPNR) -exit flow/parent/flat_timing.tcl \
 	    > $(VIEWS_CHECK)/flat_$$corner.log 2>&1 || { tail -3 $(VIEWS_CHECK)/flat_$$corner.log; failed="$$failed flat_$$corner"; }; \
+	  grep -q '^hook .*/plain_timing.tcl' $(VIEWS_CHECK)/flat_$$corner.log \
+	    || { echo "views: the $$corner flat timing ran without the plain_timing hook"; failed="$$failed flat_$$corner"; }; \
 	done; \
 	python3 scripts/compare_port_figures.py $(VIEWS_CHECK) --corners $(VIEWS_CORNERS) \
 	  --known flow/parent/known_differences.tsv > $(VIEWS_CHECK)/ports.txt \
