@@ -15,3 +15,9 @@ set_load 4 [all_outputs]
 
 source constraints/kpse_budgets.sdc
 source constraints/kpse_crossings.sdc
+
+# resets
+# Both resets are synchronized inside the block and have no clock relation
+# at the parent. The model writer would turn their maximum-delay bound into
+# a setup arc against the clock, so the model leaves them untimed.
+set_false_path -from [get_ports {rst_n reg_rst_n}]

@@ -63,6 +63,10 @@ set_route_parasitics
 set ::clock_tree_built 1
 read_sdc $sdc_views
 set_propagated_clock [all_clocks]
+
+# Time as sign-off does, without the layout stages' projection, which the
+# model would take into some arcs and not others.
+run_hook plain_timing
 write_timing_model -library_name kpse_$corner -cell_name kpse $views_dir/kpse_$corner.lib
 report_worst_slack -max
 report_worst_slack -min

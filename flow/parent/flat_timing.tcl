@@ -9,12 +9,13 @@ read_corner_libraries [list $corner]
 read_db $final_dir/final.odb
 extract_parasitics -for_timing -ext_model_file $platform_dir/$extraction_rules
 
-# Read the views' constraints as the model was written from them, then time
-# every input from the edge at the clock port, the reference that the
-# parent sees.
+# Read the views' constraints and time by the tables alone, as the model was
+# written, then time every input from the edge at the clock port, the
+# reference that the parent sees.
 set ::clock_tree_built 1
 read_sdc $sdc_views
 set_propagated_clock [all_clocks]
+run_hook plain_timing
 set ports [data_ports]
 foreach name $ports {
   if {[get_property [get_ports $name] direction] eq "input"} {
