@@ -77,7 +77,10 @@ def main():
             labels = ("setup", "hold") if direction == "input" else ("late", "early")
             for label, index in zip(labels, (2, 3)):
                 model, layout = parent[name][index], boundary[name][index]
+                if layout is None and model is None:
+                    continue
                 if layout is None:
+                    misses.append(f"{corner} {name} {label}: the model gives {model:.1f}, the layout no figure")
                     continue
                 if model is None:
                     misses.append(f"{corner} {name} {label}: the model gives no figure, the layout {layout:.1f}")

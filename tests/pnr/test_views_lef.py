@@ -83,6 +83,29 @@ def test_changed_arc(tmp_path):
     words[5] = f"{float(words[5]) + 20:.2f}"
     lines[index] = " ".join(words)
     parent.write_text("\n".join(lines) + "\n")
+    flat = (tmp_path / "ports_flat_boundary_slow.txt").read_text()
+    layout = float(re.search(r"^\{tree_tdata\[49\]\} \S+ \S+ \S+ \S+ (\S+)", flat, re.M).group(1))
     result = compare(tmp_path)
     assert result.returncode == 1
-    assert re.search(r"ports: FAIL slow tree_tdata\[49\] early: .* difference \+(19|20|21)\.\d", result.stdout)
+    found = re.search(r"ports: FAIL slow tree_tdata\[49\] early: .* difference ([+-][\d.]+)", result.stdout)
+    assert found, "the moved figure is not listed"
+    assert abs(float(found.group(1)) - (float(words[5]) - layout)) < 0.1
+
+
+# The same figures with the flat layout giving no path from tree_tready, as a
+# port that the block leaves untimed but the model still times would show.
+def test_figure_only_in_model(tmp_path):
+    files = sorted(CHECK.glob("ports_*_*.txt"))
+    assert files, f"no port figures in {CHECK}"
+    for path in files:
+        (tmp_path / path.name).write_text(path.read_text())
+    flat = tmp_path / "ports_flat_boundary_slow.txt"
+    lines = flat.read_text().splitlines()
+    index = next(i for i, line in enumerate(lines) if line.startswith("tree_tready "))
+    words = lines[index].split()
+    words[4:6] = ["-", "-"]
+    lines[index] = " ".join(words)
+    flat.write_text("\n".join(lines) + "\n")
+    result = compare(tmp_path)
+    assert result.returncode == 1
+    assert re.search(r"ports: FAIL slow tree_tready setup: the model gives [\d.]+, the layout no figure", result.stdout)
