@@ -2,10 +2,12 @@ Parent-level reading of the views
 =================================
 
 The views of run final_3 (commit 4cdabcd) were read back at a parent level
-with ``make views-check``. The parent holds ``kpse`` as a hard macro from
-its abstract and Liberty models, with a parent flip-flop (``DFFHQx4``, LVT)
-driving each input pin and capturing each output pin on the port's own
-clock. The die leaves about 30 um round the block.
+with ``make views-check``, first as they were handed off and then as written
+again from the same database by the corrected write step. The parent holds
+``kpse`` as a hard macro from its abstract and Liberty models, with a parent
+flip-flop (``DFFHQx4``, LVT) driving each input pin and capturing each
+output pin on the port's own clock. The die leaves about 30 um round the
+block.
 
 Layout
 ------
@@ -39,13 +41,16 @@ Port timing
 Each corner was timed in a session of its own. The parent drives each clock
 pin of the block from a ``BUFx24`` of its own, with the parent registers on
 the port's net, so the block's ``clk`` pin sees a slew of 23 ps at SS and
-17 ps at FF (``reg_clk`` 14 ps and 10 ps). The flat figures come from the
-routed database with its extraction at that corner and the views'
-constraints, with every input delay set to 0 at the clock port and with the
-slews and loads that the parent gives at the boundary, the clock ports
-included. Figures count from the clock edge at the block's clock pin, the
-early edge for setup and early outputs and the late edge for hold and late
-outputs. Each is the worst of the group (ps).
+17 ps at FF (``reg_clk`` 14 ps and 10 ps). The parent applies its own 5%
+derates to the block's delay arcs and none to its check arcs. The flat
+figures come from the routed database with its extraction at that corner
+and the views' constraints, with every input delay set to 0 at the clock
+port and with the slews and loads that the parent gives at the boundary,
+the clock ports included. Both the models and the flat figures are timed by
+the tables and the 5% derates alone, as sign-off times the block. Figures
+count from the clock edge at the block's clock pin, the early edge for
+setup and early outputs and the late edge for hold and late outputs. Each
+is the worst of the group (ps), for the models written again.
 
 .. list-table::
    :header-rows: 1
@@ -58,142 +63,217 @@ outputs. Each is the worst of the group (ps).
      - FF flat
    * - ``src_``
      - setup / hold
-     - 32.0 / 165.8
-     - 6.7 / 164.9
-     - -17.1 / 121.8
-     - -28.5 / 121.5
+     - -24.0 / 144.1
+     - -24.3 / 143.9
+     - -45.9 / 110.3
+     - -46.1 / 110.2
    * - ``src_``
      - late out / early out
-     - 480.9 / 364.9
-     - 490.3 / 365.3
-     - 270.6 / 206.9
-     - 275.0 / 207.1
+     - 461.1 / 389.3
+     - 461.8 / 391.0
+     - 260.2 / 223.1
+     - 261.2 / 224.4
    * - ``req_``
      - setup / hold
-     - 229.7 / 154.4
-     - 178.1 / 153.9
-     - 110.4 / 105.6
-     - 87.0 / 106.2
+     - 125.9 / 103.6
+     - 125.8 / 103.3
+     - 56.1 / 69.0
+     - 56.0 / 69.0
    * - ``req_``
      - late out / early out
-     - 677.6 / 344.8
-     - 692.5 / 344.8
-     - 361.3 / 191.9
-     - 370.0 / 191.7
+     - 567.8 / 384.1
+     - 568.8 / 385.6
+     - 316.0 / 219.8
+     - 316.8 / 221.1
    * - ``res_``
      - setup / hold
-     - 220.1 / 174.3
-     - 174.6 / 174.0
-     - 81.6 / 121.2
-     - 63.8 / 120.7
+     - 96.1 / 147.1
+     - 95.8 / 146.7
+     - 32.2 / 104.4
+     - 32.0 / 104.3
    * - ``res_``
      - late out / early out
-     - 613.2 / 380.9
-     - 623.5 / 381.3
-     - 322.5 / 209.3
-     - 328.1 / 209.6
+     - 523.0 / 439.4
+     - 523.8 / 441.1
+     - 283.6 / 245.8
+     - 284.5 / 247.2
    * - ``tree_``
      - setup / hold
-     - 205.1 / 171.2
-     - 192.3 / 171.3
-     - 92.6 / 117.3
-     - 71.6 / 117.7
+     - 125.1 / 135.2
+     - 152.6 / 135.1
+     - 48.7 / 98.7
+     - 49.4 / 98.7
    * - ``tree_``
      - late out / early out
-     - 547.8 / 332.7
-     - 559.8 / 333.3
-     - 297.4 / 189.6
-     - 303.4 / 190.0
+     - 489.0 / 342.6
+     - 489.9 / 344.1
+     - 271.8 / 198.4
+     - 272.6 / 199.8
    * - ``reg_``
      - setup / hold
-     - 278.6 / 91.5
-     - 278.8 / 110.9
-     - 119.6 / 68.6
-     - 118.2 / 81.9
+     - 112.2 / 81.1
+     - 112.3 / 81.0
+     - 35.2 / 62.7
+     - 35.5 / 62.6
    * - ``reg_``
      - late out / early out
-     - 624.6 / 284.9
-     - 644.2 / 285.3
-     - 323.4 / 153.4
-     - 333.3 / 153.6
+     - 476.7 / 335.3
+     - 477.7 / 336.6
+     - 248.7 / 184.9
+     - 249.6 / 186.1
    * - ``scan_``
      - setup / hold
-     - 148.1 / 180.5
-     - 153.8 / 178.7
-     - 63.1 / 126.9
-     - 66.0 / 126.6
+     - 77.5 / 168.6
+     - 77.3 / 168.4
+     - 21.7 / 119.2
+     - 21.6 / 119.3
    * - ``scan_``
      - late out / early out
-     - 534.7 / 314.8
-     - 541.0 / 317.5
-     - 299.1 / 169.0
-     - 304.7 / 171.2
-   * - ``rst_n``
-     - setup
-     - -176.9
-     - 18.5
-     - -115.3
-     - -3.4
+     - 498.2 / 354.2
+     - 498.7 / 358.4
+     - 277.6 / 191.2
+     - 278.1 / 195.1
 
-Differences above 5 ps
-----------------------
+Every figure agrees within 4.4 ps except the setup of ``tree_tready`` at
+SS (below). The resets and ``scan_en`` have no figure in either timing.
 
-The check fails: 561 port figures differ by more than 5 ps with no
-accepted cause. These are the differences and what was found of each:
+.. code-block:: text
 
-* Derates. The model's clock-to-output arcs carry no derate. Writing the
-  model again with every derate at 1.0 left those arcs unchanged, while its
-  setup arcs moved by 28 ps (``res_data[96]``). The parent now applies its
-  own derates (0.95 and 1.05) to the block as to any cell. Before, it set
-  them to 1.0 on the block, so the derates were applied nowhere, which put
-  the early outputs 15 to 20 ps late and the late outputs up to 49 ps early
-  at SS.
-* Late outputs, up to 19.5 ps early at SS and 9.9 ps at FF. The flat
-  timing applies the sign-off aim that the database carries (a late-data
-  share of 1.04). The model's clock-to-output arcs leave the share out.
-  With the share set to 1 in the flat session, the late outputs agree
-  within 2 ps except ``req_data[25]`` (+16 ps) and ``scan_out[0]``
-  (+10 ps). These figures are accepted up to 20 ps at SS and 10 ps at FF.
-* ``rst_n`` and ``reg_rst_n`` setup (-195 ps and -105 ps at SS). The
-  constraints bound each reset by a maximum delay that ignores clock
-  latency, and the model writer leaves out exceptions with ``-to`` or
-  ``-through`` and turns the path into a setup arc. The asynchronous reset
-  has no setup relation at the parent, and the block bounds it internally,
-  so these are accepted.
-* Setup of the ``clk`` inputs. The model asks for 3 to 67 ps more than the
-  flat layout at SS and up to 36 ps more at FF (``res_data[96]`` 126 ps
-  against 60 ps at SS). Part of it comes from the derates and the share,
-  which the writer applies to setup arcs (118 ps with them at zero slew,
-  90 ps without derates, 78 ps without the share either), but the flat
-  layout gives 38 ps with neither, so about 40 ps are left. The worst
-  endpoint of ``res_data[96]`` is a register behind a clock gate, and the
-  remainder is close to the gate's delay on the capture clock, but this was
-  not proven. These figures are pessimistic and fail the check.
-* Hold of the ``reg_clk`` inputs, 18 to 22 ps smaller in the model at SS
-  and 12 to 15 ps at FF. The cause was not found. The model is optimistic
-  here, so these fail the check.
+   ports: slow tree setup 125.1 149.7 152.6
+   ports: slow scan early out 354.2 329.3 358.4
+   ports: accepted slow 1 figures up to 27.5 ps, bound 30 ps, the model leaves out paths through the carry-to-sum arc of the full adders (FAx1 CON to SN), which the worst path from tree_tready takes, so the model is optimistic here
+   ports: passed
+   views check passed
 
-The ``clk`` input hold needs and the early outputs agree within 3 ps at
-both corners.
+Causes and fixes
+----------------
+
+The routed database carries the sign-off projection that the layout stages
+aimed at: a late-data share of 1.04 and an estimate of crosstalk from the
+timing windows. The flat timing applied all of it, and the model writer
+applied it to some arcs and not to others. This one cause explains the late
+outputs (``req_data[25]`` and ``scan_out[0]`` included), the pessimistic
+setup of the ``clk`` inputs and the optimistic hold of the ``reg_clk``
+inputs. Sign-off times with plain tables and 5% derates, so the write step
+and the flat timing now end the projection through the ``plain_timing``
+hook before they time anything. The check fails if the log of either lacks
+that hook.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port and figure at SS (ps)
+     - Model before
+     - Flat before
+     - Model now
+     - Flat now
+   * - ``res_data[96]`` setup
+     - 126.4
+     - 59.8
+     - 15.2
+     - 14.9
+   * - ``reg_wdata[14]`` hold
+     - 65.1
+     - 86.9
+     - 42.3
+     - 42.2
+   * - ``reg_rdata[2]`` late out
+     - 624.7
+     - 644.2
+     - 469.5
+     - 470.5
+
+The plain flat figures were compared with OpenSTA on the same netlist,
+SPEF and constraints for three ports at SS. It gave 15.3 ps for the setup of
+``res_data[96]``, 153.0 ps for ``tree_tready`` and 40.5 ps for the hold of
+``reg_wdata[14]``, within 2 ps of the flat figures.
+
+The model's clock-to-output arcs carry no derate, whether the model is
+written with the derates at 1.0 or at 0.95 and 1.05, while its setup and
+hold arcs carry the block's own derates. A model written with the derates at
+1.0 asked 11 to 56 ps less setup and 12 to 25 ps less hold than the flat
+layout, and the parent cannot restore that by derating a check arc. The
+models are therefore written with the derates, and the parent derates the
+block's delay arcs as any cell's.
+With that, the outputs agree within 4.4 ps, the worst being
+``scan_out[8]``.
+
+Both resets are now false paths in the views' constraints. Each feeds only
+the first stage of its synchronizer inside the block, so it has no clock
+relation at the parent. Before, the model writer turned the block's
+maximum-delay bound on each reset into a setup arc against the clock
+(``rst_n`` -176.9 ps at SS against 18.5 ps flat), which no parent check
+needs. The comparison now also fails a port that the model times and the
+flat layout does not. This failed as it should on the handed-off views,
+whose models still hold those arcs.
+
+The setup of ``tree_tready`` at SS is 27.5 ps smaller in the model than flat
+(125.1 ps against 152.6 ps). The worst flat path from ``tree_tready`` runs
+through a full adder's ``CON`` output into its ``SN`` output, an arc between
+two outputs of one cell, and the model writer leaves such paths out. With
+those arcs disabled in the flat timing, ``tree_tready`` needs 124.8 ps, the
+model's figure within 0.3 ps, and no other figure moves. At FF the worst
+path avoids that arc and the figures agree. The model is optimistic here.
+No constraint or setting of the write step was found that keeps these
+paths, so the difference is accepted up to 30 ps at SS in the table of known
+differences and must be stated in the integration notes.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Unexplained figures
+     - Accepted figures
+     - Check
+   * - handed off, read by the check before this change
+     - 561
+     - 193
+     - FAIL
+   * - handed off, read by the corrected check
+     - 1769
+     - 0
+     - FAIL
+   * - written again by the corrected write step
+     - 0
+     - 1
+     - PASS
+
+The handed-off views of run final_3 fail the corrected check, because their
+models were written with the projection. You must write the views again
+(``make views``) before you hand them on. The abstract, the netlist and the
+block's SDC written again are identical to the handed-off ones.
 
 What the check accepts
 ----------------------
 
 ``flow/parent/known_differences.tsv`` lists the accepted differences, each
-with a port pattern, corner, figure, bound and cause. A difference is
-accepted only up to its bound. Any other difference over 5 ps, or one past
-its bound, fails the check. ``make test-views-check`` moves the early
-output of ``tree_tdata[49]`` in the slow model's figures by 20 ps and sees
-the comparison fail.
+with a port pattern, corner, figure, bound and cause. It holds one row,
+the setup of ``tree_tready`` at SS up to 30 ps. Any other difference over
+5 ps, one past its bound, a figure that only one side gives and a model or
+flat timing run without the ``plain_timing`` hook fail the check. A new run
+whose worst path from another port passes through a full adder's
+output-to-output arc fails until its cause is confirmed and a row is added.
+``make test-views-check`` moves the early output of ``tree_tdata[49]`` in the
+slow model's figures by 20 ps and sees the comparison fail by that amount,
+and removes the flat figures of ``tree_tready`` and sees the comparison fail
+on the figure that only the model gives.
 
 Not checked
 -----------
 
 The parent's registers hang on their clock port with no tree, which only
 moves the slews they bring to the block's inputs, and those are applied to
-the flat timing too. The parent was not routed, so pin access to the abstract's pins and routing
-over the block were not tried. The SPEF views, ``kpse.v`` and ``kpse.sdc``
-were not read. Scan-shift timing, with ``scan_en`` at 1, was not timed, and
-``scan_en`` itself has no figure in functional mode. The abstract's M8 and
-M9 obstructions cover the whole block, including its own M9 supply pins,
-which the parent grid reached with V9 cuts regardless.
+the flat timing too. The parent was not routed, so pin access to the
+abstract's pins and routing over the block were not tried. The SPEF views,
+``kpse.v`` and ``kpse.sdc`` were not read at the parent. Scan-shift timing,
+with ``scan_en`` at 1, was not timed, and ``scan_en`` itself has no figure in
+functional mode. The model writer also leaves out the clock-crossing bounds,
+which name their clocks with ``-to``. No port figure showed an effect of
+that, but no crossing path from a port was looked for. The full-adder arc
+was confirmed only for ``tree_tready``. OpenSTA was run on three ports, not
+on every port. The abstract's M8 and M9 obstructions cover the whole block,
+including its own M9 supply pins, which the parent grid reached with V9 cuts
+regardless.
