@@ -68,7 +68,8 @@
       "+test=regs +seed=8",
       "+test=stalls +seed=9",
       "+test=tlast +seed=10",
-      "+test=model +seed=11"
+      "+test=model +seed=11",
+      "+test=sched +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -87,6 +87,7 @@ module kpse_tb;
   localparam int POL_RANDOM  = 0;
   localparam int POL_MODEL   = 1;
   localparam int POL_ABANDON = 2;
+  localparam int POL_SUPER   = 3;   // rate (w*h)^2 and additive SATD: no split is ever abandoned
   int pe_policy = POL_RANDOM;
   int pe_lat_min = 64, pe_lat_max = 64;
   int pe_gap_pct = 0;        // res_valid gaps
@@ -101,6 +102,7 @@ module kpse_tb;
   int pe_extreme_pct = 0;    // CUs with the largest residuals and rate 65535
   bit verbose = 1'b0;
   bit trace = 1'b0;
+  int res_pattern[64];       // residuals of every block under POL_SUPER (all zero unless drawn)
 
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "workload";
@@ -183,6 +185,7 @@ module kpse_tb;
   int       trees_total = 0;  // over the run
   real      tree_done_time[$];
   longint   tree_done_cycle[$];
+  longint   ctu_blocks[$];        // blocks priced by each completed CTU
   int       ctus_started = 0;
   bit       error_seen = 1'b0;
   real      error_seen_time = 0.0;
@@ -193,6 +196,13 @@ module kpse_tb;
   int       n_requests = 0;
   int       n_overlap = 0;        // requests sent while CUs of a CTU with another LAMBDA wait for pricing
   bit       check_quadrants = 1'b0;
+  bit       check_spacing = 1'b0;
+  int       out_peak = 0;         // most requests outstanding since the last request
+  int       full_cycles = 0;      // cycles with 20 outstanding since the last request
+  longint   held_slack_min = 1 << 30, held_slack_max = -(1 << 30);
+  int       spacing_free_limit = 19;
+  int       n_pairs_exact = 0, n_pairs_held = 0;
+  longint   sched_span[$], sched_derived[$], sched_total[$];
   int       quad_mask[int];   // by CTU number: quadrants with a request below 64x64
 
   // vectors of the model run
@@ -300,9 +310,18 @@ module kpse_tb;
     int lw = int'(j.req[10:8]);
     int lh = int'(j.req[13:11]);
     int area = 1 << (lw + lh);
+    j.pattern = 1'b0;
     case (pe_policy)
       POL_MODEL: begin
         j.amp = 0;
+        j.rate = (area * area > 65535) ? 65535 : area * area;
+      end
+      POL_SUPER: begin
+        // one residual pattern for every block, with a random sign a block,
+        // so that a CU's SATD is its area times the pattern's: costs stay
+        // super-additive with the rate
+        j.amp = 0;
+        j.pattern = 1'b1;
         j.rate = (area * area > 65535) ? 65535 : area * area;
       end
       POL_ABANDON: begin
@@ -422,7 +441,9 @@ module kpse_tb;
         int col = i % 8;
         // a bent pattern (the parity of row & col): every Hadamard
         // coefficient is as large as it can be
+        if (j.pattern && i == 0 && j.beat % 4 == 0) j.sign = $urandom_range(0, 1) ? 1 : -1;
         if (j.extreme) v = ($countones(row & col) % 2 == 1) ? -1024 : 1023;
+        else if (j.pattern) v = j.sign * res_pattern[16 * (j.beat % 4) + i];
         else if (j.amp == 0) v = 0;
         else begin
           v = $urandom_range(0, 2 * j.amp) - j.amp;
@@ -482,6 +503,10 @@ module kpse_tb;
       fail(msg);
       return;
     end
+    m.recs[idx].req_cycle = tfirst;
+    m.recs[idx].out_peak = (pe_q.size() > out_peak) ? pe_q.size() : out_peak;
+    m.recs[idx].full_cycles = full_cycles;
+    full_cycles = 0;
     if (vec_on) begin
       logic [31:0] e = (vec_req_pos < vec_req.size()) ? vec_req[vec_req_pos] : 32'hFFFFFFFF;
       if (e == 32'hFFFFFFFF || e[13:0] != d[13:0] || e[31:30] != 0)
@@ -498,6 +523,60 @@ module kpse_tb;
     // still to be priced: the snapshot must follow each CU
     if (pe_q.size() > 0 && pe_q[0].m != m && pe_q[0].m.lambda != m.lambda) n_overlap++;
     pe_push(d, m, idx);
+    out_peak = pe_q.size();
+  endfunction
+
+  // Request spacing against the scheduler cycles of the model's pops. A
+  // pair is exact when at most 18 requests were outstanding in the gap: the
+  // block's own count may lag a last beat by a cycle, so the 20-request
+  // limit cannot have held the later one. A held pair may be later by the
+  // cycles with 20 outstanding and a hand-over of at most 4 cycles.
+  function automatic void check_request_spacing(ctu_model m);
+    int prev = -1, first = -1, last = -1;
+    longint derived = 0, total = 0, expanded = 0, leaves = 0, words = 0;
+    foreach (m.recs[i]) begin
+      int c = m.sched_cost(i);
+      if (c < 0) begin
+        fail($sformatf("CTU %0d: forced candidate %s in a run that times the scheduler", m.number, m.cand_str(m.recs[i].c)));
+        return;
+      end
+      total += c;
+      if (m.recs[i].legal_mask != 0) begin
+        expanded++;
+        words += c - 21;
+      end else leaves++;
+    end
+    foreach (m.recs[j]) begin
+      if (m.recs[j].req_cycle < 0) begin
+        fail($sformatf("CTU %0d: pop %0d has no request time", m.number, j));
+        return;
+      end
+      if (prev >= 0) begin
+        longint gap = m.recs[j].req_cycle - m.recs[prev].req_cycle;
+        int want = m.sched_cost(prev);
+        if (m.recs[j].out_peak < spacing_free_limit) begin
+          n_pairs_exact++;
+          if (gap != want)
+            fail($sformatf("CTU %0d: request of pop %0d %0d cycles after pop %0d, whose scheduler cycles are %0d (%s)\n%s",
+                           m.number, j, gap, prev, want, (want == 1) ? "a leaf" : "an expanded node", m.rec_str(prev)));
+        end else begin
+          n_pairs_held++;
+          if (gap - want - m.recs[j].full_cycles < held_slack_min) held_slack_min = gap - want - m.recs[j].full_cycles;
+          if (gap - want - m.recs[j].full_cycles > held_slack_max) held_slack_max = gap - want - m.recs[j].full_cycles;
+          if (gap < want || gap > want + m.recs[j].full_cycles + 4)
+            fail($sformatf("CTU %0d: request of pop %0d %0d cycles after pop %0d, whose scheduler cycles are %0d, with %0d cycles at 20 outstanding",
+                           m.number, j, gap, prev, want, m.recs[j].full_cycles));
+        end
+        derived += want;
+      end else first = j;
+      prev = j;
+      last = j;
+    end
+    sched_span.push_back(m.recs[last].req_cycle - m.recs[first].req_cycle);
+    sched_derived.push_back(derived);
+    sched_total.push_back(total);
+    note($sformatf("CTU %0d: %0d pops, %0d expanded (%0d words), %0d leaves: scheduler %0d cycles; requests span %0d cycles, %0d from the pops before the last",
+                   m.number, m.recs.size(), expanded, words, leaves, total, m.recs[last].req_cycle - m.recs[first].req_cycle, derived));
   endfunction
 
   // -------------------------------------------------------------------------
@@ -568,6 +647,7 @@ module kpse_tb;
           fail($sformatf("CTU %0d: quadrants searched below 64x64: %b (all four expected)", m.number, qm[3:0]));
       end
       collect_stats(m);
+      if (check_spacing && !m.error) check_request_spacing(m);
       if (verbose) note($sformatf("%s%s", tree_dump(m), rec_dump(m)));
       note($sformatf("tree of CTU %0d done at cycle %0d: %0d nodes, %0d popped, %0d blocks priced, %0d 8x8, %0d removals%s",
                m.number, cycle, m.tree_beats.size(), m.recs.size(), m.priced_blocks, m.n8x8, m.n_removals,
@@ -578,6 +658,7 @@ module kpse_tb;
       trees_total++;
       tree_done_time.push_back($realtime);
       tree_done_cycle.push_back(cycle);
+      ctu_blocks.push_back(m.priced_blocks);
     end
   endfunction
 
@@ -626,6 +707,8 @@ module kpse_tb;
       if (res_valid && !res_ready) res_stall_cycles++;
       if (res_fire) res_beats++;
       if (res_fire) pe_accept();
+      if (pe_q.size() > out_peak) out_peak = pe_q.size();
+      if (pe_q.size() >= 20) full_cycles++;
       if (src_fire) src_accept();
       if (trace && req_fire) note($sformatf("cycle %0d request %s (first seen %0d)", cycle, req_str(req_data), req_first));
       if (trace && tree_fire) note($sformatf("cycle %0d tree %s last=%0b", cycle, tree_str(tree_tdata), tree_tlast));
@@ -943,22 +1026,58 @@ module kpse_tb;
   // -------------------------------------------------------------------------
   // Runs
   // -------------------------------------------------------------------------
+  // Sustained stream at the reset registers with the budget spent: tiles
+  // whose search the bench's model prices at 99% of EVAL_BUDGET or more
+  localparam int WORKLOAD_CTUS = 8;
+  localparam int STEADY_FIRST = 2;
+
   task automatic run_workload();
-    int kinds[8] = '{IMG_VBANDS, IMG_HBANDS, IMG_CHECKER, IMG_VBANDS, IMG_HBANDS, IMG_VBANDS, IMG_CHECKER, IMG_HBANDS};
-    longint n;
-    bit [31:0] k;
+    longint n, min_blocks;
+    int min_priced;
     watchdog_cycles = 110000;
-    mild_costs = 1'b1;
-    // +kinds=ABCDEFGH (one hex digit an image kind) replaces the list
-    if ($value$plusargs("kinds=%h", k))
-      for (int i = 7; i >= 0; i--) begin kinds[i] = int'(k[3:0]); k = k >> 4; end
-    foreach (kinds[i]) send(kinds[i]);
+    pe_policy = POL_SUPER;
+    foreach (res_pattern[i]) res_pattern[i] = $urandom_range(0, 400) - 200;
+    min_priced = (int'(RST_BUDGET) * 99 + 99) / 100;
+
+    // draw each CTU until the model prices enough blocks
+    for (int i = 0; i < WORKLOAD_CTUS; i++) begin
+      src_ctu s;
+      int tries = 0;
+      longint blocks;
+      do begin
+        ctu_model dry = new(0, 8'hFF, RST_LAMBDA, RST_FLAT, RST_GAIN, RST_DIR, RST_BUDGET);
+        s = new(IMG_TILES);
+        dry.set_image(s.beat);
+        blocks = dry.dry_blocks();
+        tries++;
+        if (tries > 50) fail("workload: no tile image spends 99% of the budget in 50 draws");
+      end while (blocks < min_priced);
+      note($sformatf("CTU %0d: %0d blocks in the model after %0d draws", i, blocks, tries));
+      src_q.push_back(s);
+    end
     drain_all();
-    // steady state: from the third tree to the last
+
     // an engine that keeps res_valid high sees res_ready high
     if (res_stall_cycles * 100 > res_beats)
       fail($sformatf("res_ready low in %0d cycles of %0d residual beats with res_valid high", res_stall_cycles, res_beats));
-    n = (tree_done_cycle[7] - tree_done_cycle[2]) / 5;
+
+    // budget spent from the third CTU on
+    min_blocks = 1 << 30;
+    foreach (ctu_blocks[i]) begin
+      note($sformatf("FIGURE ctu_blocks_%0d %0d", i, ctu_blocks[i]));
+      if (i >= STEADY_FIRST && ctu_blocks[i] < min_blocks) min_blocks = ctu_blocks[i];
+    end
+    note($sformatf("FIGURE min_steady_blocks %0d", min_blocks));
+    if (ctu_blocks.size() != WORKLOAD_CTUS)
+      fail($sformatf("%0d CTUs priced, expected %0d", ctu_blocks.size(), WORKLOAD_CTUS));
+    foreach (ctu_blocks[i])
+      if (i >= STEADY_FIRST && ctu_blocks[i] < min_priced)
+        fail($sformatf("CTU %0d priced %0d blocks, under 99%% of EVAL_BUDGET (%0d)", i, ctu_blocks[i], min_priced));
+
+    // steady state: from the third tree to the last
+    n = (tree_done_cycle[WORKLOAD_CTUS - 1] - tree_done_cycle[STEADY_FIRST]) / (WORKLOAD_CTUS - 1 - STEADY_FIRST);
+    note($sformatf("FIGURE steady_from_ns %0d", longint'(tree_done_time[STEADY_FIRST])));
+    note($sformatf("FIGURE steady_to_ns %0d", longint'(tree_done_time[WORKLOAD_CTUS - 1])));
     note($sformatf("FIGURE ctu_cycles %0d", n));
     if (n > 8000) fail($sformatf("mean cycles between CTU trees %0d > 8000", n));
   endtask
@@ -1298,6 +1417,34 @@ module kpse_tb;
     if (!error_seen) fail("no error CTU");
   endtask
 
+  // Scheduler-bound stream: flat 16x16 tiles, whose search expands most of
+  // its pops, a one-cycle engine that takes every request, and costs that
+  // never abandon, so that the pop order is the model's
+  localparam int SCHED_CTUS = 6;
+
+  task automatic run_sched();
+    longint span = 0, derived = 0, total = 0, period;
+    watchdog_cycles = 80000;
+    pe_policy = POL_MODEL;
+    pe_lat_min = 1;
+    pe_lat_max = 1;
+    check_spacing = 1'b1;
+    repeat (SCHED_CTUS) send(IMG_TILES16);
+    drain_all();
+    if (sched_span.size() != SCHED_CTUS) fail($sformatf("%0d CTUs timed, expected %0d", sched_span.size(), SCHED_CTUS));
+    foreach (sched_span[i]) begin
+      if (sched_span[i] > span) span = sched_span[i];
+      if (sched_total[i] > total) total = sched_total[i];
+      if (sched_total[i] > 8000) fail($sformatf("CTU %0d: %0d scheduler cycles > 8000", i, sched_total[i]));
+    end
+    period = (tree_done_cycle[SCHED_CTUS - 1] - tree_done_cycle[1]) / (SCHED_CTUS - 2);
+    note($sformatf("request pairs timed exactly: %0d, with 19 or more outstanding: %0d (later by the full cycles %0d to %0d)", n_pairs_exact, n_pairs_held, held_slack_min, held_slack_max));
+    note($sformatf("FIGURE sched_cycles %0d", total));
+    note($sformatf("FIGURE sched_span %0d", span));
+    note($sformatf("FIGURE sched_ctu_cycles %0d", period));
+    if (period > 8000) fail($sformatf("mean cycles between CTU trees %0d > 8000", period));
+  endtask
+
   // cross-check against the vectors of the Python model
   string vec_cases[$] = '{"ctu_textured", "ctu_partial", "ctu_flat"};
 
@@ -1378,6 +1525,7 @@ module kpse_tb;
       "stalls":     run_stalls();
       "tlast":      run_tlast();
       "model":      run_model();
+      "sched":      run_sched();
       default:      fail($sformatf("unknown test %s", test));
     endcase
     summary();

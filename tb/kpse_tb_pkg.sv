@@ -129,6 +129,11 @@ package kpse_tb_pkg;
     int     best_split;
     // cost weight that the bench's engine gives the CU (abandonment run)
     longint weight;
+    // request timing: the cycle it was first seen, the most requests
+    // outstanding since the request before it, and the cycles with 20
+    longint req_cycle;
+    int     out_peak;
+    int     full_cycles;
     function new();
       /*verilator unroll_disable*/ for (int s = 0; s < 6; s++) begin
         /*verilator unroll_disable*/ for (int k = 0; k < 4; k++) begin
@@ -146,6 +151,9 @@ package kpse_tb_pkg;
       cost_cycle = 0;
       forced_split = 0;
       weight = 1;
+      req_cycle = -1;
+      out_peak = 0;
+      full_cycles = 0;
     endfunction
   endclass
 
@@ -849,6 +857,28 @@ package kpse_tb_pkg;
         void'(remove(P, s, last_popped));
         nrem++;
       end
+    endfunction
+
+    // scheduler cycles of pop i: an expanded node its statistics words
+    // plus 21, a leaf 1
+    function int sched_cost(int i);
+      if (recs[i].c.forced) return -1;
+      if (recs[i].legal_mask == 0) return 1;
+      return (1 << (recs[i].c.lw + recs[i].c.lh)) + 21;
+    endfunction
+
+    // blocks priced if no split is abandoned; the pop order does not depend
+    // on the costs then
+    function longint dry_blocks();
+      longint n = 0;
+      int i;
+      start();
+      forever begin
+        i = pop();
+        if (i < 0) break;
+        if (recs[i].priced) n += longint'(1) << (recs[i].c.lw + recs[i].c.lh);
+      end
+      return n;
     endfunction
 
     function bit all_costs_known();

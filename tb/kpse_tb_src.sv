@@ -24,6 +24,8 @@ package kpse_tb_src_pkg;
                                    // in every node (T the parameter), on random block levels
   localparam int IMG_TTBANDS = 11; // a quadrant checker, TT_H bands in each 64x64, BT_H halves in
                                    // the top band and column halves in its lower half
+  localparam int IMG_TILES   = 14; // flat 32x32 tiles, 16x16 in the last quadrant, a little noise
+  localparam int IMG_TILES16 = 15; // flat 16x16 tiles, a little noise
 
   function automatic int clip10(int v);
     return (v < 0) ? 0 : (v > 1023) ? 1023 : v;
@@ -227,9 +229,41 @@ package kpse_tb_src_pkg;
       endcase
     endfunction
 
+    // Flat tiles with zero-sum noise of +-1 in each block, so that every
+    // block mean is exact and a node inside one tile stays below the
+    // flatness threshold.
+    function void gen_tiles(bit fine);
+      int level[16][16];
+      /*verilator unroll_disable*/ for (int by = 0; by < 16; by++) begin
+        /*verilator unroll_disable*/ for (int bx = 0; bx < 16; bx++) begin
+          int qd = 2 * (by / 8) + bx / 8;
+          int side = (fine || qd == 3) ? 2 : 4;
+          // one level a tile, drawn at its first block
+          if (by % side == 0 && bx % side == 0) begin
+            if (fine) level[by][bx] = $urandom_range(40, 980);
+            else level[by][bx] = ((qd == 0 || qd == 3) ? 250 : 750) + $urandom_range(0, 300) - 150;
+          end else level[by][bx] = level[by - by % side][bx - bx % side];
+        end
+      end
+      /*verilator unroll_disable*/ for (int by = 0; by < 16; by++) begin
+        /*verilator unroll_disable*/ for (int bx = 0; bx < 16; bx++) begin
+          int p[64];
+          /*verilator unroll_disable*/ for (int k = 0; k < 32; k++) begin
+            int d = $urandom_range(0, 2) - 1;
+            p[k] = level[by][bx] + d;
+            p[63 - k] = level[by][bx] - d;
+          end
+          /*verilator unroll_disable*/ for (int r = 0; r < 8; r++) begin
+            /*verilator unroll_disable*/ for (int c = 0; c < 8; c++) put(8 * by + r, 8 * bx + c, p[8 * r + c]);
+          end
+        end
+      end
+    endfunction
+
     function void gen(int kind);
       foreach (beat[i]) beat[i] = {$urandom, $urandom, $urandom};
-      if (kind == IMG_MIXED) begin
+      if (kind == IMG_TILES || kind == IMG_TILES16) gen_tiles(kind == IMG_TILES16);
+      else if (kind == IMG_MIXED) begin
         int kinds[4] = '{IMG_MULTI, IMG_NOISE, IMG_RAMP, IMG_BLOCKS};
         kinds.shuffle();
         /*verilator unroll_disable*/ for (int qd = 0; qd < 4; qd++) gen_region(kinds[qd], 8 * (qd / 2), 8 * (qd % 2), 8);
@@ -247,6 +281,8 @@ package kpse_tb_src_pkg;
     longint      t_ready;
     int          amp;
     bit          extreme;     // residuals of 1023 and -1024 in a bent pattern: the largest SATD
+    bit          pattern;     // the run's block pattern, its sign drawn per block
+    int          sign;
     int          rate;
     longint      satd;
     int          blk[64];
