@@ -96,12 +96,20 @@ tree and the model's candidates. Runs end with ``BENCH PASS`` or
      - Checks, besides 1 to 3
      - Findings
    * - ``+test=workload +seed=1``
-     - Eight CTUs back to back (bands, multi-scale offsets, two
-       checkerboard CTUs of about 150 8x8 CUs each, exact-mean detail, a
-       mixed CTU), reset registers, 64-cycle latency, every ready high.
-     - ``FIGURE ctu_cycles N``: mean cycles between the third and the eighth
-       tree; fails above 8,000. ``res_ready`` may hold a residual beat in at
-       most 1% of the beats.
+     - Eight CTUs back to back at the reset registers: flat 32x32 tiles
+       with a level drawn per tile (16x16 tiles in the last quadrant, the
+       quadrants' levels in a checker) and zero-sum noise of 1 in every
+       block. Each image is drawn again until the bench's model prices at
+       least 1,733 blocks for it. Rates ``min(65535, (w*h)^2)`` and one
+       residual block pattern with a random sign per block, so that no
+       split is abandoned. 64-cycle latency, every ready high.
+     - ``FIGURE ctu_blocks_N`` for each CTU and ``FIGURE
+       min_steady_blocks``; fails when a CTU from the third on prices
+       fewer than 1,733 blocks (99% of EVAL_BUDGET). ``FIGURE ctu_cycles``:
+       mean cycles between the third and the eighth tree; fails above
+       8,000. ``FIGURE steady_from_ns`` and ``steady_to_ns`` give that
+       window for power analysis. ``res_ready`` may hold a residual beat
+       in at most 1% of the beats.
      - R4, R9, S1
    * - ``+test=abandon +seed=2``
      - Costs that grow with a CU's longer side, so that a QT reaches its
@@ -203,15 +211,63 @@ tree and the model's candidates. Runs end with ``BENCH PASS`` or
        masked) as well as against the bench's model; fails when a case's
        files are missing.
      -
+   * - ``+test=sched +seed=12``
+     - Six CTUs of flat 16x16 tiles with a little noise, whose searches
+       expand most of their pops (one CTU pops 238 nodes, all expanded),
+       reset registers, rates ``min(65535, (w*h)^2)`` with zero residuals,
+       a latency of one cycle and ``req_ready`` always high.
+     - Each request comes exactly the scheduler cycles of the pop before
+       it after that pop's request (its statistics words plus 21 for an
+       expanded node, 1 for a leaf), when at most 18 requests were
+       outstanding in between. Otherwise the 20-request limit may hold it,
+       and it may be later by the cycles with 20 outstanding plus 4.
+       ``FIGURE sched_cycles``: the largest scheduler cycles of a CTU from
+       the model's pops; fails above 8,000, as does the mean cycles
+       between trees (``FIGURE sched_ctu_cycles``).
+     -
 
-The findings are those of ``doc/design_review.rst``. On the RTL the eleven
-runs take about 6 s together in Verilator (the sign-off's bench stage
-measured 6.0 s), the workload gives ``ctu_cycles`` of about 5,900, and the
-runs reach 99.8% of the RTL's lines and 99.7% of its branches and catch 29
-of 30 mutants and 18 of 20 control mutants of the sign-off's draw (other
-draws: 24 to 27 of 30). Every run passes with other seeds (checked with
-seeds 100 to 111): the images, costs and the abandonment run's
-requirements do not depend on a lucky draw.
+The findings are those of ``doc/design_review.rst``. The figures below come
+from commit 95f4667, each from the run named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Value
+   * - ``ctu_cycles``
+     - ``workload``, seed 1
+     - 6,960 (limit 8,000)
+   * - Blocks priced a CTU, CTUs 2 to 7
+     - ``workload``, seed 1
+     - 1,736 to 1,744 of 1,750 (``min_steady_blocks`` 1,736)
+   * - Steady-state window
+     - ``workload``, seed 1
+     - 23,591 ns to 58,391 ns
+   * - ``sched_cycles``
+     - ``sched``, seed 12
+     - 6,638 (238 pops, all expanded, 1,640 words: 1,640 + 21 x 238)
+   * - ``sched_ctu_cycles``
+     - ``sched``, seed 12
+     - 7,030
+   * - Twelve runs in Verilator
+     - all
+     - 7.6 s to 8.8 s together
+
+The workload is bound by the residual link, since 1,740 blocks take 6,960
+beats at 16 samples a beat. The sched run cannot keep the link out of the
+way: an expanded node of ``a`` blocks takes ``a + 21`` scheduler cycles but
+``4a`` link beats, so only nodes of up to 6 blocks gain on the link. Its
+heaviest CTU needs 6,638 scheduler cycles against 6,560 beats, and the
+others are bound by the link. The 20-request limit therefore holds some
+requests: in seed 12, 703 request pairs are timed exactly and 526 within
+the bound of a held pair. Every run passes with seeds 100 to 103 too
+(workload ``ctu_cycles`` 6,967 to 7,010 with at least 1,736 blocks a CTU,
+``sched_cycles`` 5,710 to 6,638), and 2 of the 40 workload images of those
+seeds were drawn a second time. The coverage and mutant figures of the eleven earlier runs
+(99.8% of the RTL's lines, 99.7% of its branches, 29 of 30 mutants and 18 of
+20 control mutants of the sign-off's draw) have not been measured again with
+twelve.
 
 What is not checked
 -------------------
@@ -238,6 +294,20 @@ What is not checked
   the first block after a reset is read, so its reset value is not visible.
   The drain keeps a chosen flag for nodes at depth 5, but no node is deeper
   than 5 (two QT levels and three multi-type splits, or three QT levels and
-  two), so that flag is never read. A refill of the lowest slot of the
-  scheduler's queue window one cycle later changes no request or tree beat
-  in any run, and the workload's ``ctu_cycles`` stays the same.
+  two), so that flag is never read. The mutant that keeps the lowest slot
+  of the scheduler's queue window from being chosen for a refill while
+  another refill is in its first stage is equivalent at the ports. It
+  delays that refill by a cycle, but the lowest slot lies four entries
+  below the top and every pop takes at least one cycle, so its entry is
+  refilled before three pops can bring it to the top. With the mutation
+  applied, the sched, workload and stalls runs give the same requests, tree
+  beats and last residual beats in the same cycles as the RTL. This is an
+  argument and a comparison, not a proof.
+- The scheduler's cycles of a whole CTU: the sched run times each request
+  against the pop before it, but the residual link binds at the
+  specification's worst case (7,000 beats against 7,126 cycles), so the
+  first-to-last request span includes holds of the 20-request limit. The
+  specification gives neither the cycles between a last residual beat and
+  the held request, which the bench bounds at 4, nor the cycles of a forced
+  candidate or of a CTU's start, so the run uses whole CTUs and times
+  requests only.
