@@ -420,10 +420,15 @@ The pipelining that timing closure added to the accumulators and the prune
 unit raised an expanded node's cost from its words plus 15 cycles to its
 words plus 21. The scheduler's worst case, in which all 256 pops are
 expanded nodes, then passes the residual link's 7,000 cycles, but stays
-under 8,000; a real CTU pops many 8x8 leaves at one cycle each, and the
-workload run measures 5,878 cycles a CTU. The residual link binds in
-practice, so the prediction engine must keep ``res_valid`` high for all but
-1,000 cycles of a CTU when the budget is spent. It may hold
+under 8,000. An expanded node of ``a`` blocks costs the scheduler ``a + 21``
+cycles and the link ``4a`` beats, so the link binds on every CTU but those
+of many small expanded nodes: the testbench's scheduler-bound run reaches
+6,638 scheduler cycles on a CTU of 238 expanded pops and 1,640 words, and
+its CTUs follow each other at 7,030 cycles. The workload run, in which every
+CTU from the third on spends at least 99% of its sample budget, measures
+6,960 cycles a CTU. The residual link binds in practice, so the prediction
+engine must keep ``res_valid`` high for all but 1,000 cycles of a CTU when
+the budget is spent. It may hold
 20 requests outstanding. A run of 8x8 CUs at a latency of 64 cycles holds a
 slot for about 70 cycles (latency, four beats and the request register), so
 20 slots carry 80 beats in 70 cycles and keep the link full, where 16 would
