@@ -33,6 +33,16 @@ if {$kind eq "abstract"} {
   puts $file [format "keepout %.4f %.4f %.4f %.4f" [dbu_to_um $left] [dbu_to_um $bottom] \
     [dbu_to_um [$die xMax]] [dbu_to_um [$die yMax]]]
   close $file
+
+  # Write the core and the keep-out, which the abstract does not carry, for
+  # the parent-level check of its pins and obstructions.
+  set core [$block getCoreArea]
+  set file [open $views_dir/outline.txt w]
+  puts $file [format "core %.4f %.4f %.4f %.4f" [dbu_to_um [$core xMin]] [dbu_to_um [$core yMin]] \
+    [dbu_to_um [$core xMax]] [dbu_to_um [$core yMax]]]
+  puts $file [format "keepout %.4f %.4f %.4f %.4f" [dbu_to_um $left] [dbu_to_um $bottom] \
+    [dbu_to_um [$die xMax]] [dbu_to_um [$die yMax]]]
+  close $file
   write_verilog -remove_cells $physical_only_masters $views_dir/kpse.v
 
   # Time the routed wires, so that the constraints pick their reference

@@ -98,12 +98,10 @@ def main():
     parser.add_argument("lef")
     parser.add_argument("--pins", default="flow/kpse.pins")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--outline", help="core and keep-out of the database (default: outline.txt beside the abstract)")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
-    margin = float(settings["core_margin"])
-    fraction = float(settings["keepout_fraction"])
-    row = float(settings["row_height"])
     end_margin = float(settings["pin_end_margin"])
     pitch = 0.048
 
@@ -112,9 +110,21 @@ def main():
         print(f"lef: FAIL no SIZE in {args.lef}")
         return 1
     width, height = size
-    core = (margin, margin, width - margin, height - margin)
-    side = int(min(core[2] - core[0], core[3] - core[1]) * fraction / row + 1e-9) * row
-    keepout = (core[2] - side, core[3] - side, width, height)
+
+    # Take the core and the keep-out from the database's outline file, since
+    # the abstract holds neither and the rows need not centre the core.
+    outline_path = Path(args.outline) if args.outline else Path(args.lef).parent / "outline.txt"
+    outline = {}
+    if outline_path.exists():
+        for line in outline_path.read_text().splitlines():
+            words = line.split()
+            if len(words) == 5:
+                outline[words[0]] = tuple(float(word) for word in words[1:])
+    if "core" not in outline or "keepout" not in outline:
+        print(f"lef: FAIL no core and keep-out in {outline_path}")
+        return 1
+    core = outline["core"]
+    keepout = outline["keepout"]
     print("lef: {} by {}, keep-out {:.3f} {:.3f} to {:.3f} {:.3f}".format(width, height, *keepout))
 
     misses = []

@@ -14,7 +14,8 @@ LEF = Path(os.environ.get("PNR_VIEWS", ROOT / "build/pnr/views")) / "kpse.lef"
 
 def run_check(lef):
     print(f"checking {lef}")
-    result = subprocess.run([sys.executable, "scripts/check_views_lef.py", str(lef)],
+    result = subprocess.run([sys.executable, "scripts/check_views_lef.py", str(lef),
+                             "--outline", str(LEF.parent / "outline.txt")],
                             cwd=ROOT, capture_output=True, text=True)
     print(result.stdout)
     return result
