@@ -7,6 +7,12 @@ synth = "build/synth/kpse.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
+# Power over the workload's steady state, from the third CTU tree to the
+# last, with every CTU spending its whole sample budget.
+[power]
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kpse_func.sdc"]
@@ -47,19 +53,59 @@ reason = "held words of the image handshake, unchanged while the other side may 
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_rst_sync.stage_q"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "main reset pin, asynchronous, into its two-flop reset synchronizer on clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 to = ["u_reg_rst_sync.stage_q"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "register port reset pin, asynchronous, into its two-flop reset synchronizer on reg_clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_reg_rst_sync.stage_q[1]"]
 to = ["u_regs.u_handshake_rst_sync.stage_q"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the register port's reset also clears the acknowledge toggle on clk, through a reset synchronizer of its own, so that a reset of the main domain alone cannot fake an acknowledge"
+
+# planted faults, one for each serious finding of the design review
+[[fault]]
+patch = "tests/faults/abandon_flags_per_depth.patch"
+fails = "bench:run/test=abandon,seed=2"
+
+[[fault]]
+patch = "tests/faults/lambda_shared_by_parities.patch"
+fails = "bench:run/test=stalls,seed=9"
+
+[[fault]]
+patch = "tests/faults/image_sent_only_after_write.patch"
+fails = "bench:run/test=reset_main,seed=4"
+
+[[fault]]
+patch = "tests/faults/budget_first_come.patch"
+fails = "bench:run/test=budget,seed=6"
+
+[[fault]]
+patch = "tests/faults/drop_at_pop.patch"
+fails = "bench:run/test=abandon,seed=2"
+
+[[fault]]
+patch = "tests/faults/stats_banks_not_facing.patch"
+build = "make -o build/synth/kpse.v place"
+needs = ["build/synth/kpse.v"]
+command = "make -o build/synth/kpse.v check-floorplan"
+says = "floorplan check failed: macro_statistics_banks"
+
+[[fault]]
+patch = "tests/faults/funding_equal_shares.patch"
+fails = "bench:run/test=budget,seed=6"
+
+[[fault]]
+patch = "tests/faults/cut_spares_expansion.patch"
+fails = "bench:run/test=abandon,seed=2"
+
+[[fault]]
+patch = "tests/faults/record_without_group.patch"
+fails = "bench:run/test=workload,seed=1"
