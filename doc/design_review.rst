@@ -9,7 +9,10 @@ show it. Rows R1 to R12 come from the first review, S1 to S3 from a second
 reading of the plan, and N1 to N6 were found while the specification and the
 model were written. Every test and run named in the last column passed in
 the first full pass (run records First full pass and Sign-off of the first
-full pass), the model tests and the unit testbenches included.
+full pass), the model tests and the unit testbenches included. Each
+planted fault in the last column undoes the fix of its serious row. The
+sign-off's fault check requires each of them but that of S3, which no run
+catches, to fail the run or check given in Planted faults, section Faults.
 
 Findings
 --------
@@ -34,14 +37,15 @@ Findings
        Abandonment). This replaces the per-record drop vector of the first
        plan (N1).
      - Testbench run abandon; unit test of the scheduler with stale
-       abandonments.
+       abandonments. Planted fault ``abandon_flags_per_depth``.
    * - R2
      - LAMBDA changes while CTU n is priced and CTU n+1 has started: the
        parent and its children are priced with different lambdas.
      - serious
      - Snapshot of LAMBDA, thresholds and budget at each CTU's first beat,
        indexed by CTU parity; every request and event carries the parity.
-     - Testbench run lambda.
+     - Testbench run lambda. Planted fault ``lambda_shared_by_parities``,
+       which the lambda run misses and the stalls run catches.
    * - R3
      - A reset of one domain alone leaves the toggle crossing without an edge,
        so the main domain keeps stale or reset values.
@@ -50,7 +54,7 @@ Findings
        two-phase handshake that recovers from either reset; the main domain
        takes no CTU until it holds an image.
      - Testbench runs reset_main and reset_reg; unit test of the register
-       port.
+       port. Planted fault ``image_sent_only_after_write``.
    * - R4
      - First-come budgets: with QT kept everywhere the records run out in the
        first quadrants and the last becomes a forced leaf; with every split
@@ -59,7 +63,8 @@ Findings
      - Sample and record allowances shared down the tree and settled when
        the children are pushed, with unspent allowance passed on (S1 refines
        the sharing).
-     - Testbench run budget; model tests of the budget rules.
+     - Testbench run budget; model tests of the budget rules. Planted
+       fault ``budget_first_come``.
    * - R5
      - Dropped candidates popped one a cycle lengthen the prune loop beyond
        5 cycles.
@@ -68,6 +73,7 @@ Findings
        cycle, with the removed allowances taken from running sums; nothing is
        dropped at a pop (S3).
      - Assertion in ``kpse_sched`` during every testbench run; run abandon.
+       Planted fault ``drop_at_pop``.
    * - R6
      - The statistics banks' read pins lie from 0.05 to 36.6 um up the pin
        edge, and the area under the banks cannot hold the accumulator array.
@@ -76,7 +82,8 @@ Findings
        and write registers; the accumulator array runs east under the banks
        and the centre.
      - First placement: macro placement, congestion map and the placed
-       timing of the statistics-to-accumulator paths.
+       timing of the statistics-to-accumulator paths. Planted fault
+       ``stats_banks_not_facing``, caught by the floorplan check.
    * - R7
      - The bottom CTU row of an 8K frame is 96 rows high, so either the CTU
        is an error or the tree holds CUs across the picture edge.
@@ -126,7 +133,7 @@ Findings
        quadrant now starts with 16,384 samples, a full quadtree's need, and
        the 256 records become the bound (N2).
      - Model test of the worked case; testbench run budget (every quadrant
-       searched below 64x64).
+       searched below 64x64). Planted fault ``funding_equal_shares``.
    * - S2
      - Abandonment is seen only when the next sibling's cost arrives, after
        that sibling was popped; for a binary split nothing is left to drop,
@@ -138,7 +145,7 @@ Findings
        stops the candidate in expansion if it lies below; the allowances go
        on to the next candidate.
      - Testbench run abandon (BT_H whose upper half reaches the parent's
-       cost); model test.
+       cost); model test. Planted fault ``cut_spares_expansion``.
    * - S3
      - Nested abandoned splits leave two marked groups on the stack, skipped
        one a cycle, so the next first statistics word arrives 6 or more
@@ -148,6 +155,9 @@ Findings
        the abandonment arrives, in one cycle at any nesting, and the next
        candidate stays in flip-flops.
      - Assertion in ``kpse_sched``; testbench run abandon (nested QT).
+       The planted fault ``cut_refills_window`` passes every run, because
+       the assertion stops measuring at an abandonment and no run times a
+       cut, so this fix has no test yet.
    * - N1
      - Records allocated at push for every child, with a drop vector, cannot
        tell the drain which records were never popped once abandonment
@@ -159,7 +169,7 @@ Findings
        pushed, so the drain rebuilds the popped tree from the records in
        order.
      - Testbench trees in every run; unit test of the decision unit and
-       drain.
+       drain. Planted fault ``record_without_group``.
    * - N2
      - A full quadtree down to 8x8 has 341 nodes, and a record bank holds
        256, so no CTU is searched as a full quadtree even when the sample
