@@ -289,12 +289,10 @@ What is not checked
   and the prune-loop assertion inside ``kpse_sched``, which the bench only
   exercises.
 - CTU numbers wrapping at 65,536.
-- Three kinds of internal change that no port shows. The SATD unit's
+- Two kinds of internal change that no port shows. The SATD unit's
   column read select only steers column data that no flag qualifies until
   the first block after a reset is read, so its reset value is not visible.
-  The drain keeps a chosen flag for nodes at depth 5, but no node is deeper
-  than 5 (two QT levels and three multi-type splits, or three QT levels and
-  two), so that flag is never read. The mutant that keeps the lowest slot
+  The mutant that keeps the lowest slot
   of the scheduler's queue window from being chosen for a refill while
   another refill is in its first stage is equivalent at the ports. It
   delays that refill by a cycle, but the lowest slot lies four entries
@@ -303,6 +301,12 @@ What is not checked
   applied, the sched, workload and stalls runs give the same requests, tree
   beats and last residual beats in the same cycles as the RTL. This is an
   argument and a comparison, not a proof.
+- A third survivor, in the drain's chosen flag for nodes at depth 5, showed
+  storage that no input could use: the flag was read only for a node at
+  depth 6, and no node is deeper than 5 (two QT levels and three
+  multi-type splits, or three QT levels and two). The drain's stack now
+  holds the five parent levels that depth 5 needs, and the decision unit
+  six open levels, in place of seven each.
 - The scheduler's cycles of a whole CTU: the sched run times each request
   against the pop before it, but the residual link binds at the
   specification's worst case (7,000 beats against 7,126 cycles), so the
