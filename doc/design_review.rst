@@ -155,9 +155,9 @@ Findings
        the abandonment arrives, in one cycle at any nesting, and the next
        candidate stays in flip-flops.
      - Assertion in ``kpse_sched``; testbench run abandon (nested QT).
-       The planted fault ``cut_refills_window`` passes every run, because
-       the assertion stops measuring at an abandonment and no run times a
-       cut, so this fix has no test yet.
+       The planted fault ``cut_refills_window`` passes every run and the
+       scheduler's unit test, because the assertion stops measuring at an
+       abandonment and no test times a cut, so this fix has no test yet.
    * - N1
      - Records allocated at push for every child, with a drop vector, cannot
        tell the drain which records were never popped once abandonment
