@@ -7,6 +7,12 @@ synth = "build/synth/kpse.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
+# Power over the workload's steady state, from the third CTU tree to the
+# last, with every CTU spending its whole sample budget.
+[power]
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kpse_func.sdc"]
@@ -47,21 +53,21 @@ reason = "held words of the image handshake, unchanged while the other side may 
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_rst_sync.stage_q"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "main reset pin, asynchronous, into its two-flop reset synchronizer on clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 to = ["u_reg_rst_sync.stage_q"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "register port reset pin, asynchronous, into its two-flop reset synchronizer on reg_clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_reg_rst_sync.stage_q[1]"]
 to = ["u_regs.u_handshake_rst_sync.stage_q"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the register port's reset also clears the acknowledge toggle on clk, through a reset synchronizer of its own, so that a reset of the main domain alone cannot fake an acknowledge"
 
 # planted faults, one for each serious finding of the design review
