@@ -113,4 +113,4 @@ check-slices: $(PNR_RUN)/8_detail.odb
 	python3 scripts/check_slices.py $(PNR_RUN)/8_detail.def $(PNR_RUN)/slots.tsv
 
 test-pnr-checks: $(PNR_RUN)/8_detail.odb
-	python3 -m pytest -q tests/pnr
+	python3 -m pytest -q tests/pnr/test_layout_checks.py tests/pnr/test_place_checks.py
