@@ -225,6 +225,20 @@ tree and the model's candidates. Runs end with ``BENCH PASS`` or
        the model's pops; fails above 8,000, as does the mean cycles
        between trees (``FIGURE sched_ctu_cycles``).
      -
+   * - ``+test=sched +seed=12 +cuts``
+     - The sched run, then four CTUs under the same engine with costs that
+       abandon most splits after their first child (a QT after its second):
+       16x16 tiles, isotropic detail with only QT passing, the TT_H bands
+       of the abandon run, and multi-scale detail whose first split of a
+       parent is abandoned while its other splits stay queued. Not one of
+       the twelve runs.
+     - In these four CTUs only the request that follows a removal is timed,
+       against the scheduler cycles of the pop before it, when at most 18
+       requests were outstanding. It must come exactly then, because the
+       removed entries are never popped. ``FIGURE cut_timed`` counts the
+       requests timed and ``FIGURE cut_late`` those that came later; the
+       run fails when none is timed or one is late.
+     - S3
 
 The findings are those of ``doc/design_review.rst``. The figures below come
 from commit 95f4667, each from the run named.
@@ -268,6 +282,33 @@ seeds were drawn a second time. The coverage and mutant figures of the eleven ea
 (99.8% of the RTL's lines, 99.7% of its branches, 29 of 30 mutants and 18 of
 20 control mutants of the sign-off's draw) have not been measured again with
 twelve.
+
+Cuts and the scheduler's timing
+-------------------------------
+
+The specification does not say whether an abandonment may cost the
+scheduler a cycle. Its throughput table gives an expanded node its words
+plus 21 cycles and a leaf 1, with no term for a cut, and its prune loop takes
+the next node from the mask or from the top of the queue held in flip-flops.
+The design review's fix of S3 says that the cut is made in one cycle and
+that the next candidate stays in flip-flops. The ``+cuts`` phase therefore
+holds the request after a removal to the exact scheduler cycles, the
+tightest bound that these give.
+
+The RTL does not meet that bound, so the phase is kept out of the twelve
+runs and stands as a listed miss. With seeds 12 to 19, 100 and 101, 29
+requests were timed after a cut and 13 came late by 1 to 8 cycles (seed
+12: ``CTU 6: request of pop 66 33 cycles after pop 65 across a cut, whose
+scheduler cycles are 25``). Only seed 101 passes, with one request timed.
+In a wider trial of such CTUs, pairs that follow no removal were late as well,
+by up to 6 cycles, where an abandonment that removes nothing arrived near a pop.
+
+With the planted fault ``cut_refills_window`` the same requests come 3
+cycles later still in 4 of the 13 (seed 14: pop 210 of CTU 9, 29 cycles
+against 26 on the RTL and 25 allowed), but the phase fails on the RTL
+first, so the fault stays uncaught by any passing run. Either the
+specification gives the cycles that an abandonment may cost, or the
+scheduler is changed to cost none; the phase can then join the sched run.
 
 What is not checked
 -------------------

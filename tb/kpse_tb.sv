@@ -202,6 +202,8 @@ module kpse_tb;
   longint   held_slack_min = 1 << 30, held_slack_max = -(1 << 30);
   int       spacing_free_limit = 19;
   int       n_pairs_exact = 0, n_pairs_held = 0;
+  bit       cut_ctu[int];         // by CTU number: only the requests after a removal are timed
+  int       n_cut_timed = 0, n_cut_late = 0, n_cut_untimed = 0;
   longint   sched_span[$], sched_derived[$], sched_total[$];
   int       quad_mask[int];   // by CTU number: quadrants with a request below 64x64
 
@@ -478,6 +480,7 @@ module kpse_tb;
   function automatic void handle_request(logic [31:0] d, longint tfirst);
     ctu_model m;
     int idx;
+    int removals;
     string msg;
     int num = int'(d[29:14]);
     n_requests++;
@@ -498,11 +501,13 @@ module kpse_tb;
       return;
     end
     if (!m.search_started) m.start();
+    removals = m.n_removals;
     idx = m.follow(d, tfirst, msg);
     if (idx < 0) begin
       fail(msg);
       return;
     end
+    m.recs[idx].after_cut = (m.n_removals != removals);
     m.recs[idx].req_cycle = tfirst;
     m.recs[idx].out_peak = (pe_q.size() > out_peak) ? pe_q.size() : out_peak;
     m.recs[idx].full_cycles = full_cycles;
@@ -551,6 +556,21 @@ module kpse_tb;
         fail($sformatf("CTU %0d: pop %0d has no request time", m.number, j));
         return;
       end
+      if (cut_ctu.exists(m.number)) begin
+        // time the request after a removal against the pop before it
+        if (prev >= 0 && m.recs[j].after_cut && m.recs[j].out_peak < spacing_free_limit) begin
+          longint gap = m.recs[j].req_cycle - m.recs[prev].req_cycle;
+          int want = m.sched_cost(prev);
+          n_cut_timed++;
+          if (gap != want) begin
+            n_cut_late++;
+            note($sformatf("CTU %0d: request of pop %0d %0d cycles after pop %0d across a cut, whose scheduler cycles are %0d (%s)",
+                           m.number, j, gap, prev, want, m.rec_str(prev)));
+          end
+        end else if (prev >= 0) n_cut_untimed++;
+        prev = j;
+        continue;
+      end
       if (prev >= 0) begin
         longint gap = m.recs[j].req_cycle - m.recs[prev].req_cycle;
         int want = m.sched_cost(prev);
@@ -572,6 +592,7 @@ module kpse_tb;
       prev = j;
       last = j;
     end
+    if (cut_ctu.exists(m.number)) return;
     sched_span.push_back(m.recs[last].req_cycle - m.recs[first].req_cycle);
     sched_derived.push_back(derived);
     sched_total.push_back(total);
@@ -1422,6 +1443,37 @@ module kpse_tb;
   // never abandon, so that the pop order is the model's
   localparam int SCHED_CTUS = 6;
 
+  // Cuts under the same engine: costs that abandon most splits after their
+  // first child (a QT after its second), on four images that fund QT,
+  // binary and ternary splits. Only the request after each removal is timed.
+  task automatic run_sched_cuts();
+    int images[4] = '{IMG_TILES16, IMG_EXACT, IMG_TTBANDS, IMG_MULTI};
+    int variants[4] = '{0, 0, 0, 3};
+    int dirs[4] = '{-1, 31, 0, -1};
+    watchdog_cycles = 140000;
+    pe_policy = POL_ABANDON;
+    for (int k = 0; k < 4; k++) begin
+      abandon_variant = variants[k];
+      if (dirs[k] < 0) begin
+        reg_wr(A_FLAT, RST_FLAT);
+        reg_wr(A_GAIN, RST_GAIN);
+        reg_wr(A_DIR, RST_DIR);
+      end else begin
+        reg_wr(A_FLAT, 16'h0000);
+        reg_wr(A_GAIN, 16'h0000);
+        reg_wr(A_DIR, 16'(dirs[k]));
+      end
+      cut_ctu[ctu_no] = 1'b1;
+      send(images[k]);
+      drain_all();
+    end
+    note($sformatf("requests after a cut: %0d timed, %0d late; %0d other requests of these CTUs not timed", n_cut_timed, n_cut_late, n_cut_untimed));
+    note($sformatf("FIGURE cut_timed %0d", n_cut_timed));
+    note($sformatf("FIGURE cut_late %0d", n_cut_late));
+    if (n_cut_timed == 0) fail("no request was timed after a cut");
+    if (n_cut_late > 0) fail($sformatf("%0d of %0d requests after a cut came later than the scheduler cycles of the pop before", n_cut_late, n_cut_timed));
+  endtask
+
   task automatic run_sched();
     longint span = 0, derived = 0, total = 0, period;
     watchdog_cycles = 80000;
@@ -1431,6 +1483,7 @@ module kpse_tb;
     check_spacing = 1'b1;
     repeat (SCHED_CTUS) send(IMG_TILES16);
     drain_all();
+    if ($test$plusargs("cuts")) run_sched_cuts();
     if (sched_span.size() != SCHED_CTUS) fail($sformatf("%0d CTUs timed, expected %0d", sched_span.size(), SCHED_CTUS));
     foreach (sched_span[i]) begin
       if (sched_span[i] > span) span = sched_span[i];

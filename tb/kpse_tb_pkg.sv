@@ -134,6 +134,7 @@ package kpse_tb_pkg;
     longint req_cycle;
     int     out_peak;
     int     full_cycles;
+    bit     after_cut;      // the follower applied a removal at this request
     function new();
       /*verilator unroll_disable*/ for (int s = 0; s < 6; s++) begin
         /*verilator unroll_disable*/ for (int k = 0; k < 4; k++) begin
@@ -154,6 +155,7 @@ package kpse_tb_pkg;
       req_cycle = -1;
       out_peak = 0;
       full_cycles = 0;
+      after_cut = 1'b0;
     endfunction
   endclass
 
