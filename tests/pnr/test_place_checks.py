@@ -49,8 +49,17 @@ def test_checks_pass_on_placed_copy(placed, tmp_path):
     assert failed(items) == []
 
 
+def expanded_sdc(path):
+    """Return an SDC with each sourced file of the project written in its place."""
+    lines = []
+    for line in path.read_text().splitlines():
+        match = re.match(r"^source (constraints/\S+\.sdc)$", line)
+        lines.append(expanded_sdc(ROOT / match.group(1)) if match else line)
+    return "\n".join(lines) + "\n"
+
+
 def test_checks_fail_on_bogus_port(placed, tmp_path):
-    sdc = FUNC_SDC.read_text()
+    sdc = expanded_sdc(FUNC_SDC)
     assert "[get_ports tree_tready]" in sdc
     wrong = tmp_path / "bogus.sdc"
     wrong.write_text(sdc.replace("[get_ports tree_tready]", "[get_ports tree_readyy]"))
@@ -61,7 +70,7 @@ def test_checks_fail_on_bogus_port(placed, tmp_path):
 
 
 def test_checks_fail_on_unconstrained_endpoint(placed, tmp_path):
-    sdc = FUNC_SDC.read_text()
+    sdc = expanded_sdc(FUNC_SDC)
     lines = [line for line in sdc.splitlines() if "[get_ports src_tready]" in line]
     assert len(lines) == 2
     wrong = tmp_path / "free.sdc"
