@@ -136,7 +136,7 @@ Power grid
      - rails along the rows
    * - M5
      - 0.12
-     - 10.8
+     - 5.4
      - straps; over each SRAM every 2.16 um, tied to its M4 stripes
    * - M6
      - 0.288
@@ -160,7 +160,19 @@ The pitch is that of one VDD and one VSS strap. The lowest M6 pair starts
 rows along the south edge, under the SATD unit and the residual registers,
 reach an M6 strap within 3.3 um of thin M5 on either net. With the pair 2.16 um up, the first VSS strap stood 4.86 um above the
 bottom rail, and those rows gave the worst static drop of the block (2.87%
-on VSS at the south edge, run final_3). Vias between M6 and M7 stand
+on VSS at the south edge, run final_3).
+
+The M5 straps stand 5.4 um apart for each net. Every M2 rail reaches M5
+through a stack of single cuts (V2, V3 and V4, about 46 ohm), and at a
+10.8 um pitch those stacks and the M5 to M6 vias above them carried the
+current of the SATD rows along the south edge, where the drop over the
+steady-state workload was 2.75% on VSS with the lower M6 pair alone (run
+final_4). Halving the pitch halves the current of each stack and brought
+the drop to 2.00% on VSS and 1.30% on VDD on the same netlist, so the block
+leaves a third of the 3% to the chip's own grid. The denser straps take
+4.4% of the M5 tracks, and global routing still met its overflow limit.
+
+Vias between M6 and M7 stand
 0.08 um apart, and those between M8 and M9 0.114 um apart, because the
 grid's default spacing breaks the kit's cut rules. A drop estimate after
 placement, at the typical corner with an activity of 0.2, has read from

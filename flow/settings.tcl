@@ -51,7 +51,7 @@ set pin_end_margin 2.0
 
 # power grid
 set grid_pin_layer M9
-set grid_m5 {0.12 10.8 1.08}
+set grid_m5 {0.12 5.4 1.08}
 set grid_m6 {0.288 5.4 0.54}
 set grid_m7 {0.544 10.8 4.32}
 set grid_m8 {1.6 21.6 6.48}
