@@ -152,12 +152,19 @@ Findings
        cycles after the mask.
      - serious
      - Groups are not skipped at the top of the stack: the cut is made when
-       the abandonment arrives, in one cycle at any nesting, and the next
-       candidate stays in flip-flops.
-     - Assertion in ``kpse_sched``; testbench run abandon (nested QT).
-       The planted fault ``cut_refills_window`` passes every run and the
-       scheduler's unit test, because the assertion stops measuring at an
-       abandonment and no test times a cut, so this fix has no test yet.
+       the abandonment arrives, at any nesting. Open in part: the cut holds
+       the scheduler's pops while it is evaluated and applied, and can
+       leave the next candidate in the queue memory, so a request after a
+       cut came 1 to 8 cycles later than the pop before it allows (the
+       ``sched`` run with ``+cuts``, 13 of 29 timed requests over ten
+       seeds). The 5-cycle loop is then exceeded, which the assertion does
+       not see because it stops measuring at an abandonment.
+     - Open: testbench run abandon (nested QT) shows the cut's function;
+       no test times it. The planted fault ``cut_refills_window`` passes
+       every run and the scheduler's unit test, since its extra refill
+       lies within the cut's own delay, and the ``+cuts`` timing check
+       fails on the RTL itself. The fault is judged with the release bars,
+       where it fails.
    * - N1
      - Records allocated at push for every child, with a drop vector, cannot
        tell the drain which records were never popped once abandonment
