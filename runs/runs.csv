@@ -43,3 +43,5 @@ route_main_4,2026-12-20,1b8bb7f,detailed route,4,70458,11309.3,0.0,0.0,4.7,0,0,"
 final_1,2026-12-20,6b33efd,final (routed),5,70552,11286.8,63.2,0.0,4.3,5,0,"whole flow from a clean checkout: synthesis 54,851 cells; placement WNS -94.1 ps; setup +63.2 ps slow, hold +4.3 ps fast on extracted wires; 5 M2 edges over the cut capacity left to the router, 0 router violations (final_1.rst)"
 final_2,2026-12-20,0cda886,final (routed),5,72279,11592.3,29.8,0.0,3.3,8,0,"RTL after the timing changes; placement WNS -20.1 ps, TNS -94 ps; sign-off 27 of 28 checks, electrical failed on 7 scan_en tree pins at 405 ps against 320 ps (final_2.rst)"
 final_3,2026-12-20,4cdabcd,ECO (routed),5,72283,11592.9,65.5,0.0,9.1,8,0,"final_2 with the slew ECO from a clean checkout; SIGNOFF PASS, 28 checks; setup +65.5 ps SS, hold +9.1 ps FF by sign-off; IR 2.87% (signoff_2.rst)"
+final_4,2026-12-20,31c6a65,final (routed),5,73302,11660.2,72.4,0.0,10.5,22,0,"drain and decision stacks to depth 5, 54,273 cells; scan_en timed as in shift in the layout; lowest M6 pair 0.54 um up; placement WNS +34.4 ps; sign-off layout and timing checks passed, setup +72.4 ps SS, hold +10.5 ps FF; IR 2.75% VSS over the steady-state workload (final_4.rst)"
+trial_m5,2026-12-20,31c6a65,final (routed),5,73550,11623.9,,,,20,0,"final_4 with the M5 straps every 5.4 um; flow estimate setup +70.3 ps; IR 2.00% VSS, 1.30% VDD (final_4.rst)"
