@@ -246,6 +246,38 @@ models were written with the projection. You must write the views again
 (``make views``) before you hand them on. The abstract, the netlist and the
 block's SDC written again are identical to the handed-off ones.
 
+Run final_5
+-----------
+
+``make views`` and ``make views-check`` on the layout of run ``final_5``
+(the clean checkout of commit 4b1d6b0 that the sign-off passed). The abstract
+check first failed here on every keep-out obstruction and on one pin share,
+because it took the core as centred in the die, and the rows of this run
+start the core 2.97 um up and end it 2.16 um below the top. The views now
+carry ``outline.txt`` with the database's core and keep-out, and the check
+reads it. Then:
+
+.. code-block:: text
+
+   lef: 200.016 by 127.44, keep-out 173.556 100.980 to 200.016 127.440
+   lef: passed
+   parent: PASS supply_VSS, 9 of 9 M9 pins of the block reached by V9 cuts from the parent's Pad straps
+   parent: layout in build/views_check, 0 failed
+   ports: 1 figures differ by more than 5 ps or are missing
+   ports: FAIL slow scan_out[8] early: model 416.4, layout 421.4, difference -5.0
+
+Every port agrees within 5 ps at SS and FF but one, and ``tree_tready``'s
+setup lies within its accepted bound. The miss is the early output of
+``scan_out[8]`` at SS, 5.0 ps earlier in the model than in the flat timing,
+with its late output 4.8 ps earlier, and 4.3 ps on both at FF. The port is
+the end of chain 8, whose output buffer stands beside the pin on the north
+edge, so the difference lies in the path from the chain's last flip-flop to
+that buffer or in the clock to it. Its cause was not found, and the check
+fails on it. An early output that the model gives too early makes the
+parent's hold check pessimistic, not optimistic, so the miss hides no hold
+violation at the parent. ``make test-views-check`` passed its five cases on
+these views.
+
 What the check accepts
 ----------------------
 
