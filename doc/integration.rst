@@ -1,7 +1,7 @@
 Kolkwitzia-PSE integration notes
 ================================
 
-``kpse`` is delivered as one hard macro in ASAP7, 200.88 x 127.44 um, with
+``kpse`` is delivered as one hard macro in ASAP7, 200.016 x 127.44 um, with
 two clocks (``clk`` at 1.0 GHz and ``reg_clk`` at 200 MHz), one supply pair
 on M9 and 451 signal pins on its four edges. It takes CTUs from the source,
 sends prediction requests, takes the residuals back and sends the chosen
@@ -10,18 +10,16 @@ protocols are given in *Kolkwitzia-PSE interface* and the rules of the
 search in *Kolkwitzia-PSE specification*. This guide gives what you need to
 place, supply, clock, time and test the macro in the chip.
 
-The figures come from run ``final_3`` (commit 4cdabcd), the layout that the
-sign-off passed (run record *Sign-off of the second full pass*). Each figure
-table names its run. Figures marked "light workload" were taken from the
-testbench's workload run as it stood in ``final_3``, which searched fewer
-samples than the budget allows, and they are to be measured again.
+The figures come from run ``final_5``, built from a clean checkout of commit
+4b1d6b0, the layout that the sign-off passed (run record *Sign-off of the
+closure pass*). Each figure table names its run.
 
 Hand-off views
 --------------
 
 ``make gds views`` builds the layout and the views of the routed block from
-the committed files. The views of run ``final_3`` were built from commit
-4cdabcd, on the layout that the sign-off passed.
+the committed files. The views of run ``final_5`` were built from commit
+4b1d6b0, on the layout that the sign-off passed.
 
 .. list-table::
    :header-rows: 1
@@ -45,24 +43,53 @@ the committed files. The views of run ``final_3`` were built from commit
    * - ``build/pnr/views/kpse.sdc``
      - Functional constraints as timed behind the clock tree, each port delay
        referred to a register at the mean clock arrival
+   * - ``build/pnr/views/outline.txt``
+     - Core and keep-out of the routed database, in um
 
 Each timing model was written in a session that loaded its corner alone,
 because with both corners loaded the fast model took the slow clock-to-output
-delays and would hide hold problems at the parent. The models come from the
-timing-view constraints, which have no driving cells, since a model counts a
-driving cell into each arc from the ports. You add the drivers at the
-parent. The models cover the functional mode only, with ``scan_en`` held at
-0, and they leave out the path exceptions that name an end point (the bounds
-on the clock crossings) and may be slightly tighter than the block.
+delays and would hide hold problems at the parent. The layout tool's sign-off
+projection is turned off before a model is written, so the models are timed
+by the plain tables and the constraints, as the sign-off times the block. The
+models come from the timing-view constraints, which have no driving cells,
+since a model counts a driving cell into each arc from the ports. You add the
+drivers at the parent. The models cover the functional mode only, with
+``scan_en`` held at 0, and they leave out the path exceptions that name an end
+point (the bounds on the clock crossings), so they may be slightly tighter
+than the block.
+
+The setup and hold arcs of the models already contain the block's 5% OCV
+derate, while their clock-to-output arcs are nominal. At the parent, apply
+your own cell-delay derate (0.95 early, 1.05 late) to the macro's delay arcs
+and no derate to its check arcs.
+
+``rst_n`` and ``reg_rst_n`` have no timing arcs in the models, because the
+views' constraints make both false paths. Each is synchronized inside the
+block, and the parent only has to drive it cleanly as an asynchronous input.
+
+At SS, ``tree_tready`` needs about 28 ps more setup at the pin than the slow
+model states. Its worst path runs through the carry-to-sum arc of a full
+adder, an arc between two outputs of one cell that the model writer leaves
+out, so the model is optimistic here. Add that margin at the parent.
 
 The netlist and the parasitics let you time the block flat. In that case read
 the block's SDC with them, because it holds the crossing and reset bounds and
 the 10% derate of the SRAMs.
 
-No parent level has read these views back yet. A read-back check,
-``make views-check``, is being added with its run record *Parent-level
-read-back of the views*. It is kept outside continuous integration, because
-it needs the routed layout.
+``make views-check`` reads the views back at a parent level that holds the
+block as a hard macro, with a parent flip-flop on each signal pin. It is kept
+outside continuous integration, because it needs the routed layout. On the
+views of run ``final_5`` the abstract check and the parent layout checks pass.
+The block is placed on the parent's site grid, no parent cell or supply shape
+enters the keep-out, and V9 cuts from the parent grid reach all nine M9 pins
+of each supply net. The port comparison of model against flat timing agrees
+within its 5 ps tolerance at SS and FF on every figure but one, the early
+output of ``scan_out[8]`` at SS (model 416.4 ps, flat 421.4 ps). Its cause
+was not found, and the check reports a failure on it. Because the model gives
+that output earlier than the flat timing, the parent's hold check on it is
+pessimistic. The setup of ``tree_tready`` at SS is accepted up to 30 ps for
+the reason given above. The run record *Parent-level reading of the views*
+gives the figures.
 
 Outline and keep-out
 --------------------
@@ -79,7 +106,7 @@ north and east edges of the die. You place the monitor there and route to
 it on M1 to M7 from the north or the east. M8 and M9 stay obstructed over the
 keep-out too, because the block's supply mesh passes over it.
 
-Figures of run ``final_3``, in um, with the origin at the south-west corner
+Figures of run ``final_5``, in um, with the origin at the south-west corner
 of the die:
 
 .. list-table::
@@ -88,16 +115,18 @@ of the die:
    * - Item
      - Value
    * - Die (LEF size)
-     - 200.88 x 127.44, 25,600 um2
+     - 200.016 x 127.44, 25,490 um2
    * - Core
-     - 196.56 x 122.85, 1.600:1, from (2.16, 2.43)
+     - 195.696 x 122.31, 1.600:1, from (2.16, 2.97)
    * - Keep-out, blockages
-     - 24.57 square, (174.15, 100.71) to (198.72, 125.28)
+     - 24.3 square, (173.556, 100.98) to (197.856, 125.28)
    * - Keep-out, open in the LEF
-     - (174.15, 100.71) to (200.88, 127.44)
+     - (173.556, 100.98) to (200.016, 127.44)
+   * - Utilization after detailed placement
+     - 52.91% of the core (cells, taps and SRAMs)
    * - Cells, placed
-     - 72,283 (54,888 from synthesis, then the clock trees, buffers and
-       taps), 15,871 flip-flops
+     - 73,550 (54,273 from synthesis, then the clock trees, buffers and
+       taps), 15,725 flip-flops
    * - Keep-out contents
      - no cell, no pin and no M1 to M7 shape
 
@@ -170,10 +199,10 @@ an M8 and M9 mesh, and the M9 straps of the mesh are the pins.
      - Position (um)
    * - ``VDD``
      - 9 vertical M9 straps, 1.6 um wide, 21.6 um apart
-     - x from 10.0 to 184.4, y from 2.421 to 125.289
+     - x from 10.0 to 184.4, y from 2.961 to 125.289
    * - ``VSS``
      - 9 vertical M9 straps, 1.6 um wide, 21.6 um apart
-     - x from 20.8 to 195.2, y from 2.421 to 125.289
+     - x from 20.8 to 195.2, y from 2.961 to 125.289
 
 Connect the chip's grid to all nine straps of each net, at several points
 along each strap, from the layer above through V9 vias. The LEF obstructs M9
@@ -182,6 +211,10 @@ drop was computed with each strap held at the ideal supply over its whole
 length. The drop of your grid up to the straps adds to the figures below.
 The limit of 3% is shared between the levels, and the sum must stay within
 it.
+
+Inside the block the M5 straps of each net stand every 5.4 um, and the lowest
+M6 pair starts 0.54 um above the core's south edge (*Kolkwitzia-PSE floorplan
+and placement*, section Power grid).
 
 Static drop and power, sign-off at TT (0.7 V), functional mode:
 
@@ -192,25 +225,24 @@ Static drop and power, sign-off at TT (0.7 V), functional mode:
      - Value
      - Run
    * - Power at 1.0 GHz
-     - 60.1 mW, of which the SRAMs 26.8 mW, the clock 7.9 mW and leakage
+     - 60.5 mW, of which the SRAMs 26.8 mW, the clock 7.5 mW and leakage
        0.7 mW
-     - ``final_3``, light workload
+     - ``final_5``
    * - Static drop, ``VSS``
-     - 2.87% (20.1 mV), at the south edge under the residual pins
-     - ``final_3``, light workload
+     - 2.00% (14.0 mV), at a clock buffer on the core's south edge
+     - ``final_5``
    * - Static drop, ``VDD``
-     - 1.83% (12.8 mV), at a clock buffer by the south edge
-     - ``final_3``, light workload
+     - 1.30% (9.1 mV), at the register file (``u_queue_mem.u_regfile``)
+     - ``final_5``
    * - Left for the chip's grid, ``VSS`` and ``VDD``
-     - 0.13% (0.9 mV) and 1.17% (8.2 mV)
-     - ``final_3``, light workload
+     - 1.0% (7.0 mV) and 1.7% (11.9 mV)
+     - ``final_5``
 
-The workload run spends the full sample budget of 112,000 samples a CTU, and
-power and drop are measured over a steady-state window of it. Run ``final_3``
-measured them on a lighter workload (5,878 cycles a CTU) and averaged over
-the whole run of 50.2 us. They do not yet reflect a stream that spends the
-full budget. On ``VSS`` the block already takes nearly all of the 3%, so
-plan a strong connection to the straps near the south edge.
+Power and drop are averaged over the steady state of the testbench's workload
+run, from the third CTU's tree to the last (23,591 to 58,391 ns). In that
+window every CTU spends at least 99% of its sample budget, at least 1,736 of
+its 1,750 units of 64 samples. The worst ``VSS`` drop lies on the south
+edge, so give the straps a good connection near that edge.
 
 Clocks
 ------
@@ -227,24 +259,24 @@ Clocks
      - 1.0 ns
      - 10 ns
      - Everything but the register port, and all five SRAMs
-     - 3.46 fF, 3.92 fF
+     - 2.87 fF, 3.33 fF
    * - ``reg_clk``
      - 5.0 ns, asynchronous to ``clk``
      - 10 ns
      - Register port and register file
-     - 4.37 fF, 4.83 fF
+     - 5.00 fF, 5.45 fF
 
 Each clock has a tree of LVT buffers inside the block. The port budgets
-count from the mean clock arrival at the block's registers, and the
-port registers lie within 30 ps of it. Balance the chip's clock so that the
+count from the mean clock arrival at the block's registers, and the port
+registers must lie within 30 ps of it. Balance the chip's clock so that the
 neighbours' registers see the edge when the block's registers do. That means
 treating each clock pin as a sink with the insertion delay below. The timing
 models carry this delay in their arcs.
 
-Insertion from the pin to the registers, run ``final_3``. The clock report
-gives the earliest, mean and latest register; it was taken on the final
-stage before the slew ECO, which rebuilt only six nets of the ``scan_en``
-tree. The sign-off's mean is from the ECO's layout.
+Insertion from the pin to the registers, run ``final_5``. The clock report
+gives the earliest, mean and latest register. It was taken on the last
+routing stage, before the ECO stage, and the sign-off's mean is from the
+ECO's layout.
 
 .. list-table::
    :header-rows: 1
@@ -258,51 +290,52 @@ tree. The sign-off's mean is from the ECO's layout.
      - Mean at sign-off (ps)
    * - ``clk``
      - SS
-     - 270.9
-     - 285.0
-     - 302.5
+     - 254.6
+     - 265.7
+     - 286.2
      - 31.6
-     - 287.5
+     - 265.3
    * - ``clk``
      - TT
      -
      -
      -
      -
-     - 212.3
+     - 194.6
    * - ``clk``
      - FF
-     - 158.7
-     - 168.1
-     - 179.4
-     - 20.7
-     - 170.3
+     - 148.5
+     - 155.5
+     - 171.3
+     - 22.8
+     - 155.6
    * - ``reg_clk``
      - SS
-     - 185.3
-     - 188.2
-     - 189.7
-     - 4.4
-     - 190.1
+     - 102.8
+     - 103.9
+     - 104.8
+     - 2.0
+     - 103.4
    * - ``reg_clk``
      - TT
      -
      -
      -
      -
-     - 138.0
+     - 72.5
    * - ``reg_clk``
      - FF
-     - 104.9
-     - 107.0
-     - 108.6
-     - 3.7
-     - 108.6
+     - 54.2
+     - 55.5
+     - 56.7
+     - 2.6
+     - 55.3
 
-In the same run the sign-off read a ``clk`` skew of 30.0 ps at SS, port
-registers at most 8.2 ps from the mean, and a clock slew of at most 34.9 ps
-at TT. The SRAM clock pins follow the register mean by 9.7 to 17.3 ps at SS
-and 5.4 to 9.2 ps at FF.
+In the same run the sign-off read a ``clk`` skew of 31.3 ps, functional port
+registers at most 10.0 ps from the mean at SS, and a clock slew of at most
+36.1 ps at TT. The clock report puts the ``clk`` port registers within
+10.9 ps of the mean at SS and 6.1 ps at FF. The SRAM clock pins follow the
+register mean by 12.8 to 20.5 ps at SS and 7.4 to 13.4 ps at FF.
 
 The two clocks have no phase relation. Declare them asynchronous at the
 parent. Inside the block the only signals that cross are the register image
@@ -422,25 +455,25 @@ Timing figures of the block, functional mode unless stated:
      - FF
      - Run
    * - Setup slack, sign-off
-     - +65.5 ps
-     - +178.3 ps
-     - +234.7 ps
-     - ``final_3``
+     - +96.4 ps
+     - +196.4 ps
+     - +250.2 ps
+     - ``final_5``
    * - Hold slack, sign-off
-     - +28.9 ps
-     - +16.2 ps
-     - +9.1 ps
-     - ``final_3``
+     - +31.7 ps
+     - +17.5 ps
+     - +10.3 ps
+     - ``final_5``
    * - Setup and hold slack, timing-model sessions (no driving cells)
-     - +43.9 ps, +21.9 ps
+     - +143.7 ps, +30.3 ps
      -
-     - +264.2 ps, +1.2 ps
-     - ``final_3``
+     - +297.0 ps, +5.4 ps
+     - ``final_5``
    * - Setup slack, shift mode, sign-off
-     - +6.52 ns
-     -
-     -
-     - ``final_3``, ``scan_en`` held at 1
+     - +5.49 ns
+     - +5.96 ns
+     - +6.21 ns
+     - ``final_5``
 
 Hold at FF has little margin left in the block. Time hold at FF at the
 parent with your drivers and clock arrival.
@@ -485,11 +518,11 @@ stalls the source.
      - 7,126
      - specification
    * - Workload run (``bench_ctu_cycles``)
-     - 5,878
-     - ``final_3``, light workload
+     - 6,960
+     - ``final_5``
 
-The workload run spends the full budget, which brings it to about 7,000
-cycles a CTU. The scheduler's worst case, with all 256 pops expanded, lies
+In the workload run every CTU from the third on spends at least 99% of its
+budget. The scheduler's worst case, with all 256 pops expanded, lies
 above the link's 7,000 but under the target (*Kolkwitzia-PSE specification*,
 section Throughput).
 
@@ -503,7 +536,7 @@ chain order is written to ``scan_chains.tsv`` in the run folder. Only the
 layout netlist holds the chains. Use the netlist of the views for test,
 not the synthesized one.
 
-Chains of run ``final_3``, as the project's scan-shift check shifted them
+Chains of run ``final_5``, as the project's scan-shift check shifted them
 through the final netlist:
 
 .. list-table::
@@ -513,13 +546,17 @@ through the final netlist:
      - Clock
      - Flip-flops
      - From ``scan_in`` to ``scan_out``
-   * - 0, 1, 3, 6, 7
+   * - 0, 2, 5, 7
      - ``clk``
-     - 1,957 each
+     - 1,939 each
      - inverting
-   * - 2, 4, 5
+   * - 3
      - ``clk``
-     - 1,956 each
+     - 1,937
+     - inverting
+   * - 1, 4, 6
+     - ``clk``
+     - 1,938 each
      - non-inverting
    * - 8
      - ``reg_clk``
@@ -527,12 +564,12 @@ through the final netlist:
      - non-inverting
 
 In the shift mode both clocks run at 100 MHz (10 ns) and ``scan_en`` is 1, so
-loading the longest chain takes 19.57 us. ``scan_en`` is left free in the
+loading the longest chain takes 19.39 us. ``scan_en`` is left free in the
 shift mode and timed there under its port budget of 3 ns, 30% of the shift
-period, and the layout flow repairs its buffer tree against the same budget.
-In the functional mode ``scan_en`` must be held at 0. The shift-mode figures
-of run ``final_3`` were taken with ``scan_en`` held at 1 and are to be
-renewed.
+period (setup slack +5.49 ns at SS, run ``final_5``). The layout's repairs
+time its buffer tree at the same budget and the shift period
+(*Kolkwitzia-PSE clock tree and routing*, opening section). In the functional
+mode ``scan_en`` must be held at 0.
 
 The clock gates are the kit's integrated clock gates. Their test enable is
 ``scan_en``. While ``scan_en`` is 1 the gates pass their clocks and the
@@ -564,12 +601,17 @@ These figures rest on estimates:
 - The parasitics come from the kit's one set of extraction rules, the same
   at all corners.
 
-These were not run on the views of run ``final_3``:
+These were not run on the views of run ``final_5``:
 
-- A read-back of the views at a parent level, including a connection of a
-  chip grid to the M9 straps through the LEF's obstructions.
+- Routing at a parent level. The read-back places the block and connects a
+  parent grid to its straps, but routes no parent wire to its pins or over
+  it, and does not read the netlist, the parasitics or the block's SDC.
 - A typical-corner timing model, and any timing model of the shift mode.
-- Test pattern generation and fault coverage. The sign-off had no fault
-  list for this run.
+- Test pattern generation and fault coverage. Scan shift is simulated
+  through every chain, but no pattern set was generated.
 - Antenna checks, since the kit's LEFs have no antenna rules.
 - A dynamic drop analysis. Only the static drop was computed.
+
+Release 1.0 stands as a release candidate. The release run did not pass,
+because no test catches the planted fault of finding S3 (*Design review*,
+row S3, and *Kolkwitzia-PSE release 1.0*).
