@@ -1,15 +1,29 @@
 name,figure,value
-kpse,bench_ctu_cycles,5878
-kpse,cell_area_um2,11592.9
-kpse,core_area_um2,24147.4
-kpse,die_area_um2,25600.1
-kpse,excepted_endpoints,372
-kpse,exceptions,16
-kpse,hold_slack_ns,0.009119
+kpse,bench_ctu_blocks_0,1744
+kpse,bench_ctu_blocks_1,1736
+kpse,bench_ctu_blocks_2,1744
+kpse,bench_ctu_blocks_3,1744
+kpse,bench_ctu_blocks_4,1736
+kpse,bench_ctu_blocks_5,1744
+kpse,bench_ctu_blocks_6,1736
+kpse,bench_ctu_blocks_7,1736
+kpse,bench_ctu_cycles,6960
+kpse,bench_min_steady_blocks,1736
+kpse,bench_sched_ctu_cycles,7030
+kpse,bench_sched_cycles,6638
+kpse,bench_sched_span,7858
+kpse,bench_steady_from_ns,23591
+kpse,bench_steady_to_ns,58391
+kpse,cell_area_um2,11623.9
+kpse,core_area_um2,23935.6
+kpse,die_area_um2,25490
+kpse,excepted_endpoints,808
+kpse,exceptions,9
+kpse,hold_slack_ns,0.01026
 kpse,max_delays_ns,16
 kpse,period_ns,1
-kpse,power_mw,60.0954
-kpse,setup_slack_ns,0.065531
-kpse,synth_cells,54888
-kpse,timed_endpoints,64170
-kpse,wire_length_um,512342
+kpse,power_mw,60.4725
+kpse,setup_slack_ns,0.096362
+kpse,synth_cells,54273
+kpse,timed_endpoints,79396
+kpse,wire_length_um,517231
