@@ -121,7 +121,12 @@ tree and the model's candidates. Runs end with ``BENCH PASS`` or
        detail with two or more funded splits at many nodes; CTU 5 the same
        with a latency of 300 cycles, so that abandonments arrive after the
        search has left the split; CTU 6 at EVAL_BUDGET 0x0380, where the
-       allowances that a removal passes on decide what is funded next.
+       allowances that a removal passes on decide what is funded next;
+       CTU 7 with a bright top half, whose quadrant means lie half a level
+       above and below its own, over a dark bottom half of two levels. The
+       truncated quadrant means make the CTU rank BT_H above QT and fund it
+       alone, and make the top half a leaf whose cost reaches the CTU's.
+       That cost returns after the bottom half has pushed its children.
      - At least one QT removal that took queued children, one BT_H removal
        that took descendants of the popped lower half, one QT abandoned
        inside an abandoned QT within two requests (nested), one removal
@@ -129,7 +134,9 @@ tree and the model's candidates. Runs end with ``BENCH PASS`` or
        whose engine prices the first child of a parent's first split as
        the parent), and one BT_H or TT_H removal of the CTU or a node at
        depth 1 that took queued entries, so that the split code of an
-       abandonment at the two upper levels is checked.
+       abandonment at the two upper levels is checked, and one BT_H removal
+       of the CTU itself that took queued entries (CTU 7), which checks the
+       code that the CTU's own abandonment carries.
      - R1, R5, S2, S3
    * - ``+test=lambda +seed=3``
      - Six CTUs back to back; LAMBDA, the thresholds and EVAL_BUDGET
@@ -166,9 +173,15 @@ tree and the model's candidates. Runs end with ``BENCH PASS`` or
      - FLAT 0, GAIN 0, DIR 0 on exact-mean images (block means multiples
        of 256, zero-sum detail), on which every legal split has a gain of
        at least 0 and survives; rates ``min(65535, (w*h)^2)``, which never
-       abandon.
-     - Every 64x64 quadrant has a request below 64x64; the allowances by
-       check 1.
+       abandon. Then, at GAIN 16 with an engine that takes a request only
+       with none outstanding, a flat CTU whose last 32x32 has a top half
+       (32x16) that funds TT_V alone. The first child of that TT_V is 8x16
+       and can split by BT_H only. The 32x16's evaluation ends while its
+       own request is held, so that its first child is written to the
+       queue top after the evaluation instead of being popped at once.
+     - Every 64x64 quadrant has a request below 64x64 (first four CTUs);
+       the allowances by check 1, including the requests of the 8x16's
+       two 8x8 children.
      - R4, S1, N2
    * - ``+test=partial +seed=7``
      - Valid sizes 128x96, 80x128, 40x96, 8x8 and 120x56, then a whole
@@ -330,7 +343,7 @@ What is not checked
   and the prune-loop assertion inside ``kpse_sched``, which the bench only
   exercises.
 - CTU numbers wrapping at 65,536.
-- Two kinds of internal change that no port shows. The SATD unit's
+- Three kinds of internal change that no port shows. The SATD unit's
   column read select only steers column data that no flag qualifies until
   the first block after a reset is read, so its reset value is not visible.
   The mutant that keeps the lowest slot
@@ -341,8 +354,15 @@ What is not checked
   refilled before three pops can bring it to the top. With the mutation
   applied, the sched, workload and stalls runs give the same requests, tree
   beats and last residual beats in the same cycles as the RTL. This is an
-  argument and a comparison, not a proof.
-- A third survivor, in the drain's chosen flag for nodes at depth 5, showed
+  argument and a comparison, not a proof. The mutant that inverts the fold
+  condition where the decision unit sets the best-valid flag of its deepest
+  level (depth 5) is equivalent at the ports too. A pass goes to the parent
+  of the closing node, and a node at depth 5 has no children, so the level
+  of a pass is at most 4 (the open count never exceeds six) and that flag
+  is written only when a node opens at depth 5. With the mutation applied,
+  all twelve runs give the same requests, tree beats and last residual
+  beats in the same cycles as the RTL (``+trace``).
+- An earlier survivor, in the drain's chosen flag for nodes at depth 5, showed
   storage that no input could use: the flag was read only for a node at
   depth 6, and no node is deeper than 5 (two QT levels and three
   multi-type splits, or three QT levels and two). The drain's stack now

@@ -192,7 +192,7 @@ module kpse_tb;
   int       tree_pos = 0;
   logic [63:0] tree_got[$];
   int       n_removals = 0, n_nested = 0, n_nested_qt = 0, n_other_kept = 0, n_qt_rm = 0, n_bth_lower = 0, n_bth_rm = 0, n_inexp = 0;
-  int       n_upper_h = 0;
+  int       n_upper_h = 0, n_root_bth = 0;
   int       n_requests = 0;
   int       n_overlap = 0;        // requests sent while CUs of a CTU with another LAMBDA wait for pricing
   bit       check_quadrants = 1'b0;
@@ -228,6 +228,7 @@ module kpse_tb;
     n_bth_rm += m.n_bth_removals;
     n_inexp += m.n_inexp;
     n_upper_h += m.n_upper_h;
+    n_root_bth += m.n_root_bth;
     n_other_kept += m.n_other_kept;
   endfunction
 
@@ -1039,9 +1040,9 @@ module kpse_tb;
   function automatic void summary();
     note($sformatf("residual beats held by res_ready: %0d cycles; %0d requests while CUs of a CTU with another LAMBDA were outstanding",
                    res_stall_cycles, n_overlap));
-    note($sformatf("summary: %0d CTUs, %0d trees, %0d requests, at most %0d outstanding, %0d removals (%0d QT with queued children, %0d BT_H, %0d BT_H below the lower half, %0d nested (%0d QT in QT), %0d in expansion, %0d leaving another split of the parent queued, %0d BT_H or TT_H at depth 0 or 1)",
+    note($sformatf("summary: %0d CTUs, %0d trees, %0d requests, at most %0d outstanding, %0d removals (%0d QT with queued children, %0d BT_H, %0d BT_H below the lower half, %0d nested (%0d QT in QT), %0d in expansion, %0d leaving another split of the parent queued, %0d BT_H or TT_H at depth 0 or 1, %0d BT_H of the CTU)",
              ctus_started, trees_total, n_requests, pe_max_outstanding, n_removals, n_qt_rm, n_bth_rm,
-             n_bth_lower, n_nested, n_nested_qt, n_inexp, n_other_kept, n_upper_h));
+             n_bth_lower, n_nested, n_nested_qt, n_inexp, n_other_kept, n_upper_h, n_root_bth));
   endfunction
 
   // -------------------------------------------------------------------------
@@ -1168,12 +1169,20 @@ module kpse_tb;
     reg_wr(A_DIR, 16'h001F);
     reg_wr(A_BUDGET, 16'h0380);
     send(IMG_EXACT);
+    wait_trees(7);
+    // CTU 7: BT_H of the CTU alone funded; the top half is a leaf whose cost
+    // reaches the CTU's, and arrives after the bottom half has pushed its
+    // children, so that the abandonment names BT_H at depth 0 and removes them
+    reg_wr(A_DIR, 16'h0000);
+    reg_wr(A_BUDGET, RST_BUDGET);
+    send(IMG_HALVES);
     drain_all();
     if (n_other_kept == 0) fail("no split was abandoned while another split of its parent was queued");
     if (n_qt_rm == 0) fail("no QT was abandoned with children still queued");
     if (n_bth_lower == 0) fail("no BT_H was abandoned with the lower half's descendants queued");
     if (n_nested_qt == 0) fail("no QT abandoned inside an abandoned QT within two requests was seen");
     if (n_upper_h == 0) fail("no BT_H or TT_H of a node at depth 0 or 1 was abandoned with entries queued");
+    if (n_root_bth == 0) fail("no BT_H of the CTU was abandoned with entries queued");
   endtask
 
   task automatic run_lambda();
@@ -1287,6 +1296,16 @@ module kpse_tb;
     send(IMG_STRIPES);
     send(IMG_SYMM);
     send(IMG_TTBANDS);
+    drain_all();
+
+    // expand a 32x16 whose only funded split is TT_V while the engine holds
+    // the previous request, so that the first child (8x16, BT_H only) is
+    // pushed after the evaluation rather than popped at once
+    watchdog_cycles = 90000;
+    check_quadrants = 1'b0;
+    reg_wr(A_GAIN, 16'h0010);
+    pe_max_jobs = 1;
+    send(IMG_TTV);
     drain_all();
   endtask
 

@@ -259,6 +259,7 @@ package kpse_tb_pkg;
     int     n_bth_below_lower;   // BT_H removals that took descendants of the popped lower half
     int     n_bth_removals;
     int     n_upper_h;           // BT_H and TT_H removals at depth 0 or 1 that took queued entries
+    int     n_root_bth;          // BT_H removals of the CTU itself that took queued entries
     int     n_inexp;             // removals that took children of the candidate in expansion
     int     n_other_kept;        // removals that left another funded split of the parent queued
     string  log_lines[$];
@@ -293,6 +294,7 @@ package kpse_tb_pkg;
       n_bth_below_lower = 0;
       n_bth_removals = 0;
       n_upper_h = 0;
+      n_root_bth = 0;
       n_inexp = 0;
       n_other_kept = 0;
       priced_blocks = 0;
@@ -735,6 +737,7 @@ package kpse_tb_pkg;
       if (s == SP_QT && queued_child) n_qt_removed_children++;
       if (s == SP_BTH) n_bth_removals++;
       if ((s == SP_BTH || s == SP_TTH) && recs[P].c.depth <= 1 && n > 0) n_upper_h++;
+      if (s == SP_BTH && recs[P].c.depth == 0 && n > 0) n_root_bth++;
       if (lower_half) n_bth_below_lower++;
       if (inexp) n_inexp++;
       return n;

@@ -26,6 +26,10 @@ package kpse_tb_src_pkg;
                                    // the top band and column halves in its lower half
   localparam int IMG_TILES   = 14; // flat 32x32 tiles, 16x16 in the last quadrant, a little noise
   localparam int IMG_TILES16 = 15; // flat 16x16 tiles, a little noise
+  localparam int IMG_TTV     = 16; // flat ground and a last 32x32 of flat blocks whose top half
+                                   // splits by TT_V alone, into 8x16 columns that split by BT_H
+  localparam int IMG_HALVES  = 17; // a bright top half whose quadrants are 0.5 above and below its
+                                   // mean, and a dark bottom half in two levels: BT_H ranks first
 
   function automatic int clip10(int v);
     return (v < 0) ? 0 : (v > 1023) ? 1023 : v;
@@ -222,6 +226,31 @@ package kpse_tb_src_pkg;
             /*verilator unroll_disable*/ for (int c = 8 * bx0; c < 8 * (bx0 + nb); c++) begin
               int v = 100 + gx * (c % 128) + gy * (r % 128) + (((r + c) > e) ? 200 : 0) + $urandom_range(0, 8);
               put(r, c, clip10(v));
+            end
+          end
+        end
+        IMG_TTV: begin
+          // block levels of the last 32x32, popped after the flat quadrants
+          // have left their allowances to the carry, over a ground of 300
+          int level[4][4] = '{'{0, 60, 60, 40}, '{40, 60, 60, 0}, '{200, 200, 200, 200}, '{200, 200, 200, 200}};
+          /*verilator unroll_disable*/ for (int r = 8 * by0; r < 8 * (by0 + nb); r++) begin
+            /*verilator unroll_disable*/ for (int c = 8 * bx0; c < 8 * (bx0 + nb); c++) begin
+              int v = 300;
+              if (r >= 96 && c >= 96) v += level[(r - 96) / 8][(c - 96) / 8];
+              put(r, c, v);
+            end
+          end
+        end
+        IMG_HALVES: begin
+          // The quadrant means of the top half truncate by 0.5, which adds
+          // about the level to their variance but not to the half's, so the
+          // CTU ranks BT_H above QT and the top half's BT_V has a negative gain.
+          /*verilator unroll_disable*/ for (int r = 8 * by0; r < 8 * (by0 + nb); r++) begin
+            /*verilator unroll_disable*/ for (int c = 8 * bx0; c < 8 * (bx0 + nb); c++) begin
+              int v;
+              if (r < 64) v = (c < 64) ? 800 + (r + c) % 2 : 800 - (r + c) % 2;
+              else v = (c < 64) ? 190 : 210;
+              put(r, c, v);
             end
           end
         end
