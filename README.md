@@ -7,57 +7,69 @@ ping-pong SRAMs, searches the five VVC split types depth first under shared
 sample and record budgets, prices every surviving CU from the prediction
 engine's residuals with an 8x8 Hadamard SATD and a rate term, and sends the
 best coding tree as a 64-bit stream. It sustains one CTU per 8,000 cycles,
-which an 8K60 stream needs, with about 55,000 cells and five SRAMs.
+which an 8K60 stream needs, with about 54,000 cells and five SRAMs.
 
 ![Placed layout](doc/layout.png)
 
-The picture is the placement of run `final_3`: the two statistics banks on
+The picture is the placement of run `final_5`: the two statistics banks on
 the north edge facing each other, the queue register file in the centre, the
 record banks in the east, the accumulator slices under the banks and the
 SATD slices along the south edge, and the keep-out at the north-east corner.
 
 ## Status
 
-The design is **signed off**. Run `final_3` (commit 4cdabcd) took it from a
-clean checkout to GDS, through a slew ECO on the routed database, and
-`signoff run signoff/kpse.toml` gave **SIGNOFF PASS**: 28 checks passed in
-the `func` and `shift` modes at SS, TT and FF, and six had nothing to judge
-(runs/signoff_2.rst). The project's own checks passed on the same layout.
-`signoff/pending` holds one row of the project's own, on a locked limit.
+**Release 1.0: not released.** The release run (`signoff run
+signoff/kpse.toml --release`, commit 4b1d6b0, runs/release_1_0.rst) failed on
+one planted fault: the fault of the design review's finding S3, which no
+test catches, because each abandonment holds the scheduler's pops for
+several cycles and no test times a cut (doc/design_review.rst, row S3). 1.0
+stands as a release candidate until that finding is closed.
 
-| Target | Specification | Measured (`final_3`, commit 4cdabcd) |
+**Signed off.** Run `final_5`, from a clean checkout of commit 4b1d6b0 with
+an empty build folder, went from the RTL to the GDS through the slew ECO, and
+`make signoff` gave **SIGNOFF PASS**: 29 checks in the `func` and `shift`
+modes at SS, TT and FF, with the outline goal of the locked limits and nine
+planted faults, and five with nothing to judge (runs/signoff_3.rst). The
+project's own checks passed on the same layout. `signoff/pending` is empty.
+
+| Target | Specification | Measured (`final_5`, commit 4b1d6b0) |
 |---|---|---|
-| CTU throughput | at most 8,000 cycles | 5,878 (`bench_ctu_cycles`, workload run) |
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +65.5 ps at SS |
-| Hold | at SS and FF | +28.9 ps at SS, +9.1 ps at FF |
+| CTU throughput | at most 8,000 cycles, with 112,000 samples a CTU | 6,960 (`bench_ctu_cycles`), every steady CTU pricing 1,736 to 1,744 of 1,750 blocks |
+| Scheduler-bound CTU | under 8,000 | 6,638 scheduler cycles (238 expanded pops), CTUs every 7,030 |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +96.4 ps at SS |
+| Hold | at SS and FF | +31.7 ps at SS, +10.3 ps at FF |
 | Uncertainty, OCV | 30 ps setup, 10 ps hold, 5% | as constrained, held to the limits by the sign-off |
-| Placed timing | within 5% of the period at placement | WNS -20.1 ps (`final_2`, same netlist) |
-| Port registers | within 30 ps of the mean clock arrival | 8.2 ps |
-| Cells | about 50,000 | 54,888 synthesized, 72,283 placed with the clock tree, hold buffers and taps |
-| Starting utilization | 53% | 52.81% |
-| Outline | about 1.6:1 | core 196.56 x 122.85 um, 1.600:1 |
-| Keep-out | a fifth of the short side, north-east, no cells, no M1-M7 | 24.6 um square, empty (own check) |
-| Pins | by edge, in the committed pin order | as ordered (own check) |
+| Placed timing | within 5% of the period at placement | WNS +34.4 ps (`final_4`, same netlist and constraints) |
+| Port registers | within 30 ps of the mean clock arrival | 10.9 ps (own clock report, SS) |
+| `scan_en` | 30% of the 10 ns shift period | timed in the shift mode, setup +5.49 ns at SS |
+| Cells | about 50,000 | 54,273 synthesized, 73,550 placed with the clock trees, hold buffers and taps |
+| Starting utilization | 53% | 52.91% |
+| Outline | about 1.6:1, die at most 26,100 um2 | core 195.70 x 122.31 um, 1.600:1; die 25,490 um2 |
+| Keep-out | a fifth of the short side, north-east, no cells, no M1-M7 | 24.3 um square, empty (own check) |
+| Pins | by edge, in the committed pin order | as ordered (own check and the abstract's check) |
 | Layers | signals M1-M7, power M8-M9 | as required (sign-off and own check) |
 | SLVT share | at most 35% of cells | 0% |
-| Static IR drop | 3% per rail | 2.87% (20.1 mV), SRAMs at 2 mW each |
-| Power, workload at 1 GHz | none given | 60.1 mW at TT (SRAMs by their typical views: an estimate) |
-| Scan | full scan, 9 chains | 9 chains (8 of 1,957 on `clk`, 218 on `reg_clk`), shifted through (own check) |
+| Static IR drop | 3% per rail | 2.00% on VSS (14.0 mV), 1.30% on VDD, SRAMs at 2 mW each |
+| Power, workload at 1 GHz | none given | 60.5 mW at TT over the steady state (SRAMs by their typical views: an estimate) |
+| Scan | full scan, 9 chains | 8 chains of 1,937 to 1,939 on `clk`, 218 on `reg_clk`, shifted through (own check) |
 | Slices | registers within 1 row and 2 sites of their slots | largest shift 0 (own check) |
 | Coverage | 90% lines and branches | 99.8%, 99.7% |
-| Mutants | 85% of all, 70% of control | 96.7%, 90.0% |
+| Mutants | 85% of all, 70% of control | 86.7%, 95.0%; 93.3%, 95.0% with the testbench of commit ad78486 |
 | DRC, LVS | kit deck clean | 0 markers, LVS passed (SRAMs as black boxes) |
 
 Figures for the SRAMs rest on typical-only views with a 10% derate and are
 estimates. ASAP7 has no antenna rules and no LVS deck of its own; the
-sign-off traced the GDS's metal to the cells' pins. An earlier pass,
-`final_1` (commit 6b33efd), also gave SIGNOFF PASS (runs/signoff_1.rst).
+sign-off traced the GDS's metal to the cells' pins. Earlier sign-offs:
+`final_3` (commit 4cdabcd, runs/signoff_2.rst) and `final_1` (commit
+6b33efd, runs/signoff_1.rst).
 
 ## RTL freeze
 
-The RTL is frozen at commit 4cdabcd, the commit of the signed-off run. From
-here on an RTL change needs a reason from a report, a review or a failing
-test, written in its commit message.
+The RTL is frozen at commit 4b1d6b0, the commit of the signed-off run. The
+only change since the first freeze (commit 4cdabcd) sized the decision and
+drain stacks to the deepest node, for a surviving mutant that showed storage
+no input used. An RTL change needs a reason from a report, a review or a
+failing test, written in its commit message.
 
 ## Using the repository
 
@@ -69,10 +81,11 @@ pytest.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command of continuous integration: model tests, the testbench, mutants and coverage under the sign-off rules, synthesis, placement with its checks, equivalence of the placed netlist and the early sign-off on the placed design |
-| `make signoff` | The whole flow to GDS, `signoff run signoff/kpse.toml`, then the project's own checks (`make signoff-own`) |
+| `make signoff` | The whole flow to GDS, `signoff run signoff/kpse.toml` (`SIGNOFF_FLAGS` passes `--record` or a job count), then the project's own checks (`make signoff-own`) |
+| `make views`, `make views-check` | Hand-off views (LEF, SS and FF Liberty, netlist, SPEF, SDC), and their reading at a parent level |
 | `make test-model`, `make test-units` | Tests of the reference model, unit testbenches |
 | `tests/run_bench.sh` | The top-level testbench, every run |
-| `make synth`, `make place`, `make gds`, `make views` | Synthesis, placement, routing to GDS, hand-off views (LEF, SS and FF Liberty, netlist, SPEF, SDC) |
+| `make synth`, `make place`, `make gds` | Synthesis, placement, routing to GDS |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from
 the committed files.
@@ -81,23 +94,46 @@ the committed files.
 
 - `doc/spec.rst`: the specification, with the search rules, units, clocks,
   memories, floorplan and derived figures.
-- `doc/interface.rst`: ports, formats, registers and resets.
-- `doc/design_review.rst`: the review findings and their fixes.
+- `doc/interface.rst`: ports, formats, registers, resets and port budgets.
+- `doc/integration.rst`: the integration notes for the chip.
+- `doc/design_review.rst`: the review findings, their fixes and planted
+  faults.
 - `doc/verification.rst`: the test plan.
 - `doc/layout.rst`, `doc/routing.rst`: the layout flow.
+- `doc/release.rst`: what release 1.0 holds, what is estimated and what was
+  not run.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Known weaknesses
 
-- Three mutants of the sign-off's draw survive, and no test at the ports can
-  catch them (doc/verification.rst and runs/signoff_2.rst give the reasons).
-- The scan chains hold about 1,960 flip-flops each, not the 1,250 of the
+- Finding S3 is open in part: each abandonment holds the scheduler's pops
+  while the cut is made, so a request after a cut came up to 8 cycles late
+  and the 5-cycle prune loop is then exceeded. The loop assertion stops
+  measuring at an abandonment, no test times a cut, and the planted fault of
+  S3 passes every run. Throughput is not affected in the measured runs,
+  which the residual link binds.
+- The views check fails on one figure: the early output of `scan_out[8]` at
+  SS is 5.0 ps earlier in the timing model than flat, just over its 5 ps
+  tolerance, with the cause not found (runs/views_check.rst). The timing
+  models leave out one full-adder path from `tree_tready` (28 ps of setup at
+  SS), which the check accepts with its cause.
+- Three mutants of the sign-off's draw survive the testbench of commit
+  ad78486, all argued equivalent at the ports in doc/verification.rst; the
+  sign-off of `final_5` ran before two more were killed. One of the three
+  shows that the decision unit keeps group fields (sum, best and their
+  flags) at depth 5, where no node has children, so that storage serves no
+  input, as the drain's depth-5 flag did before it was removed.
+- Hold repair adds many buffers: 11,623 in `final_5` (10,324 in `final_3`),
+  most of them on scan inputs, because the chains are stitched by location
+  before the clock tree. In the first routed layouts 4,373 of the 5,037 hold
+  ends were scan inputs (runs/route_first.rst). Recovering them is area and
+  power work for after the release.
+- The scan chains hold about 1,940 flip-flops each, not the 1,250 of the
   first plan, because timing closure added about 2,900 pipeline registers.
 - The scheduler's worst case is 7,126 cycles a CTU, above the residual
   link's 7,000 though under the 8,000 target (specification, Throughput).
-- Global routing leaves a few M2 edges by the residual pins over its cut
+- Global routing leaves up to 25 edges by the residual pins over its cut
   capacity, with real tracks free; the detailed route takes them with no
   violation.
-- The static drop, 2.87%, is close to its 3% limit.
-- The locked planned size (cells = 100000) is twice the specification's
-  estimate; `signoff/pending` lists it.
+- The block's static drop, 2.00%, leaves 1.0% of the 3% to the chip's own
+  grid.
