@@ -291,10 +291,14 @@ requests: in seed 12, 703 request pairs are timed exactly and 526 within
 the bound of a held pair. Every run passes with seeds 100 to 103 too
 (workload ``ctu_cycles`` 6,967 to 7,010 with at least 1,736 blocks a CTU,
 ``sched_cycles`` 5,710 to 6,638), and 2 of the 40 workload images of those
-seeds were drawn a second time. The coverage and mutant figures of the eleven earlier runs
-(99.8% of the RTL's lines, 99.7% of its branches, 29 of 30 mutants and 18 of
-20 control mutants of the sign-off's draw) have not been measured again with
-twelve.
+seeds were drawn a second time.
+
+With the twelve runs of commit ad78486 the sign-off's bench stage took 5.8 s
+on the RTL, and the runs reach 99.8% of the RTL's lines and 99.7% of its
+branches and catch 28 of 30 mutants and 19 of 20 control mutants of the
+sign-off's draw (run ``mutants_new`` of that commit). The survivors are the
+three argued equivalent below. The sign-off of run ``final_5``, on the
+testbench of commit 4b1d6b0, caught 26 and 19.
 
 Cuts and the scheduler's timing
 -------------------------------
