@@ -52,14 +52,13 @@ Repair behind the tree
 ----------------------
 
 The port delays are fixed budgets in nanoseconds, but the hooks timed them
-as shares of the period, so repair let them grow with the missed clock::
+as shares of the period, so repair let them grow with the missed clock: its
+log counted late port delays up to 30% longer, as with the longer period of
+a missed clock.
 
-   [INFO RSZ-9966] Between the rows 0 and final, late port delays counted up
-   to 30.0 % longer, as they would with the longer period of a missed clock.
-
-With ``set_signoff_aim -ports 0`` and ``set_opt_config -area_per_period 20
--close_reachable 1`` in the repair hooks, the same tree of the trial came out
-as follows (placement estimates, slow corner).
+With the repair hooks set to take the port delays as fixed and to close the
+reachable ends at a set price in area (``tools/pnr_hooks``), the same tree
+of the trial came out as follows (placement estimates, slow corner).
 
 .. list-table::
    :header-rows: 1
