@@ -44,10 +44,9 @@ Figures
 What failed and why
 -------------------
 
-The first attempt on this commit stopped before detailed routing::
-
-   Error: 13_droute.tcl, 20 route: global routing left overflow 5
-   [INFO GRT-9010] 5 gcell edges exceed the adjusted capacity by 5 tracks; all have free tracks.
+The first attempt on this commit stopped before detailed routing, because
+global routing left an overflow of 5: five gcell edges over the adjusted
+capacity by one track each, all with free tracks.
 
 The same five M2 edges at (120.8, 10.3) by the residual pins stayed over
 the cut capacity with the cut at 0.15 and at 0.10, and M2 was 18% used. The

@@ -3,11 +3,9 @@ Keep-out rail and strap pitch
 
 The first placement of the RTL in progress (50,009 cells) passed detailed
 placement and the floorplan check. A drop estimate at the typical corner then
-stopped on the connectivity check of VSS::
-
-   [WARNING PSM-0039] Unconnected instance TAP_TAPCELL_ROW_349_3_3518/VSS at location (188.298um, 97.470um).
-   [WARNING PSM-9098] Cut off from the main part of net VSS: 18 part(s) with 24 cell and 0 block pins.
-   [ERROR PSM-0069] Check connectivity failed on VSS.
+stopped on the connectivity check of VSS. It found the tap
+``TAP_TAPCELL_ROW_349_3_3518`` at (188.298, 97.470) um unconnected, and 18
+parts of VSS with 24 cell pins cut off from the main part of the net.
 
 The row just below the keep-out has its top rail on the keep-out's edge. The
 routing blockages start there, so the grid left that rail without a single

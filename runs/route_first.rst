@@ -116,11 +116,10 @@ Register file pins
 ------------------
 
 The first detailed route of the trial ended with 329 violations, all at the
-west pin edge of the register file::
-
-   [WARNING DRT-9910] 329 violations are left after 5 rounds; this layout does not close.
-   Violations left: 176 Metal Spacing on M4, 76 Short on M4, 51 Lef58EolKeepOut on M4, ...
-     24 at ( 110.59 66.24 ) - ( 110.69 67.56 ): pins or wires hemmed in by obstructions or supply wires
+west pin edge of the register file, after 5 rounds: 176 metal spacing, 76
+shorts and 51 end-of-line keep-out violations on M4, among others. The
+largest cluster, 24 of them, lay at (110.59, 66.24) to (110.69, 67.56) um,
+where pins and wires were hemmed in by obstructions and supply wires.
 
 Its M4 pins stand 0.144 um apart, against 0.288 um on the statistics banks,
 and 0.024 um from the macro's own M4 supply rails. The router dropped vias
