@@ -229,7 +229,7 @@ Not checked
 On ``route_main_3`` and ``route_main_4`` sign-off's constraint checks (sdc,
 constrained, exceptions) were not run again, nor the drop on the routed grid
 and power. DRC covered about a fifth of the die's windows. The fast SIMPLE RVT library skips the A-to-Y arcs of four
-XOR and XNOR cells (STA-1122). The timing views leave out the exceptions with
-``-to`` (LPN-0006), so they may be tighter than the block, and neither view
+XOR and XNOR cells. The timing views leave out the exceptions with
+``-to``, so they may be tighter than the block, and neither view
 was read back at a parent level. Both SPEF files come from the one set of
 extraction rules.
