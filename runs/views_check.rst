@@ -254,8 +254,9 @@ Run final_5
 check first failed here on every keep-out obstruction and on one pin share,
 because it took the core as centred in the die, and the rows of this run
 start the core 2.97 um up and end it 2.16 um below the top. The views now
-carry ``outline.txt`` with the database's core and keep-out, and the check
-reads it. Then:
+carry ``outline.txt`` with the database's core and keep-out, and both the
+abstract check and the parent's keep-out read it (the parent's keep-out had
+been 0.27 um larger on each side for the same reason). Then:
 
 .. code-block:: text
 
@@ -272,7 +273,13 @@ setup lies within its accepted bound. The miss is the early output of
 with its late output 4.8 ps earlier, and 4.3 ps on both at FF. The port is
 the end of chain 8, whose output buffer stands beside the pin on the north
 edge, so the difference lies in the path from the chain's last flip-flop to
-that buffer or in the clock to it. Its cause was not found, and the check
+that buffer or in the clock to it. That path is long: the register image
+flip-flop ``u_regs.send_image_q[64]`` in the west band drives four slew
+buffers across the block to the output buffer, with 24 ps of wire delay on
+the way at SS. The flat figure is the same with the extraction of the
+timing session and with the SPEF that the model was written from (395.8 ps
+early and 464.3 ps late at the clock port, without the parent's boundary),
+so the extraction is not the cause. Its cause was not found, and the check
 fails on it. An early output that the model gives too early makes the
 parent's hold check pessimistic, not optimistic, so the miss hides no hold
 violation at the parent. ``make test-views-check`` passed its five cases on

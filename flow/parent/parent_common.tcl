@@ -52,17 +52,25 @@ proc read_parent_design {} {
 # The block's keep-out in the coordinates of the design that holds it: the
 # square that the block's own floorplan derives, a fifth of the core's short
 # side on whole rows, out to the die corner.
+# Take the keep-out from the views' outline file, in the block's own
+# coordinates, since the abstract does not carry it.
 proc block_keepout {inst} {
-  set master [$inst getMaster]
-  set width [expr {[$master getWidth] / 1000.0}]
-  set height [expr {[$master getHeight] / 1000.0}]
-  set short [expr {min($width, $height) - 2 * $::core_margin}]
-  set side [expr {floor($short * $::keepout_fraction / $::row_height + 1e-9) * $::row_height}]
+  set file [open $::views_dir/outline.txt]
+  set box {}
+  while {[gets $file line] >= 0} {
+    if {[lindex $line 0] eq "keepout"} {
+      set box [lrange $line 1 4]
+    }
+  }
+  close $file
+  if {[llength $box] != 4} {
+    error "parent: no keep-out in $::views_dir/outline.txt"
+  }
   lassign [$inst getOrigin] x y
   set x [expr {$x / 1000.0}]
   set y [expr {$y / 1000.0}]
-  return [list [expr {$x + $width - $::core_margin - $side}] [expr {$y + $height - $::core_margin - $side}] \
-    [expr {$x + $width}] [expr {$y + $height}]]
+  lassign $box left bottom right top
+  return [list [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]]
 }
 
 proc port_clock {name} {
