@@ -30,7 +30,8 @@ an empty build folder, went from the RTL to the GDS through the slew ECO, and
 `make signoff` gave **SIGNOFF PASS**: 29 checks in the `func` and `shift`
 modes at SS, TT and FF, with the outline goal of the locked limits and nine
 planted faults, and five with nothing to judge (runs/signoff_3.rst). The
-project's own checks passed on the same layout. `signoff/pending` is empty.
+project's own checks passed on the same layout. No item is pending: the
+project has no `signoff/pending` file.
 
 | Target | Specification | Measured (`final_5`, commit 4b1d6b0) |
 |---|---|---|
