@@ -279,8 +279,11 @@ buffers across the block to the output buffer, with 24 ps of wire delay on
 the way at SS. The flat figure is the same with the extraction of the
 timing session and with the SPEF that the model was written from (395.8 ps
 early and 464.3 ps late at the clock port, without the parent's boundary),
-so the extraction is not the cause. Its cause was not found, and the check
-fails on it. An early output that the model gives too early makes the
+so the extraction is not the cause. Nor is the model's load axis, which
+jumps from 2.88 to 23.04 fF on rise and from 5.76 to 46.08 fF on fall: the
+flat arrival timed at each of those loads and at the parent's 12.8 fF, with
+the derates at 1, departs from a straight line between them by under 1 ps.
+Its cause was not found, and the check fails on it. An early output that the model gives too early makes the
 parent's hold check pessimistic, not optimistic, so the miss hides no hold
 violation at the parent. ``make test-views-check`` passed its five cases on
 these views.
