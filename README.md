@@ -40,7 +40,7 @@ project has no `signoff/pending` file.
 | Clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +96.4 ps at SS |
 | Hold | at SS and FF | +31.7 ps at SS, +10.3 ps at FF |
 | Uncertainty, OCV | 30 ps setup, 10 ps hold, 5% | as constrained, held to the limits by the sign-off |
-| Placed timing | within 5% of the period at placement | WNS +34.4 ps (`final_4`, same netlist and constraints) |
+| Placed timing | within 5% of the period at placement | WNS +59.8 ps after detailed placement |
 | Port registers | within 30 ps of the mean clock arrival | 10.9 ps (own clock report, SS) |
 | `scan_en` | 30% of the 10 ns shift period | timed in the shift mode, setup +5.49 ns at SS |
 | Cells | about 50,000 | 54,273 synthesized, 73,550 placed with the clock trees, hold buffers and taps |
