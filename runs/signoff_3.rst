@@ -109,3 +109,9 @@ violation; its wiring check lists one loop on a clock leaf net on M1.
 
 The planted fault of finding S3 is judged with the release bars alone and is
 not in this run; the release run is in ``release_1_0.rst``.
+
+The same checkout, advanced to commit 6210a73 (testbench, documents and run
+records only), rebuilt nothing with ``make signoff`` and gave SIGNOFF PASS
+again, with 30 checks: the record check found every main figure within 2%
+of ``signoff.csv``, and the testbench of commit ad78486 caught 28 of 30
+mutants and 19 of 20 control mutants.
