@@ -69,7 +69,7 @@
       "+test=stalls +seed=9",
       "+test=tlast +seed=10",
       "+test=model +seed=11",
-      "+test=sched +seed=12"
+      "+test=sched +seed=12 +cuts"
     ],
     "timescale": "1ns/1ps"
   },

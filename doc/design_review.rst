@@ -11,8 +11,10 @@ model were written. Every test and run named in the last column passed in
 the first full pass (run records First full pass and Sign-off of the first
 full pass), the model tests and the unit testbenches included. Each
 planted fault in the last column undoes the fix of its serious row. The
-sign-off's fault check requires each of them but that of S3, which no run
-catches, to fail the run or check given in Planted faults, section Faults.
+sign-off's fault check requires each of them but that of S3 to fail the
+run or check given in Planted faults, section Faults; the fault of S3, which
+an assertion of the later RTL catches in run abandon, is judged with the
+release bars alone.
 
 Findings
 --------
@@ -151,20 +153,16 @@ Findings
        one a cycle, so the next first statistics word arrives 6 or more
        cycles after the mask.
      - serious
-     - Groups are not skipped at the top of the stack: the cut is made when
-       the abandonment arrives, at any nesting. Open in part: the cut holds
-       the scheduler's pops while it is evaluated and applied, and can
-       leave the next candidate in the queue memory, so a request after a
-       cut came 1 to 8 cycles later than the pop before it allows (the
-       ``sched`` run with ``+cuts``, 13 of 29 timed requests over ten
-       seeds). The 5-cycle loop is then exceeded, which the assertion does
-       not see because it stops measuring at an abandonment.
-     - Open: testbench run abandon (nested QT) shows the cut's function;
-       no test times it. The planted fault ``cut_refills_window`` passes
-       every run and the scheduler's unit test, since its extra refill
-       lies within the cut's own delay, and the ``+cuts`` timing check
-       fails on the RTL itself. The fault is judged with the release bars,
-       where it fails.
+     - Groups are not skipped at the top of the stack: the cut is made in
+       one cycle at any nesting. Pops go on while the message waits for
+       the popped nodes to reach the path; only the apply cycle of a cut
+       that matches takes the pop stage, and it is kept off the cycle of a
+       mask. The entries below the cut stay in the window.
+     - Testbench run abandon (nested QT) shows the cut's function; run
+       sched with ``+cuts`` times the request after each removal (15 timed
+       over ten seeds, none late), and the loop assertion measures across
+       waiting messages. Planted fault ``cut_refills_window``: assertion
+       ``cut_keeps_next`` in ``kpse_sched``.
    * - N1
      - Records allocated at push for every child, with a drop vector, cannot
        tell the drain which records were never popped once abandonment

@@ -71,6 +71,7 @@ Not run
   ports, but routes no parent wire to its pins.
 - At-speed capture and ATPG: scan shift is simulated through every chain,
   and the functional mode times capture, but no pattern set was generated.
-- The timing of a cut: no test times the scheduler across an abandonment,
-  and the planted fault of finding S3 passes every run (design review,
-  row S3).
+- The timing of a cut on the release candidate: its RTL held the pops at
+  every abandonment. The later RTL cuts without holding them, and the sched
+  run times the requests after a cut (design review, row S3), but the
+  layout was not rebuilt from it.

@@ -243,8 +243,8 @@ tree and the model's candidates. Runs end with ``BENCH PASS`` or
        abandon most splits after their first child (a QT after its second):
        16x16 tiles, isotropic detail with only QT passing, the TT_H bands
        of the abandon run, and multi-scale detail whose first split of a
-       parent is abandoned while its other splits stay queued. Not one of
-       the twelve runs.
+       parent is abandoned while its other splits stay queued. The twelve
+       runs give the sched run with this phase.
      - In these four CTUs only the request that follows a removal is timed,
        against the scheduler cycles of the pop before it, when at most 18
        requests were outstanding. It must come exactly then, because the
@@ -312,20 +312,29 @@ that the next candidate stays in flip-flops. The ``+cuts`` phase therefore
 holds the request after a removal to the exact scheduler cycles, the
 tightest bound that these give.
 
-The RTL does not meet that bound, so the phase is kept out of the twelve
-runs and stands as a listed miss. With seeds 12 to 19, 100 and 101, 29
-requests were timed after a cut and 13 came late by 1 to 8 cycles (seed
-12: ``CTU 6: request of pop 66 33 cycles after pop 65 across a cut, whose
-scheduler cycles are 25``). Only seed 101 passes, with one request timed.
-In a wider trial of such CTUs, pairs that follow no removal were late as well,
-by up to 6 cycles, where an abandonment that removes nothing arrived near a pop.
+The scheduler no longer holds its pops while a message waits. A message is
+matched in the first cycle in which the popped nodes have reached the path
+and the allowances, no job moves the queue, no pop is made and no mask is
+due in the next cycle, and the cut is applied in the cycle after. Only that
+apply cycle, and only when the message matches, takes the pop stage, and it
+is kept off the cycle of a mask. The loop monitor
+measures across a waiting message and aborts only in the apply cycle of a
+cut that matches. While four messages wait the pops stop, so that the
+message queue cannot fill during a long run of leaf pops.
 
-With the planted fault ``cut_refills_window`` the same requests come 3
-cycles later still in 4 of the 13 (seed 14: pop 210 of CTU 9, 29 cycles
-against 26 on the RTL and 25 allowed), but the phase fails on the RTL
-first, so the fault stays uncaught by any passing run. Either the
-specification gives the cycles that an abandonment may cost, or the
-scheduler is changed to cost none; the phase can then join the sched run.
+With seeds 12 to 19, 100 and 101, 15 requests were timed after a cut and
+none came late (seed 12: 1 timed). Fewer are timed than before, because a
+message that waits through the pops of its split's remaining children
+finds nothing to remove. ``loop_within_limit`` holds in all of these runs;
+in seed 12 the monitor checked 1,169 loops, 20 of them with a message
+waiting, and the longest took 4 cycles.
+
+The planted fault ``cut_refills_window`` leaves these requests on time,
+since a cut comes well ahead of the next pop and the refill from the queue
+memory ends before it. The assertion ``cut_keeps_next`` in ``kpse_sched``
+checks instead that the entry below a matched cut, when the window held it,
+is the valid queue top in the next cycle; with the fault it fails in runs
+abandon, lambda, reset_reg, partial and sched.
 
 What is not checked
 -------------------

@@ -19,6 +19,8 @@ module kpse_prune
   input  logic [15:0]              avail_blocks,
   input  logic [8:0]               avail_records,
   output logic                     mask_valid,
+  // the mask comes in the next cycle
+  output logic                     mask_next,
   output logic [4:0]               funded,
   output logic [5*16-1:0]          grant_blocks,
   output logic [5*9-1:0]           grant_records,
@@ -217,7 +219,7 @@ module kpse_prune
       phase_q <= '0;
       mask_valid_q <= 1'b0;
     end else begin
-      mask_valid_q <= active_q && !sets_valid && phase_q == 5'(PRUNE_LATENCY - 1);
+      mask_valid_q <= mask_next;
       if (sets_valid) begin
         active_q <= 1'b1;
         phase_q <= 5'd1;
@@ -614,6 +616,7 @@ module kpse_prune
   end
 
   // outputs
+  assign mask_next = active_q && !sets_valid && phase_q == 5'(PRUNE_LATENCY - 1);
   assign mask_valid = mask_valid_q;
   assign funded = funded_q;
   assign leftover_blocks = leftover_blocks_q;

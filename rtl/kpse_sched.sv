@@ -60,8 +60,10 @@ module kpse_sched
 
   localparam logic [1:0] CUT_IDLE = 2'd0;
   localparam logic [1:0] CUT_WAIT = 2'd1;
-  localparam logic [1:0] CUT_EVAL = 2'd2;
-  localparam logic [1:0] CUT_APPLY = 2'd3;
+  localparam logic [1:0] CUT_APPLY = 2'd2;
+  // Pops stop while this many messages wait, so that the queue of
+  // messages cannot fill during a long run of leaf pops.
+  localparam int ABANDON_HOLD = 4;
 
   // One queue entry. It holds the whole grant of its split group, and the
   // child's own share is worked out again when it pops.
@@ -308,8 +310,9 @@ module kpse_sched
   entry_t      bypass_next [5];
   entry_t      bypass_entry;
   entry_t      second_entry;
-  logic        cut_quiet;
   logic        cut_busy;
+  logic        cut_ready;
+  logic        abandon_full;
   logic        event_free;
   logic        request_free;
   logic        stats_free;
@@ -436,6 +439,7 @@ module kpse_sched
   logic [NODE_SETS*106-1:0] sets;
   logic        sets_valid;
   logic        mask_valid;
+  logic        mask_next;
   logic [4:0]  funded;
   logic [5*16-1:0] grant_blocks;
   logic [5*9-1:0]  grant_records;
@@ -725,12 +729,12 @@ module kpse_sched
   end
 
   // conditions
-  assign cut_busy = cut_state_q == CUT_EVAL || cut_state_q == CUT_APPLY;
-  assign cut_quiet = cut_state_q == CUT_IDLE && abandon_count_q == 4'd0 && !abandon_valid_q;
+  assign cut_busy = cut_apply && cut_match_q;
+  assign abandon_full = abandon_count_q >= 4'(ABANDON_HOLD);
   assign event_free = !event_valid_q || event_ready;
   assign request_free = !req_tail_valid_q && credit_q != 5'(MAX_OUTSTANDING);
   assign stats_free = !stats_busy_q || mask_valid;
-  assign pop_open = searching_q && pop_index_q != 9'(RECORDS) && cut_quiet;
+  assign pop_open = searching_q && pop_index_q != 9'(RECORDS) && !cut_busy && !abandon_full;
 
   assign bypass_ready = mask_live && funded != 5'd0 && !push_active_q;
   assign job_empty = mask_live && funded == 5'd0 && !cut_busy;
@@ -1168,6 +1172,7 @@ module kpse_sched
     .avail_blocks    (avail_blocks_q),
     .avail_records   (avail_records_q),
     .mask_valid      (mask_valid),
+    .mask_next       (mask_next),
     .funded          (funded),
     .grant_blocks    (grant_blocks),
     .grant_records   (grant_records),
@@ -1566,7 +1571,7 @@ module kpse_sched
   // Messages of another parity, or arriving outside a search, name no
   // split of the CTU being searched and are dropped on arrival.
   assign abandon_push = abandon_valid_q && searching_q && abandon_q.parity == ctu_parity;
-  assign abandon_pop = cut_state_q == CUT_EVAL;
+  assign abandon_pop = cut_ready;
   assign cut_message = abandon_fifo_q[abandon_head_q];
   assign cut_apply = cut_state_q == CUT_APPLY;
   // level of the path that the message names
@@ -1586,6 +1591,13 @@ module kpse_sched
       end
     end
   end
+
+  // A message is matched in a cycle without a pop once the popped nodes
+  // have reached the path and the allowances, and no job moves the queue.
+  // It is not matched just ahead of a mask, whose pop the apply cycle would
+  // otherwise take.
+  assign cut_ready = cut_state_q == CUT_WAIT && drained && !mask_valid && !mask_next && !job_start &&
+                     !funding_pending_q && !forced_ready_q && !pop_go;
 
   assign cut_match = cut_message_q.parity == ctu_parity && cut_message_q.depth < path_depth_q &&
                      cut_index == cut_message_q.index && cut_split == cut_message_q.group;
@@ -1614,8 +1626,8 @@ module kpse_sched
     end else begin
       abandon_valid_q <= abandon_valid;
       abandon_q <= abandon;
-      // The head stays put from the wait to the evaluation, since only the
-      // evaluation pops it, so its copy is taken every cycle.
+      // The head stays put until it is matched, since only the match pops
+      // it, so its copy is taken every cycle.
       cut_message_q <= cut_message;
 
       if (ctu_end || ctu_start) begin
@@ -1633,8 +1645,8 @@ module kpse_sched
         end
         abandon_count_q <= abandon_count_q + {3'd0, abandon_push} - {3'd0, abandon_pop};
 
-        // Pops stop while a message waits, and it is matched once the
-        // popped nodes have reached the path and the allowances.
+        // Pops go on while a message waits; only a matched cut takes the
+        // pop stage, in its apply cycle.
         case (cut_state_q)
           CUT_IDLE: begin
             if (abandon_count_q != 4'd0) begin
@@ -1642,19 +1654,16 @@ module kpse_sched
             end
           end
           CUT_WAIT: begin
-            if (drained && !mask_valid && !job_start && !funding_pending_q && !forced_ready_q) begin
-              cut_state_q <= CUT_EVAL;
+            if (cut_ready) begin
+              cut_state_q <= CUT_APPLY;
             end
-          end
-          CUT_EVAL: begin
-            cut_state_q <= CUT_APPLY;
           end
           default: begin
             cut_state_q <= CUT_IDLE;
           end
         endcase
 
-        if (cut_state_q == CUT_EVAL) begin
+        if (cut_ready) begin
           cut_match_q <= cut_match;
           cut_level_q <= cut_message_q.depth;
           cut_base_q <= cut_base;
@@ -1753,14 +1762,13 @@ module kpse_sched
   // the ports, so neither counts against the loop. A mask that meets a
   // stall pushes its first child through the queue a cycle later, and that
   // cycle is the stall's too. A forced node restarts the count when its
-  // children go out, because their shares wait for its allowance. An
-  // abandonment ends the measurement, because it can move the queue top to
-  // an entry that only the memory holds and a cancelled node keeps the
-  // accumulators until its mask.
+  // children go out, because their shares wait for its allowance. A cut
+  // ends the measurement in its apply cycle, which takes the pop stage,
+  // and a cancelled node keeps the accumulators until its mask.
   assign loop_start = mask_live || job_forced;
   assign loop_excused = (pop_go && pop_kind == KIND_LEAF) || pop_stalled || job_pending;
   assign loop_check = loop_active_q && word_valid_q && word_first_q;
-  assign loop_abort = !cut_quiet || cancelled_q || !searching_q;
+  assign loop_abort = cut_busy || cancelled_q || !searching_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1782,6 +1790,11 @@ module kpse_sched
 
   loop_within_limit: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     loop_check |-> loop_cycles_q <= 4'(LOOP_LIMIT));
+
+  // The entry below the cut stays in its slot when the window held it.
+  cut_keeps_next: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    cut_apply && cut_match_q && !ctu_end && cut_base_q != 7'd0 && {1'b0, cut_base_q} + 8'd4 > sp_q &&
+      slot_valid_q[2'(cut_base_q - 7'd1)] |=> top_valid);
 
   queue_within_depth: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     sp_q <= 8'(QUEUE_DEPTH));

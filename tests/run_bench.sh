@@ -19,7 +19,7 @@ RUNS=(
   "+test=stalls +seed=9"
   "+test=tlast +seed=10"
   "+test=model +seed=11"
-  "+test=sched +seed=12"
+  "+test=sched +seed=12 +cuts"
 )
 PERIOD="+period_ns=1.0"
 

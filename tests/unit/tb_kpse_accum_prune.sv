@@ -88,6 +88,7 @@ module tb_kpse_accum_prune;
     .avail_blocks    (avail_blocks),
     .avail_records   (avail_records),
     .mask_valid      (mask_valid),
+    .mask_next       (),
     .funded          (funded),
     .grant_blocks    (grant_blocks),
     .grant_records   (grant_records),

@@ -107,12 +107,12 @@ the committed files.
 
 ## Known weaknesses
 
-- Finding S3 is open in part: each abandonment holds the scheduler's pops
-  while the cut is made, so a request after a cut came up to 8 cycles late
-  and the 5-cycle prune loop is then exceeded. The loop assertion stops
-  measuring at an abandonment, no test times a cut, and the planted fault of
-  S3 passes every run. Throughput is not affected in the measured runs,
-  which the residual link binds.
+- Finding S3 is closed in the RTL after the release run: pops go on while
+  an abandonment waits, and only the apply cycle of a cut that matches
+  takes the pop stage (doc/verification.rst, section Cuts and the
+  scheduler's timing). The sign-off's netlist and layout predate that
+  change, and the sign-off configuration still judges the planted fault of
+  S3 with the release bars alone.
 - The views check fails on one figure: the early output of `scan_out[8]` at
   SS is 5.0 ps earlier in the timing model than flat, just over its 5 ps
   tolerance, with the cause not found (runs/views_check.rst). The timing
