@@ -110,11 +110,6 @@ fails = "bench:run/test=abandon,seed=2"
 patch = "tests/faults/record_without_group.patch"
 fails = "bench:run/test=workload,seed=1"
 
-# The cut of finding S3 has no test that catches this fault: each
-# abandonment holds the scheduler's pops for several cycles in the RTL, and
-# the refill that the fault adds stays within them. It is judged with the
-# release bars, where it stays a miss until a test or the scheduler closes it.
 [[fault]]
 patch = "tests/faults/cut_refills_window.patch"
-fails = "bench"
-release = true
+fails = "bench:run/test=abandon,seed=2"
