@@ -11,10 +11,8 @@ model were written. Every test and run named in the last column passed in
 the first full pass (run records First full pass and Sign-off of the first
 full pass), the model tests and the unit testbenches included. Each
 planted fault in the last column undoes the fix of its serious row. The
-sign-off's fault check requires each of them but that of S3 to fail the
-run or check given in Planted faults, section Faults; the fault of S3, which
-an assertion of the later RTL catches in run abandon, is judged with the
-release bars alone.
+sign-off's fault check requires each of them to fail the run or check given
+in Planted faults, section Faults.
 
 Findings
 --------

@@ -74,9 +74,12 @@ set congestion $run_dir/reports/groute_congestion.rpt
 set overflow [repair_on_routes $congestion]
 
 # The incremental routes of the repaired nets are laid around the others
-# and can leave a little overflow. Route every net again then, which costs
-# the repaired nets their routes, and repair once more.
-if {$overflow != 0} {
+# and can leave a little overflow. Route every net again when it is more
+# than detailed routing may take, which costs the repaired nets their
+# routes, and repair once more. A second round can end with more overflow
+# than the first (282 after 10 on the netlist of run final_6), so a first
+# round within the limit is kept.
+if {$overflow > $route_overflow_allowed} {
   puts "route: overflow $overflow after repair, routing every net again"
   log_begin $run_dir/reports/groute_again.rpt
   global_route -allow_congestion -verbose
