@@ -1,7 +1,7 @@
 Kolkwitzia-PSE integration notes
 ================================
 
-``kpse`` is delivered as one hard macro in ASAP7, 200.016 x 127.44 um, with
+``kpse`` is delivered as one hard macro in ASAP7, 200.448 x 127.44 um, with
 two clocks (``clk`` at 1.0 GHz and ``reg_clk`` at 200 MHz), one supply pair
 on M9 and 451 signal pins on its four edges. It takes CTUs from the source,
 sends prediction requests, takes the residuals back and sends the chosen
@@ -10,16 +10,16 @@ protocols are given in *Kolkwitzia-PSE interface* and the rules of the
 search in *Kolkwitzia-PSE specification*. This guide gives what you need to
 place, supply, clock, time and test the macro in the chip.
 
-The figures come from run ``final_5``, built from a clean checkout of commit
-4b1d6b0, the layout that the sign-off passed (run record *Sign-off of the
-closure pass*). Each figure table names its run.
+The figures come from run ``final_6``, built from a clean checkout of commit
+536e531, the layout that the sign-off passed (run record *Sign-off of the
+scheduler's cut*, section Run final_6). Each figure table names its run.
 
 Hand-off views
 --------------
 
 ``make gds views`` builds the layout and the views of the routed block from
-the committed files. The views of run ``final_5`` were built from commit
-4b1d6b0, on the layout that the sign-off passed.
+the committed files. The views of run ``final_6`` were built from commit
+536e531, on the layout that the sign-off passed.
 
 .. list-table::
    :header-rows: 1
@@ -67,10 +67,11 @@ and no derate to its check arcs.
 views' constraints make both false paths. Each is synchronized inside the
 block, and the parent only has to drive it cleanly as an asynchronous input.
 
-At SS, ``tree_tready`` needs about 28 ps more setup at the pin than the slow
-model states. Its worst path runs through the carry-to-sum arc of a full
-adder, an arc between two outputs of one cell that the model writer leaves
-out, so the model is optimistic here. Add that margin at the parent.
+In run ``final_3``, ``tree_tready`` needed about 28 ps more setup at SS at
+the pin than the slow model stated. Its worst path ran through the
+carry-to-sum arc of a full adder, an arc between two outputs of one cell that
+the model writer leaves out, so the model is optimistic here. Add that margin
+at the parent.
 
 The netlist and the parasitics let you time the block flat. In that case read
 the block's SDC with them, because it holds the crossing and reset bounds and
@@ -79,17 +80,17 @@ the 10% derate of the SRAMs.
 ``make views-check`` reads the views back at a parent level that holds the
 block as a hard macro, with a parent flip-flop on each signal pin. It is kept
 outside continuous integration, because it needs the routed layout. On the
-views of run ``final_5`` the abstract check and the parent layout checks pass.
+views of run ``final_6`` the abstract check and the parent layout checks pass.
 The block is placed on the parent's site grid, no parent cell or supply shape
 enters the keep-out, and V9 cuts from the parent grid reach all nine M9 pins
 of each supply net. The port comparison of model against flat timing agrees
 within its 5 ps tolerance at SS and FF on every figure but one, the early
-output of ``scan_out[8]`` at SS (model 416.4 ps, flat 421.4 ps). Its cause
+output of ``scan_out[8]`` at SS (model 416.2 ps, flat 421.2 ps). Its cause
 was not found, and the check reports a failure on it. Because the model gives
 that output earlier than the flat timing, the parent's hold check on it is
 pessimistic. The setup of ``tree_tready`` at SS is accepted up to 30 ps for
-the reason given above. The run record *Parent-level reading of the views*
-gives the figures.
+the reason given above. The run record *Parent-level reading of the views*,
+section Run final_6, gives the figures.
 
 Outline and keep-out
 --------------------
@@ -106,7 +107,7 @@ north and east edges of the die. You place the monitor there and route to
 it on M1 to M7 from the north or the east. M8 and M9 stay obstructed over the
 keep-out too, because the block's supply mesh passes over it.
 
-Figures of run ``final_5``, in um, with the origin at the south-west corner
+Figures of run ``final_6``, in um, with the origin at the south-west corner
 of the die:
 
 .. list-table::
@@ -115,17 +116,17 @@ of the die:
    * - Item
      - Value
    * - Die (LEF size)
-     - 200.016 x 127.44, 25,490 um2
+     - 200.448 x 127.44, 25,545 um2
    * - Core
-     - 195.696 x 122.31, 1.600:1, from (2.16, 2.97)
+     - 196.128 x 122.58, 1.600:1, from (2.16, 2.70)
    * - Keep-out, blockages
-     - 24.3 square, (173.556, 100.98) to (197.856, 125.28)
+     - 24.3 square, (173.988, 100.98) to (198.288, 125.28)
    * - Keep-out, open in the LEF
-     - (173.556, 100.98) to (200.016, 127.44)
+     - (173.988, 100.98) to (200.448, 127.44)
    * - Utilization after detailed placement
-     - 52.91% of the core (cells, taps and SRAMs)
+     - 52.74% of the core (cells, taps and SRAMs)
    * - Cells, placed
-     - 73,550 (54,273 from synthesis, then the clock trees, buffers and
+     - 72,969 (54,444 from synthesis, then the clock trees, buffers and
        taps), 15,725 flip-flops
    * - Keep-out contents
      - no cell, no pin and no M1 to M7 shape
@@ -199,10 +200,10 @@ an M8 and M9 mesh, and the M9 straps of the mesh are the pins.
      - Position (um)
    * - ``VDD``
      - 9 vertical M9 straps, 1.6 um wide, 21.6 um apart
-     - x from 10.0 to 184.4, y from 2.961 to 125.289
+     - x from 10.0 to 184.4, y from 2.691 to 125.289
    * - ``VSS``
      - 9 vertical M9 straps, 1.6 um wide, 21.6 um apart
-     - x from 20.8 to 195.2, y from 2.961 to 125.289
+     - x from 20.8 to 195.2, y from 2.691 to 125.289
 
 Connect the chip's grid to all nine straps of each net, at several points
 along each strap, from the layer above through V9 vias. The LEF obstructs M9
@@ -225,18 +226,18 @@ Static drop and power, sign-off at TT (0.7 V), functional mode:
      - Value
      - Run
    * - Power at 1.0 GHz
-     - 60.5 mW, of which the SRAMs 26.8 mW, the clock 7.5 mW and leakage
+     - 60.9 mW, of which the SRAMs 26.8 mW, the clock 8.1 mW and leakage
        0.7 mW
-     - ``final_5``
+     - ``final_6``
    * - Static drop, ``VSS``
-     - 2.00% (14.0 mV), at a clock buffer on the core's south edge
-     - ``final_5``
+     - 1.82% (12.8 mV), at a buffer on the core's south edge
+     - ``final_6``
    * - Static drop, ``VDD``
-     - 1.30% (9.1 mV), at the register file (``u_queue_mem.u_regfile``)
-     - ``final_5``
+     - 1.31% (9.2 mV), at the register file (``u_queue_mem.u_regfile``)
+     - ``final_6``
    * - Left for the chip's grid, ``VSS`` and ``VDD``
-     - 1.0% (7.0 mV) and 1.7% (11.9 mV)
-     - ``final_5``
+     - 1.18% (8.2 mV) and 1.69% (11.8 mV)
+     - ``final_6``
 
 Power and drop are averaged over the steady state of the testbench's workload
 run, from the third CTU's tree to the last (23,591 to 58,391 ns). In that
@@ -259,12 +260,12 @@ Clocks
      - 1.0 ns
      - 10 ns
      - Everything but the register port, and all five SRAMs
-     - 2.87 fF, 3.33 fF
+     - 3.28 fF, 3.74 fF
    * - ``reg_clk``
      - 5.0 ns, asynchronous to ``clk``
      - 10 ns
      - Register port and register file
-     - 5.00 fF, 5.45 fF
+     - 5.12 fF, 5.58 fF
 
 Each clock has a tree of LVT buffers inside the block. The port budgets
 count from the mean clock arrival at the block's registers, and the port
@@ -273,7 +274,7 @@ neighbours' registers see the edge when the block's registers do. That means
 treating each clock pin as a sink with the insertion delay below. The timing
 models carry this delay in their arcs.
 
-Insertion from the pin to the registers, run ``final_5``. The clock report
+Insertion from the pin to the registers, run ``final_6``. The clock report
 gives the earliest, mean and latest register. It was taken on the last
 routing stage, before the ECO stage, and the sign-off's mean is from the
 ECO's layout.
@@ -290,52 +291,52 @@ ECO's layout.
      - Mean at sign-off (ps)
    * - ``clk``
      - SS
-     - 254.6
-     - 265.7
-     - 286.2
-     - 31.6
-     - 265.3
+     - 256.2
+     - 268.8
+     - 293.1
+     - 36.9
+     - 270.2
    * - ``clk``
      - TT
      -
      -
      -
      -
-     - 194.6
+     - 198.7
    * - ``clk``
      - FF
-     - 148.5
-     - 155.5
-     - 171.3
-     - 22.8
-     - 155.6
+     - 148.0
+     - 157.5
+     - 172.7
+     - 24.7
+     - 158.9
    * - ``reg_clk``
      - SS
      - 102.8
-     - 103.9
-     - 104.8
-     - 2.0
-     - 103.4
+     - 105.4
+     - 106.6
+     - 3.8
+     - 105.2
    * - ``reg_clk``
      - TT
      -
      -
      -
      -
-     - 72.5
+     - 73.8
    * - ``reg_clk``
      - FF
-     - 54.2
-     - 55.5
-     - 56.7
-     - 2.6
-     - 55.3
+     - 54.0
+     - 56.5
+     - 57.6
+     - 3.6
+     - 56.4
 
-In the same run the sign-off read a ``clk`` skew of 31.3 ps, functional port
-registers at most 10.0 ps from the mean at SS, and a clock slew of at most
-36.1 ps at TT. The clock report puts the ``clk`` port registers within
-10.9 ps of the mean at SS and 6.1 ps at FF. The SRAM clock pins follow the
-register mean by 12.8 to 20.5 ps at SS and 7.4 to 13.4 ps at FF.
+In the same run the sign-off read a ``clk`` skew of 35.9 ps, functional port
+registers at most 16.2 ps from the mean at SS, and a clock slew of at most
+28.0 ps at TT. The clock report puts the ``clk`` port registers within
+16.2 ps of the mean at SS and 11.9 ps at FF. The SRAM clock pins follow the
+register mean by 15.6 to 24.3 ps at SS and 6.4 to 12.3 ps at FF.
 
 The two clocks have no phase relation. Declare them asynchronous at the
 parent. Inside the block the only signals that cross are the register image
@@ -455,25 +456,25 @@ Timing figures of the block, functional mode unless stated:
      - FF
      - Run
    * - Setup slack, sign-off
-     - +96.4 ps
-     - +196.4 ps
-     - +250.2 ps
-     - ``final_5``
+     - +71.9 ps
+     - +189.0 ps
+     - +243.5 ps
+     - ``final_6``
    * - Hold slack, sign-off
-     - +31.7 ps
-     - +17.5 ps
-     - +10.3 ps
-     - ``final_5``
+     - +32.1 ps
+     - +17.4 ps
+     - +10.1 ps
+     - ``final_6``
    * - Setup and hold slack, timing-model sessions (no driving cells)
-     - +143.7 ps, +30.3 ps
+     - +105.13 ps, +31.45 ps
      -
-     - +297.0 ps, +5.4 ps
-     - ``final_5``
+     - +291.26 ps, +6.97 ps
+     - ``final_6``
    * - Setup slack, shift mode, sign-off
-     - +5.49 ns
-     - +5.96 ns
-     - +6.21 ns
-     - ``final_5``
+     - +5.53 ns
+     - +6.01 ns
+     - +6.27 ns
+     - ``final_6``
 
 Hold at FF has little margin left in the block. Time hold at FF at the
 parent with your drivers and clock arrival.
@@ -519,7 +520,7 @@ stalls the source.
      - specification
    * - Workload run (``bench_ctu_cycles``)
      - 6,960
-     - ``final_5``
+     - ``final_6``
 
 In the workload run every CTU from the third on spends at least 99% of its
 budget. The scheduler's worst case, with all 256 pops expanded, lies
@@ -536,7 +537,7 @@ chain order is written to ``scan_chains.tsv`` in the run folder. Only the
 layout netlist holds the chains. Use the netlist of the views for test,
 not the synthesized one.
 
-Chains of run ``final_5``, as the project's scan-shift check shifted them
+Chains of run ``final_6``, as the project's scan-shift check shifted them
 through the final netlist:
 
 .. list-table::
@@ -550,11 +551,11 @@ through the final netlist:
      - ``clk``
      - 1,939 each
      - inverting
-   * - 3
+   * - 4
      - ``clk``
      - 1,937
      - inverting
-   * - 1, 4, 6
+   * - 1, 3, 6
      - ``clk``
      - 1,938 each
      - non-inverting
@@ -566,7 +567,7 @@ through the final netlist:
 In the shift mode both clocks run at 100 MHz (10 ns) and ``scan_en`` is 1, so
 loading the longest chain takes 19.39 us. ``scan_en`` is left free in the
 shift mode and timed there under its port budget of 3 ns, 30% of the shift
-period (setup slack +5.49 ns at SS, run ``final_5``). The layout's repairs
+period (setup slack +5.53 ns at SS, run ``final_6``). The layout's repairs
 time its buffer tree at the same budget and the shift period
 (*Kolkwitzia-PSE clock tree and routing*, opening section). In the functional
 mode ``scan_en`` must be held at 0.
@@ -601,7 +602,7 @@ These figures rest on estimates:
 - The parasitics come from the kit's one set of extraction rules, the same
   at all corners.
 
-These were not run on the views of run ``final_5``:
+These were not run on the views of run ``final_6``:
 
 - Routing at a parent level. The read-back places the block and connects a
   parent grid to its straps, but routes no parent wire to its pins or over
@@ -612,6 +613,4 @@ These were not run on the views of run ``final_5``:
 - Antenna checks, since the kit's LEFs have no antenna rules.
 - A dynamic drop analysis. Only the static drop was computed.
 
-Release 1.0 stands as a release candidate. The release run did not pass,
-because no test catches the planted fault of finding S3 (*Design review*,
-row S3, and *Kolkwitzia-PSE release 1.0*).
+Release 1.0 is described in *Kolkwitzia-PSE release 1.0*.
