@@ -4,14 +4,13 @@ Kolkwitzia-PSE release 1.0
 Release 1.0 is the signed-off layout of ``kpse`` and the files that rebuild
 it: the RTL, the testbench and reference model, the constraints by mode, and
 the synthesis, scan, floorplan, grid, placement, clock tree, routing, ECO
-and view scripts. ``make signoff`` from a clean checkout of commit 4b1d6b0
-rebuilds the layout and gives SIGNOFF PASS (run ``final_5``, run record
-*Sign-off of the closure pass*). The release run on the same checkout, which
-adds the release bars and the planted fault of the design review's finding
-S3, failed on that fault alone (run record *Release run 1.0*), so 1.0 stands
-as a release candidate until that finding is closed. Commits after 4b1d6b0
-change the testbench, the documents and the run records, not the design or
-its flow.
+and view scripts. It was made from commit 536e531. In a clean checkout of
+that commit with an empty build folder, ``make signoff`` rebuilt the layout
+(run ``final_6``) and gave SIGNOFF PASS with the project's own checks, and
+``signoff run signoff/kpse.toml --release`` then passed with nothing open
+and all ten planted faults caught (run records *Sign-off of the scheduler's
+cut* and *Release run 1.0*). Later commits change documents and run records
+only, and later design changes come as jobs of their own.
 
 Contents
 --------
@@ -22,7 +21,7 @@ Contents
    * - Item
      - Where
    * - RTL, one module per file, ``EVALUATORS`` = 5
-     - ``rtl/``, frozen at commit 4b1d6b0
+     - ``rtl/``
    * - Specification, interface, review, verification, layout, routing,
        integration notes
      - ``doc/``
@@ -45,7 +44,7 @@ they contain and how the chip reads them.
 Figures
 -------
 
-The figures of run ``final_5`` are in the README's table and in
+The figures of run ``final_6`` are in the README's table and in
 ``runs/signoff.csv``. The throughput is 6,960 cycles a CTU with every CTU of
 the workload spending at least 99% of its sample budget, against 8,000.
 
@@ -65,13 +64,11 @@ Estimates
 Not run
 -------
 
-- No chip-level grid: the block's static drop (2.00%) leaves 1% of the 3%
+- No chip-level grid: the block's static drop (1.82%) leaves 1.18% of the 3%
   to the chip, which must be shown at the chip level.
 - The parent-level read-back of the views places the block and times its
-  ports, but routes no parent wire to its pins.
+  ports, but routes no parent wire to its pins, and one port figure misses
+  its tolerance with its cause not found (run record *Parent-level reading
+  of the views*).
 - At-speed capture and ATPG: scan shift is simulated through every chain,
   and the functional mode times capture, but no pattern set was generated.
-- The timing of a cut on the release candidate: its RTL held the pops at
-  every abandonment. The later RTL cuts without holding them, and the sched
-  run times the requests after a cut (design review, row S3), but the
-  layout was not rebuilt from it.

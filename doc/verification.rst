@@ -375,6 +375,12 @@ What is not checked
   is written only when a node opens at depth 5. With the mutation applied,
   all twelve runs give the same requests, tree beats and last residual
   beats in the same cycles as the RTL (``+trace``).
+- The reset of the scheduler's queue of abandonment messages. The draw of
+  run ``final_6`` removes the reset of the message entries
+  (``abandon_fifo_q``). An entry is read only at the head, and only while
+  the count, whose reset stays, says that it was written since the last
+  reset or CTU start, so the entries' reset values reach no output. This is
+  an argument from the structure, not a proof or a comparison.
 - An earlier survivor, in the drain's chosen flag for nodes at depth 5, showed
   storage that no input could use: the flag was read only for a node at
   depth 6, and no node is deeper than 5 (two QT levels and three

@@ -1,6 +1,9 @@
 Release run 1.0
 ===============
 
+First attempt
+-------------
+
 In the clean checkout of commit 4b1d6b0 in which ``make signoff`` had just
 given SIGNOFF PASS (``signoff_3.rst``), ``signoff run signoff/kpse.toml
 --release -j 8`` ran every check again with the release bars, in which
@@ -36,6 +39,30 @@ and release 1.0 was not made. It needs a scheduler that cuts without
 holding its pops, or a specified bound on the cut's delay that a test can
 hold the fault to.
 
+Second attempt
+--------------
+
+After the scheduler's cut was changed (run record *Sign-off of the
+scheduler's cut*), the clean checkout of commit 536e531 in which ``make
+signoff`` had given SIGNOFF PASS on run ``final_6`` ran the release run
+again, with the fault of S3 now among the ten of every sign-off.
+
+It passed::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 566 s
+   PASS  gatesim      24 of 24 items passed, 1082 s
+   PASS  ir           2 of 2 items passed, 1113 s
+   PASS  mutants      2 of 2 items passed, 1358 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 269 s
+   PASS  record       32 of 32 items passed, 0 s
+   SIGNOFF PASS kpse: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every check passed, the fault of S3 failed run abandon on the assertion
+``cut_keeps_next``, and the record check found the run's 32 main figures
+within 2% of ``signoff.csv``. Release 1.0 is made from commit 536e531.
+
 .. list-table::
    :header-rows: 1
 
@@ -48,3 +75,9 @@ hold the fault to.
    * - ``signoff run --release``
      - 4b1d6b0
      - SIGNOFF FAIL, faults 9 of 10
+   * - ``make signoff`` (``final_6``)
+     - 536e531
+     - SIGNOFF PASS, 29 checks, ten faults
+   * - ``signoff run --release``
+     - 536e531
+     - SIGNOFF PASS, 30 checks, ten faults

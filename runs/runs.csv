@@ -47,3 +47,4 @@ final_4,2026-12-20,31c6a65,final (routed),5,73302,11660.2,72.4,0.0,10.5,22,0,"dr
 trial_m5,2026-12-20,31c6a65,final (routed),5,73550,11623.9,,,,20,0,"final_4 with the M5 straps every 5.4 um; flow estimate setup +70.3 ps; IR 2.00% VSS, 1.30% VDD (final_4.rst)"
 final_5,2026-12-21,4b1d6b0,ECO (routed),5,73550,11623.9,96.4,0.0,10.3,20,0,"clean checkout with the M5 straps every 5.4 um; SIGNOFF PASS, 29 checks with the outline goal and nine planted faults; setup +96.4 ps SS, hold +10.3 ps FF; IR 2.00% VSS over the steady-state workload at 60.5 mW; workload 6,960 cycles a CTU (signoff_3.rst)"
 release_1_0,2026-12-21,4b1d6b0,sign-off (release),5,73550,11623.9,96.4,0.0,10.3,20,0,"signoff --release on the checkout of final_5: SIGNOFF FAIL on the planted fault of finding S3 alone (faults 9 of 10); record 30 of 30 within 2% (release_1_0.rst)"
+final_6,2026-12-21,536e531,ECO (routed),5,72969,11602.2,71.9,0.0,10.1,10,0,"scheduler cuts without holding its pops; global route keeps a first repair within the limit (10 edges; a second round had left 282); SIGNOFF PASS, 29 checks with ten planted faults; setup +71.9 ps SS, hold +10.1 ps FF; IR 1.82% VSS (signoff_4.rst)"

@@ -8,22 +8,24 @@ kpse,bench_ctu_blocks_5,1744
 kpse,bench_ctu_blocks_6,1736
 kpse,bench_ctu_blocks_7,1736
 kpse,bench_ctu_cycles,6960
+kpse,bench_cut_late,0
+kpse,bench_cut_timed,1
 kpse,bench_min_steady_blocks,1736
 kpse,bench_sched_ctu_cycles,7030
 kpse,bench_sched_cycles,6638
 kpse,bench_sched_span,7858
 kpse,bench_steady_from_ns,23591
 kpse,bench_steady_to_ns,58391
-kpse,cell_area_um2,11623.9
-kpse,core_area_um2,23935.6
-kpse,die_area_um2,25490
+kpse,cell_area_um2,11602.2
+kpse,core_area_um2,24041.4
+kpse,die_area_um2,25545.1
 kpse,excepted_endpoints,808
 kpse,exceptions,9
-kpse,hold_slack_ns,0.01026
+kpse,hold_slack_ns,0.010098
 kpse,max_delays_ns,16
 kpse,period_ns,1
-kpse,power_mw,60.4725
-kpse,setup_slack_ns,0.096362
-kpse,synth_cells,54273
+kpse,power_mw,60.9007
+kpse,setup_slack_ns,0.071924
+kpse,synth_cells,54444
 kpse,timed_endpoints,79396
-kpse,wire_length_um,517231
+kpse,wire_length_um,511195

@@ -288,6 +288,15 @@ parent's hold check pessimistic, not optimistic, so the miss hides no hold
 violation at the parent. ``make test-views-check`` passed its five cases on
 these views.
 
+Run final_6
+-----------
+
+The views of run ``final_6`` (commit 536e531, the layout of release 1.0)
+gave the same result: the abstract and the parent's layout pass, and every
+port figure agrees within 5 ps or its accepted bound but the early output
+of ``scan_out[8]`` at SS, 5.1 ps earlier in the model (416.2 against
+421.2 ps).
+
 What the check accepts
 ----------------------
 
