@@ -1,7 +1,7 @@
 # Kolkwitzia-PSE timing repair behind the clock tree
 
 source [file join [file dirname [info script]] route_common.tcl]
-open_corner_stage 9_cts
+open_corner_stage 9_scan
 
 read_tree_constraints -placement
 set_dont_use $repair_dont_use
@@ -9,8 +9,8 @@ run_hook timing
 report_stage_timing
 
 # repair setup at the slow corner, then hold at both
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+repair_hold
 
 detailed_placement
 check_placement

@@ -62,7 +62,7 @@ proc repair_on_routes {log} {
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_timing -setup -setup_margin $::setup_margin
-  repair_timing -hold -hold_margin $::hold_margin
+  repair_hold
   detailed_placement
   log_begin $log
   global_route -end_incremental -verbose

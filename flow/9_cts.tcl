@@ -90,10 +90,13 @@ foreach inst [$block getInsts] {
 }
 
 # Hang each SRAM clock pin on the register tree: a buffer of its own beside
-# the pin, fed from the parent of the nearest register's leaf buffer, so
-# that it sits at the same depth as that leaf. A pin's 25 fF would slow the
-# leaf itself, and the register file's two pins on one buffer came 31 ps
-# after the register mean at the slow corner.
+# the pin, fed from a net some levels above the nearest register's leaf. A
+# pin's 25 fF would slow the leaf itself, and the register file's two pins
+# on one buffer came 31 ps after the register mean at the slow corner. The
+# SRAM inputs need about 53 ps of hold, against 190 ps of clock to output,
+# so the SRAMs are clocked ahead of their registers: hung at the leaf's
+# depth they came 6 to 12 ps after the mean at the fast corner, and their
+# 332 inputs missed hold by 58 to 65 ps.
 set index 0
 dict for {inst_name pins} $sram_clocks {
   foreach pin $pins {
@@ -116,11 +119,17 @@ dict for {inst_name pins} $sram_clocks {
     if {$best eq ""} {
       error "tree: no ungated register leaf for $inst_name"
     }
-    set leaf_driver [[$best getFirstOutput] getInst]
-    foreach input [$leaf_driver getITerms] {
-      if {[$input isInputSignal]} {
-        set parent [$input getNet]
+    set parent $best
+    for {set level 0} {$level <= $sram_clock_levels_up} {incr level} {
+      set driver [[$parent getFirstOutput] getInst]
+      if {![regexp {^BUF} [[$driver getMaster] getName]]} {
+        break
       }
+      set above [[$driver findITerm A] getNet]
+      if {[llength [$above getBTerms]] > 0} {
+        break
+      }
+      set parent $above
     }
     set pin_name [[$iterm getMTerm] getName]
     $iterm connect $parent
@@ -132,6 +141,34 @@ dict for {inst_name pins} $sram_clocks {
     incr index
   }
 }
+
+# The tree builder moves each clock gate to its registers, in the SATD
+# columns up to 64 um from the logic that makes its enable, whose x1 gates
+# then drove 9 to 12 fF each and missed setup by up to 484 ps. Give each
+# far gate's enable a buffer beside its driver, so that the driver's other
+# loads keep a short net. Moving that logic after the gates instead only
+# made the logic before it miss setup.
+set enable_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable [$inst findITerm ENA]
+  set driver [[$enable getNet] getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  lassign [$enable getAvgXY] found enable_x enable_y
+  if {abs($x - $enable_x) + abs($y - $enable_y) < [um $enable_buffer_um]} {
+    continue
+  }
+  insert_buffer -buffer_cell $enable_buffer -load_pins [get_pins "[$inst getName]/ENA"] \
+    -location [list [dbu_to_um $x] [dbu_to_um $y]] \
+    -buffer_name clock_enable_buffer_$enable_buffers -net_name clock_enable_$enable_buffers
+  incr enable_buffers
+}
+puts "tree: $enable_buffers clock gate enables buffered beside their drivers"
 
 # legalize the tree's cells
 detailed_placement

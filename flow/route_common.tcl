@@ -54,6 +54,12 @@ proc read_tree_constraints {estimate} {
   estimate_parasitics $estimate
 }
 
+proc repair_hold {} {
+  unset_dont_use [get_lib_cells $::hold_cells]
+  repair_timing -hold -hold_margin $::hold_margin {*}$::hold_repair_options
+  set_dont_use [get_lib_cells $::hold_cells]
+}
+
 proc report_stage_timing {} {
   foreach corner $::corners {
     puts "slack $corner setup [format %.1f [sta::worst_slack -max -scene $corner]]\

@@ -14,11 +14,25 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 20
 set sram_clock_pins {clk rclk wclk}
 set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_clock_levels_up 3
+set enable_buffer BUFx4f_ASAP7_75t_R
+set enable_buffer_um 15
 set port_register_window 30
 
 # timing repair
+# No hold margin: the repairs already time hold as sign-off will, with the
+# early edges that switching neighbours hasten, so a margin for those was
+# paid twice (2,281 of 6,437 hold ends after the tree of run final_6 met
+# hold and missed only the margin).
 set setup_margin 0
-set hold_margin 5
+set hold_margin 0
+# Hold is repaired with the delay cells, which give about twice a buffer's
+# delay for its area (HB4xp67 34 ps at the fast corner, BUFx4 18 ps). The
+# other repairs keep them out, for their slow edges.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# options of the router's own that its hooks add to the repairs
+set setup_repair_options {}
+set hold_repair_options {}
 
 # global route
 # Capacity cuts per layer, from the congestion map of the first routes. Use
