@@ -1,10 +1,11 @@
 # Scan shift and reset simulation with Poppy, and the scan and Vt checks
 
 # The stitching stage leaves the chain order and its netlist in the run
-# folder. The final netlist and DEF take their place once they exist.
+# folder. The final netlist and DEF take their place once they exist, with
+# the order that the chains took after the clock tree.
 DFT_OUT ?= $(BUILD)/dft
 DFT_RUN ?= $(BUILD)/pnr/main
-DFT_CHAINS ?= $(DFT_RUN)/scan_chains.tsv
+DFT_CHAINS ?= $(if $(wildcard $(DFT_RUN)/14_final.def),$(DFT_RUN)/scan_chains_tree.tsv,$(DFT_RUN)/scan_chains.tsv)
 DFT_NETLIST ?= $(firstword $(wildcard $(DFT_RUN)/15_eco.v) $(DFT_RUN)/6_stitch.v)
 DFT_DEF ?= $(firstword $(wildcard $(DFT_RUN)/14_final.def) $(wildcard $(DFT_RUN)/8_detail.def) $(DFT_RUN)/6_stitch.def)
 DFT_CUT_CHAIN ?= 3

@@ -40,7 +40,7 @@ $(eval $(call pnr_stage,3_taps,flow/3_taps.tcl $(PNR_COMMON) $(PNR_RUN)/2_grid.o
 $(eval $(call pnr_stage,4_scan,flow/4_scan.tcl $(PNR_COMMON) $(PNR_RUN)/3_taps.odb))
 $(eval $(call pnr_stage,5_slices,flow/5_slices.tcl $(PNR_COMMON) $(PNR_RUN)/4_scan.odb))
 $(eval $(call pnr_stage,6_global,flow/6_global.tcl $(PNR_COMMON) $(PNR_RUN)/5_slices.odb $(PNR_SDC_LAYOUT) $(call pnr_hook,global_place)))
-$(eval $(call pnr_stage,6_stitch,flow/scan_stitch.tcl $(PNR_COMMON) $(PNR_RUN)/6_global.odb))
+$(eval $(call pnr_stage,6_stitch,flow/scan_stitch.tcl flow/scan_common.tcl $(PNR_COMMON) $(PNR_RUN)/6_global.odb))
 $(eval $(call pnr_stage,7_repair,flow/7_repair.tcl $(PNR_COMMON) $(PNR_RUN)/6_stitch.odb $(PNR_SDC_LAYOUT) $(call pnr_hook,repair)))
 $(eval $(call pnr_stage,8_detail,flow/8_detail.tcl $(PNR_COMMON) $(PNR_RUN)/7_repair.odb $(PNR_SDC_LAYOUT) $(call pnr_hook,detail_place)))
 $(eval $(call pnr_sum,report_place,flow/report_place.tcl $(PNR_COMMON) $(PNR_RUN)/8_detail.odb $(PNR_SDC_FUNC) $(call pnr_hook,report)))

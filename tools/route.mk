@@ -1,6 +1,7 @@
 # Clock trees, routing and hand-off views with laypnr; the GDS with KLayout
 
 ROUTE_COMMON = flow/route_common.tcl flow/route_settings.tcl $(PNR_COMMON)
+ROUTE_SDC = $(PNR_SDC_LAYOUT) $(PNR_SDC_FUNC) $(wildcard constraints/kpse_clocks.sdc constraints/kpse_budgets.sdc constraints/kpse_crossings.sdc)
 PNR_FINAL ?= $(BUILD)/pnr
 PNR_VIEWS ?= $(PNR_FINAL)/views
 PNR_SDC_VIEWS ?= constraints/kpse_views.sdc
@@ -14,16 +15,17 @@ $(call pnr_sum,$(1),$(2))
 $(PNR_RUN)/$(1).odb: $(PNR_RUN)/$(1).sum
 	@echo "pnr: $(1) in $(PNR_RUN), log in $(PNR_RUN)/$(1).log"
 	$(LAYPNR) -exit flow/$(1).tcl > $(PNR_RUN)/$(1).log 2>&1 || { rm -f $$@; tail -30 $(PNR_RUN)/$(1).log; exit 1; }
-	@grep -E '^(tree|slack|timing|route|antenna|fill|final|Design area)' $(PNR_RUN)/$(1).log || true
+	@grep -E '^(tree|scan|slack|timing|route|antenna|fill|final|Design area)' $(PNR_RUN)/$(1).log || true
 endef
 
-$(eval $(call route_stage,9_cts,flow/9_cts.tcl $(ROUTE_COMMON) $(PNR_RUN)/8_detail.odb $(PNR_SDC_FUNC) $(call pnr_hook,cts)))
-$(eval $(call route_stage,10_timing,flow/10_timing.tcl $(ROUTE_COMMON) $(PNR_RUN)/9_cts.odb $(PNR_SDC_FUNC) $(call pnr_hook,timing)))
-$(eval $(call route_stage,11_groute,flow/11_groute.tcl $(ROUTE_COMMON) $(PNR_RUN)/10_timing.odb $(PNR_SDC_FUNC) $(call pnr_hook,global_route)))
+$(eval $(call route_stage,9_cts,flow/9_cts.tcl $(ROUTE_COMMON) $(PNR_RUN)/8_detail.odb $(ROUTE_SDC) $(call pnr_hook,cts)))
+$(eval $(call route_stage,9_scan,flow/9_scan.tcl flow/scan_common.tcl $(ROUTE_COMMON) $(PNR_RUN)/9_cts.odb $(ROUTE_SDC)))
+$(eval $(call route_stage,10_timing,flow/10_timing.tcl $(ROUTE_COMMON) $(PNR_RUN)/9_scan.odb $(ROUTE_SDC) $(call pnr_hook,timing)))
+$(eval $(call route_stage,11_groute,flow/11_groute.tcl $(ROUTE_COMMON) $(PNR_RUN)/10_timing.odb $(ROUTE_SDC) $(call pnr_hook,global_route)))
 $(eval $(call route_stage,12_fill,flow/12_fill.tcl $(ROUTE_COMMON) $(PNR_RUN)/11_groute.odb))
-$(eval $(call route_stage,13_droute,flow/13_droute.tcl $(ROUTE_COMMON) $(PNR_RUN)/12_fill.odb $(PNR_SDC_FUNC) $(call pnr_hook,detail_route)))
-$(eval $(call route_stage,14_final,flow/14_final.tcl $(ROUTE_COMMON) $(PNR_RUN)/13_droute.odb $(PNR_SDC_FUNC) $(call pnr_hook,final)))
-$(eval $(call route_stage,15_eco,flow/15_eco.tcl $(ROUTE_COMMON) $(PNR_RUN)/14_final.odb $(PNR_SDC_FUNC) $(PNR_SDC_LAYOUT)))
+$(eval $(call route_stage,13_droute,flow/13_droute.tcl $(ROUTE_COMMON) $(PNR_RUN)/12_fill.odb $(ROUTE_SDC) $(call pnr_hook,detail_route)))
+$(eval $(call route_stage,14_final,flow/14_final.tcl $(ROUTE_COMMON) $(PNR_RUN)/13_droute.odb $(ROUTE_SDC) $(call pnr_hook,final)))
+$(eval $(call route_stage,15_eco,flow/15_eco.tcl $(ROUTE_COMMON) $(PNR_RUN)/14_final.odb $(ROUTE_SDC)))
 
 # The clock report reads estimated wires up to global routing and the final
 # stage's extracted ones after it.
@@ -35,6 +37,16 @@ $(PNR_RUN)/reports/clock_$(CLOCK_STAGE).txt: $(PNR_RUN)/clock_$(CLOCK_STAGE).sum
 	  $(LAYPNR) -exit scripts/clock_report.tcl > $(PNR_RUN)/clock_$(CLOCK_STAGE).log 2>&1 \
 	  || { grep -E '^(clock|clk|reg_clk) ' $(PNR_RUN)/clock_$(CLOCK_STAGE).log; tail -5 $(PNR_RUN)/clock_$(CLOCK_STAGE).log; exit 1; }
 	@grep -E '^(clock|clk|reg_clk) ' $(PNR_RUN)/clock_$(CLOCK_STAGE).log
+
+# Hold ends by class, as the repair after the tree first sees them, or on
+# the final stage's extracted wires, with the hold buffers of that stage.
+HOLD_STAGE ?= 9_scan
+$(PNR_RUN)/reports/hold_$(HOLD_STAGE).txt: $(PNR_RUN)/$(HOLD_STAGE).odb flow/report_hold.tcl $(ROUTE_COMMON) $(ROUTE_SDC)
+	@echo "pnr: hold ends of $(HOLD_STAGE), log in $(PNR_RUN)/hold_$(HOLD_STAGE).log"
+	HOLD_STAGE=$(HOLD_STAGE) HOLD_WIRES=$(if $(filter 14_final 15_eco,$(HOLD_STAGE)),$(PNR_RUN)/$(HOLD_STAGE).spef,placement) \
+	  $(LAYPNR) -exit flow/report_hold.tcl > $(PNR_RUN)/hold_$(HOLD_STAGE).log 2>&1 \
+	  || { rm -f $@; tail -5 $(PNR_RUN)/hold_$(HOLD_STAGE).log; exit 1; }
+	@cat $@
 
 # hand-off: the final database's DEF where sign-off reads it
 $(PNR_FINAL)/final.def: $(PNR_RUN)/15_eco.odb
@@ -60,14 +72,16 @@ $(PNR_VIEWS)/kpse_%.lib: $(PNR_FINAL)/final.def flow/views.tcl $(ROUTE_COMMON) $
 	VIEW_KIND=timing VIEW_CORNER=$* $(LAYPNR) -exit flow/views.tcl > $(PNR_VIEWS)/timing_$*.log 2>&1 || { tail -20 $(PNR_VIEWS)/timing_$*.log; exit 1; }
 	@grep -E '^view' $(PNR_VIEWS)/timing_$*.log
 
-.PHONY: cts cts-repair global-route fill detail-route final-stage clock-report route gds lef lib views check-keepout
+.PHONY: hold-report cts scan-order cts-repair global-route fill detail-route final-stage clock-report route gds lef lib views check-keepout
 cts: $(PNR_RUN)/9_cts.odb
+scan-order: $(PNR_RUN)/9_scan.odb
 cts-repair: $(PNR_RUN)/10_timing.odb
 global-route: $(PNR_RUN)/11_groute.odb
 fill: $(PNR_RUN)/12_fill.odb
 detail-route: $(PNR_RUN)/13_droute.odb
 final-stage: $(PNR_RUN)/14_final.odb
 clock-report: $(PNR_RUN)/reports/clock_$(CLOCK_STAGE).txt
+hold-report: $(PNR_RUN)/reports/hold_$(HOLD_STAGE).txt
 route: $(PNR_FINAL)/final.def
 gds: $(PNR_FINAL)/final.gds
 lef: $(PNR_VIEWS)/kpse.lef
