@@ -1,7 +1,10 @@
 # Kolkwitzia-PSE build
 
 BUILD ?= build
-THREADS ?= 4
+# Synthesis, simulation and the picture run on this many threads. Runs
+# repeat exactly only at a fixed count, and the recorded figures were made
+# at 8; the layout stages pin their own counts in flow/settings.tcl.
+THREADS ?= 8
 SIGNOFF_CONFIG ?= signoff/kpse.toml
 
 .PHONY: all ci test-model test-units bench-signoff bench-mutants early-place
@@ -37,7 +40,7 @@ ci: test-model bench-mutants place check-place check-floorplan check-slices chec
 # full sign-off of the routed design, then the project's own checks
 SIGNOFF_OWN = scan-shift reset-xcheck check-vt check-keepout check-floorplan check-slices
 .PHONY: signoff signoff-own
-SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS ?= -j 8
 signoff: $(PNR_FINAL)/final.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kpse
 	$(MAKE) --no-print-directory signoff-own
