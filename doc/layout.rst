@@ -198,7 +198,10 @@ and away from the chain ends. The tie cells go, and the chain order is
 written to ``scan_chains.tsv`` in the run folder. Global placement has
 usually built a buffer tree for ``scan_en`` already. Where the port, or a
 lone buffer behind it, still drives more than 16 loads, the stage adds
-buffers at the centres of the load clusters.
+buffers at the centres of the load clusters. Once the clock tree is built,
+the chains are stitched again in the tree's order (``9_scan``, described in
+the clock tree and routing guide), and this first order serves placement
+and its checks.
 
 The slice stage finds the registers by regular expressions on their names,
 written at the top of ``5_slices.tcl``, and stops if none match. The

@@ -1,10 +1,10 @@
 Kolkwitzia-PSE clock tree and routing
 =====================================
 
-The placed design of ``kpse`` is finished in six more stages: the clock
-trees, timing repair behind them, global routing with its repair, filler,
-detailed routing and the final database. Each stage is a Tcl script in
-``flow/`` (``9_cts.tcl`` to ``14_final.tcl``) that reads the database of the
+The placed design of ``kpse`` is finished in seven more stages: the clock
+trees, the scan chains in tree order, timing repair behind them, global
+routing with its repair, filler, detailed routing and the final database.
+Each stage is a Tcl script in ``flow/`` (``9_cts.tcl`` to ``14_final.tcl``) that reads the database of the
 stage before and saves its own, with a DEF beside it. Their settings stand in
 ``flow/route_settings.tcl``, after those of the placement stages. Every stage
 loads the slow (SS) and the fast (FF) Liberty as two corners and times the
@@ -58,14 +58,58 @@ logic, as sign-off asks.
 
 The six SRAM clock pins are taken off ``clk`` before the tree is built and
 hung on it afterwards. For each pin the stage finds the nearest register on
-an ungated leaf of ``clk`` and adds a buffer beside the SRAM pin, fed from the
-parent of that register's leaf buffer. The SRAM is then clocked at the depth
-of its neighbouring registers rather than on a macro tree of its own.
+an ungated leaf of ``clk`` and adds a buffer beside the SRAM pin, fed from
+the net three levels above that register's leaf buffer. The SRAMs are
+therefore clocked ahead of their registers. Their inputs need about 53 ps
+of hold against 190 ps of clock to output, and when they were clocked at
+the depth of the leaves, their 332 inputs missed hold by 58 to 65 ps at the
+fast corner (run ``final_6``). Setup into them keeps over 200 ps.
+
+The tree builder moves each clock gate to the middle of its registers, in
+the SATD columns up to 64 um from the logic that makes its enable. Every
+enable whose driver is then 15 um or more from its gate gets a ``BUFx4f``
+beside the driver, so that the driver's other loads keep a short net.
+Without it, x1 gates drove 9 to 12 fF of enable wire and missed setup by up
+to 484 ps. Moving the enable logic after the gates was tried and made the
+logic ahead of it miss instead.
+
+Scan chains
+-----------
+
+The chains stitched at placement follow the placed rows, so a shift hop
+often joins flops whose clocks part high in the tree. On-chip variation is
+then charged on every clock cell below the common point, and 3,224 hops
+missed hold at the fast corner after the tree of run ``final_6``, most of
+them with less than 5 ps of real skew. Stage ``9_scan`` stitches the chains
+again once the tree stands. It walks each tree depth first, keeps each
+leaf's flops together (nearest first), and takes the later branch of each
+fork first, so that a hop between leaves goes from a later to an earlier
+clock. Branches within 3 ps of each other go in order of distance. The walk
+of ``clk`` is cut into eight chains of equal length, and each chain is
+turned about the flop where it passes nearest its ports, with a flop of few
+loads preferred for its end, because the output port is timed in the
+functional mode from that flop. The synchronizer pairs stay together. A hop
+of 15 um or more gets a ``BUFx2`` beside the flop that drives it, so that
+the functional net does not carry the hop's wire, and buffers every 40 um
+lead from each chain's last flop to its output port. The order is written to
+``scan_chains_tree.tsv``, which the scan checks read with the final layout.
+
+Timing repair
+-------------
 
 Behind the tree the layout constraints are read again, so that the port
-budgets count from the mean clock arrival of the built tree, and setup and
-hold are repaired with a hold margin of 5 ps. Most hold buffers go on the
-scan chains, whose scan input checks the functional mode keeps.
+budgets count from the mean clock arrival of the built tree. No end misses
+setup there, and setup repair only changes the cells of paths that nearly
+miss. Hold is repaired at both corners with no margin, because the repairs
+already time hold as sign-off will, including the early edges that switching
+neighbours hasten. With a 5 ps margin, 2,281 of the 6,437 hold ends after
+the tree of run ``final_6`` met hold and missed only the margin. Only the
+ends that miss are padded, and the padding uses the kit's delay cells
+(``HB1xp67`` to ``HB4xp67``, RVT), which give about twice a buffer's delay
+for the same area. The other repairs keep them out, for their slow edges.
+``make hold-report HOLD_STAGE=9_scan`` lists the hold ends that the repair
+meets, by class, and ``HOLD_STAGE=15_eco`` those left on the extracted
+wires, with the hold buffers of that stage.
 
 Routing
 -------
