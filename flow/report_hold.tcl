@@ -120,14 +120,74 @@ foreach corner $corners {
 }
 close $details
 
-# hold buffers that the repairs have placed, by their names
-set buffers 0
+# Put each hold buffer that the repairs placed (by its name) in the class
+# of the ends that it pads: a port if a port lies behind it through buffers,
+# else by the pins that it reaches through other hold buffers.
+proc buffer_input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc buffer_class {inst} {
+  set net [buffer_input_net $inst]
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return port
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      break
+    }
+    set driver_inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$driver_inst getMaster] getName]]} {
+      break
+    }
+    set net [buffer_input_net $driver_inst]
+  }
+  set front [list $inst]
+  set class functional
+  while {[llength $front] > 0} {
+    set next {}
+    foreach buffer $front {
+      foreach output [$buffer getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        if {[llength [[$output getNet] getBTerms]] > 0} {
+          return port
+        }
+        foreach load [[$output getNet] getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          if {[string match hold* [[$load getInst] getName]]} {
+            lappend next [$load getInst]
+          } elseif {[[$load getMTerm] getName] eq "SI"} {
+            set class scan
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $class
+}
+
+set buffers [dict create port 0 scan 0 functional 0]
 foreach inst [$block getInsts] {
   if {[string match hold* [$inst getName]]} {
-    incr buffers
+    dict incr buffers [buffer_class $inst]
   }
 }
-puts "hold report: $buffers hold buffers in $stage"
-puts $summary "hold buffers $buffers"
+set total [tcl::mathop::+ {*}[dict values $buffers]]
+puts "hold report: $total hold buffers in $stage ([join [lmap {class count} $buffers {format "%s %d" $class $count}] {, }])"
+puts $summary "hold buffers $total"
+dict for {class count} $buffers {
+  puts $summary "hold buffers $class $count"
+}
 close $summary
 puts "hold report: written to $run_dir/reports/hold_$stage.txt and .tsv"
