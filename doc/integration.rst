@@ -165,7 +165,7 @@ a track. No pin lies beside the keep-out.
      - Prediction requests
      - 34
    * - South
-     - 0.50 to 1.00
+     - 0.50 to 0.64
      - Residual link
      - 195
    * - East, below the keep-out
@@ -180,6 +180,11 @@ a track. No pin lies beside the keep-out.
      - whole block
      - ``VDD``, ``VSS`` on M9
      - 2
+
+The residual pins stand over the block's input registers of the residual
+link, two or three M5 tracks apart (0.096 or 0.144 um), from x = 100.284 to
+127.068 um in run ``main`` of the run record *Residual pins and the SATD
+band*.
 
 Place the source and the register host to the west, the prediction engine to
 the south and the consumer of the tree to the east, and the wires to them

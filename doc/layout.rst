@@ -117,8 +117,11 @@ that the group spreads over. The ports below it follow in order, west and
 east edges from south to north, south and north edges from west to east,
 and a bus range such as ``res_data[0:191]`` in the order written. Pins on
 the west and east edges are on M4, those on the south and north edges on M5,
-each centred on a track. The floorplan stage stops if a port of the netlist
-is missing from the file or a port of the file is missing from the netlist.
+each centred on a track. The residual group takes only the share over the
+first SATD columns, which hold the link's input registers, so that the bus
+climbs straight from the south edge to them. The floorplan stage stops if a
+port of the netlist is missing from the file or a port of the file is
+missing from the netlist.
 
 Power grid
 ----------
