@@ -211,9 +211,12 @@ fields ahead of the node sets that it feeds. The SATD registers follow the
 pipeline, one column for each lane of a register, with registers of fewer
 than 8 bits and the transpose buffer left to the placer. Bits rise in order
 from the foot of a column. When the columns do not fit the width of their
-region, the region is split into tiers and tall columns are cut. The slots
-are written to ``slots.tsv`` in the run folder, and the registers stay fixed
-until detailed placement is done.
+region, the region is split into tiers and tall columns are cut. The first
+tier runs from west to east and each tier above it turns back, so that the
+pipeline climbs from one tier to the next at the band's ends. A register
+that a tap pushes out of its column moves on in the tier's own direction.
+The slots are written to ``slots.tsv`` in the run folder, and the registers
+stay fixed until detailed placement is done.
 
 Checks
 ------

@@ -127,8 +127,9 @@ proc row_at {x y} {
   return NULL
 }
 
-# Move a slot right by whole sites until it clears what the row holds.
-proc free_x {y x width} {
+# Move a slot by whole sites, right or left, until it clears what the row
+# holds.
+proc free_x {y x width {direction 1}} {
   global taken site_step
   if {![dict exists $taken $y]} {
     return $x
@@ -139,7 +140,11 @@ proc free_x {y x width} {
     foreach span [dict get $taken $y] {
       lassign $span low high
       if {$x < $high && $x + $width > $low} {
-        set x [expr {$x + ($high - $x + $site_step - 1) / $site_step * $site_step}]
+        if {$direction > 0} {
+          set x [expr {$x + ($high - $x + $site_step - 1) / $site_step * $site_step}]
+        } else {
+          set x [expr {$x - ($x + $width - $low + $site_step - 1) / $site_step * $site_step}]
+        }
         set moved 1
       }
     }
@@ -172,9 +177,10 @@ proc split_columns {columns rows} {
   return $result
 }
 
-# Place the columns of one block left to right over its region, bits upwards
-# from the foot of a tier. Tiers are added until the columns are far enough
-# apart for a flop and a site between them, and tall columns are cut to fit.
+# Place the columns of one block over its region, bits upwards from the foot
+# of a tier, the first tier from left to right and each next one back the
+# other way. Tiers are added until the columns are far enough apart for a
+# flop and a site between them, and tall columns are cut to fit.
 proc place_columns {name columns left bottom width height slots_name} {
   global site_step row_step taken
   upvar $slots_name slots
@@ -211,12 +217,22 @@ proc place_columns {name columns left bottom width height slots_name} {
   set index 0
   foreach column $columns {
     set tier [expr {$index / $per_tier}]
-    set x [expr {$left + ($index % $per_tier) * $pitch}]
+    set place [expr {$index % $per_tier}]
+
+    # Turn every other tier, so that a stage that ends one tier has the next
+    # stage above it. With every tier from the left, each turn sent a whole
+    # stage back across the band, and those wires overflowed its middle.
+    set direction 1
+    if {$tier % 2} {
+      set place [expr {$per_tier - 1 - $place}]
+      set direction -1
+    }
+    set x [expr {$left + $place * $pitch}]
     foreach bit [lsort -integer -index 0 [lindex $column 1]] {
       lassign $bit offset inst
       set y [expr {$bottom + ($tier * $tier_rows + $offset * $bit_rows) * $row_step}]
       set inst_width [[$inst getMaster] getWidth]
-      set slot_x [free_x $y $x $inst_width]
+      set slot_x [free_x $y $x $inst_width $direction]
       set row [row_at $slot_x $y]
       if {$row eq "NULL" || [[$row getBBox] xMax] < $slot_x + $inst_width} {
         error "slices: no row for [$inst getName] at [dbu_to_um $slot_x] [dbu_to_um $y]"
