@@ -72,9 +72,10 @@ Routing
 
 Signals are routed on M2 to M7, with M1 for the cell pins. M8 and M9 carry
 the supplies alone. The global router's capacity is cut by these shares,
-chosen from the congestion map of the first routes. The only crowded spot is
-at the residual pins on the south edge, short of horizontal tracks, so M4 and
-M6 keep their whole capacity.
+chosen from the congestion map of the first routes. The busiest place is the
+SATD band along the south edge, whose register columns block most M2 tracks,
+so its horizontal routes run on M4 and M6, and these keep their whole
+capacity.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +88,7 @@ M6 keep their whole capacity.
      - M6
      - M7
    * - Cut
-     - 0.15
+     - 0.10
      - 0.10
      - 0
      - 0.10
@@ -96,12 +97,15 @@ M6 keep their whole capacity.
 
 The register file's M4 pins stand three tracks apart, next to the macro's own
 M4 supply rails. M5 is blocked for 0.4 um outside its pin edge, so that the
-wires leave the pins on M4 and their vias stagger further out. After repair
-on the global routes, a layout with overflow is routed again in full and
-repaired once more. Decaps and fillers go into the rows before detailed
-routing, because the decaps carry M1 shapes of their own. The kit's LEFs hold
-no antenna rules and no diode cell, so the antenna checks count nothing and
-nothing is repaired.
+wires leave the pins on M4 and their vias stagger further out. Setup and hold
+are repaired once on the global routes, and the nets that the repair changed
+are routed again around the others. Overflow left after that stops the flow
+before detailed routing. No second full route follows, because it loses the
+repaired nets' routes, and on the netlist of run ``final_6`` it once ended
+with 282 edges over capacity where the repair had left 10. Decaps and fillers
+go into the rows before detailed routing, because the decaps carry M1 shapes
+of their own. The kit's LEFs hold no antenna rules and no diode cell, so the
+antenna checks count nothing and nothing is repaired.
 
 Outputs
 -------

@@ -56,36 +56,17 @@ repair_design
 detailed_placement
 global_route -end_incremental
 
-# Repair timing on the routed wires and reroute what changed; returns the
-# overflow that is left.
-proc repair_on_routes {log} {
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $::setup_margin
-  repair_timing -hold -hold_margin $::hold_margin
-  detailed_placement
-  log_begin $log
-  global_route -end_incremental -verbose
-  log_end
-  return [route_overflow $log]
-}
-
+# repair timing on the routed wires and reroute what changed
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
 set congestion $run_dir/reports/groute_congestion.rpt
-set overflow [repair_on_routes $congestion]
-
-# The incremental routes of the repaired nets are laid around the others
-# and can leave a little overflow. Route every net again when it is more
-# than detailed routing may take, which costs the repaired nets their
-# routes, and repair once more. A second round can end with more overflow
-# than the first (282 after 10 on the netlist of run final_6), so a first
-# round within the limit is kept.
-if {$overflow > $route_overflow_allowed} {
-  puts "route: overflow $overflow after repair, routing every net again"
-  log_begin $run_dir/reports/groute_again.rpt
-  global_route -allow_congestion -verbose
-  log_end
-  set overflow [repair_on_routes $congestion]
-}
+log_begin $congestion
+global_route -end_incremental -verbose
+log_end
+set overflow [route_overflow $congestion]
 check_placement
 
 # The kit's LEFs hold no antenna rules and no diode cell, so the check has

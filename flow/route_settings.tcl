@@ -22,16 +22,17 @@ set hold_margin 5
 
 # global route
 # Capacity cuts per layer, from the congestion map of the first routes. Use
-# is low everywhere (under 30% on every layer) but for one spot at the
-# residual pins on the south edge, which is short of horizontal tracks. M2
-# keeps a share for pin access, the vertical layers with room to spare give
-# some, and M4 and M6 keep all theirs: any cut there overflowed that spot.
+# is under 30% on every layer. The busiest place is the SATD band, whose
+# register columns block most M2 tracks, so its horizontal routes run on M4
+# and M6, which keep all their tracks. M2 keeps a share for pin access, and
+# the vertical layers, with room to spare, give some.
 set route_adjustments {M2 0.10 M3 0.10 M4 0 M5 0.10 M6 0 M7 0.10}
-# Edges over the cut capacity, with free tracks, that detailed routing may
-# take. The count after the last repair moves with the repairs' own edits: 8
-# on run final_3, 22 on final_4, and 133 on a trial of final_4's netlist with
-# the former M6 offset, all at the residual pins.
-set route_overflow_allowed 25
+# Detailed routing starts only on a global route without overflow. On the
+# netlist of release 1.0 the 10 edges left after repair came from the
+# residual bus, which ran along the south edge to its registers at the SATD
+# band's west end, and from the band's tiers, which all ran west to east.
+# With both changed the routes close with none.
+set route_overflow_allowed 0
 set pin_access_masters {fakeregfile_128x64}
 set pin_access_layer M5
 set pin_access_strip 0.4
