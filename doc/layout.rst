@@ -117,8 +117,11 @@ that the group spreads over. The ports below it follow in order, west and
 east edges from south to north, south and north edges from west to east,
 and a bus range such as ``res_data[0:191]`` in the order written. Pins on
 the west and east edges are on M4, those on the south and north edges on M5,
-each centred on a track. The floorplan stage stops if a port of the netlist
-is missing from the file or a port of the file is missing from the netlist.
+each centred on a track. The residual group takes only the share over the
+first SATD columns, which hold the link's input registers, so that the bus
+climbs straight from the south edge to them. The floorplan stage stops if a
+port of the netlist is missing from the file or a port of the file is
+missing from the netlist.
 
 Power grid
 ----------
@@ -211,9 +214,12 @@ fields ahead of the node sets that it feeds. The SATD registers follow the
 pipeline, one column for each lane of a register, with registers of fewer
 than 8 bits and the transpose buffer left to the placer. Bits rise in order
 from the foot of a column. When the columns do not fit the width of their
-region, the region is split into tiers and tall columns are cut. The slots
-are written to ``slots.tsv`` in the run folder, and the registers stay fixed
-until detailed placement is done.
+region, the region is split into tiers and tall columns are cut. The first
+tier runs from west to east and each tier above it turns back, so that the
+pipeline climbs from one tier to the next at the band's ends. A register
+that a tap pushes out of its column moves on in the tier's own direction.
+The slots are written to ``slots.tsv`` in the run folder, and the registers
+stay fixed until detailed placement is done.
 
 Checks
 ------

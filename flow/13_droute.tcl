@@ -15,9 +15,9 @@ while {[gets $file line] >= 0} {
 close $file
 set overflow [dict get $figures overflow]
 set setup_slack [dict get $figures setup_slack_slow_ps]
-# A few edges over the cut capacity, each with real tracks still free, are
-# left to the router, whose own check and the sign-off's routing check
-# judge the result; any other overflow stops here.
+# Edges over the cut capacity, each with real tracks still free, may be
+# left to the router up to the allowance of the settings, which is now none;
+# any other overflow stops here.
 if {$overflow != 0} {
   if {$overflow < 0 || $overflow > $route_overflow_allowed || [dict get $figures free_tracks] != 1} {
     error "route: global routing left overflow $overflow ($groute_summary); detailed routing not started"
