@@ -46,6 +46,9 @@ module kpse_decide
   localparam int EVENT_DEPTH = 32;
   localparam int ENDING_DEPTH = 4;
   localparam int LEVELS = DEEPEST + 1;
+  // Only a parent needs group fields. A node at the deepest level has no
+  // children, and its best cost is its own.
+  localparam int PARENT_LEVELS = DEEPEST;
   localparam logic [23:0] COST_MAX = 24'hFFFFFF;
 
   // event fields kept for every event
@@ -179,16 +182,18 @@ module kpse_decide
   // Stack of open nodes by depth
 
   logic [7:0]  level_index_q [LEVELS];
-  logic        level_priced_q [LEVELS];
-  logic [23:0] level_own_q [LEVELS];
   logic [23:0] level_best_q [LEVELS];
   logic        level_best_valid_q [LEVELS];
-  logic [2:0]  level_split_q [LEVELS];
-  logic [2:0]  level_group_q [LEVELS];
-  logic [23:0] level_sum_q [LEVELS];
-  logic        level_abandoned_q [LEVELS];
   logic [2:0]  level_origin_q [LEVELS];
   logic        level_last_q [LEVELS];
+
+  // parent levels only
+  logic        level_priced_q [PARENT_LEVELS];
+  logic [23:0] level_own_q [PARENT_LEVELS];
+  logic [2:0]  level_split_q [PARENT_LEVELS];
+  logic [2:0]  level_group_q [PARENT_LEVELS];
+  logic [23:0] level_sum_q [PARENT_LEVELS];
+  logic        level_abandoned_q [PARENT_LEVELS];
 
   // Close the deepest node
 
@@ -200,7 +205,7 @@ module kpse_decide
   logic [2:0]  open_count_next;
   logic [2:0]  top_next;
   logic [LEVELS-1:0] top_select_q;
-  logic [LEVELS-1:0] parent_select_q [2];
+  logic [PARENT_LEVELS-1:0] parent_select_q [2];
   logic [7:0]  top_index;
   logic        top_best_valid;
   logic [23:0] top_best;
@@ -234,9 +239,13 @@ module kpse_decide
         top_index = level_index_q[level];
         top_best_valid = level_best_valid_q[level];
         top_best = level_best_q[level];
-        top_split = level_split_q[level];
         top_origin = level_origin_q[level];
         top_last = level_last_q[level];
+      end
+    end
+    for (int level = 0; level < PARENT_LEVELS; level++) begin
+      if (top_select_q[level]) begin
+        top_split = level_split_q[level];
       end
       if (parent_select_q[0][level]) begin
         parent_own = level_own_q[level];
@@ -286,7 +295,7 @@ module kpse_decide
     pass_priced = 1'b0;
     pass_group = SPLIT_NONE;
     pass_index = 8'd0;
-    for (int level = 0; level < LEVELS; level++) begin
+    for (int level = 0; level < PARENT_LEVELS; level++) begin
       if (pass_level_q == 3'(level)) begin
         pass_abandoned = level_abandoned_q[level];
         pass_best_valid = level_best_valid_q[level];
@@ -377,6 +386,8 @@ module kpse_decide
       open_count_q <= open_count_next;
       for (int level = 0; level < LEVELS; level++) begin
         top_select_q[level] <= top_next == 3'(level);
+      end
+      for (int level = 0; level < PARENT_LEVELS; level++) begin
         for (int copy = 0; copy < 2; copy++) begin
           parent_select_q[copy][level] <= (top_next == 3'd0) ? level == 0 : top_next - 3'd1 == 3'(level);
         end
@@ -393,6 +404,16 @@ module kpse_decide
   // stack levels, qualified by open_count_q
   always_ff @(posedge clk) begin
     for (int level = 0; level < LEVELS; level++) begin
+      if (do_open && head_q.depth == 3'(level)) begin
+        level_index_q[level] <= pop_count_q[7:0];
+        level_best_q[level] <= cost_value;
+        level_best_valid_q[level] <= head_q.priced;
+        level_origin_q[level] <= head_q.group;
+        level_last_q[level] <= head_q.last;
+      end
+    end
+
+    for (int level = 0; level < PARENT_LEVELS; level++) begin
       // An abandonment is marked at its level in the cycle after the pass,
       // still before the next pass can read it. A new group that opens at
       // the level in that cycle clears the mark, since it belongs to the old.
@@ -400,15 +421,10 @@ module kpse_decide
         level_abandoned_q[level] <= 1'b1;
       end
       if (do_open && head_q.depth == 3'(level)) begin
-        level_index_q[level] <= pop_count_q[7:0];
         level_priced_q[level] <= head_q.priced;
         level_own_q[level] <= cost_value;
-        level_best_q[level] <= cost_value;
-        level_best_valid_q[level] <= head_q.priced;
         level_split_q[level] <= SPLIT_NONE;
         level_group_q[level] <= SPLIT_NONE;
-        level_origin_q[level] <= head_q.group;
-        level_last_q[level] <= head_q.last;
       end
       // start a new group at the parent
       if (do_open && head_q.depth == 3'(level + 1) && level_group_q[level] != head_q.group) begin
