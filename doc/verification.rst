@@ -368,13 +368,14 @@ What is not checked
   applied, the sched, workload and stalls runs give the same requests, tree
   beats and last residual beats in the same cycles as the RTL. This is an
   argument and a comparison, not a proof. The mutant that inverts the fold
-  condition where the decision unit sets the best-valid flag of its deepest
-  level (depth 5) is equivalent at the ports too. A pass goes to the parent
-  of the closing node, and a node at depth 5 has no children, so the level
-  of a pass is at most 4 (the open count never exceeds six) and that flag
-  is written only when a node opens at depth 5. With the mutation applied,
-  all twelve runs give the same requests, tree beats and last residual
-  beats in the same cycles as the RTL (``+trace``).
+  condition where the decision unit sets the best-valid flag of depth 4 is
+  equivalent at the ports too. A node is unpriced only when it is forced.
+  A forced node straddles the edge of the valid area, which an 8x8 node
+  cannot, and it is a square reached by QT splits, so it lies no deeper
+  than depth 3. Every node at depth 4 is therefore priced, its flag is set
+  when it opens, and a fold can only set it again. With the mutation applied, all
+  twelve runs give the same requests, tree beats and last residual beats in
+  the same cycles as the RTL (``+trace``).
 - The reset of the scheduler's queue of abandonment messages. The draw of
   run ``final_6`` removes the reset of the message entries
   (``abandon_fifo_q``). An entry is read only at the head, and only while
@@ -386,7 +387,14 @@ What is not checked
   depth 6, and no node is deeper than 5 (two QT levels and three
   multi-type splits, or three QT levels and two). The drain's stack now
   holds the five parent levels that depth 5 needs, and the decision unit
-  six open levels, in place of seven each.
+  six open levels, in place of seven each. A later survivor, at the
+  decision unit's best-valid flag of depth 5, showed the same of that
+  level's group fields (the running sum, group code, abandonment mark and
+  best split, and the own cost and priced flag that only the abandonment
+  check reads). A pass goes to the parent of the closing node, and a node
+  at depth 5 has no children, so no pass or group reached them. The
+  decision unit now holds group fields for its five parent levels only, and
+  a node at depth 5 keeps its own cost as its best cost.
 - The scheduler's cycles of a whole CTU: the sched run times each request
   against the pop before it, but the residual link binds at the
   specification's worst case (7,000 beats against 7,126 cycles), so the
