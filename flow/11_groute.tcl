@@ -59,7 +59,7 @@ global_route -end_incremental
 # repair timing on the routed wires and reroute what changed
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_hold
 detailed_placement
 set congestion $run_dir/reports/groute_congestion.rpt

@@ -12,7 +12,7 @@ run_hook global_place
 # The slice registers stay fixed from here on, so the logic is placed
 # around them. Freed before detailed placement, a third of them were pushed
 # off their slots by the cells that repair had grown or added beside them.
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -routability_target_rc_metric $place_routing_target
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -54,7 +54,10 @@ proc read_tree_constraints {estimate} {
   estimate_parasitics $estimate
 }
 
+# Pad hold with the delay cells, each kept a site clear on both sides: packed
+# into the SATD adder columns they closed 2 gcell edges of M2 there.
 proc repair_hold {} {
+  set_placement_padding -masters [get_lib_cells $::hold_cells] -left $::hold_cell_padding -right $::hold_cell_padding
   unset_dont_use [get_lib_cells $::hold_cells]
   repair_timing -hold -hold_margin $::hold_margin {*}$::hold_repair_options
   set_dont_use [get_lib_cells $::hold_cells]

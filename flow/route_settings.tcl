@@ -30,6 +30,7 @@ set hold_margin 0
 # delay for its area (HB4xp67 34 ps at the fast corner, BUFx4 18 ps). The
 # other repairs keep them out, for their slow edges.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_cell_padding 1
 # options of the router's own that its hooks add to the repairs
 set setup_repair_options {}
 set hold_repair_options {}

@@ -80,6 +80,11 @@ set slice_site_tolerance 2
 
 # placement
 set place_density 0.60
+# Routing demand that the placer's routability pass aims at, as a share of
+# capacity. At the block's default of 0.9 the SATD adder columns still ran
+# at 115% of what detailed routing can fill, and the repairs after the first
+# global route tipped 1 to 3 edges over; at 0.8 the tightest gcell reads 107%.
+set place_routing_target 0.8
 # Keep flip-flops, clock gates and latches on LVT: without this, repair picks
 # RVT twins of most flip-flops, against the specification's Vt rule.
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL
