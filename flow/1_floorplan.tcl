@@ -52,6 +52,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # site and M5 grid). The bottom margin takes up to seven extra rows so that
 # the core's top edge falls on 2.16 um, where the banks that stand against it
 # have their pins on M4 tracks.
+if {[llength $core_size] == 2} {
+  lassign $core_size core_width core_height
+  puts [format "core: kept at %.3f x %.3f um, where the netlist's %.0f um2 would take %.3f x %.3f um" \
+    $core_width $core_height $core_area [expr {sqrt($core_area * $core_aspect)}] [expr {$core_area / sqrt($core_area * $core_aspect)}]]
+}
 set row_count [expr {round($core_height / $row_height)}]
 set site_count [expr {8 * round($core_width / $site_width / 8.0)}]
 set core_width [expr {$site_count * $site_width}]

@@ -20,6 +20,9 @@ set top kpse
 set core_utilization 53
 set core_aspect 1.6
 set core_margin 2.16
+# The outline of release 1.0 (run final_6), kept while the netlist changes.
+# Left empty, the core is sized from the netlist at the utilization above.
+set core_size {196.128 122.58}
 set keepout_fraction 0.2
 set macro_halo 2.16
 
