@@ -71,10 +71,14 @@ and name the copy in ``PNR_NETLIST``.
 Core and macros
 ---------------
 
-The core is sized so that cells, taps and macros fill 53% of it, the share
+The core was sized so that cells, taps and macros fill 53% of it, the share
 that sign-off reports as utilization. The floorplan stage adds the cell and
 macro areas of the netlist, estimates the taps, and makes the core 1.6 times
-as wide as it is tall. The height is a whole number of rows. The width is a
+as wide as it is tall. Since release 1.0 the outline stays as that release
+drew it, 196.128 by 122.58 um (``core_size`` in ``flow/settings.tcl``), so
+that a change of the netlist moves the utilization rather than the outline,
+which the integration notes give to the chip. Emptied, the setting sizes the
+core from the netlist again. The height is a whole number of rows. The width is a
 multiple of 0.432 um, which is eight sites and nine M5 tracks. The bottom
 margin takes up to seven extra rows so that the top edge of the core lies on
 a multiple of 2.16 um, because the statistics banks stand against that edge
