@@ -1,7 +1,7 @@
 Kolkwitzia-PSE integration notes
 ================================
 
-``kpse`` is delivered as one hard macro in ASAP7, 200.448 x 127.44 um, with
+``kpse`` is delivered as one hard macro in ASAP7, 200.016 x 127.44 um, with
 two clocks (``clk`` at 1.0 GHz and ``reg_clk`` at 200 MHz), one supply pair
 on M9 and 451 signal pins on its four edges. It takes CTUs from the source,
 sends prediction requests, takes the residuals back and sends the chosen
@@ -10,16 +10,18 @@ protocols are given in *Kolkwitzia-PSE interface* and the rules of the
 search in *Kolkwitzia-PSE specification*. This guide gives what you need to
 place, supply, clock, time and test the macro in the chip.
 
-The figures come from run ``final_6``, built from a clean checkout of commit
-536e531, the layout that the sign-off passed (run record *Sign-off of the
-scheduler's cut*, section Run final_6). Each figure table names its run.
+The figures come from run ``final_7``, built from a clean checkout of commit
+a1261cc. The sign-off of that run did not finish, so the figures that only
+the sign-off gives (power, drop, the sign-off's slacks and clock means and
+the workload's cycles) are still those of run ``final_6``. Each figure table
+names its run.
 
 Hand-off views
 --------------
 
 ``make gds views`` builds the layout and the views of the routed block from
-the committed files. The views of run ``final_6`` were built from commit
-536e531, on the layout that the sign-off passed.
+the committed files. The views of run ``final_7`` were built from commit
+a1261cc, on the layout of that run.
 
 .. list-table::
    :header-rows: 1
@@ -67,11 +69,13 @@ and no derate to its check arcs.
 views' constraints make both false paths. Each is synchronized inside the
 block, and the parent only has to drive it cleanly as an asynchronous input.
 
-In run ``final_3``, ``tree_tready`` needed about 28 ps more setup at SS at
-the pin than the slow model stated. Its worst path ran through the
-carry-to-sum arc of a full adder, an arc between two outputs of one cell that
-the model writer leaves out, so the model is optimistic here. Add that margin
-at the parent.
+The model writer leaves out arcs between two outputs of one cell, such as
+the carry-to-sum arc of a full adder, so a model is optimistic on a pin whose
+worst path takes such an arc. In run ``final_3`` this made ``tree_tready``
+need about 28 ps more setup at SS at the pin than the slow model stated. In
+run ``final_7`` the slow model and the flat timing give that setup within
+0.3 ps of each other (109.5 ps and 109.2 ps), and the views check below finds
+every other port within its tolerance, so these models need no added margin.
 
 The netlist and the parasitics let you time the block flat. In that case read
 the block's SDC with them, because it holds the crossing and reset bounds and
@@ -80,17 +84,16 @@ the 10% derate of the SRAMs.
 ``make views-check`` reads the views back at a parent level that holds the
 block as a hard macro, with a parent flip-flop on each signal pin. It is kept
 outside continuous integration, because it needs the routed layout. On the
-views of run ``final_6`` the abstract check and the parent layout checks pass.
-The block is placed on the parent's site grid, no parent cell or supply shape
-enters the keep-out, and V9 cuts from the parent grid reach all nine M9 pins
-of each supply net. The port comparison of model against flat timing agrees
-within its 5 ps tolerance at SS and FF on every figure but one, the early
-output of ``scan_out[8]`` at SS (model 416.2 ps, flat 421.2 ps). Its cause
-was not found, and the check reports a failure on it. Because the model gives
-that output earlier than the flat timing, the parent's hold check on it is
-pessimistic. The setup of ``tree_tready`` at SS is accepted up to 30 ps for
-the reason given above. The run record *Parent-level reading of the views*,
-section Run final_6, gives the figures.
+views of run ``final_7`` the abstract check, the parent layout checks and the
+port comparison pass. The block is placed on the parent's site grid, no
+parent cell or supply shape enters the keep-out, and V9 cuts from the parent
+grid reach all nine M9 pins of each supply net. The port comparison of model
+against flat timing agrees within its 5 ps tolerance at SS and FF on every
+figure. The largest difference is 3.0 ps, on the early output of
+``scan_out[8]`` at SS (model 522.51 ps, flat 525.55 ps). The check still
+accepts the setup of ``tree_tready`` at SS up to 30 ps for the reason given
+above, which this run did not need. The run record *Parent-level reading of
+the views* describes the check.
 
 Outline and keep-out
 --------------------
@@ -107,7 +110,7 @@ north and east edges of the die. You place the monitor there and route to
 it on M1 to M7 from the north or the east. M8 and M9 stay obstructed over the
 keep-out too, because the block's supply mesh passes over it.
 
-Figures of run ``final_6``, in um, with the origin at the south-west corner
+Figures of run ``final_7``, in um, with the origin at the south-west corner
 of the die:
 
 .. list-table::
@@ -116,18 +119,18 @@ of the die:
    * - Item
      - Value
    * - Die (LEF size)
-     - 200.448 x 127.44, 25,545 um2
+     - 200.016 x 127.44, 25,490 um2
    * - Core
-     - 196.128 x 122.58, 1.600:1, from (2.16, 2.70)
+     - 195.696 x 122.31, 1.600:1, from (2.16, 2.97)
    * - Keep-out, blockages
-     - 24.3 square, (173.988, 100.98) to (198.288, 125.28)
+     - 24.3 square, (173.556, 100.98) to (197.856, 125.28)
    * - Keep-out, open in the LEF
-     - (173.988, 100.98) to (200.448, 127.44)
+     - (173.556, 100.98) to (200.016, 127.44)
    * - Utilization after detailed placement
      - 52.74% of the core (cells, taps and SRAMs)
    * - Cells, placed
-     - 72,969 (54,444 from synthesis, then the clock trees, buffers and
-       taps), 15,725 flip-flops
+     - 61,025 (54,057 from synthesis, then the clock trees, buffers and
+       taps), 15,667 flip-flops
    * - Keep-out contents
      - no cell, no pin and no M1 to M7 shape
 
@@ -182,9 +185,8 @@ a track. No pin lies beside the keep-out.
      - 2
 
 The residual pins stand over the block's input registers of the residual
-link, two or three M5 tracks apart (0.096 or 0.144 um), from x = 100.284 to
-127.068 um in run ``main`` of the run record *Residual pins and the SATD
-band*.
+link, two or three M5 tracks apart (0.096 or 0.144 um), from x = 100.092 to
+126.780 um in run ``final_7``.
 
 Place the source and the register host to the west, the prediction engine to
 the south and the consumer of the tree to the east, and the wires to them
@@ -205,10 +207,10 @@ an M8 and M9 mesh, and the M9 straps of the mesh are the pins.
      - Position (um)
    * - ``VDD``
      - 9 vertical M9 straps, 1.6 um wide, 21.6 um apart
-     - x from 10.0 to 184.4, y from 2.691 to 125.289
+     - x from 10.0 to 184.4, y from 2.961 to 125.289
    * - ``VSS``
      - 9 vertical M9 straps, 1.6 um wide, 21.6 um apart
-     - x from 20.8 to 195.2, y from 2.691 to 125.289
+     - x from 20.8 to 195.2, y from 2.961 to 125.289
 
 Connect the chip's grid to all nine straps of each net, at several points
 along each strap, from the layer above through V9 vias. The LEF obstructs M9
@@ -245,10 +247,11 @@ Static drop and power, sign-off at TT (0.7 V), functional mode:
      - ``final_6``
 
 Power and drop are averaged over the steady state of the testbench's workload
-run, from the third CTU's tree to the last (23,591 to 58,391 ns). In that
-window every CTU spends at least 99% of its sample budget, at least 1,736 of
-its 1,750 units of 64 samples. The worst ``VSS`` drop lies on the south
-edge, so give the straps a good connection near that edge.
+run, from the third CTU's tree to the last (23,591 to 58,391 ns in run
+``final_6``). In that window every CTU spends at least 99% of its sample
+budget, at least 1,736 of its 1,750 units of 64 samples. The worst ``VSS``
+drop lies on the south edge, so give the straps a good connection near that
+edge.
 
 Clocks
 ------
@@ -265,12 +268,12 @@ Clocks
      - 1.0 ns
      - 10 ns
      - Everything but the register port, and all five SRAMs
-     - 3.28 fF, 3.74 fF
+     - 3.24 fF, 3.70 fF
    * - ``reg_clk``
      - 5.0 ns, asynchronous to ``clk``
      - 10 ns
      - Register port and register file
-     - 5.12 fF, 5.58 fF
+     - 4.93 fF, 5.39 fF
 
 Each clock has a tree of LVT buffers inside the block. The port budgets
 count from the mean clock arrival at the block's registers, and the port
@@ -279,10 +282,10 @@ neighbours' registers see the edge when the block's registers do. That means
 treating each clock pin as a sink with the insertion delay below. The timing
 models carry this delay in their arcs.
 
-Insertion from the pin to the registers, run ``final_6``. The clock report
+Insertion from the pin to the registers, run ``final_7``. The clock report
 gives the earliest, mean and latest register. It was taken on the last
-routing stage, before the ECO stage, and the sign-off's mean is from the
-ECO's layout.
+routing stage, before the ECO stage. The last column gives the mean that the
+sign-off read on the ECO layout of run ``final_6``.
 
 .. list-table::
    :header-rows: 1
@@ -293,13 +296,13 @@ ECO's layout.
      - Mean (ps)
      - Latest (ps)
      - Spread (ps)
-     - Mean at sign-off (ps)
+     - Mean at sign-off, ``final_6`` (ps)
    * - ``clk``
      - SS
-     - 256.2
-     - 268.8
-     - 293.1
-     - 36.9
+     - 266.7
+     - 278.1
+     - 287.9
+     - 21.2
      - 270.2
    * - ``clk``
      - TT
@@ -310,17 +313,17 @@ ECO's layout.
      - 198.7
    * - ``clk``
      - FF
-     - 148.0
-     - 157.5
-     - 172.7
-     - 24.7
+     - 154.8
+     - 163.6
+     - 168.9
+     - 14.1
      - 158.9
    * - ``reg_clk``
      - SS
-     - 102.8
-     - 105.4
-     - 106.6
-     - 3.8
+     - 102.0
+     - 103.1
+     - 104.0
+     - 2.0
      - 105.2
    * - ``reg_clk``
      - TT
@@ -331,17 +334,20 @@ ECO's layout.
      - 73.8
    * - ``reg_clk``
      - FF
-     - 54.0
-     - 56.5
-     - 57.6
-     - 3.6
+     - 53.9
+     - 55.1
+     - 56.2
+     - 2.2
      - 56.4
 
-In the same run the sign-off read a ``clk`` skew of 35.9 ps, functional port
-registers at most 16.2 ps from the mean at SS, and a clock slew of at most
-28.0 ps at TT. The clock report puts the ``clk`` port registers within
-16.2 ps of the mean at SS and 11.9 ps at FF. The SRAM clock pins follow the
-register mean by 15.6 to 24.3 ps at SS and 6.4 to 12.3 ps at FF.
+In run ``final_7`` the clock report puts the ``clk`` port registers within
+10.3 ps of the mean at SS and 5.9 ps at FF, and the ``reg_clk`` port
+registers within 1.1 ps at both. Each SRAM clock pin is fed from the tree
+three levels above the leaf of its nearest register, so the SRAMs are clocked
+ahead of the register mean, by 63.3 to 68.9 ps at SS and 36.3 to 41.2 ps at
+FF. In run ``final_6`` the sign-off read a ``clk`` skew of 35.9 ps,
+functional port registers at most 16.2 ps from the mean at SS, and a clock
+slew of at most 28.0 ps at TT.
 
 The two clocks have no phase relation. Declare them asynchronous at the
 parent. Inside the block the only signals that cross are the register image
@@ -470,19 +476,28 @@ Timing figures of the block, functional mode unless stated:
      - +17.4 ps
      - +10.1 ps
      - ``final_6``
-   * - Setup and hold slack, timing-model sessions (no driving cells)
-     - +105.13 ps, +31.45 ps
+   * - Setup and hold slack, final layout stage
+     - +65.3 ps, +19.7 ps
      -
-     - +291.26 ps, +6.97 ps
-     - ``final_6``
+     - +237.5 ps, -2.7 ps
+     - ``final_7``
+   * - Setup and hold slack, timing-model sessions (no driving cells)
+     - +142.00 ps, +22.74 ps
+     -
+     - +286.86 ps, +1.21 ps
+     - ``final_7``
    * - Setup slack, shift mode, sign-off
      - +5.53 ns
      - +6.01 ns
      - +6.27 ns
      - ``final_6``
 
-Hold at FF has little margin left in the block. Time hold at FF at the
-parent with your drivers and clock arrival.
+The final layout stage times with the layout's own projection of sign-off,
+which reads hold at FF lower than the sign-off does (-2.1 ps against
++10.1 ps in run ``final_6``). In run ``final_7`` it reads
+-2.7 ps at FF, on a path inside ``u_analysis``. The block's hold repair
+leaves no margin, so hold at FF has little margin left in the block. Time
+hold at FF at the parent with your drivers and clock arrival.
 
 Prediction engine
 -----------------
@@ -527,10 +542,10 @@ stalls the source.
      - 6,960
      - ``final_6``
 
-In the workload run every CTU from the third on spends at least 99% of its
-budget. The scheduler's worst case, with all 256 pops expanded, lies
-above the link's 7,000 but under the target (*Kolkwitzia-PSE specification*,
-section Throughput).
+In the workload run of ``final_6`` every CTU from the third on spends at
+least 99% of its budget. The scheduler's worst case, with all 256 pops
+expanded, lies above the link's 7,000 but under the target
+(*Kolkwitzia-PSE specification*, section Throughput).
 
 Test
 ----
@@ -538,12 +553,15 @@ Test
 All flip-flops are scan flip-flops, on nine chains. Chains 0 to 7 hold the
 ``clk`` flip-flops, and chain 8 those of ``reg_clk``. No chain
 mixes clocks, and no chain ends on the first stage of a synchronizer. The
-chain order is written to ``scan_chains.tsv`` in the run folder. Only the
-layout netlist holds the chains. Use the netlist of the views for test,
+chains are stitched in the order of the clock tree, and that order is written
+to ``scan_chains_tree.tsv`` in the run folder. Each ``scan_out`` is driven
+from its chain's last flip-flop through a few buffers. Only the layout
+netlist holds the chains. Use the netlist of the views for test,
 not the synthesized one.
 
-Chains of run ``final_6``, as the project's scan-shift check shifted them
-through the final netlist:
+Chains of run ``final_7``, as the scan stage stitched them in tree order. The
+project's scan-shift check has not yet shifted them through the final netlist
+of this run:
 
 .. list-table::
    :header-rows: 1
@@ -552,17 +570,13 @@ through the final netlist:
      - Clock
      - Flip-flops
      - From ``scan_in`` to ``scan_out``
-   * - 0, 2, 5, 7
+   * - 0, 1, 3, 4, 5, 6, 7
      - ``clk``
-     - 1,939 each
+     - 1,931 each
      - inverting
-   * - 4
+   * - 2
      - ``clk``
-     - 1,937
-     - inverting
-   * - 1, 3, 6
-     - ``clk``
-     - 1,938 each
+     - 1,932
      - non-inverting
    * - 8
      - ``reg_clk``
@@ -570,7 +584,7 @@ through the final netlist:
      - non-inverting
 
 In the shift mode both clocks run at 100 MHz (10 ns) and ``scan_en`` is 1, so
-loading the longest chain takes 19.39 us. ``scan_en`` is left free in the
+loading the longest chain takes 19.32 us. ``scan_en`` is left free in the
 shift mode and timed there under its port budget of 3 ns, 30% of the shift
 period (setup slack +5.53 ns at SS, run ``final_6``). The layout's repairs
 time its buffer tree at the same budget and the shift period
@@ -607,14 +621,17 @@ These figures rest on estimates:
 - The parasitics come from the kit's one set of extraction rules, the same
   at all corners.
 
-These were not run on the views of run ``final_6``:
+These were not run on the layout of run ``final_7`` or its views:
 
+- The sign-off. Its run on a clean checkout of commit a1261cc was stopped
+  before it finished, so the power, the drop and the sign-off's slacks and
+  clock means given here are those of run ``final_6``.
+- The scan-shift simulation through every chain of the final netlist.
 - Routing at a parent level. The read-back places the block and connects a
   parent grid to its straps, but routes no parent wire to its pins or over
   it, and does not read the netlist, the parasitics or the block's SDC.
 - A typical-corner timing model, and any timing model of the shift mode.
-- Test pattern generation and fault coverage. Scan shift is simulated
-  through every chain, but no pattern set was generated.
+- Test pattern generation and fault coverage. No pattern set was generated.
 - Antenna checks, since the kit's LEFs have no antenna rules.
 - A dynamic drop analysis. Only the static drop was computed.
 
