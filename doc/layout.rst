@@ -54,7 +54,9 @@ and name the copy in ``PNR_NETLIST``.
      - Accumulator and SATD registers fixed in bit-ordered slices
    * - 6
      - ``6_global.tcl``
-     - Timing-driven global placement
+     - Timing-driven global placement, with its routability pass aimed at
+       80% of the routing capacity, so that the SATD adder columns leave
+       room for the repairs' later cells
    * - 6 (stitch)
      - ``scan_stitch.tcl``
      - Scan chains stitched by location, scan enable buffered

@@ -142,8 +142,10 @@ capacity.
 The register file's M4 pins stand three tracks apart, next to the macro's own
 M4 supply rails. M5 is blocked for 0.4 um outside its pin edge, so that the
 wires leave the pins on M4 and their vias stagger further out. Setup and hold
-are repaired once on the global routes, and the nets that the repair changed
-are routed again around the others. Overflow left after that stops the flow
+are repaired once on the global routes, on the paths that miss only, with a
+site kept free beside each hold cell, and the nets that the repair changed
+are routed again around the others. Without the free sites, the hold cells
+packed into the SATD adder columns closed one to three M2 edges there. Overflow left after that stops the flow
 before detailed routing. No second full route follows, because it loses the
 repaired nets' routes, and on the netlist of run ``final_6`` it once ended
 with 282 edges over capacity where the repair had left 10. Decaps and fillers
