@@ -1,5 +1,100 @@
-Kolkwitzia-PSE release 1.0
-==========================
+Kolkwitzia-PSE releases
+=======================
+
+Release 1.1
+-----------
+
+Release 1.1 is the block's first area and power recovery. It changes no
+target of the specification, no locked limit, no outline and no port budget,
+and it was made from commit aefc604. In a clean checkout of that commit
+with an empty build folder, ``make signoff`` rebuilt the layout (run
+``final_7``) and gave SIGNOFF PASS with the project's own checks, and
+``signoff run signoff/kpse.toml --release`` then passed with nothing open
+(run record *Hold buffers and repair area*, section Run final_7). Release
+1.0 stays buildable from its own commit, as the README says.
+
+What changed
+~~~~~~~~~~~~
+
+- The scan chains are stitched again once the clock tree stands, in the
+  tree's order, so that a shift hop seldom crosses clock branches that part
+  high in the tree (stage ``9_scan``, routing guide, section Scan chains).
+- The SRAMs are clocked ahead of their registers, far clock gate enables get
+  a buffer beside their drivers, and the repairs behind the tree and on the
+  global routes change only the cells of the paths that miss.
+- Hold is repaired with no margin, with the kit's delay cells, on the ends
+  that miss only.
+- The residual pins stand over their SATD input registers, every other SATD
+  tier runs east to west, and the placer aims the routing demand lower, so
+  global routing ends with no overflow and the second full route is gone
+  (run record *Residual pins and the SATD band*).
+- The decision unit keeps group fields for its five parent levels only; a
+  node at depth 5 has no children (verification guide).
+- The outline of release 1.0 is kept while the netlist changes, and the
+  build runs at 8 threads by default, the count at which the figures are
+  recorded.
+
+What was measured
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (``final_6``)
+     - Release 1.1 (``final_7``)
+   * - Hold buffers
+     - 11,199
+     - 806
+   * - Placed cells
+     - 72,969
+     - 60,117
+   * - Standard-cell area
+     - 11,602 um2
+     - 10,523 um2
+   * - Power at TT, steady state of the workload
+     - 60.9 mW
+     - 56.6 mW
+   * - Setup at SS
+     - +71.9 ps
+     - +80.1 ps
+   * - Hold at SS, FF
+     - +32.1 ps, +10.1 ps
+     - +27.2 ps, +7.1 ps
+   * - Static drop, VSS
+     - 1.82%
+     - 1.45%
+   * - Global routing overflow after repair
+     - 10
+     - 0
+   * - Synthesized cells
+     - 54,444
+     - 54,052
+   * - Die
+     - 25,545 um2
+     - 25,545 um2
+
+Hold ends and buffers by class are in the run record. The throughput
+(``bench_ctu_cycles`` 6,960) and the testbench are unchanged; the testbench
+files are those of release 1.0.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- No chip-level grid: the block's static drop (1.45%) leaves 1.55% of the 3%
+  to the chip, which must be shown at the chip level.
+- The parent-level read-back of the views passes on every port figure, but
+  routes no parent wire to the block's pins (run record *Parent-level
+  reading of the views*, section Run final_7).
+- At-speed capture and ATPG: scan shift is simulated through every chain in
+  its new order, and the functional mode times capture, but no pattern set
+  was generated.
+- No hold repair runs after routing. The flow's own final reading of hold at
+  FF is -11.5 ps where sign-off reads +7.1 ps (run record *Hold buffers and
+  repair area*).
+
+Release 1.0
+-----------
 
 Release 1.0 is the signed-off layout of ``kpse`` and the files that rebuild
 it: the RTL, the testbench and reference model, the constraints by mode, and
@@ -13,7 +108,7 @@ cut* and *Release run 1.0*). Later commits change documents and run records
 only, and later design changes come as jobs of their own.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -42,14 +137,14 @@ The views (GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC) are built by
 they contain and how the chip reads them.
 
 Figures
--------
+~~~~~~~
 
 The figures of run ``final_6`` are in the README's table and in
 ``runs/signoff.csv``. The throughput is 6,960 cycles a CTU with every CTU of
 the workload spending at least 99% of its sample budget, against 8,000.
 
 Estimates
----------
+~~~~~~~~~
 
 - The SRAMs have typical-only timing views, to which the constraints add a
   10% derate; every path through them, and the power and drop that count
@@ -62,7 +157,7 @@ Estimates
   at the typical corner.
 
 Not run
--------
+~~~~~~~
 
 - No chip-level grid: the block's static drop (1.82%) leaves 1.18% of the 3%
   to the chip, which must be shown at the chip level.

@@ -98,9 +98,11 @@ Timing repair
 -------------
 
 Behind the tree the layout constraints are read again, so that the port
-budgets count from the mean clock arrival of the built tree. No end misses
-setup there, and setup repair only changes the cells of paths that nearly
-miss. Hold is repaired at both corners with no margin, because the repairs
+budgets count from the mean clock arrival of the built tree. Setup misses
+there at a few ends by tens of picoseconds at most (3 ends and 21.5 ps on
+run ``final_7``, against 6 ends and 475 ps on ``final_6``), and setup repair
+only changes the cells of the paths that miss (17 cells on ``final_7``,
+where sizing the whole design had changed 3,711). Hold is repaired at both corners with no margin, because the repairs
 already time hold as sign-off will, including the early edges that switching
 neighbours hasten. With a 5 ps margin, 2,281 of the 6,437 hold ends after
 the tree of run ``final_6`` met hold and missed only the margin. Only the

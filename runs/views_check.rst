@@ -297,6 +297,25 @@ port figure agrees within 5 ps or its accepted bound but the early output
 of ``scan_out[8]`` at SS, 5.1 ps earlier in the model (416.2 against
 421.2 ps).
 
+Run final_7
+-----------
+
+The views of run ``final_7`` (commit a1261cc, the layout of release 1.1)
+pass the check. The abstract and the parent's layout pass as before, and
+every port figure agrees with the flat layout within 5 ps or its accepted
+bound. The largest difference is 1.8 ps, the early output of the ``src``
+group at SS (399.8 against 401.6 ps). The scan outputs agree within 1.5 ps:
+since the scan order stage, each is driven from its chain's last flop
+through a chain of buffers (run record *Hold buffers and repair area*), so
+the path that gave the 5.1 ps of ``scan_out[8]`` on ``final_6`` is gone. Its
+cause on that path was not found. ``make test-views-check`` passed its five
+cases on these views::
+
+   ports: slow scan early out 355.0 359.5 356.5
+   ports: fast scan early out 205.3 206.5 206.1
+   ports: passed
+   views check passed
+
 What the check accepts
 ----------------------
 
