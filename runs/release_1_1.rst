@@ -228,6 +228,18 @@ of release 1.0 instead.
      - 6,960
      - 6,960
 
+The hold figures come from ``make hold-report`` on the main build folder,
+whose layout is the clean checkout's, stage by stage (``HOLD_STAGE=9_scan``
+for the ends, ``HOLD_STAGE=15_eco`` for the buffers)::
+
+   hold buffers 806
+   hold buffers port 288
+   hold buffers scan 35
+   hold buffers functional 483
+
+.. image:: ../doc/layout.png
+   :alt: Placement of run final_7
+
 The 11,199 hold buffers fell to 806, and the placed cells by 12,852, more
 than the 10,393 buffers removed; the standard-cell area fell by 1,079 um2,
 against about 850 um2 of hold buffers removed. Power fell by 4.3 mW: the
