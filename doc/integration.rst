@@ -1,7 +1,7 @@
 Kolkwitzia-PSE integration notes
 ================================
 
-``kpse`` is delivered as one hard macro in ASAP7, 200.016 x 127.44 um, with
+``kpse`` is delivered as one hard macro in ASAP7, 200.448 x 127.44 um, with
 two clocks (``clk`` at 1.0 GHz and ``reg_clk`` at 200 MHz), one supply pair
 on M9 and 451 signal pins on its four edges. It takes CTUs from the source,
 sends prediction requests, takes the residuals back and sends the chosen
@@ -10,18 +10,17 @@ protocols are given in *Kolkwitzia-PSE interface* and the rules of the
 search in *Kolkwitzia-PSE specification*. This guide gives what you need to
 place, supply, clock, time and test the macro in the chip.
 
-The figures come from run ``final_7``, built from a clean checkout of commit
-a1261cc. The sign-off of that run did not finish, so the figures that only
-the sign-off gives (power, drop, the sign-off's slacks and clock means and
-the workload's cycles) are still those of run ``final_6``. Each figure table
-names its run.
+The figures come from run ``final_7``, commit aefc604, the layout of
+release 1.1. It was built from a clean checkout of that commit, and the
+sign-off and the project's own checks passed on it. Each figure table names
+its run.
 
 Hand-off views
 --------------
 
 ``make gds views`` builds the layout and the views of the routed block from
-the committed files. The views of run ``final_7`` were built from commit
-a1261cc, on the layout of that run.
+the committed files. The views described here were built with the files of
+commit aefc604 on the layout of run ``final_7``.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +73,7 @@ the carry-to-sum arc of a full adder, so a model is optimistic on a pin whose
 worst path takes such an arc. In run ``final_3`` this made ``tree_tready``
 need about 28 ps more setup at SS at the pin than the slow model stated. In
 run ``final_7`` the slow model and the flat timing give that setup within
-0.3 ps of each other (109.5 ps and 109.2 ps), and the views check below finds
+0.4 ps of each other (123.7 ps and 123.3 ps), and the views check below finds
 every other port within its tolerance, so these models need no added margin.
 
 The netlist and the parasitics let you time the block flat. In that case read
@@ -89,11 +88,11 @@ port comparison pass. The block is placed on the parent's site grid, no
 parent cell or supply shape enters the keep-out, and V9 cuts from the parent
 grid reach all nine M9 pins of each supply net. The port comparison of model
 against flat timing agrees within its 5 ps tolerance at SS and FF on every
-figure. The largest difference is 3.0 ps, on the early output of
-``scan_out[8]`` at SS (model 522.51 ps, flat 525.55 ps). The check still
-accepts the setup of ``tree_tready`` at SS up to 30 ps for the reason given
-above, which this run did not need. The run record *Parent-level reading of
-the views* describes the check.
+figure. The largest difference is 2.1 ps, on the setup of ``scan_in[8]``
+at SS (model 96.06 ps, flat 98.21 ps). The check still accepts the setup of
+``tree_tready`` at SS up to 30 ps for the reason given above, which this run
+did not need. The run record *Parent-level reading of the views* describes
+the check.
 
 Outline and keep-out
 --------------------
@@ -119,17 +118,18 @@ of the die:
    * - Item
      - Value
    * - Die (LEF size)
-     - 200.016 x 127.44, 25,490 um2
+     - 200.448 x 127.44, 25,545 um2
    * - Core
-     - 195.696 x 122.31, 1.600:1, from (2.16, 2.97)
+     - 196.128 x 122.58, 1.600:1, from (2.16, 2.70)
    * - Keep-out, blockages
-     - 24.3 square, (173.556, 100.98) to (197.856, 125.28)
+     - 24.3 square, (173.988, 100.98) to (198.288, 125.28)
    * - Keep-out, open in the LEF
-     - (173.556, 100.98) to (200.016, 127.44)
-   * - Utilization after detailed placement
-     - 52.74% of the core (cells, taps and SRAMs)
+     - (173.988, 100.98) to (200.448, 127.44)
+   * - Utilization
+     - 52.51% of the core's 24,041 um2 at the floorplan (cells, taps and
+       SRAMs), 60.0% on the final layout as the sign-off counts it
    * - Cells, placed
-     - 61,025 (54,057 from synthesis, then the clock trees, buffers and
+     - 60,117 (54,057 from synthesis, then the clock trees, buffers and
        taps), 15,667 flip-flops
    * - Keep-out contents
      - no cell, no pin and no M1 to M7 shape
@@ -185,8 +185,8 @@ a track. No pin lies beside the keep-out.
      - 2
 
 The residual pins stand over the block's input registers of the residual
-link, two or three M5 tracks apart (0.096 or 0.144 um), from x = 100.092 to
-126.780 um in run ``final_7``.
+link, two or three M5 tracks apart (0.096 or 0.144 um), from x = 100.284 to
+127.068 um in run ``final_7``.
 
 Place the source and the register host to the west, the prediction engine to
 the south and the consumer of the tree to the east, and the wires to them
@@ -207,10 +207,10 @@ an M8 and M9 mesh, and the M9 straps of the mesh are the pins.
      - Position (um)
    * - ``VDD``
      - 9 vertical M9 straps, 1.6 um wide, 21.6 um apart
-     - x from 10.0 to 184.4, y from 2.961 to 125.289
+     - x from 10.0 to 184.4, y from 2.691 to 125.289
    * - ``VSS``
      - 9 vertical M9 straps, 1.6 um wide, 21.6 um apart
-     - x from 20.8 to 195.2, y from 2.961 to 125.289
+     - x from 20.8 to 195.2, y from 2.691 to 125.289
 
 Connect the chip's grid to all nine straps of each net, at several points
 along each strap, from the layer above through V9 vias. The LEF obstructs M9
@@ -233,22 +233,22 @@ Static drop and power, sign-off at TT (0.7 V), functional mode:
      - Value
      - Run
    * - Power at 1.0 GHz
-     - 60.9 mW, of which the SRAMs 26.8 mW, the clock 8.1 mW and leakage
+     - 56.6 mW, of which the SRAMs 26.8 mW, the clock 7.3 mW and leakage
        0.7 mW
-     - ``final_6``
+     - ``final_7``
    * - Static drop, ``VSS``
-     - 1.82% (12.8 mV), at a buffer on the core's south edge
-     - ``final_6``
+     - 1.45% (10.1 mV), at a clock buffer on the core's south edge
+     - ``final_7``
    * - Static drop, ``VDD``
-     - 1.31% (9.2 mV), at the register file (``u_queue_mem.u_regfile``)
-     - ``final_6``
+     - 1.29% (9.1 mV), at the register file (``u_queue_mem.u_regfile``)
+     - ``final_7``
    * - Left for the chip's grid, ``VSS`` and ``VDD``
-     - 1.18% (8.2 mV) and 1.69% (11.8 mV)
-     - ``final_6``
+     - 1.55% (10.9 mV) and 1.71% (11.9 mV)
+     - ``final_7``
 
 Power and drop are averaged over the steady state of the testbench's workload
 run, from the third CTU's tree to the last (23,591 to 58,391 ns in run
-``final_6``). In that window every CTU spends at least 99% of its sample
+``final_7``). In that window every CTU spends at least 99% of its sample
 budget, at least 1,736 of its 1,750 units of 64 samples. The worst ``VSS``
 drop lies on the south edge, so give the straps a good connection near that
 edge.
@@ -268,12 +268,12 @@ Clocks
      - 1.0 ns
      - 10 ns
      - Everything but the register port, and all five SRAMs
-     - 3.24 fF, 3.70 fF
+     - 2.87 fF, 3.32 fF
    * - ``reg_clk``
      - 5.0 ns, asynchronous to ``clk``
      - 10 ns
      - Register port and register file
-     - 4.93 fF, 5.39 fF
+     - 4.92 fF, 5.38 fF
 
 Each clock has a tree of LVT buffers inside the block. The port budgets
 count from the mean clock arrival at the block's registers, and the port
@@ -284,8 +284,8 @@ models carry this delay in their arcs.
 
 Insertion from the pin to the registers, run ``final_7``. The clock report
 gives the earliest, mean and latest register. It was taken on the last
-routing stage, before the ECO stage. The last column gives the mean that the
-sign-off read on the ECO layout of run ``final_6``.
+routing stage, before the ECO stage, which changed nothing in this run. The
+last column gives the mean that the sign-off read.
 
 .. list-table::
    :header-rows: 1
@@ -296,58 +296,58 @@ sign-off read on the ECO layout of run ``final_6``.
      - Mean (ps)
      - Latest (ps)
      - Spread (ps)
-     - Mean at sign-off, ``final_6`` (ps)
+     - Mean at sign-off (ps)
    * - ``clk``
      - SS
-     - 266.7
-     - 278.1
-     - 287.9
-     - 21.2
-     - 270.2
+     - 268.5
+     - 279.3
+     - 288.8
+     - 20.3
+     - 281.3
    * - ``clk``
      - TT
      -
      -
      -
      -
-     - 198.7
+     - 207.4
    * - ``clk``
      - FF
-     - 154.8
-     - 163.6
-     - 168.9
-     - 14.1
-     - 158.9
+     - 157.8
+     - 164.8
+     - 170.2
+     - 12.4
+     - 166.2
    * - ``reg_clk``
      - SS
-     - 102.0
-     - 103.1
-     - 104.0
-     - 2.0
-     - 105.2
+     - 103.4
+     - 103.8
+     - 104.3
+     - 0.9
+     - 103.5
    * - ``reg_clk``
      - TT
      -
      -
      -
      -
-     - 73.8
+     - 72.6
    * - ``reg_clk``
      - FF
-     - 53.9
-     - 55.1
-     - 56.2
-     - 2.2
+     - 54.5
+     - 55.6
      - 56.4
+     - 1.8
+     - 55.5
 
 In run ``final_7`` the clock report puts the ``clk`` port registers within
-10.3 ps of the mean at SS and 5.9 ps at FF, and the ``reg_clk`` port
-registers within 1.1 ps at both. Each SRAM clock pin is fed from the tree
-three levels above the leaf of its nearest register, so the SRAMs are clocked
-ahead of the register mean, by 63.3 to 68.9 ps at SS and 36.3 to 41.2 ps at
-FF. In run ``final_6`` the sign-off read a ``clk`` skew of 35.9 ps,
-functional port registers at most 16.2 ps from the mean at SS, and a clock
-slew of at most 28.0 ps at TT.
+9.9 ps of the mean at SS and 4.5 ps at FF, and the ``reg_clk`` port
+registers within 0.4 ps at SS and 1.0 ps at FF. Each SRAM clock pin is fed
+from the tree three levels above the leaf of its nearest register, so the
+SRAMs are clocked ahead of the register mean, by 55.7 to 93.7 ps at SS and
+34.4 to 57.4 ps at FF. The sign-off read a ``clk`` skew of 18.8 ps,
+functional port registers at most 8.4 ps from the mean at SS, and a clock
+slew of at most 34.0 ps at TT.
 
 The two clocks have no phase relation. Declare them asynchronous at the
 parent. Inside the block the only signals that cross are the register image
@@ -467,37 +467,40 @@ Timing figures of the block, functional mode unless stated:
      - FF
      - Run
    * - Setup slack, sign-off
-     - +71.9 ps
-     - +189.0 ps
-     - +243.5 ps
-     - ``final_6``
+     - +80.1 ps
+     - +182.7 ps
+     - +238.3 ps
+     - ``final_7``
    * - Hold slack, sign-off
-     - +32.1 ps
-     - +17.4 ps
-     - +10.1 ps
-     - ``final_6``
+     - +27.2 ps
+     - +14.0 ps
+     - +7.1 ps
+     - ``final_7``
    * - Setup and hold slack, final layout stage
-     - +65.3 ps, +19.7 ps
+     - +43.1 ps, -0.6 ps
      -
-     - +237.5 ps, -2.7 ps
+     - +237.6 ps, -11.5 ps
      - ``final_7``
    * - Setup and hold slack, timing-model sessions (no driving cells)
-     - +142.00 ps, +22.74 ps
+     - +118.29 ps, +14.36 ps
      -
-     - +286.86 ps, +1.21 ps
+     - +287.95 ps, -1.92 ps
      - ``final_7``
    * - Setup slack, shift mode, sign-off
-     - +5.53 ns
-     - +6.01 ns
-     - +6.27 ns
-     - ``final_6``
+     - +5.13 ns
+     - +5.72 ns
+     - +6.03 ns
+     - ``final_7``
 
 The final layout stage times with the layout's own projection of sign-off,
-which reads hold at FF lower than the sign-off does (-2.1 ps against
-+10.1 ps in run ``final_6``). In run ``final_7`` it reads
--2.7 ps at FF, on a path inside ``u_analysis``. The block's hold repair
-leaves no margin, so hold at FF has little margin left in the block. Time
-hold at FF at the parent with your drivers and clock arrival.
+which reads hold lower than the sign-off does. In run ``final_7`` it reads
+-11.5 ps at FF and -0.6 ps at SS, on a path through full adders inside
+``u_analysis``, where the sign-off reads no hold slack below +7.1 ps. The
+timing-model session at FF reads -1.92 ps on a similar path, and there,
+without driving cells, the write data of the register port (``reg_wdata``)
+misses hold by up to 0.66 ps. With the sign-off's drivers the worst hold at
+FF is +7.1 ps, on ``reg_wdata[12]``. Hold at FF has little margin left in
+the block, so time it at the parent with your drivers and clock arrival.
 
 Prediction engine
 -----------------
@@ -540,9 +543,9 @@ stalls the source.
      - specification
    * - Workload run (``bench_ctu_cycles``)
      - 6,960
-     - ``final_6``
+     - ``final_7``
 
-In the workload run of ``final_6`` every CTU from the third on spends at
+In the workload run of ``final_7`` every CTU from the third on spends at
 least 99% of its budget. The scheduler's worst case, with all 256 pops
 expanded, lies above the link's 7,000 but under the target
 (*Kolkwitzia-PSE specification*, section Throughput).
@@ -559,9 +562,8 @@ from its chain's last flip-flop through a few buffers. Only the layout
 netlist holds the chains. Use the netlist of the views for test,
 not the synthesized one.
 
-Chains of run ``final_7``, as the scan stage stitched them in tree order. The
-project's scan-shift check has not yet shifted them through the final netlist
-of this run:
+Chains of run ``final_7``, as the project's scan-shift check shifted them
+through the final netlist:
 
 .. list-table::
    :header-rows: 1
@@ -570,13 +572,17 @@ of this run:
      - Clock
      - Flip-flops
      - From ``scan_in`` to ``scan_out``
-   * - 0, 1, 3, 4, 5, 6, 7
+   * - 0
+     - ``clk``
+     - 1,930
+     - non-inverting
+   * - 1, 3, 4, 5, 6
      - ``clk``
      - 1,931 each
      - inverting
-   * - 2
+   * - 2, 7
      - ``clk``
-     - 1,932
+     - 1,932 each
      - non-inverting
    * - 8
      - ``reg_clk``
@@ -586,7 +592,7 @@ of this run:
 In the shift mode both clocks run at 100 MHz (10 ns) and ``scan_en`` is 1, so
 loading the longest chain takes 19.32 us. ``scan_en`` is left free in the
 shift mode and timed there under its port budget of 3 ns, 30% of the shift
-period (setup slack +5.53 ns at SS, run ``final_6``). The layout's repairs
+period (setup slack +5.13 ns at SS, run ``final_7``). The layout's repairs
 time its buffer tree at the same budget and the shift period
 (*Kolkwitzia-PSE clock tree and routing*, opening section). In the functional
 mode ``scan_en`` must be held at 0.
@@ -623,16 +629,13 @@ These figures rest on estimates:
 
 These were not run on the layout of run ``final_7`` or its views:
 
-- The sign-off. Its run on a clean checkout of commit a1261cc was stopped
-  before it finished, so the power, the drop and the sign-off's slacks and
-  clock means given here are those of run ``final_6``.
-- The scan-shift simulation through every chain of the final netlist.
 - Routing at a parent level. The read-back places the block and connects a
   parent grid to its straps, but routes no parent wire to its pins or over
   it, and does not read the netlist, the parasitics or the block's SDC.
 - A typical-corner timing model, and any timing model of the shift mode.
-- Test pattern generation and fault coverage. No pattern set was generated.
+- Test pattern generation and fault coverage. Scan shift is simulated
+  through every chain, but no pattern set was generated.
 - Antenna checks, since the kit's LEFs have no antenna rules.
 - A dynamic drop analysis. Only the static drop was computed.
 
-Release 1.0 is described in *Kolkwitzia-PSE release 1.0*.
+The release is described in *Kolkwitzia-PSE releases*, section Release 1.1.
