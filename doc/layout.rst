@@ -73,8 +73,10 @@ and name the copy in ``PNR_NETLIST``.
 Core and macros
 ---------------
 
-The core was sized so that cells, taps and macros fill 53% of it, the share
-that sign-off reports as utilization. The floorplan stage adds the cell and
+The core was sized so that the netlist's cells, the taps and the macros fill
+53% of it, the starting utilization that the floorplan check measures. The
+sign-off's own utilization figure is taken on the final layout, with the
+clock trees and repairs, and reads higher (60.0% on run ``final_7``). The floorplan stage adds the cell and
 macro areas of the netlist, estimates the taps, and makes the core 1.6 times
 as wide as it is tall. Since release 1.0 the outline stays as that release
 drew it, 196.128 by 122.58 um (``core_size`` in ``flow/settings.tcl``), so
