@@ -23,10 +23,11 @@ edge up to y = 37.6 um::
 
 After repair ten edges were left, nine of them vertical, in the upper half
 of the SATD band (x = 135.7 to 150.5 um, y = 21.1 to 32.5 um). The densest
-place was by the residual pins, where the bus lands on its registers::
+place was by the residual pins, where the bus lands on its registers: the
+router found 7% of the die asking for more than detailed routing can fill,
+up to 135% near (123.1, 6.8) um::
 
    Total          3865401        906172           23.44%             1 /  3 / 10
-   [WARNING GRT-9012] 7% of the die asks for more than detailed routing can fill, up to 135% near (123.1, 6.8) um.
 
 The overflowing M2 edges lie inside the SATD register columns at x = 143.9
 to 149.0 um. A column holds a scan flip-flop in every row of its height,
@@ -158,9 +159,11 @@ The first routes of ``main`` against ``base``::
 
 and after repair::
 
-   base  [INFO GRT-9011] Tightest area (123.1, 6.8) (125.4, 9.1) um: 135% of what detailed routing can fill; 6.9% of the die is above 100%.
    main  Total          3864180        736639           19.06%             0 /  0 /  0
-   main  [INFO GRT-9011] Tightest area (122.0, 5.7) (124.3, 8.0) um: 129% of what detailed routing can fill; 2.3% of the die is above 100%.
+
+The tightest gcells after repair read 135% of what detailed routing can fill
+on ``base``, at (123.1, 6.8) to (125.4, 9.1) um with 6.9% of the die above
+100%, and 129% on ``main``, at (122.0, 5.7) to (124.3, 8.0) um with 2.3%.
 
 The tightest area is still at the east end of the input columns, where the
 input buffers and the hold buffers of the residual ports sit beside their
