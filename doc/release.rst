@@ -74,7 +74,8 @@ What was measured
      - 25,545 um2
      - 25,545 um2
 
-Hold ends and buffers by class are in the run record. The throughput
+Hold ends and buffers by class are in the run record; the recorded figures
+are in ``runs/signoff.csv``. The throughput
 (``bench_ctu_cycles`` 6,960) and the testbench are unchanged; the testbench
 files are those of release 1.0.
 
@@ -139,9 +140,11 @@ they contain and how the chip reads them.
 Figures
 ~~~~~~~
 
-The figures of run ``final_6`` are in the README's table and in
-``runs/signoff.csv``. The throughput is 6,960 cycles a CTU with every CTU of
-the workload spending at least 99% of its sample budget, against 8,000.
+The figures of run ``final_6`` are in the README's table. They were
+recorded in ``runs/signoff.csv`` until release 1.1 recorded its own; the
+file at commit 536e531 holds them. The throughput is 6,960 cycles a CTU,
+with every CTU of the workload spending at least 99% of its sample budget,
+against 8,000.
 
 Estimates
 ~~~~~~~~~

@@ -247,6 +247,16 @@ hold buffers took 1.1 mW in ``final_6`` and the rest comes from the smaller
 clock load and repair. The figures were recorded in ``runs/signoff.csv``.
 
 
+Release run
+-----------
+
+In the same checkout, with the figures just recorded, ``signoff run
+signoff/kpse.toml --release`` passed with nothing open::
+
+   PASS  faults       10 of 10 items passed, 227 s
+   PASS  record       32 of 32 items passed, 0 s
+   SIGNOFF PASS kpse: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 What was not run
 ----------------
 

@@ -50,3 +50,4 @@ release_1_0,2026-12-21,4b1d6b0,sign-off (release),5,73550,11623.9,96.4,0.0,10.3,
 final_6,2026-12-21,536e531,ECO (routed),5,72969,11602.2,71.9,0.0,10.1,10,0,"scheduler cuts without holding its pops; global route keeps a first repair within the limit (10 edges; a second round had left 282); SIGNOFF PASS, 29 checks with ten planted faults; setup +71.9 ps SS, hold +10.1 ps FF; IR 1.82% VSS (signoff_4.rst)"
 t1,2026-12-21,67d9b9c,sign-off (trial),5,63154,10793.0,87.3,0.0,6.0,23,0,"final_6's netlist with the scan order stage, delay cells for hold, no margin, SRAM clocks ahead and enable buffers; hold buffers 11,199 to 1,201; SIGNOFF FAIL on the record alone (cell area); 60.0 mW (release_1_1.rst)"
 final_7,2026-12-21,aefc604,ECO (routed),5,60117,10523.1,80.1,0.0,7.1,0,0,"release 1.1: chains in clock tree order, 806 hold buffers, residual pins over their registers, decision unit without depth-5 group fields, outline of 1.0 kept; no overflow; SIGNOFF PASS, 29 checks with ten planted faults, recorded; 56.6 mW; IR 1.45% VSS (release_1_1.rst)"
+release_1_1,2026-12-21,aefc604,sign-off (release),5,60117,10523.1,80.1,0.0,7.1,0,0,"signoff --release on the checkout of final_7 after recording: SIGNOFF PASS, 30 checks, record 32 of 32 within 2%, faults 10 of 10 (release_1_1.rst)"

@@ -1,5 +1,9 @@
 # Kolkwitzia-PSE
 
+**Release 1.1 is released** from commit aefc604 (run `final_7`, SIGNOFF
+PASS and the release run passed); release 1.0 (commit 536e531) stays
+buildable. The Status section gives both side by side.
+
 Kolkwitzia-PSE (`kpse`) is the coding-tree partition search engine of a
 low-latency VVC encoder, built as one ASAP7 hard macro at 1.0 GHz. It takes
 128x128 luma CTUs as an AXI4-Stream, analyses them into 8x8 statistics in two
@@ -19,11 +23,11 @@ the keep-out at the north-east corner.
 
 ## Status
 
-**Release 1.1: @STATUS11@** from commit aefc604. In a clean checkout of
+**Release 1.1: released** from commit aefc604. In a clean checkout of
 that commit with an empty build folder, `make signoff` gave **SIGNOFF PASS**
 (run `final_7`: 29 checks in the `func` and `shift` modes at SS, TT and
 FF, with the lock, the outline goal of the locked limits and all ten planted
-faults) and the project's own checks passed. @RELEASE_SENTENCE@ No item is
+faults) and the project's own checks passed. `signoff run signoff/kpse.toml --release` then passed with nothing open (30 checks, record 32 of 32 within 2%). No item is
 pending: the project has no `signoff/pending` file. Release 1.1 recovers
 hold buffers and repair area: the scan chains follow the clock tree, hold is
 padded with delay cells on the ends that miss, the SRAMs are clocked ahead
