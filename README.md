@@ -27,8 +27,10 @@ the keep-out at the north-east corner.
 that commit with an empty build folder, `make signoff` gave **SIGNOFF PASS**
 (run `final_7`: 29 checks in the `func` and `shift` modes at SS, TT and
 FF, with the lock, the outline goal of the locked limits and all ten planted
-faults) and the project's own checks passed. `signoff run signoff/kpse.toml --release` then passed with nothing open (30 checks, record 32 of 32 within 2%). No item is
-pending: the project has no `signoff/pending` file. Release 1.1 recovers
+faults) and the project's own checks passed. `signoff run
+signoff/kpse.toml --release` then passed with nothing open (30 checks,
+record 32 of 32 within 2%). No item is pending: the project has no
+`signoff/pending` file. Release 1.1 recovers
 hold buffers and repair area: the scan chains follow the clock tree, hold is
 padded with delay cells on the ends that miss, the SRAMs are clocked ahead
 of their registers, global routing closes with no overflow, and the decision
