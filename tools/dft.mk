@@ -6,7 +6,7 @@
 DFT_OUT ?= $(BUILD)/dft
 DFT_RUN ?= $(BUILD)/pnr/main
 DFT_CHAINS ?= $(if $(wildcard $(DFT_RUN)/14_final.def),$(DFT_RUN)/scan_chains_tree.tsv,$(DFT_RUN)/scan_chains.tsv)
-DFT_NETLIST ?= $(firstword $(wildcard $(DFT_RUN)/15_eco.v) $(DFT_RUN)/6_stitch.v)
+DFT_NETLIST ?= $(firstword $(wildcard $(DFT_RUN)/16_hold.v $(DFT_RUN)/15_eco.v) $(DFT_RUN)/6_stitch.v)
 DFT_DEF ?= $(firstword $(wildcard $(DFT_RUN)/14_final.def) $(wildcard $(DFT_RUN)/8_detail.def) $(DFT_RUN)/6_stitch.def)
 DFT_CUT_CHAIN ?= 3
 XCHECK_NETLIST ?= $(BUILD)/synth/kpse.v

@@ -61,7 +61,7 @@ eqcheck: $(EQCHECK_NETLIST)
 # The newest netlist of the layout, proved against the RTL and stages of the
 # synthesized netlist that the floorplan read, found by its checksum
 PNR_RUN ?= $(BUILD)/pnr/main
-EQCHECK_PLACED ?= $(firstword $(wildcard $(PNR_RUN)/15_eco.v) $(PNR_RUN)/8_detail.v)
+EQCHECK_PLACED ?= $(firstword $(wildcard $(PNR_RUN)/16_hold.v $(PNR_RUN)/15_eco.v) $(PNR_RUN)/8_detail.v)
 
 .PHONY: eqcheck-place
 eqcheck-place:

@@ -15,7 +15,7 @@ $(call pnr_sum,$(1),$(2))
 $(PNR_RUN)/$(1).odb: $(PNR_RUN)/$(1).sum
 	@echo "pnr: $(1) in $(PNR_RUN), log in $(PNR_RUN)/$(1).log"
 	$(LAYPNR) -exit flow/$(1).tcl > $(PNR_RUN)/$(1).log 2>&1 || { rm -f $$@; tail -30 $(PNR_RUN)/$(1).log; exit 1; }
-	@grep -E '^(tree|scan|slack|timing|route|antenna|fill|final|Design area)' $(PNR_RUN)/$(1).log || true
+	@grep -E '^(tree|scan|slack|timing|route|antenna|fill|hold|final|Design area)' $(PNR_RUN)/$(1).log || true
 endef
 
 $(eval $(call route_stage,9_cts,flow/9_cts.tcl $(ROUTE_COMMON) $(PNR_RUN)/8_detail.odb $(ROUTE_SDC) $(call pnr_hook,cts)))
@@ -26,6 +26,7 @@ $(eval $(call route_stage,12_fill,flow/12_fill.tcl $(ROUTE_COMMON) $(PNR_RUN)/11
 $(eval $(call route_stage,13_droute,flow/13_droute.tcl $(ROUTE_COMMON) $(PNR_RUN)/12_fill.odb $(ROUTE_SDC) $(call pnr_hook,detail_route)))
 $(eval $(call route_stage,14_final,flow/14_final.tcl $(ROUTE_COMMON) $(PNR_RUN)/13_droute.odb $(ROUTE_SDC) $(call pnr_hook,final)))
 $(eval $(call route_stage,15_eco,flow/15_eco.tcl $(ROUTE_COMMON) $(PNR_RUN)/14_final.odb $(ROUTE_SDC)))
+$(eval $(call route_stage,16_hold,flow/16_hold.tcl $(ROUTE_COMMON) $(PNR_RUN)/15_eco.odb $(ROUTE_SDC) $(call pnr_hook,routed_hold)))
 
 # The clock report reads estimated wires up to global routing and the final
 # stage's extracted ones after it.
@@ -43,15 +44,15 @@ $(PNR_RUN)/reports/clock_$(CLOCK_STAGE).txt: $(PNR_RUN)/clock_$(CLOCK_STAGE).sum
 HOLD_STAGE ?= 9_scan
 $(PNR_RUN)/reports/hold_$(HOLD_STAGE).txt: $(PNR_RUN)/$(HOLD_STAGE).odb flow/report_hold.tcl $(ROUTE_COMMON) $(ROUTE_SDC)
 	@echo "pnr: hold ends of $(HOLD_STAGE), log in $(PNR_RUN)/hold_$(HOLD_STAGE).log"
-	HOLD_STAGE=$(HOLD_STAGE) HOLD_WIRES=$(if $(filter 14_final 15_eco,$(HOLD_STAGE)),$(PNR_RUN)/$(HOLD_STAGE).spef,placement) \
+	HOLD_STAGE=$(HOLD_STAGE) HOLD_WIRES=$(if $(filter 14_final 15_eco 16_hold,$(HOLD_STAGE)),$(PNR_RUN)/$(HOLD_STAGE).spef,placement) \
 	  $(LAYPNR) -exit flow/report_hold.tcl > $(PNR_RUN)/hold_$(HOLD_STAGE).log 2>&1 \
 	  || { rm -f $@; tail -5 $(PNR_RUN)/hold_$(HOLD_STAGE).log; exit 1; }
 	@cat $@
 
 # hand-off: the final database's DEF where sign-off reads it
-$(PNR_FINAL)/final.def: $(PNR_RUN)/15_eco.odb
-	cp $(PNR_RUN)/15_eco.def $@
-	cp $(PNR_RUN)/15_eco.odb $(PNR_FINAL)/final.odb
+$(PNR_FINAL)/final.def: $(PNR_RUN)/16_hold.odb
+	cp $(PNR_RUN)/16_hold.def $@
+	cp $(PNR_RUN)/16_hold.odb $(PNR_FINAL)/final.odb
 
 $(PNR_FINAL)/final.gds: $(PNR_FINAL)/final.def scripts/merge_gds.py flow/settings.tcl
 	@echo "gds: merging $< with the cell layouts, log in $(PNR_FINAL)/final_gds.log"
@@ -72,7 +73,7 @@ $(PNR_VIEWS)/kpse_%.lib: $(PNR_FINAL)/final.def flow/views.tcl $(ROUTE_COMMON) $
 	VIEW_KIND=timing VIEW_CORNER=$* $(LAYPNR) -exit flow/views.tcl > $(PNR_VIEWS)/timing_$*.log 2>&1 || { tail -20 $(PNR_VIEWS)/timing_$*.log; exit 1; }
 	@grep -E '^view' $(PNR_VIEWS)/timing_$*.log
 
-.PHONY: hold-report cts scan-order cts-repair global-route fill detail-route final-stage clock-report route gds lef lib views check-keepout
+.PHONY: hold-report cts scan-order cts-repair global-route fill detail-route final-stage hold-repair clock-report route gds lef lib views check-keepout
 cts: $(PNR_RUN)/9_cts.odb
 scan-order: $(PNR_RUN)/9_scan.odb
 cts-repair: $(PNR_RUN)/10_timing.odb
@@ -80,6 +81,7 @@ global-route: $(PNR_RUN)/11_groute.odb
 fill: $(PNR_RUN)/12_fill.odb
 detail-route: $(PNR_RUN)/13_droute.odb
 final-stage: $(PNR_RUN)/14_final.odb
+hold-repair: $(PNR_RUN)/16_hold.odb
 clock-report: $(PNR_RUN)/reports/clock_$(CLOCK_STAGE).txt
 hold-report: $(PNR_RUN)/reports/hold_$(HOLD_STAGE).txt
 route: $(PNR_FINAL)/final.def
