@@ -26,12 +26,6 @@ proc report_hold_ends {label} {
   }
 }
 
-# Pad hold to 3.2 ps on the flow's own reading rather than to 0. Over every
-# hold end of the routed layout of release 1.1 (run final_7), sign-off read
-# at least 3.9 ps more than this reading at FF, so the margin keeps
-# sign-off's fast-corner hold at 7.1 ps or more.
-set hold_margin 3.2
-
 # note every instance, so that the nets of added, resized or moved cells
 # can be found after the repair
 set before [dict create]
@@ -60,13 +54,20 @@ set_dont_use $repair_dont_use
 # are only seen there. Wires are extracted, and estimated for new nets.
 set_route_parasitics
 read_extracted_wires $run_dir/15_eco.spef
+set hold_margin 0
 read_mode_constraints $sdc_layout
 report_hold_ends "layout constraints before"
 repair_hold
+
+# Pad the functional ends to 3.2 ps rather than to 0. Over every hold end
+# of the routed layout of release 1.1 (run final_7), sign-off read at least
+# 3.9 ps more than this reading at FF, so the margin keeps sign-off's
+# fast-corner hold at 7.1 ps or more.
+set hold_margin 3.2
 read_mode_constraints $sdc_func
-report_hold_ends "functional constraints after the first repair"
+report_hold_ends "functional constraints before"
 repair_hold
-report_hold_ends "functional constraints after both repairs"
+report_hold_ends "functional constraints after the repairs"
 
 detailed_placement
 foreach inst $locked {
