@@ -1,10 +1,11 @@
 Kolkwitzia-PSE clock tree and routing
 =====================================
 
-The placed design of ``kpse`` is finished in seven more stages: the clock
+The placed design of ``kpse`` is finished in nine more stages: the clock
 trees, the scan chains in tree order, timing repair behind them, global
-routing with its repair, filler, detailed routing and the final database.
-Each stage is a Tcl script in ``flow/`` (``9_cts.tcl`` to ``14_final.tcl``) that reads the database of the
+routing with its repair, filler, detailed routing, the final database, a
+slew repair on the extracted wires and a hold repair on them.
+Each stage is a Tcl script in ``flow/`` (``9_cts.tcl`` to ``16_hold.tcl``) that reads the database of the
 stage before and saves its own, with a DEF beside it. Their settings stand in
 ``flow/route_settings.tcl``, after those of the placement stages. Every stage
 loads the slow (SS) and the fast (FF) Liberty as two corners and times the
@@ -110,8 +111,8 @@ ends that miss are padded, and the padding uses the kit's delay cells
 (``HB1xp67`` to ``HB4xp67``, RVT), which give about twice a buffer's delay
 for the same area. The other repairs keep them out, for their slow edges.
 ``make hold-report HOLD_STAGE=9_scan`` lists the hold ends that the repair
-meets, by class, and ``HOLD_STAGE=15_eco`` those left on the extracted
-wires, with the hold buffers of that stage.
+meets, by class, and ``HOLD_STAGE=16_hold`` those left on the extracted
+wires of the final layout, with the hold buffers of that stage.
 
 Routing
 -------
@@ -155,6 +156,64 @@ go into the rows before detailed routing, because the decaps carry M1 shapes
 of their own. The kit's LEFs hold no antenna rules and no diode cell, so the
 antenna checks count nothing and nothing is repaired.
 
+Hold on the routed wires
+------------------------
+
+Stage ``16_hold`` (``make hold-repair``) repairs hold once more on the
+routed database, at both corners, because the readings on the extracted
+wires differ from those that the earlier repairs met. It reads the database
+and the SPEF of ``15_eco``, takes the fillers out and locks every placed
+cell, so that only the new cells are placed. Fixed cells, the spare cells
+among them, stay where they are, and the stage stops with an error if any
+instance named ``spare_*`` has changed. It pads hold first under the layout
+constraints, which show the shift paths through the free ``scan_en``, to no
+margin, and then under the functional ones to a margin of 3.2 ps. It then
+routes the nets of every added or
+changed cell again around the others, puts the fillers back, extracts the
+wires afresh and writes the timing under the functional constraints to
+``reports/hold_timing.rpt`` and ``reports/hold_summary.txt``.
+
+The second pass is needed because the router times some full adders faster
+in the functional mode than in the layout mode. In the analysis unit's
+squares and the SATD sums, the inputs of the first full adders come
+straight from registers that one clock edge launches, within 4.5 ps of each
+other on the worst path. The router takes such inputs as switching together
+and shortens the adders' arcs by 10 to 22 ps each, some of them below zero,
+while sign-off times each input alone. On release 1.1's
+layout (run ``final_7``) the worst of these ends read -11.5 ps at FF in the
+final stage, +23.8 ps under the layout constraints and +57.0 ps in
+sign-off, so none of the repairs before had padded them.
+
+Everywhere else the flow reads hold lower than sign-off does, because its
+timing charges the early edges that switching neighbours hasten and
+sign-off's does not. Over every hold end of ``final_7``, sign-off read at
+least 3.9 ps more than the final stage at FF, and at least 3.3 ps more at
+SS. The functional ends are therefore padded to 3.2 ps on the flow's
+reading, so that sign-off's hold at FF comes to no less than 3.2 + 3.9 =
+7.1 ps, the figure of release 1.1. With no margin only 8 ends are padded,
+but sign-off's worst end at FF stays at +7.08 ps. The layout constraints
+get no margin, because sign-off times the same scan and functional ends in
+its functional mode, where the margin already holds them. On the layout of
+``final_7`` the same margin there doubled the cells (132 in run ``hold_1``
+against 67 in ``hold_2``) for no gain at sign-off, which read +8.6 ps at FF
+on both. The run record *Hold after routing* gives the figures of both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin on the flow's reading
+     - Ends padded at FF, functional constraints (``final_7``)
+     - Sign-off's worst at FF, foreseen
+   * - 0 ps
+     - 8
+     - +7.08 ps, at an unpadded port
+   * - 2 ps
+     - 26
+     - +7.3 ps
+   * - 3.2 ps
+     - 64
+     - +8.3 ps
+
 Outputs
 -------
 
@@ -181,7 +240,11 @@ because extraction drops the router's patches from the database it reads.
    * - ``build/pnr/views/kpse_slow.spef``, ``kpse_fast.spef``
      - Parasitics, from the kit's one set of extraction rules
    * - ``PNR_RUN/reports/final_summary.txt``
-     - Cells, area, slacks at each corner, overflow and router violations
+     - Cells, area, slacks at each corner, overflow and router violations of
+       the final stage, before the repairs on the extracted wires
+   * - ``PNR_RUN/reports/hold_summary.txt``
+     - The same figures of the final layout, after the hold repair, with
+       the number of hold cells it added
 
 The GDS merge reads the DEF with the platform's technology file, naming each
 LEF by its full path, since the technology file's own LEF paths count from
