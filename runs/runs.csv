@@ -51,3 +51,5 @@ final_6,2026-12-21,536e531,ECO (routed),5,72969,11602.2,71.9,0.0,10.1,10,0,"sche
 t1,2026-12-21,67d9b9c,sign-off (trial),5,63154,10793.0,87.3,0.0,6.0,23,0,"final_6's netlist with the scan order stage, delay cells for hold, no margin, SRAM clocks ahead and enable buffers; hold buffers 11,199 to 1,201; SIGNOFF FAIL on the record alone (cell area); 60.0 mW (release_1_1.rst)"
 final_7,2026-12-21,aefc604,ECO (routed),5,60117,10523.1,80.1,0.0,7.1,0,0,"release 1.1: chains in clock tree order, 806 hold buffers, residual pins over their registers, decision unit without depth-5 group fields, outline of 1.0 kept; no overflow; SIGNOFF PASS, 29 checks with ten planted faults, recorded; 56.6 mW; IR 1.45% VSS (release_1_1.rst)"
 release_1_1,2026-12-21,aefc604,sign-off (release),5,60117,10523.1,80.1,0.0,7.1,0,0,"signoff --release on the checkout of final_7 after recording: SIGNOFF PASS, 30 checks, record 32 of 32 within 2%, faults 10 of 10 (release_1_1.rst)"
+hold_1,2026-12-21,54afaa6,sign-off (slack electrical routing),5,60249,10530.9,79.8,0.0,8.6,0,0,"final_7's database with hold repaired after routing to 3.2 ps under both constraint sets; 132 hold cells added; flow's final hold +3.6 / +22.0 ps at FF / SS (hold_after_route.rst)"
+hold_2,2026-12-21,5aad80e,sign-off (slack electrical routing),5,60184,10527.2,79.8,0.0,8.6,0,0,"as hold_1 with no margin under the layout constraints; 67 hold cells added, 873 in all; flow's final hold +3.3 / +21.7 ps at FF / SS (hold_after_route.rst)"
