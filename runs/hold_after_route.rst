@@ -197,9 +197,12 @@ What was not run
   inside the block (-1.92 ps on ``final_7``) is not checked on the new
   layout. The views' sessions turn the sign-off aim off but still take
   inputs as switching together.
-- No spare cells were in the database, so the stage's guard on ``spare_*``
-  instances (locked in place, an error if one changes) ran with nothing to
-  guard.
+- No spare cells were in the database. A copy of ``15_eco`` with two
+  inverters named ``spare_c00_inv_0`` (fixed) and ``spare_c00_inv_1``
+  (placed) in place of two decaps ran through the stage
+  (``build/pnr/spare_try``): both stayed where they were, and the same 67
+  cells were added. The stage's error for a spare that changes was not
+  exercised.
 - The 3.9 ps gap between the readings was measured on ``final_7`` alone. A
   layout whose gap is smaller at its worst ends would need the margin
   measured again.
