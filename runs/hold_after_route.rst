@@ -183,7 +183,7 @@ from +7.2 to +19.6 ps, and the worst adder end from +57.0 to +88.5 ps.
 The hold report classes a buffer by the cells around it, not by the end
 that it pads. It counts no new port buffer in either run, although port
 ends of ``u_regs`` (``wdata_q``, ``addr_q``, ``req_q``) were padded. Setup at SS is unchanged in the flow's reading, and sign-off's
-lost 0.3 ps.
+lost 0.3 ps. ``make check-keepout`` passed on the layout of ``hold_2``.
 
 What was not run
 ----------------
