@@ -1,7 +1,7 @@
 # Kolkwitzia-PSE detailed placement
 
 source [file join [file dirname [info script]] common.tcl]
-open_stage 7_repair
+open_stage 7_spares
 
 read_constraints $sdc_layout
 set_layer_parasitics

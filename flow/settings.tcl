@@ -93,6 +93,27 @@ set place_routing_target 0.8
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL
   DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R ICG*_ASAP7_75t_R DLL*_ASAP7_75t_R DHL*_ASAP7_75t_R}
 
+# spare cells
+# Cluster centres lie on a checkerboard whose pitch divides the core evenly
+# and is at most spare_pitch_um. Each centre covers a diamond of that
+# Manhattan radius, 15.2 um on this outline, so a cluster may stand up to
+# 4.8 um off its centre (beside a macro or the keep-out) and still serve
+# every point within 20 um.
+set spare_pitch_um 16
+set spare_functions {inv INVx1_ASAP7_75t_L 2 buf BUFx2_ASAP7_75t_L 1 nand2 NAND2x1_ASAP7_75t_R 1 nor2 NOR2x1_ASAP7_75t_R 1 and2 AND2x2_ASAP7_75t_R 1 or2 OR2x2_ASAP7_75t_R 1 aoi21 AOI21x1_ASAP7_75t_R 1 oai22 OAI22x1_ASAP7_75t_R 1 xor2 XOR2x2_ASAP7_75t_R 1 ao22 AO22x1_ASAP7_75t_R 1 fa FAx1_ASAP7_75t_R 1 ao32 AO32x1_ASAP7_75t_R 1 hb HB1xp67_ASAP7_75t_R 1}
+set spare_flop_master SDFHx1_ASAP7_75t_L
+set spare_gate_master ICGx1_ASAP7_75t_L
+set spare_gate_every 4
+set spare_tie_master TIELOx1_ASAP7_75t_R
+set spare_tie_fanout 12
+set spare_run_um 3.0
+# The repairs behind the tree pad the hold cells by a site on each side,
+# and the spare hb is one of them, so it is placed with that gap.
+set spare_padding_sites {hb 1}
+set spare_dense_share 0.60
+set spare_region_margin_um 4
+set spare_reach_um 19
+
 # placement checks, the flavour of every flip-flop, latch and clock gate
 set sequential_flavour_pattern {_ASAP7_75t_L$}
 
