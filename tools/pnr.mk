@@ -29,7 +29,7 @@ $(call pnr_sum,$(1),$(2))
 $(PNR_RUN)/$(1).odb: $(PNR_RUN)/$(1).sum
 	@echo "pnr: $(1) in $(PNR_RUN), log in $(PNR_RUN)/$(1).log"
 	$(LAYPNR) -exit $(firstword $(2)) > $(PNR_RUN)/$(1).log 2>&1 || { tail -30 $(PNR_RUN)/$(1).log; exit 1; }
-	@grep -E '^(netlist|core|macro|keep-out|pins|scan|slices|worst slack|tns|Design area)' $(PNR_RUN)/$(1).log || true
+	@grep -E '^(netlist|core|macro|keep-out|pins|scan|slices|worst slack|tns|Design area|spares: [0-9e])' $(PNR_RUN)/$(1).log || true
 endef
 
 pnr_hook = $(wildcard $(PNR_HOOKS)/$(1).tcl)
@@ -42,7 +42,8 @@ $(eval $(call pnr_stage,5_slices,flow/5_slices.tcl $(PNR_COMMON) $(PNR_RUN)/4_sc
 $(eval $(call pnr_stage,6_global,flow/6_global.tcl $(PNR_COMMON) $(PNR_RUN)/5_slices.odb $(PNR_SDC_LAYOUT) $(call pnr_hook,global_place)))
 $(eval $(call pnr_stage,6_stitch,flow/scan_stitch.tcl flow/scan_common.tcl $(PNR_COMMON) $(PNR_RUN)/6_global.odb))
 $(eval $(call pnr_stage,7_repair,flow/7_repair.tcl $(PNR_COMMON) $(PNR_RUN)/6_stitch.odb $(PNR_SDC_LAYOUT) $(call pnr_hook,repair)))
-$(eval $(call pnr_stage,8_detail,flow/8_detail.tcl $(PNR_COMMON) $(PNR_RUN)/7_repair.odb $(PNR_SDC_LAYOUT) $(call pnr_hook,detail_place)))
+$(eval $(call pnr_stage,7_spares,flow/7_spares.tcl $(PNR_COMMON) $(PNR_RUN)/7_repair.odb $(PNR_RUN)/slots.tsv))
+$(eval $(call pnr_stage,8_detail,flow/8_detail.tcl $(PNR_COMMON) $(PNR_RUN)/7_spares.odb $(PNR_SDC_LAYOUT) $(call pnr_hook,detail_place)))
 $(eval $(call pnr_sum,report_place,flow/report_place.tcl $(PNR_COMMON) $(PNR_RUN)/8_detail.odb $(PNR_SDC_FUNC) $(call pnr_hook,report)))
 
 # The report writes no database; its summary stands for it.
@@ -76,7 +77,7 @@ $(PNR_RUN)/reports/place_ir.txt: $(PNR_RUN)/report_ir.sum
 	$(LAYPNR) -exit flow/report_ir.tcl > $(PNR_RUN)/report_ir.log 2>&1 || { tail -30 $(PNR_RUN)/report_ir.log; exit 1; }
 	@cat $@
 
-.PHONY: pnr-always floorplan grid taps scan-swap slices global-place scan-stitch repair place pnr-report pnr-ir
+.PHONY: pnr-always floorplan grid taps scan-swap slices global-place scan-stitch repair spares place pnr-report pnr-ir
 .PHONY: pnr-picture check-floorplan check-slices check-place check-place-def test-pnr-checks
 pnr-always:
 
@@ -88,6 +89,7 @@ slices: $(PNR_RUN)/5_slices.odb
 global-place: $(PNR_RUN)/6_global.odb
 scan-stitch: $(PNR_RUN)/6_stitch.odb
 repair: $(PNR_RUN)/7_repair.odb
+spares: $(PNR_RUN)/7_spares.odb
 place: $(PNR_RUN)/8_detail.odb $(PNR_RUN)/reports/check_place.txt
 check-place: $(PNR_RUN)/reports/check_place.txt
 pnr-report: $(PNR_RUN)/reports/place_summary.txt
