@@ -32,6 +32,25 @@ foreach inst [$block getInsts] {
 }
 puts "tree: [dict size $sram_clocks] SRAMs taken off the clock"
 
+# Take the spare flip-flops and clock gates off the clock as well. Left on,
+# the lone sinks that the spare lattice scatters over the core made the
+# tree builder cluster its leaves smaller: clk took 1,110 buffers with them
+# and 812 without.
+set spare_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] == 0 || [[lindex [$net getBTerms] 0] getName] ne "clk"} {
+    error "tree: spare [$inst getName] is not on the clock port clk"
+  }
+  lappend spare_clocks $iterm
+  $iterm disconnect
+}
+puts "tree: [llength $spare_clocks] spare flip-flops and clock gates taken off the clock"
+
 # build both trees in LVT, with the skew bounded
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
@@ -69,7 +88,8 @@ set roots {}
 set leaf_pins {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]
+      || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock_pin [$inst findITerm CLK]
@@ -150,7 +170,7 @@ dict for {inst_name pins} $sram_clocks {
 # made the logic before it miss setup.
 set enable_buffers 0
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set enable [$inst findITerm ENA]
@@ -169,6 +189,33 @@ foreach inst [$block getInsts] {
   incr enable_buffers
 }
 puts "tree: $enable_buffers clock gate enables buffered beside their drivers"
+
+# Hang each spare's clock pin on the leaf of the nearest register, and keep
+# the spare as it stands from here on. The tree builder stops on a
+# dont_touch sink, so the spares are marked only now.
+set spare_distance 0
+foreach iterm $spare_clocks {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaf_pins {
+    lassign $leaf clock_pin net root
+    if {$root ne "clk"} {
+      continue
+    }
+    lassign [$clock_pin getAvgXY] found register_x register_y
+    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  $iterm connect $best
+  [$iterm getInst] setDoNotTouch 1
+  set spare_distance [expr {max($spare_distance, $best_distance)}]
+}
+puts [format "tree: %d spare flip-flops and clock gates hung on leaves of clk, at most %.1f um from a register" \
+  [llength $spare_clocks] [dbu_to_um $spare_distance]]
 
 # legalize the tree's cells
 detailed_placement

@@ -56,6 +56,9 @@ proc tree_groups {net arrival} {
     }
     set inst [$iterm getInst]
     set master_name [[$inst getMaster] getName]
+    if {[is_spare $inst]} {
+      continue
+    }
     if {[regexp {^SDFH} $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
       lappend flops [concat [list $inst] [centre $inst]]
     } elseif {[is_clock_cell $inst]} {
@@ -87,6 +90,9 @@ proc tree_box {net} {
       continue
     }
     set inst [$iterm getInst]
+    if {[is_spare $inst]} {
+      continue
+    }
     if {[regexp {^SDFH} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
       lassign [centre $inst] x y
       set part [list $x $y $x $y]

@@ -40,6 +40,10 @@ proc is_tie {master_name} {
   return [regexp {^TIE(LO|HI)} $master_name]
 }
 
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
 # Follow a clock net back through buffers and clock gates to its port.
 set clock_roots [dict create]
 proc clock_root {net} {
@@ -106,7 +110,7 @@ proc scan_domains {} {
   set other_sequential {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isSequential]} {
+    if {[$master isBlock] || ![$master isSequential] || [is_spare $inst]} {
       continue
     }
     set master_name [$master getName]

@@ -272,7 +272,12 @@ while {[llength $front] > 0} {
   set front $next
 }
 set flop_count [tcl::mathop::+ {*}[lmap {chain insts} $chains {llength $insts}]]
-set gate_count [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^ICG}]]
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![is_spare $inst]} {
+    incr gate_count
+  }
+}
 if {$enable_sinks != $flop_count + $gate_count || $inverted_sinks > 0} {
   error "scan: the enable reaches $enable_sinks of [expr {$flop_count + $gate_count}] scan flops and clock gates, $inverted_sinks of them inverted"
 }

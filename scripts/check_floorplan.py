@@ -9,7 +9,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import defread  # noqa: E402
-from check_scan import SCAN_FLOP, Netlist  # noqa: E402
+from check_scan import SCAN_FLOP, SPARE, Netlist  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 LOW_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
@@ -69,12 +69,14 @@ def keepout(design, core, settings):
     return (core[2] - side, core[3] - side, core[2], core[3])
 
 
-def check_utilization(report, design, macros, settings):
+def check_utilization(report, design, macros, settings, placed):
     core = core_box(design)
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / design.units ** 2
     used = 0.0
     missing = set()
-    for component in design.components.values():
+    spares = [component for name, component in placed.components.items()
+              if SPARE.match(name) and name not in design.components]
+    for component in list(design.components.values()) + spares:
         master = macros.get(component.master)
         if master is None:
             missing.add(component.master)
@@ -86,7 +88,8 @@ def check_utilization(report, design, macros, settings):
         report.item("utilization", False, f"no size for {len(missing)} masters, such as {sorted(missing)[0]}")
         return
     report.item("utilization", abs(share - target) <= 1.0,
-                f"{share:.2f}% of {core_area:.1f} um2 (cells, taps and macros; target {target:.0f} +/- 1)")
+                f"{share:.2f}% of {core_area:.1f} um2 (cells, taps, macros and {len(spares)} spare cells; "
+                f"target {target:.0f} +/- 1)")
 
 
 def check_aspect(report, design, settings):
@@ -229,7 +232,8 @@ def check_scan(report, design, settings):
     traced = [netlist.trace(chain) for chain in range(want)]
     whole = [(chain, len(flops)) for chain, (flops, _, ending) in enumerate(traced) if ending == "ends at its scan output"]
     broken = [f"chain {chain} {ending}" for chain, (_, _, ending) in enumerate(traced) if ending != "ends at its scan output"]
-    scan_flops = sum(1 for component in design.components.values() if SCAN_FLOP.match(component.master))
+    scan_flops = sum(1 for name, component in design.components.items()
+                     if SCAN_FLOP.match(component.master) and not SPARE.match(name))
     on_chains = len({flop for flops, _, _ in traced for flop in flops})
     if not whole:
         report.item("scan_chains", False, f"not stitched (0 of {want} chains; {broken[0]})")
@@ -279,7 +283,7 @@ def main():
     design = defread.read(args.def_file)
     floorplan = defread.read(args.floorplan) if args.floorplan else design
     report = Report(args.expect_fail)
-    check_utilization(report, floorplan, macros, settings)
+    check_utilization(report, floorplan, macros, settings, design)
     check_aspect(report, design, settings)
     check_keepout(report, design, macros, settings)
     check_pins(report, design, settings)

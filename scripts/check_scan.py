@@ -17,6 +17,7 @@ SCAN_FLOP = re.compile(r"^SDFH")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 SYNC_STAGE = re.compile(r"^(.*_sync)[./]stage_q\[([01])\]")
+SPARE = re.compile(r"^spare_")
 
 
 class Netlist:
@@ -142,8 +143,9 @@ def main():
            f"{len(chains)} of {len(CHAIN_CLOCKS)} chains run from their scan input to their scan output" if not broken else
            f"{len(broken)} of {len(chains)} chains broken, such as chain {broken[0]}")
 
-    # every scan flop on exactly one chain
-    scan_flops = {name for name, component in design.components.items() if SCAN_FLOP.match(component.master)}
+    # every scan flop on exactly one chain, the spares on none
+    scan_flops = {name for name, component in design.components.items()
+                  if SCAN_FLOP.match(component.master) and not SPARE.match(name)}
     placed = defaultdict(int)
     for flops, _, _ in chains:
         for flop in flops:
@@ -153,6 +155,12 @@ def main():
     report(failed, "scan_chain_cover", not missing and not twice,
            f"all {len(scan_flops)} scan flops on one chain each" if not (missing or twice) else
            f"{len(missing)} scan flops on no chain, {len(twice)} on several, such as {plain((missing + twice)[0])}")
+    spares = sorted(name for name, component in design.components.items()
+                    if SCAN_FLOP.match(component.master) and SPARE.match(name))
+    chained = sorted(flop for flop in placed if SPARE.match(flop))
+    report(failed, "scan_chain_spares", not chained,
+           f"none of the {len(spares)} spare flip-flops on a chain" if not chained else
+           f"{len(chained)} spare flip-flops on the chains, such as {chained[0]}")
 
     # one clock a chain, the planned one
     mixed = []

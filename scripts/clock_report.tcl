@@ -83,7 +83,8 @@ foreach clock_name {clk reg_clk} {
   set srams {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_clock_gate] eq "1" || [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    if {[get_property $cell is_clock_gate] eq "1" || [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]
+        || [string match spare_* [get_full_name $cell]]} {
       continue
     }
     lappend pins $pin
