@@ -329,6 +329,36 @@ def read_lef_macros(paths):
     return macros
 
 
+def read_lef_pins(paths):
+    """Direction and use of each signal pin of each macro of the given LEF files."""
+    pins = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                    pins[macro] = {}
+                elif macro and words[0] == "PIN":
+                    pin = words[1]
+                    pins[macro][pin] = {"direction": "", "use": "SIGNAL"}
+                elif pin and words[0] == "DIRECTION":
+                    pins[macro][pin]["direction"] = words[1]
+                elif pin and words[0] == "USE":
+                    pins[macro][pin]["use"] = words[1]
+                elif words[0] == "END" and len(words) > 1:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == macro:
+                        macro = None
+    return {macro: {name: pin for name, pin in found.items() if pin["use"] not in ("POWER", "GROUND")}
+            for macro, found in pins.items()}
+
+
 def read_settings(path, environment):
     """The plain 'set name value' lines of a Tcl settings file."""
     settings = {}
