@@ -72,7 +72,13 @@ $(PNR_VIEWS)/kpse_%.lib: $(PNR_FINAL)/final.def flow/views.tcl $(ROUTE_COMMON) $
 	VIEW_KIND=timing VIEW_CORNER=$* $(LAYPNR) -exit flow/views.tcl > $(PNR_VIEWS)/timing_$*.log 2>&1 || { tail -20 $(PNR_VIEWS)/timing_$*.log; exit 1; }
 	@grep -E '^view' $(PNR_VIEWS)/timing_$*.log
 
+# spare map of the final layout, handed off with the views
+$(PNR_VIEWS)/kpse_spares.tsv: $(PNR_FINAL)/final.def scripts/spare_map.py scripts/defread.py flow/settings.tcl
+	@mkdir -p $(PNR_VIEWS)
+	python3 scripts/spare_map.py $< $@
+
 .PHONY: hold-report cts scan-order cts-repair global-route fill detail-route final-stage clock-report route gds lef lib views check-keepout
+.PHONY: spare-map check-spares
 cts: $(PNR_RUN)/9_cts.odb
 scan-order: $(PNR_RUN)/9_scan.odb
 cts-repair: $(PNR_RUN)/10_timing.odb
@@ -86,13 +92,20 @@ route: $(PNR_FINAL)/final.def
 gds: $(PNR_FINAL)/final.gds
 lef: $(PNR_VIEWS)/kpse.lef
 lib: $(PNR_VIEWS)/kpse_slow.lib $(PNR_VIEWS)/kpse_fast.lib
-views: lef lib
+spare-map: $(PNR_VIEWS)/kpse_spares.tsv
+views: lef lib spare-map
 
 # keep-out of the routed layout: blockages, cells, wires and pins
 check-keepout: $(PNR_FINAL)/final.def
 	$(LAYPNR) -exit scripts/check_keepout.tcl > $(PNR_FINAL)/check_keepout.log 2>&1 \
 	  || { grep -E '^keep-out' $(PNR_FINAL)/check_keepout.log; tail -3 $(PNR_FINAL)/check_keepout.log; exit 1; }
 	@grep -E '^keep-out' $(PNR_FINAL)/check_keepout.log
+
+# Spares of the final layout: free, fixed as the spare stage left them, as
+# the map lists them, and within reach of every placeable point.
+check-spares: $(PNR_VIEWS)/kpse_spares.tsv
+	python3 scripts/check_spares.py $(PNR_FINAL)/final.def --map $(PNR_VIEWS)/kpse_spares.tsv \
+	  --stage-def $(PNR_RUN)/7_spares.def
 
 # The routing checks pass on the layout and fail on copies made wrong on
 # purpose: one with a cell, a wire and a supply shape in the keep-out and its
