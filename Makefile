@@ -38,7 +38,7 @@ early-place: $(PNR_RUN)/8_detail.odb
 ci: test-model bench-mutants place check-place check-floorplan check-slices check-vt check-scan test-pnr-checks equivalence-place early-place
 
 # full sign-off of the routed design, then the project's own checks
-SIGNOFF_OWN = scan-shift reset-xcheck check-vt check-keepout check-floorplan check-slices
+SIGNOFF_OWN = scan-shift reset-xcheck check-vt check-keepout check-floorplan check-slices check-spares
 .PHONY: signoff signoff-own
 SIGNOFF_FLAGS ?= -j 8
 signoff: $(PNR_FINAL)/final.gds
