@@ -65,6 +65,11 @@ of hold against 190 ps of clock to output, and when they were clocked at
 the depth of the leaves, their 332 inputs missed hold by 58 to 65 ps at the
 fast corner (run ``final_6``). Setup into them keeps over 200 ps.
 
+The spare flip-flops and clock gates (specification, section Spare cells)
+are taken off ``clk`` with the SRAMs. Once the tree is built, each one's
+clock pin joins the ungated leaf net of the nearest register or clock gate,
+without a buffer of its own, and the spares are then marked ``dont_touch``.
+
 The tree builder moves each clock gate to the middle of its registers, in
 the SATD columns up to 64 um from the logic that makes its enable. Every
 enable whose driver is then 15 um or more from its gate gets a ``BUFx4f``

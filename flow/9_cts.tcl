@@ -190,15 +190,27 @@ foreach inst [$block getInsts] {
 }
 puts "tree: $enable_buffers clock gate enables buffered beside their drivers"
 
-# Hang each spare's clock pin on the leaf of the nearest register, and keep
-# the spare as it stands from here on. The tree builder stops on a
+# Hang each spare's clock pin on the ungated leaf nearest to it, and keep
+# the spare as it stands from here on. The clock gates' own pins count, as
+# the SATD band's registers are all gated. The tree builder stops on a
 # dont_touch sink, so the spares are marked only now.
+set spare_leaves $leaf_pins
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net ne "NULL" && [ungated_root $net] eq "clk"} {
+    lappend spare_leaves [list $clock_pin $net clk]
+  }
+}
 set spare_distance 0
 foreach iterm $spare_clocks {
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 1e18
-  foreach leaf $leaf_pins {
+  foreach leaf $spare_leaves {
     lassign $leaf clock_pin net root
     if {$root ne "clk"} {
       continue
@@ -214,7 +226,7 @@ foreach iterm $spare_clocks {
   [$iterm getInst] setDoNotTouch 1
   set spare_distance [expr {max($spare_distance, $best_distance)}]
 }
-puts [format "tree: %d spare flip-flops and clock gates hung on leaves of clk, at most %.1f um from a register" \
+puts [format "tree: %d spare flip-flops and clock gates hung on leaves of clk, at most %.1f um from a sink" \
   [llength $spare_clocks] [dbu_to_um $spare_distance]]
 
 # legalize the tree's cells
