@@ -1,7 +1,7 @@
 Kolkwitzia-PSE floorplan and placement
 ======================================
 
-The layout of ``kpse`` is built in nine stages, from the synthesized netlist
+The layout of ``kpse`` is built in ten stages, from the synthesized netlist
 to a legal placement with its scan chains stitched, and a check stage closes
 the placement. Each stage is a Tcl script in ``flow/`` that reads the
 database of the stage before it and saves its own, with a DEF beside it. The
@@ -63,6 +63,9 @@ and name the copy in ``PNR_NETLIST``.
    * - 7
      - ``7_repair.tcl``
      - Slew, capacitance and fanout repair, then setup repair
+   * - 7 (spares)
+     - ``7_spares.tcl``
+     - Spare cell clusters fixed in free row sites, inputs tied low
    * - 8
      - ``8_detail.tcl``
      - Detailed placement, placement and grid checks
@@ -212,7 +215,9 @@ lone buffer behind it, still drives more than 16 loads, the stage adds
 buffers at the centres of the load clusters. Once the clock tree is built,
 the chains are stitched again in the tree's order (``9_scan``, described in
 the clock tree and routing guide), and this first order serves placement
-and its checks.
+and its checks. Both stitching stages, the scan check and the clock report
+leave out every instance named ``spare_*``, so the spare flip-flops lie on
+no chain and count in no register figure of the tree.
 
 The slice stage finds the registers by regular expressions on their names,
 written at the top of ``5_slices.tcl``, and stops if none match. The
@@ -245,7 +250,8 @@ stitched).
    * - Item
      - Holds when
    * - ``utilization``
-     - cells, taps and macros fill 53% +/- 1 of the core at the floorplan
+     - cells, taps, macros and the spare cells of the placed DEF fill
+       53% +/- 1 of the core at the floorplan
    * - ``aspect_ratio``
      - the core is 1.6 +/- 0.05 times as wide as tall
    * - ``keepout_*``
@@ -260,7 +266,7 @@ stitched).
        pins on track
    * - ``scan_chains``
      - nine chains run from ``scan_in`` to ``scan_out`` through the scan
-       inputs, and every scan flip-flop lies on one
+       inputs, and every scan flip-flop but the spares lies on one
    * - ``routing_layer_setting``, ``routing_layers_signals``, ``supply_pins``
      - signals on M1 to M7 and the supply pins on M9
 
@@ -270,6 +276,15 @@ functional logic.
 
 ``make check-slices`` runs ``scripts/check_slices.py``, which fails if a
 slice register lies more than one row or two sites from its slot.
+
+``make check-spares`` runs ``scripts/check_spares.py`` on the final DEF, with
+the spare map of the views and the DEF of the spare stage. It fails if a
+spare is in use or miswired, no longer fixed, moved or resized since the
+spare stage, or missing from the map, if a spare flip-flop is off ``clk``,
+or if a placeable point lies more than 20 um from a free spare of some
+logic function or more than 40 um from a free spare flip-flop. It also
+fails on a DEF that it cannot read. ``make spare-map`` writes the map,
+``kpse_spares.tsv`` in the views folder, as ``make views`` does.
 
 ``make check-place`` runs ``flow/check_place.tcl`` on the placed database
 under the functional constraints. It prints one item per line like the
@@ -311,7 +326,9 @@ the keep-out, a pin on the wrong edge, a wrong aspect ratio in the settings,
 one slice register moved by three sites, the layout before stitching, a cut
 chain, an SDC with a wrong port name, an output left without its delay, one
 statistics bank moved onto the other, the VDD rail of one row removed, and
-one flip-flop turned RVT.
+one flip-flop turned RVT. The spare check passes on the placed design and
+fails on a copy without the ``nand2`` spares of the west half, and on a DEF
+that is cut short or missing.
 
 Results
 -------

@@ -568,6 +568,163 @@ word register between the groups. The script finds the registers by name, so
 it reruns on a new netlist, and after detailed placement no scripted register
 may lie more than one row or two sites from its slot.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a metal-only change add or mend logic once the layout is
+frozen. The layout stage ``7_spares`` places them in clusters after repair
+and before detailed placement, and they stay fixed from then on. A cluster
+holds a set of logic, one scan flip-flop (``SDFHx1``, LVT like every
+flip-flop) and its tie cells, and every fourth cluster also holds a clock
+gate (``ICGx1``, the smallest gate of the netlist's LVT flavour). A set of
+logic holds the functions below, at drive strengths that the netlist uses.
+The inverters and the buffer are LVT, so that a timing fix can use them,
+and the other cells RVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cell
+     - In a set
+     - Cells in the netlist
+   * - ``inv``
+     - ``INVx1``, LVT
+     - 2
+     - 10,008
+   * - ``buf``
+     - ``BUFx2``, LVT
+     - 1
+     - 13 (1,080 after the repairs)
+   * - ``nand2``
+     - ``NAND2x1``
+     - 1
+     - 1,232
+   * - ``nor2``
+     - ``NOR2x1``
+     - 1
+     - 1,860
+   * - ``and2``
+     - ``AND2x2``
+     - 1
+     - 2,206
+   * - ``or2``
+     - ``OR2x2``
+     - 1
+     - 2,550
+   * - ``aoi21``
+     - ``AOI21x1``
+     - 1
+     - 106
+   * - ``oai22``
+     - ``OAI22x1``
+     - 1
+     - 1,396
+   * - ``xor2``
+     - ``XOR2x2``
+     - 1
+     - 608
+   * - ``ao22``
+     - ``AO22x1``
+     - 1
+     - 12
+   * - ``fa``
+     - ``FAx1``
+     - 1
+     - 4,479
+   * - ``ao32``
+     - ``AO32x1``
+     - 1
+     - 4,347
+   * - ``hb``
+     - ``HB1xp67``
+     - 1
+     - none (231 after the hold repair)
+
+The counts are those of the synthesized netlist of release 1.1 (54,057
+cells), both thresholds together, and for the buffer and the hold cell
+those of its layout (run ``final_7``). After the flip-flops, the inverter,
+the full adder, ``AO32``, ``OR2``, ``AND2``, ``NOR2``, ``OAI22`` and
+``NAND2`` are the netlist's most used functions, and most changes need an
+inversion, so a set has two inverters. The buffer and the hold cell serve
+timing fixes, and ``AO22`` with an inverter makes the 2:1 multiplexer that
+the kit lacks. The netlist's ``OA332`` (2,687 cells), ``AO21`` (801) and
+``AO332`` (721) are left out, because a change builds them from ``AND2``,
+``OR2`` and ``AO32``.
+
+The cluster centres lie on a checkerboard. Its columns and rows divide the
+core evenly at a pitch of at most 16 um (15.09 by 15.32 um on this
+outline), and a centre stands where the column and row numbers are both
+even or both odd. Each centre then covers a diamond of Manhattan radius
+(15.09 + 15.32) / 2 = 15.2 um, and the diamonds cover the core. A cluster's
+cells stand within about 2 um of its centre, and a centre on a macro, its
+halo or the keep-out moves to the nearest free sites. The 4.8 um between
+the radius and the reach of 20 um pays for both. Where a macro pushes
+clusters further aside, the stage adds a cluster at the farthest placeable
+point until every such point lies within 19 um of a whole cluster. A spare
+flip-flop must lie within 40 um of every point, and with one in each
+cluster it lies within the 20 um of the logic.
+
+A cluster gets a second set of logic when it lies inside or within 4 um of
+a slice region (the accumulator array and the SATD band), or when the cells
+of the repaired placement fill 60% or more of the rows in the window of one
+pitch around its centre, which is the placer's density target. Spares take
+only free row sites, never a macro with its 2.16 um halo, the keep-out, a
+tap, a slice register or its slot, or a placement blockage. Movable cells
+may stand there after repair, and detailed placement moves them off.
+
+Every input of a spare logic cell is tied low by a ``TIELOx1`` (RVT) of its
+cluster, and its outputs are left open. The cells of a cluster are laid in
+runs of at most 3 um along a row, each run with its own tie in its middle
+and at most 12 inputs on it. A tie's net therefore stays within its row,
+and a change that takes inputs off one tie leaves the other runs as they
+are. The hold cell keeps a free site on each side, as the hold repair pads
+its own hold cells. The spare logic, its ties and their nets are marked
+``dont_touch``, so that no repair sizes, buffers or removes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Spare flip-flop, as left
+     - When used
+   * - ``CLK``
+     - a leaf of the ``clk`` tree
+     - unchanged
+   * - ``D``
+     - tie low
+     - the new logic
+   * - ``SI``, ``SE``
+     - tie low
+     - unchanged, off the chains
+   * - ``QN``
+     - open
+     - the new loads
+
+The clock tree stage takes the spare clock pins off ``clk`` while the tree
+is built and then hangs each one on the nearest ungated leaf net, at most
+18.9 um from one of its sinks. Left on, the lone sinks made the tree builder
+cluster its leaves smaller, and ``clk`` took 1,110 buffers in place of 812
+(run ``spares_1``, before the hold cells got their gaps). The flip-flops and
+gates are marked ``dont_touch`` only then, because the tree builder stops on
+a ``dont_touch`` sink. A used spare flip-flop stays off the chains, so that
+the chains and their shift test stay as they are, and its register is not
+reached by scan. A spare clock gate has its ``CLK`` on a leaf in the same
+way, ``ENA`` and ``SE`` tied low and ``GCLK`` open. Used, it takes the new
+enable on ``ENA`` and ``scan_en`` on ``SE``, as every clock gate does.
+
+In run ``spares_1`` the stage placed 66 clusters, three of them beside the
+east edge of statistics bank 1, with 16 second sets, all beside the slice
+regions. They hold 1,231 spare cells and 328 ties, 161.2 um2 in all, which
+is 1.5% of the 10,523 um2 of standard cells of release 1.1, and the
+starting utilization rises from 52.51% to 53.18%. The checkerboard alone
+takes 63 clusters of about 1.9 um2, 1.1% of the cells, so the reach sets
+the lower bound. Above 2% the spares would take the starting utilization
+toward the top of its range and crowd the dense rows further. ``make
+check-spares`` measures the reach on the final layout, from every row site
+outside the macros, their halos, the keep-out and the blockages, sampled at
+most 1 um apart, to the centre of the nearest free spare of each function.
+
 Power grid
 ----------
 
@@ -582,7 +739,8 @@ and SLVT cells are at most 35% of the cells.
 Scan
 ----
 
-Every flip-flop is a scan flip-flop. There are nine chains: eight on ``clk``
+Every flip-flop is a scan flip-flop. The spare flip-flops (section Spare
+cells) lie on no chain. There are nine chains: eight on ``clk``
 of equal length and one on ``reg_clk``. With the pipelining that timing
 closure added, the design holds about 15,900 flip-flops, so a ``clk`` chain
 holds about 1,960 of them, against 1,250 in the first plan. No chain mixes clocks,

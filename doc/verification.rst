@@ -354,7 +354,8 @@ What is not checked
   resets and HOLD: only their effect on throughput is measured.
 - Scan (``scan_en`` is 0 throughout; the scan benches are in ``tests/dft``)
   and the prune-loop assertion inside ``kpse_sched``, which the bench only
-  exercises.
+  exercises. The spare flip-flops lie on no scan chain, so the scan benches
+  do not shift through them.
 - CTU numbers wrapping at 65,536.
 - Three kinds of internal change that no port shows. The SATD unit's
   column read select only steers column data that no flag qualifies until
