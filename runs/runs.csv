@@ -51,3 +51,4 @@ final_6,2026-12-21,536e531,ECO (routed),5,72969,11602.2,71.9,0.0,10.1,10,0,"sche
 t1,2026-12-21,67d9b9c,sign-off (trial),5,63154,10793.0,87.3,0.0,6.0,23,0,"final_6's netlist with the scan order stage, delay cells for hold, no margin, SRAM clocks ahead and enable buffers; hold buffers 11,199 to 1,201; SIGNOFF FAIL on the record alone (cell area); 60.0 mW (release_1_1.rst)"
 final_7,2026-12-21,aefc604,ECO (routed),5,60117,10523.1,80.1,0.0,7.1,0,0,"release 1.1: chains in clock tree order, 806 hold buffers, residual pins over their registers, decision unit without depth-5 group fields, outline of 1.0 kept; no overflow; SIGNOFF PASS, 29 checks with ten planted faults, recorded; 56.6 mW; IR 1.45% VSS (release_1_1.rst)"
 release_1_1,2026-12-21,aefc604,sign-off (release),5,60117,10523.1,80.1,0.0,7.1,0,0,"signoff --release on the checkout of final_7 after recording: SIGNOFF PASS, 30 checks, record 32 of 32 within 2%, faults 10 of 10 (release_1_1.rst)"
+spares_1,2026-12-21,eaa1a5a,ECO (routed),5,62798,10736.1,75.5,0.0,6.6,0,0,"release 1.2 spare cells: 66 clusters, 1,231 spares and 328 ties (161.2 um2), starting utilization 53.18%; spare clock pins hung on the clk tree once it is built (812 tree buffers); sign-off of structure, slack, clocks, electrical and placement passed, hold at FF 0.5 ps under final_7; power and the full sign-off not run"
