@@ -334,8 +334,9 @@ set cluster_count 0
 proc add_cluster {x y} {
   set cluster [format "c%02d" $::cluster_count]
   set first [llength $::made]
+  set slices [beside_slices $x $y]
   set cells [spare_cells $cluster [concat $::spare_functions [list dff $::spare_flop_master 1]]]
-  if {$::cluster_count % $::spare_gate_every == 0} {
+  if {$::cluster_count % $::spare_gate_every == 0 || $slices} {
     lappend cells {*}[spare_cells $cluster [list icg $::spare_gate_master 1]]
   }
   place_set $cluster $cells $x $y
@@ -345,7 +346,6 @@ proc add_cluster {x y} {
   if {[dict exists $::row_area $window] && [dict get $::row_area $window] > 0} {
     set share [expr {[dict get $::cell_area $window] / [dict get $::row_area $window]}]
   }
-  set slices [beside_slices $x $y]
   if {$share >= $::spare_dense_share || $slices} {
     place_set $cluster [spare_cells $cluster $::spare_functions] $x $y
     incr ::second_sets

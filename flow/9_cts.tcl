@@ -190,11 +190,15 @@ foreach inst [$block getInsts] {
 }
 puts "tree: $enable_buffers clock gate enables buffered beside their drivers"
 
-# Hang each spare's clock pin on the ungated leaf nearest to it, and keep
-# the spare as it stands from here on. The clock gates' own pins count, as
-# the SATD band's registers are all gated. The tree builder stops on a
+# Hang each spare's clock pin on a leaf of clk, and keep the spare as it
+# stands from here on. A spare flip-flop goes on the nearest net that
+# clocks registers: hung on a net that feeds only clock gates, as the SATD
+# band's nearest nets do, it came 23 to 56 ps before its neighbours at the
+# fast corner. A spare clock gate goes on the nearest net that feeds the
+# clock gates, where the design's own gates stand, and on a register leaf
+# only where no such net lies nearer. The tree builder stops on a
 # dont_touch sink, so the spares are marked only now.
-set spare_leaves $leaf_pins
+set gate_leaves {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
@@ -202,15 +206,14 @@ foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
   set net [$clock_pin getNet]
   if {$net ne "NULL" && [ungated_root $net] eq "clk"} {
-    lappend spare_leaves [list $clock_pin $net clk]
+    lappend gate_leaves [list $clock_pin $net clk]
   }
 }
-set spare_distance 0
-foreach iterm $spare_clocks {
+proc nearest_leaf {iterm leaves} {
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 1e18
-  foreach leaf $spare_leaves {
+  foreach leaf $leaves {
     lassign $leaf clock_pin net root
     if {$root ne "clk"} {
       continue
@@ -222,12 +225,32 @@ foreach iterm $spare_clocks {
       set best $net
     }
   }
+  if {$best eq ""} {
+    error "tree: no leaf of clk for [[$iterm getInst] getName]"
+  }
+  return [list $best $best_distance]
+}
+set flop_distance 0
+set gate_distance 0
+set flops_hung 0
+set gates_hung 0
+foreach iterm $spare_clocks {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lassign [nearest_leaf $iterm [concat $gate_leaves $leaf_pins]] best best_distance
+    set gate_distance [expr {max($gate_distance, $best_distance)}]
+    incr gates_hung
+  } else {
+    lassign [nearest_leaf $iterm $leaf_pins] best best_distance
+    set flop_distance [expr {max($flop_distance, $best_distance)}]
+    incr flops_hung
+  }
   $iterm connect $best
   [$iterm getInst] setDoNotTouch 1
-  set spare_distance [expr {max($spare_distance, $best_distance)}]
 }
-puts [format "tree: %d spare flip-flops and clock gates hung on leaves of clk, at most %.1f um from a sink" \
-  [llength $spare_clocks] [dbu_to_um $spare_distance]]
+puts [format "tree: %d spare flip-flops hung on register leaves of clk, at most %.1f um from a register" \
+  $flops_hung [dbu_to_um $flop_distance]]
+puts [format "tree: %d spare clock gates hung beside the clock gates of clk, at most %.1f um from a sink" \
+  $gates_hung [dbu_to_um $gate_distance]]
 
 # legalize the tree's cells
 detailed_placement

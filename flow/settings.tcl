@@ -95,15 +95,18 @@ set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL
 
 # spare cells
 # Cluster centres lie on a checkerboard whose pitch divides the core evenly
-# and is at most spare_pitch_um. Each centre covers a diamond of that
-# Manhattan radius, 15.2 um on this outline, so a cluster may stand up to
-# 4.8 um off its centre (beside a macro or the keep-out) and still serve
-# every point within 20 um.
+# and is at most spare_pitch_um. Beside a macro or the keep-out a cluster
+# can stand well off its centre (up to 14.7 um in run spares_1), so the
+# lattice alone bounds no reach: the stage adds clusters until every
+# sampled point lies within spare_reach_um of a whole cluster, and the
+# spare check measures the reach of each function on the final layout.
+# A clock gate stands in every second cluster and in every cluster beside
+# the slice regions, whose registers are gated.
 set spare_pitch_um 16
 set spare_functions {inv INVx1_ASAP7_75t_L 2 buf BUFx2_ASAP7_75t_L 1 nand2 NAND2x1_ASAP7_75t_R 1 nor2 NOR2x1_ASAP7_75t_R 1 and2 AND2x2_ASAP7_75t_R 1 or2 OR2x2_ASAP7_75t_R 1 aoi21 AOI21x1_ASAP7_75t_R 1 oai22 OAI22x1_ASAP7_75t_R 1 xor2 XOR2x2_ASAP7_75t_R 1 ao22 AO22x1_ASAP7_75t_R 1 fa FAx1_ASAP7_75t_R 1 ao32 AO32x1_ASAP7_75t_R 1 hb HB1xp67_ASAP7_75t_R 1}
 set spare_flop_master SDFHx1_ASAP7_75t_L
 set spare_gate_master ICGx1_ASAP7_75t_L
-set spare_gate_every 4
+set spare_gate_every 2
 set spare_tie_master TIELOx1_ASAP7_75t_R
 set spare_tie_fanout 12
 set spare_run_um 3.0

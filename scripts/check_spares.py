@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import re
 import sys
 from collections import defaultdict
 from pathlib import Path
@@ -16,6 +17,7 @@ from check_scan import Netlist  # noqa: E402
 ROOT = Path(__file__).resolve().parent.parent
 COMBINATIONAL = ["inv", "buf", "nand2", "nor2", "and2", "or2", "aoi21", "oai22", "xor2", "ao22", "fa", "ao32", "hb"]
 SAMPLE_UM = 1.0
+CLOCK_GATE_MASTER = re.compile(r"^ICG")
 
 
 def report(failed, name, passed, detail):
@@ -98,7 +100,7 @@ def main():
     parser.add_argument("--stage-def", help="DEF of the spare stage, whose spares must stand unchanged")
     parser.add_argument("--settings", default=str(ROOT / "flow" / "settings.tcl"))
     parser.add_argument("--logic-um", type=float, default=20.0, help="reach of each combinational function")
-    parser.add_argument("--flop-um", type=float, default=40.0, help="reach of the spare flip-flops")
+    parser.add_argument("--flop-um", type=float, default=40.0, help="reach of the spare flip-flops and clock gates")
     args = parser.parse_args()
 
     print(f"checking {args.def_file}")
@@ -142,6 +144,19 @@ def main():
         root = netlist.clock_root(net) if net else "open"
         if root != "clk":
             off_clock.append(f"{spare.name} ({root})")
+    # each spare flip-flop on a net that clocks registers, not on one that
+    # feeds only clock gates, which is a level early
+    early = []
+    for spare in flops:
+        net = netlist.net_of.get((spare.name, "CLK"))
+        registers = [component for component, pin in netlist.design.nets.get(net, [])
+                     if pin == "CLK" and component != "PIN" and not component.startswith("spare_")
+                     and not CLOCK_GATE_MASTER.match(netlist.master(component))]
+        if not registers:
+            early.append(f"{spare.name} ({net})")
+    report(failed, "spare_flop_leaf", flops and not early,
+           f"all {len(flops)} spare flip-flops on nets that clock registers" if flops and not early else
+           "no spare flip-flop" if not flops else f"{len(early)} on nets that clock no register, such as {early[0]}")
     report(failed, "spare_flop_clock", flops and not off_clock,
            f"all {len(flops)} spare flip-flops clocked from clk, none on a chain" if flops and not off_clock else
            "no spare flip-flop" if not flops else f"{len(off_clock)} not on clk, such as {off_clock[0]}")
@@ -185,8 +200,8 @@ def main():
     print(f"{len(xs)} placeable points, sampled at most {SAMPLE_UM} um apart along every row")
     if len(xs) == 0:
         report(failed, "spare_reach", False, "no placeable point found")
-    for function in COMBINATIONAL + ["dff"]:
-        limit = args.flop_um if function == "dff" else args.logic_um
+    for function in COMBINATIONAL + ["dff", "icg"]:
+        limit = args.flop_um if function in ("dff", "icg") else args.logic_um
         free = [spare for spare in by_function.get(function, []) if spare.free]
         if not free or len(xs) == 0:
             report(failed, f"spare_reach {function}", False, f"no free {function} spare")

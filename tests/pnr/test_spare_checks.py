@@ -71,3 +71,31 @@ def test_check_fails_on_missing_def(tmp_path):
     result, verdicts = run(tmp_path / "absent.def")
     assert result.returncode == 1
     assert verdicts.get("spare_inputs") == "FAIL"
+
+
+def test_check_fails_on_flop_behind_gates_only(placed, tmp_path):
+    lines = placed.splitlines()
+    gates = {match.group(1) for line in lines if (match := re.match(r"^\s+- (\S+) ICG\S*", line))}
+    nets = lines.index(next(line for line in lines if line.startswith("NETS ")))
+    spare_pin = re.compile(r"\( spare_c\d+_dff_\d+ CLK \)")
+    hit = next(index for index in range(nets, len(lines)) if spare_pin.search(lines[index]))
+    start = max(index for index in range(nets, hit + 1) if lines[index].lstrip().startswith("- "))
+    end = next(index for index in range(hit, len(lines)) if lines[index].rstrip().endswith(";"))
+
+    # keep only the clock gates and the spares on that net
+    def keep(match):
+        name = match.group(1)
+        return match.group(0) if name.startswith("spare_") or name in gates else ""
+    removed = 0
+    for index in range(start, end + 1):
+        before = lines[index]
+        lines[index] = re.sub(r"\( (\S+) CLK \)", keep, before)
+        removed += before.count(" CLK )") - lines[index].count(" CLK )")
+    print(f"took {removed} register clock pins off {lines[start].split()[1]}")
+    assert removed > 0
+    wrong = tmp_path / "flop_behind_gates.def"
+    wrong.write_text("\n".join(lines) + "\n")
+    result, verdicts = run(wrong)
+    assert result.returncode == 1
+    assert verdicts["spare_flop_leaf"] == "FAIL"
+    assert verdicts["spare_reach dff"] == "PASS"
