@@ -22,5 +22,28 @@ set options [list -display_option {Nets/Power false} -display_option {Nets/Groun
 foreach layer {M1 M2 M3 V0 V1 V2 V3} {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -width 1000 {*}$options $image
+# frame the die with room for the pins
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set margin 6.0
+set left [expr {[dbu_to_um [$die xMin]] - $margin}]
+set bottom [expr {[dbu_to_um [$die yMin]] - $margin}]
+set right [expr {[dbu_to_um [$die xMax]] + $margin}]
+set top [expr {[dbu_to_um [$die yMax]] + $margin}]
+set width 1000
+save_image -width $width -area [list $left $bottom $right $top] {*}$options $image
+
+# list the spare cells' centres in pixels, to be marked on the picture
+set scale [expr {$width / ($right - $left)}]
+set marks [open $image.marks w]
+foreach inst [$block getInsts] {
+  if {![string match spare_c* [$inst getName]] || [string match spare_*_tie_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([dbu_to_um [$box xMin]] + [dbu_to_um [$box xMax]]) / 2.0}]
+  set y [expr {([dbu_to_um [$box yMin]] + [dbu_to_um [$box yMax]]) / 2.0}]
+  puts $marks [format "%d %d" [expr {round(($x - $left) * $scale)}] [expr {round(($top - $y) * $scale)}]]
+}
+close $marks
 puts "picture of $stage in $image ([file size $image] bytes)"

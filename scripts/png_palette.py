@@ -91,11 +91,34 @@ def write_palette(path, width, height, rows, comment):
     return len(palette)
 
 
+def mark(rows, path, colour=(0, 255, 255)):
+    """Draw a small square at each pixel position that a marks file lists."""
+    count = 0
+    with open(path) as handle:
+        for line in handle:
+            x, y = (int(word) for word in line.split())
+            for row in range(max(0, y - 1), min(len(rows), y + 2)):
+                for column in range(max(0, x - 1), min(len(rows[row]), x + 2)):
+                    rows[row][column] = colour
+            count += 1
+    if count == 0:
+        raise SystemExit(f"{path}: no mark listed")
+    print(f"{path}: {count} marks drawn")
+
+
 def main():
-    if len(sys.argv) not in (3, 4):
-        raise SystemExit("usage: png_palette.py IN.png OUT.png [COMMENT]")
+    arguments = sys.argv[1:]
+    marks = None
+    if len(arguments) >= 2 and arguments[0] == "--marks":
+        marks = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) not in (2, 3):
+        raise SystemExit("usage: png_palette.py [--marks FILE] IN.png OUT.png [COMMENT]")
+    sys.argv = [sys.argv[0]] + arguments
     comment = sys.argv[3] if len(sys.argv) == 4 else "made by scripts/png_palette.py"
     width, height, rows = read_pixels(sys.argv[1])
+    if marks:
+        mark(rows, marks)
     count = write_palette(sys.argv[2], width, height, rows, comment)
     print(f"{sys.argv[2]}: {width} x {height}, {count} colours")
 
