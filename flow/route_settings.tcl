@@ -12,6 +12,12 @@ set clock_estimate_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 20
+# Left to itself, the tree builder sized its leaf clusters by the placement:
+# 82 more spare cells split the gated branches into clusters of 4 to 15
+# registers and took clk from 812 to 1,312 buffers (+1.4 mW at TT). With
+# the cluster size and span given, both placements took about 690.
+set clock_cluster_size 40
+set clock_cluster_diameter 40
 set sram_clock_pins {clk rclk wclk}
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_levels_up 3
