@@ -7,7 +7,9 @@ the architecture. Each row gives a case that fails under the plan as first
 written, the fix now in the specification, and the test or run that must
 show it. Rows R1 to R12 come from the first review, S1 to S3 from a second
 reading of the plan, and N1 to N6 were found while the specification and the
-model were written. Every test and run named in the last column passed in
+model were written. Rows P1 to P5 come from a review of the spare-cell
+plan of release 1.2 against the layout of run ``spares_1``, made apart
+from the plan's writing; their fixes are covered by run ``final_8``. Every test and run named in the last column passed in
 the first full pass (run records First full pass and Sign-off of the first
 full pass), the model tests and the unit testbenches included. Each
 planted fault in the last column undoes the fix of its serious row. The
@@ -210,3 +212,51 @@ Findings
      - The project's own model, with a read of the old word when one address
        is read and written in one cycle.
      - Macro pin check of the sign-off; every testbench run.
+   * - P1
+     - Eleven spare flip-flops in the SATD band and the accumulator array
+       hung on the nearest ungated clock net, which there feeds only clock
+       gates, so they were clocked 23 to 56 ps before their neighbouring
+       registers at FF (48 to 96 ps at SS). A change that used one would
+       meet an unplanned skew.
+     - serious
+     - A spare flip-flop hangs on the nearest net that clocks registers
+       (at most 38.0 um away in run ``final_8``), and a spare clock gate on
+       the nearest net that feeds clock gates (specification, Spare
+       cells).
+     - Item ``spare_flop_leaf`` of ``make check-spares``, seen to fail on a
+       copy whose spare flip-flop drives a net of clock gates only
+       (``tests/pnr/test_spare_checks.py``); run ``final_8``.
+   * - P2
+     - With a clock gate in every fourth cluster, a point of the core lay
+       46.2 um from the nearest spare clock gate, and no reach was stated or
+       checked for them.
+     - moderate
+     - A clock gate in every second cluster and in every cluster beside the
+       slice regions; reach of 40 um, as for the flip-flops, checked.
+     - Item ``spare_reach icg`` of ``make check-spares``; run ``final_8``.
+   * - P3
+     - The plan argued the reach from a cluster standing within 2 um of its
+       centre, but beside macros clusters stood up to 14.7 um off.
+     - minor
+     - The argument is gone. The spare stage adds clusters until every
+       sampled point lies within 19 um of a whole cluster, and the spare
+       check measures each function's reach on the final layout.
+     - ``make check-spares``; run ``final_8``.
+   * - P4
+     - The repairs warn that 323 spare tie outputs hold too many pins or
+       too much wire, and leave them.
+     - minor
+     - None: the ties and their nets are ``dont_touch`` on purpose, each
+       holds at most 12 inputs within a 3 um run, and the sign-off's
+       electrical check finds no fanout, capacitance or slew fault.
+     - Sign-off electrical check, run ``final_8``.
+   * - P5
+     - The plan's ranking of the netlist's functions left out ``OA332``
+       (2,687 cells), kept ``AOI21`` (99) while ``OA211``, ``AO221``,
+       ``OA331``, ``OAI21`` and ``AND3`` are used more, and called
+       ``ICGx1`` the netlist's gate where the netlist uses ``ICGx2``.
+     - minor
+     - The ranking is corrected; ``AOI21`` stays as the AOI function that
+       the mix must offer, and ``ICGx1`` is named as the kit's smallest
+       gate.
+     - Specification, Spare cells.

@@ -575,8 +575,10 @@ Spare cells let a metal-only change add or mend logic once the layout is
 frozen. The layout stage ``7_spares`` places them in clusters after repair
 and before detailed placement, and they stay fixed from then on. A cluster
 holds a set of logic, one scan flip-flop (``SDFHx1``, LVT like every
-flip-flop) and its tie cells, and every fourth cluster also holds a clock
-gate (``ICGx1``, the smallest gate of the netlist's LVT flavour). A set of
+flip-flop) and its tie cells. Every second cluster, and every cluster beside
+the slice regions, whose registers are gated, also holds a clock gate
+(``ICGx1``, LVT, the kit's smallest clock gate; the netlist uses
+``ICGx2``). A set of
 logic holds the functions below, at drive strengths that the netlist uses.
 The inverters and the buffer are LVT, so that a timing fix can use them,
 and the other cells RVT.
@@ -644,9 +646,12 @@ and the other cells RVT.
 The counts are those of the synthesized netlist of release 1.1 (54,057
 cells), both thresholds together, and for the buffer and the hold cell
 those of its layout (run ``final_7``). After the flip-flops, the inverter,
-the full adder, ``AO32``, ``OR2``, ``AND2``, ``NOR2``, ``OAI22`` and
-``NAND2`` are the netlist's most used functions, and most changes need an
-inversion, so a set has two inverters. The buffer and the hold cell serve
+the full adder, ``AO32``, ``OA332``, ``OR2``, ``AND2``, ``NOR2``, ``OAI22``
+and ``NAND2`` are the netlist's most used functions, and most changes need
+an inversion, so a set has two inverters. ``AOI21`` is little used (106
+cells), but it is the mix's AOI function. ``OA211``, ``AO221``, ``OA331``,
+``OAI21`` and ``AND3``, each used 460 to 620 times, are built from it and
+the other cells with an inverter or a second gate. The buffer and the hold cell serve
 timing fixes, and ``AO22`` with an inverter makes the 2:1 multiplexer that
 the kit lacks. The netlist's ``OA332`` (2,687 cells), ``AO21`` (801) and
 ``AO332`` (721) are left out, because a change builds them from ``AND2``,
@@ -655,15 +660,14 @@ the kit lacks. The netlist's ``OA332`` (2,687 cells), ``AO21`` (801) and
 The cluster centres lie on a checkerboard. Its columns and rows divide the
 core evenly at a pitch of at most 16 um (15.09 by 15.32 um on this
 outline), and a centre stands where the column and row numbers are both
-even or both odd. Each centre then covers a diamond of Manhattan radius
-(15.09 + 15.32) / 2 = 15.2 um, and the diamonds cover the core. A cluster's
-cells stand within about 2 um of its centre, and a centre on a macro, its
-halo or the keep-out moves to the nearest free sites. The 4.8 um between
-the radius and the reach of 20 um pays for both. Where a macro pushes
-clusters further aside, the stage adds a cluster at the farthest placeable
-point until every such point lies within 19 um of a whole cluster. A spare
-flip-flop must lie within 40 um of every point, and with one in each
-cluster it lies within the 20 um of the logic.
+even or both odd. A centre on a macro, its halo or the keep-out moves to
+the nearest free sites, which beside a macro can be well off the centre
+(14.7 um in run ``spares_1``), so the lattice alone bounds no reach.
+The stage therefore samples the placeable points and adds a cluster at the
+farthest one until every point lies within 19 um of a whole cluster. The
+spare check then measures the reach of each function on the final layout:
+every placeable point must lie within 20 um of a free spare of each logic
+function and within 40 um of a spare flip-flop and of a spare clock gate.
 
 A cluster gets a second set of logic when it lies inside or within 4 um of
 a slice region (the accumulator array and the SATD band), or when the cells
@@ -702,24 +706,25 @@ its own hold cells. The spare logic, its ties and their nets are marked
      - the new loads
 
 The clock tree stage takes the spare clock pins off ``clk`` while the tree
-is built and then hangs each one on the nearest ungated leaf net, at most
-18.9 um from one of its sinks. Left on, the lone sinks made the tree builder
-cluster its leaves smaller, and ``clk`` took 1,110 buffers in place of 812
-(run ``spares_1``, before the hold cells got their gaps). The flip-flops and
-gates are marked ``dont_touch`` only then, because the tree builder stops on
-a ``dont_touch`` sink. A used spare flip-flop stays off the chains, so that
+is built, because the lone sinks made the tree builder cluster its leaves
+smaller. It then hangs each spare flip-flop on the nearest ungated net that
+clocks registers, and each spare clock gate on the nearest ungated net that
+feeds the design's clock gates. A spare flip-flop on a net of clock gates
+only would be clocked a gate and a leaf buffer early (23 to 56 ps at FF in
+run ``spares_1``). The flip-flops and gates are marked ``dont_touch`` only
+then, because the tree builder stops on a ``dont_touch`` sink. A used spare flip-flop stays off the chains, so that
 the chains and their shift test stay as they are, and its register is not
 reached by scan. A spare clock gate has its ``CLK`` on a leaf in the same
 way, ``ENA`` and ``SE`` tied low and ``GCLK`` open. Used, it takes the new
 enable on ``ENA`` and ``scan_en`` on ``SE``, as every clock gate does.
 
-In run ``spares_1`` the stage placed 66 clusters, three of them beside the
-east edge of statistics bank 1, with 16 second sets, all beside the slice
-regions. They hold 1,231 spare cells and 328 ties, 161.2 um2 in all, which
-is 1.5% of the 10,523 um2 of standard cells of release 1.1, and the
-starting utilization rises from 52.51% to 53.18%. The checkerboard alone
-takes 63 clusters of about 1.9 um2, 1.1% of the cells, so the reach sets
-the lower bound. Above 2% the spares would take the starting utilization
+In run ``final_8`` the stage placed 68 clusters, five of them added
+beside the macros, with 17 second sets, all beside the slice regions. They
+hold 1,301 spare cells (68 flip-flops and 43 clock gates among them) and
+340 ties, 173.6 um2 in all, which is 1.6% of the 10,714 um2 of standard
+cells of the final layout, and the starting utilization rises from 52.51%
+to 53.23%. The checkerboard alone takes 63 clusters of about 1.9 um2, 1.1%
+of the cells, so the reach sets the lower bound. Above 2% the spares would take the starting utilization
 toward the top of its range and crowd the dense rows further. ``make
 check-spares`` measures the reach on the final layout, from every row site
 outside the macros, their halos, the keep-out and the blockages, sampled at
