@@ -1,5 +1,5 @@
-Hold after routing (release 1.2, draft)
-=======================================
+Hold after routing (release 1.2)
+================================
 
 Release 1.1 (run ``final_7``, commit aefc604) passed hold by sign-off's
 reading alone: sign-off read +7.1 ps at FF and +27.2 ps at SS, while the
@@ -185,24 +185,63 @@ that it pads. It counts no new port buffer in either run, although port
 ends of ``u_regs`` (``wdata_q``, ``addr_q``, ``req_q``) were padded. Setup at SS is unchanged in the flow's reading, and sign-off's
 lost 0.3 ps. ``make check-keepout`` passed on the layout of ``hold_2``.
 
+Run final_8
+-----------
+
+The layout of release 1.2 (run ``final_8``, commit c070497) carries the
+spare cells, and its stage ``16_hold`` ran as part of the flow. The stage
+log::
+
+   hold: layout constraints before, fast setup 229.7 hold 0.6 ps, 0 ends under the margin
+   hold: functional constraints before, slow setup 29.5 hold 6.1 ps, 0 ends under the margin
+   hold: functional constraints before, fast setup 233.9 hold -13.6 ps, 50 ends under the margin
+   hold: functional constraints after the repairs, fast setup 233.9 hold 3.3 ps, 0 ends under the margin
+   hold: 51 cells added (HB3xp67_ASAP7_75t_R 1, HB2xp67_ASAP7_75t_R 3, HB1xp67_ASAP7_75t_R 47)
+   hold: 101 nets to route again
+   route: overflow 0 after the hold repair
+   slack slow setup 29.5 hold 16.4 tns 0.0
+   slack fast setup 233.9 hold 3.3 tns 0.0
+
+No spare cell moved or changed in the stage (the spare check's
+``spare_unchanged`` item on the final DEF). The project's hold report on
+``16_hold`` finds no end under 0 ps in either corner. Stage by stage, the
+hold buffers of the final netlist come from three repairs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Hold buffers after it: all, port, scan, functional
+   * - ``10_timing`` (repair behind the tree)
+     - 885, 226, 42, 617
+   * - ``11_groute`` (repair after global routing)
+     - 1,007, 227, 47, 733
+   * - ``16_hold`` (repair on the routed wires)
+     - 1,058, 227, 78, 753
+
+The full sign-off of ``final_8`` read hold +8.7 ps at FF, +16.3 ps at TT and
++29.8 ps at SS, in both modes, against +7.1, +14.0 and +27.2 ps on
+``final_7``, and the fast timing model's session, which loads that corner
+alone and has no driving cells, +8.02 ps against -1.92 ps.
+
 What was not run
 ----------------
 
-- Only sign-off's slack, electrical and routing groups ran. DRC, LVS,
-  power, drop, the gate-level simulation, the equivalence check and the
-  record were not run on either layout. TT power was not measured: at the
-  1.1 rate (11,199 hold buffers took 1.1 mW) the 67 cells would add about
-  7 uW, 0.01% of 56.6 mW, but that is an estimate.
-- The timing views were not written again, so the fast view's reading
-  inside the block (-1.92 ps on ``final_7``) is not checked on the new
-  layout. The views' sessions turn the sign-off aim off but still take
-  inputs as switching together.
-- No spare cells were in the database. A copy of ``15_eco`` with two
-  inverters named ``spare_c00_inv_0`` (fixed) and ``spare_c00_inv_1``
+- On ``hold_1`` and ``hold_2`` only sign-off's slack, electrical and
+  routing groups ran; DRC, LVS, power, drop, the gate-level simulation, the
+  equivalence check and the record were not run on either layout. The full
+  sign-off ran on ``final_8``. TT power was not measured on ``hold_2``: at
+  the 1.1 rate (11,199 hold buffers took 1.1 mW) its 67 cells would add
+  about 7 uW, 0.01% of 56.6 mW, but that is an estimate.
+- The timing views were not written again on ``hold_1`` or ``hold_2``;
+  they were on ``final_8`` (above). The views' sessions turn the sign-off
+  aim off but still take inputs as switching together.
+- No spare cells were in the databases of ``hold_1`` and ``hold_2``. A
+  copy of ``15_eco`` with two inverters named ``spare_c00_inv_0`` (fixed) and ``spare_c00_inv_1``
   (placed) in place of two decaps ran through the stage
   (``build/pnr/spare_try``): both stayed where they were, and the same 67
   cells were added. The stage's error for a spare that changes was not
-  exercised.
-- The 3.9 ps gap between the readings was measured on ``final_7`` alone. A
-  layout whose gap is smaller at its worst ends would need the margin
-  measured again.
+  exercised, on those runs or on ``final_8``.
+- The 3.9 ps gap between the readings was measured on ``final_7`` alone and
+  not again on ``final_8``, whose sign-off reads 5.4 ps above the flow at
+  FF (+8.7 against +3.3 ps), at ends that were not compared one by one.
