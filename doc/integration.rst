@@ -10,17 +10,17 @@ protocols are given in *Kolkwitzia-PSE interface* and the rules of the
 search in *Kolkwitzia-PSE specification*. This guide gives what you need to
 place, supply, clock, time and test the macro in the chip.
 
-The figures come from run ``final_7``, commit aefc604, the layout of
-release 1.1. It was built from a clean checkout of that commit, and the
-sign-off and the project's own checks passed on it. Each figure table names
-its run.
+The figures come from run ``final_8``, commit c070497, the layout of
+release 1.2. It was built from a clean checkout of that commit with an empty
+build folder, and the sign-off and the project's own checks passed on it.
+Each figure table names its run.
 
 Hand-off views
 --------------
 
 ``make gds views`` builds the layout and the views of the routed block from
 the committed files. The views described here were built with the files of
-commit aefc604 on the layout of run ``final_7``.
+commit c070497 on the layout of run ``final_8``.
 
 .. list-table::
    :header-rows: 1
@@ -46,6 +46,11 @@ commit aefc604 on the layout of run ``final_7``.
        referred to a register at the mean clock arrival
    * - ``build/pnr/views/outline.txt``
      - Core and keep-out of the routed database, in um
+   * - ``build/pnr/views/kpse_spares.tsv``
+     - Spare map with the instance, function, cell, location in um,
+       orientation, cluster and free flag of each spare cell (``make
+       spare-map``, part of ``make views``), for the changes that section
+       Metal-only ECO describes
 
 Each timing model was written in a session that loaded its corner alone,
 because with both corners loaded the fast model took the slow clock-to-output
@@ -72,8 +77,8 @@ The model writer leaves out arcs between two outputs of one cell, such as
 the carry-to-sum arc of a full adder, so a model is optimistic on a pin whose
 worst path takes such an arc. In run ``final_3`` this made ``tree_tready``
 need about 28 ps more setup at SS at the pin than the slow model stated. In
-run ``final_7`` the slow model and the flat timing give that setup within
-0.4 ps of each other (123.7 ps and 123.3 ps), and the views check below finds
+run ``final_8`` the slow model and the flat timing give that setup within
+0.4 ps of each other (120.9 ps and 120.6 ps), and the views check below finds
 every other port within its tolerance, so these models need no added margin.
 
 The netlist and the parasitics let you time the block flat. In that case read
@@ -83,13 +88,13 @@ the 10% derate of the SRAMs.
 ``make views-check`` reads the views back at a parent level that holds the
 block as a hard macro, with a parent flip-flop on each signal pin. It is kept
 outside continuous integration, because it needs the routed layout. On the
-views of run ``final_7`` the abstract check, the parent layout checks and the
+views of run ``final_8`` the abstract check, the parent layout checks and the
 port comparison pass. The block is placed on the parent's site grid, no
 parent cell or supply shape enters the keep-out, and V9 cuts from the parent
 grid reach all nine M9 pins of each supply net. The port comparison of model
 against flat timing agrees within its 5 ps tolerance at SS and FF on every
-figure. The largest difference is 2.1 ps, on the setup of ``scan_in[8]``
-at SS (model 96.06 ps, flat 98.21 ps). The check still accepts the setup of
+figure. The largest difference is 2.5 ps, on the setup of ``scan_in[8]``
+at SS (model 94.96 ps, flat 97.42 ps). The check still accepts the setup of
 ``tree_tready`` at SS up to 30 ps for the reason given above, which this run
 did not need. The run record *Parent-level reading of the views* describes
 the check.
@@ -109,7 +114,7 @@ north and east edges of the die. You place the monitor there and route to
 it on M1 to M7 from the north or the east. M8 and M9 stay obstructed over the
 keep-out too, because the block's supply mesh passes over it.
 
-Figures of run ``final_7``, in um, with the origin at the south-west corner
+Figures of run ``final_8``, in um, with the origin at the south-west corner
 of the die:
 
 .. list-table::
@@ -126,11 +131,13 @@ of the die:
    * - Keep-out, open in the LEF
      - (173.988, 100.98) to (200.448, 127.44)
    * - Utilization
-     - 52.51% of the core's 24,041 um2 at the floorplan (cells, taps and
-       SRAMs), 60.0% on the final layout as the sign-off counts it
+     - 53.23% of the core's 24,041 um2 at the floorplan (cells, taps, SRAMs
+       and the 1,641 spare cells), 60.8% on the final layout as the
+       sign-off counts it
    * - Cells, placed
-     - 60,117 (54,057 from synthesis, then the clock trees, buffers and
-       taps), 15,667 flip-flops
+     - 61,979 (54,057 from synthesis, then the spare cells, clock trees,
+       buffers, delay cells and taps), 15,667 flip-flops and 68 spare
+       flip-flops
    * - Keep-out contents
      - no cell, no pin and no M1 to M7 shape
 
@@ -186,7 +193,7 @@ a track. No pin lies beside the keep-out.
 
 The residual pins stand over the block's input registers of the residual
 link, two or three M5 tracks apart (0.096 or 0.144 um), from x = 100.284 to
-127.068 um in run ``final_7``.
+127.068 um in run ``final_8``.
 
 Place the source and the register host to the west, the prediction engine to
 the south and the consumer of the tree to the east, and the wires to them
@@ -233,22 +240,24 @@ Static drop and power, sign-off at TT (0.7 V), functional mode:
      - Value
      - Run
    * - Power at 1.0 GHz
-     - 56.6 mW, of which the SRAMs 26.8 mW, the clock 7.3 mW and leakage
+     - 56.4 mW, of which the SRAMs 26.8 mW, the clock 7.0 mW and leakage
        0.7 mW
-     - ``final_7``
+     - ``final_8``
    * - Static drop, ``VSS``
-     - 1.45% (10.1 mV), at a clock buffer on the core's south edge
-     - ``final_7``
+     - 1.41% (9.9 mV), at a clock buffer on the core's south edge, at
+       (126.5, 4.3) um
+     - ``final_8``
    * - Static drop, ``VDD``
-     - 1.29% (9.1 mV), at the register file (``u_queue_mem.u_regfile``)
-     - ``final_7``
+     - 1.29% (9.1 mV), at the register file (``u_queue_mem.u_regfile``), at
+       (118.2, 68.6) um
+     - ``final_8``
    * - Left for the chip's grid, ``VSS`` and ``VDD``
-     - 1.55% (10.9 mV) and 1.71% (11.9 mV)
-     - ``final_7``
+     - 1.59% (11.1 mV) and 1.71% (11.9 mV)
+     - ``final_8``
 
 Power and drop are averaged over the steady state of the testbench's workload
 run, from the third CTU's tree to the last (23,591 to 58,391 ns in run
-``final_7``). In that window every CTU spends at least 99% of its sample
+``final_8``). In that window every CTU spends at least 99% of its sample
 budget, at least 1,736 of its 1,750 units of 64 samples. The worst ``VSS``
 drop lies on the south edge, so give the straps a good connection near that
 edge.
@@ -268,12 +277,14 @@ Clocks
      - 1.0 ns
      - 10 ns
      - Everything but the register port, and all five SRAMs
-     - 2.87 fF, 3.32 fF
+     - 2.42 fF, 2.88 fF
    * - ``reg_clk``
      - 5.0 ns, asynchronous to ``clk``
      - 10 ns
      - Register port and register file
-     - 4.92 fF, 5.38 fF
+     - 2.44 fF, 2.90 fF
+
+The pin capacitances are those of the timing models of run ``final_8``.
 
 Each clock has a tree of LVT buffers inside the block. The port budgets
 count from the mean clock arrival at the block's registers, and the port
@@ -282,10 +293,12 @@ neighbours' registers see the edge when the block's registers do. That means
 treating each clock pin as a sink with the insertion delay below. The timing
 models carry this delay in their arcs.
 
-Insertion from the pin to the registers, run ``final_7``. The clock report
-gives the earliest, mean and latest register. It was taken on the last
-routing stage, before the ECO stage, which changed nothing in this run. The
-last column gives the mean that the sign-off read.
+Insertion from the pin to the registers, run ``final_8``. The clock report
+gives the earliest, mean and latest register, spare flip-flops aside. It was
+taken on the last routing stage. The repair stage after it changed nothing
+in this run, and the hold repair after routing added delay cells on data
+nets only and left every clock net as it was routed. The last column gives
+the mean that the sign-off read on the final layout.
 
 .. list-table::
    :header-rows: 1
@@ -299,55 +312,55 @@ last column gives the mean that the sign-off read.
      - Mean at sign-off (ps)
    * - ``clk``
      - SS
-     - 268.5
-     - 279.3
-     - 288.8
-     - 20.3
-     - 281.3
+     - 263.1
+     - 274.2
+     - 287.5
+     - 24.4
+     - 274.1
    * - ``clk``
      - TT
      -
      -
      -
      -
-     - 207.4
+     - 201.7
    * - ``clk``
      - FF
-     - 157.8
-     - 164.8
-     - 170.2
-     - 12.4
-     - 166.2
+     - 155.1
+     - 161.2
+     - 170.0
+     - 14.9
+     - 161.6
    * - ``reg_clk``
      - SS
-     - 103.4
-     - 103.8
-     - 104.3
-     - 0.9
-     - 103.5
+     - 108.6
+     - 110.1
+     - 111.5
+     - 2.9
+     - 109.9
    * - ``reg_clk``
      - TT
      -
      -
      -
      -
-     - 72.6
+     - 79.2
    * - ``reg_clk``
      - FF
-     - 54.5
-     - 55.6
-     - 56.4
-     - 1.8
-     - 55.5
+     - 61.1
+     - 62.4
+     - 63.7
+     - 2.7
+     - 62.4
 
-In run ``final_7`` the clock report puts the ``clk`` port registers within
-9.9 ps of the mean at SS and 4.5 ps at FF, and the ``reg_clk`` port
-registers within 0.4 ps at SS and 1.0 ps at FF. Each SRAM clock pin is fed
+In run ``final_8`` the clock report puts the ``clk`` port registers within
+10.1 ps of the mean at SS and 8.0 ps at FF, and the ``reg_clk`` port
+registers within 1.6 ps at SS and 1.3 ps at FF. Each SRAM clock pin is fed
 from the tree three levels above the leaf of its nearest register, so the
-SRAMs are clocked ahead of the register mean, by 55.7 to 93.7 ps at SS and
-34.4 to 57.4 ps at FF. The sign-off read a ``clk`` skew of 18.8 ps,
-functional port registers at most 8.4 ps from the mean at SS, and a clock
-slew of at most 34.0 ps at TT.
+SRAMs are clocked ahead of the register mean, by 56.7 to 67.0 ps at SS and
+33.3 to 39.5 ps at FF. The sign-off read a ``clk`` skew of 24.2 ps,
+functional port registers at most 10.4 ps from the mean at SS, and a clock
+slew of at most 34.5 ps at TT, at the clock pin of a spare flip-flop.
 
 The two clocks have no phase relation. Declare them asynchronous at the
 parent. Inside the block the only signals that cross are the register image
@@ -467,40 +480,43 @@ Timing figures of the block, functional mode unless stated:
      - FF
      - Run
    * - Setup slack, sign-off
-     - +80.1 ps
-     - +182.7 ps
-     - +238.3 ps
-     - ``final_7``
+     - +88.5 ps
+     - +189.3 ps
+     - +244.4 ps
+     - ``final_8``
    * - Hold slack, sign-off
-     - +27.2 ps
-     - +14.0 ps
-     - +7.1 ps
-     - ``final_7``
-   * - Setup and hold slack, final layout stage
-     - +43.1 ps, -0.6 ps
+     - +29.8 ps
+     - +16.3 ps
+     - +8.7 ps
+     - ``final_8``
+   * - Setup and hold slack, final layout stage (hold repair after routing)
+     - +29.5 ps, +16.4 ps
      -
-     - +237.6 ps, -11.5 ps
-     - ``final_7``
+     - +233.9 ps, +3.3 ps
+     - ``final_8``
    * - Setup and hold slack, timing-model sessions (no driving cells)
-     - +118.29 ps, +14.36 ps
+     - +116.42 ps, +29.43 ps
      -
-     - +287.95 ps, -1.92 ps
-     - ``final_7``
+     - +292.97 ps, +8.02 ps
+     - ``final_8``
    * - Setup slack, shift mode, sign-off
-     - +5.13 ns
-     - +5.72 ns
-     - +6.03 ns
-     - ``final_7``
+     - +5.17 ns
+     - +5.75 ns
+     - +6.05 ns
+     - ``final_8``
 
-The final layout stage times with the layout's own projection of sign-off,
-which reads hold lower than the sign-off does. In run ``final_7`` it reads
--11.5 ps at FF and -0.6 ps at SS, on a path through full adders inside
-``u_analysis``, where the sign-off reads no hold slack below +7.1 ps. The
-timing-model session at FF reads -1.92 ps on a similar path, and there,
-without driving cells, the write data of the register port (``reg_wdata``)
-misses hold by up to 0.66 ps. With the sign-off's drivers the worst hold at
-FF is +7.1 ps, on ``reg_wdata[12]``. Hold at FF has little margin left in
-the block, so time it at the parent with your drivers and clock arrival.
+The layout stages time with the layout's own projection of sign-off, which
+reads hold lower than the sign-off does. In run ``final_8`` the last routing
+stage read -13.6 ps at FF, on a path through full adders inside
+``u_analysis``, and 50 ends under 3.2 ps, the margin to which the hold repair
+after routing pads the functional mode. That repair added 51 delay cells and
+routed their nets again. The final stage then reads +3.3 ps at FF and
++16.4 ps at SS, and setup is unchanged at +29.5 ps at SS and +233.9 ps at
+FF. The sign-off reads no hold slack below +8.7 ps, at FF on a scan hop
+inside ``u_decide``. The timing-model sessions, which have no driving cells,
+read no hold slack below +8.02 ps at FF, the ports included. Hold at FF has
+little margin left in the block, so time it at the parent with your drivers
+and clock arrival.
 
 Prediction engine
 -----------------
@@ -543,9 +559,9 @@ stalls the source.
      - specification
    * - Workload run (``bench_ctu_cycles``)
      - 6,960
-     - ``final_7``
+     - ``final_8``
 
-In the workload run of ``final_7`` every CTU from the third on spends at
+In the workload run of ``final_8`` every CTU from the third on spends at
 least 99% of its budget. The scheduler's worst case, with all 256 pops
 expanded, lies above the link's 7,000 but under the target
 (*Kolkwitzia-PSE specification*, section Throughput).
@@ -553,8 +569,8 @@ expanded, lies above the link's 7,000 but under the target
 Test
 ----
 
-All flip-flops are scan flip-flops, on nine chains. Chains 0 to 7 hold the
-``clk`` flip-flops, and chain 8 those of ``reg_clk``. No chain
+The design's flip-flops are all scan flip-flops, on nine chains. Chains 0
+to 7 hold the ``clk`` flip-flops, and chain 8 those of ``reg_clk``. No chain
 mixes clocks, and no chain ends on the first stage of a synchronizer. The
 chains are stitched in the order of the clock tree, and that order is written
 to ``scan_chains_tree.tsv`` in the run folder. Each ``scan_out`` is driven
@@ -562,7 +578,12 @@ from its chain's last flip-flop through a few buffers. Only the layout
 netlist holds the chains. Use the netlist of the views for test,
 not the synthesized one.
 
-Chains of run ``final_7``, as the project's scan-shift check shifted them
+The 68 spare flip-flops (``SDFHx1_ASAP7_75t_L``, named ``spare_*_dff_*``)
+hang on register leaves of ``clk`` but are on no chain. Their data, scan data
+and scan enable inputs are tied low and their outputs are left open. A spare
+flip-flop that an ECO puts to use is therefore not reached by scan.
+
+Chains of run ``final_8``, as the project's scan-shift check shifted them
 through the final netlist:
 
 .. list-table::
@@ -576,14 +597,14 @@ through the final netlist:
      - ``clk``
      - 1,930
      - non-inverting
-   * - 1, 3, 4, 5, 6
-     - ``clk``
-     - 1,931 each
-     - inverting
-   * - 2, 7
+   * - 1, 7
      - ``clk``
      - 1,932 each
      - non-inverting
+   * - 2, 3, 4, 5, 6
+     - ``clk``
+     - 1,931 each
+     - inverting
    * - 8
      - ``reg_clk``
      - 218
@@ -592,16 +613,17 @@ through the final netlist:
 In the shift mode both clocks run at 100 MHz (10 ns) and ``scan_en`` is 1, so
 loading the longest chain takes 19.32 us. ``scan_en`` is left free in the
 shift mode and timed there under its port budget of 3 ns, 30% of the shift
-period (setup slack +5.13 ns at SS, run ``final_7``). The layout's repairs
+period (setup slack +5.17 ns at SS, run ``final_8``). The layout's repairs
 time its buffer tree at the same budget and the shift period
 (*Kolkwitzia-PSE clock tree and routing*, opening section). In the functional
 mode ``scan_en`` must be held at 0.
 
-The clock gates are the kit's integrated clock gates. Their test enable is
-``scan_en``. While ``scan_en`` is 1 the gates pass their clocks and the
-whole design shifts. With ``scan_en`` at 0 a gate follows its functional
-enable, into which the synchronized reset of its domain is ORed. The scan
-check ran with both resets released.
+The clock gates are the kit's integrated clock gates. The test enable of
+the design's gates is ``scan_en``. While ``scan_en`` is 1 these gates pass
+their clocks and the whole design shifts. With ``scan_en`` at 0 a gate
+follows its functional enable, into which the synchronized reset of its
+domain is ORed. The scan check ran with both resets released. The 43 spare
+clock gates have both enables tied low and their outputs open.
 
 Estimates and open items
 ------------------------
@@ -627,7 +649,7 @@ These figures rest on estimates:
 - The parasitics come from the kit's one set of extraction rules, the same
   at all corners.
 
-These were not run on the layout of run ``final_7`` or its views:
+These were not run on the layout of run ``final_8`` or its views:
 
 - Routing at a parent level. The read-back places the block and connects a
   parent grid to its straps, but routes no parent wire to its pins or over
@@ -637,5 +659,7 @@ These were not run on the layout of run ``final_7`` or its views:
   through every chain, but no pattern set was generated.
 - Antenna checks, since the kit's LEFs have no antenna rules.
 - A dynamic drop analysis. Only the static drop was computed.
+- A test of logic built on the spare cells. Every spare of this layout is
+  free, and the spare flip-flops are on no chain.
 
-The release is described in *Kolkwitzia-PSE releases*, section Release 1.1.
+The release is described in *Kolkwitzia-PSE releases*, section Release 1.2.
