@@ -1,6 +1,120 @@
 Kolkwitzia-PSE releases
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 makes the block ready for a late fix without new base masks, and
+makes it meet hold by the flow's own reading as well as by sign-off's. It
+changes no target of the specification, no locked limit, no outline, pin or
+port budget, and no RTL. Its layout is run ``final_8``, built from commit
+c070497: in a clean checkout of that commit with an empty build folder,
+``make signoff`` gave SIGNOFF PASS with the project's own checks (run record
+*Spare cells and hold after routing*, section Run final_8). The release run
+is described in the same record, section Release run. Releases 1.1 and 1.0
+stay buildable from their own commits, as the README says.
+
+What changed
+~~~~~~~~~~~~
+
+- Spare cells: 1,301 in 68 clusters, with 340 shared ties, 173.6 um2 or
+  1.6% of the standard-cell area, placed by query and fixed before detailed
+  placement (stage ``7_spares``; specification, section Spare cells). The
+  mix follows the functions that the netlist uses most, with the kit's hold
+  delay cells, 68 scan flip-flops and 43 clock gates. Each cluster holds a
+  set of the mix, and the clusters beside the SATD and accumulator slices a
+  second set. Spare flip-flops hang on register leaves of ``clk``, spare
+  clock gates beside the design's gates; none is on a scan chain. A spare
+  map (instance, function, cell, location) is a hand-off file of ``make
+  views``.
+- The clock tree builder gets its leaf cluster size and span (40 registers,
+  40 um), so that the tree does not swing with a small change in the
+  placement: without them the spares' placement took 1,312 ``clk`` buffers,
+  with them 692.
+- Hold is repaired again on the routed wires (stage ``16_hold``), under the
+  layout constraints to no margin and under the functional ones to 3.2 ps,
+  and only the changed nets are routed again (run record *Hold after
+  routing*).
+- A metal-only ECO stage maps a change file of gates and connections onto
+  free spares and reroutes only the touched nets; a project check compares
+  the base layers of the ECO's GDS with the base's, and the instances of its
+  DEF (integration notes, section Metal-only ECO; run record *Metal-only ECO
+  dry runs*).
+- The layout picture marks the spare cells.
+
+What was measured
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (``final_7``)
+     - Release 1.2 (``final_8``)
+   * - Spare cells, area
+     - none
+     - 1,301 and 340 ties, 173.6 um2
+   * - Farthest point from a free spare, combinational / flip-flop / clock
+       gate (own spare check)
+     - no spares
+     - 17.77 / 17.58 / 32.26 um (limits 20, 40, 40)
+   * - Setup at SS, sign-off
+     - +80.1 ps
+     - +88.5 ps
+   * - Hold at SS, FF, sign-off
+     - +27.2 ps, +7.1 ps
+     - +29.8 ps, +8.7 ps
+   * - Flow's final hold at SS, FF
+     - -0.6 ps, -11.5 ps
+     - +16.4 ps, +3.3 ps
+   * - Flow's final setup at SS
+     - +43.1 ps
+     - +29.5 ps
+   * - Hold buffers: all, port, scan, functional
+     - 806, 288, 35, 483
+     - 1,058, 227, 78, 753
+   * - Placed cells
+     - 60,117
+     - 61,979
+   * - Standard-cell area
+     - 10,523 um2
+     - 10,714 um2
+   * - Starting utilization
+     - 52.51%
+     - 53.23%
+   * - Power at TT, steady state of the workload
+     - 56.6 mW
+     - 56.4 mW
+   * - Static drop, VSS
+     - 1.45%
+     - 1.41%
+   * - Global routing overflow, first routes and after repair
+     - 0
+     - 0
+   * - ``bench_ctu_cycles``
+     - 6,960
+     - 6,960
+
+The recorded figures are in ``runs/signoff.csv``. The testbench and the
+synthesized netlist (54,052 cells) are those of release 1.1.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- No dry-run change ships: the ECO dry runs ran on copies of the release
+  database outside continuous integration, and their layouts are not kept.
+- The spare flip-flops are on no scan chain, so logic that an ECO builds
+  on them is not reached by scan, and no test of such logic was generated.
+- The paths behind the flow's lower setup reading (+29.5 ps against
+  +43.1 ps) were not traced. The 252 more hold buffers were traced to the
+  tree's given leaf clusters, which clock the analysis unit's and the
+  scheduler's pipeline stages 10 to 17 ps apart at FF; a tree that matches
+  them was not tried (run record *Spare cells and hold after routing*,
+  section Hold buffers).
+- As in 1.1: no chip-level grid (the block's static drop, 1.41%, leaves
+  1.59% of the 3% to the chip), no parent-level routing to the block's
+  pins, and no at-speed capture or pattern generation.
+
 Release 1.1
 -----------
 

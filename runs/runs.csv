@@ -54,3 +54,7 @@ release_1_1,2026-12-21,aefc604,sign-off (release),5,60117,10523.1,80.1,0.0,7.1,0
 hold_1,2026-12-21,54afaa6,sign-off (slack electrical routing),5,60249,10530.9,79.8,0.0,8.6,0,0,"final_7's database with hold repaired after routing to 3.2 ps under both constraint sets; 132 hold cells added; flow's final hold +3.6 / +22.0 ps at FF / SS (hold_after_route.rst)"
 hold_2,2026-12-21,5aad80e,sign-off (slack electrical routing),5,60184,10527.2,79.8,0.0,8.6,0,0,"as hold_1 with no margin under the layout constraints; 67 hold cells added, 873 in all; flow's final hold +3.3 / +21.7 ps at FF / SS (hold_after_route.rst)"
 spares_1,2026-12-21,eaa1a5a,ECO (routed),5,62798,10736.1,75.5,0.0,6.6,0,0,"release 1.2 spare cells: 66 clusters, 1,231 spares and 328 ties (161.2 um2), starting utilization 53.18%; spare clock pins hung on the clk tree once it is built (812 tree buffers); sign-off of structure, slack, clocks, electrical and placement passed, hold at FF 0.5 ps under final_7; power and the full sign-off not run"
+final_7_power,2026-12-21,aefc604,sign-off (power),5,60117,10523.1,,,,0,,"release 1.1 rebuilt for the power split: 56.62 mW at TT, of it the clock 7.27 mW, SRAMs 26.79 mW, leakage 0.70 mW; 706 clk tree buffers (release_1_2.rst)"
+spares_2,2026-12-21,4504bed,sign-off (full),5,63863,10877.0,75.3,0.0,9.1,0,0,"68 clusters, a clock gate in every second cluster and beside the slices, spare flip-flops on register leaves, hold stage on the routed wires; 1,312 clk tree buffers; SIGNOFF FAIL on the record alone (58.88 mW, 10,877 um2), 29 checks passed (release_1_2.rst)"
+spares_3,2026-12-21,4504bed,sign-off (trial),5,62088,10746.2,72.7,0.0,8.3,,,"spares_2 with a clock gate in every fourth cluster, not committed: 812 clk tree buffers, 57.49 mW, clock 8.02 mW; slack and power read (release_1_2.rst)"
+final_8,2026-12-21,c070497,hold (routed),5,61979,10713.8,88.5,0.0,8.7,0,0,"release 1.2 from a clean checkout: 1,301 spares and 340 ties, tree leaf clusters of 40 registers and 40 um (692 clk buffers), 51 hold cells on the routed wires; flow's final hold +3.3 / +16.4 ps FF / SS; SIGNOFF PASS, 28 checks with ten planted faults, recorded; 56.44 mW; IR 1.41% VSS (release_1_2.rst)"
