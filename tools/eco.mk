@@ -1,0 +1,58 @@
+# Metal-only ECO on spare cells with laypnr; the GDS with KLayout
+
+ECO_CASE ?=
+ECO_BASE ?= $(PNR_FINAL)/final.odb
+ECO_BASE_GDS ?= $(basename $(ECO_BASE)).gds
+ECO_CASE_DIR ?= tests/cases/eco_$(ECO_CASE)
+ECO_CHANGES ?= $(ECO_CASE_DIR)/change.eco
+ECO_PATCH ?= $(ECO_CASE_DIR)/rtl.patch
+ECO_DIR ?= $(BUILD)/eco/$(ECO_CASE)
+ECO_STAGES ?= $(SYNTH_OUT)/stages
+PYTHON_EXE ?= python3
+
+.PHONY: eco eco-base-layers eco-rtl eco-equivalence eco-need-case
+eco-need-case:
+	@test -n "$(ECO_CASE)" || { echo "eco: name the case with ECO_CASE"; exit 1; }
+
+# The stage works on a copy of the base, and the old results go first so
+# that a failed run leaves none behind.
+eco: eco-need-case
+	@test -f "$(ECO_BASE)" || { echo "eco: no base database $(ECO_BASE)"; exit 1; }
+	@test -f "$(ECO_CHANGES)" || { echo "eco: no change file $(ECO_CHANGES)"; exit 1; }
+	mkdir -p $(ECO_DIR)
+	rm -rf $(ECO_DIR)/reports $(ECO_DIR)/base.odb $(ECO_DIR)/change.eco $(ECO_DIR)/eco.* $(ECO_DIR)/eco_* $(ECO_DIR)/spares.tsv
+	cp $(ECO_BASE) $(ECO_DIR)/base.odb
+	cp $(ECO_CHANGES) $(ECO_DIR)/change.eco
+	@echo "eco: $(ECO_CHANGES) on a copy of $(ECO_BASE), log in $(ECO_DIR)/eco.log"
+	PNR_RUN=$(ECO_DIR) ECO_CHANGES=$(ECO_DIR)/change.eco $(LAYPNR) -exit flow/eco_metal.tcl > $(ECO_DIR)/eco.log 2>&1 \
+	  || { rm -f $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.def; grep -E '^(eco|Error)' $(ECO_DIR)/eco.log | tail -20; exit 1; }
+	@grep -E '^(eco|slack)' $(ECO_DIR)/eco.log
+	@echo "gds: merging $(ECO_DIR)/eco.def with the cell layouts, log in $(ECO_DIR)/eco_gds.log"
+	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd source=$(ECO_DIR)/eco.def -rd out=$(ECO_DIR)/eco.gds -rd settings=flow/settings.tcl \
+	  > $(ECO_DIR)/eco_gds.log 2>&1 || { rm -f $(ECO_DIR)/eco.gds; tail -20 $(ECO_DIR)/eco_gds.log; exit 1; }
+	@grep -E '^gds' $(ECO_DIR)/eco_gds.log
+	$(MAKE) --no-print-directory eco-base-layers
+
+# every layer below M1 of the ECO's GDS against the base's
+eco-base-layers: eco-need-case
+	@echo "base layers: $(ECO_DIR)/eco.gds against $(ECO_BASE_GDS), log in $(ECO_DIR)/base_layers.log"
+	@$(PYTHON_EXE) scripts/check_base_layers.py $(ECO_BASE_GDS) $(ECO_DIR)/eco.gds > $(ECO_DIR)/base_layers.log 2>&1; status=$$?; \
+	  grep -E 'DIFFERENT|PASS|FAIL' $(ECO_DIR)/base_layers.log || tail -5 $(ECO_DIR)/base_layers.log; exit $$status
+
+# The RTL with the case's patch, its design file and its synthesis, for the
+# equivalence check and sign-off. An empty patch leaves the RTL as it is.
+eco-rtl: eco-need-case
+	rm -rf $(ECO_DIR)/rtl
+	mkdir -p $(ECO_DIR)
+	cp -r rtl $(ECO_DIR)/rtl
+	if [ -s $(ECO_PATCH) ]; then patch -p1 -d $(ECO_DIR) < $(ECO_PATCH); fi
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	  design["files"] = [name.replace("rtl/", sys.argv[1] + "/rtl/", 1) for name in design["files"]]; \
+	  json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(ECO_DIR)
+	$(MAKE) --no-print-directory synth SYNTH_RTL_DIR=$(ECO_DIR)/rtl SYNTH_OUT=$(ECO_DIR)/synth
+
+# The ECO's netlist against the patched RTL, guided by the stages of the
+# synthesis that the layout was placed from.
+eco-equivalence: eco-need-case
+	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(ECO_DIR)/eco.v EQCHECK_DIR=$(ECO_DIR)/eqcheck \
+	  EQCHECK_SOURCES=$(ECO_DIR)/synth/src EQCHECK_STAGES=$(ECO_STAGES)
