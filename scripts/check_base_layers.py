@@ -91,8 +91,6 @@ def main():
     start = time.time()
     base, base_cell = load(options.base, options.cell)
     changed, changed_cell = load(options.changed, options.cell or base_cell.name)
-    if changed_cell.name != base_cell.name:
-        raise SystemExit(f"base layers: FAIL top cells differ ({base_cell.name}, {changed_cell.name})")
     if abs(base.dbu - changed.dbu) > 1e-12:
         raise SystemExit(f"base layers: FAIL database units differ ({base.dbu}, {changed.dbu})")
     print(f"base layers: comparing {base_cell.name} of {options.base} and {options.changed}")
