@@ -1,6 +1,7 @@
 # Kolkwitzia-PSE metal-only ECO on spare cells
 
 source [file join [file dirname [info script]] route_common.tcl]
+set_thread_count $eco_threads
 
 if {![info exists ::env(ECO_CHANGES)]} {
   error "eco: ECO_CHANGES names no change file"
@@ -14,6 +15,14 @@ if {[info exists ::env(ECO_SPARE_REACH)]} {
 proc change_error {line message} {
   error "eco: $::changes_path line $line: $message"
 }
+
+# masters of the spare functions, as the spare stage placed them
+set spare_masters [dict create]
+foreach {function master count} $spare_functions {
+  dict set spare_masters $function $master
+}
+dict set spare_masters dff $spare_flop_master
+dict set spare_masters icg $spare_gate_master
 
 # read the change file
 set statements {}
@@ -39,8 +48,8 @@ while {[gets $file text] >= 0} {
       if {$name in $gate_names} {
         change_error $line "gate $name is given twice"
       }
-      if {$function ni $spare_functions} {
-        change_error $line "no spare has the function $function (spares offer: $spare_functions)"
+      if {![dict exists $spare_masters $function]} {
+        change_error $line "no spare has the function $function (spares offer: [dict keys $spare_masters])"
       }
       set pins [dict create]
       foreach word [lrange $arguments 2 end] {
@@ -163,7 +172,7 @@ proc spare_is_free {inst} {
       if {$net ne "NULL"} {
         return 0
       }
-    } elseif {[$mterm getName] ni $::spare_clock_pins} {
+    } elseif {[$mterm getName] ne $::spare_clock_pin} {
       if {$net eq "NULL" || ![is_tie_net $net]} {
         return 0
       }
@@ -178,6 +187,9 @@ set free_spares [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^spare_(c[0-9]+)_([a-z0-9]+)_([0-9]+)$} [$inst getName] -> cluster function index] || $function eq "tie"} {
     continue
+  }
+  if {![dict exists $spare_masters $function] || [[$inst getMaster] getName] ne [dict get $spare_masters $function]} {
+    error "eco: spare [$inst getName] is a [[$inst getMaster] getName], not a spare of the settings"
   }
   dict set spares [$inst getName] [list $function $cluster]
   if {[spare_is_free $inst]} {
@@ -317,8 +329,9 @@ foreach statement $statements {
       $function [$best getName] $best_distance $name $at $spare_reach]
   }
 
-  # Every input of a logic gate must be named; a flip-flop or clock gate
-  # keeps its clock, and its scan pins stay tied unless named.
+  # Every input of a logic gate must be named. A flip-flop or clock gate
+  # keeps the clock leaf it hangs on. A flip-flop's scan pins stay tied, as
+  # it is on no chain, and a clock gate takes scan_en on SE like every other.
   set master [$best getMaster]
   set outputs 0
   foreach mterm [$master getMTerms] {
@@ -328,7 +341,7 @@ foreach statement $statements {
     set pin [$mterm getName]
     if {[$mterm getIoType] eq "OUTPUT"} {
       incr outputs [dict exists $pins $pin]
-    } elseif {$function ni $spare_sequential && ![dict exists $pins $pin]} {
+    } elseif {$function ni $spare_clocked && ![dict exists $pins $pin]} {
       change_error $line "gate $name leaves input $pin of its $function open"
     }
   }
@@ -339,6 +352,18 @@ foreach statement $statements {
   }
   if {$outputs == 0} {
     change_error $line "gate $name drives nothing"
+  }
+  if {$function in $spare_clocked && [dict exists $pins $spare_clock_pin]} {
+    change_error $line "gate $name moves the $spare_clock_pin of its $function, which stays on its clock leaf"
+  }
+  if {$function eq "dff" && ([dict exists $pins SI] || [dict exists $pins SE])} {
+    change_error $line "gate $name names a scan pin of its flip-flop, which stays off the chains"
+  }
+  if {$function eq "dff" && ![dict exists $pins D]} {
+    change_error $line "gate $name leaves D of its flip-flop on the tie"
+  }
+  if {$function eq "icg" && (![dict exists $pins ENA] || ![dict exists $pins SE])} {
+    change_error $line "gate $name needs ENA and SE (the scan_en net) on its clock gate"
   }
 
   lappend used $best
@@ -352,9 +377,90 @@ foreach statement $statements {
   lappend mapping [list $line $name $function $best $best_distance $pins]
 }
 
+# Extract the wires and time them under the functional constraints, as the
+# final stage does.
+proc time_extracted {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/$::extraction_rules
+  write_spef $spef
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::sdc_func
+  set_propagated_clock [all_clocks]
+  run_hook final
+}
+
+proc pin_slacks {names} {
+  set slacks [dict create]
+  foreach name $names {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    dict set slacks $name [list [get_property $pin slack_max] [get_property $pin slack_min]]
+  }
+  return $slacks
+}
+
+# Time the base, with the pins that the change file cuts or connects and
+# the drivers of the nets that it cuts.
+set watched {}
+foreach statement $statements {
+  lassign $statement line kind instance pin
+  if {$kind ni {cut connect}} {
+    continue
+  }
+  set names [list $instance/$pin]
+  set net [[statement_pin $line $instance $pin] getNet]
+  if {$kind eq "cut" && [$net getFirstOutput] ne "NULL"} {
+    set driver [$net getFirstOutput]
+    lappend names [string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]
+  }
+  foreach name $names {
+    if {$name ni $watched} {
+      lappend watched $name
+    }
+  }
+}
+time_extracted $run_dir/eco_base.spef
+set base_figures [list [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast] [sta::worst_slack -min -scene slow]]
+set base_slacks [pin_slacks $watched]
+report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $run_dir/reports/eco_base_timing.rpt
+puts [format "eco: base setup %.1f ps at SS, hold %.1f ps at FF and %.1f ps at SS" {*}$base_figures]
+
 # Make the changes within an incremental session of the global router, so
 # that only the touched nets are routed again.
 global_route -start_incremental
+
+# Lift dont_touch from the spares taken and from every net that the change
+# file touches, the spare ties among them, for the edit alone. The database
+# refuses to rewire either while it is set.
+set released {}
+proc release {object} {
+  if {$object ne "NULL" && [$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+    lappend ::released $object
+  }
+}
+foreach entry $mapping {
+  set inst [lindex $entry 3]
+  release $inst
+  foreach iterm [$inst getITerms] {
+    release [$iterm getNet]
+  }
+  foreach net_name [dict values [lindex $entry 5]] {
+    release [find_object Net $net_name]
+  }
+}
+foreach statement $statements {
+  lassign $statement line kind instance pin net_name
+  if {$kind in {cut connect}} {
+    set iterm [statement_pin $line $instance $pin]
+    release [$iterm getInst]
+    release [$iterm getNet]
+  }
+  if {$kind eq "connect"} {
+    release [find_object Net $net_name]
+  }
+}
 set touched [dict create]
 set touched_lines [dict create]
 proc touch {net line} {
@@ -403,6 +509,11 @@ foreach statement $statements {
   }
 }
 
+foreach object $released {
+  $object setDoNotTouch 1
+}
+puts "eco: dont_touch lifted from [llength $released] cells and nets for the edit, and set again"
+
 # Each touched net must have one driver; a new net must also have a load,
 # and an old one left without loads is only reported.
 dict for {name net} $touched {
@@ -446,8 +557,66 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets touched, $rerouted of them had wires"
 global_route -end_incremental
-detailed_route -output_drc $run_dir/reports/eco_violations.rpt -bottom_routing_layer $signal_layer_bottom \
-  -top_routing_layer $signal_layer_top -droute_end_iter $route_end_iteration -verbose 1
+
+# The router can stop with DRT-1231 (a pin without access) on nets that the
+# change did not touch. Their wires then go too, and the route runs again.
+proc route_round {round} {
+  set log $::run_dir/reports/eco_route_$round.log
+  log_begin $log
+  set failed [catch {
+    detailed_route -output_drc $::run_dir/reports/eco_violations.rpt -bottom_routing_layer $::signal_layer_bottom \
+      -top_routing_layer $::signal_layer_top -droute_end_iter $::route_end_iteration -verbose 1
+  } message]
+  log_end
+  if {!$failed} {
+    return {}
+  }
+  set file [open $log]
+  set lines [lsearch -all -inline [split [read $file] \n] *DRT-1231*]
+  close $file
+  if {[llength $lines] == 0} {
+    error "eco: detailed routing stopped ($message), see $log"
+  }
+  return $lines
+}
+
+# nets that a router message names, by net or by instance pin
+proc named_nets {lines} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach word [regexp -all -inline {[^\s,;:()'"]+} [join $lines " "]] {
+    set net [find_object Net $word]
+    if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> instance pin]} {
+      set inst [find_object Inst $instance]
+      if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL"} {
+        set net [[$inst findITerm $pin] getNet]
+      }
+    }
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
+set round 1
+while {[llength [set stuck [route_round $round]]] > 0} {
+  set nets [named_nets $stuck]
+  if {[dict size $nets] == 0 || $round >= 3} {
+    error "eco: detailed routing stopped in round $round: [lindex $stuck 0]"
+  }
+  puts "eco: DRT-1231 in round $round on [join [dict keys $nets] {, }]; their wires go too"
+  global_route -start_incremental
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+    dict set touched $name $net
+  }
+  global_route -end_incremental
+  incr round
+}
 
 # Stop on any cell that was added, removed, moved, flipped or resized,
 # filler included: the change must keep every base layer.
@@ -513,16 +682,7 @@ foreach name [lsort [dict keys $spares]] {
 }
 close $file
 
-# extract the routed wires afresh and time them as the final stage does
-extract_parasitics -ext_model_file $platform_dir/$extraction_rules
-write_spef $run_dir/eco.spef
-foreach corner $corners {
-  read_spef -corner $corner $run_dir/eco.spef
-}
-set ::clock_tree_built 1
-read_sdc $sdc_func
-set_propagated_clock [all_clocks]
-run_hook final
+time_extracted $run_dir/eco.spef
 
 set timing $run_dir/reports/eco_timing.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $timing
@@ -545,11 +705,27 @@ foreach entry $mapping {
 }
 report_stage_timing
 
+# the watched pins before and after
+set file [open $run_dir/reports/eco_pins.tsv w]
+puts $file "pin\tsetup_base_ps\tsetup_ps\thold_base_ps\thold_ps"
+dict for {name after} [pin_slacks $watched] {
+  lassign [dict get $base_slacks $name] setup_base hold_base
+  lassign $after setup hold
+  puts $file [format "%s\t%.1f\t%.1f\t%.1f\t%.1f" $name $setup_base $setup $hold_base $hold]
+  puts [format "eco: pin %s setup %.1f to %.1f ps, hold %.1f to %.1f ps" $name $setup_base $setup $hold_base $hold]
+}
+close $file
+
 set summary [open $run_dir/reports/eco_summary.txt w]
 puts $summary "gates [llength $mapping]"
 puts $summary "nets_touched [dict size $touched]"
+puts $summary "nets_rerouted $rerouted"
+puts $summary "route_rounds $round"
 puts $summary "drc $eco_markers"
 puts $summary "wiring_faults $eco_wiring_faults"
+puts $summary [format "base_setup_slack_slow_ps %.1f" [lindex $base_figures 0]]
+puts $summary [format "base_hold_slack_fast_ps %.1f" [lindex $base_figures 1]]
+puts $summary [format "base_hold_slack_slow_ps %.1f" [lindex $base_figures 2]]
 puts $summary [format "setup_slack_slow_ps %.1f" [sta::worst_slack -max -scene slow]]
 puts $summary [format "hold_slack_fast_ps %.1f" [sta::worst_slack -min -scene fast]]
 puts $summary [format "hold_slack_slow_ps %.1f" [sta::worst_slack -min -scene slow]]

@@ -70,9 +70,10 @@ set physical_only_masters {TAPCELL* FILLER* DECAP*}
 # ECO on the routed database: share of each slew limit kept in hand
 set eco_slew_margin 10
 
-# metal-only ECO on spare cells
-set spare_functions {inv buf nand2 nor2 and2 or2 aoi21 oai22 xor2 ao22 fa ao32 hb dff icg}
-set spare_sequential {dff icg}
-set spare_clock_pins {CLK}
+# metal-only ECO on spare cells, whose functions and masters stand with the
+# spare stage's settings
+set eco_threads 4
+set spare_clocked {dff icg}
+set spare_clock_pin CLK
 # Farthest a gate may land from the mean of its pins (um, along x plus y)
 set eco_spare_reach 50
