@@ -3,6 +3,7 @@
 ECO_CASE ?=
 ECO_BASE ?= $(PNR_FINAL)/final.odb
 ECO_BASE_GDS ?= $(basename $(ECO_BASE)).gds
+ECO_BASE_DEF ?= $(basename $(ECO_BASE)).def
 ECO_CASE_DIR ?= tests/cases/eco_$(ECO_CASE)
 ECO_CHANGES ?= $(ECO_CASE_DIR)/change.eco
 ECO_PATCH ?= $(ECO_CASE_DIR)/rtl.patch
@@ -15,17 +16,24 @@ eco-need-case:
 	@test -n "$(ECO_CASE)" || { echo "eco: name the case with ECO_CASE"; exit 1; }
 
 # The stage works on a copy of the base, and the old results go first so
-# that a failed run leaves none behind.
+# that a failed run leaves none behind. The base's DEF is copied too, as
+# sign-off's start for the frozen check.
 eco: eco-need-case
 	@test -f "$(ECO_BASE)" || { echo "eco: no base database $(ECO_BASE)"; exit 1; }
+	@test -f "$(ECO_BASE_DEF)" || { echo "eco: no base DEF $(ECO_BASE_DEF)"; exit 1; }
 	@test -f "$(ECO_CHANGES)" || { echo "eco: no change file $(ECO_CHANGES)"; exit 1; }
 	mkdir -p $(ECO_DIR)
-	rm -rf $(ECO_DIR)/reports $(ECO_DIR)/base.odb $(ECO_DIR)/change.eco $(ECO_DIR)/eco.* $(ECO_DIR)/eco_* $(ECO_DIR)/spares.tsv
+	rm -rf $(ECO_DIR)/reports $(ECO_DIR)/base.* $(ECO_DIR)/change.eco $(ECO_DIR)/eco.* $(ECO_DIR)/eco_* $(ECO_DIR)/spares.tsv
+	mkdir -p $(ECO_DIR)/reports
 	cp $(ECO_BASE) $(ECO_DIR)/base.odb
+	cp $(ECO_BASE_DEF) $(ECO_DIR)/base.def
 	cp $(ECO_CHANGES) $(ECO_DIR)/change.eco
 	@echo "eco: $(ECO_CHANGES) on a copy of $(ECO_BASE), log in $(ECO_DIR)/eco.log"
+	start=$$(date +%s); \
 	PNR_RUN=$(ECO_DIR) ECO_CHANGES=$(ECO_DIR)/change.eco $(LAYPNR) -exit flow/eco_metal.tcl > $(ECO_DIR)/eco.log 2>&1 \
-	  || { rm -f $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.def; grep -E '^(eco|Error)' $(ECO_DIR)/eco.log | tail -20; exit 1; }
+	  || { rm -f $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.def; grep -E '^(eco|Error|\[ERROR)' $(ECO_DIR)/eco.log | tail -20; exit 1; }; \
+	seconds=$$(( $$(date +%s) - start )); echo "runtime_s $$seconds" >> $(ECO_DIR)/reports/eco_summary.txt; \
+	echo "eco: stage took $$seconds s"
 	@grep -E '^(eco|slack)' $(ECO_DIR)/eco.log
 	@echo "gds: merging $(ECO_DIR)/eco.def with the cell layouts, log in $(ECO_DIR)/eco_gds.log"
 	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd source=$(ECO_DIR)/eco.def -rd out=$(ECO_DIR)/eco.gds -rd settings=flow/settings.tcl \
