@@ -53,3 +53,19 @@ signoff-own:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
+
+# The base-layer check fails on copies of a GDS with one cell moved by a
+# site and with one cell resized.
+BASE_LAYERS_GDS ?= $(PNR_FINAL)/final.gds
+BASE_LAYERS_FAIL ?= $(BUILD)/eco/base_layers_fail
+.PHONY: test-base-layers
+test-base-layers:
+	python3 scripts/base_layer_copies.py $(BASE_LAYERS_GDS) $(BASE_LAYERS_FAIL)
+	@for copy in moved resized; do \
+	  echo "base layers: $(BASE_LAYERS_GDS) against its $$copy copy, log in $(BASE_LAYERS_FAIL)/$$copy.log"; \
+	  python3 scripts/check_base_layers.py $(BASE_LAYERS_GDS) $(BASE_LAYERS_FAIL)/$$copy.gds > $(BASE_LAYERS_FAIL)/$$copy.log 2>&1; \
+	  status=$$?; grep -E 'DIFFERENT|first difference|PASS|FAIL' $(BASE_LAYERS_FAIL)/$$copy.log; \
+	  if [ $$status -eq 0 ] || ! grep -q 'FAIL .* layers differ' $(BASE_LAYERS_FAIL)/$$copy.log; then \
+	    echo "base layers: the check did not fail on the $$copy copy"; exit 1; fi; \
+	done
+	@echo "base layers: the check failed on both spoiled copies, as it must"
