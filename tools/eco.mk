@@ -8,7 +8,7 @@ ECO_CASE_DIR ?= tests/cases/eco_$(ECO_CASE)
 ECO_CHANGES ?= $(ECO_CASE_DIR)/change.eco
 ECO_PATCH ?= $(ECO_CASE_DIR)/rtl.patch
 ECO_DIR ?= $(BUILD)/eco/$(ECO_CASE)
-ECO_STAGES ?= $(SYNTH_OUT)/stages
+ECO_STAGES ?= $(ECO_DIR)/synth/stages
 PYTHON_EXE ?= python3
 
 .PHONY: eco eco-base-layers eco-rtl eco-equivalence eco-need-case
@@ -60,7 +60,9 @@ eco-rtl: eco-need-case
 	$(MAKE) --no-print-directory synth SYNTH_RTL_DIR=$(ECO_DIR)/rtl SYNTH_OUT=$(ECO_DIR)/synth
 
 # The ECO's netlist against the patched RTL, guided by the stages of the
-# synthesis that the layout was placed from.
+# patched RTL's own synthesis. Those of the synthesis that the layout was
+# placed from left eqcheck searching for 13 minutes on the SATD change
+# (run eco_satd_truncate), which the patched stages proved in 40 s.
 eco-equivalence: eco-need-case
 	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(ECO_DIR)/eco.v EQCHECK_DIR=$(ECO_DIR)/eqcheck \
 	  EQCHECK_SOURCES=$(ECO_DIR)/synth/src EQCHECK_STAGES=$(ECO_STAGES)
