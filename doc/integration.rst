@@ -603,6 +603,294 @@ whole design shifts. With ``scan_en`` at 0 a gate follows its functional
 enable, into which the synchronized reset of its domain is ORed. The scan
 check ran with both resets released.
 
+Metal-only ECO
+--------------
+
+The layout of release 1.2 holds spare cells, so that a fault found after
+tape-out can be mended by changing the metal and via masks alone. The
+change is made on a copy of the released layout, and the result is a new
+GDS, netlist and parasitics whose cells, cell places and layers below M1
+are those of the release.
+
+Asking for a change
+~~~~~~~~~~~~~~~~~~~
+
+You ask for a change with two files. The first is a change file, one
+statement a line, with ``#`` starting a comment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Statement
+     - Effect
+   * - ``gate NAME FUNCTION PIN=NET ...``
+     - takes a free spare of ``FUNCTION`` into use and connects the pins
+       named to the nets named. A net that does not exist yet is made.
+   * - ``cut INST/PIN``
+     - takes a pin off its net
+   * - ``connect INST/PIN NET``
+     - puts a cut or open pin on a net
+
+Name instances and nets as the netlist of the views (``kpse.v``) writes
+them. Every input of a logic gate must be named, each net must keep exactly
+one driver, and a new net must have a load. This change makes the drain
+unit load the CTU number only for a CTU without error:
+
+.. code-block:: text
+
+   # take_done AND NOT done_error ahead of the number register's selects
+   gate number_take and2 A=_026092_ B=_015438_ Y=eco_number_take
+   cut rebuffer1145/A
+   connect rebuffer1145/A eco_number_take
+
+Here ``_026092_`` is ``take_done`` and ``_015438_`` the ``QN`` of
+``u_decide.done_error``, and ``rebuffer1145`` is the first of the two
+inverters that drive the selects of the 16 multiplexers ahead of
+``u_drain.ctu_number_q``.
+
+The second file is a patch of the RTL in unified diff form (``patch -p1``
+from the top of the repository), which says what the change means. The
+netlist after the change must be equivalent to the patched RTL. A change
+that only mends timing, such as a buffer that takes loads off a slow net,
+comes with an empty patch.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares stand in 68 clusters. The cluster centres lie on a checkerboard
+whose pitch is at most 16 um, so that the rows of clusters lie about 15 um
+apart and the clusters of a row about 30 um apart. Beside a macro or the
+keep-out a cluster can stand off its centre, and the spare stage adds
+clusters where a point would otherwise lie out of reach. Each cluster
+holds one set of the logic functions below, a scan flip-flop and its tie
+cells. The 17 clusters in the dense rows and beside the accumulator and
+SATD slices hold a second set of logic, and 43 clusters also hold a clock
+gate. Every input of a free spare is tied low and its outputs are open. The
+file ``kpse_spares.tsv`` of the views lists each spare with its function,
+cell, place and whether it is still free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cell
+     - Spares
+   * - ``inv``
+     - ``INVx1`` (LVT)
+     - 170
+   * - ``buf``
+     - ``BUFx2`` (LVT)
+     - 85
+   * - ``nand2``, ``nor2``, ``and2``, ``or2``
+     - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - 85 each
+   * - ``aoi21``, ``oai22``, ``ao22``, ``ao32``
+     - ``AOI21x1``, ``OAI22x1``, ``AO22x1``, ``AO32x1``
+     - 85 each
+   * - ``xor2``, ``fa``
+     - ``XOR2x2``, ``FAx1``
+     - 85 each
+   * - ``hb``
+     - ``HB1xp67`` (hold delay cell)
+     - 85
+   * - ``dff``
+     - ``SDFHx1`` (LVT), clocked by ``clk``
+     - 68
+   * - ``icg``
+     - ``ICGx1`` (LVT), clocked by ``clk``
+     - 43
+
+Distances below are Manhattan, from a point to the centre of a spare. The
+spare check requires every placeable point of the core to lie within 20 um
+of a free spare of each logic function, and within 40 um of a free spare
+flip-flop and of a free clock gate. On the release 1.2 layout (run
+``eco_base``) the worst points lie as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spares
+     - Worst point
+     - Distance
+     - Limit
+   * - ``inv``, ``buf``, two-input gates, ``aoi21``, ``oai22``, ``ao22``
+     - (110.9, 61.4) um to (111.9, 66.8) um and (2.2, 18.8) um
+     - 16.6 to 16.7 um
+     - 20 um
+   * - ``fa``, ``hb``
+     - (180.7, 48.2) um, (109.0, 63.1) um
+     - 17.2 um
+     - 20 um
+   * - ``ao32``
+     - (180.7, 48.2) um
+     - 17.8 um
+     - 20 um
+   * - ``dff``
+     - (180.7, 49.0) um
+     - 17.6 um
+     - 40 um
+   * - ``icg``
+     - (24.4, 76.8) um
+     - 32.3 um
+     - 40 um
+
+A gate is mapped onto the free spare of its function nearest to the mean of
+the nets that it joins, each net counted at the mean of its own pins, and
+it must land within 50 um of that point. The gates of a change file are
+mapped in their order, and a new net counts the spares mapped before it. A
+buffer that takes loads off a net therefore lands between the driver and
+the loads that you move.
+
+Each used spare flip-flop keeps the ``clk`` leaf it hangs on and takes the
+new logic on ``D``. Its ``SI`` and ``SE`` stay tied low, because it is on
+no scan chain. A used clock gate takes the new enable on ``ENA`` and the
+``scan_en`` net on ``SE``, as every clock gate of the block does, and its
+``GCLK`` drives the registers that you move onto it.
+
+What the change is checked for
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The stage fails, and leaves no database, if any cell, filler included,
+  was added, removed, moved, flipped or resized, or if the router left a
+  violation or an open.
+- Every layer below M1 of the new GDS is compared with the released GDS by
+  XOR, and any difference fails.
+- The new netlist is proved equivalent to the patched RTL.
+- The sign-off's ``frozen`` check compares the new layout with the
+  released one for the same cells in the same places, ports, pins, pin
+  order and outline. Its routing, DRC, LVS and slack checks run as at
+  release.
+
+The stage takes the wires off the nets that the change touches and routes
+them again. The detailed router may also rewire a few neighbouring nets
+while it clears its violations, without changing their connections, and
+sign-off's ``frozen`` check counts every net whose wires differ. The stage
+times the layout on extracted wires before and after the change and
+reports setup at SS and hold at FF, with the slack of every pin that the
+change file names.
+
+The comparison of the base layers fails on a change of a single cell. On
+copies of the release 1.2 GDS (run ``base_layers_fail``) it found 11
+layers different with one inverter moved by one site (0.054 um) and 6 with
+the same inverter made an ``INVx2`` in place.
+
+Dry runs
+~~~~~~~~
+
+Three changes were run on copies of the release 1.2 layout (commit
+c070497). Each of them is kept as a case in ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Gates
+     - Nets rewired
+     - Stage
+     - Base layers
+     - Equivalence
+     - Sign-off
+   * - ``eco_drain_number``
+     - CTU number kept on an error CTU
+     - 1
+     - 5
+     - 35 s
+     - 31 equal
+     - equivalent
+     - PARTIAL, 5 of 5 passed
+   * - ``eco_satd_truncate``
+     - SATD block sums truncated, not rounded
+     - 10
+     - 28
+     - 33 s
+     - 31 equal
+     - equivalent
+     - PARTIAL, 5 of 5 passed
+   * - ``eco_select_split``
+     - 20 loads of ``net702`` moved behind a spare buffer
+     - 1
+     - 3
+     - 35 s
+     - 31 equal
+     - equivalent
+     - PARTIAL, 5 of 5 passed
+
+The nets rewired are those that sign-off's ``frozen`` check found with
+other wires than the base's, new nets included. They hold the 4, 26 and 3
+nets that the changes touched, and 1, 2 and 0 neighbouring nets that the
+router rewired. The sign-off ran ``frozen``, ``routing``, ``drc``, ``lvs``
+and ``slack``, and all five passed. Its DRC covered 55 of the die's 273
+windows, which sign-off draws, and the router's own check of the whole
+layout found no violation.
+
+Setup at SS and hold at FF, on extracted wires, as the stage and sign-off
+read them (sign-off on the base in run ``eco_base``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage setup SS
+     - Stage hold FF
+     - Sign-off setup SS
+     - Sign-off hold FF
+   * - ``eco_base``
+     - +29.5 ps
+     - +3.3 ps
+     - +88.5 ps
+     - +8.7 ps
+   * - ``eco_drain_number``
+     - +29.5 ps
+     - +3.3 ps
+     - +88.5 ps
+     - +8.7 ps
+   * - ``eco_satd_truncate``
+     - +29.5 ps
+     - +3.3 ps
+     - +89.1 ps
+     - +8.7 ps
+   * - ``eco_select_split``
+     - +29.5 ps
+     - +3.3 ps
+     - +88.5 ps
+     - +8.7 ps
+
+The worst paths of the block lie away from every change, so the figures
+hardly move. The path that ``eco_select_split`` mends, from
+``u_sched.u_accum.select_q[10]`` to ``u_set[10].sq_q[33]``, went from
++52.9 ps to +64.8 ps in the stage's reading. Sign-off read it at +120.9 ps
+on the base, and after the change it was no longer among the five worst
+paths of its group, the fifth of which reads +126.9 ps.
+
+In these runs ``make eco`` took 5 to 6 minutes, of which the stage took
+33 to 35 s, the GDS about 30 s and the comparison of the base layers 4 to
+5 minutes. The proof took about 40 s after the synthesis of the patched
+RTL. The sign-off of the five checks took 27 to 38 minutes on 4 threads,
+with other runs on the machine. The full sign-off of release 1.2 must still
+pass on the result before it is taped out.
+
+What it cannot do
+~~~~~~~~~~~~~~~~~
+
+- Add a cell kind that the spares lack. A function without a spare must
+  be built from the ones listed (a 2:1 multiplexer from ``ao22`` and
+  ``inv``, for instance), and a gate keeps the spare's drive strength.
+- Make more changes in one place than the clusters near it hold. A second
+  gate of one function nearby takes the next cluster's spare. In run
+  ``eco_satd_truncate`` the ten gates took spares of three clusters, and
+  the gates of the second bank landed 19.0 to 23.9 um from their pins,
+  against 8.4 to 14.0 um for the first.
+- Add scan to new registers. A used spare flip-flop is not reached by the
+  chains, so its state can be neither loaded nor read by scan test.
+- Clock new registers from ``reg_clk``, or change a clock without a spare
+  clock gate. Every spare flip-flop and clock gate hangs on a ``clk`` leaf.
+- Add or change a macro. No spare SRAM is placed.
+- Reach a spare farther than 50 um from the pins of its gate.
+- Mend timing beyond what a spare can give. The stage reports setup at SS
+  and hold at FF on the extracted wires but repairs nothing, so you judge
+  a miss from that report.
+
 Estimates and open items
 ------------------------
 

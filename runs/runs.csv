@@ -54,3 +54,8 @@ release_1_1,2026-12-21,aefc604,sign-off (release),5,60117,10523.1,80.1,0.0,7.1,0
 hold_1,2026-12-21,54afaa6,sign-off (slack electrical routing),5,60249,10530.9,79.8,0.0,8.6,0,0,"final_7's database with hold repaired after routing to 3.2 ps under both constraint sets; 132 hold cells added; flow's final hold +3.6 / +22.0 ps at FF / SS (hold_after_route.rst)"
 hold_2,2026-12-21,5aad80e,sign-off (slack electrical routing),5,60184,10527.2,79.8,0.0,8.6,0,0,"as hold_1 with no margin under the layout constraints; 67 hold cells added, 873 in all; flow's final hold +3.3 / +21.7 ps at FF / SS (hold_after_route.rst)"
 spares_1,2026-12-21,eaa1a5a,ECO (routed),5,62798,10736.1,75.5,0.0,6.6,0,0,"release 1.2 spare cells: 66 clusters, 1,231 spares and 328 ties (161.2 um2), starting utilization 53.18%; spare clock pins hung on the clk tree once it is built (812 tree buffers); sign-off of structure, slack, clocks, electrical and placement passed, hold at FF 0.5 ps under final_7; power and the full sign-off not run"
+eco_base,2026-12-21,890a7e9,sign-off (slack),5,61979,10713.8,88.5,0.0,8.7,,,"base of the metal-only ECO dry runs: release 1.2 layout of commit c070497 (that of b9437da); spare check 1,301 spares in 68 clusters, all free, worst reach 17.77 um (ao32), 17.58 um (dff), 32.26 um (icg); sign-off slack alone +88.5 ps SS, +8.7 ps FF; the ECO stage reads +29.5 / +3.3 ps (Metal-only ECO dry runs)"
+eco_drain_number,2026-12-21,890a7e9,ECO (metal only),5,61979,10713.8,88.5,0.0,8.7,,0,"CTU number kept on an error CTU: one and2 spare 10.6 um from its nets, 4 nets touched, 5 rewired by sign-off's count; 140,930 cells unchanged, 31 base layers equal, equivalent to the patched RTL; sign-off frozen, routing, drc, lvs, slack passed (PARTIAL); stage 35 s (Metal-only ECO dry runs)"
+eco_satd_truncate,2026-12-21,890a7e9,ECO (metal only),5,61979,10713.8,89.1,0.0,8.7,,0,"SATD block sums truncated: ten spares in clusters c19, c25 and c11, 8.4 to 23.9 um from their nets, 26 nets touched, 28 rewired by sign-off's count; 31 base layers equal, equivalent to the patched RTL with the stages of its own synthesis (780 s without an answer with the placed synthesis's); sign-off five checks passed (PARTIAL); stage 33 s (Metal-only ECO dry runs)"
+eco_select_split,2026-12-21,890a7e9,ECO (metal only),5,61979,10713.8,88.5,0.0,8.7,,0,"timing fix with one spare BUFx2 taking 20 of the 24 loads of net702: the worst register-to-register path, select_q[10] to sq_q[33], from +52.9 to +64.8 ps SS in the stage's reading, and above +126.9 ps in sign-off's (+120.9 before); 31 base layers equal, equivalent to the unchanged RTL; sign-off five checks passed (PARTIAL); stage 35 s (Metal-only ECO dry runs)"
+base_layers_fail,2026-12-21,890a7e9,base-layer check,,,,,,,,,"make test-base-layers on the release 1.2 GDS: FAIL on 11 layers with one INVx1 moved by one site (0.054 um) and on 6 with it made an INVx2 in place, as it must (Metal-only ECO dry runs)"
