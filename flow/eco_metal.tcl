@@ -652,6 +652,12 @@ if {$eco_markers < 0 || $eco_wiring_faults < 0} {
 }
 puts "eco: route check, $eco_markers violations, $eco_wiring_faults wiring faults"
 
+# list the touched nets, against which the make target compares the DEF
+set file [open $run_dir/reports/eco_touched_nets.txt w]
+puts $file "# nets that $changes_path touched, and nets routed again after DRT-1231"
+puts $file [join [lsort [dict keys $touched]] \n]
+close $file
+
 save_stage eco
 write_verilog -remove_cells $physical_only_masters $run_dir/eco.v
 
