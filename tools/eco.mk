@@ -23,7 +23,8 @@ eco: eco-need-case
 	@test -f "$(ECO_BASE_DEF)" || { echo "eco: no base DEF $(ECO_BASE_DEF)"; exit 1; }
 	@test -f "$(ECO_CHANGES)" || { echo "eco: no change file $(ECO_CHANGES)"; exit 1; }
 	mkdir -p $(ECO_DIR)
-	rm -rf $(ECO_DIR)/reports $(ECO_DIR)/base.* $(ECO_DIR)/change.eco $(ECO_DIR)/eco.* $(ECO_DIR)/eco_* $(ECO_DIR)/spares.tsv
+	rm -rf $(ECO_DIR)/reports $(ECO_DIR)/base.* $(ECO_DIR)/change.eco $(ECO_DIR)/eco.* $(ECO_DIR)/eco_* $(ECO_DIR)/spares.tsv \
+	  $(ECO_DIR)/nets.log
 	mkdir -p $(ECO_DIR)/reports
 	cp $(ECO_BASE) $(ECO_DIR)/base.odb
 	cp $(ECO_BASE_DEF) $(ECO_DIR)/base.def
@@ -35,6 +36,9 @@ eco: eco-need-case
 	seconds=$$(( $$(date +%s) - start )); echo "runtime_s $$seconds" >> $(ECO_DIR)/reports/eco_summary.txt; \
 	echo "eco: stage took $$seconds s"
 	@grep -E '^(eco|slack)' $(ECO_DIR)/eco.log
+	@echo "nets: $(ECO_DIR)/eco.def against $(ECO_DIR)/base.def, log in $(ECO_DIR)/nets.log"
+	@$(PYTHON_EXE) scripts/compare_def_nets.py $(ECO_DIR)/base.def $(ECO_DIR)/eco.def --touched $(ECO_DIR)/reports/eco_touched_nets.txt \
+	  > $(ECO_DIR)/nets.log 2>&1; status=$$?; grep -E 'not touched|gone|with other wires|PASS|FAIL' $(ECO_DIR)/nets.log; exit $$status
 	@echo "gds: merging $(ECO_DIR)/eco.def with the cell layouts, log in $(ECO_DIR)/eco_gds.log"
 	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd source=$(ECO_DIR)/eco.def -rd out=$(ECO_DIR)/eco.gds -rd settings=flow/settings.tcl \
 	  > $(ECO_DIR)/eco_gds.log 2>&1 || { rm -f $(ECO_DIR)/eco.gds; tail -20 $(ECO_DIR)/eco_gds.log; exit 1; }
