@@ -753,6 +753,9 @@ What the change is checked for
 - The stage fails, and leaves no database, if any cell, filler included,
   was added, removed, moved, flipped or resized, or if the router left a
   violation or an open.
+- The nets of the new DEF are compared with the released DEF. A net that
+  the change did not touch may take other wires, but one that was added,
+  removed or given other pins fails.
 - Every layer below M1 of the new GDS is compared with the released GDS by
   XOR, and any difference fails.
 - The new netlist is proved equivalent to the patched RTL.
@@ -762,9 +765,9 @@ What the change is checked for
   release.
 
 The stage takes the wires off the nets that the change touches and routes
-them again. The detailed router may also rewire a few neighbouring nets
-while it clears its violations, without changing their connections, and
-sign-off's ``frozen`` check counts every net whose wires differ. The stage
+them again. The detailed router may also rewire a few other nets
+without changing their connections. The comparison of the nets lists them,
+and sign-off's ``frozen`` check counts every net whose wires differ. The stage
 times the layout on extracted wires before and after the change and
 reports setup at SS and hold at FF, with the slack of every pin that the
 change file names.
@@ -818,7 +821,7 @@ c070497). Each of them is kept as a case in ``tests/cases``.
 
 The nets rewired are those that sign-off's ``frozen`` check found with
 other wires than the base's, new nets included. They hold the 4, 26 and 3
-nets that the changes touched, and 1, 2 and 0 neighbouring nets that the
+nets that the changes touched, and 1, 2 and 0 other nets that the
 router rewired. The sign-off ran ``frozen``, ``routing``, ``drc``, ``lvs``
 and ``slack``, and all five passed. Its DRC covered 55 of the die's 273
 windows, which sign-off draws, and the router's own check of the whole

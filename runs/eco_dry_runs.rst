@@ -216,8 +216,21 @@ detailed router had also rewired ``_056480_`` in ``eco_drain_number``, and
 ``_030030_`` and ``_031191_`` in ``eco_satd_truncate``, each with its
 connections as before. The stage had left their wires in place, so the
 router changed them on its own, and why was not looked into. This is why
-sign-off counts more nets. The stage does not report such nets yet. In every run all 140,930 cells, fillers included, kept their
-masters, places and orientations::
+sign-off counts more nets.
+
+That comparison became a step of ``make eco``
+(``scripts/compare_def_nets.py``), which fails on a net added, removed or
+reconnected outside the change. All three cases were run through
+``make eco`` again with it, and their DEF files and netlists came out
+byte for byte as in the signed-off runs::
+
+   nets: _030030_ has other wires, not touched by the change
+   nets: _031191_ has other wires, not touched by the change
+   nets: 28 with other wires than the base, 10 of them new, 2 rewired by the router without being touched
+   nets: PASS every net outside the change keeps its connections
+
+In every run all 140,930 cells, fillers included, kept their masters,
+places and orientations::
 
    eco: 26 nets touched, 16 of them had wires
    eco: all 140930 cells keep their masters, places and orientations
@@ -230,7 +243,7 @@ data type pairs below M1 of the kit's layer map::
 
 The comparison took 240 s for ``eco_drain_number``, 304 s for
 ``eco_satd_truncate`` and 239 s for ``eco_select_split``, and the whole
-``make eco`` 5 to 6 minutes.
+``make eco`` 5 to 6 minutes. The comparison of the nets adds about 7 s.
 
 Timing
 ~~~~~~
@@ -412,8 +425,5 @@ What was not run
 - A change with a spare flip-flop or a spare clock gate.
 - Scan on the changed netlists. No spare of these runs is a flip-flop, and
   the chains were not touched.
-- A report by the stage of the nets that the router rewires beyond those
-  that the change touches. They were found by comparing the DEF files and
-  by sign-off's count.
 - DRC of the whole die by the kit's deck. Sign-off ran it on 55 of 273
   windows.
