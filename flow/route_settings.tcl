@@ -75,3 +75,11 @@ set physical_only_masters {TAPCELL* FILLER* DECAP*}
 
 # ECO on the routed database: share of each slew limit kept in hand
 set eco_slew_margin 10
+
+# metal-only ECO on spare cells, whose functions and masters stand with the
+# spare stage's settings
+set eco_threads 4
+set spare_clocked {dff icg}
+set spare_clock_pin CLK
+# Farthest a gate may land from the mean of its pins (um, along x plus y)
+set eco_spare_reach 50

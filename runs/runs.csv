@@ -58,3 +58,8 @@ final_7_power,2026-12-21,aefc604,sign-off (power),5,60117,10523.1,,,,0,,"release
 spares_2,2026-12-21,4504bed,sign-off (full),5,63863,10877.0,75.3,0.0,9.1,0,0,"68 clusters, a clock gate in every second cluster and beside the slices, spare flip-flops on register leaves, hold stage on the routed wires; 1,312 clk tree buffers; SIGNOFF FAIL on the record alone (58.88 mW, 10,877 um2), 29 checks passed (release_1_2.rst)"
 spares_3,2026-12-21,4504bed,sign-off (trial),5,62088,10746.2,72.7,0.0,8.3,,,"spares_2 with a clock gate in every fourth cluster, not committed: 812 clk tree buffers, 57.49 mW, clock 8.02 mW; slack and power read (release_1_2.rst)"
 final_8,2026-12-21,c070497,hold (routed),5,61979,10713.8,88.5,0.0,8.7,0,0,"release 1.2 from a clean checkout: 1,301 spares and 340 ties, tree leaf clusters of 40 registers and 40 um (692 clk buffers), 51 hold cells on the routed wires; flow's final hold +3.3 / +16.4 ps FF / SS; SIGNOFF PASS, 28 checks with ten planted faults, recorded; 56.44 mW; IR 1.41% VSS (release_1_2.rst)"
+eco_base,2026-12-21,890a7e9,sign-off (slack),5,61979,10713.8,88.5,0.0,8.7,,,"base of the metal-only ECO dry runs: release 1.2 layout of commit c070497 (that of b9437da); spare check 1,301 spares in 68 clusters, all free, worst reach 17.77 um (ao32), 17.58 um (dff), 32.26 um (icg); sign-off slack alone +88.5 ps SS, +8.7 ps FF; the ECO stage reads +29.5 / +3.3 ps (Metal-only ECO dry runs)"
+eco_drain_number,2026-12-21,890a7e9,ECO (metal only),5,61979,10713.8,88.5,0.0,8.7,,0,"CTU number kept on an error CTU: one and2 spare 10.6 um from its nets, 4 nets touched, 5 rewired by sign-off's count; 140,930 cells unchanged, 31 base layers equal, equivalent to the patched RTL; sign-off frozen, routing, drc, lvs, slack passed (PARTIAL); stage 35 s (Metal-only ECO dry runs)"
+eco_satd_truncate,2026-12-21,890a7e9,ECO (metal only),5,61979,10713.8,89.1,0.0,8.7,,0,"SATD block sums truncated: ten spares in clusters c19, c25 and c11, 8.4 to 23.9 um from their nets, 26 nets touched, 28 rewired by sign-off's count; 31 base layers equal, equivalent to the patched RTL with the stages of its own synthesis (780 s without an answer with the placed synthesis's); sign-off five checks passed (PARTIAL); stage 33 s (Metal-only ECO dry runs)"
+eco_select_split,2026-12-21,890a7e9,ECO (metal only),5,61979,10713.8,88.5,0.0,8.7,,0,"timing fix with one spare BUFx2 taking 20 of the 24 loads of net702: the worst register-to-register path, select_q[10] to sq_q[33], from +52.9 to +64.8 ps SS in the stage's reading, and above +126.9 ps in sign-off's (+120.9 before); 31 base layers equal, equivalent to the unchanged RTL; sign-off five checks passed (PARTIAL); stage 35 s (Metal-only ECO dry runs)"
+base_layers_fail,2026-12-21,890a7e9,base-layer check,,,,,,,,,"make test-base-layers on the release 1.2 GDS: FAIL on 11 layers with one INVx1 moved by one site (0.054 um) and on 6 with it made an INVx2 in place, as it must (Metal-only ECO dry runs)"
