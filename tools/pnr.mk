@@ -115,4 +115,5 @@ check-slices: $(PNR_RUN)/8_detail.odb
 	python3 scripts/check_slices.py $(PNR_RUN)/8_detail.def $(PNR_RUN)/slots.tsv
 
 test-pnr-checks: $(PNR_RUN)/8_detail.odb
-	python3 -m pytest -q tests/pnr/test_layout_checks.py tests/pnr/test_place_checks.py tests/pnr/test_spare_checks.py
+	python3 -m pytest -q tests/pnr/test_layout_checks.py tests/pnr/test_place_checks.py tests/pnr/test_spare_checks.py \
+	  tests/pnr/test_base_layers.py tests/pnr/test_compare_def_nets.py
