@@ -10,9 +10,13 @@ changes no target of the specification, no locked limit, no outline, pin or
 port budget, and no RTL. Its layout is run ``final_8``, built from commit
 c070497: in a clean checkout of that commit with an empty build folder,
 ``make signoff`` gave SIGNOFF PASS with the project's own checks (run record
-*Spare cells and hold after routing*, section Run final_8). The release run
-is described in the same record, section Release run. Releases 1.1 and 1.0
-stay buildable from their own commits, as the README says.
+*Spare cells and hold after routing*, section Run final_8). In a clean
+checkout of commit 497a2fb, which adds the ECO stage and changes no layout
+stage's result, ``make signoff SIGNOFF_FLAGS="--release -j 8"`` rebuilt the
+same layout and passed the release bars with nothing open (30 checks with
+the lock, record 32 of 32 within 2%, faults 10 of 10; same record, section
+Release run). Releases 1.1 and 1.0 stay buildable from their own commits,
+as the README says.
 
 What changed
 ~~~~~~~~~~~~

@@ -278,3 +278,42 @@ that keeps a pipeline stage's registers on leaves of matched delay would
 take those buffers back; it was not tried in this release, since it
 changes the clock tree of the database on which the ECO dry runs were
 made.
+
+Release run
+-----------
+
+A clean checkout of commit 497a2fb, which adds the ECO stage's merge to
+the records above, ran ``make signoff SIGNOFF_FLAGS="--release -j 8"`` from
+an empty build folder at 8 threads, in 47 minutes. It rebuilt the layout of
+``final_8``, the final DEF identical byte for byte, and passed the release
+bars with nothing open; the project's own checks passed after it::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 935 s
+   PASS  power        4 of 4 items passed, 1634 s
+   PASS  gatesim      24 of 24 items passed, 1732 s
+   PASS  drc          3 of 3 items passed, 1739 s
+   PASS  mutants      2 of 2 items passed, 2020 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 342 s
+   PASS  record       32 of 32 items passed, 0 s
+   SIGNOFF PASS kpse: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its figures are those of ``final_8``: setup +88.5 ps at SS, hold +8.7 ps
+at FF, 56.44 mW, 61,979 cells and 10,713.8 um2.
+
+What was not run
+----------------
+
+- No tree that keeps a pipeline stage's registers on leaves of matched
+  delay was tried, so the 252 more hold buffers stand (section Hold
+  buffers).
+- The paths behind the flow's lower setup reading (+29.5 ps at SS against
+  +43.1 ps in ``final_7``, and +0.2 ps after global routing and repair)
+  were not compared with those of ``final_7``.
+- ``spares_1`` and ``spares_3`` were not run through the full sign-off;
+  ``spares_3`` was a trial whose change was not committed.
+- No dry-run ECO change went through the full sign-off, the testbench on
+  its netlist or the scan check (run record *Metal-only ECO dry runs*).
+- As in release 1.1: no chip-level grid, no parent-level routing to the
+  block's pins, no pattern generation.

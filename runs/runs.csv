@@ -63,3 +63,4 @@ eco_drain_number,2026-12-21,890a7e9,ECO (metal only),5,61979,10713.8,88.5,0.0,8.
 eco_satd_truncate,2026-12-21,890a7e9,ECO (metal only),5,61979,10713.8,89.1,0.0,8.7,,0,"SATD block sums truncated: ten spares in clusters c19, c25 and c11, 8.4 to 23.9 um from their nets, 26 nets touched, 28 rewired by sign-off's count; 31 base layers equal, equivalent to the patched RTL with the stages of its own synthesis (780 s without an answer with the placed synthesis's); sign-off five checks passed (PARTIAL); stage 33 s (Metal-only ECO dry runs)"
 eco_select_split,2026-12-21,890a7e9,ECO (metal only),5,61979,10713.8,88.5,0.0,8.7,,0,"timing fix with one spare BUFx2 taking 20 of the 24 loads of net702: the worst register-to-register path, select_q[10] to sq_q[33], from +52.9 to +64.8 ps SS in the stage's reading, and above +126.9 ps in sign-off's (+120.9 before); 31 base layers equal, equivalent to the unchanged RTL; sign-off five checks passed (PARTIAL); stage 35 s (Metal-only ECO dry runs)"
 base_layers_fail,2026-12-21,890a7e9,base-layer check,,,,,,,,,"make test-base-layers on the release 1.2 GDS: FAIL on 11 layers with one INVx1 moved by one site (0.054 um) and on 6 with it made an INVx2 in place, as it must (Metal-only ECO dry runs)"
+release_1_2,2026-12-21,497a2fb,sign-off (release),5,61979,10713.8,88.5,0.0,8.7,0,0,"make signoff with --release on a clean checkout of 497a2fb (the ECO stage merged): the layout of final_8 byte for byte; SIGNOFF PASS, 30 checks with the lock, record 32 of 32 within 2%, faults 10 of 10; own checks passed (release_1_2.rst)"

@@ -1,8 +1,10 @@
 # Kolkwitzia-PSE
 
-**Release 1.1 is released** from commit aefc604 (run `final_7`, SIGNOFF
-PASS and the release run passed); release 1.0 (commit 536e531) stays
-buildable. The Status section gives both side by side.
+**Release 1.2 is released** from commit 497a2fb: the release run passed
+from a clean checkout. Its layout is run `final_8` (commit c070497, SIGNOFF
+PASS from a clean checkout, the same layout). Releases 1.1 (commit aefc604)
+and 1.0 (commit 536e531) stay buildable. The Status section gives 1.1 and
+1.2 side by side.
 
 Kolkwitzia-PSE (`kpse`) is the coding-tree partition search engine of a
 low-latency VVC encoder, built as one ASAP7 hard macro at 1.0 GHz. It takes
@@ -15,69 +17,84 @@ which an 8K60 stream needs, with about 54,000 cells and five SRAMs.
 
 ![Placed layout](doc/layout.png)
 
-The picture is the placement of run `final_7`: the two statistics banks on
+The picture is the placement of run `final_8`: the two statistics banks on
 the north edge facing each other, the queue register file in the centre, the
 record banks in the east, the accumulator slices under the banks and the
-SATD slices in four tiers along the south edge, under the residual pins, and
-the keep-out at the north-east corner.
+SATD slices in four tiers along the south edge, under the residual pins, the
+keep-out at the north-east corner, and the 1,301 spare cells of release 1.2
+in cyan, in 68 clusters.
 
 ## Status
 
-**Release 1.1: released** from commit aefc604. In a clean checkout of
-that commit with an empty build folder, `make signoff` gave **SIGNOFF PASS**
-(run `final_7`: 29 checks in the `func` and `shift` modes at SS, TT and
-FF, with the lock, the outline goal of the locked limits and all ten planted
-faults) and the project's own checks passed. `signoff run
-signoff/kpse.toml --release` then passed with nothing open (30 checks,
-record 32 of 32 within 2%). No item is pending: the project has no
-`signoff/pending` file. Release 1.1 recovers
-hold buffers and repair area: the scan chains follow the clock tree, hold is
-padded with delay cells on the ends that miss, the SRAMs are clocked ahead
-of their registers, global routing closes with no overflow, and the decision
-unit drops storage that no input used (doc/release.rst, runs/release_1_1.rst).
+**Release 1.2: released** from commit 497a2fb. In a clean checkout of
+commit c070497 with an empty build folder, `make signoff` gave **SIGNOFF
+PASS** (run `final_8`: 28 checks in the `func` and `shift` modes at SS, TT
+and FF, with the outline goal of the locked limits and all ten planted
+faults; the lock had nothing to compare in that checkout's folder), the
+project's own checks passed, and the figures were recorded in
+`runs/signoff.csv`. In a clean checkout of commit 497a2fb, which adds the
+ECO stage and changes no layout stage's result, `make signoff
+SIGNOFF_FLAGS="--release -j 8"` rebuilt the same layout (the final DEF
+identical byte for byte) and passed the release bars with nothing open:
+**SIGNOFF PASS**, 30 checks with the lock, record 32 of 32 within 2%,
+faults 10 of 10 (run `release_1_2`), and the project's own checks passed.
+No item is pending: the project has no `signoff/pending` file. Release 1.2
+adds 1,301 spare cells in 68 clusters, a hold repair on the routed wires
+and a metal-only ECO stage on the spares, tried in three dry runs
+(doc/release.rst, runs/release_1_2.rst, runs/hold_after_route.rst,
+runs/eco_dry_runs.rst).
+
+**Release 1.1** (commit aefc604, run `final_7`) stays signed off and
+buildable: `git checkout aefc604`, then `make signoff` from an empty build
+folder (8 threads by default, the count of its figures).
 
 **Release 1.0** (commit 536e531, run `final_6`) stays signed off and
 buildable: `git checkout 536e531`, then `make signoff THREADS=8
 SIGNOFF_FLAGS="-j 8"` from an empty build folder, since that commit's
-Makefile defaults to 4 threads and its figures were made at 8.
+Makefile defaults to 4 threads and its figures were made at 8. Its figures
+stand in the README and `runs/signoff.csv` of that commit.
 
-| Target | Specification | Release 1.0 (`final_6`, commit 536e531) | Release 1.1 (`final_7`, commit aefc604) |
+| Target | Specification | Release 1.1 (`final_7`, commit aefc604) | Release 1.2 (`final_8`, commit c070497) |
 |---|---|---|---|
-| CTU throughput | at most 8,000 cycles, with 112,000 samples a CTU | 6,960 (`bench_ctu_cycles`), every steady CTU pricing 1,736 to 1,744 of 1,750 blocks | 6,960 (`bench_ctu_cycles`), unchanged, every steady CTU pricing 1,736 to 1,744 of 1,750 blocks |
-| Scheduler-bound CTU | under 8,000 | 6,638 scheduler cycles (238 expanded pops), CTUs every 7,030 | 6,638 scheduler cycles, CTUs every 7,030 |
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +71.9 ps at SS | setup slack +80.1 ps at SS |
-| Hold | at SS and FF | +32.1 ps at SS, +10.1 ps at FF | +27.2 ps at SS, +7.1 ps at FF |
+| CTU throughput | at most 8,000 cycles, with 112,000 samples a CTU | 6,960 (`bench_ctu_cycles`), every steady CTU pricing 1,736 to 1,744 of 1,750 blocks | 6,960, unchanged, every steady CTU pricing 1,736 to 1,744 of 1,750 blocks |
+| Scheduler-bound CTU | under 8,000 | 6,638 scheduler cycles, CTUs every 7,030 | 6,638 scheduler cycles, CTUs every 7,030 |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +80.1 ps at SS | setup slack +88.5 ps at SS; the flow's own final reading +29.5 ps (+43.1 ps in 1.1) |
+| Hold | at SS and FF | +27.2 ps at SS, +7.1 ps at FF; the flow's own final reading -0.6 and -11.5 ps | +29.8 ps at SS, +8.7 ps at FF; the flow's own final reading +16.4 and +3.3 ps |
 | Uncertainty, OCV | 30 ps setup, 10 ps hold, 5% | as constrained, held to the limits by the sign-off | as constrained, held to the limits by the sign-off |
-| Placed timing | within 5% of the period at placement | WNS +65.2 ps after detailed placement | WNS +61.8 ps after detailed placement |
-| Port registers | within 30 ps of the mean clock arrival | 16.2 ps (own clock report, SS) | 9.9 ps (own clock report, SS) |
-| `scan_en` | 30% of the 10 ns shift period | timed in the shift mode, setup +5.53 ns at SS | timed in the shift mode, setup +5.13 ns at SS |
-| Cells | about 50,000 | 54,444 synthesized, 72,969 placed with the clock trees, hold buffers and taps | 54,052 synthesized, 60,117 placed |
-| Hold buffers | none given | 11,199 (945 on ports, 6,715 on shift hops, 3,539 functional) | 806 (288 on ports, 35 on shift hops, 483 functional), own hold report |
-| Standard-cell area | none given | 11,602 um2 | 10,523 um2 |
-| Starting utilization | 53% | 52.74% | 52.51%, the outline of 1.0 kept for a smaller netlist |
+| Placed timing | within 5% of the period at placement | WNS +61.8 ps after detailed placement | WNS +50.7 ps after detailed placement |
+| Port registers | within 30 ps of the mean clock arrival | 9.9 ps (own clock report, SS) | 10.1 ps (own clock report, SS) |
+| `scan_en` | 30% of the 10 ns shift period | timed in the shift mode, setup +5.13 ns at SS | timed in the shift mode, setup +5.17 ns at SS |
+| Cells | about 50,000 | 54,052 synthesized, 60,117 placed | 54,052 synthesized, 61,979 placed, with the spares and their ties |
+| Spare cells | none given | none | 1,301 in 68 clusters with 340 ties, 173.6 um2 (1.6% of the cell area); every point within 17.8 um of each combinational spare function, 17.6 um of a spare flip-flop and 32.3 um of a spare clock gate (own spare check) |
+| Hold buffers | none given | 806 (288 on ports, 35 on shift hops, 483 functional), own hold report | 1,058 (227 on ports, 78 on shift hops, 753 functional), own hold report |
+| Standard-cell area | none given | 10,523 um2 | 10,714 um2 |
+| Starting utilization | 53% | 52.51%, the outline of 1.0 kept for a smaller netlist | 53.23% with the spares |
 | Outline | about 1.6:1, die at most 26,100 um2 | core 196.13 x 122.58 um, 1.600:1; die 25,545 um2 | same |
 | Keep-out | a fifth of the short side, north-east, no cells, no M1-M7 | 24.3 um square, empty (own check) | same, empty (own check) |
-| Pins | by edge, in the committed pin order | as ordered (own check and the abstract's check) | as ordered, the residual group over its registers (own checks) |
+| Pins | by edge, in the committed pin order | as ordered, the residual group over its registers (own checks) | same (own checks) |
 | Layers | signals M1-M7, power M8-M9 | as required (sign-off and own check) | as required (sign-off and own check) |
-| Global routing | none given | 10 edges over capacity after repair, left to the router | no overflow, first routes and after repair |
+| Global routing | none given | no overflow, first routes and after repair | no overflow, first routes and after repair |
 | SLVT share | at most 35% of cells | 0% | 0% |
-| Static IR drop | 3% per rail | 1.82% on VSS (12.8 mV), 1.31% on VDD, SRAMs at 2 mW each | 1.45% on VSS (10.1 mV), 1.29% on VDD, SRAMs at 2 mW each |
-| Power, workload at 1 GHz | none given | 60.9 mW at TT over the steady state (SRAMs by their typical views: an estimate) | 56.6 mW at TT over the same steady state (an estimate, as in 1.0) |
-| Scan | full scan, 9 chains | 8 chains of 1,937 to 1,939 on `clk`, 218 on `reg_clk`, shifted through (own check) | 8 chains of 1,930 to 1,932 on `clk` in clock tree order, 218 on `reg_clk`, shifted through (own check) |
-| Slices | registers within 1 row and 2 sites of their slots | largest shift 0 (own check) | within 1 row and 2 sites (own check) |
+| Static IR drop | 3% per rail | 1.45% on VSS (10.1 mV), 1.29% on VDD, SRAMs at 2 mW each | 1.41% on VSS (9.9 mV), 1.29% on VDD, SRAMs at 2 mW each |
+| Power, workload at 1 GHz | none given | 56.6 mW at TT over the steady state (SRAMs by their typical views: an estimate) | 56.4 mW at TT over the same steady state, of it the clock 7.0 mW against 7.3 mW (an estimate, as in 1.1) |
+| Scan | full scan, 9 chains | 8 chains of 1,930 to 1,932 on `clk` in clock tree order, 218 on `reg_clk`, shifted through (own check) | the same chains, shifted through (own check); the spare flip-flops on no chain |
+| Slices | registers within 1 row and 2 sites of their slots | within 1 row and 2 sites (own check) | largest shift 0 (own check) |
 | Coverage | 90% lines and branches | 99.8%, 99.7% | 99.8%, 99.7% |
 | Mutants | 85% of all, 70% of control | 93.3%, 90.0% | 93.3%, 90.0% |
 | DRC, LVS | kit deck clean | 0 markers, LVS passed (SRAMs as black boxes) | 0 markers, LVS passed (SRAMs as black boxes) |
+| Metal-only ECO | none given | no spares, no metal-only stage | three dry runs on copies of the `final_8` layout (commit 890a7e9; runs `eco_drain_number`, `eco_satd_truncate`, `eco_select_split`, 1 to 10 spares each): no cell added, moved or resized, every layer below M1 unchanged, equivalent to the patched RTL, sign-off's frozen, routing, DRC, LVS and slack passed, setup +88.5 to +89.1 ps at SS and hold +8.7 ps at FF; the base-layer check failed on a cell moved by one site and on a resized cell (run `base_layers_fail`) |
 
 Figures for the SRAMs rest on typical-only views with a 10% derate and are
 estimates. ASAP7 has no antenna rules and no LVS deck of its own; the
 sign-off traced the GDS's metal to the cells' pins. Earlier sign-offs:
-`final_5` (commit 4b1d6b0, runs/signoff_3.rst), `final_3` (commit 4cdabcd,
+`final_6` (release 1.0, commit 536e531, runs/signoff_4.rst), `final_5`
+(commit 4b1d6b0, runs/signoff_3.rst), `final_3` (commit 4cdabcd,
 runs/signoff_2.rst) and `final_1` (commit 6b33efd, runs/signoff_1.rst).
 
 ## RTL freeze
 
-The RTL of release 1.1 is that of commit aefc604. Since the first freeze
+The RTL of releases 1.1 and 1.2 is that of commit aefc604; release 1.2
+changed no RTL. Since the first freeze
 (commit 4cdabcd) three changes came, each with its reason in its commit: the
 decision and drain stacks were sized to the deepest node, for a surviving
 mutant that showed storage no input used; the scheduler makes an
@@ -85,8 +102,8 @@ abandonment's cut without holding its pops, for the design review's finding
 S3; and, in release 1.1, the decision unit keeps group fields for its five
 parent levels only, since a node at depth 5 has no children. An RTL change
 needs a reason from a report, a review or a failing test, written in its
-commit message, and comes as a job of its own. The testbench of release 1.1
-is that of release 1.0, unchanged.
+commit message, and comes as a job of its own. The testbench of releases 1.1 and
+1.2 is that of release 1.0, unchanged.
 
 ## Using the repository
 
@@ -99,11 +116,14 @@ pytest.
 |---|---|
 | `make ci` | The test command of continuous integration: model tests, the testbench, mutants and coverage under the sign-off rules, synthesis, placement with its checks, equivalence of the placed netlist and the early sign-off on the placed design |
 | `make signoff` | The whole flow to GDS, `signoff run signoff/kpse.toml` (`SIGNOFF_FLAGS`, default `-j 8`, passes `--record` too), then the project's own checks (`make signoff-own`); with no arguments it rebuilds the recorded figures, which were made at the default 8 threads |
-| `make views`, `make views-check` | Hand-off views (LEF, SS and FF Liberty, netlist, SPEF, SDC), and their reading at a parent level |
+| `make views`, `make views-check` | Hand-off views (LEF, SS and FF Liberty, netlist, SPEF, SDC, spare map), and their reading at a parent level |
 | `make test-model`, `make test-units` | Tests of the reference model, unit testbenches |
 | `tests/run_bench.sh` | The top-level testbench, every run |
 | `make synth`, `make place`, `make gds` | Synthesis, placement, routing to GDS |
 | `make hold-report HOLD_STAGE=...` | Hold ends and hold buffers of a layout stage by class (scan hop, port, crossing, functional) |
+| `make check-spares`, `make spare-map` | The spare cells of the final layout: count, fixed, free, off the chains, clocked from register leaves, reach of each function; the spare map of the views |
+| `make eco ECO_CASE=NAME ECO_BASE=ODB` | A metal-only ECO on a copy of a routed database, from `tests/cases/eco_NAME/change.eco`, with the nets and base-layer comparisons; `make eco-rtl` and `make eco-equivalence` prove it against the case's RTL patch, and `signoff run signoff/kpse_eco.toml -D case=NAME` signs it off (integration notes, section Metal-only ECO) |
+| `make test-base-layers` | The base-layer check on copies of the final GDS with one cell moved by a site and one resized, on which it must fail |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from
 the committed files.
@@ -118,27 +138,41 @@ the committed files.
   faults.
 - `doc/verification.rst`: the test plan.
 - `doc/layout.rst`, `doc/routing.rst`: the layout flow.
-- `doc/release.rst`: what releases 1.1 and 1.0 hold, what changed, what is
-  estimated and what was not run.
+- `doc/release.rst`: what releases 1.2, 1.1 and 1.0 hold, what changed,
+  what is estimated and what was not run.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Known weaknesses
 
-- Hold at FF has less in hand than in release 1.0: +7.1 ps at sign-off
-  against +10.1 ps, since the repairs pad only the ends that miss and keep no
-  margin. The flow's own final reading at FF is lower (-11.5 ps, on
-  analysis-unit adder paths whose full-adder arcs the layout stages read
-  with negative delays), as it was on `final_6` (-2.1 ps against +10.1 ps);
-  sign-off is the judge, and the flow does no hold repair after routing.
+- The flow keeps less setup in hand than in release 1.1: its final reading
+  at SS is +29.5 ps against +43.1 ps, and +0.2 ps after global routing and
+  repair, while sign-off reads +88.5 ps against +80.1 ps. The paths behind
+  the change were not traced.
+- Hold takes 1,058 buffers against 806 in release 1.1: 885 after the repair
+  behind the tree, 122 more in the repair after global routing and 51 in
+  the hold repair on the routed wires (own hold report, stage by stage).
+  The growth is in functional ends of the analysis unit and the scheduler,
+  whose pipeline stages sit on leaves clocked 10 to 17 ps apart at FF with
+  the tree's given leaf clusters (40 registers, 40 um), against 3 to 7 ps
+  in 1.1. A tree that matches a stage's leaves was not tried
+  (runs/release_1_2.rst, section Hold buffers).
+- Hold at FF stays close: +8.7 ps at sign-off and +3.3 ps by the flow's
+  own reading, since the repairs pad only the ends that miss, with 3.2 ps
+  of margin under the functional constraints. The gap between the two
+  readings was measured on release 1.1's layout alone (3.9 ps at its worst
+  ends) and taken for the margin.
+- The spare flip-flops are on no scan chain, so logic that an ECO builds on
+  them is not reached by scan. The spare clock gates' test enables are tied
+  low until an ECO takes one.
 - The chains in tree order take more wire than the chains by rows: about
   32.4 mm of hops against 22.1 mm, with 226 hops of 15 um or more buffered
   beside their first flop, and a few buffers from each chain's last flop to
   its output port (runs/release_1_1.rst).
 - Global routing closes with no overflow, but its tightest gcells, in the
   SATD adder columns, still read about 107% of what detailed routing can
-  fill. Without the placer's lower routing target, the repairs after the
-  first route tipped one to three edges over, at a different place in each
-  trial.
+  fill (measured on release 1.1). Without the placer's lower routing
+  target, the repairs after the first route tipped one to three edges over,
+  at a different place in each trial.
 - Four mutants of the sign-off's draw survive, each argued equivalent at the
   ports in doc/verification.rst. One shows that the decision unit's
   best-valid and priced flags at depths 4 and 5 are always set for any input
@@ -152,8 +186,7 @@ the committed files.
   first plan, because timing closure added about 2,900 pipeline registers.
 - The scheduler's worst case is 7,126 cycles a CTU, above the residual
   link's 7,000 though under the 8,000 target (specification, Throughput).
-- The block's static drop, 1.45%, leaves 1.55% of the 3% to the chip's
+- The block's static drop, 1.41%, leaves 1.59% of the 3% to the chip's
   own grid.
-- The views check passes on `final_7`. The 5.1 ps early-output difference
-  of `scan_out[8]` on `final_6` went away with its path, since each scan
-  output is now driven through buffers; its cause was not found.
+- The views check passes on `final_8`; the fast timing model's session
+  reads +8.02 ps of hold inside the block, against -1.92 ps on `final_7`.
