@@ -107,6 +107,9 @@ What was not run
 
 - No dry-run change ships: the ECO dry runs ran on copies of the release
   database outside continuous integration, and their layouts are not kept.
+  They took logic spares only, no spare flip-flop or clock gate, and ran
+  sign-off's frozen, routing, DRC, LVS and slack checks, not the full
+  sign-off or the testbench on their netlists.
 - The spare flip-flops are on no scan chain, so logic that an ECO builds
   on them is not reached by scan, and no test of such logic was generated.
 - The paths behind the flow's lower setup reading (+29.5 ps against

@@ -161,6 +161,14 @@ the committed files.
   of margin under the functional constraints. The gap between the two
   readings was measured on release 1.1's layout alone (3.9 ps at its worst
   ends) and taken for the margin.
+- The ECO dry runs leave three things open (runs/eco_dry_runs.rst): the
+  detailed router rewired one or two nets outside each change, with their
+  connections kept, for a reason not looked into; sign-off's DRC sampled 55
+  of the die's 273 windows, not chosen to hold the new wires, so the
+  router's own check (0 violations) is the one that surely covers them; and
+  a wrong change file shows in the equivalence check as a search that runs
+  out of time, not as a named difference. No spare flip-flop or clock gate
+  was taken in a dry run.
 - The spare flip-flops are on no scan chain, so logic that an ECO builds on
   them is not reached by scan. The spare clock gates' test enables are tied
   low until an ECO takes one.
