@@ -302,6 +302,10 @@ bars with nothing open; the project's own checks passed after it::
 Its figures are those of ``final_8``: setup +88.5 ps at SS, hold +8.7 ps
 at FF, 56.44 mW, 61,979 cells and 10,713.8 um2.
 
+``.ci/run`` passed on a fresh clone of commit 3a0ca4e with an empty home
+folder in 14 minutes, the tests of the base-layer check and of the DEF net
+comparison among its placement checks.
+
 What was not run
 ----------------
 
