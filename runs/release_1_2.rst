@@ -277,7 +277,10 @@ pads these ends with delay cells, the smallest of 0.06 um2; at release
 that keeps a pipeline stage's registers on leaves of matched delay would
 take those buffers back; it was not tried in this release, since it
 changes the clock tree of the database on which the ECO dry runs were
-made.
+made. The trade stands on the probe above: smaller leaf clusters took 951
+to 1,136 buffers on ``spares_2``'s placement, and that run's 1,312 buffers
+cost 2.2 mW more clock power than ``final_7``, against about 25 uW for the
+delay cells.
 
 Release run
 -----------
