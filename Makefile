@@ -1,16 +1,41 @@
 # Kolkwitzia-PSE build
 
+# Speed grade: kpse, the 1.0 GHz product (the default), or kpse_1200, the
+# same block closed with the main clock at 1.2 GHz. Each grade has its own
+# sign-off configuration, constraints and build folder.
+GRADE ?= kpse
+ifeq ($(GRADE),kpse)
 BUILD ?= build
+else ifeq ($(GRADE),kpse_1200)
+BUILD ?= build/kpse_1200
+# SLVT cells are open to synthesis and to every repair; the project's
+# threshold check holds their share.
+SYNTH_VTS ?= LVT RVT SLVT
+SYNTH_SDC ?= constraints/kpse_1200_func.sdc
+PNR_SDC_LAYOUT ?= constraints/kpse_1200_flow.sdc
+PNR_SDC_FUNC ?= constraints/kpse_1200_func.sdc
+PNR_SDC_VIEWS ?= constraints/kpse_1200_views.sdc
+PARENT_SDC ?= flow/parent/kpse_1200_parent.sdc
+PNR_GRADE_SETTINGS ?= flow/grade_kpse_1200.tcl
+else
+$(error GRADE is kpse or kpse_1200, not $(GRADE))
+endif
+export PNR_GRADE_SETTINGS
+SIGNOFF_CONFIG ?= signoff/$(GRADE).toml
 # Synthesis, simulation and the picture run on this many threads. Runs
 # repeat exactly only at a fixed count, and the recorded figures were made
 # at 8; the layout stages pin their own counts in flow/settings.tcl.
 THREADS ?= 8
-SIGNOFF_CONFIG ?= signoff/kpse.toml
 
 .PHONY: all ci test-model test-units bench-signoff bench-mutants early-place
 all: place
 
 include $(sort $(wildcard tools/*.mk))
+
+# the grades' configurations and constraints against each other
+.PHONY: test-grades
+test-grades:
+	python3 -m pytest -q tests/test_grades.py
 
 # reference model and its vectors
 test-model:
@@ -35,19 +60,19 @@ early-place: $(PNR_RUN)/8_detail.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_RUN)/8_detail.def --out $(BUILD)/signoff/early
 
 # continuous integration, as the README names it
-ci: test-model bench-mutants place check-place check-floorplan check-slices check-vt check-scan test-pnr-checks equivalence-place early-place
+ci: test-model test-grades bench-mutants place check-place check-floorplan check-slices check-vt check-scan test-pnr-checks equivalence-place early-place
 
 # full sign-off of the routed design, then the project's own checks
 SIGNOFF_OWN = scan-shift reset-xcheck check-vt check-keepout check-floorplan check-slices check-spares
 .PHONY: signoff signoff-own
 SIGNOFF_FLAGS ?= -j 8
 signoff: $(PNR_FINAL)/final.gds
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kpse
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(GRADE)
 	$(MAKE) --no-print-directory signoff-own
 
 signoff-own:
 	@failed=""; \
-	for target in $(SIGNOFF_OWN) "clock-report CLOCK_STAGE=14_final"; do \
+	for target in $(SIGNOFF_OWN) "clock-report CLOCK_STAGE=16_hold"; do \
 	  echo "own check: $$target"; \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
@@ -69,3 +94,10 @@ test-base-layers:
 	    echo "base layers: the check did not fail on the $$copy copy"; exit 1; fi; \
 	done
 	@echo "base layers: the check failed on both spoiled copies, as it must"
+
+# The two grades' abstracts must have the same outline, pins and keep-out,
+# so that the chip can take either.
+GRADE_LEFS ?= build/pnr/views/kpse.lef build/kpse_1200/pnr/views/kpse.lef
+.PHONY: compare-grade-lef
+compare-grade-lef:
+	python3 scripts/compare_lef.py $(GRADE_LEFS) --names kpse kpse_1200

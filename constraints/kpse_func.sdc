@@ -1,18 +1,5 @@
-# Kolkwitzia-PSE functional mode
+# Kolkwitzia-PSE functional mode, 1.0 GHz grade
 
 set clk_period 1000
 set reg_clk_period 5000
-source constraints/kpse_clocks.sdc
-
-# mode
-# Hold scan_en at 0: in functional mode the scan multiplexers pass the data
-# and the clock gates follow their functional enables alone.
-set_case_analysis 0 [get_ports scan_en]
-
-# drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_load 4 [all_inputs]
-set_load 4 [all_outputs]
-
-source constraints/kpse_budgets.sdc
-source constraints/kpse_crossings.sdc
+source constraints/kpse_func_body.sdc

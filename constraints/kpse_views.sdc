@@ -1,23 +1,5 @@
-# Kolkwitzia-PSE functional mode for timing views
+# Kolkwitzia-PSE functional mode for timing views, 1.0 GHz grade
 
 set clk_period 1000
 set reg_clk_period 5000
-source constraints/kpse_clocks.sdc
-
-# mode
-set_case_analysis 0 [get_ports scan_en]
-
-# loads
-# No driving cell: a timing view would count it into every arc from the
-# ports, and the parent level adds its own drivers.
-set_load 4 [all_inputs]
-set_load 4 [all_outputs]
-
-source constraints/kpse_budgets.sdc
-source constraints/kpse_crossings.sdc
-
-# resets
-# Both resets are synchronized inside the block and have no clock relation
-# at the parent. The model writer would turn their maximum-delay bound into
-# a setup arc against the clock, so the model leaves them untimed.
-set_false_path -from [get_ports {rst_n reg_rst_n}]
+source constraints/kpse_views_body.sdc

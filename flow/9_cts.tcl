@@ -54,7 +54,8 @@ puts "tree: [llength $spare_clocks] spare flip-flops and clock gates taken off t
 # build both trees in LVT, with the skew bounded
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  {*}$clock_tree_options
 
 # Find the clock port behind a leaf net, if every driver from it back to
 # the port is a buffer or an inverter of the tree; a gated leaf gives none.

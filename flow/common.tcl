@@ -1,6 +1,14 @@
 # Kolkwitzia-PSE layout common steps
 
 source [file join [file dirname [info script]] settings.tcl]
+# A speed grade other than the 1.0 GHz one changes some settings; make
+# names its file.
+proc source_grade_settings {} {
+  if {[info exists ::env(PNR_GRADE_SETTINGS)] && $::env(PNR_GRADE_SETTINGS) ne ""} {
+    uplevel #0 [list source $::env(PNR_GRADE_SETTINGS)]
+  }
+}
+source_grade_settings
 
 # Make passes the run folder and may override the netlist and constraints.
 set run_dir build/pnr/main

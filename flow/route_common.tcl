@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] route_settings.tcl]
+source_grade_settings
 set_thread_count $route_threads
 
 # Slow and fast Liberty, each in a corner of its own. The SRAMs have only

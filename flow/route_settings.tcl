@@ -18,6 +18,8 @@ set clock_max_skew 20
 # the cluster size and span given, both placements took about 690.
 set clock_cluster_size 40
 set clock_cluster_diameter 40
+# further options of the tree builder
+set clock_tree_options {}
 set sram_clock_pins {clk rclk wclk}
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_levels_up 3

@@ -5,8 +5,8 @@ source $flow_dir/settings.tcl
 source $flow_dir/route_settings.tcl
 set_thread_count $thread_count
 
-# Make passes the views under test, the flat layout they came from and the
-# work folder.
+# Make passes the views under test, the flat layout they came from, the work
+# folder and the parent constraints of the grade.
 set views_dir build/pnr/views
 if {[info exists ::env(PNR_VIEWS)]} {
   set views_dir $::env(PNR_VIEWS)
@@ -22,12 +22,14 @@ if {[info exists ::env(PARENT_LEF)]} {
 }
 set parent_netlist $parent_dir/kpse_parent.v
 set parent_sdc $flow_dir/parent/kpse_parent.sdc
+if {[info exists ::env(PARENT_SDC)]} {
+  set parent_sdc $::env(PARENT_SDC)
+}
 set sdc_views constraints/kpse_views.sdc
 if {[info exists ::env(PNR_SDC_VIEWS)]} {
   set sdc_views $::env(PNR_SDC_VIEWS)
 }
 set parent_pad {1.6 21.6 10.8}
-set clock_periods {clk 1000 reg_clk 5000}
 set setup_uncertainty 30
 set hold_uncertainty 10
 
@@ -97,7 +99,9 @@ proc port_group {name} {
 # and a late value wherever the parent's own clock path is derated, so each
 # figure takes the one its check uses: the early edge captures for setup and
 # launches early outputs, the late edge captures for hold and launches late
-# outputs. "-" stands for a port that no path of the mode reaches.
+# outputs. The period is that of the clock as the constraints just read
+# define it, so the figures hold for either grade. "-" stands for a port
+# that no path of the mode reaches.
 proc write_port_figures {path prefix ports} {
   set file [open $path w]
   puts $file "# port group direction clock setup_or_late hold_or_early"
@@ -107,7 +111,7 @@ proc write_port_figures {path prefix ports} {
       set pin [get_ports $name]
     }
     set clock [port_clock $name]
-    set period [dict get $::clock_periods $clock]
+    set period [get_property [get_clocks $clock] period]
     set clock_pin [get_pins -quiet $prefix$clock]
     if {$clock_pin eq ""} {
       set clock_pin [get_ports $clock]

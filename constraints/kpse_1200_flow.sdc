@@ -1,0 +1,5 @@
+# Kolkwitzia-PSE layout constraints, 1.2 GHz grade
+
+set clk_period 833
+set reg_clk_period 5000
+source constraints/kpse_flow_body.sdc

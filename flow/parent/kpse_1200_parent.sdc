@@ -1,0 +1,5 @@
+# Kolkwitzia-PSE parent level, 1.2 GHz grade
+
+set clk_period 833
+set reg_clk_period 5000
+source flow/parent/kpse_parent_body.sdc
