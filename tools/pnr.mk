@@ -10,7 +10,8 @@ export PNR_RUN PNR_NETLIST PNR_SDC_LAYOUT PNR_SDC_FUNC PNR_HOOKS
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
 
-PNR_COMMON = flow/common.tcl flow/settings.tcl
+PNR_COMMON = flow/common.tcl flow/settings.tcl $(PNR_GRADE_SETTINGS)
+SDC_SHARED = $(wildcard constraints/kpse_clocks.sdc constraints/kpse_budgets.sdc constraints/kpse_crossings.sdc constraints/kpse_*_body.sdc)
 
 # Each stage has a sum of its inputs' content: scripts, the previous stage's
 # database, netlist, constraints and the router's hook for the step. The sum
@@ -39,12 +40,12 @@ $(eval $(call pnr_stage,2_grid,flow/2_grid.tcl $(PNR_COMMON) $(PNR_RUN)/1_floorp
 $(eval $(call pnr_stage,3_taps,flow/3_taps.tcl $(PNR_COMMON) $(PNR_RUN)/2_grid.odb))
 $(eval $(call pnr_stage,4_scan,flow/4_scan.tcl $(PNR_COMMON) $(PNR_RUN)/3_taps.odb))
 $(eval $(call pnr_stage,5_slices,flow/5_slices.tcl $(PNR_COMMON) $(PNR_RUN)/4_scan.odb))
-$(eval $(call pnr_stage,6_global,flow/6_global.tcl $(PNR_COMMON) $(PNR_RUN)/5_slices.odb $(PNR_SDC_LAYOUT) $(call pnr_hook,global_place)))
+$(eval $(call pnr_stage,6_global,flow/6_global.tcl $(PNR_COMMON) $(PNR_RUN)/5_slices.odb $(PNR_SDC_LAYOUT) $(SDC_SHARED) $(call pnr_hook,global_place)))
 $(eval $(call pnr_stage,6_stitch,flow/scan_stitch.tcl flow/scan_common.tcl $(PNR_COMMON) $(PNR_RUN)/6_global.odb))
-$(eval $(call pnr_stage,7_repair,flow/7_repair.tcl $(PNR_COMMON) $(PNR_RUN)/6_stitch.odb $(PNR_SDC_LAYOUT) $(call pnr_hook,repair)))
+$(eval $(call pnr_stage,7_repair,flow/7_repair.tcl $(PNR_COMMON) $(PNR_RUN)/6_stitch.odb $(PNR_SDC_LAYOUT) $(SDC_SHARED) $(call pnr_hook,repair)))
 $(eval $(call pnr_stage,7_spares,flow/7_spares.tcl $(PNR_COMMON) $(PNR_RUN)/7_repair.odb $(PNR_RUN)/slots.tsv))
-$(eval $(call pnr_stage,8_detail,flow/8_detail.tcl $(PNR_COMMON) $(PNR_RUN)/7_spares.odb $(PNR_SDC_LAYOUT) $(call pnr_hook,detail_place)))
-$(eval $(call pnr_sum,report_place,flow/report_place.tcl $(PNR_COMMON) $(PNR_RUN)/8_detail.odb $(PNR_SDC_FUNC) $(call pnr_hook,report)))
+$(eval $(call pnr_stage,8_detail,flow/8_detail.tcl $(PNR_COMMON) $(PNR_RUN)/7_spares.odb $(PNR_SDC_LAYOUT) $(SDC_SHARED) $(call pnr_hook,detail_place)))
+$(eval $(call pnr_sum,report_place,flow/report_place.tcl $(PNR_COMMON) $(PNR_RUN)/8_detail.odb $(PNR_SDC_FUNC) $(SDC_SHARED) $(call pnr_hook,report)))
 
 # The report writes no database; its summary stands for it.
 $(PNR_RUN)/reports/place_summary.txt: $(PNR_RUN)/report_place.sum
@@ -116,4 +117,4 @@ check-slices: $(PNR_RUN)/8_detail.odb
 
 test-pnr-checks: $(PNR_RUN)/8_detail.odb
 	python3 -m pytest -q tests/pnr/test_layout_checks.py tests/pnr/test_place_checks.py tests/pnr/test_spare_checks.py \
-	  tests/pnr/test_base_layers.py tests/pnr/test_compare_def_nets.py
+	  tests/pnr/test_base_layers.py tests/pnr/test_compare_def_nets.py tests/pnr/test_compare_lef.py

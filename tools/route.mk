@@ -1,7 +1,7 @@
 # Clock trees, routing and hand-off views with laypnr; the GDS with KLayout
 
 ROUTE_COMMON = flow/route_common.tcl flow/route_settings.tcl $(PNR_COMMON)
-ROUTE_SDC = $(PNR_SDC_LAYOUT) $(PNR_SDC_FUNC) $(wildcard constraints/kpse_clocks.sdc constraints/kpse_budgets.sdc constraints/kpse_crossings.sdc)
+ROUTE_SDC = $(PNR_SDC_LAYOUT) $(PNR_SDC_FUNC) $(SDC_SHARED)
 PNR_FINAL ?= $(BUILD)/pnr
 PNR_VIEWS ?= $(PNR_FINAL)/views
 PNR_SDC_VIEWS ?= constraints/kpse_views.sdc
@@ -28,13 +28,13 @@ $(eval $(call route_stage,14_final,flow/14_final.tcl $(ROUTE_COMMON) $(PNR_RUN)/
 $(eval $(call route_stage,15_eco,flow/15_eco.tcl $(ROUTE_COMMON) $(PNR_RUN)/14_final.odb $(ROUTE_SDC)))
 $(eval $(call route_stage,16_hold,flow/16_hold.tcl $(ROUTE_COMMON) $(PNR_RUN)/15_eco.odb $(ROUTE_SDC) $(call pnr_hook,routed_hold)))
 
-# The clock report reads estimated wires up to global routing and the final
-# stage's extracted ones after it.
+# The clock report reads estimated wires up to global routing and each
+# routed stage's own extracted ones after it.
 $(eval $(call pnr_sum,clock_$(CLOCK_STAGE),scripts/clock_report.tcl $(ROUTE_COMMON) $(PNR_RUN)/$(CLOCK_STAGE).odb $(PNR_SDC_FUNC)))
 
 $(PNR_RUN)/reports/clock_$(CLOCK_STAGE).txt: $(PNR_RUN)/clock_$(CLOCK_STAGE).sum
 	@echo "pnr: clock report of $(CLOCK_STAGE), log in $(PNR_RUN)/clock_$(CLOCK_STAGE).log"
-	CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_WIRES=$(if $(filter 14_final,$(CLOCK_STAGE)),$(PNR_RUN)/14_final.spef,$(if $(filter 11_groute 12_fill,$(CLOCK_STAGE)),global_routing,placement)) \
+	CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_WIRES=$(if $(filter 14_final 15_eco 16_hold,$(CLOCK_STAGE)),$(PNR_RUN)/$(CLOCK_STAGE).spef,$(if $(filter 11_groute 12_fill,$(CLOCK_STAGE)),global_routing,placement)) \
 	  $(LAYPNR) -exit scripts/clock_report.tcl > $(PNR_RUN)/clock_$(CLOCK_STAGE).log 2>&1 \
 	  || { grep -E '^(clock|clk|reg_clk) ' $(PNR_RUN)/clock_$(CLOCK_STAGE).log; tail -5 $(PNR_RUN)/clock_$(CLOCK_STAGE).log; exit 1; }
 	@grep -E '^(clock|clk|reg_clk) ' $(PNR_RUN)/clock_$(CLOCK_STAGE).log
@@ -62,13 +62,13 @@ $(PNR_FINAL)/final.gds: $(PNR_FINAL)/final.def scripts/merge_gds.py flow/setting
 
 # views: the block's abstract, netlist and SDC from the final stage, and a
 # timing model and SPEF for each corner, each corner in a session of its own
-$(PNR_VIEWS)/kpse.lef: $(PNR_FINAL)/final.def flow/views.tcl scripts/abstract_keepout.py $(ROUTE_COMMON) $(PNR_SDC_FUNC)
+$(PNR_VIEWS)/kpse.lef: $(PNR_FINAL)/final.def flow/views.tcl scripts/abstract_keepout.py $(ROUTE_COMMON) $(PNR_SDC_FUNC) $(SDC_SHARED)
 	@mkdir -p $(PNR_VIEWS)
 	VIEW_KIND=abstract $(LAYPNR) -exit flow/views.tcl > $(PNR_VIEWS)/abstract.log 2>&1 || { rm -f $@; tail -20 $(PNR_VIEWS)/abstract.log; exit 1; }
 	@grep -E '^view' $(PNR_VIEWS)/abstract.log
 	python3 scripts/abstract_keepout.py $@ $(PNR_VIEWS)/keepout.txt || { rm -f $@; exit 1; }
 
-$(PNR_VIEWS)/kpse_%.lib: $(PNR_FINAL)/final.def flow/views.tcl $(ROUTE_COMMON) $(PNR_SDC_VIEWS) $(call pnr_hook,plain_timing)
+$(PNR_VIEWS)/kpse_%.lib: $(PNR_FINAL)/final.def flow/views.tcl $(ROUTE_COMMON) $(PNR_SDC_VIEWS) $(SDC_SHARED) $(call pnr_hook,plain_timing)
 	@mkdir -p $(PNR_VIEWS)
 	VIEW_KIND=timing VIEW_CORNER=$* $(LAYPNR) -exit flow/views.tcl > $(PNR_VIEWS)/timing_$*.log 2>&1 || { tail -20 $(PNR_VIEWS)/timing_$*.log; exit 1; }
 	@grep -E '^view' $(PNR_VIEWS)/timing_$*.log

@@ -35,7 +35,7 @@ synth: $(SYNTH_OUT)/kpse.v
 # check reads exactly the text that was synthesized. A copy of them and of
 # the stages is kept under the netlist's checksum, so that a layout placed
 # from an older netlist can still be proved against its own RTL.
-$(SYNTH_OUT)/kpse.v: tools/synth.tcl $(SYNTH_SDC) $(SYNTH_SOURCES) design.json
+$(SYNTH_OUT)/kpse.v: tools/synth.tcl $(SYNTH_SDC) $(SDC_SHARED) $(SYNTH_SOURCES) design.json
 	rm -rf $(SYNTH_OUT)/src
 	mkdir -p $(SYNTH_OUT)/src
 	cp $(SYNTH_SOURCES) $(SYNTH_OUT)/src/

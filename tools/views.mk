@@ -6,6 +6,7 @@
 
 VIEWS_CHECK ?= $(BUILD)/views_check
 VIEWS_CHECK_LEF ?= $(PNR_VIEWS)/kpse.lef
+PARENT_SDC ?= flow/parent/kpse_parent.sdc
 VIEWS_CORNERS = slow fast
 PARENT_LIBS = $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
@@ -19,11 +20,11 @@ views-check:
 	python3 scripts/check_views_lef.py $(VIEWS_CHECK_LEF) || failed="$$failed abstract"; \
 	echo "views: parent registers, log in $(VIEWS_CHECK)/synth.log"; \
 	gatesyn --top kpse_parent $(addprefix --lib ,$(PARENT_LIBS)) --lib $(PNR_VIEWS)/kpse_slow.lib \
-	  --threads $(THREADS) --sdc flow/parent/kpse_parent.sdc --same-polarity --dont-use 'DFF*QN*' \
+	  --threads $(THREADS) --sdc $(PARENT_SDC) --same-polarity --dont-use 'DFF*QN*' \
 	  -o $(VIEWS_CHECK)/kpse_parent.v flow/parent/kpse_parent.sv > $(VIEWS_CHECK)/synth.log 2>&1 \
 	  || { tail -5 $(VIEWS_CHECK)/synth.log; failed="$$failed synthesis"; }; \
 	echo "views: parent floorplan, log in $(VIEWS_CHECK)/layout.log"; \
-	PARENT_DIR=$(VIEWS_CHECK) PARENT_LEF=$(VIEWS_CHECK_LEF) $(LAYPNR) -exit flow/parent/parent_layout.tcl \
+	PARENT_DIR=$(VIEWS_CHECK) PARENT_LEF=$(VIEWS_CHECK_LEF) PARENT_SDC=$(PARENT_SDC) $(LAYPNR) -exit flow/parent/parent_layout.tcl \
 	  > $(VIEWS_CHECK)/layout.log 2>&1 || failed="$$failed layout"; \
 	grep -E '^parent' $(VIEWS_CHECK)/layout.log; \
 	if grep -E '^\[(ERROR|WARNING) ODB' $(VIEWS_CHECK)/layout.log; then failed="$$failed lef_read"; fi; \
@@ -32,7 +33,8 @@ views-check:
 	  grep -q '^hook .*/plain_timing.tcl' $(PNR_VIEWS)/timing_$$corner.log 2>/dev/null \
 	    || { echo "views: the $$corner model was not written with the plain_timing hook, see $(PNR_VIEWS)/timing_$$corner.log"; \
 	         failed="$$failed model_$$corner"; }; \
-	  VIEW_CORNER=$$corner PARENT_DIR=$(VIEWS_CHECK) PARENT_LEF=$(VIEWS_CHECK_LEF) $(LAYPNR) -exit flow/parent/parent_timing.tcl \
+	  VIEW_CORNER=$$corner PARENT_DIR=$(VIEWS_CHECK) PARENT_LEF=$(VIEWS_CHECK_LEF) PARENT_SDC=$(PARENT_SDC) \
+	    $(LAYPNR) -exit flow/parent/parent_timing.tcl \
 	    > $(VIEWS_CHECK)/timing_$$corner.log 2>&1 || { tail -3 $(VIEWS_CHECK)/timing_$$corner.log; failed="$$failed timing_$$corner"; }; \
 	  VIEW_CORNER=$$corner PARENT_DIR=$(VIEWS_CHECK) $(LAYPNR) -exit flow/parent/flat_timing.tcl \
 	    > $(VIEWS_CHECK)/flat_$$corner.log 2>&1 || { tail -3 $(VIEWS_CHECK)/flat_$$corner.log; failed="$$failed flat_$$corner"; }; \
