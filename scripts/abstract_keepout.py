@@ -5,7 +5,9 @@ import re
 import sys
 from pathlib import Path
 
-OPEN_LAYERS = {f"M{index}" for index in range(1, 8)} | {"LVTN", "LVTP", "RVTN", "RVTP", "SLVTN", "SLVTP"}
+IMPLANTS = ("LVTN", "LVTP", "RVTN", "RVTP", "SLVTN", "SLVTP")
+OPEN_LAYERS = {f"M{index}" for index in range(1, 8)} | set(IMPLANTS)
+SIZE = re.compile(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;")
 RECT = re.compile(r"^(\s*)RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;\s*$")
 
 
@@ -73,6 +75,26 @@ def main():
     if opened == 0:
         print("abstract: FAIL no obstruction covered the keep-out")
         return 1
+
+    # Obstruct the implants that the layout leaves unused as well, so that
+    # the abstracts of both speed grades are the same.
+    size = next((SIZE.match(line) for line in output if SIZE.match(line)), None)
+    seen = {line.split()[1] for line in output if line.strip().startswith("LAYER")}
+    missing = [layer for layer in IMPLANTS if layer not in seen]
+    if missing and size is None:
+        print("abstract: FAIL no SIZE in the abstract")
+        return 1
+    if missing:
+        end = max(index for index, line in enumerate(output) if line.strip() == "OBS")
+        while output[end].strip() != "END":
+            end += 1
+        die = (0.0, 0.0, float(size.group(1)), float(size.group(2)))
+        added = []
+        for layer in missing:
+            added.append(f"    LAYER {layer} ;")
+            added += [f"      RECT  {x1:g} {y1:g} {x2:g} {y2:g} ;" for x1, y1, x2, y2 in cut(die, hole)]
+        output[end:end] = added
+        print(f"abstract: {' '.join(missing)} obstructed around the keep-out as well")
     Path(args.lef).write_text("\n".join(output) + "\n")
     print(f"abstract: {opened} obstructions cut around the keep-out in {args.lef}")
     return 0
