@@ -752,3 +752,126 @@ holds about 1,960 of them, against 1,250 in the first plan. No chain mixes clock
 and no chain ends on a synchronizer's first stage. The chains are stitched by
 placement, after a first global placement. In ``shift`` both clocks run at
 10 ns and ``scan_en`` is 1, so a chain of 1,960 flip-flops loads in 19.6 us.
+
+Speed grades
+------------
+
+The block is built in two speed grades from one RTL, outline, keep-out, pin
+list, pin order and spare plan, so that either drops into the same slot of
+the chip. Only the main clock, the threshold voltages open to the cells and
+the clock tree's leaves differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``kpse`` (1.0 GHz)
+     - ``kpse_1200`` (1.2 GHz)
+   * - ``clk`` period, ``func``
+     - 1.0 ns
+     - 833 ps
+   * - ``reg_clk`` period, ``func``; both clocks in ``shift``
+     - 5.0 ns; 10 ns
+     - 5.0 ns; 10 ns
+   * - SRAM power at full access, each
+     - 2.0 mW
+     - 2.4 mW
+   * - Thresholds for logic
+     - LVT and RVT
+     - LVT, RVT and SLVT, SLVT at most 35% of the cells
+   * - Clock tree leaves
+     - 40 registers, 40 um across
+     - 64 registers, 60 um across
+   * - Build
+     - ``make signoff``
+     - ``make signoff GRADE=kpse_1200``
+
+Port paths
+~~~~~~~~~~
+
+The port budgets are times, not shares of the period, so the faster clock
+takes its whole 167 ps from the block's side of each port path. What is left
+counts from the mean clock arrival at the registers, as the budgets do, and
+holds the block's logic, its wires and the port register's setup time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside
+     - Left at 1.0 GHz
+     - Left at 1.2 GHz
+   * - ``src_*``, ``scan_*``, others on ``clk``
+     - 550 ps
+     - 450 ps
+     - 283 ps
+   * - ``tree_*``
+     - 450 ps
+     - 550 ps
+     - 383 ps
+   * - ``req_*``, ``res_*``
+     - 400 ps
+     - 600 ps
+     - 433 ps
+   * - ``reg_*`` on ``reg_clk``
+     - 2.5 ns
+     - 2.5 ns
+     - 2.5 ns
+   * - ``rst_n``, bound 1 ns
+     - 550 ps
+     - 450 ps less the tree's latency
+     - 450 ps less the tree's latency
+
+The reset pins keep their fixed bounds of 1 ns and 5 ns in both grades. The
+bound ignores clock latency while the budget counts from the registers' mean
+arrival, so the path from ``rst_n`` gets 450 ps less the tree's mean latency
+(about 300 ps at SS) and the synchronizer's setup time. A bound of one
+833 ps period would leave nothing after the budget and the tree. The reset
+synchronizer and the input registers of ``tree_tready`` and ``req_ready``
+sit near their pins, and these ready inputs reach only the registers and
+the selects of one cycle's logic, so each port path ends at its first
+register.
+
+Cycles and throughput
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is the same, so every cycle count stands: the workload takes 6,960
+cycles a CTU against the limit of 8,000, and the prune loop takes at most 5
+cycles. At 1.2 GHz a CTU takes 5.8 us in place of 6.96 us, which leaves
+the grade 1.2 times the frame rate of the first at the same residual
+link width, provided that the prediction engine keeps up.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis and every repair of the layout may use SLVT cells for logic.
+Flip-flops, clock gates, latches and clock buffers stay LVT in both grades.
+At TT an SLVT cell leaks about ten times as much as its LVT twin and a
+hundred times as much as its RVT one, so SLVT cells go only where a path
+needs them: synthesis maps the paths that miss the period with SLVT,
+and the repairs swap or insert SLVT cells only on ends that miss setup. The
+project's threshold check counts SLVT cells over all standard cells,
+physical cells aside, and fails above 35%. The filler and decap cells come
+in all three thresholds, so that each gap takes its neighbours' implant.
+
+Clock tree
+~~~~~~~~~~
+
+The tree's mean latency at SS (about 300 ps with the 1.0 GHz grade's tree)
+adds to the reset path and to every OCV term, and each level costs 30 to
+35 ps. The grade's leaves take 64 registers across 60 um, which built a
+tree of 7 levels in place of 10 on the same placement, with 40% fewer
+buffers and a mean arrival 36 ps earlier. More registers on a leaf also put
+more launch and capture pairs of one pipeline stage on one buffer, which
+saves hold buffers at FF. The tree builder draws its clusters by place, not
+by pipeline stage.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Switching power scales with the clock, so the logic and the clock tree take
+about 1.2 times the 1.0 GHz grade's at TT, and the five SRAMs 2.4 mW each at
+full access. Leakage rises with the SLVT share. The static drop scales with
+the current, about 1.2 times the 1.0 GHz grade's 1.41% on VSS, within the
+limit of 3% per rail. Power and drop are measured by the sign-off of each
+grade over the workload's steady window.
