@@ -3,14 +3,11 @@
 # asynchronous resets
 # Each reset pin feeds only the first stage of its two-flop synchronizer, so
 # it has no hold relation to the clock. Its port budget keeps any timer from
-# taking it for unconstrained, and a fixed bound of 1 ns or 5 ns, the same
-# in every speed grade, takes the place of the setup check. The bound
-# ignores clock latency while the budget counts from the registers' mean
-# clock arrival, so a bound of one 833 ps period would leave no time at all
-# after the 550 ps budget and a tree of 300 ps or more.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# taking it for unconstrained, and the mode's bound on the path takes the
+# place of the setup check.
+set_max_delay $main_reset_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 5000 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_max_delay $register_reset_bound -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # clock crossings

@@ -35,4 +35,8 @@ set_input_delay {*}$register_clock -min 0 $register_inputs
 set_output_delay {*}$register_clock -max $shift_budget $register_outputs
 set_output_delay {*}$register_clock -min 0 $register_outputs
 
+# reset bounds, one shift period each
+set main_reset_bound $clk_period
+set register_reset_bound $reg_clk_period
+
 source constraints/kpse_crossings.sdc

@@ -13,6 +13,15 @@ set_load 4 [all_inputs]
 set_load 4 [all_outputs]
 
 source constraints/kpse_budgets.sdc
+
+# reset bounds
+# The interface bounds the reset pins to 1 ns and 5 ns in every speed grade.
+# The bound ignores clock latency while the budget counts from the
+# registers' mean clock arrival, so one 833 ps period would leave no time
+# after the 550 ps budget and a tree of 300 ps or more.
+set main_reset_bound 1000
+set register_reset_bound 5000
+
 source constraints/kpse_crossings.sdc
 
 # resets
