@@ -59,11 +59,11 @@ read_mode_constraints $sdc_layout
 report_hold_ends "layout constraints before"
 repair_hold
 
-# Pad the functional ends to 3.2 ps rather than to 0. Over every hold end
-# of the routed layout of release 1.1 (run final_7), sign-off read at least
-# 3.9 ps more than this reading at FF, so the margin keeps sign-off's
-# fast-corner hold at 7.1 ps or more.
-set hold_margin 3.2
+# Pad the functional ends to 5 ps rather than to 0. The flow now reads hold
+# as sign-off does (within 1 ps over the 100 worst ends at FF), so the margin
+# is what sign-off keeps in hand at FF; 3.2 ps left the 1.2 GHz grade at
+# +3.1 ps with 145 ends under 10 ps.
+set hold_margin 5
 read_mode_constraints $sdc_func
 report_hold_ends "functional constraints before"
 repair_hold

@@ -12,7 +12,7 @@ run_hook cts
 # Put a buffer between every data port and its logic, as sign-off asks.
 # With the direction flags the ports whose outside the constraints give
 # are buffered too; the clock ports are left out.
-buffer_ports -inputs -outputs
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 
 # Take the SRAM clock pins off the clock before the tree is built. Left on,
 # the tree builder gives them a macro tree of their own, balanced apart

@@ -20,13 +20,3 @@ set filler_masters {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
   DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL
   DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# clock tree
-# Larger leaf clusters give a shallower tree: on the placement of release
-# 1.2 the builder made 7 levels in place of 10, with 40% fewer buffers, and
-# the registers' mean arrival at the slow corner came 36 ps earlier
-# (273 ps against 309). The reset pin's bound (one period, which the
-# input's budget shares with the tree's latency) and the shorter period
-# both want the earlier clock; more registers on a leaf also put more
-# launch and capture pairs on one buffer.
-set clock_cluster_size 64
-set clock_cluster_diameter 60

@@ -24,14 +24,17 @@ set sram_clock_pins {clk rclk wclk}
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_levels_up 3
 set enable_buffer BUFx4f_ASAP7_75t_R
+# Buffer the ports with LVT cells in both grades. Left to pick the fastest
+# usable buffer, the 1.2 GHz grade took SLVT ones, whose shorter input paths
+# raised the hold that its timing model asks at the register port's inputs
+# from 18 to 52 ps at SS and cost more delay cells there.
+set port_buffer_cell BUFx3_ASAP7_75t_L
 set enable_buffer_um 15
 set port_register_window 30
 
 # timing repair
-# No hold margin: the repairs already time hold as sign-off will, with the
-# early edges that switching neighbours hasten, so a margin for those was
-# paid twice (2,281 of 6,437 hold ends after the tree of run final_6 met
-# hold and missed only the margin).
+# Hold is padded to no margin behind the tree and at global route, on
+# estimated wires, and to 5 ps on the routed wires (stage 16_hold).
 set setup_margin 0
 set hold_margin 0
 # Hold is repaired with the delay cells, which give about twice a buffer's
