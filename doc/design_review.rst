@@ -9,7 +9,11 @@ show it. Rows R1 to R12 come from the first review, S1 to S3 from a second
 reading of the plan, and N1 to N6 were found while the specification and the
 model were written. Rows P1 to P5 come from a review of the spare-cell
 plan of release 1.2 against the layout of run ``spares_1``, made apart
-from the plan's writing; their fixes are covered by run ``final_8``. Every test and run named in the last column passed in
+from the plan's writing; their fixes are covered by run ``final_8``. Rows
+G1 to G10 come from a review of the 1.2 GHz grade's plan (specification,
+Speed grades) against the grade's routed layout of run ``grade_2``, made
+apart from the plan's writing; their fixes are covered by runs ``grade_3``
+and ``final_9``. Every test and run named in the last column passed in
 the first full pass (run records First full pass and Sign-off of the first
 full pass), the model tests and the unit testbenches included. Each
 planted fault in the last column undoes the fix of its serious row. The
@@ -260,3 +264,91 @@ Findings
        the mix must offer, and ``ICGx1`` is named as the kit's smallest
        gate.
      - Specification, Spare cells.
+   * - G1
+     - Leaves of 64 registers across 60 um, meant to flatten the grade's
+       tree, came out smaller: the tree builder split them by its slew aim
+       into 1,024 buffers with a median of 11 registers a leaf (774 and 24
+       with 40 registers across 40 um), launch and capture of the 500
+       worst hold ends at FF shared a leaf 54 to 56% of the time against
+       78 to 79% in release 1.2, and 145 ends at FF held under 10 ps.
+     - serious
+     - Both grades use the same leaves, 40 registers across 40 um. Drawing
+       the clusters by pipeline stage was not tried; it is listed as open.
+     - Own clock and hold reports; run ``grade_3``.
+   * - G2
+     - The plan put SLVT cells only on ends that miss setup, but of the
+       grade's 2,437 SLVT cells 244 were port buffers, the register port's
+       among them with 2.3 ns of slack, and the repairs swapped about
+       1,200 more by threshold on paths that met.
+     - moderate
+     - Port buffers are LVT in both grades. The plan now says that the
+       repairs choose SLVT where they judge it cheapest; the share is held
+       by the threshold check. Recovering leakage on paths with slack was
+       not tried and is listed.
+     - Own threshold check; run ``grade_3``.
+   * - G3
+     - The grade's timing model asked 52.4 ps of hold at the register
+       port's inputs at SS and 38.6 ps at FF, against 17.9 and 24.2 ps in
+       the 1.0 GHz grade, because its port buffers were SLVT, so a chip
+       closed on one grade's model would not take the other unchanged.
+     - serious
+     - LVT port buffers in both grades; the integration notes give each
+       grade's port figures side by side, from its own views check.
+     - Views check of both grades; runs ``grade_3`` and ``final_9``.
+   * - G4
+     - The table of port paths gave the period less the budget as what the
+       block has, leaving out the 30 ps uncertainty, the setup time and the
+       clock's spread, about 70 ps, and put the register clock's scan
+       ports in the 550 ps row of ``clk``.
+     - moderate
+     - The column is named for what it is, the costs on the block's side
+       are stated, and the scan ports of chain 8 stand with ``reg_clk``.
+     - Sign-off slack of the port paths; run ``grade_3``.
+   * - G5
+     - The plan and the interface said every input is registered at the
+       edge, but ``tree_tready`` enables 75 drain registers through about
+       250 ps of logic and ``req_ready`` 103 registers of the scheduler and
+       the cost unit.
+     - moderate
+     - Both documents now say that the ready inputs reach their registers
+       through the logic that they enable; that logic fits the period at
+       1.2 GHz, so no skid buffer is added.
+     - Sign-off slack from ``tree_tready`` and ``req_ready``; run
+       ``grade_3``.
+   * - G6
+     - The fixed 1 ns bound on ``rst_n`` departs from the specification's
+       one-period rule for crossings at 833 ps.
+     - minor
+     - The specification states that the one-period rule covers the
+       crossings between the clocks and that the reset pins keep the
+       interface's fixed bounds in the functional mode, and one shift
+       period in the shift mode.
+     - Sign-off crossings and slack in both modes; run ``grade_3``.
+   * - G7
+     - The grade's testbench measured 6,968 cycles a CTU, not 6,960, and
+       a prediction engine whose latency is 64 ns rather than 64 cycles
+       would leave the residual link 96% busy at 1.2 GHz.
+     - minor
+     - The specification gives the reason (the testbench's own waits in
+       nanoseconds) and the condition on the prediction engine.
+     - Sign-off bench figure ``bench_ctu_cycles``; run ``grade_3``.
+   * - G8
+     - FF hold ended at +3.1 ps with 145 ends under 10 ps, and the plan
+       gave no hold figure.
+     - moderate
+     - The routed hold repair pads the functional ends to 5 ps in both
+       grades, now that the flow reads hold as sign-off does.
+     - Sign-off hold at FF; runs ``grade_3`` and ``final_9``.
+   * - G9
+     - The grade's placement check report came from an earlier placement.
+     - minor
+     - The placement checks run on the final placement of each grade.
+     - ``make check-place GRADE=kpse_1200``; run ``grade_3``.
+   * - G10
+     - The specification's Clocks and Power grid sections and the interface
+       still described the 1.0 GHz grade alone, and the Power grid section
+       allowed SLVT cells to both grades.
+     - minor
+     - Both sections and the interface name the 1.2 GHz grade where it
+       differs.
+     - Specification, Clocks and resets and Power grid; interface, Ports.

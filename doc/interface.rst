@@ -10,8 +10,11 @@ Ports
 -----
 
 All ports except ``rst_n``, ``reg_rst_n`` and ``scan_*`` are synchronous to
-the clock named in the table. Every input is registered at the edge and every
-output, each ready included, is a register output.
+the clock named in the table. Every input is taken into registers at the
+next edge, the ready inputs ``tree_tready`` and ``req_ready`` through the
+logic that they enable, and every output, each ready included, is a
+register output. The 1.2 GHz grade runs ``clk`` at 833 ps with the same
+budgets and bounds.
 
 .. list-table::
    :header-rows: 1

@@ -32,10 +32,13 @@ described under ``tools/``.
 Running the flow
 ----------------
 
+``GRADE=kpse_1200`` on any make command below builds the 1.2 GHz grade in
+``build/kpse_1200`` instead (specification, Speed grades).
+
 ``make route`` runs every stage that is out of date, from the floorplan on,
 and copies the final DEF and database to ``build/pnr``, where sign-off reads
 them. ``make gds`` merges the GDS and ``make views`` writes the views for a
-parent level. ``make clock-report CLOCK_STAGE=14_final`` measures the clock
+parent level. ``make clock-report CLOCK_STAGE=16_hold`` measures the clock
 trees of the final layout, and ``make check-keepout`` checks its keep-out.
 You can route another netlist in another folder:
 
@@ -108,10 +111,11 @@ budgets count from the mean clock arrival of the built tree. Setup misses
 there at a few ends by tens of picoseconds at most (3 ends and 21.5 ps on
 run ``final_7``, against 6 ends and 475 ps on ``final_6``), and setup repair
 only changes the cells of the paths that miss (17 cells on ``final_7``,
-where sizing the whole design had changed 3,711). Hold is repaired at both corners with no margin, because the repairs
-already time hold as sign-off will, including the early edges that switching
-neighbours hasten. With a 5 ps margin, 2,281 of the 6,437 hold ends after
-the tree of run ``final_6`` met hold and missed only the margin. Only the
+where sizing the whole design had changed 3,711). Every stage times by the
+tables on its wires, as sign-off does, without the router's own terms for
+switching neighbours (run record *Flow and sign-off timing*). Hold is
+repaired at both corners to no margin behind the tree and at global route,
+where the wires are estimates, and to 5 ps on the routed wires. Only the
 ends that miss are padded, and the padding uses the kit's delay cells
 (``HB1xp67`` to ``HB4xp67``, RVT), which give about twice a buffer's delay
 for the same area. The other repairs keep them out, for their slow edges.
@@ -172,52 +176,52 @@ cell, so that only the new cells are placed. Fixed cells, the spare cells
 among them, stay where they are, and the stage stops with an error if any
 instance named ``spare_*`` has changed. It pads hold first under the layout
 constraints, which show the shift paths through the free ``scan_en``, to no
-margin, and then under the functional ones to a margin of 3.2 ps. It then
+margin, and then under the functional ones to a margin of 5 ps. It then
 routes the nets of every added or
 changed cell again around the others, puts the fillers back, extracts the
 wires afresh and writes the timing under the functional constraints to
 ``reports/hold_timing.rpt`` and ``reports/hold_summary.txt``.
 
-The second pass is needed because the router times some full adders faster
-in the functional mode than in the layout mode. In the analysis unit's
-squares and the SATD sums, the inputs of the first full adders come
-straight from registers that one clock edge launches, within 4.5 ps of each
-other on the worst path. The router takes such inputs as switching together
-and shortens the adders' arcs by 10 to 22 ps each, some of them below zero,
-while sign-off times each input alone. On release 1.1's
-layout (run ``final_7``) the worst of these ends read -11.5 ps at FF in the
-final stage, +23.8 ps under the layout constraints and +57.0 ps in
-sign-off, so none of the repairs before had padded them.
-
-Everywhere else the flow reads hold lower than sign-off does, because its
-timing charges the early edges that switching neighbours hasten and
-sign-off's does not. Over every hold end of ``final_7``, sign-off read at
-least 3.9 ps more than the final stage at FF, and at least 3.3 ps more at
-SS. The functional ends are therefore padded to 3.2 ps on the flow's
-reading, so that sign-off's hold at FF comes to no less than 3.2 + 3.9 =
-7.1 ps, the figure of release 1.1. With no margin only 8 ends are padded,
-but sign-off's worst end at FF stays at +7.08 ps. The layout constraints
-get no margin, because sign-off times the same scan and functional ends in
-its functional mode, where the margin already holds them. On the layout of
-``final_7`` the same margin there doubled the cells (132 in run ``hold_1``
-against 67 in ``hold_2``) for no gain at sign-off, which read +8.6 ps at FF
-on both. The run record *Hold after routing* gives the figures of both.
+The stage is needed because the wires of the routed layout differ from
+the estimates that the earlier repairs met. The functional ends are padded
+to 5 ps rather than to 0: the flow reads hold as sign-off does, within 1 ps
+over the 100 worst ends at FF on release 1.2's layout, so the margin is
+what sign-off keeps in hand at FF. The layout constraints get no margin,
+because sign-off times the same scan and functional ends in its functional
+mode, where the margin already holds them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Margin on the flow's reading
-     - Ends padded at FF, functional constraints (``final_7``)
-     - Sign-off's worst at FF, foreseen
-   * - 0 ps
+   * - Run
+     - Margin
+     - Cells added
+     - Flow's hold at FF after the stage
+   * - ``hooks_1`` (1.0 GHz)
+     - 3.2 ps
+     - 3
+     - +3.4 ps
+   * - ``final_9`` (1.0 GHz)
+     - 5 ps
      - 8
-     - +7.08 ps, at an unpadded port
-   * - 2 ps
-     - 26
-     - +7.3 ps
-   * - 3.2 ps
-     - 64
-     - +8.3 ps
+     - +5.1 ps
+   * - ``grade_2`` (1.2 GHz)
+     - 3.2 ps
+     - 7
+     - +3.7 ps
+   * - ``grade_3`` (1.2 GHz)
+     - 5 ps
+     - 16
+     - +5.1 ps
+
+Before release 1.3 the stages timed with the router's projection of
+sign-off, which hastens early edges by the switching of neighbours and took
+the inputs of a gate that one clock edge launches as switching together.
+The first made the flow read hold 4 to 6 ps under sign-off at FF, and the
+second made some full adders of the analysis unit and the SATD sums read
+50 to 60 ps under it (run record *Hold after routing*). Release 1.2 padded
+1,058 hold cells on those readings; release 1.3 pads about 200 (own hold
+report).
 
 Outputs
 -------

@@ -452,7 +452,7 @@ Clocks and resets
      - Period, ``shift``
      - Domain
    * - ``clk``
-     - 1.0 ns
+     - 1.0 ns (833 ps in the 1.2 GHz grade)
      - 10 ns
      - Everything but the register file, and all five SRAMs
    * - ``reg_clk``
@@ -738,8 +738,9 @@ rails, sparse M5, M6 and M7 straps that also tie the SRAMs' M4 supply
 stripes, and an M8 and M9 mesh whose M9 straps are the block's supply pins.
 The static drop must stay within 3% of the supply on each rail (21 mV at the
 typical corner's 0.7 V), with 2 mW for each SRAM at full access on top of the
-cells' power. Flip-flops and clock buffers are LVT, other logic RVT or LVT,
-and SLVT cells are at most 35% of the cells.
+cells' power (2.4 mW in the 1.2 GHz grade). Flip-flops and clock buffers
+are LVT and other logic RVT or LVT; the 1.2 GHz grade may also use SLVT
+cells for logic, at most 35% of the cells (section Speed grades).
 
 Scan
 ----
@@ -757,9 +758,9 @@ Speed grades
 ------------
 
 The block is built in two speed grades from one RTL, outline, keep-out, pin
-list, pin order and spare plan, so that either drops into the same slot of
-the chip. Only the main clock, the threshold voltages open to the cells and
-the clock tree's leaves differ.
+list, pin order, spare plan and clock-tree setting, so that either drops
+into the same slot of the chip. Only the main clock and the threshold
+voltages open to the logic differ.
 
 .. list-table::
    :header-rows: 1
@@ -779,9 +780,6 @@ the clock tree's leaves differ.
    * - Thresholds for logic
      - LVT and RVT
      - LVT, RVT and SLVT, SLVT at most 35% of the cells
-   * - Clock tree leaves
-     - 40 registers, 40 um across
-     - 64 registers, 60 um across
    * - Build
      - ``make signoff``
      - ``make signoff GRADE=kpse_1200``
@@ -790,18 +788,21 @@ Port paths
 ~~~~~~~~~~
 
 The port budgets are times, not shares of the period, so the faster clock
-takes its whole 167 ps from the block's side of each port path. What is left
-counts from the mean clock arrival at the registers, as the budgets do, and
-holds the block's logic, its wires and the port register's setup time.
+takes its whole 167 ps from the block's side of each port path. The table
+gives the period less the budget, counted from the mean clock arrival at the
+registers as the budgets are. Out of it the block must also pay the 30 ps
+of setup uncertainty, the capturing register's setup time (about 20 ps at
+SS), the spread of the clock around the mean and 5% of variation on its own
+delays, so about 70 ps less is left for logic and wires.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Budget outside
-     - Left at 1.0 GHz
-     - Left at 1.2 GHz
-   * - ``src_*``, ``scan_*``, others on ``clk``
+     - Period less budget, 1.0 GHz
+     - Period less budget, 1.2 GHz
+   * - ``src_*``, ``scan_*`` of chains 0 to 7, others on ``clk``
      - 550 ps
      - 450 ps
      - 283 ps
@@ -813,57 +814,66 @@ holds the block's logic, its wires and the port register's setup time.
      - 400 ps
      - 600 ps
      - 433 ps
-   * - ``reg_*`` on ``reg_clk``
-     - 2.5 ns
-     - 2.5 ns
-     - 2.5 ns
-   * - ``rst_n``, bound 1 ns
-     - 550 ps
-     - 450 ps less the tree's latency
-     - 450 ps less the tree's latency
+   * - ``reg_*`` and the scan ports of chain 8, on ``reg_clk``
+     - 2.5 ns and 550 ps
+     - 2.5 ns and 4.45 ns
+     - 2.5 ns and 4.45 ns
 
-The reset pins keep their fixed bounds of 1 ns and 5 ns in both grades. The
+The ready inputs ``tree_tready`` and ``req_ready`` are not registered at the
+pin: a stream's ready must act in the cycle it is seen, so each enables the
+registers it holds through one cycle's logic (about 250 ps behind the
+input buffer for ``tree_tready``, which drives 75 registers of the drain
+unit, and less for ``req_ready``). Both fit what is left at 1.2 GHz, so
+neither needs a skid buffer, which would be an RTL change.
+
+The reset pins keep the interface's fixed bounds of 1 ns and 5 ns in both
+grades, in the functional mode, and one 10 ns period in the shift mode. The
 bound ignores clock latency while the budget counts from the registers' mean
 arrival, so the path from ``rst_n`` gets 450 ps less the tree's mean latency
-(about 300 ps at SS) and the synchronizer's setup time. A bound of one
-833 ps period would leave nothing after the budget and the tree. The reset
-synchronizer and the input registers of ``tree_tready`` and ``req_ready``
-sit near their pins, and these ready inputs reach only the registers and
-the selects of one cycle's logic, so each port path ends at its first
-register.
+(about 275 ps at SS) and the synchronizer's setup time. A bound of one
+833 ps period would leave nothing after the budget and the tree. The
+specification's rule of one destination period applies to the crossings
+between the clocks, not to the reset pins.
 
 Cycles and throughput
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is the same, so every cycle count stands: the workload takes 6,960
-cycles a CTU against the limit of 8,000, and the prune loop takes at most 5
-cycles. At 1.2 GHz a CTU takes 5.8 us in place of 6.96 us, which leaves
-the grade 1.2 times the frame rate of the first at the same residual
-link width, provided that the prediction engine keeps up.
+The RTL is the same, so every cycle count of the design stands: the prune
+loop takes at most 5 cycles, and the workload stays under the limit of 8,000
+cycles a CTU. The testbench keeps some of its own timing in nanoseconds (the
+register port's waits, and ``reg_clk`` at 5 ns), so its count at 833 ps can
+differ by a few cycles from the 6,960 measured at 1.0 ns. At 1.2 GHz a CTU
+takes about 5.8 us in place of 6.96 us, provided that the prediction engine
+keeps its latency in cycles: at 64 ns rather than 64 cycles, a run of 8x8
+CUs holds a request slot for about 83 cycles, and 20 slots then keep the
+residual link about 96% busy.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
 Synthesis and every repair of the layout may use SLVT cells for logic.
-Flip-flops, clock gates, latches and clock buffers stay LVT in both grades.
-At TT an SLVT cell leaks about ten times as much as its LVT twin and a
-hundred times as much as its RVT one, so SLVT cells go only where a path
-needs them: synthesis maps the paths that miss the period with SLVT,
-and the repairs swap or insert SLVT cells only on ends that miss setup. The
-project's threshold check counts SLVT cells over all standard cells,
-physical cells aside, and fails above 35%. The filler and decap cells come
-in all three thresholds, so that each gap takes its neighbours' implant.
+Flip-flops, clock gates, latches, clock buffers and the port buffers stay
+LVT in both grades, so that both grades' timing models ask about the same
+of the chip at the ports. At TT an SLVT cell leaks about ten times as much
+as its LVT twin and a hundred times as much as its RVT one. Synthesis maps
+to SLVT where a path misses the period, and the repairs swap or insert SLVT
+cells where they judge it cheapest, not only on the ends that miss, so
+SLVT cells also stand on paths with slack to spare. The project's threshold
+check counts SLVT cells over all standard cells, physical cells aside, and
+fails above 35%. The filler and decap cells come in all three thresholds,
+so that each gap takes its neighbours' implant. The grade's abstract
+obstructs the SLVT implants like the others, and so does the 1.0 GHz
+grade's, which has none, so that both abstracts are the same.
 
 Clock tree
 ~~~~~~~~~~
 
-The tree's mean latency at SS (about 300 ps with the 1.0 GHz grade's tree)
-adds to the reset path and to every OCV term, and each level costs 30 to
-35 ps. The grade's leaves take 64 registers across 60 um, which built a
-tree of 7 levels in place of 10 on the same placement, with 40% fewer
-buffers and a mean arrival 36 ps earlier. More registers on a leaf also put
-more launch and capture pairs of one pipeline stage on one buffer, which
-saves hold buffers at FF. The tree builder draws its clusters by place, not
+Both grades use the same tree settings, with leaves of 40 registers at most
+across 40 um. Leaves of 64 registers across 60 um were tried on the grade's
+first layout: the tree builder split them further by its slew aim, into
+1,024 buffers with a median of 11 registers a leaf, against 774 buffers and
+24 registers with the smaller setting, and fewer launch and capture pairs
+of a stage shared a leaf. The tree builder draws its clusters by place, not
 by pipeline stage.
 
 Power and drop
@@ -874,4 +884,5 @@ about 1.2 times the 1.0 GHz grade's at TT, and the five SRAMs 2.4 mW each at
 full access. Leakage rises with the SLVT share. The static drop scales with
 the current, about 1.2 times the 1.0 GHz grade's 1.41% on VSS, within the
 limit of 3% per rail. Power and drop are measured by the sign-off of each
-grade over the workload's steady window.
+grade over the workload's steady window, and the leakage at TT and SS by
+``make leakage``.
