@@ -145,3 +145,16 @@ test-route-checks: $(PNR_FINAL)/final.def $(PNR_RUN)/10_timing.odb $(PNR_RUN)/8_
 	[ $$code -eq 1 ] && grep -qE '^clock report: FAIL clk has no tree: [0-9]+ of' $$log; note clock_report_no_tree $$?; \
 	echo "route checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Leakage of the final layout at TT and SS, from the power report
+LEAKAGE_CORNERS ?= TT SS
+
+.PHONY: leakage
+leakage: $(PNR_FINAL)/final.def
+	@for corner in $(LEAKAGE_CORNERS); do \
+	  LEAKAGE_CORNER=$$corner LEAKAGE_DB=$(PNR_FINAL)/final.odb $(LAYPNR) -exit scripts/report_leakage.tcl \
+	    > $(PNR_FINAL)/leakage_$$corner.log 2>&1 || { tail -5 $(PNR_FINAL)/leakage_$$corner.log; exit 1; }; \
+	  grep -E '^leakage' $(PNR_FINAL)/leakage_$$corner.log; \
+	  awk -v corner=$$corner '/^(Sequential|Combinational|Macro|Total) / { printf "leakage %s %s %.4f mW\n", corner, $$1, $$4 * 1e3 }' \
+	    $(PNR_FINAL)/leakage_$$corner.log; \
+	done
