@@ -49,6 +49,21 @@ $(PNR_RUN)/reports/hold_$(HOLD_STAGE).txt: $(PNR_RUN)/$(HOLD_STAGE).odb flow/rep
 	  || { rm -f $@; tail -5 $(PNR_RUN)/hold_$(HOLD_STAGE).log; exit 1; }
 	@cat $@
 
+# The final reading: the routed database timed in laypnr on OpenROAD's
+# extraction of its DEF, which is sign-off's
+$(PNR_RUN)/17_final.spef: $(PNR_RUN)/16_hold.odb flow/17_extract.tcl flow/settings.tcl flow/route_settings.tcl
+	@echo "pnr: final extraction in OpenROAD, log in $(PNR_RUN)/17_extract.log"
+	PNR_RUN=$(PNR_RUN) $(OPENROAD) -no_splash -no_init -threads 4 -exit flow/17_extract.tcl > $(PNR_RUN)/17_extract.log 2>&1 \
+	  || { rm -f $@; tail -10 $(PNR_RUN)/17_extract.log; exit 1; }
+
+$(PNR_RUN)/reports/reading_summary.txt: $(PNR_RUN)/17_final.spef flow/17_reading.tcl $(ROUTE_COMMON) $(ROUTE_SDC) $(call pnr_hook,final)
+	@echo "pnr: final reading, log in $(PNR_RUN)/17_reading.log"
+	$(LAYPNR) -exit flow/17_reading.tcl > $(PNR_RUN)/17_reading.log 2>&1 || { rm -f $@; tail -10 $(PNR_RUN)/17_reading.log; exit 1; }
+	@grep -E '^reading' $(PNR_RUN)/17_reading.log
+
+.PHONY: final-reading
+final-reading: $(PNR_RUN)/reports/reading_summary.txt
+
 # hand-off: the final database's DEF where sign-off reads it
 $(PNR_FINAL)/final.def: $(PNR_RUN)/16_hold.odb
 	cp $(PNR_RUN)/16_hold.def $@
