@@ -77,7 +77,11 @@ proc end_object {name} {
   if {[string first / $name] < 0} {
     return [get_ports $name]
   }
-  return [get_pins [string map {[ \\[ ] \\] * \\* ? \\?} $name]]
+  set pins [get_pins -quiet [string map {[ \\[ ] \\] * \\* ? \\?} $name]]
+  if {[llength $pins] == 0} {
+    set pins [get_pins $name]
+  }
+  return $pins
 }
 set report $::env(CORR_OUT).paths.rpt
 close [open $report w]
