@@ -101,3 +101,7 @@ GRADE_LEFS ?= build/pnr/views/kpse.lef build/kpse_1200/pnr/views/kpse.lef
 .PHONY: compare-grade-lef
 compare-grade-lef:
 	python3 scripts/compare_lef.py $(GRADE_LEFS) --names kpse kpse_1200
+
+# the 1.2 GHz grade's picture in the documents
+doc/layout_1200.png: build/kpse_1200/pnr/main/layout.png
+	cp $< $@

@@ -16,16 +16,16 @@ kpse,bench_sched_cycles,6638
 kpse,bench_sched_span,7858
 kpse,bench_steady_from_ns,23591
 kpse,bench_steady_to_ns,58391
-kpse,cell_area_um2,10713.8
+kpse,cell_area_um2,10629.2
 kpse,core_area_um2,24041.4
 kpse,die_area_um2,25545.1
 kpse,excepted_endpoints,808
 kpse,exceptions,9
-kpse,hold_slack_ns,0.008694
+kpse,hold_slack_ns,0.004963
 kpse,max_delays_ns,16
 kpse,period_ns,1
-kpse,power_mw,56.4355
-kpse,setup_slack_ns,0.088484
+kpse,power_mw,56.8791
+kpse,setup_slack_ns,0.063769
 kpse,synth_cells,54052
 kpse,timed_endpoints,79106
-kpse,wire_length_um,437452
+kpse,wire_length_um,423157
