@@ -68,6 +68,7 @@ SIGNOFF_OWN = scan-shift reset-xcheck check-vt check-keepout check-floorplan che
 SIGNOFF_FLAGS ?= -j 8
 signoff: $(PNR_FINAL)/final.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(GRADE)
+	$(MAKE) --no-print-directory final-reading
 	$(MAKE) --no-print-directory signoff-own
 
 signoff-own:

@@ -29,3 +29,33 @@ kpse,setup_slack_ns,0.063769
 kpse,synth_cells,54052
 kpse,timed_endpoints,79106
 kpse,wire_length_um,423157
+kpse_1200,bench_ctu_blocks_0,1750
+kpse_1200,bench_ctu_blocks_1,1736
+kpse_1200,bench_ctu_blocks_2,1744
+kpse_1200,bench_ctu_blocks_3,1744
+kpse_1200,bench_ctu_blocks_4,1740
+kpse_1200,bench_ctu_blocks_5,1744
+kpse_1200,bench_ctu_blocks_6,1736
+kpse_1200,bench_ctu_blocks_7,1744
+kpse_1200,bench_ctu_cycles,6968
+kpse_1200,bench_cut_late,0
+kpse_1200,bench_cut_timed,2
+kpse_1200,bench_min_steady_blocks,1736
+kpse_1200,bench_sched_ctu_cycles,5682
+kpse_1200,bench_sched_cycles,6638
+kpse_1200,bench_sched_span,7204
+kpse_1200,bench_steady_from_ns,19761
+kpse_1200,bench_steady_to_ns,48818
+kpse_1200,cell_area_um2,10679.1
+kpse_1200,core_area_um2,24041.4
+kpse_1200,die_area_um2,25545.1
+kpse_1200,excepted_endpoints,808
+kpse_1200,exceptions,9
+kpse_1200,hold_slack_ns,0.003889
+kpse_1200,max_delays_ns,16.833
+kpse_1200,period_ns,0.833
+kpse_1200,power_mw,67.3267
+kpse_1200,setup_slack_ns,0.008733
+kpse_1200,synth_cells,54318
+kpse_1200,timed_endpoints,79106
+kpse_1200,wire_length_um,432728
