@@ -84,18 +84,69 @@ fitted factors, and times each input of a gate alone, as sign-off does.
 Repairs, reports and the final reading then follow the tables. The hook of
 the timing views already turned the projection off.
 
-The 3.2 ps that remain at SS on average lie in the extraction: timed on
-sign-off's own SPEF, the router's timer read the same ends within 0.2 ps of
-sign-off on average (all 31,677 setup ends within 0.3 ps but for the adder
-arcs below), so the flow's extraction gives the cells a little more load
-than sign-off's, which sets each via's resistance from the kit's rules.
-A few far ends of the analysis unit's and the SATD's adder trees still read
-up to 40 ps lower at SS and 20 ps lower at FF in the flow, at slacks above
-300 ps and 55 ps; they are not among the worst ends, and the flow errs on
-the safe side there.
+Extraction
+----------
+
+With those terms off, 3.2 ps remained at SS on average on ``final_8``, and
+on the rebuilt 1.0 GHz layout (run ``final_9``) 17 of the 106 worst setup
+ends still read 10 to 12.7 ps under sign-off (flow minus sign-off -5.5 ps
+on average). Timed on sign-off's own SPEF of ``final_8``, the router's timer
+read the same ends within 0.2 ps of sign-off on average, so the rest lay in
+the parasitics. The router's extractor, with the same rules file and the
+same cut resistances, gave the final layout of ``final_9`` 9.2% more wire
+capacitance than OpenROAD's extraction that sign-off runs (71.9 pF against
+65.8 pF over all 64,647 nets, 10.0% more on the 789 clock nets).
+
+The flow's final reading (stage ``17_reading``) therefore times the routed
+database on OpenROAD's extraction of the final DEF (stage ``17_extract``,
+with the kit's cut resistances, as sign-off sets them). The repairs before
+it still read the router's extraction, which errs on the safe side for
+setup.
 
 Figures after the fix
 ---------------------
 
-Both grades were rebuilt with the fixed hooks; the correlation of their
-final layouts is given in the release record of 1.3.
+``make correlate`` on the final layouts, each against its own sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Ends
+     - Flow minus sign-off, mean
+     - Range
+     - Within 10 ps
+   * - ``final_9`` (1.0 GHz), setup at SS
+     - 100
+     - -0.1 ps
+     - -0.2 to 0.0 ps
+     - 100 of 100
+   * - ``final_9`` (1.0 GHz), hold at FF
+     - 103
+     - 0.0 ps
+     - -0.3 to +0.1 ps
+     - 103 of 103
+   * - ``grade_3`` (1.2 GHz), setup at SS
+     - 100
+     - 0.0 ps
+     - -0.1 to +0.1 ps
+     - 100 of 100
+   * - ``grade_3`` (1.2 GHz), hold at FF
+     - 100
+     - 0.0 ps
+     - -0.1 to +0.1 ps
+     - 100 of 100
+
+On ``final_9`` the worst setup end reads +63.8 ps in both and the worst
+hold end at FF +5.0 ps in both; on ``grade_3`` +8.7 ps and +3.9 ps in
+both. The final stage's own reading on the router's extraction had been
++58.4 and +5.1 ps on ``final_9`` and +10.2 and +5.1 ps on ``grade_3``: the
+repairs, which still read that extraction, keep a little setup in hand but
+fell 1.2 ps short of their 5 ps hold margin on ``grade_3``. The path split is taken against a session of OpenROAD's
+timer on sign-off's database and SPEF, whose end slacks agree with
+sign-off's own table within 0.8 ps on average (7.0 ps at most, on the
+reset pin's path), so the parts give the shape of each difference rather
+than sign-off's own split. On ``grade_3`` the two sessions referred the
+port budgets to different registers near the mean, so the launch clock and
+data parts of the input paths are not comparable there, while the slacks
+are.
