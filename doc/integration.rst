@@ -5,22 +5,31 @@ Kolkwitzia-PSE integration notes
 two clocks (``clk`` at 1.0 GHz and ``reg_clk`` at 200 MHz), one supply pair
 on M9 and 451 signal pins on its four edges. It takes CTUs from the source,
 sends prediction requests, takes the residuals back and sends the chosen
-coding tree, and a host programs it through a slow register port. The
-protocols are given in *Kolkwitzia-PSE interface* and the rules of the
-search in *Kolkwitzia-PSE specification*. This guide gives what you need to
-place, supply, clock, time and test the macro in the chip.
+coding tree, and a host programs it through a slow register port. A second
+speed grade, ``kpse_1200``, runs ``clk`` at 1.2 GHz and fits the same slot
+(section Speed grades). The protocols are given in *Kolkwitzia-PSE
+interface* and the rules of the search in *Kolkwitzia-PSE specification*.
+This guide gives what you need to place, supply, clock, time and test the
+macro in the chip.
 
-The figures come from run ``final_8``, commit c070497, the layout of
-release 1.2. It was built from a clean checkout of that commit with an empty
-build folder, and the sign-off and the project's own checks passed on it.
-Each figure table names its run.
+The figures of the 1.0 GHz grade come from run ``final_9``, the layout of
+release 1.3, built from the commits of release 1.3. The sign-off passed on
+it with 29 checks and all 10 of its injected faults caught, and the
+project's own checks passed too. This layout differs from release 1.2's
+(run ``final_8``), because the flow now times as the sign-off does and its
+final reading uses OpenROAD's extraction of the final DEF. The figures of
+the 1.2 GHz grade come from run ``grade_3``, on which the sign-off passed in
+the same way and the project's own checks passed too. Each figure table
+names its run.
 
 Hand-off views
 --------------
 
-``make gds views`` builds the layout and the views of the routed block from
-the committed files. The views described here were built with the files of
-commit c070497 on the layout of run ``final_8``.
+``make gds views`` builds the 1.0 GHz grade's layout and the views of the
+routed block from the committed files. ``make gds views GRADE=kpse_1200``
+does the same for the 1.2 GHz grade and writes the same files under
+``build/kpse_1200/pnr``. The views described here were written on the
+layouts of runs ``final_9`` and ``grade_3``.
 
 .. list-table::
    :header-rows: 1
@@ -52,6 +61,11 @@ commit c070497 on the layout of run ``final_8``.
        spare-map``, part of ``make views``), for the changes that section
        Metal-only ECO describes
 
+Both grades' files carry the same names. Both abstracts name the macro
+``kpse``, and both grades' models name the cell ``kpse`` in the libraries
+``kpse_slow`` and ``kpse_fast``, so the chip must read the views of one
+grade only.
+
 Each timing model was written in a session that loaded its corner alone,
 because with both corners loaded the fast model took the slow clock-to-output
 delays and would hide hold problems at the parent. The layout tool's sign-off
@@ -77,27 +91,291 @@ The model writer leaves out arcs between two outputs of one cell, such as
 the carry-to-sum arc of a full adder, so a model is optimistic on a pin whose
 worst path takes such an arc. In run ``final_3`` this made ``tree_tready``
 need about 28 ps more setup at SS at the pin than the slow model stated. In
-run ``final_8`` the slow model and the flat timing give that setup within
-0.4 ps of each other (120.9 ps and 120.6 ps), and the views check below finds
-every other port within its tolerance, so these models need no added margin.
+runs ``final_9`` and ``grade_3`` the slow model and the flat timing give that
+setup within 0.4 ps of each other (142.3 ps and 141.9 ps at 1.0 GHz, -8.0 ps
+and -8.3 ps at 1.2 GHz), and the views check below finds every other port
+within its tolerance, so these models need no added margin.
+
+The models and the parasitics views are extracted by the layout tool. On the
+final layout of run ``final_9`` its extraction gave 9.2% more wire
+capacitance than the OpenROAD extraction that the sign-off reads (71.9 pF
+against 65.8 pF, run record *Flow and sign-off timing (release 1.3)*). How
+far this moves the port figures of the models was not measured.
 
 The netlist and the parasitics let you time the block flat. In that case read
 the block's SDC with them, because it holds the crossing and reset bounds and
 the 10% derate of the SRAMs.
 
-``make views-check`` reads the views back at a parent level that holds the
-block as a hard macro, with a parent flip-flop on each signal pin. It is kept
-outside continuous integration, because it needs the routed layout. On the
-views of run ``final_8`` the abstract check, the parent layout checks and the
-port comparison pass. The block is placed on the parent's site grid, no
-parent cell or supply shape enters the keep-out, and V9 cuts from the parent
-grid reach all nine M9 pins of each supply net. The port comparison of model
-against flat timing agrees within its 5 ps tolerance at SS and FF on every
-figure. The largest difference is 2.5 ps, on the setup of ``scan_in[8]``
-at SS (model 94.96 ps, flat 97.42 ps). The check still accepts the setup of
-``tree_tready`` at SS up to 30 ps for the reason given above, which this run
-did not need. The run record *Parent-level reading of the views* describes
-the check.
+``make views-check`` (``make views-check GRADE=kpse_1200`` for the 1.2 GHz
+grade) reads the views back at a parent level that holds the block as a hard
+macro, with a parent flip-flop on each signal pin. It is kept outside
+continuous integration, because it needs the routed layout. On the views of
+runs ``final_9`` and ``grade_3`` the abstract check, the parent layout checks
+and the port comparison pass. The block is placed on the parent's site grid,
+no parent cell or supply shape enters the keep-out, and V9 cuts from the
+parent grid reach all nine M9 pins of each supply net. The port comparison of
+model against flat timing agrees within its 5 ps tolerance at SS and FF on
+every figure. The largest difference is 1.9 ps in each grade, on the earliest
+output time of a ``req`` pin at SS (``req_valid`` in run ``final_9``, model
+481.2 ps and flat 483.0 ps, and ``req_data[31]`` in run ``grade_3``, 423.6 ps
+and 425.5 ps). The check still accepts the setup of ``tree_tready`` at SS up
+to 30 ps for the reason given above, which neither run needed. The run record
+*Parent-level reading of the views* describes the check.
+
+Speed grades
+------------
+
+The block is built in two speed grades from one RTL, outline, keep-out, pin
+list and pin order, spare plan and clock-tree setting. Only the main clock,
+the power allowance of the SRAMs and the threshold voltages open to the
+logic differ (*Kolkwitzia-PSE specification*, section Speed grades).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``kpse`` (1.0 GHz)
+     - ``kpse_1200`` (1.2 GHz)
+   * - ``clk`` period, functional mode
+     - 1.0 ns
+     - 833 ps
+   * - ``reg_clk`` period, functional mode
+     - 5.0 ns
+     - 5.0 ns
+   * - Both clocks, shift mode
+     - 10 ns
+     - 10 ns
+   * - SRAM power at full access, each
+     - 2.0 mW
+     - 2.4 mW
+   * - Threshold voltages for logic
+     - LVT and RVT
+     - LVT, RVT and SLVT, SLVT at most 35% of the cells
+   * - Layout and sign-off
+     - ``make signoff``, in ``build``
+     - ``make signoff GRADE=kpse_1200``, in ``build/kpse_1200``
+   * - Views
+     - ``make views``, in ``build/pnr/views``
+     - ``make views GRADE=kpse_1200``, in ``build/kpse_1200/pnr/views``
+   * - Layout run
+     - ``final_9``
+     - ``grade_3``
+
+Flip-flops, clock gates, clock buffers and port buffers are LVT in both
+grades. ``make leakage`` prints a grade's leakage at TT and SS, and
+``make views-check`` checks its views, each with ``GRADE=kpse_1200`` for the
+1.2 GHz grade.
+
+Same slot
+~~~~~~~~~
+
+Either grade drops into the same slot of the chip. The outline (200.448 x
+127.44 um), the pins, the pin order, the keep-out, the abstract, the supply
+pins and the spare map are the same in both. ``make compare-grade-lef``
+compares the two grades' abstracts by outline, by each pin's name, layer,
+shape and place, and by keep-out. It passed on the views of runs ``final_9``
+and ``grade_3``, with 453 pins of 469 port shapes and 28 obstructions in
+each, and it failed with one difference on a copy whose pin ``tree_tvalid``
+was moved by 0.144 um. The abstract obstructs every threshold implant, used
+or not, so the 1.0 GHz grade's abstract is the same as the 1.2 GHz grade's
+although its layout holds no SLVT cell. The spare maps of the two layouts
+list the same spares in the same places.
+
+Port figures
+~~~~~~~~~~~~
+
+The port budgets are the same times in both grades (section Port budgets),
+so the 1.2 GHz grade leaves the block 167 ps less on every ``clk`` port path.
+Each grade has its own timing models, and the figures at the pins differ
+between them. Time the grade that the chip takes with that grade's models,
+and with its netlist, parasitics and SDC if you time the block flat.
+
+The table gives the worst figure of each port group through the models, as
+the views check of each grade read them at its parent (ps). Figures count
+from the clock edge at the block's clock pin, the early edge for setup and
+the earliest output, the late edge for hold and the latest output. Setup and
+hold are the times for which an input must be stable before and after that
+edge. The latest output time is when the last output of the group has
+settled, and the earliest when the first can change. The ``reg_`` group and
+the scan ports of chain 8 are on ``reg_clk``, the others on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Figure
+     - SS, 1.0 GHz
+     - SS, 1.2 GHz
+     - FF, 1.0 GHz
+     - FF, 1.2 GHz
+   * - ``src_``
+     - setup / hold
+     - -83.1 / 198.5
+     - -81.1 / 202.9
+     - -75.3 / 136.5
+     - -76.1 / 142.2
+   * - ``src_``
+     - latest / earliest output
+     - 456.9 / 389.5
+     - 448.7 / 383.0
+     - 259.2 / 223.1
+     - 260.1 / 225.0
+   * - ``req_``
+     - setup / hold
+     - 80.0 / 185.9
+     - 7.8 / 191.5
+     - 24.5 / 120.7
+     - -0.6 / 120.2
+   * - ``req_``
+     - latest / earliest output
+     - 640.9 / 379.2
+     - 565.4 / 422.9
+     - 348.9 / 220.2
+     - 320.2 / 241.1
+   * - ``res_``
+     - setup / hold
+     - 21.7 / 213.1
+     - 17.0 / 238.4
+     - -13.8 / 137.8
+     - -5.3 / 151.5
+   * - ``res_``
+     - latest / earliest output
+     - 471.9 / 402.2
+     - 491.8 / 423.1
+     - 265.4 / 229.4
+     - 277.1 / 240.2
+   * - ``tree_``
+     - setup / hold
+     - 142.3 / 175.9
+     - -8.0 / 220.8
+     - 53.2 / 118.6
+     - -9.4 / 140.0
+   * - ``tree_``
+     - latest / earliest output
+     - 489.9 / 345.0
+     - 534.2 / 365.5
+     - 275.9 / 203.7
+     - 300.8 / 216.0
+   * - ``reg_``
+     - setup / hold
+     - 26.1 / 48.5
+     - 26.4 / 49.0
+     - 5.1 / 37.4
+     - 5.2 / 37.5
+   * - ``reg_``
+     - latest / earliest output
+     - 236.2 / 179.5
+     - 230.4 / 179.5
+     - 127.0 / 100.2
+     - 125.5 / 100.4
+   * - ``scan_``
+     - setup / hold
+     - 89.7 / 200.2
+     - 12.8 / 222.4
+     - 34.1 / 134.3
+     - 9.4 / 146.0
+   * - ``scan_``
+     - latest / earliest output
+     - 509.5 / 330.4
+     - 476.4 / 326.8
+     - 291.6 / 185.3
+     - 282.0 / 183.4
+
+At 1.2 GHz most inputs need less setup and more hold than at 1.0 GHz. The
+setup of ``tree_tready`` at SS falls from 142.3 ps to -8.0 ps, and the hold
+of the ``tree_`` group rises from 175.9 ps to 220.8 ps at SS and from
+118.6 ps to 140.0 ps at FF, so check hold at the parent with the models of
+the grade that you take. The hold figures include the block's clock
+insertion (section Clocks), which a chip clock balanced as that section says
+gives back. The ``reg_`` figures of the two grades differ by 5.8 ps at most.
+
+Results
+~~~~~~~
+
+Sign-off figures unless stated. Power and drop are those of the workload's
+steady state at TT (section Supplies), the leakage that of ``make leakage``
+on each final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz, run ``final_9``
+     - 1.2 GHz, run ``grade_3``
+   * - Sign-off
+     - SIGNOFF PASS, 29 checks, faults 10 of 10
+     - SIGNOFF PASS, 29 checks, faults 10 of 10
+   * - Setup slack at SS
+     - +63.8 ps
+     - +8.7 ps
+   * - Hold slack at SS, FF
+     - +21.2 ps, +5.0 ps
+     - +20.4 ps, +3.9 ps
+   * - Hold buffers, all (port, scan, functional), own hold report
+     - 201 (187, 8, 6)
+     - 348 (207, 12, 129)
+   * - Power at TT
+     - 56.88 mW, of which the SRAMs 26.79 mW, the clock 7.55 mW and leakage
+       0.70 mW
+     - 67.33 mW, of which the SRAMs 32.00 mW, the clock 8.57 mW and
+       leakage 0.72 mW
+   * - Leakage at TT, all and standard cells (``make leakage``)
+     - 0.697 mW, 0.052 mW
+     - 0.718 mW, 0.073 mW
+   * - Leakage at SS, all and standard cells (``make leakage``)
+     - 1.161 mW, 0.516 mW
+     - 1.294 mW, 0.649 mW
+   * - Static drop, worst rail
+     - 1.38% (9.67 mV), ``VSS``
+     - 1.67% (11.71 mV), ``VSS``
+   * - ``clk`` insertion, mean at SS and FF
+     - 297.0 ps, 175.9 ps
+     - 314.6 ps, 187.2 ps
+   * - ``clk`` skew at SS
+     - 20.7 ps
+     - 32.6 ps
+   * - Cells placed, standard-cell area
+     - 61,151, 10,629.2 um2
+     - 61,837, 10,679.1 um2
+   * - SLVT cells
+     - none
+     - 2,196, 3.6% of the cells
+
+The 1.0 GHz grade's hold buffers fell from 1,058 in release 1.2 to 201,
+because its flow now reads hold as the sign-off does. The SRAMs take
+0.645 mW of the leakage in both grades and at both corners,
+because their only view is a typical one (section Estimates and open items).
+The 1.2 GHz grade's standard cells leak 41% more than the 1.0 GHz grade's at
+TT and 26% more at SS, because of its SLVT cells and its larger number of
+LVT cells (22,448 against 20,905). The 1.2 GHz grade's power at TT is 1.18
+times the 1.0 GHz grade's. Its setup margin at SS is small and lies on an
+input of the source stream (section Port budgets).
+
+Throughput
+~~~~~~~~~~
+
+The RTL is the same, so a CTU takes the same number of cycles in both
+grades, and at 1.2 GHz its time is 1.2 times shorter (about 5.8 us in place
+of 6.96 us at the 6,960 cycles a CTU of the workload run). This holds if the
+prediction engine keeps its latency in cycles. An engine whose latency stays
+at 64 ns, 77 cycles at 833 ps, holds a request slot for about 83 cycles in a
+run of 8x8 CUs, and the 20 slots then keep the residual link about 96% busy
+(*Kolkwitzia-PSE specification*, section Speed grades). The workload run of
+``grade_3`` took 6,968 cycles a CTU (``bench_ctu_cycles``), 8 more than at
+1.0 GHz. The specification expects a few cycles of difference, because the
+testbench keeps some of its own timing in nanoseconds.
+
+Register port and resets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register port behaves as in the 1.0 GHz grade. ``reg_clk`` and the
+port's budget of 2.5 ns are the same, and a register write is in force in
+the main domain at most 100 ns after ``reg_ack`` rises in either grade. The
+reset pins keep their fixed bounds of 1 ns (``rst_n``) and 5 ns
+(``reg_rst_n``) in the functional mode and 10 ns in the shift mode, and the
+bring-up order of section Resets applies as it stands. The four cycles for which ``rst_n`` must
+be held take 3.3 ns at 833 ps. The crossings into ``clk`` are bounded to one
+period of ``clk``, which is 833 ps in the 1.2 GHz grade.
 
 Outline and keep-out
 --------------------
@@ -114,8 +392,8 @@ north and east edges of the die. You place the monitor there and route to
 it on M1 to M7 from the north or the east. M8 and M9 stay obstructed over the
 keep-out too, because the block's supply mesh passes over it.
 
-Figures of run ``final_8``, in um, with the origin at the south-west corner
-of the die:
+Figures of run ``final_9``, in um, with the origin at the south-west corner
+of the die. The outline, core and keep-out of run ``grade_3`` are the same.
 
 .. list-table::
    :header-rows: 1
@@ -132,10 +410,10 @@ of the die:
      - (173.988, 100.98) to (200.448, 127.44)
    * - Utilization
      - 53.23% of the core's 24,041 um2 at the floorplan (cells, taps, SRAMs
-       and the 1,641 spare cells), 60.8% on the final layout as the
+       and the 1,641 spare cells), 60.4% on the final layout as the
        sign-off counts it
    * - Cells, placed
-     - 61,979 (54,057 from synthesis, then the spare cells, clock trees,
+     - 61,151 (54,052 from synthesis, then the spare cells, clock trees,
        buffers, delay cells and taps), 15,667 flip-flops and 68 spare
        flip-flops
    * - Keep-out contents
@@ -193,7 +471,7 @@ a track. No pin lies beside the keep-out.
 
 The residual pins stand over the block's input registers of the residual
 link, two or three M5 tracks apart (0.096 or 0.144 um), from x = 100.284 to
-127.068 um in run ``final_8``.
+127.068 um in runs ``final_9`` and ``grade_3``.
 
 Place the source and the register host to the west, the prediction engine to
 the south and the consumer of the tree to the east, and the wires to them
@@ -204,7 +482,8 @@ Supplies
 
 The block has one supply, ``VDD``, and ground, ``VSS``, with no power
 switches. Its grid runs from M1 and M2 rails through M5, M6 and M7 straps to
-an M8 and M9 mesh, and the M9 straps of the mesh are the pins.
+an M8 and M9 mesh, and the M9 straps of the mesh are the pins. Both grades
+have the same grid and pins.
 
 .. list-table::
    :header-rows: 1
@@ -231,36 +510,35 @@ Inside the block the M5 straps of each net stand every 5.4 um, and the lowest
 M6 pair starts 0.54 um above the core's south edge (*Kolkwitzia-PSE floorplan
 and placement*, section Power grid).
 
-Static drop and power, sign-off at TT (0.7 V), functional mode:
+Static drop, sign-off at TT (0.7 V), functional mode. The power of each
+grade is given in section Speed grades.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
-     - Run
-   * - Power at 1.0 GHz
-     - 56.4 mW, of which the SRAMs 26.8 mW, the clock 7.0 mW and leakage
-       0.7 mW
-     - ``final_8``
+     - 1.0 GHz, run ``final_9``
+     - 1.2 GHz, run ``grade_3``
    * - Static drop, ``VSS``
-     - 1.41% (9.9 mV), at a clock buffer on the core's south edge, at
-       (126.5, 4.3) um
-     - ``final_8``
+     - 1.38% (9.67 mV), at a clock buffer on the core's south edge, at
+       (126.5, 4.9) um
+     - 1.67% (11.71 mV), at a clock buffer on the core's south edge, at
+       (133.1, 2.7) um
    * - Static drop, ``VDD``
-     - 1.29% (9.1 mV), at the register file (``u_queue_mem.u_regfile``), at
-       (118.2, 68.6) um
-     - ``final_8``
+     - 1.29% (9.06 mV), at the register file (``u_queue_mem.u_regfile``),
+       at (118.2, 68.6) um
+     - 1.55% (10.84 mV), at the register file, at (118.2, 68.6) um
    * - Left for the chip's grid, ``VSS`` and ``VDD``
-     - 1.59% (11.1 mV) and 1.71% (11.9 mV)
-     - ``final_8``
+     - 1.62% (11.3 mV) and 1.71% (11.9 mV)
+     - 1.33% (9.3 mV) and 1.45% (10.2 mV)
 
 Power and drop are averaged over the steady state of the testbench's workload
 run, from the third CTU's tree to the last (23,591 to 58,391 ns in run
-``final_8``). In that window every CTU spends at least 99% of its sample
-budget, at least 1,736 of its 1,750 units of 64 samples. The worst ``VSS``
-drop lies on the south edge, so give the straps a good connection near that
-edge.
+``final_9``, 19,761 to 48,818 ns in run ``grade_3``, whose testbench runs
+``clk`` at 834 ps). In that window every CTU spends at least 99% of its
+sample budget, at least 1,736 of its 1,750 units of 64 samples, in both
+grades. The worst ``VSS`` drop lies on the south edge, so give the straps a
+good connection near that edge.
 
 Clocks
 ------
@@ -274,31 +552,32 @@ Clocks
      - Domain
      - Pin capacitance, SS and FF view
    * - ``clk``
-     - 1.0 ns
+     - 1.0 ns (833 ps at 1.2 GHz)
      - 10 ns
      - Everything but the register port, and all five SRAMs
-     - 2.42 fF, 2.88 fF
+     - 3.42 fF, 3.87 fF (3.58 fF, 4.04 fF at 1.2 GHz)
    * - ``reg_clk``
      - 5.0 ns, asynchronous to ``clk``
      - 10 ns
      - Register port and register file
-     - 2.44 fF, 2.90 fF
+     - 2.48 fF, 2.93 fF (2.76 fF, 3.22 fF at 1.2 GHz)
 
-The pin capacitances are those of the timing models of run ``final_8``.
+The pin capacitances are those of the timing models of runs ``final_9`` and
+``grade_3``.
 
-Each clock has a tree of LVT buffers inside the block. The port budgets
-count from the mean clock arrival at the block's registers, and the port
-registers must lie within 30 ps of it. Balance the chip's clock so that the
-neighbours' registers see the edge when the block's registers do. That means
-treating each clock pin as a sink with the insertion delay below. The timing
-models carry this delay in their arcs.
+Each clock has a tree of LVT buffers inside the block, built with the same
+settings in both grades. The port budgets count from the mean clock arrival
+at the block's registers, and the port registers must lie within 30 ps of
+it. Balance the chip's clock so that the neighbours' registers see the edge
+when the block's registers do. That means treating each clock pin as a sink
+with the insertion delay below. The timing models carry this delay in their
+arcs.
 
-Insertion from the pin to the registers, run ``final_8``. The clock report
-gives the earliest, mean and latest register, spare flip-flops aside. It was
-taken on the last routing stage. The repair stage after it changed nothing
-in this run, and the hold repair after routing added delay cells on data
-nets only and left every clock net as it was routed. The last column gives
-the mean that the sign-off read on the final layout.
+Insertion from the pin to the registers. The project's clock report gives
+the earliest, mean and latest register, spare flip-flops aside. It was taken
+on the final layout stage, the hold repair after routing, on the layout
+tool's extraction of that stage's wires. The column before the run gives the
+mean that the sign-off read on the final layout.
 
 .. list-table::
    :header-rows: 1
@@ -310,65 +589,129 @@ the mean that the sign-off read on the final layout.
      - Latest (ps)
      - Spread (ps)
      - Mean at sign-off (ps)
+     - Run
    * - ``clk``
      - SS
-     - 263.1
-     - 274.2
-     - 287.5
-     - 24.4
-     - 274.1
+     - 288.1
+     - 296.6
+     - 309.1
+     - 21.0
+     - 297.0
+     - ``final_9`` (1.0 GHz)
    * - ``clk``
      - TT
      -
      -
      -
      -
-     - 201.7
+     - 219.1
+     - ``final_9`` (1.0 GHz)
    * - ``clk``
      - FF
-     - 155.1
-     - 161.2
-     - 170.0
-     - 14.9
-     - 161.6
+     - 169.0
+     - 174.9
+     - 182.3
+     - 13.3
+     - 175.9
+     - ``final_9`` (1.0 GHz)
    * - ``reg_clk``
      - SS
-     - 108.6
-     - 110.1
-     - 111.5
-     - 2.9
-     - 109.9
+     - 112.8
+     - 113.8
+     - 114.8
+     - 2.0
+     - 113.7
+     - ``final_9`` (1.0 GHz)
    * - ``reg_clk``
      - TT
      -
      -
      -
      -
-     - 79.2
+     - 81.7
+     - ``final_9`` (1.0 GHz)
    * - ``reg_clk``
      - FF
-     - 61.1
-     - 62.4
-     - 63.7
-     - 2.7
-     - 62.4
+     - 63.2
+     - 64.0
+     - 65.0
+     - 1.7
+     - 64.0
+     - ``final_9`` (1.0 GHz)
+   * - ``clk``
+     - SS
+     - 300.4
+     - 313.3
+     - 333.0
+     - 32.6
+     - 314.6
+     - ``grade_3`` (1.2 GHz)
+   * - ``clk``
+     - TT
+     -
+     -
+     -
+     -
+     - 233.2
+     - ``grade_3`` (1.2 GHz)
+   * - ``clk``
+     - FF
+     - 176.8
+     - 185.8
+     - 198.2
+     - 21.4
+     - 187.2
+     - ``grade_3`` (1.2 GHz)
+   * - ``reg_clk``
+     - SS
+     - 114.1
+     - 115.1
+     - 115.8
+     - 1.7
+     - 114.8
+     - ``grade_3`` (1.2 GHz)
+   * - ``reg_clk``
+     - TT
+     -
+     -
+     -
+     -
+     - 82.5
+     - ``grade_3`` (1.2 GHz)
+   * - ``reg_clk``
+     - FF
+     - 63.6
+     - 64.5
+     - 65.3
+     - 1.7
+     - 64.5
+     - ``grade_3`` (1.2 GHz)
 
-In run ``final_8`` the clock report puts the ``clk`` port registers within
-10.1 ps of the mean at SS and 8.0 ps at FF, and the ``reg_clk`` port
-registers within 1.6 ps at SS and 1.3 ps at FF. Each SRAM clock pin is fed
+In run ``final_9`` the clock report puts the ``clk`` port registers within
+10.1 ps of the mean at SS and 7.3 ps at FF, and the ``reg_clk`` port
+registers within 1.0 ps at SS and 0.7 ps at FF. Each SRAM clock pin is fed
 from the tree three levels above the leaf of its nearest register, so the
-SRAMs are clocked ahead of the register mean, by 56.7 to 67.0 ps at SS and
-33.3 to 39.5 ps at FF. The sign-off read a ``clk`` skew of 24.2 ps,
-functional port registers at most 10.4 ps from the mean at SS, and a clock
-slew of at most 34.5 ps at TT, at the clock pin of a spare flip-flop.
+SRAMs are clocked ahead of the register mean, by 46.0 to 62.5 ps at SS and
+29.3 to 37.5 ps at FF. The sign-off read a ``clk`` skew of 20.7 ps,
+functional port registers at most 10.2 ps from the mean at SS, and a clock
+slew of at most 35.8 ps at TT, at the clock pin of a spare flip-flop.
+
+In run ``grade_3`` the ``clk`` port registers lie within 18.6 ps of the mean
+at SS and 7.8 ps at FF, the ``reg_clk`` port registers within 1.0 ps and
+0.8 ps, and the SRAMs are clocked ahead of the register mean by 56.1 to
+75.8 ps at SS and 35.0 to 43.8 ps at FF. The sign-off read a ``clk`` skew of
+32.6 ps, functional port registers at most 17.6 ps from the mean at SS, and
+a clock slew of at most 46.9 ps at TT, again at a spare flip-flop's clock
+pin.
 
 The two clocks have no phase relation. Declare them asynchronous at the
 parent. Inside the block the only signals that cross are the register image
 and the status words, held while the other side copies them, and the request
 and acknowledge toggles, each through a two-flop synchronizer. Each crossing
 path is bounded to one period of the capturing clock (1 ns into ``clk``,
-5 ns into ``reg_clk``) and has no hold check. A register write is in force
-in the main domain at most 100 ns after ``reg_ack`` rises.
+833 ps in the 1.2 GHz grade, and 5 ns into ``reg_clk``) and has no hold
+check. A register write is in force in the main domain at most 100 ns after
+``reg_ack`` rises.
 
 Resets
 ------
@@ -422,14 +765,16 @@ Port budgets
 ------------
 
 Each input is registered at the edge, and each output, the readies included, is
-a register output. The budget of a port is the part of the period that belongs
-to the neighbour, counted from the mean clock arrival at the block's registers.
-On an input, the neighbour's clock-to-output and the wire to the pin must fit
-in it. On an output, the block delivers the value by the period less the
-budget, and the wire and the neighbour's setup must fit in the budget. Minimum
-delays are 0 on both sides. The sign-off drove each input with a
-``BUFx2_ASAP7_75t_R`` and loaded each port with 4 fF. A weaker driver or a
-heavier load takes from the budget.
+a register output. The ready inputs ``tree_tready`` and ``req_ready`` reach
+their registers through the logic that they enable. The budget of a port is
+the part of the period that belongs to the neighbour, counted from the mean
+clock arrival at the block's registers. On an input, the neighbour's
+clock-to-output and the wire to the pin must fit in it. On an output, the
+block delivers the value by the period less the budget, and the wire and the
+neighbour's setup must fit in the budget. Minimum delays are 0 on both
+sides. The sign-off drove each input with a ``BUFx2_ASAP7_75t_R`` and loaded
+each port with 4 fF. A weaker driver or a heavier load takes from the
+budget. The budgets are the same times in both grades.
 
 .. list-table::
    :header-rows: 1
@@ -467,7 +812,8 @@ heavier load takes from the budget.
      - ``clk``, ``reg_clk``
      - 550 ps and 2.5 ns, bounded to 1 ns and 5 ns into the synchronizer
 
-In the shift mode each port has 30% of the 10 ns period, 3 ns.
+In the shift mode each port has 30% of the 10 ns period, 3 ns, and the reset
+paths are bounded to 10 ns.
 
 Timing figures of the block, functional mode unless stated:
 
@@ -480,43 +826,92 @@ Timing figures of the block, functional mode unless stated:
      - FF
      - Run
    * - Setup slack, sign-off
-     - +88.5 ps
-     - +189.3 ps
-     - +244.4 ps
-     - ``final_8``
+     - +63.8 ps
+     - +170.8 ps
+     - +228.5 ps
+     - ``final_9`` (1.0 GHz)
    * - Hold slack, sign-off
-     - +29.8 ps
-     - +16.3 ps
-     - +8.7 ps
-     - ``final_8``
-   * - Setup and hold slack, final layout stage (hold repair after routing)
-     - +29.5 ps, +16.4 ps
+     - +21.2 ps
+     - +9.7 ps
+     - +5.0 ps
+     - ``final_9`` (1.0 GHz)
+   * - Setup and hold slack, flow's final reading (OpenROAD's extraction)
+     - +64.4 ps, +21.1 ps
      -
-     - +233.9 ps, +3.3 ps
-     - ``final_8``
+     - +228.8 ps, +5.0 ps
+     - ``final_9`` (1.0 GHz)
    * - Setup and hold slack, timing-model sessions (no driving cells)
-     - +116.42 ps, +29.43 ps
+     - +57.84 ps, +12.74 ps
      -
-     - +292.97 ps, +8.02 ps
-     - ``final_8``
+     - +283.00 ps, -2.86 ps
+     - ``final_9`` (1.0 GHz)
    * - Setup slack, shift mode, sign-off
-     - +5.17 ns
-     - +5.75 ns
-     - +6.05 ns
-     - ``final_8``
+     - +5.78 ns
+     - +6.17 ns
+     - +6.38 ns
+     - ``final_9`` (1.0 GHz)
+   * - Setup slack, sign-off
+     - +8.7 ps
+     - +90.5 ps
+     - +133.3 ps
+     - ``grade_3`` (1.2 GHz)
+   * - Hold slack, sign-off
+     - +20.4 ps
+     - +10.8 ps
+     - +3.9 ps
+     - ``grade_3`` (1.2 GHz)
+   * - Setup and hold slack, hold repair after routing (layout tool's
+       extraction)
+     - +10.2 ps, +20.4 ps
+     -
+     - +134.4 ps, +5.1 ps
+     - ``grade_3`` (1.2 GHz)
+   * - Setup and hold slack, timing-model sessions (no driving cells)
+     - +32.74 ps, +6.05 ps
+     -
+     - +136.35 ps, -7.64 ps
+     - ``grade_3`` (1.2 GHz)
+   * - Setup slack, shift mode, sign-off
+     - +5.60 ns
+     - +6.03 ns
+     - +6.28 ns
+     - ``grade_3`` (1.2 GHz)
 
-The layout stages time with the layout's own projection of sign-off, which
-reads hold lower than the sign-off does. In run ``final_8`` the last routing
-stage read -13.6 ps at FF, on a path through full adders inside
-``u_analysis``, and 50 ends under 3.2 ps, the margin to which the hold repair
-after routing pads the functional mode. That repair added 51 delay cells and
-routed their nets again. The final stage then reads +3.3 ps at FF and
-+16.4 ps at SS, and setup is unchanged at +29.5 ps at SS and +233.9 ps at
-FF. The sign-off reads no hold slack below +8.7 ps, at FF on a scan hop
-inside ``u_decide``. The timing-model sessions, which have no driving cells,
-read no hold slack below +8.02 ps at FF, the ports included. Hold at FF has
-little margin left in the block, so time it at the parent with your drivers
-and clock arrival.
+In run ``final_9`` the worst setup end at every corner is the path from
+``rst_n`` into the first stage of its synchronizer, under its 1 ns bound
+(+63.8 ps at SS). The worst path between registers at SS reads +66.6 ps,
+inside ``u_decide``. In run ``grade_3`` the worst setup end at every corner
+is an input of the source stream, at SS ``src_tdata[72]`` into
+``u_analysis.in_data_q[72]`` (+8.7 ps). At 1.2 GHz a driver weaker
+than the ``BUFx2`` or a load above 4 fF on the ``src_`` pins therefore takes
+from a margin of a few picoseconds.
+
+The layout stages now time as the sign-off does. They keep the layout parts
+of the layout tool's projection of sign-off but not its crosstalk terms and
+fitted factors, and they time the inputs of a gate one by one. The repairs
+read the layout tool's own extraction, and the flow's final reading times the
+final database on OpenROAD's extraction of the final DEF. In run ``final_9``
+the hold repair after routing found 8 ends under its margin of 5 ps at FF,
+with the worst at +1.9 ps. It added 8 delay cells and routed their nets
+again, and it ended at +5.1 ps at FF and +21.4 ps at SS on its own
+extraction, with setup unchanged at +58.4 ps at SS. The final reading then
+agrees with the sign-off within 0.6 ps on the worst setup and hold ends
+(+64.4 ps against +63.8 ps at SS, +5.0 ps against +5.0 ps at FF), as the run
+record *Flow and sign-off timing (release 1.3)* describes.
+
+In run ``grade_3`` the hold repair after routing found 16 ends under its
+margin at FF, with the worst at +1.6 ps, and added 16 delay cells. It ended
+at +5.1 ps at FF on the layout tool's extraction, where the sign-off reads
++3.9 ps. The flow's final reading on OpenROAD's extraction was not run on
+this layout.
+
+The sign-off reads no hold slack below +5.0 ps at 1.0 GHz, at FF on a scan
+hop inside ``u_analysis``, and none below +3.9 ps at 1.2 GHz, at FF between
+two registers of ``u_analysis``. The fast models' sessions, which have no
+driving cells and read the layout tool's extraction, read -2.86 ps and
+-7.64 ps of hold at FF. Their logs name no path, and these paths were not
+traced. Hold at FF has little margin left in the block, so time it at the
+parent with your drivers and clock arrival.
 
 Prediction engine
 -----------------
@@ -533,7 +928,8 @@ which is 7,000 residual beats. To sustain one CTU per 8,000 cycles, the engine
 must keep ``res_valid`` high in all but 1,000 cycles of each CTU, and must
 accept requests as they come. At a latency of 64 cycles, a run of 8x8 CUs holds
 a slot for about 70 cycles. The 20 slots then carry 80 beats in that time and
-keep the link full. A longer latency leaves gaps in such runs.
+keep the link full. A longer latency leaves gaps in such runs. These counts
+are in cycles and hold in both grades.
 
 Take the tree beats as they come too. A CTU is not started while the tree of
 the last CTU of the same parity still drains, and a stalled tree stream soon
@@ -559,11 +955,14 @@ stalls the source.
      - specification
    * - Workload run (``bench_ctu_cycles``)
      - 6,960
-     - ``final_8``
+     - ``final_9`` (1.0 GHz)
+   * - Workload run (``bench_ctu_cycles``)
+     - 6,968
+     - ``grade_3`` (1.2 GHz)
 
-In the workload run of ``final_8`` every CTU from the third on spends at
-least 99% of its budget. The scheduler's worst case, with all 256 pops
-expanded, lies above the link's 7,000 but under the target
+In the workload runs of ``final_9`` and ``grade_3`` every CTU from the third
+on spends at least 99% of its budget. The scheduler's worst case, with all
+256 pops expanded, lies above the link's 7,000 but under the target
 (*Kolkwitzia-PSE specification*, section Throughput).
 
 Test
@@ -583,7 +982,7 @@ hang on register leaves of ``clk`` but are on no chain. Their data, scan data
 and scan enable inputs are tied low and their outputs are left open. A spare
 flip-flop that an ECO puts to use is therefore not reached by scan.
 
-Chains of run ``final_8``, as the project's scan-shift check shifted them
+Chains of run ``final_9``, as the project's scan-shift check shifted them
 through the final netlist:
 
 .. list-table::
@@ -593,30 +992,32 @@ through the final netlist:
      - Clock
      - Flip-flops
      - From ``scan_in`` to ``scan_out``
-   * - 0
-     - ``clk``
-     - 1,930
-     - non-inverting
-   * - 1, 7
-     - ``clk``
-     - 1,932 each
-     - non-inverting
-   * - 2, 3, 4, 5, 6
+   * - 0 to 4, 6, 7
      - ``clk``
      - 1,931 each
      - inverting
+   * - 5
+     - ``clk``
+     - 1,932
+     - non-inverting
    * - 8
      - ``reg_clk``
      - 218
      - non-inverting
 
-In the shift mode both clocks run at 100 MHz (10 ns) and ``scan_en`` is 1, so
-loading the longest chain takes 19.32 us. ``scan_en`` is left free in the
-shift mode and timed there under its port budget of 3 ns, 30% of the shift
-period (setup slack +5.17 ns at SS, run ``final_8``). The layout's repairs
-time its buffer tree at the same budget and the shift period
-(*Kolkwitzia-PSE clock tree and routing*, opening section). In the functional
-mode ``scan_en`` must be held at 0.
+The check passed on run ``grade_3`` too. Its ``clk`` chains hold 1,930 to
+1,932 flip-flops each (chains 2, 4 and 7 non-inverting, the others
+inverting), and chain 8 holds 218, non-inverting. Take the chains of the
+grade that you test from that grade's netlist.
+
+In the shift mode both clocks run at 100 MHz (10 ns) in both grades and
+``scan_en`` is 1, so loading the longest chain takes 19.32 us. ``scan_en`` is
+left free in the shift mode and timed there under its port budget of 3 ns,
+30% of the shift period (setup slack +5.78 ns at SS in run ``final_9`` and
++5.60 ns in run ``grade_3``). The layout's repairs time its buffer tree at
+the same budget and the shift period (*Kolkwitzia-PSE clock tree and
+routing*, opening section). In the functional mode ``scan_en`` must be held
+at 0.
 
 The clock gates are the kit's integrated clock gates. The test enable of
 the design's gates is ``scan_en``. While ``scan_en`` is 1 these gates pass
@@ -628,11 +1029,13 @@ clock gates have both enables tied low and their outputs open.
 Metal-only ECO
 --------------
 
-The layout of release 1.2 holds spare cells, so that a fault found after
-tape-out can be mended by changing the metal and via masks alone. The
+The layouts of both grades hold the same spare cells, so that a fault found
+after tape-out can be mended by changing the metal and via masks alone. The
 change is made on a copy of the released layout, and the result is a new
 GDS, netlist and parasitics whose cells, cell places and layers below M1
-are those of the release.
+are those of the release. The dry runs below were made on the layout of
+release 1.2 (run ``final_8``) and were not repeated on the layouts of
+release 1.3.
 
 Asking for a change
 ~~~~~~~~~~~~~~~~~~~
@@ -653,10 +1056,11 @@ statement a line, with ``#`` starting a comment:
    * - ``connect INST/PIN NET``
      - puts a cut or open pin on a net
 
-Name instances and nets as the netlist of the views (``kpse.v``) writes
-them. Every input of a logic gate must be named, each net must keep exactly
-one driver, and a new net must have a load. This change makes the drain
-unit load the CTU number only for a CTU without error:
+Name instances and nets as the netlist of the views (``kpse.v``) of the
+layout that you change writes them. Every input of a logic gate must be
+named, each net must keep exactly one driver, and a new net must have a
+load. This change, written on the netlist of release 1.2 (run ``final_8``),
+makes the drain unit load the CTU number only for a CTU without error:
 
 .. code-block:: text
 
@@ -668,7 +1072,9 @@ unit load the CTU number only for a CTU without error:
 Here ``_026092_`` is ``take_done`` and ``_015438_`` the ``QN`` of
 ``u_decide.done_error``, and ``rebuffer1145`` is the first of the two
 inverters that drive the selects of the 16 multiplexers ahead of
-``u_drain.ctu_number_q``.
+``u_drain.ctu_number_q``. The netlists of release 1.3 name their cells and
+nets otherwise (``rebuffer1145`` is not in the netlist of run ``final_9``),
+so a change for them must be written on their own netlist.
 
 The second file is a patch of the RTL in unified diff form (``patch -p1``
 from the top of the repository), which says what the change means. The
@@ -725,8 +1131,9 @@ cell, place and whether it is still free.
 Distances below are Manhattan, from a point to the centre of a spare. The
 spare check requires every placeable point of the core to lie within 20 um
 of a free spare of each logic function, and within 40 um of a free spare
-flip-flop and of a free clock gate. On the release 1.2 layout (run
-``eco_base``) the worst points lie as follows:
+flip-flop and of a free clock gate. On the layouts of runs ``final_9`` and
+``grade_3`` the worst points lie as follows, as they did on the layout of
+release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -735,8 +1142,9 @@ flip-flop and of a free clock gate. On the release 1.2 layout (run
      - Worst point
      - Distance
      - Limit
-   * - ``inv``, ``buf``, two-input gates, ``aoi21``, ``oai22``, ``ao22``
-     - (110.9, 61.4) um to (111.9, 66.8) um and (2.2, 18.8) um
+   * - ``inv``, ``buf``, ``nand2``, ``nor2``, ``and2``, ``or2``, ``xor2``,
+       ``aoi21``, ``oai22``, ``ao22``
+     - (109.9, 61.4) um to (111.9, 66.8) um and (2.2, 18.8) um
      - 16.6 to 16.7 um
      - 20 um
    * - ``fa``, ``hb``
@@ -802,8 +1210,9 @@ the same inverter made an ``INVx2`` in place.
 Dry runs
 ~~~~~~~~
 
-Three changes were run on copies of the release 1.2 layout (commit
-c070497). Each of them is kept as a case in ``tests/cases``.
+Three changes were run on copies of the release 1.2 layout (run ``final_8``,
+commit c070497). Each of them is kept as a case in ``tests/cases``. No change
+was run on the layout of either grade of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -850,7 +1259,10 @@ windows, which sign-off draws, and the router's own check of the whole
 layout found no violation.
 
 Setup at SS and hold at FF, on extracted wires, as the stage and sign-off
-read them (sign-off on the base in run ``eco_base``):
+read them on the release 1.2 layout (sign-off on the base in run
+``eco_base``). The stage times with the hook of the final layout stage,
+which in release 1.2 still carried the layout tool's crosstalk terms and
+fitted factors, so it read setup lower than the sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -892,7 +1304,7 @@ In these runs ``make eco`` took 5 to 6 minutes, of which the stage took
 33 to 35 s, the GDS about 30 s and the comparison of the base layers 4 to
 5 minutes. The proof took about 40 s after the synthesis of the patched
 RTL. The sign-off of the five checks took 27 to 38 minutes on 4 threads,
-with other runs on the machine. The full sign-off of release 1.2 must still
+with other runs on the machine. The full sign-off of the grade must still
 pass on the result before it is taped out.
 
 What it cannot do
@@ -925,8 +1337,10 @@ These figures rest on estimates:
   ``fakeram7_256x32``) are the kit's abstract memories. They have only a
   typical timing view, which is derated by 10% either way at SS and FF in
   place of the 5% of the cells. Their power comes from that view and from
-  the specification's allowance of 2 mW each at full access. Their timing,
-  the power and the drop are therefore estimates.
+  the specification's allowance at full access, 2 mW each at 1.0 GHz and
+  2.4 mW each at 1.2 GHz, and their leakage is that of the typical view at
+  every corner. Their timing, the power and the drop are therefore
+  estimates.
 - The kit ships no layout for these memories. Their cells in the GDS are
   empty, and real memories will need views of their own and a new sign-off.
 - ASAP7 has no LVS deck. The sign-off traced the metal and vias of the GDS
@@ -940,17 +1354,23 @@ These figures rest on estimates:
 - The parasitics come from the kit's one set of extraction rules, the same
   at all corners.
 
-These were not run on the layout of run ``final_8`` or its views:
+These were not run on the layouts of runs ``final_9`` and ``grade_3`` or
+their views:
 
 - Routing at a parent level. The read-back places the block and connects a
   parent grid to its straps, but routes no parent wire to its pins or over
   it, and does not read the netlist, the parasitics or the block's SDC.
 - A typical-corner timing model, and any timing model of the shift mode.
 - Test pattern generation and fault coverage. Scan shift is simulated
-  through every chain, but no pattern set was generated.
+  through every chain of both layouts, but no pattern set was generated.
 - Antenna checks, since the kit's LEFs have no antenna rules.
 - A dynamic drop analysis. Only the static drop was computed.
-- A test of logic built on the spare cells. Every spare of this layout is
-  free, and the spare flip-flops are on no chain.
+- A metal-only ECO, and a test of logic built on the spare cells. Every
+  spare of these layouts is free, and the spare flip-flops are on no chain.
+- The flow's final reading of run ``grade_3`` on OpenROAD's extraction, and
+  its comparison with the sign-off's timing.
 
-The release is described in *Kolkwitzia-PSE releases*, section Release 1.2.
+The changes of the flow in release 1.3 are described in the run record *Flow
+and sign-off timing (release 1.3)*, and the grades in *Kolkwitzia-PSE
+specification*, section Speed grades. Release 1.2 is described in
+*Kolkwitzia-PSE releases*, section Release 1.2.
