@@ -64,3 +64,9 @@ eco_satd_truncate,2026-12-21,890a7e9,ECO (metal only),5,61979,10713.8,89.1,0.0,8
 eco_select_split,2026-12-21,890a7e9,ECO (metal only),5,61979,10713.8,88.5,0.0,8.7,,0,"timing fix with one spare BUFx2 taking 20 of the 24 loads of net702: the worst register-to-register path, select_q[10] to sq_q[33], from +52.9 to +64.8 ps SS in the stage's reading, and above +126.9 ps in sign-off's (+120.9 before); 31 base layers equal, equivalent to the unchanged RTL; sign-off five checks passed (PARTIAL); stage 35 s (Metal-only ECO dry runs)"
 base_layers_fail,2026-12-21,890a7e9,base-layer check,,,,,,,,,"make test-base-layers on the release 1.2 GDS: FAIL on 11 layers with one INVx1 moved by one site (0.054 um) and on 6 with it made an INVx2 in place, as it must (Metal-only ECO dry runs)"
 release_1_2,2026-12-21,497a2fb,sign-off (release),5,61979,10713.8,88.5,0.0,8.7,0,0,"make signoff with --release on a clean checkout of 497a2fb (the ECO stage merged): the layout of final_8 byte for byte; SIGNOFF PASS, 30 checks with the lock, record 32 of 32 within 2%, faults 10 of 10; own checks passed (release_1_2.rst)"
+correlation_8,2026-12-21,1c7bfbe,correlation,5,61979,10713.8,29.4,0.0,3.3,0,0,"final_8 timed one corner a session against sign-off's table: with the router's crosstalk terms and factors the 143 worst setup ends at SS read -165.1 to -6.7 ps under sign-off, without them -9.4 to +2.2 (117 ends) and hold at FF -0.1 to +0.7 (110 ends) (Flow and sign-off timing)"
+grade_1,2026-12-21,1ab5f31,global route (1.2 GHz),5,,,-97.6,-97.6,,0,,"working tree before commit cc24515; first layout of the 1.2 GHz grade: only rst_n missed, under a one-period bound that the 550 ps budget and 345 ps of tree latency already exceed; stopped before detailed routing (release_1_3.rst)"
+grade_2,2026-12-21,cc24515,final (1.2 GHz),5,61448,10633.6,24.4,0.0,3.7,0,0,"working tree of commit cc24515 with the hooks of 3a24947 but for their comments; reset pins at the interface's fixed 1 ns bound; sign-off failed the shift mode on that bound (-2.36 ns), everything else passed; 64-register leaves gave 1,024 tree buffers; SLVT port buffers; reviewed (design review G1 to G10)"
+hooks_1,2026-12-21,3a24947,final (1.0 GHz),5,61146,10628.9,58.4,0.0,3.4,0,0,"1.0 GHz grade rebuilt with the flow timing as sign-off does; 196 hold buffers against 1,058; not signed off (release_1_3.rst)"
+final_9,2026-12-21,fb36630,sign-off (1.0 GHz),5,61151,10629.2,63.8,0.0,5.0,0,0,"SIGNOFF PASS kpse, 29 checks, faults 10 of 10, own checks passed; flow's final reading on OpenROAD's extraction +64.4/+5.0 ps; 201 hold buffers; 56.88 mW at TT; drop 1.38% (release_1_3.rst)"
+grade_3,2026-12-21,fb36630,sign-off (1.2 GHz),5,61837,10679.1,8.7,0.0,3.9,0,0,"SIGNOFF PASS kpse_1200 with its locked limits (833 ps, SRAMs at 2.4 mW), 29 checks, faults 10 of 10, own checks passed; SLVT 3.6%; 348 hold buffers; 67.33 mW at TT; drop 1.67%; abstract equal to the 1.0 GHz grade's (release_1_3.rst)"
