@@ -1,6 +1,91 @@
 Kolkwitzia-PSE releases
 =======================
 
+Release 1.3
+-----------
+
+Release 1.3 adds a 1.2 GHz speed grade of the block, ``kpse_1200``, for a
+faster product that drops the macro into the same slot, and makes the
+flow read timing as sign-off does. The 1.0 GHz grade, ``kpse``, stays the
+product of release 1.2 in function, outline, pins and limits, but its
+layout was rebuilt with the corrected flow (run ``final_9``). The 1.2 GHz
+grade is run ``grade_3``. Both layouts were built with the files of commit
+fb36630; ``make signoff`` and ``make signoff GRADE=kpse_1200``, each with
+``--record``, gave SIGNOFF PASS with the project's own checks, and the
+figures are recorded at commit cbad80f (run record *Release 1.3: the 1.2
+GHz grade and the flow's timing against sign-off*). No RTL and no locked
+limit of the 1.0 GHz grade changed; the 1.2 GHz grade's limits were added to
+the lock.
+
+What changed
+~~~~~~~~~~~~
+
+- A make variable, ``GRADE``, selects the grade. ``GRADE=kpse_1200`` takes
+  the grade's constraints (the shared bodies at 833 ps), its design file
+  and sign-off configuration (``signoff/kpse_1200.toml``, with the same
+  modes, checks and planted faults as ``signoff/kpse.toml``), SLVT cells for
+  logic in synthesis and every repair, and its own build folder.
+  ``make signoff`` with no arguments still builds the 1.0 GHz grade.
+- Every layout stage times by the tables, as sign-off does: the router's
+  projection of sign-off keeps its layout parts but no longer adds its
+  terms for switching neighbours and its fitted factors, and the inputs of
+  a gate are timed one by one. The final reading times the routed layout on
+  OpenROAD's extraction, which sign-off runs (run record *Flow and sign-off
+  timing*).
+- The reset pins keep the interface's fixed bounds of 1 ns and 5 ns in the
+  functional mode of both grades, and one shift period in the shift mode.
+- Port buffers are LVT in both grades, and the routed hold repair pads the
+  functional ends to 5 ps.
+- The clock report among the own checks reads the handed-over layout
+  (``16_hold``) on its own extraction.
+- The abstract obstructs every threshold implant, so both grades'
+  abstracts are the same, and ``make compare-grade-lef`` compares them.
+- ``make correlate``, ``make final-reading`` and ``make leakage`` are new.
+
+What was measured
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (``final_8``)
+     - 1.3, 1.0 GHz (``final_9``)
+     - 1.3, 1.2 GHz (``grade_3``)
+   * - Setup at SS, sign-off and the flow's final reading
+     - +88.5 ps, +29.5 ps
+     - +63.8 ps, +64.4 ps
+     - +8.7 ps, +8.8 ps
+   * - Hold at FF, sign-off and the flow's final reading
+     - +8.7 ps, +3.3 ps
+     - +5.0 ps, +5.0 ps
+     - +3.9 ps, +3.9 ps
+   * - Hold buffers
+     - 1,058
+     - 201
+     - 348
+   * - Power at TT, steady window
+     - 56.44 mW
+     - 56.88 mW
+     - 67.33 mW
+   * - Static drop, worst rail
+     - 1.41%
+     - 1.38%
+     - 1.67%
+   * - SLVT cells
+     - 0
+     - 0
+     - 2,196 (3.6%)
+
+What is estimated or not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs' figures rest on typical-only views, as before. The repairs
+still read the router's own extraction, about 9% heavier than sign-off's.
+The metal-only ECO dry runs of release 1.2 were not repeated on the new
+layouts. No tree drawn by pipeline stage and no leakage recovery of SLVT
+cells were tried. The README lists what stays open.
+
 Release 1.2
 -----------
 
