@@ -254,6 +254,9 @@ because extraction drops the router's patches from the database it reads.
    * - ``PNR_RUN/reports/hold_summary.txt``
      - The same figures of the final layout, after the hold repair, with
        the number of hold cells it added
+   * - ``PNR_RUN/reports/reading_summary.txt``
+     - The flow's final reading: setup and hold at each corner of the final
+       layout, timed on OpenROAD's extraction of its DEF
 
 The GDS merge reads the DEF with the platform's technology file, naming each
 LEF by its full path, since the technology file's own LEF paths count from
@@ -262,6 +265,16 @@ empty, and sign-off takes them for black boxes by their LEF pins. The timing
 models come from the timing-view constraints (``constraints/kpse_views.sdc``),
 which have no driving cell, because a view counts the driving cell into every
 arc from the ports.
+
+``make final-reading`` extracts the final DEF in OpenROAD (stage
+``17_extract``) and times the routed database on that SPEF (stage
+``17_reading``), because the router's own extraction gives the wires about
+9% more capacitance with the same rules file. After a sign-off run,
+``make correlate`` compares that reading with sign-off's own end slacks over
+the 100 worst setup ends at SS and hold ends at FF, splits each path into
+clock, cell, wire and check parts, and fails on an end more than 10 ps off.
+On both grades of release 1.3 every end lay within 0.3 ps (run record *Flow
+and sign-off timing*).
 
 Checks
 ------
