@@ -126,7 +126,12 @@ pytest.
 | `make test-base-layers` | The base-layer check on copies of the final GDS with one cell moved by a site and one resized, on which it must fail |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from
-the committed files.
+the committed files. Continuous integration (`.ci/run`, which calls `make
+ci`) passed on a fresh clone of commit 8212809 with an empty home folder in
+14 minutes. It builds no routed layout, so the one test of the abstract
+comparison that reads the 1.0 GHz grade's own abstract is skipped there
+(40 passed, 1 skipped), and the early sign-off ends PARTIAL by design; the
+test runs wherever `make views` has written the abstract.
 
 ## Documents
 
