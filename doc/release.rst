@@ -12,8 +12,12 @@ layout was rebuilt with the corrected flow (run ``final_9``). The 1.2 GHz
 grade is run ``grade_3``. Both layouts were built with the files of commit
 fb36630; ``make signoff`` and ``make signoff GRADE=kpse_1200``, each with
 ``--record``, gave SIGNOFF PASS with the project's own checks, and the
-figures are recorded at commit cbad80f (run record *Release 1.3: the 1.2
-GHz grade and the flow's timing against sign-off*). No RTL and no locked
+figures are recorded at commit cbad80f. Release 1.3 is released from
+cbad80f: in a clean checkout of it, ``make signoff SIGNOFF_FLAGS="--release
+-j 8"`` and the same with ``GRADE=kpse_1200`` rebuilt both layouts and
+passed the release bars with nothing open (30 checks each with the lock,
+record 32 of 32, faults 10 of 10; run record *Release 1.3: the 1.2 GHz
+grade and the flow's timing against sign-off*, section Release run). No RTL and no locked
 limit of the 1.0 GHz grade changed; the 1.2 GHz grade's limits were added to
 the lock.
 

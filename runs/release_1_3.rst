@@ -147,6 +147,29 @@ inputs at SS, against 17.9 ps in the 1.0 GHz grade (design review, row G3).
 The testbench at 833 ps counts 6,968 cycles a CTU, because it keeps some of
 its waits in nanoseconds and ``reg_clk`` at 5 ns; the RTL is unchanged.
 
+Release run
+-----------
+
+A clean checkout of commit cbad80f beside the lock, with an empty build
+folder, ran ``make signoff SIGNOFF_FLAGS="--release -j 8"`` and then the
+same with ``GRADE=kpse_1200`` (run ``release_1_3``). Both rebuilt the
+layouts of the recorded runs, the final DEFs equal byte for byte, and
+passed with nothing open::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 360 s
+   PASS  record       32 of 32 items passed, 0 s
+   SIGNOFF PASS kpse: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   reading: setup_slack_slow_ps 64.4 hold_slack_slow_ps 21.1 setup_slack_fast_ps 228.8 hold_slack_fast_ps 5.0
+   own checks passed
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 508 s
+   PASS  record       32 of 32 items passed, 0 s
+   SIGNOFF PASS kpse_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   reading: setup_slack_slow_ps 8.8 hold_slack_slow_ps 20.4 setup_slack_fast_ps 133.2 hold_slack_fast_ps 3.9
+   own checks passed
+
 Views
 -----
 

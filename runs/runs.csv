@@ -70,3 +70,4 @@ grade_2,2026-12-21,cc24515,final (1.2 GHz),5,61448,10633.6,24.4,0.0,3.7,0,0,"wor
 hooks_1,2026-12-21,3a24947,final (1.0 GHz),5,61146,10628.9,58.4,0.0,3.4,0,0,"1.0 GHz grade rebuilt with the flow timing as sign-off does; 196 hold buffers against 1,058; not signed off (release_1_3.rst)"
 final_9,2026-12-21,fb36630,sign-off (1.0 GHz),5,61151,10629.2,63.8,0.0,5.0,0,0,"SIGNOFF PASS kpse, 29 checks, faults 10 of 10, own checks passed; flow's final reading on OpenROAD's extraction +64.4/+5.0 ps; 201 hold buffers; 56.88 mW at TT; drop 1.38% (release_1_3.rst)"
 grade_3,2026-12-21,fb36630,sign-off (1.2 GHz),5,61837,10679.1,8.7,0.0,3.9,0,0,"SIGNOFF PASS kpse_1200 with its locked limits (833 ps, SRAMs at 2.4 mW), 29 checks, faults 10 of 10, own checks passed; SLVT 3.6%; 348 hold buffers; 67.33 mW at TT; drop 1.67%; abstract equal to the 1.0 GHz grade's (release_1_3.rst)"
+release_1_3,2026-12-21,cbad80f,sign-off (release),5,61151,10629.2,63.8,0.0,5.0,0,0,"clean checkout of cbad80f: make signoff --release for kpse and for GRADE=kpse_1200 (61,837 cells, +8.7/+3.9 ps); both final DEFs identical to final_9 and grade_3; SIGNOFF PASS each, 30 checks with the lock, record 32 of 32, faults 10 of 10; own checks passed (release_1_3.rst)"

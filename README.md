@@ -1,12 +1,12 @@
 # Kolkwitzia-PSE
 
-**Release 1.3 adds a 1.2 GHz speed grade** beside the 1.0 GHz product, from
-the same RTL, outline, pins and spare plan, and brings the flow's timing
-into line with sign-off. Both grades give **SIGNOFF PASS** with their locked
-limits on layouts built from commit fb36630 (runs `final_9`, 1.0 GHz, and
-`grade_3`, 1.2 GHz), with the project's own checks; their figures are
-recorded at commit cbad80f. The release run of both grades from a clean
-checkout of cbad80f is described in the Status section. Releases 1.2
+**Release 1.3 is released** from commit cbad80f: a 1.2 GHz speed grade
+beside the 1.0 GHz product, from the same RTL, outline, pins and spare
+plan, with the flow's timing brought into line with sign-off. From a clean
+checkout of cbad80f, `make signoff SIGNOFF_FLAGS="--release -j 8"` and the
+same with `GRADE=kpse_1200` rebuilt both layouts (runs `final_9` and
+`grade_3`, the final DEFs identical byte for byte to those of the recorded
+runs) and gave **SIGNOFF PASS** for each, with nothing open. Releases 1.2
 (commit 497a2fb), 1.1 (aefc604) and 1.0 (536e531) stay buildable.
 
 Kolkwitzia-PSE (`kpse`) is the coding-tree partition search engine of a
@@ -31,7 +31,7 @@ placement (run `grade_3`, `doc/layout_1200.png`) has the same floorplan.
 
 ## Status
 
-**Release 1.3: both grades signed off.** The layouts of both grades were
+**Release 1.3: released** from commit cbad80f. The layouts of both grades were
 built with the files of commit fb36630 (later commits add only reports,
 records and documents). `make signoff SIGNOFF_FLAGS="--record -j 8"` gave
 **SIGNOFF PASS** for the 1.0 GHz grade (run `final_9`, `signoff/kpse.toml`,
@@ -41,7 +41,13 @@ with its locked limits (run `grade_3`, `signoff/kpse_1200.toml`, period
 0.833 ns, SRAMs at 2.4 mW, 29 checks, faults 10 of 10), each in the `func`
 and `shift` modes at SS, TT and FF with the outline goal; the project's own
 checks passed on each handed-over layout, the clock report on `16_hold`
-included. The figures are recorded in `runs/signoff.csv` (commit cbad80f).
+included. The figures are recorded in `runs/signoff.csv` (commit cbad80f). In a
+clean checkout of cbad80f beside the lock, the release runs of both grades
+passed the release bars: **SIGNOFF PASS kpse**, 30 checks with the lock,
+record 32 of 32 within 2%, faults 10 of 10, and **SIGNOFF PASS
+kpse_1200**, 30 checks, record 32 of 32, faults 10 of 10; the project's own
+checks passed on both, and the flow's final readings were the same as in
+the recorded runs (run `release_1_3`).
 The flow's final reading now matches sign-off's within 0.3 ps over the 100
 worst setup ends at SS and hold ends at FF of both grades (run record *Flow
 and sign-off timing*). No item is pending: there is no `signoff/pending`
