@@ -886,3 +886,155 @@ the current, about 1.2 times the 1.0 GHz grade's 1.41% on VSS, within the
 limit of 3% per rail. Power and drop are measured by the sign-off of each
 grade over the workload's steady window, and the leakage at TT and SS by
 ``make leakage``.
+
+Tall derivative
+---------------
+
+The derivative ``kpse_tall`` is the 1.0 GHz grade laid out for a slot that
+is taller than it is wide, with the prediction engine on the east edge and
+the tree's consumer on the south edge. The RTL, the netlist, the clocks,
+the port budgets, the SRAMs, the spare plan, the grid pitches and the clock
+tree settings are the 1.0 GHz grade's; the outline, the pin order and the
+places of the macros and slices differ. The stage scripts are the same:
+the derivative has its own settings (outline, macro places, slice regions,
+pin file) and its own pin order, and where it needs another placement rule
+that rule is a named setting of the common script. It is built with
+``make signoff GRADE=kpse_tall`` in its own build folder.
+
+Outline
+~~~~~~~
+
+The floorplan sizes the core from the netlist, as the 1.0 GHz grade's did
+before its outline was frozen: cells, estimated taps and macros at 53%
+give about 23,890 um2, at a width over height of 1:1.6, snapped to whole
+rows and to eight sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``kpse`` (1.0 GHz)
+     - ``kpse_tall``
+   * - Core
+     - 196.128 x 122.580 um (kept from release 1.0)
+     - about 122.26 x 195.48 um (2,264 sites, 724 rows)
+   * - Aspect, long side over short side
+     - 1.600
+     - about 1.599
+   * - Die (2.16 um margins, the bottom one rounded so that the core's top
+       falls on the 2.16 um grid)
+     - 200.448 x 125.280 um, 25,112 um2
+     - about 126.58 x 200.88 um, about 25,430 um2 (limit 26,100)
+   * - Keep-out, a fifth of the short side
+     - 24.30 um square
+     - 24.30 um square (the short side is now the width)
+
+Pins
+~~~~
+
+Each group is spread over its share of the edge's free length, less 2 um at
+each end; the keep-out takes the north end of the east edge and the east end
+of the north edge, and no pin stands beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge (free length)
+     - Share
+     - Pins
+     - Pitch
+   * - West (195.5 um)
+     - 0.00 to 0.34, 0.36 to 0.40, 0.42 to 1.00
+     - 43 register port, ``clk`` and ``rst_n``, 91 source
+     - 1.59, 3.8 and 1.22 um, on M4
+   * - East, below the keep-out (171.2 um)
+     - 0.00 to 0.16
+     - 195 residual
+     - 0.137 um, on M4 (the 1.0 GHz grade's were 0.138 um on M5)
+   * - East, below the keep-out
+     - 0.52 to 0.80
+     - 34 request
+     - 1.38 um, on M4
+   * - South (122.3 um)
+     - 0.00 to 0.30
+     - 67 tree
+     - 0.53 um, on M5
+   * - North, west of the keep-out (98.0 um)
+     - 0.56 to 0.96
+     - 19 scan
+     - 1.98 um, on M5
+
+Macros and the data flow
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The data enters at the west, runs north through the statistics banks and
+down through the search to the east edge, and comes back from the east edge
+along the south to the records and the south edge.
+
+- The source pins take the upper west edge, beside the analysis unit, which
+  lies west of the statistics banks.
+- The two statistics banks stand against the north edge as in the 1.0 GHz
+  grade, at the same offset from the west edge (30.24 um) and across the
+  same 20.3 um channel, bank 0 mirrored with its pins east and bank 1 with
+  its pins west; the channel holds their read and write registers. Bank 1
+  ends 13.8 um west of the keep-out, so the scan pins above it and the
+  channel stay clear.
+- The accumulator array keeps its 1.0 GHz size, 86.4 um by 35.64 um, in
+  the rows just under the banks' halo; it starts 3.24 um from the west edge
+  rather than 6.48 um, to clear the record banks' halo.
+- The queue macro stands on the east side under the keep-out, at 0.85 of
+  the width and half the height, with its pins west towards the scheduler,
+  and the request pins stand beside it on the east edge.
+- The SATD band keeps its 1.0 GHz size, 77.76 um by 29.7 um, along the
+  south edge at the east end, 3.9 um from the east edge, with its first
+  tier starting at the east end, beside the residual pins, and its
+  pipeline order mirrored: each column stands where the 1.0 GHz band has
+  it, turned end for end. With four tiers the band's last stage ends at
+  its east end, as the 1.0 GHz band's ends at its west end.
+- The record banks stand side by side against the east edge, above the
+  band's east end (34.56 um from the south edge, as in the 1.0 GHz grade,
+  and 2.16 um from the east edge), east of the accumulator array, with
+  their pins west towards the decision and drain units. The cost and
+  decision units lie between the band's end and the banks.
+- The tree pins take the south edge west of the band, so the drain unit's
+  output runs west under the centre, about 80 um from the record banks.
+
+A macro that reaches past the core, into the keep-out or within a halo of
+another macro stops the floorplan stage.
+
+Slices, spares, grid and clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice script finds the same registers by name and lays the same columns
+in the derivative's regions; a third number of the accumulator region gives
+its height under the banks, and the SATD band's first column is a setting
+(west in both grades, east in the derivative). After detailed placement no
+scripted register may lie more than one row or two sites from its slot.
+The spare stage draws its checkerboard over the new core (eight columns of
+15.28 um and thirteen rows of 15.04 um) and adds clusters until every
+placeable point lies within 19 um of a whole cluster, with the 1.0 GHz
+grade's reach limits (20 um for logic, 40 um for the flip-flop and the clock
+gate). The grid keeps its pitches and offsets, counted from the new die;
+its M1 to M7 shapes stop at the keep-out's edge. The main clock enters on
+the west edge at 0.36 to 0.40 of its length, about 75 um from the south
+edge; the farthest register corner lies about 240 um away along x and y
+against 256 um in the 1.0 GHz grade, so the tree keeps about the same
+depth. The scan chains take vertical strips of about 15 um from west to
+east and return to the north edge, each twice the 1.0 GHz strip's height.
+
+Targets
+~~~~~~~
+
+The derivative must meet the 1.0 GHz grade's sign-off limits, in the
+``func`` and ``shift`` modes at SS, TT and FF, with the outline goal of
+26,100 um2 and the planted faults, the floorplan fault built with the
+derivative's settings; the flow's final reading of setup at SS and hold at
+SS and FF at least 0 ps and within 10 ps of sign-off over the 100 worst
+ends; no overflow on the first global route; a static drop of at most 3%
+on each rail with the SRAMs at 2 mW; the scan chains shifted through; the
+slices within one row and two sites of their slots; the spares within their
+reach; the port registers within 30 ps of the mean clock arrival; and
+6,960 cycles for the workload's CTUs. Its power at TT, hold buffers by
+class, clock skew and mean arrival, scan wire length, cells and area, the
+tightest gcells and the worst paths are stated beside the 1.0 GHz grade's
+in the integration notes.
