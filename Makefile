@@ -1,8 +1,9 @@
 # Kolkwitzia-PSE build
 
-# Speed grade: kpse, the 1.0 GHz product (the default), or kpse_1200, the
-# same block closed with the main clock at 1.2 GHz. Each grade has its own
-# sign-off configuration, constraints and build folder.
+# Configuration: kpse, the 1.0 GHz product (the default), kpse_1200, the
+# same block closed with the main clock at 1.2 GHz, or kpse_tall, the 1.0 GHz
+# grade laid out for a tall slot. Each has its own sign-off configuration,
+# layout settings or constraints, and build folder.
 GRADE ?= kpse
 ifeq ($(GRADE),kpse)
 BUILD ?= build
@@ -17,10 +18,17 @@ PNR_SDC_FUNC ?= constraints/kpse_1200_func.sdc
 PNR_SDC_VIEWS ?= constraints/kpse_1200_views.sdc
 PARENT_SDC ?= flow/parent/kpse_1200_parent.sdc
 PNR_GRADE_SETTINGS ?= flow/grade_kpse_1200.tcl
+else ifeq ($(GRADE),kpse_tall)
+# The derivative for a tall slot: the 1.0 GHz grade's netlist, clocks and
+# constraints in another outline, with its own pin order.
+BUILD ?= build/kpse_tall
+PNR_GRADE_SETTINGS ?= flow/grade_kpse_tall.tcl
+PNR_PIN_FILE ?= flow/kpse_tall.pins
 else
-$(error GRADE is kpse or kpse_1200, not $(GRADE))
+$(error GRADE is kpse, kpse_1200 or kpse_tall, not $(GRADE))
 endif
-export PNR_GRADE_SETTINGS
+PNR_PIN_FILE ?= flow/kpse.pins
+export PNR_GRADE_SETTINGS PNR_PIN_FILE
 SIGNOFF_CONFIG ?= signoff/$(GRADE).toml
 # Synthesis, simulation and the picture run on this many threads. Runs
 # repeat exactly only at a fixed count, and the recorded figures were made

@@ -906,8 +906,8 @@ Outline
 
 The floorplan sizes the core from the netlist, as the 1.0 GHz grade's did
 before its outline was frozen: cells, estimated taps and macros at 53%
-give about 23,890 um2, at a width over height of 1:1.6, snapped to whole
-rows and to eight sites.
+give about 23,930 um2 (the taps' estimate grows with the rows), at a width
+over height of 1:1.6, snapped to whole rows and to eight sites.
 
 .. list-table::
    :header-rows: 1
@@ -917,14 +917,14 @@ rows and to eight sites.
      - ``kpse_tall``
    * - Core
      - 196.128 x 122.580 um (kept from release 1.0)
-     - about 122.26 x 195.48 um (2,264 sites, 724 rows)
+     - 122.256 x 195.750 um (2,264 sites, 725 rows)
    * - Aspect, long side over short side
      - 1.600
-     - about 1.599
+     - 1.601
    * - Die (2.16 um margins, the bottom one rounded so that the core's top
        falls on the 2.16 um grid)
      - 200.448 x 125.280 um, 25,112 um2
-     - about 126.58 x 200.88 um, about 25,430 um2 (limit 26,100)
+     - 126.576 x 200.880 um, 25,427 um2 (limit 26,100)
    * - Keep-out, a fifth of the short side
      - 24.30 um square
      - 24.30 um square (the short side is now the width)
@@ -943,11 +943,11 @@ of the north edge, and no pin stands beside it.
      - Share
      - Pins
      - Pitch
-   * - West (195.5 um)
+   * - West (195.8 um)
      - 0.00 to 0.34, 0.36 to 0.40, 0.42 to 1.00
      - 43 register port, ``clk`` and ``rst_n``, 91 source
      - 1.59, 3.8 and 1.22 um, on M4
-   * - East, below the keep-out (171.2 um)
+   * - East, below the keep-out (171.5 um)
      - 0.00 to 0.16
      - 195 residual
      - 0.137 um, on M4 (the 1.0 GHz grade's were 0.138 um on M5)

@@ -121,6 +121,9 @@ set record_y [snap_down [expr {$core_bottom + $record_south_um}] $macro_y_step]
 if {$record_y + $record_height > $keepout_bottom} {
   error "floorplan: the record banks reach into the keep-out"
 }
+if {$record0_x < $core_left} {
+  error "floorplan: the record banks reach past the west edge"
+}
 place_fixed_macro [lindex $records 0] $record0_x $record_y [lindex $record_orientations 0]
 place_fixed_macro [lindex $records 1] $record1_x $record_y [lindex $record_orientations 1]
 
@@ -131,9 +134,40 @@ if {[llength $queue] != 1} {
   error "floorplan: expected one $queue_master instance, found [llength $queue]"
 }
 set queue_width [dbu_to_um [[[lindex $queue 0] getMaster] getWidth]]
-set queue_x [snap_down [expr {($bank1_x + $stats_width + $record0_x - $queue_width) / 2.0}] $macro_x_step]
+if {$queue_x_fraction eq ""} {
+  set queue_x [snap_down [expr {($bank1_x + $stats_width + $record0_x - $queue_width) / 2.0}] $macro_x_step]
+} else {
+  # placed by its share of the core width, as an outline whose record banks
+  # do not lie east of the statistics banks asks
+  set queue_x [snap_down [expr {$core_left + $queue_x_fraction * $core_width}] $macro_x_step]
+}
 set queue_y [snap_down [expr {$core_bottom + $queue_y_fraction * $core_height}] $macro_y_step]
 place_fixed_macro [lindex $queue 0] $queue_x $queue_y $queue_orientation
+
+# Settings of another outline can put macros on each other, in the keep-out
+# or past the core: stop on any of these.
+set placed_macros [concat $stats $records $queue]
+set halo_dbu [um $macro_halo]
+lassign [keepout_box] ko_left ko_bottom ko_right ko_top
+foreach inst $placed_macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "floorplan: macro [$inst getName] reaches past the core"
+  }
+  if {[$box xMax] > $ko_left && [$box yMax] > $ko_bottom} {
+    error "floorplan: macro [$inst getName] reaches into the keep-out"
+  }
+  foreach other $placed_macros {
+    if {[string compare [$other getName] [$inst getName]] <= 0} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$box xMin] - $halo_dbu < [$other_box xMax] && [$other_box xMin] < [$box xMax] + $halo_dbu &&
+        [$box yMin] - $halo_dbu < [$other_box yMax] && [$other_box yMin] < [$box yMax] + $halo_dbu} {
+      error "floorplan: macros [$inst getName] and [$other getName] stand within a halo of each other"
+    }
+  }
+}
 
 # Remove rows under the macros and their halos; rows shorter than a tap
 # distance would get no tap, so none are kept.

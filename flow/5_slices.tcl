@@ -178,10 +178,11 @@ proc split_columns {columns rows} {
 }
 
 # Place the columns of one block over its region, bits upwards from the foot
-# of a tier, the first tier from left to right and each next one back the
-# other way. Tiers are added until the columns are far enough apart for a
-# flop and a site between them, and tall columns are cut to fit.
-proc place_columns {name columns left bottom width height slots_name} {
+# of a tier, the first tier from left to right (first_direction 1) or from
+# right to left (-1) and each next one back the other way. Tiers are added
+# until the columns are far enough apart for a flop and a site between
+# them, and tall columns are cut to fit.
+proc place_columns {name columns left bottom width height slots_name first_direction} {
   global site_step row_step taken
   upvar $slots_name slots
   set widest 0
@@ -222,10 +223,12 @@ proc place_columns {name columns left bottom width height slots_name} {
     # Turn every other tier, so that a stage that ends one tier has the next
     # stage above it. With every tier from the left, each turn sent a whole
     # stage back across the band, and those wires overflowed its middle.
-    set direction 1
+    set direction $first_direction
     if {$tier % 2} {
+      set direction [expr {-$direction}]
+    }
+    if {$direction < 0} {
       set place [expr {$per_tier - 1 - $place}]
-      set direction -1
     }
     set x [expr {$left + $place * $pitch}]
     foreach bit [lsort -integer -index 0 [lindex $column 1]] {
@@ -251,23 +254,21 @@ set core [$block getCoreArea]
 set slots {}
 
 # accumulator array, below the statistics banks' halo
-set stats_bottom [$core yMax]
-foreach inst [macros_of $stats_master] {
-  set stats_bottom [expr {min($stats_bottom, [[$inst getBBox] yMin])}]
-}
-lassign $accum_region accum_x accum_width
-set accum_left [expr {[$core xMin] + [um $accum_x] / $site_step * $site_step}]
-set accum_bottom [expr {[$core yMin] + $row_step}]
-set accum_top [expr {$stats_bottom - [um $macro_halo] - $row_step}]
+lassign [accum_box] accum_left accum_bottom accum_right accum_top
 set accum_height [expr {($accum_top - $accum_bottom) / $row_step * $row_step}]
-place_columns accumulators $accum_order $accum_left $accum_bottom [um $accum_width] $accum_height slots
+place_columns accumulators $accum_order $accum_left $accum_bottom [expr {$accum_right - $accum_left}] $accum_height slots 1
 
 # SATD pipeline along the south edge
 lassign $satd_region satd_x satd_width satd_height
 set satd_left [expr {[$core xMin] + [um $satd_x] / $site_step * $site_step}]
 set satd_bottom [expr {[$core yMin] + $row_step}]
 set satd_rows [expr {[um $satd_height] / $row_step * $row_step}]
-place_columns SATD $satd_order_list $satd_left $satd_bottom [um $satd_width] $satd_rows slots
+switch $satd_first_column {
+  west { set satd_first_direction 1 }
+  east { set satd_first_direction -1 }
+  default { error "slices: satd_first_column is west or east, not $satd_first_column" }
+}
+place_columns SATD $satd_order_list $satd_left $satd_bottom [um $satd_width] $satd_rows slots $satd_first_direction
 
 # record the slots for the check after detailed placement
 set file [open $run_dir/slots.tsv w]

@@ -199,12 +199,9 @@ dict for {index spans} $segments {
 
 # widen the slice regions by the margin that counts as beside them
 set margin [um $spare_region_margin_um]
-set stats_bottom [tcl::mathfunc::min {*}[lmap inst [macros_of $stats_master] {[$inst getBBox] yMin}]]
-lassign $accum_region accum_x accum_width
 lassign $satd_region satd_x satd_width satd_height
 set regions [list \
-  [list [expr {[$core xMin] + [um $accum_x]}] [expr {[$core yMin] + $row_step}] \
-    [expr {[$core xMin] + [um $accum_x] + [um $accum_width]}] [expr {$stats_bottom - $halo - $row_step}]] \
+  [accum_box] \
   [list [expr {[$core xMin] + [um $satd_x]}] [expr {[$core yMin] + $row_step}] \
     [expr {[$core xMin] + [um $satd_x] + [um $satd_width]}] [expr {[$core yMin] + $row_step + [um $satd_height]}]]]
 proc beside_slices {x y} {

@@ -9,6 +9,10 @@ proc source_grade_settings {} {
   }
 }
 source_grade_settings
+# make names the pin file in its prerequisites; it must be the settings' one
+if {[info exists ::env(PNR_PIN_FILE)] && $::env(PNR_PIN_FILE) ne "" && $::env(PNR_PIN_FILE) ne $pin_file} {
+  error "settings: make names the pin file $::env(PNR_PIN_FILE), the settings name $pin_file"
+}
 
 # Make passes the run folder and may override the netlist and constraints.
 set run_dir build/pnr/main
@@ -153,4 +157,30 @@ proc keepout_box {} {
   set short [dbu_to_um [expr {min([$core dx], [$core dy])}]]
   set side [um [snap_down [expr {$short * $::keepout_fraction}] $::row_height]]
   return [list [expr {[$core xMax] - $side}] [expr {[$core yMax] - $side}] [$core xMax] [$core yMax]]
+}
+
+# The accumulator region as left, bottom, right and top in database units:
+# from the core's second row up to a row under the statistics banks' halo,
+# or, with a third number, that many um of rows down from there.
+proc accum_box {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row_step [um $::row_height]
+  set stats_bottom [$core yMax]
+  foreach inst [macros_of $::stats_master] {
+    set stats_bottom [expr {min($stats_bottom, [[$inst getBBox] yMin])}]
+  }
+  set site_step [um $::site_width]
+  lassign $::accum_region accum_x accum_width accum_height
+  set left [expr {[$core xMin] + [um $accum_x] / $site_step * $site_step}]
+  set top [expr {$stats_bottom - [um $::macro_halo] - $row_step}]
+  if {$accum_height eq ""} {
+    set bottom [expr {[$core yMin] + $row_step}]
+  } else {
+    set bottom [expr {$top - [um $accum_height] / $row_step * $row_step}]
+    if {$bottom < [$core yMin] + $row_step} {
+      error "slices: the accumulator region of $accum_height um runs past the south edge"
+    }
+  }
+  return [list $left $bottom [expr {$left + [um $accum_width]}] $top]
 }

@@ -37,6 +37,10 @@ set stats_orientations {MY R0}
 set queue_master fakeregfile_128x64
 set queue_y_fraction 0.40
 set queue_orientation R0
+# Left empty, the queue stands halfway between the statistics banks' east
+# side and the record banks; a share of the core width places it there
+# instead.
+set queue_x_fraction {}
 
 # record banks, side by side above the SATD band, pins west towards
 # decision and drain
@@ -75,9 +79,13 @@ set scan_enable_port scan_en
 set scan_chains 9
 
 # slices: x and width from the core's west edge, the accumulators below the
-# statistics banks, the SATD registers from the south edge up
+# statistics banks, the SATD registers from the south edge up. An
+# accumulator region of two numbers runs down to the south edge; a third
+# number gives its height, in the rows just under the statistics banks.
+# The SATD band's first tier starts at its west or east end.
 set accum_region {6.48 86.4}
 set satd_region {95.04 77.76 29.7}
+set satd_first_column west
 set slice_row_tolerance 1
 set slice_site_tolerance 2
 

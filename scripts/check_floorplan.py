@@ -97,8 +97,15 @@ def check_aspect(report, design, settings):
     width = (core[2] - core[0]) / design.units
     height = (core[3] - core[1]) / design.units
     target = float(settings["core_aspect"])
-    report.item("aspect_ratio", abs(width / height - target) <= 0.05,
-                f"{width:.3f} x {height:.3f} um, {width / height:.3f} (target {target} +/- 0.05)")
+    if target >= 1:
+        report.item("aspect_ratio", abs(width / height - target) <= 0.05,
+                    f"{width:.3f} x {height:.3f} um, {width / height:.3f} (target {target} +/- 0.05)")
+    else:
+        # a tall outline: the ratio is held as height over width, with the
+        # same tolerance
+        report.item("aspect_ratio", abs(height / width - 1 / target) <= 0.05,
+                    f"{width:.3f} x {height:.3f} um, height over width {height / width:.3f} "
+                    f"(target {1 / target:.3f} +/- 0.05)")
 
 
 def check_keepout(report, design, macros, settings):

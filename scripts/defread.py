@@ -2,6 +2,7 @@
 
 import gzip
 import re
+from pathlib import Path
 from dataclasses import dataclass, field
 
 
@@ -360,19 +361,31 @@ def read_lef_pins(paths):
 
 
 def read_settings(path, environment):
-    """The plain 'set name value' lines of a Tcl settings file."""
+    """The plain 'set name value' lines of a Tcl settings file, and after them
+    those of the configuration's own file that make names in
+    PNR_GRADE_SETTINGS, as the layout stages read them."""
     settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
-            if not match:
-                continue
-            name, value = match.groups()
-            value = re.sub(r"\$::env\((\w+)\)", lambda found: environment.get(found.group(1), ""), value)
-            value = re.sub(r"\$(\w+)", lambda found: str(settings.get(found.group(1), "")), value)
-            if value.startswith("{") and value.endswith("}"):
-                value = value[1:-1].split()
-            settings[name] = value
+    paths = [Path(path)]
+    grade = environment.get("PNR_GRADE_SETTINGS", "")
+    if grade:
+        grade_path = Path(grade)
+        if not grade_path.is_absolute():
+            grade_path = Path(path).resolve().parent.parent / grade_path
+        if not grade_path.exists():
+            raise FileNotFoundError(f"PNR_GRADE_SETTINGS names {grade}, which is not there")
+        paths.append(grade_path)
+    for settings_path in paths:
+        with open(settings_path) as handle:
+            for line in handle:
+                match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
+                if not match:
+                    continue
+                name, value = match.groups()
+                value = re.sub(r"\$::env\((\w+)\)", lambda found: environment.get(found.group(1), ""), value)
+                value = re.sub(r"\$(\w+)", lambda found: str(settings.get(found.group(1), "")), value)
+                if value.startswith("{") and value.endswith("}"):
+                    value = value[1:-1].split()
+                settings[name] = value
     return settings
 
 

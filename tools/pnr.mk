@@ -35,7 +35,7 @@ endef
 
 pnr_hook = $(wildcard $(PNR_HOOKS)/$(1).tcl)
 
-$(eval $(call pnr_stage,1_floorplan,flow/1_floorplan.tcl $(PNR_COMMON) flow/kpse.pins $(PNR_NETLIST)))
+$(eval $(call pnr_stage,1_floorplan,flow/1_floorplan.tcl $(PNR_COMMON) $(PNR_PIN_FILE) $(PNR_NETLIST)))
 $(eval $(call pnr_stage,2_grid,flow/2_grid.tcl $(PNR_COMMON) $(PNR_RUN)/1_floorplan.odb))
 $(eval $(call pnr_stage,3_taps,flow/3_taps.tcl $(PNR_COMMON) $(PNR_RUN)/2_grid.odb))
 $(eval $(call pnr_stage,4_scan,flow/4_scan.tcl $(PNR_COMMON) $(PNR_RUN)/3_taps.odb))
