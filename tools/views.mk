@@ -17,7 +17,7 @@ views-check:
 	@mkdir -p $(VIEWS_CHECK)
 	@failed=""; \
 	echo "views: abstract $(VIEWS_CHECK_LEF)"; \
-	python3 scripts/check_views_lef.py $(VIEWS_CHECK_LEF) || failed="$$failed abstract"; \
+	python3 scripts/check_views_lef.py $(VIEWS_CHECK_LEF) --pins $(PNR_PIN_FILE) || failed="$$failed abstract"; \
 	echo "views: parent registers, log in $(VIEWS_CHECK)/synth.log"; \
 	gatesyn --top kpse_parent $(addprefix --lib ,$(PARENT_LIBS)) --lib $(PNR_VIEWS)/kpse_slow.lib \
 	  --threads $(THREADS) --sdc $(PARENT_SDC) --same-polarity --dont-use 'DFF*QN*' \
