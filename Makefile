@@ -67,8 +67,18 @@ bench-mutants:
 early-place: $(PNR_RUN)/8_detail.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_RUN)/8_detail.def --out $(BUILD)/signoff/early
 
+# the lock of the other configurations, which the sign-off of the default
+# one does not read
+LOCK_CONFIGS ?= kpse_1200 kpse_tall
+.PHONY: lock-configs
+lock-configs:
+	@for config in $(LOCK_CONFIGS); do \
+	  echo "lock: signoff/$$config.toml"; \
+	  signoff run signoff/$$config.toml --only lock --out $(BUILD)/signoff/lock_$$config || exit 1; \
+	done
+
 # continuous integration, as the README names it
-ci: test-model test-grades bench-mutants place check-place check-floorplan check-slices check-vt check-scan test-pnr-checks equivalence-place early-place
+ci: test-model test-grades lock-configs bench-mutants place check-place check-floorplan check-slices check-vt check-scan test-pnr-checks equivalence-place early-place
 
 # full sign-off of the routed design, then the project's own checks
 SIGNOFF_OWN = scan-shift reset-xcheck check-vt check-keepout check-floorplan check-slices check-spares

@@ -177,6 +177,7 @@ proc accum_box {} {
   if {$accum_height eq ""} {
     set bottom [expr {[$core yMin] + $row_step}]
   } else {
+    set top [expr {[$core yMin] + ($top - [$core yMin]) / $row_step * $row_step}]
     set bottom [expr {$top - [um $accum_height] / $row_step * $row_step}]
     if {$bottom < [$core yMin] + $row_step} {
       error "slices: the accumulator region of $accum_height um runs past the south edge"
