@@ -93,8 +93,14 @@ $(PNR_VIEWS)/kpse_spares.tsv: $(PNR_FINAL)/final.def scripts/spare_map.py script
 	@mkdir -p $(PNR_VIEWS)
 	python3 scripts/spare_map.py $< $@
 
+# pin order and pin table of the final layout, handed off with the views
+$(PNR_VIEWS)/kpse_pins.tsv: $(PNR_FINAL)/final.def scripts/pin_table.py scripts/defread.py $(PNR_PIN_FILE)
+	@mkdir -p $(PNR_VIEWS)
+	cp $(PNR_PIN_FILE) $(PNR_VIEWS)/kpse.pins
+	python3 scripts/pin_table.py $< $@
+
 .PHONY: hold-report cts scan-order cts-repair global-route fill detail-route final-stage hold-repair clock-report route gds lef lib views check-keepout
-.PHONY: spare-map check-spares
+.PHONY: spare-map pin-table check-spares
 cts: $(PNR_RUN)/9_cts.odb
 scan-order: $(PNR_RUN)/9_scan.odb
 cts-repair: $(PNR_RUN)/10_timing.odb
@@ -110,7 +116,8 @@ gds: $(PNR_FINAL)/final.gds
 lef: $(PNR_VIEWS)/kpse.lef
 lib: $(PNR_VIEWS)/kpse_slow.lib $(PNR_VIEWS)/kpse_fast.lib
 spare-map: $(PNR_VIEWS)/kpse_spares.tsv
-views: lef lib spare-map
+views: lef lib spare-map pin-table
+pin-table: $(PNR_VIEWS)/kpse_pins.tsv
 
 # keep-out of the routed layout: blockages, cells, wires and pins
 check-keepout: $(PNR_FINAL)/final.def
