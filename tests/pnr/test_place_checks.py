@@ -11,7 +11,9 @@ ROOT = Path(__file__).resolve().parents[2]
 RUN = Path(os.environ.get("PNR_RUN", ROOT / "build" / "pnr" / "main"))
 if not RUN.is_absolute():
     RUN = ROOT / RUN
-FUNC_SDC = ROOT / "constraints" / "kpse_func.sdc"
+FUNC_SDC = Path(os.environ.get("PNR_SDC_FUNC", "constraints/kpse_func.sdc"))
+if not FUNC_SDC.is_absolute():
+    FUNC_SDC = ROOT / FUNC_SDC
 ITEMS = ["sdc_objects", "unconstrained_endpoints", "timing_setup", "placement", "macros",
          "supply_pins", "power_grid", "sequential_vt"]
 
