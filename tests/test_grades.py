@@ -1,6 +1,7 @@
 """Speed grade configurations"""
 
 import json
+import re
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -20,17 +21,56 @@ GRADE_LINES = {
         'command = "make GRADE=kpse_1200 -o build/kpse_1200/synth/kpse.v check-floorplan"',
 }
 
+# the lines of the tall derivative's configuration that may differ
+TALL_LINES = {
+    'include = "signoff/kpse.limits.toml"': 'include = "signoff/kpse_tall.limits.toml"',
+    'synth = "build/synth/kpse.v"': 'synth = "build/kpse_tall/synth/kpse.v"',
+    'def = "build/pnr/final.def"': 'def = "build/kpse_tall/pnr/final.def"',
+    'gds = "build/pnr/final.gds"': 'gds = "build/kpse_tall/pnr/final.gds"',
+    'build = "make -o build/synth/kpse.v place"':
+        'build = "make GRADE=kpse_tall -o build/kpse_tall/synth/kpse.v place"',
+    'needs = ["build/synth/kpse.v"]': 'needs = ["build/kpse_tall/synth/kpse.v"]',
+    'command = "make -o build/synth/kpse.v check-floorplan"':
+        'command = "make GRADE=kpse_tall -o build/kpse_tall/synth/kpse.v check-floorplan"',
+}
+
 
 def settings(path):
     return [line for line in (ROOT / path).read_text().splitlines() if line and not line.startswith("#")]
 
 
-def test_configurations_differ_only_by_grade():
+def compare_configurations(name, lines):
     base = settings("signoff/kpse.toml")
-    grade = settings("signoff/kpse_1200.toml")
+    grade = settings(f"signoff/{name}.toml")
+    print(f"signoff/{name}.toml against signoff/kpse.toml, {len(lines)} lines may differ")
     assert len(base) == len(grade)
     for line, other in zip(base, grade):
-        assert other == GRADE_LINES.get(line, line), f"{line!r} against {other!r}"
+        assert other == lines.get(line, line), f"{line!r} against {other!r}"
+
+
+def test_configurations_differ_only_by_grade():
+    compare_configurations("kpse_1200", GRADE_LINES)
+
+
+def test_tall_configuration_differs_only_by_build():
+    compare_configurations("kpse_tall", TALL_LINES)
+
+
+# Each line of the derivative's layout settings must be a plain set of a
+# single word or braced list, because the project's checks read it without
+# Tcl, and must name a setting of the 1.0 GHz grade, so that a misspelt name
+# cannot pass unused.
+def test_tall_settings_are_plain():
+    known = set()
+    for path in ("flow/settings.tcl", "flow/route_settings.tcl"):
+        known.update(re.findall(r"^\s*set (\w+) ", (ROOT / path).read_text(), re.M))
+    lines = settings("flow/grade_kpse_tall.tcl")
+    print(f"flow/grade_kpse_tall.tcl: {len(lines)} lines")
+    assert lines
+    for line in lines:
+        match = re.fullmatch(r"set (\w+) (\{[^{}\[\]$;]*\}|[^\s{}\[\]$;\"]+)", line)
+        assert match, f"not a plain set line: {line!r}"
+        assert match.group(1) in known, f"{match.group(1)} is not a setting of flow/settings.tcl"
 
 
 def test_design_files_differ_only_by_clock():
