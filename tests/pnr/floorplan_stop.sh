@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 # Take the router command from the environment, as the value of the
 # router's variable in tools/pnr.mk, so that this script names no tool.
 router="${PNR_ROUTER:?set PNR_ROUTER to the router command that tools/pnr.mk names}"
-run_dir="${FP_STOP_RUN:-/var/cache/kpse/fp_stop}"
+run_dir="${FP_STOP_RUN:-build/kpse_tall/pnr/floorplan_stop}"
 netlist=build/kpse_tall/synth/kpse.v
 pins=flow/kpse_tall.pins
 log="$run_dir/1_floorplan.log"
