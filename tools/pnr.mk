@@ -118,3 +118,8 @@ check-slices: $(PNR_RUN)/8_detail.odb
 test-pnr-checks: $(PNR_RUN)/8_detail.odb
 	python3 -m pytest -q tests/pnr/test_layout_checks.py tests/pnr/test_place_checks.py tests/pnr/test_spare_checks.py \
 	  tests/pnr/test_base_layers.py tests/pnr/test_compare_def_nets.py tests/pnr/test_compare_lef.py
+
+# the floorplan stage stops on macros within a halo of each other
+.PHONY: test-floorplan-stop
+test-floorplan-stop: build/kpse_tall/synth/kpse.v
+	PNR_ROUTER=$(LAYPNR) FP_STOP_RUN=build/kpse_tall/pnr/floorplan_stop tests/pnr/floorplan_stop.sh
