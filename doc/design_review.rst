@@ -13,7 +13,10 @@ from the plan's writing; their fixes are covered by run ``final_8``. Rows
 G1 to G10 come from a review of the 1.2 GHz grade's plan (specification,
 Speed grades) against the grade's routed layout of run ``grade_2``, made
 apart from the plan's writing; their fixes are covered by runs ``grade_3``
-and ``final_9``. Every test and run named in the last column passed in
+and ``final_9``. Rows T1 to T8 come from a review of the tall derivative's
+plan (specification, Tall derivative) against its first layouts, made apart
+from the plan's writing; run ``tall_1`` covers them. Every test and run
+named in the last column passed in
 the first full pass (run records First full pass and Sign-off of the first
 full pass), the model tests and the unit testbenches included. Each
 planted fault in the last column undoes the fix of its serious row. The
@@ -352,3 +355,84 @@ Findings
      - Both sections and the interface name the 1.2 GHz grade where it
        differs.
      - Specification, Clocks and resets and Power grid; interface, Ports.
+   * - T1
+     - An accumulator region of given height took its top from the banks'
+       bottom edge, 0.24 um off the row grid on the tall outline (the 84 um
+       banks are 311.1 rows), and the slice stage stopped on a slot between
+       rows. The wide outline's region runs up from the core's second row
+       and never met the case.
+     - serious
+     - The region's top is snapped down to the row grid.
+     - Run ``tall_1``; own slice check, every register on its slot.
+   * - T2
+     - The plan ran the drain's output about 80 um west from the record
+       banks, but the placer put the drain beside the tree pins, so the read
+       data runs 106 to 125 um, ``tree_tready`` drives 27 loads (21.4 fF)
+       against 18 (13.7 fF), and its path is the worst at SS, +53.8 ps
+       against +66.7 ps in the 1.0 GHz grade.
+     - moderate
+     - None: the path meets with room. The plan now says where the drain
+       stands and what the path keeps. Moving the record banks or the tree
+       group closer was not tried.
+     - Sign-off setup at SS of run ``tall_1``.
+   * - T3
+     - The residual bus funnels into the band's south-east corner: the
+       ``beat_q`` registers lie in the band's first tier, 2.7 um tall, while
+       the pins climb 26.6 um up the east edge. The longest run is 58.6 um and
+       the bus takes 6.4 mm against 39.7 um and 1.8 mm in the 1.0 GHz grade,
+       the tightest gcell after repair lies there at 107% (104%), and the
+       first routes overflowed on 1,588 edges before the router's own
+       iterations cleared them (1,108).
+     - moderate
+     - None: no overflow is left after the first global route, and the
+       longest run costs about 27 ps (estimate) of about 500 ps left. Laying
+       the input registers in pin order at the east edge would need a new
+       slice rule; it was not tried and is listed.
+     - First global route and sign-off of run ``tall_1``.
+   * - T4
+     - The straps keep their offsets from the west edge, so the last VSS
+       strap stands 16.4 um from the east edge and no VDD strap crosses the
+       queue. Sign-off reads 1.51% on each rail (10.57 mV at the band's
+       south-east corner, 10.55 mV at the queue) against 1.38% and 1.29%.
+     - moderate
+     - None: the limit is 3%. An offset for the derivative's M9 straps was
+       not tried; the drop is stated beside the 1.0 GHz grade's.
+     - Sign-off drop of run ``tall_1``.
+   * - T5
+     - The plan said the scan pins stay clear of the channel and bank 1, but
+       15 of the 19 stand over them, and chains 3 to 6 end 111 to 197 um from
+       their pins against at most 140 um.
+     - minor
+     - The plan is corrected. The pins lie on the die's edge outside the
+       banks, and the chains shift at 10 ns with room.
+     - Own scan shift and shift-mode sign-off of run ``tall_1``.
+   * - T6
+     - The plan said the tree keeps its depth, but with the same settings
+       the tree builder made 1,159 ``clk`` buffers in 8 to 10 levels
+       against 774 in 8 to 9, and 8.21 mW of clock power at TT against
+       7.55 mW.
+     - moderate
+     - The plan states the tree that was built and its cost. Why the tall
+       outline splits the leaves was not traced; it is listed.
+     - Own clock report on ``16_hold`` and sign-off power of run ``tall_1``.
+   * - T7
+     - Several figures of the plan were wrong: the register port's pitch
+       (1.52 um), the lattice rows (15.06 um), the 1.0 GHz grade's die
+       (127.44 um tall, 25,545 um2), the farthest register from ``clk``
+       (223 and 251 um), the scan strips (1.6 times as tall), and the cost
+       and decision units, which cannot stand in the 2.4 um between the band
+       and the record banks. The locked limits' comment calls the areas the
+       same as the 1.0 GHz grade's; they are 23,932 and 25,427 um2 against
+       24,041 and 25,545 um2.
+     - minor
+     - The plan is corrected. The limits file is locked and its bound of
+       26,100 um2 holds, so its comment stays.
+     - Specification, Tall derivative.
+   * - T8
+     - The plan's targets left out the sign-off's record row, without which
+       the sign-off fails its record check, and the first sign-off ran before
+       the final reading and the own checks.
+     - moderate
+     - The derivative's figures are recorded like the grades', and the
+       final reading and own checks run after its sign-off.
+     - Sign-off of run ``tall_1`` with ``--record``; own checks.

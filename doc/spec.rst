@@ -923,7 +923,7 @@ over height of 1:1.6, snapped to whole rows and to eight sites.
      - 1.601
    * - Die (2.16 um margins, the bottom one rounded so that the core's top
        falls on the 2.16 um grid)
-     - 200.448 x 125.280 um, 25,112 um2
+     - 200.448 x 127.440 um, 25,545 um2
      - 126.576 x 200.880 um, 25,427 um2 (limit 26,100)
    * - Keep-out, a fifth of the short side
      - 24.30 um square
@@ -946,7 +946,7 @@ of the north edge, and no pin stands beside it.
    * - West (195.8 um)
      - 0.00 to 0.34, 0.36 to 0.40, 0.42 to 1.00
      - 43 register port, ``clk`` and ``rst_n``, 91 source
-     - 1.59, 3.8 and 1.22 um, on M4
+     - 1.52, 3.84 and 1.22 um, on M4
    * - East, below the keep-out (171.5 um)
      - 0.00 to 0.16
      - 195 residual
@@ -977,8 +977,8 @@ along the south to the records and the south edge.
   grade, at the same offset from the west edge (30.24 um) and across the
   same 20.3 um channel, bank 0 mirrored with its pins east and bank 1 with
   its pins west; the channel holds their read and write registers. Bank 1
-  ends 13.8 um west of the keep-out, so the scan pins above it and the
-  channel stay clear.
+  ends 13.8 um west of the keep-out. The scan pins stand above the
+  channel and bank 1, at the die's edge.
 - The accumulator array keeps its 1.0 GHz size, 86.4 um by 35.64 um, in
   the rows just under the banks' halo; it starts 3.24 um from the west edge
   rather than 6.48 um, to clear the record banks' halo.
@@ -994,10 +994,16 @@ along the south to the records and the south edge.
 - The record banks stand side by side against the east edge, above the
   band's east end (34.56 um from the south edge, as in the 1.0 GHz grade,
   and 2.16 um from the east edge), east of the accumulator array, with
-  their pins west towards the decision and drain units. The cost and
-  decision units lie between the band's end and the banks.
-- The tree pins take the south edge west of the band, so the drain unit's
-  output runs west under the centre, about 80 um from the record banks.
+  their pins west towards the decision and drain units. The 2.4 um
+  between the band and the banks' halo holds no unit: the cost and
+  decision units stand west of the banks (in run ``tall_1`` their cells'
+  medians lie at 58, 54 um and 70, 62 um).
+- The tree pins take the south edge west of the band. The placer puts the
+  drain unit beside them (median 12, 22 um), so the record banks' read data
+  runs 106 to 125 um west, and ``tree_tready`` fans out over the drain's
+  registers there. Its path is the derivative's worst setup path at SS
+  (+53.8 ps at sign-off against +66.7 ps in the 1.0 GHz grade, run
+  ``tall_1``).
 
 A macro that reaches past the core, into the keep-out or within a halo of
 another macro stops the floorplan stage.
@@ -1007,20 +1013,27 @@ Slices, spares, grid and clock
 
 The slice script finds the same registers by name and lays the same columns
 in the derivative's regions; a third number of the accumulator region gives
-its height under the banks, and the SATD band's first column is a setting
+its height under the banks, with its top snapped down to the row grid (the
+banks' 84 um is not a whole number of rows), and the SATD band's first
+column is a setting
 (west in both grades, east in the derivative). After detailed placement no
 scripted register may lie more than one row or two sites from its slot.
 The spare stage draws its checkerboard over the new core (eight columns of
-15.28 um and thirteen rows of 15.04 um) and adds clusters until every
+15.28 um and thirteen rows of 15.06 um) and adds clusters until every
 placeable point lies within 19 um of a whole cluster, with the 1.0 GHz
 grade's reach limits (20 um for logic, 40 um for the flip-flop and the clock
 gate). The grid keeps its pitches and offsets, counted from the new die;
 its M1 to M7 shapes stop at the keep-out's edge. The main clock enters on
 the west edge at 0.36 to 0.40 of its length, about 75 um from the south
-edge; the farthest register corner lies about 240 um away along x and y
-against 256 um in the 1.0 GHz grade, so the tree keeps about the same
-depth. The scan chains take vertical strips of about 15 um from west to
-east and return to the north edge, each twice the 1.0 GHz strip's height.
+edge, and the farthest register lies about 223 um away along x and y
+against about 251 um in the 1.0 GHz grade. With the same settings the tree
+builder still draws a larger tree on the tall outline (run ``tall_1``):
+1,159 buffers of ``clk`` in 8 to 10 levels against 774 in 8 to 9, about
+410 nets with only 6 to 15 loads against about 130, and 8.21 mW of clock
+power at TT against 7.55 mW, at a lower mean arrival. The scan chains take
+vertical strips of about 15 um from west to east and return to the north
+edge, each 1.6 times the 1.0 GHz strip's height; chains 3 to 6 end 111 to
+197 um from their pins, where the 1.0 GHz grade's end at most 140 um away.
 
 Targets
 ~~~~~~~
@@ -1034,7 +1047,8 @@ ends; no overflow on the first global route; a static drop of at most 3%
 on each rail with the SRAMs at 2 mW; the scan chains shifted through; the
 slices within one row and two sites of their slots; the spares within their
 reach; the port registers within 30 ps of the mean clock arrival; and
-6,960 cycles for the workload's CTUs. Its power at TT, hold buffers by
+6,960 cycles for the workload's CTUs. Its figures are recorded in the
+sign-off's run table like the grades'. Its power at TT, hold buffers by
 class, clock skew and mean arrival, scan wire length, cells and area, the
 tightest gcells and the worst paths are stated beside the 1.0 GHz grade's
 in the integration notes.
