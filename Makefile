@@ -124,3 +124,7 @@ compare-grade-lef:
 # the 1.2 GHz grade's picture in the documents
 doc/layout_1200.png: build/kpse_1200/pnr/main/layout.png
 	cp $< $@
+
+# the tall derivative's picture in the documents
+doc/layout_tall.png: build/kpse_tall/pnr/main/layout.png
+	cp $< $@

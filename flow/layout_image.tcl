@@ -30,7 +30,8 @@ set left [expr {[dbu_to_um [$die xMin]] - $margin}]
 set bottom [expr {[dbu_to_um [$die yMin]] - $margin}]
 set right [expr {[dbu_to_um [$die xMax]] + $margin}]
 set top [expr {[dbu_to_um [$die yMax]] + $margin}]
-set width 1000
+# keep the long side at 1000 pixels
+set width [expr {int(1000 * min(1.0, ($right - $left) / ($top - $bottom)))}]
 save_image -width $width -area [list $left $bottom $right $top] {*}$options $image
 
 # list the spare cells' centres in pixels, to be marked on the picture
