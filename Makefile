@@ -77,8 +77,13 @@ lock-configs:
 	  signoff run signoff/$$config.toml --only lock --out $(BUILD)/signoff/lock_$$config || exit 1; \
 	done
 
+# the tall derivative's placement and its checks, in its own build folder
+.PHONY: ci-tall
+ci-tall:
+	$(MAKE) --no-print-directory GRADE=kpse_tall place check-floorplan check-slices test-pnr-checks
+
 # continuous integration, as the README names it
-ci: test-model test-grades lock-configs bench-mutants place check-place check-floorplan check-slices check-vt check-scan test-pnr-checks equivalence-place early-place
+ci: test-model test-grades lock-configs bench-mutants place check-place check-floorplan check-slices check-vt check-scan test-pnr-checks equivalence-place early-place ci-tall
 
 # full sign-off of the routed design, then the project's own checks
 SIGNOFF_OWN = scan-shift reset-xcheck check-vt check-keepout check-floorplan check-slices check-spares
