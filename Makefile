@@ -77,10 +77,15 @@ lock-configs:
 	  signoff run signoff/$$config.toml --only lock --out $(BUILD)/signoff/lock_$$config || exit 1; \
 	done
 
-# the tall derivative's placement and its checks, in its own build folder
+# The tall derivative's placement and its checks, in its own build folder.
+# The layout variables that this make exports are dropped first, since the
+# configuration's own defaults would not override them.
+LAYOUT_EXPORTS = PNR_GRADE_SETTINGS PNR_PIN_FILE PNR_RUN PNR_NETLIST PNR_SDC_LAYOUT PNR_SDC_FUNC PNR_HOOKS \
+  PNR_FINAL PNR_VIEWS PNR_SDC_VIEWS
 .PHONY: ci-tall
 ci-tall:
-	$(MAKE) --no-print-directory GRADE=kpse_tall place check-floorplan check-slices test-pnr-checks
+	env $(addprefix -u ,$(LAYOUT_EXPORTS)) $(MAKE) --no-print-directory GRADE=kpse_tall \
+	  place check-floorplan check-slices test-pnr-checks
 
 # continuous integration, as the README names it
 ci: test-model test-grades lock-configs bench-mutants place check-place check-floorplan check-slices check-vt check-scan test-pnr-checks equivalence-place early-place ci-tall
