@@ -8,6 +8,40 @@ database of the stage before it and saves its own, with a DEF beside it. The
 settings of every stage stand in ``flow/settings.tcl``. The make targets, and
 the router that runs them, are described under ``tools/``.
 
+A configuration other than the 1.0 GHz grade reads a settings file of its
+own after ``flow/settings.tcl`` (``flow/grade_kpse_1200.tcl``,
+``flow/grade_kpse_tall.tcl``), which ``GRADE`` names, and the project's
+checks read it too. The tall derivative (*Kolkwitzia-PSE specification*,
+section Tall derivative) has its own outline, pin order
+(``flow/kpse_tall.pins``) and macro and slice places in that file. Where
+its floorplan needs another rule, the rule is a setting of the common
+stage, left off in the grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Grades
+     - Tall derivative
+   * - ``core_aspect``, ``core_size``
+     - 1.6, the outline of release 1.0
+     - 0.625, sized from the netlist; the floorplan check holds height over
+       width to 1.6
+   * - ``queue_x_fraction``
+     - empty: halfway between the statistics and record banks
+     - 0.85 of the core width
+   * - ``accum_region``
+     - two numbers: from the core's second row up to the banks' halo
+     - three: 35.64 um of rows under the banks' halo, the top on the row
+       grid
+   * - ``satd_first_column``
+     - ``west``
+     - ``east``, beside the residual pins
+
+The floorplan stage stops when settings put a macro past the core, into
+the keep-out or within a halo of another macro (``make GRADE=kpse_tall
+test-floorplan-stop`` shows it stop).
+
 .. image:: layout.png
 
 Running the flow

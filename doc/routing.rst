@@ -33,7 +33,9 @@ Running the flow
 ----------------
 
 ``GRADE=kpse_1200`` on any make command below builds the 1.2 GHz grade in
-``build/kpse_1200`` instead (specification, Speed grades).
+``build/kpse_1200`` instead (specification, Speed grades), and
+``GRADE=kpse_tall`` the tall derivative in ``build/kpse_tall``
+(specification, Tall derivative).
 
 ``make route`` runs every stage that is out of date, from the floorplan on,
 and copies the final DEF and database to ``build/pnr``, where sign-off reads
