@@ -59,3 +59,33 @@ kpse_1200,setup_slack_ns,0.008733
 kpse_1200,synth_cells,54318
 kpse_1200,timed_endpoints,79106
 kpse_1200,wire_length_um,432728
+kpse_tall,bench_ctu_blocks_0,1744
+kpse_tall,bench_ctu_blocks_1,1736
+kpse_tall,bench_ctu_blocks_2,1744
+kpse_tall,bench_ctu_blocks_3,1744
+kpse_tall,bench_ctu_blocks_4,1736
+kpse_tall,bench_ctu_blocks_5,1744
+kpse_tall,bench_ctu_blocks_6,1736
+kpse_tall,bench_ctu_blocks_7,1736
+kpse_tall,bench_ctu_cycles,6960
+kpse_tall,bench_cut_late,0
+kpse_tall,bench_cut_timed,1
+kpse_tall,bench_min_steady_blocks,1736
+kpse_tall,bench_sched_ctu_cycles,7030
+kpse_tall,bench_sched_cycles,6638
+kpse_tall,bench_sched_span,7858
+kpse_tall,bench_steady_from_ns,23591
+kpse_tall,bench_steady_to_ns,58391
+kpse_tall,cell_area_um2,10691.8
+kpse_tall,core_area_um2,23931.6
+kpse_tall,die_area_um2,25426.6
+kpse_tall,excepted_endpoints,808
+kpse_tall,exceptions,9
+kpse_tall,hold_slack_ns,0.00442
+kpse_tall,max_delays_ns,16
+kpse_tall,period_ns,1
+kpse_tall,power_mw,57.7599
+kpse_tall,setup_slack_ns,0.053779
+kpse_tall,synth_cells,54052
+kpse_tall,timed_endpoints,79106
+kpse_tall,wire_length_um,454330
