@@ -20,7 +20,9 @@ project's own checks passed too. This layout differs from release 1.2's
 final reading uses OpenROAD's extraction of the final DEF. The figures of
 the 1.2 GHz grade come from run ``grade_3``, on which the sign-off passed in
 the same way and the project's own checks passed too. Each figure table
-names its run.
+names its run. A third build, the tall derivative ``kpse_tall``, is the
+1.0 GHz grade laid out for a tall slot. It does not fit the grades' slot,
+and section Tall derivative gives its figures, from run ``tall_1``.
 
 Hand-off views
 --------------
@@ -28,8 +30,10 @@ Hand-off views
 ``make gds views`` builds the 1.0 GHz grade's layout and the views of the
 routed block from the committed files. ``make gds views GRADE=kpse_1200``
 does the same for the 1.2 GHz grade and writes the same files under
-``build/kpse_1200/pnr``. The views described here were written on the
-layouts of runs ``final_9`` and ``grade_3``.
+``build/kpse_1200/pnr``, and ``make gds views GRADE=kpse_tall`` for the tall
+derivative under ``build/kpse_tall/pnr`` (section Tall derivative). The
+views described here were written on the layouts of runs ``final_9`` and
+``grade_3``.
 
 .. list-table::
    :header-rows: 1
@@ -60,11 +64,20 @@ layouts of runs ``final_9`` and ``grade_3``.
        orientation, cluster and free flag of each spare cell (``make
        spare-map``, part of ``make views``), for the changes that section
        Metal-only ECO describes
+   * - ``build/pnr/views/kpse.pins``, ``kpse_pins.tsv``
+     - Pin order of the build, and the pin table of the final layout with
+       the direction, edge, layer and place of each signal pin (``make
+       pin-table``, part of ``make views``)
 
-Both grades' files carry the same names. Both abstracts name the macro
-``kpse``, and both grades' models name the cell ``kpse`` in the libraries
+The views of runs ``final_9`` and ``grade_3`` were written before the pin
+order and the pin table joined the views, and they hold neither. For these
+two layouts the pin order is ``flow/kpse.pins``, and section Pins gives the
+pins' places.
+
+Every build's files carry the same names. Every abstract names the macro
+``kpse``, and every build's models name the cell ``kpse`` in the libraries
 ``kpse_slow`` and ``kpse_fast``, so the chip must read the views of one
-grade only.
+build only.
 
 Each timing model was written in a session that loaded its corner alone,
 because with both corners loaded the fast model took the slow clock-to-output
@@ -377,6 +390,379 @@ bring-up order of section Resets applies as it stands. The four cycles for which
 be held take 3.3 ns at 833 ps. The crossings into ``clk`` are bounded to one
 period of ``clk``, which is 833 ps in the 1.2 GHz grade.
 
+Tall derivative
+---------------
+
+``kpse_tall`` is the 1.0 GHz grade laid out for a slot that is taller than
+it is wide. Its netlist, clocks, port budgets, SRAMs and spare plan are the
+1.0 GHz grade's, and its outline, pin order, macro places and supply straps
+are its own (*Kolkwitzia-PSE specification*, section Tall derivative). The
+derivative does not fit the grades' slot. Its die is 126.576 um wide and
+200.88 um tall, for a slot about 1:1.6 tall, and it is 0.432 um taller than
+the grades' slot turned on its side. Its request, residual and tree pins
+also lie on other edges.
+
+The figures of the derivative come from run ``tall_1``, built from the
+scripts of commit 02fb022 and earlier, and those of the 1.0 GHz grade from
+run ``final_9``.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+Figures in um, with the origin at the south-west corner of the die. The
+keep-out is again a square at the north-east corner of the core, a fifth of
+the core's short side, which is now its width. The LEF opens it out to the
+north and east edges of the die, as in the grades (section Outline and
+keep-out).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0 GHz, run ``final_9``
+     - ``kpse_tall``, run ``tall_1``
+   * - Die (LEF size)
+     - 200.448 x 127.44, 25,545 um2
+     - 126.576 x 200.88, 25,427 um2
+   * - Core
+     - 196.128 x 122.58, from (2.16, 2.70)
+     - 122.256 x 195.75, from (2.16, 2.97), 1.601 times as tall as wide
+   * - Keep-out, blockages
+     - (173.988, 100.98) to (198.288, 125.28)
+     - (100.116, 174.42) to (124.416, 198.72)
+   * - Keep-out, open in the LEF
+     - (173.988, 100.98) to (200.448, 127.44)
+     - (100.116, 174.42) to (126.576, 200.88)
+   * - Utilization at the floorplan, on the final layout
+     - 53.23% of 24,041 um2, 60.4%
+     - 53.44% of 23,932 um2, 61.0%
+   * - Supply pins, M9 straps 1.6 um wide and 21.6 um apart
+     - 9 ``VDD`` and 9 ``VSS``, y from 2.691 to 125.289
+     - 6 ``VDD`` (x from 10.0 to 119.6) and 5 ``VSS`` (x from 20.8 to
+       108.8), y from 2.961 to 198.729
+
+The pin order is ``flow/kpse_tall.pins`` and follows the rules of section
+Pins. The table gives the pins of run ``tall_1`` as its pin table
+(``kpse_pins.tsv``) lists them. The span runs from the first pin's centre to
+the last one's along the edge, counted from the south on the west and east
+edges and from the west on the south and north edges, and the pitch is the
+mean over the group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge, share
+     - Span (um)
+     - Pins
+     - Layer
+     - Pitch (um)
+     - Edge in the grades
+   * - Register port, ``reg_clk`` and ``reg_rst_n``
+     - West, 0.00 to 0.34
+     - 5.724 to 69.420
+     - 43
+     - M4
+     - 1.52
+     - West
+   * - ``clk``, ``rst_n``
+     - West, 0.36 to 0.40
+     - 75.900 to 79.740
+     - 2
+     - M4
+     - 3.84
+     - West
+   * - Source stream
+     - West, 0.42 to 1.00
+     - 86.124 to 196.092
+     - 91
+     - M4
+     - 1.22
+     - West
+   * - Residual link
+     - East below the keep-out, 0.00 to 0.16
+     - 5.052 to 31.692
+     - 195
+     - M4
+     - 0.137
+     - South
+   * - Prediction requests
+     - East below the keep-out, 0.52 to 0.80
+     - 92.748 to 138.252
+     - 34
+     - M4
+     - 1.38
+     - South
+   * - Tree stream
+     - South, 0.00 to 0.30
+     - 4.428 to 39.372
+     - 67
+     - M5
+     - 0.53
+     - East
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - North west of the keep-out, 0.56 to 0.96
+     - 57.756 to 93.372
+     - 19
+     - M5
+     - 1.98
+     - North
+
+Place the source and the register host to the west, the prediction engine
+to the east, beside the request and residual pins, and the consumer of the
+tree to the south.
+
+Building and views
+~~~~~~~~~~~~~~~~~~
+
+``make signoff GRADE=kpse_tall`` builds the layout and its GDS in
+``build/kpse_tall``, signs it off and runs the flow's final reading and the
+project's own checks. ``make views GRADE=kpse_tall`` writes the views of
+section Hand-off views under ``build/kpse_tall/pnr/views``, with the same
+file names, and ``make views-check GRADE=kpse_tall`` and ``make leakage
+GRADE=kpse_tall`` work as they do for the grades. The abstract, the models
+and the netlist name the block ``kpse`` as the grades' do. The views hold the
+derivative's pin order (``kpse.pins``) and pin table (``kpse_pins.tsv``).
+
+The spare stage draws its lattice over the derivative's core, so the spare
+map of run ``tall_1`` lists 1,252 spares in 63 clusters, of which 19 hold a
+second set of logic and 41 a clock gate, against 1,301 spares in 68
+clusters in the grades. The spare check passed on it. The functions and
+cells are those of section Metal-only ECO, with 164 inverters, 82 spares of
+each other logic function, 63 flip-flops and 41 clock gates. The grades'
+comparison of abstracts (``make compare-grade-lef``) does not apply, since
+the outline differs.
+
+The views check passed on the views of run ``tall_1``. The abstract's 451
+pins match the pin order. The block lies on the parent's site grid, no
+parent cell or supply shape enters the keep-out, and V9 cuts reach all six
+``VDD`` and all five ``VSS`` pins. The models agree with the flat timing
+within the 5 ps tolerance at SS and FF. The largest difference, 4.0 ps, is
+on the earliest output time of ``scan_out[8]`` at SS (model 338.5 ps, flat
+342.6 ps), and ``scan_in[8]`` follows with 3.9 ps on setup at SS. The
+setup of ``tree_tready`` at SS is 174.0 ps in the model and 173.7 ps flat,
+so the 30 ps that the check allows there was not needed.
+
+Port figures
+~~~~~~~~~~~~
+
+Worst figure of each port group through the derivative's models, as the
+views check of run ``tall_1`` read them at its parent, beside the 1.0 GHz
+grade's of run ``final_9`` (ps). The figures count as in section Port
+figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Figure
+     - SS, 1.0 GHz
+     - SS, ``kpse_tall``
+     - FF, 1.0 GHz
+     - FF, ``kpse_tall``
+   * - ``src_``
+     - setup / hold
+     - -83.1 / 198.5
+     - -73.3 / 185.5
+     - -75.3 / 136.5
+     - -67.2 / 126.0
+   * - ``src_``
+     - latest / earliest output
+     - 456.9 / 389.5
+     - 444.1 / 377.7
+     - 259.2 / 223.1
+     - 251.4 / 217.3
+   * - ``req_``
+     - setup / hold
+     - 80.0 / 185.9
+     - 133.3 / 181.6
+     - 24.5 / 120.7
+     - 36.9 / 122.5
+   * - ``req_``
+     - latest / earliest output
+     - 640.9 / 379.2
+     - 489.4 / 334.8
+     - 348.9 / 220.2
+     - 271.7 / 196.1
+   * - ``res_``
+     - setup / hold
+     - 21.7 / 213.1
+     - 76.0 / 185.1
+     - -13.8 / 137.8
+     - 9.7 / 126.4
+   * - ``res_``
+     - latest / earliest output
+     - 471.9 / 402.2
+     - 414.3 / 349.2
+     - 265.4 / 229.4
+     - 240.1 / 206.4
+   * - ``tree_``
+     - setup / hold
+     - 142.3 / 175.9
+     - 174.0 / 186.2
+     - 53.2 / 118.6
+     - 64.2 / 125.9
+   * - ``tree_``
+     - latest / earliest output
+     - 489.9 / 345.0
+     - 455.9 / 335.4
+     - 275.9 / 203.7
+     - 259.4 / 197.8
+   * - ``reg_``
+     - setup / hold
+     - 26.1 / 48.5
+     - 33.9 / 45.2
+     - 5.1 / 37.4
+     - 7.0 / 36.8
+   * - ``reg_``
+     - latest / earliest output
+     - 236.2 / 179.5
+     - 236.1 / 175.3
+     - 127.0 / 100.2
+     - 128.4 / 99.0
+   * - ``scan_``
+     - setup / hold
+     - 89.7 / 200.2
+     - 23.9 / 219.8
+     - 34.1 / 134.3
+     - 15.7 / 131.3
+   * - ``scan_``
+     - latest / earliest output
+     - 509.5 / 330.4
+     - 537.6 / 338.5
+     - 291.6 / 185.3
+     - 309.5 / 190.5
+
+Time the derivative with its own models. At SS its request and residual
+inputs need about 54 ps more setup than the 1.0 GHz grade's and its tree
+inputs 31.7 ps more, and its request outputs settle 151.5 ps earlier. The
+hold figures contain the clock insertion, which is 18.2 ps lower at SS in
+the derivative, and the source and residual groups need 10.5 to 28.0 ps
+less hold. The tree group needs 10.3 ps more at SS and 7.3 ps more at FF,
+and the scan group 19.6 ps more at SS, so check hold at the parent with the
+derivative's models.
+
+Results
+~~~~~~~
+
+Sign-off figures unless stated. The derivative's come from its sign-off
+that wrote its row of the run table (``--record``). The first full sign-off
+of the same layout gave the same figures and failed only on that missing
+row. Power and drop are those of the workload's steady state at TT, from
+23,591 to 58,391 ns in both runs. The leakage is that of ``make leakage``,
+the hold buffers those of the own hold report, and the clock figures those
+of the own clock report on the final layout stage, except where the
+sign-off is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz, run ``final_9``
+     - ``kpse_tall``, run ``tall_1``
+   * - Sign-off
+     - SIGNOFF PASS, 29 checks, faults 10 of 10
+     - SIGNOFF PASS, 29 checks, faults 10 of 10
+   * - Setup slack at SS
+     - +63.8 ps
+     - +53.8 ps, from ``tree_tready``
+   * - Hold slack at SS, FF
+     - +21.2 ps, +5.0 ps
+     - +12.0 ps, +4.4 ps
+   * - Flow's final reading, setup at SS, hold at SS and FF
+     - +64.4 ps, +21.1 ps, +5.0 ps
+     - +53.4 ps, +11.5 ps, +4.4 ps
+   * - Power at TT
+     - 56.88 mW, of which the SRAMs 26.79 mW, the clock 7.55 mW and leakage
+       0.70 mW
+     - 57.76 mW, of which the SRAMs 26.79 mW, the clock 8.21 mW and leakage
+       0.70 mW
+   * - Static drop, ``VSS`` and ``VDD``
+     - 1.38% (9.67 mV), 1.29% (9.06 mV)
+     - 1.51% (10.57 mV), 1.51% (10.55 mV)
+   * - Leakage at TT, all and standard cells
+     - 0.697 mW, 0.052 mW
+     - 0.697 mW, 0.052 mW
+   * - Leakage at SS, all and standard cells
+     - 1.161 mW, 0.516 mW
+     - 1.163 mW, 0.519 mW
+   * - Hold buffers, all (port, scan, functional)
+     - 201 (187, 8, 6)
+     - 182 (152, 16, 14)
+   * - ``clk`` buffers from the tree builder
+     - 774
+     - 1,159
+   * - ``clk`` skew and mean arrival at the registers, SS
+     - 21.0 ps, 296.6 ps
+     - 21.0 ps, 277.8 ps
+   * - ``clk`` skew and mean arrival at the registers, FF
+     - 13.3 ps, 174.9 ps
+     - 16.5 ps, 164.4 ps
+   * - ``clk`` skew and mean arrival at SS and FF, sign-off
+     - 20.7 ps, 297.0 ps and 175.9 ps
+     - 22.2 ps, 278.8 ps and 165.4 ps
+   * - Farthest port register from the mean, ``clk`` at SS and FF
+     - 10.1 ps, 7.3 ps
+     - 7.9 ps, 8.7 ps
+   * - Farthest port register from the mean, ``reg_clk`` at SS and FF
+     - 1.0 ps, 0.7 ps
+     - 0.9 ps, 0.8 ps
+   * - Cells placed, standard-cell area
+     - 61,151, 10,629.2 um2
+     - 62,066, 10,691.8 um2
+   * - Spare reach, worst point for logic, flip-flop and clock gate
+     - 17.8 um, 17.6 um, 32.3 um
+     - 18.5 um, 17.5 um, 32.3 um
+   * - Scan chain wire, all nine chains (longest chain)
+     - about 32,900 um (5,493 um)
+     - about 33,400 um (5,747 um)
+
+The sign-off read the workload at 6,960 cycles a CTU in both runs. The nine
+scan chains of the derivative hold 1,930 to 1,932 flip-flops on ``clk``
+(chains 0, 4 and 7 non-inverting, the others inverting) and 218 on
+``reg_clk``, and all of them shifted through in the own scan check. Take the
+chains from the derivative's own netlist. The derivative's SRAM clock pins
+lie 45.3 to 61.4 ps ahead of the register mean at SS and 28.7 to 38.2 ps at
+FF.
+
+What differs for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The review of the derivative's plan against the layout of run ``tall_1``
+found nothing that misses a target (*Design review*, rows T1 to T8). Four of
+its findings change what the chip sees.
+
+With the grades' settings the tree builder made a larger ``clk`` tree on
+the tall outline, 1,159 buffers in up to 10 levels against 774 in up to 9.
+It costs 0.66 mW more clock power at TT (8.21 mW against 7.55 mW), but the
+mean arrival at the registers is lower, 278.8 ps at SS and 165.4 ps at FF
+against 297.0 ps and 175.9 ps. Balance the chip's ``clk`` on the
+derivative's own insertion (*Design review*, row T6).
+
+The M9 straps keep the grades' offsets from the west edge, so the derivative
+has six ``VDD`` and five ``VSS`` straps, and the last ``VSS`` strap ends
+17.8 um short of the east edge. The static drop is 1.51% on each rail,
+against 1.38% and 1.29%. The worst ``VSS`` point lies at the SATD band's
+south-east corner, at (123.7, 5.1) um, and the worst ``VDD`` point at the
+register file, at (110.0, 117.7) um. This leaves 1.49% (10.4 mV) of the 3%
+for the chip's grid on each rail, against 1.62% and 1.71% in the 1.0 GHz
+grade. Connect all eleven straps and give ``VSS`` a good connection near the
+south-east corner (*Design review*, row T4).
+
+The worst setup path starts at ``tree_tready``, which fans out to 27
+registers of the drain unit, placed beside the tree pins. It has +53.8 ps
+at SS, against +66.7 ps for the same path in the 1.0 GHz grade, and at the
+pin the tree group needs 174.0 ps of setup at SS against 142.3 ps (*Design
+review*, row T2). Drive ``tree_tready`` from a register close to the south edge.
+
+The 195 residual pins stand on M4 along 26.6 um of the east edge, 0.137 um
+apart on average (two or three M4 tracks, 0.096 or 0.144 um), where the
+grades put them on M5 at 0.138 um. Inside the block the bus funnels into the
+first tier of the SATD band, takes 6.4 mm of wire against 1.8 mm, and
+raises the tightest gcell after repair to 107% against 104% (*Design
+review*, row T3). The chip's wires must reach these pins on M4 from the
+east at that density.
+
 Outline and keep-out
 --------------------
 
@@ -394,6 +780,7 @@ keep-out too, because the block's supply mesh passes over it.
 
 Figures of run ``final_9``, in um, with the origin at the south-west corner
 of the die. The outline, core and keep-out of run ``grade_3`` are the same.
+The tall derivative has its own (section Tall derivative).
 
 .. list-table::
    :header-rows: 1
@@ -422,7 +809,9 @@ of the die. The outline, core and keep-out of run ``grade_3`` are the same.
 Pins
 ----
 
-The order of the signal pins is fixed by ``flow/kpse.pins``. Each group is
+The order of the signal pins is fixed by ``flow/kpse.pins`` in both grades.
+The tall derivative's, from ``flow/kpse_tall.pins``, puts the request,
+residual and tree pins on other edges (section Tall derivative). Each group is
 spread evenly over its share of the edge's free length, the part outside the
 keep-out. West and east edges count from south to north, south and north
 edges from west to east, and buses run from bit 0 upwards. Pins on the west
@@ -483,7 +872,8 @@ Supplies
 The block has one supply, ``VDD``, and ground, ``VSS``, with no power
 switches. Its grid runs from M1 and M2 rails through M5, M6 and M7 straps to
 an M8 and M9 mesh, and the M9 straps of the mesh are the pins. Both grades
-have the same grid and pins.
+have the same grid and pins. The tall derivative keeps the grid's pitches
+but has six ``VDD`` and five ``VSS`` straps (section Tall derivative).
 
 .. list-table::
    :header-rows: 1
