@@ -71,3 +71,6 @@ hooks_1,2026-12-21,3a24947,final (1.0 GHz),5,61146,10628.9,58.4,0.0,3.4,0,0,"1.0
 final_9,2026-12-21,fb36630,sign-off (1.0 GHz),5,61151,10629.2,63.8,0.0,5.0,0,0,"SIGNOFF PASS kpse, 29 checks, faults 10 of 10, own checks passed; flow's final reading on OpenROAD's extraction +64.4/+5.0 ps; 201 hold buffers; 56.88 mW at TT; drop 1.38% (release_1_3.rst)"
 grade_3,2026-12-21,fb36630,sign-off (1.2 GHz),5,61837,10679.1,8.7,0.0,3.9,0,0,"SIGNOFF PASS kpse_1200 with its locked limits (833 ps, SRAMs at 2.4 mW), 29 checks, faults 10 of 10, own checks passed; SLVT 3.6%; 348 hold buffers; 67.33 mW at TT; drop 1.67%; abstract equal to the 1.0 GHz grade's (release_1_3.rst)"
 release_1_3,2026-12-21,cbad80f,sign-off (release),5,61151,10629.2,63.8,0.0,5.0,0,0,"clean checkout of cbad80f: make signoff --release for kpse and for GRADE=kpse_1200 (61,837 cells, +8.7/+3.9 ps); both final DEFs identical to final_9 and grade_3; SIGNOFF PASS each, 30 checks with the lock, record 32 of 32, faults 10 of 10; own checks passed (release_1_3.rst)"
+tall_1,2026-12-21,603633a,sign-off (tall derivative),5,62066,10691.8,53.8,0.0,4.4,0,0,"derivative kpse_tall, height over width 1.601, die 25,427 um2; a first start with the files before 603633a stopped at the slice stage on a region top off the row grid; SIGNOFF PASS kpse_tall with --record, 29 checks, faults 10 of 10, own checks passed; final reading +53.4/+4.4 ps; 182 hold buffers; 57.76 mW at TT; drop 1.51%; tightest gcell 107% (release_1_4.rst)"
+rebuild_13,2026-12-21,603633a,final (1.0 and 1.2 GHz),5,61151,10629.2,,,,0,0,"both grades of release 1.3 rebuilt from empty build folders with the common scripts changed for the derivative: final DEFs identical byte for byte to final_9 and grade_3; not signed off again beyond release_1_4 (release_1_4.rst)"
+release_1_4,2026-12-21,60c251e,sign-off (release),5,62066,10691.8,53.8,0.0,4.4,0,0,"three clean checkouts of 60c251e: make signoff --release for kpse, GRADE=kpse_1200 and GRADE=kpse_tall; 1.0 and 1.2 GHz final DEFs identical to final_9 and grade_3; SIGNOFF PASS each, 30 checks with the lock, record 32 of 32, faults 10 of 10; own checks passed; derivative's correlation within 0.3 ps; figures are the derivative's (release_1_4.rst)"
