@@ -1,6 +1,127 @@
 Kolkwitzia-PSE releases
 =======================
 
+Release 1.4
+-----------
+
+Release 1.4 adds a derivative of the 1.0 GHz grade, ``kpse_tall``, for a
+slot that is taller than it is wide: the same RTL, netlist, clocks, port
+budgets, SRAMs and spare plan, laid out in an outline of height over width
+1.6, with the request and residual pins on the east edge below the
+keep-out, the source stream, register port, ``clk`` and ``rst_n`` on the
+west edge, the tree output on the south edge and the scan pins on the north
+edge (*Kolkwitzia-PSE specification*, section Tall derivative). Its layout
+is run ``tall_1``, built with the files of commit 603633a; ``make signoff
+GRADE=kpse_tall SIGNOFF_FLAGS="--record -j 8"`` gave SIGNOFF PASS with its
+locked limits and the project's own checks, and the figures are recorded at
+commit 7b2574e. The two grades of release 1.3 stay the product: their
+layouts, rebuilt with the changed common scripts, came out byte for byte as
+in ``final_9`` and ``grade_3``, so they were not signed off again beyond the
+release runs. No RTL and no locked limit changed; the derivative's limits
+were added to the lock.
+
+Release 1.4 is released from commit 60c251e: in three clean checkouts of
+it with empty build folders, ``make signoff SIGNOFF_FLAGS="--release -j
+7"``, the same with ``GRADE=kpse_1200`` (at ``-j 6``) and with ``GRADE=kpse_tall`` each
+gave SIGNOFF PASS with the release bars (30 checks with the lock, record 32
+of 32 within 2%, faults 10 of 10) and the project's own checks, the two
+grades' final DEFs again identical byte for byte to ``final_9`` and
+``grade_3``; ``make correlate`` on the derivative put the flow's final
+reading within 0.3 ps of sign-off's over the 100 worst ends, and ``make
+views views-check`` passed on its views (run record *Release 1.4: the tall
+derivative*, section Release runs). Releases 1.3 to 1.0 stay buildable from
+their own commits, as the README says.
+
+What changed
+~~~~~~~~~~~~
+
+- ``GRADE=kpse_tall`` selects the derivative, with its own build folder
+  (``build/kpse_tall``), its sign-off configuration
+  (``signoff/kpse_tall.toml``, which differs from ``signoff/kpse.toml`` only
+  in its limits file), its layout settings (``flow/grade_kpse_tall.tcl``)
+  and its pin order (``flow/kpse_tall.pins``). The netlist and constraints
+  are the 1.0 GHz grade's.
+- The stage scripts stay common to every build. Three floorplan rules are
+  new, each a named branch that the derivative's settings switch on: the
+  queue register file placed by a share of the core width, an accumulator
+  region of given height under the statistics banks (its top snapped to
+  the row grid), and an SATD band whose first column stands at its east
+  end, under the residual pins. The floorplan stage now stops on
+  overlapping macros or halos, and the layout checks read the
+  configuration's settings and pin order, holding a tall outline's aspect
+  as height over width.
+- The hand-off views add the pin order and a pin table (port, direction,
+  edge, layer, place) for each configuration, and the views check reads the
+  configuration's pin order.
+- Continuous integration checks the lock of all three configurations and
+  places the derivative with its floorplan, slice and layout-check tests
+  (``make ci-tall``).
+- The layout pictures keep their long side at 1,000 pixels;
+  ``doc/layout_tall.png`` is the derivative's.
+
+What was measured
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3, 1.0 GHz (``final_9``)
+     - 1.4, ``kpse_tall`` (``tall_1``)
+   * - Die; core, long side over short
+     - 200.448 x 127.440 um, 25,545 um2; 196.13 x 122.58 um, 1.600
+     - 126.576 x 200.880 um, 25,427 um2; 122.256 x 195.750 um, 1.601
+   * - Starting utilization
+     - 53.23%
+     - 53.44%
+   * - Setup at SS, sign-off and the flow's final reading
+     - +63.8 ps, +64.4 ps
+     - +53.8 ps, +53.4 ps
+   * - Hold at SS and FF, sign-off
+     - +21.2 ps, +5.0 ps
+     - +12.0 ps, +4.4 ps
+   * - Hold buffers (port, scan hop, functional)
+     - 201 (187, 8, 6)
+     - 182 (152, 16, 14)
+   * - Power at TT, steady window; clock tree
+     - 56.88 mW; 7.55 mW
+     - 57.76 mW; 8.21 mW
+   * - Static drop, worst rail
+     - 1.38%
+     - 1.51%
+   * - Clock at the registers, SS: skew, mean arrival
+     - 21.0 ps, 297 ps
+     - 21.0 ps, 278 ps
+   * - Port registers from the mean arrival
+     - 10.1 ps
+     - 8.7 ps
+   * - Cells, standard-cell area
+     - 61,151, 10,629 um2
+     - 62,066, 10,692 um2
+   * - Tightest gcell after repair
+     - 104%
+     - 107%
+   * - Spare reach, logic and flip-flops
+     - 17.8 um, 32.3 um
+     - 18.5 um, 32.3 um
+   * - ``bench_ctu_cycles``
+     - 6,960
+     - 6,960
+
+The run record *Release 1.4: the tall derivative* gives the runs, the worst
+paths and the tightest gcells.
+
+What is estimated or not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs' figures rest on typical-only views, as before. Only one layout
+of the derivative was made, since it met every target at the first full
+run; no alternative placement of the drain unit or the residual bus was
+tried. The metal-only ECO dry runs were not made on the derivative, and the
+abstract comparison of the grades does not apply to it, since its outline
+is another. The chip's tall slot has no parent floorplan beyond the views
+check's own. The README lists what stays open.
+
 Release 1.3
 -----------
 

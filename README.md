@@ -1,17 +1,23 @@
 # Kolkwitzia-PSE
 
-**Release 1.3 is released** from commit cbad80f: a 1.2 GHz speed grade
-beside the 1.0 GHz product, from the same RTL, outline, pins and spare
-plan, with the flow's timing brought into line with sign-off. From a clean
-checkout of cbad80f, `make signoff SIGNOFF_FLAGS="--release -j 8"` and the
-same with `GRADE=kpse_1200` rebuilt both layouts (runs `final_9` and
-`grade_3`, the final DEFs identical byte for byte to those of the recorded
-runs) and gave **SIGNOFF PASS** for each, with nothing open. Releases 1.2
-(commit 497a2fb), 1.1 (aefc604) and 1.0 (536e531) stay buildable.
+**Release 1.4 is released** from commit 60c251e. It adds the tall
+derivative `kpse_tall` beside the two speed grades of release 1.3, which
+stay the product. From three clean checkouts of 60c251e with empty build
+folders, `make signoff SIGNOFF_FLAGS="--release -j 7"`, the same with
+`GRADE=kpse_1200` (at `-j 6`) and with `GRADE=kpse_tall` each gave **SIGNOFF PASS** with
+the release bars (30 checks with the lock, record 32 of 32 within 2%, faults
+10 of 10) and the project's own checks, with nothing open (run
+`release_1_4`, runs/release_1_4.rst).
+
+| Build | Command | Layout | Status |
+|---|---|---|---|
+| 1.0 GHz grade `kpse` (release 1.3) | `make signoff` | `final_9`, built from fb36630, recorded at cbad80f | **SIGNOFF PASS**; rebuilt at 60c251e, final DEF identical byte for byte |
+| 1.2 GHz grade `kpse_1200` (release 1.3) | `make signoff GRADE=kpse_1200` | `grade_3`, built from fb36630, recorded at cbad80f | **SIGNOFF PASS**; rebuilt at 60c251e, final DEF identical byte for byte |
+| Tall derivative `kpse_tall` (release 1.4) | `make signoff GRADE=kpse_tall` | `tall_1`, built from 603633a, recorded at 7b2574e | **SIGNOFF PASS** with its locked limits; same figures at 60c251e |
 
 Kolkwitzia-PSE (`kpse`) is the coding-tree partition search engine of a
-low-latency VVC encoder, built as one ASAP7 hard macro at 1.0 GHz, or at 1.2 GHz in its second speed
-grade. It takes
+low-latency VVC encoder, built as one ASAP7 hard macro at 1.0 GHz, or at
+1.2 GHz in its second speed grade. It takes
 128x128 luma CTUs as an AXI4-Stream, analyses them into 8x8 statistics in two
 ping-pong SRAMs, searches the five VVC split types depth first under shared
 sample and record budgets, prices every surviving CU from the prediction
@@ -29,69 +35,95 @@ edge, under the residual pins, the keep-out at the north-east corner, and
 the 1,301 spare cells in cyan, in 68 clusters. The 1.2 GHz grade's
 placement (run `grade_3`, `doc/layout_1200.png`) has the same floorplan.
 
+<img src="doc/layout_tall.png" alt="Placed layout of the tall derivative" width="320">
+
+The tall derivative (run `tall_1`, `doc/layout_tall.png`) is the same
+netlist in an outline 1.6 times as tall as it is wide: the statistics banks
+on the north edge, the queue between them and the record banks in the
+east, the SATD band in the south-east under the residual pins, which stand
+on the east edge below the keep-out with the request pins, the source and
+register pins on the west edge, the tree pins on the south edge, and 1,252
+spare cells in 63 clusters.
+
 ## Status
 
-**Release 1.3: released** from commit cbad80f. The layouts of both grades were
-built with the files of commit fb36630 (later commits add only reports,
-records and documents). `make signoff SIGNOFF_FLAGS="--record -j 8"` gave
-**SIGNOFF PASS** for the 1.0 GHz grade (run `final_9`, `signoff/kpse.toml`,
-29 checks with the lock, faults 10 of 10) and `make signoff GRADE=kpse_1200
-SIGNOFF_FLAGS="--record -j 8"` gave **SIGNOFF PASS** for the 1.2 GHz grade
-with its locked limits (run `grade_3`, `signoff/kpse_1200.toml`, period
-0.833 ns, SRAMs at 2.4 mW, 29 checks, faults 10 of 10), each in the `func`
-and `shift` modes at SS, TT and FF with the outline goal; the project's own
-checks passed on each handed-over layout, the clock report on `16_hold`
-included. The figures are recorded in `runs/signoff.csv` (commit cbad80f). In a
-clean checkout of cbad80f beside the lock, the release runs of both grades
-passed the release bars: **SIGNOFF PASS kpse**, 30 checks with the lock,
-record 32 of 32 within 2%, faults 10 of 10, and **SIGNOFF PASS
-kpse_1200**, 30 checks, record 32 of 32, faults 10 of 10; the project's own
-checks passed on both, and the flow's final readings were the same as in
-the recorded runs (run `release_1_3`).
-The flow's final reading now matches sign-off's within 0.3 ps over the 100
-worst setup ends at SS and hold ends at FF of both grades (run record *Flow
-and sign-off timing*). No item is pending: there is no `signoff/pending`
-file. doc/release.rst and runs/release_1_3.rst give what changed and what
-was measured.
+**Release 1.4: released** from commit 60c251e. It adds the derivative
+`kpse_tall` of the 1.0 GHz grade for a slot about 1:1.6 taller than wide,
+with the request and residual pins on the east edge, the tree output on the
+south edge, and the source stream, register port, `clk` and `rst_n` on the
+west edge (specification, section Tall derivative). It has the same RTL,
+netlist, clocks, port budgets, SRAMs and spare plan; the stage scripts are
+common to every build, and the derivative differs in its settings, its pin
+order and three named floorplan rules. Its layout, run `tall_1`, was built
+with the files of commit 603633a, and `make signoff GRADE=kpse_tall
+SIGNOFF_FLAGS="--record -j 8"` gave **SIGNOFF PASS kpse_tall** with its
+locked limits (`signoff/kpse_tall.toml`, 29 checks, faults 10 of 10, the
+floorplan fault rebuilt with the derivative's settings) in the `func` and
+`shift` modes at SS, TT and FF with the outline goal; the project's own
+checks passed, the clock report on `16_hold` included, and the figures are
+recorded in `runs/signoff.csv` (commit 7b2574e). The flow's final reading
+is within 0.3 ps of sign-off's over the 100 worst setup ends at SS and hold
+ends at FF (`make correlate GRADE=kpse_tall`, run `release_1_4`), and the
+views check passed on its hand-off views. The common scripts changed for
+the derivative, and both grades of release 1.3 came out of them with final
+DEFs identical byte for byte to those of `final_9` and `grade_3` (runs
+`rebuild_13` and `release_1_4`), so release 1.3's sign-off stands for them.
+No RTL and no locked limit changed. No item is pending: there is no
+`signoff/pending` file. doc/release.rst and runs/release_1_4.rst give what
+changed and what was measured.
 
-**Release 1.2** (commit 497a2fb, run `final_8`, built from c070497) stays
-buildable: `git checkout 497a2fb`, then `make signoff` from an empty build
-folder. **Release 1.1** (commit aefc604, run `final_7`) likewise, with
-`git checkout aefc604` and `make signoff`. **Release 1.0** (commit 536e531,
-run `final_6`) with `git checkout 536e531` and `make signoff THREADS=8
-SIGNOFF_FLAGS="-j 8"`, since that commit's Makefile defaults to 4 threads.
+**Release 1.3** (commit cbad80f, runs `final_9` and `grade_3`, built from
+fb36630) is the product in its two speed grades; its release runs passed
+in a clean checkout of cbad80f (run `release_1_3`, runs/release_1_3.rst),
+and the flow's final reading matches sign-off's within 0.3 ps in both
+grades. It builds from its commit with `git checkout cbad80f`, then `make
+signoff` and `make signoff GRADE=kpse_1200` from empty build folders, and
+from any later commit with the same commands. **Release 1.2** (commit
+497a2fb, run `final_8`, built from c070497) stays buildable: `git checkout
+497a2fb`, then `make signoff` from an empty build folder. **Release 1.1**
+(commit aefc604, run `final_7`) likewise, with `git checkout aefc604` and
+`make signoff`. **Release 1.0** (commit 536e531, run `final_6`) with `git
+checkout 536e531` and `make signoff THREADS=8 SIGNOFF_FLAGS="-j 8"`, since
+that commit's Makefile defaults to 4 threads.
 
-| Target | Specification | Release 1.2 (`final_8`, 1.0 GHz) | Release 1.3, 1.0 GHz (`final_9`) | Release 1.3, 1.2 GHz (`grade_3`) |
+The table sets release 1.3's 1.0 GHz grade beside the derivative, with the
+1.2 GHz grade last. Release 1.2's figures are in doc/release.rst.
+
+| Target | Specification | Release 1.3, 1.0 GHz (`final_9`, built from fb36630, recorded at cbad80f) | Release 1.4, `kpse_tall` (`tall_1`, built from 603633a, recorded at 7b2574e) | Release 1.3, 1.2 GHz (`grade_3`, built from fb36630, recorded at cbad80f) |
 |---|---|---|---|---|
-| Clock | 1.0 GHz, or 1.2 GHz in the second grade, at SS, 0.63 V, 100 C | setup +88.5 ps at SS; flow's final reading +29.5 ps | setup +63.8 ps at SS; flow's final reading +64.4 ps | setup +8.7 ps at SS; flow's final reading +8.8 ps |
-| Hold | at SS and FF | +29.8 ps SS, +8.7 ps FF; flow +16.4, +3.3 ps | +21.2 ps SS, +5.0 ps FF; flow +21.1, +5.0 ps | +20.4 ps SS, +3.9 ps FF; flow +20.4, +3.9 ps |
-| Flow against sign-off, 100 worst ends | within 10 ps (release 1.3) | setup at SS -165 to -7 ps, 1 of 143 within 10 ps | setup -0.2 to 0.0 ps, hold at FF -0.3 to +0.1 ps | setup -0.1 to +0.1 ps, hold at FF -0.1 to +0.1 ps |
+| Clock | 1.0 GHz, or 1.2 GHz in the second grade, at SS, 0.63 V, 100 C | setup +63.8 ps at SS; flow's final reading +64.4 ps | setup +53.8 ps at SS (`tree_tready` into the drain, OR3 of fanout 27); flow's final reading +53.4 ps | setup +8.7 ps at SS; flow's final reading +8.8 ps |
+| Hold | at SS and FF | +21.2 ps SS, +5.0 ps FF; flow +21.1, +5.0 ps | +12.0 ps SS, +4.4 ps FF; flow +11.5, +4.4 ps | +20.4 ps SS, +3.9 ps FF; flow +20.4, +3.9 ps |
+| Flow against sign-off, 100 worst ends | within 10 ps | setup -0.2 to 0.0 ps, hold at FF -0.3 to +0.1 ps | setup -0.1 to +0.3 ps, hold at FF -0.2 to +0.1 ps (run `release_1_4`, commit 60c251e) | setup -0.1 to +0.1 ps, hold at FF -0.1 to +0.1 ps |
 | CTU throughput | at most 8,000 cycles | 6,960 (`bench_ctu_cycles`) | 6,960 | 6,968 (the testbench keeps some waits in ns), 5.8 us a CTU |
-| Placed timing | within 5% of the period | WNS +50.7 ps after detailed placement | +64.9 ps | +25.8 ps |
-| Port registers | within 30 ps of the mean clock arrival | 10.1 ps (own clock report, SS) | 10.1 ps | 18.6 ps |
-| Clock at the registers | none given | skew 24.4 ps SS, 14.9 ps FF | skew 21.0 ps SS, 13.3 ps FF, mean 297 ps | skew 32.6 ps SS, 21.4 ps FF, mean 313 ps |
-| `scan_en` | 30% of the 10 ns shift period | setup +5.17 ns at SS | +5.78 ns | +5.60 ns |
-| Cells | about 50,000 | 54,052 synthesized, 61,979 placed | 54,052 synthesized, 61,151 placed | 54,318 synthesized, 61,837 placed |
-| Hold buffers | none given | 1,058 (227 port, 78 scan hop, 753 functional) | 201 (187 port, 8 scan hop, 6 functional) | 348 (207 port, 12 scan hop, 129 functional) |
-| Standard-cell area | none given | 10,714 um2 | 10,629 um2 | 10,679 um2 |
-| Starting utilization | 53% | 53.23% with the spares | 53.23% | 53.36% |
-| Outline, keep-out, pins | about 1.6:1, die at most 26,100 um2 | core 196.13 x 122.58 um, die 25,545 um2 | same | same; abstract equal to the 1.0 GHz grade's (own comparison) |
-| Spare cells | none given | 1,301 in 68 clusters; reach 17.8, 17.6 and 32.3 um | same, same reach | same, same reach |
-| Global routing | none given | no overflow, first routes and after repair | same | same |
+| Placed timing | within 5% of the period | WNS +64.9 ps after detailed placement | +51.6 ps | +25.8 ps |
+| Port registers | within 30 ps of the mean clock arrival | 10.1 ps (own clock report, SS) | 8.7 ps (FF; 7.9 ps at SS) | 18.6 ps |
+| Clock at the registers | none given | skew 21.0 ps SS, 13.3 ps FF, mean 297 ps | skew 21.0 ps SS, 16.5 ps FF, mean 278 ps; 1,159 `clk` buffers against 774 | skew 32.6 ps SS, 21.4 ps FF, mean 313 ps |
+| `scan_en` | 30% of the 10 ns shift period | setup +5.78 ns | +5.20 ns | +5.60 ns |
+| Cells | about 50,000 | 54,052 synthesized, 61,151 placed | 54,052 synthesized (the same netlist), 62,066 placed | 54,318 synthesized, 61,837 placed |
+| Hold buffers | none given | 201 (187 port, 8 scan hop, 6 functional) | 182 (152 port, 16 scan hop, 14 functional) | 348 (207 port, 12 scan hop, 129 functional) |
+| Standard-cell area | none given | 10,629 um2 | 10,692 um2 | 10,679 um2 |
+| Starting utilization | 53% | 53.23% | 53.44% | 53.36% |
+| Outline | about 1.6:1 (the derivative 1:1.6), die at most 26,100 um2 | core 196.13 x 122.58 um, die 200.448 x 127.440 um, 25,545 um2 | core 122.256 x 195.750 um (height over width 1.601), die 126.576 x 200.880 um, 25,427 um2 | same as 1.0 GHz; abstract equal to the 1.0 GHz grade's (own comparison) |
+| Keep-out, pins | north-east square, a fifth of the short side; pins by edge | 24.30 um; request and residual pins south, tree pins east, source, register, `clk`, `rst_n` west, scan north | 24.30 um; request and residual pins east below the keep-out, source, register, `clk`, `rst_n` west, tree south, scan north | same as 1.0 GHz |
+| Spare cells | reach 20 um logic, 40 um flip-flops and gates | 1,301 in 68 clusters; reach 17.8, 17.6 and 32.3 um | 1,252 in 63 clusters; reach 18.5, 17.5 and 32.3 um | same as 1.0 GHz |
+| Global routing | none given | no overflow, first routes and after repair; tightest gcell 104% | no overflow, first routes and after repair; tightest gcell 107% | no overflow |
 | SLVT share | at most 35% of cells | 0% | 0% | 3.6% (2,196 of 61,821) |
-| Static IR drop | 3% per rail | 1.41% VSS, 1.29% VDD | 1.38% VSS (9.7 mV), 1.29% VDD | 1.67% VSS (11.7 mV), 1.55% VDD, SRAMs at 2.4 mW |
-| Power at TT, steady window | none given | 56.44 mW, clock 6.97 mW | 56.88 mW (+0.8%), clock 7.55 mW | 67.33 mW, clock 8.57 mW |
-| Leakage (own report) | none given | 0.70 mW at TT | 0.697 mW TT, 1.161 mW SS | 0.718 mW TT, 1.294 mW SS |
+| Static IR drop | 3% per rail | 1.38% VSS (9.7 mV), 1.29% VDD | 1.51% VSS (10.6 mV), 1.51% VDD | 1.67% VSS (11.7 mV), 1.55% VDD, SRAMs at 2.4 mW |
+| Power at TT, steady window | none given | 56.88 mW, clock 7.55 mW | 57.76 mW (+1.5%), clock 8.21 mW | 67.33 mW, clock 8.57 mW |
+| Leakage (own report) | none given | 0.697 mW TT, 1.161 mW SS | 0.697 mW TT, 1.163 mW SS | 0.718 mW TT, 1.294 mW SS |
+| Scan wire, nine chains | none given | about 32,900 um | about 33,400 um | about as 1.0 GHz |
 | Scan, slices | 9 chains; slices within 1 row, 2 sites | shifted through; largest shift 0 | same | same |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.8%, 99.7%; 93.3%, 90.0% | same | same |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.8%, 99.7%; 93.3%, 90.0% | same RTL and testbench; passed in each sign-off | same |
 | DRC, LVS | kit deck clean | 0 markers, LVS passed | same | same |
 
 Figures for the SRAMs rest on typical-only views with a 10% derate and are
 estimates. ASAP7 has no antenna rules and no LVS deck of its own; the
 sign-off traced the GDS's metal to the cells' pins. Earlier sign-offs:
-`final_6` (release 1.0, commit 536e531, runs/signoff_4.rst), `final_5`
-(commit 4b1d6b0, runs/signoff_3.rst), `final_3` (commit 4cdabcd,
-runs/signoff_2.rst) and `final_1` (commit 6b33efd, runs/signoff_1.rst).
+`final_8` (release 1.2, commit 497a2fb, runs/release_1_2.rst), `final_7`
+(release 1.1, commit aefc604, runs/release_1_1.rst), `final_6` (release
+1.0, commit 536e531, runs/signoff_4.rst), `final_5` (commit 4b1d6b0,
+runs/signoff_3.rst), `final_3` (commit 4cdabcd, runs/signoff_2.rst) and
+`final_1` (commit 6b33efd, runs/signoff_1.rst).
 
 ## RTL freeze
 
@@ -117,12 +149,13 @@ pytest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of continuous integration: model tests, the testbench, mutants and coverage under the sign-off rules, synthesis, placement with its checks, equivalence of the placed netlist and the early sign-off on the placed design |
+| `make ci` | The test command of continuous integration: model tests, the testbench, mutants and coverage under the sign-off rules, the lock of all three configurations, synthesis, placement with its checks, equivalence of the placed netlist, the early sign-off on the placed design, and the derivative's placement with its floorplan, slice and layout-check tests (`make ci-tall`) |
 | `make signoff` | The 1.0 GHz grade: the whole flow to GDS, `signoff run signoff/kpse.toml` (`SIGNOFF_FLAGS`, default `-j 8`, passes `--record` too), the flow's final reading, then the project's own checks (`make signoff-own`); with no arguments it rebuilds the recorded figures, which were made at the default 8 threads |
 | `make signoff GRADE=kpse_1200` | The same for the 1.2 GHz grade, in `build/kpse_1200`, with `signoff/kpse_1200.toml`; `GRADE=kpse_1200` works on every target below |
+| `make signoff GRADE=kpse_tall` | The same for the tall derivative, in `build/kpse_tall`, with `signoff/kpse_tall.toml`, its settings `flow/grade_kpse_tall.tcl` and its pin order `flow/kpse_tall.pins`; `GRADE=kpse_tall` works on the layout, view, correlation, leakage, hold and spare targets below; the ECO stage and the grades' abstract comparison were not run on it |
 | `make correlate`, `make final-reading` | The flow's final reading of the routed layout on sign-off's extraction, and its 100 worst setup ends at SS and hold ends at FF against sign-off's, after a sign-off run |
 | `make compare-grade-lef`, `make leakage` | The two grades' abstracts compared (outline, pins, keep-out); leakage at TT and SS |
-| `make views`, `make views-check` | Hand-off views (LEF, SS and FF Liberty, netlist, SPEF, SDC, spare map), and their reading at a parent level |
+| `make views`, `make views-check` | Hand-off views (LEF, SS and FF Liberty, netlist, SPEF, SDC, spare map, pin order and pin table), and their reading at a parent level |
 | `make test-model`, `make test-units` | Tests of the reference model, unit testbenches |
 | `tests/run_bench.sh` | The top-level testbench, every run |
 | `make synth`, `make place`, `make gds` | Synthesis, placement, routing to GDS |
@@ -133,10 +166,13 @@ pytest.
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from
 the committed files. Continuous integration (`.ci/run`, which calls `make
-ci`) passed on a fresh clone of commit 8212809 with an empty home folder in
-14 minutes. It builds no routed layout, so the one test of the abstract
-comparison that reads the 1.0 GHz grade's own abstract is skipped there
-(40 passed, 1 skipped), and the early sign-off ends PARTIAL by design; the
+ci`) passed on a fresh clone of commit 60c251e with an empty home folder in
+7 minutes (run `release_1_4`; at commit 8212809, before the derivative's
+placement joined it, it took 14 minutes). It builds no routed
+layout, so the one test of the abstract comparison that reads the 1.0 GHz
+grade's own abstract is skipped there (45 passed, 1 skipped, for the 1.0
+GHz grade and for the derivative), and the early sign-off and the lock
+checks of the other two configurations end PARTIAL by design; the skipped
 test runs wherever `make views` has written the abstract.
 
 ## Documents
@@ -149,12 +185,39 @@ test runs wherever `make views` has written the abstract.
   faults.
 - `doc/verification.rst`: the test plan.
 - `doc/layout.rst`, `doc/routing.rst`: the layout flow.
-- `doc/release.rst`: what releases 1.3, 1.2, 1.1 and 1.0 hold, what
+- `doc/release.rst`: what releases 1.4, 1.3, 1.2, 1.1 and 1.0 hold, what
   changed, what is estimated and what was not run.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Known weaknesses
 
+- The tall derivative keeps less setup than the 1.0 GHz grade (+53.8 ps
+  against +63.8 ps at SS): the placer put the drain unit beside the tree
+  pins on the south edge, so `tree_tready` fans out to 27 registers and
+  the read data of the record banks runs 106 to 125 um (design review T2).
+  Moving the record banks or the tree pins closer was not tried.
+- The derivative's residual bus funnels from 26.6 um of east edge into the
+  SATD band's first tier: 6.4 mm of wire against 1.8 mm, 1,588 overflowing
+  edges on the first routes before the router's own iterations cleared
+  them, and the tightest gcell after repair at 107% (design review T3). A
+  slice rule that lays the input registers in pin order at the east edge
+  was not tried.
+- The derivative's clock tree has 1,159 `clk` buffers against 774 in the
+  1.0 GHz grade, with 8.21 mW of clock power at TT against 7.55 mW, from
+  the same tree settings; why the tall outline splits the leaves was not
+  traced (design review T6). Its static drop, 1.51% on each rail, is above
+  the 1.0 GHz grade's, since the straps keep their offsets from the west
+  edge and the last one stands 16.4 um from the east edge (T4).
+- Only one layout of the derivative was made, since it met every target at
+  its first full run. Its final DEF's sum was not kept from run `tall_1`;
+  the release run's record check held its figures within 2%. The
+  metal-only ECO dry runs were not made on it.
+- The floorplan's macro overlap stop is seen to fail only on a halo
+  overlap, since the macro placement command refuses to put macros over one another
+  before the check reads them; the floorplan check does not check the queue's
+  and the record banks' places, only the statistics banks', the
+  orientations and the grid; and the abstract comparison test reads the
+  1.0 GHz grade's views only.
 - The 1.2 GHz grade closes with little in hand: +8.7 ps of setup at SS, at
   the `src_tdata` inputs, whose paths carry a hold delay cell behind the
   LVT port buffer, and +3.9 ps of hold at FF, 1.1 ps under the 5 ps that the
