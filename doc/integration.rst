@@ -402,9 +402,12 @@ derivative does not fit the grades' slot. Its die is 126.576 um wide and
 the grades' slot turned on its side. Its request, residual and tree pins
 also lie on other edges.
 
-The figures of the derivative come from run ``tall_1``, built from the
-scripts of commit 02fb022 and earlier, and those of the 1.0 GHz grade from
-run ``final_9``.
+The figures of the derivative come from run ``tall_1``, whose layout was
+built with the files of commit 603633a, and those of the 1.0 GHz grade from
+run ``final_9``. The release run of commit 60c251e rebuilt the derivative
+from an empty build folder with the same sign-off figures, and its views
+gave the same port figures as the table of section Port figures below (run
+record *Release 1.4: the tall derivative*, section Release runs).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
