@@ -4,19 +4,12 @@ source [file join [file dirname [info script]] route_common.tcl]
 open_corner_stage 13_droute
 set block [ord::get_db_block]
 
-# Write the database and its DEF first: extraction drops the router's
-# patches from the database it reads.
 save_stage 14_final
 write_verilog -remove_cells $physical_only_masters $run_dir/14_final.v
 
-# extract once; the rules have one model, which serves both corners
-extract_parasitics -ext_model_file $platform_dir/$extraction_rules
-write_spef $run_dir/14_final.spef
-foreach corner $corners {
-  read_spef -corner $corner $run_dir/14_final.spef
-}
-
+# time the routed wires as sign-off extracts them
 set_route_parasitics
+extract_routed $run_dir/14_final.def $run_dir/14_final.spef
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]

@@ -4,18 +4,17 @@ source [file join [file dirname [info script]] route_common.tcl]
 open_corner_stage 14_final
 set block [ord::get_db_block]
 
-# Time the routed wires as extracted, as sign-off does. The layout
-# constraints leave scan_en free: the functional ones hold it at 0, which
-# hides the slew of its tree, and sign-off judges slew with it switching.
-proc read_extracted_constraints {spef sdc} {
-  foreach corner $::corners {
-    read_spef -corner $corner $spef
-  }
+# Time the routed wires as sign-off extracts them. The layout constraints
+# leave scan_en free: the functional ones hold it at 0, which hides the slew
+# of its tree, and sign-off judges slew with it switching.
+proc read_mode_constraints {sdc} {
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
 }
-read_extracted_constraints $run_dir/14_final.spef $sdc_layout
+set_route_parasitics
+read_routed_wires $run_dir/14_final.spef
+read_mode_constraints $sdc_layout
 set_dont_use $repair_dont_use
 
 # count the pins over their slew limit before the repair
@@ -81,13 +80,12 @@ save_stage 15_eco
 write_verilog -remove_cells $physical_only_masters $run_dir/15_eco.v
 
 # time the result on freshly extracted wires
-extract_parasitics -ext_model_file $platform_dir/$extraction_rules
-write_spef $run_dir/15_eco.spef
-read_extracted_constraints $run_dir/15_eco.spef $sdc_layout
+extract_routed $run_dir/15_eco.def $run_dir/15_eco.spef
+read_mode_constraints $sdc_layout
 set slew_after [sta::max_slew_violation_count]
 report_check_types -max_slew -violators
 puts "eco: slew violations $slew_before before, $slew_after after"
 
 # functional timing on the extracted wires
-read_extracted_constraints $run_dir/15_eco.spef $sdc_func
+read_mode_constraints $sdc_func
 report_stage_timing

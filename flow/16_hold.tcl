@@ -4,12 +4,6 @@ source [file join [file dirname [info script]] route_common.tcl]
 open_corner_stage 15_eco
 set block [ord::get_db_block]
 
-proc read_extracted_wires {spef} {
-  foreach corner $::corners {
-    read_spef -corner $corner $spef
-  }
-}
-
 proc read_mode_constraints {sdc} {
   set ::clock_tree_built 1
   read_sdc $sdc
@@ -51,18 +45,18 @@ set_dont_use $repair_dont_use
 # Repair under the layout constraints, whose free scan_en shows the shift
 # paths, then under the functional ones, with scan_en at 0. The router reads
 # some adder arcs faster in the functional mode, so the final reading's ends
-# are only seen there. Wires are extracted, and estimated for new nets.
+# are only seen there. Wires are extracted as sign-off extracts them, and
+# estimated for new nets.
 set_route_parasitics
-read_extracted_wires $run_dir/15_eco.spef
+read_routed_wires $run_dir/15_eco.spef
 set hold_margin 0
 read_mode_constraints $sdc_layout
 report_hold_ends "layout constraints before"
 repair_hold
 
-# Pad the functional ends to 5 ps rather than to 0. The flow now reads hold
-# as sign-off does (within 1 ps over the 100 worst ends at FF), so the margin
-# is what sign-off keeps in hand at FF; 3.2 ps left the 1.2 GHz grade at
-# +3.1 ps with 145 ends under 10 ps.
+# Pad the functional ends to 5 ps rather than to 0. The repair reads the
+# wires that sign-off extracts, so the margin is what sign-off keeps in hand
+# at FF, less what the new buffers' routes take from it.
 set hold_margin 5
 read_mode_constraints $sdc_func
 report_hold_ends "functional constraints before"
@@ -139,9 +133,7 @@ write_verilog -remove_cells $physical_only_masters $run_dir/16_hold.v
 # constraints, as the final stage does. The layout constraints read in this
 # session no longer hold alone, since the functional case analysis stays;
 # the hold report times them in a session of its own.
-extract_parasitics -ext_model_file $platform_dir/$extraction_rules
-write_spef $run_dir/16_hold.spef
-read_extracted_wires $run_dir/16_hold.spef
+extract_routed $run_dir/16_hold.def $run_dir/16_hold.spef
 read_mode_constraints $sdc_func
 report_hold_ends "functional constraints on the new wires"
 

@@ -3,11 +3,9 @@
 source [file join [file dirname [info script]] route_common.tcl]
 open_corner_stage 16_hold
 
-# time the final database on OpenROAD's extraction of it
-foreach corner $corners {
-  read_spef -corner $corner $run_dir/17_final.spef
-}
+# time the final database on the extraction that its stage wrote
 set_route_parasitics
+read_routed_wires $run_dir/16_hold.spef
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]

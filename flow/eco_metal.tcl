@@ -377,14 +377,10 @@ foreach statement $statements {
   lappend mapping [list $line $name $function $best $best_distance $pins]
 }
 
-# Extract the wires and time them under the functional constraints, as the
-# final stage does.
-proc time_extracted {spef} {
-  extract_parasitics -ext_model_file $::platform_dir/$::extraction_rules
-  write_spef $spef
-  foreach corner $::corners {
-    read_spef -corner $corner $spef
-  }
+# Extract the wires as sign-off does and time them under the functional
+# constraints, as the final stage does.
+proc time_extracted {def spef} {
+  extract_routed $def $spef
   set ::clock_tree_built 1
   read_sdc $::sdc_func
   set_propagated_clock [all_clocks]
@@ -420,7 +416,7 @@ foreach statement $statements {
     }
   }
 }
-time_extracted $run_dir/eco_base.spef
+time_extracted $run_dir/base.def $run_dir/eco_base.spef
 set base_figures [list [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast] [sta::worst_slack -min -scene slow]]
 set base_slacks [pin_slacks $watched]
 report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $run_dir/reports/eco_base_timing.rpt
@@ -688,7 +684,7 @@ foreach name [lsort [dict keys $spares]] {
 }
 close $file
 
-time_extracted $run_dir/eco.spef
+time_extracted $run_dir/eco.def $run_dir/eco.spef
 
 set timing $run_dir/reports/eco_timing.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $timing

@@ -64,6 +64,35 @@ proc repair_hold {} {
   set_dont_use [get_lib_cells $::hold_cells]
 }
 
+# Extract a routed DEF in OpenROAD, in a session of its own, and read the
+# SPEF at every corner. Nets that a later repair adds or reroutes are
+# estimated until the next extraction.
+set extraction_script [file normalize [file join [file dirname [info script]] extract.tcl]]
+proc extract_routed {def spef {names {}}} {
+  set openroad openroad
+  if {[info exists ::env(OPENROAD)] && $::env(OPENROAD) ne ""} {
+    set openroad $::env(OPENROAD)
+  }
+  set log [file rootname $spef]_extract.log
+  file delete $spef
+  if {[catch {exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef $openroad -no_splash -no_init -threads $::route_threads \
+      -exit $::extraction_script >& $log} message] || ![file exists $spef]} {
+    error "extraction: $def gave no SPEF, see $log"
+  }
+  puts "extraction: $spef from $def in OpenROAD"
+  read_routed_wires $spef $names
+}
+
+# a session that holds one corner names it
+proc read_routed_wires {spef {names {}}} {
+  if {$names eq ""} {
+    set names $::corners
+  }
+  foreach corner $names {
+    read_spef -corner $corner $spef
+  }
+}
+
 proc report_stage_timing {} {
   foreach corner $::corners {
     puts "slack $corner setup [format %.1f [sta::worst_slack -max -scene $corner]]\

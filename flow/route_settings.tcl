@@ -74,8 +74,12 @@ set filler_masters {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
   DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
   DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
-# final stage and views
+# Extraction of the routed stages, in OpenROAD as sign-off extracts: the
+# kit's rules file, and each cut's resistance from the kit's wire values
 set extraction_rules rcx_patterns.rules
+set cut_resistances {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
+# final stage and views
 set physical_only_masters {TAPCELL* FILLER* DECAP*}
 
 # ECO on the routed database: share of each slew limit kept in hand

@@ -48,7 +48,7 @@ if {$kind eq "abstract"} {
   # Time the routed wires, so that the constraints pick their reference
   # registers as sign-off does.
   set_route_parasitics
-  extract_parasitics -for_timing -ext_model_file $platform_dir/$extraction_rules
+  read_routed_wires $final_dir/final.spef
   set ::clock_tree_built 1
   read_sdc $sdc_func
   set_propagated_clock [all_clocks]
@@ -65,11 +65,8 @@ set corner $::env(VIEW_CORNER)
 read_corner_libraries [list $corner]
 read_db $final_dir/final.odb
 
-extract_parasitics -ext_model_file $platform_dir/$extraction_rules
-write_spef $views_dir/kpse_$corner.spef
-read_spef $views_dir/kpse_$corner.spef
-
 set_route_parasitics
+extract_routed $final_dir/final.def $views_dir/kpse_$corner.spef [list $corner]
 set ::clock_tree_built 1
 read_sdc $sdc_views
 set_propagated_clock [all_clocks]
@@ -80,4 +77,56 @@ run_hook plain_timing
 write_timing_model -library_name kpse_$corner -cell_name kpse $views_dir/kpse_$corner.lib
 report_worst_slack -max
 report_worst_slack -min
+
+# Name the session's worst ends: between registers, into each output port
+# group, and from each input port group. An end from an input port is the
+# block's own requirement at that pin, which the model carries to the parent.
+proc port_group {name} {
+  if {[string first / $name] >= 0} {
+    return ""
+  }
+  return [lindex [split [regsub {\[.*$} $name {}] _] 0]
+}
+
+proc timing_object {name} {
+  set escaped [string map {[ \\[ ] \\]} $name]
+  if {[string first / $name] < 0} {
+    return [get_ports $escaped]
+  }
+  return [get_pins $escaped]
+}
+
+set report [open $views_dir/timing_$corner.rpt w]
+close $report
+foreach {side label} {max setup min hold} {
+  set worst [dict create]
+  foreach path [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e6] {
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    set from [port_group $start]
+    set to [port_group $end]
+    if {$from ne ""} {
+      set class "from $from"
+    } elseif {$to ne ""} {
+      set class "to $to"
+    } else {
+      set class "between registers"
+    }
+    if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
+      dict set worst $class [list $slack $start $end]
+    }
+  }
+  foreach class [lsort [dict keys $worst]] {
+    lassign [dict get $worst $class] slack start end
+    puts [format "view: %s %s worst %s, %s to %s, slack %.2f ps" $corner $label $class $start $end $slack]
+    with_output_to_variable text {
+      report_checks -path_delay $side -from [timing_object $start] -to [timing_object $end] -format full_clock_expanded -digits 2
+    }
+    set report [open $views_dir/timing_$corner.rpt a]
+    puts $report "$label, worst $class"
+    puts $report $text
+    close $report
+  }
+}
 puts "view: $corner timing model and parasitics in $views_dir"

@@ -7,7 +7,7 @@ set_thread_count $thread_count
 set corner $::env(VIEW_CORNER)
 read_corner_libraries [list $corner]
 read_db $final_dir/final.odb
-extract_parasitics -for_timing -ext_model_file $platform_dir/$extraction_rules
+read_routed_wires $final_dir/final.spef [list $corner]
 
 # Read the views' constraints and time by the tables alone, as the model was
 # written, then time every input from the edge at the clock port, the
