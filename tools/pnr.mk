@@ -9,6 +9,7 @@ export PNR_RUN PNR_NETLIST PNR_SDC_LAYOUT PNR_SDC_FUNC PNR_HOOKS
 
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
+export OPENROAD
 
 PNR_COMMON = flow/common.tcl flow/settings.tcl $(PNR_GRADE_SETTINGS)
 SDC_SHARED = $(wildcard constraints/kpse_clocks.sdc constraints/kpse_budgets.sdc constraints/kpse_crossings.sdc constraints/kpse_*_body.sdc)
@@ -117,7 +118,8 @@ check-slices: $(PNR_RUN)/8_detail.odb
 
 test-pnr-checks: $(PNR_RUN)/8_detail.odb
 	python3 -m pytest -q tests/pnr/test_layout_checks.py tests/pnr/test_place_checks.py tests/pnr/test_spare_checks.py \
-	  tests/pnr/test_base_layers.py tests/pnr/test_compare_def_nets.py tests/pnr/test_compare_lef.py
+	  tests/pnr/test_base_layers.py tests/pnr/test_compare_def_nets.py tests/pnr/test_compare_lef.py \
+	  tests/pnr/test_port_requirements.py tests/pnr/test_spef_total.py
 
 # the floorplan stage stops on macros within a halo of each other
 .PHONY: test-floorplan-stop

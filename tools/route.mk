@@ -1,6 +1,6 @@
 # Clock trees, routing and hand-off views with laypnr; the GDS with KLayout
 
-ROUTE_COMMON = flow/route_common.tcl flow/route_settings.tcl $(PNR_COMMON)
+ROUTE_COMMON = flow/route_common.tcl flow/route_settings.tcl flow/extract.tcl $(PNR_COMMON)
 ROUTE_SDC = $(PNR_SDC_LAYOUT) $(PNR_SDC_FUNC) $(SDC_SHARED)
 PNR_FINAL ?= $(BUILD)/pnr
 PNR_VIEWS ?= $(PNR_FINAL)/views
@@ -50,13 +50,8 @@ $(PNR_RUN)/reports/hold_$(HOLD_STAGE).txt: $(PNR_RUN)/$(HOLD_STAGE).odb flow/rep
 	@cat $@
 
 # The final reading: the routed database timed in laypnr on OpenROAD's
-# extraction of its DEF, which is sign-off's
-$(PNR_RUN)/17_final.spef: $(PNR_RUN)/16_hold.odb flow/17_extract.tcl flow/settings.tcl flow/route_settings.tcl
-	@echo "pnr: final extraction in OpenROAD, log in $(PNR_RUN)/17_extract.log"
-	PNR_RUN=$(PNR_RUN) $(OPENROAD) -no_splash -no_init -threads 4 -exit flow/17_extract.tcl > $(PNR_RUN)/17_extract.log 2>&1 \
-	  || { rm -f $@; tail -10 $(PNR_RUN)/17_extract.log; exit 1; }
-
-$(PNR_RUN)/reports/reading_summary.txt: $(PNR_RUN)/17_final.spef flow/17_reading.tcl $(ROUTE_COMMON) $(ROUTE_SDC) $(call pnr_hook,final)
+# extraction of its DEF, which the hold repair wrote and sign-off repeats
+$(PNR_RUN)/reports/reading_summary.txt: $(PNR_RUN)/16_hold.odb flow/17_reading.tcl $(ROUTE_COMMON) $(ROUTE_SDC) $(call pnr_hook,final)
 	@echo "pnr: final reading, log in $(PNR_RUN)/17_reading.log"
 	$(LAYPNR) -exit flow/17_reading.tcl > $(PNR_RUN)/17_reading.log 2>&1 || { rm -f $@; tail -10 $(PNR_RUN)/17_reading.log; exit 1; }
 	@grep -E '^reading' $(PNR_RUN)/17_reading.log
@@ -64,10 +59,12 @@ $(PNR_RUN)/reports/reading_summary.txt: $(PNR_RUN)/17_final.spef flow/17_reading
 .PHONY: final-reading
 final-reading: $(PNR_RUN)/reports/reading_summary.txt
 
-# hand-off: the final database's DEF where sign-off reads it
+# hand-off: the final database's DEF where sign-off reads it, with its
+# extraction
 $(PNR_FINAL)/final.def: $(PNR_RUN)/16_hold.odb
 	cp $(PNR_RUN)/16_hold.def $@
 	cp $(PNR_RUN)/16_hold.odb $(PNR_FINAL)/final.odb
+	cp $(PNR_RUN)/16_hold.spef $(PNR_FINAL)/final.spef
 
 $(PNR_FINAL)/final.gds: $(PNR_FINAL)/final.def scripts/merge_gds.py flow/settings.tcl
 	@echo "gds: merging $< with the cell layouts, log in $(PNR_FINAL)/final_gds.log"

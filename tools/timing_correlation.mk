@@ -9,7 +9,7 @@ corr_session = CORR_CORNER=$(2) CORR_SDC=$(PNR_SDC_FUNC) CORR_OUT=$(CORR_DIR)/$(
   $(3) > $(CORR_DIR)/$(1)_$(2).log 2>&1 || { tail -5 $(CORR_DIR)/$(1)_$(2).log; exit 1; }
 
 .PHONY: correlate
-correlate: $(PNR_RUN)/17_final.spef
+correlate: $(PNR_RUN)/16_hold.odb
 	@test -f $(CORR_SIGNOFF)/timing/func/SS/sta.tsv -a -f $(CORR_SIGNOFF)/timing/func/FF/sta.tsv \
 	  || { echo "correlation: no sign-off timing in $(CORR_SIGNOFF); run make signoff first"; exit 1; }
 	@mkdir -p $(CORR_DIR)
@@ -19,7 +19,7 @@ correlate: $(PNR_RUN)/17_final.spef
 	  echo "correlation: $(CORR_WORST) worst $$side ends at $$corner, flow against sign-off, in $(CORR_DIR)"; \
 	  awk -F'\t' -v side=$$side '$$1 == "slack" && $$2 == side { print $$5 "\t" side " " $$6 }' \
 	    $(CORR_SIGNOFF)/timing/func/$$corner/sta.tsv | sort -g | head -$(CORR_WORST) | cut -f2 > $(CORR_DIR)/signoff_$$corner.worst.txt; \
-	  $(call corr_session,flow,$$corner,CORR_DB=$(PNR_RUN)/16_hold.odb CORR_SPEF=$(PNR_RUN)/17_final.spef CORR_HOOK=final \
+	  $(call corr_session,flow,$$corner,CORR_DB=$(PNR_RUN)/16_hold.odb CORR_SPEF=$(PNR_RUN)/16_hold.spef CORR_HOOK=final \
 	    CORR_ENDS=$(CORR_DIR)/signoff_$$corner.worst.txt CORR_OWN_WORST=$(CORR_WORST) PNR_HOOKS=$(PNR_HOOKS) laypnr -exit scripts/correlate_paths.tcl); \
 	  $(call corr_session,signoff,$$corner,CORR_DB=$(CORR_SIGNOFF)/layout/final.odb CORR_SPEF=$(CORR_SIGNOFF)/parasitics/$$corner.spef \
 	    CORR_ENDS=$(CORR_DIR)/flow_$$corner.ends.txt CORR_ALL_SLACKS=0 CORR_LIBERTY_DIR=$(CORR_SIGNOFF)/liberty openroad -no_splash -no_init -exit scripts/correlate_paths.tcl); \
