@@ -131,6 +131,23 @@ GRADE_LEFS ?= build/pnr/views/kpse.lef build/kpse_1200/pnr/views/kpse.lef
 compare-grade-lef:
 	python3 scripts/compare_lef.py $(GRADE_LEFS) --names kpse kpse_1200
 
+# Setup and hold requirements at the inputs, output times and clock tree
+# paths that the timing models carry, by port group, handed off with the
+# views.
+.PHONY: port-requirements
+views: port-requirements
+port-requirements: $(PNR_VIEWS)/kpse_slow.lib $(PNR_VIEWS)/kpse_fast.lib
+	python3 scripts/port_requirements.py slow=$(PNR_VIEWS)/kpse_slow.lib fast=$(PNR_VIEWS)/kpse_fast.lib \
+	  --out $(PNR_VIEWS)/kpse_port_requirements.tsv
+
+# The views' parasitics against the sign-off's own extraction of the same
+# layout, after a sign-off run of the grade
+VIEWS_SIGNOFF ?= $(BUILD)/signoff/$(GRADE)
+.PHONY: check-views-spef
+check-views-spef: $(PNR_VIEWS)/kpse_slow.lib $(PNR_VIEWS)/kpse_fast.lib
+	python3 scripts/spef_total.py $(PNR_VIEWS)/kpse_slow.spef --against $(VIEWS_SIGNOFF)/parasitics/SS.spef
+	python3 scripts/spef_total.py $(PNR_VIEWS)/kpse_fast.spef --against $(VIEWS_SIGNOFF)/parasitics/FF.spef
+
 # the 1.2 GHz grade's picture in the documents
 doc/layout_1200.png: build/kpse_1200/pnr/main/layout.png
 	cp $< $@
