@@ -1,8 +1,6 @@
-# Kolkwitzia-PSE 1.2 GHz grade: settings that differ from the 1.0 GHz grade
+# Kolkwitzia-PSE 1.2 GHz grade settings
 #
-# Plain "set name value" lines only, read after settings.tcl and
-# route_settings.tcl. Outline, macros, pins, grid, slices and spares stay
-# those of the 1.0 GHz grade, so that either grade fits the same slot.
+# Plain "set name value" lines only: the project's checks read them too.
 
 # SLVT cells are open to every repair, for logic only: flip-flops, clock
 # gates and latches stay LVT as the specification's threshold rule asks.

@@ -1,11 +1,6 @@
-# Kolkwitzia-PSE tall derivative: settings that differ from the 1.0 GHz grade
+# Kolkwitzia-PSE tall derivative settings
 #
-# Plain "set name value" lines only, read after settings.tcl and
-# route_settings.tcl, and by the project's checks. The netlist, clocks,
-# constraints, macros, grid pitches, spare plan and tree settings stay those
-# of the 1.0 GHz grade; the outline, the pin order and the places of the
-# macros and slices follow the tall slot (specification, section Tall
-# derivative).
+# Plain "set name value" lines only: the project's checks read them too.
 
 # floorplan: width over height 1:1.6, the core sized from the netlist at the
 # same utilization
