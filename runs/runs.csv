@@ -74,3 +74,9 @@ release_1_3,2026-12-21,cbad80f,sign-off (release),5,61151,10629.2,63.8,0.0,5.0,0
 tall_1,2026-12-21,603633a,sign-off (tall derivative),5,62066,10691.8,53.8,0.0,4.4,0,0,"derivative kpse_tall, height over width 1.601, die 25,427 um2; a first start with the files before 603633a stopped at the slice stage on a region top off the row grid; SIGNOFF PASS kpse_tall with --record, 29 checks, faults 10 of 10, own checks passed; final reading +53.4/+4.4 ps; 182 hold buffers; 57.76 mW at TT; drop 1.51%; tightest gcell 107% (release_1_4.rst)"
 rebuild_13,2026-12-21,603633a,final (1.0 and 1.2 GHz),5,61151,10629.2,,,,0,0,"both grades of release 1.3 rebuilt from empty build folders with the common scripts changed for the derivative: final DEFs identical byte for byte to final_9 and grade_3; not signed off again beyond release_1_4 (release_1_4.rst)"
 release_1_4,2026-12-21,60c251e,sign-off (release),5,62066,10691.8,53.8,0.0,4.4,0,0,"three clean checkouts of 60c251e: make signoff --release for kpse, GRADE=kpse_1200 and GRADE=kpse_tall; 1.0 and 1.2 GHz final DEFs identical to final_9 and grade_3; SIGNOFF PASS each, 30 checks with the lock, record 32 of 32, faults 10 of 10; own checks passed; derivative's correlation within 0.3 ps; figures are the derivative's (release_1_4.rst)"
+final_10,2026-12-22,7f60098,sign-off (1.0 GHz),5,61153,10629.3,63.8,0.0,5.1,0,0,"routed again from final_9's placement with every routed step on OpenROAD's extraction; hold repair read +5.0 ps at FF after its own extraction, 10 cells; SIGNOFF PASS kpse with --record, 29 checks, faults 10 of 10, own checks passed; correlation within 0.3 ps; views' SPEF equal to sign-off's (release_1_5.rst)"
+grade_4,2026-12-22,7f60098,sign-off (1.2 GHz),5,61848,10679.7,8.7,0.0,5.1,0,0,"routed again from grade_3's placement on OpenROAD's extraction; hold repair 27 cells, +5.1 ps at FF as sign-off reads (was +3.9 ps); a first sign-off run killed by the kernel for memory beside two others, run again alone: SIGNOFF PASS kpse_1200 with --record, own checks passed (release_1_5.rst)"
+tall_2,2026-12-22,7f60098,sign-off (tall derivative),5,62073,10692.2,53.8,0.0,5.3,0,0,"routed again from tall_1's placement on OpenROAD's extraction; hold repair 34 cells, +5.2 ps at FF, sign-off +5.3 ps (was +4.4); SIGNOFF PASS kpse_tall with --record, own checks passed (release_1_5.rst)"
+eco15_satd_truncate,2026-12-22,773957e,metal-only ECO (1.0 GHz),5,61153,,,,,,0,"satd_truncate on final_10: the release 1.2 change file and a second with bank 1's enable complemented gave no answer in the equivalence check (exit 2), sign-off's equivalence named block_acc_q[1][24] and [1][2]; third file proved in 27 s; 10 gates, 17 nets routed again, 0 violations; patched RTL fails the locked bench, 9 of 16; full sign-off 25 passed, bench, coverage, mutants, gatesim and record failed (release_1_5.rst)"
+eco15_select_split,2026-12-22,e68070f,metal-only ECO (1.0 GHz),5,61153,,,,,,0,"select_split derived again on final_10: 8 loads of rebuffer5247 behind a spare buffer, path +13.7 ps at the stage; proved equivalent in 16 s; full sign-off 29 passed, record failed without a row; with --record SIGNOFF PASS kpse-eco-select_split (release_1_5.rst)"
+release_1_5,2026-12-22,e3c000c,sign-off (release),5,61153,10629.3,63.8,0.0,5.1,0,0,"three clean checkouts of e3c000c: make signoff --release for kpse, GRADE=kpse_1200 and GRADE=kpse_tall; final DEFs identical to final_10, grade_4 and tall_2; SIGNOFF PASS each, 30 checks with the lock, record 32 of 32, faults 10 of 10; own checks passed; figures are the 1.0 GHz grade's (release_1_5.rst)"

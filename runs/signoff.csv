@@ -29,6 +29,36 @@ kpse,setup_slack_ns,0.063769
 kpse,synth_cells,54052
 kpse,timed_endpoints,79106
 kpse,wire_length_um,423157
+kpse-eco-select_split,bench_ctu_blocks_0,1744
+kpse-eco-select_split,bench_ctu_blocks_1,1736
+kpse-eco-select_split,bench_ctu_blocks_2,1744
+kpse-eco-select_split,bench_ctu_blocks_3,1744
+kpse-eco-select_split,bench_ctu_blocks_4,1736
+kpse-eco-select_split,bench_ctu_blocks_5,1744
+kpse-eco-select_split,bench_ctu_blocks_6,1736
+kpse-eco-select_split,bench_ctu_blocks_7,1736
+kpse-eco-select_split,bench_ctu_cycles,6960
+kpse-eco-select_split,bench_cut_late,0
+kpse-eco-select_split,bench_cut_timed,1
+kpse-eco-select_split,bench_min_steady_blocks,1736
+kpse-eco-select_split,bench_sched_ctu_cycles,7030
+kpse-eco-select_split,bench_sched_cycles,6638
+kpse-eco-select_split,bench_sched_span,7858
+kpse-eco-select_split,bench_steady_from_ns,23591
+kpse-eco-select_split,bench_steady_to_ns,58391
+kpse-eco-select_split,cell_area_um2,10629.3
+kpse-eco-select_split,core_area_um2,24041.4
+kpse-eco-select_split,die_area_um2,25545.1
+kpse-eco-select_split,excepted_endpoints,808
+kpse-eco-select_split,exceptions,9
+kpse-eco-select_split,hold_slack_ns,0.005066
+kpse-eco-select_split,max_delays_ns,16
+kpse-eco-select_split,period_ns,1
+kpse-eco-select_split,power_mw,56.879
+kpse-eco-select_split,setup_slack_ns,0.063769
+kpse-eco-select_split,synth_cells,54052
+kpse-eco-select_split,timed_endpoints,79106
+kpse-eco-select_split,wire_length_um,423182
 kpse_1200,bench_ctu_blocks_0,1750
 kpse_1200,bench_ctu_blocks_1,1736
 kpse_1200,bench_ctu_blocks_2,1744
