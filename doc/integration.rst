@@ -12,17 +12,19 @@ interface* and the rules of the search in *Kolkwitzia-PSE specification*.
 This guide gives what you need to place, supply, clock, time and test the
 macro in the chip.
 
-The figures of the 1.0 GHz grade come from run ``final_9``, the layout of
-release 1.3, built from the commits of release 1.3. The sign-off passed on
-it with 29 checks and all 10 of its injected faults caught, and the
-project's own checks passed too. This layout differs from release 1.2's
-(run ``final_8``), because the flow now times as the sign-off does and its
-final reading uses OpenROAD's extraction of the final DEF. The figures of
-the 1.2 GHz grade come from run ``grade_3``, on which the sign-off passed in
-the same way and the project's own checks passed too. Each figure table
-names its run. A third build, the tall derivative ``kpse_tall``, is the
-1.0 GHz grade laid out for a tall slot. It does not fit the grades' slot,
-and section Tall derivative gives its figures, from run ``tall_1``.
+The figures of release 1.5 come from runs ``final_10`` (1.0 GHz),
+``grade_4`` (1.2 GHz) and ``tall_2`` (the tall derivative), built from
+commit 7f60098. Their placements are those of release 1.3's runs
+``final_9`` and ``grade_3`` and release 1.4's ``tall_1``; the routed steps
+now read OpenROAD's extraction of each DEF, the extraction that the
+sign-off runs, so the hold repair added a few more delay cells and the
+views carry the sign-off's parasitics. The sign-off passed on each with 29
+checks and all 10 of its injected faults caught, and the project's own
+checks passed too. Each figure table names its run; figures that did not
+change since the runs of releases 1.3 and 1.4 name those. A third build,
+the tall derivative ``kpse_tall``, is the 1.0 GHz grade laid out for a tall
+slot. It does not fit the grades' slot, and section Tall derivative gives
+its figures.
 
 Hand-off views
 --------------
@@ -32,8 +34,8 @@ routed block from the committed files. ``make gds views GRADE=kpse_1200``
 does the same for the 1.2 GHz grade and writes the same files under
 ``build/kpse_1200/pnr``, and ``make gds views GRADE=kpse_tall`` for the tall
 derivative under ``build/kpse_tall/pnr`` (section Tall derivative). The
-views described here were written on the layouts of runs ``final_9`` and
-``grade_3``.
+views described here were written on the layouts of runs ``final_10`` and
+``grade_4``.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +55,16 @@ views described here were written on the layouts of runs ``final_9`` and
      - Netlist with the scan chains stitched, without taps, decaps and
        fillers
    * - ``build/pnr/views/kpse_slow.spef``, ``kpse_fast.spef``
-     - Parasitics of the routed wires, for timing the block flat
+     - Parasitics of the routed wires, for timing the block flat: OpenROAD's
+       extraction of the final DEF, as the sign-off extracts it
+   * - ``build/pnr/views/kpse_port_requirements.tsv``
+     - The largest setup and hold requirement of each input group, the
+       earliest and latest output time of each output group and the clock
+       tree paths, as the models carry them (``make port-requirements``,
+       part of ``make views``)
+   * - ``build/pnr/views/timing_slow.rpt``, ``timing_fast.rpt``
+     - The worst setup and hold path of each model's session: between
+       registers, into each output group and from each input group
    * - ``build/pnr/views/kpse.sdc``
      - Functional constraints as timed behind the clock tree, each port delay
        referred to a register at the mean clock arrival
@@ -69,10 +80,8 @@ views described here were written on the layouts of runs ``final_9`` and
        the direction, edge, layer and place of each signal pin (``make
        pin-table``, part of ``make views``)
 
-The views of runs ``final_9`` and ``grade_3`` were written before the pin
-order and the pin table joined the views, and they hold neither. For these
-two layouts the pin order is ``flow/kpse.pins``, and section Pins gives the
-pins' places.
+The pin order of both grades is ``flow/kpse.pins``, and section Pins gives
+the pins' places.
 
 Every build's files carry the same names. Every abstract names the macro
 ``kpse``, and every build's models name the cell ``kpse`` in the libraries
@@ -109,11 +118,24 @@ setup within 0.4 ps of each other (142.3 ps and 141.9 ps at 1.0 GHz, -8.0 ps
 and -8.3 ps at 1.2 GHz), and the views check below finds every other port
 within its tolerance, so these models need no added margin.
 
-The models and the parasitics views are extracted by the layout tool. On the
-final layout of run ``final_9`` its extraction gave 9.2% more wire
-capacitance than the OpenROAD extraction that the sign-off reads (71.9 pF
-against 65.8 pF, run record *Flow and sign-off timing (release 1.3)*). How
-far this moves the port figures of the models was not measured.
+The models and the SPEF files are timed on OpenROAD's extraction of the
+final DEF, the extraction that the sign-off runs. ``make check-views-spef``
+compares the SPEF files with the sign-off's own: in runs ``final_10`` and
+``grade_4`` both read 64,649 nets and 65.818 pF, and 65,354 nets and
+67.496 pF, 0.00% apart. Until release 1.4 the views were extracted by the
+layout tool, which gave 9.2% more wire capacitance.
+
+Each model's session names its worst setup and hold end between registers,
+into each output group and from each input group, in its log and with the
+full path in ``timing_slow.rpt`` and ``timing_fast.rpt``. Between registers
+the fast sessions read +5.27 ps (1.0 GHz, a scan hop inside
+``u_analysis.gen_line``) and +5.14 ps (1.2 GHz, the same kind of hop) of
+hold, as the sign-off reads +5.1 ps in both. The ends below 0 start at input
+ports, and they are the block's hold requirement at those pins (section
+Port budgets, Hold at the inputs). Until release 1.4 the sessions timed the
+inputs of a gate as switching together, which the sign-off does not, and
+read -7.39 ps of hold at 1.2 GHz between two registers of the analysis
+unit that the sign-off reads at +47.1 ps.
 
 The netlist and the parasitics let you time the block flat. In that case read
 the block's SDC with them, because it holds the crossing and reset bounds and
@@ -123,8 +145,9 @@ the 10% derate of the SRAMs.
 grade) reads the views back at a parent level that holds the block as a hard
 macro, with a parent flip-flop on each signal pin. It is kept outside
 continuous integration, because it needs the routed layout. On the views of
-runs ``final_9`` and ``grade_3`` the abstract check, the parent layout checks
-and the port comparison pass. The block is placed on the parent's site grid,
+runs ``final_10`` and ``grade_4`` the abstract check, the parent layout
+checks and the port comparison pass (the figures below the next paragraph
+are of runs ``final_9`` and ``grade_3``, whose check also passed). The block is placed on the parent's site grid,
 no parent cell or supply shape enters the keep-out, and V9 cuts from the
 parent grid reach all nine M9 pins of each supply net. The port comparison of
 model against flat timing agrees within its 5 ps tolerance at SS and FF on
@@ -204,7 +227,8 @@ between them. Time the grade that the chip takes with that grade's models,
 and with its netlist, parasitics and SDC if you time the block flat.
 
 The table gives the worst figure of each port group through the models, as
-the views check of each grade read them at its parent (ps). Figures count
+the views check of each grade read them at its parent (ps), on the views of
+runs ``final_10`` and ``grade_4``. Figures count
 from the clock edge at the block's clock pin, the early edge for setup and
 the earliest output, the late edge for hold and the latest output. Setup and
 hold are the times for which an input must be stable before and after that
@@ -223,98 +247,104 @@ the scan ports of chain 8 are on ``reg_clk``, the others on ``clk``.
      - FF, 1.2 GHz
    * - ``src_``
      - setup / hold
-     - -83.1 / 198.5
-     - -81.1 / 202.9
-     - -75.3 / 136.5
-     - -76.1 / 142.2
+     - -85.5 / 200.9
+     - -82.8 / 203.6
+     - -77.2 / 138.4
+     - -77.4 / 143.5
    * - ``src_``
      - latest / earliest output
-     - 456.9 / 389.5
-     - 448.7 / 383.0
-     - 259.2 / 223.1
-     - 260.1 / 225.0
+     - 456.0 / 389.1
+     - 447.5 / 382.2
+     - 259.6 / 223.6
+     - 260.5 / 225.4
    * - ``req_``
      - setup / hold
-     - 80.0 / 185.9
-     - 7.8 / 191.5
-     - 24.5 / 120.7
-     - -0.6 / 120.2
+     - 74.4 / 187.9
+     - 6.5 / 183.4
+     - 20.9 / 122.6
+     - -1.5 / 117.0
    * - ``req_``
      - latest / earliest output
-     - 640.9 / 379.2
-     - 565.4 / 422.9
-     - 348.9 / 220.2
-     - 320.2 / 241.1
+     - 633.4 / 382.0
+     - 559.4 / 422.2
+     - 346.8 / 222.7
+     - 320.2 / 241.2
    * - ``res_``
      - setup / hold
-     - 21.7 / 213.1
-     - 17.0 / 238.4
-     - -13.8 / 137.8
-     - -5.3 / 151.5
+     - 18.9 / 214.6
+     - 16.1 / 238.7
+     - -15.6 / 139.7
+     - -6.1 / 152.2
    * - ``res_``
      - latest / earliest output
-     - 471.9 / 402.2
-     - 491.8 / 423.1
-     - 265.4 / 229.4
-     - 277.1 / 240.2
+     - 470.7 / 401.7
+     - 486.7 / 418.0
+     - 266.1 / 230.1
+     - 275.4 / 238.7
    * - ``tree_``
      - setup / hold
-     - 142.3 / 175.9
-     - -8.0 / 220.8
-     - 53.2 / 118.6
-     - -9.4 / 140.0
+     - 140.1 / 166.9
+     - -11.2 / 223.1
+     - 51.9 / 114.8
+     - -11.5 / 142.1
    * - ``tree_``
      - latest / earliest output
-     - 489.9 / 345.0
-     - 534.2 / 365.5
-     - 275.9 / 203.7
-     - 300.8 / 216.0
+     - 500.1 / 345.5
+     - 533.8 / 367.8
+     - 278.4 / 204.8
+     - 302.0 / 217.9
    * - ``reg_``
      - setup / hold
+     - 26.4 / 48.5
      - 26.1 / 48.5
-     - 26.4 / 49.0
-     - 5.1 / 37.4
-     - 5.2 / 37.5
+     - 5.2 / 37.4
+     - 5.2 / 37.4
    * - ``reg_``
      - latest / earliest output
-     - 236.2 / 179.5
-     - 230.4 / 179.5
-     - 127.0 / 100.2
-     - 125.5 / 100.4
+     - 231.6 / 178.4
+     - 229.7 / 178.4
+     - 125.3 / 99.7
+     - 125.2 / 99.9
    * - ``scan_``
      - setup / hold
-     - 89.7 / 200.2
-     - 12.8 / 222.4
-     - 34.1 / 134.3
-     - 9.4 / 146.0
+     - 91.5 / 199.2
+     - 13.2 / 225.5
+     - 35.2 / 133.0
+     - 9.8 / 148.6
    * - ``scan_``
      - latest / earliest output
-     - 509.5 / 330.4
-     - 476.4 / 326.8
-     - 291.6 / 185.3
-     - 282.0 / 183.4
+     - 507.5 / 328.5
+     - 477.0 / 325.1
+     - 291.5 / 184.9
+     - 284.4 / 182.9
 
 At 1.2 GHz most inputs need less setup and more hold than at 1.0 GHz. The
-setup of ``tree_tready`` at SS falls from 142.3 ps to -8.0 ps, and the hold
-of the ``tree_`` group rises from 175.9 ps to 220.8 ps at SS and from
-118.6 ps to 140.0 ps at FF, so check hold at the parent with the models of
+setup of ``tree_tready`` at SS falls from 140.1 ps to -11.2 ps, and the hold
+of the ``tree_`` group rises from 166.9 ps to 223.1 ps at SS and from
+114.8 ps to 142.1 ps at FF, so check hold at the parent with the models of
 the grade that you take. The hold figures include the block's clock
 insertion (section Clocks), which a chip clock balanced as that section says
-gives back. The ``reg_`` figures of the two grades differ by 5.8 ps at most.
+gives back; section Port budgets gives what is left of each at FF. The
+``reg_`` figures of the two grades differ by 1.9 ps at most. Against the
+views of release 1.3, whose models were timed on the layout tool's
+extraction, no figure moved by more than 10.2 ps (the latest ``tree_``
+output at SS in the 1.0 GHz grade, 489.9 ps then).
 
 Results
 ~~~~~~~
 
 Sign-off figures unless stated. Power and drop are those of the workload's
 steady state at TT (section Supplies), the leakage that of ``make leakage``
-on each final layout.
+on the layouts of release 1.3, whose cells differ from release 1.5's only
+by 2 and 11 hold cells (the sign-off's leakage at TT is 0.699 mW and
+0.724 mW in the new runs).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 1.0 GHz, run ``final_9``
-     - 1.2 GHz, run ``grade_3``
+     - 1.0 GHz, run ``final_10``
+     - 1.2 GHz, run ``grade_4``
    * - Sign-off
      - SIGNOFF PASS, 29 checks, faults 10 of 10
      - SIGNOFF PASS, 29 checks, faults 10 of 10
@@ -322,11 +352,11 @@ on each final layout.
      - +63.8 ps
      - +8.7 ps
    * - Hold slack at SS, FF
-     - +21.2 ps, +5.0 ps
-     - +20.4 ps, +3.9 ps
+     - +23.7 ps, +5.1 ps
+     - +19.3 ps, +5.1 ps
    * - Hold buffers, all (port, scan, functional), own hold report
-     - 201 (187, 8, 6)
-     - 348 (207, 12, 129)
+     - 203 (187, 10, 6)
+     - 359 (207, 13, 139)
    * - Power at TT
      - 56.88 mW, of which the SRAMs 26.79 mW, the clock 7.55 mW and leakage
        0.70 mW
@@ -342,20 +372,22 @@ on each final layout.
      - 1.38% (9.67 mV), ``VSS``
      - 1.67% (11.71 mV), ``VSS``
    * - ``clk`` insertion, mean at SS and FF
-     - 297.0 ps, 175.9 ps
+     - 296.9 ps, 175.9 ps
      - 314.6 ps, 187.2 ps
    * - ``clk`` skew at SS
      - 20.7 ps
-     - 32.6 ps
+     - 32.5 ps
    * - Cells placed, standard-cell area
-     - 61,151, 10,629.2 um2
-     - 61,837, 10,679.1 um2
+     - 61,153, 10,629.3 um2
+     - 61,848, 10,679.7 um2
    * - SLVT cells
      - none
      - 2,196, 3.6% of the cells
 
-The 1.0 GHz grade's hold buffers fell from 1,058 in release 1.2 to 201,
-because its flow now reads hold as the sign-off does. The SRAMs take
+The 1.0 GHz grade's hold buffers fell from 1,058 in release 1.2 to 201 in
+release 1.3, because its flow reads hold as the sign-off does, and release
+1.5's repair on the sign-off's extraction added 2 more (11 more at
+1.2 GHz). The SRAMs take
 0.645 mW of the leakage in both grades and at both corners,
 because their only view is a typical one (section Estimates and open items).
 The 1.2 GHz grade's standard cells leak 41% more than the 1.0 GHz grade's at
@@ -402,12 +434,13 @@ derivative does not fit the grades' slot. Its die is 126.576 um wide and
 the grades' slot turned on its side. Its request, residual and tree pins
 also lie on other edges.
 
-The figures of the derivative come from run ``tall_1``, whose layout was
-built with the files of commit 603633a, and those of the 1.0 GHz grade from
-run ``final_9``. The release run of commit 60c251e rebuilt the derivative
-from an empty build folder with the same sign-off figures, and its views
-gave the same port figures as the table of section Port figures below (run
-record *Release 1.4: the tall derivative*, section Release runs).
+The figures of the derivative come from run ``tall_2`` of release 1.5,
+which routed the placement of release 1.4's run ``tall_1`` again with every
+routed step on OpenROAD's extraction (files of commit 7f60098), and those of
+the 1.0 GHz grade from run ``final_10``. Figures of the placement, the
+outline, the pins and the clock tree are those of ``tall_1`` (run record
+*Release 1.4: the tall derivative*); the port figures below are from the
+views of ``tall_1`` unless stated.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -645,24 +678,37 @@ less hold. The tree group needs 10.3 ps more at SS and 7.3 ps more at FF,
 and the scan group 19.6 ps more at SS, so check hold at the parent with the
 derivative's models.
 
+The views of run ``tall_2`` were written on OpenROAD's extraction (65,670
+nets and 72.558 pF, equal to the sign-off's) and passed the views check.
+Their sessions read hold between registers at +5.38 ps at FF and +23.06 ps
+at SS, scan hops in ``u_analysis``. From the port reference with no driving
+cell, as section Port budgets, Hold at the inputs describes, the input
+groups read at FF: ``src_`` +2.15, ``req_`` +7.85, ``res_`` -1.19
+(``res_data[143]``), ``tree_`` +3.55, ``reg_`` -2.69 and ``scan_`` -1.42 ps.
+At SS every group reads +13.66 ps or more except ``scan_in[4]``, whose path
+into the scan input of ``u_sched.u_accum.u_set[3].sum_late_q[6]`` reads
+-4.02 ps. The sign-off, with its ``BUFx2`` drivers, reads +12.0 ps at SS on
+that pin. A parent register clocked at the reference meets each of these
+with its clock-to-output, as in the grades.
+
 Results
 ~~~~~~~
 
-Sign-off figures unless stated. The derivative's come from its sign-off
-that wrote its row of the run table (``--record``). The first full sign-off
-of the same layout gave the same figures and failed only on that missing
-row. Power and drop are those of the workload's steady state at TT, from
-23,591 to 58,391 ns in both runs. The leakage is that of ``make leakage``,
-the hold buffers those of the own hold report, and the clock figures those
-of the own clock report on the final layout stage, except where the
-sign-off is named.
+Sign-off figures unless stated, from the sign-offs that wrote the rows of
+the run table (``--record``). Power and drop are those of the workload's
+steady state at TT, from 23,591 to 58,391 ns in both runs. The leakage is
+that of ``make leakage`` on the layouts of release 1.4 (``final_9`` and
+``tall_1``; the sign-off's leakage at TT is 0.699 mW in both new runs), the
+hold buffers those of the own hold report, and the clock figures those of
+the own clock report on the final layout stage, except where the sign-off
+is named.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 1.0 GHz, run ``final_9``
-     - ``kpse_tall``, run ``tall_1``
+     - 1.0 GHz, run ``final_10``
+     - ``kpse_tall``, run ``tall_2``
    * - Sign-off
      - SIGNOFF PASS, 29 checks, faults 10 of 10
      - SIGNOFF PASS, 29 checks, faults 10 of 10
@@ -670,11 +716,11 @@ sign-off is named.
      - +63.8 ps
      - +53.8 ps, from ``tree_tready``
    * - Hold slack at SS, FF
-     - +21.2 ps, +5.0 ps
-     - +12.0 ps, +4.4 ps
+     - +23.7 ps, +5.1 ps
+     - +12.0 ps, +5.3 ps
    * - Flow's final reading, setup at SS, hold at SS and FF
-     - +64.4 ps, +21.1 ps, +5.0 ps
-     - +53.4 ps, +11.5 ps, +4.4 ps
+     - +64.4 ps, +23.7 ps, +5.0 ps
+     - +53.4 ps, +11.5 ps, +5.2 ps
    * - Power at TT
      - 56.88 mW, of which the SRAMs 26.79 mW, the clock 7.55 mW and leakage
        0.70 mW
@@ -690,29 +736,26 @@ sign-off is named.
      - 1.161 mW, 0.516 mW
      - 1.163 mW, 0.519 mW
    * - Hold buffers, all (port, scan, functional)
-     - 201 (187, 8, 6)
-     - 182 (152, 16, 14)
+     - 203 (187, 10, 6)
+     - 189 (152, 20, 17)
    * - ``clk`` buffers from the tree builder
      - 774
      - 1,159
    * - ``clk`` skew and mean arrival at the registers, SS
-     - 21.0 ps, 296.6 ps
-     - 21.0 ps, 277.8 ps
+     - 20.7 ps, 296.9 ps
+     - 22.2 ps, 278.7 ps
    * - ``clk`` skew and mean arrival at the registers, FF
-     - 13.3 ps, 174.9 ps
-     - 16.5 ps, 164.4 ps
-   * - ``clk`` skew and mean arrival at SS and FF, sign-off
-     - 20.7 ps, 297.0 ps and 175.9 ps
-     - 22.2 ps, 278.8 ps and 165.4 ps
+     - 12.6 ps, 175.9 ps
+     - 17.7 ps, 165.4 ps
    * - Farthest port register from the mean, ``clk`` at SS and FF
-     - 10.1 ps, 7.3 ps
-     - 7.9 ps, 8.7 ps
+     - 10.2 ps, 6.6 ps
+     - 8.6 ps, 9.3 ps
    * - Farthest port register from the mean, ``reg_clk`` at SS and FF
-     - 1.0 ps, 0.7 ps
+     - 0.8 ps, 0.7 ps
      - 0.9 ps, 0.8 ps
    * - Cells placed, standard-cell area
-     - 61,151, 10,629.2 um2
-     - 62,066, 10,691.8 um2
+     - 61,153, 10,629.3 um2
+     - 62,073, 10,692.2 um2
    * - Spare reach, worst point for logic, flip-flop and clock gate
      - 17.8 um, 17.6 um, 32.3 um
      - 18.5 um, 17.5 um, 32.3 um
@@ -1208,6 +1251,77 @@ budget. The budgets are the same times in both grades.
 In the shift mode each port has 30% of the 10 ns period, 3 ns, and the reset
 paths are bounded to 10 ns.
 
+Hold at the inputs
+~~~~~~~~~~~~~~~~~~
+
+The minimum input delay of 0 means that an input may change as early as the
+clock edge at the port reference, the block's register clock at the mean
+arrival. The table gives, for each input group, the hold slack that each
+model's session reads from that reference with no driving cell, after the
+block's 10 ps hold uncertainty. A negative figure is the time after the
+reference before which the group's inputs must not change; the models carry
+the same requirement as a hold arc at the pin, counted from the clock pin
+(section Speed grades, Port figures). Runs ``final_10`` and ``grade_4``, ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 1.0 GHz, FF
+     - 1.0 GHz, SS
+     - 1.2 GHz, FF
+     - 1.2 GHz, SS
+     - Worst end at FF
+   * - ``src_``
+     - -0.11
+     - +28.76
+     - +5.53
+     - +40.29
+     - ``src_tdata[57]`` into ``u_analysis.in_data_q[57]`` (1.0 GHz)
+   * - ``req_``
+     - +15.54
+     - +37.62
+     - +31.64
+     - +61.74
+     - ``req_ready`` into ``u_sched.req_head_valid_q`` (1.0 GHz)
+   * - ``res_``
+     - -0.82
+     - +13.68
+     - -3.26
+     - +6.94
+     - ``res_last`` into ``u_satd.beat_last_q`` (1.2 GHz)
+   * - ``tree_``
+     - +24.37
+     - +63.43
+     - +8.54
+     - +24.08
+     - ``tree_tready`` into ``u_drain.tree_tvalid`` (1.2 GHz)
+   * - ``reg_``
+     - -2.94
+     - +12.63
+     - -2.86
+     - +12.59
+     - ``reg_wdata[11]`` into ``u_regs.wdata_q[11]`` (1.0 GHz)
+   * - ``scan_``
+     - +7.14
+     - +32.24
+     - +1.09
+     - +16.07
+     - ``scan_in[1]`` into the scan input of ``u_cost.product_sum_q[22]``
+       (1.2 GHz)
+
+Each of these ends is the input register behind its pin, reached through
+the port buffer and one or two gates; on the ``src_`` pins the port buffer
+is a delay cell (``HB2xp67``) that the hold repair put there. The
+parent meets every requirement with any register clocked at the port
+reference: the kit's smallest flip-flop (``DFFHQNx1_ASAP7_75t_L``) takes at
+least 28 ps from clock to output at FF, 26.6 ps with the early derate,
+against the largest requirement of 3.26 ps. The sign-off, which drives each
+input with a ``BUFx2_ASAP7_75t_R`` launched at the reference, reads no hold
+below +5.1 ps. A parent that launches an input from a clock earlier than the
+reference, or through a path shorter than a flip-flop's clock-to-output,
+must keep the time in the table after its own launch edge.
+
 Timing figures of the block, functional mode unless stated:
 
 .. list-table::
@@ -1222,89 +1336,96 @@ Timing figures of the block, functional mode unless stated:
      - +63.8 ps
      - +170.8 ps
      - +228.5 ps
-     - ``final_9`` (1.0 GHz)
+     - ``final_10`` (1.0 GHz)
    * - Hold slack, sign-off
-     - +21.2 ps
-     - +9.7 ps
-     - +5.0 ps
-     - ``final_9`` (1.0 GHz)
-   * - Setup and hold slack, flow's final reading (OpenROAD's extraction)
-     - +64.4 ps, +21.1 ps
-     -
+     - +23.7 ps
+     - +11.1 ps
+     - +5.1 ps
+     - ``final_10`` (1.0 GHz)
+   * - Setup and hold slack, hold repair after its own extraction
+     - +64.4 ps, +23.7 ps
+     - 
      - +228.8 ps, +5.0 ps
-     - ``final_9`` (1.0 GHz)
-   * - Setup and hold slack, timing-model sessions (no driving cells)
-     - +57.84 ps, +12.74 ps
-     -
-     - +283.00 ps, -2.86 ps
-     - ``final_9`` (1.0 GHz)
+     - ``final_10`` (1.0 GHz)
+   * - Setup and hold slack, flow's final reading
+     - +64.4 ps, +23.7 ps
+     - 
+     - +228.8 ps, +5.0 ps
+     - ``final_10`` (1.0 GHz)
+   * - Setup and hold slack between registers, timing-model sessions
+     - +66.41 ps, +23.69 ps
+     - 
+     - +486.89 ps, +5.27 ps
+     - ``final_10`` (1.0 GHz)
    * - Setup slack, shift mode, sign-off
      - +5.78 ns
      - +6.17 ns
      - +6.38 ns
-     - ``final_9`` (1.0 GHz)
+     - ``final_10`` (1.0 GHz)
    * - Setup slack, sign-off
      - +8.7 ps
      - +90.5 ps
      - +133.3 ps
-     - ``grade_3`` (1.2 GHz)
+     - ``grade_4`` (1.2 GHz)
    * - Hold slack, sign-off
-     - +20.4 ps
-     - +10.8 ps
-     - +3.9 ps
-     - ``grade_3`` (1.2 GHz)
-   * - Setup and hold slack, hold repair after routing (layout tool's
-       extraction)
-     - +10.2 ps, +20.4 ps
-     -
-     - +134.4 ps, +5.1 ps
-     - ``grade_3`` (1.2 GHz)
-   * - Setup and hold slack, timing-model sessions (no driving cells)
-     - +32.74 ps, +6.05 ps
-     -
-     - +136.35 ps, -7.64 ps
-     - ``grade_3`` (1.2 GHz)
+     - +19.3 ps
+     - +10.2 ps
+     - +5.1 ps
+     - ``grade_4`` (1.2 GHz)
+   * - Setup and hold slack, hold repair after its own extraction
+     - +8.8 ps, +19.4 ps
+     - 
+     - +133.2 ps, +5.1 ps
+     - ``grade_4`` (1.2 GHz)
+   * - Setup and hold slack, flow's final reading
+     - +8.8 ps, +19.4 ps
+     - 
+     - +133.2 ps, +5.1 ps
+     - ``grade_4`` (1.2 GHz)
+   * - Setup and hold slack between registers, timing-model sessions
+     - +39.81 ps, +19.39 ps
+     - 
+     - +383.55 ps, +5.14 ps
+     - ``grade_4`` (1.2 GHz)
    * - Setup slack, shift mode, sign-off
      - +5.60 ns
      - +6.03 ns
      - +6.28 ns
-     - ``grade_3`` (1.2 GHz)
+     - ``grade_4`` (1.2 GHz)
 
-In run ``final_9`` the worst setup end at every corner is the path from
+In run ``final_10`` the worst setup end at every corner is the path from
 ``rst_n`` into the first stage of its synchronizer, under its 1 ns bound
-(+63.8 ps at SS). The worst path between registers at SS reads +66.6 ps,
-inside ``u_decide``. In run ``grade_3`` the worst setup end at every corner
-is an input of the source stream, at SS ``src_tdata[72]`` into
-``u_analysis.in_data_q[72]`` (+8.7 ps). At 1.2 GHz a driver weaker
-than the ``BUFx2`` or a load above 4 fF on the ``src_`` pins therefore takes
-from a margin of a few picoseconds.
+(+63.8 ps at SS). The worst path between registers at SS reads +66.4 ps in
+the model's session, inside ``u_decide`` (``parent_select_q[0][3]`` to
+``pass_own_margin_q[17]``). In run ``grade_4`` the worst setup end at every
+corner is an input of the source stream, at SS ``src_tdata[72]`` into
+``u_analysis.in_data_q[72]`` (+8.7 ps). At 1.2 GHz a driver weaker than the
+``BUFx2`` or a load above 4 fF on the ``src_`` pins therefore takes from a
+margin of a few picoseconds.
 
-The layout stages now time as the sign-off does. They keep the layout parts
-of the layout tool's projection of sign-off but not its crosstalk terms and
-fitted factors, and they time the inputs of a gate one by one. The repairs
-read the layout tool's own extraction, and the flow's final reading times the
-final database on OpenROAD's extraction of the final DEF. In run ``final_9``
-the hold repair after routing found 8 ends under its margin of 5 ps at FF,
-with the worst at +1.9 ps. It added 8 delay cells and routed their nets
-again, and it ended at +5.1 ps at FF and +21.4 ps at SS on its own
-extraction, with setup unchanged at +58.4 ps at SS. The final reading then
-agrees with the sign-off within 0.6 ps on the worst setup and hold ends
-(+64.4 ps against +63.8 ps at SS, +5.0 ps against +5.0 ps at FF), as the run
-record *Flow and sign-off timing (release 1.3)* describes.
+The layout stages time as the sign-off does. They keep the layout parts of
+the layout tool's projection of sign-off but not its crosstalk terms and
+fitted factors, and they time the inputs of a gate one by one. Since release
+1.5 every step after detailed routing reads OpenROAD's extraction of its
+DEF, the extraction that the sign-off runs. In run ``final_10`` the hold
+repair after routing found 8 ends under its margin of 5 ps at FF, with the
+worst at +1.4 ps. It added 10 delay cells, routed their nets again,
+extracted the result and read +5.0 ps at FF and +23.7 ps at SS, with setup
+unchanged at +64.4 ps at SS. The final reading gives the same figures, and
+``make correlate`` finds each of the 100 worst setup ends at SS within
+-0.2 to 0.0 ps of the sign-off's and each of the 104 worst hold ends at FF
+within -0.3 to +0.1 ps. In run ``grade_4`` the repair found 25 ends under
+its margin, with the worst at +1.3 ps, added 27 delay cells and read
++5.1 ps at FF, as the final reading and the sign-off do. In release 1.4
+(run ``grade_3``) the repair read the layout tool's extraction, padded 16
+ends to +5.1 ps on it, and the sign-off kept +3.9 ps; the final reading of
+that layout, run in release 1.4's release run on an identical DEF, read
++8.8 ps of setup at SS and +3.9 ps of hold at FF.
 
-In run ``grade_3`` the hold repair after routing found 16 ends under its
-margin at FF, with the worst at +1.6 ps, and added 16 delay cells. It ended
-at +5.1 ps at FF on the layout tool's extraction, where the sign-off reads
-+3.9 ps. The flow's final reading on OpenROAD's extraction was not run on
-this layout.
-
-The sign-off reads no hold slack below +5.0 ps at 1.0 GHz, at FF on a scan
-hop inside ``u_analysis``, and none below +3.9 ps at 1.2 GHz, at FF between
-two registers of ``u_analysis``. The fast models' sessions, which have no
-driving cells and read the layout tool's extraction, read -2.86 ps and
--7.64 ps of hold at FF. Their logs name no path, and these paths were not
-traced. Hold at FF has little margin left in the block, so time it at the
-parent with your drivers and clock arrival.
+The sign-off reads no hold slack below +5.1 ps in either grade, at FF on a
+scan hop inside ``u_analysis``. Hold at FF has little margin left in the
+block, so time it at the parent with your drivers and clock arrival; the
+requirements at the inputs are in section Port budgets, Hold at the inputs.
 
 Prediction engine
 -----------------
@@ -1584,14 +1705,17 @@ What the change is checked for
 - The new netlist is proved equivalent to the patched RTL.
 - The sign-off's ``frozen`` check compares the new layout with the
   released one for the same cells in the same places, ports, pins, pin
-  order and outline. Its routing, DRC, LVS and slack checks run as at
-  release.
+  order and outline. Every other check runs as at release, the testbench
+  included, so a change that alters what the testbench checks cannot pass
+  until the testbench is changed with it. A case's first full sign-off runs
+  with ``--record``, which writes its row of the run table.
 
 The stage takes the wires off the nets that the change touches and routes
 them again. The detailed router may also rewire a few other nets
 without changing their connections. The comparison of the nets lists them,
 and sign-off's ``frozen`` check counts every net whose wires differ. The stage
-times the layout on extracted wires before and after the change and
+times the layout on OpenROAD's extraction, as the sign-off extracts it,
+before and after the change and
 reports setup at SS and hold at FF, with the slack of every pin that the
 change file names.
 
@@ -1604,8 +1728,22 @@ Dry runs
 ~~~~~~~~
 
 Three changes were run on copies of the release 1.2 layout (run ``final_8``,
-commit c070497). Each of them is kept as a case in ``tests/cases``. No change
-was run on the layout of either grade of release 1.3.
+commit c070497). Each of them is kept as a case in ``tests/cases``. Release
+1.5 ran two of them again on the 1.0 GHz layout of run ``final_10``, after
+deriving their change files again, because a change file names buffer nets
+of one layout's repairs (``net200``, ``net999``), which are other signals on
+a new layout. With the old file, ``satd_truncate`` placed and routed clean
+but was not proved equal to its RTL; with a second, in which one bank's
+enable was the complement, the sign-off's equivalence check named the two
+registers of that bank; the third proved equal in 27 s. ``select_split``
+moves eight loads off the buffer of the new layout's worst path between
+registers and proved equal in 16 s. ``select_split`` then gave SIGNOFF
+PASS in a full sign-off of the ECO's configuration; ``satd_truncate``
+passed 25 checks and failed those that run the testbench, since it changes
+the SATD rounding that the locked testbench checks. Derive a change file
+from the layout that you change, and prove it before you sign it off
+(run record *Release 1.5: one extraction after routing*). No change was run
+on the 1.2 GHz grade or on the tall derivative.
 
 .. list-table::
    :header-rows: 1
@@ -1747,7 +1885,7 @@ These figures rest on estimates:
 - The parasitics come from the kit's one set of extraction rules, the same
   at all corners.
 
-These were not run on the layouts of runs ``final_9`` and ``grade_3`` or
+These were not run on the layouts of runs ``final_10`` and ``grade_4`` or
 their views:
 
 - Routing at a parent level. The read-back places the block and connects a
@@ -1758,12 +1896,16 @@ their views:
   through every chain of both layouts, but no pattern set was generated.
 - Antenna checks, since the kit's LEFs have no antenna rules.
 - A dynamic drop analysis. Only the static drop was computed.
-- A metal-only ECO, and a test of logic built on the spare cells. Every
-  spare of these layouts is free, and the spare flip-flops are on no chain.
-- The flow's final reading of run ``grade_3`` on OpenROAD's extraction, and
-  its comparison with the sign-off's timing.
+- A metal-only ECO on the 1.2 GHz grade. On the 1.0 GHz layout two of the
+  three dry runs were repeated (section Metal-only ECO, Dry runs); every
+  spare of the released layouts is free, and the spare flip-flops are on no
+  chain.
+- ``make correlate`` on run ``grade_3`` of release 1.4. Its final reading
+  ran in release 1.4's release run on an identical layout, without the
+  comparison.
 
 The changes of the flow in release 1.3 are described in the run record *Flow
-and sign-off timing (release 1.3)*, and the grades in *Kolkwitzia-PSE
+and sign-off timing (release 1.3)*, those of release 1.5 in *Release 1.5:
+one extraction after routing*, and the grades in *Kolkwitzia-PSE
 specification*, section Speed grades. Release 1.2 is described in
 *Kolkwitzia-PSE releases*, section Release 1.2.

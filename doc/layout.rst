@@ -6,7 +6,12 @@ to a legal placement with its scan chains stitched, and a check stage closes
 the placement. Each stage is a Tcl script in ``flow/`` that reads the
 database of the stage before it and saves its own, with a DEF beside it. The
 settings of every stage stand in ``flow/settings.tcl``. The make targets, and
-the router that runs them, are described under ``tools/``.
+the router that runs them, are described under ``tools/``. The placement
+stages time on estimated wires. From the final stage on, every step times
+the routed wires as OpenROAD extracts them, in a session of its own, as
+sign-off does; the router's own extractor runs nowhere in the flow
+(*Kolkwitzia-PSE clock tree and routing*, section Extraction of the routed
+wires).
 
 A configuration other than the 1.0 GHz grade reads a settings file of its
 own after ``flow/settings.tcl`` (``flow/grade_kpse_1200.tcl``,

@@ -4,7 +4,8 @@ Kolkwitzia-PSE clock tree and routing
 The placed design of ``kpse`` is finished in nine more stages: the clock
 trees, the scan chains in tree order, timing repair behind them, global
 routing with its repair, filler, detailed routing, the final database, a
-slew repair on the extracted wires and a hold repair on them.
+slew repair on the extracted wires and a hold repair on them, each routed
+step on OpenROAD's extraction of its DEF.
 Each stage is a Tcl script in ``flow/`` (``9_cts.tcl`` to ``16_hold.tcl``) that reads the database of the
 stage before and saves its own, with a DEF beside it. Their settings stand in
 ``flow/route_settings.tcl``, after those of the placement stages. Every stage
@@ -167,6 +168,59 @@ go into the rows before detailed routing, because the decaps carry M1 shapes
 of their own. The kit's LEFs hold no antenna rules and no diode cell, so the
 antenna checks count nothing and nothing is repaired.
 
+Extraction of the routed wires
+------------------------------
+
+Every step after detailed routing times the wires as sign-off extracts
+them. The procedure ``extract_routed`` (``flow/route_common.tcl``) writes
+nothing itself: it starts OpenROAD in a session of its own on the stage's
+DEF with ``flow/extract.tcl``, which reads the kit's LEFs, sets each cut's
+resistance (``cut_resistances`` in ``flow/route_settings.tcl``) and extracts
+with the kit's rules file, and it then reads the SPEF at both corners. The
+router's own extractor is not used, because with the same rules file it gave
+the 1.0 GHz layout of release 1.4 9.2% more wire capacitance (71.858 pF
+against 65.818 pF over 64,647 nets), and the repairs that read it kept hold
+margins that sign-off did not see.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Reads
+     - Extracts afterwards
+   * - ``14_final``
+     - its own DEF
+     - ``14_final.spef``
+   * - ``15_eco``, slew and load repair
+     - ``14_final.spef``, new nets estimated
+     - ``15_eco.spef``, after the changed nets are routed again
+   * - ``16_hold``, hold repair
+     - ``15_eco.spef``, new nets estimated
+     - ``16_hold.spef``, after the changed nets are routed again, then times
+       the repaired database on it
+   * - ``17_reading``, the final reading
+     - ``16_hold.spef``
+     -
+   * - Clock and hold reports of ``14_final`` to ``16_hold``
+     - that stage's SPEF
+     -
+   * - ``flow/eco_metal.tcl``
+     - the base's DEF, extracted
+     - ``eco.spef`` of the changed layout
+   * - Views: abstract session and views check's flat timing
+     - ``final.spef`` (``16_hold.spef`` copied with the final DEF)
+     -
+   * - Views: timing models
+     - ``final.def``, extracted again in each corner's session
+     - ``kpse_slow.spef``, ``kpse_fast.spef``
+
+A repair estimates the nets that it adds or moves, on the layer values of
+the settings, until the extraction that follows its routing. ``make
+check-views-spef`` compares the views' SPEF files with the sign-off's own
+extraction of the same layout: they must agree in nets and within 0.5% in
+total wire capacitance. On the three layouts of release 1.5 they agreed
+exactly.
+
 Hold on the routed wires
 ------------------------
 
@@ -181,14 +235,16 @@ constraints, which show the shift paths through the free ``scan_en``, to no
 margin, and then under the functional ones to a margin of 5 ps. It then
 routes the nets of every added or
 changed cell again around the others, puts the fillers back, extracts the
-wires afresh and writes the timing under the functional constraints to
-``reports/hold_timing.rpt`` and ``reports/hold_summary.txt``.
+wires afresh in OpenROAD and writes the timing under the functional
+constraints to ``reports/hold_timing.rpt`` and ``reports/hold_summary.txt``.
 
 The stage is needed because the wires of the routed layout differ from
 the estimates that the earlier repairs met. The functional ends are padded
-to 5 ps rather than to 0: the flow reads hold as sign-off does, within 1 ps
-over the 100 worst ends at FF on release 1.2's layout, so the margin is
-what sign-off keeps in hand at FF. The layout constraints get no margin,
+to 5 ps rather than to 0. Since release 1.5 the repair reads the extraction
+that sign-off runs, so the margin is what sign-off keeps in hand at FF, less
+what the new cells' own routes take. Until release 1.4 it read the router's
+extraction, and the 1.2 GHz grade, padded to 5.1 ps on that reading, kept
++3.9 ps at sign-off. The layout constraints get no margin,
 because sign-off times the same scan and functional ends in its functional
 mode, where the margin already holds them.
 
@@ -214,7 +270,19 @@ mode, where the margin already holds them.
    * - ``grade_3`` (1.2 GHz)
      - 5 ps
      - 16
-     - +5.1 ps
+     - +5.1 ps (router's extraction; sign-off +3.9 ps)
+   * - ``final_10`` (1.0 GHz, release 1.5)
+     - 5 ps
+     - 10
+     - +5.0 ps (sign-off +5.1 ps)
+   * - ``grade_4`` (1.2 GHz, release 1.5)
+     - 5 ps
+     - 27
+     - +5.1 ps (sign-off +5.1 ps)
+   * - ``tall_2`` (tall derivative, release 1.5)
+     - 5 ps
+     - 34
+     - +5.2 ps (sign-off +5.3 ps)
 
 Before release 1.3 the stages timed with the router's projection of
 sign-off, which hastens early edges by the switching of neighbours and took
@@ -228,8 +296,8 @@ report).
 Outputs
 -------
 
-The final stage writes the database and DEF before it extracts the wires,
-because extraction drops the router's patches from the database it reads.
+The final stage writes the database and DEF first, and the extraction
+reads that DEF.
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +317,14 @@ because extraction drops the router's patches from the database it reads.
    * - ``build/pnr/views/kpse_slow.lib``, ``kpse_fast.lib``
      - Timing models, each written in a session of its own corner
    * - ``build/pnr/views/kpse_slow.spef``, ``kpse_fast.spef``
-     - Parasitics, from the kit's one set of extraction rules
+     - Parasitics, OpenROAD's extraction of the final DEF with the kit's one
+       set of extraction rules, as sign-off extracts it
+   * - ``build/pnr/views/kpse_port_requirements.tsv``
+     - Setup and hold requirements, output times and clock tree paths that
+       the models carry, by port group (``make port-requirements``)
+   * - ``build/pnr/views/timing_slow.rpt``, ``timing_fast.rpt``
+     - The worst setup and hold paths of each model's session: between
+       registers, into each output group and from each input group
    * - ``PNR_RUN/reports/final_summary.txt``
      - Cells, area, slacks at each corner, overflow and router violations of
        the final stage, before the repairs on the extracted wires
@@ -268,15 +343,14 @@ models come from the timing-view constraints (``constraints/kpse_views.sdc``),
 which have no driving cell, because a view counts the driving cell into every
 arc from the ports.
 
-``make final-reading`` extracts the final DEF in OpenROAD (stage
-``17_extract``) and times the routed database on that SPEF (stage
-``17_reading``), because the router's own extraction gives the wires about
-9% more capacitance with the same rules file. After a sign-off run,
+``make final-reading`` times the routed database on the SPEF that the hold
+repair extracted from the final DEF (stage ``17_reading``), in a session
+that reads the functional constraints alone. After a sign-off run,
 ``make correlate`` compares that reading with sign-off's own end slacks over
 the 100 worst setup ends at SS and hold ends at FF, splits each path into
 clock, cell, wire and check parts, and fails on an end more than 10 ps off.
 On both grades of release 1.3 every end lay within 0.3 ps (run record *Flow
-and sign-off timing*).
+and sign-off timing*); the figures of release 1.5 are in its run record.
 
 Checks
 ------
