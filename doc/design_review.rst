@@ -15,7 +15,10 @@ Speed grades) against the grade's routed layout of run ``grade_2``, made
 apart from the plan's writing; their fixes are covered by runs ``grade_3``
 and ``final_9``. Rows T1 to T8 come from a review of the tall derivative's
 plan (specification, Tall derivative) against its first layouts, made apart
-from the plan's writing; run ``tall_1`` covers them. Every test and run
+from the plan's writing; run ``tall_1`` covers them. Rows E1 to E7 come from
+a reading of release 1.4's layouts and views as a chip team receives them,
+and from the runs of release 1.5; runs ``final_10``, ``grade_4`` and
+``tall_2`` cover them. Every test and run
 named in the last column passed in
 the first full pass (run records First full pass and Sign-off of the first
 full pass), the model tests and the unit testbenches included. Each
@@ -436,3 +439,79 @@ Findings
      - The derivative's figures are recorded like the grades', and the
        final reading and own checks run after its sign-off.
      - Sign-off of run ``tall_1`` with ``--record``; own checks.
+   * - E1
+     - The routed repairs read the router's own extraction, which gives the
+       wires 9.2% more capacitance than OpenROAD's extraction that sign-off
+       runs (71.858 pF against 65.818 pF on the 1.0 GHz layout). The hold
+       repair padded the 1.2 GHz grade's functional ends to +5.1 ps on its
+       reading, and sign-off read +3.9 ps.
+     - serious
+     - One extraction: every step after detailed routing reads OpenROAD's
+       extraction of its DEF through one procedure (``extract_routed``), and
+       each repair is followed by an extraction and a reading of its result.
+     - Hold repair against sign-off and ``make correlate`` in runs
+       ``final_10``, ``grade_4`` and ``tall_2``; sign-off hold at FF +5.1,
+       +5.1 and +5.3 ps.
+   * - E2
+     - The timing-model sessions read -2.86 ps (1.0 GHz) and -7.64 ps
+       (1.2 GHz) of hold at FF, and neither the logs nor the notes said
+       where. An integrator times the block through these models.
+     - moderate
+     - Each session names its worst setup and hold end between registers,
+       into each output group and from each input group, with the path. Ends
+       between registers read at least 0 ps at FF. Ends from an input port are
+       the block's hold requirement at that pin, which the integration notes
+       give by port group with the arrival that meets it.
+     - Views of runs ``final_10``, ``grade_4`` and ``tall_2``, the port
+       requirement table and the views check.
+   * - E3
+     - The SPEF files handed to the chip were the router's extraction, not
+       the parasitics that the block was signed off with.
+     - moderate
+     - The views' SPEF files are OpenROAD's extraction of the final DEF, and
+       ``make check-views-spef`` holds them to sign-off's own extraction
+       (nets equal, capacitance within 0.5%).
+     - ``make check-views-spef`` on the three layouts: 0.00% apart.
+   * - E4
+     - The integration notes said that the final reading was not run on run
+       ``grade_3``, while the README gave its figure; it ran in release
+       1.4's release run on an identical layout.
+     - minor
+     - The notes are corrected.
+     - Integration notes.
+   * - E5
+     - The ECO change files name buffer nets of the layout's repairs
+       (``net200``, ``net999``), which are other signals on a new layout.
+       On the layout of run ``final_10`` the old file of ``satd_truncate``
+       tied the gates to the wrong signals; the equivalence checker gave no
+       answer (exit 2, not a pass), and a second file with one complemented
+       enable was named by sign-off's equivalence check, with the two
+       registers of bank 1.
+     - moderate
+     - A change file states the layout that it holds for. The files of
+       ``satd_truncate`` and ``select_split`` were derived again from the
+       registers' fan-in on the new layout; ``drain_number`` was not.
+     - ``make eco-equivalence`` and sign-off of the ECO on run
+       ``final_10``.
+   * - E6
+     - ``satd_truncate`` changes the block's function (the SATD rounding),
+       so its patched RTL fails the locked testbench, which checks the
+       specification's rounding: 7 of 16 bench runs fail on it. A full
+       sign-off of that ECO cannot pass.
+     - moderate
+     - None in the block: the testbench is locked. The functional ECO is
+       signed off to its frozen, equivalence, routing, DRC, LVS and timing
+       checks, and the timing ECO ``select_split``, which keeps the
+       function, is signed off in full.
+     - Sign-off runs ``eco15_satd_truncate`` (25 checks passed; bench,
+       coverage, mutants and gate-level simulation failed) and
+       ``eco15_select_split`` (SIGNOFF PASS).
+   * - E7
+     - The ECO's sign-off configuration listed none of the design's
+       crossings and had no row in the run table, so no full sign-off of an
+       ECO could pass; release 1.2's dry runs had run five checks only.
+     - moderate
+     - The configuration lists the crossings and the power window of the
+       frozen design's, and a case's first full sign-off runs with
+       ``--record``.
+     - Sign-off run ``eco15_select_split``.
