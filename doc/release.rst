@@ -1,6 +1,108 @@
 Kolkwitzia-PSE releases
 =======================
 
+Release 1.5
+-----------
+
+Release 1.5 changes how the routed block is timed, and nothing that it
+does. Until release 1.4 the routed design repair, the hold repair, the
+metal-only ECO stage, the clock and hold reports of routed stages and the
+hand-off views read the router's own extraction, which gives the wires
+about 9% more capacitance than OpenROAD's extraction with the same rules
+file, while the final reading and sign-off read OpenROAD's. Now every step
+after detailed routing reads OpenROAD's extraction of its DEF, through one
+procedure, and each repair is followed by an extraction and a reading of
+its result. The three builds were routed again from their release 1.3 and
+1.4 placements with the files of commit 7f60098 (runs ``final_10``,
+``grade_4``, ``tall_2``); ``make signoff SIGNOFF_FLAGS="--record -j 8"`` gave
+SIGNOFF PASS with the locked limits and the project's own checks for each,
+and the figures are recorded at commit a4c67ba. No RTL, testbench,
+constraint or locked limit changed.
+
+Release 1.5 is released from commit e3c000c: in three clean checkouts of
+it with empty build folders, ``make signoff SIGNOFF_FLAGS="--release -j
+7"``, the same with ``GRADE=kpse_1200`` (at ``-j 6``) and with
+``GRADE=kpse_tall`` each gave SIGNOFF PASS with the release bars (30 checks
+with the lock, record 32 of 32 within 2%, faults 10 of 10), the flow's final
+reading and the project's own checks, and each final DEF was identical byte
+for byte to that of ``final_10``, ``grade_4`` and ``tall_2`` (run record
+*Release 1.5: one extraction after routing*, section Release runs). The
+commits after e3c000c change documents, run records and the ECO's own
+sign-off configuration, which ``make signoff`` does not read. Releases 1.4
+to 1.0 stay buildable from their own commits, as the README says.
+
+What changed
+~~~~~~~~~~~~
+
+- ``extract_routed`` (``flow/route_common.tcl``) runs ``flow/extract.tcl``
+  in OpenROAD on a routed DEF, with the kit's rules file and the cut
+  resistances of the settings, and reads the SPEF at every corner. The
+  final stage, the routed design repair, the hold repair, the ECO stage, the
+  final reading, the views and the views check's flat timing use it; the
+  separate final extraction step is gone, since the hold repair's own
+  extraction is that of the final DEF.
+- The timing-model sessions name their worst setup and hold end between
+  registers, into each output group and from each input group, with the
+  paths in ``timing_slow.rpt`` and ``timing_fast.rpt``, and they time a
+  gate's inputs one by one, as sign-off does.
+- ``make port-requirements`` (part of ``make views``) writes the setup and
+  hold requirements, output times and clock tree paths that the models
+  carry, by port group; ``make check-views-spef`` holds the views' SPEF
+  files to sign-off's extraction of the same layout.
+- The ECO cases ``satd_truncate`` and ``select_split`` were derived again
+  for the new layout, since their change files named buffer nets of release
+  1.2's layout.
+- The grade settings files begin with a short title.
+
+What was measured
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz, 1.4 (``final_9``) and 1.5 (``final_10``)
+     - 1.2 GHz, 1.4 (``grade_3``) and 1.5 (``grade_4``)
+     - ``kpse_tall``, 1.4 (``tall_1``) and 1.5 (``tall_2``)
+   * - Setup at SS, sign-off
+     - +63.8, +63.8 ps
+     - +8.7, +8.7 ps
+     - +53.8, +53.8 ps
+   * - Hold at FF, sign-off
+     - +5.0, +5.1 ps
+     - +3.9, +5.1 ps
+     - +4.4, +5.3 ps
+   * - Hold at FF, the hold repair's own reading
+     - +5.1, +5.0 ps
+     - +5.1, +5.1 ps
+     - +5.0, +5.2 ps
+   * - Hold cells added after routing
+     - 8, 10
+     - 16, 27
+     - 27, 34
+   * - Cells placed
+     - 61,151, 61,153
+     - 61,837, 61,848
+     - 62,066, 62,073
+   * - Power at TT
+     - 56.88, 56.88 mW
+     - 67.33, 67.33 mW
+     - 57.76, 57.76 mW
+   * - Wire capacitance after the hold repair, as the repair read it
+     - 71.858, 65.818 pF
+     - 73.757, 67.496 pF
+     - 78.976, 72.558 pF
+   * - Wire capacitance, sign-off's extraction (1.5)
+     - 65.818 pF
+     - 67.496 pF
+     - 72.558 pF
+
+Not run: ``make correlate`` on the 1.4 layouts other than those of the
+1.0 GHz grade and the derivative; the metal-only ECO dry runs on the
+1.2 GHz grade and the derivative, and the case ``drain_number`` on any new
+layout. The run record *Release 1.5: one extraction after routing* gives
+the rest.
+
 Release 1.4
 -----------
 
