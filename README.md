@@ -69,13 +69,14 @@ extraction equals the final reading in every build, sign-off keeps +5.07,
 (64,649 nets and 65.818 pF in the 1.0 GHz grade, 0.00% apart), the models'
 sessions name their worst ends, and the integration notes give the hold
 each input group needs. The metal-only ECO stage was repeated on the new
-1.0 GHz layout: `select_split` gave SIGNOFF PASS in a full sign-off of the ECO's
-configuration, and
-`satd_truncate`, which changes the SATD rounding that the locked testbench
-checks, passed 25 checks (frozen, equivalence, routing, DRC, LVS and slack
-among them) and failed the testbench runs, as it must. No item is pending: there is no `signoff/pending`
-file. doc/release.rst and runs/release_1_5.rst give what changed and what
-was measured.
+1.0 GHz layout: `select_split` gave SIGNOFF PASS in a full sign-off of the
+ECO's configuration, and `satd_truncate`, which changes the SATD rounding
+that the locked testbench checks, passed 25 checks (frozen, equivalence,
+routing, DRC, LVS and slack among them) and failed the testbench runs, as
+it must; that case's sign-off stays a listed miss. No item of the block is
+pending: there is no `signoff/pending` file. doc/release.rst and
+runs/release_1_5.rst (commit b455814) give what changed and what was
+measured.
 
 **Release 1.4** (commit 60c251e, records 95da4bc; layouts `final_9` and
 `grade_3` from fb36630, `tall_1` from 603633a) added the tall derivative;
