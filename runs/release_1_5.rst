@@ -496,6 +496,8 @@ of the three configurations, the testbench with mutants and coverage,
 placement and its checks, equivalence of the placed netlist (exit 0), the
 early sign-off and the derivative's placement, with 55 layout-check tests
 passed and 1 skipped in each of the two configurations that CI places.
+A fresh clone of commit 54a678a, the last of the release notes, passed the
+same way in 8 minutes 26 seconds.
 
 What failed or was not run
 --------------------------

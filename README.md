@@ -180,8 +180,9 @@ pytest.
 `build/` may be a link to a folder elsewhere; every result is rebuilt from
 the committed files. Continuous integration (`.ci/run`, which calls `make
 ci`) passed on a fresh clone of commit 574983a with an empty home folder in
-9 minutes while two sign-off runs shared the machine (run `release_1_5`; 7
-minutes for release 1.4 on a quieter machine). It builds no routed
+9 minutes while two sign-off runs shared the machine, and on commit 54a678a,
+the last of the release notes, in 8.5 minutes (run `release_1_5`; 7
+minutes for release 1.4). It builds no routed
 layout, so the one test of the abstract comparison that reads the 1.0 GHz
 grade's own abstract is skipped there (55 passed, 1 skipped, for the 1.0
 GHz grade and for the derivative), and the early sign-off and the lock
