@@ -104,7 +104,8 @@ def test_floorplan_fails_unstitched():
     result = run("check_floorplan.py", path, "--floorplan", RUN / "3_taps.def")
     assert result.returncode == 1
     assert "FAIL scan_chains: not stitched (0 of 9 chains" in result.stdout
-    assert "floorplan check failed: scan_chains" in result.stdout
+    # Stage 5 holds no spare cells yet, so its utilization may fail beside the chains
+    assert re.search(r"^floorplan check failed: (\S+ )*scan_chains( |$)", result.stdout, re.M)
 
 
 def test_floorplan_fails_on_cut_chain(placed, tmp_path):
