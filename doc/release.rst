@@ -29,7 +29,17 @@ for byte to that of ``final_10``, ``grade_4`` and ``tall_2`` (run record
 *Release 1.5: one extraction after routing*, section Release runs). The
 commits after e3c000c change documents, run records and the ECO's own
 sign-off configuration, which ``make signoff`` does not read. Releases 1.4
-to 1.0 stay buildable from their own commits, as the README says.
+to 1.0 stay buildable from their own commits (section Rebuilding a
+release).
+
+Continuous integration passed on a fresh clone of commit 574983a with an
+empty home folder in 9 minutes while two sign-off runs shared the machine,
+and on commit 54a678a in 8.5 minutes (7 minutes for release 1.4). It builds
+no routed layout, so the one test of the abstract comparison that reads the
+1.0 GHz grade's own abstract is skipped there (55 passed, 1 skipped, for the
+1.0 GHz grade and for the derivative), and the early sign-off and the lock
+checks of the other two configurations end PARTIAL by design. The skipped
+test runs wherever ``make views`` has written the abstract.
 
 What changed
 ~~~~~~~~~~~~
@@ -50,8 +60,12 @@ What changed
   carry, by port group; ``make check-views-spef`` holds the views' SPEF
   files to sign-off's extraction of the same layout.
 - The ECO cases ``satd_truncate`` and ``select_split`` were derived again
-  for the new layout, since their change files named buffer nets of release
-  1.2's layout.
+  for the 1.0 GHz layout of run ``final_10``, since their change files named
+  buffer nets of release 1.2's layout. ``select_split`` gave SIGNOFF PASS in
+  a full sign-off of the ECO's configuration. ``satd_truncate`` passed 25
+  checks (frozen, equivalence, routing, DRC, LVS and slack among them) and
+  failed the testbench runs, as it must, since it changes the SATD rounding
+  that the locked testbench checks, so its sign-off stays a listed miss.
 - The grade settings files begin with a short title.
 
 What was measured
@@ -103,6 +117,89 @@ Not run: ``make correlate`` on the 1.4 layouts other than those of the
 layout. The run record *Release 1.5: one extraction after routing* gives
 the rest.
 
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The tall derivative keeps less setup than the 1.0 GHz grade (+53.8 ps
+  against +63.8 ps at SS). The placer put the drain unit beside the tree
+  pins on the south edge, so ``tree_tready`` fans out to 27 registers and
+  the read data of the record banks runs 106 to 125 um (*Design review*,
+  row T2). Moving the record banks or the tree pins closer was not tried.
+- The derivative's residual bus funnels from 26.6 um of east edge into the
+  SATD band's first tier. It takes 6.4 mm of wire against 1.8 mm, had 1,588
+  overflowing edges on the first routes before the router's own iterations
+  cleared them, and leaves the tightest gcell after repair at 107%
+  (*Design review*, row T3). A slice rule that lays the input registers in
+  pin order at the east edge was not tried.
+- The derivative's clock tree has 1,159 ``clk`` buffers against 774 in the
+  1.0 GHz grade, with 8.21 mW of clock power at TT against 7.55 mW, from
+  the same tree settings. Why the tall outline splits the leaves was not
+  traced (*Design review*, row T6). Its static drop, 1.51% on each rail, is
+  above the 1.0 GHz grade's, because the straps keep their offsets from the
+  west edge and the last one stands 16.4 um from the east edge (row T4).
+- Only one placement of the derivative was made, since it met every target
+  at its first full run. Release 1.5 routed it again (``tall_2``). The
+  metal-only ECO dry runs were not made on it, nor on the 1.2 GHz grade.
+- The floorplan's macro overlap stop is seen to fail only on a halo
+  overlap, because the macro placement command refuses to put macros over
+  one another before the check reads them. The floorplan check does not
+  check the places of the queue and the record banks, only those of the
+  statistics banks, the orientations and the grid, and the abstract
+  comparison test reads the 1.0 GHz grade's views only.
+- The 1.2 GHz grade closes with little setup in hand, +8.7 ps at SS at the
+  ``src_tdata`` inputs, whose paths carry a hold delay cell behind the LVT
+  port buffer. Placing the interface registers by their pins was not tried,
+  since every port path met. The hold cells that release 1.5's repair added
+  (27 against 16) left that margin unchanged.
+- Hold at FF is padded to 5 ps and sign-off keeps 5.07 to 5.28 ps. A repair
+  estimates the wires of the cells that it adds until the extraction after
+  its routing, so a larger repair could land under the margin. The stage
+  reads the result after that extraction, but it does not repair a second
+  time.
+- The 1.0 GHz grade keeps less setup than release 1.2 (+63.8 ps against
+  +88.5 ps) and less hold at FF (+5.0 ps against +8.7 ps), because the flow
+  no longer over-repairs on a pessimistic reading. Its power is 0.8% over
+  release 1.2's, with 0.58 mW more in the clock tree.
+- The tree's leaves are drawn by place, not by pipeline stage. Leaves of 64
+  registers, tried on the 1.2 GHz grade, came out smaller and worse. The
+  1.2 GHz grade's skew at the registers is 32.6 ps at SS against 21.0 ps in
+  the 1.0 GHz grade.
+- SLVT cells also stand on paths with slack to spare (2,196 in the 1.2 GHz
+  grade). A pass that swaps them back where slack allows was not tried.
+- Each grade has its own timing models, which differ at the ports. Their
+  sessions read hold at FF below 0 only from input ports (down to -2.94 ps
+  at 1.0 GHz, -3.26 ps at 1.2 GHz and, in the derivative, -4.02 ps at SS on
+  ``scan_in[4]``), which is the block's hold requirement at those pins. A
+  parent register clocked at the block's port reference meets it with its
+  clock-to-output (*Kolkwitzia-PSE integration notes*, section Port
+  budgets).
+- The metal-only ECO change files name buffer nets of one layout's repairs,
+  so each must be derived again for a new layout. ``drain_number`` still
+  names nets of release 1.2's layout and was not run. The equivalence check
+  shows a wrong change as no answer (exit 2) after up to 15 minutes, not as
+  a named difference, while sign-off's own equivalence check named the
+  registers. ``satd_truncate`` changes the function that the locked
+  testbench checks, so its sign-off cannot pass. The router still rewires a
+  few nets outside each change, and sign-off's DRC samples windows of the
+  die (run record *Metal-only ECO dry runs*).
+- The spare flip-flops are on no scan chain, so logic that an ECO builds on
+  them is not reached by scan. The spare clock gates' test enables are tied
+  low until an ECO takes one.
+- Global routing closes with no overflow, but its tightest gcells, in the
+  SATD adder columns, still read about 107% of what detailed routing can
+  fill (measured on release 1.1).
+- Four mutants of the sign-off's draw survive, each argued equivalent at the
+  ports in *Verification*.
+- A cut waits for the scheduler's pipeline to drain before it is matched,
+  so during a run of leaf pops candidates of an abandoned split can still
+  be popped and priced first. The specification allows this, but it spends
+  the prediction engine's work.
+- The scheduler's worst case is 7,126 cycles a CTU, above the residual
+  link's 7,000 though under the 8,000 target (*Kolkwitzia-PSE
+  specification*, section Throughput).
+- The block's static drop, 1.67% in the 1.2 GHz grade, leaves 1.33% of the
+  3% to the chip's own grid.
+
 Release 1.4
 -----------
 
@@ -132,7 +229,7 @@ grades' final DEFs again identical byte for byte to ``final_9`` and
 reading within 0.3 ps of sign-off's over the 100 worst ends, and ``make
 views views-check`` passed on its views (run record *Release 1.4: the tall
 derivative*, section Release runs). Releases 1.3 to 1.0 stay buildable from
-their own commits, as the README says.
+their own commits (section Rebuilding a release).
 
 What changed
 ~~~~~~~~~~~~
@@ -222,7 +319,7 @@ run; no alternative placement of the drain unit or the residual bus was
 tried. The metal-only ECO dry runs were not made on the derivative, and the
 abstract comparison of the grades does not apply to it, since its outline
 is another. The chip's tall slot has no parent floorplan beyond the views
-check's own. The README lists what stays open.
+check's own. Section Release 1.5, Known weaknesses, lists what stays open.
 
 Release 1.3
 -----------
@@ -311,7 +408,8 @@ The SRAMs' figures rest on typical-only views, as before. The repairs
 still read the router's own extraction, about 9% heavier than sign-off's.
 The metal-only ECO dry runs of release 1.2 were not repeated on the new
 layouts. No tree drawn by pipeline stage and no leakage recovery of SLVT
-cells were tried. The README lists what stays open.
+cells were tried. Section Release 1.5, Known weaknesses, lists what stays
+open.
 
 Release 1.2
 -----------
@@ -327,8 +425,8 @@ checkout of commit 497a2fb, which adds the ECO stage and changes no layout
 stage's result, ``make signoff SIGNOFF_FLAGS="--release -j 8"`` rebuilt the
 same layout and passed the release bars with nothing open (30 checks with
 the lock, record 32 of 32 within 2%, faults 10 of 10; same record, section
-Release run). Releases 1.1 and 1.0 stay buildable from their own commits,
-as the README says.
+Release run). Releases 1.1 and 1.0 stay buildable from their own commits
+(section Rebuilding a release).
 
 What changed
 ~~~~~~~~~~~~
@@ -444,7 +542,7 @@ with an empty build folder, ``make signoff`` rebuilt the layout (run
 ``final_7``) and gave SIGNOFF PASS with the project's own checks, and
 ``signoff run signoff/kpse.toml --release`` then passed with nothing open
 (run record *Hold buffers and repair area*, section Run final_7). Release
-1.0 stays buildable from its own commit, as the README says.
+1.0 stays buildable from its own commit (section Rebuilding a release).
 
 What changed
 ~~~~~~~~~~~~
@@ -573,9 +671,8 @@ they contain and how the chip reads them.
 Figures
 ~~~~~~~
 
-The figures of run ``final_6`` are in the README's table. They were
-recorded in ``runs/signoff.csv`` until release 1.1 recorded its own; the
-file at commit 536e531 holds them. The throughput is 6,960 cycles a CTU,
+The figures of run ``final_6`` were recorded in ``runs/signoff.csv`` until
+release 1.1 recorded its own, and the file at commit 536e531 holds them. The throughput is 6,960 cycles a CTU,
 with every CTU of the workload spending at least 99% of its sample budget,
 against 8,000.
 
@@ -603,3 +700,81 @@ Not run
   of the views*).
 - At-speed capture and ATPG: scan shift is simulated through every chain,
   and the functional mode times capture, but no pattern set was generated.
+
+Rebuilding a release
+--------------------
+
+Every release builds from its own commit. Check the commit out into a clean
+tree with an empty build folder, then run the commands of the table. Each
+``make signoff`` builds the layout, signs it off and runs the project's own
+checks, and the final DEF comes out as in the release's runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Runs
+     - Commands
+   * - 1.5
+     - e3c000c
+     - ``final_10``, ``grade_4`` and ``tall_2``, built from 7f60098 and
+       recorded at a4c67ba
+     - ``make signoff``, ``make signoff GRADE=kpse_1200``, ``make signoff
+       GRADE=kpse_tall``
+   * - 1.4
+     - 60c251e, records at 95da4bc
+     - ``final_9`` and ``grade_3`` built from fb36630, ``tall_1`` built from
+       603633a
+     - ``make signoff``, ``make signoff GRADE=kpse_1200``, ``make signoff
+       GRADE=kpse_tall``
+   * - 1.3
+     - cbad80f
+     - ``final_9`` and ``grade_3``
+     - ``make signoff``, ``make signoff GRADE=kpse_1200``
+   * - 1.2
+     - 497a2fb
+     - ``final_8``, built from c070497
+     - ``make signoff``
+   * - 1.1
+     - aefc604
+     - ``final_7``
+     - ``make signoff``
+   * - 1.0
+     - 536e531
+     - ``final_6``
+     - ``make signoff THREADS=8 SIGNOFF_FLAGS="-j 8"``
+
+Note that the Makefile of release 1.0 defaults to 4 threads, so its command
+names the 8 threads at which its figures were recorded.
+
+Each release's sign-off is described in its run record: ``final_10``,
+``grade_4`` and ``tall_2`` in *Release 1.5: one extraction after routing*,
+``tall_1`` in *Release 1.4: the tall derivative*, ``final_9`` and
+``grade_3`` in *Release 1.3: the 1.2 GHz grade and the flow's timing against
+sign-off*, ``final_8`` in *Spare cells and hold after routing (release
+1.2)*, ``final_7`` in *Hold buffers and repair area (release 1.1)* and
+``final_6`` in *Sign-off of the scheduler's cut*. The sign-offs before
+release 1.0 are ``final_5`` (commit 4b1d6b0, *Sign-off of the closure
+pass*), ``final_3`` (commit 4cdabcd, *Sign-off of the second full pass*) and
+``final_1`` (commit 6b33efd, *Sign-off of the first full pass*).
+
+RTL freeze
+----------
+
+The RTL of releases 1.1 to 1.5, in every build, is that of commit aefc604.
+Releases 1.2 to 1.5 changed no RTL, since every path of the 1.2 GHz grade
+closed by cell choice and placement and the tall derivative takes the
+1.0 GHz grade's netlist. Since the first freeze (commit 4cdabcd) three
+changes came, each with its reason in its commit:
+
+- The decision and drain stacks were sized to the deepest node, for a
+  surviving mutant that showed storage no input used.
+- The scheduler makes an abandonment's cut without holding its pops, for
+  the design review's finding S3.
+- In release 1.1, the decision unit keeps group fields for its five parent
+  levels only, since a node at depth 5 has no children.
+
+An RTL change needs a reason from a report, a review or a failing test,
+written in its commit message, and comes as a job of its own. The
+testbench of releases 1.1 to 1.5 is that of release 1.0, unchanged.
