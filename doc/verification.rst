@@ -336,6 +336,64 @@ checks instead that the entry below a matched cut, when the window held it,
 is the valid queue top in the next cycle; with the fault it fails in runs
 abandon, lambda, reset_reg, partial and sched.
 
+Lockstep comparison with release 1.5
+------------------------------------
+
+Clock gating must leave every register with the value that it has without
+the gate. ``make lockstep`` proves this for one bench run: the current RTL
+and the RTL of release 1.5 (commit e3c000c, taken from git) are simulated
+side by side on the same inputs, and every register of the release is
+compared at every falling edge of ``clk``. The release copy has its modules
+renamed from ``kpse_`` to ``kpse15_``, and the current top is renamed
+``kpse_gated``. A wrapper named ``kpse`` holds both, so the top-level
+testbench runs unchanged and sees the current design.
+
+The registers are found by reading the RTL. Every variable on the left of a
+nonblocking assignment in an ``always_ff`` block, and in a clocked block of
+the memory models, is a register, named by its hierarchical path with the
+generate blocks unrolled. Unpacked arrays are compared word by word. The
+top's outputs are compared as well. A register of the release that the
+current RTL does not have under the same name fails the check before the
+simulation starts. Registers and instances that only the current RTL has,
+such as new clock gates, are listed in ``registers.txt`` and not compared.
+
+Values are compared in four states (``!==``), so X against a value is a
+mismatch. The comparison starts at the first falling edge with both
+``rst_n`` and ``reg_rst_n`` high. Before that, a register without a reset
+may hold X in one design and a value in the other, because a gated clock
+whose enable is still unknown gives an edge in simulation. Later resets are
+compared like any other cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Value
+   * - Run
+     - ``+test=workload +seed=1`` (``LOCKSTEP_RUN`` selects another)
+   * - Registers compared
+     - 604, with 10 outputs, 106,564 bits (the memory models' arrays
+       included)
+   * - Cycles compared
+     - 58,609 of 58,658
+   * - Result on the release RTL itself
+     - all equal
+   * - Run time
+     - about 6 s with 4 threads
+
+The log names the first mismatch with its cycle and both values, and counts
+the mismatches, the registers that differ and those with X on one side.
+``make lockstep-fault`` plants a fault in the copy of the current RTL (the
+reset value of ``ctu_count`` in ``kpse_drain`` becomes 1) and fails unless
+the first mismatch names ``u_drain.ctu_count``. It is reported in cycle 50,
+the first compared cycle.
+
+The check covers one run of the bench, so a register that the gating spoils
+only under another stimulus passes. The reader takes the RTL's own coding
+style: named generate blocks with ``for (genvar ...)`` and ``if`` headers,
+and parameters from the package and the module. A construct that it cannot
+read stops the check.
+
 What is not checked
 -------------------
 

@@ -171,6 +171,7 @@ pytest.
 | `make port-requirements`, `make check-views-spef` | The setup and hold requirements, output times and clock tree paths that the models carry, by port group; the views' SPEF files against sign-off's own extraction, after a sign-off run |
 | `make test-model`, `make test-units` | Tests of the reference model, unit testbenches |
 | `tests/run_bench.sh` | The top-level testbench, every run |
+| `make lockstep`, `make lockstep-fault` | The current RTL against the RTL of release 1.5, every register at every clock in the workload run, and the same with a planted fault that it must report (verification notes, section Lockstep comparison with release 1.5) |
 | `make synth`, `make place`, `make gds` | Synthesis, placement, routing to GDS |
 | `make hold-report HOLD_STAGE=...` | Hold ends and hold buffers of a layout stage by class (scan hop, port, crossing, functional) |
 | `make check-spares`, `make spare-map` | The spare cells of the final layout: count, fixed, free, off the chains, clocked from register leaves, reach of each function; the spare map of the views |
