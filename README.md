@@ -72,6 +72,7 @@ for release 1.2's layout only and was not run again. No ECO was run on the
 | `make signoff` | The 1.0 GHz grade from RTL to GDS, then `signoff run signoff/kpse.toml` (`SIGNOFF_FLAGS`, default `-j 8`), the flow's final reading and the project's own checks |
 | `make signoff GRADE=kpse_1200` | The same for the 1.2 GHz grade, in `build/kpse_1200` |
 | `make signoff GRADE=kpse_tall` | The same for the tall derivative, in `build/kpse_tall` |
+| `make lockstep`, `make lockstep-fault` | The current RTL against the RTL of release 1.5, every register at every clock of the workload run, and the same with a planted fault that it must report |
 | `make views`, `make views-check` | Hand-off views, and their reading at a parent level |
 | `make eco ECO_CASE=NAME ECO_BASE=ODB` | A metal-only ECO on a copy of a routed database |
 
