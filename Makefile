@@ -55,6 +55,7 @@ test-units:
 	tests/unit/run_eval.sh
 	tests/unit/run_back.sh
 	tests/unit/run_sched.sh
+	python3 -m pytest -q tests/unit/test_power_breakdown.py
 
 # testbench under the sign-off rules, with the mutants once it passes
 bench-signoff:
