@@ -149,6 +149,12 @@ check-views-spef: $(PNR_VIEWS)/kpse_slow.lib $(PNR_VIEWS)/kpse_fast.lib
 	python3 scripts/spef_total.py $(PNR_VIEWS)/kpse_slow.spef --against $(VIEWS_SIGNOFF)/parasitics/SS.spef
 	python3 scripts/spef_total.py $(PNR_VIEWS)/kpse_fast.spef --against $(VIEWS_SIGNOFF)/parasitics/FF.spef
 
+# Power of the grade's sign-off run by unit, class and flip-flop band
+POWER_SIGNOFF ?= $(BUILD)/signoff/$(GRADE)
+.PHONY: power-breakdown
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_SIGNOFF) --config $(SIGNOFF_CONFIG) --out $(BUILD)/power_breakdown.txt
+
 # the 1.2 GHz grade's picture in the documents
 doc/layout_1200.png: build/kpse_1200/pnr/main/layout.png
 	cp $< $@
