@@ -394,6 +394,51 @@ style: named generate blocks with ``for (genvar ...)`` and ``if`` headers,
 and parameters from the package and the module. A construct that it cannot
 read stops the check.
 
+Reset from an unknown state
+---------------------------
+
+The reset simulation starts every register and memory at X with both resets
+asserted. Once the reset synchronizers have filled, it samples the six
+control outputs (``src_tready``, ``req_valid``, ``res_ready``,
+``tree_tvalid``, ``tree_tlast`` and ``reg_ack``) at every falling edge of
+``clk`` through the reset and for 400 cycles after it. Every output must be
+known, and all but ``tree_tlast`` must be low during the reset. You run it on
+the RTL with ``make reset-xcheck`` and on the synthesized netlist with
+``make reset-xcheck-netlist``.
+
+The enable of every clock gate is sampled at the same edges and must be
+known as well. This is needed because the simulation model of the gate cell
+passes ``CLK & X`` as a clock edge, so a gate whose enable stays unknown
+after reset clocks its registers like an open gate, and no output shows it.
+A monitor is bound into every clock gate cell model that the run compiles,
+so gates added to the RTL are sampled without a list to keep. On the netlist
+the number of monitors must equal the number of clock gate instances, and
+either run fails when it finds no gate. A failure names the first gate with
+an unknown enable and the time of that sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - RTL
+     - Synthesized netlist
+   * - Clock gates sampled
+     - 85
+     - 85 (85 instances in the netlist)
+   * - Checks passed
+     - 7 of 7
+     - 7 of 7
+   * - Run time with 4 threads
+     - about 1 s
+     - about 1.5 s
+
+Two runs must fail. ``make reset-xcheck-unreset`` uses a stand-in top whose
+``reg_ack`` has no reset, and must report ``reg_ack`` alone.
+``make reset-xcheck-gate`` uses a copy of ``kpse_satd`` in which the enable of
+``u_sum16_gate`` is also driven by a register without reset. It must name
+``u_satd.u_sum16_gate`` and pass the six outputs, and it does so with 398
+unknown samples after the reset and none during it.
+
 What is not checked
 -------------------
 
