@@ -1,7 +1,7 @@
 # Kolkwitzia-PSE hold repair on the routed database
 
 source [file join [file dirname [info script]] route_common.tcl]
-open_corner_stage 15_eco
+open_corner_stage 15_vt
 set block [ord::get_db_block]
 
 proc read_mode_constraints {sdc} {
@@ -48,7 +48,7 @@ set_dont_use $repair_dont_use
 # are only seen there. Wires are extracted as sign-off extracts them, and
 # estimated for new nets.
 set_route_parasitics
-read_routed_wires $run_dir/15_eco.spef
+read_routed_wires $run_dir/15_vt.spef
 set hold_margin 0
 read_mode_constraints $sdc_layout
 report_hold_ends "layout constraints before"

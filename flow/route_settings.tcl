@@ -85,6 +85,11 @@ set physical_only_masters {TAPCELL* FILLER* DECAP*}
 # ECO on the routed database: share of each slew limit kept in hand
 set eco_slew_margin 10
 
+# Threshold recovery after the slew repair (stage 15_vt): each pair is the
+# suffix of a master and that of its slower twin of the same footprint. A
+# grade that leaves every cell as the repairs chose it lists none.
+set vt_swap_pairs {}
+
 # metal-only ECO on spare cells, whose functions and masters stand with the
 # spare stage's settings
 set eco_threads 4
