@@ -15,7 +15,7 @@ $(call pnr_sum,$(1),$(2))
 $(PNR_RUN)/$(1).odb: $(PNR_RUN)/$(1).sum
 	@echo "pnr: $(1) in $(PNR_RUN), log in $(PNR_RUN)/$(1).log"
 	$(LAYPNR) -exit flow/$(1).tcl > $(PNR_RUN)/$(1).log 2>&1 || { rm -f $$@; tail -30 $(PNR_RUN)/$(1).log; exit 1; }
-	@grep -E '^(tree|scan|slack|timing|route|antenna|fill|hold|final|Design area)' $(PNR_RUN)/$(1).log || true
+	@grep -E '^(tree|scan|slack|timing|route|antenna|fill|hold|vt|final|Design area)' $(PNR_RUN)/$(1).log || true
 endef
 
 $(eval $(call route_stage,9_cts,flow/9_cts.tcl $(ROUTE_COMMON) $(PNR_RUN)/8_detail.odb $(ROUTE_SDC) $(call pnr_hook,cts)))
@@ -26,7 +26,8 @@ $(eval $(call route_stage,12_fill,flow/12_fill.tcl $(ROUTE_COMMON) $(PNR_RUN)/11
 $(eval $(call route_stage,13_droute,flow/13_droute.tcl $(ROUTE_COMMON) $(PNR_RUN)/12_fill.odb $(ROUTE_SDC) $(call pnr_hook,detail_route)))
 $(eval $(call route_stage,14_final,flow/14_final.tcl $(ROUTE_COMMON) $(PNR_RUN)/13_droute.odb $(ROUTE_SDC) $(call pnr_hook,final)))
 $(eval $(call route_stage,15_eco,flow/15_eco.tcl $(ROUTE_COMMON) $(PNR_RUN)/14_final.odb $(ROUTE_SDC)))
-$(eval $(call route_stage,16_hold,flow/16_hold.tcl $(ROUTE_COMMON) $(PNR_RUN)/15_eco.odb $(ROUTE_SDC) $(call pnr_hook,routed_hold)))
+$(eval $(call route_stage,15_vt,flow/15_vt.tcl $(ROUTE_COMMON) $(PNR_RUN)/15_eco.odb $(ROUTE_SDC) $(call pnr_hook,final)))
+$(eval $(call route_stage,16_hold,flow/16_hold.tcl $(ROUTE_COMMON) $(PNR_RUN)/15_vt.odb $(ROUTE_SDC) $(call pnr_hook,routed_hold)))
 
 # The clock report reads estimated wires up to global routing and each
 # routed stage's own extracted ones after it.
@@ -34,7 +35,7 @@ $(eval $(call pnr_sum,clock_$(CLOCK_STAGE),scripts/clock_report.tcl $(ROUTE_COMM
 
 $(PNR_RUN)/reports/clock_$(CLOCK_STAGE).txt: $(PNR_RUN)/clock_$(CLOCK_STAGE).sum
 	@echo "pnr: clock report of $(CLOCK_STAGE), log in $(PNR_RUN)/clock_$(CLOCK_STAGE).log"
-	CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_WIRES=$(if $(filter 14_final 15_eco 16_hold,$(CLOCK_STAGE)),$(PNR_RUN)/$(CLOCK_STAGE).spef,$(if $(filter 11_groute 12_fill,$(CLOCK_STAGE)),global_routing,placement)) \
+	CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_WIRES=$(if $(filter 14_final 15_eco 15_vt 16_hold,$(CLOCK_STAGE)),$(PNR_RUN)/$(CLOCK_STAGE).spef,$(if $(filter 11_groute 12_fill,$(CLOCK_STAGE)),global_routing,placement)) \
 	  $(LAYPNR) -exit scripts/clock_report.tcl > $(PNR_RUN)/clock_$(CLOCK_STAGE).log 2>&1 \
 	  || { grep -E '^(clock|clk|reg_clk) ' $(PNR_RUN)/clock_$(CLOCK_STAGE).log; tail -5 $(PNR_RUN)/clock_$(CLOCK_STAGE).log; exit 1; }
 	@grep -E '^(clock|clk|reg_clk) ' $(PNR_RUN)/clock_$(CLOCK_STAGE).log
@@ -44,7 +45,7 @@ $(PNR_RUN)/reports/clock_$(CLOCK_STAGE).txt: $(PNR_RUN)/clock_$(CLOCK_STAGE).sum
 HOLD_STAGE ?= 9_scan
 $(PNR_RUN)/reports/hold_$(HOLD_STAGE).txt: $(PNR_RUN)/$(HOLD_STAGE).odb flow/report_hold.tcl $(ROUTE_COMMON) $(ROUTE_SDC)
 	@echo "pnr: hold ends of $(HOLD_STAGE), log in $(PNR_RUN)/hold_$(HOLD_STAGE).log"
-	HOLD_STAGE=$(HOLD_STAGE) HOLD_WIRES=$(if $(filter 14_final 15_eco 16_hold,$(HOLD_STAGE)),$(PNR_RUN)/$(HOLD_STAGE).spef,placement) \
+	HOLD_STAGE=$(HOLD_STAGE) HOLD_WIRES=$(if $(filter 14_final 15_eco 15_vt 16_hold,$(HOLD_STAGE)),$(PNR_RUN)/$(HOLD_STAGE).spef,placement) \
 	  $(LAYPNR) -exit flow/report_hold.tcl > $(PNR_RUN)/hold_$(HOLD_STAGE).log 2>&1 \
 	  || { rm -f $@; tail -5 $(PNR_RUN)/hold_$(HOLD_STAGE).log; exit 1; }
 	@cat $@
@@ -96,7 +97,7 @@ $(PNR_VIEWS)/kpse_pins.tsv: $(PNR_FINAL)/final.def scripts/pin_table.py scripts/
 	cp $(PNR_PIN_FILE) $(PNR_VIEWS)/kpse.pins
 	python3 scripts/pin_table.py $< $@
 
-.PHONY: hold-report cts scan-order cts-repair global-route fill detail-route final-stage hold-repair clock-report route gds lef lib views check-keepout
+.PHONY: hold-report cts scan-order cts-repair global-route fill detail-route final-stage vt-swap hold-repair clock-report route gds lef lib views check-keepout
 .PHONY: spare-map pin-table check-spares
 cts: $(PNR_RUN)/9_cts.odb
 scan-order: $(PNR_RUN)/9_scan.odb
@@ -105,6 +106,7 @@ global-route: $(PNR_RUN)/11_groute.odb
 fill: $(PNR_RUN)/12_fill.odb
 detail-route: $(PNR_RUN)/13_droute.odb
 final-stage: $(PNR_RUN)/14_final.odb
+vt-swap: $(PNR_RUN)/15_vt.odb
 hold-repair: $(PNR_RUN)/16_hold.odb
 clock-report: $(PNR_RUN)/reports/clock_$(CLOCK_STAGE).txt
 hold-report: $(PNR_RUN)/reports/hold_$(HOLD_STAGE).txt
