@@ -9,6 +9,11 @@ set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7*
   DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R ICG*_ASAP7_75t_R DLL*_ASAP7_75t_R DHL*_ASAP7_75t_R
   DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL DLL*_ASAP7_75t_SL DHL*_ASAP7_75t_SL}
 
+# Swap SLVT cells back to their LVT twins on the routed database wherever
+# setup keeps the repairs' margin, since the repairs also leave them on paths
+# with slack to spare. On release 1.5's netlist 34 of 2,196 stayed SLVT.
+set vt_swap_pairs {_ASAP7_75t_SL _ASAP7_75t_L}
+
 # filler in all three thresholds, since a gap takes the implant of its
 # neighbours
 set filler_masters {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
