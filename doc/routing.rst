@@ -1,11 +1,11 @@
 Kolkwitzia-PSE clock tree and routing
 =====================================
 
-The placed design of ``kpse`` is finished in nine more stages: the clock
+The placed design of ``kpse`` is finished in ten more stages: the clock
 trees, the scan chains in tree order, timing repair behind them, global
 routing with its repair, filler, detailed routing, the final database, a
-slew repair on the extracted wires and a hold repair on them, each routed
-step on OpenROAD's extraction of its DEF.
+slew repair on the extracted wires, a threshold recovery and a hold repair
+on them, each routed step on OpenROAD's extraction of its DEF.
 Each stage is a Tcl script in ``flow/`` (``9_cts.tcl`` to ``16_hold.tcl``) that reads the database of the
 stage before and saves its own, with a DEF beside it. Their settings stand in
 ``flow/route_settings.tcl``, after those of the placement stages. Every stage
@@ -194,8 +194,12 @@ margins that sign-off did not see.
    * - ``15_eco``, slew and load repair
      - ``14_final.spef``, new nets estimated
      - ``15_eco.spef``, after the changed nets are routed again
+   * - ``15_vt``, threshold recovery
+     - ``15_eco.spef``
+     - ``15_vt.spef``, which differs from ``15_eco.spef`` only in the
+       masters that it names
    * - ``16_hold``, hold repair
-     - ``15_eco.spef``, new nets estimated
+     - ``15_vt.spef``, new nets estimated
      - ``16_hold.spef``, after the changed nets are routed again, then times
        the repaired database on it
    * - ``17_reading``, the final reading
@@ -221,13 +225,79 @@ extraction of the same layout: they must agree in nets and within 0.5% in
 total wire capacitance. On the three layouts of release 1.5 they agreed
 exactly.
 
+Threshold recovery
+------------------
+
+Stage ``15_vt`` (``make vt-swap``) swaps cells back to a slower threshold
+voltage on the routed database wherever setup allows. The 1.2 GHz grade lets
+synthesis and every repair use SLVT cells, and the repairs leave many of
+them on paths with slack to spare. The grade's settings name the swap in
+``vt_swap_pairs``, as a master suffix and that of its twin (``_ASAP7_75t_SL``
+and ``_ASAP7_75t_L``). The 1.0 GHz grade and the tall derivative name none,
+and the stage passes their database on as it is.
+
+The stage reads the database and the SPEF of ``15_eco`` and times them under
+the layout constraints, as the repairs do. It tries each cell that has a
+twin, most slack first, and the timer updates incrementally after every
+swap. A swap is undone if a path through the cell falls under the repairs'
+setup margin (``setup_margin``, 0 ps), if the design's worst setup slack
+falls under it, or if any pin comes nearer its slew or load limit than the
+share that the ECO stage keeps in hand (``eco_slew_margin``, 10%). Fixed
+and dont_touch cells are left alone. The stage then reads the functional
+constraints, undoes the swaps on any path still under the margin, saves the
+database, extracts its DEF and times it again. It stops with an error if
+setup on that extraction is under the margin. In ASAP7 the twins differ
+only in their implant layers, so no wire changes.
+
+The stage runs after the slew repair of ``15_eco``, because that repair may
+still size cells into SLVT, and before the hold repair, which inserts only
+RVT delay cells and left the worst setup slack of the 1.2 GHz grade as it
+found it. A swap before the setup repair
+at global route would be judged on estimated wires and could be undone by
+that repair.
+
+The stage writes ``reports/vt_summary.txt``, with the cells of each suffix
+before and after, the cells kept or swapped back by reason, and the worst
+setup and hold slack before and after, and ``reports/vt_swapped.tsv``, with
+each swapped cell and its slack before and after. On the 1.2 GHz grade it
+takes about 80 s, half of it in the extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 1.2 GHz grade
+     - Without ``15_vt``
+     - With ``15_vt``
+   * - SLVT cells
+     - 2,196
+     - 34
+   * - Leakage at SS, 100 C (all cells and macros)
+     - 1.294 mW
+     - 1.194 mW
+   * - Leakage at SS of the combinational cells
+     - 0.241 mW
+     - 0.141 mW
+   * - Final reading, setup at SS
+     - +8.8 ps
+     - +0.2 ps
+   * - Final reading, hold at FF
+     - +5.1 ps
+     - +5.1 ps
+   * - Sign-off slack check, setup at SS and hold at FF
+     - +8.7 ps, +5.1 ps (release 1.5)
+     - +0.2 ps, +5.1 ps
+
+At a margin of 0 ps the stage spends the grade's setup slack. With 5 ps
+kept, 42 SLVT cells stay, the worst setup slack stays at +5.3 ps and the
+leakage at SS rises by 0.2 uW.
+
 Hold on the routed wires
 ------------------------
 
 Stage ``16_hold`` (``make hold-repair``) repairs hold once more on the
 routed database, at both corners, because the readings on the extracted
 wires differ from those that the earlier repairs met. It reads the database
-and the SPEF of ``15_eco``, takes the fillers out and locks every placed
+and the SPEF of ``15_vt``, takes the fillers out and locks every placed
 cell, so that only the new cells are placed. Fixed cells, the spare cells
 among them, stay where they are, and the stage stops with an error if any
 instance named ``spare_*`` has changed. It pads hold first under the layout
