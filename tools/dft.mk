@@ -8,6 +8,9 @@ DFT_RUN ?= $(BUILD)/pnr/main
 DFT_CHAINS ?= $(if $(wildcard $(DFT_RUN)/14_final.def),$(DFT_RUN)/scan_chains_tree.tsv,$(DFT_RUN)/scan_chains.tsv)
 DFT_NETLIST ?= $(firstword $(wildcard $(DFT_RUN)/16_hold.v $(DFT_RUN)/15_eco.v) $(DFT_RUN)/6_stitch.v)
 DFT_DEF ?= $(firstword $(wildcard $(DFT_RUN)/14_final.def) $(wildcard $(DFT_RUN)/8_detail.def) $(DFT_RUN)/6_stitch.def)
+# The threshold check reads the final layout once the hold repair has
+# written it, since the threshold recovery changes masters after 14_final.
+DFT_VT_DEF ?= $(firstword $(wildcard $(DFT_RUN)/16_hold.def) $(DFT_DEF))
 DFT_CUT_CHAIN ?= 3
 XCHECK_NETLIST ?= $(BUILD)/synth/kpse.v
 POPPY ?= poppy
@@ -73,7 +76,7 @@ check-scan:
 	python3 scripts/check_scan.py $(DFT_DEF) --chains $(DFT_CHAINS)
 
 check-vt:
-	python3 scripts/check_vt.py $(DFT_DEF)
+	python3 scripts/check_vt.py $(DFT_VT_DEF)
 
 test-dft:
 	DFT_DEF=$(DFT_DEF) DFT_CHAINS=$(DFT_CHAINS) python3 -m pytest -q tests/dft
