@@ -76,10 +76,10 @@ if {[llength $vt_swap_pairs] == 0} {
   puts [format "vt: before the swap, setup %.1f ps at the slow corner, hold %.1f ps at the fast one" \
     $setup_before $hold_before]
 
-  # A swap may leave no path under the repairs' setup margin, and no pin
+  # A swap may leave no path under the stage's setup margin, and no pin
   # nearer its slew or load limit than the ECO stage keeps in hand. Where
   # the layout already reads worse, it may get no worse.
-  set setup_floor [expr {min($setup_margin, [sta::worst_slack -max])}]
+  set setup_floor [expr {min($vt_swap_margin, [sta::worst_slack -max])}]
   set slew_floor [expr {min($slew_before, $eco_slew_margin / 100.0)}]
   set load_floor [expr {min($load_before, $eco_slew_margin / 100.0)}]
 
@@ -105,7 +105,7 @@ if {[llength $vt_swap_pairs] == 0} {
         dict incr kept dont_touch
       } elseif {[llength [get_lib_cells -quiet $twin]] == 0} {
         dict incr kept no_twin
-      } elseif {$slack < $setup_margin} {
+      } elseif {$slack < $vt_swap_margin} {
         dict incr kept below_margin
       } else {
         lappend candidates [list $cell $slack $master $twin]
@@ -127,7 +127,7 @@ if {[llength $vt_swap_pairs] == 0} {
     }
     set after [cell_slack $cell]
     set reason ""
-    if {$after < $setup_margin} {
+    if {$after < $vt_swap_margin} {
       set reason cell_slack
     } elseif {[sta::worst_slack -max] < $setup_floor} {
       set reason design_slack

@@ -10,8 +10,8 @@ set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7*
   DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL DLL*_ASAP7_75t_SL DHL*_ASAP7_75t_SL}
 
 # Swap SLVT cells back to their LVT twins on the routed database wherever
-# setup keeps the repairs' margin, since the repairs also leave them on paths
-# with slack to spare. On release 1.5's netlist 34 of 2,196 stayed SLVT.
+# setup keeps the stage's margin (vt_swap_margin), since the repairs also leave them on paths
+# with slack to spare. On release 1.5's netlist 42 of 2,196 stayed SLVT.
 set vt_swap_pairs {_ASAP7_75t_SL _ASAP7_75t_L}
 
 # filler in all three thresholds, since a gap takes the implant of its

@@ -93,6 +93,10 @@ set eco_slew_margin 10
 # suffix of a master and that of its slower twin of the same footprint. A
 # grade that leaves every cell as the repairs chose it lists none.
 set vt_swap_pairs {}
+# Keep 5 ps of setup on every path through a swapped cell. At the repairs'
+# 0 ps the 1.2 GHz grade of release 1.5 swapped 8 more cells for 0.16 uW of
+# leakage at SS and kept +0.2 ps, with nothing left for an ECO.
+set vt_swap_margin 5
 
 # metal-only ECO on spare cells, whose functions and masters stand with the
 # spare stage's settings
