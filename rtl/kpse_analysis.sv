@@ -102,12 +102,14 @@ module kpse_analysis
   logic [COLUMNS-1:0] line_clock;
 
   // processed beat
+  logic        b1_clk;
   logic        b1_valid_q;
   tag_t        b1_tag_q;
   logic [9:0]  b1_sample_q [SAMPLES];
   logic [9:0]  b1_above_q [SAMPLES];
 
   // squares and differences
+  logic        e1_clk;
   logic        e1_valid_q;
   tag_t        e1_tag_q;
   logic [10:0] e1_sum_q [4];
@@ -123,6 +125,7 @@ module kpse_analysis
   logic [10:0] vdiff [SAMPLES];
 
   // sums of fours, as sum and carry words, and the column's partial sums
+  logic         e2_clk;
   logic         e2_valid_q;
   tag_t         e2_tag_q;
   logic [12:0]  e2_sum_q [2];
@@ -143,6 +146,7 @@ module kpse_analysis
   logic [51:0]  gv_words [2];
 
   // the block column's new partial sums, as sum and carry words
+  logic         e3_clk;
   logic         e3_valid_q;
   tag_t         e3_tag_q;
   logic [15:0]  e3_sum_q [2];
@@ -160,6 +164,7 @@ module kpse_analysis
   // Resolve the partial sums eight or nine bits a cycle: digit 0 in e4,
   // digit 1 in e5 and the top of SQ in e6, each with the carry of the digit
   // below.
+  logic         e4_clk;
   logic         e4_valid_q;
   tag_t         e4_tag_q;
   logic [7:0]   e4_sum_q [2];
@@ -175,6 +180,7 @@ module kpse_analysis
   logic [8:0]   gv_digit0;
   logic [9:0]   sq_digit0;
 
+  logic         e5_clk;
   logic         e5_valid_q;
   tag_t         e5_tag_q;
   logic [7:0]   e5_sq_q [2];
@@ -187,6 +193,7 @@ module kpse_analysis
   logic [7:0]   gv_digit1;
   logic [9:0]   sq_digit1;
 
+  logic         e6_clk;
   logic         e6_valid_q;
   tag_t         e6_tag_q;
   logic [15:0]  e6_sum_q;
@@ -196,6 +203,11 @@ module kpse_analysis
   logic [18:0]  e6_sq_low_q;
   logic [7:0]   sq_digit2;
 
+  // stage clocks after a partial write and after reset
+  logic [5:0]   settle_q;
+  logic [6:0]   flush_q;
+  logic         flush;
+
   // column partial sums
   block_stats_t partial_q [COLUMNS];
   block_stats_t total;
@@ -203,6 +215,8 @@ module kpse_analysis
   logic [COLUMNS-1:0] partial_clock;
 
   // written word and descriptors
+  logic        word_clk;
+  logic        descriptor_clk;
   block_stats_t word_q;
   logic        end_written_q;
   logic        end_parity_q;
@@ -327,7 +341,14 @@ module kpse_analysis
     end
   end
 
-  always_ff @(posedge clk) begin
+  kpse_clock_gate u_b1_gate (
+    .clk    (clk),
+    .enable (advance | rst),
+    .scan_en(scan_en),
+    .gclk   (b1_clk)
+  );
+
+  always_ff @(posedge b1_clk) begin
     if (advance) begin
       b1_tag_q.last <= ctu_end;
       b1_tag_q.parity <= beat_parity;
@@ -436,8 +457,45 @@ module kpse_analysis
     end
   end
 
-  // pipeline data, qualified by the valid bits
+  // A partial write changes e2_base_q while e1 holds, and the change runs
+  // down to word_q, so settle_q keeps each stage's clock on for it. The
+  // partial sums also load at every reset edge, and flush_q keeps every
+  // stage's clock on for seven cycles after reset, until the pipeline holds.
   always_ff @(posedge clk) begin
+    if (rst) begin
+      settle_q <= '0;
+      flush_q <= '1;
+    end else begin
+      settle_q <= {settle_q[4:0], e6_valid_q};
+      flush_q <= {flush_q[5:0], 1'b0};
+    end
+  end
+
+  assign flush = |flush_q;
+
+  kpse_clock_gate u_e1_gate (
+    .clk    (clk),
+    .enable (b1_valid_q | flush | rst),
+    .scan_en(scan_en),
+    .gclk   (e1_clk)
+  );
+
+  kpse_clock_gate u_e2_gate (
+    .clk    (clk),
+    .enable (e1_valid_q | settle_q[0] | flush | rst),
+    .scan_en(scan_en),
+    .gclk   (e2_clk)
+  );
+
+  kpse_clock_gate u_e3_gate (
+    .clk    (clk),
+    .enable (e2_valid_q | settle_q[1] | flush | rst),
+    .scan_en(scan_en),
+    .gclk   (e3_clk)
+  );
+
+  // pipeline data, qualified by the valid bits
+  always_ff @(posedge e1_clk) begin
     e1_tag_q <= b1_tag_q;
     for (int i = 0; i < 4; i++) begin
       e1_sum_q[i] <= {1'b0, b1_sample_q[2*i]} + {1'b0, b1_sample_q[2*i + 1]};
@@ -448,9 +506,11 @@ module kpse_analysis
     end
     e1_hdiff_q <= hdiff;
     e1_vdiff_q <= vdiff;
+  end
 
-    // Read the column's partial sums while the row is in e1. The last write
-    // to this column was 16 beats earlier, so it has landed.
+  // Read the column's partial sums while the row is in e1. The last write
+  // to this column was 16 beats earlier, so it has landed.
+  always_ff @(posedge e2_clk) begin
     e2_tag_q <= e1_tag_q;
     if (e1_tag_q.row == 3'd0) begin
       e2_base_q <= '0;
@@ -469,7 +529,9 @@ module kpse_analysis
     end
     e2_gh_count_q <= gh_count;
     e2_gv_count_q <= gv_count;
+  end
 
+  always_ff @(posedge e3_clk) begin
     e3_tag_q <= e2_tag_q;
     e3_sq_q[0] <= sq_column[25:0];
     e3_sq_q[1] <= sq_column[51:26];
@@ -500,8 +562,29 @@ module kpse_analysis
   assign total.gv = e6_gv_q;
   assign total.sq = {sq_digit2, e6_sq_low_q[17:0]};
 
+  kpse_clock_gate u_e4_gate (
+    .clk    (clk),
+    .enable (e3_valid_q | settle_q[2] | flush | rst),
+    .scan_en(scan_en),
+    .gclk   (e4_clk)
+  );
+
+  kpse_clock_gate u_e5_gate (
+    .clk    (clk),
+    .enable (e4_valid_q | settle_q[3] | flush | rst),
+    .scan_en(scan_en),
+    .gclk   (e5_clk)
+  );
+
+  kpse_clock_gate u_e6_gate (
+    .clk    (clk),
+    .enable (e5_valid_q | settle_q[4] | flush | rst),
+    .scan_en(scan_en),
+    .gclk   (e6_clk)
+  );
+
   // digits and carries, qualified by the valid bits
-  always_ff @(posedge clk) begin
+  always_ff @(posedge e4_clk) begin
     e4_tag_q <= e3_tag_q;
     for (int w = 0; w < 2; w++) begin
       e4_sum_q[w] <= e3_sum_q[w][15:8];
@@ -513,7 +596,9 @@ module kpse_analysis
     e4_gh_low_q <= gh_digit0;
     e4_gv_low_q <= gv_digit0;
     e4_sq_low_q <= sq_digit0;
+  end
 
+  always_ff @(posedge e5_clk) begin
     e5_tag_q <= e4_tag_q;
     for (int w = 0; w < 2; w++) begin
       e5_sq_q[w] <= e4_sq_q[w][16:9];
@@ -522,7 +607,9 @@ module kpse_analysis
     e5_gh_q <= {gh_digit1, e4_gh_low_q[7:0]};
     e5_gv_q <= {gv_digit1, e4_gv_low_q[7:0]};
     e5_sq_low_q <= {sq_digit1, e4_sq_low_q[8:0]};
+  end
 
+  always_ff @(posedge e6_clk) begin
     e6_tag_q <= e5_tag_q;
     e6_sum_q <= e5_sum_q;
     e6_gh_q <= e5_gh_q;
@@ -555,13 +642,26 @@ module kpse_analysis
   always_ff @(posedge clk) begin
     if (rst) begin
       stats_wr_en <= 1'b0;
-      stats_wr_bank <= 1'b0;
-      stats_wr_addr <= '0;
       end_written_q <= 1'b0;
-      end_parity_q <= 1'b0;
     end else begin
       stats_wr_en <= e6_valid_q & (e6_tag_q.row == 3'd7);
       end_written_q <= e6_valid_q & e6_tag_q.last;
+    end
+  end
+
+  kpse_clock_gate u_word_gate (
+    .clk    (clk),
+    .enable (e6_valid_q | settle_q[5] | flush | rst),
+    .scan_en(scan_en),
+    .gclk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (rst) begin
+      stats_wr_bank <= 1'b0;
+      stats_wr_addr <= '0;
+      end_parity_q <= 1'b0;
+    end else begin
       if (e6_valid_q) begin
         stats_wr_bank <= e6_tag_q.parity;
         stats_wr_addr <= {e6_tag_q.block_row, e6_tag_q.column};
@@ -571,7 +671,7 @@ module kpse_analysis
   end
 
   // word data, qualified by stats_wr_en
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     word_q <= total;
   end
 
@@ -579,7 +679,14 @@ module kpse_analysis
 
   // Fill the descriptor of a CTU at its first beat, and mark its error at
   // its end beat. One entry for each bank.
-  always_ff @(posedge clk) begin
+  kpse_clock_gate u_descriptor_gate (
+    .clk    (clk),
+    .enable (claim | (advance & ctu_end) | rst),
+    .scan_en(scan_en),
+    .gclk   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
     if (claim) begin
       descriptor_q[number_q[0]].number <= number_q;
       descriptor_q[number_q[0]].error <= 1'b0;
