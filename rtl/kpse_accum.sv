@@ -42,6 +42,7 @@ module kpse_accum
   logic                 word_valid_q;
   logic                 word_last_q;
   logic                 sets_valid_q;
+  logic                 select_clk;
   logic [NODE_SETS-1:0] select_late_q;
   logic [NODE_SETS-1:0] restart_late_q;
   logic                 word_valid_late_q;
@@ -111,19 +112,33 @@ module kpse_accum
       word_last_q <= 1'b0;
       word_valid_late_q <= 1'b0;
       word_last_late_q <= 1'b0;
-      select_late_q <= '0;
-      restart_late_q <= '0;
       sets_valid_q <= 1'b0;
     end else begin
       word_valid_q <= word_valid;
       word_last_q <= word_last;
       word_valid_late_q <= word_valid_q;
       word_last_late_q <= word_last_q;
+      sets_valid_q <= word_valid_late_q && word_last_late_q;
+    end
+  end
+
+  // late selections of every set
+  kpse_clock_gate u_select_gate (
+    .clk    (clk),
+    .enable (word_valid_q | rst),
+    .scan_en(scan_en),
+    .gclk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    if (rst) begin
+      select_late_q <= '0;
+      restart_late_q <= '0;
+    end else begin
       if (word_valid_q) begin
         select_late_q <= select_q;
         restart_late_q <= restart_q;
       end
-      sets_valid_q <= word_valid_late_q && word_last_late_q;
     end
   end
 
