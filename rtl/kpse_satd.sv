@@ -271,6 +271,7 @@ module kpse_satd (
   // Read each block by columns
 
   logic       block_written;
+  logic       read_clk;
   logic       read_active_q;
   logic [1:0] read_pair_q;
   logic       read_cu_end_q;
@@ -283,16 +284,36 @@ module kpse_satd (
   // of the buffer, so its multiplexers need no decoder. Each select line
   // keeps its copies in one vector of four bits, which the placement script
   // leaves to the placer, so the copies lie beside the buffer.
+  //
+  // write_dir_q and read_active_q stay on the free clock, because they form
+  // the enables of the buffer's gates and of the read gate.
   always_ff @(posedge clk) begin
     if (rst) begin
       write_dir_q <= 1'b0;
       read_active_q <= 1'b0;
+    end else if (block_written) begin
+      write_dir_q <= ~write_dir_q;
+      read_active_q <= 1'b1;
+    end else if (read_active_q) begin
+      if (read_pair_q == 2'd3) begin
+        read_active_q <= 1'b0;
+      end
+    end
+  end
+
+  kpse_clock_gate u_read_gate (
+    .clk    (clk),
+    .enable (block_written | read_active_q | rst),
+    .scan_en(scan_en),
+    .gclk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (rst) begin
       read_pair_q <= 2'd0;
       read_cu_end_q <= 1'b0;
       read_select_q <= '{default: 4'd0};
     end else if (block_written) begin
-      write_dir_q <= ~write_dir_q;
-      read_active_q <= 1'b1;
       read_pair_q <= 2'd0;
       read_cu_end_q <= row_last_q[1];
       for (int line = 0; line < 8; line++) begin
@@ -305,7 +326,6 @@ module kpse_satd (
       end
       read_select_q[0] <= 4'h0;
       if (read_pair_q == 2'd3) begin
-        read_active_q <= 1'b0;
         read_select_q <= '{default: 4'd0};
       end
     end
@@ -532,6 +552,8 @@ module kpse_satd (
   // The running sum alternates between two banks from block to block, so a
   // finished total stays put while it is resolved, eight bits a cycle, and
   // the next block accumulates in the other bank.
+  logic        acc_clk;
+  logic        resolve_clk;
   logic [22:0] block_acc_q [2][2];
   logic [45:0] block_words;
   logic        acc_bank_q;
@@ -553,8 +575,15 @@ module kpse_satd (
                                            : compress4(block_acc_q[acc_bank_q][0], block_acc_q[acc_bank_q][1],
                                                        23'(sum16_q[0]), 23'(sum16_q[1]));
 
+  kpse_clock_gate u_acc_gate (
+    .clk    (clk),
+    .enable (sum16_flags_q.valid | rst),
+    .scan_en(scan_en),
+    .gclk   (acc_clk)
+  );
+
   // running block sums as sum and carry words, qualified by the resolve
-  always_ff @(posedge clk) begin
+  always_ff @(posedge acc_clk) begin
     if (sum16_flags_q.valid) begin
       block_acc_q[acc_bank_q][0] <= block_words[22:0];
       block_acc_q[acc_bank_q][1] <= block_words[45:23];
@@ -588,8 +617,15 @@ module kpse_satd (
   assign resolve_middle = {1'b0, resolve_sum[15:8]} + {1'b0, resolve_carry[15:8]} + {8'd0, block_carry_q[0]};
   assign resolve_high = resolve_sum[22:16] + resolve_carry[22:16] + {6'd0, block_carry_q[1]};
 
+  kpse_clock_gate u_resolve_gate (
+    .clk    (clk),
+    .enable ((|resolve_step_q) | rst),
+    .scan_en(scan_en),
+    .gclk   (resolve_clk)
+  );
+
   // block SATD, bits 2 and up of the total, qualified by block_satd_valid_q
-  always_ff @(posedge clk) begin
+  always_ff @(posedge resolve_clk) begin
     if (resolve_step_q[0]) begin
       block_satd_q[5:0] <= resolve_low[7:2];
       block_carry_q[0] <= resolve_low[8];
@@ -605,6 +641,7 @@ module kpse_satd (
 
   // Sum the blocks of a CU
 
+  logic        cu_clk;
   logic [23:0] cu_satd_q;
   logic        cu_first_q;
   logic [24:0] cu_total;
@@ -613,7 +650,14 @@ module kpse_satd (
   assign cu_total = (cu_first_q ? 25'd0 : 25'(cu_satd_q)) + 25'(block_satd_q);
   assign cu_next = cu_total[24] ? SATD_MAX : cu_total[23:0];
 
-  always_ff @(posedge clk) begin
+  kpse_clock_gate u_cu_gate (
+    .clk    (clk),
+    .enable (block_satd_valid_q | rst),
+    .scan_en(scan_en),
+    .gclk   (cu_clk)
+  );
+
+  always_ff @(posedge cu_clk) begin
     if (rst) begin
       cu_first_q <= 1'b1;
     end else if (block_satd_valid_q) begin
@@ -622,7 +666,7 @@ module kpse_satd (
   end
 
   // running CU sum, qualified by cu_first_q
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cu_clk) begin
     if (block_satd_valid_q) begin
       cu_satd_q <= cu_next;
     end
@@ -637,6 +681,8 @@ module kpse_satd (
   logic [2:0]  result_rd_ptr_q;
   logic [3:0]  result_count_q;
   logic        result_push;
+  logic        result_clk;
+  logic        rate_clk;
 
   assign result_push = block_satd_valid_q & block_satd_cu_end_q;
 
@@ -662,11 +708,31 @@ module kpse_satd (
     end
   end
 
+  // One gate serves each queue. Gates per entry would carry a generate
+  // index in their names, and the slice placement would take them for a
+  // register column.
+  kpse_clock_gate u_rate_gate (
+    .clk    (clk),
+    .enable (beat_last_q | rst),
+    .scan_en(scan_en),
+    .gclk   (rate_clk)
+  );
+
+  kpse_clock_gate u_result_gate (
+    .clk    (clk),
+    .enable (result_push | rst),
+    .scan_en(scan_en),
+    .gclk   (result_clk)
+  );
+
   // queue entries, qualified by the pointers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rate_clk) begin
     if (beat_last_q) begin
       result_rate_q[rate_wr_ptr_q] <= beat_rate_q;
     end
+  end
+
+  always_ff @(posedge result_clk) begin
     if (result_push) begin
       result_satd_q[satd_wr_ptr_q] <= cu_next;
     end
