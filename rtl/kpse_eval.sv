@@ -3,6 +3,7 @@
 module kpse_eval (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [23:0] in_sum,
   input  logic [33:0] in_sq,
@@ -26,18 +27,33 @@ module kpse_eval (
   logic        valid_q;
   logic [9:0]  mean_q;
   logic [19:0] mean_square_q;
+  logic        data_clk;
 
   // divide by the sample count
   assign mean = 10'(in_sum >> in_shift);
   assign mean_square = 20'(in_sq >> in_shift);
 
+  // clock the data stages only while a set passes
+  kpse_clock_gate u_gate (
+    .clk    (clk),
+    .enable (in_valid | valid_q | rst),
+    .scan_en(scan_en),
+    .gclk   (data_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_q <= 1'b0;
+    end else begin
+      valid_q <= in_valid;
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    if (rst) begin
       mean_q <= '0;
       mean_square_q <= '0;
     end else begin
-      valid_q <= in_valid;
       if (in_valid) begin
         mean_q <= mean;
         mean_square_q <= mean_square;
@@ -86,10 +102,16 @@ module kpse_eval (
   always_ff @(posedge clk) begin
     if (rst) begin
       words_valid_q <= 1'b0;
+    end else begin
+      words_valid_q <= valid_q;
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    if (rst) begin
       variance_sum_q <= '0;
       variance_carry_q <= '0;
     end else begin
-      words_valid_q <= valid_q;
       if (valid_q) begin
         variance_sum_q <= variance_words[19:0];
         variance_carry_q <= variance_words[39:20] | 20'd1;

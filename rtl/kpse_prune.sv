@@ -5,6 +5,7 @@ module kpse_prune
 (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     scan_en,
   input  logic [NODE_SETS*106-1:0] sets,
   input  logic                     sets_valid,
   // The node size must be stable from the node's first word, as kpse_accum
@@ -212,6 +213,10 @@ module kpse_prune
   logic [10:0] grant_blocks_q [SPLITS];
   logic [8:0]  grant_records_q [SPLITS];
 
+  // gated clocks
+  logic        funding_clk;
+  logic        variance_clk;
+
   // count the phases of one node
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -287,6 +292,7 @@ module kpse_prune
     kpse_eval u_unit (
       .clk      (clk),
       .rst      (rst),
+      .scan_en  (scan_en),
       .in_valid (eval_in_valid[e]),
       .in_sum   (eval_sum[e]),
       .in_sq    (eval_sq[e]),
@@ -297,7 +303,14 @@ module kpse_prune
   end
 
   // register each variance in the cycle after its issue cycle
-  always_ff @(posedge clk) begin
+  kpse_clock_gate u_variance_gate (
+    .clk    (clk),
+    .enable ((active_q & phase_q >= 5'(VARIANCE_DELAY) & phase_q < 5'(VARIANCE_DELAY + EVAL_CYCLES)) | rst),
+    .scan_en(scan_en),
+    .gclk   (variance_clk)
+  );
+
+  always_ff @(posedge variance_clk) begin
     if (rst) begin
       for (int j = 0; j < NODE_SETS; j++) begin
         var_q[j] <= '0;
@@ -313,7 +326,14 @@ module kpse_prune
   end
 
   // hold the thresholds of the node
-  always_ff @(posedge clk) begin
+  kpse_clock_gate u_funding_gate (
+    .clk    (clk),
+    .enable (sets_valid | fund_step | mask_next | rst),
+    .scan_en(scan_en),
+    .gclk   (funding_clk)
+  );
+
+  always_ff @(posedge funding_clk) begin
     if (rst) begin
       flat_q <= '0;
       gain_q <= '0;
@@ -568,7 +588,7 @@ module kpse_prune
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge funding_clk) begin
     if (rst) begin
       blocks_q <= '0;
       blocks_low_q <= '0;
@@ -607,7 +627,7 @@ module kpse_prune
   end
 
   // restore the allowance's scale once the funding is done, and hold it
-  always_ff @(posedge clk) begin
+  always_ff @(posedge funding_clk) begin
     if (rst) begin
       leftover_blocks_q <= '0;
     end else if (active_q && !sets_valid && phase_q == 5'(PRUNE_LATENCY - 1)) begin

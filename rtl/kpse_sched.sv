@@ -1160,6 +1160,7 @@ module kpse_sched
   kpse_prune u_prune (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .sets            (sets),
     .sets_valid      (sets_valid),
     .node_log2w      (expanding_node_q.log2w),

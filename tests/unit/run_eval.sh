@@ -55,7 +55,7 @@ echo "lint: kpse_accum"
 verilator --lint-only -Wall "$root/tests/unit/lint.vlt" "$rtl/kpse_pkg.sv" "${gate_files[@]}" \
   "$rtl/kpse_accum.sv" --top-module kpse_accum
 echo "lint: kpse_prune and kpse_eval"
-verilator --lint-only -Wall "$root/tests/unit/lint.vlt" "$rtl/kpse_pkg.sv" "$rtl/kpse_eval.sv" \
+verilator --lint-only -Wall "$root/tests/unit/lint.vlt" "$rtl/kpse_pkg.sv" "${gate_files[@]}" "$rtl/kpse_eval.sv" \
   "$rtl/kpse_prune.sv" --top-module kpse_prune
 
 # build and run once for each evaluator count, from a copy of the package

@@ -76,6 +76,7 @@ module tb_kpse_accum_prune;
   kpse_prune u_prune (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .sets            (sets),
     .sets_valid      (sets_valid),
     .node_log2w      (node_log2w),
