@@ -512,7 +512,10 @@ module kpse_sched
   // queue
   logic [7:0]  sp_q;
   logic        slot_valid_q [SLOTS];
+  /* verilator lint_off MULTIDRIVEN */
+  // Each slot entry is driven from its own gated clock.
   entry_t      slot_entry_q [SLOTS];
+  /* verilator lint_on MULTIDRIVEN */
   logic [2:0]  slot_distance [SLOTS];
   logic [6:0]  window_pos [SLOTS];
   logic        window_unwritten [SLOTS];
@@ -583,6 +586,23 @@ module kpse_sched
   logic        loop_check;
   logic        loop_abort;
 
+  // clock gating
+  logic        pop_possible;
+  logic        job_possible;
+  logic        cut_waiting;
+  logic        ctu_clk;
+  logic        pop_clk;
+  logic        node_clk;
+  logic        share_clk;
+  logic        below_clk;
+  logic        allowance_clk;
+  logic        funding_clk;
+  logic        job_clk;
+  logic        push_clk;
+  logic        abandon_clk;
+  logic        cut_clk;
+  logic        read_clk;
+
   //--------------------------------------------------------------------
   // CTU intake
 
@@ -593,18 +613,31 @@ module kpse_sched
   assign valid_h = {1'b0, ctu_q.valid_h} + 5'd1;
   assign engine_idle = !searching_q && !end_pending_q && !release_pending_q && !stats_busy_q && !read_active_q;
 
-  always_ff @(posedge clk) begin
+  kpse_clock_gate u_ctu_gate (
+    .clk    (clk),
+    .enable (ctu_take | rst),
+    .scan_en(scan_en),
+    .gclk   (ctu_clk)
+  );
+
+  always_ff @(posedge ctu_clk) begin
     if (rst) begin
       ctu_q <= '0;
+    end else begin
+      if (ctu_take) begin
+        ctu_q <= ctu;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       ctu_ready_q <= 1'b0;
       busy_q <= '0;
       lambda_wr_q <= 1'b0;
     end else begin
       ctu_ready_q <= ctu_valid && !ctu_take && engine_idle && !busy_q[ctu.number[0]];
       lambda_wr_q <= ctu_take;
-      if (ctu_take) begin
-        ctu_q <= ctu;
-      end
       for (int p = 0; p < 2; p++) begin
         if (ctu_take && ctu.number[0] == 1'(p)) begin
           busy_q[p] <= 1'b1;
@@ -768,18 +801,42 @@ module kpse_sched
     end
   end
 
+  // Open the pop registers whenever a pop could go. The terms are free-clock
+  // registers, because pop_go itself is too late for the gate's enable.
+  assign pop_possible = searching_q && (root_pending_q || mask_live || (top_valid && !expanding_q));
+
+  kpse_clock_gate u_pop_gate (
+    .clk    (clk),
+    .enable (pop_possible | ctu_start | end_pending_q | req_tail_valid_q | rst),
+    .scan_en(scan_en),
+    .gclk   (pop_clk)
+  );
+
   always_ff @(posedge clk) begin
+    if (rst) begin
+      p1_valid_q <= 1'b0;
+      expanding_q <= 1'b0;
+    end else begin
+      p1_valid_q <= pop_go;
+
+      // an expansion holds the pops until its children are in place
+      if (pop_go && pop_kind != KIND_LEAF) begin
+        expanding_q <= 1'b1;
+      end else if (job_start || ctu_end || (cut_apply && cut_match_q)) begin
+        expanding_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge pop_clk) begin
     if (rst) begin
       pop_index_q <= '0;
       node_q <= '0;
       node_kind_q <= KIND_LEAF;
       node_index_q <= '0;
-      p1_valid_q <= 1'b0;
       expanding_node_q <= '0;
       forced_node_q <= '0;
-      expanding_q <= 1'b0;
     end else begin
-      p1_valid_q <= pop_go;
       if (ctu_start) begin
         pop_index_q <= '0;
       end else if (pop_go) begin
@@ -797,13 +854,6 @@ module kpse_sched
       end
       if (pop_go && pop_kind == KIND_FORCED) begin
         forced_node_q <= pop_entry;
-      end
-
-      // an expansion holds the pops until its children are in place
-      if (pop_go && pop_kind != KIND_LEAF) begin
-        expanding_q <= 1'b1;
-      end else if (job_start || ctu_end || (cut_apply && cut_match_q)) begin
-        expanding_q <= 1'b0;
       end
     end
   end
@@ -867,9 +917,23 @@ module kpse_sched
     net_extra_records = own_extra_records - 9'd1;
   end
 
+  kpse_clock_gate u_node_gate (
+    .clk    (clk),
+    .enable (p1_valid_q | rst),
+    .scan_en(scan_en),
+    .gclk   (node_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       p2_valid_q <= 1'b0;
+    end else begin
+      p2_valid_q <= p1_valid_q;
+    end
+  end
+
+  always_ff @(posedge node_clk) begin
+    if (rst) begin
       p2_kind_q <= KIND_LEAF;
       p2_first_q <= 1'b0;
       p2_depth_q <= '0;
@@ -883,7 +947,6 @@ module kpse_sched
       p2_grant_blocks_q <= '0;
       p2_grant_records_q <= '0;
     end else begin
-      p2_valid_q <= p1_valid_q;
       if (p1_valid_q) begin
         p2_kind_q <= node_kind_q;
         p2_first_q <= node_q.index == 2'd0;
@@ -903,9 +966,23 @@ module kpse_sched
 
   assign part_records = p2_e_records_q >> p2_shift_q;
 
+  kpse_clock_gate u_share_gate (
+    .clk    (clk),
+    .enable (p2_valid_q | rst),
+    .scan_en(scan_en),
+    .gclk   (share_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       p3_valid_q <= 1'b0;
+    end else begin
+      p3_valid_q <= p2_valid_q;
+    end
+  end
+
+  always_ff @(posedge share_clk) begin
+    if (rst) begin
       p3_kind_q <= KIND_LEAF;
       p3_first_q <= 1'b0;
       p3_depth_q <= '0;
@@ -916,7 +993,6 @@ module kpse_sched
       p3_grant_blocks_q <= '0;
       p3_grant_records_q <= '0;
     end else begin
-      p3_valid_q <= p2_valid_q;
       if (p2_valid_q) begin
         p3_kind_q <= p2_kind_q;
         p3_first_q <= p2_first_q;
@@ -951,7 +1027,19 @@ module kpse_sched
                                                       16'(leftover_records_q)));
   assign carry_net_blocks = prefix_sum(carry_blocks_q, p3_net_blocks_q, 1'b0);
 
-  always_ff @(posedge clk) begin
+  // A job can start only while one of these free-clock flags is set.
+  assign job_possible = mask_live || funding_pending_q || forced_ready_q;
+
+  // The cut term is the apply state alone, because cut_match_q sits on a
+  // gated clock and must not drive an enable.
+  kpse_clock_gate u_allowance_gate (
+    .clk    (clk),
+    .enable (ctu_start | cut_apply | job_possible | p3_valid_q | rst),
+    .scan_en(scan_en),
+    .gclk   (allowance_clk)
+  );
+
+  always_ff @(posedge allowance_clk) begin
     if (rst || ctu_start) begin
       queued_blocks_q <= '0;
       queued_records_q <= '0;
@@ -984,16 +1072,29 @@ module kpse_sched
   end
 
   // S and R of the node in expansion
-  always_ff @(posedge clk) begin
+  kpse_clock_gate u_below_gate (
+    .clk    (clk),
+    .enable (p3_valid_q | rst),
+    .scan_en(scan_en),
+    .gclk   (below_clk)
+  );
+
+  always_ff @(posedge below_clk) begin
     if (rst) begin
       avail_blocks_q <= '0;
       avail_records_q <= '0;
-      forced_ready_q <= 1'b0;
     end else begin
       if (p3_valid_q && p3_kind_q != KIND_LEAF) begin
         avail_blocks_q <= carry_net_blocks;
         avail_records_q <= carry_records_q + p3_net_records_q;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      forced_ready_q <= 1'b0;
+    end else begin
       if (p3_valid_q && p3_kind_q == KIND_FORCED) begin
         forced_ready_q <= 1'b1;
       end else if (job_forced || ctu_end || (cut_apply && cut_match_q)) begin
@@ -1010,13 +1111,6 @@ module kpse_sched
   always_ff @(posedge clk) begin
     if (rst) begin
       path_depth_q <= '0;
-      for (int d = 0; d < LEVELS; d++) begin
-        path_index_q[d] <= '0;
-        path_split_q[d] <= '0;
-        path_base_q[d] <= '0;
-        path_below_blocks_q[d] <= '0;
-        path_below_records_q[d] <= '0;
-      end
     end else begin
       if (ctu_start) begin
         path_depth_q <= '0;
@@ -1025,6 +1119,17 @@ module kpse_sched
       end else if (p1_valid_q) begin
         path_depth_q <= node_q.depth;
       end
+    end
+  end
+
+  always_ff @(posedge node_clk) begin
+    if (rst) begin
+      for (int d = 0; d < LEVELS; d++) begin
+        path_index_q[d] <= '0;
+        path_split_q[d] <= '0;
+        path_base_q[d] <= '0;
+      end
+    end else begin
       for (int d = 0; d < LEVELS; d++) begin
         if (p1_valid_q && node_q.depth == 3'(d)) begin
           path_index_q[d] <= node_index_q;
@@ -1035,7 +1140,18 @@ module kpse_sched
             path_base_q[d] <= node_q.base;
           end
         end
+      end
+    end
+  end
 
+  always_ff @(posedge below_clk) begin
+    if (rst) begin
+      for (int d = 0; d < LEVELS; d++) begin
+        path_below_blocks_q[d] <= '0;
+        path_below_records_q[d] <= '0;
+      end
+    end else begin
+      for (int d = 0; d < LEVELS; d++) begin
         // everything below the group is what was queued less the whole group
         if (p3_valid_q && p3_first_q && p3_depth_q == 3'(d + 1)) begin
           path_below_blocks_q[d] <= path_below_blocks;
@@ -1053,30 +1169,30 @@ module kpse_sched
   assign read_row_end = {1'b0, read_bx_q} == (5'd1 << expanding_node_q.log2w) - 5'd1;
   assign read_node_end = read_row_end && {1'b0, read_by_q} == (5'd1 << expanding_node_q.log2h) - 5'd1;
 
+  // The position fields load every cycle, but their source moves only
+  // after a read issue and reaches each stage while its valid bit is set.
+  // The enable takes p1_valid_q in place of read_start, because node_kind_q
+  // sits on a gated clock.
+  kpse_clock_gate u_read_gate (
+    .clk    (clk),
+    .enable (p1_valid_q | read_active_q | tag1_valid_q | tag2_valid_q | word_valid_q | rst),
+    .scan_en(scan_en),
+    .gclk   (read_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_active_q <= 1'b0;
-      read_bx_q <= '0;
-      read_by_q <= '0;
       stats_rd_en_q <= 1'b0;
-      stats_rd_bank_q <= 1'b0;
-      stats_rd_addr_q <= '0;
       tag1_valid_q <= 1'b0;
       tag1_first_q <= 1'b0;
       tag1_last_q <= 1'b0;
-      tag1_bx_q <= '0;
-      tag1_by_q <= '0;
       tag2_valid_q <= 1'b0;
       tag2_first_q <= 1'b0;
       tag2_last_q <= 1'b0;
-      tag2_bx_q <= '0;
-      tag2_by_q <= '0;
       word_valid_q <= 1'b0;
       word_first_q <= 1'b0;
       word_last_q <= 1'b0;
-      word_bx_q <= '0;
-      word_by_q <= '0;
-      word_data_q <= '0;
       stats_busy_q <= 1'b0;
       cancelled_q <= 1'b0;
     end else begin
@@ -1084,43 +1200,22 @@ module kpse_sched
       if (read_issue) begin
         if (read_node_end) begin
           read_active_q <= 1'b0;
-          read_bx_q <= '0;
-          read_by_q <= '0;
         end else begin
           read_active_q <= 1'b1;
-          if (read_row_end) begin
-            read_bx_q <= '0;
-            read_by_q <= read_by_q + 4'd1;
-          end else begin
-            read_bx_q <= read_bx_q + 4'd1;
-          end
         end
       end
       stats_rd_en_q <= read_issue;
-      if (read_issue) begin
-        stats_rd_bank_q <= ctu_parity;
-        stats_rd_addr_q <= {expanding_node_q.y + read_by_q, expanding_node_q.x + read_bx_q};
-      end
 
       // word position travels beside the read
       tag1_valid_q <= read_issue;
       tag1_first_q <= read_start;
       tag1_last_q <= read_node_end;
-      tag1_bx_q <= read_bx_q;
-      tag1_by_q <= read_by_q;
       tag2_valid_q <= tag1_valid_q;
       tag2_first_q <= tag1_first_q;
       tag2_last_q <= tag1_last_q;
-      tag2_bx_q <= tag1_bx_q;
-      tag2_by_q <= tag1_by_q;
       word_valid_q <= tag2_valid_q;
       word_first_q <= tag2_valid_q && tag2_first_q;
       word_last_q <= tag2_valid_q && tag2_last_q;
-      word_bx_q <= tag2_bx_q;
-      word_by_q <= tag2_by_q;
-      if (tag2_valid_q) begin
-        word_data_q <= stats_rd_data[73:0];
-      end
 
       // The accumulators and prune stay with a node from its first read to
       // its mask, also when an abandonment has cancelled its expansion.
@@ -1133,6 +1228,49 @@ module kpse_sched
         cancelled_q <= 1'b0;
       end else if (cut_apply && cut_match_q && expanding_q && stats_busy_q) begin
         cancelled_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (rst) begin
+      read_bx_q <= '0;
+      read_by_q <= '0;
+      stats_rd_bank_q <= 1'b0;
+      stats_rd_addr_q <= '0;
+      tag1_bx_q <= '0;
+      tag1_by_q <= '0;
+      tag2_bx_q <= '0;
+      tag2_by_q <= '0;
+      word_bx_q <= '0;
+      word_by_q <= '0;
+      word_data_q <= '0;
+    end else begin
+      if (read_issue) begin
+        if (read_node_end) begin
+          read_bx_q <= '0;
+          read_by_q <= '0;
+        end else begin
+          if (read_row_end) begin
+            read_bx_q <= '0;
+            read_by_q <= read_by_q + 4'd1;
+          end else begin
+            read_bx_q <= read_bx_q + 4'd1;
+          end
+        end
+      end
+      if (read_issue) begin
+        stats_rd_bank_q <= ctu_parity;
+        stats_rd_addr_q <= {expanding_node_q.y + read_by_q, expanding_node_q.x + read_bx_q};
+      end
+      tag1_bx_q <= read_bx_q;
+      tag1_by_q <= read_by_q;
+      tag2_bx_q <= tag1_bx_q;
+      tag2_by_q <= tag1_by_q;
+      word_bx_q <= tag2_bx_q;
+      word_by_q <= tag2_by_q;
+      if (tag2_valid_q) begin
+        word_data_q <= stats_rd_data[73:0];
       end
     end
   end
@@ -1210,7 +1348,14 @@ module kpse_sched
     end
   end
 
-  always_ff @(posedge clk) begin
+  kpse_clock_gate u_funding_gate (
+    .clk    (clk),
+    .enable (mask_live | rst),
+    .scan_en(scan_en),
+    .gclk   (funding_clk)
+  );
+
+  always_ff @(posedge funding_clk) begin
     if (rst) begin
       funded_q <= '0;
       for (int c = 0; c < 5; c++) begin
@@ -1219,12 +1364,6 @@ module kpse_sched
       end
       leftover_blocks_q <= '0;
       leftover_records_q <= '0;
-      funding_pending_q <= 1'b0;
-      forced_present_q <= '0;
-      forced_priced_q <= '0;
-      forced_expands_q <= '0;
-      forced_log2_q <= '0;
-      forced_count_q <= '0;
     end else begin
       if (mask_live) begin
         funded_q <= funded;
@@ -1235,7 +1374,13 @@ module kpse_sched
         leftover_blocks_q <= leftover_blocks;
         leftover_records_q <= leftover_records;
       end
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      funding_pending_q <= 1'b0;
+    end else begin
       // a mask whose children cannot go out at once waits here
       if (ctu_end || (cut_apply && cut_match_q)) begin
         funding_pending_q <= 1'b0;
@@ -1244,7 +1389,17 @@ module kpse_sched
       end else if (job_pending) begin
         funding_pending_q <= 1'b0;
       end
+    end
+  end
 
+  always_ff @(posedge node_clk) begin
+    if (rst) begin
+      forced_present_q <= '0;
+      forced_priced_q <= '0;
+      forced_expands_q <= '0;
+      forced_log2_q <= '0;
+      forced_count_q <= '0;
+    end else begin
       // quadrants of a forced node that lie in the valid area
       if (p1_valid_q && node_kind_q == KIND_FORCED) begin
         for (int q = 0; q < 4; q++) begin
@@ -1371,18 +1526,53 @@ module kpse_sched
     end
   end
 
+  kpse_clock_gate u_job_gate (
+    .clk    (clk),
+    .enable (job_possible | rst),
+    .scan_en(scan_en),
+    .gclk   (job_clk)
+  );
+
+  kpse_clock_gate u_push_gate (
+    .clk    (clk),
+    .enable (job_possible | push_active_q | rst),
+    .scan_en(scan_en),
+    .gclk   (push_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       push_active_q <= 1'b0;
+      push_pos_q <= '0;
+    end else if (push_cancel) begin
+      push_active_q <= 1'b0;
+    end else if (job_bypass) begin
+      push_pos_q <= 7'(bypass_sp - 8'd2);
+      if (bypass_count > 3'd2) begin
+        push_active_q <= 1'b1;
+      end else if (bypass_rest != 5'd0) begin
+        push_active_q <= 1'b1;
+      end else begin
+        push_active_q <= 1'b0;
+      end
+    end else if (job_pending) begin
+      push_active_q <= funded_q != 5'd0;
+      push_pos_q <= 7'(sp_q + {4'd0, pending_total} - 8'd2);
+    end else if (job_forced) begin
+      push_active_q <= forced_count_q != 3'd1;
+      push_pos_q <= 7'(sp_q + {5'd0, forced_count_q} - 8'd2);
+    end else if (push_active_q) begin
+      push_active_q <= push_more;
+      push_pos_q <= push_pos_q - 7'd1;
+    end
+  end
+
+  always_ff @(posedge job_clk) begin
+    if (rst) begin
       push_forced_q <= 1'b0;
-      push_code_q <= '0;
-      push_index_q <= '0;
-      push_remaining_q <= '0;
-      push_quadrant_q <= '0;
       push_present_q <= '0;
       push_count_q <= '0;
       push_log2_q <= '0;
-      push_pos_q <= '0;
       push_low_q <= '0;
       push_parent_q <= '0;
       push_grant_blocks_q <= '0;
@@ -1391,65 +1581,68 @@ module kpse_sched
       push_second_expands_q <= '0;
       push_quadrant_priced_q <= '0;
       push_quadrant_expands_q <= '0;
-    end else if (push_cancel) begin
-      push_active_q <= 1'b0;
-    end else if (job_bypass) begin
-      // the second child goes to the queue top this cycle
-      push_forced_q <= 1'b0;
-      push_parent_q <= expanding_node_q;
-      push_first_expands_q <= child_first_expands;
-      push_second_expands_q <= child_second_expands;
-      push_pos_q <= 7'(bypass_sp - 8'd2);
-      push_low_q <= 7'(sp_q);
-      if (bypass_count > 3'd2) begin
-        push_active_q <= 1'b1;
-        push_code_q <= bypass_code;
-        push_index_q <= 2'd2;
-        push_remaining_q <= bypass_rest;
-      end else if (bypass_rest != 5'd0) begin
-        push_active_q <= 1'b1;
-        push_code_q <= first_code(bypass_rest);
-        push_index_q <= 2'd0;
-        push_remaining_q <= bypass_rest & ~code_bit(first_code(bypass_rest));
-      end else begin
-        push_active_q <= 1'b0;
+    end else if (!push_cancel) begin
+      if (job_bypass) begin
+        push_forced_q <= 1'b0;
+        push_parent_q <= expanding_node_q;
+        push_first_expands_q <= child_first_expands;
+        push_second_expands_q <= child_second_expands;
+        push_low_q <= 7'(sp_q);
+      end else if (job_pending) begin
+        push_forced_q <= 1'b0;
+        push_parent_q <= expanding_node_q;
+        push_first_expands_q <= child_first_expands;
+        push_second_expands_q <= child_second_expands;
+        push_low_q <= 7'(sp_q);
+      end else if (job_forced) begin
+        push_forced_q <= 1'b1;
+        push_parent_q <= forced_node_q;
+        push_quadrant_priced_q <= forced_priced_q;
+        push_quadrant_expands_q <= forced_expands_q;
+        push_present_q <= forced_present_q;
+        push_count_q <= forced_count_q;
+        push_log2_q <= forced_log2_q;
+        push_grant_blocks_q <= avail_blocks_q;
+        push_grant_records_q <= avail_records_q;
+        push_low_q <= 7'(sp_q);
       end
-    end else if (job_pending) begin
-      // the first child goes to the queue top this cycle
-      push_forced_q <= 1'b0;
-      push_parent_q <= expanding_node_q;
-      push_first_expands_q <= child_first_expands;
-      push_second_expands_q <= child_second_expands;
-      push_active_q <= funded_q != 5'd0;
-      push_code_q <= first_code(funded_q);
-      push_index_q <= 2'd1;
-      push_remaining_q <= funded_q & ~code_bit(first_code(funded_q));
-      push_pos_q <= 7'(sp_q + {4'd0, pending_total} - 8'd2);
-      push_low_q <= 7'(sp_q);
-    end else if (job_forced) begin
-      // the first quadrant goes to the queue top this cycle
-      push_forced_q <= 1'b1;
-      push_parent_q <= forced_node_q;
-      push_quadrant_priced_q <= forced_priced_q;
-      push_quadrant_expands_q <= forced_expands_q;
-      push_active_q <= forced_count_q != 3'd1;
-      push_code_q <= SPLIT_QT;
-      push_index_q <= 2'd1;
-      push_quadrant_q <= next_quadrant(forced_present_q, 2'd0);
-      push_present_q <= forced_present_q;
-      push_count_q <= forced_count_q;
-      push_log2_q <= forced_log2_q;
-      push_grant_blocks_q <= avail_blocks_q;
-      push_grant_records_q <= avail_records_q;
-      push_pos_q <= 7'(sp_q + {5'd0, forced_count_q} - 8'd2);
-      push_low_q <= 7'(sp_q);
-    end else if (push_active_q) begin
-      push_active_q <= push_more;
-      push_code_q <= push_next_code;
-      push_index_q <= push_next_index;
-      push_remaining_q <= push_next_remaining;
-      push_quadrant_q <= next_quadrant(push_present_q, push_quadrant_q);
-      push_pos_q <= push_pos_q - 7'd1;
+    end
+  end
+
+  always_ff @(posedge push_clk) begin
+    if (rst) begin
+      push_code_q <= '0;
+      push_index_q <= '0;
+      push_remaining_q <= '0;
+      push_quadrant_q <= '0;
+    end else if (!push_cancel) begin
+      if (job_bypass) begin
+        // the second child goes to the queue top this cycle
+        if (bypass_count > 3'd2) begin
+          push_code_q <= bypass_code;
+          push_index_q <= 2'd2;
+          push_remaining_q <= bypass_rest;
+        end else if (bypass_rest != 5'd0) begin
+          push_code_q <= first_code(bypass_rest);
+          push_index_q <= 2'd0;
+          push_remaining_q <= bypass_rest & ~code_bit(first_code(bypass_rest));
+        end
+      end else if (job_pending) begin
+        // the first child goes to the queue top this cycle
+        push_code_q <= first_code(funded_q);
+        push_index_q <= 2'd1;
+        push_remaining_q <= funded_q & ~code_bit(first_code(funded_q));
+      end else if (job_forced) begin
+        // the first quadrant goes to the queue top this cycle
+        push_code_q <= SPLIT_QT;
+        push_index_q <= 2'd1;
+        push_quadrant_q <= next_quadrant(forced_present_q, 2'd0);
+      end else if (push_active_q) begin
+        push_code_q <= push_next_code;
+        push_index_q <= push_next_index;
+        push_remaining_q <= push_next_remaining;
+        push_quadrant_q <= next_quadrant(push_present_q, push_quadrant_q);
+      end
     end
   end
 
@@ -1490,7 +1683,6 @@ module kpse_sched
       sp_q <= '0;
       for (int s = 0; s < SLOTS; s++) begin
         slot_valid_q[s] <= 1'b0;
-        slot_entry_q[s] <= '0;
       end
     end else if (ctu_start || ctu_end) begin
       sp_q <= '0;
@@ -1516,14 +1708,41 @@ module kpse_sched
         end
         if (refill_write && refill2_pos_q[1:0] == 2'(s)) begin
           slot_valid_q[s] <= 1'b1;
-          slot_entry_q[s] <= entry_t'(queue_rd_data);
         end
         if (push_cache_write && push_pos_q[1:0] == 2'(s)) begin
           slot_valid_q[s] <= 1'b1;
-          slot_entry_q[s] <= push_entry;
         end
         if (lead_write && lead_pos[1:0] == 2'(s)) begin
           slot_valid_q[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Each slot opens for a refill or push aimed at it, or for any job, whose
+  // lead position comes too late for the enable.
+  for (genvar s = 0; s < SLOTS; s++) begin : u_slot
+    logic slot_clk;
+
+    kpse_clock_gate u_gate (
+      .clk    (clk),
+      .enable ((refill2_valid_q & refill2_pos_q[1:0] == 2'(s)) | (push_active_q & push_pos_q[1:0] == 2'(s)) |
+               job_possible | rst),
+      .scan_en(scan_en),
+      .gclk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (rst) begin
+        slot_entry_q[s] <= '0;
+      end else if (!ctu_start && !ctu_end) begin
+        if (refill_write && refill2_pos_q[1:0] == 2'(s)) begin
+          slot_entry_q[s] <= entry_t'(queue_rd_data);
+        end
+        if (push_cache_write && push_pos_q[1:0] == 2'(s)) begin
+          slot_entry_q[s] <= push_entry;
+        end
+        if (lead_write && lead_pos[1:0] == 2'(s)) begin
           slot_entry_q[s] <= lead_entry;
         end
       end
@@ -1603,18 +1822,38 @@ module kpse_sched
   assign cut_match = cut_message_q.parity == ctu_parity && cut_message_q.depth < path_depth_q &&
                      cut_index == cut_message_q.index && cut_split == cut_message_q.group;
 
-  always_ff @(posedge clk) begin
+  // The message queue opens on any arriving message. The parity term of
+  // abandon_push reads ctu_q, which sits on a gated clock.
+  kpse_clock_gate u_abandon_gate (
+    .clk    (clk),
+    .enable ((abandon_valid_q & searching_q) | rst),
+    .scan_en(scan_en),
+    .gclk   (abandon_clk)
+  );
+
+  assign cut_waiting = cut_state_q == CUT_WAIT;
+
+  kpse_clock_gate u_cut_gate (
+    .clk    (clk),
+    .enable (cut_waiting | rst),
+    .scan_en(scan_en),
+    .gclk   (cut_clk)
+  );
+
+  always_ff @(posedge abandon_clk) begin
     if (rst) begin
-      abandon_q <= '0;
-      abandon_valid_q <= 1'b0;
-      abandon_head_q <= '0;
-      abandon_tail_q <= '0;
-      abandon_count_q <= '0;
       for (int i = 0; i < ABANDON_SLOTS; i++) begin
         abandon_fifo_q[i] <= '0;
       end
-      cut_state_q <= CUT_IDLE;
-      cut_message_q <= '0;
+    end else if (!ctu_end && !ctu_start) begin
+      if (abandon_push) begin
+        abandon_fifo_q[abandon_tail_q] <= abandon_q;
+      end
+    end
+  end
+
+  always_ff @(posedge cut_clk) begin
+    if (rst) begin
       cut_match_q <= 1'b0;
       cut_level_q <= '0;
       cut_base_q <= '0;
@@ -1624,6 +1863,30 @@ module kpse_sched
       cut_removed_records_q <= '0;
       cut_carry_blocks_q <= '0;
       cut_carry_records_q <= '0;
+    end else if (!ctu_end && !ctu_start) begin
+      if (cut_ready) begin
+        cut_match_q <= cut_match;
+        cut_level_q <= cut_message_q.depth;
+        cut_base_q <= cut_base;
+        cut_below_blocks_q <= cut_below_blocks;
+        cut_below_records_q <= cut_below_records;
+        cut_removed_blocks_q <= prefix_sum(queued_blocks_q, ~cut_below_blocks, 1'b1);
+        cut_removed_records_q <= queued_records_q - cut_below_records;
+        cut_carry_blocks_q <= prefix_sum(carry_blocks_q, expanding_q ? avail_blocks_q : 16'd0, 1'b0);
+        cut_carry_records_q <= carry_records_q + (expanding_q ? avail_records_q : 9'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      abandon_q <= '0;
+      abandon_valid_q <= 1'b0;
+      abandon_head_q <= '0;
+      abandon_tail_q <= '0;
+      abandon_count_q <= '0;
+      cut_state_q <= CUT_IDLE;
+      cut_message_q <= '0;
     end else begin
       abandon_valid_q <= abandon_valid;
       abandon_q <= abandon;
@@ -1638,7 +1901,6 @@ module kpse_sched
         cut_state_q <= CUT_IDLE;
       end else begin
         if (abandon_push) begin
-          abandon_fifo_q[abandon_tail_q] <= abandon_q;
           abandon_tail_q <= abandon_tail_q + 3'd1;
         end
         if (abandon_pop) begin
@@ -1663,18 +1925,6 @@ module kpse_sched
             cut_state_q <= CUT_IDLE;
           end
         endcase
-
-        if (cut_ready) begin
-          cut_match_q <= cut_match;
-          cut_level_q <= cut_message_q.depth;
-          cut_base_q <= cut_base;
-          cut_below_blocks_q <= cut_below_blocks;
-          cut_below_records_q <= cut_below_records;
-          cut_removed_blocks_q <= prefix_sum(queued_blocks_q, ~cut_below_blocks, 1'b1);
-          cut_removed_records_q <= queued_records_q - cut_below_records;
-          cut_carry_blocks_q <= prefix_sum(carry_blocks_q, expanding_q ? avail_blocks_q : 16'd0, 1'b0);
-          cut_carry_records_q <= carry_records_q + (expanding_q ? avail_records_q : 9'd0);
-        end
       end
     end
   end
@@ -1691,7 +1941,6 @@ module kpse_sched
       req_head_valid_q <= 1'b0;
       req_head_data_q <= '0;
       req_tail_valid_q <= 1'b0;
-      req_tail_data_q <= '0;
       credit_q <= '0;
     end else begin
       credit_q <= credit_q + {4'd0, req_push} - {4'd0, res_last_taken};
@@ -1699,13 +1948,25 @@ module kpse_sched
         if (req_tail_valid_q) begin
           req_head_data_q <= req_tail_data_q;
           req_tail_valid_q <= req_push;
-          req_tail_data_q <= req_new;
         end else begin
           req_head_valid_q <= req_push;
           req_head_data_q <= req_new;
         end
       end else if (req_push) begin
         req_tail_valid_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge pop_clk) begin
+    if (rst) begin
+      req_tail_data_q <= '0;
+    end else begin
+      if (!req_head_valid_q || req_take) begin
+        if (req_tail_valid_q) begin
+          req_tail_data_q <= req_new;
+        end
+      end else if (req_push) begin
         req_tail_data_q <= req_new;
       end
     end
@@ -1738,16 +1999,25 @@ module kpse_sched
   always_ff @(posedge clk) begin
     if (rst) begin
       event_valid_q <= 1'b0;
-      event_data_q <= '0;
     end else begin
       if (pop_go) begin
         event_valid_q <= 1'b1;
-        event_data_q <= pop_event;
       end else if (end_go) begin
         event_valid_q <= 1'b1;
-        event_data_q <= end_event;
       end else if (event_ready) begin
         event_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge pop_clk) begin
+    if (rst) begin
+      event_data_q <= '0;
+    end else begin
+      if (pop_go) begin
+        event_data_q <= pop_event;
+      end else if (end_go) begin
+        event_data_q <= end_event;
       end
     end
   end
