@@ -14,6 +14,11 @@ module kpse_prune
   input  logic [2:0]               node_log2h,
   input  logic [1:0]               node_mtt,
   input  logic [1:0]               node_middle,
+  // The node fields may change only in a cycle with node_load and the one
+  // before it. The set-0 sums, the thresholds and the node's variance may
+  // change only while node_busy is set, at least six cycles before the mask.
+  input  logic                     node_load,
+  input  logic                     node_busy,
   input  logic [15:0]              flat_threshold,
   input  logic [15:0]              gain_threshold,
   input  logic [4:0]               dir_threshold,
@@ -216,6 +221,11 @@ module kpse_prune
   // gated clocks
   logic        funding_clk;
   logic        variance_clk;
+  logic [4:0]  flush_q;
+  logic        flushing;
+  logic        size_clk;
+  logic        feature_clk;
+  logic        child_clk;
 
   // count the phases of one node
   always_ff @(posedge clk) begin
@@ -239,6 +249,18 @@ module kpse_prune
     end
   end
 
+  // Hold the pipeline gates open for five cycles after a reset, the depth of
+  // the longest pipeline, so that each stage settles from its reset value.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_q <= '1;
+    end else begin
+      flush_q <= {flush_q[3:0], 1'b0};
+    end
+  end
+
+  assign flushing = |flush_q;
+
   assign issue = sets_valid || (active_q && phase_q < 5'(EVAL_CYCLES));
   assign group = sets_valid ? 5'd0 : phase_q;
   assign fund_step = active_q && !sets_valid && phase_q >= 5'(FUND_FIRST) && phase_q <= 5'(FUND_LAST);
@@ -256,7 +278,14 @@ module kpse_prune
 
   // Register the node's shift ahead of sets_valid, which the first issue
   // cycle needs, to keep the size adder out of the evaluators' input path.
-  always_ff @(posedge clk) begin
+  kpse_clock_gate u_size_gate (
+    .clk    (clk),
+    .enable (node_load | rst | flushing),
+    .scan_en(scan_en),
+    .gclk   (size_clk)
+  );
+
+  always_ff @(posedge size_clk) begin
     if (rst) begin
       node_shift_q <= '0;
     end else begin
@@ -375,7 +404,7 @@ module kpse_prune
   // and at most 16 times it, so the funding runs on the allowance divided
   // by that scale, and needs of five bits. The bits divided off never
   // change until the allowance is spent.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge size_clk) begin
     if (rst) begin
       legal_q <= '0;
       scale_q <= '0;
@@ -425,7 +454,14 @@ module kpse_prune
   // registered between them.
   assign gain_low = {1'b0, var_q[0][10:0]} - {1'b0, gain_q[10:0]};
 
-  always_ff @(posedge clk) begin
+  kpse_clock_gate u_feature_gate (
+    .clk    (clk),
+    .enable (node_busy | rst | flushing),
+    .scan_en(scan_en),
+    .gclk   (feature_clk)
+  );
+
+  always_ff @(posedge feature_clk) begin
     if (rst) begin
       node_gh_q <= '0;
       node_gv_q <= '0;
@@ -478,7 +514,16 @@ module kpse_prune
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The variances change in phases 2 to 4 and the sums settle four cycles
+  // later, well inside the active phases.
+  kpse_clock_gate u_child_gate (
+    .clk    (clk),
+    .enable (active_q | rst | flushing),
+    .scan_en(scan_en),
+    .gclk   (child_clk)
+  );
+
+  always_ff @(posedge child_clk) begin
     if (rst) begin
       for (int s = 0; s < SPLITS; s++) begin
         child_words_q[s] <= '{default: '0};
@@ -531,9 +576,15 @@ module kpse_prune
   always_ff @(posedge clk) begin
     if (rst) begin
       survive_q <= '0;
-      ahead_q <= '{default: '0};
     end else begin
       survive_q <= survive;
+    end
+  end
+
+  always_ff @(posedge child_clk) begin
+    if (rst) begin
+      ahead_q <= '{default: '0};
+    end else begin
       ahead_q <= ahead;
     end
   end

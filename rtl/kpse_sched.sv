@@ -602,6 +602,12 @@ module kpse_sched
   logic        abandon_clk;
   logic        cut_clk;
   logic        read_clk;
+  logic [1:0]  flush_q;
+  logic        flushing;
+  logic        source_q;
+  logic        head_moved_q;
+  logic        write_clk;
+  logic        message_clk;
 
   //--------------------------------------------------------------------
   // CTU intake
@@ -1305,6 +1311,8 @@ module kpse_sched
     .node_log2h      (expanding_node_q.log2h),
     .node_mtt        (expanding_node_q.mtt),
     .node_middle     (expanding_node_q.middle),
+    .node_load       (p1_valid_q | p2_valid_q),
+    .node_busy       (stats_busy_q),
     .flat_threshold  (ctu_q.flat_threshold),
     .gain_threshold  (ctu_q.gain_threshold),
     .dir_threshold   (ctu_q.dir_threshold),
@@ -1749,6 +1757,48 @@ module kpse_sched
     end
   end
 
+  // Hold the pipeline gates open for two cycles after a reset, so that the
+  // write data and message copies settle from their reset values.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_q <= '1;
+    end else begin
+      flush_q <= {flush_q[0], 1'b0};
+    end
+  end
+
+  assign flushing = |flush_q;
+
+  // The write data follows push_entry, whose registers load only under the
+  // job, push, funding and CTU gates or move with push_pos_q. The gate opens
+  // in the cycle after any of them, and for a lead write.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      source_q <= 1'b0;
+    end else begin
+      source_q <= job_possible || push_active_q || ctu_take;
+    end
+  end
+
+  kpse_clock_gate u_write_gate (
+    .clk    (clk),
+    .enable (job_possible | source_q | rst | flushing),
+    .scan_en(scan_en),
+    .gclk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (rst) begin
+      queue_wr_data_q <= '0;
+    end else begin
+      if (lead_write) begin
+        queue_wr_data_q <= lead_entry;
+      end else begin
+        queue_wr_data_q <= push_entry;
+      end
+    end
+  end
+
   // memory ports
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1760,7 +1810,6 @@ module kpse_sched
       queue_rd_addr_q <= '0;
       queue_wr_en_q <= 1'b0;
       queue_wr_addr_q <= '0;
-      queue_wr_data_q <= '0;
     end else begin
       refill1_valid_q <= refill_pick && searching_q && !ctu_end;
       refill1_pos_q <= refill_pos;
@@ -1771,10 +1820,8 @@ module kpse_sched
       queue_wr_en_q <= push_emit || lead_write;
       if (lead_write) begin
         queue_wr_addr_q <= lead_pos;
-        queue_wr_data_q <= lead_entry;
       end else begin
         queue_wr_addr_q <= push_pos_q;
-        queue_wr_data_q <= push_entry;
       end
     end
   end
@@ -1852,6 +1899,23 @@ module kpse_sched
     end
   end
 
+  // The head stays put until it is matched, since only the match pops it,
+  // so its copy needs a clock only after the head entry or pointer moved.
+  kpse_clock_gate u_message_gate (
+    .clk    (clk),
+    .enable (head_moved_q | rst | flushing),
+    .scan_en(scan_en),
+    .gclk   (message_clk)
+  );
+
+  always_ff @(posedge message_clk) begin
+    if (rst) begin
+      cut_message_q <= '0;
+    end else begin
+      cut_message_q <= cut_message;
+    end
+  end
+
   always_ff @(posedge cut_clk) begin
     if (rst) begin
       cut_match_q <= 1'b0;
@@ -1886,13 +1950,11 @@ module kpse_sched
       abandon_tail_q <= '0;
       abandon_count_q <= '0;
       cut_state_q <= CUT_IDLE;
-      cut_message_q <= '0;
+      head_moved_q <= 1'b0;
     end else begin
       abandon_valid_q <= abandon_valid;
       abandon_q <= abandon;
-      // The head stays put until it is matched, since only the match pops
-      // it, so its copy is taken every cycle.
-      cut_message_q <= cut_message;
+      head_moved_q <= abandon_push || abandon_pop || ctu_start || ctu_end;
 
       if (ctu_end || ctu_start) begin
         abandon_head_q <= '0;

@@ -42,6 +42,10 @@ module tb_kpse_accum_prune;
   logic [2:0]  node_log2h;
   logic [1:0]  node_mtt;
   logic [1:0]  node_middle;
+  logic        node_load;
+  logic        node_busy;
+  logic [9:0]  node_fields_q;
+  logic        node_changed_q;
   logic [15:0] flat_threshold;
   logic [15:0] gain_threshold;
   logic [4:0]  dir_threshold;
@@ -83,6 +87,8 @@ module tb_kpse_accum_prune;
     .node_log2h      (node_log2h),
     .node_mtt        (node_mtt),
     .node_middle     (node_middle),
+    .node_load       (node_load),
+    .node_busy       (node_busy),
     .flat_threshold  (flat_threshold),
     .gain_threshold  (gain_threshold),
     .dir_threshold   (dir_threshold),
@@ -99,6 +105,15 @@ module tb_kpse_accum_prune;
 
   initial clk = 1'b0;
   always #1 clk = ~clk;
+
+  // Raise node_load in the cycle the node fields change and in the next,
+  // as the scheduler does with its pop stages.
+  assign node_load = {node_log2w, node_log2h, node_mtt, node_middle} != node_fields_q || node_changed_q;
+
+  always @(posedge clk) begin
+    node_fields_q <= {node_log2w, node_log2h, node_mtt, node_middle};
+    node_changed_q <= {node_log2w, node_log2h, node_mtt, node_middle} != node_fields_q;
+  end
 
   // random numbers, the same in every simulator
   longint unsigned random_state;
@@ -580,6 +595,7 @@ module tb_kpse_accum_prune;
     node_log2h = 3'(node_lh);
     node_mtt = 2'(node_mtt_value);
     node_middle = 2'(node_middle_value);
+    node_busy = 1'b1;
 
     // words in raster order
     count = 0;
@@ -666,6 +682,7 @@ module tb_kpse_accum_prune;
     if (mask_valid) begin
       fail("mask_valid longer than one cycle");
     end
+    node_busy = 1'b0;
 
     if (node_errors == 0) begin
       nodes_passed++;
@@ -823,6 +840,7 @@ module tb_kpse_accum_prune;
     node_log2h = '0;
     node_mtt = '0;
     node_middle = '0;
+    node_busy = 1'b0;
     flat_threshold = '0;
     gain_threshold = '0;
     dir_threshold = '0;
