@@ -243,6 +243,8 @@ module kpse
   kpse_cost u_cost (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
+    .req_valid    (req_valid),
     .req_fire     (req_valid & req_ready),
     .req_parity   (req_data[14]),
     .lambda_wr    (lambda_wr),

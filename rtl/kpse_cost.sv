@@ -3,7 +3,9 @@
 module kpse_cost (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
+  input  logic        req_valid,
   input  logic        req_fire,
   input  logic        req_parity,
 
@@ -50,26 +52,30 @@ module kpse_cost (
 
   // Queue request parities
 
+  logic       parity_clk;
   logic       parity_q [PARITY_DEPTH];
   logic [4:0] parity_wr_ptr_q;
   logic [4:0] parity_rd_ptr_q;
 
-  always_ff @(posedge clk) begin
+  // Open the gate on the request alone and keep req_fire inside, because
+  // req_ready arrives late from outside the block.
+  kpse_clock_gate u_parity_gate (
+    .clk    (clk),
+    .enable (req_valid | rst),
+    .scan_en(scan_en),
+    .gclk   (parity_clk)
+  );
+
+  always_ff @(posedge parity_clk) begin
     if (rst) begin
       parity_wr_ptr_q <= 5'd0;
-      parity_rd_ptr_q <= 5'd0;
-    end else begin
-      if (req_fire) begin
-        parity_wr_ptr_q <= parity_wr_ptr_q + 5'd1;
-      end
-      if (satd_take) begin
-        parity_rd_ptr_q <= parity_rd_ptr_q + 5'd1;
-      end
+    end else if (req_fire) begin
+      parity_wr_ptr_q <= parity_wr_ptr_q + 5'd1;
     end
   end
 
   // parity entries, qualified by the pointers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge parity_clk) begin
     if (req_fire) begin
       parity_q[parity_wr_ptr_q] <= req_parity;
     end
@@ -77,9 +83,17 @@ module kpse_cost (
 
   // Hold LAMBDA by parity
 
+  logic        lambda_clk;
   logic [15:0] lambda_q [2];
 
-  always_ff @(posedge clk) begin
+  kpse_clock_gate u_lambda_gate (
+    .clk    (clk),
+    .enable (lambda_wr | rst),
+    .scan_en(scan_en),
+    .gclk   (lambda_clk)
+  );
+
+  always_ff @(posedge lambda_clk) begin
     if (rst) begin
       lambda_q[0] <= 16'd0;
       lambda_q[1] <= 16'd0;
@@ -90,6 +104,7 @@ module kpse_cost (
 
   // Register the operands
 
+  logic        operand_clk;
   logic        operand_valid_q;
   logic [23:0] operand_satd_q;
   logic [15:0] operand_rate_q [2];
@@ -103,10 +118,25 @@ module kpse_cost (
     end
   end
 
+  kpse_clock_gate u_operand_gate (
+    .clk    (clk),
+    .enable (satd_take | rst),
+    .scan_en(scan_en),
+    .gclk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    if (rst) begin
+      parity_rd_ptr_q <= 5'd0;
+    end else if (satd_take) begin
+      parity_rd_ptr_q <= parity_rd_ptr_q + 5'd1;
+    end
+  end
+
   // Operands, qualified by operand_valid_q. LAMBDA is kept once for each
   // byte of the rate, and the rate once for each byte of LAMBDA, so that no
   // operand bit drives more than eight partial product bits.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     if (satd_take) begin
       operand_satd_q <= satd_value;
       for (int copy = 0; copy < 2; copy++) begin
@@ -141,6 +171,7 @@ module kpse_cost (
     end
   end
 
+  logic        byte_clk;
   logic        byte_valid_q;
   logic [23:0] byte_satd_q;
   logic [23:0] byte_words_q [2][2];
@@ -153,8 +184,15 @@ module kpse_cost (
     end
   end
 
+  kpse_clock_gate u_byte_gate (
+    .clk    (clk),
+    .enable (operand_valid_q | rst),
+    .scan_en(scan_en),
+    .gclk   (byte_clk)
+  );
+
   // products by rate byte as sum and carry words, qualified by byte_valid_q
-  always_ff @(posedge clk) begin
+  always_ff @(posedge byte_clk) begin
     if (operand_valid_q) begin
       byte_satd_q <= operand_satd_q;
       for (int b = 0; b < 2; b++) begin
@@ -173,6 +211,7 @@ module kpse_cost (
   assign product_words = compress4(low_words[32:0], low_words[65:33], {1'b0, byte_words_q[1][1], 8'd0},
                                    {1'b0, byte_satd_q, 8'd128});
 
+  logic        product_clk;
   logic        product_valid_q;
   logic [32:0] product_sum_q;
   logic [32:0] product_carry_q;
@@ -185,8 +224,15 @@ module kpse_cost (
     end
   end
 
+  kpse_clock_gate u_product_gate (
+    .clk    (clk),
+    .enable (byte_valid_q | rst),
+    .scan_en(scan_en),
+    .gclk   (product_clk)
+  );
+
   // sum and carry words, qualified by product_valid_q
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     if (byte_valid_q) begin
       product_sum_q <= product_words[32:0];
       product_carry_q <= product_words[65:33];
@@ -197,6 +243,7 @@ module kpse_cost (
 
   // The piece of bits 8 to 0 gives its carry out. Each piece above is added
   // for a carry in of 0 and of 1, and the next cycle selects them in turn.
+  logic        piece_clk;
   logic        piece_valid_q;
   logic [9:0]  base_piece;
   logic [8:0]  upper_piece [3][2];
@@ -221,9 +268,16 @@ module kpse_cost (
     end
   end
 
+  kpse_clock_gate u_piece_gate (
+    .clk    (clk),
+    .enable (product_valid_q | rst),
+    .scan_en(scan_en),
+    .gclk   (piece_clk)
+  );
+
   // bit 8 and the carry, and the pieces above for either carry, qualified by
   // piece_valid_q
-  always_ff @(posedge clk) begin
+  always_ff @(posedge piece_clk) begin
     if (product_valid_q) begin
       base_q <= base_piece[9:8];
       piece_q <= upper_piece;
@@ -246,7 +300,10 @@ module kpse_cost (
 
   // Queue the costs
 
+  // Each entry is written on a gated clock of its own.
+  /* verilator lint_off MULTIDRIVEN */
   logic [23:0] cost_q [COST_DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]  cost_wr_ptr_q;
   logic [1:0]  cost_rd_ptr_q;
   logic [2:0]  cost_count_q;
@@ -277,9 +334,20 @@ module kpse_cost (
   end
 
   // queue entries, qualified by the pointers
-  always_ff @(posedge clk) begin
-    if (piece_valid_q) begin
-      cost_q[cost_wr_ptr_q] <= cost_result;
+  for (genvar i = 0; i < COST_DEPTH; i++) begin : g_cost_entry
+    logic entry_clk;
+
+    kpse_clock_gate u_cost_gate (
+      .clk    (clk),
+      .enable ((piece_valid_q & (cost_wr_ptr_q == 2'(i))) | rst),
+      .scan_en(scan_en),
+      .gclk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (piece_valid_q && cost_wr_ptr_q == 2'(i)) begin
+        cost_q[i] <= cost_result;
+      end
     end
   end
 

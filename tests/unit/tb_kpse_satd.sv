@@ -49,6 +49,8 @@ module tb_kpse_satd;
   kpse_cost u_cost (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
+    .req_valid    (req_fire),
     .req_fire     (req_fire),
     .req_parity   (req_parity),
     .lambda_wr    (lambda_wr),
