@@ -301,6 +301,7 @@ module kpse
   kpse_drain u_drain (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .done_valid      (done_valid),
     .done_ready      (done_ready),
     .done_parity     (done_parity),

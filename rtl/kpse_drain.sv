@@ -5,6 +5,7 @@ module kpse_drain
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        done_valid,
   output logic        done_ready,
@@ -79,6 +80,7 @@ module kpse_drain
 
   // Read the records
 
+  logic       read_clk;
   logic [8:0] read_next_q;
   logic       fetch_valid_q;
   logic       record_valid_q;
@@ -99,21 +101,34 @@ module kpse_drain
       record_rd_en <= 1'b0;
       fetch_valid_q <= 1'b0;
       record_valid_q <= 1'b0;
-      read_next_q <= 9'd0;
     end else begin
       record_rd_en <= issue;
       fetch_valid_q <= record_rd_en;
       record_valid_q <= fetch_valid_q;
-      if (take_done) begin
-        read_next_q <= 9'd0;
-      end else if (issue) begin
-        read_next_q <= read_next_q + 9'd1;
-      end
+    end
+  end
+
+  // Open the gate for the whole read state and keep issue inside, because
+  // issue ends in a compare and a sum.
+  kpse_clock_gate u_read_gate (
+    .clk    (clk),
+    .enable ((state_q == STATE_READ) | take_done | rst),
+    .scan_en(scan_en),
+    .gclk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (rst) begin
+      read_next_q <= 9'd0;
+    end else if (take_done) begin
+      read_next_q <= 9'd0;
+    end else if (issue) begin
+      read_next_q <= read_next_q + 9'd1;
     end
   end
 
   // read address, qualified by record_rd_en
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (issue) begin
       record_rd_bank <= ctu_parity_q;
       record_rd_addr <= read_next_q[7:0];
@@ -121,9 +136,17 @@ module kpse_drain
   end
 
   // record, qualified by record_valid_q
+  logic        record_clk;
   logic [31:0] record_q;
 
-  always_ff @(posedge clk) begin
+  kpse_clock_gate u_record_gate (
+    .clk    (clk),
+    .enable (fetch_valid_q | rst),
+    .scan_en(scan_en),
+    .gclk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     if (fetch_valid_q) begin
       record_q <= record_rd_data;
     end
@@ -221,6 +244,7 @@ module kpse_drain
 
   assign chosen = (record_depth == 3'd0) | (parent_chosen & (parent_split == record_group));
 
+  logic        decode_clk;
   logic [2:0]  place_depth_q;
   logic [PARENT_LEVELS-1:0] place_parent_select_q;
   logic [2:0]  place_group_q;
@@ -237,8 +261,15 @@ module kpse_drain
     end
   end
 
+  kpse_clock_gate u_decode_gate (
+    .clk    (clk),
+    .enable (record_valid_q | rst),
+    .scan_en(scan_en),
+    .gclk   (decode_clk)
+  );
+
   // node fields, qualified by place_valid_q
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decode_clk) begin
     if (record_valid_q) begin
       place_depth_q <= record_depth;
       for (int level = 0; level < PARENT_LEVELS; level++) begin
@@ -343,7 +374,7 @@ module kpse_drain
   };
 
   // stack levels, qualified by the record order
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decode_clk) begin
     for (int level = 0; level < PARENT_LEVELS; level++) begin
       if (record_valid_q && record_depth == 3'(level)) begin
         level_split_q[level] <= record_split;
@@ -354,6 +385,22 @@ module kpse_drain
         level_group_q[level] <= record_group;
         level_ordinal_q[level] <= ordinal;
       end
+    end
+  end
+
+  // One gate serves every level, since each level's place is only 15 bits.
+  logic place_clk;
+
+  kpse_clock_gate u_place_gate (
+    .clk    (clk),
+    .enable (place_valid_q | rst),
+    .scan_en(scan_en),
+    .gclk   (place_clk)
+  );
+
+  // stack places, qualified by the record order
+  always_ff @(posedge place_clk) begin
+    for (int level = 0; level < PARENT_LEVELS; level++) begin
       if (place_valid_q && place_depth_q == 3'(level)) begin
         level_x_q[level] <= node_x;
         level_y_q[level] <= node_y;
@@ -370,7 +417,10 @@ module kpse_drain
   // the records shows whether it is the CTU's last.
   node_t      held_q;
   logic       held_valid_q;
+  // Each entry is written on a gated clock of its own.
+  /* verilator lint_off MULTIDRIVEN */
   beat_t      beat_q [BEAT_DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0] beat_wr_ptr_q;
   logic [1:0] beat_rd_ptr_q;
   logic       beat_push;
@@ -407,13 +457,30 @@ module kpse_drain
     end
   end
 
-  // held node and queue entries, qualified by held_valid_q and the pointers
-  always_ff @(posedge clk) begin
+  // held node, qualified by held_valid_q
+  always_ff @(posedge place_clk) begin
     if (place_valid_q & place_chosen_q) begin
       held_q <= node;
     end
-    if (beat_push) begin
-      beat_q[beat_wr_ptr_q] <= beat_in;
+  end
+
+  // Leave place_chosen_q out of the entry enables and keep beat_push
+  // inside, so that no gated register drives an enable.
+  for (genvar i = 0; i < BEAT_DEPTH; i++) begin : g_beat_entry
+    logic entry_clk;
+
+    kpse_clock_gate u_beat_gate (
+      .clk    (clk),
+      .enable ((((place_valid_q & held_valid_q) | finish_push) & (beat_wr_ptr_q == 2'(i))) | rst),
+      .scan_en(scan_en),
+      .gclk   (entry_clk)
+    );
+
+    // queue entry, qualified by the pointers
+    always_ff @(posedge entry_clk) begin
+      if (beat_push && beat_wr_ptr_q == 2'(i)) begin
+        beat_q[i] <= beat_in;
+      end
     end
   end
 
@@ -421,6 +488,7 @@ module kpse_drain
 
   beat_t beat_head;
   logic  load_error;
+  logic  tree_clk;
 
   assign beat_head = beat_q[beat_rd_ptr_q];
   assign load_error = take_done & done_error;
@@ -429,17 +497,33 @@ module kpse_drain
     if (rst) begin
       tree_tvalid <= 1'b0;
       tree_tlast <= 1'b0;
-      tree_tdata <= 64'd0;
     end else if (load_error) begin
       tree_tvalid <= 1'b1;
       tree_tlast <= 1'b1;
-      tree_tdata <= {3'd0, 1'b1, done_number, 24'hFFFFFF, SPLIT_NONE, 3'd0, 3'd4, 3'd4, 4'd0, 4'd0};
     end else if (beat_pop) begin
       tree_tvalid <= 1'b1;
       tree_tlast <= beat_head.last;
-      tree_tdata <= {3'd0, 1'b0, ctu_number_q, beat_head.node};
     end else if (tree_tready) begin
       tree_tvalid <= 1'b0;
+    end
+  end
+
+  // The enable is wider than the loads, so that neither tree_tready nor
+  // the decision unit's gated done_error reaches it. The loads stay inside.
+  kpse_clock_gate u_tree_gate (
+    .clk    (clk),
+    .enable (take_done | (beat_count_q != 3'd0) | rst),
+    .scan_en(scan_en),
+    .gclk   (tree_clk)
+  );
+
+  always_ff @(posedge tree_clk) begin
+    if (rst) begin
+      tree_tdata <= 64'd0;
+    end else if (load_error) begin
+      tree_tdata <= {3'd0, 1'b1, done_number, 24'hFFFFFF, SPLIT_NONE, 3'd0, 3'd4, 3'd4, 4'd0, 4'd0};
+    end else if (beat_pop) begin
+      tree_tdata <= {3'd0, 1'b0, ctu_number_q, beat_head.node};
     end
   end
 
@@ -450,7 +534,6 @@ module kpse_drain
       state_q <= STATE_IDLE;
       tree_done <= 1'b0;
       tree_done_parity <= 1'b0;
-      ctu_count <= 16'd0;
     end else begin
       tree_done <= 1'b0;
       case (state_q)
@@ -482,16 +565,30 @@ module kpse_drain
           end
         end
       endcase
-      // Count a tree as its done pulse leaves, a cycle after its last beat,
-      // so that tree_tready does not reach the counter's carry chain.
-      if (tree_done) begin
-        ctu_count <= ctu_count + 16'd1;
-      end
+    end
+  end
+
+  // Count a tree as its done pulse leaves, a cycle after its last beat, so
+  // that tree_tready does not reach the counter's carry chain.
+  logic count_clk;
+
+  kpse_clock_gate u_count_gate (
+    .clk    (clk),
+    .enable (tree_done | rst),
+    .scan_en(scan_en),
+    .gclk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (rst) begin
+      ctu_count <= 16'd0;
+    end else if (tree_done) begin
+      ctu_count <= ctu_count + 16'd1;
     end
   end
 
   // CTU fields, qualified by state_q
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (take_done) begin
       ctu_parity_q <= done_parity;
       ctu_records_q <= done_count;

@@ -122,7 +122,7 @@ run_bench() {
 run_bench tb_kpse_satd "$root/rtl/kpse_pkg.sv" $gate_files "$root/rtl/kpse_satd.sv" \
   "$root/rtl/kpse_cost.sv" "$root/tests/unit/tb_kpse_satd.sv"
 
-run_bench tb_kpse_decide_drain "$root/rtl/kpse_pkg.sv" $record_files "$root/rtl/kpse_decide.sv" \
+run_bench tb_kpse_decide_drain "$root/rtl/kpse_pkg.sv" $gate_files $record_files "$root/rtl/kpse_decide.sv" \
   "$root/rtl/kpse_drain.sv" "$root/tests/unit/tb_kpse_decide_drain.sv"
 
 echo "$passed passed, $failed failed"

@@ -88,6 +88,7 @@ module tb_kpse_decide_drain;
   kpse_drain u_drain (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (1'b0),
     .done_valid      (done_valid),
     .done_ready      (done_ready),
     .done_parity     (done_parity),
