@@ -263,6 +263,7 @@ module kpse
   kpse_decide u_decide (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .event_data    (search_event),
     .event_valid   (search_event_valid),
     .event_ready   (search_event_ready),

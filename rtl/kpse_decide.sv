@@ -5,6 +5,7 @@ module kpse_decide
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  event_t      event_data,
   input  logic        event_valid,
@@ -44,6 +45,7 @@ module kpse_decide
   // of bank parity when its node closes.
 
   localparam int EVENT_DEPTH = 32;
+  localparam int EVENT_GATES = EVENT_DEPTH / 4;
   localparam int ENDING_DEPTH = 4;
   localparam int LEVELS = DEEPEST + 1;
   // Only a parent needs group fields. A node at the deepest level has no
@@ -90,7 +92,12 @@ module kpse_decide
 
   // Queue the events
 
+  logic       head_clk;
+  logic       ending_clk;
+  // Each group of four entries is written on a gated clock of its own.
+  /* verilator lint_off MULTIDRIVEN */
   step_t      event_q [EVENT_DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
   logic [4:0] event_wr_ptr_q;
   logic [4:0] event_rd_ptr_q;
   logic [5:0] event_count_q;
@@ -109,31 +116,19 @@ module kpse_decide
   assign ending_count_next = ending_count_q + {2'd0, event_take & event_data.end_ctu} - {2'd0, do_finish};
   assign ending_head = ending_q[ending_rd_ptr_q];
 
+  // The write pointer, the count and the head drive gate enables, so they
+  // stay on the free clock. event_ready rises after reset without a load.
   always_ff @(posedge clk) begin
     if (rst) begin
       event_wr_ptr_q <= 5'd0;
-      event_rd_ptr_q <= 5'd0;
       event_count_q <= 6'd0;
-      ending_wr_ptr_q <= 2'd0;
-      ending_rd_ptr_q <= 2'd0;
-      ending_count_q <= 3'd0;
       head_valid_q <= 1'b0;
       event_ready <= 1'b0;
     end else begin
       if (event_take) begin
         event_wr_ptr_q <= event_wr_ptr_q + 5'd1;
       end
-      if (event_take & event_data.end_ctu) begin
-        ending_wr_ptr_q <= ending_wr_ptr_q + 2'd1;
-      end
-      if (head_load) begin
-        event_rd_ptr_q <= event_rd_ptr_q + 5'd1;
-      end
-      if (do_finish) begin
-        ending_rd_ptr_q <= ending_rd_ptr_q + 2'd1;
-      end
       event_count_q <= event_count_next;
-      ending_count_q <= ending_count_next;
       if (head_load) begin
         head_valid_q <= 1'b1;
       end else if (head_pop) begin
@@ -143,16 +138,71 @@ module kpse_decide
     end
   end
 
-  // queue entries and head, qualified by the pointers and head_valid_q
+  // head, qualified by head_valid_q
   always_ff @(posedge clk) begin
-    if (event_take) begin
-      event_q[event_wr_ptr_q] <= {event_data.end_ctu, event_data.parity, event_data.priced, event_data.last, event_data.depth, event_data.group};
-    end
-    if (event_take & event_data.end_ctu) begin
-      ending_q[ending_wr_ptr_q] <= {event_data.error, event_data.valid_w, event_data.valid_h, event_data.number};
-    end
     if (head_load) begin
       head_q <= event_q[event_rd_ptr_q];
+    end
+  end
+
+  kpse_clock_gate u_head_gate (
+    .clk    (clk),
+    .enable (event_take | head_load | head_pop | rst),
+    .scan_en(scan_en),
+    .gclk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (rst) begin
+      event_rd_ptr_q <= 5'd0;
+      ending_wr_ptr_q <= 2'd0;
+      ending_rd_ptr_q <= 2'd0;
+      ending_count_q <= 3'd0;
+    end else begin
+      if (event_take & event_data.end_ctu) begin
+        ending_wr_ptr_q <= ending_wr_ptr_q + 2'd1;
+      end
+      if (head_load) begin
+        event_rd_ptr_q <= event_rd_ptr_q + 5'd1;
+      end
+      if (do_finish) begin
+        ending_rd_ptr_q <= ending_rd_ptr_q + 2'd1;
+      end
+      ending_count_q <= ending_count_next;
+    end
+  end
+
+  // queue entries, qualified by the pointers
+  for (genvar k = 0; k < EVENT_GATES; k++) begin : g_event_entries
+    logic entries_clk;
+
+    kpse_clock_gate u_event_gate (
+      .clk    (clk),
+      .enable ((event_take & (event_wr_ptr_q[4:2] == 3'(k))) | rst),
+      .scan_en(scan_en),
+      .gclk   (entries_clk)
+    );
+
+    always_ff @(posedge entries_clk) begin
+      for (int entry = 4 * k; entry < 4 * k + 4; entry++) begin
+        if (event_take && event_wr_ptr_q == 5'(entry)) begin
+          event_q[entry] <= {event_data.end_ctu, event_data.parity, event_data.priced, event_data.last, event_data.depth, event_data.group};
+        end
+      end
+    end
+  end
+
+  kpse_clock_gate u_ending_gate (
+    .clk    (clk),
+    .enable ((event_take & event_data.end_ctu) | rst),
+    .scan_en(scan_en),
+    .gclk   (ending_clk)
+  );
+
+  // end entries, qualified by the pointers
+  always_ff @(posedge ending_clk) begin
+    if (event_take & event_data.end_ctu) begin
+      ending_q[ending_wr_ptr_q] <= {event_data.error, event_data.valid_w, event_data.valid_h, event_data.number};
     end
   end
 
@@ -181,6 +231,8 @@ module kpse_decide
 
   // Stack of open nodes by depth
 
+  // Each level is written on gated clocks of its own.
+  /* verilator lint_off MULTIDRIVEN */
   logic [7:0]  level_index_q [LEVELS];
   logic [23:0] level_best_q [LEVELS];
   logic        level_best_valid_q [LEVELS];
@@ -194,6 +246,7 @@ module kpse_decide
   logic [2:0]  level_group_q [PARENT_LEVELS];
   logic [23:0] level_sum_q [PARENT_LEVELS];
   logic        level_abandoned_q [PARENT_LEVELS];
+  /* verilator lint_on MULTIDRIVEN */
 
   // Close the deepest node
 
@@ -265,6 +318,8 @@ module kpse_decide
 
   // Pass the best cost to the parent
 
+  logic        close_clk;
+  logic        abandon_clk;
   logic [2:0]  pass_level_q;
   logic [23:0] pass_cost_q;
   logic        pass_last_q;
@@ -346,10 +401,23 @@ module kpse_decide
     end
   end
 
-  // closing child and parent costs, qualified by pass_q
+  // The parent level drives gate enables, so it stays on the free clock.
   always_ff @(posedge clk) begin
     if (do_close) begin
       pass_level_q <= top_parent;
+    end
+  end
+
+  kpse_clock_gate u_close_gate (
+    .clk    (clk),
+    .enable (do_close | rst),
+    .scan_en(scan_en),
+    .gclk   (close_clk)
+  );
+
+  // closing child and parent costs, qualified by pass_q
+  always_ff @(posedge close_clk) begin
+    if (do_close) begin
       pass_cost_q <= final_cost;
       pass_last_q <= top_last;
       pass_sum_q <= parent_sum;
@@ -360,6 +428,7 @@ module kpse_decide
 
   // Update the stack
 
+  logic       stack_clk;
   logic [8:0] pop_count_q;
   logic       ctu_parity_q;
 
@@ -378,12 +447,27 @@ module kpse_decide
   always_ff @(posedge clk) begin
     if (rst) begin
       open_count_q <= 3'd0;
+    end else begin
+      open_count_q <= open_count_next;
+    end
+  end
+
+  // The selects load in every cycle, but without a close or an open they
+  // already hold the decode of open_count_q - 1, so the gate may stay shut.
+  kpse_clock_gate u_stack_gate (
+    .clk    (clk),
+    .enable (do_close | do_open | do_finish | rst),
+    .scan_en(scan_en),
+    .gclk   (stack_clk)
+  );
+
+  always_ff @(posedge stack_clk) begin
+    if (rst) begin
       top_select_q <= '0;
       parent_select_q <= '{default: '0};
       pop_count_q <= 9'd0;
       ctu_parity_q <= 1'b0;
     end else begin
-      open_count_q <= open_count_next;
       for (int level = 0; level < LEVELS; level++) begin
         top_select_q[level] <= top_next == 3'(level);
       end
@@ -402,42 +486,87 @@ module kpse_decide
   end
 
   // stack levels, qualified by open_count_q
-  always_ff @(posedge clk) begin
-    for (int level = 0; level < LEVELS; level++) begin
-      if (do_open && head_q.depth == 3'(level)) begin
-        level_index_q[level] <= pop_count_q[7:0];
-        level_best_q[level] <= cost_value;
-        level_best_valid_q[level] <= head_q.priced;
-        level_origin_q[level] <= head_q.group;
-        level_last_q[level] <= head_q.last;
-      end
-    end
+  logic [LEVELS-1:0] open_level;
 
-    for (int level = 0; level < PARENT_LEVELS; level++) begin
-      // An abandonment is marked at its level in the cycle after the pass,
-      // still before the next pass can read it. A new group that opens at
-      // the level in that cycle clears the mark, since it belongs to the old.
-      if (abandon_now && pass_level_q == 3'(level)) begin
-        level_abandoned_q[level] <= 1'b1;
+  // open by level
+  always_comb begin
+    for (int level = 0; level < LEVELS; level++) begin
+      open_level[level] = (head_q.depth == 3'(level)) & do_open;
+    end
+  end
+
+  for (genvar level = 0; level < LEVELS; level++) begin : g_level
+    logic open_clk;
+
+    kpse_clock_gate u_open_gate (
+      .clk    (clk),
+      .enable (open_level[level] | rst),
+      .scan_en(scan_en),
+      .gclk   (open_clk)
+    );
+
+    if (level < PARENT_LEVELS) begin : g_parent
+      logic group_clk;
+      logic pass_at_level;
+
+      assign pass_at_level = pass_level_q == 3'(level);
+
+      always_ff @(posedge open_clk) begin
+        if (do_open && head_q.depth == 3'(level)) begin
+          level_index_q[level] <= pop_count_q[7:0];
+          level_origin_q[level] <= head_q.group;
+          level_last_q[level] <= head_q.last;
+          level_priced_q[level] <= head_q.priced;
+          level_own_q[level] <= cost_value;
+        end
       end
-      if (do_open && head_q.depth == 3'(level)) begin
-        level_priced_q[level] <= head_q.priced;
-        level_own_q[level] <= cost_value;
-        level_split_q[level] <= SPLIT_NONE;
-        level_group_q[level] <= SPLIT_NONE;
+
+      // Take abandon_check_q in place of abandon_now, which ends in a
+      // subtraction. The loads below keep the exact conditions.
+      kpse_clock_gate u_group_gate (
+        .clk    (clk),
+        .enable (open_level[level] | open_level[level + 1] | ((pass_q | abandon_check_q) & pass_at_level) | rst),
+        .scan_en(scan_en),
+        .gclk   (group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        // An abandonment is marked at its level in the cycle after the pass,
+        // still before the next pass can read it. A new group that opens at
+        // the level in that cycle clears the mark, since it belongs to the
+        // old.
+        if (abandon_now && pass_level_q == 3'(level)) begin
+          level_abandoned_q[level] <= 1'b1;
+        end
+        if (do_open && head_q.depth == 3'(level)) begin
+          level_best_q[level] <= cost_value;
+          level_best_valid_q[level] <= head_q.priced;
+          level_split_q[level] <= SPLIT_NONE;
+          level_group_q[level] <= SPLIT_NONE;
+        end
+        // start a new group at the parent
+        if (do_open && head_q.depth == 3'(level + 1) && level_group_q[level] != head_q.group) begin
+          level_group_q[level] <= head_q.group;
+          level_sum_q[level] <= 24'd0;
+          level_abandoned_q[level] <= 1'b0;
+        end
+        if (pass_q && pass_level_q == 3'(level)) begin
+          level_sum_q[level] <= sum_new;
+          if (fold) begin
+            level_best_q[level] <= sum_new;
+            level_best_valid_q[level] <= 1'b1;
+            level_split_q[level] <= level_group_q[level];
+          end
+        end
       end
-      // start a new group at the parent
-      if (do_open && head_q.depth == 3'(level + 1) && level_group_q[level] != head_q.group) begin
-        level_group_q[level] <= head_q.group;
-        level_sum_q[level] <= 24'd0;
-        level_abandoned_q[level] <= 1'b0;
-      end
-      if (pass_q && pass_level_q == 3'(level)) begin
-        level_sum_q[level] <= sum_new;
-        if (fold) begin
-          level_best_q[level] <= sum_new;
-          level_best_valid_q[level] <= 1'b1;
-          level_split_q[level] <= level_group_q[level];
+    end else begin : g_deepest
+      always_ff @(posedge open_clk) begin
+        if (do_open && head_q.depth == 3'(level)) begin
+          level_index_q[level] <= pop_count_q[7:0];
+          level_best_q[level] <= cost_value;
+          level_best_valid_q[level] <= head_q.priced;
+          level_origin_q[level] <= head_q.group;
+          level_last_q[level] <= head_q.last;
         end
       end
     end
@@ -455,13 +584,24 @@ module kpse_decide
     end
   end
 
-  // record and message fields, qualified by record_wr_en and abandon_valid
-  always_ff @(posedge clk) begin
+  // record fields, qualified by record_wr_en
+  always_ff @(posedge close_clk) begin
     if (do_close) begin
       record_wr_bank <= ctu_parity_q;
       record_wr_addr <= top_index;
       record_wr_data <= {top, final_code, final_cost};
     end
+  end
+
+  kpse_clock_gate u_abandon_gate (
+    .clk    (clk),
+    .enable (pass_q | rst),
+    .scan_en(scan_en),
+    .gclk   (abandon_clk)
+  );
+
+  // message fields, qualified by abandon_valid
+  always_ff @(posedge abandon_clk) begin
     if (pass_q) begin
       abandon <= {ctu_parity_q, pass_level_q, pass_index, pass_group};
     end
@@ -479,8 +619,17 @@ module kpse_decide
     end
   end
 
+  logic done_clk;
+
+  kpse_clock_gate u_done_gate (
+    .clk    (clk),
+    .enable (do_finish | rst),
+    .scan_en(scan_en),
+    .gclk   (done_clk)
+  );
+
   // CTU fields, qualified by done_valid
-  always_ff @(posedge clk) begin
+  always_ff @(posedge done_clk) begin
     if (do_finish) begin
       done_parity <= head_q.parity;
       done_count <= ending_head.error ? 9'd0 : pop_count_q;

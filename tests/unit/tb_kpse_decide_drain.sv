@@ -51,6 +51,7 @@ module tb_kpse_decide_drain;
   kpse_decide u_decide (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (1'b0),
     .event_data    (event_data),
     .event_valid   (event_valid),
     .event_ready   (event_ready),
