@@ -243,6 +243,8 @@ module kpse
   kpse_cost u_cost (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
+    .req_valid    (req_valid),
     .req_fire     (req_valid & req_ready),
     .req_parity   (req_data[14]),
     .lambda_wr    (lambda_wr),
@@ -261,6 +263,7 @@ module kpse
   kpse_decide u_decide (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .event_data    (search_event),
     .event_valid   (search_event_valid),
     .event_ready   (search_event_ready),
@@ -299,6 +302,7 @@ module kpse
   kpse_drain u_drain (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .done_valid      (done_valid),
     .done_ready      (done_ready),
     .done_parity     (done_parity),
