@@ -483,6 +483,79 @@ Clock gates are the kit's integrated clock gate cells behind
 reset is ORed into every functional enable, so gated registers see the reset
 as well.
 
+Clock gating
+~~~~~~~~~~~~
+
+Every register group of about eight bits or more that holds its value in
+most cycles is clocked through a gate. Release 1.6 added 89 gates to the 85
+of the analysis unit, the accumulators and the SATD unit, so that 14,896 of
+the 15,379 flip-flops on ``clk`` are gated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Flip-flops gated
+     - Flip-flops on ``clk``
+   * - ``u_analysis``
+     - 41
+     - 4,292
+     - 4,439
+   * - ``u_sched`` without the accumulators
+     - 28
+     - 3,375
+     - 3,558
+   * - ``u_sched/u_accum``
+     - 32
+     - 1,272
+     - 1,277
+   * - ``u_satd``
+     - 28
+     - 3,782
+     - 3,856
+   * - ``u_decide``
+     - 25
+     - 1,132
+     - 1,167
+   * - ``u_drain``
+     - 10
+     - 545
+     - 563
+   * - ``u_cost``
+     - 10
+     - 498
+     - 513
+   * - Synchronizers, SRAM wrappers
+     - 0
+     - 0
+     - 6
+
+A gated register keeps its load condition and its reset branch, so it
+takes the same value in every cycle as on a free clock, and a gate whose
+enable is wider than a register's load condition costs only power. The
+following rules keep the gates safe:
+
+- An enable is made from registers on the free clock and short logic. A
+  register on a gated clock launches one gate and a leaf buffer late, so
+  the registers that feed the decision unit's enables (``head_q``,
+  ``head_valid_q``, ``open_count_q``, ``pass_level_q``, the event queue's
+  pointers) and the analysis unit's beat counter stay on ``clk``.
+- A pipeline whose stages load in every cycle, gated on its valid bits,
+  holds values that still change for as many cycles as it is deep after a
+  reset. A flush register on ``clk``, set by the reset and shifting in
+  zero, keeps such gates open for that many cycles (7 in the analysis unit,
+  5 in the prune, 2 in the scheduler).
+- The input port registers of ``src_tdata`` stay on ``clk``, because the
+  data may change while ``src_tvalid`` is low. The enable of the
+  ``tree_tdata`` port register does not read ``tree_tready``.
+- The register port's domain and the spare flip-flops stay on free clocks.
+
+Scan shift opens every gate through ``scan_en``. The lockstep comparison
+with release 1.5 (verification notes) shows every register equal in every
+cycle of four bench runs, and the reset simulation requires every gate's
+enable to be known from reset on.
+
 Memories
 --------
 

@@ -394,6 +394,22 @@ style: named generate blocks with ``for (genvar ...)`` and ``if`` headers,
 and parameters from the package and the module. A construct that it cannot
 read stops the check.
 
+On the gated RTL of release 1.6 the check passes on the runs
+``workload`` (seed 1), ``reset_main`` (seed 4, a reset in mid-traffic),
+``reset_reg`` (seed 5) and ``stalls`` (seed 9), and on the eight other runs
+of the bench. Copies with one enable narrowed were seen to fail it: the
+analysis unit without its flush term fails ``reset_main`` at
+``e2_base_q``, without the settle term the workload run at the same
+register, and the scheduler's child and feature gates without their flush
+terms fail in cycle 50. A copy without the reset term of the decision
+unit's stack gate passes all four runs, because at the first reset the
+unknown enable still clocks the gate in simulation. The reset simulation's
+check of the gate enables covers that case.
+
+A gated register keeps its load condition, so a mutant that holds a gate's
+enable high leaves every register's value as it was and changes only power.
+The bench cannot catch such a mutant, and none is given a test.
+
 Reset from an unknown state
 ---------------------------
 
