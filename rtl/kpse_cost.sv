@@ -300,10 +300,8 @@ module kpse_cost (
 
   // Queue the costs
 
-  // Each entry is written on a gated clock of its own.
-  /* verilator lint_off MULTIDRIVEN */
+  logic        entry_clk;
   logic [23:0] cost_q [COST_DEPTH];
-  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]  cost_wr_ptr_q;
   logic [1:0]  cost_rd_ptr_q;
   logic [2:0]  cost_count_q;
@@ -333,21 +331,19 @@ module kpse_cost (
     end
   end
 
-  // queue entries, qualified by the pointers
-  for (genvar i = 0; i < COST_DEPTH; i++) begin : g_cost_entry
-    logic entry_clk;
+  // Queue entries, qualified by the pointers. One gate serves the whole
+  // array, because the RTL reading at sign-off maps an array to flip-flops
+  // only when all its writes share one clock.
+  kpse_clock_gate u_cost_gate (
+    .clk    (clk),
+    .enable (piece_valid_q | rst),
+    .scan_en(scan_en),
+    .gclk   (entry_clk)
+  );
 
-    kpse_clock_gate u_cost_gate (
-      .clk    (clk),
-      .enable ((piece_valid_q & (cost_wr_ptr_q == 2'(i))) | rst),
-      .scan_en(scan_en),
-      .gclk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      if (piece_valid_q && cost_wr_ptr_q == 2'(i)) begin
-        cost_q[i] <= cost_result;
-      end
+  always_ff @(posedge entry_clk) begin
+    if (piece_valid_q) begin
+      cost_q[cost_wr_ptr_q] <= cost_result;
     end
   end
 

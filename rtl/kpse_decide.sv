@@ -45,7 +45,6 @@ module kpse_decide
   // of bank parity when its node closes.
 
   localparam int EVENT_DEPTH = 32;
-  localparam int EVENT_GATES = EVENT_DEPTH / 4;
   localparam int ENDING_DEPTH = 4;
   localparam int LEVELS = DEEPEST + 1;
   // Only a parent needs group fields. A node at the deepest level has no
@@ -94,10 +93,8 @@ module kpse_decide
 
   logic       head_clk;
   logic       ending_clk;
-  // Each group of four entries is written on a gated clock of its own.
-  /* verilator lint_off MULTIDRIVEN */
+  logic       event_clk;
   step_t      event_q [EVENT_DEPTH];
-  /* verilator lint_on MULTIDRIVEN */
   logic [4:0] event_wr_ptr_q;
   logic [4:0] event_rd_ptr_q;
   logic [5:0] event_count_q;
@@ -172,23 +169,19 @@ module kpse_decide
     end
   end
 
-  // queue entries, qualified by the pointers
-  for (genvar k = 0; k < EVENT_GATES; k++) begin : g_event_entries
-    logic entries_clk;
+  // Queue entries, qualified by the pointers. One gate serves the whole
+  // array, because the RTL reading at sign-off maps an array to flip-flops
+  // only when all its writes share one clock.
+  kpse_clock_gate u_event_gate (
+    .clk    (clk),
+    .enable (event_take | rst),
+    .scan_en(scan_en),
+    .gclk   (event_clk)
+  );
 
-    kpse_clock_gate u_event_gate (
-      .clk    (clk),
-      .enable ((event_take & (event_wr_ptr_q[4:2] == 3'(k))) | rst),
-      .scan_en(scan_en),
-      .gclk   (entries_clk)
-    );
-
-    always_ff @(posedge entries_clk) begin
-      for (int entry = 4 * k; entry < 4 * k + 4; entry++) begin
-        if (event_take && event_wr_ptr_q == 5'(entry)) begin
-          event_q[entry] <= {event_data.end_ctu, event_data.parity, event_data.priced, event_data.last, event_data.depth, event_data.group};
-        end
-      end
+  always_ff @(posedge event_clk) begin
+    if (event_take) begin
+      event_q[event_wr_ptr_q] <= {event_data.end_ctu, event_data.parity, event_data.priced, event_data.last, event_data.depth, event_data.group};
     end
   end
 
@@ -231,8 +224,6 @@ module kpse_decide
 
   // Stack of open nodes by depth
 
-  // Each level is written on gated clocks of its own.
-  /* verilator lint_off MULTIDRIVEN */
   logic [7:0]  level_index_q [LEVELS];
   logic [23:0] level_best_q [LEVELS];
   logic        level_best_valid_q [LEVELS];
@@ -246,7 +237,6 @@ module kpse_decide
   logic [2:0]  level_group_q [PARENT_LEVELS];
   logic [23:0] level_sum_q [PARENT_LEVELS];
   logic        level_abandoned_q [PARENT_LEVELS];
-  /* verilator lint_on MULTIDRIVEN */
 
   // Close the deepest node
 
@@ -485,88 +475,56 @@ module kpse_decide
     end
   end
 
+  logic level_clk;
+
+  // One gate serves every level, because the RTL reading at sign-off maps
+  // an array to flip-flops only when all its writes share one clock. Take
+  // abandon_check_q in place of abandon_now, which ends in a subtraction;
+  // the loads below keep the exact conditions.
+  kpse_clock_gate u_level_gate (
+    .clk    (clk),
+    .enable (do_open | pass_q | abandon_check_q | rst),
+    .scan_en(scan_en),
+    .gclk   (level_clk)
+  );
+
   // stack levels, qualified by open_count_q
-  logic [LEVELS-1:0] open_level;
-
-  // open by level
-  always_comb begin
+  always_ff @(posedge level_clk) begin
     for (int level = 0; level < LEVELS; level++) begin
-      open_level[level] = (head_q.depth == 3'(level)) & do_open;
+      if (do_open && head_q.depth == 3'(level)) begin
+        level_index_q[level] <= pop_count_q[7:0];
+        level_best_q[level] <= cost_value;
+        level_best_valid_q[level] <= head_q.priced;
+        level_origin_q[level] <= head_q.group;
+        level_last_q[level] <= head_q.last;
+      end
     end
-  end
 
-  for (genvar level = 0; level < LEVELS; level++) begin : g_level
-    logic open_clk;
-
-    kpse_clock_gate u_open_gate (
-      .clk    (clk),
-      .enable (open_level[level] | rst),
-      .scan_en(scan_en),
-      .gclk   (open_clk)
-    );
-
-    if (level < PARENT_LEVELS) begin : g_parent
-      logic group_clk;
-      logic pass_at_level;
-
-      assign pass_at_level = pass_level_q == 3'(level);
-
-      always_ff @(posedge open_clk) begin
-        if (do_open && head_q.depth == 3'(level)) begin
-          level_index_q[level] <= pop_count_q[7:0];
-          level_origin_q[level] <= head_q.group;
-          level_last_q[level] <= head_q.last;
-          level_priced_q[level] <= head_q.priced;
-          level_own_q[level] <= cost_value;
-        end
+    for (int level = 0; level < PARENT_LEVELS; level++) begin
+      // An abandonment is marked at its level in the cycle after the pass,
+      // still before the next pass can read it. A new group that opens at
+      // the level in that cycle clears the mark, since it belongs to the old.
+      if (abandon_now && pass_level_q == 3'(level)) begin
+        level_abandoned_q[level] <= 1'b1;
       end
-
-      // Take abandon_check_q in place of abandon_now, which ends in a
-      // subtraction. The loads below keep the exact conditions.
-      kpse_clock_gate u_group_gate (
-        .clk    (clk),
-        .enable (open_level[level] | open_level[level + 1] | ((pass_q | abandon_check_q) & pass_at_level) | rst),
-        .scan_en(scan_en),
-        .gclk   (group_clk)
-      );
-
-      always_ff @(posedge group_clk) begin
-        // An abandonment is marked at its level in the cycle after the pass,
-        // still before the next pass can read it. A new group that opens at
-        // the level in that cycle clears the mark, since it belongs to the
-        // old.
-        if (abandon_now && pass_level_q == 3'(level)) begin
-          level_abandoned_q[level] <= 1'b1;
-        end
-        if (do_open && head_q.depth == 3'(level)) begin
-          level_best_q[level] <= cost_value;
-          level_best_valid_q[level] <= head_q.priced;
-          level_split_q[level] <= SPLIT_NONE;
-          level_group_q[level] <= SPLIT_NONE;
-        end
-        // start a new group at the parent
-        if (do_open && head_q.depth == 3'(level + 1) && level_group_q[level] != head_q.group) begin
-          level_group_q[level] <= head_q.group;
-          level_sum_q[level] <= 24'd0;
-          level_abandoned_q[level] <= 1'b0;
-        end
-        if (pass_q && pass_level_q == 3'(level)) begin
-          level_sum_q[level] <= sum_new;
-          if (fold) begin
-            level_best_q[level] <= sum_new;
-            level_best_valid_q[level] <= 1'b1;
-            level_split_q[level] <= level_group_q[level];
-          end
-        end
+      if (do_open && head_q.depth == 3'(level)) begin
+        level_priced_q[level] <= head_q.priced;
+        level_own_q[level] <= cost_value;
+        level_split_q[level] <= SPLIT_NONE;
+        level_group_q[level] <= SPLIT_NONE;
       end
-    end else begin : g_deepest
-      always_ff @(posedge open_clk) begin
-        if (do_open && head_q.depth == 3'(level)) begin
-          level_index_q[level] <= pop_count_q[7:0];
-          level_best_q[level] <= cost_value;
-          level_best_valid_q[level] <= head_q.priced;
-          level_origin_q[level] <= head_q.group;
-          level_last_q[level] <= head_q.last;
+      // start a new group at the parent
+      if (do_open && head_q.depth == 3'(level + 1) && level_group_q[level] != head_q.group) begin
+        level_group_q[level] <= head_q.group;
+        level_sum_q[level] <= 24'd0;
+        level_abandoned_q[level] <= 1'b0;
+      end
+      if (pass_q && pass_level_q == 3'(level)) begin
+        level_sum_q[level] <= sum_new;
+        if (fold) begin
+          level_best_q[level] <= sum_new;
+          level_best_valid_q[level] <= 1'b1;
+          level_split_q[level] <= level_group_q[level];
         end
       end
     end

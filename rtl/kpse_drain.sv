@@ -417,10 +417,8 @@ module kpse_drain
   // the records shows whether it is the CTU's last.
   node_t      held_q;
   logic       held_valid_q;
-  // Each entry is written on a gated clock of its own.
-  /* verilator lint_off MULTIDRIVEN */
+  logic       entry_clk;
   beat_t      beat_q [BEAT_DEPTH];
-  /* verilator lint_on MULTIDRIVEN */
   logic [1:0] beat_wr_ptr_q;
   logic [1:0] beat_rd_ptr_q;
   logic       beat_push;
@@ -464,23 +462,21 @@ module kpse_drain
     end
   end
 
-  // Leave place_chosen_q out of the entry enables and keep beat_push
-  // inside, so that no gated register drives an enable.
-  for (genvar i = 0; i < BEAT_DEPTH; i++) begin : g_beat_entry
-    logic entry_clk;
+  // Leave place_chosen_q out of the enable and keep beat_push inside, so
+  // that no gated register drives an enable. One gate serves the whole
+  // array, because the RTL reading at sign-off maps an array to flip-flops
+  // only when all its writes share one clock.
+  kpse_clock_gate u_beat_gate (
+    .clk    (clk),
+    .enable ((place_valid_q & held_valid_q) | finish_push | rst),
+    .scan_en(scan_en),
+    .gclk   (entry_clk)
+  );
 
-    kpse_clock_gate u_beat_gate (
-      .clk    (clk),
-      .enable ((((place_valid_q & held_valid_q) | finish_push) & (beat_wr_ptr_q == 2'(i))) | rst),
-      .scan_en(scan_en),
-      .gclk   (entry_clk)
-    );
-
-    // queue entry, qualified by the pointers
-    always_ff @(posedge entry_clk) begin
-      if (beat_push && beat_wr_ptr_q == 2'(i)) begin
-        beat_q[i] <= beat_in;
-      end
+  // queue entries, qualified by the pointers
+  always_ff @(posedge entry_clk) begin
+    if (beat_push) begin
+      beat_q[beat_wr_ptr_q] <= beat_in;
     end
   end
 

@@ -512,10 +512,8 @@ module kpse_sched
   // queue
   logic [7:0]  sp_q;
   logic        slot_valid_q [SLOTS];
-  /* verilator lint_off MULTIDRIVEN */
-  // Each slot entry is driven from its own gated clock.
+  logic        slot_clk;
   entry_t      slot_entry_q [SLOTS];
-  /* verilator lint_on MULTIDRIVEN */
   logic [2:0]  slot_distance [SLOTS];
   logic [6:0]  window_pos [SLOTS];
   logic        window_unwritten [SLOTS];
@@ -1727,20 +1725,19 @@ module kpse_sched
     end
   end
 
-  // Each slot opens for a refill or push aimed at it, or for any job, whose
-  // lead position comes too late for the enable.
-  for (genvar s = 0; s < SLOTS; s++) begin : u_slot
-    logic slot_clk;
+  // The slots open for a refill or a push, or for any job, whose lead
+  // position comes too late for the enable. One gate serves every slot,
+  // because the RTL reading at sign-off maps an array to flip-flops only
+  // when all its writes share one clock.
+  kpse_clock_gate u_slot_gate (
+    .clk    (clk),
+    .enable (refill2_valid_q | push_active_q | job_possible | rst),
+    .scan_en(scan_en),
+    .gclk   (slot_clk)
+  );
 
-    kpse_clock_gate u_gate (
-      .clk    (clk),
-      .enable ((refill2_valid_q & refill2_pos_q[1:0] == 2'(s)) | (push_active_q & push_pos_q[1:0] == 2'(s)) |
-               job_possible | rst),
-      .scan_en(scan_en),
-      .gclk   (slot_clk)
-    );
-
-    always_ff @(posedge slot_clk) begin
+  always_ff @(posedge slot_clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
       if (rst) begin
         slot_entry_q[s] <= '0;
       end else if (!ctu_start && !ctu_end) begin
