@@ -18,7 +18,12 @@ plan (specification, Tall derivative) against its first layouts, made apart
 from the plan's writing; run ``tall_1`` covers them. Rows E1 to E7 come from
 a reading of release 1.4's layouts and views as a chip team receives them,
 and from the runs of release 1.5; runs ``final_10``, ``grade_4`` and
-``tall_2`` cover them. Every test and run
+``tall_2`` cover them. Rows C1 to C5 come from a review of release 1.6's
+clock gating plan against the specification and the RTL, made apart from
+the plan's writing and before the RTL was changed, and from the RTL's
+writing. Rows F1 to F6 come from a reading of release 1.5's sign-off power
+report and release runs. Runs ``final_11``, ``grade_5`` and ``tall_3``
+cover both. Every test and run
 named in the last column passed in
 the first full pass (run records First full pass and Sign-off of the first
 full pass), the model tests and the unit testbenches included. Each
@@ -515,3 +520,98 @@ Findings
        frozen design's, and a case's first full sign-off runs with
        ``--record``.
      - Sign-off run ``eco15_select_split``.
+   * - C1
+     - The analysis unit's column partial sums loop through ``e2_base_q``
+       to ``e6`` and back while a reset opens their gates. After a CTU's
+       last beat the row is 7, so at the first cycle after any later reset
+       the release RTL reloads ``e2_base_q`` while the planned gate, opened
+       only by the valid bits, stays shut. The difference reaches
+       ``word_q`` six cycles later. The pipeline is 8 deep, so a 4-cycle
+       reset does not settle it either.
+     - minor
+     - A 7-bit flush register on ``clk``, set by the reset and shifting in
+       zero, keeps the e1 to e6 and word gates open for seven cycles after
+       every reset (specification, Clock gating).
+     - Lockstep runs ``reset_main`` (fails without the flush term) and
+       ``workload``.
+   * - C2
+     - The plan gated the analysis unit's beat counter, whose decodes make
+       ``advance``, which drives 19 gate enables and ``src_tready``. Each
+       of these paths would launch a gate and a leaf buffer late, with 8.7
+       ps of setup slack in the 1.2 GHz grade.
+     - moderate
+     - ``beat_q`` and ``number_q`` stay on ``clk``.
+     - Sign-off slack in runs ``final_11`` and ``grade_5``.
+   * - C3
+     - The plan gated ``head_q``, ``head_valid_q``, ``open_count_q`` and
+       ``pass_level_q``, which feed every enable of the decision unit;
+       ``do_open`` alone reaches 13 gates and also carries the cost unit's
+       ``cost_valid``.
+     - moderate
+     - These registers and the event queue's pointers stay on ``clk``.
+     - Sign-off slack in runs ``final_11`` and ``grade_5``.
+   * - C4
+     - The reset simulation sampled only six control outputs, and the clock
+       gate's model passes ``CLK & X``, which the simulator counts as a
+       rising edge. An enable left unknown after reset clocks like an open
+       gate and hides the fault.
+     - moderate
+     - The reset simulation requires every gate's enable to be known from
+       reset on, on the RTL and on the netlist, and names the first gate
+       that is not (verification notes, Reset from an unknown state).
+     - ``make reset-xcheck-gate``, which must fail on a copy with an
+       enable fed from an unreset register.
+   * - C5
+     - Three of the scheduler plan's enables (the allowance, read and
+       abandonment gates) read registers that the plan itself gates.
+     - moderate
+     - Each enable was widened to a term on ``clk`` (``cut_apply``,
+       ``p1_valid_q``, ``abandon_valid_q & searching_q``); the registers
+       keep their load conditions.
+     - Lockstep runs of the scheduler's gating, sign-off slack.
+   * - F1
+     - Three sign-offs started at once on a machine with 47 GB: the routing
+       check of the third was killed for memory, and the run failed.
+     - minor
+     - The README says to start at most two sign-offs at once.
+     - Release runs of release 1.6, two at a time.
+   * - F2
+     - The five SRAMs take 26.79 mW of 56.88 mW, almost all of it the clock
+       pin's energy, which the models charge on every edge whatever
+       ``ce_in`` is, and 10 mW that the limits add.
+     - minor
+     - None in the block: the SRAM clocks stay free, because their wrappers
+       would have to close a gate's timing ahead of the registers' mean
+       clock. The documents give the SRAMs' part apart and say that it
+       rests on models that charge every edge.
+     - Power breakdowns in the run record of release 1.6.
+   * - F3
+     - 8,160 flip-flops whose clock runs while their data holds cost about
+       10.1 mW, and gates stood only in three units.
+     - moderate
+     - 89 clock gates more (specification, Clock gating).
+     - Runs ``final_11``, ``grade_5``, ``tall_3``; lockstep comparison.
+   * - F4
+     - The tree builder drove 678 of 787 leaf nets with BUFx12f, the
+       largest buffer in its list.
+     - minor
+     - Leaf clusters are driven by BUFx8, sized to a cluster's load, and
+       the trunk by BUFx12f under the BUFx16f root (routing guide, Clock
+       trees).
+     - Runs ``final_11``, ``grade_5``, ``tall_3``.
+   * - F5
+     - The tall derivative's tree had 1,159 buffers and 8.21 mW against 787
+       and 7.55 mW in the 1.0 GHz grade, never traced (T6).
+     - minor
+     - The builder had padded the branches below the clock gates, which
+       the tall outline reaches early, with extra levels and small
+       clusters. With the leaf and trunk buffers given, the tall tree has
+       no more buffers than the 1.0 GHz grade's.
+     - Run ``tall_3``.
+   * - F6
+     - The 1.2 GHz grade kept 2,196 SLVT cells, many on paths with slack
+       to spare.
+     - minor
+     - Stage 15_vt swaps them back to LVT wherever setup keeps 5 ps
+       (routing guide, Threshold recovery).
+     - Run ``grade_5`` and ``make leakage``.

@@ -57,11 +57,26 @@ at its wires.
 Clock trees
 -----------
 
-Both clocks get a tree of LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12f``
-under a ``BUFx16f`` root) with a skew limit of 20 ps. Clock wires are
-estimated on M5, whose resistance is a third of the platform's default clock
-wire. Before the tree, every data port gets a buffer between it and its
-logic, as sign-off asks.
+Both clocks get a tree of LVT buffers with a skew limit of 20 ps. Each
+leaf cluster holds up to 40 clock pins within 40 um and is driven by a
+``BUFx8``, which drives the largest cluster (40 pins and 46 fF with its
+wire in run ``final_11``) within the slew limit. Most clusters below the
+clock gates are smaller (a median of 8 pins and 6.8 fF) and idle in most
+cycles. The trunk takes ``BUFx12f`` under a ``BUFx16f`` root.
+Left to choose from ``BUFx4``, ``BUFx8`` and ``BUFx12f``, the tree builder
+drove 678 of the 787 leaf nets of release 1.5 with a ``BUFx12f``. In the
+tall outline it also padded the branches below the clock gates, which the
+trunk reaches earlier there, with an extra level and clusters of about six
+registers, and built 1,159 buffers. With the leaf and trunk buffers given,
+it built 742 there on release 1.5's netlist. Since release 1.6 most
+registers sit behind 174 clock gates, and the tree of ``clk`` in run
+``final_11`` has 1,567 buffers, 1,410 of them leaf drivers, for 15,471
+sinks, 7 to 8 levels deep. The branches below the gates are idle in most
+cycles.
+
+Clock wires are estimated on M5, whose resistance is a third of the
+platform's default clock wire. Before the tree, every data port gets a
+buffer between it and its logic, as sign-off asks.
 
 The six SRAM clock pins are taken off ``clk`` before the tree is built and
 hung on it afterwards. For each pin the stage finds the nearest register on

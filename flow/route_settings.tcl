@@ -19,9 +19,9 @@ set clock_max_skew 20
 set clock_cluster_size 40
 set clock_cluster_diameter 40
 # Size the leaf drivers to a cluster's load and the trunk to its span. A
-# cluster of up to 40 clock pins and 40 um of wire loads its driver with
-# about 35 fF, which a BUFx8 drives; left to choose, the tree builder put
-# a BUFx12f on 678 of the 787 nets, and in the tall outline padded the
+# cluster of up to 40 clock pins and 40 um of wire loads its driver with at
+# most about 46 fF, which a BUFx8 drives; left to choose, the tree builder
+# put a BUFx12f on 678 of the 787 nets, and in the tall outline padded the
 # branches below the clock gates up to 1,170 buffers.
 set clock_tree_options {-sink_clustering_buffer BUFx8_ASAP7_75t_L -tree_buf BUFx12f_ASAP7_75t_L}
 set sram_clock_pins {clk rclk wclk}
