@@ -487,7 +487,7 @@ Clock gating
 ~~~~~~~~~~~~
 
 Every register group of about eight bits or more that holds its value in
-most cycles is clocked through a gate. Release 1.6 added 89 gates to the 85
+most cycles is clocked through a gate. Release 1.6 added 63 gates to the 85
 of the analysis unit, the accumulators and the SATD unit, so that 14,896 of
 the 15,379 flip-flops on ``clk`` are gated.
 
@@ -503,7 +503,7 @@ the 15,379 flip-flops on ``clk`` are gated.
      - 4,292
      - 4,439
    * - ``u_sched`` without the accumulators
-     - 28
+     - 25
      - 3,375
      - 3,558
    * - ``u_sched/u_accum``
@@ -515,15 +515,15 @@ the 15,379 flip-flops on ``clk`` are gated.
      - 3,782
      - 3,856
    * - ``u_decide``
-     - 25
+     - 8
      - 1,132
      - 1,167
    * - ``u_drain``
-     - 10
+     - 7
      - 545
      - 563
    * - ``u_cost``
-     - 10
+     - 7
      - 498
      - 513
    * - Synchronizers, SRAM wrappers
@@ -550,6 +550,11 @@ following rules keep the gates safe:
   data may change while ``src_tvalid`` is low. The enable of the
   ``tree_tdata`` port register does not read ``tree_tready``.
 - The register port's domain and the spare flip-flops stay on free clocks.
+- Every write of a register array takes the same gated clock (one gate for
+  the decision unit's event queue, one for its stack levels, one each for
+  the drain's beat queue, the cost queue and the scheduler's queue slots),
+  because the RTL reading at sign-off leaves an array written on several
+  clocks as a memory that it cannot map.
 
 Scan shift opens every gate through ``scan_en``. The lockstep comparison
 with release 1.5 (verification notes) shows every register equal in every
