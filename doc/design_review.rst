@@ -589,7 +589,7 @@ Findings
      - 8,160 flip-flops whose clock runs while their data holds cost about
        10.1 mW, and gates stood only in three units.
      - moderate
-     - 89 clock gates more (specification, Clock gating).
+     - 63 clock gates more (specification, Clock gating).
      - Runs ``final_11``, ``grade_5``, ``tall_3``; lockstep comparison.
    * - F4
      - The tree builder drove 678 of 787 leaf nets with BUFx12f, the
