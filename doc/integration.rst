@@ -17,6 +17,18 @@ and the tall derivative, ``kpse_tall``, is the 1.0 GHz grade laid out for a
 tall slot (section Tall derivative). Each of those sections gives only what
 differs from the 1.0 GHz grade.
 
+Release 1.6 (runs ``final_11``, ``grade_5`` and ``tall_3``, built at
+commit bba48ff) puts most registers behind clock gates, drives the clock
+tree's leaves with smaller buffers and, in the 1.2 GHz grade, swaps SLVT
+cells back to LVT. The ports, pins, outline, keep-out, constraints and
+budgets stay as they were. What changes for the chip is the power (18.08 mW
+in the standard cells at TT in the 1.0 GHz grade against 30.09 mW), the
+clock insertion (section Clocks gives run ``final_11``'s) and the timing
+models, which were written again from the new layouts. The tables below
+that name a run of release 1.5 were not taken again on release 1.6's
+layouts, and the run record *Release 1.6: power recovery* gives the new
+layouts' figures.
+
 The figures of release 1.5 come from runs ``final_10`` (1.0 GHz),
 ``grade_4`` (1.2 GHz) and ``tall_2`` (the tall derivative), built from
 commit 7f60098. Their placements are those of release 1.3's runs
@@ -337,15 +349,11 @@ models carry this delay in their arcs.
 
 Insertion from the pin to the registers. The project's clock report gives
 the earliest, mean and latest register, spare flip-flops aside, on the final
-layout stage, the hold repair after routing. Since release 1.5 it times that
-stage on OpenROAD's extraction of the stage's DEF, the extraction that the
-sign-off runs (*Kolkwitzia-PSE clock tree and routing*, section Extraction
-of the routed wires). The table gives the report of run ``final_9``, which
-read the router's own extraction of the same placement and clock tree, and
-its last column gives the mean that the sign-off read on the final layout.
-On run ``final_10`` the report reads a ``clk`` mean of 296.9 ps at SS and
-175.9 ps at FF, with a spread of 20.7 ps and 12.6 ps, and puts the ``clk``
-port registers within 10.2 ps of the mean at SS and 6.6 ps at FF.
+layout stage, the hold repair after routing. It times that stage on
+OpenROAD's extraction of the stage's DEF, the extraction that the sign-off
+runs (*Kolkwitzia-PSE clock tree and routing*, section Extraction of the
+routed wires). The table gives the report of run ``final_11``, and its last
+column the mean that the sign-off read on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -359,55 +367,63 @@ port registers within 10.2 ps of the mean at SS and 6.6 ps at FF.
      - Mean at sign-off (ps)
    * - ``clk``
      - SS
-     - 288.1
-     - 296.6
-     - 309.1
-     - 21.0
-     - 297.0
+     - 268.7
+     - 281.9
+     - 301.9
+     - 33.2
+     - 282.0
    * - ``clk``
      - TT
      -
      -
      -
      -
-     - 219.1
+     - 207.2
    * - ``clk``
      - FF
-     - 169.0
-     - 174.9
-     - 182.3
-     - 13.3
-     - 175.9
+     - 156.4
+     - 165.7
+     - 177.1
+     - 20.7
+     - 165.7
    * - ``reg_clk``
      - SS
-     - 112.8
-     - 113.8
-     - 114.8
-     - 2.0
-     - 113.7
+     - 142.0
+     - 143.8
+     - 144.9
+     - 2.9
+     - 143.9
    * - ``reg_clk``
      - TT
      -
      -
      -
      -
-     - 81.7
+     - 107.1
    * - ``reg_clk``
      - FF
-     - 63.2
-     - 64.0
-     - 65.0
-     - 1.7
-     - 64.0
+     - 84.4
+     - 86.6
+     - 87.6
+     - 3.2
+     - 86.5
 
-In run ``final_9`` the clock report puts the ``clk`` port registers within
-10.1 ps of the mean at SS and 7.3 ps at FF, and the ``reg_clk`` port
-registers within 1.0 ps at SS and 0.7 ps at FF. Each SRAM clock pin is fed
-from the tree three levels above the leaf of its nearest register, so the
-SRAMs are clocked ahead of the register mean, by 46.0 to 62.5 ps at SS and
-29.3 to 37.5 ps at FF. The sign-off read a ``clk`` skew of 20.7 ps,
-functional port registers at most 10.2 ps from the mean at SS, and a clock
-slew of at most 35.8 ps at TT, at the clock pin of a spare flip-flop.
+The clock report puts the ``clk`` port registers within 16.8 ps of the mean
+at SS and 8.3 ps at FF, and the ``reg_clk`` port registers within 1.7 ps at
+SS and 2.0 ps at FF. Each SRAM clock pin is fed from the tree three levels
+above the leaf of its nearest register, so the SRAMs are clocked ahead of
+the register mean, by 64.6 to 103.6 ps at SS and 38.9 to 62.7 ps at FF. The
+sign-off read functional port registers at most 16.7 ps from the mean at SS
+and a clock slew of at most 46.0 ps at TT, at the clock pin of a spare
+flip-flop.
+
+Since release 1.6, 14,896 of the 15,379 flip-flops on ``clk`` are clocked
+through 148 clock gates (*Kolkwitzia-PSE specification*, section Clock
+gating), and most branches of the tree below them are idle in most cycles.
+The block draws 18.08 mW in its standard cells at TT over the workload's
+steady window, of which 3.80 mW is the clock tree (run ``final_11``). The
+SRAMs add 26.79 mW, an estimate from models that charge every clock edge
+and the 2 mW that the specification adds to each SRAM.
 
 The two clocks have no phase relation. Declare them asynchronous at the
 parent. Inside the block the only signals that cross are the register image
@@ -1861,7 +1877,9 @@ the tall outline, 1,159 buffers in up to 10 levels against 774 in up to 9.
 It costs 0.66 mW more clock power at TT (8.21 mW against 7.55 mW), but the
 mean arrival at the registers is lower, 278.8 ps at SS and 165.4 ps at FF
 against 297.0 ps and 175.9 ps. Balance the chip's ``clk`` on the
-derivative's own insertion (*Design review*, row T6).
+derivative's own insertion (*Design review*, row T6). Since release 1.6 the tree builder is given its leaf and trunk buffers,
+and the tall tree of run ``tall_3`` takes 3.65 mW against 3.80 mW in the
+1.0 GHz grade's ``final_11``.
 
 The M9 straps keep the grades' offsets from the west edge, so the derivative
 has six ``VDD`` and five ``VSS`` straps, and the last ``VSS`` strap ends

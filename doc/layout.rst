@@ -241,6 +241,13 @@ After the taps, every ``DFFHQNx*`` flip-flop becomes the ``SDFHx*`` of the
 same size and threshold, under the same name. Its SE pin is on ``scan_en``
 and its SI pin on a tie-low cell of its own until the chains are stitched.
 Other sequential cells (clock gates and the SRAMs) are listed in the log.
+Since release 1.6 the netlist holds 148 clock gates, and 14,896 of the
+15,379 flip-flops on ``clk`` sit behind one (*Kolkwitzia-PSE
+specification*, section Clock gating). The slice stage places registers
+only, and none of the new gates has a name that its patterns take, so the
+slices hold the same registers as before. The gated netlist is slightly
+larger than release 1.5's (8,749 um2 of cells at synthesis against
+8,723 um2), and the starting utilization of run ``final_11`` is 53.35%.
 
 The chains are stitched after global placement, from the placed positions.
 Eight chains on ``clk`` take vertical strips of equal flop count from west

@@ -59,9 +59,9 @@ Clock trees
 
 Both clocks get a tree of LVT buffers with a skew limit of 20 ps. Each
 leaf cluster holds up to 40 clock pins within 40 um and is driven by a
-``BUFx8``, which drives the largest cluster (40 pins and 46 fF with its
+``BUFx8``, which drives the largest cluster (40 pins and 48.7 fF with its
 wire in run ``final_11``) within the slew limit. Most clusters below the
-clock gates are smaller (a median of 8 pins and 6.8 fF) and idle in most
+clock gates are smaller (a median of 14 pins and 11.4 fF) and idle in most
 cycles. The trunk takes ``BUFx12f`` under a ``BUFx16f`` root.
 Left to choose from ``BUFx4``, ``BUFx8`` and ``BUFx12f``, the tree builder
 drove 678 of the 787 leaf nets of release 1.5 with a ``BUFx12f``. In the
@@ -70,8 +70,8 @@ trunk reaches earlier there, with an extra level and clusters of about six
 registers, and built 1,159 buffers. With the leaf and trunk buffers given,
 it built 742 there on release 1.5's netlist. Since release 1.6 most
 registers sit behind 174 clock gates, and the tree of ``clk`` in run
-``final_11`` has 1,567 buffers, 1,410 of them leaf drivers, for 15,471
-sinks, 7 to 8 levels deep. The branches below the gates are idle in most
+``final_11`` has 991 buffers from the tree builder, 939 of them leaf
+drivers, for 15,471 sinks, 7 to 8 levels deep. The branches below the gates are idle in most
 cycles.
 
 Clock wires are estimated on M5, whose resistance is a third of the

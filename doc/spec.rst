@@ -936,7 +936,10 @@ of the chip at the ports. At TT an SLVT cell leaks about ten times as much
 as its LVT twin and a hundred times as much as its RVT one. Synthesis maps
 to SLVT where a path misses the period, and the repairs swap or insert SLVT
 cells where they judge it cheapest, not only on the ends that miss, so
-SLVT cells also stand on paths with slack to spare. The project's threshold
+SLVT cells also stand on paths with slack to spare. Since release 1.6 a
+stage after the routed design repair swaps each SLVT cell back to its LVT
+twin, which has the same footprint, wherever every path through it keeps
+5 ps of setup at SS (run ``grade_5``: 1,739 of 1,799 swapped). The project's threshold
 check counts SLVT cells over all standard cells, physical cells aside, and
 fails above 35%. The filler and decap cells come in all three thresholds,
 so that each gap takes its neighbours' implant. The grade's abstract
@@ -1108,7 +1111,10 @@ against about 251 um in the 1.0 GHz grade. With the same settings the tree
 builder still draws a larger tree on the tall outline (run ``tall_1``):
 1,159 buffers of ``clk`` in 8 to 10 levels against 774 in 8 to 9, about
 410 nets with only 6 to 15 loads against about 130, and 8.21 mW of clock
-power at TT against 7.55 mW, at a lower mean arrival. The scan chains take
+power at TT against 7.55 mW, at a lower mean arrival. Release 1.6 gives
+the builder its leaf and trunk buffers, and with the clock gates of that
+release the tall tree takes 3.65 mW against 3.80 mW (runs ``tall_3`` and
+``final_11``). The scan chains take
 vertical strips of about 15 um from west to east and return to the north
 edge, each 1.6 times the 1.0 GHz strip's height; chains 3 to 6 end 111 to
 197 um from their pins, where the 1.0 GHz grade's end at most 140 um away.

@@ -410,6 +410,27 @@ A gated register keeps its load condition, so a mutant that holds a gate's
 enable high leaves every register's value as it was and changes only power.
 The bench cannot catch such a mutant, and none is given a test.
 
+The sign-off of run ``final_11`` caught 28 of 30 mutants and 17 of 20
+control mutants of its draw. Besides the fold and refill-window mutants and
+the SATD read select's reset value argued under What is not checked, two
+survivors come from the gating:
+
+- Inverting the analysis unit's ``flush`` holds the partial-sum gates open
+  in every cycle but the seven after a reset, when they follow the valid
+  bits alone. Outside those cycles it changes only power. Inside them the
+  partial-sum stages keep values that the design would reload (design
+  review, row C1); these stages are not qualified until a valid word
+  passes, so no output changes, and the lockstep comparison of the
+  ``reset_main`` run is the test that sees it.
+- Holding ``job_pending`` at 1 in the logic of the scheduler's
+  ``push_first_expands_q`` makes that register load the expanding node's
+  flags whenever its gate is open and no bypass starts. The register is
+  read only while a job that is not forced pushes its children, every such
+  job loads it at its start, and the expanding node does not change until
+  the next job, so the loads that the mutant adds write the value that the
+  register already holds. This is an argument from the structure, not a
+  proof or a comparison.
+
 Reset from an unknown state
 ---------------------------
 
@@ -439,8 +460,8 @@ an unknown enable and the time of that sample.
      - RTL
      - Synthesized netlist
    * - Clock gates sampled
-     - 85
-     - 85 (85 instances in the netlist)
+     - 148
+     - 148 (148 instances in the netlist)
    * - Checks passed
      - 7 of 7
      - 7 of 7
@@ -452,8 +473,8 @@ Two runs must fail. ``make reset-xcheck-unreset`` uses a stand-in top whose
 ``reg_ack`` has no reset, and must report ``reg_ack`` alone.
 ``make reset-xcheck-gate`` uses a copy of ``kpse_satd`` in which the enable of
 ``u_sum16_gate`` is also driven by a register without reset. It must name
-``u_satd.u_sum16_gate`` and pass the six outputs, and it does so with 398
-unknown samples after the reset and none during it.
+``u_satd.u_sum16_gate`` and pass the six outputs, and it did so with 398
+unknown samples after the reset and none during it, on the RTL of 85 gates.
 
 What is not checked
 -------------------
