@@ -80,3 +80,7 @@ tall_2,2026-12-22,7f60098,sign-off (tall derivative),5,62073,10692.2,53.8,0.0,5.
 eco15_satd_truncate,2026-12-22,773957e,metal-only ECO (1.0 GHz),5,61153,,,,,,0,"satd_truncate on final_10: the release 1.2 change file and a second with bank 1's enable complemented gave no answer in the equivalence check (exit 2), sign-off's equivalence named block_acc_q[1][24] and [1][2]; third file proved in 27 s; 10 gates, 17 nets routed again, 0 violations; patched RTL fails the locked bench, 9 of 16; full sign-off 25 passed, bench, coverage, mutants, gatesim and record failed (release_1_5.rst)"
 eco15_select_split,2026-12-22,e68070f,metal-only ECO (1.0 GHz),5,61153,,,,,,0,"select_split derived again on final_10: 8 loads of rebuffer5247 behind a spare buffer, path +13.7 ps at the stage; proved equivalent in 16 s; full sign-off 29 passed, record failed without a row; with --record SIGNOFF PASS kpse-eco-select_split (release_1_5.rst)"
 release_1_5,2026-12-22,e3c000c,sign-off (release),5,61153,10629.3,63.8,0.0,5.1,0,0,"three clean checkouts of e3c000c: make signoff --release for kpse, GRADE=kpse_1200 and GRADE=kpse_tall; final DEFs identical to final_10, grade_4 and tall_2; SIGNOFF PASS each, 30 checks with the lock, record 32 of 32, faults 10 of 10; own checks passed; figures are the 1.0 GHz grade's (release_1_5.rst)"
+final_11a,2026-12-22,be7cd3e,sign-off (1.0 GHz),5,62392,10774.4,55.2,0.0,5.2,0,,"first sign-off of the gated RTL (174 clock gates): 27 passed, rtl failed (arrays written on several gated clocks stayed memories, $mem_v2) and faults failed (cut_spares_expansion patch no longer applied); fixed by one gate per array in 38aaa39 (release_1_6.rst)"
+final_11,2026-12-22,bba48ff,sign-off (1.0 GHz),5,61217,10667.9,64.5,0.0,5.1,0,0,"148 clock gates, leaf BUFx8 and trunk BUFx12f; SIGNOFF PASS 29 checks, own checks passed; power 44.87 mW, standard cells 18.08 mW (30.09 in final_10), clock 3.80 mW (release_1_6.rst)"
+grade_5,2026-12-22,bba48ff,sign-off (1.2 GHz),5,62676,10810.8,5.2,0.0,5.1,0,0,"gated RTL, threshold recovery 1,739 of 1,799 SLVT cells to LVT; SIGNOFF PASS 29 checks, own checks passed; power 53.41 mW, standard cells 21.41 mW (35.33 in grade_4), clock 4.58 mW; cells' leakage at SS 0.649 to 0.562 mW (release_1_6.rst)"
+tall_3,2026-12-22,bba48ff,sign-off (tall derivative),5,62287,10760.9,62.2,0.0,5.0,0,0,"gated RTL, 1,477 clock buffers; SIGNOFF PASS 29 checks, own checks passed; power 44.83 mW, standard cells 18.04 mW (30.97 in tall_2), clock 3.65 mW against 3.80 mW in final_11 (release_1_6.rst)"

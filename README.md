@@ -13,55 +13,60 @@ the 1.0 GHz grade for a tall slot (`kpse_tall`).
 
 <img src="doc/layout.png" alt="Placed layout of the 1.0 GHz grade" width="480">
 
-*Placement of run `final_9`, which run `final_10` keeps cell for cell up to routing.*
+*Placement of run `final_11` (release 1.6): the statistics banks on the north edge, the queue register file in the centre, the record banks in the east, the SATD slices along the south edge, the keep-out at the north-east corner and the 1,315 spare cells in cyan.*
 
 ## Targets and results
 
-| Target | Specification | `kpse`, 1.0 GHz: run `final_10`, built from 7f60098, recorded at a4c67ba | `kpse_1200`, 1.2 GHz: run `grade_4`, built from 7f60098, recorded at a4c67ba | `kpse_tall`, tall derivative: run `tall_2`, built from 7f60098, recorded at a4c67ba |
+| Target | Specification | `kpse`, 1.0 GHz: run `final_11`, built and recorded at bba48ff | `kpse_1200`, 1.2 GHz: run `grade_5`, built and recorded at bba48ff | `kpse_tall`, tall derivative: run `tall_3`, built and recorded at bba48ff |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, faults 10 of 10 | SIGNOFF PASS, 29 checks, faults 10 of 10 | SIGNOFF PASS with its locked limits, 29 checks, faults 10 of 10 |
 | Clock | 1.0 GHz, or 1.2 GHz in the second grade, at SS, 0.63 V, 100 C | 1.0 GHz | 1.2 GHz | 1.0 GHz |
-| Setup slack at SS | met | +63.8 ps | +8.7 ps (`src_tdata` inputs) | +53.8 ps (`tree_tready` into the drain, OR3 of fanout 27) |
-| Hold slack at SS, FF | met | +23.7 ps, +5.1 ps | +19.3 ps, +5.1 ps | +12.0 ps, +5.3 ps |
-| Flow's final reading against sign-off, 100 worst ends | within 10 ps | setup -0.2 to 0.0 ps, hold at FF -0.3 to +0.1 ps | setup -0.1 to +0.1 ps, hold at FF -0.1 to +0.1 ps | setup -0.1 to +0.3 ps, hold at FF -0.2 to +0.1 ps |
-| Placed timing | within 5% of the period | WNS +64.9 ps after detailed placement | +25.8 ps | +51.6 ps |
+| Setup slack at SS | met | +64.5 ps (accumulator sums) | +5.2 ps (accumulator sums) | +62.2 ps (prune funding into the queue slots) |
+| Hold slack at SS, FF | met | +20.8 ps, +5.1 ps | +21.3 ps, +5.1 ps | +13.0 ps, +5.0 ps |
+| Flow's final reading against sign-off, 100 worst ends | within 10 ps | setup -0.8 to +0.1 ps, hold at FF -0.1 to +0.1 ps | setup -0.1 to +0.4 ps, hold at FF -1.1 to +0.1 ps | setup -0.3 to +0.2 ps, hold at FF -1.0 to 0.0 ps |
+| Placed timing | within 5% of the period | WNS +54.7 ps after detailed placement | +30.8 ps | +91.2 ps |
 | CTU throughput (`bench_ctu_cycles`) | at most 8,000 cycles | 6,960 | 6,968 (the testbench keeps some waits in ns), 5.8 us a CTU | 6,960 |
-| Port registers from the mean clock arrival | within 30 ps | 10.2 ps SS, 6.6 ps FF | 17.5 ps SS, 7.3 ps FF | 8.6 ps SS, 9.3 ps FF |
-| `scan_en` in the shift mode | 30% of the 10 ns period | setup +5.78 ns | +5.60 ns | +5.20 ns |
-| Cells | about 50,000 | 54,052 synthesized, 61,153 placed | 54,318 synthesized, 61,848 placed | 54,052 synthesized (the same netlist), 62,073 placed |
-| Starting utilization | 53% | 53.23% | 53.36% | 53.44% |
-| Standard-cell area | none given | 10,629 um2 | 10,680 um2 | 10,692 um2 |
+| Port registers from the mean clock arrival | within 30 ps | 16.7 ps SS, 8.3 ps FF | 16.2 ps SS, 12.1 ps FF | 18.7 ps SS, 12.9 ps FF |
+| `scan_en` in the shift mode | 30% of the 10 ns period | setup +5.57 ns | +5.80 ns | +5.52 ns |
+| Cells | about 50,000 | 54,117 synthesized, 61,217 placed | 54,674 synthesized, 62,676 placed | 54,117 synthesized (the same netlist), 62,287 placed |
+| Starting utilization | 53% | 53.35% | 53.57% | 53.55% |
+| Standard-cell area | none given | 10,668 um2 | 10,811 um2 | 10,761 um2 |
 | Outline | about 1.6:1 (the derivative 1:1.6), die at most 26,100 um2 | die 200.448 x 127.440 um, 25,545 um2 | same as 1.0 GHz | die 126.576 x 200.880 um, 25,427 um2, core height over width 1.601 |
 | Keep-out | north-east square, a fifth of the short side | 24.30 um | 24.30 um | 24.30 um |
-| Spare cells | reach 20 um logic, 40 um flip-flops and clock gates | 1,301 in 68 clusters, reach 17.8, 17.6 and 32.3 um | same as 1.0 GHz | 1,252 in 63 clusters, reach 18.5, 17.5 and 32.3 um |
-| SLVT share | at most 35% of cells | 0% | 3.6% | 0% |
-| Static IR drop | 3% per rail | 1.38% VSS (9.7 mV), 1.29% VDD | 1.67% VSS (11.7 mV), 1.55% VDD | 1.51% VSS (10.6 mV), 1.51% VDD |
-| Power at TT, steady window | none given | 56.88 mW, clock 7.55 mW | 67.33 mW, clock 8.57 mW | 57.76 mW, clock 8.21 mW |
-| Global routing | none given | no overflow, tightest gcell 104% | no overflow | no overflow, tightest gcell 107% |
-| Scan, slices | 9 chains; slices within 1 row, 2 sites | shifted through; largest shift 0 | same | same |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.8%, 99.7%; 93.3%, 90.0% | same | same RTL and testbench; passed in each sign-off |
+| Spare cells | reach 20 um logic, 40 um flip-flops and clock gates | 1,315 in 68 clusters, reach 17.8, 17.6 and 32.3 um | 1,301 in 68 clusters, reach 17.8, 17.6 and 32.3 um | 1,252 in 63 clusters, reach 18.5, 17.5 and 32.3 um |
+| SLVT share | at most 35% of cells | 0% | 0.1% (60 cells) | 0% |
+| Static IR drop | 3% per rail | 1.37% VSS (9.6 mV), 1.24% VDD | 1.85% VSS (13.0 mV), 1.48% VDD | 1.46% VDD (10.2 mV), 1.37% VSS |
+| Power at TT, steady window | none given | 44.87 mW, standard cells 18.08 mW (release 1.5: 30.09), clock 3.80 mW | 53.41 mW, standard cells 21.41 mW (35.33), clock 4.58 mW | 44.83 mW, standard cells 18.04 mW (30.97), clock 3.65 mW |
+| Global routing | none given | no overflow | no overflow | no overflow |
+| Scan, slices | 9 chains; slices within 1 row, 2 sites | 9 of 9 shifted through 148 clock gates; slices passed | same | same |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.8%, 98.0%; 93.3%, 85.0% | 99.8%, 97.9%; 93.3%, 85.0% | 99.8%, 98.0%; 93.3%, 85.0% |
 | DRC, LVS | kit deck clean | 0 markers, LVS passed | same | same |
 
+The standard-cell power is `power_mw` less `macro_power_mw` of sign-off's
+report. The SRAMs add 26.79 mW (32.00 mW at 1.2 GHz), from models that charge
+every clock edge and the 2 mW (2.4 mW) that the specification adds to each.
 The SRAM figures rest on typical-only views with a 10% derate and are
 estimates. ASAP7 has no antenna rules and no LVS deck of its own, so the
 sign-off traced the GDS's metal to the cells' pins.
 
 ## Status
 
-Release 1.5 is released from commit e3c000c. The figures above are those
-that the sign-offs of runs `final_10`, `grade_4` and `tall_2` recorded at
-commit a4c67ba. From three clean checkouts of e3c000c with empty build
-folders, each build gave **SIGNOFF PASS** with the release bars (30 checks
-with the lock, record 32 of 32 within 2%, faults 10 of 10), the flow's final
-reading and the project's own checks, and each final DEF was identical byte
-for byte to that of its run (run `release_1_5`). No item of the block is
-pending, and there is no `signoff/pending` file.
+Release 1.6 recovers power and keeps every target of release 1.5. Clock
+gates now hold 14,896 of the 15,379 flip-flops on `clk`, the clock tree's
+leaves are driven by buffers sized to their clusters, and the 1.2 GHz grade
+swaps its SLVT cells back to LVT where setup allows. Standard-cell power at
+TT fell by about 40% in each build (run record *Release 1.6: power
+recovery*). The figures above are those that the sign-offs of runs
+`final_11`, `grade_5` and `tall_3` recorded; each layout was built at
+bba48ff, and each build gave **SIGNOFF PASS** (29 checks) with the flow's
+final reading and the project's own checks.
+The release runs from clean checkouts are given in *Kolkwitzia-PSE
+releases*, section Release 1.6.
 
-Still open are the metal-only ECO cases. `select_split` gave SIGNOFF PASS on
-`final_10`, but `satd_truncate` changes the SATD rounding that the locked
-testbench checks, so its sign-off stays a listed miss. `drain_number` holds
-for release 1.2's layout only and was not run again. No ECO was run on the
-1.2 GHz grade or on the tall derivative.
+Still open are the metal-only ECO cases. Their change files hold for release
+1.5's layout `final_10` and were not tried on release 1.6's layouts.
+`satd_truncate` changes the SATD rounding that the locked testbench checks,
+so its sign-off stays a listed miss.
 
 ## Using the repository
 
@@ -107,30 +112,25 @@ also needs Verilator, KLayout, OpenROAD and Python 3.11 with pytest.
 
 ## Known weaknesses
 
-- The 1.2 GHz grade keeps +8.7 ps of setup at SS, at the `src_tdata` inputs,
-  whose paths carry a hold delay cell behind the LVT port buffer.
-- Hold at FF is padded to 5 ps, and sign-off keeps 5.07 to 5.28 ps. A repair
+- The 1.2 GHz grade keeps +5.2 ps of setup at SS after its SLVT cells were
+  swapped back to LVT down to a 5 ps margin (60 SLVT cells stay).
+- Hold at FF is padded to 5 ps, and sign-off keeps 5.05 to 5.11 ps. A repair
   estimates the wires of the cells that it adds until the extraction after
   its routing, and it does not repair a second time.
-- The timing models read hold below 0 at FF only from input ports (down to
-  -2.94 ps at 1.0 GHz, -3.26 ps at 1.2 GHz, and -4.02 ps at SS on
-  `scan_in[4]` in the derivative). A parent register clocked at the block's
-  port reference meets this with its clock-to-output.
-- The derivative keeps less setup than the 1.0 GHz grade (+53.8 ps against
-  +63.8 ps), because `tree_tready` fans out to 27 registers of the drain
-  unit. Its residual bus funnels from 26.6 um of east edge into the SATD
-  band (tightest gcell 107%), and its clock tree has 1,159 buffers against
-  774. Only one placement of it was made.
+- The clock spread at the registers grew to 33 ps at SS (38 ps in the
+  derivative), because most leaves now lie below clock gates; the port
+  registers stay within 19 ps of the mean against the 30 ps limit.
+- The SRAMs' clocks are not gated, and their power (26.79 mW) rests on
+  models that charge every clock edge. The SRAMs have typical-only views,
+  so their timing, power and drop are estimates. No chip-level grid, parent
+  routing, pattern generation or dynamic drop analysis was run.
+- The integration notes' port and timing tables name release 1.5's runs;
+  they were not taken again on release 1.6's layouts.
 - Metal-only ECO change files name nets of one layout and must be derived
-  again for another. The equivalence check shows a wrong change as no
-  answer after up to 15 minutes, and a spare flip-flop taken by an ECO is on
-  no scan chain.
-- The SRAMs have typical-only views, so their timing, power and drop are
-  estimates. No chip-level grid, parent routing, pattern generation or
-  dynamic drop analysis was run.
+  again for another. A spare flip-flop taken by an ECO is on no scan chain.
 - The scheduler's worst case is 7,126 cycles a CTU, above the residual
-  link's 7,000 but under the 8,000 target. Four mutants of the sign-off's
-  draw survive, each argued equivalent at the ports in *Verification*.
+  link's 7,000 but under the 8,000 target. Five mutants of the sign-off's
+  draw survive, each argued in *Verification*; the lockstep comparison
+  covers four bench runs.
 
-*Kolkwitzia-PSE releases*, section Release 1.5, lists every weakness of the
-release in full.
+*Kolkwitzia-PSE releases* lists each release's changes and weaknesses.
