@@ -1,6 +1,99 @@
 Kolkwitzia-PSE releases
 =======================
 
+Release 1.6
+-----------
+
+Release 1.6 recovers power in all three builds and changes nothing that the
+block does. The breakdown of release 1.5's sign-off power (``make
+power-breakdown``) found 7,218 of the 1.0 GHz grade's 15,667 flip-flops
+clocked while their data held, 8.65 mW in all, and a clock tree whose leaves
+were driven by the largest buffer in the list. Standard-cell power at TT in
+the steady window fell by about 40% in each build (run record *Release 1.6:
+power recovery*).
+
+What changed
+~~~~~~~~~~~~
+
+- Clock gating. 63 clock gates more, 148 in all, put 14,896 of the 15,379
+  flip-flops on ``clk`` behind gates (specification, section Clock gating).
+  Each gated register keeps its load condition and reset, and ``make
+  lockstep`` compares every register with release 1.5's RTL in every
+  cycle. The plan was reviewed before the RTL changed (design review, rows
+  C1 to C5). The reset simulation now requires every gate's enable to be
+  known from reset on.
+- The clock tree's leaf clusters are driven by ``BUFx8`` and the trunk by
+  ``BUFx12f``, in place of the tree builder's choice, which drove most
+  leaves with ``BUFx12f`` and padded the tall derivative's gated branches.
+- Stage ``15_vt`` swaps the 1.2 GHz grade's SLVT cells back to LVT wherever
+  every path through the cell keeps 5 ps of setup.
+- ``make power-breakdown`` gives power by unit and class and the
+  flip-flops by band from a sign-off's output folder.
+- The README gives the targets against the results of the three builds,
+  and the history of releases moved here.
+
+What was measured
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Run
+     - Standard cells at TT (mW), 1.5 and 1.6
+     - Clock tree (mW)
+     - Setup at SS, hold at FF (ps)
+   * - ``kpse``
+     - ``final_11``
+     - 30.09, 18.08
+     - 3.80
+     - +64.5, +5.1
+   * - ``kpse_1200``
+     - ``grade_5``
+     - 35.33, 21.41
+     - 4.58
+     - +5.2, +5.1
+   * - ``kpse_tall``
+     - ``tall_3``
+     - 30.97, 18.04
+     - 3.65
+     - +62.2, +5.0
+
+Each layout was built at commit bba48ff and signed off there with
+``--record`` (SIGNOFF PASS, 29 checks, and the project's own checks). The
+bench keeps 6,960 cycles a CTU (6,968 at 1.2 GHz). In the 1.2 GHz grade 60
+of 1,799 SLVT cells stay, and the cells' leakage at SS and 100 C fell from
+0.649 mW (release 1.5) to 0.562 mW. The flow's final reading lies within
+1.1 ps of sign-off in every build, and the views' SPEF files equal sign-off's
+extraction. Release 1.6 is released from commit 88a245b. In clean checkouts with empty
+build folders, ``make signoff SIGNOFF_FLAGS="--release -j 7"`` and the same
+with ``GRADE=kpse_1200`` and ``GRADE=kpse_tall``, two at a time, each gave
+SIGNOFF PASS with the release bars (30 checks with the lock, record 32 of
+32 within 2%, faults 10 of 10) and the project's own checks, and each final
+DEF was identical byte for byte to that of ``final_11`` (SHA-256
+c92086c7...), ``grade_5`` (8e751808...) and ``tall_3`` (cbf07fef...). The
+1.0 GHz grade's release run was made at 7e39206, whose files differ from
+88a245b only in the tall derivative's rows of ``runs/signoff.csv``.
+
+Continuous integration passed on a fresh clone of commit b0f51d3 with an
+empty home folder in 23 minutes, while two release sign-offs shared the
+machine (55 layout-check tests passed and 1 skipped in each placed
+configuration). ``make correlate``, the views, their SPEF comparison and
+the views check passed on the recorded layouts of all three builds.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+The metal-only ECO change files hold for release 1.5's layout ``final_10``
+and were not tried on release 1.6's layouts. The SRAMs' clocks were not
+gated, and their power is an estimate from models that charge every clock
+edge.
+
+The integration notes' port and timing tables were not taken again on
+release 1.6's layouts. The lockstep comparison ran on four bench runs
+with the final RTL. The tall derivative's clock spread at SS grew from 22 to 38 ps, while
+its port registers stay within 19 ps of the mean (the limit is 30 ps).
+
 Release 1.5
 -----------
 
@@ -716,6 +809,11 @@ checks, and the final DEF comes out as in the release's runs.
      - Commit
      - Runs
      - Commands
+   * - 1.6
+     - 88a245b (the 1.0 GHz grade's release run at 7e39206)
+     - ``final_11``, ``grade_5`` and ``tall_3``, built at bba48ff
+     - ``make signoff``, ``make signoff GRADE=kpse_1200``, ``make signoff
+       GRADE=kpse_tall``
    * - 1.5
      - e3c000c
      - ``final_10``, ``grade_4`` and ``tall_2``, built from 7f60098 and
@@ -748,7 +846,8 @@ checks, and the final DEF comes out as in the release's runs.
 Note that the Makefile of release 1.0 defaults to 4 threads, so its command
 names the 8 threads at which its figures were recorded.
 
-Each release's sign-off is described in its run record: ``final_10``,
+Each release's sign-off is described in its run record: ``final_11``,
+``grade_5`` and ``tall_3`` in *Release 1.6: power recovery*, ``final_10``,
 ``grade_4`` and ``tall_2`` in *Release 1.5: one extraction after routing*,
 ``tall_1`` in *Release 1.4: the tall derivative*, ``final_9`` and
 ``grade_3`` in *Release 1.3: the 1.2 GHz grade and the flow's timing against

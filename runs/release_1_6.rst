@@ -121,7 +121,12 @@ below the gates with an extra level and clusters of about six registers:
 leaf driver (``BUFx8``) and trunk buffer (``BUFx12f``) given, the builder
 built 742 buffers for the tall outline on release 1.5's netlist (SS clock
 power at the tree stage 6.1 mW against 8.1 mW). A leaf cluster loads its
-driver with at most 48.7 fF in run ``final_11`` (median 11.4 fF).
+driver with at most 48.7 fF in run ``final_11`` (median 11.4 fF). Sizing each
+buffer after the tree was built, to the smallest that kept its slew at SS
+within 40 ps, was tried on release 1.5's netlist at the tree stage: it
+changed 513 of 785 buffers but took the builder's skew from 11 to 71 ps, and
+49 ps after the tree repair, so it was not kept. Holding each buffer's delay
+within 2 to 4 ps changed only 22 to 27 buffers.
 
 .. list-table:: The ``clk`` tree on the final layout (buffers from the DEF,
    depth from the tree stage, insertion and spread from the project's clock
@@ -382,10 +387,23 @@ sign-off's report of ``final_11``::
    PASS  faults       10 of 10 items passed, 342 s
    SIGNOFF PASS kpse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
+Release runs
+------------
+
+The records were committed at 7e39206 (``final_11``, ``grade_5``) and
+88a245b (``tall_3``). Clean clones with empty build folders then ran ``make
+signoff SIGNOFF_FLAGS="--release -j 7"``: the 1.0 GHz grade at 7e39206, the
+1.2 GHz grade and the derivative at 88a245b, two at a time. Each gave
+SIGNOFF PASS with 30 checks (record 32 of 32, faults 10 of 10) and the
+project's own checks, and each final DEF was identical byte for byte to its
+run's (SHA-256 c92086c7..., 8e751808... and cbf07fef...)::
+
+   SIGNOFF PASS kpse: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS kpse_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS kpse_tall: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 Not run or open
 ---------------
 
-The sign-offs ran with ``--record`` on layouts built at bba48ff, and the
-release runs are given in the README and the release notes. The metal-only
-ECO change files hold for release 1.5's layout ``final_10`` and were not
+The metal-only ECO change files hold for release 1.5's layout ``final_10`` and were not
 tried on these layouts. The clock gates of the SRAMs were not tried.

@@ -84,3 +84,4 @@ final_11a,2026-12-22,be7cd3e,sign-off (1.0 GHz),5,62392,10774.4,55.2,0.0,5.2,0,,
 final_11,2026-12-22,bba48ff,sign-off (1.0 GHz),5,61217,10667.9,64.5,0.0,5.1,0,0,"148 clock gates, leaf BUFx8 and trunk BUFx12f; SIGNOFF PASS 29 checks, own checks passed; power 44.87 mW, standard cells 18.08 mW (30.09 in final_10), clock 3.80 mW (release_1_6.rst)"
 grade_5,2026-12-22,bba48ff,sign-off (1.2 GHz),5,62676,10810.8,5.2,0.0,5.1,0,0,"gated RTL, threshold recovery 1,739 of 1,799 SLVT cells to LVT; SIGNOFF PASS 29 checks, own checks passed; power 53.41 mW, standard cells 21.41 mW (35.33 in grade_4), clock 4.58 mW; cells' leakage at SS 0.649 to 0.562 mW (release_1_6.rst)"
 tall_3,2026-12-22,bba48ff,sign-off (tall derivative),5,62287,10760.9,62.2,0.0,5.0,0,0,"gated RTL, 1,477 clock buffers; SIGNOFF PASS 29 checks, own checks passed; power 44.83 mW, standard cells 18.04 mW (30.97 in tall_2), clock 3.65 mW against 3.80 mW in final_11 (release_1_6.rst)"
+release_1_6,2026-12-23,88a245b,sign-off (release),5,61217,10667.9,64.5,0.0,5.1,0,0,"clean clones: make signoff --release for kpse (at 7e39206), GRADE=kpse_1200 and GRADE=kpse_tall (at 88a245b); final DEFs identical to final_11, grade_5 and tall_3; SIGNOFF PASS each, 30 checks, record 32 of 32, faults 10 of 10; own checks passed; figures are the 1.0 GHz grade's (release_1_6.rst)"

@@ -17,7 +17,7 @@ the 1.0 GHz grade for a tall slot (`kpse_tall`).
 
 ## Targets and results
 
-| Target | Specification | `kpse`, 1.0 GHz: run `final_11`, built and recorded at bba48ff | `kpse_1200`, 1.2 GHz: run `grade_5`, built and recorded at bba48ff | `kpse_tall`, tall derivative: run `tall_3`, built and recorded at bba48ff |
+| Target | Specification | `kpse`, 1.0 GHz: run `final_11`, built at bba48ff, recorded at 7e39206 | `kpse_1200`, 1.2 GHz: run `grade_5`, built at bba48ff, recorded at 7e39206 | `kpse_tall`, tall derivative: run `tall_3`, built at bba48ff, recorded at 88a245b |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, faults 10 of 10 | SIGNOFF PASS, 29 checks, faults 10 of 10 | SIGNOFF PASS with its locked limits, 29 checks, faults 10 of 10 |
 | Clock | 1.0 GHz, or 1.2 GHz in the second grade, at SS, 0.63 V, 100 C | 1.0 GHz | 1.2 GHz | 1.0 GHz |
@@ -53,15 +53,21 @@ sign-off traced the GDS's metal to the cells' pins.
 
 Release 1.6 recovers power and keeps every target of release 1.5. Clock
 gates now hold 14,896 of the 15,379 flip-flops on `clk`, the clock tree's
-leaves are driven by buffers sized to their clusters, and the 1.2 GHz grade
+leaves are driven by `BUFx8` in place of the largest buffer, and the 1.2 GHz grade
 swaps its SLVT cells back to LVT where setup allows. Standard-cell power at
 TT fell by about 40% in each build (run record *Release 1.6: power
 recovery*). The figures above are those that the sign-offs of runs
-`final_11`, `grade_5` and `tall_3` recorded; each layout was built at
+`final_11`, `grade_5` and `tall_3` recorded at 7e39206 and 88a245b; each layout was built at
 bba48ff, and each build gave **SIGNOFF PASS** (29 checks) with the flow's
 final reading and the project's own checks.
-The release runs from clean checkouts are given in *Kolkwitzia-PSE
-releases*, section Release 1.6.
+**Release 1.6 is released** from commit 88a245b: from clean checkouts with
+empty build folders, `make signoff SIGNOFF_FLAGS="--release -j 7"` for each
+build (the 1.0 GHz grade at 7e39206, which differs only in the derivative's
+record rows) gave SIGNOFF PASS with the release bars (30 checks, record 32
+of 32, faults 10 of 10) and the own checks, and each final DEF was
+identical byte for byte to its run's (*Kolkwitzia-PSE releases*, section
+Release 1.6). No item of the block is pending, and there is no
+`signoff/pending` file.
 
 Still open are the metal-only ECO cases. Their change files hold for release
 1.5's layout `final_10` and were not tried on release 1.6's layouts.
@@ -78,6 +84,7 @@ so its sign-off stays a listed miss.
 | `make signoff GRADE=kpse_1200` | The same for the 1.2 GHz grade, in `build/kpse_1200` |
 | `make signoff GRADE=kpse_tall` | The same for the tall derivative, in `build/kpse_tall` |
 | `make lockstep`, `make lockstep-fault` | The current RTL against the RTL of release 1.5, every register at every clock of the workload run, and the same with a planted fault that it must report |
+| `make power-breakdown` | Power by unit and class, and the flip-flops by band, from the grade's sign-off folder (`POWER_SIGNOFF` names another) |
 | `make views`, `make views-check` | Hand-off views, and their reading at a parent level |
 | `make eco ECO_CASE=NAME ECO_BASE=ODB` | A metal-only ECO on a copy of a routed database |
 
@@ -87,8 +94,9 @@ sign-offs at once. A third at 8 threads, beside a views run and an
 equivalence check, was killed for memory (run `grade_4`).
 Continuous integration builds no routed layout, so it skips the one
 abstract comparison test that reads the routed views (55 passed, 1 skipped,
-in each placed configuration). It passed on a fresh clone of 54a678a with an
-empty home folder in 8.5 minutes. *Kolkwitzia-PSE releases* says how to
+in each placed configuration). It passed on a fresh clone of b0f51d3 with an
+empty home folder in 23 minutes while two release sign-offs shared the
+machine (8.5 minutes on a quiet machine at 54a678a). *Kolkwitzia-PSE releases* says how to
 rebuild releases 1.0 to 1.5 from their own commits.
 
 ## Documents
@@ -120,6 +128,11 @@ also needs Verilator, KLayout, OpenROAD and Python 3.11 with pytest.
 - The clock spread at the registers grew to 33 ps at SS (38 ps in the
   derivative), because most leaves now lie below clock gates; the port
   registers stay within 19 ps of the mean against the 30 ps limit.
+- Every leaf cluster takes the same driver, a `BUFx8` sized to the largest
+  cluster (48.7 fF); the smaller clusters below the clock gates (median
+  11.4 fF) are not sized one by one, because resizing single leaves after
+  the tree was built spread the registers' arrival (tried on release 1.5's
+  netlist).
 - The SRAMs' clocks are not gated, and their power (26.79 mW) rests on
   models that charge every clock edge. The SRAMs have typical-only views,
   so their timing, power and drop are estimates. No chip-level grid, parent
