@@ -94,6 +94,7 @@ module kpse_analysis
   logic [1:0]  bank_release;
   logic        start_ok_q;
   logic        start_ok_next;
+  logic        start_kept;
   logic        ready_next;
 
   // row delay line
@@ -285,6 +286,11 @@ module kpse_analysis
 
   assign start_ok_next = image_valid & ~image.hold & bank_free_next[number_next[0]];
 
+  // Keep the start allowed for a first beat taken while it was allowed. A
+  // HOLD or a lost image landing in the cycle that takes the beat must not
+  // hold it, because src_tready has already let it in.
+  assign start_kept = start_ok_q & ~claim & src_tvalid & src_tready & next_first;
+
   // Drop src_tready where the next beat to arrive opens a CTU that may not
   // start. A beat after a misplaced src_tlast is already taken when the
   // src_tlast is seen, and waits in the port registers.
@@ -302,7 +308,7 @@ module kpse_analysis
       beat_q <= beat_next;
       number_q <= number_next;
       bank_free_q <= bank_free_next;
-      start_ok_q <= start_ok_next;
+      start_ok_q <= start_ok_next | start_kept;
       src_tready <= ready_next;
       if (advance && ctu_end && ctu_error) begin
         error_seen <= 1'b1;
