@@ -86,6 +86,8 @@ module kpse_regs
   logic        req_seen;
   logic        ack_toggle_q;
   logic        round;
+  logic [4:0]  settle_q;
+  logic        settled;
   logic [1:0]  status_held_q;
   logic [15:0] ctu_count_held_q;
 
@@ -255,12 +257,29 @@ module kpse_regs
     end
   end
 
-  // Copy the image
+  // Take no image for 24 clk cycles after rst, at least three reg_clk
+  // periods. A register reset asserted together with rst reaches
+  // handshake_rst within that time, and rounds sent before it would carry
+  // the old image.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settle_q <= '0;
+    end else if (!settled) begin
+      settle_q <= settle_q + 5'd1;
+    end
+  end
+
+  assign settled = settle_q == 5'd24;
+
+  // Copy the image. A register reset clears image_valid, so no CTU starts
+  // until the reset values arrive.
   always_ff @(posedge clk) begin
     if (rst) begin
       image <= RESET_IMAGE;
       image_valid <= 1'b0;
-    end else if (round) begin
+    end else if (handshake_rst) begin
+      image_valid <= 1'b0;
+    end else if (round && settled) begin
       image <= send_image_q;
       image_valid <= 1'b1;
     end
@@ -270,7 +289,7 @@ module kpse_regs
   // qualifies it. SYNCED is the image_valid that this round leaves.
   always_ff @(posedge clk) begin
     if (round) begin
-      status_held_q <= {error_seen & ~rst, ~rst};
+      status_held_q <= {error_seen & ~rst, ~rst & settled};
       ctu_count_held_q <= ctu_count;
     end
   end
