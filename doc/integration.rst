@@ -774,9 +774,9 @@ a slot for about 70 cycles. The 20 slots then carry 80 beats in that time and
 keep the link full. A longer latency leaves gaps in such runs. These counts
 are in cycles and hold in every build.
 
-Take the tree beats as they come too. A CTU is not started while the tree of
-the last CTU of the same parity still drains, and a stalled tree stream soon
-stalls the source.
+Take the tree beats as they come too. A CTU's search does not start while the
+tree of the previous CTU of that parity is still draining, and a stalled tree
+stream soon stalls the source.
 
 .. list-table::
    :header-rows: 1

@@ -164,12 +164,14 @@ new CTU in either case, so a misplaced ``src_tlast`` costs one CTU. Note that
 the beat after a misplaced ``src_tlast`` is accepted before the block has
 seen the error, so it may be taken while ``CONTROL.HOLD`` is 1 or the next
 bank is still busy; it is held in the port registers until the CTU can
-start.
+start, and the CTU takes its snapshot when it starts.
 
 ``src_tready`` is low while ``rst_n`` is asserted, while the main domain has
 not yet received the register image after a reset, while ``CONTROL.HOLD`` is 1
 at a CTU boundary, and while both statistics banks hold CTUs that are not yet
-searched.
+searched, so the beats of a CTU are taken once the search of the CTU two
+before it has ended. ``src_tready`` can also drop for one cycle between beats
+2,046 and 2,047 while the next CTU cannot start.
 
 Prediction requests
 -------------------
@@ -281,8 +283,9 @@ must stay unchanged while ``reg_req`` is high. The block raises ``reg_ack``
 once the write is done or ``reg_rdata`` is valid, two to three ``reg_clk``
 cycles after it samples ``reg_req`` high. The host then drops ``reg_req``,
 and the block drops ``reg_ack`` the cycle after it samples ``reg_req`` low.
-``reg_rdata`` is valid while ``reg_ack`` is high and 0 otherwise. A new
-access may start once ``reg_ack`` is low.
+``reg_rdata`` is valid while ``reg_ack`` is high and 0 otherwise. During a
+write's acknowledge, ``reg_rdata`` holds the addressed register as read after
+the write. A new access may start once ``reg_ack`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -377,9 +380,9 @@ Where requests meet
    * - CONTROL.HOLD set while a CTU is arriving
      - The CTU in progress is taken whole; HOLD acts at the next CTU boundary.
    * - A cost returning for a split that is being abandoned
-     - The order is free: the abandonment may remove candidates that were
-       already popped, which are then priced and recorded but cannot change
-       the tree (specification, section Abandonment).
+     - The order is free: candidates of the split that are popped before
+       the abandonment takes effect are priced and recorded but cannot
+       change the tree (specification, section Abandonment).
    * - Queue read and write of one entry in one cycle
      - The read returns the entry before the write (the queue memory model),
        and the scheduler never relies on a read of an entry written in the
@@ -403,8 +406,10 @@ and ``tree_tvalid`` are low under ``rst_n``, and ``reg_ack`` is low under
    * - ``rst_n`` alone
      - Drops every CTU in flight in the main domain, with its statistics,
        queue, requests, costs and records, and restarts the CTU count at 0.
-       The register file keeps its values. When the reset ends, the main domain
-       waits for a complete register image and takes no CTU before it has one.
+       The register file keeps its values. While it is asserted, STATUS and
+       CTU_COUNT read 0, one transfer round after the assertion. When the
+       reset ends, the main domain waits for a complete register image and
+       takes no CTU before it has one.
        The prediction engine must be reset with ``rst_n``, because residuals
        for requests issued before the reset would otherwise be taken as
        residuals for new ones.

@@ -201,8 +201,10 @@ removed go to the carry. A forced parent, having no cost, never abandons.
 
 The block learns of the completion some cycles after the cost that shows it,
 so candidates of the split may be popped and priced before the abandonment
-takes effect. They are recorded as usual. An abandoned split cannot be the
-parent's best, because its sum already reaches the parent's own cost.
+takes effect. At most 47 requests for candidates of the split are raised
+after the last residual beat of that cost. They are recorded as usual. An
+abandoned split cannot be the parent's best, because its sum already reaches
+the parent's own cost.
 
 Pricing
 -------
@@ -217,9 +219,9 @@ last residual beat.
 Best tree
 ---------
 
-A candidate's subtree is complete when every candidate popped under it has
-been priced, or when the search of the CTU ends. Its best cost is the least
-of:
+A candidate's subtree is complete when it has been expanded, nothing under it
+is still queued, and every candidate popped in it that is not forced has been
+priced, or when the search of the CTU ends. Its best cost is the least of:
 
 - its own cost, if it was priced (split 0);
 - for each split whose children were all popped, and which was not
@@ -306,9 +308,9 @@ Units
      - Clock gate, two-flop synchronizer, reset synchronizer
 
 Every CTU has a number, counted from 0 after ``rst_n``; its bit 0, the
-parity, selects its statistics bank, its record bank and its snapshot. A CTU
-of one parity is not started while the tree of the previous CTU of that
-parity is still draining.
+parity, selects its statistics bank, its record bank and its snapshot. A
+CTU's search does not start while the tree of the previous CTU of that parity
+is still draining.
 
 Unit interfaces
 ~~~~~~~~~~~~~~~

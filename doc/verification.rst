@@ -74,7 +74,8 @@ The prediction engine answers in request order after a latency (64 cycles
 unless the run says otherwise), with random 11-bit residuals whose amplitude
 is drawn per CU, or zeros, and the CU's rate on the last beat (random bits in
 bits 191:176 of the other beats). A run may make it take a request only while
-it has few outstanding, which makes abandonments take effect at once.
+it has few outstanding, so that few candidates of an abandoned split are
+popped before the abandonment takes effect.
 
 Runs
 ----
@@ -483,6 +484,12 @@ What is not checked
   returned costs allow, so a block that never abandons passes every run but
   ``abandon``, which requires removals; a late abandonment is not told from
   an early one.
+- The bound of 47 requests after the cost that shows an abandonment
+  (specification, Abandonment). It was derived from the RTL, not measured,
+  and rests on the scheduler's queue of eight abandonment messages never
+  overflowing. An assertion checks that queue in every run, but no proof
+  covers it, and near the picture's edges forced nodes can hold cuts for
+  about 13 cycles.
 - The exact time at which a register write comes into force (within 100 ns
   of ``reg_ack``), the transfer round itself, and STATUS and CTU_COUNT beyond
   their bounds (a round of lag); the bench keeps CTU starts away from writes
