@@ -158,6 +158,9 @@ module kpse_tb;
   bit  main_in_reset = 1'b1;
   real main_release_time = 0.0;
   real reg_release_time = 0.0;
+  real reg_req_time = 0.0;     // reg_req raised for the last access
+  real reg_ack_time = 0.0;     // reg_ack last rose
+  bit  hold_stop = 1'b0;       // CONTROL.HOLD stops the first beat on offer
 
   function automatic void reg_reset_values();
     exp_reg[A_CONTROL] = 16'h0000;
@@ -241,23 +244,32 @@ module kpse_tb;
   bit     src_present = 1'b0;
   ctu_model src_model = null;
   longint src_first_cycle[int];   // by CTU number: cycle of the first beat
+  real    src_first_time = 0.0;   // first beat of the last CTU taken
+  real    src_end_time[int];      // by CTU number: time of the last beat
+  real    src_accept_time = 0.0;  // last beat taken, and its index
+  int     src_accept_beat = -1;
+  int     src_refused = 0;        // cycles the beat on offer has waited
   logic   d_src_tvalid = 1'b0;
   logic [79:0] d_src_tdata = '0;
   logic [7:0]  d_src_tuser = '0;
   logic   d_src_tlast = 1'b0;
 
   function automatic void src_accept();
+    src_accept_time = $realtime;
+    src_accept_beat = src_beat;
     if (src_beat == 0) begin
       // first beat: the CTU starts with the values in force now
       src_model = new(ctu_no, src_cur.tuser, exp_reg[A_LAMBDA], exp_reg[A_FLAT], exp_reg[A_GAIN],
                       exp_reg[A_DIR], exp_reg[A_BUDGET]);
       src_first_cycle[ctu_no] = cycle;
+      src_first_time = $realtime;
       ctu_no = (ctu_no + 1) & 16'hFFFF;
       ctus_started++;
       ctus.push_back(src_model);
       src_first_pending = 1'b0;
     end
     if (src_beat == src_cur.last_beat()) begin
+      src_end_time[src_model.number] = $realtime;
       if (src_cur.is_error()) begin
         src_model.error = 1'b1;
         src_model.finalized = 1'b1;
@@ -273,9 +285,15 @@ module kpse_tb;
   endfunction
 
   bit src_blocked = 1'b0;
+  int src_pause = 0;   // cycles without a beat before the next one is offered
 
   function automatic void src_next();
     if (src_blocked) begin
+      d_src_tvalid = 1'b0;
+      return;
+    end
+    if (!src_present && src_pause > 0) begin
+      src_pause--;
       d_src_tvalid = 1'b0;
       return;
     end
@@ -689,6 +707,8 @@ module kpse_tb;
   // -------------------------------------------------------------------------
   int  rst_low_cycles = 0;
   bit  main_reset_acted = 1'b0;   // the reset has held long enough to judge outputs
+  bit  image_wait = 1'b0;         // no register image yet since rst_n
+  int  reg_high_cycles = 0;       // reg_clk edges since reg_rst_n was released
 
   always @(posedge clk) begin
     cycle++;
@@ -702,6 +722,7 @@ module kpse_tb;
       end
       req_pending = 1'b0;
       tree_pending = 1'b0;
+      image_wait = 1'b1;
     end else begin
       rst_low_cycles = 0;
     end
@@ -710,6 +731,20 @@ module kpse_tb;
       // outputs must be known
       if ($isunknown({src_tready, res_ready, req_valid, tree_tvalid}))
         fail("unknown value on a handshake output");
+      // The register side sends no image before its reset synchronizer has
+      // seen reg_rst_n high for two edges, so after rst_n src_tready must
+      // stay low until then.
+      if (image_wait && src_tready === 1'b1) begin
+        if (reg_rst_n !== 1'b1)
+          fail($sformatf("src_tready high %0.3f ns after rst_n was released, with reg_rst_n still asserted: no register image can have arrived since the reset",
+                         $realtime - main_release_time));
+        else if (reg_high_cycles < 2)
+          fail($sformatf("src_tready high %0.3f ns after rst_n and %0.3f ns after reg_rst_n were released, before the register side left its reset",
+                         $realtime - main_release_time, $realtime - reg_release_time));
+        image_wait = 1'b0;
+      end
+      if (src_tvalid && !src_tready) src_refused++;
+      else src_refused = 0;
       src_fire = src_tvalid && src_tready;
       res_fire = res_valid && res_ready;
       req_fire = req_valid && req_ready;
@@ -764,12 +799,9 @@ module kpse_tb;
   // -------------------------------------------------------------------------
   // Main reset: drop everything in flight on the bench side
   // -------------------------------------------------------------------------
-  task automatic main_reset(int cycles);
-    @(negedge clk);
-    rst_n = 1'b0;
-    main_in_reset = 1'b1;
-    // the bench drops its CTUs, requests and trees; the prediction engine
-    // is reset with the block
+  // the bench drops its CTUs, requests and trees; the prediction engine is
+  // reset with the block
+  function automatic void drop_in_flight();
     ctus.delete();
     ctu_no = 0;
     trees_done = 0;
@@ -781,6 +813,13 @@ module kpse_tb;
     src_model = null;
     src_present = 1'b0;
     src_first_pending = 1'b0;
+  endfunction
+
+  task automatic main_reset(int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    main_in_reset = 1'b1;
+    drop_in_flight();
     src_blocked = 1'b1;
     src_tvalid = 1'b0;
     repeat (cycles - 1) @(negedge clk);
@@ -794,6 +833,35 @@ module kpse_tb;
     main_release_time = $realtime;
     #0.01;
     if (src_tvalid !== 1'b1) fail("reset_main: no source beat offered in the first cycle after the reset");
+  endtask
+
+  // Both resets from time T, reg_rst_n reg_delay later: rst_n is released
+  // after exactly four clk edges and reg_rst_n reg_extra after it. The
+  // source keeps offering, so the next CTU waits through the reset.
+  task automatic both_reset(real reg_delay, real reg_extra);
+    rst_n = 1'b0;
+    main_in_reset = 1'b1;
+    drop_in_flight();
+    fork
+      begin
+        #(reg_delay);
+        reg_rst_n = 1'b0;
+        reg_in_reset = 1'b1;
+        reg_req = 1'b0;
+        reg_reset_values();
+      end
+      begin
+        repeat (4) @(posedge clk);
+        #(period_ns * real'($urandom_range(100, 900)) / 1000.0);
+        rst_n = 1'b1;
+        main_in_reset = 1'b0;
+        main_release_time = $realtime;
+      end
+    join
+    #(reg_extra);
+    reg_rst_n = 1'b1;
+    reg_in_reset = 1'b0;
+    reg_release_time = $realtime;
   endtask
 
   // -------------------------------------------------------------------------
@@ -810,13 +878,19 @@ module kpse_tb;
         reg_reset_acted = 1'b1;
         if (reg_ack !== 1'b0) fail("reg_ack high during reg_rst_n");
       end
-    end else reg_low_cycles = 0;
+      reg_high_cycles = 0;
+    end else begin
+      reg_low_cycles = 0;
+      reg_high_cycles++;
+    end
     if (reg_reset_acted && !finished) begin
       if ($isunknown(reg_ack)) fail("reg_ack unknown");
       if (reg_ack === 1'b0 && reg_rdata !== 16'h0000)
         fail($sformatf("reg_rdata %04h while reg_ack is low (must be 0)", reg_rdata));
     end
   end
+
+  always @(posedge reg_ack) reg_ack_time = $realtime;
 
   // one access; first_cycle_after_reset lets the acknowledge wait for the
   // reset synchronizer
@@ -831,8 +905,9 @@ module kpse_tb;
       if (++n > 20) fail("reg_ack stays high before an access");
     end
     if (wr && is_snap_reg(addr)) begin
-      // no CTU may start near a change of its snapshot registers
-      while (src_first_pending) @(negedge reg_clk);
+      // no CTU may start near a change of its snapshot registers, unless
+      // CONTROL.HOLD stops the first beat on offer
+      while (src_first_pending && !hold_stop) @(negedge reg_clk);
       snap_write_busy = 1'b1;
     end else @(negedge reg_clk);
     if (wr && is_snap_reg(addr)) @(negedge reg_clk);
@@ -841,6 +916,7 @@ module kpse_tb;
     reg_wdata = wr ? wdata : 16'($urandom);
     reg_req = 1'b1;
     t_req = $realtime;
+    reg_req_time = t_req;
     n = 0;
     do begin
       @(posedge reg_clk);
@@ -1019,6 +1095,25 @@ module kpse_tb;
       reg_rd(A_STATUS, v);
       if (++n > 200) fail("STATUS.SYNCED never set");
     end while (!v[0]);
+  endtask
+
+  // Power-up with a CTU waiting at the source: rst_n released after exactly
+  // four clk edges, reg_rst_n 30 to 60 ns after it. The CTU is taken with
+  // the reset values once the first image arrives.
+  task automatic power_up_reset();
+    real reg_extra = 30.0 + real'($urandom_range(0, 30000)) / 1000.0;
+    send(IMG_MULTI, 8'h33);
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    main_in_reset = 1'b0;
+    main_release_time = $realtime;
+    #(reg_extra);
+    reg_rst_n = 1'b1;
+    reg_in_reset = 1'b0;
+    reg_release_time = $realtime;
+    note($sformatf("power-up: rst_n released after four clk edges at %0.3f ns, reg_rst_n %0.3f ns later, a CTU waiting",
+                   main_release_time, reg_extra));
   endtask
 
   task automatic initial_reset();
@@ -1232,24 +1327,70 @@ module kpse_tb;
     reg_check_all();
   endtask
 
+  // Both resets in mid-operation
+  // They come at a random time while a CTU arrives, with values other than
+  // the reset values in force. The next CTU waits at the source through the
+  // resets and must be searched with the reset values.
+  localparam int BOTH_RESETS = 32;
+
+  task automatic both_resets_midway();
+    logic [7:0] sizes[4] = '{8'h11, 8'h13, 8'h31, 8'h33};
+    note($sformatf("both resets: %0d resets in mid-operation", BOTH_RESETS));
+    for (int i = 0; i < BOTH_RESETS; i++) begin
+      int beat = $urandom_range(1, 2000);
+      int arriving;
+      real reg_delay = period_ns * real'($urandom_range(0, 3000)) / 1000.0;
+      real reg_extra = 30.0 + real'($urandom_range(0, 30000)) / 1000.0;
+      watchdog_cycles = cycle + 20000;
+
+      // write values other than the reset values
+      reg_wr(A_LAMBDA, 16'($urandom_range(16'h0900, 16'h2000)));
+      reg_wr(A_FLAT, 16'($urandom_range(16'h0011, 16'h0040)));
+      reg_wr(A_GAIN, 16'($urandom_range(16'h0005, 16'h0018)));
+      reg_wr(A_DIR, 16'($urandom_range(16'h0009, 16'h001F)));
+      reg_wr(A_BUDGET, 16'($urandom_range(16'h0100, 16'h06D5)));
+      send(IMG_FLAT, 8'h00);
+      send(IMG_MULTI, sizes[$urandom_range(0, 3)]);
+
+      // reset at a random beat and phase of the CTU that arrives
+      while (!(src_model != null && src_beat >= beat)) @(posedge clk);
+      arriving = src_model.number;
+      #(period_ns * real'($urandom_range(1, 999)) / 1000.0);
+      note($sformatf("both resets %0d: rst_n at %0.3f ns with CTU %0d at beat %0d, reg_rst_n %0.3f ns later and released %0.3f ns after rst_n",
+                     i, $realtime, arriving, src_beat, reg_delay, reg_extra));
+      both_reset(reg_delay, reg_extra);
+
+      // check the waiting CTU against the reset values
+      drain_all();
+      if (trees_done != 1) fail($sformatf("both resets %0d: %0d trees after the resets, expected 1", i, trees_done));
+      note($sformatf("both resets %0d: CTU 0 taken %0.3f ns after reg_rst_n was released and searched with the reset values",
+                     i, src_first_time - reg_release_time));
+    end
+    reg_check_all();
+  endtask
+
   task automatic run_reset_main();
     logic [15:0] v;
+    int first;
     watchdog_cycles = 60000;
     reg_wr(A_LAMBDA, 16'h0600);
     reg_wr(A_DIR, 16'h000C);
     reg_wr(A_BUDGET, 16'h0500);
+    // count from the CTU that waited through the power-up
+    first = ctu_no;
     send(IMG_MULTI);
     send(IMG_NOISE);
     send(IMG_MIXED);
     send(IMG_MULTI);
-    // reset while CTU 1 has requests outstanding and CTU 2 is arriving
-    wait_trees(1);
-    while (!(pe_q.size() > 0 && pe_q[0].m.number == 1 && src_model != null && src_model.number == 2 &&
-             src_beat > 100)) begin
+    // reset while the run's CTU 1 has requests outstanding and its CTU 2 is
+    // arriving
+    wait_trees(first + 1);
+    while (!(pe_q.size() > 0 && pe_q[0].m.number == first + 1 && src_model != null &&
+             src_model.number == first + 2 && src_beat > 100)) begin
       @(posedge clk);
-      if (ctus_started > 3) fail("reset_main: could not find the moment for the reset");
+      if (ctus_started > first + 3) fail("reset_main: could not find the moment for the reset");
     end
-    note($sformatf("rst_n asserted at cycle %0d: CTU 2 at beat %0d, %0d requests outstanding", cycle, src_beat, pe_q.size()));
+    note($sformatf("rst_n asserted at cycle %0d: CTU %0d at beat %0d, %0d requests outstanding", cycle, first + 2, src_beat, pe_q.size()));
     // the source keeps offering; CTU 3 and a new one are sent after the
     // reset, and a beat is offered in the first cycle after it ends
     src_q.delete();
@@ -1263,6 +1404,7 @@ module kpse_tb;
     reg_check(A_BUDGET);
     reg_check(A_STATUS);
     reg_check(A_COUNT);
+    both_resets_midway();
   endtask
 
   task automatic run_reset_reg();
@@ -1327,6 +1469,116 @@ module kpse_tb;
     send(IMG_NOISE, 8'h00);
     send(IMG_MULTI, 8'hF0);
     drain_all();
+  endtask
+
+  // CONTROL.HOLD near CTU boundaries
+  // reg_ack rises 4 to 15 ns before the last beat of a flat CTU with one 8x8
+  // block valid. Now and then the round that carries HOLD lands in the cycle
+  // that takes the next CTU's first beat, and that CTU must still be taken
+  // whole with its own snapshot.
+  // A CTU that HOLD held starts when the round that clears HOLD lands, so
+  // every later boundary would meet the rounds at one phase. A pause early
+  // in each CTU, one cycle longer at each boundary, steps the boundary
+  // through a whole round (at most 8 reg_clk cycles) at either grade.
+  localparam int HOLD_BOUNDARIES = 48;
+  localparam int HOLD_STALL_LIMIT = 100;
+
+  task automatic hold_sweep();
+    int stopped = 0, taken_whole = 0;
+    int stalled = -1, stalled_beat = 0, stalled_cycles = 0;
+    real delay, stalled_ahead = 0.0;
+    real ahead_min = 1.0e9, ahead_max = -1.0e9;
+    real reg_fall = reg_phase_ns + 5.001;
+    logic [15:0] lambda = 16'h0800;
+    reg_wr(A_BUDGET, 16'h0100);
+    reg_wr(A_LAMBDA, lambda);
+    delay = reg_ack_time - reg_req_time;
+    note($sformatf("HOLD sweep: %0d CTU boundaries, reg_ack %0.1f ns after reg_req", HOLD_BOUNDARIES, delay));
+    send(IMG_FLAT, 8'h00);
+    for (int i = 0; i < HOLD_BOUNDARIES && stalled < 0; i++) begin
+      int last_no, held_no;
+      real t_last, t_raise, t_ack, lead, ahead;
+      watchdog_cycles = cycle + 8000;
+
+      // shift the boundary against the rounds, with two more CTUs queued
+      while (!(src_model != null && src_accept_beat >= 16 && src_accept_beat < 1000)) @(posedge clk);
+      src_pause = i;
+      while (src_q.size() < 2) send(IMG_FLAT, 8'h00);
+
+      // predict the last beat from a late beat of the CTU in progress, and
+      // raise reg_req at the falling edge of reg_clk that puts reg_ack
+      // between lead and lead plus one reg_clk period before it
+      while (!(src_model != null && src_accept_beat >= 1900 && src_accept_beat < 1950 && src_refused == 0))
+        @(posedge clk);
+      last_no = src_model.number;
+      t_last = src_accept_time + real'(2047 - src_accept_beat) * period_ns;
+      lead = 4.0 + real'($urandom_range(0, 6000)) / 1000.0;
+      t_raise = reg_fall + 5.0 * $floor((t_last - lead - delay - reg_fall) / 5.0);
+      #(t_raise - 2.5 - $realtime);
+      reg_wr(A_CONTROL, 16'h0001);
+      t_ack = reg_ack_time;
+
+      // wait for HOLD to stop the source at a first beat
+      forever begin
+        @(posedge clk);
+        if (src_first_time > t_ack + 100.0)
+          fail($sformatf("CTU %0d taken %0.3f ns after reg_ack of CONTROL.HOLD = 1", ctu_no - 1, src_first_time - t_ack));
+        if (src_model != null && src_refused > HOLD_STALL_LIMIT) begin
+          stalled = src_model.number;
+          stalled_beat = src_beat;
+          stalled_cycles = src_refused;
+          break;
+        end
+        if (src_model == null && src_first_pending && $realtime > t_ack + 100.0) break;
+      end
+      ahead = src_end_time.exists(last_no) ? src_end_time[last_no] - t_ack : -1.0;
+      if (ahead < ahead_min) ahead_min = ahead;
+      if (ahead > ahead_max) ahead_max = ahead;
+      held_no = ctu_no;
+      if (stalled >= 0) begin
+        stalled_ahead = ahead;
+        note($sformatf("HOLD boundary %0d: reg_ack %0.3f ns before the last beat of CTU %0d; CTU %0d stopped at beat %0d, src_tready low for %0d cycles",
+                       i, ahead, last_no, stalled, stalled_beat, stalled_cycles));
+      end else if (held_no == ((last_no + 1) & 16'hFFFF)) begin
+        stopped++;
+        note($sformatf("HOLD boundary %0d: reg_ack %0.3f ns before the last beat of CTU %0d; CTU %0d held at its first beat",
+                       i, ahead, last_no, held_no));
+      end else begin
+        taken_whole++;
+        note($sformatf("HOLD boundary %0d: reg_ack %0.3f ns before the last beat of CTU %0d; CTU %0d taken whole, CTU %0d held at its first beat",
+                       i, ahead, last_no, last_no + 1, held_no));
+      end
+
+      // write LAMBDA while HOLD holds, then clear HOLD
+      hold_stop = 1'b1;
+      lambda = (lambda == 16'h0800) ? 16'h0400 : 16'h0800;
+      reg_wr(A_LAMBDA, lambda);
+      while ($realtime < snap_busy_until) @(posedge clk);
+      if (src_first_time > t_ack + 100.0)
+        fail($sformatf("CTU %0d taken %0.3f ns after reg_ack of CONTROL.HOLD = 1", ctu_no - 1, src_first_time - t_ack));
+      reg_wr(A_CONTROL, 16'h0000);
+      hold_stop = 1'b0;
+    end
+
+    // Let a stalled CTU finish after HOLD clears, so that its tree is checked
+    // against the snapshot of its first beat before the stall fails the run.
+    if (stalled >= 0) begin
+      bit pending = 1'b1;
+      watchdog_cycles = cycle + 20000;
+      while (pending) begin
+        @(posedge clk);
+        pending = 1'b0;
+        foreach (ctus[k]) if (ctus[k].number == stalled) pending = 1'b1;
+      end
+      fail($sformatf("CTU %0d stopped at beat %0d while CONTROL.HOLD was 1: src_tready low for %0d cycles with src_tvalid high (reg_ack %0.3f ns before the last beat of CTU %0d)",
+                     stalled, stalled_beat, stalled_cycles, stalled_ahead, (stalled - 1) & 16'hFFFF));
+    end
+    src_q.delete();
+    watchdog_cycles = cycle + 20000;
+    drain_all();
+    note($sformatf("HOLD sweep: reg_ack %0.3f to %0.3f ns before the last beat; %0d CTUs held at the boundary, %0d taken whole before HOLD acted",
+                   ahead_min, ahead_max, stopped, taken_whole));
+    if (stopped == 0 || taken_whole == 0) fail("HOLD sweep: the writes did not straddle the CTU boundary");
   endtask
 
   task automatic run_regs();
@@ -1398,6 +1650,8 @@ module kpse_tb;
     end
     drain_all();
     reg_check(A_COUNT);
+    reg_check_all();
+    hold_sweep();
     reg_check_all();
   endtask
 
@@ -1584,7 +1838,8 @@ module kpse_tb;
 
   initial begin
     #0.002;
-    initial_reset();
+    if (test == "reset_main" || test == "partial") power_up_reset();
+    else initial_reset();
     case (test)
       "workload":   run_workload();
       "abandon":    run_abandon();
