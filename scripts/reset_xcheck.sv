@@ -61,8 +61,7 @@ module reset_xcheck_tb;
   always #2.5 reg_clk = ~reg_clk;
 
   localparam int OUTPUTS = 6;
-  localparam int HOLD_CYCLES = 8;
-  localparam int SETTLE_CYCLES = 4;
+  localparam int HOLD_CYCLES = 4;
   localparam int RUN_CYCLES = 400;
 
   string names [OUTPUTS] = '{"src_tready", "req_valid", "res_ready", "tree_tvalid", "tree_tlast", "reg_ack"};
@@ -70,8 +69,10 @@ module reset_xcheck_tb;
   int unknown_after [OUTPUTS];
   int high_during [OUTPUTS];
   realtime first_unknown [OUTPUTS];
-  bit in_reset;
-  bit released;
+  bit main_acted;
+  bit reg_acted;
+  bit running;
+  realtime reg_extra;
   int passed;
   int failed;
   int expected_gates;
@@ -86,21 +87,41 @@ module reset_xcheck_tb;
     return names[index] != "tree_tlast";
   endfunction
 
+  // The main domain needs an image before it takes a CTU, and the register
+  // side sends none under reg_rst_n, so src_tready stays low under either
+  // reset.
+  function automatic bit in_reset(int index);
+    case (names[index])
+      "reg_ack": return !reg_rst_n;
+      "src_tready": return !rst_n || !reg_rst_n;
+      default: return !rst_n;
+    endcase
+  endfunction
+
+  // An output is judged once the reset of its own domain has held for four
+  // cycles of its clock.
+  function automatic bit judged(int index);
+    return (names[index] == "reg_ack") ? reg_acted : main_acted;
+  endfunction
+
   // Sample every control output and every clock gate's enable at each
   // falling edge of clk, the faster clock, once the synchronized resets have
   // acted. The gate model passes CLK & X as an edge, so an enable that stays
   // unknown looks like an open gate and is only seen here.
   always @(negedge clk) begin
-    if (in_reset || released) begin
+    if (running) begin
       automatic logic [OUTPUTS-1:0] value = outputs();
-      sample_in_reset = in_reset;
-      -> sample;
+      if (main_acted && reg_acted) begin
+        sample_in_reset = !rst_n || !reg_rst_n;
+        -> sample;
+      end
       for (int index = 0; index < OUTPUTS; index++) begin
+        if (!judged(index)) continue;
         if ($isunknown(value[index])) begin
-          if (in_reset) unknown_during[index]++;
+          if (in_reset(index)) unknown_during[index]++;
           else unknown_after[index]++;
           if (first_unknown[index] < 0) first_unknown[index] = $realtime;
-        end else if (in_reset && value[index] && low_in_reset(index)) begin
+        end else if (in_reset(index) && value[index] && low_in_reset(index)) begin
           high_during[index]++;
         end
       end
@@ -110,8 +131,10 @@ module reset_xcheck_tb;
   initial begin
     passed = 0;
     failed = 0;
-    in_reset = 1'b0;
-    released = 1'b0;
+    main_acted = 1'b0;
+    reg_acted = 1'b0;
+    running = 1'b1;
+    reg_extra = real'($urandom_range(30000, 60000)) / 1000.0;
     for (int index = 0; index < OUTPUTS; index++) begin
       unknown_during[index] = 0;
       unknown_after[index] = 0;
@@ -120,33 +143,41 @@ module reset_xcheck_tb;
     end
     if (!$value$plusargs("clock_gates=%d", expected_gates)) expected_gates = -1;
 
-    // Start from all X with both resets asserted, wait for the two-flop
-    // synchronizers and the first synchronous reset edge, then watch. The
-    // design's assertions see X until the synchronizers fill, so they are
-    // held off until then.
+    // Start from all X with both resets asserted. rst_n is held for the
+    // least time allowed and released first, so the main domain runs while
+    // the register side is still in reset. The design's assertions see X
+    // until both synchronizers fill, so they are held off until then.
     $timeformat(-9, 1, " ns", 0);
     $assertoff(0);
-    $display("reset xcheck: both resets low from time 0, held for %0d reg_clk cycles", HOLD_CYCLES + SETTLE_CYCLES);
-    @(negedge clk);
-    $display("reset xcheck: %0d of %0d control outputs unknown at %0t, before the resets act",
-             $countbits(outputs(), 1'bx, 1'bz), OUTPUTS, $time);
-    $display("reset xcheck: %0d clock gates monitored%s", gates,
-             expected_gates < 0 ? "" : $sformatf(", %0d expected", expected_gates));
-    repeat (SETTLE_CYCLES) @(posedge reg_clk);
-    @(posedge clk);
-    $asserton(0);
-    in_reset = 1'b1;
-    repeat (HOLD_CYCLES) @(posedge reg_clk);
-
-    // release both resets and run idle
-    @(negedge reg_clk);
-    rst_n = 1'b1;
-    reg_rst_n = 1'b1;
-    in_reset = 1'b0;
-    released = 1'b1;
-    $display("reset xcheck: resets released at %0t, running %0d clk cycles idle", $time, RUN_CYCLES);
+    $display("reset xcheck: both resets low from time 0, rst_n released after %0d clk cycles, reg_rst_n %0.3f ns after it",
+             HOLD_CYCLES, reg_extra);
+    fork
+      begin
+        @(negedge clk);
+        $display("reset xcheck: %0d of %0d control outputs unknown at %0t, before the resets act",
+                 $countbits(outputs(), 1'bx, 1'bz), OUTPUTS, $time);
+        $display("reset xcheck: %0d clock gates monitored%s", gates,
+                 expected_gates < 0 ? "" : $sformatf(", %0d expected", expected_gates));
+      end
+      begin
+        repeat (HOLD_CYCLES) @(posedge clk);
+        main_acted = 1'b1;
+        @(negedge clk);
+        #0.25;
+        rst_n = 1'b1;
+        $display("reset xcheck: rst_n released at %0t", $realtime);
+        #(reg_extra);
+        reg_rst_n = 1'b1;
+        $display("reset xcheck: reg_rst_n released at %0t, running %0d clk cycles idle", $realtime, RUN_CYCLES);
+      end
+      begin
+        repeat (HOLD_CYCLES) @(posedge reg_clk);
+        reg_acted = 1'b1;
+        $asserton(0);
+      end
+    join
     repeat (RUN_CYCLES) @(posedge clk);
-    released = 1'b0;
+    running = 1'b0;
     $display("reset xcheck: at %0t src_tready=%b req_valid=%b res_ready=%b tree_tvalid=%b tree_tlast=%b reg_ack=%b",
              $time, src_tready, req_valid, res_ready, tree_tvalid, tree_tlast, reg_ack);
 
