@@ -116,3 +116,11 @@ fails = "bench:run/test=workload,seed=1"
 [[fault]]
 patch = "tests/faults/cut_refills_window.patch"
 fails = "bench:run/test=abandon,seed=2"
+
+[[fault]]
+patch = "tests/faults/hold_admitted_beat_held.patch"
+fails = "bench:run/test=regs,seed=8"
+
+[[fault]]
+patch = "tests/faults/image_before_register_reset.patch"
+fails = "bench:run/test=reset_main,seed=4"
