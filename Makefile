@@ -92,7 +92,7 @@ ci-tall:
 ci: test-model test-grades lock-configs bench-mutants place check-place check-floorplan check-slices check-vt check-scan test-pnr-checks equivalence-place early-place ci-tall
 
 # full sign-off of the routed design, then the project's own checks
-SIGNOFF_OWN = scan-shift reset-xcheck check-vt check-keepout check-floorplan check-slices check-spares
+SIGNOFF_OWN = scan-shift reset-xcheck reset-xcheck-netlist check-vt check-keepout check-floorplan check-slices check-spares
 .PHONY: signoff signoff-own
 SIGNOFF_FLAGS ?= -j 8
 signoff: $(PNR_FINAL)/final.gds
