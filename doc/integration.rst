@@ -455,9 +455,12 @@ the fourth cycle of a reset on.
        CTU is taken until the main domain holds a complete register image.
    * - ``reg_rst_n`` alone
      - Restores the registers to their reset values and holds ``reg_ack``
-       low. CTUs already started keep their snapshots.
+       low. CTUs already started keep their snapshots, and no other CTU
+       starts until the main domain holds the reset values.
    * - Both
-     - Both of the above. The first CTU waits for the first image.
+     - Both of the above, with ``reg_rst_n`` asserted before ``rst_n`` is
+       released. The first CTU waits for the first image after the register
+       side's reset.
 
 Bring the block up in this order:
 

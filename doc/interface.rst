@@ -171,7 +171,8 @@ not yet received the register image after a reset, while ``CONTROL.HOLD`` is 1
 at a CTU boundary, and while both statistics banks hold CTUs that are not yet
 searched, so the beats of a CTU are taken once the search of the CTU two
 before it has ended. ``src_tready`` can also drop for one cycle between beats
-2,046 and 2,047 while the next CTU cannot start.
+2,046 and 2,047 while the next CTU cannot start, and between beats 0 and 1
+when ``CONTROL.HOLD`` reaches the main domain in the cycle that takes beat 0.
 
 Prediction requests
 -------------------
@@ -378,7 +379,9 @@ Where requests meet
    * - A read of STATUS or CTU_COUNT while a tree completes
      - The read returns the value before or after the completion.
    * - CONTROL.HOLD set while a CTU is arriving
-     - The CTU in progress is taken whole; HOLD acts at the next CTU boundary.
+     - The CTU in progress, whose first beat has been taken, is taken whole
+       with the values in force at that beat; HOLD acts at the next CTU
+       boundary.
    * - A cost returning for a split that is being abandoned
      - The order is free: candidates of the split that are popped before
        the abandonment takes effect are priced and recorded but cannot
@@ -408,18 +411,24 @@ and ``tree_tvalid`` are low under ``rst_n``, and ``reg_ack`` is low under
        queue, requests, costs and records, and restarts the CTU count at 0.
        The register file keeps its values. While it is asserted, STATUS and
        CTU_COUNT read 0, one transfer round after the assertion. When the
-       reset ends, the main domain waits for a complete register image and
-       takes no CTU before it has one.
+       reset ends, the main domain takes no register image for 24 ``clk``
+       cycles, then waits for a complete image and takes no CTU before it
+       has one.
        The prediction engine must be reset with ``rst_n``, because residuals
        for requests issued before the reset would otherwise be taken as
        residuals for new ones.
    * - ``reg_rst_n`` alone
      - Restores every register to its reset value and holds ``reg_ack`` low.
-       CTUs already started keep their snapshots. When the reset ends, the
-       register side sends the reset values, and every CTU that starts after
-       the next complete round takes them.
+       CTUs already started keep their snapshots. From two to three
+       ``reg_clk`` cycles and two to three ``clk`` cycles after the
+       assertion, no CTU starts until the first complete round after the
+       reset ends, which sends the reset values. Every CTU that starts after
+       that round takes them.
    * - Both
-     - As both rows above. The first CTU waits for the first image.
+     - As both rows above, with ``reg_rst_n`` asserted before ``rst_n`` is
+       released. The first CTU waits for the first image after the register
+       side's reset, and takes the reset values or values written after the
+       reset.
 
 The first cycle after a reset ends may carry an access: a source beat or a
 residual beat is accepted as soon as its ready is high, and a register access

@@ -329,7 +329,9 @@ output, the cycle after the read enable.
    * - ``image``, ``image_valid``
      - regs, analysis
      - The register image in the main domain. ``image_valid`` is 0 after
-       ``rst`` until the first complete transfer.
+       ``rst`` until the first complete transfer that ends at least 24
+       cycles after ``rst``, and 0 while the register side's reset is seen
+       on ``clk``.
    * - ``ctu_count``, ``error_seen``
      - drain and analysis, regs
      - Values for CTU_COUNT and STATUS.ERROR.
@@ -477,8 +479,14 @@ port's reset. The main domain's acknowledge toggle is reset by ``reg_rst_n``
 through a reset synchronizer of its own on ``clk``, not by ``rst_n``: if a
 reset of the main domain alone cleared it, it could fake an acknowledge, and
 the register side would load a new image while the main side copies the old
-one. So ``reg_rst_n`` must be asserted at power-on. Every crossing path is
-bounded by a maximum delay of one destination period.
+one. So ``reg_rst_n`` must be asserted at power-on. The main domain takes no
+image for 24 ``clk`` cycles after ``rst`` ends, at least three ``reg_clk``
+periods at either grade. A register reset asserted before ``rst_n`` is
+released reaches ``clk`` within that time and clears ``image_valid``, so
+rounds sent before it, which carry the old image, are never taken. A first
+beat that ``src_tready`` let in while the CTU could start starts in the next
+cycle, even if ``CONTROL.HOLD`` or the loss of the image lands in between.
+Every crossing path is bounded by a maximum delay of one destination period.
 
 Clock gates are the kit's integrated clock gate cells behind
 ``kpse_clock_gate``. Their test enable is ``scan_en``, and the synchronized

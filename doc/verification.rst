@@ -60,15 +60,19 @@ What every run checks
    ``reg_rst_n`` on; ``src_tready`` (unless HOLD is set) and ``res_ready``
    are 1 once the block is idle; ``reg_rdata`` is 0 while ``reg_ack`` is low;
    ``reg_ack`` rises two to five ``reg_clk`` edges after ``reg_req`` and
-   falls within four after it; at most 20 requests are outstanding. Nothing
-   is judged before a reset has held for four cycles.
+   falls within four after it; at most 20 requests are outstanding;
+   ``src_tready`` stays 0 after ``rst_n`` while ``reg_rst_n`` is asserted
+   and for two ``reg_clk`` edges after it ends. Nothing is judged before a
+   reset has held for four cycles.
 
 The bench drives every input at the falling edge of its clock and samples at
 the rising edge, so it does not depend on the order of events inside the
 design. A CTU takes the register values written before it; no CTU starts
 within 160 ns after a write of a snapshot register is acknowledged, nor
 within 300 ns after ``reg_rst_n`` ends, and no such write starts while a
-first beat is offered, so the snapshot is never ambiguous.
+first beat is offered, so the snapshot is never ambiguous. The HOLD sweep
+of run ``regs`` is the one exception: it writes CONTROL.HOLD close to CTU
+boundaries on purpose.
 
 The prediction engine answers in request order after a latency (64 cycles
 unless the run says otherwise), with random 11-bit residuals whose amplitude
@@ -159,10 +163,17 @@ tree and the model's candidates. Runs end with ``BENCH PASS`` or
      - Non-reset register values, then ``rst_n`` for 12 cycles while CTU 1
        has requests outstanding and CTU 2 is arriving; the engine is reset
        with it; a source beat offered in the first cycle after the reset.
+       The run starts from the power-up sequence below. It ends with 32
+       resets of both domains in mid-operation: non-reset values of LAMBDA,
+       the thresholds and EVAL_BUDGET in force, ``rst_n`` asserted at a
+       random beat and phase of an arriving CTU and held for exactly four
+       ``clk`` edges, ``reg_rst_n`` asserted 0 to 3 ns after it and released
+       30 to 60 ns after ``rst_n``, with a CTU waiting at the source.
      - Outputs low during the reset; two CTUs after it numbered from 0 with
        the registers written before it; registers, STATUS and CTU_COUNT
-       read back.
-     - R3, R8
+       read back. After each of the 32 resets, the waiting CTU is searched
+       with the reset values.
+     - R3, R8, H2
    * - ``+test=reset_reg +seed=5``
      - Non-reset values, then ``reg_rst_n`` for 6 cycles while CTU 1
        arrives and CTU 0 is searched; a read raised in the first
@@ -189,20 +200,34 @@ tree and the model's candidates. Runs end with ``BENCH PASS`` or
        CTU; padding is random. Then an 8x8 CTU whose one cost is held for
        4,000 cycles, followed by an 8x128 CTU whose 15 forced and 16
        priced candidates are popped meanwhile, so that the decision unit's
-       32-entry event queue fills and the search waits for it.
-     - Forced splits, no request for a CU across the edge, trees.
-     - R7, N4
+       32-entry event queue fills and the search waits for it. The run
+       starts from the power-up sequence: ``rst_n`` released after exactly
+       four ``clk`` edges and ``reg_rst_n`` 30 to 60 ns later, with a CTU
+       waiting.
+     - Forced splits, no request for a CU across the edge, trees; the
+       waiting CTU searched with the reset values.
+     - R7, N4, H2
    * - ``+test=regs +seed=8``
      - Every register read after reset; four patterns written to every
        read-write register and read back; EVAL_BUDGET 0x00FF, 0x0100,
        0x0000, 0x0101, 0x0080; writes to STATUS, CTU_COUNT and all unused
        addresses; three CTUs at the least budget (two whole, one 64x32), and
        two above the reset value;
-       reads during traffic; CONTROL.HOLD.
+       reads during traffic; CONTROL.HOLD. Then a HOLD sweep over 48 CTU
+       boundaries: flat CTUs with one 8x8 block valid, back to back, at
+       EVAL_BUDGET 0x0100; CONTROL.HOLD written so that ``reg_ack`` rises
+       4.5 to 14.5 ns before the last beat of a CTU, with a pause early in
+       each CTU, one cycle longer at each boundary, that steps the boundary
+       through a whole transfer round; LAMBDA changed while HOLD holds,
+       then HOLD cleared.
      - Read values (DIR_THRESHOLD reads back all 16 bits, CONTROL bit 0
        only); no CTU taken while HOLD is 1, one taken after; STATUS and
-       CTU_COUNT within the lag of one round.
-     - R11
+       CTU_COUNT within the lag of one round. In the sweep, no CTU starts
+       more than 100 ns after HOLD's ``reg_ack``, a CTU whose first beat
+       was taken has no beat refused for more than 100 cycles, the CTU
+       taken before HOLD acted is searched with its first beat's values,
+       and both outcomes (held at the boundary, taken whole) are seen.
+     - R11, H1
    * - ``+test=stalls +seed=9``
      - Random gaps on ``src_tvalid`` and ``res_valid``, ``req_ready`` and
        ``tree_tready`` low at random, latency 1 to 300 cycles, seven CTUs
@@ -436,13 +461,21 @@ Reset from an unknown state
 ---------------------------
 
 The reset simulation starts every register and memory at X with both resets
-asserted. Once the reset synchronizers have filled, it samples the six
-control outputs (``src_tready``, ``req_valid``, ``res_ready``,
-``tree_tvalid``, ``tree_tlast`` and ``reg_ack``) at every falling edge of
-``clk`` through the reset and for 400 cycles after it. Every output must be
-known, and all but ``tree_tlast`` must be low during the reset. You run it on
+asserted. ``rst_n`` is released after exactly four ``clk`` cycles and
+``reg_rst_n`` 30 to 60 ns later (43.4 ns with the fixed seed), so the main
+domain runs while the register side is still in reset. Once the reset
+synchronizers have filled, it samples the six control outputs
+(``src_tready``, ``req_valid``, ``res_ready``, ``tree_tvalid``,
+``tree_tlast`` and ``reg_ack``) at every falling edge of ``clk`` through the
+reset and for 400 cycles after it. Each output is judged once the reset of
+its own domain has held for four cycles. Every output must then be known,
+all but ``tree_tlast`` must be low during its domain's reset, and
+``src_tready`` must be low while either reset is asserted. You run it on
 the RTL with ``make reset-xcheck`` and on the synthesized netlist with
-``make reset-xcheck-netlist``.
+``make reset-xcheck-netlist``. On the synthesized netlist of release 1.6
+this sequence fails with ``src_tready`` unknown from 8 ns on. The RTL of
+release 1.6 passes it, because in the simulator an unknown condition takes
+no branch, so the netlist run is the one that sees that fault.
 
 The enable of every clock gate is sampled at the same edges and must be
 known as well. This is needed because the simulation model of the gate cell
