@@ -23,7 +23,9 @@ clock gating plan against the specification and the RTL, made apart from
 the plan's writing and before the RTL was changed, and from the RTL's
 writing. Rows F1 to F6 come from a reading of release 1.5's sign-off power
 report and release runs. Runs ``final_11``, ``grade_5`` and ``tall_3``
-cover both. Every test and run
+cover both. Rows H1 and H2 are faults of release 1.6's RTL on legal input,
+found after its release at the ports; runs ``final_12``, ``grade_6`` and
+``tall_4`` cover them. Every test and run
 named in the last column passed in
 the first full pass (run records First full pass and Sign-off of the first
 full pass), the model tests and the unit testbenches included. Each
@@ -615,3 +617,32 @@ Findings
      - Stage 15_vt swaps them back to LVT wherever setup keeps 5 ps
        (routing guide, Threshold recovery).
      - Run ``grade_5`` and ``make leakage``.
+   * - H1
+     - CONTROL.HOLD reaches the main domain in the cycle that takes the
+       first beat of CTU n+1, which ``src_tready`` had let in. The beat
+       stays in the port registers while HOLD is 1, so ``src_tready`` is
+       low in mid-CTU for as long, and the CTU takes its snapshot when HOLD
+       clears, with a LAMBDA written meanwhile (root cost 5,997 where its
+       first beat's values give 6,318).
+     - serious
+     - A first beat taken while its CTU could start starts in the next
+       cycle, whatever lands in between (specification, Clocks and resets);
+       HOLD acts at the boundary after that CTU.
+     - Testbench run regs (HOLD sweep over 48 boundaries). Planted fault
+       ``hold_admitted_beat_held``.
+   * - H2
+     - Both resets asserted together, ``rst_n`` released after four cycles
+       while ``reg_rst_n`` is held 30 to 60 ns longer. Rounds sent before
+       the register reset reached ``clk`` carry the old image (or power-up
+       contents), the main domain takes one and sets ``image_valid``, and
+       a waiting CTU is searched with values from before the reset, or
+       never written.
+     - serious
+     - The main domain takes no image for 24 ``clk`` cycles after ``rst``,
+       at least three ``reg_clk`` periods, and clears ``image_valid`` while
+       the register reset is seen on ``clk`` (specification, Clocks and
+       resets).
+     - Testbench runs reset_main (32 resets of both domains in
+       mid-operation, power-up sequence) and partial (power-up sequence);
+       ``make reset-xcheck-netlist``. Planted fault
+       ``image_before_register_reset``.
