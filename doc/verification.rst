@@ -369,7 +369,10 @@ Clock gating must leave every register with the value that it has without
 the gate. ``make lockstep`` proves this for one bench run: the current RTL
 and the RTL of release 1.5 (commit e3c000c, taken from git) are simulated
 side by side on the same inputs, and every register of the release is
-compared at every falling edge of ``clk``. The release copy has its modules
+compared at every falling edge of ``clk``. The release copy first takes the
+RTL changes of commits 47eb31e and cac6287 (the start of an admitted first
+beat and the image wait after reset), which are not gating, so that the two
+sides differ by the gating alone. The release copy has its modules
 renamed from ``kpse_`` to ``kpse15_``, and the current top is renamed
 ``kpse_gated``. A wrapper named ``kpse`` holds both, so the top-level
 testbench runs unchanged and sees the current design.
@@ -423,7 +426,10 @@ read stops the check.
 On the gated RTL of release 1.6 the check passes on the runs
 ``workload`` (seed 1), ``reset_main`` (seed 4, a reset in mid-traffic),
 ``reset_reg`` (seed 5) and ``stalls`` (seed 9), and on the eight other runs
-of the bench. Copies with one enable narrowed were seen to fail it: the
+of the bench. On release 1.7's RTL, with the release copy mended as above,
+it passes on ``workload``, ``reset_main`` (now with 32 resets of both
+domains), ``reset_reg``, ``stalls``, ``regs`` (with the HOLD sweep) and
+``partial``, and the planted fault is reported. Copies with one enable narrowed were seen to fail it: the
 analysis unit without its flush term fails ``reset_main`` at
 ``e2_base_q``, without the settle term the workload run at the same
 register, and the scheduler's child and feature gates without their flush

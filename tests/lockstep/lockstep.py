@@ -505,10 +505,29 @@ def prepare(arguments):
     (out / "gated").mkdir(parents=True)
     old_design = json.loads(subprocess.run(["git", "-C", str(REPO), "show", f"{base}:design.json"],
                                            capture_output=True, text=True, check=True).stdout)
-    old_files = []
+    shutil.rmtree(out / "mended", ignore_errors=True)
     for name in old_design["files"]:
         text = subprocess.run(["git", "-C", str(REPO), "show", f"{base}:{name}"],
                               capture_output=True, text=True, check=True).stdout
+        (out / "mended" / name).parent.mkdir(parents=True, exist_ok=True)
+        (out / "mended" / name).write_text(text)
+
+    # Apply the RTL changes of later commits that are not clock gating, so
+    # that both sides differ by the gating alone.
+    for commit in arguments.mend:
+        change = subprocess.run(["git", "-C", str(REPO), "diff", f"{commit}~1", commit, "--", "rtl"],
+                                capture_output=True, text=True, check=True).stdout
+        if not change:
+            sys.exit(f"lockstep: commit {commit} changes no RTL")
+        applied = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-d", str(out / "mended")],
+                                 input=change, capture_output=True, text=True)
+        if applied.returncode != 0:
+            sys.exit(f"lockstep: the RTL change of {commit} does not apply to {base}:\n{applied.stdout}")
+        print(f"lockstep: RTL change of {commit} applied to the release copy")
+
+    old_files = []
+    for name in old_design["files"]:
+        text = (out / "mended" / name).read_text()
         target = out / "release" / rename_release(Path(name).name)
         target.write_text(rename_release(text))
         old_files.append(target)
@@ -663,6 +682,8 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     making = commands.add_parser("prepare", help="write both RTL copies and the comparison")
     making.add_argument("--base", default="e3c000c")
+    making.add_argument("--mend", action="append", default=[],
+                        help="a later commit whose RTL change, other than gating, the release copy takes too")
     making.add_argument("--out", required=True)
     making.add_argument("--fault", action="store_true", help="plant the reset-value fault in the current copy")
     judging = commands.add_parser("verdict", help="read the run's log")
