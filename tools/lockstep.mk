@@ -1,6 +1,8 @@
 # Lockstep run of the current RTL against release 1.5 in Poppy
 
 LOCKSTEP_BASE ?= e3c000c
+# release 1.7's mended start and reset logic, taken by the release copy too
+LOCKSTEP_MEND ?= 47eb31e cac6287
 LOCKSTEP_OUT ?= $(BUILD)/lockstep
 LOCKSTEP_RUN ?= +test=workload +seed=1
 LOCKSTEP_THREADS ?= 4
@@ -10,7 +12,7 @@ LOCKSTEP_SIM = $(POPPY) sim --threads $(LOCKSTEP_THREADS) --build-threads $(LOCK
 .PHONY: lockstep lockstep-fault
 lockstep:
 	@mkdir -p $(LOCKSTEP_OUT)/run
-	python3 tests/lockstep/lockstep.py prepare --base $(LOCKSTEP_BASE) --out $(LOCKSTEP_OUT)/run
+	python3 tests/lockstep/lockstep.py prepare --base $(LOCKSTEP_BASE) $(addprefix --mend ,$(LOCKSTEP_MEND)) --out $(LOCKSTEP_OUT)/run
 	@echo "lockstep: $(LOCKSTEP_RUN), log in $(LOCKSTEP_OUT)/run/sim.log"
 	@start=$$(date +%s); $(call LOCKSTEP_SIM,$(LOCKSTEP_OUT)/run) > $(LOCKSTEP_OUT)/run/sim.log 2>&1; \
 	  status=$$?; echo "lockstep: simulation took $$(( $$(date +%s) - start )) s, exit $$status"; \
@@ -21,7 +23,7 @@ lockstep:
 # the comparison must report that register.
 lockstep-fault:
 	@mkdir -p $(LOCKSTEP_OUT)/fault
-	python3 tests/lockstep/lockstep.py prepare --fault --base $(LOCKSTEP_BASE) --out $(LOCKSTEP_OUT)/fault
+	python3 tests/lockstep/lockstep.py prepare --fault --base $(LOCKSTEP_BASE) $(addprefix --mend ,$(LOCKSTEP_MEND)) --out $(LOCKSTEP_OUT)/fault
 	@echo "lockstep: $(LOCKSTEP_RUN) with the planted fault, log in $(LOCKSTEP_OUT)/fault/sim.log"
 	@$(call LOCKSTEP_SIM,$(LOCKSTEP_OUT)/fault) > $(LOCKSTEP_OUT)/fault/sim.log 2>&1; \
 	  python3 tests/lockstep/lockstep.py verdict --fault $(LOCKSTEP_OUT)/fault/sim.log
