@@ -16,19 +16,19 @@ kpse,bench_sched_cycles,6638
 kpse,bench_sched_span,7858
 kpse,bench_steady_from_ns,23591
 kpse,bench_steady_to_ns,58391
-kpse,cell_area_um2,10667.9
+kpse,cell_area_um2,10725.8
 kpse,core_area_um2,24041.4
 kpse,die_area_um2,25545.1
 kpse,excepted_endpoints,808
 kpse,exceptions,9
-kpse,hold_slack_ns,0.005111
+kpse,hold_slack_ns,0.004995
 kpse,max_delays_ns,16
 kpse,period_ns,1
-kpse,power_mw,44.8666
-kpse,setup_slack_ns,0.064544
-kpse,synth_cells,54117
-kpse,timed_endpoints,79405
-kpse,wire_length_um,439140
+kpse,power_mw,44.8044
+kpse,setup_slack_ns,0.060138
+kpse,synth_cells,54006
+kpse,timed_endpoints,79430
+kpse,wire_length_um,438576
 kpse-eco-select_split,bench_ctu_blocks_0,1744
 kpse-eco-select_split,bench_ctu_blocks_1,1736
 kpse-eco-select_split,bench_ctu_blocks_2,1744
@@ -76,19 +76,19 @@ kpse_1200,bench_sched_cycles,6638
 kpse_1200,bench_sched_span,7204
 kpse_1200,bench_steady_from_ns,19761
 kpse_1200,bench_steady_to_ns,48818
-kpse_1200,cell_area_um2,10810.8
+kpse_1200,cell_area_um2,10795.7
 kpse_1200,core_area_um2,24041.4
 kpse_1200,die_area_um2,25545.1
 kpse_1200,excepted_endpoints,808
 kpse_1200,exceptions,9
-kpse_1200,hold_slack_ns,0.005079
+kpse_1200,hold_slack_ns,0.005022
 kpse_1200,max_delays_ns,16.833
 kpse_1200,period_ns,0.833
-kpse_1200,power_mw,53.4067
-kpse_1200,setup_slack_ns,0.005157
-kpse_1200,synth_cells,54674
-kpse_1200,timed_endpoints,79405
-kpse_1200,wire_length_um,448531
+kpse_1200,power_mw,53.4831
+kpse_1200,setup_slack_ns,0.001772
+kpse_1200,synth_cells,54428
+kpse_1200,timed_endpoints,79430
+kpse_1200,wire_length_um,443153
 kpse_tall,bench_ctu_blocks_0,1744
 kpse_tall,bench_ctu_blocks_1,1736
 kpse_tall,bench_ctu_blocks_2,1744
