@@ -29,6 +29,14 @@ that name a run of release 1.5 were not taken again on release 1.6's
 layouts, and the run record *Release 1.6: power recovery* gives the new
 layouts' figures.
 
+Release 1.7 (runs ``final_12``, ``grade_6`` and ``tall_4``, built from the
+files of commit cac6287) changes when a CTU starts under CONTROL.HOLD and
+how the main domain takes the register image after a reset (section
+Resets). Ports, pins, outline, keep-out, constraints and budgets stay as
+they were. The layouts were built again, so take the timing models and the
+views from release 1.7's build. The tables below that name runs of releases
+1.5 and 1.6 were not taken again on its layouts.
+
 The figures of release 1.5 come from runs ``final_10`` (1.0 GHz),
 ``grade_4`` (1.2 GHz) and ``tall_2`` (the tall derivative), built from
 commit 7f60098. Their placements are those of release 1.3's runs
@@ -465,9 +473,10 @@ the fourth cycle of a reset on.
 Bring the block up in this order:
 
 1. Start both clocks.
-2. Assert ``rst_n`` and ``reg_rst_n`` together. ``reg_rst_n`` must be
-   asserted at power-on, because it alone resets the main domain's
-   acknowledge toggle, through a separate synchronizer on ``clk``.
+2. Assert ``rst_n`` and ``reg_rst_n`` together, ``reg_rst_n`` at the
+   latest when ``rst_n`` is released. ``reg_rst_n`` must be asserted at
+   power-on, because it alone resets the main domain's acknowledge toggle,
+   through a separate synchronizer on ``clk``.
 3. Reset the prediction engine with ``rst_n``, now and at each later
    ``rst_n``, because residuals of requests sent before the reset would
    otherwise be taken for new ones.
