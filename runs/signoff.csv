@@ -106,16 +106,16 @@ kpse_tall,bench_sched_cycles,6638
 kpse_tall,bench_sched_span,7858
 kpse_tall,bench_steady_from_ns,23591
 kpse_tall,bench_steady_to_ns,58391
-kpse_tall,cell_area_um2,10760.9
+kpse_tall,cell_area_um2,10747.3
 kpse_tall,core_area_um2,23931.6
 kpse_tall,die_area_um2,25426.6
 kpse_tall,excepted_endpoints,808
 kpse_tall,exceptions,9
-kpse_tall,hold_slack_ns,0.005048
+kpse_tall,hold_slack_ns,0.004381
 kpse_tall,max_delays_ns,16
 kpse_tall,period_ns,1
-kpse_tall,power_mw,44.8316
-kpse_tall,setup_slack_ns,0.062178
-kpse_tall,synth_cells,54117
-kpse_tall,timed_endpoints,79405
-kpse_tall,wire_length_um,444178
+kpse_tall,power_mw,45.0774
+kpse_tall,setup_slack_ns,0.061762
+kpse_tall,synth_cells,54006
+kpse_tall,timed_endpoints,79430
+kpse_tall,wire_length_um,463374
