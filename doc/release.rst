@@ -1,6 +1,87 @@
 Kolkwitzia-PSE releases
 =======================
 
+Release 1.7
+-----------
+
+Release 1.7 mends two faults of release 1.6's source and register crossing
+logic, which decided a CTU's tree with register values other than the
+specified ones on legal input (design review, rows H1 and H2; run record
+*Release 1.7: start under HOLD and the reset of both domains*). The flow,
+constraints and outline are those of release 1.6.
+
+What changed
+~~~~~~~~~~~~
+
+- A first beat that ``src_tready`` let in while its CTU could start now
+  starts in the next cycle. A CONTROL.HOLD landing in that cycle used to
+  hold the beat in the port registers, stop ``src_tready`` in mid-CTU and
+  give the CTU the values in force when HOLD cleared.
+- The main domain takes no register image for 24 ``clk`` cycles after
+  ``rst``, and clears ``image_valid`` while the register reset is seen on
+  ``clk``. With both resets asserted together and ``rst_n`` released at
+  its minimum, a waiting CTU used to be searched with the image from
+  before the reset, or with power-up contents. Under ``reg_rst_n`` alone no
+  CTU now starts until the reset values arrive.
+- The testbench sweeps HOLD writes over 48 CTU boundaries (run ``regs``),
+  resets both domains 32 times in mid-operation (run ``reset_main``) and
+  starts runs ``reset_main`` and ``partial`` from the minimum power-up
+  sequence. The reset simulation takes that sequence, and its netlist run
+  is an own check of ``make signoff``. Two planted faults were added.
+- The interface, specification and integration notes say when a CTU's
+  beats are taken and its search starts, bound an abandonment's latency at
+  47 requests, and define subtree completion, ``reg_rdata`` during a
+  write's acknowledge, STATUS under ``rst_n`` and the snapshot of a held
+  first beat.
+
+What was measured
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Run
+     - Setup at SS, hold at FF (ps)
+     - Power at TT (mW)
+     - Clock tree (mW)
+   * - ``kpse``
+     - ``final_12``
+     - +60.1, +5.0
+     - 44.80
+     - 3.76
+   * - ``kpse_1200``
+     - ``grade_6``
+     - +1.8, +5.0
+     - 53.48
+     - 4.72
+   * - ``kpse_tall``
+     - ``tall_4``
+     - +61.8, +4.4
+     - 45.08
+     - 3.84
+
+Each layout was built from the files of commit cac6287 and signed off with
+``--record`` at 3c6a77d (SIGNOFF PASS, 29 checks, faults 12 of 12, and the
+project's own checks). The bench keeps 6,960 cycles a CTU (6,968 at
+1.2 GHz), and its twelve runs take 16.7 s. Continuous integration passed
+on a fresh clone of commit c471dcb with an empty home folder in 17
+minutes. The 1.2 GHz grade's worst setup
+path now runs from the ``tree_tready`` input into the drain's beat count,
+with 1.8 ps to spare.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+Release runs from clean checkouts were not made, so release 1.7 is signed
+off but not released. ``make correlate``, the views, their SPEF comparison
+and the views check were run on the 1.0 GHz layout alone, where they passed
+(all 100 setup and 101 hold ends within 10 ps, SPEF +0.00%); they were not
+run on the other two builds. The power-up case of the testbench
+was not seen to fail on release 1.6 in Verilator, which starts from zeros;
+its netlist reset simulation fails there. The metal-only ECO change files
+hold for release 1.5's layout ``final_10``.
+
 Release 1.6
 -----------
 

@@ -85,3 +85,6 @@ final_11,2026-12-22,bba48ff,sign-off (1.0 GHz),5,61217,10667.9,64.5,0.0,5.1,0,0,
 grade_5,2026-12-22,bba48ff,sign-off (1.2 GHz),5,62676,10810.8,5.2,0.0,5.1,0,0,"gated RTL, threshold recovery 1,739 of 1,799 SLVT cells to LVT; SIGNOFF PASS 29 checks, own checks passed; power 53.41 mW, standard cells 21.41 mW (35.33 in grade_4), clock 4.58 mW; cells' leakage at SS 0.649 to 0.562 mW (release_1_6.rst)"
 tall_3,2026-12-22,bba48ff,sign-off (tall derivative),5,62287,10760.9,62.2,0.0,5.0,0,0,"gated RTL, 1,477 clock buffers; SIGNOFF PASS 29 checks, own checks passed; power 44.83 mW, standard cells 18.04 mW (30.97 in tall_2), clock 3.65 mW against 3.80 mW in final_11 (release_1_6.rst)"
 release_1_6,2026-12-23,88a245b,sign-off (release),5,61217,10667.9,64.5,0.0,5.1,0,0,"clean clones: make signoff --release for kpse (at 7e39206), GRADE=kpse_1200 and GRADE=kpse_tall (at 88a245b); final DEFs identical to final_11, grade_5 and tall_3; SIGNOFF PASS each, 30 checks, record 32 of 32, faults 10 of 10; own checks passed; figures are the 1.0 GHz grade's (release_1_6.rst)"
+final_12,2026-12-23,cac6287,sign-off (1.0 GHz),5,62026,10725.8,60.1,0.0,5.0,0,0,"mended start under HOLD and image wait after reset; flow unchanged; SIGNOFF PASS 29 checks, faults 12 of 12, own checks passed; power 44.80 mW, clock 3.76 mW (release_1_7.rst)"
+grade_6,2026-12-23,cac6287,sign-off (1.2 GHz),5,62380,10795.7,1.8,0.0,5.0,0,0,"mended RTL; worst setup from tree_tready into the drain's beat count; SIGNOFF PASS 29 checks, faults 12 of 12, own checks passed; power 53.48 mW, 75 SLVT cells (release_1_7.rst)"
+tall_4,2026-12-23,cac6287,sign-off (tall derivative),5,62432,10747.3,61.8,0.0,4.4,0,0,"mended RTL in the tall outline; SIGNOFF PASS 29 checks, faults 12 of 12, own checks passed; power 45.08 mW, clock 3.84 mW; wire length 463.4 mm against 444.2 in tall_3 (release_1_7.rst)"
