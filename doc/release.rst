@@ -73,8 +73,13 @@ with 1.8 ps to spare.
 What was not run
 ~~~~~~~~~~~~~~~~
 
-Release runs from clean checkouts were not made, so release 1.7 is signed
-off but not released. ``make correlate``, the views, their SPEF comparison
+In clean checkouts of commit 1c111fe with empty build folders, ``make
+signoff SIGNOFF_FLAGS="--release -j 7"`` and the same with
+``GRADE=kpse_1200`` gave SIGNOFF PASS with the release bars (30 checks,
+record 32 of 32) and the own checks, and each final DEF was identical byte
+for byte to that of ``final_12`` (SHA-256 632f737b...) and ``grade_6``
+(116313e4...). The tall derivative's release run was not made, so release
+1.7 is signed off but not released. ``make correlate``, the views, their SPEF comparison
 and the views check were run on the 1.0 GHz layout alone, where they passed
 (all 100 setup and 101 hold ends within 10 ps, SPEF +0.00%); they were not
 run on the other two builds. The power-up case of the testbench

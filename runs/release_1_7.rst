@@ -153,6 +153,9 @@ fresh clone of c471dcb with an empty home folder in 17 minutes.
 Not run or open
 ---------------
 
-Release runs from clean checkouts were not made for release 1.7. The
+Release runs from clean checkouts of 1c111fe passed for ``kpse`` and
+``kpse_1200`` (SIGNOFF PASS, 30 checks, record 32 of 32, own checks passed,
+final DEFs identical to ``final_12`` and ``grade_6``). The tall
+derivative's release run was not made. The
 metal-only ECO change files still hold for release 1.5's layout
 ``final_10`` (see the README).

@@ -61,8 +61,12 @@ Release 1.7). The testbench now has a test of each that fails on release
 from the files of cac6287, and each gave **SIGNOFF PASS** (29 checks,
 faults 12 of 12) with the flow's final reading and the project's own
 checks; the figures above are those recorded at c471dcb and 48ade25.
-Release 1.7 is signed off but not released: no release runs from clean
-checkouts were made for it. Release 1.6 stays released from 88a245b. No
+Release 1.7 is signed off but not released: from clean checkouts of
+1c111fe with empty build folders, `make signoff SIGNOFF_FLAGS="--release -j 7"`
+gave SIGNOFF PASS with the release bars (30 checks, record 32 of 32) and the
+own checks for the 1.0 GHz and 1.2 GHz grades, with final DEFs identical to
+`final_12` and `grade_6`, but the tall derivative's release run was not
+made. Release 1.6 stays released from 88a245b. No
 item of the block is pending, and there is no `signoff/pending` file.
 
 Still open are the metal-only ECO cases. Their scripts and change files
